@@ -1,13 +1,15 @@
 Flash channel
 =============
 
-A flash channel (``flash_channel``, parameters ``CHANNEL``, ``PAGES_PER_BLOCK`` and ``BLOCKS_PER_DIE``) drives one
-8-bit ONFI bus with two dies, chip enables ``ce_n[0]`` and ``ce_n[1]``. It holds the page buffer and the header
-RAM that the record router fills, the BCH encoder, a sequencer on ``clk_core`` and a PHY on ``clk_flash``. The
-sequencer turns operations from the manager into micro-operations for the PHY, which it passes through an
-asynchronous FIFO (``async_fifo_tmr``, 16 entries). Bytes read from the bus come back through a second FIFO of 16
-entries. The sequencer asks for read bytes eight at a time and never has more than 16 on their way, so that FIFO
-cannot overflow. Six instances are placed in the core, one a channel.
+A flash channel (``flash_channel``, parameters ``CHANNEL``, ``PAGES_PER_BLOCK``, ``BLOCKS_PER_DIE`` and
+``POLL_TICK_CYCLES``) drives one 8-bit ONFI bus with two dies, chip enables ``ce_n[0]`` and ``ce_n[1]``. It holds
+the page buffer that the record router fills, the BCH encoder, a sequencer on ``clk_core`` and a PHY on
+``clk_flash``. The page buffer is one ``ram_secded`` of 2,560 words: the data of sector slot *k* at words 128 *k*
+to 128 *k* + 127 and its header at words 2,048 + 2 *k* and 2,048 + 2 *k* + 1. The sequencer turns operations from
+the manager into micro-operations for the PHY, which it passes through two output registers and an asynchronous
+FIFO (``async_fifo_tmr``, 16 entries). Bytes read from the bus come back through a second FIFO of 16 entries. The
+sequencer asks for read bytes eight at a time and never has more than 16 on their way, so that FIFO cannot
+overflow. Six instances are placed in the core, one a channel.
 
 The part is a generic ONFI SLC die in asynchronous timing mode 5 at 1.8 V with cache programming. Its figures are
 assumed: pages of 16,384 + 2,048 bytes, 128 pages a block, 4,096 blocks a die, tR 50 µs, tPROG 600 µs typical and
@@ -26,18 +28,21 @@ Port                       Behaviour
 ``op_ready``               High when the slot of the die named by ``op.ce`` is empty and, for ``OP_PROGRAM``,
                            no other program holds the page buffer. It depends on ``op.ce`` and ``op.code``.
 ``done_valid``, ``done``   One-cycle pulse for each finished operation. ``done.ce``, ``block``, ``page`` and
-                           ``tag`` are those of the operation. Two results never share a cycle.
+                           ``tag`` are those of the operation. Two results never share a cycle. Both come
+                           from the voted state without a register, so ``done`` is defined only while
+                           ``done_valid`` is high.
 ``rd_*``                   Bursts of protected words, ``rd_last`` on the last one, ``rd_tag`` equal to
                            ``op.tag`` for the whole burst. Check bits are generated here. A burst ends before
                            the ``done`` of its operation.
 ``pb_ready``, ``pb_free``  Both high when no program holds the page buffer. A burst of 130 words fills slot
-                           ``pb_slot``: words 0 to 127 go to page buffer words 128 *k* to 128 *k* + 127,
-                           words 128 and 129 to header RAM words 2 *k* and 2 *k* + 1. A word counter restarts
-                           after each ``pb_last``.
-``dq_o``, ``dq_oe``,       Voted from the three PHY lanes. The top registers each of them once in the output
-``cle``, ``ale``,          I/O cell on ``clk_flash`` and puts ``we_n`` and ``re_n`` through ``ODDRX1F``, so all
-``ce_n``, ``we_n``,        pins change one cycle after the PHY's outputs. ``dq_i`` must come from one input
-``re_n``, ``dq_i``         I/O register on the rising edge of ``clk_flash``.
+                           ``pb_slot``: words 0 to 127 go to the data of slot *k*, words 128 and 129 to its
+                           header. A word counter restarts after each ``pb_last``.
+``dq_o``, ``dq_oe``,       Voted from the three PHY lanes. ``ssr_top`` registers ``dq_o``, ``dq_oe``, ``cle``,
+``cle``, ``ale``,          ``ale`` and ``ce_n`` once on ``clk_flash`` and puts ``we_n`` and ``re_n`` through
+``ce_n``, ``we_n``,        ``ODDRX1F``, whose first half-cycle leaves on the same rising edge, so every pin
+``re_n``, ``dq_i``         changes one cycle after the PHY's outputs. ``dq_i`` comes from one input register
+                           on the rising edge of ``clk_flash``. These registers are single I/O registers,
+                           listed under Protection.
 ``wp_n``                   Low during a core reset of the channel and while CONTROL bit 0 is set.
 =========================  ==================================================================================
 
@@ -66,7 +71,10 @@ other codes         no bus access                                               
 An operation whose block is not below ``BLOCKS_PER_DIE`` or whose page is not below ``PAGES_PER_BLOCK`` fails
 without a bus access, and a refused program releases the page buffer. A die that stays busy for 1,023 polls is
 given up: every operation pending on it ends with ``STATUS_TIMEOUT`` and its page register is forgotten. The
-manager then issues ``OP_RESET`` to it.
+manager then issues ``OP_RESET`` to it. A sector, map or marker read skips the page read (00h and 30h) while the
+die's page register holds that page: the die's last page read was of the same block and page, no program, erase,
+reset or ID read has run on the die since, and every operation taken for the die since then named the same block
+and page.
 
 Page program
 ------------
@@ -78,16 +86,18 @@ next marked slot starts with a change write column (85h). The page map follows a
 17,250. Each of its 18 words is sent as its eight bytes and its SECDED check byte. Words 0 and 1 come from the
 operation (``page_sequence``, ``next_die``, ``block``, ``page``, the die 2 × ``CHANNEL`` + ``ce`` and the number
 of marked slots). Word 2 + *k* comes from the header of slot *k* and is zero for a slot that is not marked. The page
-is confirmed with CACHE PROGRAM (15h) and ``pb_free`` rises in the same cycle. A full page takes 367.5 µs from the
-operation to ``pb_free`` in the unit test at 75 MHz, of which 362.8 µs is data on the bus and most of the rest is the
-page map, whose words are built more slowly than the bus takes them.
+is confirmed with CACHE PROGRAM (15h) and ``pb_free`` rises in the same cycle. A full page takes 366.7 µs from the
+operation to ``pb_free`` in the unit test at 75 MHz, of which 362.8 µs is data on the bus.
 
-Words leave the RAMs through a register. The sequencer finds the erroneous bit of each word once, from its syndrome,
-and corrects each byte as it takes it, so a single-bit error in either RAM never reaches the flash. The encoder
-takes the bytes from registers one cycle after they leave for the PHY. Its guard is read at the end of every sector.
-When it reports an error, the sector is sent again from the page buffer after an 85h to its own column, at most
-twice, and SECTORS_RESENT counts each time. The confirm therefore follows only a sector whose parity passed its
-guard, or the third attempt.
+Words leave the RAM through one register outside the lanes. Each sequencer lane registers the syndrome of a word
+once and corrects each byte by comparing the syndrome with the columns of that byte's eight bits, so a single-bit
+error in the RAM never reaches the flash. The byte to send next is built one cycle ahead into a register, and the
+micro-operation takes it from there, and the encoder one cycle later. The page map is built byte by byte as it
+leaves. Word 2 + *k* takes header bytes 0 and 1, then 8 to 11, then 4 to 6, through three reads of the header
+words, and each lane forms the check byte from the eight bytes it sent. The encoder's guard is read at the end of
+every sector. When it reports an error, the sector is sent again from the page buffer after an 85h to its own
+column, at most twice, and SECTORS_RESENT counts each time. The confirm therefore follows only a sector whose
+parity passed its guard, or the third attempt.
 
 Status and results
 ------------------
@@ -99,18 +109,22 @@ the cached page into the array after that page finished. The cached page then co
 poll that finds RDY and ARDY set with no cached page resolves the page in the array with FAIL. An erase is resolved
 with FAIL once RDY and ARDY are set. Read operations do not use the fail bits.
 
+Poll times are counted in ticks that both dies share, of ``POLL_TICK_CYCLES`` ``clk_core`` cycles (a power of two
+up to 64, 64 by default), so a wait of *n* ticks of *T* cycles lasts *T* (*n* − 1) + 1 to *T* *n* cycles. A smaller
+tick polls a die model with shortened busy times at the same proportion.
+
 =================================  =======================  =============================================
 Waiting for                        First poll after         Then every
 =================================  =======================  =============================================
-page read (tR)                     3,000 cycles             255 cycles
-reset                              255 cycles               255 cycles
-program or erase, no operation     4,095 cycles             4,095 cycles
+page read (tR)                     47 ticks                 4 ticks
+reset                              4 ticks                  4 ticks
+program or erase, no operation     63 ticks                 63 ticks
 waiting for the die
-program or erase, an operation     1,023 cycles at most     1,023 cycles
+program or erase, an operation     16 ticks at most         16 ticks
 waiting for the die
 =================================  =======================  =============================================
 
-The cycles are ``clk_core`` cycles. At 75 MHz they are 40 µs, 3.4 µs, 54.6 µs and 13.6 µs. A poll holds the bus
+With the default tick at 75 MHz the longest waits are 40.1 µs, 3.4 µs, 53.8 µs and 13.7 µs. A poll holds the bus
 for about 0.3 µs, so one die that waits with an operation behind it costs 2.2% of the bus and a die with nothing
 behind it 0.6%.
 
@@ -221,24 +235,31 @@ the total to about 77%. Reads at 40 MT/s cost 2.8% more bus time than reads at 4
 Registers
 ---------
 
-Window 0x18 + ``CHANNEL``. Counters are read-only and are cleared together through CONTROL bit 1. Unused addresses
-read as zero and writes to them are ignored.
+Window 0x18 + ``CHANNEL``. The counters live in a ``counter_bank`` of nine 32-bit counters in three voted copies of
+distributed RAM and wrap at 2\ :sup:`32`. They are read-only and are cleared together through CONTROL bit 1.
+Unused addresses read as zero and writes to them are ignored. Read data is valid in the cycle after ``rb_sel``.
 
 ======  =====================  ======  =====  ==============================================================
 Offset  Name                   Access  Reset  Meaning
 ======  =====================  ======  =====  ==============================================================
-0x00    PAGES_PROGRAMMED       RO      0      pages confirmed with 15h, 32 bits, wrapping
-0x01    PROGRAM_FAILURES       RO      0      program results with ``STATUS_FAIL``, 16 bits, saturating
-0x02    ERASE_FAILURES         RO      0      erase results with ``STATUS_FAIL``, 16 bits, saturating
-0x03    SECTORS_RESENT         RO      0      sectors sent again after a guard error, 16 bits, saturating
-0x04    STATUS_POLLS           RO      0      status bytes read, 32 bits, wrapping
-0x05    TIMEOUTS               RO      0      results with ``STATUS_TIMEOUT``, 16 bits, saturating
-0x06    BUS_BUSY               RO      0      ``clk_core`` cycles in which a job owns the bus, 32 bits, wrapping
-0x07    PAGE_BUFFER_SCRUB      RO      0      bits 15:0 scrub corrections, bits 31:16 uncorrectable words
-0x08    HEADER_SCRUB           RO      0      the same for the header RAM
+0x00    PAGES_PROGRAMMED       RO      0      pages confirmed with 15h
+0x01    PROGRAM_FAILURES       RO      0      program results with ``STATUS_FAIL``
+0x02    ERASE_FAILURES         RO      0      erase results with ``STATUS_FAIL``
+0x03    SECTORS_RESENT         RO      0      sectors sent again after a guard error
+0x04    STATUS_POLLS           RO      0      status bytes read
+0x05    TIMEOUTS               RO      0      results with ``STATUS_TIMEOUT``
+0x06    BUS_BUSY               RO      0      ``clk_core`` cycles in which a job owns the bus, in units of 16
+0x07    SCRUB_CORRECTED        RO      0      page buffer words the scrubber corrected
+0x08    SCRUB_UNCORRECTABLE    RO      0      page buffer words the scrubber found uncorrectable
 0x09    CONTROL                RW      0      bit 0 write protect (``wp_n`` low), bit 1 write 1 to clear the
-                                              counters, reads as 0
+                                              counters (reads as 0)
 ======  =====================  ======  =====  ==============================================================
+
+The bank folds the events of a counter into its stored value when its pointer visits it, once in nine cycles plus
+the register reads in between. A counter therefore shows an event at most 16 cycles after it, except while register
+reads follow each other without a gap, and a clear takes effect over the next nine cycles in the same way. A
+counter loses events only if more than seven of its kind arrive between two visits, which no event of this unit
+can do.
 
 Resets
 ------
@@ -249,11 +270,12 @@ that asserts at once and releases on the receiving clock, so the two FIFOs alway
 =============================  =========================================================================
 Reset                          Effect
 =============================  =========================================================================
-``rst`` (core)                 clears the sequencer, both die trackers, the registers and the scrub
-                               counters, and holds the PHY, so ``ce_n``, ``we_n`` and ``re_n`` are high,
-                               ``dq_oe`` is low and ``wp_n`` is low
+``rst`` (core)                 clears the sequencer, both die trackers and the registers, starts a pass
+                               of the counter bank that clears every counter, and holds the PHY, so
+                               ``ce_n``, ``we_n`` and ``re_n`` are high, ``dq_oe`` is low and ``wp_n``
+                               is low
 ``rst_flash`` (flash domain)   holds the PHY and clears the sequencer and both die trackers. The
-                               registers keep their values
+                               registers and counters keep their values
 =============================  =========================================================================
 
 While either reset is asserted, and until the core side has been released, ``op_ready``, ``pb_ready``,
@@ -267,59 +289,84 @@ not written.
 Protection
 ----------
 
-The sequencer, the registers and the PHY are each three lanes (``tmr``, ``tmr_registers``, ``tmr_phy``) that vote
-their state every cycle. The die trackers, the assembly word of the read path and the page-map word under
-construction are part of the sequencer state. The RAM word that feeds the byte path and the read word on ``rd_word``
-are single registers of protected words. The encoder's parity store is covered by its guard. The voted pins and the
-encoder input byte are voted next to the primitive that they drive. The reset bridge flops are per lane and not
-voted, as in ``sync_tmr``, so an upset there resets one lane for at most two cycles and the lane then takes the
-voted state again. The I/O registers of DQ, CLE, ALE and CE_n (13 a channel) and the input register of DQ (8 a
-channel) cannot be triplicated and belong in the unprotected list of :doc:`protection`.
+The sequencer, the registers and the PHY are each three lanes (``tmr``, ``registers.tmr`` and ``phy.tmr``) that vote
+their state every cycle, so the cone check sees every one of them. The die trackers, the operation's page sequence,
+next die and slot mask, the check byte of the word under construction, the next byte to send and the two
+micro-operations on their way to the FIFO are part of the sequencer state, held once. The RAM output word that
+feeds the byte path and the router's word on its way into the RAM are single registers of protected words.
+
+The read path writes each byte into one 64-bit register of the channel, and each lane adds that byte's share of the
+check byte to its own copy, from its own copy of the byte. ``rd_word`` is that register with the voted check byte. An
+upset in the register while the word is built is therefore a single-bit error of a valid codeword, which the
+decoder corrects, and the bytes being assembled need no three copies. The page map is protected the same way: each
+lane builds the check byte of every map word from the bytes it sent. The encoder's parity store is covered by its
+guard. The pins, the encoder input byte and the read register's inputs are voted next to the logic that they
+drive. The reset bridge flops are per lane and not voted, as in ``sync_tmr``, so an upset there resets one lane for
+at most two cycles and the lane then takes the voted state again.
+
+The flash pins are registered once in ``ssr_top``. These are I/O registers that cannot be triplicated and are
+unprotected: 13 output registers a channel (DQ 8, DQ output enable, CLE, ALE, CE_n 2), 8 input registers of DQ
+and the two ``ODDRX1F`` of WE_n and RE_n, which is 126 registers and 12 ``ODDRX1F`` for six channels. An upset in
+one of them lasts one ``clk_flash`` cycle on the bus.
 
 Implementation
 --------------
 
-The figures are for one channel. Synthesis is ``synth_ecp5 -nowidelut`` with every lane kept as its own module, as
-the cone check requires, and placement is nextpnr out of context at 100 MHz for ``clk_core`` and 160 MHz for
-``clk_flash`` (``--placer static``, default seed).
+The figures are for one channel, from ``yosys`` (``read_slang`` of the channel's files with ``--keep-hierarchy``,
+``synth_ecp5 -nowidelut``, ``stat`` before and after ``flatten``). Every lane is kept as its own module, as the cone
+check requires. A LUT4-equivalent counts a CCU2C as two LUT4.
 
-===============================================  ==========  =========  ======
-Part                                             LUT4        FF         CCU2C
-===============================================  ==========  =========  ======
-sequencer, three lanes                           8,157       1,596      204
-registers, three lanes                           1,926       579        240
-PHY, three lanes                                 615         204        18
-RAM scrubbers (``ram_secded``), two RAMs         1,362       312        147
-BCH encoder lanes                                441         48         33
-FIFO lanes and synchronizers                     426         228        36
-channel level: RAM ports, parity store, pins     2,034       821        0
-total                                            14,961      3,788      678
-===============================================  ==========  =========  ======
+=================================================  ======  =====  =====
+Part                                               LUT4    CCU2C  FF
+=================================================  ======  =====  =====
+sequencer, three lanes                             6,322   159    1,365
+PHY, three lanes                                   515     9      183
+registers, three lanes                             171     12     33
+counter bank lanes (``counter_bank``)              555     48     96
+RAM scrub and read lanes (``ram_secded``)          576     27     84
+BCH encoder lanes                                  441     33     48
+FIFO lanes and synchronizers                       447     36     228
+reset bridges                                      6       0      12
+channel level: RAM ports and scrub word, parity    1,410   0      577
+store, read and fill words, votes
+total                                              10,443  324    2,626
+=================================================  ======  =====  =====
 
-The channel also takes 10 DP16KD (8 for the page buffer, 2 for the header RAM) and 18 TRELLIS_DPR16X4 for the two
-FIFOs. ``tools/cone_check.py`` passes on this netlist (722 triplicated bits, no shared cell). Six channels need
-about 90,000 LUT4, more than the device has, against 12,000 in the plan's estimate for the
-sequencers, page buffers and encoders. The sequencer lanes hold 532 bits of state each, and each bit costs a voter
-besides its share of the next-state logic.
+The channel also takes 10 DP16KD for the page buffer and 42 TRELLIS_DPR16X4, 18 for the two FIFOs and 24 for the
+counter bank. That is 11,091 LUT4-equivalents against 16,317 before the page buffer and header RAM became one RAM,
+the counters moved into the bank and the read and page-map words were built byte by byte. The budget of 2,500 is
+not met. The common parts that the channel contains take 3,818 of it alone: the BCH encoder 1,369 (its parity store
+and the guard tree of each lane), the protected RAM 1,321 (each scrub lane decodes the scrubbed word itself), the
+counter bank 651 and the two FIFOs 477. The sequencer lanes hold 455 bits of state each: the two die trackers (93
+bits each, with the identities of a page in the array and a page in the cache), the operation's page sequence,
+next die and slot mask (61 bits with the slot count), the job's counters, and the registers that keep the FIFO,
+the encoder and the counter bank off its decision logic (about 90 bits, which cost about 450 LUT4-equivalents in
+all). Their voters and next-state logic make 6,640 of the total. ``tools/cone_check.py`` passes on the
+out-of-context netlist (671 triplicated bits, no shared cell), which now includes the PHY and register lanes.
 
-The speeds below were measured on the netlist before the read FIFO went from 32 to 16 entries, a change that only
-removed FIFO logic.
+The speeds below are from nextpnr out of context with the clocks that ``flow/ooc.sh flash_channel`` sets (100 MHz
+on ``clk_core``, 160 MHz on ``clk_flash``), on the netlist that ``flow/synth.sh -t flash_channel`` writes, with
+``--placer heap``. The static placer of ``flow/ooc.sh`` had not finished placing this netlist after 30 minutes on a
+loaded machine, and its figure is not given.
 
 =====================  ==============  ===========================================================
 Clock                  Fmax            Critical path
 =====================  ==============  ===========================================================
-``clk_core``           56.3 MHz        block RAM output (5.05 ns) through the scrub check of
-                                       ``ram_secded`` into its scrub lane
-``clk_flash``          141.3 MHz       write pointer of the read FIFO (``async_fifo_tmr``): full
-                                       test, increment and Gray code in one cycle
+``clk_core``           94.8 MHz        empty test of the read FIFO (``async_fifo_tmr`` read lane)
+                                       into the sequencer's decision to take a read byte and its
+                                       byte counters, 10.5 ns
+``clk_flash``          161.9 MHz       read pointer of the micro-operation FIFO: empty test,
+                                       increment and Gray code, 6.2 ns
 =====================  ==============  ===========================================================
 
-With the scrub paths of ``ram_secded`` cut by registers (a trial copy of that module, not the design), the
-channel reaches 81.0 MHz on ``clk_core`` and 142.1 MHz on ``clk_flash``. The ``clk_core`` path is then the
-sequencer's own: from the voted state through the choice of the micro-operation's argument (command, address byte,
-corrected data byte, parity byte or page-map byte) into the FIFO's storage, ten LUT levels. The ``clk_flash`` path
-stays in the FIFO. Both targets are missed. A registered output stage of two entries between the sequencer and the
-FIFO would take the argument choice off that path.
+Before this work the channel reached 56.3 MHz and 141.3 MHz. The ``clk_core`` target is missed by 0.5 ns.
+
+Every path that decides on a FIFO, the encoder, the RAM write port or the counter bank now starts at a register of
+the sequencer: micro-operations leave through two registers, the next data or map byte and the column are built a
+cycle ahead, the parity request and the events are registered, and the router's words are written a cycle after
+they are taken. The cost is about 90 bits of state a lane. The path that remains is the empty test of the read
+FIFO, which synthesis builds on the carry chain of the read pointer's increment, into the sequencer's decision to
+take a read byte.
 
 Verification
 ------------
@@ -336,30 +383,42 @@ The test resets both domains and checks that no port accepts a transfer in reset
 first cycle after reset, reads the ID, erases, programs a full page and compares all 18,432 bytes in the die with a
 page built by the testbench (with its own BCH parity and page map), checks that the page buffer is free before the
 result and that the load took less than 372 µs, reads sectors back with and without ``rd_ready`` stalls and checks
-that unstalled sector data streams in less than 28 µs, reads the
-page map, programs four pages with cache programming on both dies, fails one page in a chain of cached pages and
-checks that the failure is reported for that page, programs a partial page, reads bad-block markers, refuses an
-out-of-range program and an unknown code, fails an erase, times out a die that never becomes ready, flips a bit of
-the encoder's parity store in the middle of a sector and checks the resend, checks the registers, and resets each
-domain in the middle of traffic. Every read word is checked for a clean SECDED codeword and every cycle for
-agreement of the three copies of the control outputs.
+that unstalled sector data streams in less than 28 µs, reads the page map, programs four pages with cache
+programming on both dies, fails one page in a chain of cached pages and checks that the failure is reported for
+that page, programs a partial page, reads bad-block markers, refuses an out-of-range program and an unknown code,
+fails an erase, times out a die that never becomes ready, flips a bit of the encoder's parity store in the middle
+of a sector and checks the resend, checks the registers, flips one bit and two bits of two RAM words and checks
+that the scrubber corrects the first and that both are counted, and resets each domain in the middle of traffic.
+Every read word is checked for a clean SECDED codeword and every cycle for agreement of the three copies of the
+control outputs. A register read waits 16 cycles first, so that the bank has folded in the events before it.
 
-``tb/unit/flash/mutants.sh`` plants one bug at a time in a copy of the channel (wrong fail bit for a cached page,
-page map without the next die, read capture one cycle early, status read 48 ns too soon, guard error ignored, page
-buffer released at once, second data strobe shortened) and expects the test to fail on each.
+``tb/unit/flash/mutants.sh`` plants one bug at a time in a copy of the channel and expects the test to fail on each:
+wrong fail bit for a cached page, page map without the next die, read capture one cycle early, status read 48 ns
+too soon, guard error ignored, page buffer released at once, second data strobe shortened, check byte of a read
+word from the wrong byte position, page map without its check byte, erase failures counted as program failures,
+and scrub corrections not counted. A copy that does not build counts as missed.
 
-=============================================  ===========================================================
-Run                                            Result
-=============================================  ===========================================================
-developer die model                            102 passed, 0 failed. A page load takes 367.5 µs
-verification die model                         96 passed, 2 failed: the failed page of a cache chain is
-                                               reported good, because that model gives FAILC the page
-                                               before the one that the developer model and the sequencer
-                                               expect (see Status and results)
-trace delay 4.4 ns each way (*d* = 8.8 ns)     97 passed, 0 failed
-trace delay 4.6 ns each way (*d* = 9.2 ns)     fails from the first read (expected, beyond the budget)
-planted bugs                                   7 caught, 0 missed
-=============================================  ===========================================================
+==============================================  ==========================================================
+Run                                             Result
+==============================================  ==========================================================
+``tb/unit/flash/run.sh``, developer die model   107 passed, 0 failed. A page load takes 366.7 µs
+``tb/unit/flash/run.sh``, verification die      101 passed, 2 failed: the failed page of a cache chain is
+model                                           reported good, because that model gives FAILC the page
+                                                before the one that the developer model and the sequencer
+                                                expect (see Status and results). The result depends on
+                                                whether the poll falls before the second page of the chain
+                                                has finished. One build of an earlier version polled after
+                                                it and passed all 103 checks
+``FLASH_BOARD_DELAY=4.4``, developer model      107 passed, 0 failed (*d* = 8.8 ns)
+``FLASH_BOARD_DELAY=4.6``, developer model      fails from the first read (*d* = 9.2 ns, beyond the budget,
+                                                as expected)
+``tb/unit/flash/mutants.sh``                    11 caught, 0 missed
+``tools/cone_check.py`` on the netlist of       PASS, 671 triplicated bits, no shared cell
+``flow/synth.sh -t flash_channel``
+``tb/top/run.sh short``                         no ONFI timing or protocol violation and no bus contention,
+                                                recorded pages decode and play back. The run's one failure
+                                                is on the record path of instrument port 2
+==============================================  ==========================================================
 
 Not covered: a timeout of a program or erase, two guard errors in one sector, an upset in a lane, and the fault
 campaign.

@@ -91,11 +91,16 @@ module fifo_write_lane #(
 
   logic [AW:0] wptr_next;
 
-  // full and empty are compared in Gray code, so the synchronized pointer is not converted on the way
-  assign ready = (wptr ^ (wptr >> 1)) != (rptr_gray ^ {2'b11, {(AW - 1){1'b0}}});
+  // full and empty are compared in Gray code, so the synchronized pointer is not converted on the way; the compare is
+  // a reduction of differences, which synthesis keeps out of the carry chain of the pointer increment
+  assign ready = |((wptr ^ (wptr >> 1)) ^ rptr_gray ^ {2'b11, {(AW - 1){1'b0}}});
   assign wen = valid && ready;
   assign waddr = wptr[AW-1:0];
-  assign wptr_next = wen ? wptr + 1'b1 : wptr;
+
+  logic [AW:0] wptr_step;
+
+  assign wptr_step = wptr + 1'b1;
+  assign wptr_next = wen ? wptr_step : wptr;
 
   // the Gray pointer leaves from a flop, so the synchronizer copies share no logic in front of them
   always_ff @(posedge clk or posedge rst) begin
@@ -104,7 +109,7 @@ module fifo_write_lane #(
       wptr_gray <= '0;
     end else begin
       state_own <= wptr_next;
-      wptr_gray <= wptr_next ^ (wptr_next >> 1);
+      wptr_gray <= wen ? wptr_step ^ (wptr_step >> 1) : wptr ^ (wptr >> 1);
     end
   end
 
@@ -135,10 +140,16 @@ module fifo_read_lane #(
 
   logic [AW:0] rptr_next;
 
-  assign valid = (rptr ^ (rptr >> 1)) != wptr_gray;
+  assign valid = |((rptr ^ (rptr >> 1)) ^ wptr_gray);
   assign raddr = rptr[AW-1:0];
   assign data = `SSR_MAJ(cell_q[0], cell_q[1], cell_q[2]);
-  assign rptr_next = (valid && ready) ? rptr + 1'b1 : rptr;
+
+  logic [AW:0] rptr_step;
+  logic        take;
+
+  assign rptr_step = rptr + 1'b1;
+  assign take = valid && ready;
+  assign rptr_next = take ? rptr_step : rptr;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -146,7 +157,7 @@ module fifo_read_lane #(
       rptr_gray <= '0;
     end else begin
       state_own <= rptr_next;
-      rptr_gray <= rptr_next ^ (rptr_next >> 1);
+      rptr_gray <= take ? rptr_step ^ (rptr_step >> 1) : rptr ^ (rptr >> 1);
     end
   end
 

@@ -58,6 +58,11 @@ module flash_channel #(
                                  .rst_out(rst_phy[k]));
   end
 
+  // a word from the router is written a cycle after it was taken, from a register of the protected word
+  logic [71:0] fill_word;
+
+  always_ff @(posedge clk) fill_word <= pb_word;
+
   // page buffer and sector headers in one protected RAM
   logic [2:0]        ram_we, ram_re;
   logic [2:0][11:0]  ram_waddr, ram_raddr;
@@ -70,7 +75,7 @@ module flash_channel #(
     .rst,
     .we                 (ram_we),
     .waddr              (ram_waddr),
-    .wdata              ({3{pb_word}}),
+    .wdata              ({3{fill_word}}),
     .re                 (ram_re),
     .raddr              (ram_raddr),
     .rdata              (ram_rdata),

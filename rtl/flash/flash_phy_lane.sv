@@ -146,8 +146,6 @@ module flash_phy_lane (
             else if (voted.last_read || voted.since[GUARD_READ_AFTER_WRITE - 1]) begin
               take = 1'b1;
               next.phase = PHY_R0;
-              next.count = voted.hold.argument[5:0];
-              next.count_last = voted.hold.argument[5:1] == 5'd0;
               next.re_n = 2'b00;
               next.last_read = 1'b1;
               next.last_address = 1'b0;
@@ -157,8 +155,6 @@ module flash_phy_lane (
           MICRO_WAIT: begin
             take = 1'b1;
             next.phase = PHY_WAIT;
-            next.count = voted.hold.argument[5:0];
-            next.count_last = voted.hold.argument[5:1] == 5'd0;
           end
 
           MICRO_SELECT: begin
@@ -169,6 +165,13 @@ module flash_phy_lane (
           default: take = 1'b1;
         endcase
       end
+    end
+
+    // the count of a read or wait is loaded whenever a micro-operation may start, taken or not, so that it does not
+    // wait on the decision; only the read and wait phases use it
+    if (try_start) begin
+      next.count = voted.hold.argument[5:0];
+      next.count_last = voted.hold.argument[5:1] == 5'd0;
     end
 
     // the held micro-operation is replaced from the FIFO once it has been taken

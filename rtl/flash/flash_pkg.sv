@@ -124,11 +124,22 @@ package flash_pkg;
   } step_t;
 
   typedef struct packed {
+    logic page_programmed;
+    logic program_failure;
+    logic erase_failure;
+    logic sector_resent;
+    logic status_poll;
+    logic timeout;
+    logic bus_busy;
+  } sequencer_events_t;
+
+  typedef struct packed {
     die_t [1:0]  die;
     logic        program_held;
     logic [31:0] page_sequence;
     logic [7:0]  next_die;
     logic [15:0] slot_valid;
+    logic [4:0]  slot_count;
     logic [TICK_BITS-1:0] tick;
     step_t       step;
     step_t       resume;
@@ -143,6 +154,7 @@ package flash_pkg;
     logic [1:0]  retry;
     logic [10:0] count;
     logic        map_copy;
+    logic [10:0] request_left;
     logic [4:0]  outstanding;
     logic [2:0]  position;
     logic        last_valid;
@@ -152,6 +164,7 @@ package flash_pkg;
     logic        read_last;
     logic [3:0]  status;
     logic [7:0]  syndrome;
+    logic        parity_request;
     logic        parity_held;
     logic [7:0]  parity_value;
     logic [7:0]  data_byte;
@@ -164,6 +177,14 @@ package flash_pkg;
     logic        encoder_last;
     logic [7:0]  encoder_byte;
     logic [7:0]  fill_count;
+    logic        fill_write;
+    logic [11:0] fill_address;
+    logic [15:0] column;
+    logic        out_valid;
+    micro_op_t   out;
+    logic        spare_valid;
+    micro_op_t   spare;
+    sequencer_events_t events;
   } sequencer_state_t;
 
   // register window: the counter of index i at offset i, then CONTROL
@@ -178,16 +199,6 @@ package flash_pkg;
   localparam int COUNT_SCRUB_CORRECTED = 7;
   localparam int COUNT_SCRUB_UNCORRECTABLE = 8;
   localparam int BUSY_UNIT_BITS = 4;
-
-  typedef struct packed {
-    logic page_programmed;
-    logic program_failure;
-    logic erase_failure;
-    logic sector_resent;
-    logic status_poll;
-    logic timeout;
-    logic bus_busy;
-  } sequencer_events_t;
 
   typedef struct packed {
     logic                      write_protect;

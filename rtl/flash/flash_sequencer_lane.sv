@@ -202,10 +202,12 @@ module flash_sequencer_lane #(
   assign row = (24'(job.block) << PAGE_BITS) | 24'(job.page);
   assign address_select = phrase_address_start + voted.address_index;
 
-  // the column follows from the job: a sector slot or the page map, or the data that a read wants
-  logic [15:0] column;
+  // the column follows from the job: a sector slot or the page map, or the data that a read wants; it is registered
+  // from the state of the cycle before, which is always set at least one command cycle ahead of the address cycles
+  logic [15:0] column, column_next;
 
-  assign column = voted.job == JOB_PROGRAM ? sector_column(voted.slot) : read_column(job.code, job.sector);
+  assign column = voted.column;
+  assign column_next = voted.job == JOB_PROGRAM ? sector_column(voted.slot) : read_column(job.code, job.sector);
 
   always_comb begin
     case (address_select)
@@ -229,27 +231,20 @@ module flash_sequencer_lane #(
   // words become bytes here, so the byte is corrected here from the registered RAM word; the byte to send next is
   // built one cycle ahead into data_byte, so the micro-operation and the encoder take it from a register
   logic [7:0] word_syndrome, raw_byte, flip, source_byte, next_byte;
-  logic [2:0] source_index, map_index;
   logic       loading;
 
   assign word_syndrome = source_word[71:64] ^ secded_pkg::secded_check(source_word[63:0]);
   assign loading = voted.step == STEP_LOAD;
 
-  // a data byte comes from byte i of the word; a page-map word takes header bytes 0 and 1, then 8 to 11 and then 4 to
-  // 6, in two reads of header word 0 and one of word 1 between them, so map byte i comes from byte i - 1, which
-  // position holds after a read
-  always_comb begin
-    if (loading) source_index = voted.position;
-    else if (voted.map_phase) source_index = voted.count[2:0];
-    else source_index = voted.count[2:0] + 3'd1;
-  end
-  assign map_index = loading ? voted.count[2:0] : voted.count[2:0] + 3'd1;
-  assign raw_byte = source_word[8 * source_index +: 8];
+  // position is the byte of the word that the next fetch takes, and moves on with every fetch; a page-map word
+  // takes header bytes 0 and 1, then 8 to 11 and then 4 to 6, in two reads of header word 0 and one of word 1
+  // between them, so each read sets position back to the byte it starts from
+  assign raw_byte = source_word[8 * voted.position +: 8];
   assign source_byte = raw_byte ^ flip;
 
   // the syndrome is registered once a word, and each byte compares it with the columns of its own eight bits
   always_comb begin
-    for (int b = 0; b < 8; b++) flip[b] = voted.syndrome == secded_pkg::COLUMN[8 * {source_index, 3'(b)} +: 8];
+    for (int b = 0; b < 8; b++) flip[b] = voted.syndrome == secded_pkg::COLUMN[8 * {voted.position, 3'(b)} +: 8];
   end
 
   // page-map bytes; Icarus takes no variable index into a struct member, so the valid slots are a plain vector here
@@ -259,24 +254,31 @@ module flash_sequencer_lane #(
   logic [7:0]  operation_byte;
   logic [63:0] map_word_zero, map_word_one;
 
+  // map word w of a slot is w - 2, so the mask is looked up two places up to keep the subtraction off the byte path
+  logic [31:0] map_valid;
+
   assign slot_valid = voted.slot_valid;
+  assign map_valid = {14'd0, slot_valid, 2'b00};
   assign map_slot = voted.slot[3:0] - 4'd2;
-  assign map_from_header = voted.slot >= 5'd2 && slot_valid[map_slot];
+  assign map_from_header = map_valid[voted.slot];
   assign header_flag = source_word[8] ^ (voted.syndrome == secded_pkg::COLUMN[8 * 8 +: 8]);
-  assign map_word_zero = {voted.page_sequence, popcount(voted.slot_valid), 8'd1, MAP_MAGIC};
+  assign map_word_zero = {voted.page_sequence, 3'd0, voted.slot_count, 8'd1, MAP_MAGIC};
   assign map_word_one = {24'd0, 1'b0, job.page, 4'd0, job.block, voted.next_die,
                          8'(2 * CHANNEL) + {7'd0, voted.job_die}};
-  assign operation_byte = voted.slot[0] ? map_word_one[8 * map_index +: 8] : map_word_zero[8 * map_index +: 8];
+  assign operation_byte = voted.slot[0] ? map_word_one[8 * voted.position +: 8]
+                                          : map_word_zero[8 * voted.position +: 8];
 
   always_comb begin
     if (!voted.map_phase) next_byte = source_byte;
-    else if (voted.slot < 5'd2) next_byte = operation_byte;
+    else if (voted.slot[4:1] == '0) next_byte = operation_byte;
     else if (!map_from_header) next_byte = 8'h00;
-    else if (map_index == 3'd0) next_byte = {3'd0, header_flag, 1'b1, source_byte[2:0]};
+    else if (loading && voted.count[2:0] == 3'd0) next_byte = {3'd0, header_flag, 1'b1, source_byte[2:0]};
     else next_byte = source_byte;
   end
 
-  // RAM reads come from registers
+  // RAM reads and writes come from registers
+  assign ram_we = voted.fill_write;
+  assign ram_waddr = voted.fill_address;
   assign ram_re = voted.ram_read;
   assign ram_raddr = voted.ram_address;
 
@@ -313,15 +315,30 @@ module flash_sequencer_lane #(
 
   logic [10:0] chunk;
   logic        consume;
+
+  // micro-operations leave through two registers, so the FIFO sees no decision logic and the decisions never wait on
+  // the FIFO's full test in the same cycle
+  logic        send_valid, send_ready, push;
+  micro_op_t   send;
+
+  assign send_ready = !voted.spare_valid;
+  assign push = send_valid && send_ready;
+  assign micro_valid = voted.out_valid;
+  assign micro = voted.out;
   logic [7:0]  next_word;
 
   assign next_word = voted.count[10:3] + 8'd1;
 
-  // bytes not yet requested are those not yet taken less those on their way
+  // a chunk is eight bytes, or what is left
   logic [10:0] request_left;
 
-  assign request_left = voted.count - 11'(voted.outstanding);
-  assign chunk = request_left >= 11'(READ_CHUNK) ? 11'(READ_CHUNK) : request_left;
+  assign request_left = voted.request_left;
+  assign chunk = request_left[10:3] != '0 ? 11'(READ_CHUNK) : {8'd0, request_left[2:0]};
+
+  // room for another chunk while at most 8 bytes are on their way, written out so that it stays off a carry chain
+  logic room;
+
+  assign room = !voted.outstanding[4] && !(voted.outstanding[3] && voted.outstanding[2:0] != '0);
 
   // the encoder takes its inputs from registers, one cycle after the byte left for the PHY
   assign encoder_start = state_own.encoder_start;
@@ -332,6 +349,13 @@ module flash_sequencer_lane #(
   // the channel's read word takes each byte from the register that also feeds the check byte
   assign byte_write = voted.last_valid && voted.step == STEP_READ_DATA;
   assign byte_position = voted.last_position;
+  // events reach the counter bank a cycle late, from registers
+  sequencer_events_t event_now;
+
+  assign events = voted.events;
+
+  // the request is set only for the parity step, so the encoder sees it straight from the voted register
+  assign parity_ready = voted.parity_request;
   assign rd_valid = voted.read_valid;
   assign rd_last = voted.read_last;
   assign rd_tag = job.tag;
@@ -448,29 +472,26 @@ module flash_sequencer_lane #(
     done_valid = 1'b0;
     result_source = FROM_SLOT;
     result_status = STATUS_OK;
-    micro_valid = 1'b0;
-    micro = '0;
+    send_valid = 1'b0;
+    send = '0;
     read_ready = 1'b0;
     consume = 1'b0;
-    ram_we = 1'b0;
-    ram_waddr = '0;
     next.ram_read = 1'b0;
+    next.parity_request = 1'b0;
+    next.column = column_next;
     next.tick = voted.tick + 1'b1;
     next.encoder_start = 1'b0;
     next.encoder_valid = 1'b0;
     next.encoder_last = voted.count == 11'(MESSAGE_BYTES - 1);
     next.encoder_byte = voted.data_byte;
-    parity_ready = 1'b0;
-    events = '0;
-    events.bus_busy = voted.step != STEP_IDLE;
+    event_now = '0;
+    event_now.bus_busy = voted.step != STEP_IDLE;
 
-    // page buffer fill from the record router
-    if (pb_valid && pb_ready) begin
-      ram_we = 1'b1;
-      ram_waddr = voted.fill_count < 8'(SECTOR_DATA_WORDS) ? {1'b0, pb_slot, voted.fill_count[6:0]}
-                                                           : HEADER_BASE | {7'd0, pb_slot, voted.fill_count[0]};
-      next.fill_count = pb_last ? 8'd0 : voted.fill_count + 8'd1;
-    end
+    // page buffer fill from the record router, written a cycle later from registers
+    next.fill_write = pb_valid && pb_ready;
+    next.fill_address = voted.fill_count < 8'(SECTOR_DATA_WORDS) ? {1'b0, pb_slot, voted.fill_count[6:0]}
+                                                                 : HEADER_BASE | {7'd0, pb_slot, voted.fill_count[0]};
+    if (pb_valid && pb_ready) next.fill_count = pb_last ? 8'd0 : voted.fill_count + 8'd1;
 
     // operations from the manager wait in the slot of their die, a program also takes the page buffer
     if (take && op.code == OP_PROGRAM) begin
@@ -478,6 +499,7 @@ module flash_sequencer_lane #(
       next.page_sequence = op.page_sequence;
       next.next_die = op.next_die;
       next.slot_valid = op.slot_valid;
+      next.slot_count = 5'(popcount(op.slot_valid));
     end
 
     // the check byte takes the byte that left in the cycle before
@@ -506,6 +528,7 @@ module flash_sequencer_lane #(
           command.set_state = 1'b1;
           command.state = SLOT_ACTIVE;
           next.count = read_length(job.code);
+          next.request_left = read_length(job.code);
           next.outstanding = '0;
         end else if (voted.job == JOB_POLL) next.step = STEP_SELECT;
         else if (job.code == OP_NONE || job.code > OP_READ_ID || !address_ok(job.code, job.block, job.page)) begin
@@ -525,6 +548,7 @@ module flash_sequencer_lane #(
             OP_READ_ID: begin
               next.job = JOB_READ_ID;
               next.count = 11'(ID_BYTES);
+              next.request_left = 11'(ID_BYTES);
               next.outstanding = '0;
             end
             default: begin
@@ -538,10 +562,10 @@ module flash_sequencer_lane #(
       end
 
       STEP_SELECT: begin
-        micro_valid = 1'b1;
-        micro.kind = MICRO_SELECT;
-        micro.argument = {10'd0, voted.job_die ? 2'b01 : 2'b10};
-        if (micro_ready) begin
+        send_valid = 1'b1;
+        send.kind = MICRO_SELECT;
+        send.argument = {10'd0, voted.job_die ? 2'b01 : 2'b10};
+        if (send_ready) begin
           next.stage = STAGE_FIRST;
           next.address_index = '0;
           next.step = STEP_PHRASE;
@@ -576,26 +600,26 @@ module flash_sequencer_lane #(
       end
 
       STEP_PHRASE: begin
-        micro_valid = 1'b1;
+        send_valid = 1'b1;
         case (voted.stage)
           STAGE_FIRST: begin
-            micro.kind = MICRO_COMMAND;
-            micro.argument = {4'd0, phrase_first};
+            send.kind = MICRO_COMMAND;
+            send.argument = {4'd0, phrase_first};
           end
           STAGE_ADDRESS: begin
-            micro.kind = MICRO_ADDRESS;
-            micro.argument = {4'd0, address_byte};
+            send.kind = MICRO_ADDRESS;
+            send.argument = {4'd0, address_byte};
           end
           STAGE_SECOND: begin
-            micro.kind = MICRO_COMMAND;
-            micro.argument = {4'd0, phrase_second};
+            send.kind = MICRO_COMMAND;
+            send.argument = {4'd0, phrase_second};
           end
           default: begin
-            micro.kind = MICRO_WAIT;
-            micro.argument = phrase_wait;
+            send.kind = MICRO_WAIT;
+            send.argument = phrase_wait;
           end
         endcase
-        if (micro_ready) begin
+        if (send_ready) begin
           next.address_index = voted.address_index + 3'd1;
           if (voted.stage == STAGE_FIRST && phrase_address_count != '0) begin
             next.stage = STAGE_ADDRESS;
@@ -611,10 +635,10 @@ module flash_sequencer_lane #(
       end
 
       STEP_DESELECT: begin
-        micro_valid = 1'b1;
-        micro.kind = MICRO_SELECT;
-        micro.argument = {10'd0, SELECT_NONE};
-        if (micro_ready) next.step = STEP_IDLE;
+        send_valid = 1'b1;
+        send.kind = MICRO_SELECT;
+        send.argument = {10'd0, SELECT_NONE};
+        if (send_ready) next.step = STEP_IDLE;
       end
 
       STEP_REJECT: begin
@@ -639,17 +663,17 @@ module flash_sequencer_lane #(
 
       // status poll
       STEP_POLL_READ: begin
-        micro_valid = 1'b1;
-        micro.kind = MICRO_READ;
-        micro.argument = 12'd1;
-        if (micro_ready) next.step = STEP_POLL_WAIT;
+        send_valid = 1'b1;
+        send.kind = MICRO_READ;
+        send.argument = 12'd1;
+        if (send_ready) next.step = STEP_POLL_WAIT;
       end
 
       STEP_POLL_WAIT: begin
         read_ready = 1'b1;
         if (read_valid) begin
           next.status = {read_byte[6:5], read_byte[1:0]};
-          events.status_poll = 1'b1;
+          event_now.status_poll = 1'b1;
           next.step = STEP_POLL_CACHE;
         end
       end
@@ -724,15 +748,16 @@ module flash_sequencer_lane #(
       // read data, requested in chunks that always fit the read FIFO; the bytes go into the single word register
       // of the channel while each lane builds the check byte from its own copy
       STEP_READ_DATA: begin
-        if (request_left != '0 && voted.outstanding <= 5'(READ_FIFO_DEPTH - READ_CHUNK)) begin
-          micro_valid = 1'b1;
-          micro.kind = MICRO_READ;
-          micro.argument = 12'(chunk);
+        if (request_left != '0 && room) begin
+          send_valid = 1'b1;
+          send.kind = MICRO_READ;
+          send.argument = 12'(chunk);
         end
         // ready does not wait for valid, so the FIFO's pointer loop stays short
         read_ready = !voted.read_valid && voted.count != '0 && !(voted.last_valid && voted.last_position == 3'd7);
         consume = read_valid && read_ready;
-        next.outstanding = voted.outstanding + (micro_ready && micro_valid ? 5'(chunk) : 5'd0) - 5'(consume);
+        next.outstanding = voted.outstanding + (send_ready && send_valid ? 5'(chunk) : 5'd0) - 5'(consume);
+        if (send_ready && send_valid) next.request_left = request_left - chunk;
         if (consume) begin
           next.last_valid = 1'b1;
           next.last_byte = read_byte;
@@ -792,15 +817,17 @@ module flash_sequencer_lane #(
       end
 
       STEP_PROGRAM_BYTES: begin
-        micro_valid = 1'b1;
-        micro.kind = MICRO_DATA;
-        micro.argument = {4'd0, voted.data_byte};
-        next.encoder_valid = micro_ready;
-        if (micro_ready) begin
+        send_valid = 1'b1;
+        send.kind = MICRO_DATA;
+        send.argument = {4'd0, voted.data_byte};
+        next.encoder_valid = send_ready;
+        if (send_ready) begin
           next.count = voted.count + 11'd1;
           next.data_byte = next_byte;
+          next.position = voted.position + 3'd1;
           if (voted.count == 11'(MESSAGE_BYTES - 1)) begin
             next.count = '0;
+            next.parity_request = 1'b1;
             next.step = STEP_PROGRAM_PARITY;
           end else if (voted.count[2:0] == 3'd7) begin
             next.ram_read = 1'b1;
@@ -813,21 +840,22 @@ module flash_sequencer_lane #(
         end
       end
 
-      // each parity byte waits in a register, so the encoder never waits on the FIFO in the same cycle
+      // each parity byte waits in a register, and the encoder is asked for the next one by a register, so the
+      // encoder's store never waits on the FIFO or on this lane's decisions in the same cycle
       STEP_PROGRAM_PARITY: begin
-        micro_valid = voted.parity_held;
-        micro.kind = MICRO_DATA;
-        micro.argument = {4'd0, voted.parity_value};
-        parity_ready = parity_valid && !voted.parity_held;
-        if (parity_ready) begin
+        send_valid = voted.parity_held;
+        send.kind = MICRO_DATA;
+        send.argument = {4'd0, voted.parity_value};
+        if (voted.parity_request && parity_valid) begin
           next.parity_held = 1'b1;
           next.parity_value = parity_byte;
         end
-        if (voted.parity_held && micro_ready) begin
+        if (voted.parity_held && send_ready) begin
           next.parity_held = 1'b0;
           next.count = voted.count + 11'd1;
           if (voted.count == 11'(PARITY_BYTES - 1)) next.step = STEP_PROGRAM_GUARD;
         end
+        next.parity_request = !next.parity_held && next.step == STEP_PROGRAM_PARITY;
       end
 
       // a disturbed parity store sends the sector again through a column change
@@ -837,7 +865,7 @@ module flash_sequencer_lane #(
           if (guard_error && voted.retry != 2'(RESEND_LIMIT)) begin
             next.retry = voted.retry + 2'd1;
             next.column_ok = 1'b0;
-            events.sector_resent = 1'b1;
+            event_now.sector_resent = 1'b1;
           end else begin
             next.retry = '0;
             next.column_ok = 1'b1;
@@ -877,12 +905,12 @@ module flash_sequencer_lane #(
 
       // eight bytes and the check byte built from them
       STEP_MAP_BYTES: begin
-        micro_valid = !voted.count[3] || !voted.last_valid;
-        micro.kind = MICRO_DATA;
-        micro.argument = {4'd0, voted.count[3] ? voted.check : voted.data_byte};
-        if (micro_ready && micro_valid) begin
+        send_valid = !voted.count[3] || !voted.last_valid;
+        send.kind = MICRO_DATA;
+        send.argument = {4'd0, voted.count[3] ? voted.check : voted.data_byte};
+        if (send_ready && send_valid) begin
           next.count = voted.count + 11'd1;
-          next.position = voted.count[2:0];
+          next.position = voted.position + 3'd1;
           next.data_byte = next_byte;
           if (!voted.count[3]) begin
             next.last_valid = 1'b1;
@@ -892,6 +920,7 @@ module flash_sequencer_lane #(
           if (map_from_header && (voted.count == 11'd0 || voted.count == 11'd4)) begin
             next.ram_read = 1'b1;
             next.ram_address = HEADER_BASE | {7'd0, map_slot, voted.count == 11'd0};
+            next.position = voted.count == 11'd0 ? 3'd0 : 3'd4;
             next.step = STEP_SOURCE_WAIT;
             next.resume = STEP_MAP_BYTES;
           end
@@ -926,6 +955,7 @@ module flash_sequencer_lane #(
 
       STEP_LOAD: begin
         next.data_byte = next_byte;
+        next.position = voted.position + 3'd1;
         next.step = voted.resume;
       end
 
@@ -939,16 +969,28 @@ module flash_sequencer_lane #(
         command.timer = POLL_LONG;
         command.clear_count = 1'b1;
         next.program_held = 1'b0;
-        events.page_programmed = 1'b1;
+        event_now.page_programmed = 1'b1;
         next.step = STEP_DESELECT;
       end
 
       default: next.step = STEP_IDLE;
     endcase
 
-    events.program_failure = done_valid && result_code == OP_PROGRAM && result_status == STATUS_FAIL;
-    events.erase_failure = done_valid && result_code == OP_ERASE && result_status == STATUS_FAIL;
-    events.timeout = done_valid && result_status == STATUS_TIMEOUT;
+    event_now.program_failure = done_valid && result_code == OP_PROGRAM && result_status == STATUS_FAIL;
+    event_now.erase_failure = done_valid && result_code == OP_ERASE && result_status == STATUS_FAIL;
+    event_now.timeout = done_valid && result_status == STATUS_TIMEOUT;
+
+    if (!voted.out_valid || micro_ready) begin
+      next.out_valid = voted.spare_valid || push;
+      next.out = voted.spare_valid ? voted.spare : send;
+      next.spare_valid = voted.spare_valid && push;
+      next.spare = send;
+    end else if (push) begin
+      next.spare_valid = 1'b1;
+      next.spare = send;
+    end
+
+    next.events = event_now;
 
     next.die[0] = update_die(dies[0], !voted.job_die, command, tick, take && !target_die, op);
     next.die[1] = update_die(dies[1], voted.job_die, command, tick, take && target_die, op);
