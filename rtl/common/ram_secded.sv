@@ -134,12 +134,36 @@ module ram_secded #(
 
   // corrected word for the scrub write-back
   logic [71:0] scrub_raw;
+  logic [7:0]  scrub_syndrome;
+  logic [15:0] syndrome_high, syndrome_low;
+  logic [71:0] scrub_flip;
+  logic        event_single, event_double;
+
+  // the syndrome is decoded as two one-hot nibbles, so each bit's flip is one two-input AND
+  assign scrub_syndrome = secded_pkg::secded_syndrome(scrub_raw);
+  always_comb begin
+    for (int value = 0; value < 16; value++) begin
+      syndrome_high[value] = (scrub_syndrome[7:4] == 4'(value));
+      syndrome_low[value] = (scrub_syndrome[3:0] == 4'(value));
+    end
+    for (int bit_index = 0; bit_index < 64; bit_index++)
+      scrub_flip[bit_index] = syndrome_high[secded_pkg::COLUMN[bit_index * 8 + 4 +: 4]]
+                            & syndrome_low[secded_pkg::COLUMN[bit_index * 8 +: 4]];
+    for (int row = 0; row < 8; row++)
+      scrub_flip[64 + row] = syndrome_high[4'((9'd1 << row) >> 4)] & syndrome_low[4'((9'd1 << row) & 9'hf)];
+  end
 
   // the scrubbed word is registered before any decode, so no scrub logic hangs on the block RAM output;
-  // a single error is flipped back in place, so the check byte needs no new encode
+  // a single error is flipped back in place, so the check byte needs no new encode, and a word with two
+  // errors gets no flip and is written back as it was read
+  // the two event flags are single flops: an upset in one miscounts one scrub event and touches no data
   always_ff @(posedge clk) begin
     if (scrub_read_q) scrub_raw <= memory_word;
-    if (scrub_check_q) scrub_word <= scrub_raw ^ secded_pkg::secded_flip(secded_pkg::secded_syndrome(scrub_raw));
+    if (scrub_check_q) begin
+      scrub_word <= scrub_raw ^ scrub_flip;
+      event_single <= (scrub_syndrome != 8'h00) && ^scrub_syndrome;
+      event_double <= (scrub_syndrome != 8'h00) && !(^scrub_syndrome);
+    end
   end
 
   logic [2:0][SW-1:0] scrub_state;
@@ -159,8 +183,8 @@ module ram_secded #(
       .state_own       (scrub_state[k]),
       .functional_re   (re[k]),
       .functional_we   (we[k]),
-      .functional_waddr(waddr[k]),
-      .scrub_raw,
+      .event_single,
+      .event_double,
       .scrub_re        (scrub_re[k]),
       .scrub_raddr     (scrub_raddr[k]),
       .scrub_we        (scrub_we[k]),
@@ -183,23 +207,23 @@ module ram_scrub_lane #(
   parameter int READ_LATENCY = 1,
   localparam int TW = $clog2(SCRUB_INTERVAL)
 ) (
-  input  logic           clk,
-  input  logic           rst,
+  input  logic              clk,
+  input  logic              rst,
   input  logic [AW+TW+35:0] state_peer_a,
   input  logic [AW+TW+35:0] state_peer_b,
   output logic [AW+TW+35:0] state_own,
-  input  logic           functional_re,
-  input  logic           functional_we,
-  input  logic [AW-1:0]  functional_waddr,
-  input  logic [71:0]    scrub_raw,
-  output logic           scrub_re,
-  output logic [AW-1:0]  scrub_raddr,
-  output logic           scrub_we,
-  output logic [AW-1:0]  scrub_waddr,
-  output logic [15:0]    corrected,
-  output logic [15:0]    uncorrectable,
-  output logic           single_event,
-  output logic           double_event
+  input  logic              functional_re,
+  input  logic              functional_we,
+  input  logic              event_single,
+  input  logic              event_double,
+  output logic              scrub_re,
+  output logic [AW-1:0]     scrub_raddr,
+  output logic              scrub_we,
+  output logic [AW-1:0]     scrub_waddr,
+  output logic [15:0]       corrected,
+  output logic [15:0]       uncorrectable,
+  output logic              single_event,
+  output logic              double_event
 );
 
   typedef enum logic [1:0] {WAIT, READ, CHECK, WRITE_BACK} phase_t;
@@ -215,30 +239,27 @@ module ram_scrub_lane #(
   } state_t;
 
   state_t voted, next;
-  logic   timer_done;
+  logic   timer_done, write_done;
 
   assign voted = state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
   assign timer_done = (voted.timer == '0);
 
-  // every column of the code has odd weight, so the syndrome parity tells one error from two
-  logic [7:0] syndrome;
-  logic       single_error, double_error;
-
-  assign syndrome = secded_pkg::secded_syndrome(scrub_raw);
-  assign single_error = (syndrome != 8'h00) && ^syndrome;
-  assign double_error = (syndrome != 8'h00) && !(^syndrome);
+  // the write-back takes a cycle in which neither functional port is used, so it never meets a read of
+  // the same word; a functional write anywhere since the scrub read cancels it and the address is tried again,
+  // which needs no address compare
+  assign write_done = (voted.phase == WRITE_BACK) && !functional_we && !functional_re;
 
   always_comb begin
     next = voted;
     next.timer = (voted.phase == WAIT && !timer_done) ? voted.timer - TW'(1) : TW'(SCRUB_INTERVAL - 1);
     scrub_re = 1'b0;
     scrub_we = 1'b0;
-    if (functional_we && functional_waddr == voted.address) next.cancel = 1'b1;
+    if (functional_we) next.cancel = 1'b1;
 
     case (voted.phase)
       WAIT: if (timer_done && !functional_re) begin
         scrub_re = 1'b1;
-        next.cancel = functional_we && functional_waddr == voted.address;
+        next.cancel = functional_we;
         next.phase = READ;
       end
 
@@ -249,21 +270,19 @@ module ram_scrub_lane #(
         else next.early = 1'b1;
       end
 
-      CHECK: begin
-        next.phase = WRITE_BACK;
-        if (SCRUB_COUNTERS && single_error && voted.corrected != 16'hffff) next.corrected = voted.corrected + 16'd1;
-        if (SCRUB_COUNTERS && double_error && voted.uncorrectable != 16'hffff)
-          next.uncorrectable = voted.uncorrectable + 16'd1;
-        if (!single_error) begin
-          next.phase = WAIT;
-          next.address = (voted.address == AW'(DEPTH - 1)) ? '0 : voted.address + AW'(1);
-        end
-      end
+      // the corrected word and the event flags are registered at the end of this cycle
+      CHECK: next.phase = WRITE_BACK;
 
-      WRITE_BACK: if (!functional_we) begin
+      // every scrubbed word is written back, corrected or not, so no lane needs the syndrome
+      WRITE_BACK: if (write_done) begin
         scrub_we = !voted.cancel;
         next.phase = WAIT;
-        next.address = (voted.address == AW'(DEPTH - 1)) ? '0 : voted.address + AW'(1);
+        if (!voted.cancel) begin
+          next.address = (voted.address == AW'(DEPTH - 1)) ? '0 : voted.address + AW'(1);
+          if (SCRUB_COUNTERS && event_single && voted.corrected != 16'hffff) next.corrected = voted.corrected + 16'd1;
+          if (SCRUB_COUNTERS && event_double && voted.uncorrectable != 16'hffff)
+            next.uncorrectable = voted.uncorrectable + 16'd1;
+        end
       end
 
       default: next.phase = WAIT;
@@ -279,8 +298,8 @@ module ram_scrub_lane #(
   assign scrub_raddr = voted.address;
   assign scrub_waddr = voted.address;
   // with the counters outside, a unit counts these pulses in its own counter bank
-  assign single_event = (voted.phase == CHECK) && single_error;
-  assign double_event = (voted.phase == CHECK) && double_error;
+  assign single_event = write_done && !voted.cancel && event_single;
+  assign double_event = write_done && !voted.cancel && event_double;
   assign corrected = voted.corrected;
   assign uncorrectable = voted.uncorrectable;
 
