@@ -53,7 +53,7 @@ module spw_codec
   // receive front end on rx_clk
   logic [2:0]                  rx_rst, rx_token_valid, rx_fifo_rst;
   logic [2:0][TOKEN_BITS-1:0]  rx_token;
-  logic [2:0][3:0]             rise_count, fall_count;
+  logic [2:0][2:0]             rise_count, fall_count;
   logic [2:0]                  core_token_valid;
   logic [2:0][TOKEN_BITS-1:0]  core_token;
 
@@ -102,7 +102,7 @@ module spw_codec
     .event_toggle(disconnect_toggle)
   );
 
-  sync_tmr #(.W(1)) disconnect_sync (.clk, .rst, .d(disconnect_toggle), .q(disconnect_toggle_sync));
+  spw_sync #(.W(1)) disconnect_sync (.clk, .rst, .d(disconnect_toggle), .q(disconnect_toggle_sync));
 
   // transmitter on clk_fast
   logic [2:0]                 tx_fifo_wvalid, tx_fifo_wready, tx_fifo_rvalid, tx_fifo_rready;
@@ -138,7 +138,7 @@ module spw_codec
     .sout
   );
 
-  sync_tmr #(.W(1)) armed_sync (.clk, .rst, .d(fast_armed), .q(fast_armed_sync));
+  spw_sync #(.W(1)) armed_sync (.clk, .rst, .d(fast_armed), .q(fast_armed_sync));
 
   // receive buffer, three copies in distributed RAM of four banks of 16 words; each lane picks the bank and
   // votes, so that no cell outside a lane sits in the read path of two lanes
@@ -190,7 +190,7 @@ module spw_codec
       .buffer_waddr     (buffer_waddr[k]),
       .buffer_wdata     (buffer_wdata[k]),
       .buffer_raddr     (buffer_raddr[k]),
-      .buffer_q,
+      .buffer_q         (buffer_q[k]),
       .rx_valid         (rx_valid[k]),
       .rx_ready         (rx_ready[k]),
       .rx_char          (rx_char[k]),

@@ -3,25 +3,25 @@
 module spw_disconnect #(
   parameter int TIMEOUT_CYCLES = 18
 ) (
-  input  logic           clk_osc,
-  input  logic [2:0]     rst_osc,
-  input  logic [2:0][3:0] rise_count,
-  input  logic [2:0][3:0] fall_count,
-  input  logic [2:0]     hold,
-  output logic [2:0]     event_toggle
+  input  logic            clk_osc,
+  input  logic [2:0]      rst_osc,
+  input  logic [2:0][2:0] rise_count,
+  input  logic [2:0][2:0] fall_count,
+  input  logic [2:0]      hold,
+  output logic [2:0]      event_toggle
 );
 
-  logic [2:0][7:0]  counts, counts_sync;
-  logic [2:0]       hold_sync;
-  logic [2:0][15:0] state;
+  logic [2:0][5:0] counts, counts_sync;
+  logic [2:0]      hold_sync;
+  logic [2:0][7:0] state;
 
   for (genvar k = 0; k < 3; k++) begin : pack
     assign counts[k] = {rise_count[k], fall_count[k]};
   end
 
   // the counters are Gray coded, so each sample is the count before or after the edge in flight
-  sync_tmr #(.W(8)) count_sync (.clk(clk_osc), .rst(rst_osc), .d(counts), .q(counts_sync));
-  sync_tmr #(.W(1), .RESET_VALUE(1'b1)) hold_sync_tmr (.clk(clk_osc), .rst(rst_osc), .d(hold), .q(hold_sync));
+  spw_sync #(.W(6)) count_sync (.clk(clk_osc), .rst(rst_osc), .d(counts), .q(counts_sync));
+  spw_sync #(.W(1), .RESET_VALUE(1'b1)) hold_sync_chain (.clk(clk_osc), .rst(rst_osc), .d(hold), .q(hold_sync));
 
   for (genvar k = 0; k < 3; k++) begin : tmr
     spw_disconnect_lane #(.TIMEOUT_CYCLES(TIMEOUT_CYCLES)) lane (
@@ -42,18 +42,17 @@ endmodule
 module spw_disconnect_lane #(
   parameter int TIMEOUT_CYCLES = 18
 ) (
-  input  logic        clk_osc,
-  input  logic        rst,
-  input  logic [15:0] state_peer_a,
-  input  logic [15:0] state_peer_b,
-  output logic [15:0] state_own,
-  input  logic [7:0]  counts,
-  input  logic        hold,
-  output logic        event_toggle
+  input  logic       clk_osc,
+  input  logic       rst,
+  input  logic [7:0] state_peer_a,
+  input  logic [7:0] state_peer_b,
+  output logic [7:0] state_own,
+  input  logic [5:0] counts,
+  input  logic       hold,
+  output logic       event_toggle
 );
 
   typedef struct packed {
-    logic [7:0] last;
     logic       armed;
     logic       fired;
     logic       toggle;
@@ -64,18 +63,27 @@ module spw_disconnect_lane #(
   logic   activity;
 
   assign voted = state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
-  assign activity = counts != voted.last;
+
+  // the previous sample is reloaded every cycle, so it is kept per lane without a vote
+  logic [5:0] last;
+
+  always_ff @(posedge clk_osc or posedge rst) begin
+    if (rst) last <= '0;
+    else last <= counts;
+  end
+
+  assign activity = counts != last;
+
   // the core votes the three toggles itself, so each copy leaves straight from its flop
   state_t own;
   logic   unused_own;
 
   assign own = state_t'(state_own);
   assign event_toggle = own.toggle;
-  assign unused_own = ^{own.last, own.armed, own.fired, own.timer};
+  assign unused_own = ^{own.armed, own.fired, own.timer};
 
   always_comb begin
     next = voted;
-    next.last = counts;
 
     if (hold) begin
       next.armed = 1'b0;

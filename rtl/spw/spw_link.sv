@@ -29,7 +29,7 @@ module spw_link_lane
   output logic [RX_BUFFER_BITS-1:0] buffer_waddr,
   output logic [8:0]                buffer_wdata,
   output logic [RX_BUFFER_BITS-1:0] buffer_raddr,
-  input  logic [2:0][3:0][8:0]      buffer_q,
+  input  logic [3:0][8:0]           buffer_q,
 
   // core side
   output logic                      rx_valid,
@@ -213,13 +213,9 @@ module spw_link_lane
                         received.kind == RX_EOP ? ssr_pkg::CHAR_EOP : ssr_pkg::CHAR_EEP;
   assign buffer_raddr = voted.read_pointer;
 
-  // each bank is voted before the bank is chosen, which takes fewer cells than choosing in every copy
-  logic [3:0][8:0] bank_char;
-
-  for (genvar bank = 0; bank < 4; bank++) begin : bank_vote
-    assign bank_char[bank] = `SSR_MAJ(buffer_q[0][bank], buffer_q[1][bank], buffer_q[2][bank]);
-  end
-  assign buffer_char = bank_char[voted.read_pointer[5:4]];
+  // each lane delivers from its own copy of the buffer without a vote: a character upset in one copy
+  // reaches one copy of rx_char once, as an upset output flop would, and the consumer's lanes outvote it
+  assign buffer_char = buffer_q[voted.read_pointer[5:4]];
 
   // show-ahead output straight from the buffer, an EEP owed after a port reset goes first
   assign rx_valid = !resetting && (voted.eep_due || voted.rx_count != '0);

@@ -95,7 +95,7 @@ package spw_pkg;
 
   typedef struct packed {
     decode_t    decode;
-    logic [3:0] rise;
+    logic [2:0] rise;
   } rx_state_t;
 
   localparam int RX_STATE_BITS = $bits(rx_state_t);

@@ -31,3 +31,50 @@ module spw_reset_lane (
   end
 
 endmodule
+
+// three independent two-flop chains, copy k fed by source copy k only
+// the chains are not voted: a copy that resolves a cycle later than its peers, or takes an upset, disagrees
+// for a cycle and is outvoted in the state of the lane it feeds
+module spw_sync #(
+  parameter int           W = 1,
+  parameter logic [W-1:0] RESET_VALUE = '0
+) (
+  input  logic              clk,
+  input  logic [2:0]        rst,
+  input  logic [2:0][W-1:0] d,
+  output logic [2:0][W-1:0] q
+);
+
+  for (genvar k = 0; k < 3; k++) begin : tmr
+    spw_sync_lane #(.W(W), .RESET_VALUE(RESET_VALUE)) lane (.clk, .rst(rst[k]), .d(d[k]), .q(q[k]));
+  end
+
+endmodule
+
+(* keep_hierarchy *)
+module spw_sync_lane #(
+  parameter int           W = 1,
+  parameter logic [W-1:0] RESET_VALUE = '0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [W-1:0] d,
+  output logic [W-1:0] q
+);
+
+  logic [W-1:0] first;
+
+  // a hold that resets one domain is also sampled here as a level by another domain
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      first <= RESET_VALUE;
+      q <= RESET_VALUE;
+    end else begin
+      first <= d;
+      q <= first;
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

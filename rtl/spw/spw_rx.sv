@@ -7,12 +7,12 @@ module spw_rx (
   output logic [2:0]                          rst,
   output logic [2:0]                          token_valid,
   output logic [2:0][spw_pkg::TOKEN_BITS-1:0] token,
-  output logic [2:0][3:0]                     rise_count,
-  output logic [2:0][3:0]                     fall_count
+  output logic [2:0][2:0]                     rise_count,
+  output logic [2:0][2:0]                     fall_count
 );
 
   logic [2:0][spw_pkg::RX_STATE_BITS-1:0] state;
-  logic [2:0][3:0]  fall_state;
+  logic [2:0][2:0]  fall_state;
 
   // the receive domain leaves reset as soon as the core releases it: the line is silent then or the first
   // character is lost to a restart anyway, while a release on the peer's first edges would eat its first NULL
@@ -49,16 +49,16 @@ module spw_rx_lane
   input  logic [RX_STATE_BITS-1:0]           state_peer_a,
   input  logic [RX_STATE_BITS-1:0]           state_peer_b,
   output logic [RX_STATE_BITS-1:0]           state_own,
-  input  logic [3:0]            fall_peer_a,
-  input  logic [3:0]            fall_peer_b,
-  output logic [3:0]            fall_own,
+  input  logic [2:0]            fall_peer_a,
+  input  logic [2:0]            fall_peer_b,
+  output logic [2:0]            fall_own,
   output logic                  token_valid,
   output logic [TOKEN_BITS-1:0] token,
-  output logic [3:0]            rise_count
+  output logic [2:0]            rise_count
 );
 
   rx_state_t voted, next;
-  logic [3:0] fall_voted;
+  logic [2:0] fall_voted;
 
   assign voted = rx_state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
   assign fall_voted = `SSR_MAJ(fall_own, fall_peer_a, fall_peer_b);
@@ -92,11 +92,11 @@ module spw_rx_lane
   end
 
   // edge counters for the disconnect detector
-  function automatic logic [3:0] gray_increment(input logic [3:0] gray);
-    logic [3:0] binary;
-    binary[3] = gray[3];
-    for (int i = 2; i >= 0; i--) binary[i] = binary[i + 1] ^ gray[i];
-    binary = binary + 4'd1;
+  function automatic logic [2:0] gray_increment(input logic [2:0] gray);
+    logic [2:0] binary;
+    binary[2] = gray[2];
+    for (int i = 1; i >= 0; i--) binary[i] = binary[i + 1] ^ gray[i];
+    binary = binary + 3'd1;
     return binary ^ (binary >> 1);
   endfunction
 

@@ -21,7 +21,7 @@ module spw_tx #(
   logic [2:0][1:0]  lane_d, lane_s;
 
   spw_reset_sync hold_release (.clk(clk_fast), .hold, .rst(hold_sync));
-  sync_tmr #(.W(1)) rate_sync (.clk(clk_fast), .rst(rst_fast), .d(fast_rate), .q(fast_rate_sync));
+  spw_sync #(.W(1)) rate_sync (.clk(clk_fast), .rst(rst_fast), .d(fast_rate), .q(fast_rate_sync));
 
   for (genvar k = 0; k < 3; k++) begin : tmr
     spw_tx_lane #(.SLOW_DIVIDER(SLOW_DIVIDER)) lane (
