@@ -51,44 +51,32 @@ module spw_codec
   logic [2:0] rx_hold, tx_hold, fast_rate;
 
   // receive front end on rx_clk
-  logic [2:0]                  rx_rst, rx_token_valid, rx_fifo_rst;
-  logic [2:0][TOKEN_BITS-1:0]  rx_token;
+  logic [2:0]                  rx_token_write;
+  logic [2:0][3:0]             rx_token_waddr, rx_token_raddr, rx_write_pointer, rx_write_pointer_sync;
+  logic [2:0][TOKEN_BITS-1:0]  rx_token_wdata, rx_token_q;
   logic [2:0][2:0]             rise_count, fall_count;
-  logic [2:0]                  core_token_valid;
-  logic [2:0][TOKEN_BITS-1:0]  core_token;
 
   spw_rx receiver (
     .rx_clk,
-    .hold       (rx_hold),
+    .hold         (rx_hold),
     .din,
-    .rst        (rx_rst),
-    .token_valid(rx_token_valid),
-    .token      (rx_token),
+    .token_write  (rx_token_write),
+    .token_address(rx_token_waddr),
+    .token        (rx_token_wdata),
+    .write_pointer(rx_write_pointer),
     .rise_count,
     .fall_count
   );
 
-  // both sides of the token FIFO are reset together by the same hold flops
-  assign rx_fifo_rst = rst | rx_hold;
+  // receive token FIFO: each lane writes and reads its own copy, and the write pointer crosses to the core
+  for (genvar k = 0; k < 3; k++) begin : rx_tokens
+    logic [TOKEN_BITS-1:0] cells [16];
 
-  // the core drains a token every cycle and tokens arrive at most every second rx_clk cycle,
-  // so the write side never finds the FIFO full
-  logic [2:0] rx_fifo_wready;
-  logic       unused_rx_fifo_wready;
-  assign unused_rx_fifo_wready = ^rx_fifo_wready;
+    always_ff @(posedge rx_clk) if (rx_token_write[k]) cells[rx_token_waddr[k]] <= rx_token_wdata[k];
+    assign rx_token_q[k] = cells[rx_token_raddr[k]];
+  end
 
-  async_fifo_tmr #(.W(TOKEN_BITS), .DEPTH(16)) rx_fifo (
-    .wclk  (rx_clk),
-    .wrst  (rx_rst),
-    .wvalid(rx_token_valid),
-    .wready(rx_fifo_wready),
-    .wdata (rx_token),
-    .rclk  (clk),
-    .rrst  (rx_fifo_rst),
-    .rvalid(core_token_valid),
-    .rready(3'b111),
-    .rdata (core_token)
-  );
+  spw_sync #(.W(4)) rx_pointer_sync (.clk, .rst, .d(rx_write_pointer), .q(rx_write_pointer_sync));
 
   // disconnect detector on clk_osc
   logic [2:0] disconnect_toggle, disconnect_toggle_sync;
@@ -104,41 +92,35 @@ module spw_codec
 
   spw_sync #(.W(1)) disconnect_sync (.clk, .rst, .d(disconnect_toggle), .q(disconnect_toggle_sync));
 
-  // transmitter on clk_fast
-  logic [2:0]                 tx_fifo_wvalid, tx_fifo_wready, tx_fifo_rvalid, tx_fifo_rready;
-  logic [2:0][TOKEN_BITS-1:0] tx_fifo_wdata, tx_fifo_rdata;
-  logic [2:0]                 tx_link_rst, tx_fifo_wrst, fast_armed, fast_armed_sync;
+  // transmitter on clk_fast, with the transmit token FIFO written by the core lanes
+  logic [2:0]                 tx_token_write, fast_armed, fast_armed_sync;
+  logic [2:0][3:0]            tx_token_waddr, tx_token_raddr, tx_write_pointer, tx_read_pointer;
+  logic [2:0][3:0]            tx_read_pointer_sync;
+  logic [2:0][TOKEN_BITS-1:0] tx_token_wdata, tx_token_q;
 
-  assign tx_fifo_wrst = rst | tx_hold;
+  for (genvar k = 0; k < 3; k++) begin : tx_tokens
+    logic [TOKEN_BITS-1:0] cells [16];
 
-  async_fifo_tmr #(.W(TOKEN_BITS), .DEPTH(16)) tx_fifo (
-    .wclk  (clk),
-    .wrst  (tx_fifo_wrst),
-    .wvalid(tx_fifo_wvalid),
-    .wready(tx_fifo_wready),
-    .wdata (tx_fifo_wdata),
-    .rclk  (clk_fast),
-    .rrst  (tx_link_rst),
-    .rvalid(tx_fifo_rvalid),
-    .rready(tx_fifo_rready),
-    .rdata (tx_fifo_rdata)
-  );
+    always_ff @(posedge clk) if (tx_token_write[k]) cells[tx_token_waddr[k]] <= tx_token_wdata[k];
+    assign tx_token_q[k] = cells[tx_token_raddr[k]];
+  end
 
   spw_tx #(.SLOW_DIVIDER(SLOW_DIVIDER)) transmitter (
     .clk_fast,
     .rst_fast,
-    .hold       (tx_hold),
+    .hold         (tx_hold),
     .fast_rate,
-    .armed      (fast_armed),
-    .link_rst   (tx_link_rst),
-    .token_valid(tx_fifo_rvalid),
-    .token_ready(tx_fifo_rready),
-    .token      (tx_fifo_rdata),
+    .armed        (fast_armed),
+    .write_pointer(tx_write_pointer),
+    .read_pointer (tx_read_pointer),
+    .token_address(tx_token_raddr),
+    .token        (tx_token_q),
     .dout,
     .sout
   );
 
   spw_sync #(.W(1)) armed_sync (.clk, .rst, .d(fast_armed), .q(fast_armed_sync));
+  spw_sync #(.W(4)) tx_pointer_sync (.clk, .rst, .d(tx_read_pointer), .q(tx_read_pointer_sync));
 
   // receive buffer, three copies in distributed RAM of four banks of 16 words; each lane picks the bank and
   // votes, so that no cell outside a lane sits in the read path of two lanes
@@ -179,13 +161,16 @@ module spw_codec
       .state_peer_a     (link_state[(k + 1) % 3]),
       .state_peer_b     (link_state[(k + 2) % 3]),
       .state_own        (link_state[k]),
-      .token_valid      (core_token_valid[k]),
-      .token            (core_token[k]),
+      .rx_write_pointer (rx_write_pointer_sync[k]),
+      .rx_token_address (rx_token_raddr[k]),
+      .rx_token         (rx_token_q[k]),
       .disconnect_toggle(disconnect_toggle_sync[k]),
       .fast_armed       (fast_armed_sync[k]),
-      .tx_fifo_ready    (tx_fifo_wready[k]),
-      .tx_fifo_valid    (tx_fifo_wvalid[k]),
-      .tx_fifo_data     (tx_fifo_wdata[k]),
+      .tx_read_pointer  (tx_read_pointer_sync[k]),
+      .tx_write_pointer (tx_write_pointer[k]),
+      .tx_token_write   (tx_token_write[k]),
+      .tx_token_address (tx_token_waddr[k]),
+      .tx_token         (tx_token_wdata[k]),
       .buffer_we        (buffer_we[k]),
       .buffer_waddr     (buffer_waddr[k]),
       .buffer_wdata     (buffer_wdata[k]),

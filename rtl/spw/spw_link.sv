@@ -14,15 +14,18 @@ module spw_link_lane
   output logic [LINK_BITS-1:0]      state_own,
 
   // receive tokens and line status
-  input  logic                      token_valid,
-  input  logic [TOKEN_BITS-1:0]     token,
+  input  logic [3:0]                rx_write_pointer,
+  output logic [3:0]                rx_token_address,
+  input  logic [TOKEN_BITS-1:0]     rx_token,
   input  logic                      disconnect_toggle,
   input  logic                      fast_armed,
 
   // transmit tokens
-  input  logic                      tx_fifo_ready,
-  output logic                      tx_fifo_valid,
-  output logic [TOKEN_BITS-1:0]     tx_fifo_data,
+  input  logic [3:0]                tx_read_pointer,
+  output logic [3:0]                tx_write_pointer,
+  output logic                      tx_token_write,
+  output logic [3:0]                tx_token_address,
+  output logic [TOKEN_BITS-1:0]     tx_token,
 
   // receive buffer
   output logic                      buffer_we,
@@ -133,16 +136,24 @@ module spw_link_lane
   // FSM paths short, a flip in one of them upsets one lane for one cycle only
   (* keep *) logic token_held;
   (* keep *) logic [7:0] time_held;
+  (* keep *) logic [7:0] time_to_send;
+  logic token_valid;
+
+  // the FIFO is read from this lane's own copy, every cycle while it holds a token
+  assign token_valid = rx_write_pointer != voted.rx_read_pointer;
+  assign rx_token_address = voted.rx_read_pointer;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       token_held <= 1'b0;
       received <= '0;
       time_held <= '0;
+      time_to_send <= '0;
     end else begin
       token_held <= token_valid;
-      received <= rx_token_t'(token);
+      received <= rx_token_t'(rx_token);
       time_held <= received.value;
+      time_to_send <= tc_tx;
     end
   end
 
@@ -222,13 +233,17 @@ module spw_link_lane
   assign rx_char = voted.eep_due ? ssr_pkg::CHAR_EEP : buffer_char;
   assign deliver = rx_valid && rx_ready;
 
-  // transmit tokens, time-codes before FCTs before data
-  logic fct_due, time_code_push, fct_push, data_open, data_push;
+  // transmit tokens, time-codes before FCTs before data, at most one every second cycle
+  // the FIFO holds at most seven tokens, so the word at the write pointer is always free: a time-code is
+  // written there in the cycle after its pulse and the pointer passes over it once it may go
+  logic tx_full, push_open, fct_due, time_code_push, fct_push, data_open, data_push;
 
+  assign tx_full = johnson_step(voted.tx_write_pointer) == tx_read_pointer;
+  assign push_open = !voted.tx_pushed && !tx_full && !voted.tc_write;
   assign fct_due = (link_state == CONNECTING || link_state == RUN) && voted.fct_room;
-  assign time_code_push = !voted.stage_valid && voted.tc_pending && link_state == RUN;
-  assign fct_push = !voted.stage_valid && !time_code_push && fct_due;
-  assign data_open = link_state == RUN && voted.tx_credit != '0 && !voted.stage_valid && !voted.tc_pending &&
+  assign time_code_push = push_open && voted.tc_pending && link_state == RUN;
+  assign fct_push = push_open && !voted.tc_pending && fct_due;
+  assign data_open = link_state == RUN && voted.tx_credit != '0 && push_open && !voted.tc_pending &&
                      !fct_due && !voted.tx_spill;
   assign tx_ready = !resetting && (voted.tx_spill || data_open);
   assign data_push = !resetting && data_open && tx_valid;
@@ -238,9 +253,9 @@ module spw_link_lane
   always_comb begin
     push_token.kind = TX_FCT;
     push_token.value = tx_char[7:0];
-    if (time_code_push) begin
+    if (voted.tc_write) begin
       push_token.kind = TX_TIME_CODE;
-      push_token.value = voted.tc_value;
+      push_token.value = time_to_send;
     end else if (!fct_push) begin
       if (!tx_char[8]) push_token.kind = TX_DATA;
       else if (tx_char[0]) push_token.kind = TX_EEP;
@@ -248,9 +263,9 @@ module spw_link_lane
     end
   end
 
-  // tokens wait one cycle in the stage register on their way into the FIFO
-  assign tx_fifo_valid = voted.stage_valid;
-  assign tx_fifo_data = voted.stage;
+  assign tx_token_write = voted.tc_write || fct_push || data_push;
+  assign tx_token_address = voted.tx_write_pointer;
+  assign tx_token = push_token;
 
   assign tc_rx_valid = voted.tc_rx_valid;
   assign tc_rx = time_held;
@@ -349,13 +364,14 @@ module spw_link_lane
       next.eep_due = voted.out_tail || voted.eep_due;
     end
 
+    // token FIFO pointers, both sides held empty with the domains behind them
+    next.tx_pushed = time_code_push || fct_push || data_push;
+    if (next.tx_pushed) next.tx_write_pointer = johnson_step(voted.tx_write_pointer);
+    if (voted.tx_hold) next.tx_write_pointer = '0;
+    if (token_valid) next.rx_read_pointer = johnson_step(voted.rx_read_pointer);
+    if (link_state == ERROR_RESET) next.rx_read_pointer = '0;
+
     // transmit side, the rest of a packet cut by a link error is taken and dropped
-    if (voted.stage_valid && tx_fifo_ready) next.stage_valid = 1'b0;
-    if (time_code_push || fct_push || data_push) begin
-      next.stage_valid = 1'b1;
-      next.stage = push_token;
-    end
-    if (link_state == ERROR_RESET) next.stage_valid = 1'b0;
     if (data_push) next.tx_packet = !tx_char[8];
     if (voted.tx_spill && tx_ready && tx_valid && tx_char[8]) next.tx_spill = 1'b0;
     if (link_state == RUN && next_state != RUN && next.tx_packet) begin
@@ -372,11 +388,9 @@ module spw_link_lane
     next.credit_empty = next.rx_credit == '0;
 
     // time-codes
+    next.tc_write = tc_tx_valid && link_state == RUN;
     if (time_code_push || link_state != RUN) next.tc_pending = 1'b0;
-    if (tc_tx_valid && link_state == RUN) begin
-      next.tc_pending = 1'b1;
-      next.tc_value = tc_tx;
-    end
+    if (voted.tc_write && link_state == RUN) next.tc_pending = 1'b1;
     next.tc_rx_valid = got_time_code && link_state == RUN && !link_error;
 
     // counters, one cycle after their events; an error takes the link to ErrorReset for 6.4 us, so one
@@ -444,6 +458,7 @@ module spw_link_lane
     end
   end
 
+  assign tx_write_pointer = own.tx_write_pointer;
   assign rx_hold = own.rx_hold;
   assign tx_hold = own.tx_hold;
   assign fast_rate = own.fast_rate;

@@ -39,6 +39,12 @@ package spw_pkg;
 
   localparam int TOKEN_BITS = 11;
 
+  // token FIFO pointers are 4-bit Johnson counters: eight states, one bit changes a step, so they cross
+  // clock domains without conversion and address the 16-word RAM directly
+  function automatic logic [3:0] johnson_step(input logic [3:0] pointer);
+    return {pointer[2:0], !pointer[3]};
+  endfunction
+
   typedef enum logic [2:0] {
     ERROR_RESET = 3'd0,
     ERROR_WAIT = 3'd1,
@@ -95,6 +101,7 @@ package spw_pkg;
 
   typedef struct packed {
     decode_t    decode;
+    logic [3:0] write_pointer;
     logic [2:0] rise;
   } rx_state_t;
 
@@ -110,8 +117,7 @@ package spw_pkg;
     logic       fast;
     logic [3:0] divider;
     logic       primed;
-    logic       staged_valid;
-    tx_token_t  staged;
+    logic [3:0] read_pointer;
   } tx_state_t;
 
   localparam int TX_STATE_BITS = $bits(tx_state_t);
@@ -137,10 +143,11 @@ package spw_pkg;
     logic                      eep_due;
     logic                      tx_packet;
     logic                      tx_spill;
-    logic                      stage_valid;
-    tx_token_t                 stage;
+    logic [3:0]                rx_read_pointer;
+    logic [3:0]                tx_write_pointer;
+    logic                      tx_pushed;
+    logic                      tc_write;
     logic                      tc_pending;
-    logic [7:0]                tc_value;
     logic                      tc_rx_valid;
     logic                      disconnect_toggle;
     logic                      rx_hold;

@@ -4,15 +4,17 @@ module spw_rx (
   input  logic                                rx_clk,
   input  logic [2:0]                          hold,
   input  logic                                din,
-  output logic [2:0]                          rst,
-  output logic [2:0]                          token_valid,
+  output logic [2:0]                          token_write,
+  output logic [2:0][3:0]                     token_address,
   output logic [2:0][spw_pkg::TOKEN_BITS-1:0] token,
+  output logic [2:0][3:0]                     write_pointer,
   output logic [2:0][2:0]                     rise_count,
   output logic [2:0][2:0]                     fall_count
 );
 
   logic [2:0][spw_pkg::RX_STATE_BITS-1:0] state;
   logic [2:0][2:0]  fall_state;
+  logic [2:0]       rst;
 
   // the receive domain leaves reset as soon as the core releases it: the line is silent then or the first
   // character is lost to a restart anyway, while a release on the peer's first edges would eat its first NULL
@@ -29,8 +31,10 @@ module spw_rx (
       .fall_peer_a    (fall_state[(k + 1) % 3]),
       .fall_peer_b    (fall_state[(k + 2) % 3]),
       .fall_own       (fall_state[k]),
-      .token_valid    (token_valid[k]),
+      .token_write    (token_write[k]),
+      .token_address  (token_address[k]),
       .token          (token[k]),
+      .write_pointer  (write_pointer[k]),
       .rise_count     (rise_count[k])
     );
   end
@@ -52,8 +56,10 @@ module spw_rx_lane
   input  logic [2:0]            fall_peer_a,
   input  logic [2:0]            fall_peer_b,
   output logic [2:0]            fall_own,
-  output logic                  token_valid,
+  output logic                  token_write,
+  output logic [3:0]            token_address,
   output logic [TOKEN_BITS-1:0] token,
+  output logic [3:0]            write_pointer,
   output logic [2:0]            rise_count
 );
 
@@ -62,12 +68,13 @@ module spw_rx_lane
 
   assign voted = rx_state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
   assign fall_voted = `SSR_MAJ(fall_own, fall_peer_a, fall_peer_b);
-  // the detector votes the three copies itself, so each copy leaves straight from its flops
+  // the detector and the core read each copy straight from its flops
   rx_state_t own;
   logic      unused_own;
 
   assign own = rx_state_t'(state_own);
   assign rise_count = own.rise;
+  assign write_pointer = own.write_pointer;
   assign unused_own = ^own.decode;
 
   // capture on both edges
@@ -192,18 +199,19 @@ module spw_rx_lane
         end
       endcase
     end
+
+    if (token_valid_next) next.write_pointer = johnson_step(voted.write_pointer);
   end
 
+  // a finished token goes straight into this lane's copy of the token FIFO; the core reads every cycle and a
+  // token arrives at most every second cycle, so the FIFO never fills and the write side needs no full flag
+  assign token_write = token_valid_next;
+  assign token_address = voted.write_pointer;
+  assign token = token_next;
+
   always_ff @(posedge rx_clk or posedge rst) begin
-    if (rst) begin
-      state_own <= '0;
-      token_valid <= 1'b0;
-      token <= '0;
-    end else begin
-      state_own <= next;
-      token_valid <= token_valid_next;
-      token <= token_next;
-    end
+    if (rst) state_own <= '0;
+    else state_own <= next;
   end
 
 endmodule

@@ -8,20 +8,23 @@ module spw_tx #(
   input  logic [2:0]                          hold,
   input  logic [2:0]                          fast_rate,
   output logic [2:0]                          armed,
-  output logic [2:0]                          link_rst,
-  input  logic [2:0]                          token_valid,
-  output logic [2:0]                          token_ready,
+  input  logic [2:0][3:0]                     write_pointer,
+  output logic [2:0][3:0]                     read_pointer,
+  output logic [2:0][3:0]                     token_address,
   input  logic [2:0][spw_pkg::TOKEN_BITS-1:0] token,
   output logic [1:0]                          dout,
   output logic [1:0]                          sout
 );
 
   logic [2:0]       hold_sync, fast_rate_sync;
+  logic [2:0][3:0]  write_pointer_sync;
+  logic [2:0]       link_rst;
   logic [2:0][spw_pkg::TX_STATE_BITS-1:0] state;
   logic [2:0][1:0]  lane_d, lane_s;
 
   spw_reset_sync hold_release (.clk(clk_fast), .hold, .rst(hold_sync));
   spw_sync #(.W(1)) rate_sync (.clk(clk_fast), .rst(rst_fast), .d(fast_rate), .q(fast_rate_sync));
+  spw_sync #(.W(4)) pointer_sync (.clk(clk_fast), .rst(link_rst), .d(write_pointer), .q(write_pointer_sync));
 
   for (genvar k = 0; k < 3; k++) begin : tmr
     spw_tx_lane #(.SLOW_DIVIDER(SLOW_DIVIDER)) lane (
@@ -36,8 +39,9 @@ module spw_tx #(
       .state_peer_b(state[(k + 2) % 3]),
       .state_own   (state[k]),
       .link_rst    (link_rst[k]),
-      .token_valid (token_valid[k]),
-      .token_ready (token_ready[k]),
+      .write_pointer(write_pointer_sync[k]),
+      .read_pointer(read_pointer[k]),
+      .token_address(token_address[k]),
       .token       (token[k]),
       .d           (lane_d[k]),
       .s           (lane_s[k])
@@ -67,8 +71,9 @@ module spw_tx_lane
   input  logic [TX_STATE_BITS-1:0]           state_peer_b,
   output logic [TX_STATE_BITS-1:0]           state_own,
   output logic                  link_rst,
-  input  logic                  token_valid,
-  output logic                  token_ready,
+  input  logic [3:0]            write_pointer,
+  output logic [3:0]            read_pointer,
+  output logic [3:0]            token_address,
   input  logic [TOKEN_BITS-1:0] token,
   output logic [1:0]            d,
   output logic [1:0]            s
@@ -89,6 +94,16 @@ module spw_tx_lane
 
   assign link_rst = rst_fast | hold | !armed_own;
 
+  // the token at the head of the FIFO is read from this lane's own copy and used while the pointer still
+  // covers it, so it needs no register of its own
+  tx_state_t own;
+  logic      unused_own;
+
+  assign own = tx_state_t'(state_own);
+  assign read_pointer = own.read_pointer;
+  assign token_address = voted.read_pointer;
+  assign unused_own = ^{own.d, own.s, own.shift, own.count, own.parity, own.fast, own.divider, own.primed};
+
   // character in line order, bit 0 first
   // the first character after reset is a NULL even if a token waits, so the peer aligns before any FCT
   logic        use_staged;
@@ -97,8 +112,8 @@ module spw_tx_lane
   logic        built_parity;
   tx_token_t   head;
 
-  assign head = voted.staged;
-  assign use_staged = voted.staged_valid && voted.primed;
+  assign head = tx_token_t'(token);
+  assign use_staged = write_pointer != voted.read_pointer && voted.primed;
 
   always_comb begin
     built = '0;
@@ -153,11 +168,6 @@ module spw_tx_lane
   assign d1 = current[1];
   assign s1 = s0 ^ !(current[1] ^ current[0]);
 
-  logic fill;
-
-  assign fill = token_valid && !voted.staged_valid;
-  assign token_ready = !voted.staged_valid;
-
   always_comb begin
     next = voted;
     if (load) begin
@@ -184,8 +194,7 @@ module spw_tx_lane
       next.divider = voted.divider - 4'd1;
     end
 
-    next.staged_valid = fill || (voted.staged_valid && !(load && use_staged));
-    if (fill) next.staged = tx_token_t'(token);
+    if (load && use_staged) next.read_pointer = johnson_step(voted.read_pointer);
   end
 
   always_ff @(posedge clk_fast or posedge link_rst) begin
