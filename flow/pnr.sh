@@ -40,15 +40,20 @@ case $mode in
   full)
     out=${out:-build/flow/pnr/seed$seed}
     mkdir -p "$out"
-    if stage_current "$out/pnr.stamp" "full $seed" flow/pnr.sh flow/rx_skew.py "$json" constraints/ssr.lpf; then
+    if stage_current "$out/pnr.stamp" "full $seed" flow/pnr.sh flow/rx_skew.py flow/floorplan.py \
+       tools/floorplan_check.py "$json" constraints/ssr.lpf; then
       echo "pnr: $out is current"
       exit 0
     fi
     rm -f "$out/report.json" "$out/routed.json" "$out/ssr_top.config" "$out/ssr_top.bit" "$out/rx_skew.tsv"
 
-    RX_SKEW_OUT="$out/rx_skew.tsv" nextpnr-ecp5 $device --json "$json" --lpf constraints/ssr.lpf \
-      --placer static --seed "$seed" --report "$out/report.json" --detailed-timing-report \
-      --post-route flow/rx_skew.py --write "$out/routed.json" --textcfg "$out/ssr_top.config" -q -l "$out/pnr.log"
+    # the three copies of each unit go to three separated regions before placement
+    FLOORPLAN_OUT="$out/regions.txt" RX_SKEW_OUT="$out/rx_skew.tsv" nextpnr-ecp5 $device --json "$json" \
+      --lpf constraints/ssr.lpf --pre-place flow/floorplan.py --placer static --seed "$seed" \
+      --report "$out/report.json" --detailed-timing-report --post-route flow/rx_skew.py \
+      --write "$out/routed.json" --textcfg "$out/ssr_top.config" -q -l "$out/pnr.log"
+    python3 tools/floorplan_check.py --placed "$out/routed.json" --regions "$out/regions.txt" \
+      --out "$out/floorplan.txt"
     ecppack --compress "$out/ssr_top.config" --bit "$out/ssr_top.bit"
     stage_done "$out/pnr.stamp"
     echo "pnr: $out"

@@ -1,0 +1,194 @@
+# nextpnr-ecp5 --pre-place script: puts the three copies of every unit's triplicated logic in three regions
+# separated by GAP tiles, with the units laid out as the floorplan of the architecture (codecs at the left and
+# right edges beside their pins, ingests between them and the centre, flash channels at the top and bottom, the
+# rest in the centre). Logic outside the copies (RAM wrappers, datapaths, voters at unit outputs) is left free.
+# FLOORPLAN_OUT names the table of regions to write (and, with .cells added, each constrained cell and its region),
+# FLOORPLAN_FILL the planned fill of a copy region.
+import math
+import os
+import re
+
+GAP = 2
+FILL = float(os.environ.get("FLOORPLAN_FILL", "0.7"))
+X0, X1, Y0, Y1 = 2, 124, 2, 93
+SLOTS_PER_TILE = 8
+
+unit_patterns = [
+    (r"core\.codec\[(\d)\]\.port_codec\.", "codec"),
+    (r"core\.ingest_port\[(\d)\]\.port_ingest\.", "ingest"),
+    (r"core\.flash\[(\d)\]\.channel_unit\.", "flash"),
+    (r"core\.playback\[(\d)\]\.decoder\.", "decoder"),
+    (r"core\.playback\[(\d)\]\.transmitter\.", "transmitter"),
+    (r"core\.record_manager\.()", "manager"),
+    (r"core\.router\.()", "record_router"),
+    (r"core\.read_router\.()", "playback_router"),
+    (r"core\.commands\.()", "commands"),
+]
+unit_regex = re.compile("^(?:" + "|".join("(?P<u%d>%s)" % (i, p) for i, (p, _) in enumerate(unit_patterns)) + ")")
+copy_regex = re.compile(r"(?:^|\.)(?:tmr|read_control|store|reset_bridge)\[([012])\]\.")
+
+
+def unit_of(name):
+    match = unit_regex.match(name)
+    if not match:
+        return None, name
+    for i, (_, kind) in enumerate(unit_patterns):
+        if match.group("u%d" % i) is not None:
+            index = [g for g in match.groups() if g is not None and g.isdigit()]
+            label = kind + (index[0] if kind in ("codec", "ingest", "flash", "decoder", "transmitter") else "")
+            return label, name[match.end():]
+    return None, name
+
+
+def cost(cell):
+    # a RAM cell takes a LUT pair and its write port; other cells take one LUT or flop slot
+    return 2 if cell.type == "TRELLIS_RAMW" or cell.type == "DPR16X4" else 1
+
+
+# demand of each copy, in LUT slots (flops ride with their LUTs)
+copies = {}
+members = {}
+out_of_context = True
+for name, cell in ctx.cells:
+    unit, rest = unit_of(name)
+    if unit is None:
+        unit, rest = "unit", name
+    else:
+        out_of_context = False
+    match = copy_regex.search(rest)
+    if not match or cell.type == "TRELLIS_FF":
+        continue
+    key = (unit, int(match.group(1)))
+    copies[key] = copies.get(key, 0) + cost(cell)
+    members.setdefault(key, []).append(name)
+# flops go with the copy too, but take no LUT slot
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    unit, rest = unit_of(name)
+    if unit is None:
+        unit, rest = "unit", name
+    match = copy_regex.search(rest)
+    if match:
+        members.setdefault((unit, int(match.group(1))), []).append(name)
+
+# cells that packing made and named anew (carry feed-ins) join the copy of every cell they connect to
+copy_of = {}
+for key, names in members.items():
+    for name in names:
+        copy_of[name] = key
+for name, cell in ctx.cells:
+    if name in copy_of:
+        continue
+    keys = set()
+    for _, port in cell.ports:
+        net = port.net
+        if net is None:
+            continue
+        if net.driver.cell is not None:
+            keys.add(copy_of.get(net.driver.cell.name))
+        for user in net.users:
+            keys.add(copy_of.get(user.cell.name))
+    keys.discard(None)
+    if len(keys) == 1 and name.startswith("$nextpnr"):
+        key = keys.pop()
+        members[key].append(name)
+        if cell.type != "TRELLIS_FF":
+            copies[key] = copies.get(key, 0) + cost(cell)
+
+units = sorted(set(u for u, _ in copies))
+demand = {u: sum(copies.get((u, k), 0) for k in range(3)) for u in units}
+
+
+def need_tiles(units_in):
+    return sum(demand.get(u, 0) for u in units_in) / (SLOTS_PER_TILE * FILL)
+
+
+# bands of the floorplan, each a rectangle and an ordered list of units along its long axis
+def plan():
+    if out_of_context:
+        side = math.ceil(math.sqrt(need_tiles(units) * 1.3)) + 2 * GAP
+        cx, cy = (X0 + X1) // 2, (Y0 + Y1) // 2
+        return [((cx - side // 2, cy - side // 2, cx + side // 2, cy + side // 2), units, "x")]
+    height = Y1 - Y0 + 1
+    left_outer = ["codec6", "codec0", "codec1", "codec2"]
+    left_inner = ["ingest0", "ingest1", "ingest2"]
+    right_outer = ["codec7", "codec3", "codec4", "codec5"]
+    right_inner = ["ingest3", "ingest4", "ingest5"]
+    top = ["flash0", "flash1", "flash2", "flash3", "flash4"]
+    bottom = ["flash5", "transmitter0", "decoder0", "decoder1", "transmitter1"]
+    centre = ["record_router", "manager", "commands", "playback_router"]
+    widths = {}
+    for name, group in (("lo", left_outer), ("li", left_inner), ("ro", right_outer), ("ri", right_inner)):
+        widths[name] = max(4, math.ceil(need_tiles(group) / height) + GAP)
+    lo = (X0, Y0, X0 + widths["lo"] - 1, Y1)
+    li = (lo[2] + 1, Y0, lo[2] + widths["li"], Y1)
+    ro = (X1 - widths["ro"] + 1, Y0, X1, Y1)
+    ri = (ro[0] - widths["ri"], Y0, ro[0] - 1, Y1)
+    middle = ri[0] - li[2] - 1
+    top_height = max(4, math.ceil(need_tiles(top) / middle) + GAP)
+    bottom_height = max(4, math.ceil(need_tiles(bottom) / middle) + GAP)
+    tp = (li[2] + 1, Y0, ri[0] - 1, Y0 + top_height - 1)
+    bt = (li[2] + 1, Y1 - bottom_height + 1, ri[0] - 1, Y1)
+    ce = (li[2] + 1, tp[3] + 1, ri[0] - 1, bt[1] - 1)
+    return [(lo, left_outer, "y"), (li, left_inner, "y"), (ro, right_outer, "y"), (ri, right_inner, "y"),
+            (tp, top, "x"), (bt, bottom, "x"), (ce, centre, "x")]
+
+
+def split(box, weights, axis, gap):
+    x0, y0, x1, y1 = box
+    start, end = (x0, x1) if axis == "x" else (y0, y1)
+    span = end - start + 1 - gap * (len(weights) - 1)
+    total = sum(weights) or 1
+    parts = []
+    position = start
+    for i, weight in enumerate(weights):
+        length = max(1, round(span * weight / total)) if i < len(weights) - 1 else end - position + 1
+        if axis == "x":
+            parts.append((position, y0, position + length - 1, y1))
+        else:
+            parts.append((x0, position, x1, position + length - 1))
+        position += length + gap
+    return parts
+
+
+table = []
+problems = []
+for band, group, axis in plan():
+    present = [u for u in group if u in demand]
+    missing = [u for u in group if u not in demand]
+    if missing and not out_of_context:
+        problems.append("floorplan: units without triplicated cells: " + " ".join(missing))
+    if not present:
+        continue
+    for unit, box in zip(present, split(band, [demand[u] for u in present], axis, 0)):
+        x0, y0, x1, y1 = box
+        copy_axis = "x" if (x1 - x0) >= (y1 - y0) else "y"
+        for k, region in enumerate(split(box, [1, 1, 1], copy_axis, GAP)):
+            rx0, ry0, rx1, ry1 = region
+            tiles = (rx1 - rx0 + 1) * (ry1 - ry0 + 1)
+            need = copies.get((unit, k), 0)
+            name = "%s_copy%d" % (unit, k)
+            ctx.createRectangularRegion(name, rx0, ry0, rx1, ry1)
+            for cell in members.get((unit, k), []):
+                ctx.constrainCellToRegion(cell, name)
+            fill = need / (tiles * SLOTS_PER_TILE)
+            table.append((unit, k, rx0, ry0, rx1, ry1, need, tiles * SLOTS_PER_TILE, fill))
+            if fill > 0.95:
+                problems.append("floorplan: %s needs %d slots in a region of %d" % (name, need, tiles * SLOTS_PER_TILE))
+
+path = os.environ.get("FLOORPLAN_OUT")
+if path:
+    with open(path, "w") as out:
+        out.write("unit copy x0 y0 x1 y1 slots_used slots_region fill\n")
+        for row in table:
+            out.write("%s %d %d %d %d %d %d %d %.2f\n" % row)
+    with open(path + ".cells", "w") as out:
+        for (unit, k), names in sorted(members.items()):
+            for cell in names:
+                out.write("%s %s_copy%d\n" % (cell, unit, k))
+for line in problems:
+    print(line)
+if problems:
+    raise SystemExit("floorplan: regions do not hold their copies")
+print("floorplan: %d regions for %d units" % (len(table), len(units)))
