@@ -259,6 +259,10 @@ module ingest_lane #(
   logic [2:0] prefix_lane, offset_lane;
   logic [6:0] prefix_word;
 
+  logic [9:0] segment_length;
+
+  // the prefix and the data bytes of the open segment lie between the prefix offset and the write offset
+  assign segment_length = voted.offset[9:0] - voted.prefix_offset - 10'd2;
   assign prefix_lane = voted.prefix_offset[2:0];
   assign prefix_word = voted.prefix_offset[9:3];
   assign offset_lane = voted.offset[2:0];
@@ -277,7 +281,7 @@ module ingest_lane #(
   assign release_slot = out_take && voted.out_last;
 
   // write side
-  logic tick, idle_expired, close_request, fresh_segment, after_segment_close;
+  logic tick, idle_expired, close_request, fresh_segment, after_segment_close, countdown;
   logic push, data_push, accepted, opening, closing, publish, refused, bus_counter_read, sequence_read;
   phase_t close_phase;
   source_t source_next;
@@ -288,6 +292,7 @@ module ingest_lane #(
 
   assign tick = (voted.prescale == 7'd0);
   assign idle_expired = (voted.timeout != 24'd0) && (voted.idle_left == 24'd0);
+  assign countdown = tick && (voted.idle_left != 24'd0);
   assign close_request = voted.flush_pending || voted.timed_out;
   assign fresh_segment = voted.segment_open && voted.segment_empty;
   assign after_segment_close = voted.early || (voted.offset > 11'(LAST_SEGMENT_START));
@@ -337,7 +342,6 @@ module ingest_lane #(
               source_next.place = 1'b1;
               source_next.lane = offset_lane;
               source_next.pair = {8'h00, in_char[7:0]};
-              next.segment_length = voted.segment_length + 10'd1;
               if (voted.offset == 11'd1023) begin
                 next.marker = ssr_pkg::MARK_NONE;
                 next.phase = CLOSE_SEGMENT;
@@ -353,7 +357,6 @@ module ingest_lane #(
           push = 1'b1;
           next.prefix_offset = voted.offset[9:0];
           next.segment_open = 1'b1;
-          next.segment_length = 10'd0;
           next.segment_empty = 1'b1;
           next.prefix_held = 1'b0;
           next.second_held = 1'b0;
@@ -379,7 +382,7 @@ module ingest_lane #(
         next.segment_open = 1'b0;
         source_next.place = 1'b1;
         source_next.lane = prefix_lane;
-        source_next.pair = {end_byte(voted.segment_length[9:8], voted.marker), voted.segment_length[7:0]};
+        source_next.pair = {end_byte(segment_length[9:8], voted.marker), segment_length[7:0]};
         if (voted.prefix_held) begin
           write = 1'b1;
           write_address = {voted.write_slot, prefix_word};
@@ -393,7 +396,7 @@ module ingest_lane #(
       CLOSE_SECOND: begin
         source_next.place = 1'b1;
         source_next.lane = 3'd0;
-        source_next.pair = {8'h00, end_byte(voted.segment_length[9:8], voted.marker)};
+        source_next.pair = {8'h00, end_byte(segment_length[9:8], voted.marker)};
         if (voted.second_held) begin
           write = 1'b1;
           write_address = {voted.write_slot, prefix_word + 7'd1};
@@ -438,8 +441,10 @@ module ingest_lane #(
         write = 1'b1;
         base = BASE_ASSEMBLY;
         clear = 1'b1;
-        hold_first = opening || (voted.segment_open && voted.offset[9:3] == prefix_word);
-        hold_second = voted.segment_open && prefix_lane == 3'd7 && voted.offset[9:3] == prefix_word + 7'd1;
+        // the first full word of an open segment holds its prefix, and the next one its second byte when the
+        // prefix starts in lane 7
+        hold_first = opening || (voted.segment_open && !voted.prefix_held);
+        hold_second = voted.segment_open && voted.prefix_held && !voted.second_held && prefix_lane == 3'd7;
         if (hold_first) next.prefix_held = 1'b1;
         if (hold_second) next.second_held = 1'b1;
       end else if (data_push) apply = 1'b1;
@@ -447,15 +452,16 @@ module ingest_lane #(
 
     // refused characters, not sequencing bubbles
     refused = voted.phase == RUN && in_valid && !accepted && !opening && !closing;
-    if (data_push) next.bytes_low = voted.bytes_low + 7'd1;
-    if (refused) next.withheld_low = voted.withheld_low + 7'd1;
+    next.bytes_low = voted.bytes_low + (LOW_BITS + 2)'(data_push);
+    next.withheld_low = voted.withheld_low + (LOW_BITS + 2)'(refused);
 
     next.flush_pending = next.flush_pending || flush;
 
     // idle timer, counting down whole microseconds from the last accepted character
     next.prescale = tick ? 7'(CYCLES_PER_US - 1) : voted.prescale - 7'd1;
-    if (!voted.sector_open || accepted) next.idle_left = voted.timeout;
-    else if (tick && voted.idle_left != 24'd0) next.idle_left = voted.idle_left - 24'd1;
+    next.restart = 1'b0;
+    if (!voted.sector_open || accepted || voted.restart) next.idle_left = voted.timeout;
+    else next.idle_left = voted.idle_left - 24'(countdown);
     next.timed_out = idle_expired && voted.sector_open && !accepted;
 
     // read side
@@ -487,7 +493,7 @@ module ingest_lane #(
       if (rb_addr == REG_CONTROL) next.enable = rb_wdata[0];
       if (rb_addr == REG_TIMEOUT) begin
         next.timeout = rb_wdata[23:0];
-        next.idle_left = rb_wdata[23:0];
+        next.restart = 1'b1;
       end
     end
 
@@ -569,20 +575,25 @@ module ingest_lane #(
   assign read_request = own.bank_request;
   assign read_index = own.bank_index;
 
-  always_comb begin
-    rb_rdata = 32'd0;
-    if (voted.bus_read) begin
-      case (voted.bus_address)
-        4'(REG_CONTROL): rb_rdata = {31'd0, voted.enable};
-        4'(REG_TIMEOUT): rb_rdata = {8'd0, voted.timeout};
-        4'(REG_STATUS): rb_rdata = {22'd0, voted.phase, voted.reading, voted.segment_open, voted.sector_open,
-                                    voted.filled};
-        4'(REG_BYTES): rb_rdata = split_count(read_value[31-LOW_BITS:0], voted.bytes_low);
-        4'(REG_WITHHELD): rb_rdata = split_count(read_value[31-LOW_BITS:0], voted.withheld_low);
-        default: rb_rdata = read_value;
-      endcase
-    end
-  end
+  // register read data as an and-or of few sources: counters from the bank, the two fast counters shifted
+  // above their low bits, and the lane's own registers
+  logic read_plain, read_bytes, read_withheld, read_timeout, read_status, read_control;
+  logic [31:0] split_value;
+
+  assign read_plain = voted.bus_read && voted.bus_address >= 4'(REG_SECTORS) &&
+                      voted.bus_address != 4'(REG_BYTES) && voted.bus_address != 4'(REG_WITHHELD);
+  assign read_bytes = voted.bus_read && voted.bus_address == 4'(REG_BYTES);
+  assign read_withheld = voted.bus_read && voted.bus_address == 4'(REG_WITHHELD);
+  assign read_timeout = voted.bus_read && voted.bus_address == 4'(REG_TIMEOUT);
+  assign read_status = voted.bus_read && voted.bus_address == 4'(REG_STATUS);
+  assign read_control = voted.bus_read && voted.bus_address == 4'(REG_CONTROL);
+  assign split_value = split_count(read_value[31-LOW_BITS:0], read_bytes ? voted.bytes_low : voted.withheld_low);
+
+  assign rb_rdata = ({32{read_plain}} & read_value) | ({32{read_bytes || read_withheld}} & split_value) |
+                    ({32{read_timeout}} & {8'd0, voted.timeout}) |
+                    ({32{read_status}} & {22'd0, voted.phase, voted.reading, voted.segment_open, voted.sector_open,
+                                          voted.filled}) |
+                    {31'd0, read_control && voted.enable};
 
   logic unused;
   assign unused = ^{rb_wdata[31:24]};

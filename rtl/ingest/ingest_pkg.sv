@@ -73,13 +73,13 @@ package ingest_pkg;
     logic        flush_pending;
     logic        timed_out;
     logic [1:0]  marker;
-    logic [9:0]  segment_length;
     logic [9:0]  prefix_offset;
     logic [10:0] offset;
     logic [3:0]  write_slot;
     logic        prefix_held;
     logic        second_held;
     logic [1:0]  sequence_low;
+    logic        restart;
     logic [6:0]  prescale;
     logic [23:0] idle_left;
 
