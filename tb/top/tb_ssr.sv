@@ -148,7 +148,9 @@ module tb_ssr;
     debug_die_any = $value$plusargs("debug_die=%d", d);
   end
 
+  // a netlist keeps no lane signals, so the gate-level run has no probes inside the design
   for (genvar p = 0; p < 8; p++) begin : link_trace
+`ifndef GATE_LEVEL
     always @(dut.core.codec[p].port_codec.tmr[0].lane.link_state) begin
       if (debug_port == p) $display("%0t dut port %0d link state %0d", $realtime, p,
                                    dut.core.codec[p].port_codec.tmr[0].lane.link_state);
@@ -161,6 +163,7 @@ module tb_ssr;
                                    dut.core.codec[p].port_codec.tmr[0].lane.sequence_error,
                                    dut.core.codec[p].port_codec.tmr[0].lane.credit_error);
     end
+`endif
     initial begin
       int nulls = 1;
       #1;
@@ -249,6 +252,7 @@ module tb_ssr;
 
   initial debug_ops = $test$plusargs("debug_ops");
 
+`ifndef GATE_LEVEL
   for (genvar c = 0; c < 6; c++) begin : op_trace
     always @(posedge dut.clk_core) begin
       if (debug_ops && dut.core.op_valid[c][0] && dut.core.op_ready[c][0])
@@ -278,6 +282,7 @@ module tb_ssr;
       $display("%0t sector done, fill channel %0d slot %0d", $realtime, dut.core.fill_channel[0], dut.core.fill_slot[0]);
     if (debug_ops && dut.core.manager_flush[0]) $display("%0t ingest flush", $realtime);
   end
+`endif
 
   // bus values seen at a read strobe of channel 0, for +debug_die
   always @(negedge re_n_pin[0]) begin
@@ -849,6 +854,25 @@ module tb_ssr;
     check_playback("playback after a core reset in mid-playback", 6, sectors);
   endtask
 
+  // links, one command, a few packets recorded and their page played back, short enough for a netlist
+  task automatic smoke_test();
+    int status, sectors;
+    int unsigned value;
+    reg_read(6, 16'h0000, value, status);
+    check(status == 0 && value == 32'h5353_5201, $sformatf("port 6 reads IDENTITY %08h (status %0d)", value, status));
+    reg_write(6, 16'h0100, 1, status);
+    check(status == 0, "record enabled");
+    for (int p = 0; p < 6; p++) send_random(p, 4, 1, 200);
+    wait_sent(2_000_000.0);
+    reg_write(6, 16'h0101, 1, status);
+    check(status == 0, "flush command accepted");
+    wait_recorded_check(10_000_000.0);
+    check_recording("smoke", sectors);
+    reg_write(6, 16'h0104, 1, status);
+    check(status == 0, "playback stream 0 started from the beginning");
+    check_playback("smoke playback", 6, sectors);
+  endtask
+
   // six long packets recorded together interleave by sector, and playback returns each as parts that the
   // user rejoins; a short packet goes first on every port because the first part after a start is discarded
   task automatic interleaved_test();
@@ -911,8 +935,10 @@ module tb_ssr;
     osc_running = 1;
     wait (dut.rst_core == 3'b000);
     @(posedge dut.clk_core);
+`ifndef GATE_LEVEL
     check(dut.core.running[6] == 3'b000 && dut.core.rx_valid[6] == 3'b000,
           "platform port neither running nor offering a character in the first cycle after the core reset");
+`endif
     wait_links(400_000.0, ok);
     check(ok, "all links recover after the core reset");
     for (int p = 0; p < 8; p++) peer_expect[p] = 0;
@@ -941,6 +967,7 @@ module tb_ssr;
         "reset": reset_record_test();
         "scrub": scrub_test();
         "interleaved": interleaved_test();
+        "smoke": smoke_test();
         default: begin
           commands_test();
           record_test(sectors);
