@@ -25,10 +25,12 @@ module playback_router (
   output logic [2:0][2:0]      map_channel
 );
 
-  localparam int STATE_BITS = 4 * 7;
+  localparam int STATE_BITS = 4 * 4 + 3 * 2 + 2;
 
   logic [2:0][STATE_BITS-1:0] state;
-  logic [2:0][3:0][2:0]       source;
+  logic [2:0][5:0]            pick;
+  logic [2:0][2:0]            load;
+  logic [2:0][2:0]            out_valid, out_last;
 
   for (genvar k = 0; k < 3; k++) begin : tmr
     playback_router_lane lane (
@@ -40,31 +42,44 @@ module playback_router (
       .rd_valid    ({rd_valid[5][k], rd_valid[4][k], rd_valid[3][k], rd_valid[2][k], rd_valid[1][k], rd_valid[0][k]}),
       .rd_last     ({rd_last[5][k], rd_last[4][k], rd_last[3][k], rd_last[2][k], rd_last[1][k], rd_last[0][k]}),
       .rd_tag      ({rd_tag[5][k], rd_tag[4][k], rd_tag[3][k], rd_tag[2][k], rd_tag[1][k], rd_tag[0][k]}),
-      .dest_ready  ({1'b1, map_ready[k], dec_ready[1][k], dec_ready[0][k]}),
+      .dest_ready  ({map_ready[k], dec_ready[1][k], dec_ready[0][k]}),
       .rd_ready    ({rd_ready[5][k], rd_ready[4][k], rd_ready[3][k], rd_ready[2][k], rd_ready[1][k], rd_ready[0][k]}),
-      .dest_valid  ({map_valid[k], dec_valid[1][k], dec_valid[0][k]}),
-      .dest_last   ({map_last[k], dec_last[1][k], dec_last[0][k]}),
-      .source      (source[k])
+      .dest_valid  (out_valid[k]),
+      .dest_last   (out_last[k]),
+      .map_channel (map_channel[k]),
+      .pick        (pick[k]),
+      .load        (load[k])
     );
-    assign map_channel[k] = source[k][2];
+    assign {map_valid[k], dec_valid[1][k], dec_valid[0][k]} = out_valid[k];
+    assign {map_last[k], dec_last[1][k], dec_last[0][k]} = out_last[k];
   end
 
-  // word multiplexers, selects voted next to them
-  for (genvar d = 0; d < 3; d++) begin : mux
-    logic [2:0]  select;
-    logic [71:0] word;
+  // one word multiplexer for all destinations, each with its own output register; a word is protected by its
+  // check bits, so neither the multiplexer nor the registers are triplicated, and their selects are voted here
+  logic [5:0]  pick_voted;
+  logic [2:0]  load_voted;
+  logic [71:0] word;
 
-    assign select = `SSR_MAJ(source[0][d], source[1][d], source[2][d]);
-    always_comb begin
-      word = rd_word[0];
-      for (int c = 1; c < 6; c++) if (select == 3'(c)) word = rd_word[c];
-    end
+  playback_router_vote vote (.pick, .load, .pick_voted, .load_voted);
 
-    if (d < 2) begin : decoder
-      assign dec_word[d] = word;
-    end else begin : manager
-      assign map_word = word;
-    end
+  logic [2:0][71:0] pair;
+
+  for (genvar i = 0; i < 3; i++) begin : select
+    playback_router_pair pair_select (
+      .a     (rd_word[2 * i]),
+      .b     (rd_word[2 * i + 1]),
+      .pick_a(pick_voted[2 * i]),
+      .pick_b(pick_voted[2 * i + 1]),
+      .y     (pair[i])
+    );
+  end
+
+  assign word = pair[0] | pair[1] | pair[2];
+
+  always_ff @(posedge clk) begin
+    if (load_voted[0]) dec_word[0] <= word;
+    if (load_voted[1]) dec_word[1] <= word;
+    if (load_voted[2]) map_word <= word;
   end
 
 endmodule
@@ -73,89 +88,157 @@ endmodule
 module playback_router_lane (
   input  logic            clk,
   input  logic            rst,
-  input  logic [27:0]     state_peer_a,
-  input  logic [27:0]     state_peer_b,
-  output logic [27:0]     state_own,
+  input  logic [23:0]     state_peer_a,
+  input  logic [23:0]     state_peer_b,
+  output logic [23:0]     state_own,
   input  logic [5:0]      rd_valid,
   input  logic [5:0]      rd_last,
   input  logic [5:0][1:0] rd_tag,
-  input  logic [3:0]      dest_ready,
+  input  logic [2:0]      dest_ready,
   output logic [5:0]      rd_ready,
   output logic [2:0]      dest_valid,
   output logic [2:0]      dest_last,
-  output logic [3:0][2:0] source
+  output logic [2:0]      map_channel,
+  output logic [5:0]      pick,
+  output logic [2:0]      load
 );
 
   // destination 3 takes bursts with the unused tag and discards them
   typedef struct packed {
-    logic       busy;
-    logic [2:0] source;
-    logic [2:0] last_grant;
-  } path_t;
+    logic [3:0]      busy;
+    logic [3:0][2:0] source;
+    logic [2:0]      valid;
+    logic [2:0]      last;
+    logic [1:0]      turn;
+  } state_t;
 
-  path_t [3:0] voted, next;
+  state_t voted, next;
 
-  assign voted = `SSR_MAJ(state_own, state_peer_a, state_peer_b);
+  assign voted = state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
+
+  logic [3:0]      busy;
+  logic [3:0][2:0] source;
+  logic [2:0]      valid, last;
+
+  assign busy = voted.busy;
+  assign source = voted.source;
+  assign valid = voted.valid;
+  assign last = voted.last;
+
+  // a destination can take a word when its burst still runs and its output register is free or being emptied
+  logic [2:0] open, want;
+
+  always_comb
+    for (int d = 0; d < 3; d++) begin
+      open[d] = busy[d] && !(valid[d] && last[d]) && (!valid[d] || dest_ready[d]);
+      want[d] = open[d] && rd_valid[source[d]];
+    end
+
+  // the shared multiplexer serves one destination a cycle, the one after the last served first
+  logic [1:0] serve;
+  logic       any;
 
   always_comb begin
-    path_t      path;
-    logic [5:0] request;
-    logic [5:0] after;
-    logic       found;
+    any = want != 3'b000;
+    case (voted.turn)
+      2'd0: serve = want[1] ? 2'd1 : want[2] ? 2'd2 : 2'd0;
+      2'd1: serve = want[2] ? 2'd2 : want[0] ? 2'd0 : 2'd1;
+      default: serve = want[0] ? 2'd0 : want[1] ? 2'd1 : 2'd2;
+    endcase
+  end
 
-    next = voted;
+  always_comb begin
+    load = '0;
+    pick = '0;
     rd_ready = '0;
-    dest_valid = '0;
-    dest_last = '0;
-    after = '0;
-    found = 1'b0;
+    if (any) begin
+      load[serve] = 1'b1;
+      pick[source[serve]] = 1'b1;
+      rd_ready[source[serve]] = 1'b1;
+    end
+    if (busy[3]) rd_ready[source[3]] = 1'b1;
+  end
 
-    for (int d = 0; d < 4; d++) begin
-      path = voted[d];
-      source[d] = path.source;
-      for (int c = 0; c < 6; c++) request[c] = rd_valid[c] && rd_tag[c] == 2'(d);
+  // a free destination looks at one channel a cycle, in turn, and takes the burst it finds there with its tag;
+  // after a burst it goes on with the next channel, so waiting channels are served round robin
+  function automatic logic [2:0] following(input logic [2:0] channel);
+    return (channel == 3'd5) ? 3'd0 : channel + 3'd1;
+  endfunction
 
-      if (path.busy) begin
-        for (int c = 0; c < 6; c++) begin
-          if (path.source == 3'(c)) begin
-            rd_ready[c] = dest_ready[d];
-            if (d < 3) begin
-              dest_valid[d] = rd_valid[c];
-              dest_last[d] = rd_last[c];
-            end
-            if (rd_valid[c] && dest_ready[d] && rd_last[c]) path.busy = 1'b0;
-          end
-        end
+  logic [3:0]      busy_new;
+  logic [3:0][2:0] source_new;
+  logic [2:0]      valid_new, last_new;
 
-      // round robin: lowest request above the last grant, else the lowest
-      end else begin
-        for (int c = 0; c < 6; c++) after[c] = request[c] && 3'(c) > path.last_grant;
-        found = 1'b0;
-        for (int c = 0; c < 6; c++) begin
-          if (after[c] && !found) begin
-            found = 1'b1;
-            path.source = 3'(c);
-          end
-        end
-        for (int c = 0; c < 6; c++) begin
-          if (request[c] && !found) begin
-            found = 1'b1;
-            path.source = 3'(c);
-          end
-        end
-        if (found) begin
-          path.busy = 1'b1;
-          path.last_grant = path.source;
-        end
+  always_comb begin
+    busy_new = busy;
+    source_new = source;
+    valid_new = valid;
+    last_new = last;
+
+    for (int d = 0; d < 4; d++)
+      if (!busy[d]) begin
+        if (rd_valid[source[d]] && rd_tag[source[d]] == 2'(d)) busy_new[d] = 1'b1;
+        else source_new[d] = following(source[d]);
       end
 
-      next[d] = path;
+    // output registers; a burst ends when its last word leaves the register
+    for (int d = 0; d < 3; d++) begin
+      valid_new[d] = (valid[d] && !dest_ready[d]) || load[d];
+      if (load[d]) last_new[d] = rd_last[source[d]];
+      if (valid[d] && dest_ready[d] && last[d]) begin
+        busy_new[d] = 1'b0;
+        source_new[d] = following(source[d]);
+      end
+    end
+    if (busy[3] && rd_valid[source[3]] && rd_last[source[3]]) begin
+      busy_new[3] = 1'b0;
+      source_new[3] = following(source[3]);
     end
   end
+
+  always_comb begin
+    next.busy = busy_new;
+    next.source = source_new;
+    next.valid = valid_new;
+    next.last = last_new;
+    next.turn = any ? serve : voted.turn;
+  end
+
+  assign dest_valid = valid;
+  assign dest_last = last;
+  assign map_channel = source[2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) state_own <= '0;
     else state_own <= next;
   end
+
+endmodule
+
+// the selects are voted in a module of their own so that synthesis keeps the vote out of each data bit's logic
+(* keep_hierarchy *)
+module playback_router_vote (
+  input  logic [2:0][5:0] pick,
+  input  logic [2:0][2:0] load,
+  output logic [5:0]      pick_voted,
+  output logic [2:0]      load_voted
+);
+
+  assign pick_voted = `SSR_MAJ(pick[0], pick[1], pick[2]);
+  assign load_voted = `SSR_MAJ(load[0], load[1], load[2]);
+
+endmodule
+
+// two channels of the word multiplexer; kept whole so that each bit takes exactly one LUT4
+(* keep_hierarchy *)
+module playback_router_pair (
+  input  logic [71:0] a,
+  input  logic [71:0] b,
+  input  logic        pick_a,
+  input  logic        pick_b,
+  output logic [71:0] y
+);
+
+  assign y = ({72{pick_a}} & a) | ({72{pick_b}} & b);
 
 endmodule

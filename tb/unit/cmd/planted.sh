@@ -1,7 +1,7 @@
 #!/bin/sh
 # each planted bug must make its unit test fail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/cmd2/planted
+out=$root/build/cmd3/planted
 rm -rf "$out"
 mkdir -p "$out"
 status=0

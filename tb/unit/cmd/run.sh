@@ -1,6 +1,6 @@
 #!/bin/sh
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/cmd2/unit
+out=$root/build/cmd3/unit
 mkdir -p "$out"
 passed=0
 failed=0
