@@ -23,6 +23,8 @@ lint:
 	iverilog -g2012 $(INCLUDES) -o $(BUILD)/lint/ssr_top.vvp -s ssr_top $(SIM_MODELS) $(RTL_FILES)
 	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang --empty-blackboxes /usr/local/share/yosys/lattice/cells_bb_ecp5.v $(INCLUDES) $(RTL_FILES) --top ssr_top --keep-hierarchy; hierarchy -top ssr_top; proc; flatten; opt_clean; check -assert"
 	! yosys -q -l $(BUILD)/lint/loop_case.log -p "read_slang tests/cases/loop/comb_loop.sv --top comb_loop; proc; check -assert"
+	python3 tools/floorplan_check.py --placed tests/cases/floorplan/separated.json --regions tests/cases/floorplan/regions.txt > /dev/null
+	! python3 tools/floorplan_check.py --placed tests/cases/floorplan/too_close.json --regions tests/cases/floorplan/regions.txt > /dev/null
 	python3 tools/doc_check.py
 	flow/lpf_check.sh
 

@@ -8,7 +8,9 @@ import math
 import os
 import re
 
-GAP = 2
+# the regions are three tiles apart, so that a cell the placer legalizes one tile outside its region still leaves
+# the two tiles between copies that the protection plan asks for
+GAP = 3
 FILL = float(os.environ.get("FLOORPLAN_FILL", "0.7"))
 X0, X1, Y0, Y1 = 2, 124, 2, 93
 SLOTS_PER_TILE = 8
@@ -90,7 +92,25 @@ for name, cell in ctx.cells:
         for user in net.users:
             keys.add(copy_of.get(user.cell.name))
     keys.discard(None)
-    if len(keys) == 1 and name.startswith("$nextpnr"):
+    # a register or RAM cell fed by one copy alone belongs to that copy, because packing may put it in one
+    # slice with the copy's logic
+    if not name.startswith("$nextpnr"):
+        keys = set()
+        for port_name, port in cell.ports:
+            net = port.net
+            if net is None or net.driver.cell is None or net.driver.cell.name == name:
+                continue
+            if port_name in ("CLK", "LSR", "CE", "WCK", "WRE"):
+                continue
+            keys.add(copy_of.get(net.driver.cell.name, "free"))
+        keys.discard(None)
+        if keys and "free" not in keys and len(keys) == 1:
+            key = keys.pop()
+            members[key].append(name)
+            if cell.type != "TRELLIS_FF":
+                copies[key] = copies.get(key, 0) + cost(cell)
+        continue
+    if len(keys) == 1:
         key = keys.pop()
         members[key].append(name)
         if cell.type != "TRELLIS_FF":

@@ -47,14 +47,17 @@ case $mode in
     fi
     rm -f "$out/report.json" "$out/routed.json" "$out/ssr_top.config" "$out/ssr_top.bit" "$out/rx_skew.tsv"
 
-    # the three copies of each unit go to three separated regions before placement
+    # the three copies of each unit go to three separated regions before placement; nextpnr still writes its
+    # results when a clock misses, and returns non-zero, so the later steps run and the stage fails at the end
+    status=0
     FLOORPLAN_OUT="$out/regions.txt" RX_SKEW_OUT="$out/rx_skew.tsv" nextpnr-ecp5 $device --json "$json" \
       --lpf constraints/ssr.lpf --pre-place flow/floorplan.py --placer static --seed "$seed" \
       --report "$out/report.json" --detailed-timing-report --post-route flow/rx_skew.py \
-      --write "$out/routed.json" --textcfg "$out/ssr_top.config" -q -l "$out/pnr.log"
+      --write "$out/routed.json" --textcfg "$out/ssr_top.config" -q -l "$out/pnr.log" || status=1
     python3 tools/floorplan_check.py --placed "$out/routed.json" --regions "$out/regions.txt" \
-      --out "$out/floorplan.txt"
-    ecppack --compress "$out/ssr_top.config" --bit "$out/ssr_top.bit"
+      --out "$out/floorplan.txt" || status=1
+    ecppack --compress "$out/ssr_top.config" --bit "$out/ssr_top.bit" || status=1
+    [ "$status" = 0 ] || { echo "pnr: $out failed, see $out/pnr.log" >&2; exit 1; }
     stage_done "$out/pnr.stamp"
     echo "pnr: $out"
     ;;

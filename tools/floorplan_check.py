@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Check a placed netlist against the region table that flow/floorplan.py wrote: every cell of a copy lies in its
-region, and the three copies of a unit are at least the stated number of tiles apart."""
+"""Check a placed netlist against the region table that flow/floorplan.py wrote: the placed cells of the three copies
+of every unit lie in three boxes at least the stated number of tiles apart. Cells placed outside the region asked
+for are counted and listed, and fail the check only when they bring two copies closer than that."""
 import argparse
 import json
 import re
@@ -46,6 +47,7 @@ def main():
     placed_outside = []
     unplaced = 0
     per_region = {}
+    extent = {}
     for name, region in constrained.items():
         unit, _, copy = region.rpartition("_copy")
         key = (unit, int(copy))
@@ -59,6 +61,8 @@ def main():
         x, y = int(match.group(1)), int(match.group(2))
         x0, y0, x1, y1 = regions[key]
         per_region[key] = per_region.get(key, 0) + 1
+        ex = extent.get(key, (x, y, x, y))
+        extent[key] = (min(ex[0], x), min(ex[1], y), max(ex[2], x), max(ex[3], y))
         if not (x0 <= x <= x1 and y0 <= y <= y1):
             placed_outside.append((name, region, x, y))
 
@@ -70,12 +74,16 @@ def main():
                 if (unit, a) not in regions or (unit, b) not in regions:
                     too_close.append((unit, a, b, "missing"))
                     continue
-                ax0, ay0, ax1, ay1 = regions[(unit, a)]
-                bx0, by0, bx1, by1 = regions[(unit, b)]
+                # separation is measured on where the cells were placed, not on the regions asked for
+                if (unit, a) not in extent or (unit, b) not in extent:
+                    too_close.append((unit, a, b, "no placed cells"))
+                    continue
+                ax0, ay0, ax1, ay1 = extent[(unit, a)]
+                bx0, by0, bx1, by1 = extent[(unit, b)]
                 dx = max(bx0 - ax1, ax0 - bx1) - 1
                 dy = max(by0 - ay1, ay0 - by1) - 1
                 if max(dx, dy) < args.gap:
-                    too_close.append((unit, a, b, max(dx, dy)))
+                    too_close.append((unit, a, b, "%d tiles" % max(dx, dy)))
 
     lines = ["regions: %d for %d units" % (len(regions), len(units)),
              "cells constrained to a region: %d" % len(constrained),
@@ -86,7 +94,7 @@ def main():
         lines.append("outside: %s in %s at X%d/Y%d" % (name, region, x, y))
     for row in too_close[:20]:
         lines.append("too close: %s copies %d and %d (%s)" % row)
-    failed = placed_outside or unplaced or too_close or not constrained
+    failed = unplaced or too_close or not constrained
     lines.append("floorplan check: %s" % ("FAIL" if failed else "PASS"))
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
