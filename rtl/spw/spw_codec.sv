@@ -51,10 +51,10 @@ module spw_codec
   logic [2:0] rx_hold, tx_hold, fast_rate;
 
   // receive front end on rx_clk
-  logic [2:0]                  rx_token_write;
+  logic [2:0][2:0]             rx_token_write, rise_count, fall_count, rx_token_kind;
   logic [2:0][3:0]             rx_token_waddr, rx_token_raddr, rx_write_pointer, rx_write_pointer_sync;
-  logic [2:0][TOKEN_BITS-1:0]  rx_token_wdata, rx_token_q;
-  logic [2:0][2:0]             rise_count, fall_count;
+  logic [2:0][3:0]             rx_token_nibble;
+  logic [2:0][TOKEN_BITS-1:0]  rx_token_q;
 
   spw_rx receiver (
     .rx_clk,
@@ -62,18 +62,26 @@ module spw_codec
     .din,
     .token_write  (rx_token_write),
     .token_address(rx_token_waddr),
-    .token        (rx_token_wdata),
+    .token_nibble (rx_token_nibble),
+    .token_kind   (rx_token_kind),
     .write_pointer(rx_write_pointer),
     .rise_count,
     .fall_count
   );
 
-  // receive token FIFO: each lane writes and reads its own copy, and the write pointer crosses to the core
+  // receive token FIFO: each lane writes and reads its own copy, the value a nibble at a time, and the write
+  // pointer crosses to the core
   for (genvar k = 0; k < 3; k++) begin : rx_tokens
-    logic [TOKEN_BITS-1:0] cells [16];
+    logic [3:0] low [16];
+    logic [3:0] high [16];
+    logic [2:0] kind [16];
 
-    always_ff @(posedge rx_clk) if (rx_token_write[k]) cells[rx_token_waddr[k]] <= rx_token_wdata[k];
-    assign rx_token_q[k] = cells[rx_token_raddr[k]];
+    always_ff @(posedge rx_clk) begin
+      if (rx_token_write[k][0]) low[rx_token_waddr[k]] <= rx_token_nibble[k];
+      if (rx_token_write[k][1]) high[rx_token_waddr[k]] <= rx_token_nibble[k];
+      if (rx_token_write[k][2]) kind[rx_token_waddr[k]] <= rx_token_kind[k];
+    end
+    assign rx_token_q[k] = {kind[rx_token_raddr[k]], high[rx_token_raddr[k]], low[rx_token_raddr[k]]};
   end
 
   spw_sync #(.W(4)) rx_pointer_sync (.clk, .rst, .d(rx_write_pointer), .q(rx_write_pointer_sync));

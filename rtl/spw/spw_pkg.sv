@@ -96,7 +96,6 @@ package spw_pkg;
     logic       escape;
     logic       parity;
     logic       pending_valid;
-    rx_token_t  pending;
   } decode_t;
 
   typedef struct packed {
@@ -109,14 +108,12 @@ package spw_pkg;
 
   // serializer, one lane's state
   typedef struct packed {
-    logic       d;
-    logic       s;
-    logic [13:0] shift;
-    logic [3:0] count;
+    logic       sending;
+    logic [2:0] pair;
+    logic       half;
+    logic [3:0] divider;
     logic       parity;
     logic       fast;
-    logic [3:0] divider;
-    logic       primed;
     logic [3:0] read_pointer;
   } tx_state_t;
 

@@ -4,9 +4,10 @@ module spw_rx (
   input  logic                                rx_clk,
   input  logic [2:0]                          hold,
   input  logic                                din,
-  output logic [2:0]                          token_write,
+  output logic [2:0][2:0]                     token_write,
   output logic [2:0][3:0]                     token_address,
-  output logic [2:0][spw_pkg::TOKEN_BITS-1:0] token,
+  output logic [2:0][3:0]                     token_nibble,
+  output logic [2:0][2:0]                     token_kind,
   output logic [2:0][3:0]                     write_pointer,
   output logic [2:0][2:0]                     rise_count,
   output logic [2:0][2:0]                     fall_count
@@ -33,7 +34,8 @@ module spw_rx (
       .fall_own       (fall_state[k]),
       .token_write    (token_write[k]),
       .token_address  (token_address[k]),
-      .token          (token[k]),
+      .token_nibble   (token_nibble[k]),
+      .token_kind     (token_kind[k]),
       .write_pointer  (write_pointer[k]),
       .rise_count     (rise_count[k])
     );
@@ -56,9 +58,10 @@ module spw_rx_lane
   input  logic [2:0]            fall_peer_a,
   input  logic [2:0]            fall_peer_b,
   output logic [2:0]            fall_own,
-  output logic                  token_write,
+  output logic [2:0]            token_write,
   output logic [3:0]            token_address,
-  output logic [TOKEN_BITS-1:0] token,
+  output logic [3:0]            token_nibble,
+  output logic [2:0]            token_kind,
   output logic [3:0]            write_pointer,
   output logic [2:0]            rise_count
 );
@@ -80,16 +83,24 @@ module spw_rx_lane
   // capture on both edges
   // even bits arrive on rising edges because a transmitter leaves reset with D and S low and every
   // character has an even number of bits, so a pair taken at a rising edge is aligned to characters
+  // the pair and the pairs before it are reloaded every cycle and so are kept per lane without a vote
   logic rise_bit, fall_bit;
-  logic [1:0] pair;
+  logic [1:0] pair, pair_1, pair_2;
+  logic       pair_3;
 
   always_ff @(posedge rx_clk or posedge rst) begin
     if (rst) begin
       rise_bit <= 1'b0;
       pair <= '0;
+      pair_1 <= '0;
+      pair_2 <= '0;
+      pair_3 <= 1'b0;
     end else begin
       rise_bit <= din;
       pair <= {fall_bit, rise_bit};
+      pair_1 <= pair;
+      pair_2 <= pair_1;
+      pair_3 <= pair_2[1];
     end
   end
 
@@ -113,26 +124,25 @@ module spw_rx_lane
   end
 
   // character decoder
-  // the value of the pending token is free once the token has left, so data bits are shifted straight into
-  // it, and before alignment it holds the search window
+  // a character goes into the word at the FIFO's write pointer as it arrives, a nibble of data every second
+  // pair and its kind at the end, and the pointer passes over it only once the parity bit of the next
+  // character has checked it, so a character damaged on the line never reaches the core
   logic [7:1] window;
-  logic [7:0] shifted;
-  logic       token_valid_next;
-  rx_token_t  token_next;
+  logic       commit, write_low, write_high, write_kind;
+  rx_kind_t   kind;
 
-  assign window = {pair, voted.decode.pending.value[4:0]};
-  assign shifted = {pair[1], pair[0], voted.decode.pending.value[7:2]};
+  assign window = {pair, pair_1, pair_2, pair_3};
 
-  // a character is passed on only after the parity bit of the next one has checked it
   always_comb begin
     next = voted;
     next.rise = gray_increment(voted.rise);
-    token_valid_next = 1'b0;
-    token_next = voted.decode.pending;
+    commit = 1'b0;
+    write_low = 1'b0;
+    write_high = 1'b0;
+    write_kind = 1'b0;
+    kind = RX_NULL;
 
     if (!voted.decode.aligned) begin
-      next.decode.pending.value[4:0] = {pair, voted.decode.pending.value[4:2]};
-
       // NULL is P 1 1 1 0 1 0 0 in line order and the first parity bit is not known yet
       if (window[7:1] == 7'b0010111) begin
         next.decode.aligned = 1'b1;
@@ -140,7 +150,7 @@ module spw_rx_lane
         next.decode.parity = 1'b0;
         next.decode.escape = 1'b0;
         next.decode.pending_valid = 1'b1;
-        next.decode.pending.kind = RX_NULL;
+        write_kind = 1'b1;
       end
     end else if (!voted.decode.halted) begin
       case (voted.decode.phase)
@@ -148,10 +158,11 @@ module spw_rx_lane
           next.decode.pending_valid = 1'b0;
           if ((pair[0] ^ pair[1] ^ voted.decode.parity) != 1'b1) begin
             next.decode.halted = 1'b1;
-            token_valid_next = 1'b1;
-            token_next.kind = RX_PARITY_ERROR;
+            commit = 1'b1;
+            write_kind = 1'b1;
+            kind = RX_PARITY_ERROR;
           end else begin
-            token_valid_next = voted.decode.pending_valid;
+            commit = voted.decode.pending_valid;
             if (pair[1]) next.decode.phase = PHASE_CONTROL;
             else next.decode.phase = PHASE_DATA_0;
           end
@@ -161,53 +172,57 @@ module spw_rx_lane
           next.decode.phase = PHASE_START;
           next.decode.parity = pair[0] ^ pair[1];
           next.decode.pending_valid = 1'b1;
+          write_kind = 1'b1;
           if (voted.decode.escape) begin
             next.decode.escape = 1'b0;
-            next.decode.pending.kind = RX_NULL;
             if (pair != 2'b00) begin
               next.decode.pending_valid = 1'b0;
               next.decode.halted = 1'b1;
-              token_valid_next = 1'b1;
-              token_next.kind = RX_ESCAPE_ERROR;
+              commit = 1'b1;
+              kind = RX_ESCAPE_ERROR;
             end
           end else begin
             case (pair)
-              2'b00: next.decode.pending.kind = RX_FCT;
-              2'b10: next.decode.pending.kind = RX_EOP;
-              2'b01: next.decode.pending.kind = RX_EEP;
+              2'b00: kind = RX_FCT;
+              2'b10: kind = RX_EOP;
+              2'b01: kind = RX_EEP;
               default: begin
                 next.decode.pending_valid = 1'b0;
                 next.decode.escape = 1'b1;
+                write_kind = 1'b0;
               end
             endcase
           end
         end
 
         PHASE_DATA_3: begin
-          next.decode.pending.value = shifted;
           next.decode.phase = PHASE_START;
-          next.decode.parity = ^shifted;
+          next.decode.parity = voted.decode.parity ^ pair[0] ^ pair[1];
           next.decode.escape = 1'b0;
           next.decode.pending_valid = 1'b1;
-          if (voted.decode.escape) next.decode.pending.kind = RX_TIME_CODE;
-          else next.decode.pending.kind = RX_DATA;
+          write_high = 1'b1;
+          write_kind = 1'b1;
+          if (voted.decode.escape) kind = RX_TIME_CODE;
+          else kind = RX_DATA;
         end
 
         default: begin
-          next.decode.pending.value = shifted;
+          next.decode.parity = (voted.decode.phase == PHASE_DATA_0 ? 1'b0 : voted.decode.parity) ^ pair[0] ^ pair[1];
           next.decode.phase = phase_t'(voted.decode.phase + 3'd1);
+          write_low = voted.decode.phase == PHASE_DATA_1;
         end
       endcase
     end
 
-    if (token_valid_next) next.write_pointer = johnson_step(voted.write_pointer);
+    if (commit) next.write_pointer = johnson_step(voted.write_pointer);
   end
 
-  // a finished token goes straight into this lane's copy of the token FIFO; the core reads every cycle and a
-  // token arrives at most every second cycle, so the FIFO never fills and the write side needs no full flag
-  assign token_write = token_valid_next;
+  // each lane writes its own copy of the token FIFO; the core reads every cycle and a token arrives at most
+  // every second cycle, so the FIFO never fills and the write side needs no full flag
+  assign token_write = {write_kind, write_high, write_low};
   assign token_address = voted.write_pointer;
-  assign token = token_next;
+  assign token_nibble = {pair, pair_1};
+  assign token_kind = kind;
 
   always_ff @(posedge rx_clk or posedge rst) begin
     if (rst) state_own <= '0;

@@ -94,107 +94,99 @@ module spw_tx_lane
 
   assign link_rst = rst_fast | hold | !armed_own;
 
-  // the token at the head of the FIFO is read from this lane's own copy and used while the pointer still
-  // covers it, so it needs no register of its own
+  // the token on the line stays in the FIFO until its last pair has gone, so it needs no register of its
+  // own; each lane reads its own copy at its own pointer, and a wrong copy upsets one lane for a cycle
   tx_state_t own;
   logic      unused_own;
 
   assign own = tx_state_t'(state_own);
   assign read_pointer = own.read_pointer;
-  assign token_address = voted.read_pointer;
-  assign unused_own = ^{own.d, own.s, own.shift, own.count, own.parity, own.fast, own.divider, own.primed};
+  assign token_address = own.read_pointer;
+  assign unused_own = ^{own.sending, own.pair, own.half, own.divider, own.parity, own.fast};
 
   // character in line order, bit 0 first
-  // the first character after reset is a NULL even if a token waits, so the peer aligns before any FCT
-  logic        use_staged;
+  // the state resets to a NULL, so the first character after reset is a NULL even if a token waits and the
+  // peer aligns before any FCT
   logic [13:0] built;
-  logic [3:0]  built_length;
+  logic [2:0]  last_pair;
   logic        built_parity;
   tx_token_t   head;
 
   assign head = tx_token_t'(token);
-  assign use_staged = write_pointer != voted.read_pointer && voted.primed;
 
   always_comb begin
     built = '0;
-    built_length = 4'd8;
+    last_pair = 3'd3;
     built_parity = 1'b0;
-    if (!use_staged) begin
+    if (!voted.sending) begin
       built[7:0] = {4'b0010, 3'b111, voted.parity};
     end else begin
       case (head.kind)
         TX_FCT: begin
           built[3:0] = {3'b001, voted.parity};
-          built_length = 4'd4;
+          last_pair = 3'd1;
         end
         TX_EOP: begin
           built[3:0] = {3'b101, voted.parity};
-          built_length = 4'd4;
+          last_pair = 3'd1;
           built_parity = 1'b1;
         end
         TX_EEP: begin
           built[3:0] = {3'b011, voted.parity};
-          built_length = 4'd4;
+          last_pair = 3'd1;
           built_parity = 1'b1;
         end
         TX_DATA: begin
           built[9:0] = {head.value, 1'b0, !voted.parity};
-          built_length = 4'd10;
+          last_pair = 3'd4;
           built_parity = ^head.value;
         end
         default: begin
           built = {head.value, 2'b01, 3'b111, voted.parity};
-          built_length = 4'd14;
+          last_pair = 3'd6;
           built_parity = ^head.value;
         end
       endcase
     end
   end
 
-  // serializer
-  logic        step, load, current_fast;
-  logic [13:0] current;
-  logic [3:0]  current_count;
-  logic        d0, s0, d1, s1;
+  // serializer, a pair of bits a cycle in Run, else one bit every SLOW_DIVIDER cycles in both halves
+  // every character has an even number of bits, so the first bit of each pair has an even index and
+  // D xor S is 1 on it and 0 on the second
+  logic       step, pair_end, char_end, even_bit, odd_bit, d0, d1;
+  logic [7:0] even_bits, odd_bits;
 
-  assign step = voted.divider == '0;
-  assign load = step && voted.count == '0;
-  assign current = load ? built : voted.shift;
-  assign current_count = load ? built_length : voted.count;
-  assign current_fast = load ? fast_rate : voted.fast;
+  for (genvar i = 0; i < 7; i++) begin : pairs
+    assign even_bits[i] = built[2 * i];
+    assign odd_bits[i] = built[2 * i + 1];
+  end
+  assign even_bits[7] = 1'b0;
+  assign odd_bits[7] = 1'b0;
 
-  assign d0 = current[0];
-  assign s0 = voted.s ^ !(current[0] ^ voted.d);
-  assign d1 = current[1];
-  assign s1 = s0 ^ !(current[1] ^ current[0]);
+  assign even_bit = even_bits[voted.pair];
+  assign odd_bit = odd_bits[voted.pair];
+  assign step = voted.fast || voted.divider == 4'(SLOW_DIVIDER - 1);
+  assign pair_end = voted.fast || voted.half;
+  assign char_end = step && pair_end && voted.pair == last_pair;
+  assign d0 = (!voted.fast && voted.half) ? odd_bit : even_bit;
+  assign d1 = (!voted.fast && !voted.half) ? even_bit : odd_bit;
 
   always_comb begin
     next = voted;
-    if (load) begin
-      next.primed = 1'b1;
+    next.divider = step ? '0 : voted.divider + 4'd1;
+    if (step) begin
+      next.half = !voted.fast && !voted.half;
+      if (pair_end) next.pair = voted.pair + 3'd1;
+    end
+
+    // the next character is a token if one is waiting, at the rate chosen now
+    if (char_end) begin
+      next.pair = '0;
       next.parity = built_parity;
       next.fast = fast_rate;
+      if (voted.sending) next.read_pointer = johnson_step(voted.read_pointer);
+      next.sending = write_pointer != next.read_pointer;
     end
-
-    if (step) begin
-      if (current_fast) begin
-        next.d = d1;
-        next.s = s1;
-        next.shift = current >> 2;
-        next.count = current_count - 4'd2;
-        next.divider = '0;
-      end else begin
-        next.d = d0;
-        next.s = s0;
-        next.shift = current >> 1;
-        next.count = current_count - 4'd1;
-        next.divider = 4'(SLOW_DIVIDER - 1);
-      end
-    end else begin
-      next.divider = voted.divider - 4'd1;
-    end
-
-    if (load && use_staged) next.read_pointer = johnson_step(voted.read_pointer);
   end
 
   always_ff @(posedge clk_fast or posedge link_rst) begin
@@ -204,8 +196,8 @@ module spw_tx_lane
       s <= '0;
     end else begin
       state_own <= next;
-      d <= {next.d, step ? d0 : voted.d};
-      s <= {next.s, step ? s0 : voted.s};
+      d <= {d1, d0};
+      s <= {d1 ^ (!voted.fast && !voted.half), d0 ^ (voted.fast || !voted.half)};
     end
   end
 
