@@ -38,12 +38,15 @@ decoder arithmetic                       second syndrome pass on the output     
 Scrubbing
 ---------
 
-Each RAM scrubs itself. Its scrub engine reads one address every 64 cycles in which the read port is idle, corrects a
-single error by writing the corrected word back in a cycle in which the write port is idle, and counts corrected and
-uncorrectable words. A functional write to the same address between the scrub read and its write-back cancels the
-write-back, because the functional word is newer. A scrub read never changes what the functional port sees: the RAM
-output holds the last functional read. A full pass over a 6,144-word read-ahead buffer takes at least 393,216 cycles,
-5.2 ms.
+Each RAM scrubs itself. Its scrub engine reads one address every 64 cycles in which the read port is idle and
+registers the word. One shared decoder outside the copies finds the erroneous bit from the syndrome, and the engine
+writes the word back, corrected or unchanged, in the next cycle in which neither port is used, so the copies of the
+engine need no syndrome of their own and the write-back never meets a functional read of the same word. A word with
+two errors has no single bit to flip and is written back as it was read. A functional write anywhere in the RAM
+between the scrub read and its write-back cancels the write-back, because the functional word may be newer, and the
+same address is scrubbed again at the next turn. Corrected and uncorrectable words are counted from two event flops
+that the shared decoder sets. A scrub read never changes what the functional port sees: the RAM output holds the
+last functional read. A full pass over a 6,144-word read-ahead buffer takes at least 393,216 cycles, 5.2 ms.
 
 Unprotected state
 -----------------
@@ -56,7 +59,12 @@ Register                                   Count  Reason
 ODDRX1F output registers, SpaceWire         32     I/O cell, one per port output pair bit
 ODDRX1F output registers, flash strobes     24     I/O cell, WE_n and RE_n of six channels
 block RAM output and address registers      190    inside the EBR primitive
+scrub event flops                          34     two in each protected RAM, see below
 =========================================  =====  =============================================
+
+An upset in a scrub event flop adds or loses one count of a corrected or uncorrectable word. It reaches no data
+and no control state, so the flops are kept single to spare three copies of a 72-bit syndrome decoder in every
+RAM.
 
 An upset in an EBR address register returns a wrong but well-formed word, which SECDED cannot see. The fault campaign
 samples RAM contents only and does not cover these registers.
