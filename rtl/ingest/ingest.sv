@@ -35,6 +35,7 @@ module ingest #(
   localparam int IW = $clog2(COUNTERS);
 
   logic [2:0][STATE_BITS-1:0]  state;
+  logic [2:0][COUNT_BITS-1:0]  count;
   logic [2:0][SOURCE_BITS-1:0] source_copy;
   logic [2:0][HEADER_BITS-1:0] header_copy;
 
@@ -60,6 +61,9 @@ module ingest #(
       .state_peer_a    (state[(k + 1) % 3]),
       .state_peer_b    (state[(k + 2) % 3]),
       .state_own       (state[k]),
+      .count_peer_a    (count[(k + 1) % 3]),
+      .count_peer_b    (count[(k + 2) % 3]),
+      .count_own       (count[k]),
       .in_valid        (in_valid[k]),
       .in_ready        (in_ready[k]),
       .in_char         (in_char[k]),
@@ -138,11 +142,12 @@ module ingest #(
   assign time_code_voted = `SSR_MAJ(time_code[0], time_code[1], time_code[2]);
   assign sub_time_voted = `SSR_MAJ(sub_time[0], sub_time[1], sub_time[2]);
 
+  // the sources are exclusive, so each is gated where it is voted and the results are merged by an or
   always_comb begin
-    code_data = '0;
-    if (source.place) code_data = 64'(source.pair) << (8 * source.lane);
-    if (source.header) code_data = {header.sector_sequence, 5'd0, header.used_length, 7'd0, header.early, 8'(PORT)};
-    if (source.time_word) code_data = {32'd0, sub_time_voted, time_code_voted};
+    code_data = source.second ? 64'(source.pair[15:8]) : 64'(source.pair) << (8 * source.lane);
+    code_data = ({64{source.place}} & code_data) |
+                ({64{source.header}} & {header.sector_sequence, 5'd0, header.used_length, 7'd0, header.early, 8'(PORT)}) |
+                ({64{source.time_word}} & {32'd0, sub_time_voted, time_code_voted});
   end
 
   always_ff @(posedge clk) code_word <= secded_pkg::secded_encode(code_data);
@@ -196,6 +201,9 @@ module ingest_lane #(
   input  logic [ingest_pkg::STATE_BITS-1:0] state_peer_a,
   input  logic [ingest_pkg::STATE_BITS-1:0] state_peer_b,
   output logic [ingest_pkg::STATE_BITS-1:0] state_own,
+  input  logic [ingest_pkg::COUNT_BITS-1:0] count_peer_a,
+  input  logic [ingest_pkg::COUNT_BITS-1:0] count_peer_b,
+  output logic [ingest_pkg::COUNT_BITS-1:0] count_own,
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -242,74 +250,60 @@ module ingest_lane #(
   function automatic state_t reset_state();
     state_t initial_state;
     initial_state = '0;
-    initial_state.phase = RUN;
-    initial_state.enable = 1'b1;
-    initial_state.timeout = DEFAULT_TIMEOUT_US;
-    initial_state.idle_left = DEFAULT_TIMEOUT_US;
-    initial_state.prescale = 7'(CYCLES_PER_US - 1);
+    initial_state.write.phase = RUN;
+    initial_state.bus.enable = 1'b1;
+    initial_state.bus.timeout = DEFAULT_TIMEOUT_US;
     return initial_state;
   endfunction
 
   localparam state_t RESET_STATE = reset_state();
 
-  state_t voted, next;
+  state_t       voted;
+  count_t       count;
+  write_state_t w, write_next;
+  read_state_t  r, read_next;
+  bus_state_t   b, bus_next;
 
   assign voted = state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
+  assign count = count_t'(`SSR_MAJ(count_own, count_peer_a, count_peer_b));
+  assign w = voted.write;
+  assign r = voted.read;
+  assign b = voted.bus;
 
-  logic [2:0] prefix_lane, offset_lane;
+  logic [2:0] offset_lane, prefix_lane;
   logic [6:0] prefix_word;
-
   logic [9:0] segment_length;
 
   // the prefix and the data bytes of the open segment lie between the prefix offset and the write offset
-  assign segment_length = voted.offset[9:0] - voted.prefix_offset - 10'd2;
-  assign prefix_lane = voted.prefix_offset[2:0];
-  assign prefix_word = voted.prefix_offset[9:3];
-  assign offset_lane = voted.offset[2:0];
-
-  // read pipeline moves
-  logic out_take, out_free, staged_move, staged_free, memory_move, issue, release_slot;
-
-  assign out_take = voted.out_valid && sec_ready;
-  assign out_free = !voted.out_valid || out_take;
-  assign staged_move = voted.staged_valid && out_free;
-  assign staged_free = !voted.staged_valid || staged_move;
-  assign memory_move = voted.memory_valid && staged_free;
-  // reads are issued on credit, decided in the cycle before, so that the ram read port never waits for sec_ready;
-  // three credits give three words in four cycles, and a free credit means the word on the ram output moves now
-  assign issue = voted.issue;
-  assign release_slot = out_take && voted.out_last;
+  assign offset_lane = count.offset[2:0];
+  assign prefix_lane = w.prefix_offset[2:0];
+  assign prefix_word = w.prefix_offset[9:3];
+  assign segment_length = count.offset[9:0] - w.prefix_offset - 10'd2;
 
   // write side
-  logic tick, idle_expired, close_request, fresh_segment, after_segment_close, countdown;
-  logic push, data_push, accepted, opening, closing, publish, refused, bus_counter_read, sequence_read;
+  logic tick, idle_expired, close_request, fresh_segment, after_segment_close;
+  logic push, data_push, accepted, opening, closing, publish, refused;
   phase_t close_phase;
   source_t source_next;
 
-  logic       write, apply, clear, hold_first, hold_second;
-  base_t      base;
+  logic        write, apply, clear, hold_first, hold_second;
+  base_t       base;
   logic [10:0] write_address;
 
-  assign tick = (voted.prescale == 7'd0);
-  assign idle_expired = (voted.timeout != 24'd0) && (voted.idle_left == 24'd0);
-  assign countdown = tick && (voted.idle_left != 24'd0);
-  assign close_request = voted.flush_pending || voted.timed_out;
-  assign fresh_segment = voted.segment_open && voted.segment_empty;
-  assign after_segment_close = voted.early || (voted.offset > 11'(LAST_SEGMENT_START));
+  assign tick = count.prescale == 7'(CYCLES_PER_US - 1);
+  assign idle_expired = (b.timeout != 24'd0) && (count.idle_time == b.timeout);
+  assign close_request = w.flush_pending || w.timed_out;
+  assign fresh_segment = w.segment_open && w.segment_empty;
+  assign after_segment_close = w.early || (count.offset > 11'(LAST_SEGMENT_START));
   // a partial last word is written padded with zeros before the header
   assign close_phase = phase_t'((offset_lane != 3'd0) ? CLOSE_PAD : CLOSE_SEQUENCE);
 
-  // the header takes the sequence from the bank's read port when the bus leaves it free; before that, the bank
-  // must have folded in the last sector's event, which the two low bits of the sequence kept here tell, and it is
-  // checked only every other cycle so that the bank's pointer can move on in between
-  assign sequence_read = voted.sequence_request;
-
-  // ready does not depend on valid: a just-opened segment always takes its first character
-  assign in_ready = voted.phase == RUN && voted.segment_open &&
-                    (fresh_segment || (voted.enable && !(close_request && voted.sector_open)));
+  // ready does not depend on valid: a just-opened segment always takes its first character; an open segment
+  // implies an open sector
+  assign in_ready = w.phase == RUN && w.segment_open && (fresh_segment || (b.enable && !close_request));
 
   always_comb begin
-    next = voted;
+    write_next = w;
     push = 1'b0;
     data_push = 1'b0;
     accepted = 1'b0;
@@ -318,200 +312,209 @@ module ingest_lane #(
     publish = 1'b0;
     source_next = '0;
     write = 1'b0;
-    write_address = {voted.write_slot, voted.offset[9:3]};
+    write_address = {w.write_slot, count.offset[9:3]};
     base = BASE_NONE;
     apply = 1'b0;
     clear = 1'b0;
     hold_first = 1'b0;
     hold_second = 1'b0;
 
-    case (voted.phase)
+    case (w.phase)
       RUN: begin
-        if (close_request && voted.sector_open && !(fresh_segment && in_valid)) begin
+        if (close_request && w.sector_open && !(fresh_segment && in_valid)) begin
           closing = 1'b1;
-          next.early = 1'b1;
-          next.marker = ssr_pkg::MARK_NONE;
-          next.phase = phase_t'(voted.segment_open ? CLOSE_SEGMENT : close_phase);
-        end else if (voted.segment_open) begin
+          write_next.early = 1'b1;
+          write_next.marker = ssr_pkg::MARK_NONE;
+          write_next.phase = phase_t'(w.segment_open ? CLOSE_SEGMENT : close_phase);
+        end else if (w.segment_open) begin
           if (in_valid && in_ready) begin
             accepted = 1'b1;
-            next.segment_empty = 1'b0;
+            write_next.segment_empty = 1'b0;
             if (!in_char[8]) begin
               push = 1'b1;
               data_push = 1'b1;
               source_next.place = 1'b1;
               source_next.lane = offset_lane;
               source_next.pair = {8'h00, in_char[7:0]};
-              if (voted.offset == 11'd1023) begin
-                next.marker = ssr_pkg::MARK_NONE;
-                next.phase = CLOSE_SEGMENT;
+              if (count.offset == 11'd1023) begin
+                write_next.marker = ssr_pkg::MARK_NONE;
+                write_next.phase = CLOSE_SEGMENT;
               end
             end else begin
-              next.marker = in_char[0] ? ssr_pkg::MARK_EEP : ssr_pkg::MARK_EOP;
-              next.phase = CLOSE_SEGMENT;
+              write_next.marker = in_char[0] ? ssr_pkg::MARK_EEP : ssr_pkg::MARK_EOP;
+              write_next.phase = CLOSE_SEGMENT;
             end
           end
-        end else if (in_valid && voted.enable && (voted.sector_open || voted.filled != 4'(SLOTS))) begin
+        end else if (in_valid && b.enable && (w.sector_open || r.filled != 4'(SLOTS))) begin
           // the prefix goes in as two zero bytes and is patched when the segment closes
           opening = 1'b1;
           push = 1'b1;
-          next.prefix_offset = voted.offset[9:0];
-          next.segment_open = 1'b1;
-          next.segment_empty = 1'b1;
-          next.prefix_held = 1'b0;
-          next.second_held = 1'b0;
-          next.sector_open = 1'b1;
-          next.phase = OPEN_SECOND;
+          write_next.prefix_offset = count.offset[9:0];
+          write_next.segment_open = 1'b1;
+          write_next.segment_empty = 1'b1;
+          write_next.prefix_held = 1'b0;
+          write_next.second_held = 1'b0;
+          write_next.sector_open = 1'b1;
+          write_next.phase = OPEN_SECOND;
         end
-        if (!voted.sector_open) next.flush_pending = 1'b0;
+        if (!w.sector_open) write_next.flush_pending = 1'b0;
       end
 
       // a segment at offset 0 opened the sector, and the time word is written now
       OPEN_SECOND: begin
         push = 1'b1;
-        next.phase = RUN;
-        if (voted.prefix_offset == 10'd0) begin
+        write_next.phase = RUN;
+        if (w.prefix_offset == 10'd0) begin
           source_next.time_word = 1'b1;
           write = 1'b1;
-          write_address = {HEADER_REGION, 2'b00, voted.write_slot, 1'b1};
+          write_address = {HEADER_REGION, 2'b00, w.write_slot, 1'b1};
         end
       end
 
-      // the prefix bytes are added to the word that holds them, in the ram or still in assembly
+      // the prefix bytes are added to the word that holds them, in the ram or still in assembly; a prefix that
+      // starts in lane 7 has its second byte in lane 0 of the next word
       CLOSE_SEGMENT: begin
-        next.segment_open = 1'b0;
+        write_next.segment_open = 1'b0;
         source_next.place = 1'b1;
         source_next.lane = prefix_lane;
-        source_next.pair = {end_byte(segment_length[9:8], voted.marker), segment_length[7:0]};
-        if (voted.prefix_held) begin
+        source_next.pair = {end_byte(segment_length[9:8], w.marker), segment_length[7:0]};
+        if (w.prefix_held) begin
           write = 1'b1;
-          write_address = {voted.write_slot, prefix_word};
+          write_address = {w.write_slot, prefix_word};
           base = BASE_FIRST;
         end else apply = 1'b1;
-        if (prefix_lane == 3'd7) next.phase = CLOSE_SECOND;
-        else if (after_segment_close) next.phase = close_phase;
-        else next.phase = RUN;
+        if (prefix_lane == 3'd7) write_next.phase = CLOSE_SECOND;
+        else if (after_segment_close) write_next.phase = close_phase;
+        else write_next.phase = RUN;
       end
 
       CLOSE_SECOND: begin
         source_next.place = 1'b1;
-        source_next.lane = 3'd0;
-        source_next.pair = {8'h00, end_byte(segment_length[9:8], voted.marker)};
-        if (voted.second_held) begin
+        source_next.second = 1'b1;
+        source_next.lane = prefix_lane;
+        source_next.pair = {end_byte(segment_length[9:8], w.marker), segment_length[7:0]};
+        if (w.second_held) begin
           write = 1'b1;
-          write_address = {voted.write_slot, prefix_word + 7'd1};
+          write_address = {w.write_slot, prefix_word + 7'd1};
           base = BASE_SECOND;
         end else apply = 1'b1;
-        if (after_segment_close) next.phase = close_phase;
-        else next.phase = RUN;
+        if (after_segment_close) write_next.phase = close_phase;
+        else write_next.phase = RUN;
       end
 
       CLOSE_PAD: begin
         write = 1'b1;
         base = BASE_ASSEMBLY;
         clear = 1'b1;
-        next.phase = CLOSE_SEQUENCE;
+        write_next.phase = CLOSE_SEQUENCE;
       end
 
-      CLOSE_SEQUENCE: if (sequence_read && read_value[1:0] == voted.sequence_low) next.phase = CLOSE_HEADER;
+      // the header takes the sequence from the bank's read port when the bus leaves it free; before that, the
+      // bank must have folded in the last sector's event, which the two low bits of the sequence kept here tell
+      CLOSE_SEQUENCE: if (b.sequence_request && read_value[1:0] == w.sequence_low) write_next.phase = CLOSE_HEADER;
 
-      CLOSE_HEADER: if (sequence_read) begin
+      CLOSE_HEADER: if (b.sequence_request) begin
         publish = 1'b1;
         source_next.header = 1'b1;
         write = 1'b1;
-        write_address = {HEADER_REGION, 2'b00, voted.write_slot, 1'b0};
-        next.sector_open = 1'b0;
-        next.segment_open = 1'b0;
-        next.early = 1'b0;
-        next.flush_pending = 1'b0;
-        next.offset = 11'd0;
-        next.sequence_low = voted.sequence_low + 2'd1;
-        next.write_slot = (voted.write_slot == 4'(SLOTS - 1)) ? 4'd0 : voted.write_slot + 4'd1;
-        next.phase = RUN;
+        write_address = {HEADER_REGION, 2'b00, w.write_slot, 1'b0};
+        write_next.sector_open = 1'b0;
+        write_next.segment_open = 1'b0;
+        write_next.early = 1'b0;
+        write_next.flush_pending = 1'b0;
+        write_next.sequence_low = w.sequence_low + 2'd1;
+        write_next.write_slot = (w.write_slot == 4'(SLOTS - 1)) ? 4'd0 : w.write_slot + 4'd1;
+        write_next.phase = RUN;
       end
 
-      default: next.phase = RUN;
+      default: write_next.phase = RUN;
     endcase
 
-    // a byte in lane 7 fills the assembly word, which is written in the next cycle; a full word that holds a byte
-    // of the open prefix is also kept, to be patched when the segment ends
+    // a byte in lane 7 fills the assembly word, which is written in the next cycle; the first full word of an
+    // open segment holds its prefix, and the next one its second byte when the prefix starts in lane 7, so both
+    // are also kept to be patched when the segment ends
     if (push) begin
-      next.offset = voted.offset + 11'd1;
       if (offset_lane == 3'd7) begin
         write = 1'b1;
         base = BASE_ASSEMBLY;
         clear = 1'b1;
-        // the first full word of an open segment holds its prefix, and the next one its second byte when the
-        // prefix starts in lane 7
-        hold_first = opening || (voted.segment_open && !voted.prefix_held);
-        hold_second = voted.segment_open && voted.prefix_held && !voted.second_held && prefix_lane == 3'd7;
-        if (hold_first) next.prefix_held = 1'b1;
-        if (hold_second) next.second_held = 1'b1;
+        hold_first = opening || (w.segment_open && !w.prefix_held);
+        hold_second = w.segment_open && w.prefix_held && !w.second_held && prefix_lane == 3'd7;
+        if (hold_first) write_next.prefix_held = 1'b1;
+        if (hold_second) write_next.second_held = 1'b1;
       end else if (data_push) apply = 1'b1;
     end
 
+    write_next.flush_pending = write_next.flush_pending || flush;
+    write_next.timed_out = (w.timed_out || idle_expired) && w.sector_open && !accepted;
+
     // refused characters, not sequencing bubbles
-    refused = voted.phase == RUN && in_valid && !accepted && !opening && !closing;
-    next.bytes_low = voted.bytes_low + (LOW_BITS + 2)'(data_push);
-    next.withheld_low = voted.withheld_low + (LOW_BITS + 2)'(refused);
+    refused = w.phase == RUN && in_valid && !accepted && !opening && !closing;
+  end
 
-    next.flush_pending = next.flush_pending || flush;
+  // read side: reads are issued on credit, decided in the cycle before, so that the ram read port never waits for
+  // sec_ready; three credits give three words in four cycles, and a free credit means the word on the ram output
+  // moves now
+  logic out_take, out_free, staged_move, staged_free, memory_move, release_slot, start_read;
+  logic [7:0] read_count_next;
 
-    // idle timer, counting down whole microseconds from the last accepted character
-    next.prescale = tick ? 7'(CYCLES_PER_US - 1) : voted.prescale - 7'd1;
-    next.restart = 1'b0;
-    if (!voted.sector_open || accepted || voted.restart) next.idle_left = voted.timeout;
-    else next.idle_left = voted.idle_left - 24'(countdown);
-    next.timed_out = idle_expired && voted.sector_open && !accepted;
+  assign out_take = r.out_valid && sec_ready;
+  assign out_free = !r.out_valid || out_take;
+  assign staged_move = r.staged_valid && out_free;
+  assign staged_free = !r.staged_valid || staged_move;
+  assign memory_move = r.memory_valid && staged_free;
+  assign release_slot = out_take && r.out_last;
+  assign start_read = !r.reading && r.filled != 4'd0;
+  assign read_count_next = start_read ? 8'd0 : count.read_count + 8'(r.issue);
 
-    // read side
-    if (!voted.reading && voted.filled != 4'd0) begin
-      next.reading = 1'b1;
-      next.read_count = 8'd0;
-    end
-    if (issue) begin
-      next.read_count = voted.read_count + 8'd1;
-      next.memory_last = (voted.read_count == 8'(SLOT_WORDS - 1));
-    end
-    next.memory_valid = issue || (voted.memory_valid && !memory_move);
-    if (memory_move) next.staged_last = voted.memory_last;
-    next.staged_valid = memory_move || (voted.staged_valid && !staged_move);
-    if (staged_move) next.out_last = voted.staged_last;
-    next.out_valid = staged_move || (voted.out_valid && !out_take);
-    next.in_flight = voted.in_flight + 2'(issue) - 2'(out_take);
+  always_comb begin
+    read_next = r;
+    if (start_read) read_next.reading = 1'b1;
+    if (r.issue) read_next.memory_last = (count.read_count == 8'(SLOT_WORDS - 1));
+    read_next.memory_valid = r.issue || (r.memory_valid && !memory_move);
+    if (memory_move) read_next.staged_last = r.memory_last;
+    read_next.staged_valid = memory_move || (r.staged_valid && !staged_move);
+    if (staged_move) read_next.out_last = r.staged_last;
+    read_next.out_valid = staged_move || (r.out_valid && !out_take);
+    read_next.in_flight = r.in_flight + 2'(r.issue) - 2'(out_take);
     if (release_slot) begin
-      next.reading = 1'b0;
-      next.read_slot = (voted.read_slot == 4'(SLOTS - 1)) ? 4'd0 : voted.read_slot + 4'd1;
+      read_next.reading = 1'b0;
+      read_next.read_slot = (r.read_slot == 4'(SLOTS - 1)) ? 4'd0 : r.read_slot + 4'd1;
     end
-    next.issue = next.reading && next.read_count != 8'(SLOT_WORDS) && next.in_flight != 2'd3;
-    next.filled = voted.filled + 4'(publish) - 4'(release_slot);
+    read_next.issue = read_next.reading && read_count_next != 8'(SLOT_WORDS) && read_next.in_flight != 2'd3;
+    read_next.filled = r.filled + 4'(publish) - 4'(release_slot);
+  end
 
-    // register bus; a write of TIMEOUT restarts the idle timer
-    next.bus_read = rb_sel && !rb_write && rb_addr <= REG_LAST;
-    if (rb_sel) next.bus_address = rb_addr[3:0];
-    if (rb_sel && rb_write) begin
-      if (rb_addr == REG_CONTROL) next.enable = rb_wdata[0];
-      if (rb_addr == REG_TIMEOUT) begin
-        next.timeout = rb_wdata[23:0];
-        next.restart = 1'b1;
-      end
-    end
+  // register bus; a write of TIMEOUT restarts the idle timer
+  logic bus_counter_read, timeout_write;
 
-    // the bank's read port for the next cycle, decided now so that its address comes straight from flops
-    bus_counter_read = next.bus_read && next.bus_address >= 4'(REG_SECTORS);
-    next.sequence_request = (next.phase == CLOSE_SEQUENCE && next.prescale[0] || next.phase == CLOSE_HEADER) &&
-                            !bus_counter_read;
-    next.bank_request = bus_counter_read || next.sequence_request;
-    next.bank_index = bus_counter_read ? IW'(next.bus_address - 4'(REG_SECTORS)) : IW'(COUNT_SECTORS);
+  assign timeout_write = rb_sel && rb_write && rb_addr == REG_TIMEOUT;
+
+  always_comb begin
+    bus_next = b;
+    bus_next.bus_read = rb_sel && !rb_write && rb_addr <= REG_LAST;
+    bus_next.bus_address = rb_addr[3:0];
+    if (rb_sel && rb_write && rb_addr == REG_CONTROL) bus_next.enable = rb_wdata[0];
+    if (timeout_write) bus_next.timeout = rb_wdata[23:0];
+    bus_next.bytes_low = b.bytes_low + (LOW_BITS + 2)'(data_push);
+    bus_next.withheld_low = b.withheld_low + (LOW_BITS + 2)'(refused);
+
+    // the bank's read port for the next cycle, decided now so that its address comes straight from flops; the
+    // sequence is asked for every other cycle so that the bank's pointer can move on in between
+    bus_counter_read = bus_next.bus_read && rb_addr[3:0] >= 4'(REG_SECTORS);
+    bus_next.sequence_request = (write_next.phase == CLOSE_SEQUENCE && count.prescale[0] ||
+                                 write_next.phase == CLOSE_HEADER) && !bus_counter_read;
+    bus_next.bank_request = bus_counter_read || bus_next.sequence_request;
+    bus_next.bank_index = bus_counter_read ? IW'(rb_addr[3:0] - 4'(REG_SECTORS)) : IW'(COUNT_SECTORS);
   end
 
   // counter events
   assign events[COUNT_SECTORS] = publish;
-  assign events[COUNT_EARLY] = publish && voted.early;
+  assign events[COUNT_EARLY] = publish && w.early;
   assign events[COUNT_PACKETS] = accepted && in_char[8];
   assign events[COUNT_ERROR_PACKETS] = accepted && in_char[8] && in_char[0];
-  assign events[COUNT_BYTES] = data_push && voted.bytes_low[LOW_BITS-1:0] == '1;
-  assign events[COUNT_WITHHELD] = refused && voted.withheld_low[LOW_BITS-1:0] == '1;
+  assign events[COUNT_BYTES] = data_push && b.bytes_low[LOW_BITS-1:0] == '1;
+  assign events[COUNT_WITHHELD] = refused && b.withheld_low[LOW_BITS-1:0] == '1;
 
   // scrub events are registered here, which keeps the scrubber's syndrome off the bank's pending counts
   always_ff @(posedge clk or posedge rst) begin
@@ -538,7 +541,7 @@ module ingest_lane #(
       write_now <= WRITE_RESET;
     end else begin
       source_registered <= source_next;
-      header_registered <= {read_value, voted.offset, voted.early};
+      header_registered <= {read_value, count.offset, w.early};
       write_encoding <= write_decided;
       write_now <= write_encoding;
     end
@@ -554,53 +557,70 @@ module ingest_lane #(
   assign hold_first_load = write_now.hold_first;
   assign hold_second_load = write_now.hold_second;
 
-  assign ram_re = issue;
-  assign ram_raddr = voted.read_count[7] ? {HEADER_REGION, 2'b00, voted.read_slot, voted.read_count[0]}
-                                         : {voted.read_slot, voted.read_count[6:0]};
+  assign ram_re = r.issue;
+  assign ram_raddr = count.read_count[7] ? {HEADER_REGION, 2'b00, r.read_slot, count.read_count[0]}
+                                         : {r.read_slot, count.read_count[6:0]};
   assign staged_load = memory_move;
   assign out_load = staged_move;
 
-  assign sec_valid = voted.out_valid;
-  assign sec_last = voted.out_last;
-  assign idle = voted.phase == RUN && !voted.sector_open && voted.filled == 4'd0 && !voted.reading;
+  assign sec_valid = r.out_valid;
+  assign sec_last = r.out_last;
+  assign idle = w.phase == RUN && !w.sector_open && r.filled == 4'd0 && !r.reading;
 
-  // register read data, the cycle after the access; counters come from the bank in that cycle. The bank's read
-  // port is driven from this lane's own flops without the vote, which takes a level off the bank's read-add-write
-  // path; an upset there misdirects this lane's copy for one cycle only
-  /* verilator lint_off UNUSEDSIGNAL */
+  // the bank's read port is driven from this lane's own flops without the vote, which takes a level off the
+  // bank's read-add-write path; an upset there misdirects this lane's copy for one cycle only
   state_t own;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign own = state_t'(state_own);
-  assign read_request = own.bank_request;
-  assign read_index = own.bank_index;
+  assign read_request = own.bus.bank_request;
+  assign read_index = own.bus.bank_index;
 
   // register read data as an and-or of few sources: counters from the bank, the two fast counters shifted
   // above their low bits, and the lane's own registers
   logic read_plain, read_bytes, read_withheld, read_timeout, read_status, read_control;
   logic [31:0] split_value;
 
-  assign read_plain = voted.bus_read && voted.bus_address >= 4'(REG_SECTORS) &&
-                      voted.bus_address != 4'(REG_BYTES) && voted.bus_address != 4'(REG_WITHHELD);
-  assign read_bytes = voted.bus_read && voted.bus_address == 4'(REG_BYTES);
-  assign read_withheld = voted.bus_read && voted.bus_address == 4'(REG_WITHHELD);
-  assign read_timeout = voted.bus_read && voted.bus_address == 4'(REG_TIMEOUT);
-  assign read_status = voted.bus_read && voted.bus_address == 4'(REG_STATUS);
-  assign read_control = voted.bus_read && voted.bus_address == 4'(REG_CONTROL);
-  assign split_value = split_count(read_value[31-LOW_BITS:0], read_bytes ? voted.bytes_low : voted.withheld_low);
+  assign read_plain = b.bus_read && b.bus_address >= 4'(REG_SECTORS) &&
+                      b.bus_address != 4'(REG_BYTES) && b.bus_address != 4'(REG_WITHHELD);
+  assign read_bytes = b.bus_read && b.bus_address == 4'(REG_BYTES);
+  assign read_withheld = b.bus_read && b.bus_address == 4'(REG_WITHHELD);
+  assign read_timeout = b.bus_read && b.bus_address == 4'(REG_TIMEOUT);
+  assign read_status = b.bus_read && b.bus_address == 4'(REG_STATUS);
+  assign read_control = b.bus_read && b.bus_address == 4'(REG_CONTROL);
+  assign split_value = split_count(read_value[31-LOW_BITS:0], read_bytes ? b.bytes_low : b.withheld_low);
 
   assign rb_rdata = ({32{read_plain}} & read_value) | ({32{read_bytes || read_withheld}} & split_value) |
-                    ({32{read_timeout}} & {8'd0, voted.timeout}) |
-                    ({32{read_status}} & {22'd0, voted.phase, voted.reading, voted.segment_open, voted.sector_open,
-                                          voted.filled}) |
-                    {31'd0, read_control && voted.enable};
+                    ({32{read_timeout}} & {8'd0, b.timeout}) |
+                    ({32{read_status}} & {22'd0, w.phase, r.reading, w.segment_open, w.sector_open, r.filled}) |
+                    {31'd0, read_control && b.enable};
 
+  /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{rb_wdata[31:24]};
+  assign unused = ^{rb_wdata[31:24], own};
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) state_own <= RESET_STATE;
-    else state_own <= next;
+    else state_own <= {write_next, read_next, bus_next};
   end
+
+  // the counters return to zero through a synchronous clear, which the flop does without a multiplexer; the
+  // reset clears them at the first clock edge it covers, before any of them is used
+  count_t count_register;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) begin
+    if (rst || publish) count_register.offset <= '0;
+    else count_register.offset <= count.offset + 11'(push);
+    if (rst || start_read) count_register.read_count <= '0;
+    else count_register.read_count <= count.read_count + 8'(r.issue);
+    if (rst || tick) count_register.prescale <= '0;
+    else count_register.prescale <= count.prescale + 7'd1;
+    if (rst || !w.sector_open || accepted || timeout_write) count_register.idle_time <= '0;
+    else count_register.idle_time <= count.idle_time + 24'(tick);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign count_own = count_register;
 
 endmodule

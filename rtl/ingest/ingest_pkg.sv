@@ -63,8 +63,8 @@ package ingest_pkg;
     BASE_SECOND = 2'd3
   } base_t;
 
+  // lane state with a reset value, in three groups that have their own next-state logic
   typedef struct packed {
-    // write side
     phase_t      phase;
     logic        sector_open;
     logic        segment_open;
@@ -74,22 +74,16 @@ package ingest_pkg;
     logic        timed_out;
     logic [1:0]  marker;
     logic [9:0]  prefix_offset;
-    logic [10:0] offset;
     logic [3:0]  write_slot;
     logic        prefix_held;
     logic        second_held;
     logic [1:0]  sequence_low;
-    logic        restart;
-    logic [6:0]  prescale;
-    logic [23:0] idle_left;
+  } write_state_t;
 
-    // closed sectors not yet released by the reader
+  typedef struct packed {
     logic [3:0]  filled;
-
-    // read side
     logic        reading;
     logic [3:0]  read_slot;
-    logic [7:0]  read_count;
     logic [1:0]  in_flight;
     logic        issue;
     logic        memory_valid;
@@ -98,9 +92,11 @@ package ingest_pkg;
     logic        staged_last;
     logic        out_valid;
     logic        out_last;
+  } read_state_t;
 
-    // registers, with the low bits of the two fast counters and two bits that tell whether the bank has folded
-    // in every carry
+  // registers, with the low bits of the two fast counters and two bits that tell whether the bank has folded
+  // in every carry
+  typedef struct packed {
     logic        enable;
     logic [23:0] timeout;
     logic        bus_read;
@@ -110,13 +106,31 @@ package ingest_pkg;
     logic [2:0]  bank_index;
     logic [LOW_BITS+1:0] bytes_low;
     logic [LOW_BITS+1:0] withheld_low;
+  } bus_state_t;
+
+  typedef struct packed {
+    write_state_t write;
+    read_state_t  read;
+    bus_state_t   bus;
   } state_t;
 
   localparam int STATE_BITS = $bits(state_t);
 
-  // codeword sources, one hot: a byte pair placed at a lane, the header word, the time word
+  // counters that only count up and return to zero; their flops clear synchronously and need no reset value
+  typedef struct packed {
+    logic [10:0] offset;
+    logic [7:0]  read_count;
+    logic [6:0]  prescale;
+    logic [23:0] idle_time;
+  } count_t;
+
+  localparam int COUNT_BITS = $bits(count_t);
+
+  // codeword sources: a byte pair placed at a lane (the second byte alone in lane 0 for the second word of a
+  // prefix), the header word, the time word
   typedef struct packed {
     logic        place;
+    logic        second;
     logic        header;
     logic        time_word;
     logic [2:0]  lane;

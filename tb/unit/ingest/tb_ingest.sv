@@ -303,9 +303,9 @@ module tb_ingest;
       int unsigned base;
       state = dut.tmr[0].lane.voted;
       // one upset in one word of a closed sector that the reader has not started
-      if (state.reading && state.filled >= 2) begin
+      if (state.read.reading && state.read.filled >= 2) begin
         int word;
-        base = (int'(state.read_slot) + 1) % ingest_pkg::SLOTS;
+        base = (int'(state.read.read_slot) + 1) % ingest_pkg::SLOTS;
         word = $urandom_range(129);
         if (base != last_flip_base) begin
           flip_ram(word < 128 ? int'(base) * 128 + word : 1920 + 2 * int'(base) + word - 128, $urandom_range(71));
@@ -316,19 +316,28 @@ module tb_ingest;
     end
   end
 
-  // upsets in one lane's state
+  // upsets in one lane's state and counters
   int lane_flips = 0;
   bit lane_upsets = 0;
 
   always @(negedge clk) begin
     if (lane_upsets && $urandom_range(29) == 0) begin
       int bit_index;
-      bit_index = $urandom_range(ingest_pkg::STATE_BITS - 1);
-      case ($urandom_range(2))
-        0: dut.tmr[0].lane.state_own[bit_index] = ~dut.tmr[0].lane.state_own[bit_index];
-        1: dut.tmr[1].lane.state_own[bit_index] = ~dut.tmr[1].lane.state_own[bit_index];
-        default: dut.tmr[2].lane.state_own[bit_index] = ~dut.tmr[2].lane.state_own[bit_index];
-      endcase
+      bit_index = $urandom_range(ingest_pkg::STATE_BITS + ingest_pkg::COUNT_BITS - 1);
+      if (bit_index < ingest_pkg::STATE_BITS) begin
+        case ($urandom_range(2))
+          0: dut.tmr[0].lane.state_own[bit_index] = ~dut.tmr[0].lane.state_own[bit_index];
+          1: dut.tmr[1].lane.state_own[bit_index] = ~dut.tmr[1].lane.state_own[bit_index];
+          default: dut.tmr[2].lane.state_own[bit_index] = ~dut.tmr[2].lane.state_own[bit_index];
+        endcase
+      end else begin
+        bit_index -= ingest_pkg::STATE_BITS;
+        case ($urandom_range(2))
+          0: dut.tmr[0].lane.count_register[bit_index] = ~dut.tmr[0].lane.count_register[bit_index];
+          1: dut.tmr[1].lane.count_register[bit_index] = ~dut.tmr[1].lane.count_register[bit_index];
+          default: dut.tmr[2].lane.count_register[bit_index] = ~dut.tmr[2].lane.count_register[bit_index];
+        endcase
+      end
       lane_flips++;
     end
   end
@@ -702,8 +711,8 @@ module tb_ingest;
     begin
       ingest_pkg::state_t lane_state;
       lane_state = dut.tmr[0].lane.state_own;
-      lane_state.sequence_low = 2'b10;
-      lane_state.bytes_low = (ingest_pkg::LOW_BITS + 2)'(32'hffff_ffe0);
+      lane_state.write.sequence_low = 2'b10;
+      lane_state.bus.bytes_low = (ingest_pkg::LOW_BITS + 2)'(32'hffff_ffe0);
       dut.tmr[0].lane.state_own = lane_state;
       dut.tmr[1].lane.state_own = lane_state;
       dut.tmr[2].lane.state_own = lane_state;
