@@ -71,6 +71,41 @@ module manager
     .scrub_uncorrectable
   );
 
+  // the read word is registered once, outside the lanes, so that no shared cell of the RAM's output feeds
+  // a lane flop; each lane decodes it itself
+  logic [71:0] table_source;
+
+  always_ff @(posedge clk) table_source <= ram_rdata;
+
+  // page-map bytes are gathered outside the lanes, because every map word carries its own code and a flip in
+  // the gathered bytes is corrected with it; the shift and byte choice are voted here
+  logic [2:0]       map_shift;
+  logic [2:0][2:0]  map_byte_index;
+  logic [71:0]      map_assembly;
+  logic             map_shift_voted;
+  logic [2:0]       map_byte_voted;
+
+  assign map_shift_voted = `SSR_MAJ(map_shift[0], map_shift[1], map_shift[2]);
+  assign map_byte_voted = `SSR_MAJ(map_byte_index[0], map_byte_index[1], map_byte_index[2]);
+
+  always_ff @(posedge clk) if (map_shift_voted) map_assembly <= {map_word[8 * map_byte_voted +: 8], map_assembly[71:8]};
+
+  // cursors, sequences and counters in three copies of distributed RAM, each lane votes the three on read
+  logic [2:0]       record_we;
+  logic [2:0][3:0]  record_waddr, record_raddr;
+  logic [2:0][31:0] record_wdata, record_q;
+
+  for (genvar k = 0; k < 3; k++) begin : records
+    logic [31:0] cells [16];
+
+`ifndef SYNTHESIS
+    initial for (int i = 0; i < 16; i++) cells[i] = '0;
+`endif
+
+    always_ff @(posedge clk) if (record_we[k]) cells[record_waddr[k]] <= record_wdata[k];
+    assign record_q[k] = cells[record_raddr[k]];
+  end
+
   manager_pkg::state_t [2:0] state;
 
   for (genvar k = 0; k < 3; k++) begin : tmr
@@ -113,7 +148,7 @@ module manager
       .done              (lane_done),
       .map_valid         (map_valid[k]),
       .map_ready         (map_ready[k]),
-      .map_word,
+      .map_marker        (map_word[7:0]),
       .map_last          (map_last[k]),
       .map_channel       (map_channel[k]),
       .free_slots        (lane_free_slots),
@@ -129,7 +164,15 @@ module manager
       .ram_wdata         (ram_wdata[k]),
       .ram_re            (ram_re[k]),
       .ram_raddr         (ram_raddr[k]),
-      .ram_rdata,
+      .table_source,
+      .map_assembly,
+      .map_shift         (map_shift[k]),
+      .map_byte_index    (map_byte_index[k]),
+      .record_we         (record_we[k]),
+      .record_waddr      (record_waddr[k]),
+      .record_wdata      (record_wdata[k]),
+      .record_raddr      (record_raddr[k]),
+      .record_q,
       .scrub_corrected   (scrub_corrected[k]),
       .scrub_uncorrectable(scrub_uncorrectable[k])
     );
@@ -166,7 +209,7 @@ module manager_lane
   input  flash_done_t [5:0] done,
   input  logic              map_valid,
   output logic              map_ready,
-  input  logic [71:0]       map_word,
+  input  logic [7:0]        map_marker,
   input  logic              map_last,
   input  logic [2:0]        map_channel,
   input  logic [1:0][7:0]   free_slots,
@@ -182,17 +225,25 @@ module manager_lane
   output logic [71:0]       ram_wdata,
   output logic              ram_re,
   output logic [AW-1:0]     ram_raddr,
-  input  logic [71:0]       ram_rdata,
+  input  logic [71:0]       table_source,
+  input  logic [71:0]       map_assembly,
+  output logic              map_shift,
+  output logic [2:0]        map_byte_index,
+  output logic              record_we,
+  output logic [3:0]        record_waddr,
+  output logic [31:0]       record_wdata,
+  output logic [3:0]        record_raddr,
+  input  logic [2:0][31:0]  record_q,
   input  logic [15:0]       scrub_corrected,
   input  logic [15:0]       scrub_uncorrectable
 );
 
   localparam logic [12:0] BLOCKS = 13'(BLOCKS_PER_DIE);
   localparam logic [7:0] PAGES = 8'(PAGES_PER_BLOCK);
+  localparam int SETTLE_CYCLES = 8;
   localparam int DIE_BASE = RECORD_BASE;
   localparam int PROGRAM_BASE = RECORD_BASE + 16;
   localparam int POSITION_BASE = RECORD_BASE + 32;
-  localparam int COUNT_BASE = RECORD_BASE + 80;
   localparam int TABLE_BASE = RECORD_BASE + 96;
   localparam int SEARCH_BASE = RECORD_BASE + 112;
 
@@ -210,10 +261,6 @@ module manager_lane
 
   function automatic logic [AW-1:0] position_address(input logic stream, input logic [3:0] die);
     return AW'(POSITION_BASE + 16 * int'(stream) + int'(die));
-  endfunction
-
-  function automatic logic [AW-1:0] count_address(input logic [2:0] counter);
-    return AW'(COUNT_BASE + int'(counter));
   endfunction
 
   function automatic logic [AW-1:0] job_address(input logic search, input logic [3:0] die);
@@ -262,7 +309,6 @@ module manager_lane
   logic [5:0][1:0] v_map_owner;
   logic [5:0] v_buffer_used;
   logic [5:0] v_next_ce;
-  logic [1:0] v_chain_due;
   stream_t [1:0] v_streams;
   assign v_busy = voted.busy;
   assign v_reset_needed = voted.reset_needed;
@@ -279,14 +325,11 @@ module manager_lane
   assign v_map_owner = voted.map_owner;
   assign v_buffer_used = voted.buffer_used;
   assign v_next_ce = voted.next_ce;
-  assign v_chain_due = voted.chain_due;
   assign v_streams = voted.streams;
 
   logic [1:0] voted_stream_active;
-  logic [2:0] parser_channel;
   logic [2:0] engine_channel;
   assign engine_channel = voted.die[3:1];
-  assign parser_channel = voted.parser.channel;
   assign voted_stream_active = {v_streams[1].active, v_streams[0].active};
 
   // stream the engine works on, one selection shared by the engine steps
@@ -295,31 +338,41 @@ module manager_lane
   /* verilator lint_on UNUSEDSIGNAL */
   assign engine_stream = v_streams[voted.stream];
 
-  // table words are decoded inside the lane and registered, which keeps the RAM output off the engine's paths
-  // the table RAM's scrubber counts its errors, so the flags of a functional read go unused
+  // one decoder for the table word and the page-map word, the map waits while a table step runs
+  // the table RAM's scrubber counts its errors and a corrected map word needs no action
   /* verilator lint_off UNUSEDSIGNAL */
-  secded_pkg::secded_result_t table_check;
+  secded_pkg::secded_result_t word_check;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        table_step;
   logic [63:0] table_word;
 
-  assign table_check = secded_pkg::secded_decode(ram_rdata);
-  assign table_word = voted.table_word;
+  assign table_step = voted.engine[5];
+  assign word_check = secded_pkg::secded_decode(table_step ? table_source : map_assembly);
+  assign table_word = word_check.data;
 
-  // page-map words likewise
-  // a corrected map word needs no action
-  /* verilator lint_off UNUSEDSIGNAL */
-  secded_pkg::secded_result_t map_check;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // record file word, voted in the lane
+  logic [31:0] record_word;
 
-  assign map_check = secded_pkg::secded_decode(voted.parser.assembly);
+  assign record_word = `SSR_MAJ(record_q[0], record_q[1], record_q[2]);
 
   logic all_idle;
-  logic bus_table_read;
   logic ram_grant;
+  logic record_grant;
+  logic bus_cursor_write;
 
+  // a bus read takes the record file's read port in its data cycle and a bus write its write port, so the
+  // engine steps that use the record file wait for both
   assign all_idle = &ingest_idle;
-  assign bus_table_read = rb_sel && !rb_write && rb_addr >= REG_PAGES_WRITTEN && rb_addr <= REG_LAST_LOST;
-  assign ram_grant = !bus_table_read;
+
+  // an ingest turns idle as the router takes its last word, up to two cycles before that sector's
+  // sector_done, so a page is closed early only after the ingests have been idle with no sector_done for
+  // SETTLE_CYCLES cycles, counted from the flush pulse at the earliest
+  logic quiet;
+
+  assign quiet = voted.settle == 4'(SETTLE_CYCLES);
+  assign ram_grant = 1'b1;
+  assign bus_cursor_write = rb_sel && rb_write && (rb_addr == REG_STREAM_CURSOR || rb_addr == REG_STREAM_CURSOR + 8'd4);
+  assign record_grant = !voted.read_pending && !bus_cursor_write;
 
   // table port requests from the engine
   logic          engine_re;
@@ -329,11 +382,19 @@ module manager_lane
   logic [63:0]   engine_wdata;
 
   always_comb begin
-    ram_re = engine_re || bus_table_read;
-    ram_raddr = bus_table_read ? count_address(3'(rb_addr - REG_PAGES_WRITTEN)) : engine_raddr;
-    ram_we = voted.write_valid;
-    ram_waddr = voted.write_address[AW-1:0];
-    ram_wdata = secded_pkg::secded_encode(voted.write_data);
+    ram_re = engine_re;
+    ram_raddr = engine_raddr;
+  end
+
+  // write port registered in the lane and voted at the RAM, so it needs no vote of its own
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) ram_we <= 1'b0;
+    else ram_we <= engine_we;
+  end
+
+  always_ff @(posedge clk) begin
+    ram_waddr <= engine_waddr;
+    ram_wdata <= secded_pkg::secded_encode(engine_wdata);
   end
 
   // erase of a die's next block waits until no stream is about to read that die
@@ -359,27 +420,29 @@ module manager_lane
   logic [2:0] candidate_channel;
   logic [3:0] candidate_die;
 
-  always_comb begin
-    logic [3:0] first, second;
-    logic       first_ok, second_ok;
-    int         c;
+  logic [11:0] v_erasing;
 
-    candidate_found = 1'b0;
-    candidate_channel = '0;
-    candidate_die = '0;
-    for (int step = 6; step >= 1; step--) begin
-      c = (int'(voted.last_channel) + step) % 6;
-      first = 4'(2 * c) + 4'(v_next_ce[c]);
-      second = 4'(2 * c) + 4'(!v_next_ce[c]);
-      first_ok = v_ready[first] && !(v_busy[first] && v_die_op[first] == D_ERASE);
-      second_ok = v_ready[second] && !(v_busy[second] && v_die_op[second] == D_ERASE);
-      if (pb_free[c] && !v_buffer_used[c] && !(voted.program_pending && voted.program_die[3:1] == 3'(c)) &&
-          (first_ok || second_ok)) begin
-        candidate_found = 1'b1;
-        candidate_channel = 3'(c);
-        candidate_die = first_ok ? first : second;
-      end
+  always_comb for (int d = 0; d < 12; d++) v_erasing[d] = v_busy[d] && v_die_op[d] == D_ERASE;
+
+  // each channel judged on its own, then the first one after the last channel opened
+  logic [5:0] channel_ok, channel_ce, above_last;
+
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      logic first_ok, second_ok;
+      first_ok = v_ready[2 * c + int'(v_next_ce[c])] && !v_erasing[2 * c + int'(v_next_ce[c])];
+      second_ok = v_ready[2 * c + int'(!v_next_ce[c])] && !v_erasing[2 * c + int'(!v_next_ce[c])];
+      channel_ok[c] = pb_free[c] && !v_buffer_used[c] && !(voted.program_pending && voted.program_die[3:1] == 3'(c)) &&
+                      (first_ok || second_ok);
+      channel_ce[c] = first_ok ? v_next_ce[c] : !v_next_ce[c];
+      above_last[c] = 3'(c) > voted.last_channel;
     end
+
+    candidate_found = channel_ok != '0;
+    candidate_channel = '0;
+    for (int c = 5; c >= 0; c--) if (channel_ok[c]) candidate_channel = 3'(c);
+    for (int c = 5; c >= 0; c--) if (channel_ok[c] && above_last[c]) candidate_channel = 3'(c);
+    candidate_die = {candidate_channel, channel_ce[candidate_channel]};
   end
 
   // a die is blocked while it runs an operation or still needs its reset
@@ -417,8 +480,7 @@ module manager_lane
         case (st.mode)
           S_INIT: work = 1'b1;
           S_SCAN: work = !st.map_wait && st.scan_die < 4'd12 && !blocked[d] && !v_map_busy[d[3:1]];
-          S_MAP: work = !st.map_wait && !blocked[d] && !v_map_busy[d[3:1]] &&
-                        (st.accept_any || !st.has_last || v_chain_due[s]);
+          S_MAP: work = !st.map_wait && !st.hold && !blocked[d] && !v_map_busy[d[3:1]];
           S_SECTORS: work = !st.in_flight && (st.slots == '0 || (free_slots[s] != '0 && !blocked[d]));
           default: work = 1'b0;
         endcase
@@ -481,6 +543,7 @@ module manager_lane
   logic       map_copy_b;
 
   assign map_copy_b = voted.parser.word_index >= 6'd18;
+  assign map_byte_index = voted.parser.byte_index;
   assign map_slot = 5'(map_copy_b ? voted.parser.word_index - 6'd18 : voted.parser.word_index);
 
   always_comb begin
@@ -518,7 +581,6 @@ module manager_lane
     logic [12:0] middle;
     logic        finish;
     logic [7:0]  page_middle;
-    logic [7:0]  data_byte;
     logic        take;
     logic        map_valid_result;
     logic [15:0] map_slots;
@@ -543,7 +605,6 @@ module manager_lane
     table_page = 1'b0;
     middle = '0;
     page_middle = '0;
-    data_byte = '0;
     take = 1'b0;
     map_valid_result = 1'b0;
     map_slots = '0;
@@ -576,7 +637,12 @@ module manager_lane
     engine_we = 1'b0;
     engine_waddr = '0;
     engine_wdata = '0;
+    record_we = 1'b0;
+    record_waddr = '0;
+    record_wdata = '0;
+    record_raddr = '0;
     map_ready = 1'b0;
+    map_shift = 1'b0;
     next.flush_pulse = 1'b0;
 
     // operation results, one held a die
@@ -592,20 +658,20 @@ module manager_lane
     parser = voted.parser;
     if (!parser.done) begin
       if (parser.full) begin
-        parser.full = 1'b0;
-        if (voted.parser.word_index < 6'd36) begin
+        if (!table_step) parser.full = 1'b0;
+        if (voted.parser.word_index < 6'd36 && !table_step) begin
           got = parser.got;
           slots = parser.slots;
-          take = !map_check.uncorrectable && (!map_copy_b || !got[map_slot]);
+          take = !word_check.uncorrectable && (!map_copy_b || !got[map_slot]);
           if (take) begin
             got[map_slot] = 1'b1;
             if (map_slot == 5'd0) begin
-              parser.magic_ok = map_check.data[15:0] == MAP_MAGIC && map_check.data[23:16] == 8'd1;
-              parser.page_sequence = map_check.data[63:32];
+              parser.magic_ok = word_check.data[15:0] == MAP_MAGIC && word_check.data[23:16] == 8'd1;
+              parser.page_sequence = word_check.data[63:32];
             end else if (map_slot == 5'd1) begin
-              parser.next_die = map_check.data[15:8];
+              parser.next_die = word_check.data[15:8];
             end else begin
-              slots[4'(map_slot - 5'd2)] = map_check.data[3];
+              slots[4'(map_slot - 5'd2)] = word_check.data[3];
             end
           end
           parser.got = got;
@@ -616,13 +682,12 @@ module manager_lane
         parser.ending = 1'b0;
         parser.done = 1'b1;
       end else if (map_valid) begin
-        data_byte = map_word[8 * int'(parser.byte_index) +: 8];
+        map_shift = 1'b1;
         if (!parser.busy) begin
           parser.busy = 1'b1;
           parser.channel = map_channel;
-          parser.marker_good = $countones(data_byte) >= 4;
+          parser.marker_good = $countones(map_marker) >= 4;
         end
-        parser.assembly = {data_byte, parser.assembly[71:8]};
         if (parser.map_byte == 4'd8) begin
           parser.map_byte = '0;
           parser.full = 1'b1;
@@ -657,12 +722,15 @@ module manager_lane
       next.idle_ms = '0;
     end
 
+    if (!all_idle || sector_done || voted.flush_pulse) next.settle = '0;
+    else if (!quiet) next.settle = voted.settle + 4'd1;
+
     fill_count = voted.fill_count + 5'(sector_done);
     fill_close = 1'b0;
     if (voted.fill_active) begin
       next.fill_count = fill_count;
       fill_close = fill_count == 5'd16 ||
-                   (fill_count != 5'd0 && all_idle && !sector_done &&
+                   (fill_count != 5'd0 && quiet && !sector_done &&
                     (voted.flush_pending || !voted.record_enable ||
                      (voted.idle_timeout != '0 && voted.idle_ms >= voted.idle_timeout))) ||
                    (fill_count != 5'd0 && !voted.record_enable && sector_done);
@@ -673,8 +741,8 @@ module manager_lane
         next.program_next = 8'hff;
         next.program_die = voted.fill_die;
         next.program_count = fill_count;
-        if (voted.flush_pending && all_idle) next.flush_pending = 1'b0;
-      end else if (fill_count == 5'd0 && !voted.record_enable && all_idle) begin
+        if (voted.flush_pending && quiet) next.flush_pending = 1'b0;
+      end else if (fill_count == 5'd0 && !voted.record_enable && quiet) begin
         next.fill_active = 1'b0;
       end
     end else if (voted.record_enable && voted.phase == P_RUN && !(voted.program_pending && voted.program_linked)) begin
@@ -693,7 +761,7 @@ module manager_lane
     end
 
     if (voted.program_pending && !voted.program_linked && !voted.record_enable) next.program_linked = 1'b1;
-    if (voted.flush_pending && all_idle && (!voted.fill_active || voted.fill_count == '0)) next.flush_pending = 1'b0;
+    if (voted.flush_pending && quiet && (!voted.fill_active || voted.fill_count == '0)) next.flush_pending = 1'b0;
 
     // streams that finished a scan
     for (int s = 0; s < 2; s++) begin
@@ -711,16 +779,14 @@ module manager_lane
     end
 
     // the one stream the engine works on this cycle
-    owner = v_map_owner[parser_channel];
-    focus_index = (voted.engine == E_MAP_RESULT) ? owner[0] : voted.stream;
+    focus_index = voted.stream;
     focus = n_streams[focus_index];
     focus_used = voted.engine == E_ISSUED || voted.engine == E_START_WRITE || voted.engine == E_STREAM_COMPARE ||
-                 voted.engine == E_ADVANCE_WRITE || voted.engine == E_MAP_RESULT;
+                 voted.engine == E_ADVANCE_WRITE || voted.engine == E_MAP_STREAM || voted.engine == E_CHAIN;
 
     // engine, held for the cycle in which its read word is registered
     if (voted.read_wait) begin
       next.read_wait = 1'b0;
-      next.table_word = table_check.data;
     end else case (voted.engine)
       E_IDLE: begin
         if (voted.phase == P_INIT) begin
@@ -756,6 +822,8 @@ module manager_lane
             next.engine = E_FIND_READ;
           end else if (st.mode == S_SECTORS && st.slots == '0) begin
             next.engine = E_ADVANCE_READ;
+          end else if (st.mode == S_MAP && st.has_last && !st.accept_any) begin
+            next.engine = E_CHAIN;
           end else begin
             next.engine = E_STREAM_READ;
           end
@@ -770,6 +838,7 @@ module manager_lane
 
       // die records, counters and table jobs after a reset, search jobs after the table
       E_INIT: begin
+        next.init_die = voted.init_die + 5'd1;
         record = '0;
         record.block = 13'd3;
         record.page = PAGES;
@@ -792,8 +861,10 @@ module manager_lane
           n_maintain[voted.init_die[3:0]] = 1'b1;
           n_ready[voted.init_die[3:0]] = 1'b0;
         end else if (voted.init_die < 5'd17) begin
-          engine_waddr = count_address(3'(voted.init_die - 5'd12));
-          engine_wdata = '0;
+          engine_we = 1'b0;
+          record_we = !bus_cursor_write;
+          record_waddr = WORD_COUNT + 4'(voted.init_die - 5'd12);
+          if (bus_cursor_write) next.init_die = voted.init_die;
         end else begin
           job.phase = J_PROBE;
           engine_waddr = job_address(1'b0, 4'(voted.init_die - 5'd17));
@@ -805,7 +876,6 @@ module manager_lane
             next.engine = E_IDLE;
           end
         end
-        next.init_die = voted.init_die + 5'd1;
       end
 
       // operation to the channel of voted.die
@@ -877,17 +947,14 @@ module manager_lane
       end
 
       // counter increment
-      E_COUNT_READ: begin
-        engine_re = 1'b1;
-        engine_raddr = count_address(voted.counter);
-        if (ram_grant) next.engine = E_COUNT_WRITE;
-      end
-
-      E_COUNT_WRITE: begin
-        engine_we = 1'b1;
-        engine_waddr = count_address(voted.counter);
-        engine_wdata = {32'd0, (table_word[31:0] == '1) ? table_word[31:0] : table_word[31:0] + 32'd1};
-        next.engine = voted.ret;
+      E_COUNT: begin
+        record_raddr = WORD_COUNT + 4'(voted.counter);
+        if (record_grant) begin
+          record_we = 1'b1;
+          record_waddr = WORD_COUNT + 4'(voted.counter);
+          record_wdata = (record_word == '1) ? record_word : record_word + 32'd1;
+          next.engine = voted.ret;
+        end
       end
 
       // bad-block table entry
@@ -949,6 +1016,8 @@ module manager_lane
         engine_wdata = 64'(lost);
         next.issued = voted.issued + 32'd1;
         next.program_pending = 1'b0;
+        n_streams[0].hold = 1'b0;
+        n_streams[1].hold = 1'b0;
         n_buffer_used[voted.die[3:1]] = 1'b1;
         next.engine = E_IDLE;
       end
@@ -966,7 +1035,7 @@ module manager_lane
             end else begin
               next.counter = 3'(COUNT_PAGES);
               next.ret = E_IDLE;
-              next.engine = E_COUNT_READ;
+              next.engine = E_COUNT;
               for (int s = 0; s < 2; s++) begin
                 st = n_streams[s];
                 if (st.mode == S_WAIT) begin
@@ -1010,19 +1079,21 @@ module manager_lane
 
       E_FAIL_DATA: begin
         lost = program_record_t'(table_word);
-        next.block = lost.block;
-        engine_we = 1'b1;
-        engine_waddr = count_address(3'(COUNT_LAST_LOST));
-        engine_wdata = 64'(lost.page_sequence);
-        next.counter = 3'(COUNT_LOST);
-        next.ret = E_FAIL_COUNT_RETIRED;
-        next.engine = E_COUNT_READ;
+        if (!bus_cursor_write) begin
+          next.block = lost.block;
+          record_we = 1'b1;
+          record_waddr = WORD_COUNT + 4'(COUNT_LAST_LOST);
+          record_wdata = lost.page_sequence;
+          next.counter = 3'(COUNT_LOST);
+          next.ret = E_FAIL_COUNT_RETIRED;
+          next.engine = E_COUNT;
+        end
       end
 
       E_FAIL_COUNT_RETIRED: begin
         next.counter = 3'(COUNT_RETIRED);
         next.ret = E_FAIL_MARK;
-        next.engine = E_COUNT_READ;
+        next.engine = E_COUNT;
       end
 
       E_FAIL_MARK: begin
@@ -1109,7 +1180,7 @@ module manager_lane
         next.counter = 3'(COUNT_ERASES);
         if (v_done_fail[voted.die]) next.ret = E_ERASED_MARK;
         else next.ret = E_IDLE;
-        next.engine = E_COUNT_READ;
+        next.engine = E_COUNT;
       end
 
       E_ERASED_MARK: begin
@@ -1121,7 +1192,7 @@ module manager_lane
       E_ERASED_COUNT: begin
         next.counter = 3'(COUNT_RETIRED);
         next.ret = E_JOURNAL_READ;
-        next.engine = E_COUNT_READ;
+        next.engine = E_COUNT;
       end
 
       // block finding and erase ahead
@@ -1279,9 +1350,14 @@ module manager_lane
         engine_waddr = position_address(voted.stream, voted.die);
         engine_wdata = 64'(position);
         st = engine_stream;
+        record_raddr = WORD_SEQUENCE + 4'(voted.stream);
         if (st.mode == S_SECTORS) begin
-          focus.last = st.page_sequence;
+          record_we = 1'b1;
+          record_waddr = WORD_CURSOR + 4'(voted.stream);
+          record_wdata = record_word;
           focus.has_last = 1'b1;
+          focus.cursor_written = 1'b1;
+          focus.hold = 1'b0;
           focus.previous_die = st.die;
           focus.accept_any = 1'b0;
           if (st.next_die < 8'd12) begin
@@ -1294,6 +1370,12 @@ module manager_lane
           end
         end
         next.engine = E_IDLE;
+        if (!record_grant) begin
+          next.engine = E_ADVANCE_WRITE;
+          engine_we = 1'b0;
+          record_we = 1'b0;
+          focus = n_streams[focus_index];
+        end
       end
 
       // parsed page map
@@ -1302,35 +1384,50 @@ module manager_lane
         owner = v_map_owner[channel];
         map_die = {channel, v_map_ce[channel]};
         map_valid_result = voted.parser.got[0] && voted.parser.got[1] && voted.parser.magic_ok;
-        map_slots = voted.parser.slots | ~voted.parser.got[17:2];
         n_map_busy[channel] = 1'b0;
-        parser_clear = !owner[1];
-        next.engine = E_IDLE;
+        next.die = map_die;
         if (owner[1]) begin
-          next.die = map_die;
           next.engine = E_JOB_RESULT_READ;
         end else begin
           st = v_streams[owner[0]];
-          if (st.active && st.map_wait && map_die == ((st.mode == S_SCAN) ? st.scan_die : st.die)) begin
+          record_raddr = WORD_CURSOR + 4'(owner[0]);
+          next.stream = owner[0];
+          next.above = map_valid_result &&
+                       (!st.has_last || ((st.mode == S_MAP && !st.accept_any) ? voted.parser.page_sequence == record_word + 32'd1
+                                                                              : voted.parser.page_sequence > record_word));
+          next.engine = voted.read_pending ? E_MAP_RESULT : E_MAP_STREAM;
+        end
+      end
+
+      // the map goes to the stream that asked for it, with the sequence it holds
+      E_MAP_STREAM: begin
+        st = engine_stream;
+        record_raddr = WORD_SEQUENCE + 4'(voted.stream);
+        map_slots = voted.parser.slots | ~voted.parser.got[17:2];
+        if (record_grant) begin
+          parser_clear = 1'b1;
+          next.engine = E_IDLE;
+          if (st.active && st.map_wait && voted.die == ((st.mode == S_SCAN) ? st.scan_die : st.die)) begin
             focus.map_wait = 1'b0;
             if (st.mode == S_SCAN) begin
-              if (map_valid_result && (!st.has_last || voted.parser.page_sequence > st.last)) begin
-                if (!st.found || voted.parser.page_sequence < st.page_sequence) begin
+              if (voted.above) begin
+                if (!st.found || voted.parser.page_sequence < record_word) begin
                   focus.found = 1'b1;
-                  focus.best_die = map_die;
-                  focus.page_sequence = voted.parser.page_sequence;
+                  focus.best_die = voted.die;
+                  record_we = 1'b1;
+                  record_waddr = WORD_SEQUENCE + 4'(voted.stream);
+                  record_wdata = voted.parser.page_sequence;
                 end
                 focus.scan_die = st.scan_die + 4'd1;
               end else begin
-                next.stream = owner[0];
-                next.die = map_die;
                 next.engine = E_ADVANCE_READ;
               end
             end else if (st.mode == S_MAP) begin
-              if (map_valid_result && (!st.has_last ||
-                  (st.accept_any ? voted.parser.page_sequence > st.last : voted.parser.page_sequence == st.last + 32'd1))) begin
+              if (voted.above) begin
                 focus.slots = map_slots;
-                focus.page_sequence = voted.parser.page_sequence;
+                record_we = 1'b1;
+                record_waddr = WORD_SEQUENCE + 4'(voted.stream);
+                record_wdata = voted.parser.page_sequence;
                 focus.next_die = voted.parser.next_die;
                 focus.mode = S_SECTORS;
               end else begin
@@ -1339,6 +1436,19 @@ module manager_lane
                 focus.found = 1'b0;
               end
             end
+          end
+        end
+      end
+
+      // a chained map is read once the page after the cursor has been issued
+      E_CHAIN: begin
+        record_raddr = WORD_CURSOR + 4'(voted.stream);
+        if (!voted.read_pending) begin
+          if (record_word + 32'd1 < voted.issued) begin
+            next.engine = E_STREAM_READ;
+          end else begin
+            focus.hold = 1'b1;
+            next.engine = E_IDLE;
           end
         end
       end
@@ -1633,9 +1743,6 @@ module manager_lane
     if (parser_clear) next.parser = '0;
 
     if (engine_re && ram_grant) next.read_wait = 1'b1;
-    next.write_valid = engine_we;
-    next.write_address = 12'(engine_waddr);
-    next.write_data = engine_wdata;
 
     if (focus_used) begin
       if (focus_index) n_streams[1] = focus;
@@ -1669,12 +1776,16 @@ module manager_lane
             st.map_wait = 1'b0;
             st.accept_any = 1'b0;
             st.slots = '0;
+            st.hold = 1'b0;
             if (rb_wdata[0]) st.has_last = 1'b0;
           end
         end
         if (rb_addr == REG_STREAM_CURSOR + 8'(4 * s) && !voted_stream_active[s]) begin
-          st.last = rb_wdata;
           st.has_last = 1'b1;
+          st.cursor_written = 1'b1;
+          record_we = 1'b1;
+          record_waddr = WORD_CURSOR + 4'(s);
+          record_wdata = rb_wdata;
         end
         n_streams[s] = st;
       end
@@ -1698,9 +1809,14 @@ module manager_lane
     next.next_ce = n_next_ce;
     next.streams = n_streams;
 
-    // the 32-bit comparison runs on the next state so that the engine reads it from a flop
-    next.chain_due[0] = n_streams[0].last + 32'd1 < next.issued;
-    next.chain_due[1] = n_streams[1].last + 32'd1 < next.issued;
+
+    // a register read takes the record file's read port in its data cycle
+    if (voted.read_pending) begin
+      if (voted.read_address == REG_STREAM_CURSOR || voted.read_address == REG_STREAM_CURSOR + 8'd4)
+        record_raddr = WORD_CURSOR + 4'(voted.read_address[3]);
+      else
+        record_raddr = WORD_COUNT + 4'(voted.read_address - REG_PAGES_WRITTEN);
+    end
   end
 
   // register reads, data the cycle after the select
@@ -1718,14 +1834,15 @@ module manager_lane
                                voted.program_pending, voted.fill_active, voted.fill_count, voted.fill_die,
                                voted.fill_channel};
         REG_TAIL: rb_rdata = voted.issued;
-        REG_PAGES_WRITTEN, REG_ERASES, REG_BLOCKS_RETIRED, REG_LOST_PAGES, REG_LAST_LOST: rb_rdata = table_check.data[31:0];
+        REG_PAGES_WRITTEN, REG_ERASES, REG_BLOCKS_RETIRED, REG_LOST_PAGES, REG_LAST_LOST:
+          rb_rdata = (voted.phase == P_INIT) ? '0 : record_word;
         REG_DIES: rb_rdata = {4'd0, voted.busy, 4'd0, voted.ready};
         REG_SCRUB: rb_rdata = {scrub_uncorrectable, scrub_corrected};
         default: ;
       endcase
       for (int s = 0; s < 2; s++) begin
         st = v_streams[s];
-        if (voted.read_address == REG_STREAM_CURSOR + 8'(4 * s)) rb_rdata = st.last;
+        if (voted.read_address == REG_STREAM_CURSOR + 8'(4 * s)) rb_rdata = st.cursor_written ? record_word : '0;
         if (voted.read_address == REG_STREAM_STATUS + 8'(4 * s))
           rb_rdata = {st.active, st.mode, st.has_last, st.in_flight, st.map_wait, st.found, 12'd0,
                       st.previous_die, st.die, st.scan_die};

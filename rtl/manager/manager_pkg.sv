@@ -1,54 +1,54 @@
 package manager_pkg;
 
+  // steps from 32 up use the table word just read, and the page-map parser waits for the shared decoder
   typedef enum logic [5:0] {
     E_IDLE,
     E_INIT,
     E_ISSUE,
     E_ISSUED,
     E_FIND_READ,
-    E_FIND_CHECK,
-    E_COUNT_READ,
-    E_COUNT_WRITE,
+    E_COUNT,
     E_MARK_READ,
-    E_MARK_WRITE,
     E_PROGRAM_READ,
-    E_PROGRAM_DATA,
     E_PROGRAM_WRITE,
     E_DONE,
     E_FAIL_READ,
-    E_FAIL_DATA,
-    E_FAIL_COUNT_LOST,
     E_FAIL_COUNT_RETIRED,
     E_FAIL_MARK,
     E_FAIL_RECORD_READ,
-    E_FAIL_RECORD_DATA,
     E_ERASED_READ,
-    E_ERASED_DATA,
     E_ERASED_MARK,
     E_ERASED_COUNT,
     E_MAINTAIN_READ,
-    E_MAINTAIN_DATA,
     E_MAINTAIN_REREAD,
-    E_MAINTAIN_FOUND,
-    E_START_FIND,
     E_START_WRITE,
     E_STREAM_READ,
-    E_STREAM_DATA,
     E_STREAM_RECORD,
-    E_STREAM_COMPARE,
     E_ADVANCE_READ,
-    E_ADVANCE_DATA,
     E_ADVANCE_WRITE,
     E_MAP_RESULT,
+    E_MAP_STREAM,
+    E_CHAIN,
     E_JOB_READ,
-    E_JOB_DATA,
     E_JOB_FOUND_READ,
-    E_JOB_FOUND,
     E_JOB_ISSUED,
     E_JOB_RESULT_READ,
-    E_JOB_RESULT,
     E_JOURNAL_READ,
-    E_JOURNAL_WRITE
+    E_FIND_CHECK = 6'd32,
+    E_MARK_WRITE,
+    E_PROGRAM_DATA,
+    E_FAIL_DATA,
+    E_FAIL_RECORD_DATA,
+    E_JOURNAL_WRITE,
+    E_ERASED_DATA,
+    E_MAINTAIN_DATA,
+    E_MAINTAIN_FOUND,
+    E_STREAM_DATA,
+    E_STREAM_COMPARE,
+    E_ADVANCE_DATA,
+    E_JOB_DATA,
+    E_JOB_FOUND,
+    E_JOB_RESULT
   } engine_t;
 
   typedef enum logic [2:0] {
@@ -130,7 +130,10 @@ package manager_pkg;
   localparam logic [7:0] REG_DIES = 8'h16;
   localparam logic [7:0] REG_SCRUB = 8'h17;
 
-  // counters held in the table RAM
+  // words of the record file: cursors, sequences of the streams, counters
+  localparam logic [3:0] WORD_CURSOR = 4'd0;
+  localparam logic [3:0] WORD_SEQUENCE = 4'd2;
+  localparam logic [3:0] WORD_COUNT = 4'd8;
   localparam int COUNT_PAGES = 0;
   localparam int COUNT_ERASES = 1;
   localparam int COUNT_RETIRED = 2;
@@ -141,8 +144,8 @@ package manager_pkg;
     logic         active;
     stream_mode_t mode;
     logic         has_last;
-    logic [31:0]  last;
-    logic [31:0]  page_sequence;
+    logic         cursor_written;
+    logic         hold;
     logic [3:0]   die;
     logic [3:0]   previous_die;
     logic [3:0]   scan_die;
@@ -164,7 +167,6 @@ package manager_pkg;
     logic         ending;
     logic         done;
     logic [2:0]   channel;
-    logic [71:0]  assembly;
     logic [17:0]  got;
     logic         magic_ok;
     logic [31:0]  page_sequence;
@@ -195,12 +197,14 @@ package manager_pkg;
     die_op_t      code;
     logic         found;
     logic         readable;
+    logic         above;
     logic [2:0]   counter;
 
     // record fill
     logic         record_enable;
     logic         flush_pending;
     logic         flush_pulse;
+    logic [3:0]   settle;
     logic         fill_active;
     logic [2:0]   fill_channel;
     logic [3:0]   fill_die;
@@ -235,15 +239,8 @@ package manager_pkg;
     parser_t      parser;
     stream_t [1:0] streams;
 
-    // cursor of each stream below TAIL - 1, kept a cycle ahead of its use
-    logic [1:0]   chain_due;
-
-    // table RAM read word and write request, registered in the lane
+    // table RAM read in progress
     logic         read_wait;
-    logic [63:0]  table_word;
-    logic         write_valid;
-    logic [11:0]  write_address;
-    logic [63:0]  write_data;
 
     // register read in progress
     logic         read_pending;

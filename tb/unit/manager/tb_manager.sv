@@ -125,8 +125,11 @@ module tb_manager;
     if (!fill_valid[0]) open_channel = -1;
   end
 
+  // an ingest is idle once the router has taken its last word, which is a cycle or two before sector_done
   always_comb begin
-    for (int c = 0; c < 6; c++) ingest_idle[c] = {3{sectors_waiting == 0 && sector_timer == 0}};
+    for (int c = 0; c < 6; c++)
+      ingest_idle[c] = {3{sectors_waiting == 0 && sector_timer == 0 || sectors_waiting == 1 && sector_timer != 0 &&
+                          sector_timer <= 2}};
   end
 
   // playback decoder stand-ins
@@ -272,6 +275,8 @@ module tb_manager;
   int order_sector [$];
   int pages_found;
   int mismatches;
+  int sectors_before;
+  int pages_before;
 
   initial begin
     rb_sel = '0;
@@ -447,6 +452,24 @@ module tb_manager;
     check(mismatches == 0 && played_sequence[0].size() == order_sequence.size(),
           $sformatf("stream 0 after reset (%0d of %0d, %0d mismatches)", played_sequence[0].size(),
                     order_sequence.size(), mismatches));
+
+    // flush while the last sector of a partial page is still moving
+    recorded(order_sequence, order_sector, pages_found);
+    sectors_before = order_sequence.size();
+    pages_before = pages_found;
+    fork
+      record_sectors(7);
+      begin
+        wait (sectors_waiting == 1 && sector_timer == 8);
+        bus_write(8'h01, 32'd1);
+      end
+    join
+    repeat (3000) @(posedge clk);
+    recorded(order_sequence, order_sector, pages_found);
+    check(pages_found == pages_before + 1 && order_sequence.size() == sectors_before + 7,
+          $sformatf("flushed page marks all 7 sectors (%0d pages, %0d sectors)", pages_found - pages_before,
+                    order_sequence.size() - sectors_before));
+    check(flash.errors == 0, "flash stand-in saw no illegal operation after the flush");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(failed != 0);
