@@ -57,21 +57,35 @@ module bch_encoder (
   assign base = clear_voted ? '0 : parity;
   assign guard_base = clear_voted ? 1'b0 : guard;
 
+  // a byte step shifts the store by eight and adds the remainder of its top byte with the message byte, which is
+  // linear in those eight bits; an emit is the same shift with no remainder
+  localparam logic [7:0][BCH_PARITY_BITS-1:0] REMAINDER = remainder_rows();
+
+  function automatic logic [7:0][BCH_PARITY_BITS-1:0] remainder_rows();
+    logic [7:0][BCH_PARITY_BITS-1:0] rows;
+    for (int j = 0; j < 8; j++) rows[j] = encode_byte('0, 8'(1 << j));
+    return rows;
+  endfunction
+
+  logic [7:0]                 feedback;
+  logic [BCH_PARITY_BITS-1:0] remainder;
+
+  assign feedback = absorb_voted ? base[BCH_PARITY_BITS-1 -: 8] ^ in_byte : 8'h00;
+
+  always_comb begin
+    remainder = '0;
+    for (int j = 0; j < 8; j++) if (feedback[j]) remainder = remainder ^ REMAINDER[j];
+  end
+
   // the guard bit is advanced from a mask of the store, not from the new store, so it predicts the
   // store's parity independently and any odd number of flips in store or guard shows at the end
   assign predicted_change = ^({base, in_byte} & CHANGE_MASK);
 
   always_ff @(posedge clk) begin
-    if (absorb_voted) begin
-      parity <= encode_byte(base, in_byte);
-      guard <= guard_base ^ predicted_change;
-    end else if (emit_voted) begin
-      parity <= {parity[BCH_PARITY_BITS-9:0], 8'h00};
-      guard <= guard ^ (^parity[BCH_PARITY_BITS-1 -: 8]);
-    end else if (clear_voted) begin
-      parity <= '0;
-      guard <= 1'b0;
-    end
+    if (absorb_voted || emit_voted || clear_voted) parity <= {base[BCH_PARITY_BITS-9:0], 8'h00} ^ remainder;
+    if (absorb_voted) guard <= guard_base ^ predicted_change;
+    else if (emit_voted) guard <= guard ^ (^parity[BCH_PARITY_BITS-1 -: 8]);
+    else if (clear_voted) guard <= 1'b0;
   end
 
   assign parity_byte = parity[BCH_PARITY_BITS-1 -: 8];
@@ -116,10 +130,13 @@ module bch_encoder_lane (
 
   assign voted = state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
 
-  // each lane compares store and guard with its own tree, so the three copies share no cell
+  // the guard tracks the parity of the store, and the store is all shifted out when the check comes, so the guard
+  // alone is the mismatch; an upset in a bit already shifted out reaches no byte and raises nothing
   logic taking, mismatch;
+  logic unused_parity;
 
-  assign mismatch = guard ^ (^parity);
+  assign mismatch = guard;
+  assign unused_parity = ^parity;
 
   assign taking = in_valid && (start || voted.phase == MESSAGE);
 

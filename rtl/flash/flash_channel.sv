@@ -58,12 +58,7 @@ module flash_channel #(
                                  .rst_out(rst_phy[k]));
   end
 
-  // a word from the router is written a cycle after it was taken, from a register of the protected word
-  logic [71:0] fill_word;
-
-  always_ff @(posedge clk) fill_word <= pb_word;
-
-  // page buffer and sector headers in one protected RAM
+  // page buffer and sector headers in one protected RAM; a word from the router is written in the cycle it is taken
   logic [2:0]        ram_we, ram_re;
   logic [2:0][11:0]  ram_waddr, ram_raddr;
   logic [71:0]       ram_rdata;
@@ -75,7 +70,7 @@ module flash_channel #(
     .rst,
     .we                 (ram_we),
     .waddr              (ram_waddr),
-    .wdata              ({3{fill_word}}),
+    .wdata              ({3{pb_word}}),
     .re                 (ram_re),
     .raddr              (ram_raddr),
     .rdata              (ram_rdata),
@@ -87,6 +82,43 @@ module flash_channel #(
 
   logic unused_scrub_counts;
   assign unused_scrub_counts = ^{unused_corrected, unused_uncorrectable};
+
+  // operation store: three copies in distributed RAM, each written by its own lane; the second read port gives the
+  // block and page that the slot's entry held before an operation is taken
+  logic [2:0]                       store_write;
+  logic [2:0][2:0]                  store_write_address, store_read_address;
+  logic [2:0][OPERATION_BITS-1:0]   store_operation;
+  map_parameters_t [2:0]            store_map;
+  logic [2:0][PAGE_ID_BITS-1:0]     store_page;
+
+  for (genvar k = 0; k < 3; k++) begin : store
+    logic [STORE_BITS-1:0] cells [8];
+    store_entry_t written, read;
+    operation_t   last_operation;
+    logic         unused_last;
+
+`ifndef SYNTHESIS
+    initial for (int i = 0; i < 8; i++) cells[i] = '0;
+`endif
+
+    assign written.operation.code = op[k].code;
+    assign written.operation.block = op[k].block;
+    assign written.operation.page = op[k].page;
+    assign written.operation.sector = op[k].sector;
+    assign written.operation.tag = op[k].tag;
+    assign written.operation.slot_valid = op[k].slot_valid;
+    assign written.map.page_sequence = op[k].page_sequence;
+    assign written.map.next_die = op[k].next_die;
+
+    always_ff @(posedge clk) if (store_write[k]) cells[store_write_address[k]] <= written;
+
+    assign read = cells[store_read_address[k]];
+    assign last_operation = cells[store_write_address[k]][STORE_BITS-1 -: OPERATION_BITS];
+    assign store_operation[k] = read.operation;
+    assign store_map[k] = read.map;
+    assign store_page[k] = {last_operation.block, last_operation.page};
+    assign unused_last = ^{last_operation.code, last_operation.sector, last_operation.tag, last_operation.slot_valid};
+  end
 
   // sector code
   logic [2:0]       encoder_start, encoder_valid, encoder_last;
@@ -115,10 +147,19 @@ module flash_channel #(
   logic unused_parity_last;
   assign unused_parity_last = ^parity_last;
 
-  // the RAM word is registered once, so that no cell outside a lane sits between it and the lanes
+  // the RAM word is registered once, so that no cell outside a lane sits between it and the lanes, and shifted down
+  // a byte for each byte taken; the check byte stays in place
   logic [71:0] source_word;
+  logic [2:0]  source_load, source_shift;
+  logic        source_load_voted, source_shift_voted;
 
-  always_ff @(posedge clk) source_word <= ram_rdata;
+  assign source_load_voted = `SSR_MAJ(source_load[0], source_load[1], source_load[2]);
+  assign source_shift_voted = `SSR_MAJ(source_shift[0], source_shift[1], source_shift[2]);
+
+  always_ff @(posedge clk) begin
+    if (source_load_voted) source_word <= ram_rdata;
+    else if (source_shift_voted) source_word[63:0] <= {8'h00, source_word[63:8]};
+  end
 
   // micro-operations to the PHY and read bytes back
   logic [2:0]                  micro_valid, micro_ready, phy_micro_valid, phy_micro_ready;
@@ -161,6 +202,7 @@ module flash_channel #(
   sequencer_events_t [2:0] events;
   logic [2:0]              byte_write;
   logic [2:0][2:0]         byte_position;
+  logic [2:0][7:0]         read_check;
 
   for (genvar k = 0; k < 3; k++) begin : tmr
     flash_sequencer_lane #(
@@ -170,62 +212,69 @@ module flash_channel #(
       .POLL_TICK_CYCLES(POLL_TICK_CYCLES)
     ) lane (
       .clk,
-      .rst          (rst_sequencer[k]),
-      .state_peer_a (sequencer_state[(k + 1) % 3]),
-      .state_peer_b (sequencer_state[(k + 2) % 3]),
-      .state_own    (sequencer_state[k]),
-      .op_valid     (op_valid[k]),
-      .op_ready     (op_ready[k]),
-      .op           (op[k]),
-      .done_valid   (done_valid[k]),
-      .done         (done[k]),
-      .pb_valid     (pb_valid[k]),
-      .pb_ready     (pb_ready[k]),
-      .pb_last      (pb_last[k]),
-      .pb_slot      (pb_slot[k]),
-      .pb_free      (pb_free[k]),
-      .ram_we       (ram_we[k]),
-      .ram_waddr    (ram_waddr[k]),
-      .ram_re       (ram_re[k]),
-      .ram_raddr    (ram_raddr[k]),
+      .rst                (rst_sequencer[k]),
+      .state_peer_a       (sequencer_state[(k + 1) % 3]),
+      .state_peer_b       (sequencer_state[(k + 2) % 3]),
+      .state_own          (sequencer_state[k]),
+      .op_valid           (op_valid[k]),
+      .op_ready           (op_ready[k]),
+      .op                 (op[k]),
+      .done_valid         (done_valid[k]),
+      .done               (done[k]),
+      .store_write        (store_write[k]),
+      .store_write_address(store_write_address[k]),
+      .store_read_address (store_read_address[k]),
+      .store_operation,
+      .store_map          (store_map[k]),
+      .store_page,
+      .pb_valid           (pb_valid[k]),
+      .pb_ready           (pb_ready[k]),
+      .pb_last            (pb_last[k]),
+      .pb_slot            (pb_slot[k]),
+      .pb_free            (pb_free[k]),
+      .ram_we             (ram_we[k]),
+      .ram_waddr          (ram_waddr[k]),
+      .ram_re             (ram_re[k]),
+      .ram_raddr          (ram_raddr[k]),
       .source_word,
-      .encoder_start(encoder_start[k]),
-      .encoder_valid(encoder_valid[k]),
-      .encoder_byte (encoder_byte[k]),
-      .encoder_last (encoder_last[k]),
-      .parity_valid (parity_valid[k]),
-      .parity_ready (parity_ready[k]),
+      .source_load        (source_load[k]),
+      .source_shift       (source_shift[k]),
+      .encoder_start      (encoder_start[k]),
+      .encoder_valid      (encoder_valid[k]),
+      .encoder_byte       (encoder_byte[k]),
+      .encoder_last       (encoder_last[k]),
+      .parity_valid       (parity_valid[k]),
+      .parity_ready       (parity_ready[k]),
       .parity_byte,
-      .encoder_done (encoder_done[k]),
-      .guard_error  (guard_error[k]),
-      .micro_valid  (micro_valid[k]),
-      .micro_ready  (micro_ready[k]),
-      .micro        (micro[k]),
-      .read_valid   (read_valid[k]),
-      .read_ready   (read_ready[k]),
-      .read_byte    (read_byte[k]),
-      .rd_valid     (rd_valid[k]),
-      .rd_ready     (rd_ready[k]),
-      .rd_last      (rd_last[k]),
-      .rd_tag       (rd_tag[k]),
-      .byte_write   (byte_write[k]),
-      .byte_position(byte_position[k]),
-      .events       (events[k])
+      .encoder_done       (encoder_done[k]),
+      .guard_error        (guard_error[k]),
+      .micro_valid        (micro_valid[k]),
+      .micro_ready        (micro_ready[k]),
+      .micro              (micro[k]),
+      .read_valid         (read_valid[k]),
+      .read_ready         (read_ready[k]),
+      .read_byte          (read_byte[k]),
+      .rd_valid           (rd_valid[k]),
+      .rd_ready           (rd_ready[k]),
+      .rd_last            (rd_last[k]),
+      .rd_tag             (rd_tag[k]),
+      .rd_check           (read_check[k]),
+      .byte_write         (byte_write[k]),
+      .byte_position      (byte_position[k]),
+      .events             (events[k])
     );
   end
 
-  // read bytes go into the one word register from the lanes' byte registers; the lanes build its check byte each
-  // from its own copy of the bytes, so an upset in the register during assembly is a correctable error of the
-  // finished word
-  logic       byte_write_voted;
-  logic [2:0] byte_position_voted;
-  logic [7:0] read_byte_voted;
+  // read bytes go into the one word register as they leave the FIFO; the lanes build its check byte each from its own
+  // copy of the bytes, so an upset in the register during assembly is a correctable error of the finished word
+  logic        byte_write_voted;
+  logic [2:0]  byte_position_voted;
+  logic [7:0]  read_byte_voted;
   logic [63:0] read_data;
 
   assign byte_write_voted = `SSR_MAJ(byte_write[0], byte_write[1], byte_write[2]);
   assign byte_position_voted = `SSR_MAJ(byte_position[0], byte_position[1], byte_position[2]);
-  assign read_byte_voted = `SSR_MAJ(sequencer_state[0].last_byte, sequencer_state[1].last_byte,
-                                    sequencer_state[2].last_byte);
+  assign read_byte_voted = `SSR_MAJ(read_byte[0], read_byte[1], read_byte[2]);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
@@ -234,8 +283,7 @@ module flash_channel #(
     end
   end
 
-  assign rd_word = {`SSR_MAJ(sequencer_state[0].check, sequencer_state[1].check, sequencer_state[2].check),
-                    read_data};
+  assign rd_word = {`SSR_MAJ(read_check[0], read_check[1], read_check[2]), read_data};
 
   // registers, counters in the bank
   register_state_t [2:0]         register_state;

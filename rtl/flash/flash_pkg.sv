@@ -14,7 +14,7 @@ package flash_pkg;
 
   typedef struct packed {
     micro_kind_t kind;
-    logic [11:0] argument;
+    logic [7:0]  argument;
   } micro_op_t;
 
   localparam int MICRO_BITS = $bits(micro_op_t);
@@ -29,8 +29,8 @@ package flash_pkg;
   localparam int SINCE_BITS = 11;
 
   // explicit waits in clk_flash cycles
-  localparam logic [11:0] WAIT_BUSY = 12'd12;
-  localparam logic [11:0] WAIT_COLUMN = 12'd36;
+  localparam logic [7:0] WAIT_BUSY = 8'd12;
+  localparam logic [7:0] WAIT_COLUMN = 8'd36;
 
   // status polling in ticks of 64 clk_core cycles
   localparam int TICK_BITS = 6;
@@ -60,8 +60,6 @@ package flash_pkg;
   } phy_phase_t;
 
   typedef struct packed {
-    logic        hold_valid;
-    micro_op_t   hold;
     phy_phase_t  phase;
     logic [5:0]  count;
     logic        count_last;
@@ -78,30 +76,45 @@ package flash_pkg;
     logic [1:0]  ce_n;
   } phy_state_t;
 
-  // sequencer
-  typedef enum logic [2:0] {SLOT_EMPTY, SLOT_WAITING, SLOT_ACTIVE, SLOT_ARRAY, SLOT_READY} slot_state_t;
-
+  // operation store: one entry a die and ring position, written when the operation is taken; the pages that a die
+  // still programs stay in the entries behind the slot's own
   typedef struct packed {
-    logic        valid;
-    logic [11:0] block;
-    logic [6:0]  page;
-    logic [1:0]  tag;
-  } pending_page_t;
-
-  // the slot keeps the fields of its last operation after it empties; loaded says that the die's page
-  // register still holds that block and page
-  typedef struct packed {
-    slot_state_t   state;
     flash_opcode_t code;
     logic [11:0]   block;
     logic [6:0]    page;
     logic [3:0]    sector;
     logic [1:0]    tag;
-    logic          loaded;
-    pending_page_t array_page;
-    pending_page_t cache_page;
-    logic [TICK_BITS-1:0] poll_timer;
-    logic [9:0]    poll_count;
+    logic [15:0]   slot_valid;
+  } operation_t;
+
+  typedef struct packed {
+    logic [31:0] page_sequence;
+    logic [7:0]  next_die;
+  } map_parameters_t;
+
+  typedef struct packed {
+    operation_t      operation;
+    map_parameters_t map;
+  } store_entry_t;
+
+  localparam int STORE_BITS = $bits(store_entry_t);
+  localparam int OPERATION_BITS = $bits(operation_t);
+  localparam int PAGE_ID_BITS = 19;
+
+  // sequencer
+  typedef enum logic [2:0] {SLOT_EMPTY, SLOT_WAITING, SLOT_ACTIVE, SLOT_ARRAY, SLOT_READY} slot_state_t;
+
+  // array and cache name the die's pages in programming, held in the ring entries tail and tail + array_valid
+  typedef struct packed {
+    slot_state_t          state;
+    logic                 program_op;
+    logic                 loaded;
+    logic                 array_valid;
+    logic                 cache_valid;
+    logic [1:0]           head;
+    logic [1:0]           tail;
+    logic [TICK_BITS-1:0] timer;
+    logic [9:0]           polls;
   } die_t;
 
   typedef enum logic [2:0] {
@@ -113,14 +126,12 @@ package flash_pkg;
     PHRASE_PROGRAM, PHRASE_COLUMN_WRITE, PHRASE_CONFIRM
   } phrase_t;
 
-  typedef enum logic [1:0] {STAGE_FIRST, STAGE_ADDRESS, STAGE_SECOND, STAGE_WAIT} stage_t;
-
   typedef enum logic [4:0] {
-    STEP_IDLE, STEP_DISPATCH, STEP_SELECT, STEP_PHRASE, STEP_DESELECT, STEP_SOURCE_WAIT, STEP_SOURCE_WAIT2,
-    STEP_SYNDROME, STEP_LOAD, STEP_POLL_READ, STEP_POLL_WAIT, STEP_POLL_CACHE, STEP_POLL_ARRAY,
-    STEP_POLL_OPERATION, STEP_POLL_END, STEP_READ_DATA, STEP_READ_REPORT, STEP_ARRAY_END, STEP_REJECT,
-    STEP_PROGRAM_FIRST, STEP_PROGRAM_SLOT, STEP_PROGRAM_BYTES, STEP_PROGRAM_PARITY, STEP_PROGRAM_GUARD,
-    STEP_MAP_START, STEP_MAP_BUILD, STEP_MAP_BYTES, STEP_PROGRAM_END
+    STEP_IDLE, STEP_DISPATCH, STEP_SELECT, STEP_PHRASE, STEP_DESELECT, STEP_REJECT, STEP_ARRAY_END,
+    STEP_POLL_READ, STEP_POLL_WAIT, STEP_POLL_CACHE, STEP_POLL_ARRAY, STEP_POLL_OPERATION, STEP_POLL_END,
+    STEP_READ_DATA, STEP_READ_REPORT,
+    STEP_PROGRAM_SLOT, STEP_FETCH, STEP_LOAD, STEP_SYNDROME, STEP_SECTOR_BYTES, STEP_PARITY, STEP_GUARD,
+    STEP_MAP_BYTES, STEP_PROGRAM_END
   } step_t;
 
   typedef struct packed {
@@ -134,57 +145,31 @@ package flash_pkg;
   } sequencer_events_t;
 
   typedef struct packed {
-    die_t [1:0]  die;
-    logic        program_held;
-    logic [31:0] page_sequence;
-    logic [7:0]  next_die;
-    logic [15:0] slot_valid;
-    logic [4:0]  slot_count;
+    die_t [1:0]           die;
+    logic                 program_held;
     logic [TICK_BITS-1:0] tick;
-    step_t       step;
-    step_t       resume;
-    job_t        job;
-    phrase_t     phrase;
-    stage_t      stage;
-    logic [2:0]  address_index;
-    logic        job_die;
-    logic        preferred_die;
-    logic        column_ok;
-    logic [4:0]  slot;
-    logic [1:0]  retry;
-    logic [10:0] count;
-    logic        map_copy;
-    logic [10:0] request_left;
-    logic [4:0]  outstanding;
-    logic [2:0]  position;
-    logic        last_valid;
-    logic [7:0]  last_byte;
-    logic [2:0]  last_position;
-    logic        read_valid;
-    logic        read_last;
-    logic [3:0]  status;
-    logic [7:0]  syndrome;
-    logic        parity_request;
-    logic        parity_held;
-    logic [7:0]  parity_value;
-    logic [7:0]  data_byte;
-    logic        map_phase;
-    logic [7:0]  check;
-    logic        ram_read;
-    logic [11:0] ram_address;
-    logic        encoder_start;
-    logic        encoder_valid;
-    logic        encoder_last;
-    logic [7:0]  encoder_byte;
-    logic [7:0]  fill_count;
-    logic        fill_write;
-    logic [11:0] fill_address;
-    logic [15:0] column;
-    logic        out_valid;
-    micro_op_t   out;
-    logic        spare_valid;
-    micro_op_t   spare;
-    sequencer_events_t events;
+    step_t                step;
+    job_t                 job;
+    logic                 job_die;
+    logic                 preferred_die;
+    phrase_t              phrase;
+    logic [2:0]           pc;
+    logic [3:0]           status;
+    logic [4:0]           slot;
+    logic [1:0]           retry;
+    logic                 column_ok;
+    logic                 map_phase;
+    logic                 map_copy;
+    logic [4:0]           slot_count;
+    logic [10:0]          count;
+    logic [10:0]          requested;
+    logic [2:0]           position;
+    logic [7:0]           syndrome;
+    logic                 source_ready;
+    logic [7:0]           check;
+    logic                 read_valid;
+    logic                 read_last;
+    logic [7:0]           fill_count;
   } sequencer_state_t;
 
   // register window: the counter of index i at offset i, then CONTROL

@@ -7,55 +7,65 @@ module flash_sequencer_lane #(
   parameter int BLOCKS_PER_DIE = 4096,
   parameter int POLL_TICK_CYCLES = 64
 ) (
-  input  logic                          clk,
-  input  logic                          rst,
-  input  flash_pkg::sequencer_state_t   state_peer_a,
-  input  flash_pkg::sequencer_state_t   state_peer_b,
-  output flash_pkg::sequencer_state_t   state_own,
+  input  logic                                       clk,
+  input  logic                                       rst,
+  input  flash_pkg::sequencer_state_t                state_peer_a,
+  input  flash_pkg::sequencer_state_t                state_peer_b,
+  output flash_pkg::sequencer_state_t                state_own,
 
-  input  logic                          op_valid,
-  output logic                          op_ready,
-  input  ssr_pkg::flash_op_t            op,
-  output logic                          done_valid,
-  output ssr_pkg::flash_done_t          done,
+  input  logic                                       op_valid,
+  output logic                                       op_ready,
+  input  ssr_pkg::flash_op_t                         op,
+  output logic                                       done_valid,
+  output ssr_pkg::flash_done_t                       done,
 
-  input  logic                          pb_valid,
-  output logic                          pb_ready,
-  input  logic                          pb_last,
-  input  logic [3:0]                    pb_slot,
-  output logic                          pb_free,
+  output logic                                       store_write,
+  output logic [2:0]                                 store_write_address,
+  output logic [2:0]                                 store_read_address,
+  input  logic [2:0][flash_pkg::OPERATION_BITS-1:0]  store_operation,
+  input  flash_pkg::map_parameters_t                 store_map,
+  input  logic [2:0][flash_pkg::PAGE_ID_BITS-1:0]    store_page,
 
-  output logic                          ram_we,
-  output logic [11:0]                   ram_waddr,
-  output logic                          ram_re,
-  output logic [11:0]                   ram_raddr,
-  input  logic [71:0]                   source_word,
+  input  logic                                       pb_valid,
+  output logic                                       pb_ready,
+  input  logic                                       pb_last,
+  input  logic [3:0]                                 pb_slot,
+  output logic                                       pb_free,
 
-  output logic                          encoder_start,
-  output logic                          encoder_valid,
-  output logic [7:0]                    encoder_byte,
-  output logic                          encoder_last,
-  input  logic                          parity_valid,
-  output logic                          parity_ready,
-  input  logic [7:0]                    parity_byte,
-  input  logic                          encoder_done,
-  input  logic                          guard_error,
+  output logic                                       ram_we,
+  output logic [11:0]                                ram_waddr,
+  output logic                                       ram_re,
+  output logic [11:0]                                ram_raddr,
+  input  logic [71:0]                                source_word,
+  output logic                                       source_load,
+  output logic                                       source_shift,
 
-  output logic                          micro_valid,
-  input  logic                          micro_ready,
-  output flash_pkg::micro_op_t          micro,
-  input  logic                          read_valid,
-  output logic                          read_ready,
-  input  logic [7:0]                    read_byte,
+  output logic                                       encoder_start,
+  output logic                                       encoder_valid,
+  output logic [7:0]                                 encoder_byte,
+  output logic                                       encoder_last,
+  input  logic                                       parity_valid,
+  output logic                                       parity_ready,
+  input  logic [7:0]                                 parity_byte,
+  input  logic                                       encoder_done,
+  input  logic                                       guard_error,
 
-  output logic                          rd_valid,
-  input  logic                          rd_ready,
-  output logic                          rd_last,
-  output logic [1:0]                    rd_tag,
-  output logic                          byte_write,
-  output logic [2:0]                    byte_position,
+  output logic                                       micro_valid,
+  input  logic                                       micro_ready,
+  output flash_pkg::micro_op_t                       micro,
+  input  logic                                       read_valid,
+  output logic                                       read_ready,
+  input  logic [7:0]                                 read_byte,
 
-  output flash_pkg::sequencer_events_t  events
+  output logic                                       rd_valid,
+  input  logic                                       rd_ready,
+  output logic                                       rd_last,
+  output logic [1:0]                                 rd_tag,
+  output logic [7:0]                                 rd_check,
+  output logic                                       byte_write,
+  output logic [2:0]                                 byte_position,
+
+  output flash_pkg::sequencer_events_t               events
 );
 
   import ssr_pkg::*;
@@ -69,9 +79,8 @@ module flash_sequencer_lane #(
 
   function automatic logic die_busy(input die_t d);
     logic unused;
-    unused = ^{d.code, d.block, d.page, d.sector, d.tag, d.loaded, d.array_page[20:0], d.cache_page[20:0],
-               d.poll_timer, d.poll_count};
-    return d.array_page.valid || d.cache_page.valid || d.state == SLOT_ARRAY;
+    unused = ^{d.program_op, d.loaded, d.head, d.tail, d.timer, d.polls};
+    return d.array_valid || d.cache_valid || d.state == SLOT_ARRAY;
   endfunction
 
   // a table rather than adders, so the column is two LUT levels from the slot
@@ -91,30 +100,9 @@ module flash_sequencer_lane #(
     endcase
   endfunction
 
-  function automatic logic [15:0] read_column(input flash_opcode_t code, input logic [3:0] sector);
-    case (code)
-      OP_READ_SECTOR: return sector_column({1'b0, sector});
-      OP_READ_MAP:    return 16'(MAP_COLUMN);
-      OP_READ_MARKER: return 16'(BAD_BLOCK_MARKER_COLUMN);
-      default:        return 16'd0;
-    endcase
-  endfunction
-
-  function automatic logic address_ok(input flash_opcode_t code, input logic [11:0] block, input logic [6:0] page);
-    if (code == OP_RESET || code == OP_READ_ID) return 1'b1;
-    return 32'(block) < BLOCKS_PER_DIE && 32'(page) < PAGES_PER_BLOCK;
-  endfunction
-
   function automatic flash_status_t pass_fail(input logic failed);
     if (failed) return STATUS_FAIL;
     return STATUS_OK;
-  endfunction
-
-  function automatic logic [7:0] popcount(input logic [15:0] bits);
-    logic [7:0] total;
-    total = '0;
-    for (int i = 0; i < 16; i++) total = total + 8'(bits[i]);
-    return total;
   endfunction
 
   // check bits that one byte at its position in a word adds, so a word's check byte builds up byte by byte
@@ -125,179 +113,224 @@ module flash_sequencer_lane #(
     return part;
   endfunction
 
-  // command phrases: first command, address cycles, second command, wait
-  logic [7:0]  phrase_first, phrase_second;
-  logic [2:0]  phrase_address_start, phrase_address_count;
-  logic        phrase_has_second, phrase_has_wait;
-  logic [11:0] phrase_wait;
+  // command phrases as short programs of micro-operations
+  typedef enum logic [2:0] {FROM_TABLE, FROM_COLUMN_LOW, FROM_COLUMN_HIGH, FROM_ROW_0, FROM_ROW_1, FROM_ROW_2}
+    phrase_source_t;
 
-  always_comb begin
-    phrase_first = 8'h70;
-    phrase_second = 8'h00;
-    phrase_address_start = 3'd0;
-    phrase_address_count = 3'd0;
-    phrase_has_second = 1'b0;
-    phrase_has_wait = 1'b0;
-    phrase_wait = WAIT_BUSY;
-    case (voted.phrase)
-      PHRASE_POLL: phrase_first = 8'h70;
-      PHRASE_PAGE_READ: begin
-        phrase_first = 8'h00;
-        phrase_address_count = 3'd5;
-        phrase_has_second = 1'b1;
-        phrase_second = 8'h30;
-        phrase_has_wait = 1'b1;
+  typedef struct packed {
+    micro_kind_t    kind;
+    phrase_source_t source;
+    logic [7:0]     value;
+    logic           last;
+  } phrase_entry_t;
+
+  function automatic phrase_entry_t entry_of(input micro_kind_t kind, input phrase_source_t source,
+                                            input logic [7:0] value, input logic last);
+    phrase_entry_t e;
+    e.kind = kind;
+    e.source = source;
+    e.value = value;
+    e.last = last;
+    return e;
+  endfunction
+
+  function automatic phrase_entry_t phrase_entry(input phrase_t phrase, input logic [2:0] pc);
+    phrase_entry_t e;
+    e = entry_of(MICRO_COMMAND, FROM_TABLE, 8'h70, 1'b1);
+    case (phrase)
+      PHRASE_PAGE_READ, PHRASE_PROGRAM: begin
+        e.last = 1'b0;
+        case (pc)
+          3'd0: e.value = phrase == PHRASE_PROGRAM ? 8'h80 : 8'h00;
+          3'd1: e = entry_of(MICRO_ADDRESS, FROM_COLUMN_LOW, 8'h00, 1'b0);
+          3'd2: e = entry_of(MICRO_ADDRESS, FROM_COLUMN_HIGH, 8'h00, 1'b0);
+          3'd3: e = entry_of(MICRO_ADDRESS, FROM_ROW_0, 8'h00, 1'b0);
+          3'd4: e = entry_of(MICRO_ADDRESS, FROM_ROW_1, 8'h00, 1'b0);
+          3'd5: e = entry_of(MICRO_ADDRESS, FROM_ROW_2, 8'h00, phrase == PHRASE_PROGRAM);
+          3'd6: e.value = 8'h30;
+          default: e = entry_of(MICRO_WAIT, FROM_TABLE, WAIT_BUSY, 1'b1);
+        endcase
       end
       PHRASE_ERASE: begin
-        phrase_first = 8'h60;
-        phrase_address_start = 3'd2;
-        phrase_address_count = 3'd3;
-        phrase_has_second = 1'b1;
-        phrase_second = 8'hD0;
-        phrase_has_wait = 1'b1;
+        e.last = 1'b0;
+        case (pc)
+          3'd0: e.value = 8'h60;
+          3'd1: e = entry_of(MICRO_ADDRESS, FROM_ROW_0, 8'h00, 1'b0);
+          3'd2: e = entry_of(MICRO_ADDRESS, FROM_ROW_1, 8'h00, 1'b0);
+          3'd3: e = entry_of(MICRO_ADDRESS, FROM_ROW_2, 8'h00, 1'b0);
+          3'd4: e.value = 8'hD0;
+          default: e = entry_of(MICRO_WAIT, FROM_TABLE, WAIT_BUSY, 1'b1);
+        endcase
       end
-      PHRASE_RESET: begin
-        phrase_first = 8'hFF;
-        phrase_has_wait = 1'b1;
+      PHRASE_COLUMN_READ, PHRASE_COLUMN_WRITE: begin
+        e.last = 1'b0;
+        case (pc)
+          3'd0: e.value = phrase == PHRASE_COLUMN_READ ? 8'h05 : 8'h85;
+          3'd1: e = entry_of(MICRO_ADDRESS, FROM_COLUMN_LOW, 8'h00, 1'b0);
+          3'd2: e = entry_of(MICRO_ADDRESS, FROM_COLUMN_HIGH, 8'h00, 1'b0);
+          3'd3: if (phrase == PHRASE_COLUMN_READ) e.value = 8'hE0;
+                else e = entry_of(MICRO_WAIT, FROM_TABLE, WAIT_COLUMN, 1'b1);
+          default: e = entry_of(MICRO_WAIT, FROM_TABLE, WAIT_COLUMN, 1'b1);
+        endcase
       end
-      PHRASE_COLUMN_READ: begin
-        phrase_first = 8'h05;
-        phrase_address_count = 3'd2;
-        phrase_has_second = 1'b1;
-        phrase_second = 8'hE0;
-        phrase_has_wait = 1'b1;
-        phrase_wait = WAIT_COLUMN;
+      PHRASE_RESET, PHRASE_CONFIRM: begin
+        if (pc == 3'd0) e = entry_of(MICRO_COMMAND, FROM_TABLE, phrase == PHRASE_RESET ? 8'hFF : 8'h15, 1'b0);
+        else e = entry_of(MICRO_WAIT, FROM_TABLE, WAIT_BUSY, 1'b1);
       end
       PHRASE_READ_ID: begin
-        phrase_first = 8'h90;
-        phrase_address_count = 3'd1;
-      end
-      PHRASE_PROGRAM: begin
-        phrase_first = 8'h80;
-        phrase_address_count = 3'd5;
-      end
-      PHRASE_COLUMN_WRITE: begin
-        phrase_first = 8'h85;
-        phrase_address_count = 3'd2;
-        phrase_has_wait = 1'b1;
-        phrase_wait = WAIT_COLUMN;
-      end
-      PHRASE_CONFIRM: begin
-        phrase_first = 8'h15;
-        phrase_has_wait = 1'b1;
+        if (pc == 3'd0) e = entry_of(MICRO_COMMAND, FROM_TABLE, 8'h90, 1'b0);
+        else e = entry_of(MICRO_ADDRESS, FROM_TABLE, 8'h00, 1'b1);
       end
       default: ;
     endcase
-  end
+    return e;
+  endfunction
 
-  // job die and its address bytes
-  die_t [1:0]  dies;
-  die_t        job;
-  logic [23:0] row;
-  logic [7:0]  address_byte;
-  logic [2:0]  address_select;
+  // operation of the job's die, voted from the three copies of the store
+  operation_t entry;
+  logic [OPERATION_BITS-1:0] entry_bits;
+
+  assign entry_bits = `SSR_MAJ(store_operation[0], store_operation[1], store_operation[2]);
+  assign entry = operation_t'(entry_bits);
+
+  // Icarus takes no variable index into a struct member, so the valid slots are a plain vector here
+  logic [15:0] slot_valid;
+
+  assign slot_valid = entry.slot_valid;
+
+  die_t [1:0] dies;
+  die_t       job;
 
   assign dies = voted.die;
   assign job = dies[voted.job_die];
-  assign row = (24'(job.block) << PAGE_BITS) | 24'(job.page);
-  assign address_select = phrase_address_start + voted.address_index;
 
-  // the column follows from the job: a sector slot or the page map, or the data that a read wants; it is registered
-  // from the state of the cycle before, which is always set at least one command cycle ahead of the address cycles
-  logic [15:0] column, column_next;
-
-  assign column = voted.column;
-  assign column_next = voted.job == JOB_PROGRAM ? sector_column(voted.slot) : read_column(job.code, job.sector);
-
-  always_comb begin
-    case (address_select)
-      3'd0: address_byte = column[7:0];
-      3'd1: address_byte = column[15:8];
-      3'd2: address_byte = row[7:0];
-      3'd3: address_byte = row[15:8];
-      default: address_byte = row[23:16];
-    endcase
-  end
-
-  // status bits of the last poll: RDY, ARDY, FAILC, FAIL
-  logic status_ready, status_array_ready, status_fail, status_fail_cache, poll_limit;
+  // store entry that the job reads: a result of the array or the cache, otherwise the slot's own operation
+  logic       status_ready, status_array_ready, status_fail, status_fail_cache, poll_limit;
+  logic [1:0] cache_entry;
 
   assign status_ready = voted.status[3];
   assign status_array_ready = voted.status[2];
   assign status_fail_cache = voted.status[1];
   assign status_fail = voted.status[0];
-  assign poll_limit = job.poll_count == POLL_LIMIT;
+  assign poll_limit = job.polls == POLL_LIMIT;
 
-  // words become bytes here, so the byte is corrected here from the registered RAM word; the byte to send next is
-  // built one cycle ahead into data_byte, so the micro-operation and the encoder take it from a register
-  logic [7:0] word_syndrome, raw_byte, flip, source_byte, next_byte;
-  logic       loading;
+  logic reject;
+
+  assign reject = entry.code == OP_NONE || entry.code > OP_READ_ID ||
+                  (entry.code != OP_RESET && entry.code != OP_READ_ID &&
+                   (32'(entry.block) >= BLOCKS_PER_DIE || 32'(entry.page) >= PAGES_PER_BLOCK));
+  assign cache_entry = job.tail + {1'b0, job.array_valid};
+
+  always_comb begin
+    store_read_address = {voted.job_die, job.head};
+    if (voted.step == STEP_POLL_CACHE) store_read_address[1:0] = status_ready ? job.tail : cache_entry;
+    else if (voted.step == STEP_POLL_ARRAY) store_read_address[1:0] = job.tail;
+  end
+
+  // operations from the manager wait in the slot of their die; the entry keeps its block and page after the slot
+  // empties, so a read of the same page can skip the page read
+  logic take, target_die;
+  die_t target;
+  logic [PAGE_ID_BITS-1:0] last_page;
+
+  assign target_die = op.ce;
+  assign target = dies[target_die];
+  assign op_ready = !rst && target.state == SLOT_EMPTY && (op.code != OP_PROGRAM || !voted.program_held);
+  assign take = op_valid && op_ready;
+  assign store_write = take;
+  assign store_write_address = {target_die, target.head};
+  assign last_page = `SSR_MAJ(store_page[0], store_page[1], store_page[2]);
+
+  logic unused_operation;
+
+  assign unused_operation = ^{op.sector, op.tag, op.page_sequence, op.next_die, op.slot_valid, target.program_op,
+                              target.array_valid, target.cache_valid, target.tail, target.timer, target.polls};
+
+  // address bytes of the job
+  logic [23:0] row;
+  logic [15:0] column;
+
+  assign row = (24'(entry.block) << PAGE_BITS) | 24'(entry.page);
+
+  always_comb begin
+    if (voted.job == JOB_PROGRAM) column = sector_column(voted.slot);
+    else begin
+      case (entry.code)
+        OP_READ_SECTOR: column = sector_column({1'b0, entry.sector});
+        OP_READ_MAP:    column = 16'(MAP_COLUMN);
+        OP_READ_MARKER: column = 16'(BAD_BLOCK_MARKER_COLUMN);
+        default:        column = 16'd0;
+      endcase
+    end
+  end
+
+  phrase_entry_t phrase_now;
+  logic [7:0]    phrase_byte;
+
+  assign phrase_now = phrase_entry(voted.phrase, voted.pc);
+
+  always_comb begin
+    case (phrase_now.source)
+      FROM_COLUMN_LOW:  phrase_byte = column[7:0];
+      FROM_COLUMN_HIGH: phrase_byte = column[15:8];
+      FROM_ROW_0:       phrase_byte = row[7:0];
+      FROM_ROW_1:       phrase_byte = row[15:8];
+      FROM_ROW_2:       phrase_byte = row[23:16];
+      default:          phrase_byte = phrase_now.value;
+    endcase
+  end
+
+  // words become bytes here: the channel shifts the registered RAM word down a byte for each byte taken, and each
+  // lane corrects the byte from its own registered syndrome and the byte's position in the word
+  logic [7:0] word_syndrome, flip, data_byte;
+  logic       header_flag;
 
   assign word_syndrome = source_word[71:64] ^ secded_pkg::secded_check(source_word[63:0]);
-  assign loading = voted.step == STEP_LOAD;
 
-  // position is the byte of the word that the next fetch takes, and moves on with every fetch; a page-map word
-  // takes header bytes 0 and 1, then 8 to 11 and then 4 to 6, in two reads of header word 0 and one of word 1
-  // between them, so each read sets position back to the byte it starts from
-  assign raw_byte = source_word[8 * voted.position +: 8];
-  assign source_byte = raw_byte ^ flip;
-
-  // the syndrome is registered once a word, and each byte compares it with the columns of its own eight bits
   always_comb begin
     for (int b = 0; b < 8; b++) flip[b] = voted.syndrome == secded_pkg::COLUMN[8 * {voted.position, 3'(b)} +: 8];
   end
 
-  // page-map bytes; Icarus takes no variable index into a struct member, so the valid slots are a plain vector here
-  logic [15:0] slot_valid;
-  logic [3:0]  map_slot;
-  logic        map_from_header, header_flag;
-  logic [7:0]  operation_byte;
-  logic [63:0] map_word_zero, map_word_one;
-
-  // map word w of a slot is w - 2, so the mask is looked up two places up to keep the subtraction off the byte path
-  logic [31:0] map_valid;
-
-  assign slot_valid = voted.slot_valid;
-  assign map_valid = {14'd0, slot_valid, 2'b00};
-  assign map_slot = voted.slot[3:0] - 4'd2;
-  assign map_from_header = map_valid[voted.slot];
+  assign data_byte = source_word[7:0] ^ flip;
   assign header_flag = source_word[8] ^ (voted.syndrome == secded_pkg::COLUMN[8 * 8 +: 8]);
-  assign map_word_zero = {voted.page_sequence, 3'd0, voted.slot_count, 8'd1, MAP_MAGIC};
-  assign map_word_one = {24'd0, 1'b0, job.page, 4'd0, job.block, voted.next_die,
+
+  // page map bytes: words 0 and 1 from the operation, word 2 + k from the header of slot k
+  logic [3:0]  map_slot;
+  logic        map_from_header;
+  logic [63:0] map_word_zero, map_word_one;
+  logic [7:0]  map_byte;
+
+  assign map_slot = voted.slot[3:0] - 4'd2;
+  assign map_from_header = voted.slot[4:1] != '0 && slot_valid[map_slot];
+  assign map_word_zero = {store_map.page_sequence, 3'd0, voted.slot_count, 8'd1, MAP_MAGIC};
+  assign map_word_one = {24'd0, 1'b0, entry.page, 4'd0, entry.block, store_map.next_die,
                          8'(2 * CHANNEL) + {7'd0, voted.job_die}};
-  assign operation_byte = voted.slot[0] ? map_word_one[8 * voted.position +: 8]
-                                          : map_word_zero[8 * voted.position +: 8];
 
   always_comb begin
-    if (!voted.map_phase) next_byte = source_byte;
-    else if (voted.slot[4:1] == '0) next_byte = operation_byte;
-    else if (!map_from_header) next_byte = 8'h00;
-    else if (loading && voted.count[2:0] == 3'd0) next_byte = {3'd0, header_flag, 1'b1, source_byte[2:0]};
-    else next_byte = source_byte;
+    if (voted.slot == 5'd0) map_byte = map_word_zero[8 * voted.count[2:0] +: 8];
+    else if (voted.slot == 5'd1) map_byte = map_word_one[8 * voted.count[2:0] +: 8];
+    else if (!map_from_header) map_byte = 8'h00;
+    else if (voted.count[2:0] == 3'd0) map_byte = {3'd0, header_flag, 1'b1, data_byte[2:0]};
+    else map_byte = data_byte;
   end
 
-  // RAM reads and writes come from registers
-  assign ram_we = voted.fill_write;
-  assign ram_waddr = voted.fill_address;
-  assign ram_re = voted.ram_read;
-  assign ram_raddr = voted.ram_address;
+  // a page-map word takes header bytes 0 and 1, then 8 to 11 and then 4 to 6: header word 0, word 1, and word 0
+  // again, shifted on to byte 4
+  logic map_skip;
+
+  assign map_skip = voted.count[2] && voted.count[1:0] != '0 && !voted.position[2];
 
   // dispatch candidates
   logic [1:0] candidate_read_out, candidate_poll, candidate_start;
-  logic       pick_valid;
-  logic       pick_die;
+  logic       pick_valid, pick_die;
   job_t       pick_job;
-  die_t       candidate;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      candidate = dies[e];
-      candidate_read_out[e] = candidate.state == SLOT_READY;
-      candidate_poll[e] = die_busy(candidate) && candidate.poll_timer == '0;
-      candidate_start[e] = candidate.state == SLOT_WAITING &&
-                           (candidate.code == OP_PROGRAM ? !candidate.cache_page.valid
-                                                         : !candidate.array_page.valid &&
-                                                           !candidate.cache_page.valid);
+      candidate_read_out[e] = dies[e].state == SLOT_READY;
+      candidate_poll[e] = die_busy(dies[e]) && dies[e].timer == '0;
+      candidate_start[e] = dies[e].state == SLOT_WAITING && !dies[e].cache_valid &&
+                           (dies[e].program_op || !dies[e].array_valid);
     end
     pick_valid = 1'b1;
     pick_job = JOB_START;
@@ -313,202 +346,108 @@ module flash_sequencer_lane #(
     end else pick_valid = 1'b0;
   end
 
-  logic [10:0] chunk;
-  logic        consume;
+  // read data: at most two chunks of eight bytes on their way, so the read FIFO never overflows
+  logic [10:0] length, request_left;
+  logic [4:0]  outstanding;
+  logic [3:0]  chunk;
+  logic        room, consume;
 
-  // micro-operations leave through two registers, so the FIFO sees no decision logic and the decisions never wait on
-  // the FIFO's full test in the same cycle
-  logic        send_valid, send_ready, push;
-  micro_op_t   send;
+  assign length = read_length(entry.code);
+  assign request_left = length - voted.requested;
+  assign outstanding = 5'(voted.requested - voted.count);
+  assign chunk = request_left[10:3] != '0 ? 4'(READ_CHUNK) : {1'b0, request_left[2:0]};
+  assign room = !outstanding[4] && !(outstanding[3] && outstanding[2:0] != '0);
 
-  assign send_ready = !voted.spare_valid;
-  assign push = send_valid && send_ready;
-  assign micro_valid = voted.out_valid;
-  assign micro = voted.out;
-  logic [7:0]  next_word;
-
-  assign next_word = voted.count[10:3] + 8'd1;
-
-  // a chunk is eight bytes, or what is left
-  logic [10:0] request_left;
-
-  assign request_left = voted.request_left;
-  assign chunk = request_left[10:3] != '0 ? 11'(READ_CHUNK) : {8'd0, request_left[2:0]};
-
-  // room for another chunk while at most 8 bytes are on their way, written out so that it stays off a carry chain
-  logic room;
-
-  assign room = !voted.outstanding[4] && !(voted.outstanding[3] && voted.outstanding[2:0] != '0);
-
-  // the encoder takes its inputs from registers, one cycle after the byte left for the PHY
-  assign encoder_start = state_own.encoder_start;
-  assign encoder_valid = state_own.encoder_valid;
-  assign encoder_last = state_own.encoder_last;
-  assign encoder_byte = state_own.encoder_byte;
-
-  // the channel's read word takes each byte from the register that also feeds the check byte
-  assign byte_write = voted.last_valid && voted.step == STEP_READ_DATA;
-  assign byte_position = voted.last_position;
-  // events reach the counter bank a cycle late, from registers
-  sequencer_events_t event_now;
-
-  assign events = voted.events;
-
-  // the request is set only for the parity step, so the encoder sees it straight from the voted register
-  assign parity_ready = voted.parity_request;
-  assign rd_valid = voted.read_valid;
-  assign rd_last = voted.read_last;
-  assign rd_tag = job.tag;
-  assign pb_ready = !rst && !voted.program_held;
-  assign pb_free = pb_ready;
-
-  logic target_die;
-  die_t target;
-  logic unused_target;
-
-  assign target_die = op.ce;
-  assign target = dies[target_die];
-  assign unused_target = ^{target[89:0]};
-  assign op_ready = !rst && target.state == SLOT_EMPTY && (op.code != OP_PROGRAM || !voted.program_held);
-
-  // commands of the job to its die
-  typedef struct packed {
-    logic        set_state;
-    slot_state_t state;
-    logic        cache_to_array;
-    logic        clear_cache;
-    logic        clear_array;
-    logic        load_cache;
-    logic        set_loaded;
-    logic        loaded;
-    logic        set_timer;
-    logic [TICK_BITS-1:0] timer;
-    logic        clear_count;
-    logic        increment_count;
-    logic [9:0]  count_value;
-  } die_command_t;
-
-  // each die applies the job's command to its own fields, so no die is rewritten through a wide mux
-  function automatic die_t update_die(input die_t d, input logic selected, input die_command_t c, input logic tick,
-                                      input logic take, input flash_op_t offered);
-    die_t n;
-    logic unused;
-    unused = ^{offered.ce, offered.page_sequence, offered.next_die, offered.slot_valid};
-    n = d;
-    if (tick && die_busy(d) && d.poll_timer != '0) n.poll_timer = d.poll_timer - 1'b1;
-    if (selected) begin
-      if (c.set_state) n.state = c.state;
-      if (c.cache_to_array) begin
-        n.array_page = d.cache_page;
-        n.cache_page.valid = 1'b0;
-      end
-      if (c.clear_cache) n.cache_page.valid = 1'b0;
-      if (c.clear_array) n.array_page.valid = 1'b0;
-      if (c.load_cache) begin
-        n.cache_page.valid = 1'b1;
-        n.cache_page.block = d.block;
-        n.cache_page.page = d.page;
-        n.cache_page.tag = d.tag;
-      end
-      if (c.set_loaded) n.loaded = c.loaded;
-      if (c.set_timer) n.poll_timer = c.timer;
-      if (c.clear_count) n.poll_count = '0;
-      if (c.increment_count) n.poll_count = c.count_value;
-    end
-    if (take) begin
-      n.state = SLOT_WAITING;
-      n.code = offered.code;
-      n.block = offered.block;
-      n.page = offered.page;
-      n.sector = offered.sector;
-      n.tag = offered.tag;
-      n.loaded = d.loaded && offered.block == d.block && offered.page == d.page;
-      if (n.poll_timer > POLL_MEDIUM) n.poll_timer = POLL_MEDIUM;
-    end
-    return n;
+  function automatic micro_op_t micro_of(input micro_kind_t kind, input logic [7:0] argument);
+    micro_op_t m;
+    m.kind = kind;
+    m.argument = argument;
+    return m;
   endfunction
 
-  die_command_t command;
-  logic         take;
+  // micro-operations go straight into the FIFO, each lane into its own copy
+  logic send_valid, push;
 
-  assign take = op_valid && op_ready;
+  assign micro_valid = send_valid;
+  assign push = send_valid && micro_ready;
 
-  // results come straight from the voted state, in the cycle of the step that resolves them
-  typedef enum logic [1:0] {FROM_SLOT, FROM_ARRAY, FROM_CACHE} result_source_t;
-
-  result_source_t result_source;
-  flash_status_t  result_status;
-  flash_opcode_t  result_code;
-  pending_page_t  result_page;
-
-  logic unused_result_valid;
-
-  assign unused_result_valid = result_page.valid;
+  // results come straight from the voted state and the store, in the cycle of the step that resolves them
+  logic          from_slot;
+  flash_status_t result_status;
 
   always_comb begin
-    case (result_source)
-      FROM_ARRAY: result_page = job.array_page;
-      FROM_CACHE: result_page = job.cache_page;
-      default:    result_page = {1'b1, job.block, job.page, job.tag};
-    endcase
-    result_code = OP_PROGRAM;
-    if (result_source == FROM_SLOT) result_code = job.code;
-    done.code = result_code;
+    done.code = from_slot ? entry.code : OP_PROGRAM;
     done.ce = voted.job_die;
-    done.block = result_page.block;
-    done.page = result_page.page;
-    done.tag = result_page.tag;
+    done.block = entry.block;
+    done.page = entry.page;
+    done.tag = entry.tag;
     done.status = result_status;
   end
+
+  // page buffer fill from the record router, written in the cycle it is taken
+  assign pb_ready = !rst && !voted.program_held;
+  assign pb_free = pb_ready;
+  assign ram_we = pb_valid && pb_ready;
+  assign ram_waddr = voted.fill_count[7] ? HEADER_BASE | {7'd0, pb_slot, voted.fill_count[0]}
+                                         : {1'b0, pb_slot, voted.fill_count[6:0]};
+
+  // RAM reads of the byte path: sector words, then the header words of the page map
+  assign ram_re = voted.step == STEP_FETCH;
+
+  always_comb begin
+    if (voted.map_phase) ram_raddr = HEADER_BASE | {7'd0, map_slot, voted.count == 11'd1};
+    else if (voted.count[10]) ram_raddr = HEADER_BASE | {7'd0, voted.slot[3:0], voted.count[3]};
+    else ram_raddr = {1'b0, voted.slot[3:0], voted.count[9:3]};
+  end
+
+  assign source_load = voted.step == STEP_LOAD;
+
+  // the encoder and the channel's read word take their bytes in the cycle they leave
+  assign encoder_byte = data_byte;
+  assign encoder_last = voted.count == 11'(MESSAGE_BYTES - 1);
+  assign rd_valid = voted.read_valid;
+  assign rd_last = voted.read_last;
+  assign rd_tag = entry.tag;
+  assign rd_check = voted.check;
+  assign byte_position = voted.count[2:0];
 
   logic tick;
 
   assign tick = (voted.tick & TICK_BITS'(POLL_TICK_CYCLES - 1)) == '0;
 
+  logic check_clear, check_add;
+  logic [7:0] check_byte;
+
   always_comb begin
     next = voted;
-    command = '0;
-    command.count_value = job.poll_count + 10'd1;
     done_valid = 1'b0;
-    result_source = FROM_SLOT;
+    from_slot = 1'b1;
     result_status = STATUS_OK;
     send_valid = 1'b0;
-    send = '0;
+    micro = micro_of(MICRO_DATA, data_byte);
     read_ready = 1'b0;
     consume = 1'b0;
-    next.ram_read = 1'b0;
-    next.parity_request = 1'b0;
-    next.column = column_next;
+    source_shift = 1'b0;
+    encoder_start = 1'b0;
+    encoder_valid = 1'b0;
+    parity_ready = 1'b0;
+    byte_write = 1'b0;
+    check_add = 1'b0;
+    check_clear = voted.count[2:0] == '0;
+    check_byte = map_byte;
+    events = '0;
+    events.bus_busy = voted.step != STEP_IDLE;
     next.tick = voted.tick + 1'b1;
-    next.encoder_start = 1'b0;
-    next.encoder_valid = 1'b0;
-    next.encoder_last = voted.count == 11'(MESSAGE_BYTES - 1);
-    next.encoder_byte = voted.data_byte;
-    event_now = '0;
-    event_now.bus_busy = voted.step != STEP_IDLE;
 
-    // page buffer fill from the record router, written a cycle later from registers
-    next.fill_write = pb_valid && pb_ready;
-    next.fill_address = voted.fill_count < 8'(SECTOR_DATA_WORDS) ? {1'b0, pb_slot, voted.fill_count[6:0]}
-                                                                 : HEADER_BASE | {7'd0, pb_slot, voted.fill_count[0]};
-    if (pb_valid && pb_ready) next.fill_count = pb_last ? 8'd0 : voted.fill_count + 8'd1;
-
-    // operations from the manager wait in the slot of their die, a program also takes the page buffer
-    if (take && op.code == OP_PROGRAM) begin
-      next.program_held = 1'b1;
-      next.page_sequence = op.page_sequence;
-      next.next_die = op.next_die;
-      next.slot_valid = op.slot_valid;
-      next.slot_count = 5'(popcount(op.slot_valid));
-    end
-
-    // the check byte takes the byte that left in the cycle before
-    next.last_valid = 1'b0;
-    if (voted.last_valid)
-      next.check = (voted.last_position == '0 ? 8'd0 : voted.check) ^ check_part(voted.last_position, voted.last_byte);
+    // fill word counter, restarted by the last word of each sector
+    if (ram_we) next.fill_count = pb_last ? 8'd0 : voted.fill_count + 8'd1;
 
     // a finished read word leaves when the consumer takes it
     if (voted.read_valid && rd_ready) next.read_valid = 1'b0;
+
+    // poll timers of both dies
+    for (int e = 0; e < 2; e++)
+      if (tick && die_busy(dies[e]) && dies[e].timer != '0) next.die[e].timer = dies[e].timer - 1'b1;
 
     case (voted.step)
       STEP_IDLE: begin
@@ -522,191 +461,152 @@ module flash_sequencer_lane #(
 
       // the die picked in the cycle before: read-out, poll or the operation in its slot
       STEP_DISPATCH: begin
-        next.position = '0;
-        if (voted.job == JOB_READ_OUT) begin
-          next.step = STEP_SELECT;
-          command.set_state = 1'b1;
-          command.state = SLOT_ACTIVE;
-          next.count = read_length(job.code);
-          next.request_left = read_length(job.code);
-          next.outstanding = '0;
-        end else if (voted.job == JOB_POLL) next.step = STEP_SELECT;
-        else if (job.code == OP_NONE || job.code > OP_READ_ID || !address_ok(job.code, job.block, job.page)) begin
-          next.step = STEP_REJECT;
-        end else begin
-          command.set_state = 1'b1;
-          command.state = SLOT_ACTIVE;
-          next.step = STEP_SELECT;
-          case (job.code)
-            OP_PROGRAM: begin
-              next.job = JOB_PROGRAM;
-              next.slot = '0;
-              next.retry = '0;
-            end
-            OP_ERASE: next.job = JOB_ERASE;
-            OP_RESET: next.job = JOB_RESET;
-            OP_READ_ID: begin
-              next.job = JOB_READ_ID;
-              next.count = 11'(ID_BYTES);
-              next.request_left = 11'(ID_BYTES);
-              next.outstanding = '0;
-            end
-            default: begin
-              if (job.loaded) begin
-                command.state = SLOT_READY;
-                next.step = STEP_IDLE;
-              end else next.job = JOB_PAGE_READ;
-            end
-          endcase
+        next.count = '0;
+        next.requested = '0;
+        next.step = STEP_SELECT;
+        if (voted.job == JOB_READ_OUT) next.die[voted.job_die].state = SLOT_ACTIVE;
+        else if (voted.job != JOB_POLL) begin
+          if (reject) next.step = STEP_REJECT;
+          else begin
+            next.die[voted.job_die].state = SLOT_ACTIVE;
+            case (entry.code)
+              OP_PROGRAM: begin
+                next.job = JOB_PROGRAM;
+                next.slot = '0;
+                next.retry = '0;
+                next.column_ok = 1'b0;
+                next.map_phase = 1'b0;
+                next.map_copy = 1'b0;
+                next.slot_count = '0;
+              end
+              OP_ERASE: next.job = JOB_ERASE;
+              OP_RESET: next.job = JOB_RESET;
+              OP_READ_ID: next.job = JOB_READ_ID;
+              default: begin
+                next.job = JOB_PAGE_READ;
+                if (job.loaded) begin
+                  next.die[voted.job_die].state = SLOT_READY;
+                  next.step = STEP_IDLE;
+                end
+              end
+            endcase
+          end
         end
       end
 
       STEP_SELECT: begin
         send_valid = 1'b1;
-        send.kind = MICRO_SELECT;
-        send.argument = {10'd0, voted.job_die ? 2'b01 : 2'b10};
-        if (send_ready) begin
-          next.stage = STAGE_FIRST;
-          next.address_index = '0;
+        micro = micro_of(MICRO_SELECT, {6'd0, voted.job_die ? 2'b01 : 2'b10});
+        if (push) begin
+          next.pc = '0;
           next.step = STEP_PHRASE;
           case (voted.job)
-            JOB_POLL: begin
-              next.phrase = PHRASE_POLL;
-              next.resume = STEP_POLL_READ;
+            JOB_POLL:      next.phrase = PHRASE_POLL;
+            JOB_READ_OUT:  next.phrase = PHRASE_COLUMN_READ;
+            JOB_PAGE_READ: next.phrase = PHRASE_PAGE_READ;
+            JOB_ERASE:     next.phrase = PHRASE_ERASE;
+            JOB_RESET:     next.phrase = PHRASE_RESET;
+            JOB_READ_ID:   next.phrase = PHRASE_READ_ID;
+            default: begin
+              next.phrase = PHRASE_PROGRAM;
+              next.step = STEP_PROGRAM_SLOT;
             end
-            JOB_READ_OUT: begin
-              next.phrase = PHRASE_COLUMN_READ;
-              next.resume = STEP_READ_DATA;
-            end
-            JOB_PAGE_READ: begin
-              next.phrase = PHRASE_PAGE_READ;
-              next.resume = STEP_ARRAY_END;
-            end
-            JOB_ERASE: begin
-              next.phrase = PHRASE_ERASE;
-              next.resume = STEP_ARRAY_END;
-            end
-            JOB_RESET: begin
-              next.phrase = PHRASE_RESET;
-              next.resume = STEP_ARRAY_END;
-            end
-            JOB_READ_ID: begin
-              next.phrase = PHRASE_READ_ID;
-              next.resume = STEP_READ_DATA;
-            end
-            default: next.step = STEP_PROGRAM_FIRST;
           endcase
         end
       end
 
       STEP_PHRASE: begin
         send_valid = 1'b1;
-        case (voted.stage)
-          STAGE_FIRST: begin
-            send.kind = MICRO_COMMAND;
-            send.argument = {4'd0, phrase_first};
+        micro = micro_of(phrase_now.kind, phrase_byte);
+        if (push) begin
+          next.pc = voted.pc + 3'd1;
+          if (phrase_now.last) begin
+            next.pc = '0;
+            case (voted.phrase)
+              PHRASE_POLL: next.step = STEP_POLL_READ;
+              PHRASE_COLUMN_READ, PHRASE_READ_ID: next.step = STEP_READ_DATA;
+              PHRASE_PROGRAM, PHRASE_COLUMN_WRITE: begin
+                next.phrase = PHRASE_COLUMN_WRITE;
+                next.step = STEP_PROGRAM_SLOT;
+              end
+              PHRASE_CONFIRM: next.step = STEP_PROGRAM_END;
+              default: next.step = STEP_ARRAY_END;
+            endcase
           end
-          STAGE_ADDRESS: begin
-            send.kind = MICRO_ADDRESS;
-            send.argument = {4'd0, address_byte};
-          end
-          STAGE_SECOND: begin
-            send.kind = MICRO_COMMAND;
-            send.argument = {4'd0, phrase_second};
-          end
-          default: begin
-            send.kind = MICRO_WAIT;
-            send.argument = phrase_wait;
-          end
-        endcase
-        if (send_ready) begin
-          next.address_index = voted.address_index + 3'd1;
-          if (voted.stage == STAGE_FIRST && phrase_address_count != '0) begin
-            next.stage = STAGE_ADDRESS;
-            next.address_index = '0;
-          end else if (voted.stage == STAGE_ADDRESS && voted.address_index != phrase_address_count - 3'd1) begin
-            next.stage = STAGE_ADDRESS;
-          end else if ((voted.stage == STAGE_FIRST || voted.stage == STAGE_ADDRESS) && phrase_has_second) begin
-            next.stage = STAGE_SECOND;
-          end else if (voted.stage != STAGE_WAIT && phrase_has_wait) begin
-            next.stage = STAGE_WAIT;
-          end else next.step = voted.resume;
         end
       end
 
       STEP_DESELECT: begin
         send_valid = 1'b1;
-        send.kind = MICRO_SELECT;
-        send.argument = {10'd0, SELECT_NONE};
-        if (send_ready) next.step = STEP_IDLE;
+        micro = micro_of(MICRO_SELECT, {6'd0, SELECT_NONE});
+        if (push) next.step = STEP_IDLE;
       end
 
       STEP_REJECT: begin
         done_valid = 1'b1;
         result_status = STATUS_FAIL;
-        command.set_state = 1'b1;
-        command.state = SLOT_EMPTY;
-        if (job.code == OP_PROGRAM) next.program_held = 1'b0;
+        next.die[voted.job_die].state = SLOT_EMPTY;
+        if (entry.code == OP_PROGRAM) next.program_held = 1'b0;
         next.step = STEP_IDLE;
       end
 
       STEP_ARRAY_END: begin
-        command.set_state = 1'b1;
-        command.state = SLOT_ARRAY;
-        command.set_timer = 1'b1;
-        command.timer = voted.job == JOB_ERASE ? POLL_LONG : voted.job == JOB_PAGE_READ ? POLL_READ_FIRST : POLL_SHORT;
-        command.clear_count = 1'b1;
-        command.set_loaded = 1'b1;
-        command.loaded = voted.job == JOB_PAGE_READ;
+        next.die[voted.job_die].state = SLOT_ARRAY;
+        next.die[voted.job_die].timer = voted.job == JOB_ERASE ? POLL_LONG
+                                      : voted.job == JOB_PAGE_READ ? POLL_READ_FIRST : POLL_SHORT;
+        next.die[voted.job_die].polls = '0;
+        next.die[voted.job_die].loaded = voted.job == JOB_PAGE_READ;
         next.step = STEP_DESELECT;
       end
 
       // status poll
       STEP_POLL_READ: begin
         send_valid = 1'b1;
-        send.kind = MICRO_READ;
-        send.argument = 12'd1;
-        if (send_ready) next.step = STEP_POLL_WAIT;
+        micro = micro_of(MICRO_READ, 8'd1);
+        if (push) next.step = STEP_POLL_WAIT;
       end
 
       STEP_POLL_WAIT: begin
         read_ready = 1'b1;
         if (read_valid) begin
           next.status = {read_byte[6:5], read_byte[1:0]};
-          event_now.status_poll = 1'b1;
+          events.status_poll = 1'b1;
           next.step = STEP_POLL_CACHE;
         end
       end
 
       // the cached page moved into the array, so FAILC belongs to the page before it
       STEP_POLL_CACHE: begin
-        if (job.cache_page.valid && status_ready) begin
-          if (job.array_page.valid) begin
+        from_slot = 1'b0;
+        if (job.cache_valid && status_ready) begin
+          if (job.array_valid) begin
             done_valid = 1'b1;
-            result_source = FROM_ARRAY;
             result_status = pass_fail(status_fail_cache);
+            next.die[voted.job_die].tail = job.tail + 2'd1;
           end
-          command.cache_to_array = 1'b1;
-        end else if (job.cache_page.valid && poll_limit) begin
+          next.die[voted.job_die].array_valid = 1'b1;
+          next.die[voted.job_die].cache_valid = 1'b0;
+        end else if (job.cache_valid && poll_limit) begin
           done_valid = 1'b1;
-          result_source = FROM_CACHE;
           result_status = STATUS_TIMEOUT;
-          command.clear_cache = 1'b1;
+          next.die[voted.job_die].cache_valid = 1'b0;
+          if (!job.array_valid) next.die[voted.job_die].tail = job.head;
         end
         next.step = STEP_POLL_ARRAY;
       end
 
       STEP_POLL_ARRAY: begin
-        if (job.array_page.valid && !job.cache_page.valid && status_ready && status_array_ready) begin
+        from_slot = 1'b0;
+        if (job.array_valid && !job.cache_valid && status_ready && status_array_ready) begin
           done_valid = 1'b1;
-          result_source = FROM_ARRAY;
           result_status = pass_fail(status_fail);
-          command.clear_array = 1'b1;
-        end else if (job.array_page.valid && poll_limit) begin
+        end else if (job.array_valid && poll_limit) begin
           done_valid = 1'b1;
-          result_source = FROM_ARRAY;
           result_status = STATUS_TIMEOUT;
-          command.clear_array = 1'b1;
+        end
+        if (done_valid) begin
+          next.die[voted.job_die].array_valid = 1'b0;
+          next.die[voted.job_die].tail = job.cache_valid ? job.tail + 2'd1 : job.head;
         end
         next.step = STEP_POLL_OPERATION;
       end
@@ -714,21 +614,16 @@ module flash_sequencer_lane #(
       STEP_POLL_OPERATION: begin
         if (job.state == SLOT_ARRAY) begin
           if (status_ready && status_array_ready) begin
-            if (job.code == OP_ERASE || job.code == OP_RESET) begin
+            if (entry.code == OP_ERASE || entry.code == OP_RESET) begin
               done_valid = 1'b1;
-              result_status = pass_fail(job.code == OP_ERASE && status_fail);
-              command.set_state = 1'b1;
-              command.state = SLOT_EMPTY;
-            end else begin
-              command.set_state = 1'b1;
-              command.state = SLOT_READY;
-            end
+              result_status = pass_fail(entry.code == OP_ERASE && status_fail);
+              next.die[voted.job_die].state = SLOT_EMPTY;
+            end else next.die[voted.job_die].state = SLOT_READY;
           end else if (poll_limit) begin
             done_valid = 1'b1;
             result_status = STATUS_TIMEOUT;
-            command.set_state = 1'b1;
-            command.state = SLOT_EMPTY;
-            command.set_loaded = 1'b1;
+            next.die[voted.job_die].state = SLOT_EMPTY;
+            next.die[voted.job_die].loaded = 1'b0;
           end
         end
         next.step = STEP_POLL_END;
@@ -736,12 +631,11 @@ module flash_sequencer_lane #(
 
       STEP_POLL_END: begin
         if (die_busy(job)) begin
-          command.set_timer = 1'b1;
-          if (job.state == SLOT_ARRAY && job.code != OP_ERASE) command.timer = POLL_SHORT;
-          else if (job.state == SLOT_WAITING) command.timer = POLL_MEDIUM;
-          else command.timer = POLL_LONG;
-          command.increment_count = 1'b1;
-        end else command.clear_count = 1'b1;
+          if (job.state == SLOT_ARRAY && entry.code != OP_ERASE) next.die[voted.job_die].timer = POLL_SHORT;
+          else if (job.state == SLOT_WAITING) next.die[voted.job_die].timer = POLL_MEDIUM;
+          else next.die[voted.job_die].timer = POLL_LONG;
+          next.die[voted.job_die].polls = job.polls + 10'd1;
+        end else next.die[voted.job_die].polls = '0;
         next.step = STEP_DESELECT;
       end
 
@@ -750,250 +644,169 @@ module flash_sequencer_lane #(
       STEP_READ_DATA: begin
         if (request_left != '0 && room) begin
           send_valid = 1'b1;
-          send.kind = MICRO_READ;
-          send.argument = 12'(chunk);
+          micro = micro_of(MICRO_READ, {4'd0, chunk});
+          if (push) next.requested = voted.requested + 11'(chunk);
         end
-        // ready does not wait for valid, so the FIFO's pointer loop stays short
-        read_ready = !voted.read_valid && voted.count != '0 && !(voted.last_valid && voted.last_position == 3'd7);
+        read_ready = !voted.read_valid && voted.count != length;
         consume = read_valid && read_ready;
-        next.outstanding = voted.outstanding + (send_ready && send_valid ? 5'(chunk) : 5'd0) - 5'(consume);
-        if (send_ready && send_valid) next.request_left = request_left - chunk;
         if (consume) begin
-          next.last_valid = 1'b1;
-          next.last_byte = read_byte;
-          next.last_position = voted.position;
-          next.count = voted.count - 11'd1;
-          next.position = voted.position + 3'd1;
+          byte_write = 1'b1;
+          check_add = 1'b1;
+          check_byte = read_byte;
+          next.count = voted.count + 11'd1;
+          if (voted.count[2:0] == 3'd7 || voted.count == length - 11'd1) begin
+            next.read_valid = 1'b1;
+            next.read_last = voted.count == length - 11'd1;
+          end
         end
-        if (voted.last_valid && (voted.last_position == 3'd7 || voted.count == '0)) begin
-          next.read_valid = 1'b1;
-          next.read_last = voted.count == '0;
-        end
-        if (voted.count == '0 && !voted.read_valid && !voted.last_valid) next.step = STEP_READ_REPORT;
+        if (voted.count == length && !voted.read_valid) next.step = STEP_READ_REPORT;
       end
 
       STEP_READ_REPORT: begin
         done_valid = 1'b1;
-        command.set_state = 1'b1;
-        command.state = SLOT_EMPTY;
-        command.set_loaded = job.code == OP_READ_ID;
+        next.die[voted.job_die].state = SLOT_EMPTY;
+        if (entry.code == OP_READ_ID) next.die[voted.job_die].loaded = 1'b0;
         next.step = STEP_DESELECT;
       end
 
       // page program: sectors, page map, confirm
-      STEP_PROGRAM_FIRST: begin
-        if (voted.slot != 5'd16 && !slot_valid[voted.slot[3:0]]) next.slot = voted.slot + 5'd1;
-        else begin
-          next.column_ok = 1'b1;
-          next.step = STEP_PHRASE;
-          next.phrase = PHRASE_PROGRAM;
-          next.stage = STAGE_FIRST;
-          next.address_index = '0;
-          next.resume = STEP_PROGRAM_SLOT;
-        end
-      end
-
       STEP_PROGRAM_SLOT: begin
-        if (voted.slot == 5'd16) next.step = STEP_MAP_START;
-        else if (!slot_valid[voted.slot[3:0]]) begin
+        next.count = '0;
+        if (voted.slot != 5'd16 && !slot_valid[voted.slot[3:0]]) begin
           next.slot = voted.slot + 5'd1;
           next.column_ok = 1'b0;
         end else if (!voted.column_ok) begin
           next.column_ok = 1'b1;
           next.step = STEP_PHRASE;
-          next.phrase = PHRASE_COLUMN_WRITE;
-          next.stage = STAGE_FIRST;
-          next.address_index = '0;
-          next.resume = STEP_PROGRAM_SLOT;
+        end else if (voted.slot == 5'd16) begin
+          next.slot = '0;
+          next.map_phase = 1'b1;
+          next.source_ready = 1'b0;
+          next.step = STEP_MAP_BYTES;
         end else begin
-          next.encoder_start = 1'b1;
-          next.count = '0;
-          next.ram_read = 1'b1;
-          next.ram_address = {1'b0, voted.slot[3:0], 7'd0};
-          next.position = '0;
-          next.step = STEP_SOURCE_WAIT;
-          next.resume = STEP_PROGRAM_BYTES;
+          encoder_start = 1'b1;
+          next.step = STEP_FETCH;
         end
       end
 
-      STEP_PROGRAM_BYTES: begin
+      // a requested RAM word is read one cycle later, reaches the source register the cycle after, and its
+      // syndrome is registered after that
+      STEP_FETCH: next.step = STEP_LOAD;
+
+      STEP_LOAD: begin
+        next.position = '0;
+        next.step = STEP_SYNDROME;
+      end
+
+      STEP_SYNDROME: begin
+        next.syndrome = word_syndrome;
+        next.source_ready = 1'b1;
+        next.step = voted.map_phase ? STEP_MAP_BYTES : STEP_SECTOR_BYTES;
+      end
+
+      STEP_SECTOR_BYTES: begin
         send_valid = 1'b1;
-        send.kind = MICRO_DATA;
-        send.argument = {4'd0, voted.data_byte};
-        next.encoder_valid = send_ready;
-        if (send_ready) begin
-          next.count = voted.count + 11'd1;
-          next.data_byte = next_byte;
+        if (push) begin
+          encoder_valid = 1'b1;
+          source_shift = 1'b1;
           next.position = voted.position + 3'd1;
+          next.count = voted.count + 11'd1;
           if (voted.count == 11'(MESSAGE_BYTES - 1)) begin
             next.count = '0;
-            next.parity_request = 1'b1;
-            next.step = STEP_PROGRAM_PARITY;
-          end else if (voted.count[2:0] == 3'd7) begin
-            next.ram_read = 1'b1;
-            next.ram_address = next_word[7] ? HEADER_BASE | {7'd0, voted.slot[3:0], next_word[0]}
-                                            : {1'b0, voted.slot[3:0], next_word[6:0]};
-            next.position = '0;
-            next.step = STEP_SOURCE_WAIT;
-            next.resume = STEP_PROGRAM_BYTES;
-          end
+            next.step = STEP_PARITY;
+          end else if (voted.count[2:0] == 3'd7) next.step = STEP_FETCH;
         end
       end
 
-      // each parity byte waits in a register, and the encoder is asked for the next one by a register, so the
-      // encoder's store never waits on the FIFO or on this lane's decisions in the same cycle
-      STEP_PROGRAM_PARITY: begin
-        send_valid = voted.parity_held;
-        send.kind = MICRO_DATA;
-        send.argument = {4'd0, voted.parity_value};
-        if (voted.parity_request && parity_valid) begin
-          next.parity_held = 1'b1;
-          next.parity_value = parity_byte;
-        end
-        if (voted.parity_held && send_ready) begin
-          next.parity_held = 1'b0;
+      STEP_PARITY: begin
+        send_valid = parity_valid;
+        micro = micro_of(MICRO_DATA, parity_byte);
+        if (push) begin
+          parity_ready = 1'b1;
           next.count = voted.count + 11'd1;
-          if (voted.count == 11'(PARITY_BYTES - 1)) next.step = STEP_PROGRAM_GUARD;
+          if (voted.count == 11'(PARITY_BYTES - 1)) next.step = STEP_GUARD;
         end
-        next.parity_request = !next.parity_held && next.step == STEP_PROGRAM_PARITY;
       end
 
       // a disturbed parity store sends the sector again through a column change
-      STEP_PROGRAM_GUARD: begin
+      STEP_GUARD: begin
         if (encoder_done) begin
           next.step = STEP_PROGRAM_SLOT;
           if (guard_error && voted.retry != 2'(RESEND_LIMIT)) begin
             next.retry = voted.retry + 2'd1;
             next.column_ok = 1'b0;
-            event_now.sector_resent = 1'b1;
+            events.sector_resent = 1'b1;
           end else begin
             next.retry = '0;
-            next.column_ok = 1'b1;
             next.slot = voted.slot + 5'd1;
+            next.slot_count = voted.slot_count + 5'd1;
           end
         end
       end
 
-      STEP_MAP_START: begin
-        if (!voted.column_ok) begin
-          next.column_ok = 1'b1;
-          next.step = STEP_PHRASE;
-          next.phrase = PHRASE_COLUMN_WRITE;
-          next.stage = STAGE_FIRST;
-          next.address_index = '0;
-          next.resume = STEP_MAP_START;
-        end else begin
-          next.slot = '0;
-          next.map_copy = 1'b0;
-          next.map_phase = 1'b1;
-          next.step = STEP_MAP_BUILD;
-        end
-      end
-
-      STEP_MAP_BUILD: begin
-        next.count = '0;
-        next.position = '0;
-        next.step = STEP_LOAD;
-        next.resume = STEP_MAP_BYTES;
-        if (map_from_header) begin
-          next.ram_read = 1'b1;
-          next.ram_address = HEADER_BASE | {7'd0, map_slot, 1'b0};
-          next.step = STEP_SOURCE_WAIT;
-          next.resume = STEP_MAP_BYTES;
-        end
-      end
-
-      // eight bytes and the check byte built from them
+      // eight bytes and the check byte built from them; header words are fetched when a map byte needs them
       STEP_MAP_BYTES: begin
-        send_valid = !voted.count[3] || !voted.last_valid;
-        send.kind = MICRO_DATA;
-        send.argument = {4'd0, voted.count[3] ? voted.check : voted.data_byte};
-        if (send_ready && send_valid) begin
-          next.count = voted.count + 11'd1;
+        if (map_from_header && !voted.count[3] && !voted.source_ready) next.step = STEP_FETCH;
+        else if (map_from_header && map_skip) begin
+          source_shift = 1'b1;
           next.position = voted.position + 3'd1;
-          next.data_byte = next_byte;
-          if (!voted.count[3]) begin
-            next.last_valid = 1'b1;
-            next.last_byte = voted.data_byte;
-            next.last_position = voted.count[2:0];
-          end
-          if (map_from_header && (voted.count == 11'd0 || voted.count == 11'd4)) begin
-            next.ram_read = 1'b1;
-            next.ram_address = HEADER_BASE | {7'd0, map_slot, voted.count == 11'd0};
-            next.position = voted.count == 11'd0 ? 3'd0 : 3'd4;
-            next.step = STEP_SOURCE_WAIT;
-            next.resume = STEP_MAP_BYTES;
-          end
-          if (voted.count == 11'd8) begin
-            next.step = STEP_MAP_BUILD;
-            next.slot = voted.slot + 5'd1;
-            if (voted.slot == 5'(MAP_WORDS - 1)) begin
-              next.slot = '0;
-              next.map_copy = 1'b1;
-              if (voted.map_copy) begin
-                next.step = STEP_PHRASE;
-                next.phrase = PHRASE_CONFIRM;
-                next.stage = STAGE_FIRST;
-                next.address_index = '0;
-                next.resume = STEP_PROGRAM_END;
+        end else begin
+          send_valid = 1'b1;
+          micro = micro_of(MICRO_DATA, voted.count[3] ? voted.check : map_byte);
+          if (push) begin
+            check_add = !voted.count[3];
+            source_shift = 1'b1;
+            next.position = voted.position + 3'd1;
+            next.count = voted.count + 11'd1;
+            if (voted.count == 11'd0 || voted.count == 11'd4) next.source_ready = 1'b0;
+            if (voted.count[3]) begin
+              next.count = '0;
+              next.source_ready = 1'b0;
+              next.slot = voted.slot + 5'd1;
+              if (voted.slot == 5'(MAP_WORDS - 1)) begin
+                next.slot = '0;
+                next.map_copy = 1'b1;
+                if (voted.map_copy) begin
+                  next.map_phase = 1'b0;
+                  next.phrase = PHRASE_CONFIRM;
+                  next.step = STEP_PHRASE;
+                end
               end
             end
           end
         end
       end
 
-      // a requested RAM word is read one cycle later, reaches the source register the cycle after, and its
-      // syndrome is registered after that
-      STEP_SOURCE_WAIT: next.step = STEP_SOURCE_WAIT2;
-
-      STEP_SOURCE_WAIT2: next.step = STEP_SYNDROME;
-
-      STEP_SYNDROME: begin
-        next.syndrome = word_syndrome;
-        next.step = STEP_LOAD;
-      end
-
-      STEP_LOAD: begin
-        next.data_byte = next_byte;
-        next.position = voted.position + 3'd1;
-        next.step = voted.resume;
-      end
-
       STEP_PROGRAM_END: begin
-        next.map_phase = 1'b0;
-        command.load_cache = 1'b1;
-        command.set_state = 1'b1;
-        command.state = SLOT_EMPTY;
-        command.set_loaded = 1'b1;
-        command.set_timer = 1'b1;
-        command.timer = POLL_LONG;
-        command.clear_count = 1'b1;
+        next.die[voted.job_die].cache_valid = 1'b1;
+        next.die[voted.job_die].head = job.head + 2'd1;
+        next.die[voted.job_die].state = SLOT_EMPTY;
+        next.die[voted.job_die].loaded = 1'b0;
+        next.die[voted.job_die].timer = POLL_LONG;
+        next.die[voted.job_die].polls = '0;
         next.program_held = 1'b0;
-        event_now.page_programmed = 1'b1;
+        events.page_programmed = 1'b1;
         next.step = STEP_DESELECT;
       end
 
       default: next.step = STEP_IDLE;
     endcase
 
-    event_now.program_failure = done_valid && result_code == OP_PROGRAM && result_status == STATUS_FAIL;
-    event_now.erase_failure = done_valid && result_code == OP_ERASE && result_status == STATUS_FAIL;
-    event_now.timeout = done_valid && result_status == STATUS_TIMEOUT;
+    // the check byte of a read word or a page-map word takes each byte as it moves
+    if (check_add) next.check = (check_clear ? 8'd0 : voted.check) ^ check_part(voted.count[2:0], check_byte);
 
-    if (!voted.out_valid || micro_ready) begin
-      next.out_valid = voted.spare_valid || push;
-      next.out = voted.spare_valid ? voted.spare : send;
-      next.spare_valid = voted.spare_valid && push;
-      next.spare = send;
-    end else if (push) begin
-      next.spare_valid = 1'b1;
-      next.spare = send;
+    events.program_failure = done_valid && done.code == OP_PROGRAM && result_status == STATUS_FAIL;
+    events.erase_failure = done_valid && done.code == OP_ERASE && result_status == STATUS_FAIL;
+    events.timeout = done_valid && result_status == STATUS_TIMEOUT;
+
+    // an operation taken in this cycle lands in its die's slot
+    if (take) begin
+      next.die[target_die].state = SLOT_WAITING;
+      next.die[target_die].program_op = op.code == OP_PROGRAM;
+      next.die[target_die].loaded = target.loaded && last_page == {op.block, op.page};
+      if (next.die[target_die].timer > POLL_MEDIUM) next.die[target_die].timer = POLL_MEDIUM;
+      if (op.code == OP_PROGRAM) next.program_held = 1'b1;
     end
-
-    next.events = event_now;
-
-    next.die[0] = update_die(dies[0], !voted.job_die, command, tick, take && !target_die, op);
-    next.die[1] = update_die(dies[1], voted.job_die, command, tick, take && target_die, op);
   end
 
   always_ff @(posedge clk or posedge rst) begin

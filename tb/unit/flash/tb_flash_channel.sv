@@ -573,7 +573,7 @@ module tb_flash_channel;
     o0.page_sequence = 32'd1009;
     o0.next_die = 8'(2 * CHANNEL + 1);
     send_op(o0);
-    wait (dut.tmr[0].lane.voted.slot == 5'd2 && dut.tmr[0].lane.voted.step == flash_pkg::STEP_PROGRAM_BYTES &&
+    wait (dut.tmr[0].lane.voted.slot == 5'd2 && dut.tmr[0].lane.voted.step == flash_pkg::STEP_SECTOR_BYTES &&
           dut.tmr[0].lane.voted.count == 11'd500);
     @(negedge clk);
     dut.encoder.parity[17] = ~dut.encoder.parity[17];
