@@ -160,7 +160,10 @@ module spw_codec
   end
 
   // link state machine, credit, buffer control and registers on clk
-  logic [2:0][LINK_BITS-1:0] link_state;
+  localparam int TIMER_BITS = $clog2(CORE_MHZ * 128 / 10 + 1);
+
+  logic [2:0][LINK_BITS-1:0]  link_state;
+  logic [2:0][TIMER_BITS-1:0] link_timer;
 
   for (genvar k = 0; k < 3; k++) begin : tmr
     spw_link_lane #(.CORE_MHZ(CORE_MHZ), .CONTROL_RESET(CONTROL_RESET)) lane (
@@ -169,6 +172,9 @@ module spw_codec
       .state_peer_a     (link_state[(k + 1) % 3]),
       .state_peer_b     (link_state[(k + 2) % 3]),
       .state_own        (link_state[k]),
+      .timer_peer_a     (link_timer[(k + 1) % 3]),
+      .timer_peer_b     (link_timer[(k + 2) % 3]),
+      .timer_own        (link_timer[k]),
       .rx_write_pointer (rx_write_pointer_sync[k]),
       .rx_token_address (rx_token_raddr[k]),
       .rx_token         (rx_token_q[k]),

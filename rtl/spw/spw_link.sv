@@ -5,13 +5,19 @@ module spw_link_lane
   import spw_pkg::*;
 #(
   parameter int         CORE_MHZ = 75,
-  parameter logic [4:0] CONTROL_RESET = 5'b00111
+  parameter logic [4:0] CONTROL_RESET = 5'b00111,
+  localparam int        RESET_CYCLES = CORE_MHZ * 64 / 10,
+  localparam int        WAIT_CYCLES = CORE_MHZ * 128 / 10,
+  localparam int        TIMER_BITS = $clog2(WAIT_CYCLES + 1)
 ) (
   input  logic                      clk,
   input  logic                      rst,
   input  logic [LINK_BITS-1:0]      state_peer_a,
   input  logic [LINK_BITS-1:0]      state_peer_b,
   output logic [LINK_BITS-1:0]      state_own,
+  input  logic [TIMER_BITS-1:0]     timer_peer_a,
+  input  logic [TIMER_BITS-1:0]     timer_peer_b,
+  output logic [TIMER_BITS-1:0]     timer_own,
 
   // receive tokens and line status
   input  logic [3:0]                rx_write_pointer,
@@ -68,19 +74,14 @@ module spw_link_lane
   output logic                      fast_rate
 );
 
-  localparam int RESET_CYCLES = CORE_MHZ * 64 / 10;
-  localparam int WAIT_CYCLES = CORE_MHZ * 128 / 10;
   localparam logic [3:0] FIRST_COUNTER = 4'(REG_FIRST_COUNTER);
   localparam logic [3:0] LAST_COUNTER = FIRST_COUNTER + 4'(COUNTERS - 1);
 
-  // small counts and compares with constants are written out bit by bit or as tables, so that synthesis
-  // keeps them in LUTs rather than carry chains
   function automatic logic [2:0] count_event(input logic [2:0] count, input logic event_bit);
-    logic [2:0] raised;
-    raised = {count[2] ^ (count[1] & count[0]), count[1] ^ count[0], !count[0]};
-    return (event_bit && count != 3'd7) ? raised : count;
+    return (event_bit && count != 3'd7) ? count + 3'd1 : count;
   endfunction
 
+  // compares with constants are tables, so that synthesis keeps them in LUTs rather than carry chains
   function automatic logic [63:0] credit_above(input int limit);
     logic [63:0] table_bits;
     for (int i = 0; i < 64; i++) table_bits[i] = i > limit;
@@ -102,17 +103,19 @@ module spw_link_lane
     value.state = ERROR_RESET;
     value.rx_hold = 1'b1;
     value.tx_hold = 1'b1;
-    value.credit_empty = 1'b1;
     value.control = CONTROL_RESET;
     value.clearing = 1'b1;
     value.counter_index = FIRST_COUNTER;
     return value;
   endfunction
 
-  link_t voted, next;
+  link_t voted, next, own;
+  logic [TIMER_BITS-1:0] timer, timer_next;
   link_state_t link_state, next_state;
 
   assign voted = link_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
+  assign timer = `SSR_MAJ(timer_own, timer_peer_a, timer_peer_b);
+  assign own = link_t'(state_own);
   assign link_state = voted.state;
 
   // control, the port_reset pulse acts as PORT_RESET set for one cycle
@@ -130,10 +133,10 @@ module spw_link_lane
   (* keep *) logic [9:0] events;
   logic      receiving, got_null, got_fct, got_nchar, got_time_code;
   logic      parity_error, escape_error, disconnect_error, sequence_error, credit_error, fast_lost;
-  logic      link_error, tx_running;
+  logic      link_error, tx_running, credit_full, credit_empty;
 
-  // tokens, counter events and the received time pass through registers of their own to keep the voter and
-  // FSM paths short, a flip in one of them upsets one lane for one cycle only
+  // tokens, counter events and both times pass through registers of their own to keep the voter and FSM
+  // paths short, a flip in one of them upsets one lane for one cycle only
   (* keep *) logic token_held;
   (* keep *) logic [7:0] time_held;
   (* keep *) logic [7:0] time_to_send;
@@ -174,31 +177,32 @@ module spw_link_lane
     if (link_state == CONNECTING) sequence_error = got_nchar || got_time_code;
   end
 
-  assign credit_error = link_state == RUN &&
-                        ((got_fct && voted.credit_full) || (got_nchar && voted.credit_empty));
+  assign credit_full = CREDIT_FULL[voted.tx_credit];
+  assign credit_empty = voted.rx_credit == '0;
+  assign credit_error = link_state == RUN && ((got_fct && credit_full) || (got_nchar && credit_empty));
   assign link_error = disconnect_error || parity_error || escape_error || sequence_error || credit_error || fast_lost;
 
   // link state machine
-  logic null_seen, link_enabled, reset_done, wait_done;
+  // one timer serves every timed state: it is loaded on entry with the state's time and counts down to zero
+  logic null_seen, link_enabled, timer_done;
 
   assign null_seen = voted.got_null || got_null;
   assign link_enabled = !disable_link && (start || (autostart && null_seen));
-  assign reset_done = voted.reset_done;
-  assign wait_done = voted.wait_done;
+  assign timer_done = timer == '0;
 
   always_comb begin
     next_state = link_state;
     case (link_state)
-      ERROR_RESET: if (reset_done && !held) next_state = ERROR_WAIT;
-      ERROR_WAIT: if (wait_done) next_state = READY;
+      ERROR_RESET: if (timer_done && !held) next_state = ERROR_WAIT;
+      ERROR_WAIT: if (timer_done) next_state = READY;
       READY: if (link_enabled) next_state = STARTED;
       STARTED: begin
         if (null_seen) next_state = CONNECTING;
-        else if (wait_done) next_state = ERROR_RESET;
+        else if (timer_done) next_state = ERROR_RESET;
       end
       CONNECTING: begin
         if (got_fct) next_state = RUN;
-        else if (wait_done) next_state = ERROR_RESET;
+        else if (timer_done) next_state = ERROR_RESET;
       end
       RUN: next_state = RUN;
       default: next_state = ERROR_RESET;
@@ -206,12 +210,18 @@ module spw_link_lane
     if (link_error || held || (tx_running && disable_link)) next_state = ERROR_RESET;
   end
 
+  // a timed state lasts one cycle more than its count (6.413 us and 12.813 us at 75 MHz)
+  always_comb begin
+    if (next_state != link_state) timer_next = TIMER_BITS'(next_state == ERROR_RESET ? RESET_CYCLES : WAIT_CYCLES);
+    else if (timer_done) timer_next = '0;
+    else timer_next = timer - 1'b1;
+  end
+
   // receive buffer
-  logic       write_char, insert_eep, deliver, leaving_run, packet_open;
-  logic [8:0] buffer_char;
+  logic       write_char, insert_eep, deliver, take, leaving_run, packet_open;
 
   assign leaving_run = link_state == RUN && next_state != RUN;
-  assign write_char = link_state == RUN && got_nchar && !voted.credit_empty && !held;
+  assign write_char = link_state == RUN && got_nchar && !credit_empty && !held;
   assign packet_open = write_char ? received.kind == RX_DATA : voted.rx_packet;
 
   // a packet cut by leaving Run is closed by an EEP in the next cycle, when no character can arrive
@@ -224,14 +234,13 @@ module spw_link_lane
                         received.kind == RX_EOP ? ssr_pkg::CHAR_EOP : ssr_pkg::CHAR_EEP;
   assign buffer_raddr = voted.read_pointer;
 
+  // show-ahead output straight from the buffer, an EEP owed after a port reset goes first
   // each lane delivers from its own copy of the buffer without a vote: a character upset in one copy
   // reaches one copy of rx_char once, as an upset output flop would, and the consumer's lanes outvote it
-  assign buffer_char = buffer_q[voted.read_pointer[5:4]];
-
-  // show-ahead output straight from the buffer, an EEP owed after a port reset goes first
   assign rx_valid = !resetting && (voted.eep_due || voted.rx_count != '0);
-  assign rx_char = voted.eep_due ? ssr_pkg::CHAR_EEP : buffer_char;
+  assign rx_char = voted.eep_due ? ssr_pkg::CHAR_EEP : buffer_q[voted.read_pointer[5:4]];
   assign deliver = rx_valid && rx_ready;
+  assign take = deliver && !voted.eep_due;
 
   // transmit tokens, time-codes before FCTs before data, at most one every second cycle
   // the FIFO holds at most seven tokens, so the word at the write pointer is always free: a time-code is
@@ -279,16 +288,14 @@ module spw_link_lane
   logic        bus_counter_valid, bus_counter_write, bus_counter_read, visit;
   logic [31:0] counter_word, counter_sum;
   logic [32:0] counter_wide;
-  logic [2:0]  next_visit_pending;
-  (* keep *) logic [2:0] visit_pending;
+  logic [2:0]  visit_pending;
+  logic [COUNTERS-1:0][2:0] pending;
   logic [ERROR_COUNTERS-1:0] error_pending, error_pending_next;
   logic [COUNTERS-ERROR_COUNTERS-1:0][2:0] traffic_pending, traffic_pending_next;
-  link_t own;
-  logic  unused_own;
 
   assign error_pending = voted.error_pending;
   assign traffic_pending = voted.traffic_pending;
-  assign own = link_t'(state_own);
+  logic        unused_own;
 
   assign bus_counter = rb_addr[3:0];
   assign bus_counter_valid = rb_addr[7:4] == 4'd0 && rb_addr[3:1] != 3'd0 && rb_addr[3:2] != 2'b11;
@@ -303,13 +310,14 @@ module spw_link_lane
   // the pass after a reset writes zeros, because distributed RAM has no reset; no event can arrive in it
   assign counter_word = `SSR_MAJ(counter_q[0], counter_q[1], counter_q[2]) & ~{32{voted.clearing}};
 
-  always_comb begin
-    next_visit_pending = '0;
-    for (int i = 0; i < ERROR_COUNTERS; i++)
-      if (next.counter_index == FIRST_COUNTER + 4'(i)) next_visit_pending = {2'b00, error_pending_next[i]};
-    for (int i = ERROR_COUNTERS; i < COUNTERS; i++)
-      if (next.counter_index == FIRST_COUNTER + 4'(i)) next_visit_pending = traffic_pending_next[i - ERROR_COUNTERS];
+  for (genvar i = 0; i < COUNTERS; i++) begin : pending_counts
+    if (i < ERROR_COUNTERS) begin : error_count
+      assign pending[i] = {2'b00, voted.error_pending[i]};
+    end else begin : traffic_count
+      assign pending[i] = voted.traffic_pending[i - ERROR_COUNTERS];
+    end
   end
+  assign visit_pending = pending[voted.counter_index - FIRST_COUNTER];
 
   assign counter_wide = {1'b0, counter_word} + 33'(visit_pending);
   assign counter_sum = counter_wide[32] ? '1 : counter_wide[31:0];
@@ -319,16 +327,19 @@ module spw_link_lane
   assign counter_wdata = bus_counter_write ? rb_wdata : counter_sum;
 
   logic [6:0] room_sum;
+  logic [5:0] tx_credit_step, rx_credit_step;
+  logic [6:0] count_step;
+
+  // each count moves through one adder, its step chosen from the events of the cycle
+  assign tx_credit_step = got_fct ? (data_push ? 6'd7 : 6'd8) : (data_push ? 6'h3F : 6'd0);
+  assign rx_credit_step = fct_push ? (write_char ? 6'd7 : 6'd8) : (write_char ? 6'h3F : 6'd0);
+  assign count_step = buffer_we ? (take ? 7'd0 : 7'd1) : (take ? 7'h7F : 7'd0);
 
   always_comb begin
     next = voted;
 
-    // state and timers
+    // state and holds
     next.state = next_state;
-    // timer comparisons are registered, so a state lasts one cycle longer than its count
-    next.timer = (next_state != link_state) ? '0 : (voted.timer == '1) ? voted.timer : voted.timer + 11'd1;
-    next.reset_done = (voted.reset_done || voted.timer == 11'(RESET_CYCLES - 1)) && next_state == link_state;
-    next.wait_done = (voted.wait_done || voted.timer == 11'(WAIT_CYCLES - 1)) && next_state == link_state;
     next.got_null = null_seen && next_state != ERROR_RESET;
     next.disconnect_toggle = disconnect_toggle;
     next.rx_hold = next_state == ERROR_RESET;
@@ -336,25 +347,19 @@ module spw_link_lane
     next.fast_rate = next_state == RUN;
 
     // credit
-    if (link_state == ERROR_RESET) begin
-      next.tx_credit = '0;
-      next.rx_credit = '0;
-    end else begin
-      next.tx_credit = voted.tx_credit + (got_fct ? 6'd8 : 6'd0) - (data_push ? 6'd1 : 6'd0);
-      next.rx_credit = voted.rx_credit + (fct_push ? 6'd8 : 6'd0) - (write_char ? 6'd1 : 6'd0);
-    end
+    next.tx_credit = (link_state == ERROR_RESET) ? '0 : voted.tx_credit + tx_credit_step;
+    next.rx_credit = (link_state == ERROR_RESET) ? '0 : voted.rx_credit + rx_credit_step;
 
     // receive buffer
     if (buffer_we) next.write_pointer = voted.write_pointer + 1'b1;
+    if (take) next.read_pointer = voted.read_pointer + 1'b1;
+    next.rx_count = voted.rx_count + count_step;
     next.rx_packet = packet_open && !leaving_run && next_state != ERROR_RESET;
     next.eep_owed = leaving_run && packet_open && !resetting;
-
     if (deliver) begin
       next.out_tail = !rx_char[8];
       next.eep_due = 1'b0;
     end
-    if (deliver && !voted.eep_due) next.read_pointer = voted.read_pointer + 1'b1;
-    next.rx_count = voted.rx_count + (RX_BUFFER_BITS + 1)'(buffer_we) - (RX_BUFFER_BITS + 1)'(deliver && !voted.eep_due);
 
     // a port reset empties the buffer, and a packet cut at the output is closed by an EEP after it
     if (resetting) begin
@@ -379,13 +384,10 @@ module spw_link_lane
       next.tx_packet = 1'b0;
     end
 
-    next.credit_full = CREDIT_FULL[next.tx_credit];
-
-    // the room flag lags the counts by a cycle, which is safe because an FCT fills the stage register
-    // and so no second FCT can follow in the next cycle
-    room_sum = 7'(voted.rx_count) + 7'(voted.rx_credit);
+    // the room flag lags the counts by a cycle, which is safe because no token follows an FCT in the next
+    // cycle
+    room_sum = voted.rx_count + 7'(voted.rx_credit);
     next.fct_room = !CREDIT_FULL[voted.rx_credit] && ROOM_FOR_FCT[room_sum];
-    next.credit_empty = next.rx_credit == '0;
 
     // time-codes
     next.tc_write = tc_tx_valid && link_state == RUN;
@@ -396,6 +398,7 @@ module spw_link_lane
     // counters, one cycle after their events; an error takes the link to ErrorReset for 6.4 us, so one
     // pending bit is enough for each error counter
     next.reset_pulse = port_reset;
+    // Icarus takes no variable index into a member, so the counts are worked on as plain vectors
     for (int i = 0; i < ERROR_COUNTERS; i++) begin
       error_pending_next[i] = (error_pending[i] && !(visit && voted.counter_index == FIRST_COUNTER + 4'(i))) ||
                               events[i];
@@ -415,19 +418,7 @@ module spw_link_lane
     end
 
     // the bus wins over the unit's own update
-    if (rb_sel && rb_write) begin
-      case (rb_addr)
-        REG_CONTROL: next.control = rb_wdata[4:0];
-        default: ;
-      endcase
-    end
-  end
-
-  // the pending count of the counter visited next is taken from the next state a cycle ahead, so the
-  // adder does not wait for the selection
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) visit_pending <= '0;
-    else visit_pending <= next_visit_pending;
+    if (rb_sel && rb_write && rb_addr == REG_CONTROL) next.control = rb_wdata[4:0];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -451,9 +442,11 @@ module spw_link_lane
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state_own <= reset_state();
+      timer_own <= TIMER_BITS'(RESET_CYCLES);
       rb_rdata <= '0;
     end else begin
       state_own <= next;
+      timer_own <= timer_next;
       if (rb_sel && !rb_write) rb_rdata <= read_value;
     end
   end

@@ -122,9 +122,6 @@ package spw_pkg;
   // core side of the link, one lane's state
   typedef struct packed {
     link_state_t               state;
-    logic [10:0]               timer;
-    logic                      reset_done;
-    logic                      wait_done;
     logic                      got_null;
     logic [5:0]                tx_credit;
     logic [5:0]                rx_credit;
@@ -133,8 +130,6 @@ package spw_pkg;
     logic [RX_BUFFER_BITS-1:0] read_pointer;
     logic                      rx_packet;
     logic                      eep_owed;
-    logic                      credit_full;
-    logic                      credit_empty;
     logic                      fct_room;
     logic                      out_tail;
     logic                      eep_due;

@@ -32,10 +32,8 @@ mutate tx_output_unreset spw_tx.sv "      state_own <= '0;
       d <= '0;
       s <= '0;" "      state_own <= '0;"
 mutate no_escape_error spw_rx.sv "            if (pair != 2'b00) begin" "            if (1'b0) begin"
-mutate no_fct_overflow spw_link.sv "((got_fct && voted.credit_full) ||" "((got_fct && 1'b0) ||"
-mutate stale_credit spw_link.sv "    if (link_state == ERROR_RESET) begin
-      next.tx_credit = '0;" "    if (1'b0) begin
-      next.tx_credit = '0;"
+mutate no_fct_overflow spw_link.sv "((got_fct && credit_full) ||" "((got_fct && 1'b0) ||"
+mutate stale_credit spw_link.sv "next.tx_credit = (link_state == ERROR_RESET) ? '0 : voted.tx_credit + tx_credit_step;" "next.tx_credit = voted.tx_credit + tx_credit_step;"
 mutate port_reset_ignored spw_link.sv "next.reset_pulse = port_reset;" "next.reset_pulse = 1'b0;"
 mutate eep_after_short_reset spw_link.sv "next.eep_owed = leaving_run && packet_open && !resetting;" "next.eep_owed = leaving_run && packet_open;"
 
