@@ -97,12 +97,31 @@ module spw_link_lane
   localparam logic [63:0] CREDIT_FULL = credit_above(MAX_CREDIT - 8);
   localparam logic [127:0] ROOM_FOR_FCT = sum_within(RX_BUFFER_DEPTH - 1 - 8);
 
+  typedef struct packed {
+    logic rx_hold;
+    logic tx_hold;
+    logic fast_rate;
+    logic disconnect_toggle;
+    logic reset_pulse;
+    logic eep_owed;
+    logic tx_pushed;
+    logic tc_write;
+    logic tc_rx_valid;
+    logic fct_room;
+  } reload_t;
+
+  function automatic reload_t reload_reset_state();
+    reload_t value;
+    value = '0;
+    value.rx_hold = 1'b1;
+    value.tx_hold = 1'b1;
+    return value;
+  endfunction
+
   function automatic link_t reset_state();
     link_t value;
     value = '0;
     value.state = ERROR_RESET;
-    value.rx_hold = 1'b1;
-    value.tx_hold = 1'b1;
     value.control = CONTROL_RESET;
     value.clearing = 1'b1;
     value.counter_index = FIRST_COUNTER;
@@ -110,6 +129,7 @@ module spw_link_lane
   endfunction
 
   link_t voted, next, own;
+  reload_t reload, reload_next;
   logic [TIMER_BITS-1:0] timer, timer_next;
   link_state_t link_state, next_state;
 
@@ -125,7 +145,7 @@ module spw_link_lane
   assign start = voted.control[CONTROL_START];
   assign autostart = voted.control[CONTROL_AUTOSTART];
   assign disable_link = voted.control[CONTROL_DISABLE];
-  assign resetting = voted.control[CONTROL_PORT_RESET] || voted.reset_pulse;
+  assign resetting = voted.control[CONTROL_PORT_RESET] || reload.reset_pulse;
   assign held = !enable || resetting;
 
   // received events
@@ -167,7 +187,7 @@ module spw_link_lane
   assign got_time_code = receiving && received.kind == RX_TIME_CODE;
   assign parity_error = receiving && received.kind == RX_PARITY_ERROR;
   assign escape_error = receiving && received.kind == RX_ESCAPE_ERROR;
-  assign disconnect_error = link_state != ERROR_RESET && disconnect_toggle != voted.disconnect_toggle;
+  assign disconnect_error = link_state != ERROR_RESET && disconnect_toggle != reload.disconnect_toggle;
   assign tx_running = (link_state == STARTED || link_state == CONNECTING || link_state == RUN);
   assign fast_lost = tx_running && !fast_armed;
 
@@ -225,10 +245,11 @@ module spw_link_lane
   assign packet_open = write_char ? received.kind == RX_DATA : voted.rx_packet;
 
   // a packet cut by leaving Run is closed by an EEP in the next cycle, when no character can arrive
-  assign insert_eep = voted.eep_owed && !resetting;
+  assign insert_eep = reload.eep_owed && !resetting;
 
   assign buffer_we = write_char || insert_eep;
-  assign buffer_waddr = voted.write_pointer;
+  // the write pointer is the read pointer plus the count, which takes an adder instead of six voted flops
+  assign buffer_waddr = voted.read_pointer + voted.rx_count[RX_BUFFER_BITS-1:0];
   assign buffer_wdata = insert_eep ? ssr_pkg::CHAR_EEP :
                         received.kind == RX_DATA ? {1'b0, received.value} :
                         received.kind == RX_EOP ? ssr_pkg::CHAR_EOP : ssr_pkg::CHAR_EEP;
@@ -248,8 +269,8 @@ module spw_link_lane
   logic tx_full, push_open, fct_due, time_code_push, fct_push, data_open, data_push;
 
   assign tx_full = johnson_step(voted.tx_write_pointer) == tx_read_pointer;
-  assign push_open = !voted.tx_pushed && !tx_full && !voted.tc_write;
-  assign fct_due = (link_state == CONNECTING || link_state == RUN) && voted.fct_room;
+  assign push_open = !reload.tx_pushed && !tx_full && !reload.tc_write;
+  assign fct_due = (link_state == CONNECTING || link_state == RUN) && reload.fct_room;
   assign time_code_push = push_open && voted.tc_pending && link_state == RUN;
   assign fct_push = push_open && !voted.tc_pending && fct_due;
   assign data_open = link_state == RUN && voted.tx_credit != '0 && push_open && !voted.tc_pending &&
@@ -262,7 +283,7 @@ module spw_link_lane
   always_comb begin
     push_token.kind = TX_FCT;
     push_token.value = tx_char[7:0];
-    if (voted.tc_write) begin
+    if (reload.tc_write) begin
       push_token.kind = TX_TIME_CODE;
       push_token.value = time_to_send;
     end else if (!fct_push) begin
@@ -272,11 +293,11 @@ module spw_link_lane
     end
   end
 
-  assign tx_token_write = voted.tc_write || fct_push || data_push;
+  assign tx_token_write = reload.tc_write || fct_push || data_push;
   assign tx_token_address = voted.tx_write_pointer;
   assign tx_token = push_token;
 
-  assign tc_rx_valid = voted.tc_rx_valid;
+  assign tc_rx_valid = reload.tc_rx_valid;
   assign tc_rx = time_held;
   assign running = link_state == RUN;
 
@@ -341,21 +362,15 @@ module spw_link_lane
     // state and holds
     next.state = next_state;
     next.got_null = null_seen && next_state != ERROR_RESET;
-    next.disconnect_toggle = disconnect_toggle;
-    next.rx_hold = next_state == ERROR_RESET;
-    next.tx_hold = (next_state == ERROR_RESET || next_state == ERROR_WAIT || next_state == READY);
-    next.fast_rate = next_state == RUN;
 
     // credit
     next.tx_credit = (link_state == ERROR_RESET) ? '0 : voted.tx_credit + tx_credit_step;
     next.rx_credit = (link_state == ERROR_RESET) ? '0 : voted.rx_credit + rx_credit_step;
 
     // receive buffer
-    if (buffer_we) next.write_pointer = voted.write_pointer + 1'b1;
     if (take) next.read_pointer = voted.read_pointer + 1'b1;
     next.rx_count = voted.rx_count + count_step;
     next.rx_packet = packet_open && !leaving_run && next_state != ERROR_RESET;
-    next.eep_owed = leaving_run && packet_open && !resetting;
     if (deliver) begin
       next.out_tail = !rx_char[8];
       next.eep_due = 1'b0;
@@ -363,16 +378,14 @@ module spw_link_lane
 
     // a port reset empties the buffer, and a packet cut at the output is closed by an EEP after it
     if (resetting) begin
-      next.write_pointer = '0;
       next.read_pointer = '0;
       next.rx_count = '0;
       next.eep_due = voted.out_tail || voted.eep_due;
     end
 
     // token FIFO pointers, both sides held empty with the domains behind them
-    next.tx_pushed = time_code_push || fct_push || data_push;
-    if (next.tx_pushed) next.tx_write_pointer = johnson_step(voted.tx_write_pointer);
-    if (voted.tx_hold) next.tx_write_pointer = '0;
+    if (time_code_push || fct_push || data_push) next.tx_write_pointer = johnson_step(voted.tx_write_pointer);
+    if (reload.tx_hold) next.tx_write_pointer = '0;
     if (token_valid) next.rx_read_pointer = johnson_step(voted.rx_read_pointer);
     if (link_state == ERROR_RESET) next.rx_read_pointer = '0;
 
@@ -386,18 +399,13 @@ module spw_link_lane
 
     // the room flag lags the counts by a cycle, which is safe because no token follows an FCT in the next
     // cycle
-    room_sum = voted.rx_count + 7'(voted.rx_credit);
-    next.fct_room = !CREDIT_FULL[voted.rx_credit] && ROOM_FOR_FCT[room_sum];
 
     // time-codes
-    next.tc_write = tc_tx_valid && link_state == RUN;
     if (time_code_push || link_state != RUN) next.tc_pending = 1'b0;
-    if (voted.tc_write && link_state == RUN) next.tc_pending = 1'b1;
-    next.tc_rx_valid = got_time_code && link_state == RUN && !link_error;
+    if (reload.tc_write && link_state == RUN) next.tc_pending = 1'b1;
 
     // counters, one cycle after their events; an error takes the link to ErrorReset for 6.4 us, so one
     // pending bit is enough for each error counter
-    next.reset_pulse = port_reset;
     // Icarus takes no variable index into a member, so the counts are worked on as plain vectors
     for (int i = 0; i < ERROR_COUNTERS; i++) begin
       error_pending_next[i] = (error_pending[i] && !(visit && voted.counter_index == FIRST_COUNTER + 4'(i))) ||
@@ -419,6 +427,30 @@ module spw_link_lane
 
     // the bus wins over the unit's own update
     if (rb_sel && rb_write && rb_addr == REG_CONTROL) next.control = rb_wdata[4:0];
+  end
+
+  // flags that are recomputed every cycle and hold no state of their own are kept per lane without a vote,
+  // an upset one misleads its own lane for a cycle and the vote of the next cycle repairs the lane
+  always_comb begin
+    reload_next.rx_hold = next_state == ERROR_RESET;
+    reload_next.tx_hold = (next_state == ERROR_RESET || next_state == ERROR_WAIT || next_state == READY);
+    reload_next.fast_rate = next_state == RUN;
+    reload_next.disconnect_toggle = disconnect_toggle;
+    reload_next.reset_pulse = port_reset;
+    reload_next.eep_owed = leaving_run && packet_open && !resetting;
+    reload_next.tx_pushed = time_code_push || fct_push || data_push;
+    reload_next.tc_write = tc_tx_valid && link_state == RUN;
+    reload_next.tc_rx_valid = got_time_code && link_state == RUN && !link_error;
+
+    // the room flag lags the counts by a cycle, which is safe because no token follows an FCT in the next
+    // cycle
+    room_sum = voted.rx_count + 7'(voted.rx_credit);
+    reload_next.fct_room = !CREDIT_FULL[voted.rx_credit] && ROOM_FOR_FCT[room_sum];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) reload <= reload_reset_state();
+    else reload <= reload_next;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -452,9 +484,9 @@ module spw_link_lane
   end
 
   assign tx_write_pointer = own.tx_write_pointer;
-  assign rx_hold = own.rx_hold;
-  assign tx_hold = own.tx_hold;
-  assign fast_rate = own.fast_rate;
+  assign rx_hold = reload.rx_hold;
+  assign tx_hold = reload.tx_hold;
+  assign fast_rate = reload.fast_rate;
   assign unused_own = ^own;
 
 endmodule
