@@ -79,45 +79,64 @@ copy_of = {}
 for key, names in members.items():
     for name in names:
         copy_of[name] = key
+
+
+def small_users(net):
+    # clock and reset nets reach every copy and would make the search quadratic
+    names = []
+    for user in net.users:
+        names.append(user.cell.name)
+        if len(names) > 64:
+            return []
+    return names
+
+
+def join(key, name, cell):
+    members[key].append(name)
+    if cell.type != "TRELLIS_FF":
+        copies[key] = copies.get(key, 0) + cost(cell)
+
+
 for name, cell in ctx.cells:
     if name in copy_of:
         continue
     keys = set()
-    for _, port in cell.ports:
-        net = port.net
-        if net is None:
-            continue
-        if net.driver.cell is not None:
-            keys.add(copy_of.get(net.driver.cell.name))
-        for user in net.users:
-            keys.add(copy_of.get(user.cell.name))
-    keys.discard(None)
+    if name.startswith("$nextpnr"):
+        for _, port in cell.ports:
+            net = port.net
+            if net is None:
+                continue
+            if net.driver.cell is not None:
+                keys.add(copy_of.get(net.driver.cell.name))
+            for user in small_users(net):
+                keys.add(copy_of.get(user))
+        keys.discard(None)
+        if len(keys) == 1:
+            join(keys.pop(), name, cell)
+        continue
+
     # a register or RAM cell fed by one copy alone belongs to that copy, because packing may put it in one
     # slice with the copy's logic
-    if not name.startswith("$nextpnr"):
-        keys = set()
-        for port_name, port in cell.ports:
-            net = port.net
-            if net is None or net.driver.cell is None or net.driver.cell.name == name:
-                continue
-            if port_name in ("CLK", "LSR", "CE", "WCK", "WRE"):
-                continue
-            keys.add(copy_of.get(net.driver.cell.name, "free"))
-        keys.discard(None)
-        if keys and "free" not in keys and len(keys) == 1:
-            key = keys.pop()
-            members[key].append(name)
-            if cell.type != "TRELLIS_FF":
-                copies[key] = copies.get(key, 0) + cost(cell)
-        continue
-    if len(keys) == 1:
-        key = keys.pop()
-        members[key].append(name)
-        if cell.type != "TRELLIS_FF":
-            copies[key] = copies.get(key, 0) + cost(cell)
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None or net.driver.cell is None or net.driver.cell.name == name:
+            continue
+        if port_name in ("CLK", "LSR", "CE", "WCK", "WRE"):
+            continue
+        keys.add(copy_of.get(net.driver.cell.name, "free"))
+    if len(keys) == 1 and "free" not in keys:
+        join(keys.pop(), name, cell)
 
 units = sorted(set(u for u, _ in copies))
 demand = {u: sum(copies.get((u, k), 0) for k in range(3)) for u in units}
+
+
+# logic tiles, since the block RAM rows hold none
+logic_tiles = set()
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_COMB":
+        location = ctx.getBelLocation(bel)
+        logic_tiles.add((location.x, location.y))
 
 
 def need_tiles(units_in):
@@ -130,7 +149,7 @@ def plan():
         side = math.ceil(math.sqrt(need_tiles(units) * 1.3)) + 2 * GAP
         cx, cy = (X0 + X1) // 2, (Y0 + Y1) // 2
         return [((cx - side // 2, cy - side // 2, cx + side // 2, cy + side // 2), units, "x")]
-    height = Y1 - Y0 + 1
+    height = len(set(y for _, y in logic_tiles))
     left_outer = ["codec6", "codec0", "codec1", "codec2"]
     left_inner = ["ingest0", "ingest1", "ingest2"]
     right_outer = ["codec7", "codec3", "codec4", "codec5"]
@@ -146,6 +165,7 @@ def plan():
     ro = (X1 - widths["ro"] + 1, Y0, X1, Y1)
     ri = (ro[0] - widths["ri"], Y0, ro[0] - 1, Y1)
     middle = ri[0] - li[2] - 1
+    # the top and bottom bands are sized in rows of logic tiles, which a block RAM row interrupts
     top_height = max(4, math.ceil(need_tiles(top) / middle) + GAP)
     bottom_height = max(4, math.ceil(need_tiles(bottom) / middle) + GAP)
     tp = (li[2] + 1, Y0, ri[0] - 1, Y0 + top_height - 1)
@@ -186,13 +206,17 @@ for band, group, axis in plan():
         copy_axis = "x" if (x1 - x0) >= (y1 - y0) else "y"
         for k, region in enumerate(split(box, [1, 1, 1], copy_axis, GAP)):
             rx0, ry0, rx1, ry1 = region
-            tiles = (rx1 - rx0 + 1) * (ry1 - ry0 + 1)
+            tiles = sum(1 for x in range(rx0, rx1 + 1) for y in range(ry0, ry1 + 1) if (x, y) in logic_tiles)
             need = copies.get((unit, k), 0)
             name = "%s_copy%d" % (unit, k)
+            if rx0 < X0 or ry0 < Y0 or rx1 > X1 or ry1 > Y1 or rx1 < rx0 or ry1 < ry0:
+                problems.append("floorplan: %s falls outside the fabric at X%d/Y%d to X%d/Y%d"
+                                % (name, rx0, ry0, rx1, ry1))
+                continue
             ctx.createRectangularRegion(name, rx0, ry0, rx1, ry1)
             for cell in members.get((unit, k), []):
                 ctx.constrainCellToRegion(cell, name)
-            fill = need / (tiles * SLOTS_PER_TILE)
+            fill = need / max(1, tiles * SLOTS_PER_TILE)
             table.append((unit, k, rx0, ry0, rx1, ry1, need, tiles * SLOTS_PER_TILE, fill))
             if fill > 0.95:
                 problems.append("floorplan: %s needs %d slots in a region of %d" % (name, need, tiles * SLOTS_PER_TILE))
