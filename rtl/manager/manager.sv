@@ -55,6 +55,12 @@ module manager
   logic [2:0]         ram_we, ram_re;
   logic [2:0][AW-1:0] ram_waddr, ram_raddr;
   logic [2:0][71:0]   ram_wdata;
+  logic [2:0][63:0]   ram_data;
+  logic [71:0]        ram_coded;
+
+  // the lanes' write data is voted and encoded once, next to the RAM
+  assign ram_coded = secded_pkg::secded_encode(`SSR_MAJ(ram_data[0], ram_data[1], ram_data[2]));
+  assign ram_wdata = {3{ram_coded}};
   logic [71:0]        ram_rdata;
   logic [2:0][15:0]   scrub_corrected, scrub_uncorrectable;
 
@@ -104,6 +110,22 @@ module manager
 
     always_ff @(posedge clk) if (record_we[k]) cells[record_waddr[k]] <= record_wdata[k];
     assign record_q[k] = cells[record_raddr[k]];
+  end
+
+  // sector slots still to read of each stream, likewise
+  logic [2:0]       slot_we, slot_address;
+  logic [2:0][15:0] slot_wdata, slot_q;
+
+  for (genvar k = 0; k < 3; k++) begin : slot_store
+    logic [15:0] cells [16];
+
+`ifndef SYNTHESIS
+    initial for (int i = 0; i < 16; i++) cells[i] = '0;
+`endif
+
+    // sixteen words, so that the store maps onto distributed RAM
+    always_ff @(posedge clk) if (slot_we[k]) cells[{3'd0, slot_address[k]}] <= slot_wdata[k];
+    assign slot_q[k] = cells[{3'd0, slot_address[k]}];
   end
 
   manager_pkg::state_t [2:0] state;
@@ -161,13 +183,17 @@ module manager
       .rb_rdata          (rb_rdata[k]),
       .ram_we            (ram_we[k]),
       .ram_waddr         (ram_waddr[k]),
-      .ram_wdata         (ram_wdata[k]),
+      .ram_data          (ram_data[k]),
       .ram_re            (ram_re[k]),
       .ram_raddr         (ram_raddr[k]),
       .table_source,
       .map_assembly,
       .map_shift         (map_shift[k]),
       .map_byte_index    (map_byte_index[k]),
+      .slot_we           (slot_we[k]),
+      .slot_wdata        (slot_wdata[k]),
+      .slot_address      (slot_address[k]),
+      .slot_q,
       .record_we         (record_we[k]),
       .record_waddr      (record_waddr[k]),
       .record_wdata      (record_wdata[k]),
@@ -222,13 +248,17 @@ module manager_lane
   output logic [31:0]       rb_rdata,
   output logic              ram_we,
   output logic [AW-1:0]     ram_waddr,
-  output logic [71:0]       ram_wdata,
+  output logic [63:0]       ram_data,
   output logic              ram_re,
   output logic [AW-1:0]     ram_raddr,
   input  logic [71:0]       table_source,
   input  logic [71:0]       map_assembly,
   output logic              map_shift,
   output logic [2:0]        map_byte_index,
+  output logic              slot_we,
+  output logic [15:0]       slot_wdata,
+  output logic              slot_address,
+  input  logic [2:0][15:0]  slot_q,
   output logic              record_we,
   output logic [3:0]        record_waddr,
   output logic [31:0]       record_wdata,
@@ -301,9 +331,8 @@ module manager_lane
   logic [11:0] v_ready;
   logic [11:0] v_maintain;
   logic [11:0] v_job_active;
-  logic [11:0] v_job_wait;
   logic [11:0] v_journal_pending;
-  logic [11:0][3:0] v_die_op;
+  logic [11:0][2:0] v_die_op;
   logic [5:0] v_map_busy;
   logic [5:0] v_map_ce;
   logic [5:0][1:0] v_map_owner;
@@ -317,7 +346,6 @@ module manager_lane
   assign v_ready = voted.ready;
   assign v_maintain = voted.maintain;
   assign v_job_active = voted.job_active;
-  assign v_job_wait = voted.job_wait;
   assign v_journal_pending = voted.journal_pending;
   assign v_die_op = voted.die_op;
   assign v_map_busy = voted.map_busy;
@@ -349,6 +377,12 @@ module manager_lane
   assign table_step = voted.engine[5];
   assign word_check = secded_pkg::secded_decode(table_step ? table_source : map_assembly);
   assign table_word = word_check.data;
+
+  // slot mask still to read of the stream the engine works on
+  logic [15:0] slot_word;
+
+  assign slot_address = voted.stream;
+  assign slot_word = `SSR_MAJ(slot_q[0], slot_q[1], slot_q[2]);
 
   // record file word, voted in the lane
   logic [31:0] record_word;
@@ -394,7 +428,7 @@ module manager_lane
 
   always_ff @(posedge clk) begin
     ram_waddr <= engine_waddr;
-    ram_wdata <= secded_pkg::secded_encode(engine_wdata);
+    ram_data <= engine_wdata;
   end
 
   // erase of a die's next block waits until no stream is about to read that die
@@ -422,7 +456,7 @@ module manager_lane
 
   logic [11:0] v_erasing;
 
-  always_comb for (int d = 0; d < 12; d++) v_erasing[d] = v_busy[d] && v_die_op[d] == D_ERASE;
+  always_comb for (int d = 0; d < 12; d++) v_erasing[d] = v_busy[d] && v_die_op[d] == C_ERASE;
 
   // each channel judged on its own, then the first one after the last channel opened
   logic [5:0] channel_ok, channel_ce, above_last;
@@ -481,7 +515,7 @@ module manager_lane
           S_INIT: work = 1'b1;
           S_SCAN: work = !st.map_wait && st.scan_die < 4'd12 && !blocked[d] && !v_map_busy[d[3:1]];
           S_MAP: work = !st.map_wait && !st.hold && !blocked[d] && !v_map_busy[d[3:1]];
-          S_SECTORS: work = !st.in_flight && (st.slots == '0 || (free_slots[s] != '0 && !blocked[d]));
+          S_SECTORS: work = !st.in_flight && (!st.slots_left || (free_slots[s] != '0 && !blocked[d]));
           default: work = 1'b0;
         endcase
       end
@@ -513,7 +547,7 @@ module manager_lane
           job_work = 1'b1;
           job_die = 4'(i);
         end
-      end else if (v_job_active[i] && !v_job_wait[i] && !blocked[i] && !v_map_busy[i / 2]) begin
+      end else if (v_job_active[i] && !blocked[i] && !v_map_busy[i / 2]) begin
         job_work = 1'b1;
         job_die = 4'(i);
       end
@@ -554,9 +588,8 @@ module manager_lane
     logic [11:0] n_ready;
     logic [11:0] n_maintain;
     logic [11:0] n_job_active;
-    logic [11:0] n_job_wait;
     logic [11:0] n_journal_pending;
-    logic [11:0][3:0] n_die_op;
+    logic [11:0][2:0] n_die_op;
     logic [5:0] n_map_busy;
     logic [5:0] n_map_ce;
     logic [5:0][1:0] n_map_owner;
@@ -592,6 +625,9 @@ module manager_lane
     logic [4:0]  fill_count;
     logic        fill_close;
     logic        parser_clear;
+    logic        die_write;
+    logic        job_write;
+    logic        job_search;
 
     // temporaries start from zero in every cycle, so that none holds a value through a loop
     got = '0;
@@ -622,7 +658,6 @@ module manager_lane
     n_ready = voted.ready;
     n_maintain = voted.maintain;
     n_job_active = voted.job_active;
-    n_job_wait = voted.job_wait;
     n_journal_pending = voted.journal_pending;
     n_die_op = voted.die_op;
     n_map_busy = voted.map_busy;
@@ -632,11 +667,16 @@ module manager_lane
     n_next_ce = voted.next_ce;
     n_streams = voted.streams;
     finish = 1'b0;
+    die_write = 1'b0;
+    job_write = 1'b0;
+    job_search = 1'b0;
     engine_re = 1'b0;
     engine_raddr = '0;
     engine_we = 1'b0;
     engine_waddr = '0;
     engine_wdata = '0;
+    slot_we = 1'b0;
+    slot_wdata = '0;
     record_we = 1'b0;
     record_waddr = '0;
     record_wdata = '0;
@@ -669,7 +709,8 @@ module manager_lane
               parser.magic_ok = word_check.data[15:0] == MAP_MAGIC && word_check.data[23:16] == 8'd1;
               parser.page_sequence = word_check.data[63:32];
             end else if (map_slot == 5'd1) begin
-              parser.next_die = word_check.data[15:8];
+              parser.next_die = {word_check.data[15:8] < 8'd12, word_check.data[11:8]};
+              parser.table_mark = word_check.data[15:8] == TABLE_MARK;
             end else begin
               slots[4'(map_slot - 5'd2)] = word_check.data[3];
             end
@@ -738,7 +779,7 @@ module manager_lane
         next.fill_active = 1'b0;
         next.program_pending = 1'b1;
         next.program_linked = !voted.record_enable;
-        next.program_next = 8'hff;
+        next.program_next = '0;
         next.program_die = voted.fill_die;
         next.program_count = fill_count;
         if (voted.flush_pending && quiet) next.flush_pending = 1'b0;
@@ -755,7 +796,7 @@ module manager_lane
         n_next_ce[candidate_channel] = !candidate_die[0];
         if (voted.program_pending) begin
           next.program_linked = 1'b1;
-          next.program_next = 8'(candidate_die);
+          next.program_next = {1'b1, candidate_die};
         end
       end
     end
@@ -820,7 +861,7 @@ module manager_lane
             next.readable = 1'b1;
             next.ret = E_START_WRITE;
             next.engine = E_FIND_READ;
-          end else if (st.mode == S_SECTORS && st.slots == '0) begin
+          end else if (st.mode == S_SECTORS && !st.slots_left) begin
             next.engine = E_ADVANCE_READ;
           end else if (st.mode == S_MAP && st.has_last && !st.accept_any) begin
             next.engine = E_CHAIN;
@@ -886,7 +927,7 @@ module manager_lane
       // bookkeeping of the taken operation a cycle later, off the path from op_ready
       E_ISSUED: begin
         n_busy[voted.die] = 1'b1;
-        n_die_op[voted.die] = voted.code;
+        n_die_op[voted.die] = die_class(voted.code);
         case (voted.code)
           D_MAP, D_MARKER: begin
             n_map_busy[voted.die[3:1]] = 1'b1;
@@ -902,9 +943,11 @@ module manager_lane
           D_RESET: n_reset_needed[voted.die] = 1'b0;
           D_SECTOR0, D_SECTOR1: begin
             focus.in_flight = 1'b1;
-            slots = focus.slots;
+            slots = slot_word;
             slots[voted.sector] = 1'b0;
-            focus.slots = slots;
+            slot_we = 1'b1;
+            slot_wdata = slots;
+            focus.slots_left = slots != '0;
           end
           default: ;
         endcase
@@ -998,11 +1041,7 @@ module manager_lane
           record.page = record.page + 8'd1;
         end
         if (take) begin
-          engine_we = 1'b1;
-          engine_waddr = die_address(voted.die);
-          engine_wdata = 64'(record);
-          n_ready[voted.die] = die_ready(record.state);
-          n_maintain[voted.die] = die_maintain(record.state, record.ahead_state);
+          die_write = 1'b1;
         end
       end
 
@@ -1026,10 +1065,10 @@ module manager_lane
       E_DONE: begin
         n_done_pending[voted.die] = 1'b0;
         n_busy[voted.die] = 1'b0;
-        n_die_op[voted.die] = D_NONE;
+        n_die_op[voted.die] = C_NONE;
         next.engine = E_IDLE;
-        case (die_op_t'(v_die_op[voted.die]))
-          D_PROGRAM: begin
+        case (die_class_t'(v_die_op[voted.die]))
+          C_PROGRAM: begin
             if (v_done_fail[voted.die]) begin
               next.engine = E_FAIL_READ;
             end else begin
@@ -1047,25 +1086,23 @@ module manager_lane
               end
             end
           end
-          D_ERASE: next.engine = E_ERASED_READ;
-          D_TABLE_PROGRAM, D_TABLE_ERASE: next.engine = E_JOB_RESULT_READ;
+          C_ERASE: next.engine = E_ERASED_READ;
+          C_TABLE: next.engine = E_JOB_RESULT_READ;
 
           // a read that timed out sends no data, so its reader asks again after the die reset
-          D_MAP, D_MARKER: begin
+          C_READ: begin
             if (v_done_fail[voted.die] && v_map_busy[voted.die[3:1]] &&
                 v_map_ce[voted.die[3:1]] == voted.die[0]) begin
               n_map_busy[voted.die[3:1]] = 1'b0;
               owner = v_map_owner[engine_channel];
-              if (owner[1]) begin
-                n_job_wait[voted.die] = 1'b0;
-              end else begin
+              if (!owner[1]) begin
                 if (owner[0]) n_streams[1].map_wait = 1'b0;
                 else n_streams[0].map_wait = 1'b0;
               end
             end
           end
-          D_SECTOR0: n_streams[0].in_flight = 1'b0;
-          D_SECTOR1: n_streams[1].in_flight = 1'b0;
+          C_SECTOR0: n_streams[0].in_flight = 1'b0;
+          C_SECTOR1: n_streams[1].in_flight = 1'b0;
           default: ;
         endcase
       end
@@ -1122,11 +1159,7 @@ module manager_lane
             record.page = PAGES;
           end
         end
-        engine_we = 1'b1;
-        engine_waddr = die_address(voted.die);
-        engine_wdata = 64'(record);
-        n_ready[voted.die] = die_ready(record.state);
-        n_maintain[voted.die] = die_maintain(record.state, record.ahead_state);
+        die_write = 1'b1;
         next.engine = E_JOURNAL_READ;
       end
 
@@ -1143,9 +1176,7 @@ module manager_lane
           job.phase = J_APPEND;
           job.probe = voted.block;
           job.page_high = 8'(voted.mark);
-          engine_we = 1'b1;
-          engine_waddr = job_address(1'b0, voted.die);
-          engine_wdata = 64'(job);
+          job_write = 1'b1;
           n_journal_pending[voted.die] = 1'b1;
         end
         next.engine = E_IDLE;
@@ -1172,11 +1203,7 @@ module manager_lane
           next.block = record.ahead_block;
           record.ahead_state = v_done_fail[voted.die] ? SLOT_NONE : SLOT_ERASED;
         end
-        engine_we = 1'b1;
-        engine_waddr = die_address(voted.die);
-        engine_wdata = 64'(record);
-        n_ready[voted.die] = die_ready(record.state);
-        n_maintain[voted.die] = die_maintain(record.state, record.ahead_state);
+        die_write = 1'b1;
         next.counter = 3'(COUNT_ERASES);
         if (v_done_fail[voted.die]) next.ret = E_ERASED_MARK;
         else next.ret = E_IDLE;
@@ -1245,11 +1272,7 @@ module manager_lane
           record.page = '0;
           record.state = voted.found ? SLOT_FOUND : SLOT_EXHAUSTED;
         end
-        engine_we = 1'b1;
-        engine_waddr = die_address(voted.die);
-        engine_wdata = 64'(record);
-        n_ready[voted.die] = die_ready(record.state);
-        n_maintain[voted.die] = die_maintain(record.state, record.ahead_state);
+        die_write = 1'b1;
         next.engine = E_IDLE;
       end
 
@@ -1283,8 +1306,7 @@ module manager_lane
         next.page = position.page;
         if (st.mode == S_SECTORS) begin
           next.sector = '0;
-          slots = st.slots;
-          for (int i = 15; i >= 0; i--) if (slots[i]) next.sector = 4'(i);
+          for (int i = 15; i >= 0; i--) if (slot_word[i]) next.sector = 4'(i);
           if (voted.stream) next.code = D_SECTOR1;
           else next.code = D_SECTOR0;
           next.ret = E_IDLE;
@@ -1360,7 +1382,7 @@ module manager_lane
           focus.hold = 1'b0;
           focus.previous_die = st.die;
           focus.accept_any = 1'b0;
-          if (st.next_die < 8'd12) begin
+          if (st.next_die[4]) begin
             focus.die = st.next_die[3:0];
             focus.mode = S_MAP;
           end else begin
@@ -1424,7 +1446,9 @@ module manager_lane
               end
             end else if (st.mode == S_MAP) begin
               if (voted.above) begin
-                focus.slots = map_slots;
+                slot_we = 1'b1;
+                slot_wdata = map_slots;
+                focus.slots_left = map_slots != '0;
                 record_we = 1'b1;
                 record_waddr = WORD_SEQUENCE + 4'(voted.stream);
                 record_wdata = voted.parser.page_sequence;
@@ -1509,9 +1533,8 @@ module manager_lane
               job.phase = J_SEARCH_PAGE;
               job.page = 8'd1;
               job.page_high = PAGES;
-              engine_we = 1'b1;
-              engine_waddr = job_address(1'b1, voted.die);
-              engine_wdata = 64'(job);
+              job_write = 1'b1;
+              job_search = 1'b1;
               next.engine = E_IDLE;
             end else begin
               finish = 1'b1;
@@ -1521,9 +1544,8 @@ module manager_lane
             if (job.page < job.page_high) begin
               page_middle = middle_page(job.page, job.page_high);
               job.probe = 13'(page_middle);
-              engine_we = 1'b1;
-              engine_waddr = job_address(1'b1, voted.die);
-              engine_wdata = 64'(job);
+              job_write = 1'b1;
+              job_search = 1'b1;
               next.code = D_MAP;
               next.block = job.block - 13'd1;
               next.page = page_middle;
@@ -1550,11 +1572,7 @@ module manager_lane
             record.state = (job.page >= PAGES) ? SLOT_NONE : SLOT_ERASED;
           end
           record.ahead_state = SLOT_NONE;
-          engine_we = 1'b1;
-          engine_waddr = die_address(voted.die);
-          engine_wdata = 64'(record);
-          n_ready[voted.die] = die_ready(record.state);
-          n_maintain[voted.die] = die_maintain(record.state, record.ahead_state);
+          die_write = 1'b1;
           n_job_active[voted.die] = 1'b0;
           next.engine = E_IDLE;
         end
@@ -1580,13 +1598,11 @@ module manager_lane
           next.ret = E_JOB_ISSUED;
           next.engine = E_ISSUE;
         end
-        engine_we = 1'b1;
-        engine_waddr = job_address(1'b1, voted.die);
-        engine_wdata = 64'(job);
+        job_write = 1'b1;
+        job_search = 1'b1;
       end
 
       E_JOB_ISSUED: begin
-        n_job_wait[voted.die] = 1'b1;
         next.engine = E_IDLE;
       end
 
@@ -1599,8 +1615,7 @@ module manager_lane
       E_JOB_RESULT: begin
         job = job_t'(table_word);
         map_valid_result = voted.parser.got[0] && voted.parser.got[1] && voted.parser.magic_ok;
-        table_page = map_valid_result && voted.parser.next_die == TABLE_MARK;
-        n_job_wait[voted.die] = 1'b0;
+        table_page = map_valid_result && voted.parser.table_mark;
         next.engine = E_IDLE;
 
         // only read results hold the parser
@@ -1730,14 +1745,27 @@ module manager_lane
 
           default: ;
         endcase
-        engine_we = 1'b1;
-        engine_waddr = job_address(voted.phase == P_TAIL, voted.die);
-        engine_wdata = 64'(job);
+        job_write = 1'b1;
+        job_search = voted.phase == P_TAIL;
         if (job.phase == J_IDLE) n_job_active[voted.die] = 1'b0;
       end
 
       default: next.engine = E_IDLE;
     endcase
+
+    // one write of a die record or job word a step, and the flags of a die follow its record
+    if (job_write) begin
+      engine_we = 1'b1;
+      engine_waddr = job_address(job_search, voted.die);
+      engine_wdata = 64'(job);
+    end
+    if (die_write) begin
+      engine_we = 1'b1;
+      engine_waddr = die_address(voted.die);
+      engine_wdata = 64'(record);
+      n_ready[voted.die] = die_ready(record.state);
+      n_maintain[voted.die] = die_maintain(record.state, record.ahead_state);
+    end
 
     // a parsed map is released once its reader has taken it
     if (parser_clear) next.parser = '0;
@@ -1775,7 +1803,7 @@ module manager_lane
             st.found = 1'b0;
             st.map_wait = 1'b0;
             st.accept_any = 1'b0;
-            st.slots = '0;
+            st.slots_left = 1'b0;
             st.hold = 1'b0;
             if (rb_wdata[0]) st.has_last = 1'b0;
           end
@@ -1799,7 +1827,6 @@ module manager_lane
     next.ready = n_ready;
     next.maintain = n_maintain;
     next.job_active = n_job_active;
-    next.job_wait = n_job_wait;
     next.journal_pending = n_journal_pending;
     next.die_op = n_die_op;
     next.map_busy = n_map_busy;
@@ -1873,7 +1900,7 @@ module manager_lane
     op.tag = (voted.code == D_SECTOR0) ? TAG_DECODER0 : (voted.code == D_SECTOR1) ? TAG_DECODER1 : TAG_MANAGER;
     if (voted.code == D_PROGRAM) begin
       op.page_sequence = voted.issued;
-      op.next_die = voted.program_next;
+      op.next_die = voted.program_next[4] ? 8'(voted.program_next[3:0]) : 8'hff;
       for (int i = 0; i < 16; i++) slot_mask[i] = 5'(i) < voted.program_count;
       op.slot_valid = slot_mask;
     end

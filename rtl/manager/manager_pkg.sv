@@ -74,6 +74,31 @@ package manager_pkg;
     D_RESET
   } die_op_t;
 
+  // what a die's result is for
+  typedef enum logic [2:0] {
+    C_NONE,
+    C_PROGRAM,
+    C_ERASE,
+    C_READ,
+    C_SECTOR0,
+    C_SECTOR1,
+    C_TABLE,
+    C_RESET
+  } die_class_t;
+
+  function automatic die_class_t die_class(input die_op_t code);
+    case (code)
+      D_PROGRAM: return C_PROGRAM;
+      D_ERASE: return C_ERASE;
+      D_MAP, D_MARKER: return C_READ;
+      D_SECTOR0: return C_SECTOR0;
+      D_SECTOR1: return C_SECTOR1;
+      D_TABLE_PROGRAM, D_TABLE_ERASE: return C_TABLE;
+      D_RESET: return C_RESET;
+      default: return C_NONE;
+    endcase
+  endfunction
+
   // startup phases
   typedef enum logic [1:0] {
     P_INIT,
@@ -152,8 +177,8 @@ package manager_pkg;
     logic [3:0]   best_die;
     logic         found;
     logic         accept_any;
-    logic [15:0]  slots;
-    logic [7:0]   next_die;
+    logic         slots_left;
+    logic [4:0]   next_die;
     logic         in_flight;
     logic         map_wait;
   } stream_t;
@@ -170,7 +195,8 @@ package manager_pkg;
     logic [17:0]  got;
     logic         magic_ok;
     logic [31:0]  page_sequence;
-    logic [7:0]   next_die;
+    logic [4:0]   next_die;
+    logic         table_mark;
     logic [15:0]  slots;
     logic         marker_good;
   } parser_t;
@@ -180,7 +206,6 @@ package manager_pkg;
     phase_t       phase;
     logic [4:0]   init_die;
     logic [11:0]  job_active;
-    logic [11:0]  job_wait;
     logic [11:0]  journal_pending;
 
     // engine and its temporaries
@@ -216,7 +241,7 @@ package manager_pkg;
     logic         program_linked;
     logic [3:0]   program_die;
     logic [4:0]   program_count;
-    logic [7:0]   program_next;
+    logic [4:0]   program_next;
     logic [31:0]  issued;
     logic [15:0]  idle_timeout;
     logic [16:0]  prescaler;
@@ -229,7 +254,7 @@ package manager_pkg;
     logic [11:0]  done_fail;
     logic [11:0]  ready;
     logic [11:0]  maintain;
-    logic [11:0][3:0] die_op;
+    logic [11:0][2:0] die_op;
 
     // one page-map read in flight a channel
     logic [5:0]   map_busy;
