@@ -28,22 +28,11 @@ module bch_decoder (
   localparam int SYNDROME_BITS = BCH_T * GF_M;
 
   // control lanes
-  logic [2:0][DECODER_STATE_BITS-1:0] state;
-  logic [2:0]       hold_load, syn_enable, syn_clear;
-  logic [2:0][2:0]  in_byte_select;
-  logic [2:0]       syn_load, syn_source, syn_zero;
-  logic [2:0]       bm_coeff, bm_product, bm_accumulate, bm_close, gamma_constant;
-  logic [2:0][3:0]  syn_select;
-  logic [2:0][2:0]  syn_power;
-  logic [2:0]       scale;
-  logic [2:0][4:0]  constant_index;
-  logic [2:0]       raw_load, raw_decode, chien, nibble_low, correct, high_capture, byte_out;
-  logic [2:0][2:0]  byte_position;
-  logic [2:0]       count_clear, count_enable;
-  logic [4:0]       root_count;
-  logic             check_zero;
-  logic [7:0]       corrected_byte_q;
-  logic [SYNDROME_BITS-1:0] input_syndromes, check_syndromes;
+  logic [2:0][DECODER_STATE_BITS-1:0]   state;
+  logic [2:0][DECODER_CONTROL_BITS-1:0] control;
+  logic                                 check_zero, engine_done;
+  logic [7:0]                           corrected_byte;
+  logic [4:0]                           root_count;
 
   for (genvar k = 0; k < 3; k++) begin : tmr
     bch_decoder_lane lane (
@@ -56,307 +45,323 @@ module bch_decoder (
       .in_last       (in_last[k]),
       .space         (space[k]),
       .check_zero,
-      .root_count,
-      .corrected_byte(corrected_byte_q),
+      .engine_done,
+      .corrected_byte,
       .in_ready      (in_ready[k]),
       .sector_start  (sector_start[k]),
       .raw_we        (raw_we[k]),
       .raw_waddr     (raw_waddr[k]),
       .raw_re        (raw_re[k]),
       .raw_raddr     (raw_raddr[k]),
-      .hold_load     (hold_load[k]),
-      .syn_enable    (syn_enable[k]),
-      .syn_clear     (syn_clear[k]),
-      .in_byte_select(in_byte_select[k]),
-      .syn_load      (syn_load[k]),
-      .syn_source    (syn_source[k]),
-      .syn_zero      (syn_zero[k]),
-      .bm_coeff      (bm_coeff[k]),
-      .bm_product    (bm_product[k]),
-      .gamma_constant(gamma_constant[k]),
-      .bm_accumulate (bm_accumulate[k]),
-      .bm_close      (bm_close[k]),
-      .syn_select    (syn_select[k]),
-      .syn_power     (syn_power[k]),
-      .scale         (scale[k]),
-      .constant_index(constant_index[k]),
-      .raw_load      (raw_load[k]),
-      .raw_decode    (raw_decode[k]),
-      .chien         (chien[k]),
-      .nibble_low    (nibble_low[k]),
-      .byte_position (byte_position[k]),
-      .correct       (correct[k]),
-      .high_capture  (high_capture[k]),
-      .byte_out      (byte_out[k]),
-      .count_clear   (count_clear[k]),
-      .count_enable  (count_enable[k]),
+      .control       (control[k]),
       .out_write     (out_write[k]),
       .out_index     (out_index[k]),
       .out_word      (out_word[k]),
       .done          (done[k]),
-      .bad           (bad[k]),
-      .corrected_bits(corrected_bits[k])
+      .bad           (bad[k])
     );
+    assign corrected_bits[k] = root_count;
   end
 
-  // votes next to the datapath
-  logic       hold_load_v, syn_enable_v, syn_clear_v, syn_load_v, syn_source_v, syn_zero_v;
-  logic       bm_coeff_v, bm_product_v, bm_accumulate_v, bm_close_v, gamma_constant_v, scale_v;
-  logic       raw_load_v, raw_decode_v, chien_v, nibble_low_v, correct_v, high_capture_v, byte_out_v;
-  logic       count_clear_v, count_enable_v;
-  logic [2:0] in_byte_select_v, byte_position_v;
-  logic [3:0] syn_select_v;
-  logic [2:0] syn_power_v;
-  logic [4:0] constant_index_v;
+  decoder_control_t c;
 
-  assign hold_load_v = `SSR_MAJ(hold_load[0], hold_load[1], hold_load[2]);
-  assign syn_enable_v = `SSR_MAJ(syn_enable[0], syn_enable[1], syn_enable[2]);
-  assign syn_clear_v = `SSR_MAJ(syn_clear[0], syn_clear[1], syn_clear[2]);
-  assign in_byte_select_v = `SSR_MAJ(in_byte_select[0], in_byte_select[1], in_byte_select[2]);
-  assign syn_load_v = `SSR_MAJ(syn_load[0], syn_load[1], syn_load[2]);
-  assign syn_source_v = `SSR_MAJ(syn_source[0], syn_source[1], syn_source[2]);
-  assign syn_zero_v = `SSR_MAJ(syn_zero[0], syn_zero[1], syn_zero[2]);
-  assign bm_coeff_v = `SSR_MAJ(bm_coeff[0], bm_coeff[1], bm_coeff[2]);
-  assign gamma_constant_v = `SSR_MAJ(gamma_constant[0], gamma_constant[1], gamma_constant[2]);
-  assign bm_product_v = `SSR_MAJ(bm_product[0], bm_product[1], bm_product[2]);
-  assign bm_accumulate_v = `SSR_MAJ(bm_accumulate[0], bm_accumulate[1], bm_accumulate[2]);
-  assign bm_close_v = `SSR_MAJ(bm_close[0], bm_close[1], bm_close[2]);
-  assign syn_select_v = `SSR_MAJ(syn_select[0], syn_select[1], syn_select[2]);
-  assign syn_power_v = `SSR_MAJ(syn_power[0], syn_power[1], syn_power[2]);
-  assign scale_v = `SSR_MAJ(scale[0], scale[1], scale[2]);
-  assign constant_index_v = `SSR_MAJ(constant_index[0], constant_index[1], constant_index[2]);
-  assign raw_load_v = `SSR_MAJ(raw_load[0], raw_load[1], raw_load[2]);
-  assign raw_decode_v = `SSR_MAJ(raw_decode[0], raw_decode[1], raw_decode[2]);
-  assign chien_v = `SSR_MAJ(chien[0], chien[1], chien[2]);
-  assign nibble_low_v = `SSR_MAJ(nibble_low[0], nibble_low[1], nibble_low[2]);
-  assign byte_position_v = `SSR_MAJ(byte_position[0], byte_position[1], byte_position[2]);
-  assign correct_v = `SSR_MAJ(correct[0], correct[1], correct[2]);
-  assign high_capture_v = `SSR_MAJ(high_capture[0], high_capture[1], high_capture[2]);
-  assign byte_out_v = `SSR_MAJ(byte_out[0], byte_out[1], byte_out[2]);
-  assign count_clear_v = `SSR_MAJ(count_clear[0], count_clear[1], count_clear[2]);
-  assign count_enable_v = `SSR_MAJ(count_enable[0], count_enable[1], count_enable[2]);
+  assign c = decoder_control_t'(`SSR_MAJ(control[0], control[1], control[2]));
 
-  // input word, held for the raw store and checked into bytes for the first syndrome pass
-  logic [71:0]  hold_word;
-  logic [63:0]  hold_data;
-  logic [7:0]   in_byte;
+  // raw words go to the raw store as they come; every word read back is checked once, a cycle after it
+  // arrives, and a double error is left to the BCH code, which sees it as two bit errors
+  logic [71:0] read_word;
+  logic [63:0] read_data;
+  secded_pkg::secded_result_t read_check;
+  logic        unused_flags;
 
-  always_ff @(posedge clk) begin
-    if (hold_load_v) hold_word <= in_word;
-  end
+  assign raw_wdata = in_word;
 
-  assign raw_wdata = hold_word;
-  assign in_byte = hold_data[in_byte_select_v*8 +: 8];
+  always_ff @(posedge clk) read_word <= raw_rdata;
 
-  // the checked byte is registered before it fans out to the sixteen syndromes, an upset here is
-  // caught by the check pass like any other in the syndrome path
-  logic [7:0] in_byte_q;
-  logic       syn_enable_q, syn_clear_q;
+  assign read_check = secded_pkg::secded_decode(read_word);
+  assign read_data = read_check.data;
+  assign unused_flags = ^{read_check.corrected, read_check.uncorrectable};
 
-  always_ff @(posedge clk) begin
-    in_byte_q <= in_byte;
-    syn_enable_q <= syn_enable_v;
-    syn_clear_q <= syn_clear_v;
-  end
+  // syndrome side, a byte a cycle into the remainders of the sector
+  logic [63:0]              syn_word;
+  logic [SYNDROME_BITS-1:0] bank;
 
+  always_ff @(posedge clk) if (c.syn_capture) syn_word <= read_data;
 
-  // odd syndromes for the key equation; an even one, S_v with v = 2^e o, is S_o raised to 2^e on its way to
-  // the multiplier, the lanes naming o and e one coefficient ahead, so S_o is picked in one cycle and raised
-  // in the next
-  logic [BCH_T-1:0][GF_M-1:0] syn;
-  logic [SYNDROME_BITS-1:0]   load_syndromes;
-  gf_t                        syn_odd, syn_square_1, syn_square_2, syn_square_3, syn_square_4, syn_raised;
-  logic [2:0]                 syn_power_q;
-  logic                       syn_zero_q;
+  bch_syndrome #(.BITS(8)) input_bank (
+    .clk,
+    .clear     (c.syn_clear),
+    .enable    (c.syn_step),
+    .data      (syn_word[c.syn_byte*8 +: 8]),
+    .remainders(bank)
+  );
 
-  assign load_syndromes = syn_source_v ? check_syndromes : input_syndromes;
+  // key-equation engine with one multiplier. It evaluates each syndrome S_v from the remainder of its
+  // class by Horner's rule, fills a ring of S_1 to S_32 that turns one place a coefficient, runs a
+  // round that only forms S_1 as the first discrepancy and then sixteen rounds of inversionless
+  // Berlekamp-Massey, three cycles a coefficient, and finally scales coefficient k by alpha^(-8543k).
+  // Its counters are single: an upset in them gives a wrong locator, which the check pass catches.
+  typedef enum logic [2:0] {
+    ENGINE_IDLE, ENGINE_CONVERT, ENGINE_ROTATE, ENGINE_SOLVE, ENGINE_SCALE, ENGINE_DONE
+  } engine_phase_t;
 
-  always_ff @(posedge clk) begin
-    if (syn_load_v) syn <= load_syndromes;
-  end
+  localparam gf_t ALPHA_INVERSE = gf_alpha((1 << GF_M) - 2);
+  localparam gf_t ALPHA_33 = gf_alpha(33);
+  localparam gf_t CHIEN_STEP = gf_alpha((1 << GF_M) - 1 - (BCH_N - 1));
 
-  always_ff @(posedge clk) begin
-    syn_odd <= syn[syn_select_v];
-    syn_power_q <= syn_power_v;
-    syn_zero_q <= syn_zero_v;
-  end
+  engine_phase_t            engine_phase;
+  logic [4:0]               count, round;
+  logic [3:0]               cycle;
+  logic [31:0][GF_M-1:0]    ring;
+  logic [BCH_T:0][GF_M-1:0] locator, previous;
+  gf_t                      factor, accumulator, delta, delta_sum, previous_1, previous_2, locator_1;
+  gf_t                      left, right, product, sum, constant;
+  logic signed [6:0]        balance, index;
+  logic                     swap, gate, first_round, coefficient, horner_bit;
+  logic [3:0]               class_index;
+  logic [3:0]               bit_index;
 
-  localparam logic [GF_M*GF_M-1:0] SQUARE_1 = byte_powers_wide(2);
-  localparam logic [GF_M*GF_M-1:0] SQUARE_2 = byte_powers_wide(4);
-  localparam logic [GF_M*GF_M-1:0] SQUARE_3 = byte_powers_wide(8);
-  localparam logic [GF_M*GF_M-1:0] SQUARE_4 = byte_powers_wide(16);
+  // class of S_v, v = 32 - count: the odd part o of v, slice (o - 1) / 2
+  function automatic logic [3:0] class_of(input logic [4:0] position);
+    logic [5:0] v;
+    v = 6'd32 - 6'(position);
+    for (int shift = 0; shift < 5; shift++) if (v[0] == 1'b0) v = v >> 1;
+    return 4'(v >> 1);
+  endfunction
 
-  assign syn_square_1 = gf_linear(syn_odd, SQUARE_1);
-  assign syn_square_2 = gf_linear(syn_odd, SQUARE_2);
-  assign syn_square_3 = gf_linear(syn_odd, SQUARE_3);
-  assign syn_square_4 = gf_linear(syn_odd, SQUARE_4);
+  assign class_index = class_of(count);
+  assign bit_index = 4'd14 - cycle;
+  assign horner_bit = bank[{class_index, 4'd0} - {3'd0, class_index, 1'b0} + 8'(bit_index)];
+  assign swap = (delta != '0) && !balance[6];
+  assign gate = index < 7'sd1 || index > 7'sd32;
+  assign first_round = round == 5'd0;
+  assign coefficient = count <= 5'(BCH_T);
+  assign constant = (engine_phase == ENGINE_SCALE) ? CHIEN_STEP : ALPHA_INVERSE;
 
   always_comb begin
-    case (syn_power_q)
-      3'd0: syn_raised = syn_odd;
-      3'd1: syn_raised = syn_square_1;
-      3'd2: syn_raised = syn_square_2;
-      3'd3: syn_raised = syn_square_3;
-      default: syn_raised = syn_square_4;
+    left = factor;
+    right = constant;
+    case (engine_phase)
+      ENGINE_CONVERT: if (cycle != 4'd0) begin
+        left = accumulator;
+        right = factor;
+      end
+      ENGINE_SOLVE: begin
+        case (cycle[1:0])
+          2'd0: right = locator[0];
+          2'd1: begin
+            left = delta;
+            right = previous_1;
+          end
+          default: begin
+            left = accumulator;
+            right = gate ? '0 : ring[0];
+          end
+        endcase
+      end
+      ENGINE_SCALE: if (!cycle[0]) right = locator[0];
+      default: ;
     endcase
   end
 
-  // inversionless Berlekamp-Massey, one coefficient every two cycles with two multipliers; the first takes
-  // gamma and the coefficient in the update cycle and the new coefficient and its syndrome in the product cycle
-  logic [BCH_T:0][GF_M-1:0] locator, previous;
-  gf_t          gamma, delta, delta_sum, locator_new, syn_operand, product_term;
-  gf_t          previous_1, previous_2, locator_1;
-  gf_t          previous_new;
-  gf_t          locator_new_q, syn_operand_q;
-  logic signed [6:0] balance;
-  logic         swap;
+  assign product = gf_mul(left, right);
+  assign sum = product ^ accumulator;
 
-  assign swap = (delta != '0) && !balance[6];
-  // the delayed coefficients are cleared between rounds and gamma takes the scaling constants, so the
-  // multipliers see flops only
-  gf_t          shared_left, shared_right, shared_product;
+  always_ff @(posedge clk) begin
+    if (c.engine_start) begin
+      engine_phase <= ENGINE_CONVERT;
+      count <= '0;
+      cycle <= '0;
+      round <= '0;
+      factor <= ALPHA_33;
+    end else begin
+      case (engine_phase)
+        // step 0 of each syndrome moves the factor to the next power and files the last result,
+        // steps 1 to 14 take the remainder bits from the top
+        ENGINE_CONVERT: begin
+          cycle <= cycle + 4'd1;
+          if (cycle == 4'd0) begin
+            factor <= product;
+            accumulator <= '0;
+            if (count != 5'd0) ring <= {accumulator, ring[31:1]};
+          end else begin
+            accumulator <= {product[GF_M-1:1], product[0] ^ horner_bit};
+          end
+          if (cycle == 4'd14) begin
+            cycle <= '0;
+            count <= count + 5'd1;
+            if (count == 5'd31) engine_phase <= ENGINE_ROTATE;
+          end
+        end
 
-  assign shared_left = bm_product_v ? locator_new_q : gamma;
-  assign shared_right = bm_product_v ? syn_operand_q : locator[0];
-  assign shared_product = gf_mul(shared_left, shared_right);
-  assign locator_new = shared_product ^ gf_mul(delta, previous_1);
-  assign previous_new = swap ? locator_1 : previous_2;
-  assign syn_operand = syn_zero_q ? '0 : syn_raised;
-  assign product_term = shared_product;
+        // file S_1, bring it to the head and take gamma to one
+        ENGINE_ROTATE: begin
+          count <= count + 5'd1;
+          ring <= (count == 5'd0) ? {accumulator, ring[31:1]} : {ring[0], ring[31:1]};
+          if (count == 5'd0) factor <= product;
+          if (count == 5'd31) begin
+            engine_phase <= ENGINE_SOLVE;
+            count <= '0;
+            cycle <= '0;
+            locator <= ((BCH_T + 1) * GF_M)'(1);
+            previous <= ((BCH_T + 1) * GF_M)'(1);
+            delta <= '0;
+            delta_sum <= '0;
+            previous_1 <= '0;
+            previous_2 <= '0;
+            locator_1 <= '0;
+            balance <= '0;
+            index <= 7'sd1;
+          end
+        end
 
-  // chien search, four positions a cycle, position 4c + p tested in slice p
-  logic [CHIEN_WAYS-1:0] root;
-  logic [BCH_T:0][GF_M-1:0] locator_stepped;
+        // a coefficient takes gamma L_i, then L_i + delta B_(i-1), then its share of the next
+        // discrepancy; the ring turns once a coefficient and thirteen times more after the last,
+        // which moves its head up by two syndromes a round
+        ENGINE_SOLVE: begin
+          if (coefficient) begin
+            cycle <= (cycle == 4'd2) ? 4'd0 : cycle + 4'd1;
+            case (cycle[1:0])
+              2'd0: accumulator <= product;
+              2'd1: begin
+                accumulator <= sum;
+                if (!first_round) begin
+                  locator <= {sum, locator[BCH_T:1]};
+                  previous <= {swap ? locator_1 : previous_2, previous[BCH_T:1]};
+                  previous_1 <= previous[0];
+                  previous_2 <= previous_1;
+                  locator_1 <= locator[0];
+                end
+              end
+              default: begin
+                delta_sum <= delta_sum ^ product;
+                ring <= {ring[0], ring[31:1]};
+                index <= index - 7'sd1;
+                count <= count + 5'd1;
+              end
+            endcase
+          end else begin
+            ring <= {ring[0], ring[31:1]};
+            count <= count + 5'd1;
+            if (count == 5'(BCH_T + 1)) begin
+              delta <= delta_sum;
+              delta_sum <= '0;
+              previous_1 <= '0;
+              previous_2 <= '0;
+              locator_1 <= '0;
+              index <= index + 7'sd19;
+              if (!first_round) begin
+                if (swap) begin
+                  factor <= delta;
+                  balance <= -balance;
+                end else begin
+                  balance <= balance + 7'sd2;
+                end
+              end
+            end
+            if (count == 5'd29) begin
+              count <= '0;
+              round <= round + 5'd1;
+              if (round == 5'(BCH_T)) engine_phase <= ENGINE_SCALE;
+            end
+          end
+        end
 
-  for (genvar p = 0; p < CHIEN_WAYS; p++) begin : ways
-    localparam logic [(BCH_T+1)*GF_M-1:0] POWERS = locator_powers(p);
-    gf_t sum;
-    always_comb begin
-      sum = '0;
-      for (int k = 0; k <= BCH_T; k++) sum ^= gf_mul(locator[k], POWERS[k*GF_M +: GF_M]);
+        // the whole locator is scaled by the final gamma as well, which leaves its roots in place
+        ENGINE_SCALE: begin
+          cycle[0] <= !cycle[0];
+          if (!cycle[0]) begin
+            locator <= {product, locator[BCH_T:1]};
+          end else begin
+            factor <= product;
+            count <= count + 5'd1;
+            if (count == 5'(BCH_T)) engine_phase <= ENGINE_DONE;
+          end
+        end
+
+        ENGINE_IDLE, ENGINE_DONE: ;
+        default: engine_phase <= ENGINE_DONE;
+      endcase
     end
-    assign root[CHIEN_WAYS-1-p] = (sum == '0);
   end
+
+  always_ff @(posedge clk) engine_done <= !c.engine_start && engine_phase == ENGINE_DONE;
+
+  // chien search, three positions a cycle, position 3c + q tested in way q
+  logic [BCH_T:0][GF_M-1:0] search;
+  logic [CHIEN_WAYS-1:0]    root;
 
   for (genvar k = 0; k <= BCH_T; k++) begin : step
     localparam gf_t STEP = gf_alpha(CHIEN_WAYS * k);
-    assign locator_stepped[k] = gf_mul(locator[k], STEP);
+    always_ff @(posedge clk) search[k] <= c.chien_load ? locator[k] : gf_mul(search[k], STEP);
   end
 
-  always_ff @(posedge clk) begin
-    if (syn_load_v) begin
-      locator <= '0;
-      locator[0] <= gf_t'(1);
-      previous <= '0;
-      previous[0] <= gf_t'(1);
-      gamma <= gf_t'(1);
-      previous_1 <= '0;
-      previous_2 <= '0;
-      locator_1 <= '0;
-      delta <= load_syndromes[GF_M-1:0];
-      delta_sum <= '0;
-      balance <= '0;
-    end else begin
-      if (bm_coeff_v || scale_v) locator <= {locator_new, locator[BCH_T:1]};
-      else if (chien_v) locator <= locator_stepped;
-
-      if (bm_coeff_v) begin
-        previous <= {previous_new, previous[BCH_T:1]};
-        previous_1 <= previous[0];
-        previous_2 <= previous_1;
-        locator_1 <= locator[0];
-        locator_new_q <= locator_new;
-        syn_operand_q <= syn_operand;
-      end
-
-      if (bm_close_v) begin
-        delta <= delta_sum ^ product_term;
-        delta_sum <= '0;
-        previous_1 <= '0;
-        previous_2 <= '0;
-        locator_1 <= '0;
-        if (swap) begin
-          gamma <= delta;
-          balance <= -balance;
-        end else begin
-          balance <= balance + 7'sd2;
-        end
-      end else if (bm_accumulate_v) begin
-        delta_sum <= delta_sum ^ product_term;
-      end
-
-      if (gamma_constant_v) gamma <= CHIEN_START[constant_index_v*GF_M +: GF_M];
+  for (genvar q = 0; q < CHIEN_WAYS; q++) begin : ways
+    localparam logic [(BCH_T+1)*GF_M-1:0] POWERS = locator_powers(q);
+    gf_t way_sum;
+    always_comb begin
+      way_sum = '0;
+      for (int k = 0; k <= BCH_T; k++) way_sum ^= gf_mul(search[k], POWERS[k*GF_M +: GF_M]);
     end
+    always_ff @(posedge clk) root[q] <= way_sum == '0;
   end
 
-  // correction pass over the raw buffer
-  logic [71:0] raw_word;
-  logic [63:0] raw_data, raw_data_q;
-  logic [7:0]  raw_byte;
-  logic [3:0]  raw_nibble, raw_nibble_q, error_q, fixed_nibble, high_nibble_q;
-  logic [7:0]  corrected_byte;
+  // correction: the roots of a cycle fall on three bits of the current byte and at most two of the next;
+  // phase m of the pass puts them at bit 3m mod 8, and a byte is complete in phases 2, 5 and 7
+  logic [63:0] pass_next, pass_word;
+  logic [7:0]  raw_byte, errors, flips, carry, window_low;
+  logic [9:0]  window;
+  logic [2:0]  base;
+  logic        byte_done;
 
   always_ff @(posedge clk) begin
-    if (raw_load_v) raw_word <= raw_rdata;
+    if (c.pass_capture) pass_next <= read_data;
+    if (c.pass_advance) pass_word <= pass_next;
   end
 
-  // one SECDED check serves the input word as it is taken and the raw word of the pass, which never
-  // meet since no word is taken in a raw check cycle; a double error is left to the BCH code, which sees it
-  // as two bit errors
-  secded_pkg::secded_result_t word_check;
-  logic unused_flags;
+  assign raw_byte = pass_word[c.gear_byte*8 +: 8];
+  assign base = 3'(c.gear_phase * 3);
+  assign byte_done = c.gear_enable && (c.gear_phase == 3'd2 || c.gear_phase == 3'd5 || c.gear_phase == 3'd7);
 
-  assign word_check = secded_pkg::secded_decode(raw_decode_v ? raw_word : in_word);
-  assign raw_data = word_check.data;
-  assign unused_flags = ^{word_check.corrected, word_check.uncorrectable};
-
-  // checked data is registered, an upset in it reaches both the check pass and the packer
-  always_ff @(posedge clk) begin
-    if (hold_load_v) hold_data <= raw_data;
-    if (raw_decode_v) raw_data_q <= raw_data;
+  always_comb begin
+    window = '0;
+    for (int q = 0; q < CHIEN_WAYS; q++) window[4'(base) + 4'(q)] = root[q];
   end
 
-  assign raw_byte = raw_data_q[byte_position_v*8 +: 8];
-  assign raw_nibble = nibble_low_v ? raw_byte[3:0] : raw_byte[7:4];
-  assign fixed_nibble = raw_nibble_q ^ error_q;
-  assign corrected_byte = {high_nibble_q, fixed_nibble};
+  // window bit 0 is the first bit on flash, the most significant of the byte
+  assign window_low = window[7:0];
+  assign errors = carry | window_low;
+
+  always_comb for (int b = 0; b < 8; b++) flips[7 - b] = errors[b];
 
   always_ff @(posedge clk) begin
-    if (chien_v) begin
-      raw_nibble_q <= raw_nibble;
-      error_q <= correct_v ? root : 4'h0;
+    if (c.pass_clear) begin
+      carry <= '0;
+      root_count <= '0;
+    end else if (c.gear_enable) begin
+      carry <= byte_done ? {6'd0, window[9:8]} : errors;
+      root_count <= (root_count > 5'd28) ? 5'd31 : root_count + 5'(root[0]) + 5'(root[1]) + 5'(root[2]);
     end
-    if (high_capture_v) high_nibble_q <= fixed_nibble;
-    if (count_clear_v) root_count <= '0;
-    else if (count_enable_v && root_count != 5'd31) root_count <= root_count + 5'(error_q[0]) + 5'(error_q[1])
-                                                            + 5'(error_q[2]) + 5'(error_q[3]);
+    if (byte_done) corrected_byte <= raw_byte ^ flips;
   end
 
-  // the corrected byte is registered once and feeds both the check pass and the packers in the lanes,
-  // so an upset in it reaches the check
-  logic byte_out_q;
+  // the check pass takes the corrected byte, which also feeds the packers, a nibble a cycle
+  logic [1:0]               check_step;
+  logic [SYNDROME_BITS-1:0] check_remainders;
 
-  always_ff @(posedge clk) begin
-    if (byte_out_v) corrected_byte_q <= corrected_byte;
-    byte_out_q <= byte_out_v;
-  end
+  always_ff @(posedge clk) check_step <= {check_step[0], byte_done};
 
-  // syndromes of the input sector and of the check pass, which take turns at one set of byte steps
-  bch_syndrome syndrome (
+  bch_syndrome #(.BITS(4)) check_bank (
     .clk,
-    .input_enable(syn_enable_q),
-    .input_clear (syn_clear_q),
-    .input_data  (in_byte_q),
-    .check_enable(byte_out_q),
-    .check_clear (count_clear_v),
-    .check_data  (corrected_byte_q),
-    .input_syndromes,
-    .check_syndromes
+    .clear     (c.pass_clear),
+    .enable    (check_step != 2'b00),
+    .data      (check_step[0] ? corrected_byte[7:4] : corrected_byte[3:0]),
+    .remainders(check_remainders)
   );
 
-  // the zero test of the check is made once and registered; only an upset in this flop in the one cycle
-  // where a failing check is read could pass a wrong sector, which needs a second fault
-  always_ff @(posedge clk) check_zero <= check_syndromes == '0;
+  // the zero test is made once and registered; only an upset in this flop in the one cycle where a
+  // failing check is read could pass a wrong sector, which needs a second fault
+  always_ff @(posedge clk) check_zero <= check_remainders == '0;
 
 endmodule
 
@@ -390,7 +395,7 @@ module bch_decoder_lane (
   input  logic        in_last,
   input  logic        space,
   input  logic        check_zero,
-  input  logic [4:0]  root_count,
+  input  logic        engine_done,
   input  logic [7:0]  corrected_byte,
   output logic        in_ready,
   output logic        sector_start,
@@ -398,394 +403,258 @@ module bch_decoder_lane (
   output logic [8:0]  raw_waddr,
   output logic        raw_re,
   output logic [8:0]  raw_raddr,
-  output logic        hold_load,
-  output logic        syn_enable,
-  output logic        syn_clear,
-  output logic [2:0]  in_byte_select,
-  output logic        syn_load,
-  output logic        syn_source,
-  output logic        syn_zero,
-  output logic        bm_coeff,
-  output logic        bm_product,
-  output logic        gamma_constant,
-  output logic        bm_accumulate,
-  output logic        bm_close,
-  output logic [3:0]  syn_select,
-  output logic [2:0]  syn_power,
-  output logic        scale,
-  output logic [4:0]  constant_index,
-  output logic        raw_load,
-  output logic        raw_decode,
-  output logic        chien,
-  output logic        nibble_low,
-  output logic [2:0]  byte_position,
-  output logic        correct,
-  output logic        high_capture,
-  output logic        byte_out,
-  output logic        count_clear,
-  output logic        count_enable,
+  output logic [bch_pkg::DECODER_CONTROL_BITS-1:0] control,
   output logic        out_write,
   output logic [7:0]  out_index,
   output logic [71:0] out_word,
   output logic        done,
-  output logic        bad,
-  output logic [4:0]  corrected_bits
+  output logic        bad
 );
 
+  import bch_pkg::*;
+
   localparam int RAW_WORDS = 134;
-  localparam int MESSAGE_BYTES = 1040;
-  localparam int CHIEN_GROUPS = 2136;
-  localparam int ROUNDS = 16;
-  localparam int COEFFICIENTS = 17;
+  localparam int LAST_BYTE = 1067;
+  localparam int LAST_MESSAGE_BYTE = 1039;
 
-  // pass timing: word w is read at step 16w, loaded at 16w + 2 and checked at 16w + 3, the chien group
-  // c runs at step c + 4, byte b leaves at 2b + 6 and is registered for the check and the packers, and the
-  // check result is seen three steps after the last byte
-  localparam int CHIEN_FIRST = 4;
-  localparam int CHIEN_LAST = CHIEN_FIRST + CHIEN_GROUPS - 1;
-  localparam int BYTE_FIRST = 6;
-  localparam int BYTE_LAST = CHIEN_LAST + 1;
-  localparam int PACK_LAST = BYTE_FIRST + 2 * (MESSAGE_BYTES - 1);
-  localparam int PASS_END = BYTE_LAST + 3;
-  localparam int WORD_STEP_OFFSET = (BYTE_FIRST + 14) / 16;
+  decoder_state_t voted, next;
 
-  typedef enum logic [1:0] {IN_RUN, IN_HOLD, IN_DRAIN, IN_FULL} input_phase_t;
-  typedef enum logic [2:0] {DEC_IDLE, DEC_BM, DEC_SCALE, DEC_PASS, DEC_REPORT} decode_phase_t;
+  assign voted = decoder_state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
 
-  typedef struct packed {
-    input_phase_t  in_phase;
-    logic [7:0]    in_words;
-    logic [2:0]    in_byte;
-    logic          in_last_word;
-    logic          in_length_ok;
-    logic          in_slot;
-    decode_phase_t phase;
-    logic          slot;
-    logic          length_ok;
-    logic          attempt;
-    logic          raw_pass;
-    logic [3:0]    round;
-    logic [4:0]    coeff;
-    logic          half;
-    logic          prime;
-    logic [6:0]    index;
-    logic [11:0]   step;
-    logic          good;
-    logic [4:0]    count;
-    logic          window_chien;
-    logic          window_after;
-    logic          window_pack;
-    logic          pass_start;
-  } state_t;
-
-  state_t voted, next;
-
-  assign voted = state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
-
-  logic accept, held_last_byte, handoff, check_slot;
-
-  assign accept = in_valid && in_ready;
-  assign held_last_byte = voted.in_byte == 3'd7 || (voted.in_words == 8'(RAW_WORDS) && voted.in_byte == 3'd3);
-  assign handoff = voted.in_phase == IN_FULL && voted.phase == DEC_IDLE;
-  assign check_slot = voted.phase == DEC_PASS && !voted.step[0] && voted.window_after;
-
-  assign sector_start = accept && voted.in_words == 8'd0;
-  assign hold_load = accept;
-
-  assign done = voted.phase == DEC_REPORT;
-  assign bad = voted.phase == DEC_REPORT && !voted.good;
-  assign corrected_bits = voted.count;
-
-  // datapath controls are a function of the state alone, so they are computed from the next state
-  // and registered, which keeps the counters and comparisons out of the multiplier paths
-  typedef struct packed {
-    logic       syn_enable;
-    logic       syn_clear;
-    logic [2:0] in_byte_select;
-    logic       syn_load;
-    logic       syn_source;
-    logic       syn_zero;
-    logic       bm_coeff;
-    logic       bm_product;
-    logic       gamma_constant;
-    logic       bm_accumulate;
-    logic       bm_close;
-    logic [3:0] syn_select;
-    logic [2:0] syn_power;
-    logic       scale;
-    logic [4:0] constant_index;
-    logic       raw_re;
-    logic [8:0] raw_raddr;
-    logic       raw_load;
-    logic       raw_decode;
-    logic       chien;
-    logic       nibble_low;
-    logic [2:0] byte_position;
-    logic       correct;
-    logic       high_capture;
-    logic       byte_out;
-    logic       count_clear;
-    logic       count_enable;
-    logic       pack_capture;
-    logic       pack_write;
-    logic [2:0] pack_position;
-    logic [7:0] out_index;
-  } control_t;
-
-  function automatic control_t controls(input state_t s);
-    control_t c;
-    logic pass, handover, byte_slot;
-    logic [3:0] group;
-    logic [2:0] position;
-    handover = s.in_phase == IN_FULL && s.phase == DEC_IDLE;
-    pass = s.phase == DEC_PASS;
-    group = s.step[3:0] - 4'(CHIEN_FIRST);
-    position = s.step[3:1] - 3'(BYTE_FIRST / 2);
-    byte_slot = pass && !s.step[0] && s.window_after;
-
-    // input side
-    c.syn_enable = s.in_phase == IN_HOLD && !byte_slot;
-    c.syn_clear = s.in_phase == IN_RUN && s.in_words == 8'd0;
-    c.in_byte_select = s.in_byte;
-
-    // key equation
-    c.syn_load = handover || (pass && s.raw_pass && s.step == 12'(PASS_END));
-    c.syn_source = !handover;
-    c.bm_coeff = s.phase == DEC_BM && !s.half;
-    c.bm_product = s.phase == DEC_BM && s.half;
-    c.bm_accumulate = s.phase == DEC_BM && s.half && !s.prime && s.coeff != 5'(COEFFICIENTS - 1);
-    c.bm_close = s.phase == DEC_BM && s.half && !s.prime && s.coeff == 5'(COEFFICIENTS - 1);
-    // syndrome index v = 2r + 3 - i, zero outside 1 to 31
-    c.syn_zero = s.index[6:5] != 2'b00 || s.index[4:0] == 5'd0;
-    casez (s.index[4:0])
-      5'b????1: {c.syn_select, c.syn_power} = {s.index[4:1], 3'd0};
-      5'b???10: {c.syn_select, c.syn_power} = {1'b0, s.index[4:2], 3'd1};
-      5'b??100: {c.syn_select, c.syn_power} = {2'b00, s.index[4:3], 3'd2};
-      5'b?1000: {c.syn_select, c.syn_power} = {3'b000, s.index[4], 3'd3};
-      default: {c.syn_select, c.syn_power} = {4'd0, 3'd4};
-    endcase
-    c.scale = s.phase == DEC_SCALE;
-    c.gamma_constant = (s.phase == DEC_SCALE && s.coeff < 5'(COEFFICIENTS - 1))
-                       || (c.bm_close && s.round == 4'(ROUNDS - 1));
-    c.constant_index = (s.phase == DEC_SCALE) ? s.coeff + 5'd1 : 5'd0;
-
-    // correction pass
-    c.raw_re = pass && s.step[3:0] == 4'd0;
-    c.raw_raddr = {s.slot, s.step[11:4]};
-    c.raw_load = pass && s.step[3:0] == 4'd2;
-    c.raw_decode = pass && s.step[3:0] == 4'd3;
-    c.chien = pass && s.window_chien;
-    c.nibble_low = group[0];
-    c.byte_position = group[3:1];
-    c.correct = !s.raw_pass;
-    c.high_capture = pass && s.step[0] && s.window_after;
-    c.byte_out = byte_slot;
-    c.count_clear = pass && s.pass_start;
-    c.count_enable = pass && s.window_after;
-    c.pack_capture = pass && !s.step[0] && s.window_pack && !s.raw_pass && position != 3'd7;
-    c.pack_write = pass && !s.step[0] && s.window_pack && !s.raw_pass && position == 3'd7;
-    c.pack_position = position;
-    c.out_index = s.step[11:4] - 8'(WORD_STEP_OFFSET);
-    return c;
+  function automatic logic byte_done_in(input decoder_state_t s);
+    return s.pass == PASS_RUN && (s.phase == 3'd2 || s.phase == 3'd5 || s.phase == 3'd7);
   endfunction
 
-  control_t control;
+  // the pass moves to the next raw word after the last byte of a word, and in two prologue cycles
+  function automatic logic advance_in(input decoder_state_t s);
+    return (s.pass == PASS_PROLOGUE && (s.pass_count == 3'd0 || s.pass_count == 3'd4))
+           || (byte_done_in(s) && s.byte_index[2:0] == 3'd7);
+  endfunction
 
-  // a raw word is written from the hold register in the cycle after it was taken; the raw store shares
-  // its write port with the decoded words, which take it at fixed steps, so no word is taken in the cycle
-  // before one of them, nor in a cycle where the raw word of the pass is checked
-  logic       raw_write;
-  logic [8:0] raw_write_index;
+  logic accept, available, pass_read, syn_read, verdict_final, verdict_bad;
+  logic [7:0] pass_word_index;
 
-  assign in_ready = !rst && voted.in_phase == IN_RUN && (voted.in_words != 8'd0 || space) && !control.pack_write
-                    && !control.raw_decode;
+  // Icarus takes no variable index into a member, so the slot flags are worked on as plain vectors
+  logic [1:0] full_now, taken_now, length_ok_now, full, taken, length_ok;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      raw_write <= 1'b0;
-      raw_write_index <= '0;
-    end else begin
-      raw_write <= accept && voted.in_words < 8'(RAW_WORDS);
-      raw_write_index <= {voted.in_slot, voted.in_words};
+  assign full_now = voted.full;
+  assign taken_now = voted.taken;
+  assign length_ok_now = voted.length_ok;
+
+  // a raw word is written by the caller a cycle after it is taken and read back two cycles after
+  // that at the earliest, since the read is decided on the counts of the cycle after the take
+  assign in_ready = !rst && (voted.in_words != 8'd0 || (space && !full_now[voted.in_slot])) && !out_write;
+  assign accept = in_valid && in_ready;
+  assign sector_start = accept && voted.in_words == 8'd0;
+  assign raw_we = accept && voted.in_words < 8'(RAW_WORDS);
+  assign raw_waddr = {voted.in_slot, voted.in_words};
+
+  // a slot is read by the syndrome side once a sector, until its verdict or a second attempt
+  assign available = !taken_now[voted.syn_slot] && (full_now[voted.syn_slot]
+                     || (voted.syn_slot == voted.in_slot && voted.syn_word < voted.in_words));
+
+  always_comb begin
+    next = voted;
+    full = full_now;
+    taken = taken_now;
+    length_ok = length_ok_now;
+    verdict_final = 1'b0;
+    verdict_bad = 1'b0;
+
+    // input side
+    if (accept) begin
+      next.in_words = (voted.in_words == 8'hff) ? voted.in_words : voted.in_words + 8'd1;
+      if (in_last) begin
+        full[voted.in_slot] = 1'b1;
+        length_ok[voted.in_slot] = voted.in_words == 8'(RAW_WORDS - 1);
+        next.in_slot = !voted.in_slot;
+        next.in_words = '0;
+      end
+    end
+
+    // syndrome side: a read is in flight for three cycles, its word is taken in the fourth and stepped
+    // a byte a cycle from the fifth; the next read may go while the last four bytes are stepped
+    case (voted.syn_phase)
+      SYN_IDLE: if (available && voted.engine != ENGINE_START && voted.engine != ENGINE_BUSY) begin
+        next.syn_phase = SYN_RUN;
+      end
+
+      SYN_RUN: begin
+        if (voted.syn_have) begin
+          next.syn_byte = voted.syn_byte + 3'd1;
+          if (voted.syn_byte == 3'd7 || (voted.syn_last && voted.syn_byte == 3'd3)) begin
+            next.syn_have = 1'b0;
+            if (voted.syn_last) next.syn_phase = SYN_FULL;
+          end
+        end
+        if (voted.syn_arriving) begin
+          next.syn_arriving = 1'b0;
+          next.syn_have = 1'b1;
+          next.syn_byte = '0;
+          next.syn_last = voted.syn_word == 8'(RAW_WORDS);
+        end
+        if (voted.syn_flight != 2'd0) begin
+          next.syn_flight = voted.syn_flight - 2'd1;
+          if (voted.syn_flight == 2'd1) next.syn_arriving = 1'b1;
+        end
+      end
+
+      default: if (voted.engine == ENGINE_FREE) begin
+        taken[voted.syn_slot] = 1'b1;
+        next.syn_phase = SYN_IDLE;
+        next.syn_slot = !voted.syn_slot;
+        next.syn_word = '0;
+        next.engine = ENGINE_START;
+      end
+    endcase
+
+    // engine hand-off
+    case (voted.engine)
+      ENGINE_START: next.engine = ENGINE_BUSY;
+      ENGINE_BUSY: if (engine_done) next.engine = ENGINE_READY;
+      default: ;
+    endcase
+
+    // correction pass
+    case (voted.pass)
+      PASS_IDLE: if (voted.engine == ENGINE_READY) begin
+        next.pass = PASS_PROLOGUE;
+        next.pass_count = '0;
+        next.byte_index = 11'h7f0;
+        next.phase = '0;
+      end
+
+      // word 0 is read in cycle 0 and taken in cycle 3, moved to the working register in cycle 4 with
+      // the chien load, and the search starts in cycle 5
+      PASS_PROLOGUE: begin
+        next.pass_count = voted.pass_count + 3'd1;
+        if (voted.pass_count == 3'd3) next.byte_index = 11'h7f8;
+        if (voted.pass_count == 3'd4) next.engine = ENGINE_FREE;
+        if (voted.pass_count == 3'd5) begin
+          next.pass = PASS_RUN;
+          next.byte_index = '0;
+        end
+      end
+
+      PASS_RUN: begin
+        next.phase = voted.phase + 3'd1;
+        if (byte_done_in(voted)) begin
+          next.byte_index = voted.byte_index + 11'd1;
+          if (voted.byte_index == 11'(LAST_BYTE)) begin
+            next.pass = PASS_EPILOGUE;
+            next.pass_count = '0;
+          end
+        end
+      end
+
+      // the check result of the last nibble is registered in the fourth cycle after the last byte
+      default: begin
+        next.pass_count = voted.pass_count + 3'd1;
+        if (voted.pass_count == 3'd3) begin
+          next.pass = PASS_IDLE;
+          if ((check_zero && length_ok_now[voted.pass_slot]) || voted.attempt) begin
+            verdict_final = 1'b1;
+            verdict_bad = !(check_zero && length_ok_now[voted.pass_slot]);
+            full[voted.pass_slot] = 1'b0;
+            taken[voted.pass_slot] = 1'b0;
+            next.pass_slot = !voted.pass_slot;
+            next.attempt = 1'b0;
+          end else begin
+            // decode again from the raw slot; whatever is under way for the next sector is dropped
+            next.attempt = 1'b1;
+            taken = '0;
+            next.syn_phase = SYN_IDLE;
+            next.syn_slot = voted.pass_slot;
+            next.syn_word = '0;
+            next.syn_flight = '0;
+            next.syn_arriving = 1'b0;
+            next.syn_have = 1'b0;
+            next.engine = ENGINE_FREE;
+          end
+        end
+      end
+    endcase
+
+    next.full = full;
+    next.taken = taken;
+    next.length_ok = length_ok;
+
+    // read port: the pass has the fixed slots, a syndrome read takes any other
+    pass_read = advance_in(next) && next.byte_index[10:3] != 8'(RAW_WORDS - 2);
+    if (pass_read) next.pass_flight = 2'd3;
+    else if (voted.pass_flight != 2'd0) next.pass_flight = voted.pass_flight - 2'd1;
+    next.pass_arriving = voted.pass_flight == 2'd1;
+
+    syn_read = next.syn_phase == SYN_RUN && next.syn_flight == 2'd0 && !next.syn_arriving
+               && voted.syn_word < 8'(RAW_WORDS) && available && (!next.syn_have || next.syn_byte[2])
+               && !pass_read;
+    if (syn_read) begin
+      next.syn_flight = 2'd3;
+      next.syn_word = voted.syn_word + 8'd1;
     end
   end
 
-  assign raw_we = raw_write;
-  assign raw_waddr = raw_write_index;
+  assign pass_word_index = next.byte_index[10:3] + 8'd2;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) control <= '0;
-    else control <= controls(next);
+  // datapath controls are registered from the next state
+  decoder_control_t control_next;
+
+  always_comb begin
+    control_next.syn_capture = next.syn_arriving;
+    control_next.syn_step = next.syn_phase == SYN_RUN && next.syn_have;
+    control_next.syn_byte = next.syn_byte;
+    control_next.syn_clear = next.syn_phase == SYN_RUN && voted.syn_phase != SYN_RUN;
+    control_next.engine_start = next.engine == ENGINE_START;
+    control_next.pass_capture = next.pass_arriving;
+    control_next.pass_advance = advance_in(next);
+    control_next.chien_load = next.pass == PASS_PROLOGUE && next.pass_count == 3'd4;
+    control_next.pass_clear = next.pass == PASS_PROLOGUE && next.pass_count == 3'd0;
+    control_next.gear_enable = next.pass == PASS_RUN;
+    control_next.gear_phase = next.phase;
+    control_next.gear_byte = next.byte_index[2:0];
   end
 
-  assign syn_enable = control.syn_enable;
-  assign syn_clear = control.syn_clear;
-  assign in_byte_select = control.in_byte_select;
-  assign syn_load = control.syn_load;
-  assign syn_source = control.syn_source;
-  assign syn_zero = control.syn_zero;
-  assign bm_coeff = control.bm_coeff;
-  assign bm_product = control.bm_product;
-  assign gamma_constant = control.gamma_constant;
-  assign bm_accumulate = control.bm_accumulate;
-  assign bm_close = control.bm_close;
-  assign syn_select = control.syn_select;
-  assign syn_power = control.syn_power;
-  assign scale = control.scale;
-  assign constant_index = control.constant_index;
-  assign raw_re = control.raw_re;
-  assign raw_raddr = control.raw_raddr;
-  assign raw_load = control.raw_load;
-  assign raw_decode = control.raw_decode;
-  assign chien = control.chien;
-  assign nibble_low = control.nibble_low;
-  assign byte_position = control.byte_position;
-  assign correct = control.correct;
-  assign high_capture = control.high_capture;
-  assign byte_out = control.byte_out;
-  assign count_clear = control.count_clear;
-  assign count_enable = control.count_enable;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      control <= '0;
+      raw_re <= 1'b0;
+      raw_raddr <= '0;
+      done <= 1'b0;
+      bad <= 1'b0;
+    end else begin
+      control <= control_next;
+      raw_re <= pass_read || syn_read;
+      raw_raddr <= pass_read ? {voted.pass_slot, pass_word_index} : {voted.syn_slot, voted.syn_word};
+      done <= verdict_final;
+      bad <= verdict_bad;
+    end
+  end
 
-  // the packer takes the registered corrected byte, a cycle after the controls that produced it
-  typedef struct packed {
-    logic       pack_capture;
-    logic       pack_write;
-    logic [2:0] pack_position;
-    logic [7:0] out_index;
-  } pack_control_t;
-
-  pack_control_t pack_control;
+  // the packer takes the corrected byte in the cycle after it was made
+  logic       pack_capture;
+  logic [2:0] pack_position;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) pack_control <= '0;
-    else pack_control <= {control.pack_capture, control.pack_write, control.pack_position, control.out_index};
+    if (rst) begin
+      pack_capture <= 1'b0;
+      out_write <= 1'b0;
+      pack_position <= '0;
+      out_index <= '0;
+    end else begin
+      pack_capture <= byte_done_in(voted) && voted.byte_index <= 11'(LAST_MESSAGE_BYTE);
+      out_write <= byte_done_in(voted) && voted.byte_index <= 11'(LAST_MESSAGE_BYTE) && voted.byte_index[2:0] == 3'd7;
+      pack_position <= voted.byte_index[2:0];
+      out_index <= voted.byte_index[10:3];
+    end
   end
 
   bch_pack_lane pack (
     .clk,
     .byte_value(corrected_byte),
-    .capture   (pack_control.pack_capture),
-    .position  (pack_control.pack_position),
+    .capture   (pack_capture && pack_position != 3'd7),
+    .position  (pack_position),
     .word      (out_word)
   );
-
-  assign out_write = pack_control.pack_write;
-  assign out_index = pack_control.out_index;
-
-  always_comb begin
-    next = voted;
-
-    // input side
-    case (voted.in_phase)
-      IN_RUN: if (accept) begin
-        next.in_phase = IN_HOLD;
-        next.in_byte = '0;
-        next.in_words = (voted.in_words == 8'hff) ? voted.in_words : voted.in_words + 8'd1;
-        next.in_last_word = in_last;
-        if (in_last) next.in_length_ok = voted.in_words == 8'(RAW_WORDS - 1);
-      end
-
-      // the input bytes give way to the check pass, which takes the syndrome steps every second cycle
-      IN_HOLD: if (!check_slot) begin
-        next.in_byte = voted.in_byte + 3'd1;
-        if (held_last_byte && voted.in_last_word) next.in_phase = IN_DRAIN;
-        else if (held_last_byte) next.in_phase = IN_RUN;
-      end
-
-      IN_DRAIN: next.in_phase = IN_FULL;
-
-      IN_FULL: if (handoff) begin
-        next.in_phase = IN_RUN;
-        next.in_words = '0;
-        next.in_slot = !voted.in_slot;
-      end
-
-      default: next.in_phase = IN_RUN;
-    endcase
-
-    // decode side
-    case (voted.phase)
-      DEC_IDLE: if (handoff) begin
-        next.phase = DEC_BM;
-        next.slot = voted.in_slot;
-        next.length_ok = voted.in_length_ok;
-        next.attempt = 1'b0;
-        next.raw_pass = 1'b0;
-        next.round = '0;
-        next.coeff = '0;
-        next.half = 1'b1;
-        next.prime = 1'b1;
-        next.index = 7'd3;
-      end
-
-      // each coefficient takes an update cycle and then a product cycle
-      // each coefficient takes an update cycle and then a product cycle, after one first cycle that picks
-      // the syndrome of coefficient 0; the index moves on in the update cycle, a coefficient ahead
-      DEC_BM: begin
-        next.half = !voted.half;
-        next.prime = 1'b0;
-        if (!voted.half) begin
-          next.index = (voted.coeff == 5'(COEFFICIENTS - 1)) ? voted.index + 7'd18 : voted.index - 7'd1;
-        end else if (!voted.prime) begin
-          next.coeff = voted.coeff + 5'd1;
-          if (voted.coeff == 5'(COEFFICIENTS - 1)) begin
-            next.coeff = '0;
-            next.round = voted.round + 4'd1;
-            if (voted.round == 4'(ROUNDS - 1)) next.phase = DEC_SCALE;
-          end
-        end
-      end
-
-      DEC_SCALE: begin
-        next.coeff = voted.coeff + 5'd1;
-        if (voted.coeff == 5'(COEFFICIENTS - 1)) begin
-          next.phase = DEC_PASS;
-          next.step = '0;
-          next.pass_start = 1'b1;
-        end
-      end
-
-      // the step wraps to zero whatever the verdict and the windows are flags set by equal compares, which
-      // keeps the check result and range compares out of the registered controls
-      DEC_PASS: begin
-        next.step = voted.step + 12'd1;
-        next.pass_start = 1'b0;
-        if (voted.step == 12'(CHIEN_FIRST - 1)) next.window_chien = 1'b1;
-        if (voted.step == 12'(CHIEN_LAST)) next.window_chien = 1'b0;
-        if (voted.step == 12'(CHIEN_FIRST)) next.window_after = 1'b1;
-        if (voted.step == 12'(BYTE_LAST)) next.window_after = 1'b0;
-        if (voted.step == 12'(CHIEN_FIRST)) next.window_pack = 1'b1;
-        if (voted.step == 12'(PACK_LAST)) next.window_pack = 1'b0;
-        if (voted.step == 12'(PASS_END)) begin
-          next.step = '0;
-          next.pass_start = 1'b1;
-          next.count = root_count;
-          if (voted.raw_pass) begin
-            next.phase = DEC_BM;
-            next.raw_pass = 1'b0;
-            next.round = '0;
-            next.coeff = '0;
-            next.half = 1'b1;
-            next.prime = 1'b1;
-            next.index = 7'd3;
-          end else if (check_zero && voted.length_ok) begin
-            next.phase = DEC_REPORT;
-            next.good = 1'b1;
-          end else if (!voted.attempt) begin
-            next.attempt = 1'b1;
-            next.raw_pass = 1'b1;
-          end else begin
-            next.phase = DEC_REPORT;
-            next.good = 1'b0;
-          end
-        end
-      end
-
-      DEC_REPORT: next.phase = DEC_IDLE;
-
-      default: next.phase = DEC_IDLE;
-    endcase
-  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) state_own <= '0;

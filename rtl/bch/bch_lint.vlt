@@ -2,5 +2,5 @@
 // field and code constants are shared by the encoder and the decoder, each uses a few
 lint_off -rule UNUSEDPARAM -file "*/bch_constants.svh"
 lint_off -rule UNUSEDPARAM -file "*/bch_pkg.sv"
-// the control function of the decoder lane reads only the fields that drive the datapath
+// the stage functions of the decoder lane read only the fields that they test
 lint_off -rule UNUSEDSIGNAL -file "*/bch_decoder.sv" -match "*function variable*: 's'*"

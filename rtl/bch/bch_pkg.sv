@@ -2,8 +2,7 @@ package bch_pkg;
 
 `include "bch_constants.svh"
 
-  localparam int CHIEN_WAYS = 4;
-  localparam int DECODER_STATE_BITS = 63;
+  localparam int CHIEN_WAYS = 3;
 
   typedef logic [GF_M-1:0] gf_t;
 
@@ -29,6 +28,36 @@ package bch_pkg;
       if (remaining[0]) result = gf_mul(result, base);
       base = gf_mul(base, base);
       remaining = remaining >> 1;
+    end
+    return result;
+  endfunction
+
+  // minimal polynomial of alpha^power, the product of (x + r) over the conjugates r of alpha^power
+  function automatic logic [GF_M:0] minimal_polynomial(input int power);
+    gf_t coefficients [GF_M+1];
+    gf_t conjugate;
+    logic [GF_M:0] result;
+    for (int i = 0; i <= GF_M; i++) coefficients[i] = '0;
+    coefficients[0] = gf_t'(1);
+    conjugate = gf_alpha(power);
+    for (int c = 0; c < GF_M; c++) begin
+      for (int i = GF_M; i > 0; i--) coefficients[i] = coefficients[i-1] ^ gf_mul(coefficients[i], conjugate);
+      coefficients[0] = gf_mul(coefficients[0], conjugate);
+      conjugate = gf_mul(conjugate, conjugate);
+    end
+    for (int i = 0; i <= GF_M; i++) result[i] = coefficients[i][0];
+    return result;
+  endfunction
+
+  // remainder of (r x^bits + data) modulo a degree-14 polynomial, data msb first
+  function automatic gf_t remainder_step(input gf_t remainder, input logic [7:0] data, input int bits,
+                                         input gf_t modulus);
+    gf_t result;
+    logic top;
+    result = remainder;
+    for (int bit_index = bits - 1; bit_index >= 0; bit_index--) begin
+      top = result[GF_M-1];
+      result = {result[GF_M-2:0], data[bit_index]} ^ (top ? modulus : '0);
     end
     return result;
   endfunction
@@ -91,8 +120,59 @@ package bch_pkg;
     return mask;
   endfunction
 
-  // read-ahead slots of the playback decoder; behind them the decoder's two raw slots keep words 0 to 127
-  // in aligned blocks of 128 and words 128 to 133 in blocks of 8, so raw addresses need no adder
+  // decoder lanes: input side, syndrome side, key-equation engine hand-off and correction pass
+  typedef enum logic [1:0] {SYN_IDLE, SYN_RUN, SYN_FULL} syndrome_phase_t;
+  typedef enum logic [1:0] {ENGINE_FREE, ENGINE_START, ENGINE_BUSY, ENGINE_READY} engine_state_t;
+  typedef enum logic [1:0] {PASS_IDLE, PASS_PROLOGUE, PASS_RUN, PASS_EPILOGUE} pass_phase_t;
+
+  typedef struct packed {
+    logic            in_slot;
+    logic [7:0]      in_words;
+    logic [1:0]      full;
+    logic [1:0]      taken;
+    logic [1:0]      length_ok;
+    syndrome_phase_t syn_phase;
+    logic            syn_slot;
+    logic [7:0]      syn_word;
+    logic [1:0]      syn_flight;
+    logic            syn_arriving;
+    logic            syn_have;
+    logic            syn_last;
+    logic [2:0]      syn_byte;
+    engine_state_t   engine;
+    pass_phase_t     pass;
+    logic            pass_slot;
+    logic [2:0]      pass_count;
+    logic [1:0]      pass_flight;
+    logic            pass_arriving;
+    logic [2:0]      phase;
+    logic [10:0]     byte_index;
+    logic            attempt;
+  } decoder_state_t;
+
+  localparam int DECODER_STATE_BITS = $bits(decoder_state_t);
+
+  // datapath controls, one copy from each lane, voted at the datapath
+  typedef struct packed {
+    logic       syn_capture;
+    logic       syn_step;
+    logic [2:0] syn_byte;
+    logic       syn_clear;
+    logic       engine_start;
+    logic       pass_capture;
+    logic       pass_advance;
+    logic       chien_load;
+    logic       pass_clear;
+    logic       gear_enable;
+    logic [2:0] gear_phase;
+    logic [2:0] gear_byte;
+  } decoder_control_t;
+
+  localparam int DECODER_CONTROL_BITS = $bits(decoder_control_t);
+
+  // read-ahead slots of the playback decoder keep words 0 to 127 in aligned blocks of 128 and the last two
+  // words behind them; the decoder's two raw slots keep words 0 to 127 in aligned blocks of 128 and words
+  // 128 to 133 in blocks of 8, so no address needs an adder
   localparam int PLAYBACK_SLOTS = 45;
   localparam int PLAYBACK_SECTOR_WORDS = 130;
   localparam logic [12:0] PLAYBACK_RAW_TAIL = 13'h16f0;
@@ -109,7 +189,6 @@ package bch_pkg;
     logic                      present;
     logic                      present_first;
     logic                      present_last;
-    logic [PLAYBACK_SLOTS-1:0] bad;
     logic [4:0]                corrected_pending;
     logic                      pulse_phase;
     logic                      bus_counter_read;

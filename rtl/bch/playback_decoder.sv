@@ -115,6 +115,8 @@ module playback_decoder (
   );
 
   logic [2:0][bch_pkg::PLAYBACK_STATE_BITS-1:0] state;
+  logic [2:0][5:0]                              write_slot, read_slot;
+  logic [2:0]                                   bad_copies;
 
   for (genvar k = 0; k < 3; k++) begin : tmr
     playback_decoder_lane lane (
@@ -154,8 +156,23 @@ module playback_decoder (
       .counter_clear      (counter_clear[k]),
       .read_request       (read_request[k]),
       .read_index         (read_index[k]),
-      .rb_rdata           (rb_rdata[k])
+      .rb_rdata           (rb_rdata[k]),
+      .write_slot         (write_slot[k]),
+      .read_slot          (read_slot[k]),
+      .bad_copies         (bad_copies)
     );
+  end
+
+  // verdicts of the decoded sectors by slot, three copies in distributed RAM voted on read
+  for (genvar k = 0; k < 3; k++) begin : verdicts
+    logic cells [bch_pkg::PLAYBACK_SLOTS];
+
+`ifndef SYNTHESIS
+    initial for (int i = 0; i < bch_pkg::PLAYBACK_SLOTS; i++) cells[i] = 1'b0;
+`endif
+
+    always_ff @(posedge clk) if (decoded_done[k]) cells[write_slot[k]] <= decoded_bad[k];
+    assign bad_copies[k] = cells[read_slot[k]];
   end
 
   logic unused;
@@ -201,7 +218,10 @@ module playback_decoder_lane (
   output logic        counter_clear,
   output logic        read_request,
   output logic [2:0]  read_index,
-  output logic [31:0] rb_rdata
+  output logic [31:0] rb_rdata,
+  output logic [5:0]  write_slot,
+  output logic [5:0]  read_slot,
+  input  logic [2:0]  bad_copies
 );
 
   import bch_pkg::*;
@@ -212,8 +232,9 @@ module playback_decoder_lane (
 
   assign voted = playback_state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
 
-  function automatic logic [12:0] slot_base(input logic [5:0] slot);
-    return {slot, 7'd0} + {6'd0, slot, 1'b0};
+  // words 0 to 127 of slot s at 128 s, words 128 and 129 at 5,760 + 2 s
+  function automatic logic [12:0] slot_address(input logic [5:0] slot, input logic [7:0] index);
+    return index[7] ? {6'(PLAYBACK_SLOTS), slot, index[0]} : {slot, index[6:0]};
   endfunction
 
   // raw slot and word of the decoder
@@ -232,11 +253,9 @@ module playback_decoder_lane (
   logic                      issue;
   // kept by name, so that the cone check can pair the three copies of these flops
   (* keep *) logic [12:0]    issue_address;
-  logic [5:0]                read_slot;
-  logic [PLAYBACK_SLOTS-1:0] bad, bad_next;
 
   assign read_slot = voted.read_slot;
-  assign bad = voted.bad;
+  assign write_slot = voted.write_slot;
 
   assign move = voted.present && out_ready;
   assign fetch = voted.waiting != 6'd0 && voted.fetch_index != 8'(PLAYBACK_SECTOR_WORDS) && !issue
@@ -253,7 +272,7 @@ module playback_decoder_lane (
       buffer_waddr <= '0;
     end else begin
       buffer_we <= decoded_write || raw_we;
-      buffer_waddr <= decoded_write ? slot_base(voted.write_slot) + {5'd0, decoded_index} : raw_address(raw_waddr);
+      buffer_waddr <= decoded_write ? slot_address(voted.write_slot, decoded_index) : raw_address(raw_waddr);
     end
   end
 
@@ -263,7 +282,7 @@ module playback_decoder_lane (
       issue_address <= '0;
     end else begin
       issue <= fetch;
-      issue_address <= slot_base(voted.read_slot) + {5'd0, voted.fetch_index};
+      issue_address <= slot_address(voted.read_slot, voted.fetch_index);
     end
   end
 
@@ -272,7 +291,7 @@ module playback_decoder_lane (
   assign out_load = voted.arriving;
   assign out_valid = voted.present;
   assign out_last = voted.present && voted.present_last;
-  assign out_bad = voted.present && voted.present_first && bad[read_slot];
+  assign out_bad = voted.present && voted.present_first && `SSR_MAJ(bad_copies[0], bad_copies[1], bad_copies[2]);
 
   // counter events; corrected bits leave as one pulse every second cycle, which the bank folds
   // in faster than they come
@@ -307,12 +326,7 @@ module playback_decoder_lane (
     next.free = voted.free - 6'(sector_start) + 6'(sector_leaves);
     next.waiting = voted.waiting + 6'(decoded_done) - 6'(sector_leaves);
 
-    bad_next = voted.bad;
-    if (decoded_done) begin
-      bad_next[voted.write_slot] = decoded_bad;
-      next.write_slot = slot_after(voted.write_slot);
-    end
-    next.bad = bad_next;
+    if (decoded_done) next.write_slot = slot_after(voted.write_slot);
 
     next.requested = issued;
     next.arriving = voted.requested;

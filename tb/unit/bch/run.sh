@@ -1,7 +1,7 @@
 #!/bin/sh
 # usage: tb/unit/bch/run.sh [--quick]   (from any directory)
 cd "$(dirname "$0")/../../.." || exit 1
-out=build/bch/unit
+out=${BCH_UNIT_OUT:-build/bch/unit}
 mkdir -p "$out"
 passed=0
 failed=0

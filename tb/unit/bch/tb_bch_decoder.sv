@@ -89,10 +89,17 @@ module tb_bch_decoder;
     end
   endtask
 
-  // the one SECDED check of the datapath never takes an input word and a raw word in the same cycle
-  int check_collisions = 0;
+  // a raw word is never read back before its write has settled; the playback decoder writes it a
+  // cycle later than this testbench's store, so two cycles must lie between the take and the read
+  int     check_collisions = 0;
+  longint written_at [512];
 
-  always @(posedge clk) if (dut.hold_load_v && dut.raw_decode_v) check_collisions++;
+  initial foreach (written_at[i]) written_at[i] = -100;
+
+  always @(posedge clk) begin
+    if (raw_re[0] && cycle - written_at[raw_raddr[0]] < 2) check_collisions++;
+    if (raw_we[0]) written_at[raw_waddr[0]] = cycle;
+  end
 
   // sink: words by index, verdict at done
   logic [129:0][71:0] image;
@@ -205,8 +212,8 @@ module tb_bch_decoder;
     fork
       send_all();
       begin
-        while (dut.tmr[0].lane.voted.phase != 3'd1) @(negedge clk);
-        repeat (40) @(negedge clk);
+        while (dut.engine_phase != 3'd3) @(negedge clk);
+        repeat (300) @(negedge clk);
         dut.delta = dut.delta ^ 14'h0100;
       end
     join
@@ -222,9 +229,9 @@ module tb_bch_decoder;
     fork
       send_all();
       begin
-        while (dut.tmr[0].lane.voted.phase != 3'd3) @(negedge clk);
+        while (dut.tmr[0].lane.voted.pass != 2'd2) @(negedge clk);
         repeat (300) @(negedge clk);
-        dut.locator[3] = dut.locator[3] ^ 14'h0001;
+        dut.search[3] = dut.search[3] ^ 14'h0001;
       end
     join
     wait_for(1);
@@ -237,11 +244,11 @@ module tb_bch_decoder;
       send_all();
       begin
         repeat (700) @(negedge clk);
-        dut.tmr[1].lane.state_own = dut.tmr[1].lane.state_own ^ 63'h1;
+        dut.tmr[1].lane.state_own = dut.tmr[1].lane.state_own ^ 64'h1;
         repeat (900) @(negedge clk);
-        dut.tmr[2].lane.state_own = dut.tmr[2].lane.state_own ^ (63'h1 << 20);
+        dut.tmr[2].lane.state_own = dut.tmr[2].lane.state_own ^ (64'h1 << 20);
         repeat (900) @(negedge clk);
-        dut.tmr[0].lane.state_own = dut.tmr[0].lane.state_own ^ (63'h1 << 40);
+        dut.tmr[0].lane.state_own = dut.tmr[0].lane.state_own ^ (64'h1 << 40);
       end
     join
     wait_for(1);
@@ -274,7 +281,7 @@ module tb_bch_decoder;
     send_all();
     wait_for(2);
 
-    check(check_collisions == 0, $sformatf("input and raw words met at the SECDED check %0d times", check_collisions));
+    check(check_collisions == 0, $sformatf("raw words read back too early %0d times", check_collisions));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
