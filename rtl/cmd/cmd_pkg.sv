@@ -8,10 +8,6 @@ package cmd_pkg;
   localparam logic [7:0] DESTINATION_RESET = 8'h20;
   localparam logic [31:0] IDENTITY = 32'h5353_5201;
 
-  // commands
-  localparam logic [7:0] COMMAND_NOP = 8'h00;
-  localparam logic [7:0] COMMAND_WRITE = 8'h02;
-
   // reply status
   localparam logic [2:0] STATUS_OK = 3'd0;
   localparam logic [2:0] STATUS_CRC = 3'd1;
@@ -37,6 +33,10 @@ package cmd_pkg;
   localparam int COUNTER_DROPPED = 8;
   localparam int COUNTER_HOUSEKEEPING = 10;
   localparam int COUNTERS = 12;
+
+  // header bytes of a command kept for its reply, at the reply position that carries them
+  localparam logic [2:0] HEADER_WINDOW = 3'd5;
+  localparam logic [2:0] HEADER_REGISTER = 3'd6;
 
   // read source of a window 0x00 register
   typedef enum logic [2:0] {
@@ -64,81 +64,81 @@ package cmd_pkg;
 
   // housekeeping list: time, commands executed on each port, manager state and page counts, the status of every
   // codec and the playback packets of both transmitters
-  function automatic logic [15:0] housekeeping_address(input logic [3:0] entry);
+  function automatic logic [5:0] housekeeping_window(input logic [3:0] entry);
     case (entry)
-      4'd0: return 16'h0002;
-      4'd1: return 16'h0006;
-      4'd2: return 16'h0007;
-      4'd3: return 16'h0103;
-      4'd4: return 16'h0111;
-      4'd5: return 16'h0114;
-      4'd14: return 16'h2200;
-      4'd15: return 16'h2300;
-      default: return {4'h0, entry + 4'd2, 8'h01};
+      4'd0, 4'd1, 4'd2: return 6'h00;
+      4'd3, 4'd4, 4'd5: return 6'h01;
+      4'd14: return 6'h22;
+      4'd15: return 6'h23;
+      default: return 6'(entry) + 6'd2;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] housekeeping_register(input logic [3:0] entry);
+    case (entry)
+      4'd0: return 8'h02;
+      4'd1: return 8'h06;
+      4'd2: return 8'h07;
+      4'd3: return 8'h03;
+      4'd4: return 8'h11;
+      4'd5: return 8'h14;
+      4'd14, 4'd15: return 8'h00;
+      default: return 8'h01;
     endcase
   endfunction
 
   // command unit lane state
   typedef enum logic [1:0] {RX_OPEN, RX_SKIP, RX_PENDING, RX_REPLY} receive_phase_t;
+  typedef enum logic [1:0] {KIND_NOP, KIND_READ, KIND_WRITE, KIND_OTHER} kind_t;
 
+  // check holds the crc while the packet arrives and the reply status once it is judged; field holds the low
+  // register bits while the length byte is awaited and the length after it
   typedef struct packed {
     receive_phase_t phase;
     logic [6:0]     count;
-    logic [7:0]     crc;
-    logic [7:0]     command;
-    logic [7:0]     transaction;
-    logic [15:0]    address;
-    logic [7:0]     length;
-    logic [2:0]     status;
+    logic [7:0]     check;
+    kind_t          kind;
+    logic [4:0]     field;
+    logic           length_ok;
+    logic           address_ok;
   } receiver_t;
 
   typedef struct packed {
     logic       busy;
     logic       housekeeping;
     logic [6:0] position;
-    logic [6:0] crc_position;
-    logic       ending;
-    logic [7:0] previous;
-    logic       previous_valid;
     logic [7:0] crc;
   } sender_t;
 
-  typedef enum logic [1:0] {EXECUTE_IDLE, EXECUTE_WRITE, EXECUTE_READ} execute_phase_t;
+  typedef enum logic [1:0] {EXECUTE_IDLE, EXECUTE_WINDOW, EXECUTE_REGISTER, EXECUTE_ACCESS} execute_phase_t;
+
+  typedef struct packed {
+    execute_phase_t phase;
+    logic           port;
+    logic           housekeeping;
+    logic [4:0]     index;
+    logic [5:0]     window;
+    logic [7:0]     target;
+    logic           capture;
+    source_t        source;
+    logic           bank_read;
+    logic [3:0]     bank_index;
+  } executor_t;
 
   typedef struct packed {
     logic             live;
     logic             older;
     receiver_t [1:0]  receiver;
     sender_t [1:0]    sender;
-    execute_phase_t   execute;
-    logic             execute_port;
-    logic             execute_housekeeping;
-    logic [4:0]       index;
-    logic             final_access;
-    logic [5:0]       bus_window;
-    logic [7:0]       bus_register;
-    logic             internal;
-    logic [3:0]       write_target;
-    logic             capture;
-    logic [3:0]       capture_address;
-    logic [WINDOWS-1:0] capture_select;
-    source_t          capture_source;
-    logic             bank_read;
-    logic [3:0]       bank_index;
-    logic [15:0]      counter_value;
+    executor_t        executor;
     logic [7:0]       time_code;
     logic [23:0]      sub_time;
     logic [6:0]       microsecond;
     logic [9:0]       millisecond;
-    logic [15:0]      period;
-    logic             housekeeping_port;
     logic [15:0]      period_left;
     logic             housekeeping_due;
     logic [7:0]       serial;
-    logic [31:0]      scratch;
     logic [7:0]       destination;
-    logic [5:0]       flush;
-    logic [7:0]       port_reset;
   } command_state_t;
 
 endpackage

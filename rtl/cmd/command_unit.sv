@@ -31,14 +31,23 @@ module command_unit #(
 
   cmd_pkg::command_state_t [2:0] state;
 
-  // command buffers, byte wide banks so that a word needs no assembly register
+  // write data of the commands in byte-wide banks, so that a register value needs no assembly register
   logic [2:0][1:0]      command_we;
   logic [2:0][1:0][5:0] command_waddr;
   logic [2:0][1:0][7:0] command_wdata;
   logic [2:0][3:0]      command_raddr;
   logic [1:0][2:0][31:0] command_q;
 
-  // reply buffers
+  // header bytes of the commands, at the reply positions that return them
+  logic [2:0][1:0]      header_we;
+  logic [2:0][1:0][2:0] header_waddr, header_raddr;
+  logic [1:0][2:0][7:0] header_q;
+
+  // SCRATCH and HOUSEKEEPING, written only by the bus
+  logic [2:0]            register_we, register_waddr, register_raddr;
+  logic [2:0][31:0]      register_q;
+
+  // read data for the replies
   logic [2:0][1:0]       reply_we;
   logic [2:0][3:0]       reply_waddr;
   logic [2:0][31:0]      reply_wdata;
@@ -46,6 +55,11 @@ module command_unit #(
   logic [1:0][2:0][31:0] reply_q;
 
   for (genvar k = 0; k < 3; k++) begin : store
+    logic [31:0] register_cells [2];
+
+    always_ff @(posedge clk) if (register_we[k]) register_cells[register_waddr[k]] <= rb_wdata[k];
+    assign register_q[k] = register_cells[register_raddr[k]];
+
     for (genvar p = 0; p < 2; p++) begin : port
       for (genvar b = 0; b < 4; b++) begin : bank
         logic [7:0] cells [16];
@@ -54,6 +68,11 @@ module command_unit #(
           if (command_we[k][p] && command_waddr[k][p][1:0] == 2'(b)) cells[command_waddr[k][p][5:2]] <= command_wdata[k][p];
         assign command_q[p][k][31 - 8 * b -: 8] = cells[command_raddr[k]];
       end
+
+      logic [7:0] header_cells [8];
+
+      always_ff @(posedge clk) if (header_we[k][p]) header_cells[header_waddr[k][p]] <= command_wdata[k][p];
+      assign header_q[p][k] = header_cells[header_raddr[k][p]];
 
       logic [31:0] reply_cells [16];
 
@@ -148,11 +167,19 @@ module command_unit #(
       .command_wdata(command_wdata[k]),
       .command_raddr(command_raddr[k]),
       .command_q,
+      .header_we    (header_we[k]),
+      .header_waddr (header_waddr[k]),
+      .header_raddr (header_raddr[k]),
+      .header_q,
       .reply_we     (reply_we[k]),
       .reply_waddr  (reply_waddr[k]),
       .reply_wdata  (reply_wdata[k]),
       .reply_raddr  (reply_raddr[k]),
-      .reply_q
+      .reply_q,
+      .register_we  (register_we[k]),
+      .register_waddr(register_waddr[k]),
+      .register_raddr(register_raddr[k]),
+      .register_q
     );
   end
 
@@ -203,58 +230,271 @@ module command_lane #(
   output logic [1:0][7:0]         command_wdata,
   output logic [3:0]              command_raddr,
   input  logic [1:0][2:0][31:0]   command_q,
+  output logic [1:0]              header_we,
+  output logic [1:0][2:0]         header_waddr,
+  output logic [1:0][2:0]         header_raddr,
+  input  logic [1:0][2:0][7:0]    header_q,
   output logic [1:0]              reply_we,
   output logic [3:0]              reply_waddr,
   output logic [31:0]             reply_wdata,
   output logic [1:0][3:0]         reply_raddr,
-  input  logic [1:0][2:0][31:0]   reply_q
+  input  logic [1:0][2:0][31:0]   reply_q,
+  output logic                    register_we,
+  output logic                    register_waddr,
+  output logic                    register_raddr,
+  input  logic [2:0][31:0]        register_q
 );
 
   import cmd_pkg::*;
 
-  command_state_t voted, next;
+  command_state_t voted;
+  executor_t      executor, executor_new;
 
   assign voted = command_state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
+  assign executor = voted.executor;
 
   // buffer copies voted on read
-  logic [1:0][31:0] command_word, reply_word;
+  logic [1:0][31:0] reply_word;
+  logic [1:0][7:0]  header_byte;
+  logic [2:0][31:0] command_copy;
+  logic [31:0]      command_word;
 
-  for (genvar p = 0; p < 2; p++) begin : vote_buffers
-    assign command_word[p] = `SSR_MAJ(command_q[p][0], command_q[p][1], command_q[p][2]);
-    assign reply_word[p] = `SSR_MAJ(reply_q[p][0], reply_q[p][1], reply_q[p][2]);
+  for (genvar c = 0; c < 3; c++) begin : command_copies
+    assign command_copy[c] = executor.port ? command_q[1][c] : command_q[0][c];
   end
 
-  function automatic logic [2:0] judge(input logic [6:0] count, input logic [7:0] crc, input logic [7:0] command,
-                                       input logic [15:0] address, input logic [7:0] length);
+  assign command_word = `SSR_MAJ(command_copy[0], command_copy[1], command_copy[2]);
+
+  // the store shows HOUSEKEEPING except while a SCRATCH read is captured, which never happens in a cycle where the
+  // housekeeping port or period is used
+  logic [31:0] register_word;
+  logic [15:0] period;
+  logic        housekeeping_port, showing_period;
+
+  assign register_raddr = executor.source != SOURCE_SCRATCH;
+  assign register_word = `SSR_MAJ(register_q[0], register_q[1], register_q[2]);
+  assign showing_period = register_raddr;
+  assign period = register_word[15:0];
+  assign housekeeping_port = register_word[16];
+
+  for (genvar p = 0; p < 2; p++) begin : vote_buffers
+    assign reply_word[p] = `SSR_MAJ(reply_q[p][0], reply_q[p][1], reply_q[p][2]);
+    assign header_byte[p] = `SSR_MAJ(header_q[p][0], header_q[p][1], header_q[p][2]);
+  end
+
+  // executor signals the ports see
+  logic [1:0] finish;
+  logic [1:0] pending;
+  logic [1:0] sender_busy;
+  logic [1:0] reopen;
+  logic       housekeeping_sending;
+
+  assign housekeeping_sending = (voted.sender[0].busy && voted.sender[0].housekeeping)
+                              || (voted.sender[1].busy && voted.sender[1].housekeeping);
+
+  receiver_t [1:0]          receiver_new;
+  sender_t [1:0]            sender_new;
+  logic [1:0][COUNTERS-1:0] port_events;
+  logic [1:0]               judged;
+
+  for (genvar p = 0; p < 2; p++) begin : side
+    receiver_t  receiver;
+    sender_t    sender;
+    logic [8:0] character;
+    logic [7:0] data;
+
+    assign receiver = voted.receiver[p];
+    assign sender = voted.sender[p];
+    assign character = rx_char[p];
+    assign data = character[7:0];
+    assign pending[p] = receiver.phase == RX_PENDING;
+    assign sender_busy[p] = sender.busy;
+
+    // receiver
+    logic       take;
+    logic [2:0] status;
     logic [8:0] expected;
-    expected = (command == COMMAND_WRITE) ? 9'd8 + {length[6:0], 2'b00} : 9'd8;
-    if (crc != 8'h00) return STATUS_CRC;
-    if (command > COMMAND_WRITE) return STATUS_COMMAND;
-    if (command != COMMAND_NOP && (length == 8'd0 || length > 8'(MAX_REGISTERS))) return STATUS_LENGTH;
-    if (9'(count) != expected) return STATUS_LENGTH;
-    if (command != COMMAND_NOP && (!window_exists(address[15:8]) || 9'(address[7:0]) + 9'(length) > 9'd256))
-      return STATUS_ADDRESS;
-    return STATUS_OK;
-  endfunction
+    logic [4:0] length;
 
-  function automatic sender_t start(input logic housekeeping, input logic [4:0] registers);
-    sender_t result;
-    result.busy = 1'b1;
-    result.housekeeping = housekeeping;
-    result.position = '0;
-    result.crc_position = 7'd8 + {registers, 2'b00};
-    result.ending = 1'b0;
-    result.previous = '0;
-    result.previous_valid = 1'b0;
-    result.crc = '0;
-    return result;
-  endfunction
+    assign rx_ready[p] = voted.live && (receiver.phase == RX_OPEN || receiver.phase == RX_SKIP);
+    assign take = rx_valid[p] && rx_ready[p];
+    assign length = data[4:0];
+    assign expected = (receiver.kind == KIND_WRITE) ? 9'd8 + {2'b00, receiver.field, 2'b00} : 9'd8;
 
-  // window 0x00 register that the next bus write hits, decoded a cycle ahead
-  function automatic logic [3:0] write_target(input logic internal, input logic [7:0] register);
-    return {internal && register == REGISTER_CONTROL, internal && register == REGISTER_DESTINATION,
-            internal && register == REGISTER_HOUSEKEEPING, internal && register == REGISTER_SCRATCH};
-  endfunction
+    always_comb begin
+      if (receiver.check != 8'h00) status = STATUS_CRC;
+      else if (receiver.kind == KIND_OTHER) status = STATUS_COMMAND;
+      else if ((receiver.kind != KIND_NOP && !receiver.length_ok) || 9'(receiver.count) != expected) status = STATUS_LENGTH;
+      else if (receiver.kind != KIND_NOP && !receiver.address_ok) status = STATUS_ADDRESS;
+      else status = STATUS_OK;
+    end
+
+    logic start, accept;
+
+    assign start = receiver.phase == RX_OPEN;
+    assign accept = start && !((receiver.count == 7'd0 && data != RECORDER_ADDRESS)
+                               || (receiver.count == 7'd1 && data != PROTOCOL_ID));
+
+    // header bytes 2 and 3 go to reply positions 2 and 3, bytes 4 to 6 to positions 5 to 7
+    assign header_we[p] = take && !character[8] && accept && receiver.count >= 7'd2 && receiver.count <= 7'd6;
+    assign header_waddr[p] = receiver.count[2:0] + {2'b00, receiver.count[2]};
+    assign command_we[p] = take && !character[8] && accept && receiver.count >= 7'd7 && receiver.count < 7'd71;
+    assign command_waddr[p] = 6'(receiver.count - 7'd7);
+    assign command_wdata[p] = data;
+
+    always_comb begin
+      receiver_t next_receiver;
+
+      next_receiver = receiver;
+      port_events[p] = '0;
+      judged[p] = 1'b0;
+
+      if (take && character[8]) begin
+        if (start && character != ssr_pkg::CHAR_EEP && receiver.count >= 7'd8) begin
+          next_receiver.phase = RX_PENDING;
+          next_receiver.check = {5'h00, status};
+          judged[p] = 1'b1;
+          port_events[p][COUNTER_CRC_ERRORS + p] = status == STATUS_CRC;
+          port_events[p][COUNTER_REJECTED + p] = status != STATUS_OK && status != STATUS_CRC;
+        end else begin
+          port_events[p][COUNTER_DROPPED + p] = start;
+          next_receiver.phase = RX_OPEN;
+          next_receiver.count = '0;
+          next_receiver.check = '0;
+        end
+      end else if (take && start) begin
+        if (!accept) begin
+          next_receiver.phase = RX_SKIP;
+          port_events[p][COUNTER_DROPPED + p] = 1'b1;
+        end else begin
+          case (receiver.count)
+            7'd2: next_receiver.kind = kind_t'((data > 8'h02) ? 2'd3 : data[1:0]);
+            7'd4: next_receiver.address_ok = window_exists(data);
+            7'd5: next_receiver.field = {data[7:4] == 4'hF, data[3:0]};
+            7'd6: begin
+              next_receiver.length_ok = data != 8'd0 && data <= 8'(MAX_REGISTERS);
+              next_receiver.address_ok = receiver.address_ok
+                                         && (!receiver.field[4] || {1'b0, receiver.field[3:0]} + length <= 5'd16);
+              next_receiver.field = length;
+            end
+            default: ;
+          endcase
+          next_receiver.check = crc8_update(receiver.check, data);
+          if (receiver.count != 7'h7f) next_receiver.count = receiver.count + 7'd1;
+        end
+      end
+
+      if (finish[p] && !executor.housekeeping) next_receiver.phase = RX_REPLY;
+      if (reopen[p]) begin
+        port_events[p][COUNTER_REPLIES + p] = 1'b1;
+        next_receiver.phase = RX_OPEN;
+        next_receiver.count = '0;
+        next_receiver.check = '0;
+      end
+
+      receiver_new[p] = next_receiver;
+    end
+
+    // sender: the reply is built a byte at a time from the command's header bytes and the read data
+    logic [4:0] words;
+    logic       at_end, at_crc, ending;
+    logic [7:0] value, read_byte;
+    logic [2:0] reply_status;
+
+    assign reply_status = receiver.check[2:0];
+    assign words = sender.housekeeping ? 5'd16
+                 : (reply_status == STATUS_OK && receiver.kind == KIND_READ) ? receiver.field : 5'd0;
+    assign at_end = sender.position[6:2] == 5'(words) + 5'd2;
+    assign at_crc = at_end && sender.position[1:0] == 2'd0;
+    assign ending = at_end && sender.position[1:0] == 2'd1;
+    assign read_byte = reply_word[p][5'd31 - {sender.position[1:0], 3'b000} -: 8];
+    assign reply_raddr[p] = sender.position[5:2] - 4'd2;
+    assign header_raddr[p] = (executor.port == 1'(p) && executor.phase == EXECUTE_WINDOW) ? HEADER_WINDOW
+                           : (executor.port == 1'(p) && executor.phase == EXECUTE_REGISTER) ? HEADER_REGISTER
+                           : sender.position[2:0];
+
+    always_comb begin
+      if (sender.position[6:3] != 4'd0) value = at_crc ? sender.crc : read_byte;
+      else if (sender.housekeeping)
+        case (sender.position[2:0])
+          3'd0: value = voted.destination;
+          3'd1: value = PROTOCOL_ID;
+          3'd2: value = TYPE_HOUSEKEEPING;
+          3'd3: value = voted.serial;
+          3'd7: value = 8'(MAX_REGISTERS);
+          default: value = 8'h00;
+        endcase
+      else
+        case (sender.position[2:0])
+          3'd0: value = voted.destination;
+          3'd1: value = PROTOCOL_ID;
+          3'd2: value = TYPE_REPLY | header_byte[p];
+          3'd4: value = {5'h00, reply_status};
+          default: value = header_byte[p];
+        endcase
+    end
+
+    assign reply_valid[p] = voted.live && sender.busy;
+    assign reply_char[p] = ending ? ssr_pkg::CHAR_EOP : {1'b0, value};
+    assign reopen[p] = reply_valid[p] && reply_ready[p] && ending && !sender.housekeeping;
+
+    always_comb begin
+      sender_t next_sender;
+
+      next_sender = sender;
+      if (reply_valid[p] && reply_ready[p]) begin
+        next_sender.position = sender.position + 7'd1;
+        next_sender.crc = crc8_update(sender.crc, value);
+        if (ending) next_sender.busy = 1'b0;
+      end
+      if (finish[p]) begin
+        next_sender.busy = 1'b1;
+        next_sender.housekeeping = executor.housekeeping;
+        next_sender.position = '0;
+        next_sender.crc = '0;
+      end
+      sender_new[p] = next_sender;
+    end
+  end
+
+  // the older pending packet goes first
+  logic older_new;
+
+  always_comb begin
+    older_new = voted.older;
+    if (judged[0] && judged[1]) older_new = 1'b0;
+    else if (judged[0]) older_new = pending[1];
+    else if (judged[1]) older_new = !pending[0];
+  end
+
+  // executor
+  logic [1:0] ready_port;
+  logic       port;
+  receiver_t [1:0] receiver_now;
+  receiver_t  chosen, executing;
+  logic [4:0] register_count;
+  logic       writing, internal;
+  logic [5:0] access_window, capture_window;
+  logic [7:0] access_register;
+  logic [3:0] previous;
+  logic       bus_write, strobe;
+  logic [COUNTERS-1:0] executor_events;
+
+  logic [7:0] executing_header;
+
+  assign executing_header = executor.port ? header_byte[1] : header_byte[0];
+  assign ready_port = pending & ~sender_busy;
+  assign port = (ready_port == 2'b11) ? voted.older : ready_port[1];
+  assign receiver_now = voted.receiver;
+  assign chosen = receiver_now[port];
+  assign executing = receiver_now[executor.port];
+  assign register_count = executor.housekeeping ? 5'd16 : executing.field;
+  assign writing = !executor.housekeeping && executing.kind == KIND_WRITE;
+  assign access_window = executor.housekeeping ? housekeeping_window(executor.index[3:0]) : executor.window;
+  assign access_register = executor.housekeeping ? housekeeping_register(executor.index[3:0]) : executor.target;
+  assign internal = access_window == 6'h00;
+  assign previous = executor.index[3:0] - 4'd1;
+  assign capture_window = executor.housekeeping ? housekeeping_window(previous) : executor.window;
 
   function automatic source_t read_source(input logic [7:0] register);
     case (register)
@@ -269,320 +509,154 @@ module command_lane #(
     return SOURCE_ZERO;
   endfunction
 
-  function automatic receiver_t reopen(input receiver_t packet);
-    receiver_t result;
-    result = packet;
-    result.phase = RX_OPEN;
-    result.count = '0;
-    result.crc = '0;
-    return result;
-  endfunction
-
-  function automatic receiver_t replying(input receiver_t packet);
-    receiver_t result;
-    result = packet;
-    result.phase = RX_REPLY;
-    return result;
-  endfunction
-
-  // per-port state, copied whole because member selects through a variable index do not parse everywhere
-  receiver_t [1:0] receiver_now, receiver_new;
-  sender_t [1:0]   sender_now, sender_new;
-  receiver_t       receiver, chosen;
-  sender_t         sender;
-  logic [8:0]      character;
-  logic [31:0]     word;
-
-  assign receiver_now = voted.receiver;
-  assign sender_now = voted.sender;
-
-  logic [4:0]  register_count;
-  logic [1:0]  ready_port;
-  logic        port;
-  logic        housekeeping_sending;
-  logic [1:0]  finish;
-  logic        finish_housekeeping;
-  logic [4:0]  finish_registers;
-  logic [15:0] housekeeping_next;
-
-  assign register_count = voted.execute_housekeeping ? 5'd16
-                        : voted.execute_port ? receiver_now[1].length[4:0] : receiver_now[0].length[4:0];
-  assign housekeeping_sending = (sender_now[0].busy && sender_now[0].housekeeping)
-                              || (sender_now[1].busy && sender_now[1].housekeeping);
-  assign housekeeping_next = housekeeping_address(voted.index[3:0] + 4'd1);
-
-  // read data of the register captured in the cycle before, selected by a one-hot window index registered with
-  // the strobe
-  logic [31:0]        internal_data, read_data;
-  logic [WINDOWS-1:0] select_now, select_new;
-
-  assign select_now = voted.capture_select;
+  assign strobe = executor.phase == EXECUTE_ACCESS && (writing || executor.index != register_count);
+  assign bus_write = executor.phase == EXECUTE_ACCESS && writing;
 
   always_comb begin
-    case (voted.capture_source)
-      SOURCE_IDENTITY: internal_data = IDENTITY;
-      SOURCE_SCRATCH: internal_data = voted.scratch;
-      SOURCE_TIME: internal_data = {voted.time_code, voted.sub_time};
-      SOURCE_HOUSEKEEPING: internal_data = {15'h0, voted.housekeeping_port, voted.period};
-      SOURCE_DESTINATION: internal_data = {24'h0, voted.destination};
-      SOURCE_COUNTER: internal_data = {16'h0, voted.counter_value};
-      default: internal_data = 32'h0;
+    executor_new = executor;
+    executor_new.capture = 1'b0;
+    executor_new.bank_read = 1'b0;
+    executor_new.source = SOURCE_ZERO;
+    finish = '0;
+    executor_events = '0;
+
+    case (executor.phase)
+      EXECUTE_IDLE: begin
+        executor_new.port = port;
+        executor_new.housekeeping = 1'b0;
+        executor_new.index = '0;
+        if (ready_port != 2'b00) begin
+          if (chosen.check[2:0] != STATUS_OK || chosen.kind == KIND_NOP) begin
+            finish[port] = 1'b1;
+            executor_events[COUNTER_EXECUTED + 32'(port)] = chosen.check[2:0] == STATUS_OK;
+          end else begin
+            executor_new.phase = EXECUTE_WINDOW;
+          end
+        end else if (voted.housekeeping_due && !sender_busy[housekeeping_port] && !housekeeping_sending) begin
+          executor_new.phase = EXECUTE_ACCESS;
+          executor_new.port = housekeeping_port;
+          executor_new.housekeeping = 1'b1;
+          executor_events[COUNTER_HOUSEKEEPING + 32'(housekeeping_port)] = 1'b1;
+        end
+      end
+
+      EXECUTE_WINDOW: begin
+        executor_new.window = executing_header[5:0];
+        executor_new.phase = EXECUTE_REGISTER;
+      end
+
+      EXECUTE_REGISTER: begin
+        executor_new.target = executing_header;
+        executor_new.phase = EXECUTE_ACCESS;
+      end
+
+      default: begin
+        if (writing) begin
+          if (executor.index + 5'd1 == register_count) begin
+            executor_new.phase = EXECUTE_IDLE;
+            finish[executor.port] = 1'b1;
+            executor_events[COUNTER_EXECUTED + 32'(executor.port)] = 1'b1;
+          end
+        end else if (executor.index != register_count) begin
+          executor_new.capture = 1'b1;
+          if (internal) executor_new.source = read_source(access_register);
+          executor_new.bank_read = internal && access_register >= REGISTER_FIRST_COUNTER
+                                   && access_register < REGISTER_FIRST_COUNTER + 8'(COUNTERS);
+          executor_new.bank_index = 4'(access_register - REGISTER_FIRST_COUNTER);
+        end else begin
+          executor_new.phase = EXECUTE_IDLE;
+          finish[executor.port] = 1'b1;
+          if (!executor.housekeeping) executor_events[COUNTER_EXECUTED + 32'(executor.port)] = 1'b1;
+        end
+        if (strobe) begin
+          executor_new.index = executor.index + 5'd1;
+          executor_new.target = executor.target + 8'd1;
+        end
+      end
     endcase
-    read_data = internal_data;
-    for (int w = 1; w < WINDOWS; w++)
-      if (window_exists(8'(w))) read_data = read_data | ({32{select_now[w]}} & rb_rdata[w]);
   end
 
-  // a counter is read from the bank in the cycle of the access, as the other windows are, and its value is
-  // registered for the capture; the read is decoded a cycle ahead and taken from this lane's own flops, not the vote,
-  // to keep logic off the bank's read-add-write path, and since both are rewritten every cycle an upset misleads
-  // one copy for one cycle
-  assign read_request = state_own.bank_read;
-  assign read_index = state_own.bank_index;
+  // register bus
+  always_comb begin
+    rb_sel = '0;
+    for (int w = 1; w < WINDOWS; w++)
+      rb_sel[w] = window_exists(8'(w)) && strobe && access_window == 6'(w);
+  end
 
-  // sender fields
-  logic [1:0][7:0] value;
-  logic [7:0]      crc_now;
+  assign rb_write = bus_write;
+  assign rb_addr = access_register;
+  assign rb_wdata = command_word;
+  assign command_raddr = executor.index[3:0];
+
+  // read data of the access in the cycle before, into the reply buffer of the port
+  logic [31:0] internal_data, read_data;
+
+  logic [WINDOWS-1:0] capture_select;
+
+  always_comb
+    for (int w = 0; w < WINDOWS; w++) capture_select[w] = w > 0 && window_exists(8'(w)) && capture_window == 6'(w);
+
+  command_read_select read_select (.rdata(rb_rdata), .select(capture_select), .internal(internal_data), .data(read_data));
+
+  always_comb begin
+    case (executor.source)
+      SOURCE_IDENTITY: internal_data = IDENTITY;
+      SOURCE_SCRATCH: internal_data = register_word;
+      SOURCE_HOUSEKEEPING: internal_data = {15'h0, register_word[16:0]};
+      SOURCE_TIME: internal_data = {voted.time_code, voted.sub_time};
+      SOURCE_DESTINATION: internal_data = {24'h0, voted.destination};
+      SOURCE_COUNTER: internal_data = {16'h0, read_value};
+      default: internal_data = 32'h0;
+    endcase
+  end
+
+  assign reply_we = {2{executor.capture}} & {executor.port, !executor.port};
+  assign reply_waddr = previous;
+  assign reply_wdata = read_data;
+
+  // the counter read is taken from this lane's own flops, not the vote, to keep logic off the bank's
+  // read-add-write path; both are rewritten every cycle, so an upset misleads one copy for one cycle
+  assign read_request = state_own.executor.bank_read;
+  assign read_index = state_own.executor.bank_index;
+
+  // time, housekeeping timer and window 0x00 registers
+  command_state_t next;
+  logic           control_write;
+
+  assign control_write = bus_write && internal;
+  assign register_we = control_write && (access_register == REGISTER_SCRATCH || access_register == REGISTER_HOUSEKEEPING);
+  assign register_waddr = access_register == REGISTER_HOUSEKEEPING;
 
   always_comb begin
     next = voted;
     next.live = 1'b1;
-    next.flush = '0;
-    next.port_reset = '0;
-    receiver_new = receiver_now;
-    sender_new = sender_now;
-    events = '0;
-    clear = 1'b0;
-
-    rx_ready = '0;
-    command_we = '0;
-    command_waddr = '0;
-    command_wdata = '0;
-    reply_we = '0;
-    reply_waddr = voted.capture_address;
-    reply_wdata = read_data;
-    next.capture = 1'b0;
-    select_new = '0;
-    next.capture_source = SOURCE_ZERO;
-    next.counter_value = read_value;
-    next.capture_address = voted.index[3:0] + 4'd2;
-    rb_sel = '0;
-    rb_write = 1'b0;
-    rb_addr = voted.bus_register;
-    rb_wdata = command_word[voted.execute_port];
-
-    // receivers
-    for (int p = 0; p < 2; p++) begin
-      receiver = receiver_now[p];
-      character = rx_char[p];
-      rx_ready[p] = voted.live && (receiver.phase == RX_OPEN || receiver.phase == RX_SKIP);
-      if (rx_valid[p] && rx_ready[p]) begin
-        if (character[8]) begin
-          if (receiver.phase == RX_OPEN && character != ssr_pkg::CHAR_EEP && receiver.count >= 7'd8) begin
-            receiver.status = judge(receiver.count, receiver.crc, receiver.command, receiver.address, receiver.length);
-            receiver.phase = RX_PENDING;
-            events[COUNTER_CRC_ERRORS + p] = receiver.status == STATUS_CRC;
-            events[COUNTER_REJECTED + p] = receiver.status != STATUS_OK && receiver.status != STATUS_CRC;
-          end else begin
-            events[COUNTER_DROPPED + p] = receiver.phase == RX_OPEN;
-            receiver = reopen(receiver);
-          end
-        end else if (receiver.phase == RX_OPEN) begin
-          if ((receiver.count == 7'd0 && character[7:0] != RECORDER_ADDRESS)
-              || (receiver.count == 7'd1 && character[7:0] != PROTOCOL_ID)) begin
-            receiver.phase = RX_SKIP;
-            events[COUNTER_DROPPED + p] = 1'b1;
-          end else begin
-            command_we[p] = receiver.count >= 7'd7 && receiver.count < 7'd71;
-            command_waddr[p] = 6'(receiver.count - 7'd7);
-            command_wdata[p] = character[7:0];
-            case (receiver.count)
-              7'd2: receiver.command = character[7:0];
-              7'd3: receiver.transaction = character[7:0];
-              7'd4: receiver.address[15:8] = character[7:0];
-              7'd5: receiver.address[7:0] = character[7:0];
-              7'd6: receiver.length = character[7:0];
-              default: ;
-            endcase
-            receiver.crc = crc8_update(receiver.crc, character[7:0]);
-            if (receiver.count != 7'h7f) receiver.count = receiver.count + 7'd1;
-          end
-        end
-      end
-      receiver_new[p] = receiver;
-    end
-
-    // the older pending packet goes first
-    if (receiver_new[0].phase == RX_PENDING && receiver_now[0].phase != RX_PENDING
-        && receiver_new[1].phase == RX_PENDING && receiver_now[1].phase != RX_PENDING) next.older = 1'b0;
-    else if (receiver_new[0].phase == RX_PENDING && receiver_now[0].phase != RX_PENDING)
-      next.older = receiver_now[1].phase == RX_PENDING;
-    else if (receiver_new[1].phase == RX_PENDING && receiver_now[1].phase != RX_PENDING)
-      next.older = receiver_now[0].phase != RX_PENDING;
-
-    // executor
-    finish = '0;
-    finish_housekeeping = 1'b0;
-    finish_registers = '0;
-    for (int p = 0; p < 2; p++) ready_port[p] = receiver_now[p].phase == RX_PENDING && !sender_now[p].busy;
-    port = (ready_port == 2'b11) ? voted.older : ready_port[1];
-    chosen = receiver_now[port];
-
-    case (voted.execute)
-      EXECUTE_IDLE: begin
-        next.index = '0;
-        next.bus_window = chosen.address[13:8];
-        next.bus_register = chosen.address[7:0];
-        next.internal = chosen.address[15:8] == 8'h00;
-        next.write_target = write_target(chosen.command == COMMAND_WRITE && chosen.address[15:8] == 8'h00,
-                                         chosen.address[7:0]);
-        next.execute_port = port;
-        next.execute_housekeeping = 1'b0;
-        if (ready_port != 2'b00) begin
-          next.final_access = chosen.command == COMMAND_WRITE && chosen.length == 8'd1;
-          if (chosen.status != STATUS_OK || chosen.command == COMMAND_NOP) begin
-            finish[port] = 1'b1;
-            events[COUNTER_EXECUTED + 32'(port)] = chosen.status == STATUS_OK;
-          end else begin
-            if (chosen.command == COMMAND_WRITE) next.execute = EXECUTE_WRITE;
-            else next.execute = EXECUTE_READ;
-          end
-        end else if (voted.housekeeping_due && !sender_now[voted.housekeeping_port].busy && !housekeeping_sending) begin
-          next.execute = EXECUTE_READ;
-          next.execute_port = voted.housekeeping_port;
-          next.execute_housekeeping = 1'b1;
-          next.housekeeping_due = 1'b0;
-          next.serial = voted.serial + 8'd1;
-          next.final_access = 1'b0;
-          next.internal = 1'b1;
-          {next.bus_window, next.bus_register} = 14'(housekeeping_address(4'd0));
-          events[COUNTER_HOUSEKEEPING + 32'(voted.housekeeping_port)] = 1'b1;
-        end
-      end
-
-      EXECUTE_WRITE: begin
-        rb_write = 1'b1;
-        if (!voted.internal) rb_sel[voted.bus_window] = 1'b1;
-        next.index = voted.index + 5'd1;
-        next.bus_register = voted.bus_register + 8'd1;
-        next.write_target = write_target(voted.internal, voted.bus_register + 8'd1);
-        next.final_access = voted.index + 5'd2 == register_count;
-        if (voted.final_access) begin
-          next.execute = EXECUTE_IDLE;
-          finish[voted.execute_port] = 1'b1;
-          events[COUNTER_EXECUTED + 32'(voted.execute_port)] = 1'b1;
-        end
-      end
-
-      EXECUTE_READ: begin
-        next.final_access = voted.index + 5'd1 == register_count;
-        if (!voted.final_access) begin
-          if (!voted.internal) rb_sel[voted.bus_window] = 1'b1;
-          next.capture = 1'b1;
-          for (int w = 1; w < WINDOWS; w++)
-            select_new[w] = window_exists(8'(w)) && !voted.internal && voted.bus_window == 6'(w);
-          if (voted.internal) next.capture_source = read_source(voted.bus_register);
-        end
-        if (voted.capture) reply_we[voted.execute_port] = 1'b1;
-        if (voted.execute_housekeeping) begin
-          {next.bus_window, next.bus_register} = 14'(housekeeping_next);
-          next.internal = housekeeping_next[15:8] == 8'h00;
-        end else begin
-          next.bus_register = voted.bus_register + 8'd1;
-        end
-        next.index = voted.index + 5'd1;
-        if (voted.final_access) begin
-          next.execute = EXECUTE_IDLE;
-          finish[voted.execute_port] = 1'b1;
-          finish_housekeeping = voted.execute_housekeeping;
-          finish_registers = register_count;
-          if (!voted.execute_housekeeping) events[COUNTER_EXECUTED + 32'(voted.execute_port)] = 1'b1;
-        end
-      end
-
-      default: next.execute = EXECUTE_IDLE;
-    endcase
-
-    // reply and housekeeping senders
-    for (int p = 0; p < 2; p++) begin
-      sender = sender_now[p];
-      receiver = receiver_now[p];
-      word = reply_word[p];
-
-      // each character enters the crc one cycle after it was sent, to keep the crc off the reply buffer's read path
-      crc_now = sender.previous_valid ? crc8_update(sender.crc, sender.previous) : sender.crc;
-
-      case (sender.position)
-        7'd0: value[p] = voted.destination;
-        7'd1: value[p] = PROTOCOL_ID;
-        7'd2: value[p] = sender.housekeeping ? TYPE_HOUSEKEEPING : (TYPE_REPLY | receiver.command);
-        7'd3: value[p] = sender.housekeeping ? voted.serial : receiver.transaction;
-        7'd4: value[p] = sender.housekeeping ? 8'h00 : {5'h0, receiver.status};
-        7'd5: value[p] = sender.housekeeping ? 8'h00 : receiver.address[15:8];
-        7'd6: value[p] = sender.housekeeping ? 8'h00 : receiver.address[7:0];
-        7'd7: value[p] = sender.housekeeping ? 8'd16 : receiver.length;
-        default: begin
-          if (sender.position == sender.crc_position) value[p] = crc_now;
-          else value[p] = word[5'd31 - {sender.position[1:0], 3'b000} -: 8];
-        end
-      endcase
-
-      reply_valid[p] = voted.live && sender.busy;
-      reply_char[p] = sender.ending ? ssr_pkg::CHAR_EOP : {1'b0, value[p]};
-      if (reply_valid[p] && reply_ready[p]) begin
-        sender.position = sender.position + 7'd1;
-        sender.crc = crc_now;
-        sender.previous = value[p];
-        sender.previous_valid = 1'b1;
-        sender.ending = sender_now[p].position == sender.crc_position;
-        if (sender_now[p].ending) begin
-          sender.busy = 1'b0;
-          sender.previous_valid = 1'b0;
-          if (!sender.housekeeping) begin
-            receiver_new[p] = reopen(receiver);
-            events[COUNTER_REPLIES + p] = 1'b1;
-          end
-        end
-      end else if (sender.previous_valid) begin
-        sender.crc = crc_now;
-        sender.previous_valid = 1'b0;
-      end
-      if (sender_now[p].busy) sender_new[p] = sender;
-
-      // a finished command or housekeeping read hands its reply to the port's sender
-      if (finish[p]) begin
-        receiver = receiver_now[p];
-        if (!finish_housekeeping) receiver_new[p] = replying(receiver);
-        sender_new[p] = start(finish_housekeeping, finish_registers);
-      end
-    end
-
+    next.older = older_new;
     next.receiver = receiver_new;
     next.sender = sender_new;
-    next.capture_select = select_new;
-    next.bank_read = next.execute == EXECUTE_READ && !next.final_access && next.internal
-                     && next.bus_register >= REGISTER_FIRST_COUNTER
-                     && next.bus_register < REGISTER_FIRST_COUNTER + 8'(COUNTERS);
-    next.bank_index = 4'(next.bus_register - REGISTER_FIRST_COUNTER);
+    next.executor = executor_new;
+    clear = 1'b0;
 
-    // time
+    if (executor.phase == EXECUTE_IDLE && ready_port == 2'b00 && voted.housekeeping_due
+        && !sender_busy[housekeeping_port] && !housekeeping_sending) begin
+      next.housekeeping_due = 1'b0;
+      next.serial = voted.serial + 8'd1;
+    end
+
     if (voted.microsecond == 7'(CYCLES_PER_US - 1)) begin
       next.microsecond = '0;
       if (voted.sub_time != 24'hffffff) next.sub_time = voted.sub_time + 24'd1;
       next.millisecond = (voted.millisecond == 10'd999) ? '0 : voted.millisecond + 10'd1;
-      if (voted.millisecond == 10'd999) begin
-        if (voted.period_left <= 16'd1) begin
-          next.period_left = voted.period;
-          next.housekeeping_due = 1'b1;
-        end else begin
-          next.period_left = voted.period_left - 16'd1;
-        end
+      if (voted.millisecond == 10'd999 && voted.period_left != 16'd0) begin
+        next.period_left = voted.period_left - 16'd1;
+        if (voted.period_left == 16'd1) next.housekeeping_due = 1'b1;
       end
     end else begin
       next.microsecond = voted.microsecond + 7'd1;
     end
 
-    if (voted.period == 16'd0) next.housekeeping_due = 1'b0;
+    // an expired period restarts in the next cycle that shows it
+    if (showing_period && voted.period_left == 16'd0) next.period_left = period;
+    if (showing_period && period == 16'd0) next.housekeeping_due = 1'b0;
 
     if (tc_valid[1]) begin
       next.time_code = tc[1];
@@ -596,35 +670,31 @@ module command_lane #(
     end
 
     // window 0x00 writes come last so that the bus wins
-    if (voted.execute == EXECUTE_WRITE) begin
-      if (voted.write_target[0]) next.scratch = rb_wdata;
-      if (voted.write_target[1]) begin
-        next.period = rb_wdata[15:0];
-        next.housekeeping_port = rb_wdata[16];
-        next.period_left = rb_wdata[15:0];
-        next.millisecond = '0;
-        next.housekeeping_due = 1'b0;
-      end
-      if (voted.write_target[2]) next.destination = rb_wdata[7:0];
-      if (voted.write_target[3]) begin
-        next.flush = rb_wdata[5:0];
-        next.port_reset = rb_wdata[15:8];
-        clear = rb_wdata[16];
-      end
+    if (control_write) begin
+      case (access_register)
+        REGISTER_HOUSEKEEPING: begin
+          next.period_left = rb_wdata[15:0];
+          next.millisecond = '0;
+          next.housekeeping_due = 1'b0;
+        end
+        REGISTER_DESTINATION: next.destination = rb_wdata[7:0];
+        REGISTER_CONTROL: clear = rb_wdata[16];
+        default: ;
+      endcase
     end
   end
 
-  assign command_raddr = voted.index[3:0];
-
-  for (genvar p = 0; p < 2; p++) begin : reply_read
-    assign reply_raddr[p] = sender_now[p].position[5:2];
-  end
+  assign events = port_events[0] | port_events[1] | executor_events;
 
   assign time_code = voted.time_code;
   assign sub_time = voted.sub_time;
   assign destination = voted.destination;
-  assign flush = voted.flush;
-  assign port_reset = voted.port_reset;
+  // the pulses leave in the cycle of the CONTROL write
+  logic control_pulse;
+
+  assign control_pulse = control_write && access_register == REGISTER_CONTROL;
+  assign flush = {6{control_pulse}} & rb_wdata[5:0];
+  assign port_reset = {8{control_pulse}} & rb_wdata[15:8];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -634,5 +704,61 @@ module command_lane #(
       state_own <= next;
     end
   end
+
+endmodule
+
+// read data of the existing windows, two windows to a LUT4 and an OR tree behind; kept whole so that synthesis
+// cannot spread the selects over the data bits
+(* keep_hierarchy *)
+module command_read_select (
+  input  logic [35:0][31:0] rdata,
+  input  logic [35:0]       select,
+  input  logic [31:0]       internal,
+  output logic [31:0]       data
+);
+
+  localparam int EXISTING = 25;
+
+  // windows 0x01, 0x08 to 0x15, 0x18 to 0x1D and 0x20 to 0x23, paired in this order
+  function automatic int window_of(input int i);
+    if (i == 0) return 1;
+    if (i <= 14) return i + 7;
+    if (i <= 20) return i + 9;
+    return i + 11;
+  endfunction
+
+  logic [12:0][31:0] pair;
+
+  for (genvar i = 0; i < 13; i++) begin : pairs
+    if (2 * i + 1 < EXISTING) begin : two
+      command_read_pair pair_select (
+        .a       (rdata[window_of(2 * i)]),
+        .b       (rdata[window_of(2 * i + 1)]),
+        .select_a(select[window_of(2 * i)]),
+        .select_b(select[window_of(2 * i + 1)]),
+        .y       (pair[i])
+      );
+    end else begin : one
+      assign pair[i] = {32{select[window_of(2 * i)]}} & rdata[window_of(2 * i)];
+    end
+  end
+
+  always_comb begin
+    data = internal;
+    for (int i = 0; i < 13; i++) data = data | pair[i];
+  end
+
+endmodule
+
+(* keep_hierarchy *)
+module command_read_pair (
+  input  logic [31:0] a,
+  input  logic [31:0] b,
+  input  logic        select_a,
+  input  logic        select_b,
+  output logic [31:0] y
+);
+
+  assign y = ({32{select_a}} & a) | ({32{select_b}} & b);
 
 endmodule
