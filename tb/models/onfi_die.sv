@@ -27,6 +27,12 @@ module onfi_die #(
   real t_cbsy = 3_000.0;
   real t_rst = 5_000.0;
   real raw_ber = 0.0;
+  // a fixed pattern of this many bit errors in each written sector slot named in sector_error_slots, on
+  // every read of a page outside the reserved blocks
+  int  sector_errors = 0;
+  int  sector_error_slots = 16'h8001;
+  int  sector_slot_bytes = 1068;
+  int  reserved_blocks = 4;
   byte unsigned id_bytes[5] = '{8'hA5, 8'h5A, 8'h01, 8'h02, 8'h03};
 
   // onfi timing mode 5 limits in ns; tCCS is an assumed figure
@@ -47,6 +53,7 @@ module onfi_die #(
   int last_page[int];
   bit factory_bad[int];
   bit failed_row[int];
+  page_t failed_data[int];
   bit aborted_row[int];
   bit fail_program_row[int];
   bit fail_erase_block[int];
@@ -63,6 +70,7 @@ module onfi_die #(
   int unsigned cnt_program_fails = 0;
   int unsigned cnt_erase_fails = 0;
   int unsigned cnt_bit_errors = 0;
+  int unsigned cnt_sector_errors = 0;
   int unsigned cnt_resets = 0;
 
   // status
@@ -685,6 +693,14 @@ module onfi_die #(
     if (store.exists(row)) foreach (page_reg[i]) page_reg[i] = store[row][i];
     else foreach (page_reg[i]) page_reg[i] = 8'hFF;
     if (factory_bad.exists(block) && page == 0) page_reg[page_data] = 8'h00;
+    if (sector_errors > 0 && store.exists(row) && block >= reserved_blocks)
+      for (int k = 0; k < 16; k++)
+        if (sector_error_slots[k] && slot_written(row, k)) begin
+          int positions[$];
+          error_positions(row, k, positions);
+          foreach (positions[i]) page_reg[positions[i] / 8] ^= 8'(1 << (positions[i] % 8));
+          cnt_sector_errors += positions.size();
+        end
     if (raw_ber > 0.0) begin
       real ln_keep = $ln(1.0 - raw_ber);
       longint position = longint'($floor($ln(uniform()) / ln_keep));
@@ -693,6 +709,31 @@ module onfi_die #(
         cnt_bit_errors++;
         position += 1 + longint'($floor($ln(uniform()) / ln_keep));
       end
+    end
+  endfunction
+
+  function automatic bit slot_written(int row, int k);
+    for (int i = 0; i < sector_slot_bytes; i++) if (store[row][k * sector_slot_bytes + i] != 8'hFF) return 1;
+    return 0;
+  endfunction
+
+  // bit positions in the page of the error pattern of one slot: one in the header, one in the parity, the
+  // rest anywhere in the slot, all distinct and the same on every read
+  function automatic void error_positions(int row, int k, ref int positions[$]);
+    int unsigned state = 32'h9E37_79B9 ^ (DIE * 32'h0100_0193) ^ (row * 32'h2C1B_3C6D) ^ (k * 32'h297A_2D39);
+    int base = k * sector_slot_bytes * 8;
+    positions.delete();
+    while (positions.size() < sector_errors) begin
+      int position;
+      bit seen = 0;
+      state = state * 32'd1664525 + 32'd1013904223;
+      case (positions.size())
+        0: position = base + 1024 * 8 + (state >> 8) % (16 * 8);
+        1: position = base + 1040 * 8 + (state >> 8) % ((sector_slot_bytes - 1040) * 8);
+        default: position = base + (state >> 8) % (sector_slot_bytes * 8);
+      endcase
+      foreach (positions[i]) if (positions[i] == position) seen = 1;
+      if (!seen) positions.push_back(position);
     end
   endfunction
 
@@ -722,6 +763,7 @@ module onfi_die #(
     foreach (image[i]) image[i] = data[i];
     if (damaged) begin
       failed_row[row] = 1;
+      failed_data[row] = data;
       for (int i = 0; i < page_size; i += 97) image[i] ^= 8'h5A;
     end
     store[row] = image;
@@ -732,6 +774,7 @@ module onfi_die #(
       int row = (block << page_bits()) | p;
       store.delete(row);
       failed_row.delete(row);
+      failed_data.delete(row);
       aborted_row.delete(row);
     end
     last_page.delete(block);
@@ -761,9 +804,9 @@ module onfi_die #(
   endfunction
 
   function automatic string counters();
-    string text = $sformatf("reads %0d programs %0d cache %0d erases %0d program fails %0d erase fails %0d bit errors %0d",
+    string text = $sformatf("reads %0d programs %0d cache %0d erases %0d program fails %0d erase fails %0d bit errors %0d sector errors %0d",
                             cnt_reads, cnt_programs, cnt_cache_programs, cnt_erases, cnt_program_fails, cnt_erase_fails,
-                            cnt_bit_errors);
+                            cnt_bit_errors, cnt_sector_errors);
     foreach (vcount[kind]) text = {text, $sformatf(", %s %0d", kind, vcount[kind])};
     return text;
   endfunction

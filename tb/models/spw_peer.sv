@@ -70,6 +70,8 @@ module spw_peer
   int unsigned rx_packet_count = 0;
   int unsigned tx_chars = 0;
   int unsigned tx_fcts = 0;
+  // null slots in Run while data waited for credit, the credit that the far end withheld
+  int unsigned credit_waits = 0;
 
   // credit
   int tx_credit = 0;
@@ -442,7 +444,10 @@ module spw_peer
             log_byte(8'hC3);
             tx_chars++;
           end
-        end else send_null();
+        end else begin
+          if (tx_queue.size() > 0) credit_waits++;
+          send_null();
+        end
       end
       default: ;
     endcase

@@ -18,6 +18,7 @@ package tb_pkg;
     int port = 0;
     realtime sent_time = 0;
     bit opens_run = 0;
+    bit arrived = 0;
 
     function string describe();
       return $sformatf("port %0d, %0d bytes, end %0d, sure %0d%s%s", port, data.size(), endm, sure,
@@ -86,6 +87,7 @@ package tb_pkg;
         end
       if (!later_exact && g < got.size()) begin
         if (packet_matches(sent[i], got[g], cut_is_eep)) begin
+          sent[i].arrived = 1;
           matched++;
           g++;
           continue;

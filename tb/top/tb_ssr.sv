@@ -88,6 +88,7 @@ module tb_ssr;
   int unsigned peer_resets[8];
   int peer_pending[8];
   int unsigned peer_rx_chars[8];
+  int unsigned peer_credit_waits[8];
   string peer_counters[8];
 
   localparam int INJ_PARITY = 1;
@@ -135,6 +136,7 @@ module tb_ssr;
         peer_pending[p] = peer.tx_queue.size() + peer.sent_log.size() + (peer.cur_tx != null);
         peer_counters[p] = peer.counters();
         peer_rx_chars[p] = peer.rx_chars;
+        peer_credit_waits[p] = peer.credit_waits;
       end
     end
   end
@@ -181,6 +183,7 @@ module tb_ssr;
   real t_bers = 60_000.0;
   real t_r = 5_000.0;
   real raw_ber = 0.0;
+  int sector_errors = 0;
   int fail_request[12];
   int unsigned die_errors[12];
   int unsigned die_expected[12];
@@ -190,6 +193,8 @@ module tb_ssr;
   bit die_busy[12];
   page_image_t flash_image[longint];
   bit flash_failed[longint];
+  page_image_t failed_image[longint];
+  int error_bits[longint][$];
   event dump_flash;
   int dumps_done = 0;
 
@@ -226,6 +231,7 @@ module tb_ssr;
         model.t_bers = t_bers;
         model.t_r = t_r;
         model.raw_ber = raw_ber;
+        model.sector_errors = sector_errors;
         model.fail_next_programs += fail_request[d];
         fail_request[d] = 0;
         die_errors[d] = model.errors;
@@ -242,7 +248,15 @@ module tb_ssr;
       foreach (model.store[row]) begin
         flash_image[(longint'(d) << 32) | row] = model.store[row];
         if (model.failed_row.exists(row)) flash_failed[(longint'(d) << 32) | row] = 1;
+        if (model.sector_errors > 0 && (row >> $clog2(PAGES)) >= model.reserved_blocks)
+          for (int k = 0; k < 16; k++)
+            if (model.sector_error_slots[k] && model.slot_written(row, k)) begin
+              int positions[$];
+              model.error_positions(row, k, positions);
+              error_bits[(longint'(d) << 40) | (longint'(row) << 8) | k] = positions;
+            end
       end
+      foreach (model.failed_data[row]) failed_image[(longint'(d) << 32) | row] = model.failed_data[row];
       dumps_done++;
     end
   end
@@ -719,6 +733,32 @@ module tb_ssr;
 
   // long runs, selected by +test and run outside CI
 
+  // figures of the specification that the long runs check against
+  localparam int SHORTEST_PACKET = 3;
+  localparam real PLAYBACK_CHARS_PER_S = 19.0e6;
+  localparam int BCH_T = 16;
+
+  // +break=<test> damages the stimulus or the expectation of one long run, so that its checks are seen to fail
+  string break_test = "";
+
+  initial void'($value$plusargs("break=%s", break_test));
+
+  // characters received on each platform port, sampled every 100 µs while rate_sampling is set
+  bit rate_sampling = 0;
+  realtime rate_time[$];
+  int unsigned rate_chars[2][$];
+
+  initial begin
+    forever begin
+      #100_000;
+      if (rate_sampling) begin
+        rate_time.push_back($realtime);
+        rate_chars[0].push_back(port[6].peer.rx_chars);
+        rate_chars[1].push_back(port[7].peer.rx_chars);
+      end
+    end
+  end
+
   // every packet sent in the last span before a core reset may still have been in the recorder's
   // buffers, so it may be lost
   task automatic mark_lost_before(realtime span);
@@ -742,104 +782,380 @@ module tb_ssr;
     end
   endtask
 
+  task automatic stop_streams();
+    int status;
+    reg_write(6, 16'h0104, 4, status);
+    reg_write(7, 16'h0108, 4, status);
+    #200_000;
+  endtask
+
+  task automatic wait_pages_written(int unsigned count, real timeout, output int unsigned written);
+    int status;
+    realtime limit = $realtime + timeout;
+    do begin
+      #20_000;
+      reg_read(6, 16'h0111, written, status);
+    end while ((status != 0 || written < count) && $realtime < limit);
+    if (status != 0) written = 0;
+  endtask
+
+  task automatic wait_drained(real timeout);
+    realtime limit = $realtime + timeout;
+    bit busy;
+    do begin
+      #1000;
+      busy = 0;
+      for (int p = 0; p < 6; p++) busy |= peer_pending[p] > 0 || to_send[p].size() > 0;
+    end while (busy && $realtime < limit);
+  endtask
+
+  task automatic wait_started(real timeout, output bit ok);
+    int status;
+    int unsigned state;
+    realtime limit = $realtime + timeout;
+    do begin
+      #20_000;
+      reg_read(6, 16'h0103, state, status);
+      ok = status == 0 && state[23:22] == 2'd3;
+    end while (!ok && $realtime < limit);
+  endtask
+
+  // each platform port carries at least 19 MB/s in every window that starts a settling time after its
+  // first playback character
+  function automatic void check_windows(string what, int window_ms, int settle_samples);
+    int steps = window_ms * 10;
+    for (int k = 0; k < 2; k++) begin
+      int first = -1;
+      int windows = 0;
+      int unsigned fewest = '1;
+      realtime fewest_at = 0;
+      int unsigned required = int'(PLAYBACK_CHARS_PER_S * window_ms / 1000.0);
+      int unsigned slowest_ms = '1;
+      for (int i = 1; i < rate_chars[k].size() && first < 0; i++)
+        if (rate_chars[k][i] != rate_chars[k][0]) first = i - 1;
+      if (first >= 0)
+        for (int i = first + settle_samples; i + steps < rate_chars[k].size(); i++) begin
+          int unsigned count = rate_chars[k][i + steps] - rate_chars[k][i];
+          windows++;
+          if (count < fewest) begin
+            fewest = count;
+            fewest_at = rate_time[i];
+          end
+          if (i + 10 < rate_chars[k].size() && rate_chars[k][i + 10] - rate_chars[k][i] < slowest_ms)
+            slowest_ms = rate_chars[k][i + 10] - rate_chars[k][i];
+        end
+      $display("%s port %0d: slowest 1 ms inside the windows carried %0d characters", what, 6 + k, slowest_ms);
+      check(windows > 0 && fewest >= required,
+            $sformatf("%s port %0d: %0d windows of %0d ms, fewest %0d characters (%.3f MB/s) in the window from %0.1f us, %0d required",
+                      what, 6 + k, windows, window_ms, fewest, fewest / (window_ms * 1000.0), fewest_at / 1000.0,
+                      required));
+    end
+  endfunction
+
+  // a stream that is stopped or still playing has played a prefix of its packets
+  task automatic check_played_prefix(string what, int p, longint unsigned first_global = 0);
+    playback_joiner joiner[6];
+    int errors = 0;
+    int parts = 0;
+    for (int port = 0; port < 6; port++) begin
+      joiner[port] = new(port);
+      foreach (playback[p][i]) joiner[port].add(playback[p][i]);
+      errors += joiner[port].errors;
+      parts += joiner[port].parts;
+    end
+    playback[p].delete();
+    check(errors == 0 && parts > 0, $sformatf("%s: %0d playback packets well formed", what, parts));
+    for (int port = 0; port < 6; port++) begin
+      packet played[$];
+      packet expected[$];
+      int matched, lost, mismatches;
+      if (recorded_pages != null) void'(recorded_pages.port_packets(port, played, first_global));
+      foreach (played[i])
+        if (!played[i].opens_run && expected.size() < joiner[port].joined.size()) expected.push_back(played[i]);
+      mismatches = compare_packets($sformatf("%s port %0d", what, port), expected, joiner[port].joined, 0, matched,
+                                   lost);
+      check(mismatches == 0 && joiner[port].joined.size() > 0,
+            $sformatf("%s port %0d: %0d rejoined, the first %0d of %0d recorded, %0d discarded", what, port,
+                      joiner[port].joined.size(), matched, played.size(), joiner[port].discarded));
+    end
+  endtask
+
+  // flash content without the comparison, for checks in mid-run
+  task automatic dump_pages(page_checker pages);
+    pages.page_bits = $clog2(PAGES);
+    flash_image.delete();
+    flash_failed.delete();
+    failed_image.delete();
+    dumps_done = 0;
+    ->dump_flash;
+    wait (dumps_done == 12);
+    foreach (flash_image[key]) pages.check_page(int'(key >> 32), int'(key & 32'hFFFF_FFFF), flash_image[key],
+                                                 flash_failed.exists(key));
+  endtask
+
+  // six instruments at full rate with packets of each length while both platform ports play back. At or
+  // above the shortest packet no credit is withheld; below it credit may be withheld; no packet is dropped
   task automatic rates_test();
     int status, sectors;
-    int sizes[4] = '{8, 16, 32, 64};
+    int sizes[$] = '{8, 16, 32, 64, 2, 1};
+    int phase_us = 2000;
+    int unsigned written;
+    void'($value$plusargs("phase_us=%d", phase_us));
     t_prog = 600_000.0;
     t_bers = 3_000_000.0;
     t_r = 50_000.0;
     reg_write(6, 16'h0100, 1, status);
+    check(status == 0, "record enabled");
+
+    // long packets first, so that both streams have pages to play through every phase
+    for (int p = 0; p < 6; p++) send_random(p, 50, 1000, 1000, 1);
+    wait_pages_written(8, 30_000_000.0, written);
+    check(written >= 8, $sformatf("%0d pages written before playback starts", written));
+    start_streams(1);
+    wait_drained(30_000_000.0);
+
     foreach (sizes[k]) begin
-      for (int p = 0; p < 6; p++) send_random(p, 40_000 / sizes[k], sizes[k], sizes[k], 1);
-      wait_sent(50_000_000.0);
+      int size = sizes[k];
+      int count = (size < SHORTEST_PACKET ? phase_us / 2 : phase_us) * 20 / (size + 1);
+      int unsigned withheld_before[6], waits_before[6], played_before[2];
+      int unsigned withheld = 0, waits = 0, value;
+      real played_rate[2];
+      realtime start, duration;
+      for (int i = 0; i < 6; i++) begin
+        reg_read(6, 16'h1008 + 16'h0100 * i, withheld_before[i], status);
+        waits_before[i] = peer_credit_waits[i];
+      end
+      for (int j = 0; j < 2; j++) played_before[j] = peer_rx_chars[6 + j];
+      start = $realtime;
+      for (int p = 0; p < 6; p++) send_random(p, count, size, size, 1);
+      if (break_test == "rates" && k == 0) begin
+        // ingest 0 refuses characters for a while, so its credit is withheld
+        #300_000;
+        reg_write(6, 16'h1000, 0, status);
+        #200_000;
+        reg_write(6, 16'h1000, 1, status);
+      end
+      wait_drained(50_000_000.0);
+      duration = $realtime - start;
+      for (int j = 0; j < 2; j++) played_rate[j] = (peer_rx_chars[6 + j] - played_before[j]) / duration * 1e9;
+      #20_000;
+      for (int i = 0; i < 6; i++) begin
+        reg_read(6, 16'h1008 + 16'h0100 * i, value, status);
+        withheld += value - withheld_before[i];
+        waits += peer_credit_waits[i] - waits_before[i];
+      end
+      if (size >= SHORTEST_PACKET)
+        check(withheld == 0 && waits == 0,
+              $sformatf("%0d-byte packets at full rate, %0d a port in %0.1f us: ingests withheld %0d cycles, instruments waited %0d characters for credit",
+                        size, count, duration / 1000.0, withheld, waits));
+      else
+        $display("%0t below the shortest packet, %0d-byte packets, %0d a port in %0.1f us: ingests withheld %0d cycles, instruments waited %0d characters for credit",
+                 $realtime, size, count, duration / 1000.0, withheld, waits);
+      check(played_rate[0] >= 0.9 * PLAYBACK_CHARS_PER_S && played_rate[1] >= 0.9 * PLAYBACK_CHARS_PER_S,
+            $sformatf("%0d-byte phase: both platform ports busy with playback (%.2f and %.2f M characters/s)", size,
+                      played_rate[0] / 1e6, played_rate[1] / 1e6));
     end
+
+    stop_streams();
     reg_write(6, 16'h0101, 1, status);
     wait_recorded_check(100_000_000.0);
+    for (int i = 0; i < 6; i++) begin
+      int unsigned packets;
+      reg_read(6, 16'h1005 + 16'h0100 * i, packets, status);
+      check(status == 0 && packets == sent[i].size(),
+            $sformatf("no packet dropped on port %0d: %0d sent, %0d taken by its ingest", i, sent[i].size(), packets));
+    end
     check_recording("full rate", sectors);
-    start_streams(1);
-    check_playback("full-rate playback on port 6", 6, sectors);
+    check_played_prefix("full-rate playback stream 0", 6);
+    check_played_prefix("full-rate playback stream 1", 7);
   endtask
 
-  // every 100 ms window of playback carries at least 19 MB on each platform port
+  // both platform ports play back while six instruments record at full rate with the dies at maximum tPROG
+  // and tBERS; every window of window_ms carries at least 19 MB/s on each platform port
   task automatic playback_rate_test();
     int status, sectors;
+    int window_ms = 100;
+    int play_ms;
+    int unsigned written, erases_before, erases_after;
+    int unsigned waits_before[6];
+    int unsigned waits = 0;
+    bit queued = 1;
+    void'($value$plusargs("window_ms=%d", window_ms));
+    play_ms = window_ms + 3;
+    void'($value$plusargs("play_ms=%d", play_ms));
     t_prog = 900_000.0;
     t_bers = 10_000_000.0;
     t_r = 50_000.0;
     reg_write(6, 16'h0100, 1, status);
-    for (int p = 0; p < 6; p++) send_random(p, 4_000, 1000, 1000, 1);
-    wait_sent(500_000_000.0);
-    reg_write(6, 16'h0101, 1, status);
-    wait_recorded_check(200_000_000.0);
-    check_recording("playback rate recording", sectors);
+    check(status == 0, "record enabled");
+
+    // 20 packets of 1,000 bytes take 1 ms at full rate
+    for (int p = 0; p < 6; p++) send_random(p, (play_ms + 8) * 20, 1000, 1000, 1);
+    wait_pages_written(12, 30_000_000.0, written);
+    check(written >= 12, $sformatf("%0d pages written before playback starts", written));
+    reg_read(6, 16'h0112, erases_before, status);
+    for (int i = 0; i < 6; i++) waits_before[i] = peer_credit_waits[i];
     start_streams(1);
-    for (int window = 0; window < 2; window++) begin
-      int unsigned start6 = peer_rx_chars[6];
-      int unsigned start7 = peer_rx_chars[7];
-      #100_000_000;
-      check(peer_rx_chars[6] - start6 >= 1_900_000 && peer_rx_chars[7] - start7 >= 1_900_000,
-            $sformatf("playback window %0d at maximum tPROG and tBERS: %0d and %0d characters in 100 ms", window,
-                      peer_rx_chars[6] - start6, peer_rx_chars[7] - start7));
+    rate_sampling = 1;
+    if (break_test == "playback") begin
+      // the user of port 6 holds its credit for 2 ms
+      #((play_ms / 2) * 1e6);
+      peer_hold[6] = 1;
+      #2_000_000;
+      peer_hold[6] = 0;
+      #((play_ms - play_ms / 2 - 2) * 1e6);
+    end else #(play_ms * 1e6);
+    rate_sampling = 0;
+    reg_read(6, 16'h0112, erases_after, status);
+    for (int i = 0; i < 6; i++) begin
+      waits += peer_credit_waits[i] - waits_before[i];
+      queued &= peer_pending[i] > 0;
     end
+    check(erases_after > erases_before, $sformatf("%0d erases at maximum tBERS during the measurement",
+                                                  erases_after - erases_before));
+    check(waits == 0 && queued, $sformatf("six instruments recorded at full rate through the measurement (%0d characters waited for credit, data left %0d)",
+                                          waits, queued));
+    check_windows("playback at maximum tPROG and tBERS", window_ms, 10);
+
+    stop_streams();
+    wait_drained(50_000_000.0);
+    reg_write(6, 16'h0101, 1, status);
+    wait_recorded_check(100_000_000.0);
+    check_recording("recording under playback at maximum tPROG and tBERS", sectors);
+    check_played_prefix("playback stream 0 at maximum tPROG and tBERS", 6);
+    check_played_prefix("playback stream 1 at maximum tPROG and tBERS", 7);
   endtask
 
+  // a program failure while six instruments send at full rate: exactly the failed page's sectors are
+  // missing, it is reported, and playback crosses it
   task automatic program_fail_test();
     int status, sectors;
-    int unsigned lost, retired;
-    int unsigned programs;
+    int unsigned lost, retired, last_lost, programs, cursor;
+    realtime fail_time = 0;
+    bit busy_at_failure = 1;
+    bit found = 0;
+    int unsigned failed_global = 0;
+    int failed_slots[6][$];
     reg_write(6, 16'h0100, 1, status);
-    for (int p = 0; p < 6; p++) send_random(p, 400, 1, 300);
+    for (int p = 0; p < 6; p++) send_random(p, 600, 1, 300);
 
     // the failure must hit a recording page, not a bad-block table page of the start phase
-    do begin
-      #20_000;
-      reg_read(6, 16'h0111, programs, status);
-    end while ((status != 0 || programs < 2) && $realtime < 20_000_000.0);
-    check(status == 0 && programs >= 2,
-          $sformatf("recording reaches the flash before the failure is injected (%0d pages written)", programs));
-    fail_request[5] = 1;
+    wait_pages_written(2, 20_000_000.0, programs);
+    check(programs >= 2, $sformatf("recording reaches the flash before the failure is injected (%0d pages written)", programs));
+    if (break_test != "program_fail") fail_request[5] = 1;
+    begin
+      realtime limit = $realtime + 20_000_000.0;
+      while (die_program_fails[5] == 0 && $realtime < limit) #1000;
+      fail_time = $realtime;
+      for (int p = 0; p < 6; p++) busy_at_failure &= peer_pending[p] > 0;
+    end
+    check(die_program_fails[5] == 1 && busy_at_failure,
+          $sformatf("program failure on die 5 at %0.1f us while every instrument port was still sending", fail_time / 1000.0));
     wait_sent(50_000_000.0);
     reg_write(6, 16'h0101, 1, status);
     wait_recorded_check(50_000_000.0);
     reg_read(6, 16'h0114, lost, status);
     reg_read(6, 16'h0113, retired, status);
-    check(lost == 1 && retired >= 1, $sformatf("program failure reported: %0d lost pages, %0d retired blocks", lost, retired));
+    reg_read(6, 16'h0115, last_lost, status);
     check_recording("after a program failure", sectors, 1);
-    reg_write(6, 16'h0104, 1, status);
-    check(status == 0, "playback stream 0 started from the beginning");
-    check_playback("playback across the lost page", 6, sectors);
+
+    // the failed page as it was sent to the die
+    foreach (failed_image[key]) begin
+      longint unsigned map[MAP_WORDS];
+      bit ok;
+      for (int w = 0; w < MAP_WORDS; w++) map[w] = recorded_pages.map_word(failed_image[key], MAP_A, w, ok);
+      found = 1;
+      failed_global = map[0][63:32];
+      for (int k = 0; k < 16; k++)
+        if (map[2 + k][3]) failed_slots[map[2 + k][2:0]].push_back(map[2 + k][63:40]);
+    end
+    check(found && lost == 1 && retired >= 1 && last_lost == failed_global,
+          $sformatf("program failure reported: %0d lost pages, %0d retired blocks, last lost page %0d, failed page %0d",
+                    lost, retired, last_lost, failed_global));
+    for (int p = 0; p < 6; p++) begin
+      int unsigned closed;
+      bit present[int unsigned];
+      int missing[$];
+      int unexpected = 0;
+      reg_read(6, 16'h1003 + 16'h0100 * p, closed, status);
+      foreach (recorded_pages.by_order[key])
+        if ((key >> 56) == p) present[recorded_pages.by_order[key].seq & 24'hFFFFFF] = 1;
+      for (int unsigned s = 0; s < closed; s++) if (!present.exists(s)) missing.push_back(s);
+      foreach (failed_slots[p][i]) if (present.exists(failed_slots[p][i])) unexpected++;
+      failed_slots[p].sort();
+      if (missing.size() != failed_slots[p].size()) unexpected++;
+      else foreach (missing[i]) if (missing[i] != failed_slots[p][i]) unexpected++;
+      check(status == 0 && unexpected == 0,
+            $sformatf("port %0d: %0d sectors closed, missing %p, failed page held %p", p, closed, missing, failed_slots[p]));
+    end
+
+    // playback from a few pages before the lost one to a few after it
+    cursor = failed_global > 3 ? failed_global - 3 : 0;
+    reg_write(6, 16'h0105, cursor, status);
+    reg_write(6, 16'h0104, 2, status);
+    check(status == 0, $sformatf("playback stream 0 started after page %0d", cursor));
+    begin
+      int unsigned played = 0;
+      realtime limit = $realtime + 30_000_000.0;
+      do begin
+        #100_000;
+        reg_read(6, 16'h0105, played, status);
+      end while (played < failed_global + 3 && $realtime < limit);
+      check(played >= failed_global + 3, $sformatf("playback passes the lost page %0d (cursor at %0d)", failed_global, played));
+    end
+    stop_streams();
+    check_played_prefix("playback across the lost page", 6, longint'(cursor) + 1);
   endtask
 
+  // a core reset in mid-record once every die has started its second block, the tail search against the
+  // flash, recording continued, and a core reset in mid-playback
   task automatic reset_record_test();
     int status, sectors;
     bit ok;
-    int unsigned written;
+    int unsigned written, tail;
+    realtime reset_at;
+    int unsigned newest = 0;
+    page_checker flash_before = new();
+    int needed = 12 * PAGES + 12;
     reg_write(6, 16'h0100, 1, status);
-    for (int p = 0; p < 6; p++) send_random(p, 300, 1, 300);
+    for (int p = 0; p < 6; p++) send_random(p, needed * 16 * 1024 * 6 / 5 / 6 / 300, 1, 600);
 
-    // the reset must find recording pages in flash, so it waits for a few past the start phase
-    do begin
-      #20_000;
-      reg_read(6, 16'h0111, written, status);
-    end while ((status != 0 || written < 3) && $realtime < 20_000_000.0);
-    check(status == 0 && written >= 3, $sformatf("%0d pages written before the core reset", written));
+    wait_pages_written(needed, 60_000_000.0, written);
+    check(written >= needed, $sformatf("%0d pages written before the core reset, every die into its second block", written));
     for (int p = 0; p < 8; p++) peer_expect[p] = 1;
+    reset_at = $realtime;
     osc_running = 0;
     #8_000;
     osc_running = 1;
 
     // a packet waits in its ingest for as long as the start phase lasts, so whatever was sent before the
-    // reset and not yet programmed may be lost
+    // reset and not yet programmed may be lost; the comparison then requires that the loss is a tail
     mark_lost_before($realtime);
     wait_links(400_000.0, ok);
     check(ok, "links recover after a core reset in mid-record");
     for (int p = 0; p < 8; p++) peer_expect[p] = 0;
+    wait_started(20_000_000.0, ok);
+    check(ok, "start phase ends after the core reset");
+
+    // the tail that the search found is the page after the newest in flash
+    dump_pages(flash_before);
+    foreach (flash_before.global_seen[g]) newest = g;
+    reg_read(6, 16'h0110, tail, status);
+    if (break_test == "reset") tail++;
+    check(status == 0 && flash_before.errors == 0 && tail == newest + 1,
+          $sformatf("tail found after the reset: TAIL %0d, newest page in flash %0d of %0d", tail, newest, flash_before.pages));
+
     reg_write(6, 16'h0100, 1, status);
     for (int p = 0; p < 6; p++) send_random(p, 100, 1, 300);
     wait_sent(50_000_000.0);
     reg_write(6, 16'h0101, 1, status);
     wait_recorded_check(50_000_000.0);
     check_recording("around a core reset in mid-record", sectors);
+    check_fill_order(newest);
+    check_lost_tail(reset_at);
+
+    // playback: stream 0 from the oldest page is reset in mid-playback, then stream 0 plays from the oldest
+    // page again and stream 1 from a few pages before the reset's tail to the end
     start_streams(0);
     #2_000_000;
     for (int p = 0; p < 8; p++) peer_expect[p] = 1;
@@ -849,10 +1165,68 @@ module tb_ssr;
     wait_links(400_000.0, ok);
     check(ok, "links recover after a core reset in mid-playback");
     for (int p = 0; p < 8; p++) peer_expect[p] = 0;
+    wait_started(20_000_000.0, ok);
     playback[6].delete();
+    playback[7].delete();
     start_streams(0);
-    check_playback("playback after a core reset in mid-playback", 6, sectors);
+    reg_write(7, 16'h0109, newest - 4, status);
+    reg_write(7, 16'h0108, 2, status);
+    check(status == 0, $sformatf("playback stream 1 started after page %0d", newest - 4));
+    begin
+      realtime limit = $realtime + 60_000_000.0;
+      realtime quiet_since = $realtime;
+      int last = 0;
+      while ($realtime < limit && (last == 0 || $realtime - quiet_since < 200_000.0)) begin
+        #5000;
+        if (playback[7].size() != last) quiet_since = $realtime;
+        last = playback[7].size();
+      end
+    end
+    stop_streams();
+    check_playback("playback after a core reset in mid-playback, stream 1 to the end", 7, sectors, 0,
+                   longint'(newest) - 3);
+    check_played_prefix("playback after a core reset in mid-playback, stream 0 from the oldest page", 6);
   endtask
+
+  // each die fills its pages in ascending order, and pages written after the reset follow the old tail
+  function automatic void check_fill_order(int unsigned newest_before);
+    int unsigned last_global[int];
+    int unsigned last_row[int];
+    int disorder = 0;
+    int after = 0;
+    foreach (recorded_pages.global_seen[g]) begin
+      int die = recorded_pages.global_seen[g] >> 24;
+      int row = recorded_pages.global_seen[g] & 24'hFFFFFF;
+      if (last_row.exists(die) && row <= last_row[die]) begin
+        disorder++;
+        if (disorder <= 5) $display("die %0d: page %0d at row %0d after page %0d at row %0d", die, g, row,
+                                    last_global[die], last_row[die]);
+      end
+      last_row[die] = row;
+      last_global[die] = g;
+      if (g > newest_before) after++;
+    end
+    check(disorder == 0 && after > 0,
+          $sformatf("every die filled in ascending order across the reset, %0d pages after the old tail", after));
+  endfunction
+
+  // what a core reset loses of the packets sent before it is a tail of each port's stream
+  function automatic void check_lost_tail(realtime reset_at);
+    for (int p = 0; p < 6; p++) begin
+      int last_arrived = -1;
+      int holes = 0;
+      int sent_before = 0;
+      foreach (sent[p][i])
+        if (sent[p][i].sent_time < reset_at) begin
+          sent_before++;
+          if (sent[p][i].arrived) last_arrived = i;
+        end
+      for (int i = 0; i < last_arrived; i++) if (!sent[p][i].arrived) holes++;
+      check(holes == 0 && last_arrived >= 0,
+            $sformatf("port %0d: the reset lost only a tail, %0d of %0d packets sent before it recorded, %0d holes", p,
+                      last_arrived + 1, sent_before, holes));
+    end
+  endfunction
 
   // links, one command, a few packets recorded and their page played back, short enough for a netlist
   task automatic smoke_test();
@@ -891,10 +1265,92 @@ module tb_ssr;
     check_playback("interleaved long packets playback", 6, sectors);
   endtask
 
+  // whole pages with t bit errors in sectors 0 and 15 on every read: the parity written is the bit-exact
+  // model's, and both decoders correct every pattern
+  task automatic bch_test();
+    int status, sectors;
+    int errors = BCH_T;
+    int slots_with_errors = 0;
+    int full_pages = 0;
+    string dump_name = "";
+    void'($value$plusargs("sector_errors=%d", errors));
+    sector_errors = errors;
+    reg_write(6, 16'h0100, 1, status);
+    for (int p = 0; p < 6; p++) send_random(p, 60, 1, 1000);
+    wait_sent(20_000_000.0);
+    reg_write(6, 16'h0101, 1, status);
+    wait_recorded_check(20_000_000.0);
+    check_recording("t errors in sectors 0 and 15", sectors);
+    foreach (recorded_pages.by_order[key]) begin
+      if (recorded_pages.by_order[key].slot == 0 || recorded_pages.by_order[key].slot == 15) slots_with_errors++;
+      if (recorded_pages.by_order[key].slot == 15) full_pages++;
+    end
+    check(full_pages >= 4, $sformatf("%0d full pages, %0d sectors in slots 0 and 15", full_pages, slots_with_errors));
+
+    // every written sector goes to the bit-exact model after the run
+    if ($value$plusargs("bch_dump=%s", dump_name)) write_bch_dump(dump_name, errors);
+
+    start_streams(1);
+    check_playback("playback with t errors in sectors 0 and 15, stream 0", 6, sectors);
+    check_playback("playback with t errors in sectors 0 and 15, stream 1", 7, sectors, 0);
+    for (int i = 0; i < 2; i++) begin
+      int unsigned rdata[$];
+      command(6, 8'h01, 16'h2000 + 16'h0100 * i, 3, '{}, status, rdata);
+      check(status == 0 && rdata.size() == 3 && rdata[0] == sectors && rdata[2] == 0
+            && rdata[1] == errors * slots_with_errors,
+            $sformatf("decoder %0d: %0d sectors decoded of %0d, %0d bits corrected of %0d injected, %0d uncorrectable", i,
+                      rdata.size() > 0 ? rdata[0] : -1, sectors, rdata.size() > 1 ? rdata[1] : -1,
+                      errors * slots_with_errors, rdata.size() > 2 ? rdata[2] : -1));
+    end
+  endtask
+
+  // one line a written sector slot with its 1,068 bytes, and one a slot that is read with errors, with the
+  // bit positions the die model flips (byte position / 8, bit position % 8 counted from the lsb)
+  task automatic write_bch_dump(string name, int errors);
+    int file = $fopen(name, "w");
+    bit first = 1;
+    if (file == 0) begin
+      check(0, $sformatf("BCH dump %s opened", name));
+      return;
+    end
+    foreach (flash_image[key]) begin
+      int die = int'(key >> 32);
+      int row = int'(key & 32'hFFFF_FFFF);
+      longint unsigned map[MAP_WORDS];
+      bit ok;
+      if (flash_failed.exists(key) || (row >> $clog2(PAGES)) < 4) continue;
+      for (int w = 0; w < MAP_WORDS; w++) map[w] = recorded_pages.map_word(flash_image[key], MAP_A, w, ok);
+      if (map[1][15:8] == 8'hBB) continue;
+      for (int k = 0; k < 16; k++) begin
+        if (!map[2 + k][3]) continue;
+        $fwrite(file, "sector %0d %0d %0d ", die, row, k);
+        for (int i = 0; i < SECTOR_SLOT; i++) begin
+          byte unsigned b = flash_image[key][SECTOR_SLOT * k + i];
+          if (first && break_test == "bch" && i == SECTOR_SLOT - 1) b ^= 8'h10;
+          $fwrite(file, "%02h", b);
+        end
+        $fwrite(file, "\n");
+        first = 0;
+        if (errors > 0 && (k == 0 || k == 15)) begin
+          int positions[$];
+          positions = error_bits[(longint'(die) << 40) | (longint'(row) << 8) | k];
+          $fwrite(file, "errors %0d %0d %0d", die, row, k);
+          foreach (positions[i]) $fwrite(file, " %0d", positions[i] - SECTOR_SLOT * k * 8);
+          $fwrite(file, "\n");
+        end
+      end
+    end
+    $fclose(file);
+  endtask
+
   task automatic scrub_test();
     int status, sectors;
     int unsigned scrub;
     record_test(sectors);
+`ifndef GATE_LEVEL
+    if (break_test == "scrub")
+      for (int i = 0; i < 512; i++) dut.core.record_manager.tables.banks[0].cells[i][3] ^= 1'b1;
+`endif
     playback_test(sectors);
     reg_read(6, 16'h0117, scrub, status);
     check(status == 0 && scrub == 0, $sformatf("manager table RAM: no scrubber correction or double error (%08h)", scrub));
@@ -911,13 +1367,18 @@ module tb_ssr;
                       i, corrected, uncorrectable));
     end
     for (int i = 0; i < 2; i++) begin
-      int unsigned ahead, raw, transmit;
-      reg_read(6, 16'h2004 + 16'h0100 * i, ahead, status);
-      reg_read(6, 16'h2005 + 16'h0100 * i, raw, status);
+      int unsigned rdata[$];
+      int unsigned transmit, transmit_bad;
+      command(6, 8'h01, 16'h2000 + 16'h0100 * i, 6, '{}, status, rdata);
+      check(status == 0 && rdata.size() == 6 && rdata[0] > 0 && rdata[1] == 0 && rdata[2] == 0,
+            $sformatf("playback decoder %0d: no false correction by the sector code (%p)", i, rdata));
+      check(status == 0 && rdata.size() == 6 && rdata[4] == 0 && rdata[5] == 0,
+            $sformatf("playback decoder %0d read-ahead RAM: no scrubber correction or double error", i));
       reg_read(6, 16'h2205 + 16'h0100 * i, transmit, status);
-      check(status == 0 && ahead == 0 && raw == 0 && transmit == 0,
-            $sformatf("playback decoder %0d and platform transmitter %0d RAMs: no scrubber correction or double error (%08h, %08h, %08h)",
-                      i, i, ahead, raw, transmit));
+      reg_read(6, 16'h2206 + 16'h0100 * i, transmit_bad, status);
+      check(status == 0 && transmit == 0 && transmit_bad == 0,
+            $sformatf("platform transmitter %0d sector RAM: no scrubber correction or double error (%08h, %08h)", i,
+                      transmit, transmit_bad));
     end
   endtask
 
@@ -967,6 +1428,7 @@ module tb_ssr;
         "reset": reset_record_test();
         "scrub": scrub_test();
         "interleaved": interleaved_test();
+        "bch": bch_test();
         "smoke": smoke_test();
         default: begin
           commands_test();
@@ -980,6 +1442,7 @@ module tb_ssr;
     #10_000;
     if (failed > 0) diagnostics();
     model_checks();
+    $display("simulated %0.3f ms", $realtime / 1e6);
     $display("%0d passed, %0d failed", passed, failed);
     // the result is the summary line; $finish rather than $fatal lets a coverage build write its data
     $finish;
