@@ -19,7 +19,7 @@ module spw_disconnect #(
     assign counts[k] = {rise_count[k], fall_count[k]};
   end
 
-  // the counters are Gray coded, so each sample is the count before or after the edge in flight
+  // the counters change one bit an edge, so each sample is the count before or after the edge in flight
   spw_sync #(.W(6)) count_sync (.clk(clk_osc), .rst(rst_osc), .d(counts), .q(counts_sync));
   spw_sync #(.W(1), .RESET_VALUE(1'b1)) hold_sync_chain (.clk(clk_osc), .rst(rst_osc), .d(hold), .q(hold_sync));
 

@@ -74,6 +74,9 @@ module spw_link_lane
   output logic                      fast_rate
 );
 
+  localparam int TIMER_TAP = shift_tap(TIMER_BITS);
+  localparam logic [TIMER_BITS-1:0] RESET_START = TIMER_BITS'(shift_start(TIMER_BITS, RESET_CYCLES));
+  localparam logic [TIMER_BITS-1:0] WAIT_START = TIMER_BITS'(shift_start(TIMER_BITS, WAIT_CYCLES));
   localparam logic [3:0] FIRST_COUNTER = 4'(REG_FIRST_COUNTER);
   localparam logic [3:0] LAST_COUNTER = FIRST_COUNTER + 4'(COUNTERS - 1);
 
@@ -148,6 +151,17 @@ module spw_link_lane
   assign resetting = voted.control[CONTROL_PORT_RESET] || reload.reset_pulse;
   assign held = !enable || resetting;
 
+  // the credits read as zero in ErrorReset and the buffer as empty during a port reset, so the vote of each
+  // bit takes the clear and no multiplexer sits behind the adders
+  logic [5:0]                tx_credit, rx_credit;
+  logic [RX_BUFFER_BITS:0]   rx_count;
+  logic [RX_BUFFER_BITS-1:0] read_pointer;
+
+  assign tx_credit = (link_state == ERROR_RESET) ? '0 : voted.tx_credit;
+  assign rx_credit = (link_state == ERROR_RESET) ? '0 : voted.rx_credit;
+  assign rx_count = resetting ? '0 : voted.rx_count;
+  assign read_pointer = resetting ? '0 : voted.read_pointer;
+
   // received events
   (* keep *) rx_token_t received;
   (* keep *) logic [9:0] events;
@@ -197,18 +211,18 @@ module spw_link_lane
     if (link_state == CONNECTING) sequence_error = got_nchar || got_time_code;
   end
 
-  assign credit_full = CREDIT_FULL[voted.tx_credit];
-  assign credit_empty = voted.rx_credit == '0;
+  assign credit_full = CREDIT_FULL[tx_credit];
+  assign credit_empty = rx_credit == '0;
   assign credit_error = link_state == RUN && ((got_fct && credit_full) || (got_nchar && credit_empty));
   assign link_error = disconnect_error || parity_error || escape_error || sequence_error || credit_error || fast_lost;
 
   // link state machine
-  // one timer serves every timed state: it is loaded on entry with the state's time and counts down to zero
+  // one timer serves every timed state: it is loaded on entry with the state's time and steps to its end
   logic null_seen, link_enabled, timer_done;
 
   assign null_seen = voted.got_null || got_null;
   assign link_enabled = !disable_link && (start || (autostart && null_seen));
-  assign timer_done = timer == '0;
+  assign timer_done = timer == TIMER_BITS'(1);
 
   always_comb begin
     next_state = link_state;
@@ -232,9 +246,9 @@ module spw_link_lane
 
   // a timed state lasts one cycle more than its count (6.413 us and 12.813 us at 75 MHz)
   always_comb begin
-    if (next_state != link_state) timer_next = TIMER_BITS'(next_state == ERROR_RESET ? RESET_CYCLES : WAIT_CYCLES);
-    else if (timer_done) timer_next = '0;
-    else timer_next = timer - 1'b1;
+    if (next_state != link_state) timer_next = (next_state == ERROR_RESET) ? RESET_START : WAIT_START;
+    else if (timer_done) timer_next = timer;
+    else timer_next = {timer[TIMER_BITS-2:0], timer[TIMER_BITS-1] ^ timer[TIMER_TAP-1]};
   end
 
   // receive buffer
@@ -249,17 +263,17 @@ module spw_link_lane
 
   assign buffer_we = write_char || insert_eep;
   // the write pointer is the read pointer plus the count, which takes an adder instead of six voted flops
-  assign buffer_waddr = voted.read_pointer + voted.rx_count[RX_BUFFER_BITS-1:0];
+  assign buffer_waddr = read_pointer + rx_count[RX_BUFFER_BITS-1:0];
   assign buffer_wdata = insert_eep ? ssr_pkg::CHAR_EEP :
                         received.kind == RX_DATA ? {1'b0, received.value} :
                         received.kind == RX_EOP ? ssr_pkg::CHAR_EOP : ssr_pkg::CHAR_EEP;
-  assign buffer_raddr = voted.read_pointer;
+  assign buffer_raddr = read_pointer;
 
   // show-ahead output straight from the buffer, an EEP owed after a port reset goes first
   // each lane delivers from its own copy of the buffer without a vote: a character upset in one copy
   // reaches one copy of rx_char once, as an upset output flop would, and the consumer's lanes outvote it
-  assign rx_valid = !resetting && (voted.eep_due || voted.rx_count != '0);
-  assign rx_char = voted.eep_due ? ssr_pkg::CHAR_EEP : buffer_q[voted.read_pointer[5:4]];
+  assign rx_valid = !resetting && (voted.eep_due || rx_count != '0);
+  assign rx_char = voted.eep_due ? ssr_pkg::CHAR_EEP : buffer_q[read_pointer[5:4]];
   assign deliver = rx_valid && rx_ready;
   assign take = deliver && !voted.eep_due;
 
@@ -273,7 +287,7 @@ module spw_link_lane
   assign fct_due = (link_state == CONNECTING || link_state == RUN) && reload.fct_room;
   assign time_code_push = push_open && voted.tc_pending && link_state == RUN;
   assign fct_push = push_open && !voted.tc_pending && fct_due;
-  assign data_open = link_state == RUN && voted.tx_credit != '0 && push_open && !voted.tc_pending &&
+  assign data_open = link_state == RUN && tx_credit != '0 && push_open && !voted.tc_pending &&
                      !fct_due && !voted.tx_spill;
   assign tx_ready = !resetting && (voted.tx_spill || data_open);
   assign data_push = !resetting && data_open && tx_valid;
@@ -345,6 +359,14 @@ module spw_link_lane
 
   assign counter_we = bus_counter_write || visit;
   assign counter_waddr = bus_counter_write ? bus_counter : voted.counter_index;
+
+  // a visit and a bus write both clear the pending count of the word they write, the bus write with the
+  // event of its cycle
+  logic [COUNTERS-1:0] written;
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : writes
+    assign written[i] = counter_we && counter_waddr == FIRST_COUNTER + 4'(i);
+  end
   assign counter_wdata = bus_counter_write ? rb_wdata : counter_sum;
 
   logic [6:0] room_sum;
@@ -364,12 +386,12 @@ module spw_link_lane
     next.got_null = null_seen && next_state != ERROR_RESET;
 
     // credit
-    next.tx_credit = (link_state == ERROR_RESET) ? '0 : voted.tx_credit + tx_credit_step;
-    next.rx_credit = (link_state == ERROR_RESET) ? '0 : voted.rx_credit + rx_credit_step;
+    next.tx_credit = tx_credit + tx_credit_step;
+    next.rx_credit = rx_credit + rx_credit_step;
 
     // receive buffer
-    if (take) next.read_pointer = voted.read_pointer + 1'b1;
-    next.rx_count = voted.rx_count + count_step;
+    next.read_pointer = read_pointer + RX_BUFFER_BITS'(take);
+    next.rx_count = rx_count + count_step;
     next.rx_packet = packet_open && !leaving_run && next_state != ERROR_RESET;
     if (deliver) begin
       next.out_tail = !rx_char[8];
@@ -378,8 +400,6 @@ module spw_link_lane
 
     // a port reset empties the buffer, and a packet cut at the output is closed by an EEP after it
     if (resetting) begin
-      next.read_pointer = '0;
-      next.rx_count = '0;
       next.eep_due = voted.out_tail || voted.eep_due;
     end
 
@@ -408,15 +428,12 @@ module spw_link_lane
     // pending bit is enough for each error counter
     // Icarus takes no variable index into a member, so the counts are worked on as plain vectors
     for (int i = 0; i < ERROR_COUNTERS; i++) begin
-      error_pending_next[i] = (error_pending[i] && !(visit && voted.counter_index == FIRST_COUNTER + 4'(i))) ||
-                              events[i];
-      if (bus_counter_write && bus_counter == FIRST_COUNTER + 4'(i)) error_pending_next[i] = 1'b0;
+      error_pending_next[i] = written[i] ? events[i] && !bus_counter_write : error_pending[i] || events[i];
     end
     for (int i = ERROR_COUNTERS; i < COUNTERS; i++) begin
       logic [2:0] kept;
-      kept = (visit && voted.counter_index == FIRST_COUNTER + 4'(i)) ? 3'd0 : traffic_pending[i - ERROR_COUNTERS];
-      traffic_pending_next[i - ERROR_COUNTERS] = count_event(kept, events[i]);
-      if (bus_counter_write && bus_counter == FIRST_COUNTER + 4'(i)) traffic_pending_next[i - ERROR_COUNTERS] = '0;
+      kept = written[i] ? 3'd0 : traffic_pending[i - ERROR_COUNTERS];
+      traffic_pending_next[i - ERROR_COUNTERS] = count_event(kept, events[i] && !(written[i] && bus_counter_write));
     end
     next.error_pending = error_pending_next;
     next.traffic_pending = traffic_pending_next;
@@ -444,8 +461,8 @@ module spw_link_lane
 
     // the room flag lags the counts by a cycle, which is safe because no token follows an FCT in the next
     // cycle
-    room_sum = voted.rx_count + 7'(voted.rx_credit);
-    reload_next.fct_room = !CREDIT_FULL[voted.rx_credit] && ROOM_FOR_FCT[room_sum];
+    room_sum = rx_count + 7'(rx_credit);
+    reload_next.fct_room = !CREDIT_FULL[rx_credit] && ROOM_FOR_FCT[room_sum];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -466,7 +483,7 @@ module spw_link_lane
   always_comb begin
     case (rb_addr)
       REG_CONTROL: read_value = 32'(voted.control);
-      REG_STATUS: read_value = {6'd0, 10'(voted.rx_count), voted.rx_credit, voted.tx_credit, running, link_state};
+      REG_STATUS: read_value = {6'd0, 10'(rx_count), rx_credit, tx_credit, running, link_state};
       default: read_value = bus_counter_valid ? counter_word : '0;
     endcase
   end
@@ -474,7 +491,7 @@ module spw_link_lane
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state_own <= reset_state();
-      timer_own <= TIMER_BITS'(RESET_CYCLES);
+      timer_own <= RESET_START;
       rb_rdata <= '0;
     end else begin
       state_own <= next;

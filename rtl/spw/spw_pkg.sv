@@ -39,6 +39,32 @@ package spw_pkg;
 
   localparam int TOKEN_BITS = 11;
 
+  // timers are maximal-length shift registers (x^n + x^m + 1), which count without a carry chain; a timer is
+  // loaded with the state that lies its count of steps before the state 1 and is done when it reaches 1
+  function automatic int shift_tap(input int width);
+    case (width)
+      5: return 3;
+      6: return 5;
+      7: return 6;
+      9: return 5;
+      10: return 7;
+      11: return 9;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] shift_start(input int width, input int steps);
+    logic [15:0] value;
+    logic        top;
+    value = 16'd1;
+    for (int i = 0; i < steps; i++) begin
+      top = value[0] ^ value[shift_tap(width)];
+      value = value >> 1;
+      value[width - 1] = top;
+    end
+    return value;
+  endfunction
+
   // token FIFO pointers are 4-bit Johnson counters: eight states, one bit changes a step, so they cross
   // clock domains without conversion and address the 16-word RAM directly
   function automatic logic [3:0] johnson_step(input logic [3:0] pointer);
@@ -109,6 +135,7 @@ package spw_pkg;
   // serializer, one lane's state
   typedef struct packed {
     logic       sending;
+    logic       second;
     logic [2:0] pair;
     logic       half;
     logic [3:0] divider;

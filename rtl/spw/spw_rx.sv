@@ -109,18 +109,14 @@ module spw_rx_lane
     else fall_bit <= din;
   end
 
-  // edge counters for the disconnect detector
-  function automatic logic [2:0] gray_increment(input logic [2:0] gray);
-    logic [2:0] binary;
-    binary[2] = gray[2];
-    for (int i = 1; i >= 0; i--) binary[i] = binary[i + 1] ^ gray[i];
-    binary = binary + 3'd1;
-    return binary ^ (binary >> 1);
+  // edge counters for the disconnect detector, 3-bit Johnson counters: six states, one bit changes a step
+  function automatic logic [2:0] edge_step(input logic [2:0] count);
+    return {count[1:0], !count[2]};
   endfunction
 
   always_ff @(negedge rx_clk or posedge rst) begin
     if (rst) fall_own <= '0;
-    else fall_own <= gray_increment(fall_voted);
+    else fall_own <= edge_step(fall_voted);
   end
 
   // character decoder
@@ -135,7 +131,7 @@ module spw_rx_lane
 
   always_comb begin
     next = voted;
-    next.rise = gray_increment(voted.rise);
+    next.rise = edge_step(voted.rise);
     commit = 1'b0;
     write_low = 1'b0;
     write_high = 1'b0;

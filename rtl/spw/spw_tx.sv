@@ -102,66 +102,45 @@ module spw_tx_lane
   assign own = tx_state_t'(state_own);
   assign read_pointer = own.read_pointer;
   assign token_address = own.read_pointer;
-  assign unused_own = ^{own.sending, own.pair, own.half, own.divider, own.parity, own.fast};
+  assign unused_own = ^{own.sending, own.second, own.pair, own.half, own.divider, own.parity, own.fast};
 
-  // character in line order, bit 0 first
+  // character in line order, bit 0 first, as pairs of bits
+  // a NULL is an ESC and an FCT and a time-code an ESC and a data character, so each goes out in two parts
   // the state resets to a NULL, so the first character after reset is a NULL even if a token waits and the
   // peer aligns before any FCT
-  logic [13:0] built;
-  logic [2:0]  last_pair;
-  logic        built_parity;
-  tx_token_t   head;
+  tx_token_t  head;
+  logic       two_part, data_char, part_parity;
+  logic [1:0] code;
+  logic [2:0] last_pair;
+  logic [7:0] even_bits, odd_bits;
 
   assign head = tx_token_t'(token);
+  assign two_part = !voted.sending || head.kind == TX_TIME_CODE;
+  assign data_char = voted.sending && (head.kind == TX_DATA || (head.kind == TX_TIME_CODE && voted.second));
 
   always_comb begin
-    built = '0;
-    last_pair = 3'd3;
-    built_parity = 1'b0;
-    if (!voted.sending) begin
-      built[7:0] = {4'b0010, 3'b111, voted.parity};
-    end else begin
+    if (!voted.sending) code = voted.second ? 2'b00 : 2'b11;
+    else begin
       case (head.kind)
-        TX_FCT: begin
-          built[3:0] = {3'b001, voted.parity};
-          last_pair = 3'd1;
-        end
-        TX_EOP: begin
-          built[3:0] = {3'b101, voted.parity};
-          last_pair = 3'd1;
-          built_parity = 1'b1;
-        end
-        TX_EEP: begin
-          built[3:0] = {3'b011, voted.parity};
-          last_pair = 3'd1;
-          built_parity = 1'b1;
-        end
-        TX_DATA: begin
-          built[9:0] = {head.value, 1'b0, !voted.parity};
-          last_pair = 3'd4;
-          built_parity = ^head.value;
-        end
-        default: begin
-          built = {head.value, 2'b01, 3'b111, voted.parity};
-          last_pair = 3'd6;
-          built_parity = ^head.value;
-        end
+        TX_EOP: code = 2'b10;
+        TX_EEP: code = 2'b01;
+        TX_TIME_CODE: code = 2'b11;
+        default: code = 2'b00;
       endcase
     end
   end
 
+  assign even_bits = {3'b000, head.value[6], head.value[4], head.value[2],
+                      data_char ? head.value[0] : code[0], data_char ? !voted.parity : voted.parity};
+  assign odd_bits = {3'b000, head.value[7], head.value[5], head.value[3],
+                     data_char ? head.value[1] : code[1], !data_char};
+  assign last_pair = data_char ? 3'd4 : 3'd1;
+  assign part_parity = data_char ? ^head.value : code[0] ^ code[1];
+
   // serializer, a pair of bits a cycle in Run, else one bit every SLOW_DIVIDER cycles in both halves
   // every character has an even number of bits, so the first bit of each pair has an even index and
   // D xor S is 1 on it and 0 on the second
-  logic       step, pair_end, char_end, even_bit, odd_bit, d0, d1;
-  logic [7:0] even_bits, odd_bits;
-
-  for (genvar i = 0; i < 7; i++) begin : pairs
-    assign even_bits[i] = built[2 * i];
-    assign odd_bits[i] = built[2 * i + 1];
-  end
-  assign even_bits[7] = 1'b0;
-  assign odd_bits[7] = 1'b0;
+  logic step, pair_end, char_end, even_bit, odd_bit, d0, d1;
 
   assign even_bit = even_bits[voted.pair];
   assign odd_bit = odd_bits[voted.pair];
@@ -182,10 +161,13 @@ module spw_tx_lane
     // the next character is a token if one is waiting, at the rate chosen now
     if (char_end) begin
       next.pair = '0;
-      next.parity = built_parity;
+      next.parity = part_parity;
       next.fast = fast_rate;
-      if (voted.sending) next.read_pointer = johnson_step(voted.read_pointer);
-      next.sending = write_pointer != next.read_pointer;
+      next.second = two_part && !voted.second;
+      if (!next.second) begin
+        if (voted.sending) next.read_pointer = johnson_step(voted.read_pointer);
+        next.sending = write_pointer != next.read_pointer;
+      end
     end
   end
 

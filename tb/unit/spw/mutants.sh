@@ -22,7 +22,7 @@ PY
 }
 
 mutate late_disconnect spw_codec.sv "DISCONNECT_CYCLES = 18" "DISCONNECT_CYCLES = 30"
-mutate null_as_fct spw_tx.sv "built[7:0] = {4'b0010, 3'b111, voted.parity};" "built[7:0] = {4'b0010, 3'b001, voted.parity};"
+mutate null_as_fct spw_tx.sv "if (!voted.sending) code = voted.second ? 2'b00 : 2'b11;" "if (!voted.sending) code = voted.second ? 2'b00 : 2'b00;"
 mutate fct_in_started spw_link.sv "assign fct_due = (link_state == CONNECTING || link_state == RUN) && voted.fct_room;" "assign fct_due = (link_state == STARTED || link_state == CONNECTING || link_state == RUN) && voted.fct_room;"
 mutate no_parity_check spw_rx.sv "if ((pair[0] ^ pair[1] ^ voted.decode.parity) != 1'b1) begin" "if (1'b0) begin"
 mutate credit_limit spw_link.sv "next.fct_room = !CREDIT_FULL[voted.rx_credit] && ROOM_FOR_FCT[room_sum];" "next.fct_room = ROOM_FOR_FCT[room_sum];"

@@ -118,6 +118,9 @@ module tb_spw;
   spw_line_monitor monitor_ab (.d(wire_d_ab), .s(wire_s_ab));
   spw_line_monitor monitor_ba (.d(wire_d_ba), .s(wire_s_ba));
 
+  spw_timer_monitor timers_a (.state(codec_a.tmr[0].lane.link_state));
+  spw_timer_monitor timers_b (.state(codec_b.tmr[0].lane.link_state));
+
   // credit held by one end equals credit given by the other once nothing is in flight
   task automatic check_credit(input string when);
     logic [31:0] status_a, status_b;
@@ -849,6 +852,17 @@ module tb_spw;
     check(monitor_ab.early_fct == 0 && monitor_ba.early_fct == 0, "no FCT before the first NULL of a session");
     check(monitor_ab.time_codes == 1, "one time-code on the line A to B");
 
+    // timed states of both link state machines over the whole run
+    $display("timed states: %0d ErrorReset of 6.4 us, %0d ErrorWait, %0d time-outs of Started or Connecting",
+             timers_a.resets_exact + timers_b.resets_exact, timers_a.waits + timers_b.waits,
+             timers_a.timeouts + timers_b.timeouts);
+    check(timers_a.resets_short == 0 && timers_b.resets_short == 0, "ErrorReset never shorter than 6.4 us");
+    check(timers_a.resets_exact > 0 && timers_b.resets_exact > 0, "ErrorReset left 6.40 to 6.43 us after entry");
+    check(timers_a.waits > 0 && timers_b.waits > 0 && timers_a.waits_off == 0 && timers_b.waits_off == 0,
+          "ErrorWait left for Ready 12.80 to 12.83 us after entry");
+    check(timers_a.timeouts + timers_b.timeouts > 0 && timers_a.long_tries == 0 && timers_b.long_tries == 0,
+          "Started and Connecting time out 12.80 to 12.83 us after entry and never later");
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
@@ -943,5 +957,48 @@ module spw_line_monitor (
     window_bits = 0;
     return result;
   endfunction
+
+endmodule
+
+// times each state of one link state machine from its entry to its exit
+module spw_timer_monitor
+  import spw_pkg::*;
+(
+  input link_state_t state
+);
+
+  realtime     entered = 0;
+  link_state_t previous = ERROR_RESET;
+  int          resets_exact = 0, resets_short = 0, waits = 0, waits_off = 0, timeouts = 0, long_tries = 0;
+
+  // a change from an unknown value at the start is not a state change
+  always @(state) if (state != previous) begin
+    realtime spent;
+    spent = $realtime - entered;
+    case (previous)
+      ERROR_RESET: begin
+        if (spent < 6400.0) begin
+          resets_short++;
+          $display("- %m: ErrorReset left after %0.1f ns at %0t", spent, $time);
+        end else if (spent <= 6430.0) resets_exact++;
+      end
+      ERROR_WAIT: begin
+        if (state == READY) begin
+          waits++;
+          if (spent < 12800.0 || spent > 12830.0) begin
+            waits_off++;
+            $display("- %m: ErrorWait left after %0.1f ns at %0t", spent, $time);
+          end
+        end
+      end
+      STARTED, CONNECTING: begin
+        if (state == ERROR_RESET && spent > 12830.0) long_tries++;
+        else if (state == ERROR_RESET && spent >= 12800.0) timeouts++;
+      end
+      default: ;
+    endcase
+    previous = state;
+    entered = $realtime;
+  end
 
 endmodule
