@@ -456,6 +456,20 @@ module tb_ingest;
       check(sectors == sectors_before + 1, "idle timeout closed the sector");
     end
 
+    // a slow packet lasts many timeouts, and every accepted character restarts the idle timer
+    begin
+      int sectors_before;
+      sectors_before = sectors;
+      input_rate = 1;
+      queue_packet(200, 0);
+      wait_quiet(0);
+      input_rate = 100;
+      repeat (400) @(negedge clk);
+      check(sectors == sectors_before, "slow characters restart the idle timer");
+      repeat ((timeout_us + 1) * CYCLES_PER_US) @(negedge clk);
+      check(sectors == sectors_before + 1, "idle timeout after the slow packet");
+    end
+
     // flush with and without an open sector
     bus_write(ingest_pkg::REG_TIMEOUT, 0);
     timeout_us = 1000000;
