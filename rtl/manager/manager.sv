@@ -112,6 +112,23 @@ module manager
     assign record_q[k] = cells[record_raddr[k]];
   end
 
+  // class of the operation in flight on each die, likewise
+  logic [2:0]       class_we;
+  logic [2:0][3:0]  class_address;
+  manager_pkg::die_class_t [2:0] class_wdata;
+  logic [2:0][2:0]  class_q;
+
+  for (genvar k = 0; k < 3; k++) begin : class_store
+    logic [2:0] cells [16];
+
+`ifndef SYNTHESIS
+    initial for (int i = 0; i < 16; i++) cells[i] = '0;
+`endif
+
+    always_ff @(posedge clk) if (class_we[k]) cells[class_address[k]] <= class_wdata[k];
+    assign class_q[k] = cells[class_address[k]];
+  end
+
   // sector slots still to read of each stream, likewise
   logic [2:0]       slot_we, slot_address;
   logic [2:0][15:0] slot_wdata, slot_q;
@@ -190,6 +207,10 @@ module manager
       .map_assembly,
       .map_shift         (map_shift[k]),
       .map_byte_index    (map_byte_index[k]),
+      .class_we          (class_we[k]),
+      .class_wdata       (class_wdata[k]),
+      .class_address     (class_address[k]),
+      .class_q,
       .slot_we           (slot_we[k]),
       .slot_wdata        (slot_wdata[k]),
       .slot_address      (slot_address[k]),
@@ -255,6 +276,10 @@ module manager_lane
   input  logic [71:0]       map_assembly,
   output logic              map_shift,
   output logic [2:0]        map_byte_index,
+  output logic              class_we,
+  output die_class_t        class_wdata,
+  output logic [3:0]        class_address,
+  input  logic [2:0][2:0]   class_q,
   output logic              slot_we,
   output logic [15:0]       slot_wdata,
   output logic              slot_address,
@@ -332,7 +357,6 @@ module manager_lane
   logic [11:0] v_maintain;
   logic [11:0] v_job_active;
   logic [11:0] v_journal_pending;
-  logic [11:0][2:0] v_die_op;
   logic [5:0] v_map_busy;
   logic [5:0] v_map_ce;
   logic [5:0][1:0] v_map_owner;
@@ -347,7 +371,6 @@ module manager_lane
   assign v_maintain = voted.maintain;
   assign v_job_active = voted.job_active;
   assign v_journal_pending = voted.journal_pending;
-  assign v_die_op = voted.die_op;
   assign v_map_busy = voted.map_busy;
   assign v_map_ce = voted.map_ce;
   assign v_map_owner = voted.map_owner;
@@ -377,6 +400,13 @@ module manager_lane
   assign table_step = voted.engine[5];
   assign word_check = secded_pkg::secded_decode(table_step ? table_source : map_assembly);
   assign table_word = word_check.data;
+
+  // what the operation in flight on the engine's die is for
+  die_class_t class_word;
+
+  assign class_address = voted.die;
+  assign class_wdata = die_class(voted.code);
+  assign class_word = die_class_t'(`SSR_MAJ(class_q[0], class_q[1], class_q[2]));
 
   // slot mask still to read of the stream the engine works on
   logic [15:0] slot_word;
@@ -456,7 +486,7 @@ module manager_lane
 
   logic [11:0] v_erasing;
 
-  always_comb for (int d = 0; d < 12; d++) v_erasing[d] = v_busy[d] && v_die_op[d] == C_ERASE;
+  assign v_erasing = voted.erasing;
 
   // each channel judged on its own, then the first one after the last channel opened
   logic [5:0] channel_ok, channel_ce, above_last;
@@ -469,7 +499,7 @@ module manager_lane
       channel_ok[c] = pb_free[c] && !v_buffer_used[c] && !(voted.program_pending && voted.program_die[3:1] == 3'(c)) &&
                       (first_ok || second_ok);
       channel_ce[c] = first_ok ? v_next_ce[c] : !v_next_ce[c];
-      above_last[c] = 3'(c) > voted.last_channel;
+      above_last[c] = 3'(c) > voted.fill_die[3:1];
     end
 
     candidate_found = channel_ok != '0;
@@ -542,7 +572,7 @@ module manager_lane
     for (int i = 11; i >= 0; i--) begin
       if (voted.phase == P_RUN) begin
         if (v_journal_pending[i] && !blocked[i] && pb_free[i / 2] && !v_buffer_used[i / 2] &&
-            !(voted.fill_active && voted.fill_channel == 3'(i / 2)) &&
+            !(voted.fill_active && voted.fill_die[3:1] == 3'(i / 2)) &&
             !(voted.program_pending && voted.program_die[3:1] == 3'(i / 2))) begin
           job_work = 1'b1;
           job_die = 4'(i);
@@ -589,7 +619,7 @@ module manager_lane
     logic [11:0] n_maintain;
     logic [11:0] n_job_active;
     logic [11:0] n_journal_pending;
-    logic [11:0][2:0] n_die_op;
+    logic [11:0] n_erasing;
     logic [5:0] n_map_busy;
     logic [5:0] n_map_ce;
     logic [5:0][1:0] n_map_owner;
@@ -620,7 +650,8 @@ module manager_lane
     logic [3:0]  map_die;
     logic [1:0]  owner;
     logic [2:0]  channel;
-    logic [31:0] found_mask;
+    logic [7:0]  found_mask;
+    logic [15:0] group_word;
     logic [1:0]  block_state;
     logic [4:0]  fill_count;
     logic        fill_close;
@@ -648,6 +679,7 @@ module manager_lane
     owner = '0;
     channel = '0;
     found_mask = '0;
+    group_word = '0;
     block_state = '0;
 
     next = voted;
@@ -659,7 +691,7 @@ module manager_lane
     n_maintain = voted.maintain;
     n_job_active = voted.job_active;
     n_journal_pending = voted.journal_pending;
-    n_die_op = voted.die_op;
+    n_erasing = voted.erasing;
     n_map_busy = voted.map_busy;
     n_map_ce = voted.map_ce;
     n_map_owner = voted.map_owner;
@@ -677,6 +709,7 @@ module manager_lane
     engine_wdata = '0;
     slot_we = 1'b0;
     slot_wdata = '0;
+    class_we = 1'b0;
     record_we = 1'b0;
     record_waddr = '0;
     record_wdata = '0;
@@ -789,10 +822,8 @@ module manager_lane
     end else if (voted.record_enable && voted.phase == P_RUN && !(voted.program_pending && voted.program_linked)) begin
       if (candidate_found) begin
         next.fill_active = 1'b1;
-        next.fill_channel = candidate_channel;
         next.fill_die = candidate_die;
         next.fill_count = '0;
-        next.last_channel = candidate_channel;
         n_next_ce[candidate_channel] = !candidate_die[0];
         if (voted.program_pending) begin
           next.program_linked = 1'b1;
@@ -927,7 +958,8 @@ module manager_lane
       // bookkeeping of the taken operation a cycle later, off the path from op_ready
       E_ISSUED: begin
         n_busy[voted.die] = 1'b1;
-        n_die_op[voted.die] = die_class(voted.code);
+        n_erasing[voted.die] = voted.code == D_ERASE;
+        class_we = 1'b1;
         case (voted.code)
           D_MAP, D_MARKER: begin
             n_map_busy[voted.die[3:1]] = 1'b1;
@@ -967,25 +999,26 @@ module manager_lane
         end
       end
 
+      // eight entries a cycle from the word just read, the next group of the same word without a new read
       E_FIND_CHECK: begin
-        for (int i = 0; i < 32; i++) begin
-          block_state = table_word[2 * i +: 2];
+        group_word = table_word[16 * int'(voted.block[4:3]) +: 16];
+        for (int i = 0; i < 8; i++) begin
+          block_state = group_word[2 * i +: 2];
           found_mask[i] = (block_state == BLOCK_GOOD || (voted.readable && block_state == BLOCK_RETIRED)) &&
-                          5'(i) >= voted.block[4:0] &&
-                          (voted.block[12:5] != 8'((BLOCKS_PER_DIE - 1) / 32) || i <= (BLOCKS_PER_DIE - 1) % 32);
+                          3'(i) >= voted.block[2:0] && {voted.block[12:3], 3'(i)} < BLOCKS;
         end
         next.found = 1'b0;
-        for (int i = 31; i >= 0; i--) begin
+        for (int i = 7; i >= 0; i--) begin
           if (found_mask[i]) begin
             next.found = 1'b1;
-            next.block = {voted.block[12:5], 5'(i)};
+            next.block = {voted.block[12:3], 3'(i)};
           end
         end
         if (found_mask != '0) begin
           next.engine = voted.ret;
         end else begin
-          next.block = {voted.block[12:5] + 8'd1, 5'd0};
-          next.engine = E_FIND_READ;
+          next.block = {voted.block[12:3] + 10'd1, 3'd0};
+          next.engine = (voted.block[4:3] == 2'd3 || {voted.block[12:3] + 10'd1, 3'd0} >= BLOCKS) ? E_FIND_READ : E_FIND_CHECK;
         end
       end
 
@@ -1065,9 +1098,10 @@ module manager_lane
       E_DONE: begin
         n_done_pending[voted.die] = 1'b0;
         n_busy[voted.die] = 1'b0;
-        n_die_op[voted.die] = C_NONE;
+        n_erasing[voted.die] = 1'b0;
         next.engine = E_IDLE;
-        case (die_class_t'(v_die_op[voted.die]))
+        // a result for a die with nothing in flight belongs to an operation from before a reset
+        case (v_busy[voted.die] ? class_word : C_NONE)
           C_PROGRAM: begin
             if (v_done_fail[voted.die]) begin
               next.engine = E_FAIL_READ;
@@ -1491,7 +1525,9 @@ module manager_lane
         next.block = job.block;
         next.page = '0;
         next.mark = TABLE_ENTRY;
-        next.entry = {BLOCK_BAD, job.probe};
+
+        // a table program carries its entry's block in block, its entry state and table block in sector
+        next.sector = {BLOCK_BAD, job.block[1:0]};
         case (job.phase)
           J_PROBE: next.code = D_MAP;
           J_LOAD: begin
@@ -1506,22 +1542,26 @@ module manager_lane
           J_HEADER: begin
             next.code = D_TABLE_PROGRAM;
             next.mark = TABLE_HEADER;
-            next.entry = '0;
+            next.block = '0;
+            next.sector[3:2] = '0;
           end
           J_RECORD: begin
             next.code = D_TABLE_PROGRAM;
             next.page = job.page;
+            next.block = job.probe;
           end
           J_END: begin
             next.code = D_TABLE_PROGRAM;
             next.page = job.page;
             next.mark = TABLE_END;
-            next.entry = '0;
+            next.block = '0;
+            next.sector[3:2] = '0;
           end
           J_APPEND: begin
             next.code = D_TABLE_PROGRAM;
             next.page = job.page;
-            next.entry = {job.page_high[1:0], job.probe};
+            next.block = job.probe;
+            next.sector[3:2] = job.page_high[1:0];
           end
           J_SEARCH_BLOCK: begin
             if (job.block < job.high) begin
@@ -1828,7 +1868,7 @@ module manager_lane
     next.maintain = n_maintain;
     next.job_active = n_job_active;
     next.journal_pending = n_journal_pending;
-    next.die_op = n_die_op;
+    next.erasing = n_erasing;
     next.map_busy = n_map_busy;
     next.map_ce = n_map_ce;
     next.map_owner = n_map_owner;
@@ -1859,7 +1899,7 @@ module manager_lane
         REG_IDLE_TIMEOUT: rb_rdata = {16'd0, voted.idle_timeout};
         REG_STATE: rb_rdata = {voted.phase == P_RUN, 7'd0, voted.phase, voted.engine, voted.flush_pending, voted.program_linked,
                                voted.program_pending, voted.fill_active, voted.fill_count, voted.fill_die,
-                               voted.fill_channel};
+                               voted.fill_die[3:1]};
         REG_TAIL: rb_rdata = voted.issued;
         REG_PAGES_WRITTEN, REG_ERASES, REG_BLOCKS_RETIRED, REG_LOST_PAGES, REG_LAST_LOST:
           rb_rdata = (voted.phase == P_INIT) ? '0 : record_word;
@@ -1904,8 +1944,12 @@ module manager_lane
       for (int i = 0; i < 16; i++) slot_mask[i] = 5'(i) < voted.program_count;
       op.slot_valid = slot_mask;
     end
+    if (voted.code == D_TABLE_PROGRAM || voted.code == D_TABLE_ERASE) begin
+      op.block = 12'(voted.sector[1:0]);
+      op.sector = '0;
+    end
     if (voted.code == D_TABLE_PROGRAM) begin
-      op.page_sequence = {voted.mark, 15'd0, voted.entry};
+      op.page_sequence = {voted.mark, 15'd0, voted.sector[3:2], voted.block};
       op.next_die = TABLE_MARK;
     end
 
@@ -1913,7 +1957,7 @@ module manager_lane
     if (voted.engine == E_ISSUE) op_valid[voted.die[3:1]] = 1'b1;
 
     fill_valid = voted.fill_active && voted.fill_count != 5'd16;
-    fill_channel = voted.fill_channel;
+    fill_channel = voted.fill_die[3:1];
     fill_slot = voted.fill_count[3:0];
     ingest_flush = voted.flush_pulse;
   end

@@ -217,7 +217,6 @@ package manager_pkg;
     logic         stream;
     logic         ahead;
     logic [1:0]   mark;
-    logic [14:0]  entry;
     logic [3:0]   sector;
     die_op_t      code;
     logic         found;
@@ -231,10 +230,8 @@ package manager_pkg;
     logic         flush_pulse;
     logic [3:0]   settle;
     logic         fill_active;
-    logic [2:0]   fill_channel;
     logic [3:0]   fill_die;
     logic [4:0]   fill_count;
-    logic [2:0]   last_channel;
     logic [5:0]   next_ce;
     logic [5:0]   buffer_used;
     logic         program_pending;
@@ -254,7 +251,7 @@ package manager_pkg;
     logic [11:0]  done_fail;
     logic [11:0]  ready;
     logic [11:0]  maintain;
-    logic [11:0][2:0] die_op;
+    logic [11:0]  erasing;
 
     // one page-map read in flight a channel
     logic [5:0]   map_busy;
