@@ -59,11 +59,11 @@ module bch_encoder (
 
   // a byte step shifts the store by eight and adds the remainder of its top byte with the message byte, which is
   // linear in those eight bits; an emit is the same shift with no remainder
-  localparam logic [7:0][BCH_PARITY_BITS-1:0] REMAINDER = remainder_rows();
+  localparam logic [8*BCH_PARITY_BITS-1:0] REMAINDER = remainder_rows();
 
-  function automatic logic [7:0][BCH_PARITY_BITS-1:0] remainder_rows();
-    logic [7:0][BCH_PARITY_BITS-1:0] rows;
-    for (int j = 0; j < 8; j++) rows[j] = encode_byte('0, 8'(1 << j));
+  function automatic logic [8*BCH_PARITY_BITS-1:0] remainder_rows();
+    logic [8*BCH_PARITY_BITS-1:0] rows;
+    for (int j = 0; j < 8; j++) rows[j * BCH_PARITY_BITS +: BCH_PARITY_BITS] = encode_byte('0, 8'(1 << j));
     return rows;
   endfunction
 
@@ -74,7 +74,8 @@ module bch_encoder (
 
   always_comb begin
     remainder = '0;
-    for (int j = 0; j < 8; j++) if (feedback[j]) remainder = remainder ^ REMAINDER[j];
+    for (int j = 0; j < 8; j++)
+      if (feedback[j]) remainder = remainder ^ REMAINDER[j * BCH_PARITY_BITS +: BCH_PARITY_BITS];
   end
 
   // the guard bit is advanced from a mask of the store, not from the new store, so it predicts the

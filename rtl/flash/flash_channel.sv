@@ -120,6 +120,21 @@ module flash_channel #(
     assign unused_last = ^{last_operation.code, last_operation.sector, last_operation.tag, last_operation.slot_valid};
   end
 
+  // busy polls of each die, three copies in distributed RAM written by their own lanes
+  logic [2:0]       poll_die, poll_write;
+  logic [2:0][9:0]  poll_write_value, poll_count;
+
+  for (genvar k = 0; k < 3; k++) begin : polls
+    logic [9:0] cells [2];
+
+`ifndef SYNTHESIS
+    initial for (int i = 0; i < 2; i++) cells[i] = '0;
+`endif
+
+    always_ff @(posedge clk) if (poll_write[k]) cells[poll_die[k]] <= poll_write_value[k];
+    assign poll_count[k] = cells[poll_die[k]];
+  end
+
   // sector code
   logic [2:0]       encoder_start, encoder_valid, encoder_last;
   logic [2:0][7:0]  encoder_byte;
@@ -127,7 +142,11 @@ module flash_channel #(
   logic [2:0]       parity_valid, parity_ready, parity_last, encoder_done, guard_error;
   logic [7:0]       parity_byte;
 
-  assign encoder_byte_voted = `SSR_MAJ(encoder_byte[0], encoder_byte[1], encoder_byte[2]);
+  // lane 0 forms the encoder byte from its voted state
+  logic unused_encoder_bytes;
+
+  assign encoder_byte_voted = encoder_byte[0];
+  assign unused_encoder_bytes = ^encoder_byte[2:1];
 
   bch_encoder encoder (
     .clk,
@@ -172,7 +191,7 @@ module flash_channel #(
     .wrst  (rst_sequencer),
     .wvalid(micro_valid),
     .wready(micro_ready),
-    .wdata (micro),
+    .wdata ({3{micro[0]}}),
     .rclk  (clk_flash),
     .rrst  (rst_phy),
     .rvalid(phy_micro_valid),
@@ -193,6 +212,11 @@ module flash_channel #(
     .rdata (read_byte)
   );
 
+  // lane 0 forms the micro-operations for all three copies
+  logic unused_micro;
+
+  assign unused_micro = ^micro[2:1];
+
   // the sequencer requests no more bytes than the read FIFO has room for
   logic unused_capture_ready;
   assign unused_capture_ready = ^capture_ready;
@@ -206,6 +230,7 @@ module flash_channel #(
 
   for (genvar k = 0; k < 3; k++) begin : tmr
     flash_sequencer_lane #(
+      .LANE           (k),
       .CHANNEL        (CHANNEL),
       .PAGES_PER_BLOCK(PAGES_PER_BLOCK),
       .BLOCKS_PER_DIE (BLOCKS_PER_DIE),
@@ -227,6 +252,10 @@ module flash_channel #(
       .store_operation,
       .store_map          (store_map[k]),
       .store_page,
+      .poll_die           (poll_die[k]),
+      .poll_write         (poll_write[k]),
+      .poll_write_value   (poll_write_value[k]),
+      .poll_count,
       .pb_valid           (pb_valid[k]),
       .pb_ready           (pb_ready[k]),
       .pb_last            (pb_last[k]),
@@ -250,7 +279,7 @@ module flash_channel #(
       .guard_error        (guard_error[k]),
       .micro_valid        (micro_valid[k]),
       .micro_ready        (micro_ready[k]),
-      .micro              (micro[k]),
+      .micro_formed       (micro[k]),
       .read_valid         (read_valid[k]),
       .read_ready         (read_ready[k]),
       .read_byte          (read_byte[k]),

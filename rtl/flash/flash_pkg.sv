@@ -104,7 +104,8 @@ package flash_pkg;
   // sequencer
   typedef enum logic [2:0] {SLOT_EMPTY, SLOT_WAITING, SLOT_ACTIVE, SLOT_ARRAY, SLOT_READY} slot_state_t;
 
-  // array and cache name the die's pages in programming, held in the ring entries tail and tail + array_valid
+  // array and cache name the die's pages in programming, held in the ring entries just behind head: the array page
+  // at head - array_valid - cache_valid and the cache page after it
   typedef struct packed {
     slot_state_t          state;
     logic                 program_op;
@@ -112,9 +113,7 @@ package flash_pkg;
     logic                 array_valid;
     logic                 cache_valid;
     logic [1:0]           head;
-    logic [1:0]           tail;
     logic [TICK_BITS-1:0] timer;
-    logic [9:0]           polls;
   } die_t;
 
   typedef enum logic [2:0] {
@@ -164,7 +163,8 @@ package flash_pkg;
     logic [10:0]          count;
     logic [10:0]          requested;
     logic [2:0]           position;
-    logic [7:0]           syndrome;
+    logic                 error_hit;
+    logic [5:0]           error_bit;
     logic                 source_ready;
     logic [7:0]           check;
     logic                 read_valid;

@@ -2,6 +2,7 @@
 
 (* keep_hierarchy *)
 module flash_sequencer_lane #(
+  parameter int LANE = 0,
   parameter int CHANNEL = 0,
   parameter int PAGES_PER_BLOCK = 128,
   parameter int BLOCKS_PER_DIE = 4096,
@@ -25,6 +26,11 @@ module flash_sequencer_lane #(
   input  logic [2:0][flash_pkg::OPERATION_BITS-1:0]  store_operation,
   input  flash_pkg::map_parameters_t                 store_map,
   input  logic [2:0][flash_pkg::PAGE_ID_BITS-1:0]    store_page,
+
+  output logic                                       poll_die,
+  output logic                                       poll_write,
+  output logic [9:0]                                 poll_write_value,
+  input  logic [2:0][9:0]                            poll_count,
 
   input  logic                                       pb_valid,
   output logic                                       pb_ready,
@@ -52,7 +58,7 @@ module flash_sequencer_lane #(
 
   output logic                                       micro_valid,
   input  logic                                       micro_ready,
-  output flash_pkg::micro_op_t                       micro,
+  output flash_pkg::micro_op_t                       micro_formed,
   input  logic                                       read_valid,
   output logic                                       read_ready,
   input  logic [7:0]                                 read_byte,
@@ -79,25 +85,16 @@ module flash_sequencer_lane #(
 
   function automatic logic die_busy(input die_t d);
     logic unused;
-    unused = ^{d.program_op, d.loaded, d.head, d.tail, d.timer, d.polls};
+    unused = ^{d.program_op, d.loaded, d.head, d.timer};
     return d.array_valid || d.cache_valid || d.state == SLOT_ARRAY;
   endfunction
 
-  // a table rather than adders, so the column is two LUT levels from the slot
+  // column of sector slot k is k × 1,068, which is {k, k × 11, 2'b00}; slot 16 is the page map
   function automatic logic [15:0] sector_column(input logic [4:0] slot);
-    logic [15:0] column;
-    column = '0;
-    for (int i = 0; i <= SECTORS_PER_PAGE; i++) if (slot == 5'(i)) column = 16'(i * SECTOR_FLASH_BYTES);
-    return column;
-  endfunction
-
-  function automatic logic [10:0] read_length(input flash_opcode_t code);
-    case (code)
-      OP_READ_SECTOR: return 11'(SECTOR_FLASH_BYTES);
-      OP_READ_MAP:    return 11'(2 * MAP_BYTES);
-      OP_READ_ID:     return 11'(ID_BYTES);
-      default:        return 11'd1;
-    endcase
+    logic [7:0] eleven;
+    eleven = '0;
+    for (int i = 0; i <= SECTORS_PER_PAGE; i++) if (slot == 5'(i)) eleven = 8'(i * 11);
+    return {1'b0, slot, eleven, 2'b00};
   endfunction
 
   function automatic flash_status_t pass_fail(input logic failed);
@@ -111,6 +108,13 @@ module flash_sequencer_lane #(
     for (int row = 0; row < 8; row++)
       part[row] = ^(value & secded_pkg::CHECK_MASK[row * 64 + 8 * position +: 8]);
     return part;
+  endfunction
+
+  function automatic micro_op_t micro_of(input micro_kind_t kind, input logic [7:0] argument);
+    micro_op_t m;
+    m.kind = kind;
+    m.argument = argument;
+    return m;
   endfunction
 
   // command phrases as short programs of micro-operations
@@ -204,27 +208,35 @@ module flash_sequencer_lane #(
   assign dies = voted.die;
   assign job = dies[voted.job_die];
 
-  // store entry that the job reads: a result of the array or the cache, otherwise the slot's own operation
-  logic       status_ready, status_array_ready, status_fail, status_fail_cache, poll_limit;
-  logic [1:0] cache_entry;
+  logic status_ready, status_array_ready, status_fail, status_fail_cache, poll_limit;
 
   assign status_ready = voted.status[3];
   assign status_array_ready = voted.status[2];
   assign status_fail_cache = voted.status[1];
   assign status_fail = voted.status[0];
-  assign poll_limit = job.polls == POLL_LIMIT;
+  // busy polls of each die in a row, in three copies of distributed RAM
+  logic [9:0] polls;
+
+  assign polls = `SSR_MAJ(poll_count[0], poll_count[1], poll_count[2]);
+  assign poll_limit = polls == POLL_LIMIT;
+  assign poll_die = voted.job_die;
+
+  // the array page sits in the ring entry behind the cache page, which sits behind the slot's own
+  logic [1:0] tail;
+
+  assign tail = job.head - {1'b0, job.array_valid} - {1'b0, job.cache_valid};
 
   logic reject;
 
   assign reject = entry.code == OP_NONE || entry.code > OP_READ_ID ||
                   (entry.code != OP_RESET && entry.code != OP_READ_ID &&
                    (32'(entry.block) >= BLOCKS_PER_DIE || 32'(entry.page) >= PAGES_PER_BLOCK));
-  assign cache_entry = job.tail + {1'b0, job.array_valid};
 
+  // store entry that the job reads: a result of the array or the cache, otherwise the slot's own operation
   always_comb begin
     store_read_address = {voted.job_die, job.head};
-    if (voted.step == STEP_POLL_CACHE) store_read_address[1:0] = status_ready ? job.tail : cache_entry;
-    else if (voted.step == STEP_POLL_ARRAY) store_read_address[1:0] = job.tail;
+    if (voted.step == STEP_POLL_CACHE) store_read_address[1:0] = status_ready ? tail : job.head - 2'd1;
+    else if (voted.step == STEP_POLL_ARRAY) store_read_address[1:0] = tail;
   end
 
   // operations from the manager wait in the slot of their die; the entry keeps its block and page after the slot
@@ -244,24 +256,20 @@ module flash_sequencer_lane #(
   logic unused_operation;
 
   assign unused_operation = ^{op.sector, op.tag, op.page_sequence, op.next_die, op.slot_valid, target.program_op,
-                              target.array_valid, target.cache_valid, target.tail, target.timer, target.polls};
+                              target.array_valid, target.cache_valid, target.timer};
 
-  // address bytes of the job
+  // address bytes of the job: a program's column follows its slot, a read's its code and sector
   logic [23:0] row;
+  logic [4:0]  column_slot;
   logic [15:0] column;
 
   assign row = (24'(entry.block) << PAGE_BITS) | 24'(entry.page);
+  assign column_slot = voted.job == JOB_PROGRAM ? voted.slot : entry.code == OP_READ_MAP ? 5'd16 : {1'b0, entry.sector};
 
   always_comb begin
-    if (voted.job == JOB_PROGRAM) column = sector_column(voted.slot);
-    else begin
-      case (entry.code)
-        OP_READ_SECTOR: column = sector_column({1'b0, entry.sector});
-        OP_READ_MAP:    column = 16'(MAP_COLUMN);
-        OP_READ_MARKER: column = 16'(BAD_BLOCK_MARKER_COLUMN);
-        default:        column = 16'd0;
-      endcase
-    end
+    column = sector_column(column_slot);
+    if (voted.job != JOB_PROGRAM && entry.code == OP_READ_MARKER) column = 16'(BAD_BLOCK_MARKER_COLUMN);
+    else if (voted.job != JOB_PROGRAM && entry.code != OP_READ_SECTOR && entry.code != OP_READ_MAP) column = '0;
   end
 
   phrase_entry_t phrase_now;
@@ -281,18 +289,31 @@ module flash_sequencer_lane #(
   end
 
   // words become bytes here: the channel shifts the registered RAM word down a byte for each byte taken, and each
-  // lane corrects the byte from its own registered syndrome and the byte's position in the word
+  // lane corrects the byte from the bit that its own syndrome of the word names
   logic [7:0] word_syndrome, flip, data_byte;
+  logic       word_hit;
+  logic [5:0] word_bit;
   logic       header_flag;
 
   assign word_syndrome = source_word[71:64] ^ secded_pkg::secded_check(source_word[63:0]);
 
   always_comb begin
-    for (int b = 0; b < 8; b++) flip[b] = voted.syndrome == secded_pkg::COLUMN[8 * {voted.position, 3'(b)} +: 8];
+    word_hit = 1'b0;
+    word_bit = '0;
+    for (int i = 0; i < 64; i++) begin
+      if (word_syndrome == secded_pkg::COLUMN[8 * i +: 8]) begin
+        word_hit = 1'b1;
+        word_bit = 6'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) flip[b] = voted.error_hit && voted.error_bit == {voted.position, 3'(b)};
   end
 
   assign data_byte = source_word[7:0] ^ flip;
-  assign header_flag = source_word[8] ^ (voted.syndrome == secded_pkg::COLUMN[8 * 8 +: 8]);
+  assign header_flag = source_word[8] ^ (voted.error_hit && voted.error_bit == 6'd8);
 
   // page map bytes: words 0 and 1 from the operation, word 2 + k from the header of slot k
   logic [3:0]  map_slot;
@@ -307,8 +328,8 @@ module flash_sequencer_lane #(
                          8'(2 * CHANNEL) + {7'd0, voted.job_die}};
 
   always_comb begin
-    if (voted.slot == 5'd0) map_byte = map_word_zero[8 * voted.count[2:0] +: 8];
-    else if (voted.slot == 5'd1) map_byte = map_word_one[8 * voted.count[2:0] +: 8];
+    if (voted.slot[4:1] == '0) map_byte = voted.slot[0] ? map_word_one[8 * voted.count[2:0] +: 8]
+                                                         : map_word_zero[8 * voted.count[2:0] +: 8];
     else if (!map_from_header) map_byte = 8'h00;
     else if (voted.count[2:0] == 3'd0) map_byte = {3'd0, header_flag, 1'b1, data_byte[2:0]};
     else map_byte = data_byte;
@@ -318,7 +339,7 @@ module flash_sequencer_lane #(
   // again, shifted on to byte 4
   logic map_skip;
 
-  assign map_skip = voted.count[2] && voted.count[1:0] != '0 && !voted.position[2];
+  assign map_skip = map_from_header && voted.count[2] && voted.count[1:0] != '0 && !voted.position[2];
 
   // dispatch candidates
   logic [1:0] candidate_read_out, candidate_poll, candidate_start;
@@ -350,30 +371,29 @@ module flash_sequencer_lane #(
   logic [10:0] length, request_left;
   logic [4:0]  outstanding;
   logic [3:0]  chunk;
-  logic        room, consume;
+  logic        room, read_end, word_end;
 
-  assign length = read_length(entry.code);
+  always_comb begin
+    case (entry.code)
+      OP_READ_SECTOR: length = 11'(SECTOR_FLASH_BYTES);
+      OP_READ_MAP:    length = 11'(2 * MAP_BYTES);
+      OP_READ_ID:     length = 11'(ID_BYTES);
+      default:        length = 11'd1;
+    endcase
+  end
+
   assign request_left = length - voted.requested;
   assign outstanding = 5'(voted.requested - voted.count);
   assign chunk = request_left[10:3] != '0 ? 4'(READ_CHUNK) : {1'b0, request_left[2:0]};
   assign room = !outstanding[4] && !(outstanding[3] && outstanding[2:0] != '0);
-
-  function automatic micro_op_t micro_of(input micro_kind_t kind, input logic [7:0] argument);
-    micro_op_t m;
-    m.kind = kind;
-    m.argument = argument;
-    return m;
-  endfunction
-
-  // micro-operations go straight into the FIFO, each lane into its own copy
-  logic send_valid, push;
-
-  assign micro_valid = send_valid;
-  assign push = send_valid && micro_ready;
+  assign read_end = voted.count == length;
+  assign word_end = voted.count == length - 11'd1;
 
   // results come straight from the voted state and the store, in the cycle of the step that resolves them
   logic          from_slot;
   flash_status_t result_status;
+
+  assign from_slot = voted.step != STEP_POLL_CACHE && voted.step != STEP_POLL_ARRAY;
 
   always_comb begin
     done.code = from_slot ? entry.code : OP_PROGRAM;
@@ -415,39 +435,56 @@ module flash_sequencer_lane #(
 
   assign tick = (voted.tick & TICK_BITS'(POLL_TICK_CYCLES - 1)) == '0;
 
-  logic check_clear, check_add;
-  logic [7:0] check_byte;
+  // step machine: the micro-operation of each step and the strobes that the registers below act on; the content of
+  // a micro-operation is a function of the voted state alone, so lane 0 forms it for all three FIFO copies and the
+  // other lanes keep only its handshake
+  micro_op_t micro;
+
+  assign micro_formed = LANE == 0 ? micro : '0;
+
+  logic send_valid, push, consume;
+  logic sector_end, map_word_last, parity_end;
+
+  assign micro_valid = send_valid;
+  assign push = send_valid && micro_ready;
+  assign sector_end = voted.count == 11'(MESSAGE_BYTES - 1);
+  assign parity_end = voted.count == 11'(PARITY_BYTES - 1);
+  assign map_word_last = voted.count[3];
+
+  // job die commands
+  logic        set_state, timer_load, polls_clear, polls_step, loaded_load, loaded_value;
+  slot_state_t state_value;
+  logic [5:0]  timer_value;
+  logic        cache_to_array, cache_drop, array_drop, cache_load;
+  logic        program_release;
 
   always_comb begin
-    next = voted;
-    done_valid = 1'b0;
-    from_slot = 1'b1;
-    result_status = STATUS_OK;
+    next.step = voted.step;
+    next.job = voted.job;
+    next.job_die = voted.job_die;
+    next.preferred_die = voted.preferred_die;
+    next.phrase = voted.phrase;
+    next.pc = voted.pc;
     send_valid = 1'b0;
     micro = micro_of(MICRO_DATA, data_byte);
     read_ready = 1'b0;
-    consume = 1'b0;
-    source_shift = 1'b0;
+    done_valid = 1'b0;
+    result_status = STATUS_OK;
     encoder_start = 1'b0;
-    encoder_valid = 1'b0;
     parity_ready = 1'b0;
-    byte_write = 1'b0;
-    check_add = 1'b0;
-    check_clear = voted.count[2:0] == '0;
-    check_byte = map_byte;
-    events = '0;
-    events.bus_busy = voted.step != STEP_IDLE;
-    next.tick = voted.tick + 1'b1;
-
-    // fill word counter, restarted by the last word of each sector
-    if (ram_we) next.fill_count = pb_last ? 8'd0 : voted.fill_count + 8'd1;
-
-    // a finished read word leaves when the consumer takes it
-    if (voted.read_valid && rd_ready) next.read_valid = 1'b0;
-
-    // poll timers of both dies
-    for (int e = 0; e < 2; e++)
-      if (tick && die_busy(dies[e]) && dies[e].timer != '0) next.die[e].timer = dies[e].timer - 1'b1;
+    set_state = 1'b0;
+    state_value = SLOT_ACTIVE;
+    timer_load = 1'b0;
+    timer_value = POLL_LONG;
+    polls_clear = 1'b0;
+    polls_step = 1'b0;
+    loaded_load = 1'b0;
+    loaded_value = 1'b0;
+    cache_to_array = 1'b0;
+    cache_drop = 1'b0;
+    array_drop = 1'b0;
+    cache_load = 1'b0;
+    program_release = 1'b0;
 
     case (voted.step)
       STEP_IDLE: begin
@@ -461,35 +498,25 @@ module flash_sequencer_lane #(
 
       // the die picked in the cycle before: read-out, poll or the operation in its slot
       STEP_DISPATCH: begin
-        next.count = '0;
-        next.requested = '0;
         next.step = STEP_SELECT;
-        if (voted.job == JOB_READ_OUT) next.die[voted.job_die].state = SLOT_ACTIVE;
-        else if (voted.job != JOB_POLL) begin
-          if (reject) next.step = STEP_REJECT;
-          else begin
-            next.die[voted.job_die].state = SLOT_ACTIVE;
-            case (entry.code)
-              OP_PROGRAM: begin
-                next.job = JOB_PROGRAM;
-                next.slot = '0;
-                next.retry = '0;
-                next.column_ok = 1'b0;
-                next.map_phase = 1'b0;
-                next.map_copy = 1'b0;
-                next.slot_count = '0;
+        set_state = voted.job != JOB_POLL;
+        if (voted.job == JOB_START) begin
+          case (entry.code)
+            OP_PROGRAM: next.job = JOB_PROGRAM;
+            OP_ERASE:   next.job = JOB_ERASE;
+            OP_RESET:   next.job = JOB_RESET;
+            OP_READ_ID: next.job = JOB_READ_ID;
+            default: begin
+              next.job = JOB_PAGE_READ;
+              if (job.loaded) begin
+                state_value = SLOT_READY;
+                next.step = STEP_IDLE;
               end
-              OP_ERASE: next.job = JOB_ERASE;
-              OP_RESET: next.job = JOB_RESET;
-              OP_READ_ID: next.job = JOB_READ_ID;
-              default: begin
-                next.job = JOB_PAGE_READ;
-                if (job.loaded) begin
-                  next.die[voted.job_die].state = SLOT_READY;
-                  next.step = STEP_IDLE;
-                end
-              end
-            endcase
+            end
+          endcase
+          if (reject) begin
+            set_state = 1'b0;
+            next.step = STEP_REJECT;
           end
         end
       end
@@ -498,7 +525,6 @@ module flash_sequencer_lane #(
         send_valid = 1'b1;
         micro = micro_of(MICRO_SELECT, {6'd0, voted.job_die ? 2'b01 : 2'b10});
         if (push) begin
-          next.pc = '0;
           next.step = STEP_PHRASE;
           case (voted.job)
             JOB_POLL:      next.phrase = PHRASE_POLL;
@@ -515,6 +541,7 @@ module flash_sequencer_lane #(
         end
       end
 
+      // a page read, erase or reset leaves its die busy in the array once the phrase is out
       STEP_PHRASE: begin
         send_valid = 1'b1;
         micro = micro_of(phrase_now.kind, phrase_byte);
@@ -530,7 +557,17 @@ module flash_sequencer_lane #(
                 next.step = STEP_PROGRAM_SLOT;
               end
               PHRASE_CONFIRM: next.step = STEP_PROGRAM_END;
-              default: next.step = STEP_ARRAY_END;
+              default: begin
+                set_state = 1'b1;
+                state_value = SLOT_ARRAY;
+                timer_load = 1'b1;
+                timer_value = voted.job == JOB_ERASE ? POLL_LONG
+                            : voted.job == JOB_PAGE_READ ? POLL_READ_FIRST : POLL_SHORT;
+                polls_clear = 1'b1;
+                loaded_load = 1'b1;
+                loaded_value = voted.job == JOB_PAGE_READ;
+                next.step = STEP_DESELECT;
+              end
             endcase
           end
         end
@@ -545,18 +582,10 @@ module flash_sequencer_lane #(
       STEP_REJECT: begin
         done_valid = 1'b1;
         result_status = STATUS_FAIL;
-        next.die[voted.job_die].state = SLOT_EMPTY;
-        if (entry.code == OP_PROGRAM) next.program_held = 1'b0;
+        set_state = 1'b1;
+        state_value = SLOT_EMPTY;
+        program_release = entry.code == OP_PROGRAM;
         next.step = STEP_IDLE;
-      end
-
-      STEP_ARRAY_END: begin
-        next.die[voted.job_die].state = SLOT_ARRAY;
-        next.die[voted.job_die].timer = voted.job == JOB_ERASE ? POLL_LONG
-                                      : voted.job == JOB_PAGE_READ ? POLL_READ_FIRST : POLL_SHORT;
-        next.die[voted.job_die].polls = '0;
-        next.die[voted.job_die].loaded = voted.job == JOB_PAGE_READ;
-        next.step = STEP_DESELECT;
       end
 
       // status poll
@@ -568,74 +597,60 @@ module flash_sequencer_lane #(
 
       STEP_POLL_WAIT: begin
         read_ready = 1'b1;
-        if (read_valid) begin
-          next.status = {read_byte[6:5], read_byte[1:0]};
-          events.status_poll = 1'b1;
-          next.step = STEP_POLL_CACHE;
-        end
+        if (read_valid) next.step = STEP_POLL_CACHE;
       end
 
-      // the cached page moved into the array, so FAILC belongs to the page before it
+      // the cached page moved into the array, so FAILC belongs to the page before it; a cache page that times out
+      // leaves the ring together with the array page in the next step, so the array page keeps its place
       STEP_POLL_CACHE: begin
-        from_slot = 1'b0;
         if (job.cache_valid && status_ready) begin
-          if (job.array_valid) begin
-            done_valid = 1'b1;
-            result_status = pass_fail(status_fail_cache);
-            next.die[voted.job_die].tail = job.tail + 2'd1;
-          end
-          next.die[voted.job_die].array_valid = 1'b1;
-          next.die[voted.job_die].cache_valid = 1'b0;
+          done_valid = job.array_valid;
+          result_status = pass_fail(status_fail_cache);
+          cache_to_array = 1'b1;
         end else if (job.cache_valid && poll_limit) begin
           done_valid = 1'b1;
           result_status = STATUS_TIMEOUT;
-          next.die[voted.job_die].cache_valid = 1'b0;
-          if (!job.array_valid) next.die[voted.job_die].tail = job.head;
         end
         next.step = STEP_POLL_ARRAY;
       end
 
       STEP_POLL_ARRAY: begin
-        from_slot = 1'b0;
         if (job.array_valid && !job.cache_valid && status_ready && status_array_ready) begin
           done_valid = 1'b1;
           result_status = pass_fail(status_fail);
+          array_drop = 1'b1;
         end else if (job.array_valid && poll_limit) begin
           done_valid = 1'b1;
           result_status = STATUS_TIMEOUT;
         end
-        if (done_valid) begin
-          next.die[voted.job_die].array_valid = 1'b0;
-          next.die[voted.job_die].tail = job.cache_valid ? job.tail + 2'd1 : job.head;
+        if (poll_limit) begin
+          array_drop = 1'b1;
+          cache_drop = 1'b1;
         end
         next.step = STEP_POLL_OPERATION;
       end
 
+      // the slot's own operation, then the next poll time
       STEP_POLL_OPERATION: begin
         if (job.state == SLOT_ARRAY) begin
           if (status_ready && status_array_ready) begin
+            set_state = 1'b1;
+            state_value = SLOT_READY;
             if (entry.code == OP_ERASE || entry.code == OP_RESET) begin
               done_valid = 1'b1;
               result_status = pass_fail(entry.code == OP_ERASE && status_fail);
-              next.die[voted.job_die].state = SLOT_EMPTY;
-            end else next.die[voted.job_die].state = SLOT_READY;
+              state_value = SLOT_EMPTY;
+            end
           end else if (poll_limit) begin
             done_valid = 1'b1;
             result_status = STATUS_TIMEOUT;
-            next.die[voted.job_die].state = SLOT_EMPTY;
-            next.die[voted.job_die].loaded = 1'b0;
+            set_state = 1'b1;
+            state_value = SLOT_EMPTY;
+            loaded_load = 1'b1;
           end
         end
-        next.step = STEP_POLL_END;
-      end
-
-      STEP_POLL_END: begin
-        if (die_busy(job)) begin
-          if (job.state == SLOT_ARRAY && entry.code != OP_ERASE) next.die[voted.job_die].timer = POLL_SHORT;
-          else if (job.state == SLOT_WAITING) next.die[voted.job_die].timer = POLL_MEDIUM;
-          else next.die[voted.job_die].timer = POLL_LONG;
-          next.die[voted.job_die].polls = job.polls + 10'd1;
-        end else next.die[voted.job_die].polls = '0;
+        timer_load = 1'b1;
+        polls_step = 1'b1;
         next.step = STEP_DESELECT;
       end
 
@@ -645,45 +660,25 @@ module flash_sequencer_lane #(
         if (request_left != '0 && room) begin
           send_valid = 1'b1;
           micro = micro_of(MICRO_READ, {4'd0, chunk});
-          if (push) next.requested = voted.requested + 11'(chunk);
         end
-        read_ready = !voted.read_valid && voted.count != length;
-        consume = read_valid && read_ready;
-        if (consume) begin
-          byte_write = 1'b1;
-          check_add = 1'b1;
-          check_byte = read_byte;
-          next.count = voted.count + 11'd1;
-          if (voted.count[2:0] == 3'd7 || voted.count == length - 11'd1) begin
-            next.read_valid = 1'b1;
-            next.read_last = voted.count == length - 11'd1;
-          end
-        end
-        if (voted.count == length && !voted.read_valid) next.step = STEP_READ_REPORT;
+        read_ready = !voted.read_valid && !read_end;
+        if (read_end && !voted.read_valid) next.step = STEP_READ_REPORT;
       end
 
       STEP_READ_REPORT: begin
         done_valid = 1'b1;
-        next.die[voted.job_die].state = SLOT_EMPTY;
-        if (entry.code == OP_READ_ID) next.die[voted.job_die].loaded = 1'b0;
+        set_state = 1'b1;
+        state_value = SLOT_EMPTY;
+        loaded_load = entry.code == OP_READ_ID;
         next.step = STEP_DESELECT;
       end
 
       // page program: sectors, page map, confirm
       STEP_PROGRAM_SLOT: begin
-        next.count = '0;
-        if (voted.slot != 5'd16 && !slot_valid[voted.slot[3:0]]) begin
-          next.slot = voted.slot + 5'd1;
-          next.column_ok = 1'b0;
-        end else if (!voted.column_ok) begin
-          next.column_ok = 1'b1;
-          next.step = STEP_PHRASE;
-        end else if (voted.slot == 5'd16) begin
-          next.slot = '0;
-          next.map_phase = 1'b1;
-          next.source_ready = 1'b0;
-          next.step = STEP_MAP_BYTES;
-        end else begin
+        if (voted.slot != 5'd16 && !slot_valid[voted.slot[3:0]]) ;
+        else if (!voted.column_ok) next.step = STEP_PHRASE;
+        else if (voted.slot == 5'd16) next.step = STEP_MAP_BYTES;
+        else begin
           encoder_start = 1'b1;
           next.step = STEP_FETCH;
         end
@@ -693,120 +688,183 @@ module flash_sequencer_lane #(
       // syndrome is registered after that
       STEP_FETCH: next.step = STEP_LOAD;
 
-      STEP_LOAD: begin
-        next.position = '0;
-        next.step = STEP_SYNDROME;
-      end
+      STEP_LOAD: next.step = STEP_SYNDROME;
 
-      STEP_SYNDROME: begin
-        next.syndrome = word_syndrome;
-        next.source_ready = 1'b1;
-        next.step = voted.map_phase ? STEP_MAP_BYTES : STEP_SECTOR_BYTES;
-      end
+      STEP_SYNDROME: next.step = voted.map_phase ? STEP_MAP_BYTES : STEP_SECTOR_BYTES;
 
       STEP_SECTOR_BYTES: begin
         send_valid = 1'b1;
-        if (push) begin
-          encoder_valid = 1'b1;
-          source_shift = 1'b1;
-          next.position = voted.position + 3'd1;
-          next.count = voted.count + 11'd1;
-          if (voted.count == 11'(MESSAGE_BYTES - 1)) begin
-            next.count = '0;
-            next.step = STEP_PARITY;
-          end else if (voted.count[2:0] == 3'd7) next.step = STEP_FETCH;
-        end
+        if (push && sector_end) next.step = STEP_PARITY;
+        else if (push && voted.count[2:0] == 3'd7) next.step = STEP_FETCH;
       end
 
       STEP_PARITY: begin
         send_valid = parity_valid;
         micro = micro_of(MICRO_DATA, parity_byte);
-        if (push) begin
-          parity_ready = 1'b1;
-          next.count = voted.count + 11'd1;
-          if (voted.count == 11'(PARITY_BYTES - 1)) next.step = STEP_GUARD;
-        end
+        parity_ready = push;
+        if (push && parity_end) next.step = STEP_GUARD;
       end
 
       // a disturbed parity store sends the sector again through a column change
-      STEP_GUARD: begin
-        if (encoder_done) begin
-          next.step = STEP_PROGRAM_SLOT;
-          if (guard_error && voted.retry != 2'(RESEND_LIMIT)) begin
-            next.retry = voted.retry + 2'd1;
-            next.column_ok = 1'b0;
-            events.sector_resent = 1'b1;
-          end else begin
-            next.retry = '0;
-            next.slot = voted.slot + 5'd1;
-            next.slot_count = voted.slot_count + 5'd1;
-          end
-        end
-      end
+      STEP_GUARD: if (encoder_done) next.step = STEP_PROGRAM_SLOT;
 
       // eight bytes and the check byte built from them; header words are fetched when a map byte needs them
       STEP_MAP_BYTES: begin
-        if (map_from_header && !voted.count[3] && !voted.source_ready) next.step = STEP_FETCH;
-        else if (map_from_header && map_skip) begin
-          source_shift = 1'b1;
-          next.position = voted.position + 3'd1;
-        end else begin
+        if (map_from_header && !map_word_last && !voted.source_ready) next.step = STEP_FETCH;
+        else if (!map_skip) begin
           send_valid = 1'b1;
-          micro = micro_of(MICRO_DATA, voted.count[3] ? voted.check : map_byte);
-          if (push) begin
-            check_add = !voted.count[3];
-            source_shift = 1'b1;
-            next.position = voted.position + 3'd1;
-            next.count = voted.count + 11'd1;
-            if (voted.count == 11'd0 || voted.count == 11'd4) next.source_ready = 1'b0;
-            if (voted.count[3]) begin
-              next.count = '0;
-              next.source_ready = 1'b0;
-              next.slot = voted.slot + 5'd1;
-              if (voted.slot == 5'(MAP_WORDS - 1)) begin
-                next.slot = '0;
-                next.map_copy = 1'b1;
-                if (voted.map_copy) begin
-                  next.map_phase = 1'b0;
-                  next.phrase = PHRASE_CONFIRM;
-                  next.step = STEP_PHRASE;
-                end
-              end
-            end
+          micro = micro_of(MICRO_DATA, map_word_last ? voted.check : map_byte);
+          if (push && map_word_last && voted.slot == 5'(MAP_WORDS - 1) && voted.map_copy) begin
+            next.phrase = PHRASE_CONFIRM;
+            next.step = STEP_PHRASE;
           end
         end
       end
 
       STEP_PROGRAM_END: begin
-        next.die[voted.job_die].cache_valid = 1'b1;
-        next.die[voted.job_die].head = job.head + 2'd1;
-        next.die[voted.job_die].state = SLOT_EMPTY;
-        next.die[voted.job_die].loaded = 1'b0;
-        next.die[voted.job_die].timer = POLL_LONG;
-        next.die[voted.job_die].polls = '0;
-        next.program_held = 1'b0;
-        events.page_programmed = 1'b1;
+        set_state = 1'b1;
+        state_value = SLOT_EMPTY;
+        cache_load = 1'b1;
+        loaded_load = 1'b1;
+        timer_load = 1'b1;
+        polls_clear = 1'b1;
+        program_release = 1'b1;
         next.step = STEP_DESELECT;
       end
 
       default: next.step = STEP_IDLE;
     endcase
+  end
+
+  // source word and program registers
+  logic shifting, skipping;
+
+  assign skipping = voted.step == STEP_MAP_BYTES && voted.source_ready && map_skip;
+  assign shifting = skipping || (push && (voted.step == STEP_SECTOR_BYTES || voted.step == STEP_MAP_BYTES));
+  assign source_shift = shifting;
+  assign encoder_valid = push && voted.step == STEP_SECTOR_BYTES;
+  assign consume = voted.step == STEP_READ_DATA && read_valid && read_ready;
+  assign byte_write = consume;
+
+  logic slot_skip, guard_pass;
+
+  assign slot_skip = voted.step == STEP_PROGRAM_SLOT && voted.slot != 5'd16 && !slot_valid[voted.slot[3:0]];
+  assign guard_pass = voted.step == STEP_GUARD && encoder_done &&
+                      !(guard_error && voted.retry != 2'(RESEND_LIMIT));
+
+  always_comb begin
+    // byte counter of a sector, its parity, a map word or a read
+    next.count = voted.count;
+    if (voted.step == STEP_DISPATCH || voted.step == STEP_PROGRAM_SLOT ||
+        (push && voted.step == STEP_SECTOR_BYTES && sector_end) ||
+        (push && voted.step == STEP_MAP_BYTES && map_word_last)) next.count = '0;
+    else if (consume || (push && (voted.step == STEP_SECTOR_BYTES || voted.step == STEP_PARITY ||
+                                  voted.step == STEP_MAP_BYTES))) next.count = voted.count + 11'd1;
+
+    next.requested = voted.step == STEP_DISPATCH ? '0
+                   : push && voted.step == STEP_READ_DATA ? voted.requested + 11'(chunk) : voted.requested;
+
+    // position of the source word's low byte within its RAM word
+    next.position = voted.step == STEP_LOAD ? '0 : shifting ? voted.position + 3'd1 : voted.position;
+
+    // the bit that a single error of the new word flips, taken once a word
+    next.error_hit = voted.step == STEP_SYNDROME ? word_hit : voted.error_hit;
+    next.error_bit = voted.step == STEP_SYNDROME ? word_bit : voted.error_bit;
+    next.source_ready = voted.step == STEP_SYNDROME ||
+                        (voted.source_ready && !(push && voted.step == STEP_MAP_BYTES &&
+                                                 (map_word_last || voted.count == 11'd0 || voted.count == 11'd4)));
+
+    // slot of a program, or the page-map word
+    next.slot = voted.slot;
+    if (voted.step == STEP_DISPATCH ||
+        (voted.step == STEP_PROGRAM_SLOT && voted.slot == 5'd16 && voted.column_ok) ||
+        (push && voted.step == STEP_MAP_BYTES && map_word_last && voted.slot == 5'(MAP_WORDS - 1))) next.slot = '0;
+    else if (slot_skip || guard_pass || (push && voted.step == STEP_MAP_BYTES && map_word_last))
+      next.slot = voted.slot + 5'd1;
+
+    next.column_ok = voted.step == STEP_DISPATCH ? 1'b0
+                   : slot_skip || (voted.step == STEP_GUARD && encoder_done && !guard_pass) ? 1'b0
+                   : voted.step == STEP_PROGRAM_SLOT ? 1'b1 : voted.column_ok;
+    next.retry = voted.step == STEP_DISPATCH || guard_pass ? '0
+               : voted.step == STEP_GUARD && encoder_done ? voted.retry + 2'd1 : voted.retry;
+    next.slot_count = voted.step == STEP_DISPATCH ? '0 : guard_pass ? voted.slot_count + 5'd1 : voted.slot_count;
+    next.map_phase = voted.step == STEP_DISPATCH || voted.step == STEP_PROGRAM_END ? 1'b0
+                   : voted.step == STEP_PROGRAM_SLOT && voted.slot == 5'd16 && voted.column_ok ? 1'b1
+                   : voted.map_phase;
+    next.map_copy = voted.step == STEP_DISPATCH ? 1'b0
+                  : push && voted.step == STEP_MAP_BYTES && map_word_last && voted.slot == 5'(MAP_WORDS - 1) ? 1'b1
+                  : voted.map_copy;
 
     // the check byte of a read word or a page-map word takes each byte as it moves
-    if (check_add) next.check = (check_clear ? 8'd0 : voted.check) ^ check_part(voted.count[2:0], check_byte);
+    next.check = voted.check;
+    if (consume || (push && voted.step == STEP_MAP_BYTES && !map_word_last))
+      next.check = (voted.count[2:0] == '0 ? 8'd0 : voted.check) ^
+                   check_part(voted.count[2:0], consume ? read_byte : map_byte);
 
-    events.program_failure = done_valid && done.code == OP_PROGRAM && result_status == STATUS_FAIL;
-    events.erase_failure = done_valid && done.code == OP_ERASE && result_status == STATUS_FAIL;
-    events.timeout = done_valid && result_status == STATUS_TIMEOUT;
+    // a finished read word leaves when the consumer takes it
+    next.read_valid = voted.read_valid ? !rd_ready : consume && (voted.count[2:0] == 3'd7 || word_end);
+    next.read_last = consume ? word_end : voted.read_last;
 
-    // an operation taken in this cycle lands in its die's slot
+    next.status = voted.step == STEP_POLL_WAIT && read_valid ? {read_byte[6:5], read_byte[1:0]} : voted.status;
+    next.tick = voted.tick + 1'b1;
+
+    // fill word counter, restarted by the last word of each sector
+    next.fill_count = !ram_we ? voted.fill_count : pb_last ? 8'd0 : voted.fill_count + 8'd1;
+
+    // an operation taken in this cycle lands in its die's slot, a program also takes the page buffer
+    next.program_held = take && op.code == OP_PROGRAM ? 1'b1 : program_release ? 1'b0 : voted.program_held;
+  end
+
+  // the job's die takes its commands, then both dies count poll ticks and a taken operation lands in its slot
+  die_t job_after;
+
+  always_comb begin
+    job_after = job;
+    if (set_state) job_after.state = state_value;
+    if (loaded_load) job_after.loaded = loaded_value;
+    if (cache_to_array) begin
+      job_after.array_valid = 1'b1;
+      job_after.cache_valid = 1'b0;
+    end
+    if (cache_drop) job_after.cache_valid = 1'b0;
+    if (array_drop) job_after.array_valid = 1'b0;
+    if (cache_load) begin
+      job_after.cache_valid = 1'b1;
+      job_after.head = job.head + 2'd1;
+    end
+    if (timer_load) begin
+      job_after.timer = timer_value;
+      if (polls_step) job_after.timer = job_after.state == SLOT_ARRAY && entry.code != OP_ERASE ? POLL_SHORT
+                                      : job_after.state == SLOT_WAITING ? POLL_MEDIUM : POLL_LONG;
+    end
+
+    for (int e = 0; e < 2; e++) begin
+      next.die[e] = voted.job_die == 1'(e) ? job_after : dies[e];
+      if (tick && die_busy(dies[e]) && dies[e].timer != '0 && !(timer_load && voted.job_die == 1'(e)))
+        next.die[e].timer = dies[e].timer - 1'b1;
+    end
+
     if (take) begin
       next.die[target_die].state = SLOT_WAITING;
       next.die[target_die].program_op = op.code == OP_PROGRAM;
       next.die[target_die].loaded = target.loaded && last_page == {op.block, op.page};
       if (next.die[target_die].timer > POLL_MEDIUM) next.die[target_die].timer = POLL_MEDIUM;
-      if (op.code == OP_PROGRAM) next.program_held = 1'b1;
     end
+  end
+
+  assign poll_write = polls_clear || polls_step;
+  assign poll_write_value = polls_step && die_busy(job_after) ? polls + 10'd1 : '0;
+
+  // events reach the counter bank from the voted state in the cycle they happen
+  always_comb begin
+    events = '0;
+    events.bus_busy = voted.step != STEP_IDLE;
+    events.status_poll = voted.step == STEP_POLL_WAIT && read_valid;
+    events.sector_resent = voted.step == STEP_GUARD && encoder_done && !guard_pass;
+    events.page_programmed = voted.step == STEP_PROGRAM_END;
+    events.program_failure = done_valid && done.code == OP_PROGRAM && result_status == STATUS_FAIL;
+    events.erase_failure = done_valid && done.code == OP_ERASE && result_status == STATUS_FAIL;
+    events.timeout = done_valid && result_status == STATUS_TIMEOUT;
   end
 
   always_ff @(posedge clk or posedge rst) begin
