@@ -82,17 +82,40 @@ module bch_decoder (
   assign read_data = read_check.data;
   assign unused_flags = ^{read_check.corrected, read_check.uncorrectable};
 
-  // syndrome side, a byte a cycle into the remainders of the sector
+  // a word read for either side is taken three cycles after its read
+  logic [2:0] syn_pipe, pass_pipe;
+  logic [2:0] last_pipe;
+
+  always_ff @(posedge clk) begin
+    syn_pipe <= {syn_pipe[1:0], c.syn_read};
+    last_pipe <= {last_pipe[1:0], c.syn_last};
+    pass_pipe <= {pass_pipe[1:0], c.pass_read};
+  end
+
+  // syndrome side, a byte a cycle into the remainders of the sector; the last word holds four bytes.
+  // These flops are single: an upset in them gives wrong remainders, which the check pass catches.
   logic [63:0]              syn_word;
   logic [SYNDROME_BITS-1:0] bank;
+  logic [2:0]               syn_byte;
+  logic                     syn_have, syn_last;
 
-  always_ff @(posedge clk) if (c.syn_capture) syn_word <= read_data;
+  always_ff @(posedge clk) begin
+    if (syn_pipe[2]) begin
+      syn_word <= read_data;
+      syn_have <= 1'b1;
+      syn_byte <= '0;
+      syn_last <= last_pipe[2];
+    end else if (syn_have) begin
+      syn_byte <= syn_byte + 3'd1;
+      if (syn_byte == 3'd7 || (syn_last && syn_byte == 3'd3)) syn_have <= 1'b0;
+    end
+  end
 
   bch_syndrome #(.BITS(8)) input_bank (
     .clk,
     .clear     (c.syn_clear),
-    .enable    (c.syn_step),
-    .data      (syn_word[c.syn_byte*8 +: 8]),
+    .enable    (syn_have),
+    .data      (syn_word[syn_byte*8 +: 8]),
     .remainders(bank)
   );
 
@@ -315,7 +338,7 @@ module bch_decoder (
   logic        byte_done;
 
   always_ff @(posedge clk) begin
-    if (c.pass_capture) pass_next <= read_data;
+    if (pass_pipe[2]) pass_next <= read_data;
     if (c.pass_advance) pass_word <= pass_next;
   end
 
@@ -415,7 +438,6 @@ module bch_decoder_lane (
 
   localparam int RAW_WORDS = 134;
   localparam int LAST_BYTE = 1067;
-  localparam int LAST_MESSAGE_BYTE = 1039;
 
   decoder_state_t voted, next;
 
@@ -427,7 +449,7 @@ module bch_decoder_lane (
 
   // the pass moves to the next raw word after the last byte of a word, and in two prologue cycles
   function automatic logic advance_in(input decoder_state_t s);
-    return (s.pass == PASS_PROLOGUE && (s.pass_count == 3'd0 || s.pass_count == 3'd4))
+    return (s.pass == PASS_PROLOGUE && (s.phase == 3'd0 || s.phase == 3'd4))
            || (byte_done_in(s) && s.byte_index[2:0] == 3'd7);
   endfunction
 
@@ -441,17 +463,18 @@ module bch_decoder_lane (
   assign taken_now = voted.taken;
   assign length_ok_now = voted.length_ok;
 
-  // a raw word is written by the caller a cycle after it is taken and read back two cycles after
-  // that at the earliest, since the read is decided on the counts of the cycle after the take
+  // the caller writes a raw word at the end of the cycle after it is taken; a read is decided on the
+  // counts of the cycle after the take and issued a cycle later, so it never meets the write
   assign in_ready = !rst && (voted.in_words != 8'd0 || (space && !full_now[voted.in_slot])) && !out_write;
   assign accept = in_valid && in_ready;
   assign sector_start = accept && voted.in_words == 8'd0;
-  assign raw_we = accept && voted.in_words < 8'(RAW_WORDS);
+  assign raw_we = accept && voted.in_words != 8'(RAW_WORDS);
   assign raw_waddr = {voted.in_slot, voted.in_words};
 
-  // a slot is read by the syndrome side once a sector, until its verdict or a second attempt
+  // a slot is read by the syndrome side once a sector, until its verdict or a second attempt; the
+  // word count of the slot being filled never runs behind the syndrome side's
   assign available = !taken_now[voted.syn_slot] && (full_now[voted.syn_slot]
-                     || (voted.syn_slot == voted.in_slot && voted.syn_word < voted.in_words));
+                     || (voted.syn_slot == voted.in_slot && voted.syn_word != voted.in_words));
 
   always_comb begin
     next = voted;
@@ -461,9 +484,9 @@ module bch_decoder_lane (
     verdict_final = 1'b0;
     verdict_bad = 1'b0;
 
-    // input side
+    // input side; words past the 134th are not written
     if (accept) begin
-      next.in_words = (voted.in_words == 8'hff) ? voted.in_words : voted.in_words + 8'd1;
+      if (voted.in_words != 8'(RAW_WORDS)) next.in_words = voted.in_words + 8'd1;
       if (in_last) begin
         full[voted.in_slot] = 1'b1;
         length_ok[voted.in_slot] = voted.in_words == 8'(RAW_WORDS - 1);
@@ -472,34 +495,17 @@ module bch_decoder_lane (
       end
     end
 
-    // syndrome side: a read is in flight for three cycles, its word is taken in the fourth and stepped
-    // a byte a cycle from the fifth; the next read may go while the last four bytes are stepped
+    // syndrome side: reads at least eight cycles apart, each word stepped by the datapath from the
+    // fourth cycle after its read; the remainders are complete seven cycles after the last read
+    if (voted.syn_wait != 3'd0) next.syn_wait = voted.syn_wait - 3'd1;
     case (voted.syn_phase)
       SYN_IDLE: if (available && voted.engine != ENGINE_START && voted.engine != ENGINE_BUSY) begin
         next.syn_phase = SYN_RUN;
       end
 
-      SYN_RUN: begin
-        if (voted.syn_have) begin
-          next.syn_byte = voted.syn_byte + 3'd1;
-          if (voted.syn_byte == 3'd7 || (voted.syn_last && voted.syn_byte == 3'd3)) begin
-            next.syn_have = 1'b0;
-            if (voted.syn_last) next.syn_phase = SYN_FULL;
-          end
-        end
-        if (voted.syn_arriving) begin
-          next.syn_arriving = 1'b0;
-          next.syn_have = 1'b1;
-          next.syn_byte = '0;
-          next.syn_last = voted.syn_word == 8'(RAW_WORDS);
-        end
-        if (voted.syn_flight != 2'd0) begin
-          next.syn_flight = voted.syn_flight - 2'd1;
-          if (voted.syn_flight == 2'd1) next.syn_arriving = 1'b1;
-        end
-      end
+      SYN_RUN: ;
 
-      default: if (voted.engine == ENGINE_FREE) begin
+      default: if (voted.syn_wait == 3'd0 && voted.engine == ENGINE_FREE) begin
         taken[voted.syn_slot] = 1'b1;
         next.syn_phase = SYN_IDLE;
         next.syn_slot = !voted.syn_slot;
@@ -519,19 +525,19 @@ module bch_decoder_lane (
     case (voted.pass)
       PASS_IDLE: if (voted.engine == ENGINE_READY) begin
         next.pass = PASS_PROLOGUE;
-        next.pass_count = '0;
-        next.byte_index = 11'h7f0;
         next.phase = '0;
+        next.byte_index = 11'h7f0;
       end
 
       // word 0 is read in cycle 0 and taken in cycle 3, moved to the working register in cycle 4 with
-      // the chien load, and the search starts in cycle 5
+      // the chien load while word 1 is read, and the search starts in cycle 5
       PASS_PROLOGUE: begin
-        next.pass_count = voted.pass_count + 3'd1;
-        if (voted.pass_count == 3'd3) next.byte_index = 11'h7f8;
-        if (voted.pass_count == 3'd4) next.engine = ENGINE_FREE;
-        if (voted.pass_count == 3'd5) begin
+        next.phase = voted.phase + 3'd1;
+        if (voted.phase == 3'd3) next.byte_index = 11'h7f8;
+        if (voted.phase == 3'd4) next.engine = ENGINE_FREE;
+        if (voted.phase == 3'd5) begin
           next.pass = PASS_RUN;
+          next.phase = '0;
           next.byte_index = '0;
         end
       end
@@ -542,15 +548,15 @@ module bch_decoder_lane (
           next.byte_index = voted.byte_index + 11'd1;
           if (voted.byte_index == 11'(LAST_BYTE)) begin
             next.pass = PASS_EPILOGUE;
-            next.pass_count = '0;
+            next.phase = '0;
           end
         end
       end
 
       // the check result of the last nibble is registered in the fourth cycle after the last byte
       default: begin
-        next.pass_count = voted.pass_count + 3'd1;
-        if (voted.pass_count == 3'd3) begin
+        next.phase = voted.phase + 3'd1;
+        if (voted.phase == 3'd3) begin
           next.pass = PASS_IDLE;
           if ((check_zero && length_ok_now[voted.pass_slot]) || voted.attempt) begin
             verdict_final = 1'b1;
@@ -566,9 +572,6 @@ module bch_decoder_lane (
             next.syn_phase = SYN_IDLE;
             next.syn_slot = voted.pass_slot;
             next.syn_word = '0;
-            next.syn_flight = '0;
-            next.syn_arriving = 1'b0;
-            next.syn_have = 1'b0;
             next.engine = ENGINE_FREE;
           end
         end
@@ -581,16 +584,12 @@ module bch_decoder_lane (
 
     // read port: the pass has the fixed slots, a syndrome read takes any other
     pass_read = advance_in(next) && next.byte_index[10:3] != 8'(RAW_WORDS - 2);
-    if (pass_read) next.pass_flight = 2'd3;
-    else if (voted.pass_flight != 2'd0) next.pass_flight = voted.pass_flight - 2'd1;
-    next.pass_arriving = voted.pass_flight == 2'd1;
-
-    syn_read = next.syn_phase == SYN_RUN && next.syn_flight == 2'd0 && !next.syn_arriving
-               && voted.syn_word < 8'(RAW_WORDS) && available && (!next.syn_have || next.syn_byte[2])
-               && !pass_read;
+    syn_read = voted.syn_phase == SYN_RUN && next.syn_phase == SYN_RUN && voted.syn_wait == 3'd0
+               && available && !pass_read;
     if (syn_read) begin
-      next.syn_flight = 2'd3;
+      next.syn_wait = 3'd7;
       next.syn_word = voted.syn_word + 8'd1;
+      if (voted.syn_word == 8'(RAW_WORDS - 1)) next.syn_phase = SYN_DRAIN;
     end
   end
 
@@ -600,15 +599,14 @@ module bch_decoder_lane (
   decoder_control_t control_next;
 
   always_comb begin
-    control_next.syn_capture = next.syn_arriving;
-    control_next.syn_step = next.syn_phase == SYN_RUN && next.syn_have;
-    control_next.syn_byte = next.syn_byte;
-    control_next.syn_clear = next.syn_phase == SYN_RUN && voted.syn_phase != SYN_RUN;
+    control_next.syn_read = syn_read;
+    control_next.syn_last = voted.syn_word == 8'(RAW_WORDS - 1);
+    control_next.syn_clear = next.syn_phase == SYN_RUN && voted.syn_phase == SYN_IDLE;
     control_next.engine_start = next.engine == ENGINE_START;
-    control_next.pass_capture = next.pass_arriving;
+    control_next.pass_read = pass_read;
     control_next.pass_advance = advance_in(next);
-    control_next.chien_load = next.pass == PASS_PROLOGUE && next.pass_count == 3'd4;
-    control_next.pass_clear = next.pass == PASS_PROLOGUE && next.pass_count == 3'd0;
+    control_next.chien_load = next.pass == PASS_PROLOGUE && next.phase == 3'd4;
+    control_next.pass_clear = next.pass == PASS_PROLOGUE && next.phase == 3'd0;
     control_next.gear_enable = next.pass == PASS_RUN;
     control_next.gear_phase = next.phase;
     control_next.gear_byte = next.byte_index[2:0];
@@ -630,9 +628,11 @@ module bch_decoder_lane (
     end
   end
 
-  // the packer takes the corrected byte in the cycle after it was made
-  logic       pack_capture;
+  // the packer takes the corrected byte in the cycle after it was made; bytes 1,040 to 1,067 are parity
+  logic       pack_capture, message;
   logic [2:0] pack_position;
+
+  assign message = !(voted.byte_index[10] && (voted.byte_index[5] || voted.byte_index[4]));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -641,8 +641,8 @@ module bch_decoder_lane (
       pack_position <= '0;
       out_index <= '0;
     end else begin
-      pack_capture <= byte_done_in(voted) && voted.byte_index <= 11'(LAST_MESSAGE_BYTE);
-      out_write <= byte_done_in(voted) && voted.byte_index <= 11'(LAST_MESSAGE_BYTE) && voted.byte_index[2:0] == 3'd7;
+      pack_capture <= byte_done_in(voted) && message;
+      out_write <= byte_done_in(voted) && message && voted.byte_index[2:0] == 3'd7;
       pack_position <= voted.byte_index[2:0];
       out_index <= voted.byte_index[10:3];
     end

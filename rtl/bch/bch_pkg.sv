@@ -121,7 +121,7 @@ package bch_pkg;
   endfunction
 
   // decoder lanes: input side, syndrome side, key-equation engine hand-off and correction pass
-  typedef enum logic [1:0] {SYN_IDLE, SYN_RUN, SYN_FULL} syndrome_phase_t;
+  typedef enum logic [1:0] {SYN_IDLE, SYN_RUN, SYN_DRAIN} syndrome_phase_t;
   typedef enum logic [1:0] {ENGINE_FREE, ENGINE_START, ENGINE_BUSY, ENGINE_READY} engine_state_t;
   typedef enum logic [1:0] {PASS_IDLE, PASS_PROLOGUE, PASS_RUN, PASS_EPILOGUE} pass_phase_t;
 
@@ -134,17 +134,10 @@ package bch_pkg;
     syndrome_phase_t syn_phase;
     logic            syn_slot;
     logic [7:0]      syn_word;
-    logic [1:0]      syn_flight;
-    logic            syn_arriving;
-    logic            syn_have;
-    logic            syn_last;
-    logic [2:0]      syn_byte;
+    logic [2:0]      syn_wait;
     engine_state_t   engine;
     pass_phase_t     pass;
     logic            pass_slot;
-    logic [2:0]      pass_count;
-    logic [1:0]      pass_flight;
-    logic            pass_arriving;
     logic [2:0]      phase;
     logic [10:0]     byte_index;
     logic            attempt;
@@ -154,12 +147,11 @@ package bch_pkg;
 
   // datapath controls, one copy from each lane, voted at the datapath
   typedef struct packed {
-    logic       syn_capture;
-    logic       syn_step;
-    logic [2:0] syn_byte;
+    logic       syn_read;
+    logic       syn_last;
     logic       syn_clear;
     logic       engine_start;
-    logic       pass_capture;
+    logic       pass_read;
     logic       pass_advance;
     logic       chien_load;
     logic       pass_clear;
