@@ -138,9 +138,11 @@ module bch_decoder (
   logic [31:0][GF_M-1:0]    ring;
   logic [BCH_T:0][GF_M-1:0] locator, previous;
   gf_t                      factor, accumulator, delta, delta_sum, previous_1, previous_2, locator_1;
-  gf_t                      left, right, product, sum, constant;
-  logic signed [6:0]        balance, index;
+  gf_t                      left, right, product, result, constant;
+  logic signed [5:0]        balance;
   logic                     swap, gate, first_round, coefficient, horner_bit;
+  logic                     convert_first, convert_step, rotate, rotate_first, solving, solve_0, solve_1, solve_2;
+  logic                     close, init, scale_0, scale_1, update, turn, insert;
   logic [3:0]               class_index;
   logic [3:0]               bit_index;
 
@@ -155,148 +157,81 @@ module bch_decoder (
   assign class_index = class_of(count);
   assign bit_index = 4'd14 - cycle;
   assign horner_bit = bank[{class_index, 4'd0} - {3'd0, class_index, 1'b0} + 8'(bit_index)];
-  assign swap = (delta != '0) && !balance[6];
-  assign gate = index < 7'sd1 || index > 7'sd32;
-  assign first_round = round == 5'd0;
+
+  // steps of the engine
+  assign convert_first = engine_phase == ENGINE_CONVERT && cycle == 4'd0;
+  assign convert_step = engine_phase == ENGINE_CONVERT && cycle != 4'd0;
+  assign rotate = engine_phase == ENGINE_ROTATE;
+  assign rotate_first = rotate && count == 5'd0;
+  assign init = rotate && count == 5'd31;
+  assign solving = engine_phase == ENGINE_SOLVE;
   assign coefficient = count <= 5'(BCH_T);
+  assign solve_0 = solving && coefficient && cycle[1:0] == 2'd0;
+  assign solve_1 = solving && coefficient && cycle[1:0] == 2'd1;
+  assign solve_2 = solving && coefficient && cycle[1:0] == 2'd2;
+  assign close = solving && count == 5'(BCH_T + 1);
+  assign scale_0 = engine_phase == ENGINE_SCALE && !cycle[0];
+  assign scale_1 = engine_phase == ENGINE_SCALE && cycle[0];
+  assign first_round = round == 5'd0;
+  assign update = solve_1 && !first_round;
+  assign insert = (convert_first && count != 5'd0) || rotate_first;
+  assign turn = insert || rotate || solve_2 || (solving && !coefficient);
+
+  // binary BM keeps k even, so half of it is kept; syndromes outside S_1 to S_32 are zero
+  assign swap = (delta != '0) && !balance[5];
+  assign gate = 6'(count) > {round, 1'b0} || (round == 5'(BCH_T) && count == 5'd0);
   assign constant = (engine_phase == ENGINE_SCALE) ? CHIEN_STEP : ALPHA_INVERSE;
 
+  // one multiplier: the factor times the constant, the Horner sum, a locator coefficient or a
+  // B coefficient; the ring head times the new coefficient
   always_comb begin
     left = factor;
+    if (solve_1) left = delta;
+    else if (solve_2) left = gate ? '0 : ring[0];
+
     right = constant;
-    case (engine_phase)
-      ENGINE_CONVERT: if (cycle != 4'd0) begin
-        left = accumulator;
-        right = factor;
-      end
-      ENGINE_SOLVE: begin
-        case (cycle[1:0])
-          2'd0: right = locator[0];
-          2'd1: begin
-            left = delta;
-            right = previous_1;
-          end
-          default: begin
-            left = accumulator;
-            right = gate ? '0 : ring[0];
-          end
-        endcase
-      end
-      ENGINE_SCALE: if (!cycle[0]) right = locator[0];
-      default: ;
-    endcase
+    if (convert_step || solve_2) right = accumulator;
+    else if (solve_0 || scale_0) right = locator[0];
+    else if (solve_1) right = previous_1;
   end
 
   assign product = gf_mul(left, right);
-  assign sum = product ^ accumulator;
+  assign result = product ^ (solve_1 ? accumulator : '0) ^ {{(GF_M - 1){1'b0}}, convert_step && horner_bit};
 
+  // sequence
   always_ff @(posedge clk) begin
     if (c.engine_start) begin
       engine_phase <= ENGINE_CONVERT;
       count <= '0;
       cycle <= '0;
       round <= '0;
-      factor <= ALPHA_33;
     end else begin
       case (engine_phase)
-        // step 0 of each syndrome moves the factor to the next power and files the last result,
-        // steps 1 to 14 take the remainder bits from the top
         ENGINE_CONVERT: begin
-          cycle <= cycle + 4'd1;
-          if (cycle == 4'd0) begin
-            factor <= product;
-            accumulator <= '0;
-            if (count != 5'd0) ring <= {accumulator, ring[31:1]};
-          end else begin
-            accumulator <= {product[GF_M-1:1], product[0] ^ horner_bit};
-          end
+          cycle <= (cycle == 4'd14) ? 4'd0 : cycle + 4'd1;
           if (cycle == 4'd14) begin
-            cycle <= '0;
             count <= count + 5'd1;
             if (count == 5'd31) engine_phase <= ENGINE_ROTATE;
           end
         end
 
-        // file S_1, bring it to the head and take gamma to one
         ENGINE_ROTATE: begin
           count <= count + 5'd1;
-          ring <= (count == 5'd0) ? {accumulator, ring[31:1]} : {ring[0], ring[31:1]};
-          if (count == 5'd0) factor <= product;
-          if (count == 5'd31) begin
-            engine_phase <= ENGINE_SOLVE;
-            count <= '0;
-            cycle <= '0;
-            locator <= ((BCH_T + 1) * GF_M)'(1);
-            previous <= ((BCH_T + 1) * GF_M)'(1);
-            delta <= '0;
-            delta_sum <= '0;
-            previous_1 <= '0;
-            previous_2 <= '0;
-            locator_1 <= '0;
-            balance <= '0;
-            index <= 7'sd1;
-          end
+          if (count == 5'd31) engine_phase <= ENGINE_SOLVE;
         end
 
-        // a coefficient takes gamma L_i, then L_i + delta B_(i-1), then its share of the next
-        // discrepancy; the ring turns once a coefficient and thirteen times more after the last,
-        // which moves its head up by two syndromes a round
         ENGINE_SOLVE: begin
-          if (coefficient) begin
-            cycle <= (cycle == 4'd2) ? 4'd0 : cycle + 4'd1;
-            case (cycle[1:0])
-              2'd0: accumulator <= product;
-              2'd1: begin
-                accumulator <= sum;
-                if (!first_round) begin
-                  locator <= {sum, locator[BCH_T:1]};
-                  previous <= {swap ? locator_1 : previous_2, previous[BCH_T:1]};
-                  previous_1 <= previous[0];
-                  previous_2 <= previous_1;
-                  locator_1 <= locator[0];
-                end
-              end
-              default: begin
-                delta_sum <= delta_sum ^ product;
-                ring <= {ring[0], ring[31:1]};
-                index <= index - 7'sd1;
-                count <= count + 5'd1;
-              end
-            endcase
-          end else begin
-            ring <= {ring[0], ring[31:1]};
-            count <= count + 5'd1;
-            if (count == 5'(BCH_T + 1)) begin
-              delta <= delta_sum;
-              delta_sum <= '0;
-              previous_1 <= '0;
-              previous_2 <= '0;
-              locator_1 <= '0;
-              index <= index + 7'sd19;
-              if (!first_round) begin
-                if (swap) begin
-                  factor <= delta;
-                  balance <= -balance;
-                end else begin
-                  balance <= balance + 7'sd2;
-                end
-              end
-            end
-            if (count == 5'd29) begin
-              count <= '0;
-              round <= round + 5'd1;
-              if (round == 5'(BCH_T)) engine_phase <= ENGINE_SCALE;
-            end
+          if (coefficient) cycle <= (cycle == 4'd2) ? 4'd0 : cycle + 4'd1;
+          if (!coefficient || cycle == 4'd2) count <= (count == 5'd29) ? 5'd0 : count + 5'd1;
+          if (count == 5'd29) begin
+            round <= round + 5'd1;
+            if (round == 5'(BCH_T)) engine_phase <= ENGINE_SCALE;
           end
         end
 
-        // the whole locator is scaled by the final gamma as well, which leaves its roots in place
         ENGINE_SCALE: begin
           cycle[0] <= !cycle[0];
-          if (!cycle[0]) begin
-            locator <= {product, locator[BCH_T:1]};
-          end else begin
-            factor <= product;
+          if (cycle[0]) begin
             count <= count + 5'd1;
             if (count == 5'(BCH_T)) engine_phase <= ENGINE_DONE;
           end
@@ -306,6 +241,43 @@ module bch_decoder (
         default: engine_phase <= ENGINE_DONE;
       endcase
     end
+  end
+
+  // registers, each with one enable
+  always_ff @(posedge clk) begin
+    if (convert_first) accumulator <= '0;
+    else if (convert_step || solve_0 || solve_1) accumulator <= result;
+
+    if (turn) ring <= {insert ? accumulator : ring[0], ring[31:1]};
+
+    if (c.engine_start) factor <= ALPHA_33;
+    else if (close && !first_round && swap) factor <= delta;
+    else if (convert_first || rotate_first || scale_1) factor <= product;
+
+    if (init) locator <= ((BCH_T + 1) * GF_M)'(1);
+    else if (update || scale_0) locator <= {result, locator[BCH_T:1]};
+
+    if (init) previous <= ((BCH_T + 1) * GF_M)'(1);
+    else if (update) previous <= {swap ? locator_1 : previous_2, previous[BCH_T:1]};
+
+    if (init || close) begin
+      previous_1 <= '0;
+      previous_2 <= '0;
+      locator_1 <= '0;
+    end else if (update) begin
+      previous_1 <= previous[0];
+      previous_2 <= previous_1;
+      locator_1 <= locator[0];
+    end
+
+    if (init || close) delta_sum <= '0;
+    else if (solve_2) delta_sum <= delta_sum ^ product;
+
+    if (init) delta <= '0;
+    else if (close) delta <= delta_sum;
+
+    if (init) balance <= '0;
+    else if (close && !first_round) balance <= swap ? -balance : balance + 6'sd1;
   end
 
   always_ff @(posedge clk) engine_done <= !c.engine_start && engine_phase == ENGINE_DONE;
