@@ -47,7 +47,6 @@ package platform_pkg;
     logic         closed;
     logic [10:0]  left;
     logic [9:0]   cursor;
-    logic [9:0]   offset;
     logic [9:0]   length;
     logic [1:0]   marker;
     logic [3:0]   count;

@@ -208,6 +208,11 @@ module platform_lane (
     for (int j = 0; j < 8; j++)
       corrected[j] = raw[j] ^ (voted.syndrome == column[{want[2:0], 3'(j), 3'b000} +: 8]);
 
+  // the segment prefix lies just before the cursor while the header is sent
+  logic [9:0]  offset;
+
+  assign offset = voted.cursor - 10'd2;
+
   logic        present, available, moved;
   logic [1:0]  full_now, full_new;
   logic [15:0] used;
@@ -284,7 +289,6 @@ module platform_lane (
           next.cut = !running;
         end else if (voted.in_sector) begin
           if (voted.left >= 11'd2) begin
-            next.offset = voted.cursor;
             if (running) next.phase = EMIT_PREFIX;
           end else begin
             next.in_sector = 1'b0;
@@ -334,8 +338,8 @@ module platform_lane (
           4'd1: tx_char = {1'b0, PROTOCOL_ID};
           4'd2: tx_char = {1'b0, TYPE_PLAYBACK};
           4'd4: tx_char = {6'h0, voted.closed, voted.marker};
-          4'd9: tx_char = {7'h0, voted.offset[9:8]};
-          4'd10: tx_char = {1'b0, voted.offset[7:0]};
+          4'd9: tx_char = {7'h0, offset[9:8]};
+          4'd10: tx_char = {1'b0, offset[7:0]};
           default: ;
         endcase
         tx_valid = (!need || available) && !voted.cut;

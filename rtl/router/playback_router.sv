@@ -25,7 +25,7 @@ module playback_router (
   output logic [2:0][2:0]      map_channel
 );
 
-  localparam int STATE_BITS = 4 * 4 + 3 * 2 + 2;
+  localparam int STATE_BITS = 3 * 4 + 3 * 2 + 2 + 6;
 
   logic [2:0][STATE_BITS-1:0] state;
   logic [2:0][5:0]            pick;
@@ -88,9 +88,9 @@ endmodule
 module playback_router_lane (
   input  logic            clk,
   input  logic            rst,
-  input  logic [23:0]     state_peer_a,
-  input  logic [23:0]     state_peer_b,
-  output logic [23:0]     state_own,
+  input  logic [25:0]     state_peer_a,
+  input  logic [25:0]     state_peer_b,
+  output logic [25:0]     state_own,
   input  logic [5:0]      rd_valid,
   input  logic [5:0]      rd_last,
   input  logic [5:0][1:0] rd_tag,
@@ -103,21 +103,21 @@ module playback_router_lane (
   output logic [2:0]      load
 );
 
-  // destination 3 takes bursts with the unused tag and discards them
   typedef struct packed {
-    logic [3:0]      busy;
-    logic [3:0][2:0] source;
+    logic [2:0]      busy;
+    logic [2:0][2:0] source;
     logic [2:0]      valid;
     logic [2:0]      last;
     logic [1:0]      turn;
+    logic [5:0]      pick;
   } state_t;
 
   state_t voted, next;
 
   assign voted = state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
 
-  logic [3:0]      busy;
-  logic [3:0][2:0] source;
+  logic [2:0]      busy;
+  logic [2:0][2:0] source;
   logic [2:0]      valid, last;
 
   assign busy = voted.busy;
@@ -125,38 +125,39 @@ module playback_router_lane (
   assign valid = voted.valid;
   assign last = voted.last;
 
-  // a destination can take a word when its burst still runs and its output register is free or being emptied
-  logic [2:0] open, want;
+  // the destination served in a cycle and its channel are chosen in the cycle before, so that the multiplexer's
+  // selects come from flops; the chosen destination takes the word if its burst runs and its output register is
+  // free or being emptied, and keeps the turn while no other destination has a word waiting
+  logic [1:0] turn;
+  logic [2:0] open, waiting;
+
+  assign turn = voted.turn;
+  assign pick = voted.pick;
 
   always_comb
     for (int d = 0; d < 3; d++) begin
-      open[d] = busy[d] && !(valid[d] && last[d]) && (!valid[d] || dest_ready[d]);
-      want[d] = open[d] && rd_valid[source[d]];
+      waiting[d] = busy[d] && !(valid[d] && last[d]) && rd_valid[source[d]];
+      open[d] = waiting[d] && (!valid[d] || dest_ready[d]);
     end
-
-  // the shared multiplexer serves one destination a cycle, the one after the last served first
-  logic [1:0] serve;
-  logic       any;
-
-  always_comb begin
-    any = want != 3'b000;
-    case (voted.turn)
-      2'd0: serve = want[1] ? 2'd1 : want[2] ? 2'd2 : 2'd0;
-      2'd1: serve = want[2] ? 2'd2 : want[0] ? 2'd0 : 2'd1;
-      default: serve = want[0] ? 2'd0 : want[1] ? 2'd1 : 2'd2;
-    endcase
-  end
 
   always_comb begin
     load = '0;
-    pick = '0;
-    rd_ready = '0;
-    if (any) begin
-      load[serve] = 1'b1;
-      pick[source[serve]] = 1'b1;
-      rd_ready[source[serve]] = 1'b1;
-    end
-    if (busy[3]) rd_ready[source[3]] = 1'b1;
+    if (turn != 2'd3) load[turn] = open[turn];
+    // words with the unused tag are taken and dropped as they come, since nothing sees their order
+    for (int c = 0; c < 6; c++) rd_ready[c] = (pick[c] && load != 3'b000) || rd_tag[c] == 2'd3;
+  end
+
+  logic [1:0] turn_new;
+  logic [5:0] pick_new;
+
+  always_comb begin
+    case (turn)
+      2'd0: turn_new = waiting[1] ? 2'd1 : waiting[2] ? 2'd2 : waiting[0] ? 2'd0 : 2'd3;
+      2'd1: turn_new = waiting[2] ? 2'd2 : waiting[0] ? 2'd0 : waiting[1] ? 2'd1 : 2'd3;
+      default: turn_new = waiting[0] ? 2'd0 : waiting[1] ? 2'd1 : waiting[2] ? 2'd2 : 2'd3;
+    endcase
+    pick_new = '0;
+    if (turn_new != 2'd3) pick_new[source[turn_new]] = 1'b1;
   end
 
   // a free destination looks at one channel a cycle, in turn, and takes the burst it finds there with its tag;
@@ -165,8 +166,8 @@ module playback_router_lane (
     return (channel == 3'd5) ? 3'd0 : channel + 3'd1;
   endfunction
 
-  logic [3:0]      busy_new;
-  logic [3:0][2:0] source_new;
+  logic [2:0]      busy_new;
+  logic [2:0][2:0] source_new;
   logic [2:0]      valid_new, last_new;
 
   always_comb begin
@@ -175,7 +176,7 @@ module playback_router_lane (
     valid_new = valid;
     last_new = last;
 
-    for (int d = 0; d < 4; d++)
+    for (int d = 0; d < 3; d++)
       if (!busy[d]) begin
         if (rd_valid[source[d]] && rd_tag[source[d]] == 2'(d)) busy_new[d] = 1'b1;
         else source_new[d] = following(source[d]);
@@ -190,10 +191,6 @@ module playback_router_lane (
         source_new[d] = following(source[d]);
       end
     end
-    if (busy[3] && rd_valid[source[3]] && rd_last[source[3]]) begin
-      busy_new[3] = 1'b0;
-      source_new[3] = following(source[3]);
-    end
   end
 
   always_comb begin
@@ -201,7 +198,8 @@ module playback_router_lane (
     next.source = source_new;
     next.valid = valid_new;
     next.last = last_new;
-    next.turn = any ? serve : voted.turn;
+    next.turn = turn_new;
+    next.pick = pick_new;
   end
 
   assign dest_valid = valid;
