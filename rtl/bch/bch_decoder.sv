@@ -30,7 +30,7 @@ module bch_decoder (
   // control lanes
   logic [2:0][DECODER_STATE_BITS-1:0]   state;
   logic [2:0][DECODER_CONTROL_BITS-1:0] control;
-  logic                                 check_zero, engine_done;
+  logic                                 check_nonzero, engine_done;
   logic [7:0]                           corrected_byte;
   logic [4:0]                           root_count;
 
@@ -44,7 +44,7 @@ module bch_decoder (
       .in_valid      (in_valid[k]),
       .in_last       (in_last[k]),
       .space         (space[k]),
-      .check_zero,
+      .check_nonzero,
       .engine_done,
       .corrected_byte,
       .in_ready      (in_ready[k]),
@@ -282,24 +282,32 @@ module bch_decoder (
 
   always_ff @(posedge clk) engine_done <= !c.engine_start && engine_phase == ENGINE_DONE;
 
-  // chien search, three positions a cycle, position 3c + q tested in way q
-  logic [BCH_T:0][GF_M-1:0] search;
+  // chien search, three positions a cycle, position 3c + q tested in way q; coefficient k is taken to
+  // the next two positions and the next cycle by three multiplications by alpha^k, which synthesize
+  // smaller than one multiplication by alpha^2k and one by alpha^3k
+  logic [BCH_T:0][GF_M-1:0] search, position_1, position_2;
   logic [CHIEN_WAYS-1:0]    root;
+  gf_t                      way_0, way_1, way_2;
 
   for (genvar k = 0; k <= BCH_T; k++) begin : step
-    localparam gf_t STEP = gf_alpha(CHIEN_WAYS * k);
-    always_ff @(posedge clk) search[k] <= c.chien_load ? locator[k] : gf_mul(search[k], STEP);
+    localparam gf_t STEP = gf_alpha(k);
+    assign position_1[k] = gf_mul(search[k], STEP);
+    assign position_2[k] = gf_mul(position_1[k], STEP);
+    always_ff @(posedge clk) search[k] <= c.chien_load ? locator[k] : gf_mul(position_2[k], STEP);
   end
 
-  for (genvar q = 0; q < CHIEN_WAYS; q++) begin : ways
-    localparam logic [(BCH_T+1)*GF_M-1:0] POWERS = locator_powers(q);
-    gf_t way_sum;
-    always_comb begin
-      way_sum = '0;
-      for (int k = 0; k <= BCH_T; k++) way_sum ^= gf_mul(search[k], POWERS[k*GF_M +: GF_M]);
+  always_comb begin
+    way_0 = '0;
+    way_1 = '0;
+    way_2 = '0;
+    for (int k = 0; k <= BCH_T; k++) begin
+      way_0 ^= search[k];
+      way_1 ^= position_1[k];
+      way_2 ^= position_2[k];
     end
-    always_ff @(posedge clk) root[q] <= way_sum == '0;
   end
+
+  always_ff @(posedge clk) root <= {way_2 == '0, way_1 == '0, way_0 == '0};
 
   // correction: the roots of a cycle fall on three bits of the current byte and at most two of the next;
   // phase m of the pass puts them at bit 3m mod 8, and a byte is complete in phases 2, 5 and 7
@@ -343,20 +351,29 @@ module bch_decoder (
   // the check pass takes the corrected byte, which also feeds the packers, a nibble a cycle
   logic [1:0]               check_step;
   logic [SYNDROME_BITS-1:0] check_remainders;
+  logic [4*BCH_T-1:0]       check_top;
 
   always_ff @(posedge clk) check_step <= {check_step[0], byte_done};
 
   bch_syndrome #(.BITS(4)) check_bank (
     .clk,
     .clear     (c.pass_clear),
-    .enable    (check_step != 2'b00),
-    .data      (check_step[0] ? corrected_byte[7:4] : corrected_byte[3:0]),
+    .enable    (check_step != 2'b00 || c.check_flush),
+    .data      (c.check_flush ? 4'h0 : check_step[0] ? corrected_byte[7:4] : corrected_byte[3:0]),
     .remainders(check_remainders)
   );
 
-  // the zero test is made once and registered; only an upset in this flop in the one cycle where a
-  // failing check is read could pass a wrong sector, which needs a second fault
-  always_ff @(posedge clk) check_zero <= check_remainders == '0;
+  // a remainder is zero when no one bit reaches its top in fourteen further steps with zero data, so
+  // the top four bits of each are watched over four such steps instead of testing all 224 bits; the
+  // result flop is single and is read once, like any zero test of the check
+  for (genvar j = 0; j < BCH_T; j++) begin : tops
+    assign check_top[4*j +: 4] = check_remainders[j*GF_M + GF_M - 4 +: 4];
+  end
+
+  always_ff @(posedge clk) begin
+    if (c.pass_clear) check_nonzero <= 1'b0;
+    else if (c.check_flush && check_top != '0) check_nonzero <= 1'b1;
+  end
 
 endmodule
 
@@ -389,7 +406,7 @@ module bch_decoder_lane (
   input  logic        in_valid,
   input  logic        in_last,
   input  logic        space,
-  input  logic        check_zero,
+  input  logic        check_nonzero,
   input  logic        engine_done,
   input  logic [7:0]  corrected_byte,
   output logic        in_ready,
@@ -525,14 +542,15 @@ module bch_decoder_lane (
         end
       end
 
-      // the check result of the last nibble is registered in the fourth cycle after the last byte
+      // the last byte's nibbles are checked in epilogue cycles 0 and 1, the remainders flushed in cycles
+      // 2 to 5, and the result is read in cycle 6
       default: begin
         next.phase = voted.phase + 3'd1;
-        if (voted.phase == 3'd3) begin
+        if (voted.phase == 3'd6) begin
           next.pass = PASS_IDLE;
-          if ((check_zero && length_ok_now[voted.pass_slot]) || voted.attempt) begin
+          if ((!check_nonzero && length_ok_now[voted.pass_slot]) || voted.attempt) begin
             verdict_final = 1'b1;
-            verdict_bad = !(check_zero && length_ok_now[voted.pass_slot]);
+            verdict_bad = !(!check_nonzero && length_ok_now[voted.pass_slot]);
             full[voted.pass_slot] = 1'b0;
             taken[voted.pass_slot] = 1'b0;
             next.pass_slot = !voted.pass_slot;
@@ -579,6 +597,7 @@ module bch_decoder_lane (
     control_next.pass_advance = advance_in(next);
     control_next.chien_load = next.pass == PASS_PROLOGUE && next.phase == 3'd4;
     control_next.pass_clear = next.pass == PASS_PROLOGUE && next.phase == 3'd0;
+    control_next.check_flush = next.pass == PASS_EPILOGUE && next.phase[2] != next.phase[1];
     control_next.gear_enable = next.pass == PASS_RUN;
     control_next.gear_phase = next.phase;
     control_next.gear_byte = next.byte_index[2:0];

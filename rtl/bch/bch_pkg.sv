@@ -155,6 +155,7 @@ package bch_pkg;
     logic       pass_advance;
     logic       chien_load;
     logic       pass_clear;
+    logic       check_flush;
     logic       gear_enable;
     logic [2:0] gear_phase;
     logic [2:0] gear_byte;
