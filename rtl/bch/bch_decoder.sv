@@ -446,10 +446,9 @@ module bch_decoder_lane (
   logic [7:0] pass_word_index;
 
   // Icarus takes no variable index into a member, so the slot flags are worked on as plain vectors
-  logic [1:0] full_now, taken_now, length_ok_now, full, taken, length_ok;
+  logic [1:0] full_now, length_ok_now, full, length_ok;
 
   assign full_now = voted.full;
-  assign taken_now = voted.taken;
   assign length_ok_now = voted.length_ok;
 
   // the caller writes a raw word at the end of the cycle after it is taken; a read is decided on the
@@ -460,15 +459,16 @@ module bch_decoder_lane (
   assign raw_we = accept && voted.in_words != 8'(RAW_WORDS);
   assign raw_waddr = {voted.in_slot, voted.in_words};
 
-  // a slot is read by the syndrome side once a sector, until its verdict or a second attempt; the
-  // word count of the slot being filled never runs behind the syndrome side's
-  assign available = !taken_now[voted.syn_slot] && (full_now[voted.syn_slot]
-                     || (voted.syn_slot == voted.in_slot && voted.syn_word != voted.in_words));
+  // the syndrome side is at most one sector ahead of the pass, so the slot of the sector in the pass
+  // is never read again until the verdict, unless a second attempt sends the syndrome side back to it;
+  // the word count of the slot being filled never runs behind the syndrome side's
+  assign available = (voted.syn_slot != voted.pass_slot || voted.pass == PASS_IDLE)
+                     && (full_now[voted.syn_slot]
+                         || (voted.syn_slot == voted.in_slot && voted.syn_word != voted.in_words));
 
   always_comb begin
     next = voted;
     full = full_now;
-    taken = taken_now;
     length_ok = length_ok_now;
     verdict_final = 1'b0;
     verdict_bad = 1'b0;
@@ -495,7 +495,6 @@ module bch_decoder_lane (
       SYN_RUN: ;
 
       default: if (voted.syn_wait == 3'd0 && voted.engine == ENGINE_FREE) begin
-        taken[voted.syn_slot] = 1'b1;
         next.syn_phase = SYN_IDLE;
         next.syn_slot = !voted.syn_slot;
         next.syn_word = '0;
@@ -552,13 +551,11 @@ module bch_decoder_lane (
             verdict_final = 1'b1;
             verdict_bad = !(!check_nonzero && length_ok_now[voted.pass_slot]);
             full[voted.pass_slot] = 1'b0;
-            taken[voted.pass_slot] = 1'b0;
             next.pass_slot = !voted.pass_slot;
             next.attempt = 1'b0;
           end else begin
             // decode again from the raw slot; whatever is under way for the next sector is dropped
             next.attempt = 1'b1;
-            taken = '0;
             next.syn_phase = SYN_IDLE;
             next.syn_slot = voted.pass_slot;
             next.syn_word = '0;
@@ -569,7 +566,6 @@ module bch_decoder_lane (
     endcase
 
     next.full = full;
-    next.taken = taken;
     next.length_ok = length_ok;
 
     // read port: the pass has the fixed slots, a syndrome read takes any other

@@ -129,7 +129,6 @@ package bch_pkg;
     logic            in_slot;
     logic [7:0]      in_words;
     logic [1:0]      full;
-    logic [1:0]      taken;
     logic [1:0]      length_ok;
     syndrome_phase_t syn_phase;
     logic            syn_slot;

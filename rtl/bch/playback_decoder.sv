@@ -22,7 +22,7 @@ module playback_decoder (
 
   localparam int BUFFER_WORDS = 6144;
   localparam int AW = $clog2(BUFFER_WORDS);
-  localparam int COUNTERS = 6;
+  localparam int COUNTERS = 5;
 
   // decoder
   logic [2:0]       space, sector_start, decoded_write, decoded_done, decoded_bad;
@@ -92,7 +92,7 @@ module playback_decoder (
     if (`SSR_MAJ(out_load[0], out_load[1], out_load[2])) out_word <= buffer_rdata;
   end
 
-  // statistics counters, the register offset is the counter index
+  // statistics counters; registers 0x04 and 0x05 are counters 3 and 4, since 0x03 is the occupancy
   logic [2:0][COUNTERS-1:0] counter_events;
   logic [2:0]               counter_clear, read_request;
   logic [2:0][2:0]          read_index;
@@ -100,7 +100,7 @@ module playback_decoder (
   logic [2:0]               decoded_event, corrected_event, uncorrectable_event;
 
   for (genvar k = 0; k < 3; k++) begin : events
-    assign counter_events[k] = {buffer_scrub_double[k], buffer_scrub_single[k], 1'b0, uncorrectable_event[k],
+    assign counter_events[k] = {buffer_scrub_double[k], buffer_scrub_single[k], uncorrectable_event[k],
                                 corrected_event[k], decoded_event[k]};
   end
 
@@ -310,7 +310,7 @@ module playback_decoder_lane (
       read_index <= '0;
     end else begin
       read_request <= next.bus_counter_read;
-      read_index <= next.bus_address;
+      read_index <= next.bus_address[2] ? {next.bus_address[0], {2{!next.bus_address[0]}}} : next.bus_address;
     end
   end
 
