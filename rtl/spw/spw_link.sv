@@ -80,10 +80,6 @@ module spw_link_lane
   localparam logic [3:0] FIRST_COUNTER = 4'(REG_FIRST_COUNTER);
   localparam logic [3:0] LAST_COUNTER = FIRST_COUNTER + 4'(COUNTERS - 1);
 
-  function automatic logic [2:0] count_event(input logic [2:0] count, input logic event_bit);
-    return (event_bit && count != 3'd7) ? count + 3'd1 : count;
-  endfunction
-
   // compares with constants are tables, so that synthesis keeps them in LUTs rather than carry chains
   function automatic logic [63:0] credit_above(input int limit);
     logic [63:0] table_bits;
@@ -433,7 +429,7 @@ module spw_link_lane
     for (int i = ERROR_COUNTERS; i < COUNTERS; i++) begin
       logic [2:0] kept;
       kept = written[i] ? 3'd0 : traffic_pending[i - ERROR_COUNTERS];
-      traffic_pending_next[i - ERROR_COUNTERS] = count_event(kept, events[i] && !(written[i] && bus_counter_write));
+      traffic_pending_next[i - ERROR_COUNTERS] = kept + 3'(events[i] && !(written[i] && bus_counter_write));
     end
     next.error_pending = error_pending_next;
     next.traffic_pending = traffic_pending_next;

@@ -23,17 +23,18 @@ PY
 
 mutate late_disconnect spw_codec.sv "DISCONNECT_CYCLES = 18" "DISCONNECT_CYCLES = 30"
 mutate null_as_fct spw_tx.sv "if (!voted.sending) code = voted.second ? 2'b00 : 2'b11;" "if (!voted.sending) code = voted.second ? 2'b00 : 2'b00;"
-mutate fct_in_started spw_link.sv "assign fct_due = (link_state == CONNECTING || link_state == RUN) && voted.fct_room;" "assign fct_due = (link_state == STARTED || link_state == CONNECTING || link_state == RUN) && voted.fct_room;"
+mutate fct_in_started spw_link.sv "assign fct_due = (link_state == CONNECTING || link_state == RUN) && reload.fct_room;" "assign fct_due = (link_state == STARTED || link_state == CONNECTING || link_state == RUN) && reload.fct_room;"
 mutate no_parity_check spw_rx.sv "if ((pair[0] ^ pair[1] ^ voted.decode.parity) != 1'b1) begin" "if (1'b0) begin"
-mutate credit_limit spw_link.sv "next.fct_room = !CREDIT_FULL[voted.rx_credit] && ROOM_FOR_FCT[room_sum];" "next.fct_room = ROOM_FOR_FCT[room_sum];"
-mutate no_eep_insert spw_link.sv "assign insert_eep = voted.eep_owed && !resetting;" "assign insert_eep = 1'b0;"
+mutate credit_limit spw_link.sv "reload_next.fct_room = !CREDIT_FULL[rx_credit] && ROOM_FOR_FCT[room_sum];" "reload_next.fct_room = ROOM_FOR_FCT[room_sum];"
+mutate no_eep_insert spw_link.sv "assign insert_eep = reload.eep_owed && !resetting;" "assign insert_eep = 1'b0;"
 mutate counter_wraps spw_link.sv "assign counter_sum = counter_wide[32] ? '1 : counter_wide[31:0];" "assign counter_sum = counter_wide[31:0];"
 mutate tx_output_unreset spw_tx.sv "      state_own <= '0;
       d <= '0;
       s <= '0;" "      state_own <= '0;"
 mutate no_escape_error spw_rx.sv "            if (pair != 2'b00) begin" "            if (1'b0) begin"
 mutate no_fct_overflow spw_link.sv "((got_fct && credit_full) ||" "((got_fct && 1'b0) ||"
-mutate stale_credit spw_link.sv "next.tx_credit = (link_state == ERROR_RESET) ? '0 : voted.tx_credit + tx_credit_step;" "next.tx_credit = voted.tx_credit + tx_credit_step;"
+mutate stale_credit spw_link.sv "assign tx_credit = (link_state == ERROR_RESET) ? '0 : voted.tx_credit;" "assign tx_credit = voted.tx_credit;"
+mutate short_error_reset spw_link.sv "RESET_CYCLES = CORE_MHZ * 64 / 10," "RESET_CYCLES = CORE_MHZ * 63 / 10,"
 mutate port_reset_ignored spw_link.sv "next.reset_pulse = port_reset;" "next.reset_pulse = 1'b0;"
 mutate eep_after_short_reset spw_link.sv "next.eep_owed = leaving_run && packet_open && !resetting;" "next.eep_owed = leaving_run && packet_open;"
 
@@ -60,4 +61,4 @@ for dir in "$base"/*/; do
   fi
 done
 echo "$caught caught, $missed missed"
-[ "$missed" -eq 0 ] && [ "$caught" -eq 13 ]
+[ "$missed" -eq 0 ] && [ "$caught" -eq 14 ]
