@@ -745,9 +745,16 @@ module tb_spw;
     reset_alone(1, "fast");
     reset_alone(2, "osc");
 
-    // link disabled on B: B stays in Ready while A waits
+    // link disabled on B: B stays in Ready while A waits, and A, which never hears a NULL, sends no FCT
     bus_write(1, REG_CONTROL, 32'h0f);
-    #40000;
+    #10000;
+    begin
+      int fcts_before;
+      fcts_before = monitor_ab.fcts;
+      #30000;
+      check(monitor_ab.fcts == fcts_before, $sformatf("A sends no FCT while B is disabled (%0d)",
+                                                      monitor_ab.fcts - fcts_before));
+    end
     bus_read(1, REG_STATUS, value);
     check(value[2:0] <= READY, $sformatf("disabled B does not start (state %0d)", value[2:0]));
     check(running_a == '0, "A not running while B is disabled");
