@@ -411,7 +411,7 @@ module ingest_lane #(
 
       // the header takes the sequence from the bank's read port when the bus leaves it free; before that, the
       // bank must have folded in the last sector's event, which the two low bits of the sequence kept here tell
-      CLOSE_SEQUENCE: if (b.sequence_request && read_value[1:0] == w.sequence_low) write_next.phase = CLOSE_HEADER;
+      CLOSE_SEQUENCE: if (w.sequence_ready) write_next.phase = CLOSE_HEADER;
 
       CLOSE_HEADER: if (b.sequence_request) begin
         publish = 1'b1;
@@ -444,6 +444,9 @@ module ingest_lane #(
         if (hold_second) write_next.second_held = 1'b1;
       end else if (data_push) apply = 1'b1;
     end
+
+    // the bank's answer is compared into a flop, which keeps the bank's read path off the phase logic
+    write_next.sequence_ready = w.phase == CLOSE_SEQUENCE && b.sequence_request && read_value[1:0] == w.sequence_low;
 
     write_next.flush_pending = write_next.flush_pending || flush;
     write_next.timed_out = (w.timed_out || idle_expired) && w.sector_open && !accepted;

@@ -78,6 +78,7 @@ package ingest_pkg;
     logic        prefix_held;
     logic        second_held;
     logic [1:0]  sequence_low;
+    logic        sequence_ready;
   } write_state_t;
 
   typedef struct packed {
