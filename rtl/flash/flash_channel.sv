@@ -137,23 +137,17 @@ module flash_channel #(
 
   // sector code
   logic [2:0]       encoder_start, encoder_valid, encoder_last;
-  logic [2:0][7:0]  encoder_byte;
-  logic [7:0]       encoder_byte_voted;
+  logic [7:0]       encoder_byte;
   logic [2:0]       parity_valid, parity_ready, parity_last, encoder_done, guard_error;
   logic [7:0]       parity_byte;
 
-  // lane 0 forms the encoder byte from its voted state
-  logic unused_encoder_bytes;
-
-  assign encoder_byte_voted = encoder_byte[0];
-  assign unused_encoder_bytes = ^encoder_byte[2:1];
 
   bch_encoder encoder (
     .clk,
     .rst         (rst_sequencer),
     .start       (encoder_start),
     .in_valid    (encoder_valid),
-    .in_byte     (encoder_byte_voted),
+    .in_byte     (encoder_byte),
     .in_last     (encoder_last),
     .parity_valid,
     .parity_ready,
@@ -166,18 +160,27 @@ module flash_channel #(
   logic unused_parity_last;
   assign unused_parity_last = ^parity_last;
 
-  // the RAM word is registered once, so that no cell outside a lane sits between it and the lanes, and shifted down
-  // a byte for each byte taken; the check byte stays in place
-  logic [71:0] source_word;
+  // the RAM word is corrected once on its way into the source register, which then feeds the lanes through no other
+  // cell and shifts down a byte for each byte taken
+  logic [63:0] source_word;
   logic [2:0]  source_load, source_shift;
   logic        source_load_voted, source_shift_voted;
+  logic [71:0] flip;
 
   assign source_load_voted = `SSR_MAJ(source_load[0], source_load[1], source_load[2]);
   assign source_shift_voted = `SSR_MAJ(source_shift[0], source_shift[1], source_shift[2]);
+  assign flip = secded_pkg::secded_flip(secded_pkg::secded_syndrome(ram_rdata));
+
+  logic unused_check_flip;
+  assign unused_check_flip = ^flip[71:64];
+
+  // the encoder takes a byte the cycle after it left; an upset in this register only makes the flash copy of that
+  // byte disagree with its parity, which the sector code corrects on the way back
+  always_ff @(posedge clk) encoder_byte <= source_word[7:0];
 
   always_ff @(posedge clk) begin
-    if (source_load_voted) source_word <= ram_rdata;
-    else if (source_shift_voted) source_word[63:0] <= {8'h00, source_word[63:8]};
+    if (source_load_voted) source_word <= ram_rdata[63:0] ^ flip[63:0];
+    else if (source_shift_voted) source_word <= {8'h00, source_word[63:8]};
   end
 
   // micro-operations to the PHY and read bytes back
@@ -270,7 +273,6 @@ module flash_channel #(
       .source_shift       (source_shift[k]),
       .encoder_start      (encoder_start[k]),
       .encoder_valid      (encoder_valid[k]),
-      .encoder_byte       (encoder_byte[k]),
       .encoder_last       (encoder_last[k]),
       .parity_valid       (parity_valid[k]),
       .parity_ready       (parity_ready[k]),

@@ -23,7 +23,7 @@ module flash_phy_lane (
   assign voted = phy_state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
   assign was_active = voted.phase != PHY_IDLE && voted.phase != PHY_WAIT;
   assign capture = voted.capture[3];
-  assign micro_ready = take;
+  assign micro_ready = !voted.hold_valid;
 
   always_comb begin
     next = voted;
@@ -63,7 +63,7 @@ module flash_phy_lane (
         next.we_n = 2'b10;
       end
       PHY_A1: begin
-        if (micro_valid && micro.kind == MICRO_DATA) begin
+        if (voted.hold_valid && voted.hold.kind == MICRO_DATA) begin
           next.phase = PHY_A2B;
           next.we_n = 2'b01;
         end else begin
@@ -75,7 +75,7 @@ module flash_phy_lane (
       PHY_A2B: begin
         take = 1'b1;
         next.phase = PHY_B0;
-        next.dq = micro.argument[7:0];
+        next.dq = voted.hold.argument[7:0];
         next.we_n = 2'b00;
       end
       PHY_B0: begin
@@ -112,18 +112,18 @@ module flash_phy_lane (
       next.ale = 1'b0;
       next.we_n = 2'b11;
       next.re_n = 2'b11;
-      if (micro_valid) begin
-        case (micro.kind)
+      if (voted.hold_valid) begin
+        case (voted.hold.kind)
           MICRO_COMMAND, MICRO_ADDRESS: begin
             if (!voted.last_read || voted.since[GUARD_WRITE_AFTER_READ - 1]) begin
               take = 1'b1;
               next.phase = PHY_C0;
-              next.cle = micro.kind == MICRO_COMMAND;
-              next.ale = micro.kind == MICRO_ADDRESS;
-              next.dq = micro.argument[7:0];
+              next.cle = voted.hold.kind == MICRO_COMMAND;
+              next.ale = voted.hold.kind == MICRO_ADDRESS;
+              next.dq = voted.hold.argument[7:0];
               next.dq_oe = 1'b1;
               next.last_read = 1'b0;
-              next.last_address = micro.kind == MICRO_ADDRESS;
+              next.last_address = voted.hold.kind == MICRO_ADDRESS;
             end
           end
 
@@ -132,7 +132,7 @@ module flash_phy_lane (
                 (!voted.last_address || voted.since[GUARD_DATA_AFTER_ADDRESS - 1])) begin
               take = 1'b1;
               next.phase = PHY_A0;
-              next.dq = micro.argument[7:0];
+              next.dq = voted.hold.argument[7:0];
               next.dq_oe = 1'b1;
               next.we_n = 2'b00;
               next.last_read = 1'b0;
@@ -159,7 +159,7 @@ module flash_phy_lane (
 
           MICRO_SELECT: begin
             take = 1'b1;
-            next.ce_n = micro.argument[1:0];
+            next.ce_n = voted.hold.argument[1:0];
           end
 
           default: take = 1'b1;
@@ -170,8 +170,15 @@ module flash_phy_lane (
     // the count of a read or wait is loaded whenever a micro-operation may start, taken or not, so that it does not
     // wait on the decision; only the read and wait phases use it
     if (try_start) begin
-      next.count = micro.argument[5:0];
-      next.count_last = micro.argument[5:1] == 5'd0;
+      next.count = voted.hold.argument[5:0];
+      next.count_last = voted.hold.argument[5:1] == 5'd0;
+    end
+
+    // the held micro-operation is replaced from the FIFO once it has been taken
+    if (voted.hold_valid) next.hold_valid = !take;
+    else begin
+      next.hold_valid = micro_valid;
+      next.hold = micro;
     end
 
     // idle cycles since the last strobe cycle as a thermometer, so that a guard is one bit

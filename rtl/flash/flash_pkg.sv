@@ -60,6 +60,8 @@ package flash_pkg;
   } phy_phase_t;
 
   typedef struct packed {
+    logic        hold_valid;
+    micro_op_t   hold;
     phy_phase_t  phase;
     logic [5:0]  count;
     logic        count_last;
@@ -129,7 +131,7 @@ package flash_pkg;
     STEP_IDLE, STEP_DISPATCH, STEP_SELECT, STEP_PHRASE, STEP_DESELECT, STEP_REJECT, STEP_ARRAY_END,
     STEP_POLL_READ, STEP_POLL_WAIT, STEP_POLL_CACHE, STEP_POLL_ARRAY, STEP_POLL_OPERATION, STEP_POLL_END,
     STEP_READ_DATA, STEP_READ_REPORT,
-    STEP_PROGRAM_SLOT, STEP_FETCH, STEP_LOAD, STEP_SYNDROME, STEP_SECTOR_BYTES, STEP_PARITY, STEP_GUARD,
+    STEP_PROGRAM_SLOT, STEP_FETCH, STEP_LOAD, STEP_SECTOR_BYTES, STEP_PARITY, STEP_GUARD,
     STEP_MAP_BYTES, STEP_PROGRAM_END
   } step_t;
 
@@ -161,10 +163,12 @@ package flash_pkg;
     logic                 map_copy;
     logic [4:0]           slot_count;
     logic [10:0]          count;
-    logic [10:0]          requested;
+    logic [10:0]          request_left;
+    logic [4:0]           outstanding;
+    logic                 encoder_start;
+    logic                 encoder_valid;
+    logic                 encoder_last;
     logic [2:0]           position;
-    logic                 error_hit;
-    logic [5:0]           error_bit;
     logic                 source_ready;
     logic [7:0]           check;
     logic                 read_valid;

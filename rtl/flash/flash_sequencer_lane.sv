@@ -42,13 +42,12 @@ module flash_sequencer_lane #(
   output logic [11:0]                                ram_waddr,
   output logic                                       ram_re,
   output logic [11:0]                                ram_raddr,
-  input  logic [71:0]                                source_word,
+  input  logic [63:0]                                source_word,
   output logic                                       source_load,
   output logic                                       source_shift,
 
   output logic                                       encoder_start,
   output logic                                       encoder_valid,
-  output logic [7:0]                                 encoder_byte,
   output logic                                       encoder_last,
   input  logic                                       parity_valid,
   output logic                                       parity_ready,
@@ -288,32 +287,15 @@ module flash_sequencer_lane #(
     endcase
   end
 
-  // words become bytes here: the channel shifts the registered RAM word down a byte for each byte taken, and each
-  // lane corrects the byte from the bit that its own syndrome of the word names
-  logic [7:0] word_syndrome, flip, data_byte;
-  logic       word_hit;
-  logic [5:0] word_bit;
+  // words become bytes here: the channel corrects each RAM word into its source register and shifts it down a byte
+  // for each byte taken
+  logic [7:0] data_byte;
   logic       header_flag;
+  logic       unused_source;
 
-  assign word_syndrome = source_word[71:64] ^ secded_pkg::secded_check(source_word[63:0]);
-
-  always_comb begin
-    word_hit = 1'b0;
-    word_bit = '0;
-    for (int i = 0; i < 64; i++) begin
-      if (word_syndrome == secded_pkg::COLUMN[8 * i +: 8]) begin
-        word_hit = 1'b1;
-        word_bit = 6'(i);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) flip[b] = voted.error_hit && voted.error_bit == {voted.position, 3'(b)};
-  end
-
-  assign data_byte = source_word[7:0] ^ flip;
-  assign header_flag = source_word[8] ^ (voted.error_hit && voted.error_bit == 6'd8);
+  assign data_byte = source_word[7:0];
+  assign header_flag = source_word[8];
+  assign unused_source = ^source_word[63:9];
 
   // page map bytes: words 0 and 1 from the operation, word 2 + k from the header of slot k
   logic [3:0]  map_slot;
@@ -368,8 +350,7 @@ module flash_sequencer_lane #(
   end
 
   // read data: at most two chunks of eight bytes on their way, so the read FIFO never overflows
-  logic [10:0] length, request_left;
-  logic [4:0]  outstanding;
+  logic [10:0] length;
   logic [3:0]  chunk;
   logic        room, read_end, word_end;
 
@@ -382,12 +363,10 @@ module flash_sequencer_lane #(
     endcase
   end
 
-  assign request_left = length - voted.requested;
-  assign outstanding = 5'(voted.requested - voted.count);
-  assign chunk = request_left[10:3] != '0 ? 4'(READ_CHUNK) : {1'b0, request_left[2:0]};
-  assign room = !outstanding[4] && !(outstanding[3] && outstanding[2:0] != '0);
-  assign read_end = voted.count == length;
-  assign word_end = voted.count == length - 11'd1;
+  assign chunk = voted.request_left[10:3] != '0 ? 4'(READ_CHUNK) : {1'b0, voted.request_left[2:0]};
+  assign room = !voted.outstanding[4] && !(voted.outstanding[3] && voted.outstanding[2:0] != '0);
+  assign read_end = voted.request_left == '0 && voted.outstanding == '0;
+  assign word_end = voted.request_left == '0 && voted.outstanding == 5'd1;
 
   // results come straight from the voted state and the store, in the cycle of the step that resolves them
   logic          from_slot;
@@ -422,9 +401,11 @@ module flash_sequencer_lane #(
 
   assign source_load = voted.step == STEP_LOAD;
 
-  // the encoder and the channel's read word take their bytes in the cycle they leave
-  assign encoder_byte = data_byte;
-  assign encoder_last = voted.count == 11'(MESSAGE_BYTES - 1);
+  // the encoder takes each byte a cycle after it left, from registers; the channel's read word takes its bytes in the
+  // cycle they leave the FIFO
+  assign encoder_start = state_own.encoder_start;
+  assign encoder_valid = state_own.encoder_valid;
+  assign encoder_last = state_own.encoder_last;
   assign rd_valid = voted.read_valid;
   assign rd_last = voted.read_last;
   assign rd_tag = entry.tag;
@@ -456,7 +437,7 @@ module flash_sequencer_lane #(
   slot_state_t state_value;
   logic [5:0]  timer_value;
   logic        cache_to_array, cache_drop, array_drop, cache_load;
-  logic        program_release;
+  logic        program_release, start_sector;
 
   always_comb begin
     next.step = voted.step;
@@ -470,7 +451,7 @@ module flash_sequencer_lane #(
     read_ready = 1'b0;
     done_valid = 1'b0;
     result_status = STATUS_OK;
-    encoder_start = 1'b0;
+    start_sector = 1'b0;
     parity_ready = 1'b0;
     set_state = 1'b0;
     state_value = SLOT_ACTIVE;
@@ -657,7 +638,7 @@ module flash_sequencer_lane #(
       // read data, requested in chunks that always fit the read FIFO; the bytes go into the single word register
       // of the channel while each lane builds the check byte from its own copy
       STEP_READ_DATA: begin
-        if (request_left != '0 && room) begin
+        if (voted.request_left != '0 && room) begin
           send_valid = 1'b1;
           micro = micro_of(MICRO_READ, {4'd0, chunk});
         end
@@ -679,18 +660,15 @@ module flash_sequencer_lane #(
         else if (!voted.column_ok) next.step = STEP_PHRASE;
         else if (voted.slot == 5'd16) next.step = STEP_MAP_BYTES;
         else begin
-          encoder_start = 1'b1;
+          start_sector = 1'b1;
           next.step = STEP_FETCH;
         end
       end
 
-      // a requested RAM word is read one cycle later, reaches the source register the cycle after, and its
-      // syndrome is registered after that
+      // a requested RAM word is read one cycle later and reaches the source register, corrected, the cycle after
       STEP_FETCH: next.step = STEP_LOAD;
 
-      STEP_LOAD: next.step = STEP_SYNDROME;
-
-      STEP_SYNDROME: next.step = voted.map_phase ? STEP_MAP_BYTES : STEP_SECTOR_BYTES;
+      STEP_LOAD: next.step = voted.map_phase ? STEP_MAP_BYTES : STEP_SECTOR_BYTES;
 
       STEP_SECTOR_BYTES: begin
         send_valid = 1'b1;
@@ -742,7 +720,9 @@ module flash_sequencer_lane #(
   assign skipping = voted.step == STEP_MAP_BYTES && voted.source_ready && map_skip;
   assign shifting = skipping || (push && (voted.step == STEP_SECTOR_BYTES || voted.step == STEP_MAP_BYTES));
   assign source_shift = shifting;
-  assign encoder_valid = push && voted.step == STEP_SECTOR_BYTES;
+  logic unused_encoder_state;
+
+  assign unused_encoder_state = ^{voted.encoder_start, voted.encoder_valid, voted.encoder_last};
   assign consume = voted.step == STEP_READ_DATA && read_valid && read_ready;
   assign byte_write = consume;
 
@@ -753,6 +733,11 @@ module flash_sequencer_lane #(
                       !(guard_error && voted.retry != 2'(RESEND_LIMIT));
 
   always_comb begin
+    // encoder strobes of the byte that leaves in this cycle; each lane drives its own copy from its own flops
+    next.encoder_start = start_sector;
+    next.encoder_valid = voted.step == STEP_SECTOR_BYTES && micro_ready;
+    next.encoder_last = sector_end;
+
     // byte counter of a sector, its parity, a map word or a read
     next.count = voted.count;
     if (voted.step == STEP_DISPATCH || voted.step == STEP_PROGRAM_SLOT ||
@@ -761,16 +746,16 @@ module flash_sequencer_lane #(
     else if (consume || (push && (voted.step == STEP_SECTOR_BYTES || voted.step == STEP_PARITY ||
                                   voted.step == STEP_MAP_BYTES))) next.count = voted.count + 11'd1;
 
-    next.requested = voted.step == STEP_DISPATCH ? '0
-                   : push && voted.step == STEP_READ_DATA ? voted.requested + 11'(chunk) : voted.requested;
+    next.request_left = voted.step == STEP_DISPATCH ? length
+                      : push && voted.step == STEP_READ_DATA ? voted.request_left - 11'(chunk) : voted.request_left;
+    next.outstanding = voted.step == STEP_DISPATCH ? '0
+                     : voted.outstanding + (push && voted.step == STEP_READ_DATA ? 5'(chunk) : 5'd0) - 5'(consume);
 
     // position of the source word's low byte within its RAM word
     next.position = voted.step == STEP_LOAD ? '0 : shifting ? voted.position + 3'd1 : voted.position;
 
-    // the bit that a single error of the new word flips, taken once a word
-    next.error_hit = voted.step == STEP_SYNDROME ? word_hit : voted.error_hit;
-    next.error_bit = voted.step == STEP_SYNDROME ? word_bit : voted.error_bit;
-    next.source_ready = voted.step == STEP_SYNDROME ||
+    // a page-map byte waits for its header word
+    next.source_ready = voted.step == STEP_LOAD ||
                         (voted.source_ready && !(push && voted.step == STEP_MAP_BYTES &&
                                                  (map_word_last || voted.count == 11'd0 || voted.count == 11'd4)));
 

@@ -39,25 +39,36 @@ plant_one() {
 # result of a cached page taken from FAIL instead of FAILC
 plant failc rtl/flash/flash_sequencer_lane.sv 's/status_fail_cache ? STATUS_FAIL/status_fail ? STATUS_FAIL/; s/pass_fail(status_fail_cache)/pass_fail(status_fail)/'
 # page map word 1 without the next die
-plant map_next_die rtl/flash/flash_sequencer_lane.sv 's/job.block, voted.next_die,/job.block, 8'"'"'d0,/'
+plant map_next_die rtl/flash/flash_sequencer_lane.sv 's/entry.block, store_map.next_die,/entry.block, 8'"'"'d0,/'
 # read data taken one cycle early
 plant capture rtl/flash/flash_phy_lane.sv 's/assign capture = voted.capture\[3\];/assign capture = voted.capture[2];/'
 # status read too soon after the command
 plant twhr rtl/flash/flash_pkg.sv 's/GUARD_READ_AFTER_WRITE = 8;/GUARD_READ_AFTER_WRITE = 4;/'
 # guard error ignored
-plant guard rtl/flash/flash_sequencer_lane.sv 's/if (guard_error \&\& voted.retry/if (1'"'"'b0 \&\& voted.retry/'
+plant guard rtl/flash/flash_sequencer_lane.sv 's/!(guard_error \&\& voted.retry/!(1'"'"'b0 \&\& voted.retry/'
 # page buffer released when the program is taken
-plant pb_free rtl/flash/flash_sequencer_lane.sv 's/      next.program_held = 1'"'"'b1;/      next.program_held = 1'"'"'b0;/'
+plant pb_free rtl/flash/flash_sequencer_lane.sv 's/op.code == OP_PROGRAM ? 1'"'"'b1 : program_release/op.code == OP_PROGRAM ? 1'"'"'b0 : program_release/'
 # second byte of a data pair set up half a cycle late
 plant data_setup rtl/flash/flash_phy_lane.sv 's/          next.we_n = 2'"'"'b01;/          next.we_n = 2'"'"'b11;/'
 # check byte of a read word built from the wrong byte position
-plant read_check rtl/flash/flash_sequencer_lane.sv 's/check_part(voted.last_position, voted.last_byte)/check_part(voted.last_position + 3'"'"'d1, voted.last_byte)/'
+plant read_check rtl/flash/flash_sequencer_lane.sv 's/check_part(voted.count\[2:0\], consume/check_part(voted.count[2:0] + 3'"'"'d1, consume/'
 # page-map check byte left out of the last map byte
-plant map_check rtl/flash/flash_sequencer_lane.sv 's/voted.count\[3\] ? voted.check : voted.data_byte/voted.count[3] ? 8'"'"'h00 : voted.data_byte/'
+plant map_check rtl/flash/flash_sequencer_lane.sv 's/map_word_last ? voted.check : map_byte/map_word_last ? 8'"'"'h00 : map_byte/'
 # erase failures counted as program failures
 plant counter_index rtl/flash/flash_channel.sv 's/COUNT_ERASE_FAILURES\] = events\[k\].erase_failure/COUNT_ERASE_FAILURES] = events[k].program_failure/'
 # scrub corrections not counted
 plant scrub_events rtl/flash/flash_channel.sv 's/COUNT_SCRUB_CORRECTED\] = scrub_single\[k\]/COUNT_SCRUB_CORRECTED] = 1'"'"'b0/'
+
+# operation store read from one copy instead of the vote
+plant store_vote rtl/flash/flash_sequencer_lane.sv 's/assign entry_bits = `SSR_MAJ(store_operation\[0\], store_operation\[1\], store_operation\[2\]);/assign entry_bits = store_operation[1];/'
+# poll counts read from one copy instead of the vote
+plant poll_vote rtl/flash/flash_sequencer_lane.sv 's/assign polls = `SSR_MAJ(poll_count\[0\], poll_count\[1\], poll_count\[2\]);/assign polls = poll_count[2];/'
+# lane 0 forms the micro-operations from its own state instead of the voted state
+plant lane_vote rtl/flash/flash_sequencer_lane.sv 's/assign voted = sequencer_state_t'"'"'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));/assign voted = LANE == 0 ? state_own : sequencer_state_t'"'"'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));/'
+# array page of a cache chain placed without the cache page behind it
+plant ring_tail rtl/flash/flash_sequencer_lane.sv 's/ - {1'"'"'b0, job.cache_valid};/;/'
+# page register taken as loaded whatever page the next read names
+plant page_register rtl/flash/flash_sequencer_lane.sv 's/target.loaded \&\& last_page == {op.block, op.page}/target.loaded/'
 
 wait
 cat "$out"/*.result

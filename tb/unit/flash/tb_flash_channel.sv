@@ -426,6 +426,7 @@ module tb_flash_channel;
   endtask
 
   flash_op_t o0, o1, o2, o3;
+  store_entry_t upset_entry;
   int        scrub_wait;
   realtime   load_start;
   flash_done_t d;
@@ -548,6 +549,39 @@ module tb_flash_channel;
     reg_read(REG_ERASE_FAILURES, value);
     check(value == 1, "erase failures counted");
 
+    // an upset in one copy of the operation store or of the poll counts is outvoted, and so is an upset in the
+    // state of lane 0, which forms the micro-operations of all three FIFO copies
+    send_op(make_op(OP_ERASE, 0, 6, 0));
+    @(negedge clk);
+    upset_entry = dut.store[1].cells[{1'b0, dut.tmr[0].lane.voted.die[0].head}];
+    upset_entry.operation.block = upset_entry.operation.block ^ 12'h003;
+    dut.store[1].cells[{1'b0, dut.tmr[0].lane.voted.die[0].head}] = upset_entry;
+    wait (dut.tmr[0].lane.voted.die[0].state == SLOT_ARRAY);
+    @(negedge clk);
+    dut.polls[2].cells[0] = 10'h3FF;
+    expect_done(OP_ERASE, 0, 6, 0, STATUS_OK, "erase with one store copy and one poll copy disturbed");
+    make_sectors(12);
+    fill_page_buffer(16'hFFFF);
+    o0 = make_op(OP_PROGRAM, 0, 6, 0, 0, 2);
+    o0.page_sequence = 32'd1012;
+    o0.next_die = 8'(2 * CHANNEL + 1);
+    send_op(o0);
+    @(negedge clk);
+    upset_entry = dut.store[1].cells[{1'b0, dut.tmr[0].lane.voted.die[0].head}];
+    upset_entry.map.page_sequence = upset_entry.map.page_sequence ^ 32'h0001_0000;
+    upset_entry.operation.page = upset_entry.operation.page ^ 7'h01;
+    dut.store[1].cells[{1'b0, dut.tmr[0].lane.voted.die[0].head}] = upset_entry;
+    wait (dut.tmr[0].lane.voted.slot == 5'd3 && dut.tmr[0].lane.voted.step == flash_pkg::STEP_SECTOR_BYTES &&
+          dut.tmr[0].lane.voted.count == 11'd200);
+    @(negedge clk);
+    dut.tmr[0].lane.state_own.count[4] = ~dut.tmr[0].lane.state_own.count[4];
+    wait (dut.tmr[0].lane.voted.map_phase && dut.tmr[0].lane.voted.slot == 5'd5);
+    @(negedge clk);
+    dut.tmr[0].lane.state_own.position[1] = ~dut.tmr[0].lane.state_own.position[1];
+    dut.tmr[0].lane.state_own.check[2] = ~dut.tmr[0].lane.state_own.check[2];
+    expect_done(OP_PROGRAM, 0, 6, 0, STATUS_OK, "program with one store copy and lane 0 disturbed");
+    compare_die_page(0, o0, "page with one store copy and lane 0 disturbed");
+
     // a die that never becomes ready times out, and a reset brings it back
     die1.t_r = 1.0e9;
     send_op(make_op(OP_READ_SECTOR, 1, 4, 0, 0, 1));
@@ -586,9 +620,9 @@ module tb_flash_channel;
     // registers
     reg_read(REG_PAGES_PROGRAMMED, value);
 `ifdef ONFI_DIE_MODEL
-    check(value == 8, $sformatf("pages programmed (%0d)", value));
-`else
     check(value == 9, $sformatf("pages programmed (%0d)", value));
+`else
+    check(value == 10, $sformatf("pages programmed (%0d)", value));
 `endif
     reg_read(REG_STATUS_POLLS, value);
     check(value > 0, "status polls counted");
