@@ -140,11 +140,10 @@ module bch_decoder (
   gf_t                      factor, accumulator, delta, delta_sum, previous_1, previous_2, locator_1;
   gf_t                      left, right, product, result, constant;
   logic signed [5:0]        balance;
-  logic                     swap, gate, first_round, coefficient, horner_bit;
+  logic                     swap, gate, first_round, coefficient, horner_bit, scaling;
   logic                     convert_first, convert_step, rotate, rotate_first, solving, solve_0, solve_1, solve_2;
   logic                     close, init, scale_0, scale_1, update, turn, insert;
   logic [3:0]               class_index;
-  logic [3:0]               bit_index;
 
   // class of S_v, v = 32 - count: the odd part o of v, slice (o - 1) / 2
   function automatic logic [3:0] class_of(input logic [4:0] position);
@@ -154,33 +153,108 @@ module bch_decoder (
     return 4'(v >> 1);
   endfunction
 
-  assign class_index = class_of(count);
-  assign bit_index = 4'd14 - cycle;
-  assign horner_bit = bank[{class_index, 4'd0} - {3'd0, class_index, 1'b0} + 8'(bit_index)];
+  // sequence: the counters and the step flags are registered from their next values, so that the
+  // multiplier operands are chosen by flops
+  engine_phase_t phase_next;
+  logic [4:0]    count_next, round_next;
+  logic [3:0]    cycle_next;
+  logic          coefficient_next;
 
-  // steps of the engine
-  assign convert_first = engine_phase == ENGINE_CONVERT && cycle == 4'd0;
-  assign convert_step = engine_phase == ENGINE_CONVERT && cycle != 4'd0;
-  assign rotate = engine_phase == ENGINE_ROTATE;
-  assign rotate_first = rotate && count == 5'd0;
-  assign init = rotate && count == 5'd31;
-  assign solving = engine_phase == ENGINE_SOLVE;
-  assign coefficient = count <= 5'(BCH_T);
-  assign solve_0 = solving && coefficient && cycle[1:0] == 2'd0;
-  assign solve_1 = solving && coefficient && cycle[1:0] == 2'd1;
-  assign solve_2 = solving && coefficient && cycle[1:0] == 2'd2;
-  assign close = solving && count == 5'(BCH_T + 1);
-  assign scale_0 = engine_phase == ENGINE_SCALE && !cycle[0];
-  assign scale_1 = engine_phase == ENGINE_SCALE && cycle[0];
-  assign first_round = round == 5'd0;
-  assign update = solve_1 && !first_round;
+  always_comb begin
+    phase_next = engine_phase;
+    count_next = count;
+    cycle_next = cycle;
+    round_next = round;
+    if (c.engine_start) begin
+      phase_next = ENGINE_CONVERT;
+      count_next = '0;
+      cycle_next = '0;
+      round_next = '0;
+    end else begin
+      case (engine_phase)
+        ENGINE_CONVERT: begin
+          cycle_next = (cycle == 4'd14) ? 4'd0 : cycle + 4'd1;
+          if (cycle == 4'd14) begin
+            count_next = count + 5'd1;
+            if (count == 5'd31) phase_next = ENGINE_ROTATE;
+          end
+        end
+
+        ENGINE_ROTATE: begin
+          count_next = count + 5'd1;
+          if (count == 5'd31) phase_next = ENGINE_SOLVE;
+        end
+
+        ENGINE_SOLVE: begin
+          if (coefficient) cycle_next = (cycle == 4'd2) ? 4'd0 : cycle + 4'd1;
+          if (!coefficient || cycle == 4'd2) count_next = (count == 5'd29) ? 5'd0 : count + 5'd1;
+          if (count == 5'd29) begin
+            round_next = round + 5'd1;
+            if (round == 5'(BCH_T)) phase_next = ENGINE_SCALE;
+          end
+        end
+
+        ENGINE_SCALE: begin
+          cycle_next[0] = !cycle[0];
+          if (cycle[0]) begin
+            count_next = count + 5'd1;
+            if (count == 5'(BCH_T)) phase_next = ENGINE_DONE;
+          end
+        end
+
+        ENGINE_IDLE, ENGINE_DONE: ;
+        default: phase_next = ENGINE_DONE;
+      endcase
+    end
+  end
+
+  assign coefficient_next = !count_next[4] || count_next[3:0] == 4'd0;
+
+  always_ff @(posedge clk) begin
+    engine_phase <= phase_next;
+    count <= count_next;
+    cycle <= cycle_next;
+    round <= round_next;
+    coefficient <= coefficient_next;
+    convert_first <= phase_next == ENGINE_CONVERT && cycle_next == 4'd0;
+    convert_step <= phase_next == ENGINE_CONVERT && cycle_next != 4'd0;
+    rotate <= phase_next == ENGINE_ROTATE;
+    rotate_first <= phase_next == ENGINE_ROTATE && count_next == 5'd0;
+    init <= phase_next == ENGINE_ROTATE && count_next == 5'd31;
+    solving <= phase_next == ENGINE_SOLVE;
+    solve_0 <= phase_next == ENGINE_SOLVE && coefficient_next && cycle_next[1:0] == 2'd0;
+    solve_1 <= phase_next == ENGINE_SOLVE && coefficient_next && cycle_next[1:0] == 2'd1;
+    solve_2 <= phase_next == ENGINE_SOLVE && coefficient_next && cycle_next[1:0] == 2'd2;
+    close <= phase_next == ENGINE_SOLVE && count_next == 5'(BCH_T + 1);
+    scaling <= phase_next == ENGINE_SCALE;
+    scale_0 <= phase_next == ENGINE_SCALE && !cycle_next[0];
+    scale_1 <= phase_next == ENGINE_SCALE && cycle_next[0];
+    first_round <= round_next == 5'd0;
+    update <= phase_next == ENGINE_SOLVE && coefficient_next && cycle_next[1:0] == 2'd1 && round_next != 5'd0;
+    // syndromes outside S_1 to S_32 are zero: index 2r + 1 - i below 1, or 33 in the last round
+    gate <= 6'(count_next) > {round_next, 1'b0} || (round_next == 5'(BCH_T) && count_next == 5'd0);
+  end
+
   assign insert = (convert_first && count != 5'd0) || rotate_first;
   assign turn = insert || rotate || solve_2 || (solving && !coefficient);
 
-  // binary BM keeps k even, so half of it is kept; syndromes outside S_1 to S_32 are zero
+  // the Horner bits of a syndrome come from a copy of its class's remainder, taken in the cycle that
+  // starts it and shifted out from the top
+  logic [BCH_T-1:0][GF_M-1:0] remainder_words;
+  gf_t                        horner_word;
+
+  assign remainder_words = bank;
+  assign class_index = class_of(count);
+  assign horner_bit = horner_word[GF_M-1];
+
+  always_ff @(posedge clk) begin
+    if (convert_first) horner_word <= remainder_words[class_index];
+    else if (convert_step) horner_word <= {horner_word[GF_M-2:0], 1'b0};
+  end
+
+  // binary BM keeps k even, so half of it is kept
   assign swap = (delta != '0) && !balance[5];
-  assign gate = 6'(count) > {round, 1'b0} || (round == 5'(BCH_T) && count == 5'd0);
-  assign constant = (engine_phase == ENGINE_SCALE) ? CHIEN_STEP : ALPHA_INVERSE;
+  assign constant = scaling ? CHIEN_STEP : ALPHA_INVERSE;
 
   // one multiplier: the factor times the constant, the Horner sum, a locator coefficient or a
   // B coefficient; the ring head times the new coefficient
@@ -197,51 +271,6 @@ module bch_decoder (
 
   assign product = gf_mul(left, right);
   assign result = product ^ (solve_1 ? accumulator : '0) ^ {{(GF_M - 1){1'b0}}, convert_step && horner_bit};
-
-  // sequence
-  always_ff @(posedge clk) begin
-    if (c.engine_start) begin
-      engine_phase <= ENGINE_CONVERT;
-      count <= '0;
-      cycle <= '0;
-      round <= '0;
-    end else begin
-      case (engine_phase)
-        ENGINE_CONVERT: begin
-          cycle <= (cycle == 4'd14) ? 4'd0 : cycle + 4'd1;
-          if (cycle == 4'd14) begin
-            count <= count + 5'd1;
-            if (count == 5'd31) engine_phase <= ENGINE_ROTATE;
-          end
-        end
-
-        ENGINE_ROTATE: begin
-          count <= count + 5'd1;
-          if (count == 5'd31) engine_phase <= ENGINE_SOLVE;
-        end
-
-        ENGINE_SOLVE: begin
-          if (coefficient) cycle <= (cycle == 4'd2) ? 4'd0 : cycle + 4'd1;
-          if (!coefficient || cycle == 4'd2) count <= (count == 5'd29) ? 5'd0 : count + 5'd1;
-          if (count == 5'd29) begin
-            round <= round + 5'd1;
-            if (round == 5'(BCH_T)) engine_phase <= ENGINE_SCALE;
-          end
-        end
-
-        ENGINE_SCALE: begin
-          cycle[0] <= !cycle[0];
-          if (cycle[0]) begin
-            count <= count + 5'd1;
-            if (count == 5'(BCH_T)) engine_phase <= ENGINE_DONE;
-          end
-        end
-
-        ENGINE_IDLE, ENGINE_DONE: ;
-        default: engine_phase <= ENGINE_DONE;
-      endcase
-    end
-  end
 
   // registers, each with one enable
   always_ff @(posedge clk) begin
@@ -323,7 +352,18 @@ module bch_decoder (
   end
 
   assign raw_byte = pass_word[c.gear_byte*8 +: 8];
-  assign base = 3'(c.gear_phase * 3);
+  always_comb begin
+    case (c.gear_phase)
+      3'd0: base = 3'd0;
+      3'd1: base = 3'd3;
+      3'd2: base = 3'd6;
+      3'd3: base = 3'd1;
+      3'd4: base = 3'd4;
+      3'd5: base = 3'd7;
+      3'd6: base = 3'd2;
+      default: base = 3'd5;
+    endcase
+  end
   assign byte_done = c.gear_enable && (c.gear_phase == 3'd2 || c.gear_phase == 3'd5 || c.gear_phase == 3'd7);
 
   always_comb begin
