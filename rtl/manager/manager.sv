@@ -397,8 +397,16 @@ module manager_lane
   logic        table_step;
   logic [63:0] table_word;
 
+  // the decoded word is registered in the lane without a vote, because it depends on the lane's inputs only and an
+  // upset in one copy is outvoted in the state it feeds; the decoder takes the table word from the cycle before a
+  // table step
+  logic decode_table;
+
   assign table_step = voted.engine[5];
-  assign word_check = secded_pkg::secded_decode(table_step ? table_source : map_assembly);
+  assign decode_table = table_step || voted.read_wait == 2'd1;
+
+  always_ff @(posedge clk) word_check <= secded_pkg::secded_decode(decode_table ? table_source : map_assembly);
+
   assign table_word = word_check.data;
 
   // what the operation in flight on the engine's die is for
@@ -420,7 +428,6 @@ module manager_lane
   assign record_word = `SSR_MAJ(record_q[0], record_q[1], record_q[2]);
 
   logic all_idle;
-  logic ram_grant;
   logic record_grant;
   logic bus_cursor_write;
 
@@ -434,7 +441,6 @@ module manager_lane
   logic quiet;
 
   assign quiet = voted.settle == 4'(SETTLE_CYCLES);
-  assign ram_grant = 1'b1;
   assign bus_cursor_write = rb_sel && rb_write && (rb_addr == REG_STREAM_CURSOR || rb_addr == REG_STREAM_CURSOR + 8'd4);
   assign record_grant = !voted.read_pending && !bus_cursor_write;
 
@@ -730,9 +736,12 @@ module manager_lane
     // page map parser, one byte a cycle and one cycle to decode each map word
     parser = voted.parser;
     if (!parser.done) begin
-      if (parser.full) begin
-        if (!table_step) parser.full = 1'b0;
-        if (voted.parser.word_index < 6'd36 && !table_step) begin
+      if (parser.full && !parser.decoded) begin
+        if (!decode_table) parser.decoded = 1'b1;
+      end else if (parser.full) begin
+        parser.full = 1'b0;
+        parser.decoded = 1'b0;
+        if (voted.parser.word_index < 6'd36) begin
           got = parser.got;
           slots = parser.slots;
           take = !word_check.uncorrectable && (!map_copy_b || !got[map_slot]);
@@ -857,8 +866,8 @@ module manager_lane
                  voted.engine == E_ADVANCE_WRITE || voted.engine == E_MAP_STREAM || voted.engine == E_CHAIN;
 
     // engine, held for the cycle in which its read word is registered
-    if (voted.read_wait) begin
-      next.read_wait = 1'b0;
+    if (voted.read_wait != 2'd0) begin
+      next.read_wait = voted.read_wait - 2'd1;
     end else case (voted.engine)
       E_IDLE: begin
         if (voted.phase == P_INIT) begin
@@ -964,7 +973,8 @@ module manager_lane
           D_MAP, D_MARKER: begin
             n_map_busy[voted.die[3:1]] = 1'b1;
             n_map_ce[voted.die[3:1]] = voted.die[0];
-            if (voted.ret == E_JOB_ISSUED) begin
+            // page-map reads before the run belong to the startup jobs, later ones to the streams
+            if (voted.phase != P_RUN) begin
               n_map_owner[voted.die[3:1]] = 2'd2;
             end else begin
               n_map_owner[voted.die[3:1]] = {1'b0, voted.stream};
@@ -995,7 +1005,7 @@ module manager_lane
         end else begin
           engine_re = 1'b1;
           engine_raddr = bbt_address(voted.die, voted.block[12:5]);
-          if (ram_grant) next.engine = E_FIND_CHECK;
+          next.engine = E_FIND_CHECK;
         end
       end
 
@@ -1037,7 +1047,7 @@ module manager_lane
       E_MARK_READ: begin
         engine_re = 1'b1;
         engine_raddr = bbt_address(voted.die, voted.block[12:5]);
-        if (ram_grant) next.engine = E_MARK_WRITE;
+        next.engine = E_MARK_WRITE;
       end
 
       E_MARK_WRITE: begin
@@ -1052,7 +1062,7 @@ module manager_lane
       E_PROGRAM_READ: begin
         engine_re = 1'b1;
         engine_raddr = die_address(voted.die);
-        if (ram_grant) next.engine = E_PROGRAM_DATA;
+        next.engine = E_PROGRAM_DATA;
       end
 
       // the die record moves on before the issue, the engine waits for nothing else meanwhile
@@ -1145,7 +1155,7 @@ module manager_lane
       E_FAIL_READ: begin
         engine_re = 1'b1;
         engine_raddr = program_address(voted.die);
-        if (ram_grant) next.engine = E_FAIL_DATA;
+        next.engine = E_FAIL_DATA;
       end
 
       E_FAIL_DATA: begin
@@ -1176,7 +1186,7 @@ module manager_lane
       E_FAIL_RECORD_READ: begin
         engine_re = 1'b1;
         engine_raddr = die_address(voted.die);
-        if (ram_grant) next.engine = E_FAIL_RECORD_DATA;
+        next.engine = E_FAIL_RECORD_DATA;
       end
 
       // the rest of a retired block stays unwritten
@@ -1201,7 +1211,7 @@ module manager_lane
       E_JOURNAL_READ: begin
         engine_re = 1'b1;
         engine_raddr = job_address(1'b0, voted.die);
-        if (ram_grant) next.engine = E_JOURNAL_WRITE;
+        next.engine = E_JOURNAL_WRITE;
       end
 
       E_JOURNAL_WRITE: begin
@@ -1220,7 +1230,7 @@ module manager_lane
       E_ERASED_READ: begin
         engine_re = 1'b1;
         engine_raddr = die_address(voted.die);
-        if (ram_grant) next.engine = E_ERASED_DATA;
+        next.engine = E_ERASED_DATA;
       end
 
       E_ERASED_DATA: begin
@@ -1260,7 +1270,7 @@ module manager_lane
       E_MAINTAIN_READ: begin
         engine_re = 1'b1;
         engine_raddr = die_address(voted.die);
-        if (ram_grant) next.engine = E_MAINTAIN_DATA;
+        next.engine = E_MAINTAIN_DATA;
       end
 
       E_MAINTAIN_DATA: begin
@@ -1293,7 +1303,7 @@ module manager_lane
       E_MAINTAIN_REREAD: begin
         engine_re = 1'b1;
         engine_raddr = die_address(voted.die);
-        if (ram_grant) next.engine = E_MAINTAIN_FOUND;
+        next.engine = E_MAINTAIN_FOUND;
       end
 
       E_MAINTAIN_FOUND: begin
@@ -1330,7 +1340,7 @@ module manager_lane
       E_STREAM_READ: begin
         engine_re = 1'b1;
         engine_raddr = position_address(voted.stream, voted.die);
-        if (ram_grant) next.engine = E_STREAM_DATA;
+        next.engine = E_STREAM_DATA;
       end
 
       E_STREAM_DATA: begin
@@ -1353,7 +1363,7 @@ module manager_lane
       E_STREAM_RECORD: begin
         engine_re = 1'b1;
         engine_raddr = die_address(voted.die);
-        if (ram_grant) next.engine = E_STREAM_COMPARE;
+        next.engine = E_STREAM_COMPARE;
       end
 
       E_STREAM_COMPARE: begin
@@ -1379,7 +1389,7 @@ module manager_lane
       E_ADVANCE_READ: begin
         engine_re = 1'b1;
         engine_raddr = position_address(voted.stream, voted.die);
-        if (ram_grant) next.engine = E_ADVANCE_DATA;
+        next.engine = E_ADVANCE_DATA;
       end
 
       E_ADVANCE_DATA: begin
@@ -1439,20 +1449,25 @@ module manager_lane
         channel = voted.parser.channel;
         owner = v_map_owner[channel];
         map_die = {channel, v_map_ce[channel]};
-        map_valid_result = voted.parser.got[0] && voted.parser.got[1] && voted.parser.magic_ok;
         n_map_busy[channel] = 1'b0;
         next.die = map_die;
         if (owner[1]) begin
           next.engine = E_JOB_RESULT_READ;
         end else begin
-          st = v_streams[owner[0]];
-          record_raddr = WORD_CURSOR + 4'(owner[0]);
           next.stream = owner[0];
-          next.above = map_valid_result &&
-                       (!st.has_last || ((st.mode == S_MAP && !st.accept_any) ? voted.parser.page_sequence == record_word + 32'd1
-                                                                              : voted.parser.page_sequence > record_word));
-          next.engine = voted.read_pending ? E_MAP_RESULT : E_MAP_STREAM;
+          next.engine = E_MAP_CURSOR;
         end
+      end
+
+      // the map's sequence against the cursor of its stream
+      E_MAP_CURSOR: begin
+        st = engine_stream;
+        record_raddr = WORD_CURSOR + 4'(voted.stream);
+        map_valid_result = voted.parser.got[0] && voted.parser.got[1] && voted.parser.magic_ok;
+        next.above = map_valid_result &&
+                     (!st.has_last || ((st.mode == S_MAP && !st.accept_any) ? voted.parser.page_sequence == record_word + 32'd1
+                                                                            : voted.parser.page_sequence > record_word));
+        if (!voted.read_pending) next.engine = E_MAP_STREAM;
       end
 
       // the map goes to the stream that asked for it, with the sequence it holds
@@ -1515,12 +1530,12 @@ module manager_lane
       E_JOB_READ: begin
         engine_re = 1'b1;
         engine_raddr = job_address(voted.phase == P_TAIL, voted.die);
-        if (ram_grant) next.engine = E_JOB_DATA;
+        next.engine = E_JOB_DATA;
       end
 
       E_JOB_DATA: begin
         job = job_t'(table_word);
-        next.ret = E_JOB_ISSUED;
+        next.ret = E_IDLE;
         next.engine = E_ISSUE;
         next.block = job.block;
         next.page = '0;
@@ -1622,7 +1637,7 @@ module manager_lane
       E_JOB_FOUND_READ: begin
         engine_re = 1'b1;
         engine_raddr = job_address(1'b1, voted.die);
-        if (ram_grant) next.engine = E_JOB_FOUND;
+        next.engine = E_JOB_FOUND;
       end
 
       E_JOB_FOUND: begin
@@ -1635,21 +1650,17 @@ module manager_lane
           job.probe = voted.block;
           next.page = '0;
           next.code = D_MAP;
-          next.ret = E_JOB_ISSUED;
+          next.ret = E_IDLE;
           next.engine = E_ISSUE;
         end
         job_write = 1'b1;
         job_search = 1'b1;
       end
 
-      E_JOB_ISSUED: begin
-        next.engine = E_IDLE;
-      end
-
       E_JOB_RESULT_READ: begin
         engine_re = 1'b1;
         engine_raddr = job_address(voted.phase == P_TAIL, voted.die);
-        if (ram_grant) next.engine = E_JOB_RESULT;
+        next.engine = E_JOB_RESULT;
       end
 
       E_JOB_RESULT: begin
@@ -1810,7 +1821,7 @@ module manager_lane
     // a parsed map is released once its reader has taken it
     if (parser_clear) next.parser = '0;
 
-    if (engine_re && ram_grant) next.read_wait = 1'b1;
+    if (engine_re) next.read_wait = 2'd2;
 
     if (focus_used) begin
       if (focus_index) n_streams[1] = focus;

@@ -28,10 +28,10 @@ package manager_pkg;
     E_ADVANCE_WRITE,
     E_MAP_RESULT,
     E_MAP_STREAM,
+    E_MAP_CURSOR,
     E_CHAIN,
     E_JOB_READ,
     E_JOB_FOUND_READ,
-    E_JOB_ISSUED,
     E_JOB_RESULT_READ,
     E_JOURNAL_READ,
     E_FIND_CHECK = 6'd32,
@@ -189,6 +189,7 @@ package manager_pkg;
     logic [3:0]   map_byte;
     logic [5:0]   word_index;
     logic         full;
+    logic         decoded;
     logic         ending;
     logic         done;
     logic [2:0]   channel;
@@ -261,8 +262,8 @@ package manager_pkg;
     parser_t      parser;
     stream_t [1:0] streams;
 
-    // table RAM read in progress
-    logic         read_wait;
+    // table RAM read in progress: word at the RAM, then in the source register
+    logic [1:0]   read_wait;
 
     // register read in progress
     logic         read_pending;

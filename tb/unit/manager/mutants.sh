@@ -37,15 +37,16 @@ PY
   esac
 }
 
-run_mutant chain_link manager.sv "next.program_next = 8'(candidate_die);" "next.program_next = 8'(candidate_die) + 8'd1;" &
+run_mutant chain_link manager.sv "next.program_next = {1'b1, candidate_die};" "next.program_next = {1'b1, candidate_die + 4'd1};" &
 run_mutant fill_slot manager.sv "fill_slot = voted.fill_count[3:0];" "fill_slot = voted.fill_count[3:0] + 4'd1;" &
-run_mutant chain_accept manager.sv "voted.parser.page_sequence == st.last + 32'd1" "voted.parser.page_sequence == st.last + 32'd2" &
-run_mutant table_entry manager.sv "next.entry = {BLOCK_BAD, job.probe};" "next.entry = {BLOCK_GOOD, job.probe};" &
+run_mutant chain_accept manager.sv "voted.parser.page_sequence == record_word + 32'd1" "voted.parser.page_sequence == record_word + 32'd2" &
+run_mutant table_entry manager.sv "next.sector = {BLOCK_BAD, job.block[1:0]};" "next.sector = {BLOCK_GOOD, job.block[1:0]};" &
 run_mutant tail_search manager.sv "job.page = job.probe[7:0] + 8'd1;" "job.page = job.probe[7:0];" &
 run_mutant erase_skipped manager.sv "record.state = voted.found ? SLOT_FOUND : SLOT_EXHAUSTED;" "record.state = voted.found ? SLOT_ERASED : SLOT_EXHAUSTED;" &
 run_mutant lost_count manager.sv "next.counter = 3'(COUNT_LOST);" "next.counter = 3'(COUNT_PAGES);" &
-run_mutant router_last playback_router.sv "if (rd_valid[c] && dest_ready[d] && rd_last[c]) path.busy = 1'b0;" "if (rd_valid[c] && dest_ready[d]) path.busy = 1'b0;" &
+run_mutant router_last playback_router.sv "if (valid[d] && dest_ready[d] && last[d]) begin" "if (valid[d] && dest_ready[d]) begin" &
 run_mutant die_reset manager.sv "            n_reset_needed = '1;" "" &
+run_mutant flush_settle manager.sv "assign quiet = voted.settle == 4'(SETTLE_CYCLES);" "assign quiet = 1'b1;" &
 run_mutant table_probe manager.sv "if (table_page && voted.parser.page_sequence[31:30] == TABLE_HEADER) begin" "if (1'b0) begin" &
 
 wait
@@ -60,4 +61,4 @@ for verdict in "$out"/*/verdict; do
   esac
 done
 echo "$caught passed, $missed failed"
-[ $missed -eq 0 ] && [ $caught -eq 10 ]
+[ $missed -eq 0 ] && [ $caught -eq 11 ]
