@@ -174,7 +174,7 @@ module ingest #(
 
   always_ff @(posedge clk) begin
     if (`SSR_MAJ(assembly_clear[0], assembly_clear[1], assembly_clear[2])) assembly <= '0;
-    else if (`SSR_MAJ(assembly_apply[0], assembly_apply[1], assembly_apply[2])) assembly <= assembly ^ code_word;
+    else if (`SSR_MAJ(assembly_apply[0], assembly_apply[1], assembly_apply[2])) assembly <= write_word;
     if (`SSR_MAJ(hold_first_load[0], hold_first_load[1], hold_first_load[2])) held_first <= write_word;
     if (`SSR_MAJ(hold_second_load[0], hold_second_load[1], hold_second_load[2])) held_second <= write_word;
   end
@@ -444,6 +444,9 @@ module ingest_lane #(
         if (hold_second) write_next.second_held = 1'b1;
       end else if (data_push) apply = 1'b1;
     end
+
+    // the assembly word takes the write word, so a byte or patch added to it needs the assembly word as its base
+    if (apply) base = BASE_ASSEMBLY;
 
     // the bank's answer is compared into a flop, which keeps the bank's read path off the phase logic
     write_next.sequence_ready = w.phase == CLOSE_SEQUENCE && b.sequence_request && read_value[1:0] == w.sequence_low;
