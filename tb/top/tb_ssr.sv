@@ -900,7 +900,12 @@ module tb_ssr;
     int sizes[$] = '{8, 16, 32, 64, 2, 1};
     int phase_us = 2000;
     int unsigned written;
+    bit ok;
     void'($value$plusargs("phase_us=%d", phase_us));
+
+    // the start phase runs on the short busy times, because only recording and playback are measured
+    wait_started(50_000_000.0, ok);
+    check(ok, "start phase over");
     t_prog = 600_000.0;
     t_bers = 3_000_000.0;
     t_r = 50_000.0;
@@ -980,9 +985,12 @@ module tb_ssr;
     int unsigned waits_before[6];
     int unsigned waits = 0;
     bit queued = 1;
+    bit ok;
     void'($value$plusargs("window_ms=%d", window_ms));
     play_ms = window_ms + 3;
     void'($value$plusargs("play_ms=%d", play_ms));
+    wait_started(50_000_000.0, ok);
+    check(ok, "start phase over");
     t_prog = 900_000.0;
     t_bers = 10_000_000.0;
     t_r = 50_000.0;
@@ -1035,7 +1043,7 @@ module tb_ssr;
     bit busy_at_failure = 1;
     bit found = 0;
     int unsigned failed_global = 0;
-    int failed_slots[6][$];
+    int failed_sectors[$];
     reg_write(6, 16'h0100, 1, status);
     for (int p = 0; p < 6; p++) send_random(p, 600, 1, 300);
 
@@ -1044,7 +1052,7 @@ module tb_ssr;
     check(programs >= 2, $sformatf("recording reaches the flash before the failure is injected (%0d pages written)", programs));
     if (break_test != "program_fail") fail_request[5] = 1;
     begin
-      realtime limit = $realtime + 20_000_000.0;
+      realtime limit = $realtime + 5_000_000.0;
       while (die_program_fails[5] == 0 && $realtime < limit) #1000;
       fail_time = $realtime;
       for (int p = 0; p < 6; p++) busy_at_failure &= peer_pending[p] > 0;
@@ -1067,7 +1075,7 @@ module tb_ssr;
       found = 1;
       failed_global = map[0][63:32];
       for (int k = 0; k < 16; k++)
-        if (map[2 + k][3]) failed_slots[map[2 + k][2:0]].push_back(map[2 + k][63:40]);
+        if (map[2 + k][3]) failed_sectors.push_back({map[2 + k][2:0], map[2 + k][63:40]});
     end
     check(found && lost == 1 && retired >= 1 && last_lost == failed_global,
           $sformatf("program failure reported: %0d lost pages, %0d retired blocks, last lost page %0d, failed page %0d",
@@ -1076,17 +1084,20 @@ module tb_ssr;
       int unsigned closed;
       bit present[int unsigned];
       int missing[$];
+      int held[$];
       int unexpected = 0;
       reg_read(6, 16'h1003 + 16'h0100 * p, closed, status);
       foreach (recorded_pages.by_order[key])
         if ((key >> 56) == p) present[recorded_pages.by_order[key].seq & 24'hFFFFFF] = 1;
       for (int unsigned s = 0; s < closed; s++) if (!present.exists(s)) missing.push_back(s);
-      foreach (failed_slots[p][i]) if (present.exists(failed_slots[p][i])) unexpected++;
-      failed_slots[p].sort();
-      if (missing.size() != failed_slots[p].size()) unexpected++;
-      else foreach (missing[i]) if (missing[i] != failed_slots[p][i]) unexpected++;
+      // an unpacked array of queues in a task loses entries in Verilator 5.046, so one flat queue is filtered
+      foreach (failed_sectors[i]) if (failed_sectors[i] >> 24 == p) held.push_back(failed_sectors[i] & 24'hFFFFFF);
+      foreach (held[i]) if (present.exists(held[i])) unexpected++;
+      held.sort();
+      if (missing.size() != held.size()) unexpected++;
+      else foreach (missing[i]) if (missing[i] != held[i]) unexpected++;
       check(status == 0 && unexpected == 0,
-            $sformatf("port %0d: %0d sectors closed, missing %p, failed page held %p", p, closed, missing, failed_slots[p]));
+            $sformatf("port %0d: %0d sectors closed, missing %p, failed page held %p", p, closed, missing, held));
     end
 
     // playback from a few pages before the lost one to a few after it
@@ -1117,6 +1128,7 @@ module tb_ssr;
     int unsigned newest = 0;
     page_checker flash_before = new();
     int needed = 12 * PAGES + 12;
+    void'($value$plusargs("reset_pages=%d", needed));
     reg_write(6, 16'h0100, 1, status);
     for (int p = 0; p < 6; p++) send_random(p, needed * 16 * 1024 * 6 / 5 / 6 / 300, 1, 600);
 
