@@ -51,8 +51,9 @@ Counter bank
 
 Statistics counters are not held in triplicated flops. ``counter_bank`` keeps up to 16 counters of 32 bits in three
 copies of distributed RAM, voted on read. Each lane collects event pulses in a 3-bit pending count a counter, and a
-pointer visits one counter a cycle, adds its pending count to the voted stored value and writes the sum back to all
-three copies. A visit with nothing pending rewrites the voted value, so an upset in one stored copy lasts at most one
+pointer visits one counter a cycle, adds its pending count to the voted stored value and writes the sum to its own
+copy. The pending counts are not voted: an upset in one lane's count reaches only that lane's copy, which the vote
+on every read and on the next visit outvotes, and the visit empties the count. A visit with nothing pending rewrites the voted value, so an upset in one stored copy lasts at most one
 pass. A register read takes the read port for one cycle and the pointer waits. A counter therefore loses events
 only when more than seven arrive between two visits, that is in 16 cycles plus the bus reads in between. A reset or
 the ``clear`` input starts a pass that writes zeros.

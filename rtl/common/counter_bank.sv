@@ -14,7 +14,7 @@ module counter_bank #(
   output logic [2:0][WIDTH-1:0]     read_value
 );
 
-  localparam int SW = 1 + IW + 3 * COUNTERS;
+  localparam int SW = 1 + IW;
 
   logic [2:0][SW-1:0]    state;
   logic [2:0][IW-1:0]    address;
@@ -60,7 +60,7 @@ module counter_bank_lane #(
   parameter int COUNTERS = 16,
   parameter int WIDTH = 32,
   parameter int IW = 4,
-  parameter int SW = 1 + IW + 3 * COUNTERS
+  parameter int SW = 1 + IW
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -79,10 +79,13 @@ module counter_bank_lane #(
 );
 
   typedef struct packed {
-    logic                     clearing;
-    logic [IW-1:0]            pointer;
-    logic [COUNTERS-1:0][2:0] pending;
+    logic          clearing;
+    logic [IW-1:0] pointer;
   } state_t;
+
+  if ($bits(state_t) != SW) begin : width_check
+    $error("counter_bank_lane: state is %0d bits, SW is %0d", $bits(state_t), SW);
+  end
 
   state_t voted, next;
   logic [WIDTH-1:0] current;
@@ -93,14 +96,13 @@ module counter_bank_lane #(
   assign read_value = current;
   assign wrapped = (voted.pointer == IW'(COUNTERS - 1));
 
-  // the pointer visits every counter in turn and folds its pending events in; a visit with nothing
-  // pending rewrites the voted value, so a stored upset cannot outlive one pass
-  // Icarus takes no variable index into a member, so the pending counts are worked on as a plain vector
-  logic [COUNTERS-1:0][2:0] pending;
+  // the pending counts are this lane's own and are not voted: a count upset in one lane goes into that lane's
+  // stored copy alone, which the vote on the next read and the next visit outvote, and the visit empties it
+  logic [COUNTERS-1:0][2:0] pending, pending_next;
 
   always_comb begin
     next = voted;
-    pending = voted.pending;
+    pending_next = pending;
     address = voted.pointer;
     write = 1'b0;
     write_value = voted.clearing ? '0 : current + WIDTH'(pending[voted.pointer]);
@@ -109,15 +111,14 @@ module counter_bank_lane #(
       address = read_index;
     end else begin
       write = 1'b1;
-      pending[voted.pointer] = 3'd0;
+      pending_next[voted.pointer] = 3'd0;
       next.pointer = wrapped ? '0 : voted.pointer + IW'(1);
       if (wrapped) next.clearing = 1'b0;
     end
 
     for (int index = 0; index < COUNTERS; index++) begin
-      if (events[index] && pending[index] != 3'd7) pending[index] = pending[index] + 3'd1;
+      if (events[index] && pending_next[index] != 3'd7) pending_next[index] = pending_next[index] + 3'd1;
     end
-    next.pending = pending;
 
     if (clear) begin
       next.clearing = 1'b1;
@@ -127,8 +128,13 @@ module counter_bank_lane #(
 
   // a reset starts a clearing pass over the bank
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) state_own <= SW'({1'b1, {(SW - 1){1'b0}}});
-    else state_own <= next;
+    if (rst) begin
+      state_own <= SW'({1'b1, {(SW - 1){1'b0}}});
+      pending <= '0;
+    end else begin
+      state_own <= next;
+      pending <= pending_next;
+    end
   end
 
 endmodule

@@ -17,6 +17,7 @@ module tb_counter_bank;
 
   int expected [16];
   int passed = 0, failed = 0;
+  bit upset_seen;
 
   task automatic read_counter(input int index, output logic [31:0] value);
     @(negedge clk);
@@ -49,6 +50,8 @@ module tb_counter_bank;
       read_request = ($urandom_range(15) == 0) ? '1 : '0;
       read_index = {3{4'($urandom_range(15))}};
       if (cycle == 1500) bank.store[2].cells[5] = ~bank.store[2].cells[5];
+      // an upset in one lane's own pending count reaches only that lane's stored copy
+      if (cycle == 2000) bank.tmr[1].lane.pending[7] = bank.tmr[1].lane.pending[7] ^ 3'b010;
     end
     @(negedge clk);
     events = '0;
@@ -63,6 +66,26 @@ module tb_counter_bank;
         $display("FAIL: counter %0d is %0d, expected %0d", index, value, expected[index]);
       end
     end
+
+    // an extra pending count in one lane must never show in a read, while that lane's copy is wrong and after
+    @(negedge clk);
+    bank.tmr[1].lane.pending[3] = 3'd1;
+    upset_seen = 0;
+    for (int cycle = 0; cycle < 64; cycle++) begin
+      @(negedge clk);
+      read_request = (cycle % 2 == 0) ? '1 : '0;
+      read_index = {3{4'd3}};
+      #1;
+      if (read_request[0] && read_value[0] != 32'(expected[3])) begin
+        upset_seen = 1;
+        $display("FAIL: counter 3 read %0d during a lane upset, expected %0d", read_value[0], expected[3]);
+        break;
+      end
+    end
+    @(negedge clk);
+    read_request = '0;
+    if (upset_seen) failed++;
+    else passed++;
 
     // clear
     @(negedge clk);
