@@ -100,7 +100,6 @@ module spw_link_lane
     logic rx_hold;
     logic tx_hold;
     logic fast_rate;
-    logic disconnect_toggle;
     logic reset_pulse;
     logic eep_owed;
     logic tx_pushed;
@@ -168,6 +167,7 @@ module spw_link_lane
   // tokens, counter events and both times pass through registers of their own to keep the voter and FSM
   // paths short, a flip in one of them upsets one lane for one cycle only
   (* keep *) logic token_held;
+  (* keep *) logic toggle_seen;
   (* keep *) logic [7:0] time_held;
   (* keep *) logic [7:0] time_to_send;
   logic token_valid;
@@ -179,11 +179,13 @@ module spw_link_lane
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       token_held <= 1'b0;
+      toggle_seen <= 1'b0;
       received <= '0;
       time_held <= '0;
       time_to_send <= '0;
     end else begin
       token_held <= token_valid;
+      toggle_seen <= disconnect_toggle;
       received <= rx_token_t'(rx_token);
       time_held <= received.value;
       time_to_send <= tc_tx;
@@ -197,7 +199,7 @@ module spw_link_lane
   assign got_time_code = receiving && received.kind == RX_TIME_CODE;
   assign parity_error = receiving && received.kind == RX_PARITY_ERROR;
   assign escape_error = receiving && received.kind == RX_ESCAPE_ERROR;
-  assign disconnect_error = link_state != ERROR_RESET && disconnect_toggle != reload.disconnect_toggle;
+  assign disconnect_error = link_state != ERROR_RESET && disconnect_toggle != toggle_seen;
   assign tx_running = (link_state == STARTED || link_state == CONNECTING || link_state == RUN);
   assign fast_lost = tx_running && !fast_armed;
 
@@ -448,7 +450,6 @@ module spw_link_lane
     reload_next.rx_hold = next_state == ERROR_RESET;
     reload_next.tx_hold = (next_state == ERROR_RESET || next_state == ERROR_WAIT || next_state == READY);
     reload_next.fast_rate = next_state == RUN;
-    reload_next.disconnect_toggle = disconnect_toggle;
     reload_next.reset_pulse = port_reset;
     reload_next.eep_owed = leaving_run && packet_open && !resetting;
     reload_next.tx_pushed = time_code_push || fct_push || data_push;
