@@ -90,75 +90,84 @@ The byte counter and the phase are held in three lanes (``tmr``), voted at the s
 Decoder (``bch_decoder``)
 -------------------------
 
-The decoder takes raw sectors of 134 words, 1,068 bytes and four bytes of zero padding. It works on one sector at
-a time in its decode stage while its input stage takes the next one. The raw sectors are kept in two slots of 134
-words in a RAM that the caller provides (the read-ahead buffer of the playback decoder) through the ``raw_*``
-ports. The RAM must return a word two cycles after its read, as ``ram_secded`` does with ``READ_LATENCY`` = 2.
+The decoder takes raw sectors of 134 words, 1,068 bytes and four bytes of zero padding. Three stages work on three
+sectors at once: the syndrome side on the sector being taken, the key-equation engine on the sector before it, and
+the correction pass on the one before that. The raw sectors are kept in two slots of 134 words in a RAM that the
+caller provides (the read-ahead buffer of the playback decoder) through the ``raw_*`` ports. The RAM must return a
+word two cycles after its read, as ``ram_secded`` does with ``READ_LATENCY`` = 2.
 
-Input stage
-  Each accepted word is checked with its SECDED code as it is taken, held in a register and written to its raw slot
-  in the next cycle. One SECDED check serves the input words and the raw words of the pass, so no word is taken in
-  the cycle where a raw word is checked. The checked bytes then go, one a cycle, into the syndrome unit, which keeps
-  the 16 odd syndromes S\ :sub:`1`, S\ :sub:`3` to S\ :sub:`31`. When the sector is complete and the decode stage is
-  idle, the syndromes are handed over and the other slot is filled.
+Input and syndrome side
+  Each word taken is passed on at once for the caller to write into its raw slot. The syndrome side reads the words
+  back, at most one every eight cycles and never before the caller's write has settled, checks each with its SECDED
+  code and steps its bytes, one a cycle, into the input remainders. These are the remainders of the received
+  polynomial modulo the minimal polynomials of alpha, alpha\ :sup:`3` and so on to alpha\ :sup:`31`, 16 registers
+  of 14 bits that advance eight bits a cycle. A minimal polynomial of degree 14 has few terms, so this costs less
+  than forming the syndromes themselves. The pad bytes of the last word are not stepped.
 
-Syndrome unit
-  The input sector and the check pass share one set of byte steps (multiply by alpha\ :sup:`8j` and add the byte)
-  and keep their syndromes in two register banks. The check pass takes the steps every second cycle while it
-  runs, and the input bytes wait for the cycles in between. The input bank is cleared while the input stage waits
-  for the first word of a sector, and the check bank when a pass starts.
+Key-equation engine
+  The engine has one GF(2\ :sup:`14`) multiplier. It first evaluates each syndrome S\ :sub:`v`, v = 32 down to 1,
+  as the remainder of its class evaluated at alpha\ :sup:`v` by Horner's rule, 15 cycles a syndrome, and files it
+  into a ring of 32 registers that turns one place at a time. An even syndrome needs no squaring, because
+  alpha\ :sup:`2v` is a root of the same minimal polynomial as alpha\ :sup:`v`. It then runs the inversionless
+  Berlekamp-Massey loop for binary codes with the locator and B held as 17 coefficients each, higher terms dropped.
+  A coefficient takes three cycles: Lambda\ :sub:`i` times gamma, plus delta times B\ :sub:`i-1`, then the new
+  coefficient times the syndrome at the head of the ring, added into the next discrepancy. The ring turns once a
+  coefficient and 13 more times after the last, which moves its head up by two syndromes a round, and a syndrome
+  index outside 1 to 32 selects zero. A first round with the locator held forms S\ :sub:`1` as the first
+  discrepancy through the same steps, and 16 rounds follow. Finally coefficient k is multiplied by
+  alpha\ :sup:`-8543k` (and by the last gamma, which leaves the roots in place), which moves the search to the first
+  transmitted bit.
 
-Key equation
-  Only the odd syndromes are kept. An even one, S\ :sub:`v` with v = 2\ :sup:`e` o and o odd, is
-  S\ :sub:`o` raised to the power 2\ :sup:`e` on its way to the multiplier. S\ :sub:`o` is picked a coefficient
-  ahead and raised in the next cycle, so the loop starts with one cycle that picks the first one. An
-  inversionless Berlekamp-Massey loop for binary codes then runs 16 rounds. Each round updates one coefficient
-  every two cycles. In the first cycle, Lambda\ :sub:`i` := gamma Lambda\ :sub:`i` + delta B\ :sub:`i-1`, and in
-  the second the same multiplier adds Lambda\ :sub:`i` S\ :sub:`2r+3-i` into the discrepancy of the next round,
-  so two GF(2\ :sup:`14`) multipliers serve the whole loop. The locator and B have 17 coefficients each and
-  higher terms are dropped. A round takes 34 cycles. After the last round gamma is loaded with the constants
-  alpha\ :sup:`-8543k`, and the same multiplier scales Lambda\ :sub:`k` by them in 17 cycles, which moves the
-  search to the first transmitted bit.
+Correction pass
+  The Chien search tests three bit positions a cycle in transmission order. Coefficient k is taken to the second
+  and third position and to the next cycle by three chained multiplications by alpha\ :sup:`k`. The decode stage
+  reads the raw words back from their slot, one every 21 or 22 cycles, checks them with the same SECDED check, and
+  the roots of a cycle fall on three bits of the current byte and at most two of the next. A corrected byte is
+  complete in three cycles of every eight and is registered. That register feeds the check remainders, four bits a
+  cycle, and, for the first 1,040 bytes, the packers in the three decoder lanes, which build the decoded words with
+  their check bytes.
 
-Correction and check pass
-  The decode stage reads the raw sector back from its slot, a word every 16 cycles. The Chien search tests four
-  bit positions a cycle, in transmission order, and the corrected bits go out a byte every two cycles into a
-  register. That byte feeds the check bank of the syndrome unit and, for the first 1,040 bytes, the packers in
-  the three decoder lanes, which build the decoded words with their check bytes. A zero result of the check bank
-  means that the corrected sector is a codeword. A non-zero result sends the sector through a raw pass (the same
-  read with corrections off, through the check bank) and a second decode. If that fails too, the sector is
-  marked bad. The words of a bad sector are those left by the second attempt and carry no meaning.
-
-Every flop of the syndrome, key-equation and Chien datapaths is single. An upset there gives a wrong result that
-the check pass detects, and the second decode starts again from the raw slot. For a sector with at most 16 errors
-a wrong decode can never pass the check, because the locator flips at most 16 bits and the nearest other codeword
-is at least 17 bits from the received word. The zero test of the check bank is made once and registered. Only an
-upset of that flop in the cycle where a failing check is read could let a wrong sector pass, and the check fails
-only after another fault.
+Check pass and second attempt
+  The check remainders are those of the corrected sector. They are all zero exactly when no bit reaches the top of
+  any of them in 14 further steps with zero data, so after the last byte four such steps are taken and the top four
+  bits of each are watched. A corrected sector with a non-zero check is decoded again: the syndrome side returns to
+  its raw slot, and whatever was under way for the next sector is dropped and started again later. If the second
+  attempt fails too, the sector is marked bad. The words of a bad sector are those left by the second attempt and
+  carry no meaning. A sector whose last word does not come as the 134th fails its first attempt and is marked bad.
 
 The model (``decode`` in ``bch_model.py``) follows the same steps, including the dropped terms, the search range and
 the retry, so it predicts for every received sector whether the decoder corrects it, miscorrects it or marks it bad,
 and which words it writes.
 
-============================  ==========  ===========================================
-Step of the decode stage      Cycles      Note
-============================  ==========  ===========================================
-hand-off                      1
-Berlekamp-Massey              545         a first cycle and 16 rounds of 34 cycles
-scaling                       17
-correction and check pass     2,144       2,136 search cycles, pipeline and check
-report                        1
-sector decoded once           2,708       measured between verdicts, back to back
-============================  ==========  ===========================================
+The flops of the syndrome steps, the remainders, the engine with its counters, the Chien search and the correction
+are single. An upset there gives a wrong result that the check pass detects, and the second attempt starts again
+from the raw slot. For a sector with at most 16 errors a wrong decode can never pass the check, because the locator
+flips at most 16 bits and the nearest other codeword is at least 17 bits from the received word. The word reads,
+the hand-offs between the stages, the pass position and the packers are triplicated in the decoder lanes. The check
+result is one flop, set while the top bits are watched and read once. Only an upset of that flop between the watch
+and the read could let a failing sector pass, and the check fails only for an uncorrectable sector or after
+another fault.
 
-At 75 MHz a sector takes 2,708 / 75 MHz = 36.1 us, which is 27,696 sectors a second or 28.4 MB/s of sector data
-(1,024 bytes a sector) a decoder, against the 25 MB/s needed. The check pass costs no extra cycles because it
-runs on the corrected bytes as they are produced. The input stage takes 134 x 9 - 3 = 1,203 cycles for a sector
-when no pass runs. During a pass its bytes take every second syndrome step and a word waits in the cycles before
-a decoded word is written and where a raw word is checked, so a sector takes at most 134 x 19 = 2,546 cycles. It
-runs during the key equation and the pass of the previous sector (2,707 cycles), so the decode stage sets the
-rate. A lone sector that must be decoded twice takes 8,760 cycles from its first word to the verdict, which
-happens only after an upset or for a sector that is uncorrectable anyway.
+=============================  ==========  ===================================================================
+Step                           Cycles      Note
+=============================  ==========  ===================================================================
+syndrome side                  1,072       134 word reads eight cycles apart, longer when the pass takes the
+                                           read port
+engine: syndromes              480         32 syndromes of 15 cycles
+engine: ring to S\ :sub:`1`    32          the last filing and 31 turns
+engine: Berlekamp-Massey       1,088       17 rounds of 64 cycles
+engine: scaling                34
+correction pass                2,861       6 prologue cycles, 2,848 search cycles, 7 for the check
+sector, back to back           2,862       measured between verdicts
+=============================  ==========  ===================================================================
+
+The pass sets the rate, because the syndrome side and the engine (about 2,710 cycles together) of the next sector
+but one run during it. At 75 MHz a sector takes 2,862 / 75 MHz = 38.2 us, which is 26,205 sectors a second or
+26.8 MB/s of sector data (1,024 bytes a sector) a decoder, against the 25 MB/s needed (3,072 cycles a sector). The
+check costs seven cycles a sector because it runs on the corrected bytes as they are produced. The next sector
+but one is taken only when the pass of a sector has given its verdict, because its raw slot is needed for a
+second attempt until then. A sector that is decoded twice takes about 11,150 cycles from its first word to the
+verdict, which happens only after an upset or for a sector that is uncorrectable anyway.
 
 =====================  =================  =========  ===================================================
 Port                   Width              Direction  Meaning
@@ -171,9 +180,10 @@ Port                   Width              Direction  Meaning
 ``space``              [2:0]              in         a destination for one more sector is free, needed
                                                      to take the first word of a sector
 ``sector_start``       [2:0]              out        first word of a sector taken
-``raw_we``             [2:0]              out        write ``raw_wdata`` to the raw store
+``raw_we``             [2:0]              out        write ``raw_wdata`` to the raw store, in the cycle
+                                                     the word is taken
 ``raw_waddr``          [2:0][8:0]         out        raw slot (bit 8) and word (bits 7 to 0)
-``raw_wdata``          [71:0]             out        raw word, a cycle after it was taken
+``raw_wdata``          [71:0]             out        raw word, the word being taken
 ``raw_re``             [2:0]              out        read the raw store
 ``raw_raddr``          [2:0][8:0]         out        raw slot and word
 ``raw_rdata``          [71:0]             in         word read, two cycles after ``raw_re``
@@ -185,40 +195,44 @@ Port                   Width              Direction  Meaning
 ``corrected_bits``     [2:0][4:0]         out        with ``done``: bits flipped, valid when not bad
 =====================  =================  =========  ===================================================
 
-``raw_we`` and ``out_write`` are never high in the same cycle, so one write port serves both. A word index can be
-written more than once, because the second attempt writes the sector again. The caller must keep the destination of
-a sector until ``done``. A sector whose last word does not come as the 134th is marked bad. A reset empties both
-stages. While ``rst`` is high ``in_ready`` is low, and a sector cut by the reset is never reported.
+The caller may write a raw word up to one cycle after ``raw_we``. The decoder reads a word back two cycles after it
+was taken at the earliest, so such a write has settled. ``raw_we`` and ``out_write`` are never high in the same cycle, so one write port
+serves both. A word index can be written more than once, because the second attempt writes the sector again. The
+caller must keep the destination of a sector until ``done``. A reset empties every stage. While ``rst`` is high
+``in_ready`` is low, and a sector cut by the reset is never reported.
 
 Playback decoder (``playback_decoder``)
 ---------------------------------------
 
 The playback decoder holds a ``bch_decoder``, a read-ahead buffer of 6,144 words (one ``ram_secded`` with
-``READ_LATENCY`` = 2, 24 block RAMs) and a ``counter_bank``. Its ports are those of the units page. The buffer
-holds 45 sector slots of 130 words and, behind them, the decoder's two raw slots.
+``READ_LATENCY`` = 2, 24 block RAMs) and a ``counter_bank`` of five counters. Its ports are those of the units
+page. The buffer holds 45 sector slots of 130 words and the decoder's two raw slots, laid out so that no address
+needs an adder.
 
 =================  =======================================================================
 Buffer words       Content
 =================  =======================================================================
-0 to 5,849         slot *s* at 130 *s*, decoded words 0 to 129
+0 to 5,759         words 0 to 127 of slot *s* at 128 *s*
+5,760 to 5,849     words 128 and 129 of slot *s* at 5,760 + 2 *s*
 5,850 to 5,871     unused
 5,872 to 5,887     words 128 to 133 of raw slot *r* at 5,872 + 8 *r*
 5,888 to 6,143     words 0 to 127 of raw slot *r* at 5,888 + 128 *r*
 =================  =======================================================================
 
 Decoded sectors are written into the slots in the order their raw sectors arrived, and they leave in the same
-order on ``out_*``, 130 words each, with ``out_bad`` beside the first word. A slot is taken when the first word
-of its raw sector is accepted and freed when the last word of its decoded sector leaves. ``free_slots`` counts
-the slots that are neither holding a sector nor taken by one still in the decoder. A read that the manager has
-issued but whose first word has not arrived is not counted, so the manager subtracts its own reads in flight.
-With no slot free, the first word of the next raw sector waits on ``in_ready``.
+order on ``out_*``, 130 words each, with ``out_bad`` beside the first word. The verdict of each slot is kept in
+three copies of distributed RAM, voted on read. A slot is taken when the first word of its raw sector is accepted
+and freed when the last word of its decoded sector leaves. ``free_slots`` counts the slots that are neither holding
+a sector nor taken by one still in the decoder. A read that the manager has issued but whose first word has not
+arrived is not counted, so the manager subtracts its own reads in flight. With no slot free, the first word of the
+next raw sector waits on ``in_ready``.
 
 The buffer has one write port and one read port, shared as follows.
 
 * Raw words and decoded words never come in the same cycle, because the decoder holds ``in_ready`` low in the
-  cycle before each decoded word. Every write leaves a cycle later from registers.
-* The decoder's raw reads, one every 16 cycles during a pass, win the read port. An output read is decided a
-  cycle before it is issued, and when a raw read takes the port in that cycle it is dropped and decided again.
+  cycle of each decoded word. Every write leaves a cycle later from registers.
+* The decoder's raw reads win the read port. An output read is decided a cycle before it is issued, and when a raw
+  read takes the port in that cycle it is dropped and decided again.
 * An output word reaches its own output register two cycles after its read and is held there until it moves, so
   a word leaves every fourth cycle at most (150 MB/s).
 * The scrubber of ``ram_secded`` takes the cycles without a functional access.
@@ -236,7 +250,7 @@ Register      Bits    Type  Content
 ============  ======  ====  ===================================================================
 
 The counters (0x00 to 0x02, 0x04 and 0x05) are kept in the counter bank and wrap at 2\ :sup:`32`. A write to any
-of them clears all five, whatever the data. The bank clears them in one pass of six cycles, and a read in those
+of them clears all five, whatever the data. The bank clears them in one pass of five cycles, and a read in those
 cycles may still return the old value of a counter not yet visited. The bits corrected in a sector are added
 one every second cycle after its verdict, so a read in the 32 cycles after a verdict may miss some of them.
 Unused addresses read as zero and ignore writes.
@@ -254,75 +268,73 @@ model writes, lints the units, and runs three testbenches in Verilator against t
 last bit, a 16-bit burst, errors only in the header or only in the parity, two patterns whose first syndrome is
 zero (they exercise the branch of the key equation that keeps B), 17 and 40 errors, and a page of 16 sectors with
 16 errors in sectors 0 and 15. The decoder testbench gives the decoder a ``ram_secded`` of read latency two as its
-raw store, checks that sectors back to back take at most 3,072 cycles (25 MB/s at 75 MHz), flips a key-equation
-register and a Chien register during a decode and expects the retry to deliver the right sector, and flips lane
-flops. The playback testbench fills every slot, checks the counters, a clear by a write, counting after the clear
-and the unused addresses. The encoder testbench flips store bits and expects ``guard_error``. The last line of the
-script reads "N passed, M failed" and its exit status is non-zero on any failure.
+raw store, checks that sectors back to back take at most 3,072 cycles (25 MB/s at 75 MHz) and that no raw word is
+read back within two cycles of its write, flips a discrepancy register of the engine and a Chien register during a
+decode and expects the second attempt to deliver the right sector, and flips lane flops. The playback testbench
+fills every slot, checks the counters, a clear by a write, counting after the clear and the unused addresses. The
+encoder testbench flips store bits and expects ``guard_error``. The last line of the script reads "N passed, M
+failed" and its exit status is non-zero on any failure. ``BCH_UNIT_OUT`` names another output folder.
 
 Implementation results
 ----------------------
 
-Sizes are from ``yosys`` on each unit alone with ``read_slang --keep-hierarchy`` and ``synth_ecp5 -nowidelut``,
-counted with ``stat`` after ``flatten``, as in::
+Sizes are from ``yosys`` on each unit alone, counted in the last block of ``stat`` (design hierarchy), with::
 
     yosys -p "read_slang --empty-blackboxes /usr/local/share/yosys/lattice/cells_bb_ecp5.v -Irtl/common -Irtl/bch
       rtl/common/secded_pkg.sv rtl/common/ssr_pkg.sv rtl/common/ram_secded.sv rtl/common/counter_bank.sv
       rtl/bch/bch_pkg.sv rtl/bch/bch_syndrome.sv rtl/bch/bch_decoder.sv rtl/bch/playback_decoder.sv
       --top playback_decoder --keep-hierarchy; hierarchy -top playback_decoder;
-      synth_ecp5 -nowidelut -top playback_decoder; flatten; stat"
+      synth_ecp5 -nowidelut -top playback_decoder; stat"
 
-The equivalent figure counts a CCU2C as two LUT4s. ``bch_decoder`` no longer holds a RAM, so its figures leave out
-the raw store that the playback decoder now provides.
+and the same with ``--top bch_decoder`` and without the RAM and counter files for the decoder. The equivalent figure
+counts a CCU2C as two LUT4s. No multiplier block is used.
 
 ======================  ======  =====  ==========  =====  ===  =======
 Unit                    LUT4    CCU2C  equivalent  FF     EBR  DPR16X4
 ======================  ======  =====  ==========  =====  ===  =======
-``playback_decoder``    8,782   277    9,336       3,118  24   24
-``bch_decoder``         5,487   100    5,687       2,161  0    0
+``playback_decoder``    6,202   208    6,618       3,236  24   33
+``bch_decoder``         3,674   73     3,820       2,484  0    0
 ======================  ======  =====  ==========  =====  ===  =======
 
-Before this version the playback decoder took 12,222 LUT4 and 502 CCU2C (13,226 equivalent), 3,594 FF and 26
-EBR, and the decoder 8,147 LUT4 and 181 CCU2C (8,509 equivalent), 2,558 FF and 2 EBR. The playback decoder now
-divides as follows.
+With the same command and the common modules of that time, the previous decoder (syndromes of both passes from
+shared byte steps, two multipliers, four positions a cycle) gave 8,434 LUT4 and 277 CCU2C (8,988 equivalent),
+3,120 FF, 24 EBR and 24 DPR16X4. The playback decoder now divides as follows.
 
 ==============================================================  ==========
 Part                                                            equivalent
 ==============================================================  ==========
-three decoder lanes with their packers                          1,350
-three playback lanes                                            1,194
-three ``counter_bank`` lanes                                    528
-three scrub lanes of ``ram_secded``                             654
-``ram_secded``, ``counter_bank`` and write path outside lanes   1,285
-decoder datapath                                                4,325
+decoder datapath                                                2,740
+three decoder lanes                                             789
+three packers                                                   249
+three playback lanes                                            744
+three ``counter_bank`` lanes                                    501
+three scrub lanes of ``ram_secded``                             345
+``ram_secded``, ``counter_bank`` and write path outside lanes   1,250
 ==============================================================  ==========
 
-Synthesized alone, the syndrome unit takes 1,102 LUT4 and a copy of the four-way Chien search with its stepped
-locator about 1,750. These two, ``ram_secded`` and the counter bank come to about 5,200, so the playback decoder
-cannot meet a budget of 5,000 while it searches four positions a cycle. Three positions a cycle would need the key
-equation of the next sector to run during the search (a second locator register) and a byte gearbox for three
-bits a cycle, and would save about 400.
+Within the decoder datapath the Chien search with its load takes about 1,130, the key-equation engine about 690
+(the multiplier about 210 and the Horner select about 210), the input remainders with their byte select about 460,
+the check remainders about 250 and the SECDED check of the read words about 200. These figures come from
+synthesizing the decoder with each part removed in turn.
 
 Timing is from ``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1`` with
-a 100 MHz clock on the netlist of ``flow/synth.sh``. For ``playback_decoder`` this is ``flow/ooc.sh
-playback_decoder``, and ``bch_decoder`` was run with the same commands.
+a 100 MHz clock on the netlist of ``flow/synth.sh``, which is ``flow/ooc.sh playback_decoder``; ``bch_decoder`` was
+run with the same commands.
 
 ======================  ==========  ===================================================================
 Unit                    Fmax (MHz)  Critical path
 ======================  ==========  ===================================================================
-``playback_decoder``    96.1        inside ``counter_bank``: pointer, read, add, write of the distributed
-                                    RAM (10.4 ns)
-``bch_decoder``         110.2       input word check into the checked input bytes (9.1 ns)
+``playback_decoder``    95.6        inside ``ram_secded``: block RAM output through the bank multiplexer
+                                    into the registered output word (10.5 ns, 5.05 ns of it the block
+                                    RAM clock to output)
+``bch_decoder``         107.9       a decoder lane: state, read decision, next state (9.3 ns)
 ======================  ==========  ===================================================================
 
-``playback_decoder`` does not meet 100 MHz. Seeds 2 and 3 gave 97.6 and 98.8 MHz. Its two slowest paths lie in
-common modules. One is the read, add and write of ``counter_bank`` (10.1 to 10.4 ns in these runs). The other is
-the bank multiplexer of the read-ahead ``ram_secded``, which with ``READ_LATENCY`` = 2 still follows the block
-RAM output (5.05 ns clock to output) in the same cycle (10.2 ns with seed 2). With a copy of ``ram_secded`` that
-registers each bank's output and then multiplexes, run only as an experiment on an earlier version, the unit
-reached 104.6 MHz with 796 more FF and no more LUT4. The record of the timing work is
-``runs/bch-decoder-timing.rst``.
+``playback_decoder`` does not meet 100 MHz, and its slowest path lies in the common protected RAM, whose bank
+multiplexer follows the block RAM output in the same cycle even with ``READ_LATENCY`` = 2. The key-equation engine
+and the Chien search are inside the 107.9 MHz of ``bch_decoder``: the engine's operands are chosen by registered
+step flags and its Horner bits come from a register.
 
-``tools/cone_check.py`` passes on the flattened netlist of ``playback_decoder`` with 355 triplicated bits and no
-shared cell, and on ``bch_decoder`` with 189. The packers sit inside the decoder lanes and take the corrected
-byte from a register of the datapath.
+``tools/cone_check.py`` passes on the flattened netlist of ``playback_decoder`` with 256 triplicated bits and no
+shared cell. The packers sit inside the decoder lanes and take the corrected byte from a register of the datapath,
+and the lanes read the engine's completion, the check result and the corrected byte only from datapath flops.
