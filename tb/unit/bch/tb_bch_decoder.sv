@@ -69,9 +69,12 @@ module tb_bch_decoder;
   bit     gaps = 1'b0;
   bit     abort = 1'b0;
 
+  // a sector can be cut short: its last word comes at index truncate_at
+  int truncate_at = -1;
+
   task automatic send_all();
     foreach (order[n]) begin
-      for (int w = 0; w < 134 && !abort; w++) begin
+      for (int w = 0; w < 134 && !abort && (truncate_at < 0 || w <= truncate_at); w++) begin
         // gaps of up to 23 cycles, long enough to move a word to any cycle of a pass
         if (gaps && ($urandom % 3) == 0) begin
           in_valid = '0;
@@ -79,7 +82,7 @@ module tb_bch_decoder;
         end
         in_valid = '1;
         in_word = raw_word(order[n], w);
-        in_last = {3{w == 133}};
+        in_last = {3{w == 133 || w == truncate_at}};
         @(posedge clk);
         while (in_ready[0] !== 1'b1 && !abort) @(posedge clk);
         @(negedge clk);
@@ -106,6 +109,7 @@ module tb_bch_decoder;
   int     received = 0;
   longint done_cycles [$];
   int     retry_sector = -1;
+  bit     bad_only = 1'b0;
 
   always @(posedge clk) begin
     if (out_write != 3'b000) begin
@@ -117,7 +121,8 @@ module tb_bch_decoder;
       image[out_index[0]] <= out_word[0];
     end
     if (done != 3'b000) begin
-      verdict(order[received], bad, corrected_bits);
+      if (bad_only) check(done == 3'b111 && bad == 3'b111, "a sector of the wrong length is marked bad");
+      else verdict(order[received], bad, corrected_bits);
       done_cycles.push_back(cycle);
       received <= received + 1;
     end
@@ -280,6 +285,22 @@ module tb_bch_decoder;
     received = 0;
     send_all();
     wait_for(2);
+
+    // a sector whose last word comes early is marked bad, and the next one decodes
+    order.delete();
+    order.push_back(5);
+    received = 0;
+    truncate_at = 99;
+    bad_only = 1'b1;
+    send_all();
+    wait_for(1);
+    truncate_at = -1;
+    bad_only = 1'b0;
+    order.delete();
+    order.push_back(6);
+    received = 0;
+    send_all();
+    wait_for(1);
 
     check(check_collisions == 0, $sformatf("raw words read back too early %0d times", check_collisions));
 
