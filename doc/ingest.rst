@@ -75,7 +75,7 @@ recording disabled (CONTROL bit 0 clear)    until enabled                       
 no slot free and no sector open             until the router takes a sector               yes
 opening a segment                           2 cycles before its first character          no
 end of a segment                            1 or 2 cycles after the end marker           no
-closing a sector                            3 to 5 cycles, see below                     no
+closing a sector                            4 to 6 cycles, see below                     no
 core reset                                  while ``rst`` is high                        no
 ==========================================  ===========================================  ==================
 
@@ -120,7 +120,9 @@ Idle timeout and flush
 
 The open sector is closed early when no character has been accepted for TIMEOUT microseconds. The timer counts whole
 microseconds of a free-running prescaler, so the close starts one cycle after a point between TIMEOUT − 1 and TIMEOUT
-microseconds after the last accepted character. TIMEOUT = 0 disables it.
+microseconds after the last accepted character. TIMEOUT = 0 disables it. The idle time counts up from zero, restarts
+on every accepted character, on a write of TIMEOUT and while no sector is open, and the close is requested when it
+equals TIMEOUT.
 
 The reset value is 100 ms. An early close costs a whole flash sector, and at most ten a second a port is 10 KiB/s,
 0.05% of a port at full rate. In return the last packet of a quiet instrument is in a closed sector at most 100 ms
@@ -221,7 +223,8 @@ Resets
 ~~~~~~
 
 A core reset clears the FIFO pointers, the open sector and the assembly word, and sets CONTROL and TIMEOUT to their
-reset values. The counter bank writes zeros over its eight counters in the first eight cycles after the reset that
+reset values. The four lane counters (see Protection) clear at the first clock edge while ``rst`` is high, which
+every reset of ``clk_core`` has, because it is released through a synchronizer clocked by ``clk_core``. The counter bank writes zeros over its eight counters in the first eight cycles after the reset that
 carry no counter read, SECTORS first. Closed sectors that had not left are lost, and a sector that was leaving is cut.
 The RAM is not cleared, but no stale word is sent because the reader starts again at slot 0. While ``rst`` is high and in
 the first cycle after it, ``in_ready`` and ``sec_valid`` are low. The register bus answers from the first cycle after
@@ -236,7 +239,14 @@ Protection
 ~~~~~~~~~~
 
 All control state, the prefix fields and the registers are in the three lanes, and the counters are in the bank's
-three voted copies. The lanes register what a codeword is made of (a byte or a prefix pair with its lane, or the
+three voted copies. A lane votes two vectors with its peers. The first has a reset value and holds three groups, each
+with its own next-state logic: the write side (phase, segment and sector flags, prefix offset, write slot, held-word
+flags and the two low bits of the sequence), the read side (read slot, closed sectors held, read credits and the
+valid and last flags of the three read stages) and the registers (CONTROL, TIMEOUT, the last bus access, the bank
+request and the low bits of BYTES and WITHHELD). The second holds four counters that only count up and return to
+zero: the write offset in the sector, the read count in the slot, the microsecond prescaler and the idle time. Their
+flops return to zero through the flop's synchronous reset input, which takes no multiplexer, so they have no
+asynchronous reset. The lanes register what a codeword is made of (a byte or a prefix pair with its lane, or the
 header fields) and these registers are voted next to the encoder. The encoded word is registered, and the assembly
 word, the held words and the two read-path words are single codewords. The assembly word replaces a triplicated
 register of bytes: it never holds a byte outside the code, so an upset in it is a single-bit error in a codeword, which
@@ -273,41 +283,50 @@ a sector. While ``rst`` is high, ``sec_ready``, ``pb_valid`` and ``sector_done``
 Measured figures
 ----------------
 
-Sizes are from ``yosys`` with ``read_slang --keep-hierarchy`` and ``synth_ecp5 -nowidelut`` on each unit alone,
-counted after ``flatten`` with ``stat``. The equivalent figure counts a CCU2C as two LUT4s. Timing is from
-``flow/ooc.sh``, which places and routes the unit out of context for the LFE5U-85F-7 in CABGA554 with a 100 MHz clock
-and the static placer, and from the same run with ``--placer heap``.
+Sizes are from ``yosys`` with ``read_slang --keep-hierarchy`` and ``synth_ecp5 -nowidelut`` on each unit alone
+(``hierarchy -top ingest; synth_ecp5 -nowidelut -top ingest; stat``), read from the design hierarchy totals. The
+equivalent figure counts a CCU2C as two LUT4s. Timing is from the commands of ``flow/ooc.sh``, which place and route
+the unit out of context for the LFE5U-85F-7 in CABGA554 with a 100 MHz clock, seed 1, with the static placer and again
+with ``--placer heap``.
 
 =================  =====  =====  ==========  =====  ===  ========  ===========  ==========
 Unit               LUT4   CCU2C  equivalent  FF     EBR  DPR16X4   Fmax static  Fmax heap
 =================  =====  =====  ==========  =====  ===  ========  ===========  ==========
-``ingest``         4,372  228    4,828       1,658  8    24        89.6 MHz     95.0 MHz
-``record_router``  560    0      560         117    0    0         140.5 MHz    146.4 MHz
+``ingest``         3,596  228    4,052       1,556  8    24        97.9 MHz     89.8 MHz
+``record_router``  563    0      563         117    0    0         140.5 MHz    not run
 =================  =====  =====  ==========  =====  ===  ========  ===========  ==========
 
-Before the counters moved into the bank, the ingest took 6,558 LUT4 and 594 CCU2C (7,746 equivalent), 2,102 FF and
-8 EBR, and the router 790 LUT4 and 6 CCU2C. The ingest figure divides as follows.
+The flow's own synthesis of the ingest (``flow/ooc.sh``, flattened before ``stat``) counts 3,494 LUT4 and 228 CCU2C
+(3,950 equivalent). Before the lanes were split into groups with counters of their own, the same command as the table
+gave 4,087 LUT4 and 228 CCU2C (4,543 equivalent) and 1,580 FF. The ingest figure divides as follows.
 
 ====================================================  ==========
 Part                                                  equivalent
 ====================================================  ==========
-three ``ingest_lane`` instances                       2,253
+three ``ingest_lane`` instances                       1,857
 three ``counter_bank`` lanes                          600
-three scrub lanes of ``ram_secded``                   615
-``ram_secded`` outside its lanes                      about 690
-encoder, votes, assembly, held and read-path words    about 670
+three scrub lanes of ``ram_secded``                   306
+``ram_secded`` outside its lanes                      about 640
+encoder with its votes and the code word              about 320
+read-path correction                                  about 180
+write word from the assembly and held words           about 150
 ====================================================  ==========
 
+Of a lane (619), about 145 LUT4s are the voters of its 147 state and counter bits. The idle timer with TIMEOUT and the
+prescaler takes about 145 with their voters, the register read multiplexer about 90, and the low bits of BYTES and
+WITHHELD with their carries and split read about 65. Of ``ram_secded`` outside its lanes, about 280 are the multiplexer
+of its four banks and the held read word, and about 180 the scrubber's correction.
+
 The budget of 1,500 equivalent LUT4s is not met. ``ram_secded`` with 2,048 words and ``counter_bank`` with eight
-counters take about 1,900 together, before any ingest logic. Of a lane, about 150 LUT4s are the voters of its 150
-state bits, the idle timer and TIMEOUT take 55 of those bits, and the register read multiplexer about 95 LUT4s.
+counters take about 1,550 together, before any ingest logic.
 
 The ingest does not meet 100 MHz. In both runs its critical path lies inside ``counter_bank``: from the bank's
-pointer through its vote and the read-address multiplexer into the distributed RAM, through the vote of the three
-copies and the 32-bit adder into the RAM's write data. An earlier static run (93.1 MHz) ended on the path from the
-scrubber's registered word through a scrub lane's syndrome and event pulse into the bank's pending counts, which the
-ingest lanes now cut with a register. Before the lane decisions were registered ahead of the encoder, the path from the lane state
-through the vote and the encoder to the registered codeword limited the unit to 81 MHz. The router meets 100 MHz.
+pointer through its read-address multiplexer into the distributed RAM, through the vote of the three copies and the
+32-bit adder into the RAM's write data. The ingest's side of that path is short: the bank's read address comes from
+lane flops, and the bank's answer reaches only flops (the header word, and the comparison of the sequence's low bits,
+which is registered) and the register read data. With the counter bank replaced by a stand-in whose read data comes
+from flops, the heap run reaches 109.5 MHz, and its critical path runs from a block RAM output through the bank
+multiplexer of ``ram_secded`` into its held read word. The router meets 100 MHz.
 
 Verification
 ------------
@@ -317,10 +336,12 @@ Verification
 segments and compares them with the packets sent, checks the header (port, flags, used length, sequence, time at open)
 and checks that no idle gap or flush falls inside a sector. Its phases are: random packets of 1 to 5,000 bytes with
 EOP and EEP and stalls on both sides, short and empty packets into a stalled reader until the FIFO is full, packets
-that end at and around sector boundaries, the idle timeout, flush with and without an open sector and in traffic,
+that end at and around sector boundaries, the idle timeout, a slow packet that lasts many timeouts (each accepted
+character restarts the timer), flush with and without an open sector and in traffic,
 sectors closed back to back by flushes a few cycles apart, record disable, single-bit upsets written into stored
 words of the RAM, a single and a double error left for the scrubber and counted through the bank, single-bit upsets
-in the held, code, assembly and read word registers, single-bit upsets in one lane's state, the counters, bursts of
+in the held, code, assembly and read word registers, single-bit upsets in one lane's state and counters, the
+counters, bursts of
 back-to-back reads of BYTES and PACKETS during full-rate traffic (never decreasing, never above the count, lagging it
 by fewer than four carries), a reset in mid-traffic followed by accesses in the first cycle after it, and the wrap of
 the sequence and the counters with the lanes and the bank loaded near the end of their range. The router testbench drives six
