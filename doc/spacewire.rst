@@ -16,10 +16,12 @@ core            ``clk``               link state machine, credit, receive buffer
 transmit        ``clk_fast``          serializer and DS encoder
 ==============  ====================  ==========================================================================
 
-Tokens cross from the receive domain to the core, and from the core to the transmit domain, through 16-entry
-``async_fifo_tmr`` instances. Each token is an 11-bit word of a 3-bit kind and a byte. All control state is
-triplicated in lanes as :doc:`units` requires, including the deserializer, the serializer, the credit counters and
-the counters. The ports are listed in :doc:`units`.
+Tokens cross from the receive domain to the core, and from the core to the transmit domain, through token FIFOs
+of eight words. Each token is an 11-bit word of a 3-bit kind and a byte. A FIFO is stored in three copies of
+distributed RAM, and its pointers are 4-bit Johnson counters, which change one bit a step, cross a clock boundary
+through a two-flop chain without conversion and address the RAM directly. All control state is triplicated in lanes
+as :doc:`units` requires, including the deserializer, the serializer, the credit counters and the counters. The ports
+are listed in :doc:`units`.
 
 ==========================  =========  ============================================================================
 Parameter                   Default    Meaning
@@ -46,13 +48,16 @@ parity and data-control flags, a control character takes one more pair and a dat
 significant bit first. The parity bit of each character must make the parity over the previous character's data
 or control bits, its own parity bit and its own flag odd. A mismatch is a parity error.
 
-A character is passed on only after the parity bit of the character that follows it has checked it. A bit flipped on
-the line therefore never reaches the receive buffer. It shows as a parity error before the damaged character would
-have been stored, and the packet is closed by EEP. The cost is that a character waits in the decoder until the first
-pair of the next character has arrived, which also means that the last character before the line falls silent is
-never delivered. This is safe because the peer sends NULLs whenever it has nothing else to send in Started,
-Connecting and Run, so a character waits only for the first two bits of the next one, 10 ns at 200 Mb/s, plus two
-``rx_clk`` cycles of registers. A line that stops is a disconnect, and the held character is lost with the link.
+The decoder writes each character into the receive FIFO word at the write pointer as it arrives: the low nibble of a
+data character after its second data pair, the high nibble and the kind after its last pair, and the kind of a
+control character after its second pair. The write pointer passes over the word only after the parity bit of the
+character that follows has checked it. A bit flipped on the line therefore never reaches the receive buffer. It shows
+as a parity error before the damaged character would have been stored, and the packet is closed by EEP. The cost is
+that a character waits until the first pair of the next character has arrived, which also means that the last
+character before the line falls silent is never delivered. This is safe because the peer sends NULLs whenever it has
+nothing else to send in Started, Connecting and Run, so a character waits only for the first two bits of the next
+one, 10 ns at 200 Mb/s, plus one ``rx_clk`` cycle of the pair register. A line that stops is a disconnect, and the
+held character is lost with the link.
 
 ==========  ===============  ==========================================================
 Kind        Token            Meaning
@@ -68,7 +73,9 @@ Kind        Token            Meaning
 ==========  ===============  ==========================================================
 
 After a parity or escape error the decoder sends nothing more until its domain is reset. The core drains the token
-FIFO every cycle, while a token can arrive at most every second ``rx_clk`` cycle, so the FIFO never fills.
+FIFO every cycle, while a token can arrive at most every second ``rx_clk`` cycle and is seen by the core about three
+``clk`` cycles later, so the FIFO holds at most four tokens. Its write side therefore has no full flag, and its read
+pointer does not cross back to the receive domain.
 
 The receive domain has no reset port. Its reset is driven directly by a hold flop in the core, held while the link
 state machine is in ErrorReset, and is asserted and released asynchronously. The release is not synchronized to
@@ -76,21 +83,22 @@ state machine is in ErrorReset, and is asserted and released asynchronously. The
 the first bits of its first NULL. A peer that sends one NULL and then its FCTs, as ECSS-E-ST-50-12C allows, then
 never connects (the top-level test showed it). The line is silent at the release when the peer is in its own
 exchange of silence. Where the peer is already sending, a flop can go metastable on the release and the first
-character is lost, which the peer's continuing NULLs make good. The same hold flop resets the read side of the
-receive token FIFO, so both sides of the FIFO are always reset together.
+character is lost, which the peer's continuing NULLs make good. The core holds its read pointer of the receive
+token FIFO at zero while the link is in ErrorReset, so both sides of the FIFO are emptied together.
 
 Disconnect detection
 --------------------
 
-Each receive lane keeps two 4-bit Gray counters, one counting rising and one counting falling edges of ``rx_clk``.
-Both are sampled in ``clk_osc`` through ``sync_tmr``. The oscillator domain sees activity whenever the sampled
-pair differs from the previous sample. Counting both edges makes the detector independent of the bit rate: at
-2 Mb/s an edge still arrives every 500 ns. At 100 MHz ``rx_clk`` one 40 ns sample spans at most four edges of each
-kind, well inside the 16 states of a counter, so a sample never aliases to the previous value.
+Each receive lane keeps two 3-bit Johnson counters, one counting rising and one counting falling edges of
+``rx_clk``. Each copy is sampled in ``clk_osc`` through a two-flop chain of its own. The oscillator domain sees
+activity whenever the sampled pair differs from the previous sample. Counting both edges makes the detector
+independent of the bit rate: at 2 Mb/s an edge still arrives every 500 ns. At 100 MHz ``rx_clk`` one 40 ns sample
+spans at most four edges of each kind, five when a sample resolves late, inside the six states of a counter, so a
+sample never aliases to the previous value.
 
 The detector is armed by the first activity after the receiver is enabled (the link leaves ErrorReset) and disarmed
 when the receiver is reset. An armed detector declares a disconnect after 18 samples without activity, flips a toggle,
-and stays quiet until it is disarmed. The toggle reaches the core through ``sync_tmr``.
+and stays quiet until it is disarmed. The toggle reaches the core through a two-flop chain.
 
 =====================================================================  ==========================
 Step                                                                   Time after the last edge
@@ -98,19 +106,21 @@ Step                                                                   Time afte
 first sample after the edge, one more if the first flop is metastable  0 to 80 ns
 two synchronizer stages and the compare                                80 ns
 18 samples without activity                                            720 ns
-toggle through ``sync_tmr`` into ``clk`` and the state machine         27 to 53 ns at 75 MHz
+toggle through the chain into ``clk`` and the state machine            27 to 53 ns at 75 MHz
 total                                                                  827 to 933 ns
 =====================================================================  ==========================
 
-The standard's window is 727 to 1,000 ns. The unit test measures 837 to 868 ns between the last edge on the wire
-and the link leaving Run.
+The standard's window is 727 to 1,000 ns, and the unit test requires it. In the unit test the link leaves Run
+866.5 ns after the last edge on the wire.
 
 Link state machine
 ------------------
 
 The state machine runs in ``clk`` and follows the standard's exchange level. Timers count ``clk`` cycles from
-``CORE_MHZ``: 480 cycles for 6.4 µs and 960 cycles for 12.8 µs at 75 MHz. The comparison is registered, so each
-timed state lasts one cycle more than its count (6.413 µs and 12.813 µs).
+``CORE_MHZ``: 480 cycles for 6.4 µs and 960 cycles for 12.8 µs at 75 MHz. One timer serves every timed state. It is
+loaded on entry to a state and steps once a cycle to its end state, and each timed state lasts one cycle more than
+its count (6.413 µs and 12.813 µs). The timer is a 10-bit maximal-length shift register (x\ :sup:`10` + x\ :sup:`7`
++ 1), which needs no carry chain. It is loaded with the state that lies 480 or 960 steps before the state 1.
 
 ============  ================  ================  ==========================================================
 State         Transmitter       Receiver          Leaves for
@@ -139,44 +149,51 @@ of silence that recovers the link after every error.
 Flow control
 ------------
 
-The receive buffer holds 64 characters in three copies of distributed RAM, each of four 16-word banks. Each lane
-votes the three copies of every bank and then picks the bank. The codec sends an FCT whenever the buffer has room for every character
-already credited plus eight more, and no more than 48 are outstanding before the FCT, so that at most 56 are
-outstanding after it. One place is kept free for the EEP that
-closes a packet cut by a link error, so the rule is *buffer count + outstanding + 8 <= 63*. Characters still in the
-token FIFO count as outstanding. A consumer that holds ``rx_ready`` low therefore withholds credit and never loses a
-character.
+The receive buffer holds 64 characters in three copies of distributed RAM, each of four 16-word banks. Its write
+address is the read pointer plus the count of characters held. The codec sends an FCT whenever the buffer has room
+for every character already credited plus eight more, and no more than 48 are outstanding before the FCT, so that at
+most 56 are outstanding after it. One place is kept free for the EEP that closes a packet cut by a link error, so
+the rule is *buffer count + outstanding + 8 <= 63*. Characters still in the token FIFO count as outstanding. A
+consumer that holds ``rx_ready`` low therefore withholds credit and never loses a character.
 
-The transmit credit rises by eight for every FCT received and falls by one for every N-char sent. Both credits are
-cleared in ErrorReset, in the same state change that resets both token FIFOs.
+The transmit credit rises by eight for every FCT received and falls by one for every N-char sent. Both credits read
+as zero from the first cycle of ErrorReset and are cleared there, in the same state change that resets both token
+FIFOs.
 
 Transmitter
 -----------
 
-The core side chooses at most one token every second cycle and places it in a stage register, from which it enters
-the transmit FIFO. A pending time-code goes first, then an FCT that is due, then a character from ``tx_char`` when
-there is transmit credit. The serializer in ``clk_fast`` takes tokens from the FIFO and sends a NULL whenever it has
-none. The first character after the transmitter leaves reset is always a NULL, even when a token is already waiting,
-so the peer's receiver has aligned before it meets an FCT.
+The core side writes at most one token every second cycle straight into the transmit FIFO, at the word that the
+write pointer names, and advances the pointer. A pending time-code goes first, then an FCT that is due, then a
+character from ``tx_char`` when there is transmit credit. The FIFO holds at most seven tokens, so the word at the
+write pointer is always free. A time-code is written there in the cycle after its ``tc_tx_valid`` pulse, and the
+pointer passes over it when it may go.
+
+The serializer in ``clk_fast`` reads the token at the head of the FIFO in place, choosing its bits by the index of the
+pair being sent, and advances its read pointer after the token's last pair, so it keeps no copy of the token. It sends
+a NULL whenever the FIFO is empty. A NULL (ESC and FCT) and a time-code (ESC and a data character) go out as two
+characters. The first character after the transmitter leaves reset is always a NULL, even when a token is already
+waiting, so the peer's receiver has aligned before it meets an FCT.
 
 The serializer emits two bits a cycle on ``dout[1:0]`` and ``sout[1:0]``, bit 0 first, for the ``ODDRX1F`` in
 ``ssr_top``. In Run the rate is 200 Mb/s. In Started and Connecting, and for the rest of a character under way when
 the link enters Run, it sends one bit every ``SLOW_DIVIDER`` cycles of ``clk_fast`` (10 Mb/s at 100 MHz) and repeats
 the bit in both halves. The rate is chosen at each character boundary from the synchronized Run state. D carries the
-bit and S toggles whenever D does not, so D xor S changes once for every bit. The parity bit of each character makes
-the parity over the previous character's data or control bits, its own parity bit and its flag odd. The transmitter
-starts from reset with D and S low and a parity history of zero.
+bit and S toggles whenever D does not, so D xor S changes once for every bit. Every character has an even number of
+bits, so the first bit of each pair has an even index: S is the inverse of D on it and equal to D on the second bit.
+The parity bit of each character makes the parity over the previous character's data or control bits, its own parity
+bit and its flag odd. The transmitter starts from reset with D and S low and a parity history of zero.
 
 Core-side ports
 ---------------
 
 ``rx_valid``, ``rx_char`` and ``rx_ready`` present the receive buffer show-ahead. ``rx_char`` is combinational
-from the buffer's read port, voted in each lane, so the consumer should register it before further logic. A
+from the read port of the lane's own buffer copy, so the consumer should register it before further logic. A
 character moves on every cycle where ``rx_valid`` and ``rx_ready`` are both high. Data characters are 0x00 to 0xFF,
 EOP is 0x100 and EEP is 0x101.
 
-``tx_ready`` is high in Run when there is transmit credit and no time-code or FCT waits for the stage register. It
-does not depend on ``tx_valid``. On ``tx_char`` bit 8 clear sends a data character, bit 8 set with bit 0 clear sends
+``tx_ready`` is high in Run when there is transmit credit, the transmit FIFO has room, no time-code or FCT waits and
+no token was written in the previous cycle. It does not depend on ``tx_valid``. On ``tx_char`` bit 8 clear sends a data character, bit 8 set with bit 0 clear sends
 EOP, and bit 8 set with bit 0 set sends EEP.
 
 A time-code received in Run gives a one-cycle pulse on ``tc_rx_valid`` with the time in ``tc_rx``. ``tc_rx`` is
@@ -201,7 +218,8 @@ Index     Name                    Access  Reset        Meaning
 1         STATUS                  r       0x00000000   bits 2:0 link state (0 ErrorReset, 1 ErrorWait,
                                                        2 Ready, 3 Started, 4 Connecting, 5 Run), bit 3 running,
                                                        bits 9:4 transmit credit, bits 15:10 receive credit
-                                                       outstanding, bits 25:16 characters in the receive buffer
+                                                       outstanding (both zero in ErrorReset), bits 25:16
+                                                       characters in the receive buffer
 2         DISCONNECT_ERRORS       rw      0            disconnects while the receiver was enabled
 3         PARITY_ERRORS           rw      0            parity errors
 4         ESCAPE_ERRORS           rw      0            escape errors
@@ -223,7 +241,9 @@ each error counter. One bit is enough because every error takes the link to Erro
 one counter a cycle, adds its pending count to the voted word and writes the sum back, so every word is rewritten
 within ten cycles. A bus read or write of a counter holds the pointer for that cycle. A register read shows every
 event that happened at least 12 ``clk`` cycles before its strobe, one cycle more for every counter access in between.
-A traffic counter loses events only if more than seven arrive between two visits of its word.
+A traffic counter loses events only if more than seven arrive between two visits of its word, which the line rate
+does not allow (an EOP every 20 ns gives at most seven in ten cycles). Its pending count would then wrap and lose
+eight.
 
 After ``rst`` the pointer makes one pass that writes zero into every counter, in the first ten cycles. Counters read
 as zero during the pass, and a bus write to a counter in these cycles can be overwritten by it.
@@ -267,7 +287,7 @@ Reset                    Clears                                    What the neig
                                                                    last ``rst``, the reset shows once more as a
                                                                    disconnect.
 link reset (ErrorReset)  receive domain, both token FIFOs,         The receive buffer keeps delivering. A packet cut
-                         credits, serializer, transmit stage       by leaving Run is closed by an EEP written after
+                         credits, serializer                       by leaving Run is closed by an EEP written after
                                                                    its last character. The rest of a packet being
                                                                    sent is taken from ``tx_char`` and dropped, and
                                                                    ``tx_ready`` is otherwise low.
@@ -285,21 +305,31 @@ Protection
 ----------
 
 Every state flop of the codec is one of three copies, and each lane votes its own copy with the other two before it
-computes the next state. A few registers are three copies without a vote because they hold no state of their own
-and are reloaded every cycle: the capture flops and the pair register of the receiver, the token output of the
-decoder, the registered input token and time, the counter events, the pending count of the next counter visit,
-``rb_rdata`` and the output pair of the serializer. An upset in one of them disturbs one lane for one cycle, and the
-vote of the next cycle repairs it. Each lane reads its copy of the counter RAM at the address held in its own pointer
-flops rather than the voted one, which keeps the read, add and write-back within a cycle. An upset pointer copy
-misreads one RAM copy for one cycle, and the vote of the three copies masks it.
-The receive buffer and the counters are held in three copies of distributed RAM. Each lane reads all three copies
-and votes them, and each lane writes only its own copy, so an upset in one copy is outvoted until the word is
-rewritten. ``dout`` and ``sout`` are voted next to the output, because the ``ODDRX1F`` behind them exists once.
+computes the next state. Registers that hold no state of their own and are reloaded every cycle are three copies
+without a vote: the capture flops, the pair register and the three pairs before it in the receiver, the registered
+token, times and counter events in the core, the flags that the core recomputes every cycle (the domain holds, the
+rate, the sampled disconnect toggle, the ``port_reset`` pulse, the EEP owed after a cut packet, the push and
+time-code strobes and the FCT room), the last sample of the disconnect detector, ``rb_rdata``, the output pair of the
+serializer and every two-flop synchronizer. Copy *k* of a synchronizer samples source copy *k* only. An upset in one
+of these registers, or a synchronizer copy that resolves a cycle after its peers, disturbs one lane for a cycle or
+two, and the vote of the next cycle repairs it.
 
-Outputs that another lane group votes (the edge counters, the disconnect toggle, the transmitter's armed flag, the
-holds and the rate) leave the lanes straight from their flops, and so do the Gray pointers of the token FIFOs. On the
-netlist that ``flow/ooc.sh spw_codec`` synthesizes, ``tools/cone_check.py`` counts 384 triplicated bits, none without
-its three copies, and no pair of copies whose input cones share a cell.
+The token FIFOs, the receive buffer and the counters are held in three copies of distributed RAM, and each lane
+writes only its own copy. The counters are voted where a lane reads them, so an upset in one copy is outvoted until
+the visiting pointer rewrites the word, within ten cycles. Each lane reads its copy of the counter RAM at the address
+held in its own pointer flops rather than the voted one, which keeps the read, add and write-back within a cycle. An
+upset pointer copy misreads one RAM copy for one cycle, and the vote of the three copies masks it.
+
+The token FIFOs and the receive buffer are not voted on read. Each lane reads its own copy, so an upset word misleads
+one lane, whose state the vote of its peers repairs, and a character upset in one copy of the receive buffer reaches
+one copy of ``rx_char`` once, as an upset output flop would, for the consumer's lanes to outvote. Every word is
+rewritten as the FIFO or the buffer wraps. ``dout`` and ``sout`` are voted next to the output, because the
+``ODDRX1F`` behind them exists once.
+
+Outputs that another lane group reads (the edge counters, the disconnect toggle, the transmitter's armed flag, the
+holds, the rate and the FIFO pointers) leave the lanes straight from their flops. On the netlist that
+``flow/ooc.sh spw_codec`` synthesizes, ``tools/cone_check.py`` counts 271 triplicated bits, none without its three
+copies, and no pair of copies whose input cones share a cell.
 
 Agreement with the exchange model
 ---------------------------------
@@ -318,59 +348,62 @@ Measured figures
 ----------------
 
 Synthesis with ``synth_ecp5 -nowidelut`` and placement out of context on the LFE5U-85F-7, one instance, seed 1, from
-``flow/ooc.sh spw_codec``:
+``flow/ooc.sh spw_codec``. The cell counts are those of the unit with its lanes kept, from the statistics that
+``flow/synth.sh`` takes before it flattens the netlist. A LUT4 equivalent counts a CCU2C as two LUT4.
 
 =====================  ==========
 Resource               Count
 =====================  ==========
-LUT4                   3,274
-CCU2C                  174
+LUT4                   1,927
+CCU2C                  120
+LUT4 equivalents       2,167
 TRELLIS_DPR16X4        78
-TRELLIS_FF             1,152
+TRELLIS_FF             813
 DP16KD                 0
 =====================  ==========
 
 =============  ===========  ============
 Clock          Constraint   Fmax
 =============  ===========  ============
-``clk``        100 MHz      107.4 MHz
-``clk_fast``   133 MHz      148.5 MHz
-``rx_clk``     143 MHz      154.9 MHz
-``clk_osc``    25 MHz       200.6 MHz
+``clk``        100 MHz      103.7 MHz
+``clk_fast``   133 MHz      143.5 MHz
+``rx_clk``     143 MHz      167.6 MHz
+``clk_osc``    25 MHz       225.3 MHz
 =============  ===========  ============
 
 ``rx_clk`` is constrained at 143 MHz so that paths from one edge to the other are checked against 3.5 ns, the
 shortest edge spacing with 1.5 ns of D/S skew (see :doc:`clocks`). The only such path is the wire from the
-falling-edge capture flop to the pair register. The longest crossing from a flop of one clock to a flop of another
-is 2.03 ns (``clk`` to ``clk_fast``, a FIFO pointer into its synchronizer).
+falling-edge capture flop to the pair register. The longest path from a flop of one clock to a flop of another is
+1.97 ns (``clk`` to ``rx_clk``, the hold flop into the receive lanes' asynchronous reset), and the longest into a
+synchronizer is 1.65 ns (``clk`` to ``clk_osc``).
 
-The cells by module kind, summed over the instances of one codec, are listed below from the statistics that
-``flow/synth.sh`` takes before it flattens the netlist, which removes three more LUT4. A LUT4 equivalent counts a
-CCU2C as two LUT4.
+The ``clk`` critical path is the counter visit: the pending count of the visited counter is selected, added to the
+voted word, and the saturated sum goes back to the RAM. It leaves little margin. ``flow/ooc.sh spw_codec -s`` with
+seeds 2, 3 and 4 reaches 101.7, 103.6 and 104.8 MHz on ``clk``, and every other clock passes on every seed. A register
+between the vote and the adder would cut the path in two for about 17 LUT4 a link lane.
+
+The cells by module kind, summed over the instances of one codec:
 
 =====================================  =========  =====  ======  =====  ================
 Module                                 Instances  LUT4   CCU2C   FF     LUT4 equivalents
 =====================================  =========  =====  ======  =====  ================
-``spw_link_lane``                      3          1,890  129     537    2,148
-``spw_tx_lane``                        3          471    0       126    471
-``spw_rx_lane``                        3          303    0       129    303
-``fifo_read_lane`` (two FIFOs)         6          168    18      54     204
-``fifo_write_lane`` (two FIFOs)        6          120    18      54     156
-``sync_lane``                          27         192    0       192    192
-``spw_disconnect_lane``                3          111    9       48     129
-``spw_reset_lane``                     6          0      0       12     0
-``spw_codec`` (output voters)          1          22     0       0      22
-total                                                                   3,625
+``spw_link_lane``                      3          1,374  111     489    1,596
+``spw_tx_lane``                        3          249    0       63     249
+``spw_rx_lane``                        3          210    0       81     210
+``spw_disconnect_lane``                3          78     9       42     96
+``spw_sync_lane``                      24         0      0       132    0
+``spw_reset_lane``                     3          0      0       6      0
+``spw_codec`` (write enables, voters)  1          16     0       0      16
+total                                                                   2,167
 =====================================  =========  =====  ======  =====  ================
 
-The area budget of 1,800 LUT4 equivalents a port is not met. A link lane holds 114 voted bits, a receive lane 27 and
-a transmit lane 40, so the voters of these lanes alone take about 540 LUT4. The crossings (token FIFOs,
-synchronizers and the disconnect detector) take about 680 LUT4 equivalents whatever the codec logic does, and the
-counter path of a link lane (vote, adder, saturation, write and read selection) about 150. Eight ports take about
-29,000 LUT4 equivalents, against 14,400 in the requirements' estimate. The receive buffer is held in distributed RAM
-rather than a SECDED block RAM pair, so the codec uses no EBR and the 16 EBRs planned for it are free. A version with
-the buffer in ``ram_secded`` needed two EBRs and 990 LUT4 of scrubber lanes a port, and a version with the counters in
-voted flops took 5,455 LUT4 and 489 CCU2C.
+The area budget of 1,800 LUT4 equivalents a port is not met. About 200 LUT4 equivalents of each link lane serve the
+counters: 32 LUT4 vote the word, 17 CCU2C add the pending count, 32 LUT4 saturate the sum and take the bus write, and
+the rest select the register read and keep the pending counts and the pointer. Each lane needs all of it as long as
+it computes its own copy of every counter, so the counters cost about 600 LUT4 equivalents a codec. The rest of a
+link lane (state machine, credits, buffer and token pointers, time-codes and the register read) takes about 330. The
+receive buffer and the counters are held in distributed RAM rather than a SECDED block RAM pair, so the codec uses
+no EBR and the 16 EBRs planned for it are free. Eight ports take 17,336 LUT4 equivalents and 624 TRELLIS_DPR16X4.
 
 Unit test
 ---------
@@ -389,11 +422,15 @@ that differ by 0.13 %, and checks:
   packet the consumer had begun closed by EEP and no EEP on its own,
 * a port reset in mid-traffic, and a reset of ``clk``, ``clk_fast`` or ``clk_osc`` of one codec alone, each with
   no transfer offered during the reset, a register read in the first cycle after it, and recovery,
-* DISABLE holding the link out of Run, and ENABLE clear holding it in ErrorReset with no disconnect counted,
+* DISABLE holding the link out of Run while the other end, which never hears a NULL, sends no FCT, and ENABLE clear
+  holding it in ErrorReset with no disconnect counted,
 * a behavioural peer sending NULLs at 2, 10, 100 and 200 Mb/s: no disconnect while it sends, one when it stops,
 * the same peer sending ESC ESC, an FCT in Ready, and eight FCTs in a row after the handshake: one escape, one
   sequence and one credit error,
-* on the wire, that the first character after every silence is a NULL and no FCT comes before it.
+* on the wire, that the first character after every silence is a NULL and no FCT comes before it,
+* over the whole run and at both ends, that ErrorReset never lasts less than 6.40 µs and, when not held, ends 6.40 to
+  6.43 µs after entry, that ErrorWait ends in Ready 12.80 to 12.83 µs after entry, and that Started and Connecting
+  time out 12.80 to 12.83 µs after entry and never later.
 
 A second test, ``tb_spw_x``, runs one codec looped back to itself in Icarus with four-state values. It checks that
 ``rx_valid``, ``tx_ready``, ``tc_rx_valid``, ``running``, ``dout`` and ``sout`` are never unknown after the resets
@@ -404,11 +441,11 @@ A packet may be lost or cut at a link error, and the test allows at most 18 lost
 characters in flight between ``tx_ready`` and the receive buffer can hold. Every packet received must be an exact
 copy of the next one sent, or a copy cut short and closed by EEP, in the order they were sent.
 
-``tb/unit/spw/mutants.sh`` plants thirteen bugs, one at a time, in a copy of the RTL and requires the tests to fail
+``tb/unit/spw/mutants.sh`` plants fourteen bugs, one at a time, in a copy of the RTL and requires the tests to fail
 on each: a late disconnect timer, a NULL sent as two FCTs, FCTs sent in Started, no parity check, no escape error, no
 credit error on too many FCTs, no 56-character credit limit, no EEP after a cut packet, counters that wrap, credit
-kept across ErrorReset, serializer outputs without a reset value, ``port_reset`` ignored, and an EEP written into the
-emptied buffer after a one-cycle port reset. Removing the rule that the first character
+kept across ErrorReset, an ErrorReset of 6.3 µs, serializer outputs without a reset value, ``port_reset`` ignored,
+and an EEP written into the emptied buffer after a one-cycle port reset. Removing the rule that the first character
 after reset is a NULL is not caught, because in this design the first token reaches the serializer through the
 FIFO's synchronizer only after the serializer has begun its first NULL. The rule is kept as a guard that does not
 depend on that latency.
