@@ -270,8 +270,10 @@ zero (they exercise the branch of the key equation that keeps B), 17 and 40 erro
 16 errors in sectors 0 and 15. The decoder testbench gives the decoder a ``ram_secded`` of read latency two as its
 raw store, checks that sectors back to back take at most 3,072 cycles (25 MB/s at 75 MHz) and that no raw word is
 read back within two cycles of its write, flips a discrepancy register of the engine and a Chien register during a
-decode and expects the second attempt to deliver the right sector, flips lane flops, and cuts a sector short at
-its 100th word, which must be marked bad while the next sector decodes. The playback testbench
+decode and expects the second attempt to deliver the right sector, flips a Chien register in a stream of three
+sectors while the next locator waits (the work on the next sector must be dropped and done again, with exactly one
+second attempt), flips lane flops, and cuts a sector short at its 100th word, which must be marked bad while the
+next sector decodes. The playback testbench
 fills every slot, checks the counters, a clear by a write, counting after the clear and the unused addresses. The
 encoder testbench flips store bits and expects ``guard_error``. The last line of the script reads "N passed, M
 failed" and its exit status is non-zero on any failure. ``BCH_UNIT_OUT`` names another output folder.

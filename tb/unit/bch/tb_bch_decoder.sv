@@ -104,6 +104,12 @@ module tb_bch_decoder;
     if (raw_we[0]) written_at[raw_waddr[0]] = cycle;
   end
 
+  // second attempts, counted where the lanes start one
+  int retries = 0;
+  int retries_before;
+
+  always @(posedge clk) if (dut.tmr[0].lane.next.attempt && !dut.tmr[0].lane.voted.attempt) retries++;
+
   // sink: words by index, verdict at done
   logic [129:0][71:0] image;
   int     received = 0;
@@ -240,6 +246,27 @@ module tb_bch_decoder;
       end
     join
     wait_for(1);
+
+    // an upset in the pass of a sector while the next two are taken and the next one's locator waits:
+    // the work on the next sector is dropped and done again, and all three leave in order
+    order.delete();
+    order.push_back(13);
+    order.push_back(14);
+    order.push_back(21);
+    received = 0;
+    retries_before = retries;
+    fork
+      send_all();
+      begin
+        while (dut.tmr[0].lane.voted.pass != 2'd2) @(negedge clk);
+        while (dut.tmr[0].lane.voted.engine != 2'd3) @(negedge clk);
+        repeat (100) @(negedge clk);
+        dut.search[5] = dut.search[5] ^ 14'h0200;
+      end
+    join
+    wait_for(3);
+    check(retries == retries_before + 1, $sformatf("one second attempt in the stream, %0d", retries - retries_before));
+    check(dut.tmr[0].lane.voted.attempt == 1'b0, "second attempt flag cleared after the stream");
 
     // lane upsets are outvoted
     order.delete();
