@@ -1028,7 +1028,8 @@ module manager_lane
           next.engine = voted.ret;
         end else begin
           next.block = {voted.block[12:3] + 10'd1, 3'd0};
-          next.engine = (voted.block[4:3] == 2'd3 || {voted.block[12:3] + 10'd1, 3'd0} >= BLOCKS) ? E_FIND_READ : E_FIND_CHECK;
+          if (voted.block[4:3] == 2'd3 || {voted.block[12:3] + 10'd1, 3'd0} >= BLOCKS) next.engine = E_FIND_READ;
+          else next.engine = E_FIND_CHECK;
         end
       end
 
