@@ -8,7 +8,7 @@ INCLUDES := $(shell sed -n 's/^+incdir+/-I/p' flow/rtl_files.f)
 SIM_MODELS := tb/sim_models/ecp5_cells.sv
 SEED ?= 1
 
-.PHONY: all ci lint unit sim synth pack cone mutants model release pnr seeds ooc clean summary
+.PHONY: all ci lint unit sim synth pack cone mutants model release pnr partial seeds ooc clean summary
 
 all: ci
 
@@ -52,6 +52,10 @@ model:
 
 pnr: synth
 	flow/pnr.sh full -s $(SEED)
+
+# a partial image of the real top level, for routed figures while the whole image does not fit
+partial:
+	flow/partial.sh -s $(SEED)
 
 ooc:
 	flow/ooc.sh

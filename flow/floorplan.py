@@ -3,7 +3,7 @@
 # right edges beside their pins, ingests between them and the centre, flash channels at the top and bottom, the
 # rest in the centre). Logic outside the copies (RAM wrappers, datapaths, voters at unit outputs) is left free.
 # FLOORPLAN_OUT names the table of regions to write (and, with .cells added, each constrained cell and its region),
-# FLOORPLAN_FILL the planned fill of a copy region.
+# FLOORPLAN_FILL the least planned fill of the fabric, FLOORPLAN_PARTIAL set for a partial image with units taken out.
 import math
 import os
 import re
@@ -11,7 +11,7 @@ import re
 # the regions are three tiles apart, so that a cell the placer legalizes one tile outside its region still leaves
 # the two tiles between copies that the protection plan asks for
 GAP = 3
-FILL = float(os.environ.get("FLOORPLAN_FILL", "0.7"))
+FILL = float(os.environ.get("FLOORPLAN_FILL", "0.6"))
 X0, X1, Y0, Y1 = 2, 124, 2, 93
 SLOTS_PER_TILE = 8
 
@@ -130,7 +130,6 @@ for name, cell in ctx.cells:
 units = sorted(set(u for u, _ in copies))
 demand = {u: sum(copies.get((u, k), 0) for k in range(3)) for u in units}
 
-
 # logic tiles, since the block RAM rows hold none
 logic_tiles = set()
 for bel in ctx.getBels():
@@ -139,17 +138,26 @@ for bel in ctx.getBels():
         logic_tiles.add((location.x, location.y))
 
 
-def need_tiles(units_in):
-    return sum(demand.get(u, 0) for u in units_in) / (SLOTS_PER_TILE * FILL)
+# the side, top and bottom bands are sized for their copies at a trial fill and the centre takes what is left; the
+# trial whose fullest copy region is least full is kept
+height = len(set(y for _, y in logic_tiles))
 
 
-# bands of the floorplan, each a rectangle and an ordered list of units along its long axis
-def plan():
+def need_tiles(units_in, fill):
+    return sum(demand.get(u, 0) for u in units_in) / (SLOTS_PER_TILE * fill)
+
+
+def present_in(group):
+    return [u for u in group if u in demand]
+
+
+# bands of the floorplan, each a rectangle and an ordered list of units along its long axis; the copies of a unit
+# are cut along the longer side of its box, and the two gaps between them are left to the shared logic of all units
+def plan(fill):
     if out_of_context:
-        side = math.ceil(math.sqrt(need_tiles(units) * 1.3)) + 2 * GAP
+        side = math.ceil(math.sqrt(need_tiles(units, fill) * 1.3)) + 2 * GAP
         cx, cy = (X0 + X1) // 2, (Y0 + Y1) // 2
         return [((cx - side // 2, cy - side // 2, cx + side // 2, cy + side // 2), units, "x")]
-    height = len(set(y for _, y in logic_tiles))
     left_outer = ["codec6", "codec0", "codec1", "codec2"]
     left_inner = ["ingest0", "ingest1", "ingest2"]
     right_outer = ["codec7", "codec3", "codec4", "codec5"]
@@ -159,17 +167,20 @@ def plan():
     centre = ["record_router", "manager", "commands", "playback_router"]
     widths = {}
     for name, group in (("lo", left_outer), ("li", left_inner), ("ro", right_outer), ("ri", right_inner)):
-        widths[name] = max(4, math.ceil(need_tiles(group) / height) + GAP)
+        usable = height - 2 * GAP * len(present_in(group))
+        widths[name] = math.ceil(need_tiles(group, fill) / max(1, usable)) if present_in(group) else 0
     lo = (X0, Y0, X0 + widths["lo"] - 1, Y1)
     li = (lo[2] + 1, Y0, lo[2] + widths["li"], Y1)
     ro = (X1 - widths["ro"] + 1, Y0, X1, Y1)
     ri = (ro[0] - widths["ri"], Y0, ro[0] - 1, Y1)
     middle = ri[0] - li[2] - 1
-    # the top and bottom bands are sized in rows of logic tiles, which a block RAM row interrupts
-    top_height = max(4, math.ceil(need_tiles(top) / middle) + GAP)
-    bottom_height = max(4, math.ceil(need_tiles(bottom) / middle) + GAP)
-    tp = (li[2] + 1, Y0, ri[0] - 1, Y0 + top_height - 1)
-    bt = (li[2] + 1, Y1 - bottom_height + 1, ri[0] - 1, Y1)
+    heights = {}
+    for name, group in (("tp", top), ("bt", bottom)):
+        usable = middle - 2 * GAP * len(present_in(group))
+        # a block RAM row crosses the band about every twelve rows
+        heights[name] = math.ceil(need_tiles(group, fill) / max(1, usable) * 13 / 12) if present_in(group) else 0
+    tp = (li[2] + 1, Y0, ri[0] - 1, Y0 + heights["tp"] - 1)
+    bt = (li[2] + 1, Y1 - heights["bt"] + 1, ri[0] - 1, Y1)
     ce = (li[2] + 1, tp[3] + 1, ri[0] - 1, bt[1] - 1)
     return [(lo, left_outer, "y"), (li, left_inner, "y"), (ro, right_outer, "y"), (ri, right_inner, "y"),
             (tp, top, "x"), (bt, bottom, "x"), (ce, centre, "x")]
@@ -192,34 +203,57 @@ def split(box, weights, axis, gap):
     return parts
 
 
+def regions_of(fill):
+    rows = []
+    missing_units = []
+    for band, group, axis in plan(fill):
+        present = [u for u in group if u in demand]
+        missing_units += [u for u in group if u not in demand]
+        if not present:
+            continue
+        cross = (band[3] - band[1] + 1) if axis == "x" else (band[2] - band[0] + 1)
+        weights = [demand[u] / (SLOTS_PER_TILE * fill) + 2 * GAP * cross for u in present]
+        for unit, box in zip(present, split(band, weights, axis, 0)):
+            # the gaps run across the short side of the unit's box
+            copy_axis = "x" if (box[2] - box[0]) >= (box[3] - box[1]) else "y"
+            for k, region in enumerate(split(box, [1, 1, 1], copy_axis, GAP)):
+                rx0, ry0, rx1, ry1 = region
+                inside = X0 <= rx0 <= rx1 <= X1 and Y0 <= ry0 <= ry1 <= Y1
+                tiles = sum(1 for x in range(max(rx0, X0), min(rx1, X1) + 1)
+                            for y in range(max(ry0, Y0), min(ry1, Y1) + 1) if (x, y) in logic_tiles)
+                need = copies.get((unit, k), 0)
+                fill_here = need / max(1, tiles * SLOTS_PER_TILE) if inside else float("inf")
+                rows.append((unit, k, rx0, ry0, rx1, ry1, need, tiles * SLOTS_PER_TILE, fill_here))
+    return rows, missing_units
+
+
+best = None
+for step in range(0, 60):
+    trial = FILL + 0.01 * step
+    if trial > 1.0:
+        break
+    rows, missing_units = regions_of(trial)
+    worst = max(row[8] for row in rows) if rows else float("inf")
+    if best is None or worst < best[0]:
+        best = (worst, trial, rows, missing_units)
+
 table = []
 problems = []
-for band, group, axis in plan():
-    present = [u for u in group if u in demand]
-    missing = [u for u in group if u not in demand]
-    if missing and not out_of_context:
-        problems.append("floorplan: units without triplicated cells: " + " ".join(missing))
-    if not present:
+worst, band_fill, rows, missing_units = best
+if missing_units and not out_of_context and not os.environ.get("FLOORPLAN_PARTIAL"):
+    problems.append("floorplan: units without triplicated cells: " + " ".join(missing_units))
+for row in rows:
+    unit, k, rx0, ry0, rx1, ry1, need, slots, fill_here = row
+    name = "%s_copy%d" % (unit, k)
+    if fill_here == float("inf"):
+        problems.append("floorplan: %s falls outside the fabric at X%d/Y%d to X%d/Y%d" % (name, rx0, ry0, rx1, ry1))
         continue
-    for unit, box in zip(present, split(band, [demand[u] for u in present], axis, 0)):
-        x0, y0, x1, y1 = box
-        copy_axis = "x" if (x1 - x0) >= (y1 - y0) else "y"
-        for k, region in enumerate(split(box, [1, 1, 1], copy_axis, GAP)):
-            rx0, ry0, rx1, ry1 = region
-            tiles = sum(1 for x in range(rx0, rx1 + 1) for y in range(ry0, ry1 + 1) if (x, y) in logic_tiles)
-            need = copies.get((unit, k), 0)
-            name = "%s_copy%d" % (unit, k)
-            if rx0 < X0 or ry0 < Y0 or rx1 > X1 or ry1 > Y1 or rx1 < rx0 or ry1 < ry0:
-                problems.append("floorplan: %s falls outside the fabric at X%d/Y%d to X%d/Y%d"
-                                % (name, rx0, ry0, rx1, ry1))
-                continue
-            ctx.createRectangularRegion(name, rx0, ry0, rx1, ry1)
-            for cell in members.get((unit, k), []):
-                ctx.constrainCellToRegion(cell, name)
-            fill = need / max(1, tiles * SLOTS_PER_TILE)
-            table.append((unit, k, rx0, ry0, rx1, ry1, need, tiles * SLOTS_PER_TILE, fill))
-            if fill > 0.95:
-                problems.append("floorplan: %s needs %d slots in a region of %d" % (name, need, tiles * SLOTS_PER_TILE))
+    ctx.createRectangularRegion(name, rx0, ry0, rx1, ry1)
+    for cell in members.get((unit, k), []):
+        ctx.constrainCellToRegion(cell, name)
+    table.append(row)
+    if fill_here > 0.95:
+        problems.append("floorplan: %s needs %d slots in a region of %d" % (name, need, slots))
 
 path = os.environ.get("FLOORPLAN_OUT")
 if path:
@@ -235,4 +269,5 @@ for line in problems:
     print(line)
 if problems:
     raise SystemExit("floorplan: regions do not hold their copies")
-print("floorplan: %d regions for %d units" % (len(table), len(units)))
+print("floorplan: %d regions for %d units, bands sized at %.2f fill, fullest region %.2f"
+      % (len(table), len(units), band_fill, worst))
