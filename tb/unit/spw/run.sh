@@ -5,7 +5,7 @@ rtl=${SPW_RTL:-$root/rtl/spw}
 out=${SPW_OUT:-$root/build/spw/unit}
 mkdir -p "$out"
 rm -f "$out/run.log" "$out/run_x.log"
-files="$root/rtl/common/ssr_pkg.sv $root/rtl/common/sync_tmr.sv $root/rtl/common/async_fifo_tmr.sv
+files="$root/rtl/common/ssr_pkg.sv
   $rtl/spw_pkg.sv $rtl/spw_reset_sync.sv $rtl/spw_rx.sv $rtl/spw_disconnect.sv $rtl/spw_tx.sv
   $rtl/spw_link.sv $rtl/spw_codec.sv"
 
