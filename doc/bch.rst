@@ -295,7 +295,7 @@ counts a CCU2C as two LUT4s. No multiplier block is used.
 ======================  ======  =====  ==========  =====  ===  =======
 Unit                    LUT4    CCU2C  equivalent  FF     EBR  DPR16X4
 ======================  ======  =====  ==========  =====  ===  =======
-``playback_decoder``    6,202   208    6,618       3,236  24   33
+``playback_decoder``    6,178   208    6,594       3,236  24   33
 ``bch_decoder``         3,674   73     3,820       2,484  0    0
 ======================  ======  =====  ==========  =====  ===  =======
 
@@ -310,9 +310,9 @@ decoder datapath                                                2,740
 three decoder lanes                                             789
 three packers                                                   249
 three playback lanes                                            744
-three ``counter_bank`` lanes                                    501
+three ``counter_bank`` lanes                                    492
 three scrub lanes of ``ram_secded``                             345
-``ram_secded``, ``counter_bank`` and write path outside lanes   1,250
+``ram_secded``, ``counter_bank`` and write path outside lanes   1,235
 ==============================================================  ==========
 
 Within the decoder datapath the Chien search with its load takes about 1,130, the key-equation engine about 690
@@ -333,8 +333,10 @@ Unit                    Fmax (MHz)  Critical path
 ``bch_decoder``         107.9       a decoder lane: state, read decision, next state (9.3 ns)
 ======================  ==========  ===================================================================
 
-``playback_decoder`` does not meet 100 MHz, and its slowest path lies in the common protected RAM, whose bank
-multiplexer follows the block RAM output in the same cycle even with ``READ_LATENCY`` = 2. The key-equation engine
+``playback_decoder`` does not meet 100 MHz with seed 1. Seeds 2 and 3 gave 98.9 and 100.05 MHz, with the
+slowest path in ``counter_bank`` (pointer to the write data of its distributed RAM, 10.1 ns and 10.0 ns). Its
+slowest paths therefore lie in the common modules: the protected RAM's bank multiplexer follows the block RAM
+output in the same cycle even with ``READ_LATENCY`` = 2. The key-equation engine
 and the Chien search are inside the 107.9 MHz of ``bch_decoder``: the engine's operands are chosen by registered
 step flags and its Horner bits come from a register.
 
