@@ -293,7 +293,7 @@ with ``--placer heap``.
 Unit               LUT4   CCU2C  equivalent  FF     EBR  DPR16X4   Fmax static  Fmax heap
 =================  =====  =====  ==========  =====  ===  ========  ===========  ==========
 ``ingest``         3,596  228    4,052       1,556  8    24        97.9 MHz     89.8 MHz
-``record_router``  563    0      563         117    0    0         140.5 MHz    not run
+``record_router``  563    0      563         117    0    0         140.5 MHz    156.0 MHz
 =================  =====  =====  ==========  =====  ===  ========  ===========  ==========
 
 The flow's own synthesis of the ingest (``flow/ooc.sh``, flattened before ``stat``) counts 3,494 LUT4 and 228 CCU2C
@@ -325,7 +325,7 @@ pointer through its read-address multiplexer into the distributed RAM, through t
 32-bit adder into the RAM's write data. The ingest's side of that path is short: the bank's read address comes from
 lane flops, and the bank's answer reaches only flops (the header word, and the comparison of the sequence's low bits,
 which is registered) and the register read data. With the counter bank replaced by a stand-in whose read data comes
-from flops, the heap run reaches 109.5 MHz, and its critical path runs from a block RAM output through the bank
+from flops, the heap run reaches 111.5 MHz, and its critical path runs from a block RAM output through the bank
 multiplexer of ``ram_secded`` into its held read word. The router meets 100 MHz.
 
 Verification
@@ -338,7 +338,8 @@ and checks that no idle gap or flush falls inside a sector. Its phases are: rand
 EOP and EEP and stalls on both sides, short and empty packets into a stalled reader until the FIFO is full, packets
 that end at and around sector boundaries, the idle timeout, a slow packet that lasts many timeouts (each accepted
 character restarts the timer), flush with and without an open sector and in traffic,
-sectors closed back to back by flushes a few cycles apart, record disable, single-bit upsets written into stored
+sectors closed back to back by flushes a few cycles apart, alone and with bursts of counter reads that hold the
+bank's pointer, record disable, single-bit upsets written into stored
 words of the RAM, a single and a double error left for the scrubber and counted through the bank, single-bit upsets
 in the held, code, assembly and read word registers, single-bit upsets in one lane's state and counters, the
 counters, bursts of

@@ -497,6 +497,27 @@ module tb_ingest;
     end
     drain("back to back closes");
 
+    // the same with bursts of counter reads, which hold the bank's pointer, so that a header can be due before the
+    // bank has counted the previous close; each burst is followed by a full round of the pointer, so that no counter
+    // takes more events between two visits than the bank keeps
+    fork
+      for (int i = 0; i < 60; i++) begin
+        queue_packet($urandom_range(2), 0);
+        repeat ($urandom_range(4, 1)) @(negedge clk);
+        pulse_flush();
+      end
+      repeat (60) begin
+        @(negedge clk);
+        rb_sel = '1;
+        rb_write = '0;
+        rb_addr = {3{ingest_pkg::REG_PACKETS}};
+        repeat ($urandom_range(12, 2)) @(negedge clk);
+        rb_sel = '0;
+        repeat ($urandom_range(16, 9)) @(negedge clk);
+      end
+    join
+    drain("back to back closes with counter reads");
+
     // flushes in traffic
     input_rate = 60;
     output_rate = 70;
