@@ -422,6 +422,23 @@ module manager_lane
   assign slot_address = voted.stream;
   assign slot_word = `SSR_MAJ(slot_q[0], slot_q[1], slot_q[2]);
 
+  // record store address from flops only, since the store's output feeds the sequence compares; a register read
+  // takes the port in its data cycle
+  always_comb begin
+    if (voted.read_pending) begin
+      if (voted.read_address == REG_STREAM_CURSOR || voted.read_address == REG_STREAM_CURSOR + 8'd4)
+        record_raddr = WORD_CURSOR + 4'(voted.read_address[3]);
+      else
+        record_raddr = WORD_COUNT + 4'(voted.read_address - REG_PAGES_WRITTEN);
+    end else if (voted.engine == E_COUNT) begin
+      record_raddr = WORD_COUNT + 4'(voted.counter);
+    end else if (voted.engine == E_ADVANCE_WRITE || voted.engine == E_MAP_STREAM) begin
+      record_raddr = WORD_SEQUENCE + 4'(voted.stream);
+    end else begin
+      record_raddr = WORD_CURSOR + 4'(voted.stream);
+    end
+  end
+
   // record file word, voted in the lane
   logic [31:0] record_word;
 
@@ -719,7 +736,6 @@ module manager_lane
     record_we = 1'b0;
     record_waddr = '0;
     record_wdata = '0;
-    record_raddr = '0;
     map_ready = 1'b0;
     map_shift = 1'b0;
     next.flush_pulse = 1'b0;
@@ -1035,7 +1051,6 @@ module manager_lane
 
       // counter increment
       E_COUNT: begin
-        record_raddr = WORD_COUNT + 4'(voted.counter);
         if (record_grant) begin
           record_we = 1'b1;
           record_waddr = WORD_COUNT + 4'(voted.counter);
@@ -1417,7 +1432,6 @@ module manager_lane
         engine_waddr = position_address(voted.stream, voted.die);
         engine_wdata = 64'(position);
         st = engine_stream;
-        record_raddr = WORD_SEQUENCE + 4'(voted.stream);
         if (st.mode == S_SECTORS) begin
           record_we = 1'b1;
           record_waddr = WORD_CURSOR + 4'(voted.stream);
@@ -1463,7 +1477,6 @@ module manager_lane
       // the map's sequence against the cursor of its stream
       E_MAP_CURSOR: begin
         st = engine_stream;
-        record_raddr = WORD_CURSOR + 4'(voted.stream);
         map_valid_result = voted.parser.got[0] && voted.parser.got[1] && voted.parser.magic_ok;
         next.above = map_valid_result &&
                      (!st.has_last || ((st.mode == S_MAP && !st.accept_any) ? voted.parser.page_sequence == record_word + 32'd1
@@ -1474,7 +1487,6 @@ module manager_lane
       // the map goes to the stream that asked for it, with the sequence it holds
       E_MAP_STREAM: begin
         st = engine_stream;
-        record_raddr = WORD_SEQUENCE + 4'(voted.stream);
         map_slots = voted.parser.slots | ~voted.parser.got[17:2];
         if (record_grant) begin
           parser_clear = 1'b1;
@@ -1516,7 +1528,6 @@ module manager_lane
 
       // a chained map is read once the page after the cursor has been issued
       E_CHAIN: begin
-        record_raddr = WORD_CURSOR + 4'(voted.stream);
         if (!voted.read_pending) begin
           if (record_word + 32'd1 < voted.issued) begin
             next.engine = E_STREAM_READ;
@@ -1887,15 +1898,6 @@ module manager_lane
     next.buffer_used = n_buffer_used;
     next.next_ce = n_next_ce;
     next.streams = n_streams;
-
-
-    // a register read takes the record file's read port in its data cycle
-    if (voted.read_pending) begin
-      if (voted.read_address == REG_STREAM_CURSOR || voted.read_address == REG_STREAM_CURSOR + 8'd4)
-        record_raddr = WORD_CURSOR + 4'(voted.read_address[3]);
-      else
-        record_raddr = WORD_COUNT + 4'(voted.read_address - REG_PAGES_WRITTEN);
-    end
   end
 
   // register reads, data the cycle after the select
