@@ -136,6 +136,8 @@ package spw_pkg;
   typedef struct packed {
     logic       sending;
     logic       second;
+    logic       long_part;
+    logic       two_part;
     logic [2:0] pair;
     logic       half;
     logic [3:0] divider;

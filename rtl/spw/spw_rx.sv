@@ -15,6 +15,7 @@ module spw_rx (
 
   logic [2:0][spw_pkg::RX_STATE_BITS-1:0] state;
   logic [2:0][2:0]  fall_state;
+  logic [2:0][1:0]  pair_state;
   logic [2:0]       rst;
 
   // the receive domain leaves reset as soon as the core releases it: the line is silent then or the first
@@ -32,6 +33,9 @@ module spw_rx (
       .fall_peer_a    (fall_state[(k + 1) % 3]),
       .fall_peer_b    (fall_state[(k + 2) % 3]),
       .fall_own       (fall_state[k]),
+      .pair_peer_a    (pair_state[(k + 1) % 3]),
+      .pair_peer_b    (pair_state[(k + 2) % 3]),
+      .pair_own       (pair_state[k]),
       .token_write    (token_write[k]),
       .token_address  (token_address[k]),
       .token_nibble   (token_nibble[k]),
@@ -58,6 +62,9 @@ module spw_rx_lane
   input  logic [2:0]            fall_peer_a,
   input  logic [2:0]            fall_peer_b,
   output logic [2:0]            fall_own,
+  input  logic [1:0]            pair_peer_a,
+  input  logic [1:0]            pair_peer_b,
+  output logic [1:0]            pair_own,
   output logic [2:0]            token_write,
   output logic [3:0]            token_address,
   output logic [3:0]            token_nibble,
@@ -83,21 +90,25 @@ module spw_rx_lane
   // capture on both edges
   // even bits arrive on rising edges because a transmitter leaves reset with D and S low and every
   // character has an even number of bits, so a pair taken at a rising edge is aligned to characters
-  // the pair and the pairs before it are reloaded every cycle and so are kept per lane without a vote
+  // the pair is voted, so that a bit that the three capture flops resolve differently still reaches every
+  // lane and every copy of the token FIFO alike; the pairs before it are reloaded from the vote every cycle and
+  // so are kept per lane without one
   logic rise_bit, fall_bit;
   logic [1:0] pair, pair_1, pair_2;
   logic       pair_3;
 
+  assign pair = `SSR_MAJ(pair_own, pair_peer_a, pair_peer_b);
+
   always_ff @(posedge rx_clk or posedge rst) begin
     if (rst) begin
       rise_bit <= 1'b0;
-      pair <= '0;
+      pair_own <= '0;
       pair_1 <= '0;
       pair_2 <= '0;
       pair_3 <= 1'b0;
     end else begin
       rise_bit <= din;
-      pair <= {fall_bit, rise_bit};
+      pair_own <= {fall_bit, rise_bit};
       pair_1 <= pair;
       pair_2 <= pair_1;
       pair_3 <= pair_2[1];

@@ -102,7 +102,8 @@ module spw_tx_lane
   assign own = tx_state_t'(state_own);
   assign read_pointer = own.read_pointer;
   assign token_address = own.read_pointer;
-  assign unused_own = ^{own.sending, own.second, own.pair, own.half, own.divider, own.parity, own.fast};
+  assign unused_own = ^{own.sending, own.second, own.long_part, own.two_part, own.pair, own.half, own.divider, own.parity,
+                        own.fast};
 
   // character in line order, bit 0 first, as pairs of bits
   // a NULL is an ESC and an FCT and a time-code an ESC and a data character, so each goes out in two parts
@@ -111,7 +112,6 @@ module spw_tx_lane
   tx_token_t  head;
   logic       two_part, data_char, part_parity;
   logic [1:0] code;
-  logic [2:0] last_pair;
   logic [7:0] even_bits, odd_bits;
 
   assign head = tx_token_t'(token);
@@ -134,7 +134,6 @@ module spw_tx_lane
                       data_char ? head.value[0] : code[0], data_char ? !voted.parity : voted.parity};
   assign odd_bits = {3'b000, head.value[7], head.value[5], head.value[3],
                      data_char ? head.value[1] : code[1], !data_char};
-  assign last_pair = data_char ? 3'd4 : 3'd1;
   assign part_parity = data_char ? ^head.value : code[0] ^ code[1];
 
   // serializer, a pair of bits a cycle in Run, else one bit every SLOW_DIVIDER cycles in both halves
@@ -146,13 +145,19 @@ module spw_tx_lane
   assign odd_bit = odd_bits[voted.pair];
   assign step = voted.fast || voted.divider == 4'(SLOW_DIVIDER - 1);
   assign pair_end = voted.fast || voted.half;
-  assign char_end = step && pair_end && voted.pair == last_pair;
+  // the length and form of the part under way are taken from the token during its first pair and kept, so
+  // that the end of a part does not wait for the FIFO read
+  assign char_end = step && pair_end && voted.pair == (voted.long_part ? 3'd4 : 3'd1);
   assign d0 = (!voted.fast && voted.half) ? odd_bit : even_bit;
   assign d1 = (!voted.fast && !voted.half) ? even_bit : odd_bit;
 
   always_comb begin
     next = voted;
     next.divider = step ? '0 : voted.divider + 4'd1;
+    if (voted.pair == '0) begin
+      next.long_part = data_char;
+      next.two_part = two_part;
+    end
     if (step) begin
       next.half = !voted.fast && !voted.half;
       if (pair_end) next.pair = voted.pair + 3'd1;
@@ -163,7 +168,7 @@ module spw_tx_lane
       next.pair = '0;
       next.parity = part_parity;
       next.fast = fast_rate;
-      next.second = two_part && !voted.second;
+      next.second = voted.two_part && !voted.second;
       if (!next.second) begin
         if (voted.sending) next.read_pointer = johnson_step(voted.read_pointer);
         next.sending = write_pointer != next.read_pointer;
