@@ -39,8 +39,9 @@ Receive front end
 on the falling edge each capture ``din``. The routed clock path is longer than the data path, so each flop takes the
 bit whose arrival made the edge. A transmitter leaves reset with D and S low and every character has an even number
 of bits, so the even bits of the stream always arrive on rising edges. On each rising edge the last rising-edge bit
-and the last falling-edge bit form a pair, and the pair goes through one more register before the decoder. The
-decoder therefore takes two bits a cycle, and a pair never straddles two characters.
+and the last falling-edge bit form a pair, and the pair goes through one more register, whose three copies are
+voted, before the decoder. The decoder therefore takes two bits a cycle, and a pair never straddles two characters.
+A bit that the three capture flops resolve differently reaches every lane and every copy of the token FIFO alike.
 
 After reset the decoder looks for the NULL pattern (ESC then FCT, ``x1110100`` in line order, first bit unknown) on
 pair boundaries. The first match sets character alignment. From then on the first pair of a character holds its
@@ -170,7 +171,8 @@ write pointer is always free. A time-code is written there in the cycle after it
 pointer passes over it when it may go.
 
 The serializer in ``clk_fast`` reads the token at the head of the FIFO in place, choosing its bits by the index of the
-pair being sent, and advances its read pointer after the token's last pair, so it keeps no copy of the token. It sends
+pair being sent, and advances its read pointer after the token's last pair, so it keeps no copy of the token. It
+takes the length of the character from the token during its first pair and keeps it. It sends
 a NULL whenever the FIFO is empty. A NULL (ESC and FCT) and a time-code (ESC and a data character) go out as two
 characters. The first character after the transmitter leaves reset is always a NULL, even when a token is already
 waiting, so the peer's receiver has aligned before it meets an FCT.
@@ -306,7 +308,7 @@ Protection
 
 Every state flop of the codec is one of three copies, and each lane votes its own copy with the other two before it
 computes the next state. Registers that hold no state of their own and are reloaded every cycle are three copies
-without a vote: the capture flops, the pair register and the three pairs before it in the receiver, the registered
+without a vote: the capture flops and the three pairs before the voted pair register in the receiver, the registered
 token, times and counter events in the core, the flags that the core recomputes every cycle (the domain holds, the
 rate, the sampled disconnect toggle, the ``port_reset`` pulse, the EEP owed after a cut packet, the push and
 time-code strobes and the FCT room), the last sample of the disconnect detector, ``rb_rdata``, the output pair of the
@@ -328,7 +330,7 @@ rewritten as the FIFO or the buffer wraps. ``dout`` and ``sout`` are voted next 
 
 Outputs that another lane group reads (the edge counters, the disconnect toggle, the transmitter's armed flag, the
 holds, the rate and the FIFO pointers) leave the lanes straight from their flops. On the netlist that
-``flow/ooc.sh spw_codec`` synthesizes, ``tools/cone_check.py`` counts 271 triplicated bits, none without its three
+``flow/ooc.sh spw_codec`` synthesizes, ``tools/cone_check.py`` counts 273 triplicated bits, none without its three
 copies, and no pair of copies whose input cones share a cell.
 
 Agreement with the exchange model
@@ -354,33 +356,34 @@ Synthesis with ``synth_ecp5 -nowidelut`` and placement out of context on the LFE
 =====================  ==========
 Resource               Count
 =====================  ==========
-LUT4                   1,927
+LUT4                   1,945
 CCU2C                  120
-LUT4 equivalents       2,167
+LUT4 equivalents       2,185
 TRELLIS_DPR16X4        78
-TRELLIS_FF             813
+TRELLIS_FF             819
 DP16KD                 0
 =====================  ==========
 
 =============  ===========  ============
 Clock          Constraint   Fmax
 =============  ===========  ============
-``clk``        100 MHz      103.7 MHz
-``clk_fast``   133 MHz      143.5 MHz
-``rx_clk``     143 MHz      167.6 MHz
-``clk_osc``    25 MHz       225.3 MHz
+``clk``        100 MHz      104.9 MHz
+``clk_fast``   133 MHz      156.1 MHz
+``rx_clk``     143 MHz      179.9 MHz
+``clk_osc``    25 MHz       234.8 MHz
 =============  ===========  ============
 
 ``rx_clk`` is constrained at 143 MHz so that paths from one edge to the other are checked against 3.5 ns, the
 shortest edge spacing with 1.5 ns of D/S skew (see :doc:`clocks`). The only such path is the wire from the
 falling-edge capture flop to the pair register. The longest path from a flop of one clock to a flop of another is
-1.97 ns (``clk`` to ``rx_clk``, the hold flop into the receive lanes' asynchronous reset), and the longest into a
-synchronizer is 1.65 ns (``clk`` to ``clk_osc``).
+2.19 ns (``clk`` to ``clk_fast``, the transmit hold into the asynchronous set of its release flops), and the longest
+into the first flop of a synchronizer is 1.35 ns (``clk`` to ``clk_osc``).
 
 The ``clk`` critical path is the counter visit: the pending count of the visited counter is selected, added to the
-voted word, and the saturated sum goes back to the RAM. It leaves little margin. ``flow/ooc.sh spw_codec -s`` with
-seeds 2, 3 and 4 reaches 101.7, 103.6 and 104.8 MHz on ``clk``, and every other clock passes on every seed. A register
-between the vote and the adder would cut the path in two for about 17 LUT4 a link lane.
+voted word, and the saturated sum goes back to the RAM. It leaves little margin. The same commands with seeds 2, 3
+and 4 reach 103.8, 101.3 and 100.1 MHz on ``clk`` and 150.0, 142.8 and 143.7 MHz on ``clk_fast``, and every clock
+passes on every seed. A register between the vote and the adder would cut the path in two for about 17 LUT4 a link
+lane.
 
 The cells by module kind, summed over the instances of one codec:
 
@@ -388,13 +391,13 @@ The cells by module kind, summed over the instances of one codec:
 Module                                 Instances  LUT4   CCU2C   FF     LUT4 equivalents
 =====================================  =========  =====  ======  =====  ================
 ``spw_link_lane``                      3          1,374  111     489    1,596
-``spw_tx_lane``                        3          249    0       63     249
-``spw_rx_lane``                        3          210    0       81     210
+``spw_tx_lane``                        3          252    0       69     252
+``spw_rx_lane``                        3          225    0       81     225
 ``spw_disconnect_lane``                3          78     9       42     96
 ``spw_sync_lane``                      24         0      0       132    0
 ``spw_reset_lane``                     3          0      0       6      0
 ``spw_codec`` (write enables, voters)  1          16     0       0      16
-total                                                                   2,167
+total                                                                   2,185
 =====================================  =========  =====  ======  =====  ================
 
 The area budget of 1,800 LUT4 equivalents a port is not met. About 200 LUT4 equivalents of each link lane serve the
@@ -403,7 +406,7 @@ the rest select the register read and keep the pending counts and the pointer. E
 it computes its own copy of every counter, so the counters cost about 600 LUT4 equivalents a codec. The rest of a
 link lane (state machine, credits, buffer and token pointers, time-codes and the register read) takes about 330. The
 receive buffer and the counters are held in distributed RAM rather than a SECDED block RAM pair, so the codec uses
-no EBR and the 16 EBRs planned for it are free. Eight ports take 17,336 LUT4 equivalents and 624 TRELLIS_DPR16X4.
+no EBR and the 16 EBRs planned for it are free. Eight ports take 17,480 LUT4 equivalents and 624 TRELLIS_DPR16X4.
 
 Unit test
 ---------
