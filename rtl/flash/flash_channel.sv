@@ -58,14 +58,15 @@ module flash_channel #(
                                  .rst_out(rst_phy[k]));
   end
 
-  // page buffer and sector headers in one protected RAM; a word from the router is written in the cycle it is taken
+  // page buffer and sector headers in one protected RAM; a word from the router is written in the cycle it is taken,
+  // and a read word arrives two cycles after its read, the bank multiplexer registered
   logic [2:0]        ram_we, ram_re;
   logic [2:0][11:0]  ram_waddr, ram_raddr;
   logic [71:0]       ram_rdata;
   logic [2:0]        scrub_single, scrub_double;
   logic [2:0][15:0]  unused_corrected, unused_uncorrectable;
 
-  ram_secded #(.DEPTH(RAM_WORDS), .SCRUB_COUNTERS(1'b0)) page_buffer (
+  ram_secded #(.DEPTH(RAM_WORDS), .SCRUB_COUNTERS(1'b0), .READ_LATENCY(2)) page_buffer (
     .clk,
     .rst,
     .we                 (ram_we),

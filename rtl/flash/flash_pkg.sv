@@ -128,10 +128,10 @@ package flash_pkg;
   } phrase_t;
 
   typedef enum logic [4:0] {
-    STEP_IDLE, STEP_DISPATCH, STEP_SELECT, STEP_PHRASE, STEP_DESELECT, STEP_REJECT, STEP_ARRAY_END,
+    STEP_IDLE, STEP_PICKED, STEP_DISPATCH, STEP_SELECT, STEP_PHRASE, STEP_DESELECT, STEP_REJECT, STEP_ARRAY_END,
     STEP_POLL_READ, STEP_POLL_WAIT, STEP_POLL_CACHE, STEP_POLL_ARRAY, STEP_POLL_OPERATION, STEP_POLL_END,
     STEP_READ_DATA, STEP_READ_REPORT,
-    STEP_PROGRAM_SLOT, STEP_FETCH, STEP_LOAD, STEP_SECTOR_BYTES, STEP_PARITY, STEP_GUARD,
+    STEP_PROGRAM_SLOT, STEP_FETCH, STEP_FETCH_WAIT, STEP_LOAD, STEP_SECTOR_BYTES, STEP_PARITY, STEP_GUARD,
     STEP_MAP_BYTES, STEP_PROGRAM_END
   } step_t;
 
@@ -156,11 +156,13 @@ package flash_pkg;
     phrase_t              phrase;
     logic [2:0]           pc;
     logic [3:0]           status;
+    logic                 poll_limit;
     logic [4:0]           slot;
     logic [1:0]           retry;
     logic                 column_ok;
     logic                 map_phase;
     logic                 map_copy;
+    logic                 map_header;
     logic [4:0]           slot_count;
     logic [10:0]          count;
     logic [10:0]          request_left;
@@ -174,6 +176,7 @@ package flash_pkg;
     logic                 read_valid;
     logic                 read_last;
     logic [7:0]           fill_count;
+    logic [2:0]           store_address;
   } sequencer_state_t;
 
   // register window: the counter of index i at offset i, then CONTROL

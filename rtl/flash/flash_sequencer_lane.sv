@@ -217,13 +217,8 @@ module flash_sequencer_lane #(
   logic [9:0] polls;
 
   assign polls = `SSR_MAJ(poll_count[0], poll_count[1], poll_count[2]);
-  assign poll_limit = polls == POLL_LIMIT;
-  assign poll_die = voted.job_die;
-
-  // the array page sits in the ring entry behind the cache page, which sits behind the slot's own
-  logic [1:0] tail;
-
-  assign tail = job.head - {1'b0, job.array_valid} - {1'b0, job.cache_valid};
+  assign poll_limit = voted.poll_limit;
+  assign poll_die = state_own.job_die;
 
   logic reject;
 
@@ -231,12 +226,12 @@ module flash_sequencer_lane #(
                   (entry.code != OP_RESET && entry.code != OP_READ_ID &&
                    (32'(entry.block) >= BLOCKS_PER_DIE || 32'(entry.page) >= PAGES_PER_BLOCK));
 
-  // store entry that the job reads: a result of the array or the cache, otherwise the slot's own operation
-  always_comb begin
-    store_read_address = {voted.job_die, job.head};
-    if (voted.step == STEP_POLL_CACHE) store_read_address[1:0] = status_ready ? tail : job.head - 2'd1;
-    else if (voted.step == STEP_POLL_ARRAY) store_read_address[1:0] = tail;
-  end
+  // store entry that the job reads: a result of the array or the cache, otherwise the slot's own operation; the
+  // address is registered from the next state, so the read starts with the cycle, and each lane addresses its own copy
+  logic unused_store_address;
+
+  assign store_read_address = state_own.store_address;
+  assign unused_store_address = ^voted.store_address;
 
   // operations from the manager wait in the slot of their die; the entry keeps its block and page after the slot
   // empties, so a read of the same page can skip the page read
@@ -304,7 +299,7 @@ module flash_sequencer_lane #(
   logic [7:0]  map_byte;
 
   assign map_slot = voted.slot[3:0] - 4'd2;
-  assign map_from_header = voted.slot[4:1] != '0 && slot_valid[map_slot];
+  assign map_from_header = voted.map_header;
   assign map_word_zero = {store_map.page_sequence, 3'd0, voted.slot_count, 8'd1, MAP_MAGIC};
   assign map_word_one = {24'd0, 1'b0, entry.page, 4'd0, entry.block, store_map.next_die,
                          8'(2 * CHANNEL) + {7'd0, voted.job_die}};
@@ -473,9 +468,12 @@ module flash_sequencer_lane #(
           next.job_die = pick_die;
           next.job = pick_job;
           next.preferred_die = !pick_die;
-          next.step = STEP_DISPATCH;
+          next.step = STEP_PICKED;
         end
       end
+
+      // the store entry of the picked die is addressed from a register, so it is read in the next cycle
+      STEP_PICKED: next.step = STEP_DISPATCH;
 
       // the die picked in the cycle before: read-out, poll or the operation in its slot
       STEP_DISPATCH: begin
@@ -665,8 +663,10 @@ module flash_sequencer_lane #(
         end
       end
 
-      // a requested RAM word is read one cycle later and reaches the source register, corrected, the cycle after
-      STEP_FETCH: next.step = STEP_LOAD;
+      // a requested RAM word arrives two cycles later and reaches the source register, corrected, the cycle after
+      STEP_FETCH: next.step = STEP_FETCH_WAIT;
+
+      STEP_FETCH_WAIT: next.step = STEP_LOAD;
 
       STEP_LOAD: next.step = voted.map_phase ? STEP_MAP_BYTES : STEP_SECTOR_BYTES;
 
@@ -776,6 +776,12 @@ module flash_sequencer_lane #(
     next.map_phase = voted.step == STEP_DISPATCH || voted.step == STEP_PROGRAM_END ? 1'b0
                    : voted.step == STEP_PROGRAM_SLOT && voted.slot == 5'd16 && voted.column_ok ? 1'b1
                    : voted.map_phase;
+    // whether the next page-map word comes from a slot's header, known before the word starts
+    next.map_header = voted.step == STEP_PROGRAM_SLOT ? 1'b0
+                    : push && voted.step == STEP_MAP_BYTES && map_word_last ?
+                      voted.slot[4:1] != '0 && voted.slot != 5'(MAP_WORDS - 1) && slot_valid[voted.slot[3:0] - 4'd1] ||
+                      voted.slot == 5'd1 && slot_valid[0]
+                    : voted.map_header;
     next.map_copy = voted.step == STEP_DISPATCH ? 1'b0
                   : push && voted.step == STEP_MAP_BYTES && map_word_last && voted.slot == 5'(MAP_WORDS - 1) ? 1'b1
                   : voted.map_copy;
@@ -791,6 +797,7 @@ module flash_sequencer_lane #(
     next.read_last = consume ? word_end : voted.read_last;
 
     next.status = voted.step == STEP_POLL_WAIT && read_valid ? {read_byte[6:5], read_byte[1:0]} : voted.status;
+    next.poll_limit = voted.step == STEP_POLL_WAIT ? polls == POLL_LIMIT : voted.poll_limit;
     next.tick = voted.tick + 1'b1;
 
     // fill word counter, restarted by the last word of each sector
@@ -801,7 +808,8 @@ module flash_sequencer_lane #(
   end
 
   // the job's die takes its commands, then both dies count poll ticks and a taken operation lands in its slot
-  die_t job_after;
+  die_t       job_after, upcoming;
+  logic [1:0] upcoming_tail;
 
   always_comb begin
     job_after = job;
@@ -823,19 +831,41 @@ module flash_sequencer_lane #(
                                       : job_after.state == SLOT_WAITING ? POLL_MEDIUM : POLL_LONG;
     end
 
+    // a taken operation caps its die's next poll at POLL_MEDIUM; the cap is worked out for each source of the timer
+    // side by side, so it does not wait for the source to be chosen
     for (int e = 0; e < 2; e++) begin
+      logic reload, count_down, capped;
+      reload = timer_load && voted.job_die == 1'(e);
+      count_down = tick && die_busy(dies[e]) && dies[e].timer != '0 && !reload;
+      capped = take && target_die == 1'(e);
       next.die[e] = voted.job_die == 1'(e) ? job_after : dies[e];
-      if (tick && die_busy(dies[e]) && dies[e].timer != '0 && !(timer_load && voted.job_die == 1'(e)))
-        next.die[e].timer = dies[e].timer - 1'b1;
+      if (reload && capped) next.die[e].timer = job_after.timer > POLL_MEDIUM ? POLL_MEDIUM : job_after.timer;
+      else if (count_down && capped) next.die[e].timer = dies[e].timer > POLL_MEDIUM + 6'd1 ? POLL_MEDIUM
+                                                                                         : dies[e].timer - 1'b1;
+      else if (count_down) next.die[e].timer = dies[e].timer - 1'b1;
+      else if (capped) next.die[e].timer = dies[e].timer > POLL_MEDIUM ? POLL_MEDIUM : dies[e].timer;
     end
 
     if (take) begin
       next.die[target_die].state = SLOT_WAITING;
       next.die[target_die].program_op = op.code == OP_PROGRAM;
       next.die[target_die].loaded = target.loaded && last_page == {op.block, op.page};
-      if (next.die[target_die].timer > POLL_MEDIUM) next.die[target_die].timer = POLL_MEDIUM;
     end
+
+    // the array page sits in the ring entry behind the cache page, which sits behind the slot's own; the address
+    // follows from the voted state, because the job's die and ring position do not move while the job reads them
+    upcoming = dies[voted.job_die];
+    upcoming_tail = upcoming.head - {1'b0, upcoming.array_valid} - {1'b0, upcoming.cache_valid};
+    next.store_address = {voted.job_die, upcoming.head};
+    if (voted.step == STEP_POLL_WAIT)
+      next.store_address[1:0] = read_byte[6] ? upcoming_tail : upcoming.head - 2'd1;
+    else if (voted.step == STEP_POLL_CACHE)
+      next.store_address[1:0] = cache_to_array ? upcoming.head - 2'd1 : upcoming_tail;
   end
+
+  logic unused_upcoming;
+
+  assign unused_upcoming = ^{upcoming.state, upcoming.program_op, upcoming.loaded, upcoming.timer};
 
   assign poll_write = polls_clear || polls_step;
   assign poll_write_value = polls_step && die_busy(job_after) ? polls + 10'd1 : '0;

@@ -66,7 +66,7 @@ plant poll_vote rtl/flash/flash_sequencer_lane.sv 's/assign polls = `SSR_MAJ(pol
 # lane 0 forms the micro-operations from its own state instead of the voted state
 plant lane_vote rtl/flash/flash_sequencer_lane.sv 's/assign voted = sequencer_state_t'"'"'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));/assign voted = LANE == 0 ? state_own : sequencer_state_t'"'"'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));/'
 # array page of a cache chain placed without the cache page behind it
-plant ring_tail rtl/flash/flash_sequencer_lane.sv 's/ - {1'"'"'b0, job.cache_valid};/;/'
+plant ring_tail rtl/flash/flash_sequencer_lane.sv 's/ - {1'"'"'b0, upcoming.cache_valid};/;/'
 # page register taken as loaded whatever page the next read names
 plant page_register rtl/flash/flash_sequencer_lane.sv 's/target.loaded \&\& last_page == {op.block, op.page}/target.loaded/'
 
