@@ -266,16 +266,16 @@ module command_lane #(
   assign command_word = `SSR_MAJ(command_copy[0], command_copy[1], command_copy[2]);
 
   // the store shows HOUSEKEEPING except while a SCRATCH read is captured, which never happens in a cycle where the
-  // housekeeping port or period is used
+  // period is used; the port bit is also kept in a flop, to keep the store off the path to the counters
   logic [31:0] register_word;
   logic [15:0] period;
   logic        housekeeping_port, showing_period;
 
-  assign register_raddr = executor.source != SOURCE_SCRATCH;
+  assign register_raddr = !executor.scratch;
   assign register_word = `SSR_MAJ(register_q[0], register_q[1], register_q[2]);
   assign showing_period = register_raddr;
   assign period = register_word[15:0];
-  assign housekeeping_port = register_word[16];
+  assign housekeeping_port = voted.housekeeping_port;
 
   for (genvar p = 0; p < 2; p++) begin : vote_buffers
     assign reply_word[p] = `SSR_MAJ(reply_q[p][0], reply_q[p][1], reply_q[p][2]);
@@ -402,19 +402,23 @@ module command_lane #(
     logic [2:0] reply_status;
 
     assign reply_status = receiver.check[2:0];
-    assign words = sender.housekeeping ? 5'd16
-                 : (reply_status == STATUS_OK && receiver.kind == KIND_READ) ? receiver.field : 5'd0;
-    assign at_end = sender.position[6:2] == 5'(words) + 5'd2;
+    assign words = (reply_status == STATUS_OK && receiver.kind == KIND_READ) ? receiver.field : 5'd0;
+    assign at_end = sender.position[6:2] == sender.end_word;
+
+    // each character enters the crc in the cycle after it is sent, to keep the crc off the buffers' read paths
+    logic [7:0] crc_now;
+
+    assign crc_now = sender.pending ? crc8_update(sender.crc, sender.previous) : sender.crc;
     assign at_crc = at_end && sender.position[1:0] == 2'd0;
     assign ending = at_end && sender.position[1:0] == 2'd1;
     assign read_byte = reply_word[p][5'd31 - {sender.position[1:0], 3'b000} -: 8];
-    assign reply_raddr[p] = sender.position[5:2] - 4'd2;
+    assign reply_raddr[p] = sender.position[5:2];
     assign header_raddr[p] = (executor.port == 1'(p) && executor.phase == EXECUTE_WINDOW) ? HEADER_WINDOW
                            : (executor.port == 1'(p) && executor.phase == EXECUTE_REGISTER) ? HEADER_REGISTER
                            : sender.position[2:0];
 
     always_comb begin
-      if (sender.position[6:3] != 4'd0) value = at_crc ? sender.crc : read_byte;
+      if (sender.position[6:3] != 4'd0) value = at_crc ? crc_now : read_byte;
       else if (sender.housekeeping)
         case (sender.position[2:0])
           3'd0: value = voted.destination;
@@ -442,16 +446,21 @@ module command_lane #(
       sender_t next_sender;
 
       next_sender = sender;
+      next_sender.crc = crc_now;
+      next_sender.pending = 1'b0;
       if (reply_valid[p] && reply_ready[p]) begin
         next_sender.position = sender.position + 7'd1;
-        next_sender.crc = crc8_update(sender.crc, value);
+        next_sender.previous = value;
+        next_sender.pending = 1'b1;
         if (ending) next_sender.busy = 1'b0;
       end
       if (finish[p]) begin
         next_sender.busy = 1'b1;
         next_sender.housekeeping = executor.housekeeping;
+        next_sender.end_word = (executor.housekeeping ? 5'd16 : words) + 5'd2;
         next_sender.position = '0;
         next_sender.crc = '0;
+        next_sender.pending = 1'b0;
       end
       sender_new[p] = next_sender;
     end
@@ -476,7 +485,6 @@ module command_lane #(
   logic       writing, internal;
   logic [5:0] access_window, capture_window;
   logic [7:0] access_register;
-  logic [3:0] previous;
   logic       bus_write, strobe;
   logic [COUNTERS-1:0] executor_events;
 
@@ -489,12 +497,11 @@ module command_lane #(
   assign chosen = receiver_now[port];
   assign executing = receiver_now[executor.port];
   assign register_count = executor.housekeeping ? 5'd16 : executing.field;
-  assign writing = !executor.housekeeping && executing.kind == KIND_WRITE;
+  assign writing = executor.write;
   assign access_window = executor.housekeeping ? housekeeping_window(executor.index[3:0]) : executor.window;
   assign access_register = executor.housekeeping ? housekeeping_register(executor.index[3:0]) : executor.target;
   assign internal = access_window == 6'h00;
-  assign previous = executor.index[3:0] - 4'd1;
-  assign capture_window = executor.housekeeping ? housekeeping_window(previous) : executor.window;
+  assign capture_window = executor.capture_window;
 
   function automatic source_t read_source(input logic [7:0] register);
     case (register)
@@ -517,6 +524,7 @@ module command_lane #(
     executor_new.capture = 1'b0;
     executor_new.bank_read = 1'b0;
     executor_new.source = SOURCE_ZERO;
+    executor_new.scratch = 1'b0;
     finish = '0;
     executor_events = '0;
 
@@ -531,11 +539,13 @@ module command_lane #(
             executor_events[COUNTER_EXECUTED + 32'(port)] = chosen.check[2:0] == STATUS_OK;
           end else begin
             executor_new.phase = EXECUTE_WINDOW;
+            executor_new.write = chosen.kind == KIND_WRITE;
           end
         end else if (voted.housekeeping_due && !sender_busy[housekeeping_port] && !housekeeping_sending) begin
           executor_new.phase = EXECUTE_ACCESS;
           executor_new.port = housekeeping_port;
           executor_new.housekeeping = 1'b1;
+          executor_new.write = 1'b0;
           executor_events[COUNTER_HOUSEKEEPING + 32'(housekeeping_port)] = 1'b1;
         end
       end
@@ -559,7 +569,9 @@ module command_lane #(
           end
         end else if (executor.index != register_count) begin
           executor_new.capture = 1'b1;
+          executor_new.capture_window = access_window;
           if (internal) executor_new.source = read_source(access_register);
+          executor_new.scratch = internal && access_register == REGISTER_SCRATCH;
           executor_new.bank_read = internal && access_register >= REGISTER_FIRST_COUNTER
                                    && access_register < REGISTER_FIRST_COUNTER + 8'(COUNTERS);
           executor_new.bank_index = 4'(access_register - REGISTER_FIRST_COUNTER);
@@ -596,7 +608,15 @@ module command_lane #(
   always_comb
     for (int w = 0; w < WINDOWS; w++) capture_select[w] = w > 0 && window_exists(8'(w)) && capture_window == 6'(w);
 
-  command_read_select read_select (.rdata(rb_rdata), .select(capture_select), .internal(internal_data), .data(read_data));
+  // a counter comes straight from the bank, whose read takes most of the cycle
+  command_read_select read_select (
+    .rdata        (rb_rdata),
+    .select       (capture_select),
+    .counter      (read_value),
+    .select_counter(executor.bank_read),
+    .internal     (internal_data),
+    .data         (read_data)
+  );
 
   always_comb begin
     case (executor.source)
@@ -605,13 +625,13 @@ module command_lane #(
       SOURCE_HOUSEKEEPING: internal_data = {15'h0, register_word[16:0]};
       SOURCE_TIME: internal_data = {voted.time_code, voted.sub_time};
       SOURCE_DESTINATION: internal_data = {24'h0, voted.destination};
-      SOURCE_COUNTER: internal_data = {16'h0, read_value};
       default: internal_data = 32'h0;
     endcase
   end
 
   assign reply_we = {2{executor.capture}} & {executor.port, !executor.port};
-  assign reply_waddr = previous;
+  // read data of register i sits at address i + 2, the reply position of its first byte divided by four
+  assign reply_waddr = executor.index[3:0] + 4'd1;
   assign reply_wdata = read_data;
 
   // the counter read is taken from this lane's own flops, not the vote, to keep logic off the bank's
@@ -623,9 +643,10 @@ module command_lane #(
   command_state_t next;
   logic           control_write;
 
-  assign control_write = bus_write && internal;
-  assign register_we = control_write && (access_register == REGISTER_SCRATCH || access_register == REGISTER_HOUSEKEEPING);
-  assign register_waddr = access_register == REGISTER_HOUSEKEEPING;
+  // housekeeping never writes, so a write goes to the command's own window and register
+  assign control_write = bus_write && executor.window == 6'h00;
+  assign register_we = control_write && (executor.target == REGISTER_SCRATCH || executor.target == REGISTER_HOUSEKEEPING);
+  assign register_waddr = executor.target == REGISTER_HOUSEKEEPING;
 
   always_comb begin
     next = voted;
@@ -634,7 +655,9 @@ module command_lane #(
     next.receiver = receiver_new;
     next.sender = sender_new;
     next.executor = executor_new;
-    clear = 1'b0;
+    next.flush = '0;
+    next.port_reset = '0;
+    next.clear = 1'b0;
 
     if (executor.phase == EXECUTE_IDLE && ready_port == 2'b00 && voted.housekeeping_due
         && !sender_busy[housekeeping_port] && !housekeeping_sending) begin
@@ -671,14 +694,19 @@ module command_lane #(
 
     // window 0x00 writes come last so that the bus wins
     if (control_write) begin
-      case (access_register)
+      case (executor.target)
         REGISTER_HOUSEKEEPING: begin
           next.period_left = rb_wdata[15:0];
+          next.housekeeping_port = rb_wdata[16];
           next.millisecond = '0;
           next.housekeeping_due = 1'b0;
         end
         REGISTER_DESTINATION: next.destination = rb_wdata[7:0];
-        REGISTER_CONTROL: clear = rb_wdata[16];
+        REGISTER_CONTROL: begin
+          next.flush = rb_wdata[5:0];
+          next.port_reset = rb_wdata[15:8];
+          next.clear = rb_wdata[16];
+        end
         default: ;
       endcase
     end
@@ -689,12 +717,9 @@ module command_lane #(
   assign time_code = voted.time_code;
   assign sub_time = voted.sub_time;
   assign destination = voted.destination;
-  // the pulses leave in the cycle of the CONTROL write
-  logic control_pulse;
-
-  assign control_pulse = control_write && access_register == REGISTER_CONTROL;
-  assign flush = {6{control_pulse}} & rb_wdata[5:0];
-  assign port_reset = {8{control_pulse}} & rb_wdata[15:8];
+  assign flush = voted.flush;
+  assign port_reset = voted.port_reset;
+  assign clear = voted.clear;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -713,6 +738,8 @@ endmodule
 module command_read_select (
   input  logic [35:0][31:0] rdata,
   input  logic [35:0]       select,
+  input  logic [15:0]       counter,
+  input  logic              select_counter,
   input  logic [31:0]       internal,
   output logic [31:0]       data
 );
@@ -739,7 +766,13 @@ module command_read_select (
         .y       (pair[i])
       );
     end else begin : one
-      assign pair[i] = {32{select[window_of(2 * i)]}} & rdata[window_of(2 * i)];
+      command_read_pair pair_select (
+        .a       (rdata[window_of(2 * i)]),
+        .b       ({16'h0, counter}),
+        .select_a(select[window_of(2 * i)]),
+        .select_b(select_counter),
+        .y       (pair[i])
+      );
     end
   end
 
