@@ -41,7 +41,7 @@ Protected RAM
 ~~~~~~~~~~~~~
 
 Every RAM is an instance of ``ram_secded``, a simple dual-port memory of 72-bit words built from pairs of 512x36
-blocks. It returns the stored word unchanged, one cycle after the read (two with ``READ_LATENCY`` = 2, which registers the bank multiplexer of a RAM of many banks), and holds it until the next functional read, so the consumer decodes where words become bytes. A read of the address written in the same cycle returns an undefined word, so a unit never does both. It scrubs its own addresses in cycles with no functional access. A
+blocks. It returns the stored word unchanged, one cycle after the read (two with ``READ_LATENCY`` = 2, which registers the merge of the banks of a RAM of many banks), and holds it until the next functional read, so the consumer decodes where words become bytes. A read of the address written in the same cycle returns an undefined word, so a unit never does both. It scrubs its own addresses in cycles with no functional access. A
 scrub write-back is cancelled when a functional write to any address comes between the scrub read and its write,
 and that address is scrubbed again.
 Each instance counts corrected and uncorrectable words.

@@ -60,7 +60,9 @@ module ram_secded #(
 
   // memory banks of 512 words, each a pair of 512x36 blocks
   logic [BANKS-1:0][71:0] bank_q;
-  logic [BANK_BITS-1:0]   read_bank;
+  logic [BANK_BITS-1:0]   port_bank;
+
+  assign port_bank = (BANKS > 1) ? BANK_BITS'(port_raddr >> 9) : '0;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : banks
     // a read of the address written in the same cycle is never used, so no bypass logic is built for it
@@ -80,49 +82,55 @@ module ram_secded #(
     assign bank_waddr = port_waddr[8:0];
     assign bank_raddr = port_raddr[8:0];
 
-    always_ff @(posedge clk) begin
-      if (bank_we) cells[bank_waddr] <= port_wdata;
-      if (port_re) bank_q[bank] <= cells[bank_raddr];
+    // a bank that the read does not address clears its output, so the banks are merged by an OR, which the
+    // block RAM's output reset does for free, instead of a multiplexer on a registered bank number
+    if (BANKS > 1) begin : cleared
+      always_ff @(posedge clk) begin
+        if (bank_we) cells[bank_waddr] <= port_wdata;
+        if (port_re) bank_q[bank] <= (port_bank == BANK_BITS'(bank)) ? cells[bank_raddr] : '0;
+      end
+    end else begin : plain
+      always_ff @(posedge clk) begin
+        if (bank_we) cells[bank_waddr] <= port_wdata;
+        if (port_re) bank_q[bank] <= cells[bank_raddr];
+      end
     end
   end
 
   // read-side control flops, three copies in their own instances and voted where they are used
-  logic [2:0][BANK_BITS-1:0] read_bank_copy;
-  logic [2:0]                functional_read_copy, scrub_read_copy, scrub_check_copy;
-  logic [BANK_BITS-1:0]      port_bank;
-  logic                      functional_read_q, scrub_read_q, scrub_check_q;
-  logic [71:0]               memory_word;
-
-  assign port_bank = (BANKS > 1) ? BANK_BITS'(port_raddr >> 9) : '0;
+  logic [2:0]  functional_read_copy, scrub_read_copy, scrub_check_copy;
+  logic        functional_read_q, scrub_read_q, scrub_check_q;
+  logic [71:0] memory_word, banks_merged;
 
   for (genvar k = 0; k < 3; k++) begin : read_control
-    ram_read_lane #(.BANK_BITS(BANK_BITS), .READ_LATENCY(READ_LATENCY)) lane (
+    ram_read_lane #(.READ_LATENCY(READ_LATENCY)) lane (
       .clk,
       .rst              (rst[k]),
-      .port_re,
-      .port_bank,
       .functional_re    (re_voted),
       .scrub_re         (scrub_re_voted && !re_voted),
-      .read_bank        (read_bank_copy[k]),
       .functional_read_q(functional_read_copy[k]),
       .scrub_read_q     (scrub_read_copy[k]),
       .scrub_check_q    (scrub_check_copy[k])
     );
   end
 
-  assign read_bank = `SSR_MAJ(read_bank_copy[0], read_bank_copy[1], read_bank_copy[2]);
   assign functional_read_q = `SSR_MAJ(functional_read_copy[0], functional_read_copy[1], functional_read_copy[2]);
   assign scrub_read_q = `SSR_MAJ(scrub_read_copy[0], scrub_read_copy[1], scrub_read_copy[2]);
   assign scrub_check_q = `SSR_MAJ(scrub_check_copy[0], scrub_check_copy[1], scrub_check_copy[2]);
 
-  // with a read latency of two the bank multiplexer is registered, for RAMs of many banks
+  always_comb begin
+    banks_merged = '0;
+    for (int bank = 0; bank < BANKS; bank++) banks_merged |= bank_q[bank];
+  end
+
+  // with a read latency of two the merge of the banks is registered, for RAMs of many banks
   if (READ_LATENCY == 2) begin : registered_output
     logic [71:0] memory_word_q;
 
-    always_ff @(posedge clk) memory_word_q <= bank_q[read_bank];
+    always_ff @(posedge clk) memory_word_q <= banks_merged;
     assign memory_word = memory_word_q;
   end else begin : direct_output
-    assign memory_word = bank_q[read_bank];
+    assign memory_word = banks_merged;
   end
 
   // the output holds the last functional read so that scrub reads stay invisible
@@ -312,33 +320,27 @@ endmodule
 
 (* keep_hierarchy *)
 module ram_read_lane #(
-  parameter int BANK_BITS = 1,
   parameter int READ_LATENCY = 1
 ) (
-  input  logic                 clk,
-  input  logic                 rst,
-  input  logic                 port_re,
-  input  logic [BANK_BITS-1:0] port_bank,
-  input  logic                 functional_re,
-  input  logic                 scrub_re,
-  output logic [BANK_BITS-1:0] read_bank,
-  output logic                 functional_read_q,
-  output logic                 scrub_read_q,
-  output logic                 scrub_check_q
+  input  logic clk,
+  input  logic rst,
+  input  logic functional_re,
+  input  logic scrub_re,
+  output logic functional_read_q,
+  output logic scrub_read_q,
+  output logic scrub_check_q
 );
 
   logic functional_read_early, scrub_read_early;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      read_bank <= '0;
       functional_read_early <= 1'b0;
       scrub_read_early <= 1'b0;
       functional_read_q <= 1'b0;
       scrub_read_q <= 1'b0;
       scrub_check_q <= 1'b0;
     end else begin
-      if (port_re) read_bank <= port_bank;
       functional_read_early <= functional_re;
       scrub_read_early <= scrub_re;
       functional_read_q <= (READ_LATENCY == 2) ? functional_read_early : functional_re;
