@@ -130,8 +130,8 @@ module spw_codec
   spw_sync #(.W(1)) armed_sync (.clk, .rst, .d(fast_armed), .q(fast_armed_sync));
   spw_sync #(.W(4)) tx_pointer_sync (.clk, .rst, .d(tx_read_pointer), .q(tx_read_pointer_sync));
 
-  // receive buffer, three copies in distributed RAM of four banks of 16 words; each lane picks the bank and
-  // votes, so that no cell outside a lane sits in the read path of two lanes
+  // receive buffer, three copies in distributed RAM of four banks of 16 words, each written and read by its own
+  // lane
   logic [2:0]                     buffer_we;
   logic [2:0][RX_BUFFER_BITS-1:0] buffer_waddr, buffer_raddr;
   logic [2:0][8:0]                buffer_wdata;

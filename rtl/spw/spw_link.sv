@@ -379,7 +379,7 @@ module spw_link_lane
   always_comb begin
     next = voted;
 
-    // state and holds
+    // state
     next.state = next_state;
     next.got_null = null_seen && next_state != ERROR_RESET;
 
@@ -414,9 +414,6 @@ module spw_link_lane
       next.tx_spill = 1'b1;
       next.tx_packet = 1'b0;
     end
-
-    // the room flag lags the counts by a cycle, which is safe because no token follows an FCT in the next
-    // cycle
 
     // time-codes
     if (time_code_push || link_state != RUN) next.tc_pending = 1'b0;
