@@ -285,26 +285,28 @@ Measured figures
 
 Sizes are from ``yosys`` with ``read_slang --keep-hierarchy`` and ``synth_ecp5 -nowidelut`` on each unit alone
 (``hierarchy -top ingest; synth_ecp5 -nowidelut -top ingest; stat``), read from the design hierarchy totals. The
-equivalent figure counts a CCU2C as two LUT4s. Timing is from the commands of ``flow/ooc.sh``, which place and route
+equivalent figure counts a CCU2C as two LUT4s. The ingest figure includes ``ram_secded`` and ``counter_bank``, which
+are being reduced on their own, so it follows them. Timing is from the commands of ``flow/ooc.sh``, which place and route
 the unit out of context for the LFE5U-85F-7 in CABGA554 with a 100 MHz clock, seed 1, with the static placer and again
 with ``--placer heap``.
 
 =================  =====  =====  ==========  =====  ===  ========  ===========  ==========
 Unit               LUT4   CCU2C  equivalent  FF     EBR  DPR16X4   Fmax static  Fmax heap
 =================  =====  =====  ==========  =====  ===  ========  ===========  ==========
-``ingest``         3,596  228    4,052       1,556  8    24        97.9 MHz     89.8 MHz
+``ingest``         3,569  228    4,025       1,556  8    24        97.9 MHz     89.8 MHz
 ``record_router``  563    0      563         117    0    0         140.5 MHz    156.0 MHz
 =================  =====  =====  ==========  =====  ===  ========  ===========  ==========
 
-The flow's own synthesis of the ingest (``flow/ooc.sh``, flattened before ``stat``) counts 3,494 LUT4 and 228 CCU2C
-(3,950 equivalent). Before the lanes were split into groups with counters of their own, the same command as the table
-gave 4,087 LUT4 and 228 CCU2C (4,543 equivalent) and 1,580 FF. The ingest figure divides as follows.
+The flow's own synthesis of the ingest (``flow/ooc.sh``, flattened before ``stat``) counted 3,494 LUT4 and 228 CCU2C
+(3,950 equivalent) in the timing runs. Before the lanes were split into groups with counters of their own, the same
+command as the table gives 4,001 LUT4 and 228 CCU2C (4,457 equivalent) and 1,580 FF with the same common modules. The
+ingest figure divides as follows.
 
 ====================================================  ==========
 Part                                                  equivalent
 ====================================================  ==========
 three ``ingest_lane`` instances                       1,857
-three ``counter_bank`` lanes                          600
+three ``counter_bank`` lanes                          582
 three scrub lanes of ``ram_secded``                   306
 ``ram_secded`` outside its lanes                      about 640
 encoder with its votes and the code word              about 320
@@ -318,7 +320,7 @@ WITHHELD with their carries and split read about 65. Of ``ram_secded`` outside i
 of its four banks and the held read word, and about 180 the scrubber's correction.
 
 The budget of 1,500 equivalent LUT4s is not met. ``ram_secded`` with 2,048 words and ``counter_bank`` with eight
-counters take about 1,550 together, before any ingest logic.
+counters take about 1,530 together, before any ingest logic.
 
 The ingest does not meet 100 MHz. In both runs its critical path lies inside ``counter_bank``: from the bank's
 pointer through its read-address multiplexer into the distributed RAM, through the vote of the three copies and the
