@@ -422,22 +422,9 @@ module manager_lane
   assign slot_address = voted.stream;
   assign slot_word = `SSR_MAJ(slot_q[0], slot_q[1], slot_q[2]);
 
-  // record store address from flops only, since the store's output feeds the sequence compares; a register read
-  // takes the port in its data cycle
-  always_comb begin
-    if (voted.read_pending) begin
-      if (voted.read_address == REG_STREAM_CURSOR || voted.read_address == REG_STREAM_CURSOR + 8'd4)
-        record_raddr = WORD_CURSOR + 4'(voted.read_address[3]);
-      else
-        record_raddr = WORD_COUNT + 4'(voted.read_address - REG_PAGES_WRITTEN);
-    end else if (voted.engine == E_COUNT) begin
-      record_raddr = WORD_COUNT + 4'(voted.counter);
-    end else if (voted.engine == E_ADVANCE_WRITE || voted.engine == E_MAP_STREAM) begin
-      record_raddr = WORD_SEQUENCE + 4'(voted.stream);
-    end else begin
-      record_raddr = WORD_CURSOR + 4'(voted.stream);
-    end
-  end
+  // the record store address is kept in flops, a cycle ahead of its step, because the store's output feeds the
+  // sequence compares
+  assign record_raddr = voted.record_address;
 
   // record file word, voted in the lane
   logic [31:0] record_word;
@@ -1898,6 +1885,20 @@ module manager_lane
     next.buffer_used = n_buffer_used;
     next.next_ce = n_next_ce;
     next.streams = n_streams;
+
+    // record store address of the next cycle; a register read takes the port in its data cycle
+    if (next.read_pending) begin
+      if (next.read_address == REG_STREAM_CURSOR || next.read_address == REG_STREAM_CURSOR + 8'd4)
+        next.record_address = WORD_CURSOR + 4'(next.read_address[3]);
+      else
+        next.record_address = WORD_COUNT + 4'(next.read_address - REG_PAGES_WRITTEN);
+    end else if (next.engine == E_COUNT) begin
+      next.record_address = WORD_COUNT + 4'(next.counter);
+    end else if (next.engine == E_ADVANCE_WRITE || next.engine == E_MAP_STREAM) begin
+      next.record_address = WORD_SEQUENCE + 4'(next.stream);
+    end else begin
+      next.record_address = WORD_CURSOR + 4'(next.stream);
+    end
   end
 
   // register reads, data the cycle after the select

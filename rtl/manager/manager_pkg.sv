@@ -268,6 +268,7 @@ package manager_pkg;
     // register read in progress
     logic         read_pending;
     logic [7:0]   read_address;
+    logic [3:0]   record_address;
   } state_t;
 
   // table words
