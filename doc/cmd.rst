@@ -7,34 +7,42 @@ housekeeping packets. Each platform port has a transmitter (``platform_tx``) tha
 packets and merges them with the command unit's replies into the codec's transmit stream. The packet formats seen
 on the ports are defined in :doc:`interface`.
 
-Both units run on ``clk_core`` and follow the lane rules of :doc:`units`. All control state, the header fields of
-the packets being received and the counters are triplicated. The command and reply buffers are distributed RAM in
-three copies, written by their own lane and voted on read, and the sector buffer of each transmitter is a
-``ram_secded`` instance.
+Both units run on ``clk_core`` and follow the lane rules of :doc:`units`. The lanes hold control state only: phases,
+byte counters, CRC registers and a few flags and small fields. The bytes of a command, the read data of its reply,
+the registers SCRATCH and HOUSEKEEPING and the counters are kept in distributed RAM in three copies, each written by
+its own lane and voted on read, and the sector buffer of each transmitter is a ``ram_secded`` instance.
 
 Command unit
 ------------
 
 Each platform port has a receiver that takes one character a cycle. It checks the logical address and protocol
-identifier as they arrive, keeps the header fields, accumulates the CRC-8 over every byte and writes the bytes from
-offset 7 onward into a command buffer of 16 registers (64 bytes). When the end marker arrives, the packet is judged
-as the interface page describes. A dropped packet frees the receiver at once. An answered packet stays in the
-receiver, which then takes no characters (``rx_ready`` low, so credit is withheld on the link) until its reply has
-been handed to the transmitter.
+identifier as they arrive and accumulates the CRC-8 over every byte in a byte counter and an 8-bit register. Bytes 2
+to 6 (command, transaction identifier, register address and length) go into a header buffer of the port, at the
+reply positions that return them, and the bytes from offset 7 onward into a command buffer of 16 registers (64
+bytes). The receiver keeps only what the judgement needs: the command kind, the length, whether the window exists
+and whether the register range fits in it. When the end marker arrives, the packet is judged as the interface page
+describes, and the CRC register then holds the status. A dropped packet frees the receiver at once. An answered
+packet stays in the receiver, which then takes no characters (``rx_ready`` low, so credit is withheld on the link)
+until its reply has been handed to the transmitter.
 
 One executor serves both receivers and the housekeeping timer. In the cycle after a packet is judged, the executor
-can take it. A write of *n* registers then takes *n* cycles with one bus write a cycle at ascending register numbers,
-and a read of *n* registers takes *n* + 1 cycles with one bus read a cycle and each result captured in the cycle after
-its strobe. Read results go into the reply buffer of the port. Neither a packet with a status other than 0x00 nor a
-no-operation command makes a bus access. The reply's first character is offered in the cycle after the executor
-finishes. A sender for each port then sends the reply from the receiver's fields and the reply buffer, computing the
-CRC as it goes.
+can take it. It reads the window and the first register from the header buffer in two cycles. A write of *n*
+registers then takes *n* cycles with one bus write a cycle at ascending register numbers, and a read of *n* registers
+takes *n* + 1 cycles with one bus read a cycle and each result captured in the cycle after its strobe. Read results go
+into the reply buffer of the port. Neither a packet with a status other than 0x00 nor a no-operation command makes a
+bus access. The reply's first character is offered in the cycle after the executor finishes.
+
+A sender for each port then builds the reply a byte at a time from its byte counter: the DESTINATION register, the
+protocol identifier, the header buffer, the status and the reply buffer, one byte of the voted word at a time.
+Each character enters the sender's CRC register in the cycle after it was sent, so that the CRC stays off the
+buffers' read paths, and the CRC byte follows the last data byte.
 
 Window 0x00 lies inside the command unit. Its registers are read and written in the same cycles as those of other
 windows, but no ``rb_sel`` is raised. Accesses to other windows raise ``rb_sel`` of the window, with ``rb_write``,
-``rb_addr`` and ``rb_wdata`` valid in the same cycle. In the cycle of each read strobe the executor registers a
-one-hot index of the window that it reads, and the read data is selected by that index in the next cycle, when it is
-written to the reply buffer.
+``rb_addr`` and ``rb_wdata`` valid in the same cycle. In the cycle of each read strobe the executor registers the
+number of the window that it reads, and the read data is selected by that number in the next cycle, when it is
+written to the reply buffer. The selection takes two windows to a LUT4 followed by an OR tree, and it is the largest
+part of each lane, because each lane selects from its own copy of 25 windows of 32 bits.
 
 Housekeeping is built like a read of the 16 registers listed on the interface page, into the reply buffer of the
 port that HOUSEKEEPING selects, and sent by that port's sender. A housekeeping packet is built only while no other
@@ -44,9 +52,13 @@ The time-code and sub-time outputs are driven from the unit's state. A microseco
 ``clk_core`` (75 by default, so 75 MHz, and at most 128). The sub-time and the housekeeping period are counted with
 the same microsecond prescaler, which restarts when a time-code arrives.
 
+SCRATCH and HOUSEKEEPING are held in a register store of two 32-bit words in three copies of distributed RAM, written
+by the bus and voted on read. The store shows HOUSEKEEPING except in the cycle where a read of SCRATCH is captured.
+The housekeeping port bit is also kept in a flop, and HOUSEKEEPING reads back only its bits 16 to 0.
+
 The statistics counters are held in a ``counter_bank`` of 12 counters of 16 bits (see :doc:`units`), one counter a
 platform port for each kind of event, so the two ports never count into one counter in the same cycle. A counter
-read takes the bank's read port in the cycle of the access, as a read of another window does.
+read takes the bank's read port in the cycle after the access, when the value is captured.
 
 Ports
 ~~~~~
@@ -217,36 +229,48 @@ a counter read in those cycles can return a value from before the reset.
 Measured figures
 ----------------
 
-Size is measured as the area budget is, with each unit synthesized alone and flattened:
-``yosys read_slang --keep-hierarchy``, ``synth_ecp5 -nowidelut``, ``flatten``, ``stat``. Speed comes from
-``flow/ooc.sh command_unit`` and ``flow/ooc.sh platform_tx`` (nextpnr-ecp5 out of context for LFE5U-85F-7
-CABGA554, ``--placer static``, 100 MHz), with ``-s 2`` and ``-s 3`` for the other seeds. A CCU2C counts as two LUT4
-equivalents, as in the area budget.
+Size is measured as the area budget is, with each unit synthesized alone and its lanes kept:
 
-==============  =======  =====  =======  =====  ===  ===========  ======  ===================
-Unit            LUT4     CCU2C  DPR16X4  FF     EBR  LUT4 equiv.  Budget  Fmax (MHz), seeds
-                                                                          1, 2 and 3
-==============  =======  =====  =======  =====  ===  ===========  ======  ===================
-command_unit    8,013    358    108      1,374  0    8,729        2,500   93.4, 93.8, 91.1
-platform_tx     3,332    183    24       654    2    3,698        1,000   95.6, 98.1, 98.6
-==============  =======  =====  =======  =====  ===  ===========  ======  ===================
+.. code-block:: sh
 
-Before the counters moved into counter banks and the transmitter's fetch was rebuilt, the units measured 8,864 LUT4
-and 450 CCU2C (9,764 equivalents) and 4,886 LUT4 and 372 CCU2C (5,630), and reached 98.2 MHz and 81.2 MHz with seed
-1. Neither unit meets its area budget or the 100 MHz out-of-context target yet.
+   yosys -p "read_slang --empty-blackboxes /usr/local/share/yosys/lattice/cells_bb_ecp5.v -Irtl/common \
+     -f <file list> --top command_unit --keep-hierarchy; hierarchy -top command_unit; \
+     synth_ecp5 -nowidelut -top command_unit; stat"
 
-Each command lane holds about 2,490 LUT4 and 110 CCU2C for 417 flops. Selecting the read data of 25 windows into
-the reply buffer takes about 650 LUT4 of it, because each lane ORs 800 data bits of its own copy behind a one-hot
-select, and no select of that many inputs takes less than about half a LUT4 an input. The two senders take about
-275 LUT4 and the two packet judges about 150. The counter bank adds about 210 equivalents a lane. The longest path
-of the command unit lies inside the counter bank, from its pointer through the 12-way selection of the pending
-count and its adder to the write of the distributed RAM.
+with the file list ``rtl/common/ssr_pkg.sv``, ``rtl/common/secded_pkg.sv``, ``rtl/cmd/cmd_pkg.sv``,
+``rtl/common/counter_bank.sv`` and ``rtl/cmd/command_unit.sv``, and in the same way for ``platform_tx`` (with
+``rtl/cmd/platform_pkg.sv``, ``rtl/common/ram_secded.sv`` and ``rtl/cmd/platform_tx.sv``) and ``playback_router``
+(``rtl/common/ssr_pkg.sv`` and ``rtl/router/playback_router.sv``). The totals are those of the design hierarchy, and
+a CCU2C counts as two LUT4 equivalents. Speed comes from the steps of ``flow/ooc.sh`` for each unit (nextpnr-ecp5
+out of context for LFE5U-85F-7 CABGA554, ``--placer static``, 100 MHz) with seeds 1, 2 and 3.
 
-The platform transmitter's lanes hold about 670 LUT4 and 37 CCU2C each for 101 flops, of which about 110 LUT4
-correct bytes of the fetched word. The sector buffer's ``ram_secded`` with its scrubber takes about 900 equivalents
-and the counter bank about 570, so the RAM and counters alone come close to the budget of 1,000. With seed 1 the
-longest path lies in the counter bank, from its pointer through the read of a 32-bit counter and the adder to the
-RAM write. With seeds 2 and 3 it runs through the lane's next-state logic of the fetch and the emitter.
+================  =====  =====  =======  ===  ===  ===========  ======  ===================
+Unit              LUT4   CCU2C  DPR16X4  FF   EBR  LUT4 equiv.  Budget  Fmax (MHz), seeds
+                                                                        1, 2 and 3
+================  =====  =====  =======  ===  ===  ===========  ======  ===================
+command_unit      6,642  324    144      885  0    7,290        2,500   93.1, 93.1, 90.3
+platform_tx       2,883  198    24       632  2    3,279        1,000   98.4, 102.4, 98.0
+playback_router   726    0      0        294  0    726          500     121.1, 114.6, 124.3
+================  =====  =====  =======  ===  ===  ===========  ======  ===================
 
-The cone check (``tools/cone_check.py``) passes on both netlists: 458 triplicated bits in the command unit and
-144 triplicated bits in the platform transmitter, with no shared cell.
+Before this structure the units measured 8,729, 3,406 and 1,800 LUT4 equivalents. Neither the command unit nor the
+platform transmitter meets its area budget or the 100 MHz out-of-context target. The playback router, which
+:doc:`manager` describes, meets its timing but not its area budget.
+
+Each command lane holds about 1,470 LUT4 and 100 CCU2C for 254 flops, and its read select another 544 LUT4 (12
+pairs of windows at 32 LUT4 each and an OR tree of 160). The select alone is 1,632 LUT4 for the unit, and it
+cannot shrink while a window's ``rb_rdata`` is defined only in the cycle after its strobe. If every unit drove zero
+in the other cycles, the select would be an OR of the windows and each lane would be about 390 LUT4 smaller. Of the rest, the two senders take about 270 LUT4 a lane (the voted reply word,
+its byte select, the byte multiplexer and the CRC), the two receivers about 230, the time and housekeeping timer
+about 120, the executor about 100 and the voters of the state about 250. The counter bank adds about 170
+equivalents a lane. The longest path runs from the counter bank's pointer through its read address, the distributed
+RAM and the vote into the read select and the write of the reply buffer.
+
+The platform transmitter's lanes hold about 630 LUT4 and 42 CCU2C each for 91 flops. The syndrome of the fetched
+word takes about 90 LUT4 of a lane and the byte select with its correction about 150. The sector buffer's
+``ram_secded`` with its scrub lanes and the counter bank take about 1,100 equivalents together, more than the
+budget of 1,000.
+
+The cone check (``tools/cone_check.py``) passes on the netlists of the platform transmitter and the playback router.
+On the command unit it finds no shared cell among the 293 paired bits of the unit, and fails on four flops of the
+counter bank whose lanes name them differently.

@@ -38,15 +38,14 @@ package cmd_pkg;
   localparam logic [2:0] HEADER_WINDOW = 3'd5;
   localparam logic [2:0] HEADER_REGISTER = 3'd6;
 
-  // read source of a window 0x00 register
+  // read source of a window 0x00 register other than a counter
   typedef enum logic [2:0] {
     SOURCE_ZERO,
     SOURCE_IDENTITY,
     SOURCE_SCRATCH,
     SOURCE_TIME,
     SOURCE_HOUSEKEEPING,
-    SOURCE_DESTINATION,
-    SOURCE_COUNTER
+    SOURCE_DESTINATION
   } source_t;
 
   // crc of ECSS-E-ST-50-52C: x^8 + x^2 + x + 1, least significant bit first

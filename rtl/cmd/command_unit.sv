@@ -510,10 +510,8 @@ module command_lane #(
       8'h02: return SOURCE_TIME;
       8'h03: return SOURCE_HOUSEKEEPING;
       8'h04: return SOURCE_DESTINATION;
-      default: ;
+      default: return SOURCE_ZERO;
     endcase
-    if (register >= REGISTER_FIRST_COUNTER && register < REGISTER_FIRST_COUNTER + 8'(COUNTERS)) return SOURCE_COUNTER;
-    return SOURCE_ZERO;
   endfunction
 
   assign strobe = executor.phase == EXECUTE_ACCESS && (writing || executor.index != register_count);

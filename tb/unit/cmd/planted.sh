@@ -31,13 +31,13 @@ while IFS='#' read -r file test before after; do
   esac
 done <<'LIST'
 cmd_pkg.sv#tb_command_unit#8'hE0#8'hE1
-command_unit.sv#tb_command_unit#port = (ready_port == 2'b11) ? voted.older#port = (ready_port == 2'b11) ? !voted.older
-command_unit.sv#tb_command_unit#if (command != COMMAND_NOP && (length == 8'd0#if (command != COMMAND_NOP && (length == 8'd1
+command_unit.sv#tb_command_unit#assign port = (ready_port == 2'b11) ? voted.older#assign port = (ready_port == 2'b11) ? !voted.older
+command_unit.sv#tb_command_unit#next_receiver.length_ok = data != 8'd0#next_receiver.length_ok = data != 8'd1
 platform_tx.sv#tb_platform_tx#(voted.syndrome == column[#(voted.syndrome == ~column[
 platform_tx.sv#tb_platform_tx#4'd5: want = 11'd1031;#4'd5: want = 11'd1028;
 platform_tx.sv#tb_platform_tx#if (voted.load_bad || (voted.load_index == 8'd0 && in_bad)) begin#if (1'b0) begin
-command_unit.sv#tb_command_unit#events[COUNTER_DROPPED + p] = receiver.phase == RX_OPEN;#events[COUNTER_DROPPED] = receiver.phase == RX_OPEN;
-command_unit.sv#tb_command_unit#next.counter_value = read_value;#next.counter_value = 16'(read_index);
+command_unit.sv#tb_command_unit#port_events[p][COUNTER_DROPPED + p] = start;#port_events[p][COUNTER_DROPPED] = start;
+command_unit.sv#tb_command_unit#.counter      (read_value),#.counter      (16'(read_index)),
 platform_tx.sv#tb_platform_tx#rb_addr == REGISTER_STATUS;#rb_addr == REGISTER_CLEAR;
 LIST
 echo "$n planted, status $status"
