@@ -282,8 +282,12 @@ module command_lane #(
     assign header_byte[p] = `SSR_MAJ(header_q[p][0], header_q[p][1], header_q[p][2]);
   end
 
-  // executor signals the ports see
+  // executor signals the ports see; the housekeeping flag outlives a housekeeping build by a cycle, so a command
+  // finished straight from the idle phase is never taken for housekeeping
   logic [1:0] finish;
+  logic       finish_housekeeping;
+
+  assign finish_housekeeping = executor.phase == EXECUTE_ACCESS && executor.housekeeping;
   logic [1:0] pending;
   logic [1:0] sender_busy;
   logic [1:0] reopen;
@@ -384,7 +388,7 @@ module command_lane #(
         end
       end
 
-      if (finish[p] && !executor.housekeeping) next_receiver.phase = RX_REPLY;
+      if (finish[p] && !finish_housekeeping) next_receiver.phase = RX_REPLY;
       if (reopen[p]) begin
         port_events[p][COUNTER_REPLIES + p] = 1'b1;
         next_receiver.phase = RX_OPEN;
@@ -456,8 +460,8 @@ module command_lane #(
       end
       if (finish[p]) begin
         next_sender.busy = 1'b1;
-        next_sender.housekeeping = executor.housekeeping;
-        next_sender.end_word = (executor.housekeeping ? 5'd16 : words) + 5'd2;
+        next_sender.housekeeping = finish_housekeeping;
+        next_sender.end_word = (finish_housekeeping ? 5'd16 : words) + 5'd2;
         next_sender.position = '0;
         next_sender.crc = '0;
         next_sender.pending = 1'b0;

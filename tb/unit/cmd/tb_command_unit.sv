@@ -448,6 +448,23 @@ module tb_command_unit;
     check(readback.size() == 2 && readback[0] == 32'd0 && readback[1] == 32'd2,
           "HOUSEKEEPING counts the packets of port 7");
 
+    // a command whose end arrives while housekeeping is built is answered as a command afterwards
+    write_registers(0, 8'h66, 16'h0003, {32'h0001_0001});
+    begin
+      logic [7:0] packet[$];
+      packet = {8'hFE, 8'hF0, 8'h00, 8'h67, 8'h00, 8'h00, 8'h00};
+      packet.push_back(crc8(packet));
+      foreach (packet[i]) source[0].push_back({1'b0, packet[i]});
+    end
+    wait (source[0].size() == 0);
+    @(posedge clk iff rb_sel[1] != 3'b000);
+    source[0].push_back(ssr_pkg::CHAR_EOP);
+    reply_bytes(reply, 8'h00, 8'h67, 8'h00, 16'h0000, 8'h00, none);
+    expect_reply(0, reply, "command judged during a housekeeping build answered as a command");
+    write_registers(0, 8'h68, 16'h0003, {32'h0});
+    repeat (200) @(posedge clk);
+    sink[1] = {};
+
     check(bus_copy_errors == 0, $sformatf("bus and reply copies agree (%0d)", bus_copy_errors));
     check(bus_multi_select == 0, "one window selected at a time");
 
