@@ -25,7 +25,7 @@ module playback_router (
   output logic [2:0][2:0]      map_channel
 );
 
-  localparam int STATE_BITS = 3 * 4 + 3 * 2 + 2 + 6;
+  localparam int STATE_BITS = 1 + 3 * 4 + 3 * 2 + 2 + 6;
 
   logic [2:0][STATE_BITS-1:0] state;
   logic [2:0][5:0]            pick;
@@ -88,9 +88,9 @@ endmodule
 module playback_router_lane (
   input  logic            clk,
   input  logic            rst,
-  input  logic [25:0]     state_peer_a,
-  input  logic [25:0]     state_peer_b,
-  output logic [25:0]     state_own,
+  input  logic [26:0]     state_peer_a,
+  input  logic [26:0]     state_peer_b,
+  output logic [26:0]     state_own,
   input  logic [5:0]      rd_valid,
   input  logic [5:0]      rd_last,
   input  logic [5:0][1:0] rd_tag,
@@ -104,6 +104,7 @@ module playback_router_lane (
 );
 
   typedef struct packed {
+    logic            live;
     logic [2:0]      busy;
     logic [2:0][2:0] source;
     logic [2:0]      valid;
@@ -143,8 +144,9 @@ module playback_router_lane (
   always_comb begin
     load = '0;
     if (turn != 2'd3) load[turn] = open[turn];
-    // words with the unused tag are taken and dropped as they come, since nothing sees their order
-    for (int c = 0; c < 6; c++) rd_ready[c] = (pick[c] && load != 3'b000) || rd_tag[c] == 2'd3;
+    // words with the unused tag are taken and dropped as they come, since nothing sees their order, but not while
+    // the lane is in reset
+    for (int c = 0; c < 6; c++) rd_ready[c] = (pick[c] && load != 3'b000) || (voted.live && rd_tag[c] == 2'd3);
   end
 
   logic [1:0] turn_new;
@@ -198,6 +200,7 @@ module playback_router_lane (
     next.source = source_new;
     next.valid = valid_new;
     next.last = last_new;
+    next.live = 1'b1;
     next.turn = turn_new;
     next.pick = pick_new;
   end
