@@ -10,8 +10,8 @@ channels to the two playback decoders and to the manager. Both units run on ``cl
 
 The record order lives in the flash. Every page map carries its global page sequence and the die of the next page
 in record order, each die fills its good blocks from block 4 upward with pages in ascending order, and a playback
-stream follows that chain. The manager keeps only a few positions a die, in one ``ram_secded`` of table words, and
-rebuilds them from the flash after every reset.
+stream follows that chain. The manager keeps the bad-block table and a few positions a die in one ``ram_secded`` of
+table words, and rebuilds them from the flash after every reset.
 
 Recording
 ---------
@@ -35,13 +35,19 @@ its result.
 
 An open page with at least one sector is closed early in three cases:
 
-- every ingest has been ``idle`` for IDLE_TIMEOUT milliseconds (one millisecond is ``CYCLES_PER_MS`` cycles),
-- a write to FLUSH was made and every ingest is idle (the write also pulses ``ingest_flush`` for one cycle, so the
-  ingests close their open sectors first),
-- recording is disabled (CONTROL bit 0 low) and either every ingest is idle or a ``sector_done`` has just arrived.
+- every ingest has been ``idle`` for IDLE_TIMEOUT milliseconds (one millisecond is ``CYCLES_PER_MS`` cycles) and
+  the ingests have settled,
+- a write to FLUSH was made and the ingests have settled (the write also pulses ``ingest_flush`` for one cycle, so
+  the ingests close their open sectors first),
+- recording is disabled (CONTROL bit 0 low) and either the ingests have settled or a ``sector_done`` has just
+  arrived.
 
-A page closed early is programmed with only its filled slots marked. An open page with no sector is dropped when
-recording is disabled and the ingests are idle.
+The ingests have settled when every ingest has been ``idle`` and no ``sector_done`` has arrived for 8 cycles in a
+row, counted from the cycle after the ``ingest_flush`` pulse at the earliest. An ingest turns idle as the record
+router takes the last word of its sector, one or two cycles before that sector's ``sector_done``, so without the
+wait a flush could close the page while its last sector is still moving, and that sector would reach the page
+buffer without its bit in ``op.slot_valid``. A page closed early is programmed with only its filled slots marked. An
+open page with no sector is dropped when recording is disabled and the ingests have settled.
 
 Blocks and erase ahead
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -153,7 +159,8 @@ playback read and program waiting for the same die        the read is issued fir
 both streams want an operation                            stream 0 is served first, each has at most one read in flight
 erase ahead and a stream about to read the die            the erase waits (see Blocks and erase ahead)
 bus write and the manager's own update of a register      the bus write wins
-bus read of a RAM counter and an engine table access      the bus read takes the RAM port, the engine waits one cycle
+register access to a cursor or counter and an engine      the bus takes the record store's port, the engine waits one
+step on the record store                                  cycle
 ``sector_done`` and a close by idle timeout in one cycle  the sector counts and the page closes on a later cycle
 table append and a page fill on the same channel          the append waits until the channel is neither open nor waiting
 ========================================================  ==================================================================
@@ -182,9 +189,10 @@ Port                        Width                          Meaning
 ``rb_*``                    bus                            window 0x01
 ==========================  =============================  ==============================================================
 
-The manager takes a page-map burst one byte a cycle and decodes each 9-byte map word in an extra cycle, so it holds
-``map_ready`` low for seven of every eight cycles. A read burst of 41 words takes about 370 cycles. The channel's
-check bits on ``map_word`` are not used, because every map word is checked by its own code.
+The manager takes a page-map burst one byte a cycle and decodes each 9-byte map word in two extra cycles, so it
+holds ``map_ready`` low for at least seven of every eight cycles. A read burst of 41 words takes about 400 cycles.
+The decode of a map word waits while the engine decodes a table word, which the two share. The channel's check bits on ``map_word``
+are not used, because every map word is checked by its own code.
 
 Registers
 ---------
@@ -219,13 +227,15 @@ Offset    Name              Access  Reset      Meaning
 0x17      SCRUB             RO      0          table RAM: bits 31:16 uncorrectable, 15:0 corrected words
 ========  ================  ======  =========  ===================================================================
 
-Counters saturate at 0xFFFFFFFF. Registers 0x11 to 0x15 live in the table RAM.
+Counters saturate at 0xFFFFFFFF. The cursors and registers 0x11 to 0x15 live in the record store (see Structure).
 
 Reset
 -----
 
 A core reset clears every register, the counters, the streams and the fill state, and starts the rebuild described
-above. The table RAM keeps its contents but is rebuilt from the flash. While the reset is asserted the manager
+above. The table RAM and the distributed RAM stores keep their contents, but the table is rebuilt from the flash, a
+cursor reads as zero until it is written, and the counters read as zero until the first steps after the reset have
+cleared them. While the reset is asserted the manager
 offers no operation, raises no ``fill_valid`` and holds ``map_ready`` low. Recording stays off until CONTROL bit 0 is
 written again. ``done`` results and map bursts of operations issued before the reset are ignored, so the flash
 channels must be reset together with the manager, as the flash channel page requires.
@@ -248,17 +258,83 @@ burst waiting with its tag, else the lowest such channel, and passes words from 
 with tag 3 is taken and discarded. A reset ends every burst in progress, and while it is asserted no ``rd_ready`` is
 high.
 
+Structure
+---------
+
+The manager is three instances of ``manager_lane`` (``tmr[0]`` to ``tmr[2]``) around the stores below. Each lane
+holds the control state in 496 flops, votes it with the state of its two peers, and computes its next state, its
+copy of the operation and its copy of every store port.
+
+=====================  ==========================================  ==================================================
+Store                  Built from                                  Contents
+=====================  ==========================================  ==================================================
+table RAM              ``ram_secded`` of 2,048 words (8 EBR)       bad-block table, die records, program records,
+                                                                   stream positions on each die, table and search
+                                                                   jobs
+record store           three copies of 16 x 32 distributed RAM     stream cursors, the sequence each stream is about
+                                                                   to play or has found in a scan, the counters and
+                                                                   LAST_LOST
+slot store             three copies of 16 x 16 distributed RAM     slots still to read of each stream's page
+class store            three copies of 16 x 3 distributed RAM      what the operation in flight on each die is for
+table source register  72 flops                                    the last word read from the table RAM
+map byte register      72 flops                                    bytes of the page-map word being gathered
+=====================  ==========================================  ==================================================
+
+The read word of the table RAM is registered once outside the lanes, and each lane decodes that register itself, so
+no shared cell lies between the RAM's output multiplexer and a lane flop. A lane has one SECDED decoder for the table
+word and the page-map word, and registers the decoded word. The decoder takes the table word in the cycle before a
+table step (the engine steps numbered from 32 up, which run three cycles after their read) and the map word
+otherwise. The decoded word and the write address and data are registered in each lane without a vote, because they
+depend on the lane's inputs only and an upset in one copy is outvoted in the state it feeds or at the RAM. The three
+copies of the write data are voted and encoded once next to the RAM.
+
+Each lane writes its own copy of a distributed RAM store and reads all three, voting them bit by bit. A register read
+of a cursor or counter takes the record store's read port in the cycle after ``rb_sel``, and a write of a cursor takes
+its write port, so the engine steps that use the record store wait in those cycles. The counters are written to zero
+during the first steps after a reset and read as zero until then.
+
+The map byte register is not triplicated. Every map word carries its own SECDED code from the flash, so a flip in a
+gathered byte is a single error in that word and is corrected when the word is decoded. Its shift enable and byte
+choice are voted next to it.
+
+=================================================================================  ====
+State of one lane                                                                  Bits
+=================================================================================  ====
+page-map parser (byte and word counts, words seen, sequence, next die, slot mask)  95
+record fill, waiting program, settle count and idle timer                          94
+per-die flags (busy, reset, result, result failed, ready, erase wanted, erasing)   84
+two playback streams (mode, dies, flags)                                           66
+engine step, operation parameters and record store address                         61
+global page sequence of the next program (TAIL)                                    32
+startup phase, table and search jobs, table appends                                31
+page-map read owner of each channel                                                24
+register read address                                                              9
+=================================================================================  ====
+
 Unit test
 ---------
 
 ``tb/unit/manager/run.sh`` runs the manager and the playback router against a behavioural stand-in of the six
 flash channels (operations answered after fixed delays, page maps and sectors served from a table of written pages)
-with 16 blocks of 8 pages a die. It checks the bad-block tables built from planted factory markers, the die rotation
-and the chain links of every page, pages closed by the idle timeout, erase before every program, a program failure
-(lost page, retired block, table append, chain mended by a scan), a map read that times out, a reset in mid-record
-(table read back, tail found, recording continued), and both streams against the record order, one of them while
-recording goes on. ``tb/unit/manager/mutants.sh`` plants ten faults in copies of the RTL and passes only when the
-testbench fails on each.
+with 16 blocks of 8 pages a die. The stand-in ingests turn idle two cycles before the ``sector_done`` of their last
+sector, as the ingest and the record router do. The testbench checks the bad-block tables built from planted factory
+markers, the die rotation and the chain links of every page, pages closed by the idle timeout, erase before every
+program, a program failure (lost page, retired block, table append, chain mended by a scan), a map read that times
+out, a reset in mid-record (table read back, tail found, recording continued), both streams against the record
+order, one of them while recording goes on, and a flush written while the last sector of a partial page is still
+moving (the page must mark all seven of its sectors). ``tb/unit/manager/mutants.sh`` plants eleven faults in copies
+of the RTL and passes only when the testbench fails on each.
+
+=====================================================  ==============================
+Run                                                    Result
+=====================================================  ==============================
+``tb/unit/manager/run.sh``                             39 passed, 0 failed
+the flush test on the RTL without the settle count      38 passed, 1 failed
+``tb/unit/manager/mutants.sh``                         11 passed, 0 failed
+=====================================================  ==============================
+
+Without the settle count the flush closed the page as the ingests turned idle, and the last sector was counted in
+the next page instead (two pages for seven sectors).
 
 Measured figures
 ----------------
@@ -270,77 +346,71 @@ Area is counted on the manager synthesized alone, lanes kept, full geometry, wit
    yosys -p "read_slang --empty-blackboxes /usr/local/share/yosys/lattice/cells_bb_ecp5.v -Irtl/common \
      rtl/common/secded_pkg.sv rtl/common/ssr_pkg.sv rtl/common/ram_secded.sv \
      rtl/manager/manager_pkg.sv rtl/manager/manager.sv --top manager --keep-hierarchy; \
-     hierarchy -top manager; synth_ecp5 -nowidelut -top manager; stat; flatten; stat"
+     hierarchy -top manager; synth_ecp5 -nowidelut -top manager; stat"
 
-The first ``stat`` gives the rows of the parts, the second the whole unit. The log of this run reports no
-combinational loop.
+The last block of ``stat`` gives the whole unit and the blocks above it the parts. The log of this run reports no
+combinational loop. LUT4-equivalents count a CCU2C as two.
 
-=========================================  ======  =====  =====  ===
-Part                                       LUT4    CCU2C  FF     EBR
-=========================================  ======  =====  =====  ===
-manager, whole                             21,136  1,156  3,179  8
-``manager_lane``, largest of three         6,613   361    933    0
-``ram_scrub_lane`` of the table RAM, each  233     25     53     0
-outside the lanes (RAM port votes)         694     0      221    8
-=========================================  ======  =====  =====  ===
+=========================================  ======  =====  ==========  =====  ===  =======
+Part                                       LUT4    CCU2C  LUT4-equiv  FF     EBR  DPR16X4
+=========================================  ======  =====  ==========  =====  ===  =======
+manager, whole                             14,566  845    16,256      2,369  8    39
+``manager_lane``, largest of three         4,533   256    5,045       637    0    0
+``ram_scrub_lane`` of the table RAM, each  129     25     179         53     0    0
+outside the lanes                          613     0      613         290    8    39
+manager before this structure              20,689  1,156  23,001      3,185  8    0
+=========================================  ======  =====  ==========  =====  ===  =======
 
-The manager counts 23,448 LUT4 with each CCU2C taken as two. The state of one lane is 933 flops, and each
-costs a voter LUT4 in every lane:
+The lane's 637 flops are its 496 voted state bits, its write port (76) and its decoded word (65), the last two
+without a vote. The row "before" is commit 3787296 measured with the same command and the same common modules.
 
-=================================================================================  ====
-State of one lane                                                                  Bits
-=================================================================================  ====
-two playback streams (cursor and scanned sequence 64 bits each, slot mask, dies)   226
-page-map parser (72-bit byte assembly, words seen, sequence, next die, slot mask)  168
-table RAM port (read word 64, write word 64, write address 12, two strobes)        142
-record fill, waiting program, TAIL, idle timer                                     131
-per-die flags (busy, reset, result, ready, erase wanted) and operation codes       120
-engine step and operation parameters                                               69
-startup phase and per-die job flags                                                43
-page-map read owner of each channel                                                24
-register read address                                                              9
-chain condition of each stream                                                     2
-=================================================================================  ====
-
-The positions of the dies and streams, the die records, the table jobs and the counters are words of the table
-RAM, read one at a time by the engine. The rest of a lane is next-state logic, most of it the multiplexers of the
-48-step engine over the state above, the adders and comparators of the sequences, and the two SECDED decoders
-(table word and map word).
-
-Timing was last measured out of context on an earlier revision of the RTL with ``flow/ooc.sh manager``:
-
-================  ======  =====  ====  ==========
-Unit              LUT4    FF     EBR   Fmax (MHz)
-================  ======  =====  ====  ==========
-manager           24,536  3,170  8     50.3
-playback_router   1,802   84     0     141.3
-================  ======  =====  ====  ==========
-
-LUT4 in this table is the TRELLIS_COMB count that nextpnr reports, carry cells included.
-
-The current RTL, synthesized as above with ``-json`` and placed with the heap placer (the static placer had not
-finished after 40 minutes), takes 24,202 TRELLIS_COMB, 3,179 FF and 8 EBR and reaches 48.96 MHz:
+The netlist cone check passes on the manager alone:
 
 .. code-block:: sh
 
-   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json manager.json \
-     --pre-pack clocks.py --placer heap --seed 1 --report report.json
+   flow/synth.sh -f manager.f -t manager -o build/manager
+   flow/cone.sh build/manager/manager.json
 
-Its critical path runs from a peer lane's state flop through 15 LUT4 levels of the engine's next-state logic.
+where ``manager.f`` lists ``+incdir+rtl/common`` and the five files of the command above. It reports 689
+triplicated bits, every one with its three copies, and no pair of copies sharing a cell, and it fails on its three
+bad cases as it must. On the RTL of commit 3787296 the same check fails with 192 copy pairs sharing cells, the
+first of them in the output multiplexer of ``ram_secded`` in front of each lane's table word.
+
+Timing is measured out of context with the commands of ``flow/ooc.sh``, on the netlist of the cone check above and
+with the first seed of ``flow/seeds.txt``:
+
+.. code-block:: sh
+
+   echo 'ctx.addClock("clk", 100)' > clocks.py
+   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json build/manager/manager.json \
+     --pre-pack clocks.py --placer static --seed 1 --report report.json
+
+The heap placer row replaces ``--placer static`` by ``--placer heap``.
+
+===========================  ============  =====  ===  ==========
+Run                          TRELLIS_COMB  FF     EBR  Fmax (MHz)
+===========================  ============  =====  ===  ==========
+heap placer                  17,044        2,366  8    55.41
+earlier RTL, heap            24,202        3,179  8    48.96
+===========================  ============  =====  ===  ==========
+
+The critical path runs from a lane's record store address through the distributed RAM, the vote of its three copies
+and a 32-bit sequence compare to the engine's next step, about 10 LUT4 levels after the carry chain.
 
 Limits
 ------
 
-- The manager misses its out-of-context target of 100 MHz and the 75 MHz of ``clk_core`` (50.3 MHz on the earlier
-  revision). The critical path ran from the engine state through the next-state logic of up to 14 LUT levels, with
-  two routes of about 4 ns between the spread lanes. The current RTL reaches 48.96 MHz with the heap placer.
-- The netlist cone check fails for the manager. The table word that each lane registers from ``rdata`` of the
-  table RAM passes the held-word multiplexer of ``ram_secded``, which sits outside the lanes and is shared by all
-  three (192 copy pairs of the 64 table word bits). It was found with ``tools/cone_check.py`` on the manager
-  netlist flattened after ``synth_ecp5``.
-- The manager takes 23,448 LUT4 against its budget of 5,000. Each lane holds 933 voted state bits and
-  its own next-state logic, and the three lanes are kept apart. The playback router takes 1,802 LUT4 against its
-  budget of 500.
+- The manager misses its out-of-context target of 100 MHz and the 75 MHz of ``clk_core`` (55.41 MHz with the heap
+  placer). The engine's next-state logic after the record store's compares is the limit.
+- The manager takes 16,256 LUT4-equivalents against its budget of 5,000 and the 7,000 that the whole image needs at
+  least. Each lane holds 496 voted state bits, a voter and the next-state logic for each, and one SECDED decoder.
+  The engine's steps for the startup jobs (table load and build, tail search) take about 840 LUT4-equivalents of a
+  lane, measured by synthesizing a lane without them, and the writes of die records and job words about as many
+  again, measured the same way. Reaching the budget needs the engine split into small machines that walk the die
+  records instead of flags a die held in every lane.
+- The settle wait of an early close assumes that an ingest reacts to ``ingest_flush`` and the record router pulses
+  ``sector_done`` within 8 cycles of the ingest turning idle. Both hold while the open page buffer takes words
+  (``pb_ready`` of a channel stays high while its page is open), and neither is checked by the manager.
 - The erase of a block ahead is held back by the streams instead of fetching the next page into read-ahead first.
   Two streams at different places in the chain can hold it back until the current block is full, and the erase then
   stalls a stream for up to one erase time.
