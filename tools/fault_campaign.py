@@ -21,9 +21,10 @@ KIND_IO = "unprotected I/O register"
 KIND_RAM = "block RAM bit"
 KIND_LUTRAM = "distributed RAM bit"
 
-# a flip is corrected by the next vote of its lane, or by the code where its word is read; a second flip in the
-# same lane family or word register waits this long, so that two copies of one bit are never wrong at once
-COOLDOWN_PS = {KIND_LANE: 2_000_000, KIND_CODED: 20_000_000, KIND_RAM: 0, KIND_LUTRAM: 2_000_000, KIND_IO: 0}
+# a flip is corrected by the next vote of its lane, or by the code where its word is read; the next flip in the
+# same three lanes waits several periods of the slowest clock (25 MHz), and the next one in the same word register
+# longer, so that a vote or a code never sees two wrong bits
+COOLDOWN_PS = {KIND_LANE: 500_000, KIND_CODED: 20_000_000, KIND_RAM: 0, KIND_LUTRAM: 2_000_000, KIND_IO: 0}
 
 
 class CampaignError(Exception):
@@ -294,7 +295,12 @@ class Runner:
             subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=self.work)
         self.sim_seconds += time.time() - start
         self.runs += 1
-        return parse_log(log)
+        result = parse_log(log)
+        # a run stopped between two signatures can only compare at the next one, which the monitor of 8f978f7
+        # still did in its closing check; a difference found only at the stop time is therefore not counted
+        if stop_ps and result["differ"] == stop_ps and stop_ps % 1_000_000:
+            result["differ"] = None
+        return result
 
 
 def parse_log(path):
@@ -321,7 +327,7 @@ def parse_log(path):
 def narrow(runner, name, plan, differ_ps, margin_ps):
     """The site whose flip alone reaches the pins, among those flipped before the first difference."""
     before = [(when, site) for when, site in plan if when < differ_ps]
-    stop_ps = differ_ps + margin_ps
+    stop_ps = differ_ps + margin_ps + 500_000
     if not before:
         return None, "difference before the first flip"
     last = before[-1]
@@ -400,7 +406,7 @@ def main():
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
     if args.small:
-        args.window_ms = args.window_ms or 0.4
+        args.window_ms = args.window_ms or 0.4005
         args.shards = 1
     gate = [os.path.join(ROOT, "tb", "top", "gate.sh")] + (["-n", args.json] if args.json else [])
 

@@ -33,15 +33,17 @@ initial begin
     end
 end
 
+// periodic lines are marked c and the last one e, so that a run stopped early skips the closing comparison
 task automatic fault_checkpoint(bit last);
+  string tag;
   longint unsigned expected;
-  if (fault_golden) $fwrite(fault_trace, "%016h\n", signature);
+  if (fault_golden) $fwrite(fault_trace, "%s %016h\n", last ? "e" : "c", signature);
   if (fault_compare) begin
-    if ($fscanf(fault_trace, "%h\n", expected) != 1) begin
+    if ($fscanf(fault_trace, "%s %h\n", tag, expected) != 2 || (tag == "e" && !last)) begin
       $display("FAULT pins differ at %0.0f ns: the fault-free run had ended", $realtime);
       $fflush();
       if (!last) $finish;
-    end else if (expected != signature) begin
+    end else if ((tag == "e" || !last) && expected != signature) begin
       $display("FAULT pins differ at %0.0f ns", $realtime);
       $fflush();
       if (!last) $finish;
