@@ -227,7 +227,7 @@ module flash_sequencer_lane #(
                    (32'(entry.block) >= BLOCKS_PER_DIE || 32'(entry.page) >= PAGES_PER_BLOCK));
 
   // store entry that the job reads: a result of the array or the cache, otherwise the slot's own operation; the
-  // address is registered from the next state, so the read starts with the cycle, and each lane addresses its own copy
+  // address is registered a cycle ahead, so the read starts with the cycle, and each lane addresses its own copy
   logic unused_store_address;
 
   assign store_read_address = state_own.store_address;
@@ -654,12 +654,13 @@ module flash_sequencer_lane #(
 
       // page program: sectors, page map, confirm
       STEP_PROGRAM_SLOT: begin
-        if (voted.slot != 5'd16 && !slot_valid[voted.slot[3:0]]) ;
-        else if (!voted.column_ok) next.step = STEP_PHRASE;
-        else if (voted.slot == 5'd16) next.step = STEP_MAP_BYTES;
-        else begin
-          start_sector = 1'b1;
-          next.step = STEP_FETCH;
+        if (voted.slot == 5'd16 || slot_valid[voted.slot[3:0]]) begin
+          if (!voted.column_ok) next.step = STEP_PHRASE;
+          else if (voted.slot == 5'd16) next.step = STEP_MAP_BYTES;
+          else begin
+            start_sector = 1'b1;
+            next.step = STEP_FETCH;
+          end
         end
       end
 
