@@ -123,7 +123,7 @@ package cmd_pkg;
     logic [5:0]     window;
     logic [7:0]     target;
     logic           capture;
-    logic [5:0]     capture_window;
+    logic [WINDOWS-1:0] capture_select;
     source_t        source;
     logic           scratch;
     logic           bank_read;

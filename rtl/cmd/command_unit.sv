@@ -487,7 +487,7 @@ module command_lane #(
   receiver_t  chosen, executing;
   logic [4:0] register_count;
   logic       writing, internal;
-  logic [5:0] access_window, capture_window;
+  logic [5:0] access_window;
   logic [7:0] access_register;
   logic       bus_write, strobe;
   logic [COUNTERS-1:0] executor_events;
@@ -505,7 +505,6 @@ module command_lane #(
   assign access_window = executor.housekeeping ? housekeeping_window(executor.index[3:0]) : executor.window;
   assign access_register = executor.housekeeping ? housekeeping_register(executor.index[3:0]) : executor.target;
   assign internal = access_window == 6'h00;
-  assign capture_window = executor.capture_window;
 
   function automatic source_t read_source(input logic [7:0] register);
     case (register)
@@ -527,6 +526,7 @@ module command_lane #(
     executor_new.bank_read = 1'b0;
     executor_new.source = SOURCE_ZERO;
     executor_new.scratch = 1'b0;
+    executor_new.capture_select = bus_write ? '0 : rb_sel;
     finish = '0;
     executor_events = '0;
 
@@ -571,7 +571,6 @@ module command_lane #(
           end
         end else if (executor.index != register_count) begin
           executor_new.capture = 1'b1;
-          executor_new.capture_window = access_window;
           if (internal) executor_new.source = read_source(access_register);
           executor_new.scratch = internal && access_register == REGISTER_SCRATCH;
           executor_new.bank_read = internal && access_register >= REGISTER_FIRST_COUNTER
@@ -605,10 +604,10 @@ module command_lane #(
   // read data of the access in the cycle before, into the reply buffer of the port
   logic [31:0] internal_data, read_data;
 
+  // the window read is registered one-hot with its strobe, to keep the decode off the path into the reply buffer
   logic [WINDOWS-1:0] capture_select;
 
-  always_comb
-    for (int w = 0; w < WINDOWS; w++) capture_select[w] = w > 0 && window_exists(8'(w)) && capture_window == 6'(w);
+  assign capture_select = executor.capture_select;
 
   // a counter comes straight from the bank, whose read takes most of the cycle
   command_read_select read_select (
