@@ -250,7 +250,7 @@ module flash_sequencer_lane #(
   logic unused_operation;
 
   assign unused_operation = ^{op.sector, op.tag, op.page_sequence, op.next_die, op.slot_valid, target.program_op,
-                              target.array_valid, target.cache_valid, target.timer};
+                              target.loaded, target.array_valid, target.cache_valid, target.timer};
 
   // address bytes of the job: a program's column follows its slot, a read's its code and sector
   logic [23:0] row;
@@ -370,7 +370,8 @@ module flash_sequencer_lane #(
   assign from_slot = voted.step != STEP_POLL_CACHE && voted.step != STEP_POLL_ARRAY;
 
   always_comb begin
-    done.code = from_slot ? entry.code : OP_PROGRAM;
+    if (from_slot) done.code = entry.code;
+    else done.code = OP_PROGRAM;
     done.ce = voted.job_die;
     done.block = entry.block;
     done.page = entry.page;
@@ -669,7 +670,10 @@ module flash_sequencer_lane #(
 
       STEP_FETCH_WAIT: next.step = STEP_LOAD;
 
-      STEP_LOAD: next.step = voted.map_phase ? STEP_MAP_BYTES : STEP_SECTOR_BYTES;
+      STEP_LOAD: begin
+        if (voted.map_phase) next.step = STEP_MAP_BYTES;
+        else next.step = STEP_SECTOR_BYTES;
+      end
 
       STEP_SECTOR_BYTES: begin
         send_valid = 1'b1;
@@ -808,6 +812,28 @@ module flash_sequencer_lane #(
     next.program_held = take && op.code == OP_PROGRAM ? 1'b1 : program_release ? 1'b0 : voted.program_held;
   end
 
+  // a die takes the job's commands when it is the job's die, counts poll ticks, and takes an operation; a taken
+  // operation caps the next poll at POLL_MEDIUM, worked out for each source of the timer side by side so that the cap
+  // does not wait for the source to be chosen
+  function automatic die_t die_update(input die_t d, input die_t after, input logic selected, input logic taken,
+                                      input logic load, input logic ticking, input logic holds_program, input logic same_page);
+    die_t n;
+    logic reload, count_down;
+    reload = load && selected;
+    count_down = ticking && die_busy(d) && d.timer != '0 && !reload;
+    n = selected ? after : d;
+    if (reload && taken) n.timer = after.timer > POLL_MEDIUM ? POLL_MEDIUM : after.timer;
+    else if (count_down && taken) n.timer = d.timer > POLL_MEDIUM + 6'd1 ? POLL_MEDIUM : d.timer - 1'b1;
+    else if (count_down) n.timer = d.timer - 1'b1;
+    else if (taken) n.timer = d.timer > POLL_MEDIUM ? POLL_MEDIUM : d.timer;
+    if (taken) begin
+      n.state = SLOT_WAITING;
+      n.program_op = holds_program;
+      n.loaded = d.loaded && same_page;
+    end
+    return n;
+  endfunction
+
   // the job's die takes its commands, then both dies count poll ticks and a taken operation lands in its slot
   die_t       job_after, upcoming;
   logic [1:0] upcoming_tail;
@@ -832,26 +858,11 @@ module flash_sequencer_lane #(
                                       : job_after.state == SLOT_WAITING ? POLL_MEDIUM : POLL_LONG;
     end
 
-    // a taken operation caps its die's next poll at POLL_MEDIUM; the cap is worked out for each source of the timer
-    // side by side, so it does not wait for the source to be chosen
-    for (int e = 0; e < 2; e++) begin
-      logic reload, count_down, capped;
-      reload = timer_load && voted.job_die == 1'(e);
-      count_down = tick && die_busy(dies[e]) && dies[e].timer != '0 && !reload;
-      capped = take && target_die == 1'(e);
-      next.die[e] = voted.job_die == 1'(e) ? job_after : dies[e];
-      if (reload && capped) next.die[e].timer = job_after.timer > POLL_MEDIUM ? POLL_MEDIUM : job_after.timer;
-      else if (count_down && capped) next.die[e].timer = dies[e].timer > POLL_MEDIUM + 6'd1 ? POLL_MEDIUM
-                                                                                         : dies[e].timer - 1'b1;
-      else if (count_down) next.die[e].timer = dies[e].timer - 1'b1;
-      else if (capped) next.die[e].timer = dies[e].timer > POLL_MEDIUM ? POLL_MEDIUM : dies[e].timer;
-    end
-
-    if (take) begin
-      next.die[target_die].state = SLOT_WAITING;
-      next.die[target_die].program_op = op.code == OP_PROGRAM;
-      next.die[target_die].loaded = target.loaded && last_page == {op.block, op.page};
-    end
+    // Icarus takes no variable index into a struct member on the left, so each die is updated by name
+    next.die[0] = die_update(dies[0], job_after, voted.job_die == 1'b0, take && target_die == 1'b0, timer_load, tick,
+                             op.code == OP_PROGRAM, last_page == {op.block, op.page});
+    next.die[1] = die_update(dies[1], job_after, voted.job_die == 1'b1, take && target_die == 1'b1, timer_load, tick,
+                             op.code == OP_PROGRAM, last_page == {op.block, op.page});
 
     // the array page sits in the ring entry behind the cache page, which sits behind the slot's own; the address
     // follows from the voted state, because the job's die and ring position do not move while the job reads them

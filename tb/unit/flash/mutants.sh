@@ -68,7 +68,7 @@ plant lane_vote rtl/flash/flash_sequencer_lane.sv 's/assign voted = sequencer_st
 # array page of a cache chain placed without the cache page behind it
 plant ring_tail rtl/flash/flash_sequencer_lane.sv 's/ - {1'"'"'b0, upcoming.cache_valid};/;/'
 # page register taken as loaded whatever page the next read names
-plant page_register rtl/flash/flash_sequencer_lane.sv 's/target.loaded \&\& last_page == {op.block, op.page}/target.loaded/'
+plant page_register rtl/flash/flash_sequencer_lane.sv 's/last_page == {op.block, op.page});/1'"'"'b1);/g'
 
 wait
 cat "$out"/*.result
