@@ -39,8 +39,8 @@ buffers' read paths, and the CRC byte follows the last data byte.
 
 Window 0x00 lies inside the command unit. Its registers are read and written in the same cycles as those of other
 windows, but no ``rb_sel`` is raised. Accesses to other windows raise ``rb_sel`` of the window, with ``rb_write``,
-``rb_addr`` and ``rb_wdata`` valid in the same cycle. In the cycle of each read strobe the executor registers the
-number of the window that it reads, and the read data is selected by that number in the next cycle, when it is
+``rb_addr`` and ``rb_wdata`` valid in the same cycle. In the cycle of each read strobe the executor registers a
+one-hot select of the window that it reads, and the read data is selected by it in the next cycle, when it is
 written to the reply buffer. The selection takes two windows to a LUT4 followed by an OR tree, and it is the largest
 part of each lane, because each lane selects from its own copy of 25 windows of 32 bits.
 
@@ -248,29 +248,31 @@ out of context for LFE5U-85F-7 CABGA554, ``--placer static``, 100 MHz) with seed
 Unit              LUT4   CCU2C  DPR16X4  FF   EBR  LUT4 equiv.  Budget  Fmax (MHz), seeds
                                                                         1, 2 and 3
 ================  =====  =====  =======  ===  ===  ===========  ======  ===================
-command_unit      6,642  324    144      885  0    7,290        2,500   93.1, 93.1, 90.3
-platform_tx       2,883  198    24       632  2    3,279        1,000   98.4, 102.4, 98.0
-playback_router   726    0      0        294  0    726          500     121.1, 114.6, 124.3
+command_unit      6,682  339    144      942  0    7,360        2,500   95.7, 92.1, 99.6
+platform_tx       2,883  198    24       632  2    3,279        1,000   99.0, 102.4, 98.0
+playback_router   744    0      0        297  0    744          500     125.1, 113.9, 121.9
 ================  =====  =====  =======  ===  ===  ===========  ======  ===================
 
-Before this structure the units measured 8,729, 3,406 and 1,800 LUT4 equivalents. Neither the command unit nor the
+Before these changes the units measured 8,729, 3,406 and 1,800 LUT4 equivalents, the platform transmitter with the
+protected RAM and counter bank of that time. Neither the command unit nor the
 platform transmitter meets its area budget or the 100 MHz out-of-context target. The playback router, which
 :doc:`manager` describes, meets its timing but not its area budget.
 
-Each command lane holds about 1,470 LUT4 and 100 CCU2C for 254 flops, and its read select another 544 LUT4 (12
+Each command lane holds about 1,490 LUT4 and 105 CCU2C for 273 flops, and its read select another 544 LUT4 (12
 pairs of windows at 32 LUT4 each and an OR tree of 160). The select alone is 1,632 LUT4 for the unit, and it
 cannot shrink while a window's ``rb_rdata`` is defined only in the cycle after its strobe. If every unit drove zero
-in the other cycles, the select would be an OR of the windows and each lane would be about 390 LUT4 smaller. Of the rest, the two senders take about 270 LUT4 a lane (the voted reply word,
-its byte select, the byte multiplexer and the CRC), the two receivers about 230, the time and housekeeping timer
-about 120, the executor about 100 and the voters of the state about 250. The counter bank adds about 170
-equivalents a lane. The longest path runs from the counter bank's pointer through its read address, the distributed
-RAM and the vote into the read select and the write of the reply buffer.
+in the other cycles, the select would be an OR of the windows and each lane would be about 390 LUT4 smaller. Of the
+rest, the two senders take about 270 LUT4 a lane (the voted reply word, its byte select, the byte multiplexer and
+the CRC), the two receivers about 230, the time and housekeeping timer about 120, the executor about 100 and the
+voters of the state about 270. The counter bank adds about 170 equivalents a lane. On all three seeds the longest path runs from the counter bank's pointer through its read
+address, the distributed RAM, the vote and the read select into the write of the reply buffer.
 
 The platform transmitter's lanes hold about 630 LUT4 and 42 CCU2C each for 91 flops. The syndrome of the fetched
 word takes about 90 LUT4 of a lane and the byte select with its correction about 150. The sector buffer's
 ``ram_secded`` with its scrub lanes and the counter bank take about 1,100 equivalents together, more than the
-budget of 1,000.
+budget of 1,000. With seeds 1 and 3 the longest path lies in the counter bank, from its pointer to the write of its
+distributed RAM, and with seed 2 in the lane's next-state logic.
 
 The cone check (``tools/cone_check.py``) passes on the netlists of the platform transmitter and the playback router.
-On the command unit it finds no shared cell among the 293 paired bits of the unit, and fails on four flops of the
-counter bank whose lanes name them differently.
+On the command unit it finds no shared cell among the 312 paired bits, and fails on four flops of the counter bank
+whose lanes name them differently.
