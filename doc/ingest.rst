@@ -322,9 +322,9 @@ of its four banks and the held read word, and about 180 the scrubber's correctio
 The budget of 1,500 equivalent LUT4s is not met. ``ram_secded`` with 2,048 words and ``counter_bank`` with eight
 counters take about 1,530 together, before any ingest logic.
 
-The ingest does not meet 100 MHz. In both runs its critical path lies inside ``counter_bank``: from the bank's
-pointer through its read-address multiplexer into the distributed RAM, through the vote of the three copies and the
-32-bit adder into the RAM's write data. The ingest's side of that path is short: the bank's read address comes from
+The ingest does not meet 100 MHz. In both runs, and in a later heap run with the reduced counter bank (91.8 MHz),
+its critical path lies inside ``counter_bank``: from the bank's pointer through its read-address multiplexer into the
+distributed RAM, through the vote of the three copies and the 32-bit adder into the RAM's write data. The ingest's side of that path is short: the bank's read address comes from
 lane flops, and the bank's answer reaches only flops (the header word, and the comparison of the sequence's low bits,
 which is registered) and the register read data. With the counter bank replaced by a stand-in whose read data comes
 from flops, the heap run reaches 111.5 MHz, and its critical path runs from a block RAM output through the bank
