@@ -33,6 +33,8 @@ Knob or task                       Use
 ``rx_hold``                        stop granting credit
 ``nulls_before_fct``               NULLs sent in Connecting before the first FCT, 1 by default
 ``strict``                         any protocol violation by the far end is a test error
+``credit_waits``                   NULLs sent in Run while data waited for credit, which counts the
+                                   credit that the far end withheld
 =================================  =================================================================
 
 Errors are injected from the test, one at a time: parity error, a flipped bit of a data character, ESC followed by
@@ -83,7 +85,11 @@ FAILC reports the operation issued before the last one, from the moment the last
 of a page inside a cache chain is in FAILC as soon as RDY returns after the next page's confirm (the ONFI status
 field definition, where FAILC is valid with RDY set). Storage is sparse and erased bytes read 0xFF. Factory bad
 blocks carry 0x00 at column 16,384 of page 0. Program and erase failures are injected by row, by block or for the
-next program, and raw bit errors are added on every page read at a set rate.
+next program, and raw bit errors are added on every page read at a set rate. A failed page keeps the data it was
+sent, so a test can read its page map. ``sector_errors`` flips a fixed pattern of that many bits in every written
+sector slot named by ``sector_error_slots`` (slots 0 and 15 by default) on every read of a page outside the reserved
+blocks 0 to 3. The pattern is the same on every read of a slot and differs between slots. Its first bit lies in the
+sector header and its second in the parity, and the others are anywhere in the 1,068 bytes.
 
 Every strobe is checked against timing mode 5. A violation is a test error that names the die and the time.
 
@@ -169,6 +175,115 @@ model checks        no protocol violation seen by a peer, no ONFI timing or prot
                     contention and no stray packet, over the whole run
 ==================  ==============================================================================================
 
+Long runs
+---------
+
+The long runs start from power-up as the short test does, on a reduced geometry, and each checks one finding of
+:doc:`design_review` against the figures of the specification. They run outside CI, one at a time with
+``tb/top/run.sh <run>``, and each also ends with the model checks of the short test. ``rates`` and ``playback``
+use blocks of 32 pages, so a die erases four times as often per page written as the part with 128 pages a block,
+which loads the read-ahead harder than the part does. The others use 16 blocks of 8 pages and the short busy times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``rates``
+     - Typical tPROG, tBERS and tR. Fifty 1,000-byte packets a port, then both playback streams start once 8 pages
+       are written and play on ports 6 and 7 while all six instrument ports send phases of 8, 16, 32 and 64-byte
+       packets at full rate (2 ms each, ``+phase_us``) and of 2 and 1-byte packets (half as long).
+     - In each phase at or above the shortest packet of :doc:`budgets` (3 bytes), WITHHELD of every ingest does
+       not move and no instrument waits for credit (``credit_waits``). Both platform ports receive at least 90% of
+       19.05 M characters a second in every phase. After the flush, PACKETS of every ingest equals the packets its
+       instrument sent, the pages hold every packet in order, and what each stream played is an exact prefix of
+       the recording. Below the shortest packet the withheld cycles are printed and not checked.
+   * - ``playback``
+     - Maximum tPROG (900 µs) and tBERS (10 ms). 1,000-byte packets at full rate on all six ports from the start
+       to past the end of the measurement. Both streams start once 12 pages are written, and the characters
+       received on ports 6 and 7 are counted every 100 µs for the window and 3 ms more (``+window_ms``, 100 by
+       default, ``+play_ms``).
+     - Every window of ``window_ms``, in steps of 100 µs from 1 ms after a port's first playback character, holds
+       at least 19 M characters a second on each platform port. At least one erase ends during the measurement,
+       no instrument waits for credit in it and every instrument still has data queued at its end. After the
+       flush the recording is complete and both streams played an exact prefix of it.
+   * - ``program_fail``
+     - 600 packets of 1 to 300 bytes on each port at full rate. The next program of die 5 fails once two pages are
+       written.
+     - The failure comes while every instrument still sends. LOST_PAGES is 1, BLOCKS_RETIRED at least 1, and
+       LAST_LOST is the global page sequence in the map of the page that the die was sent. For every port the
+       sector sequences missing from flash, from 0 to SECTORS - 1 of its ingest, are exactly those the failed page
+       held, and the packets missing are one run at that gap. Stream 0 plays from three pages before the lost page
+       to three after it, an exact prefix of the recording.
+   * - ``reset``
+     - Packets of 1 to 600 bytes at full rate until 108 pages are written, so every die has begun its second
+       block, then a core reset by oscillator loss in mid-record. Recording goes on, then a flush. Stream 0 from
+       the oldest page is reset in mid-playback, after which stream 0 plays from the oldest page again and stream 1
+       from four pages before the old tail.
+     - After the start phase TAIL is the newest global page sequence in flash plus one. Every die holds ascending
+       global sequences in row order, with pages beyond the old tail after the reset. Of the packets each port sent
+       before the reset, those recorded are all of them up to one point, with no hole, and every packet sent later
+       is recorded in order. Stream 1 plays exactly to the end and stream 0 an exact prefix.
+   * - ``scrub``
+     - The record and playback phases of the short test on 16 blocks.
+     - Corrected and uncorrectable counts are zero for the manager's table RAM, every ingest RAM, every page
+       buffer, both read-ahead buffers and both transmitters' sector RAMs, and neither decoder reports a corrected
+       bit or an uncorrectable sector. The codec receive buffers and the command unit's buffers are three voted
+       copies without a code, so they have no count.
+   * - ``bch``
+     - 16 bit errors (t) in sectors 0 and 15 of every recording page on every read. Sixty packets of 1 to 1,000
+       bytes a port, a flush, both streams from the oldest page.
+     - The recording is complete, with at least 4 full pages. ``bch_pages.py`` finds the parity of every written
+       sector equal to the bit-exact model's and the model corrects every error pattern. Both streams play the
+       recording exactly, and each decoder reports every recorded sector decoded, 16 bits corrected for each
+       sector in slot 0 or 15 and no uncorrectable sector.
+   * - ``interleaved``
+     - Six 8,192-byte packets recorded together behind one short packet a port.
+     - Recording complete and playback rejoined over nine sectors a packet.
+
+The old plan kept one 23-bit entry a page in the manager's 8 EBRs, 6,411 entries or 0.10% of the part's 6.29 M
+pages. Scaled to the 1,536 pages of the reduced geometry it would hold 1.6 pages, and ``reset`` writes 108 before
+its reset, 70 times that. The absolute figure, 105 MB of recording, is beyond a simulation.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each long run's own checks were seen to fail once with ``+break=<run>``, which damages its stimulus or its
+expectation, or on the design itself. The runs with a damage were stopped once their checks had failed. The
+load checks of ``playback``, the busy check of ``rates`` and the flush race's losses in every run failed on the
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Plusarg
+     - Damage
+     - Checks that failed
+   * - ``+break=rates``
+     - ingest 0 refuses characters for 200 µs in the 8-byte phase
+     - 8-byte phase (15,151 cycles withheld, instruments waited 5,002 characters for credit). A first try with
+       ``+phase_us=300`` disabled the ingest after its phase had ended and failed nothing
+   * - ``+break=playback``
+     - the user of port 6 holds its credit for 2 ms
+     - not run. The window check failed on the design itself in the run with ``+window_ms=2 +play_ms=6`` (no
+       window with a character), and the load checks failed in the full run
+   * - ``+break=program_fail``
+     - no program failure injected
+     - failure on die 5 (none by 8.29 ms), failure reported (0 lost pages, 0 retired blocks)
+   * - ``+break=reset +reset_pages=12``
+     - TAIL expected one higher
+     - tail found after the reset (TAIL 13, newest page 11 of 12)
+   * - ``+break=scrub``
+     - one bit of every word in the first bank of the manager's table RAM flipped after recording
+     - manager table RAM (0x1E8, 488 words corrected)
+   * - ``+break=bch +sector_errors=17``
+     - one parity bit of the first sector flipped in the dump, and t + 1 errors in sectors 0 and 15
+     - ``bch_pages.py`` (1 sector with parity other than the model's, 23 patterns the model does not correct), both
+       decoders (0 bits corrected of 391, 23 uncorrectable sectors) and the playback comparison of every port
+
 Running
 -------
 
@@ -177,7 +292,9 @@ Command                                     Runs
 ==========================================  ==============================================================
 ``make -C tb models``                       the model testbench in Verilator
 ``tb/top/run.sh short``                     the short top-level test, also ``make sim`` in CI
-``tb/top/run.sh rates``                     a long run, one of those in the test plan, outside CI
+``tb/top/run.sh rates``                     a long run, one of those in `Long runs`_, outside CI
+``python3 tb/models/bch_pages.py DUMP``     written sectors against the bit-exact BCH model, called by
+                                            ``tb/top/run.sh bch``
 ``tb/top/coverage.sh short reset``          the named runs with line coverage, merged, fails under 90% of
                                             RTL lines
 ``tb/top/four_state.sh``                    four-state run in Icarus, fails on an unknown output after reset
@@ -188,12 +305,17 @@ when the line is missing. ``+seed=N`` changes every random choice. ``+debug_port
 port on both sides, ``+debug_die=N`` traces the commands that one die receives, and ``+debug_ops`` traces every
 operation between the manager and the flash channels, every sector leaving an ingest and every page-buffer slot
 filled. ``RTL=<directory>`` takes the design and ``tb/sim_models`` from another checkout, such as an archive of one
-commit, while the testbench stays that of the working tree. Products go to ``build/tb2``.
+commit, while the testbench stays that of the working tree. Products go to ``build/tb2`` or to ``OUT``.
+``EXTRA=<plusargs>`` adds plusargs ahead of the run's own, and ``NOBUILD=1`` reuses the binary that ``OUT`` already
+holds, so that runs of one geometry can share a build. ``+break=<run>`` damages the stimulus or the expectation of a
+long run as listed under `Checks seen to fail`_.
 
 The short test builds in 2.5 to 4.5 minutes on 15 cores, depending on the other load, and simulates 4.24 ms in
-3 to 4 minutes. The manager's flash start phase takes about 2 ms of that on 8 blocks a die, because each marker
+3 to 4 minutes. With the testbench of 5e0412c on fb19709 it simulated 4.245 ms in 319 s at a load of about 85 (56
+passed, 1 failed, the flush race on port 2); its build at that load took far longer than in CI and is not a
+figure for CI. The manager's flash start phase takes about 2 ms of that on 8 blocks a die, because each marker
 read waits for the sequencer's first status poll 40 µs after the page read. The long runs use 16 blocks of 8 pages
-(``rates`` and ``playback`` 64 blocks of 32 pages).
+(``rates`` and ``playback`` 16 blocks of 32 pages).
 
 The four-state run places ``ssr_top`` alone in Icarus with silent SpaceWire inputs and a flash bus that floats high,
 so a driven unknown shows as ``x`` on it. For 200 µs after every reset is released, each change of the SpaceWire
@@ -252,36 +374,43 @@ the testbench of this page. The tests of the short run are listed by phase.
      - Six 8,192-byte packets recorded together behind one short packet a port, playback rejoined over nine sectors
        a packet.
      - S1
-     - failing on 984f66c: ports 0 to 4 record and rejoin all three packets; port 5 loses its last sector at
-       the flush
+     - failing on fb19709: ports 0 to 4 record and rejoin all three packets, port 5 loses its last sector and
+       with it its long packet at the flush
    * - ``program_fail``
-     - One injected program failure during recording: one lost page reported, a block retired, at most its 16
-       sectors missing, playback across the lost page.
+     - A program failure at full rate: exactly the failed page's sectors missing and reported, playback across the
+       lost page.
      - R8, S2, S3
-     - failing on 984f66c: one lost page reported, one block retired and appended to the table, every port's
-       missing packets confined to the one gap, playback exact across it on the ports it reached. Port 0 loses
-       its last sector at the flush
+     - failing on fb19709: exactly the failed page's 16 sectors missing, LAST_LOST names it, playback exact across
+       it; port 0 loses its last sector at the flush
    * - ``reset``
-     - Core reset in mid-record once three recording pages are written and in mid-playback, on 16 blocks of 8
-       pages, order and completeness after it.
+     - Core reset in mid-record after 108 pages and in mid-playback: tail search, fill order, order and
+       completeness.
      - R2
-     - failing on 984f66c: order and completeness hold on five ports after the reset and on all six after the
-       reset in mid-playback, port 4 loses its last sector at the flush. The first reset came during the start
-       phase, before any recording page was written
+     - failing on fb19709: tail found, ascending fill, only a tail lost; port 2 loses its last sector at the flush;
+       playback after the reset in mid-playback not reached before the run was stopped
    * - ``scrub``
-     - The short record and playback on 16 blocks, then no correction and no double error in the scrub counters
-       of every RAM (manager, ingests, flash channels, decoders, platform transmitters).
+     - Record and playback, then no scrub correction or double error in any RAM and no false correction by the
+       decoders.
      - R10
-     - scrub counters passing on 984f66c, every RAM at zero; the run fails on the flush loss of port 2
+     - failing on fb19709: every RAM's counts zero and no false correction; port 2 loses its last sector at the
+       flush
    * - ``rates``
-     - Six ports at full rate with 8, 16, 32 and 64-byte packets, typical busy times, no loss, playback.
+     - Six ports at full rate with 8, 16, 32 and 64-byte packets while both platform ports play back, drop and
+       credit-withhold counters against the shortest packet.
      - R1
-     - builds, not run (about 100 ms of simulated time)
+     - failing on fb19709: no credit withheld and no packet dropped at any length, but playback starved while
+       recording; port 4 loses its last sector at the flush
    * - ``playback``
-     - Maximum tPROG and tBERS, both playback streams, at least 1.9 million characters in every 100 ms window on each
-       platform port.
+     - Maximum tPROG and tBERS with six ports recording at full rate, 19 MB/s on each platform port in every
+       window.
      - R3, S6
-     - builds, not run (about 400 ms of simulated time)
+     - failing on fb19709: 20 MB/s on both ports in every 20 ms window once a stream delivers, but 10 ms before
+       the first character and the recording held back by withheld credit (55%), no erase in the measurement
+   * - ``bch``
+     - t errors in sectors 0 and 15 of whole pages, parity against the bit-exact model, corrections counted.
+     - R5
+     - failing on fb19709: parity of 180 sectors equal to the model's, 368 bits corrected by each decoder,
+       playback exact; port 4 loses its last sector at the flush
    * - ``coverage.sh``
      - RTL line coverage of the named runs, merged.
      - none
@@ -338,34 +467,81 @@ router and the SpaceWire link and transmitter stay below 90%. The command unit's
 time-codes, commands that complete on both platform ports in one cycle and packets with a wrong address or protocol
 identifier, which no test sends.
 
-The long runs were run on 984f66c with this testbench before its last two changes (the wait for written pages in
-``reset`` and the 60 ms playback wait), one build of 16 blocks of 8 pages used by all four, in 10 to 28 minutes
-each beside other jobs.
+Long-run results
+~~~~~~~~~~~~~~~~
 
-================  ====================  =======================================================================
-Run               Result                Detail
-================  ====================  =======================================================================
-``scrub``         54 passed, 1 failed   all scrub counters zero after record and playback, port 2 flush loss
-``interleaved``   19 passed, 2 failed   ports 0 to 4 rejoin their 8,192-byte packets from 9 parts each, port 5
-                                        loses its last sector at the flush and with it its long packet
-``program_fail``  20 passed, 3 failed   1 lost page, 1 retired block, 27 table pages with 3 entries, missing
-                                        packets only at the one gap of each port, port 0 flush loss, playback
-                                        exact on ports 0 to 3 and cut short on ports 4 and 5 (see below)
-``reset``         23 passed, 1 failed   five ports complete and in order across the reset, port 4 flush loss,
-                                        playback after a core reset in mid-playback exact on all six ports
-================  ====================  =======================================================================
+The long runs were run on the design of fb19709 with the testbench of 5e0412c (``bch`` with that of 1d768e9, whose
+``bch`` run is the same), each built once for its geometry and run four at a time beside other jobs at a load of
+30 to 110 on 15 cores, so the wall times are two to three times those of a quiet machine. ``interleaved`` was run
+with the testbench of fb19709, whose ``interleaved`` run is the same.
 
-In ``program_fail`` the playback across the lost page returned 2,612 packets, and ports 0 to 3 rejoined exactly the
-packets recorded, across the gap. Ports 4 and 5 lacked their last 2 and 4 packets, because the playback check
-stopped waiting after 20 ms of simulated time while about 19 ms of playback was due after a slow start. The check
-now waits up to 60 ms, and that version has not been run. The ``reset`` run reset the core 400 µs after the start,
-during the manager's start phase, so the tail search of a flash holding recording pages was not exercised. A version
-that waits for three written pages (reset at 3.36 ms) found 16 pages that decode and two bad-block tables intact, but
-failed the comparison on every port: it took as sure every packet sent more than 2 ms before the reset, while
-packets had waited in the ingests through the 2 ms start phase and were lost with them. Its playback after the
-reset in mid-playback rejoined exactly the recorded packets on all six ports, but the rejoin reported each port's
-sector sequence restarting at 0 after the reset as out of order. The run now counts every packet sent before the
-reset as possibly lost, the rejoin accepts a restart at 0, and that version has not been run.
+=================  ==========  ==========  ======================  ==============================================
+Run                Simulated   Wall        Result                  Failures
+=================  ==========  ==========  ======================  ==============================================
+``rates``          18.6 ms     1,952 s     35 passed, 13 failed    playback starved in all six phases (6), stream
+                                                                   1 played no whole packet (6), flush loss on
+                                                                   port 4 (1)
+``playback``       59.8 ms     6,400 s     8 passed, 2 failed,     no erase and instruments held back by credit in
+                                           stopped after the        the measurement (2)
+                                           window checks
+``program_fail``   13.0 ms     1,308 s     29 passed, 2 failed     flush loss on port 0 (2)
+``reset``          25.2 ms     3,808 s     24 passed, 1 failed,    flush loss on port 2 (1)
+                                           stopped in playback
+``scrub``          5.0 ms      604 s       58 passed, 1 failed     flush loss on port 2 (1)
+``bch``            15.0 ms     1,443 s     31 passed, 1 failed     flush loss on port 4 (1)
+``interleaved``    6.3 ms      395 s       19 passed, 2 failed     flush loss on port 5 (2)
+=================  ==========  ==========  ======================  ==============================================
+
+In ``rates`` no ingest withheld a cycle and no instrument waited for credit in any phase, the 2 and 1-byte phases
+included, and every ingest took all 25,339 packets that its instrument sent. The 1,619 sectors in 102 pages hold every
+packet in order on five ports. Port 4 lacks the 131 one-byte packets of its last sector, which the flush closed,
+because of the manager's flush race (see `Design failures`_). Both playback streams were started once 8 pages were
+written, at 7.21 ms, and over the next 11 ms delivered almost nothing: no character on either platform port in the
+8, 16, 32, 64 and 2-byte phases and 0.32 M characters a second on port 6 in the last. Stream 0 returned 24 parts
+(one whole packet a port), stream 1 two parts. What was played is exact. The phases are shorter than their nominal
+length, because an end marker takes 4 bits on the link and not 10 (8-byte packets took 1.88 ms for the nominal 2 ms).
+
+In ``program_fail`` the failure on die 5 came at 3.73 ms with every instrument sending. LOST_PAGES was 1, one block
+was retired and LAST_LOST named page 8, the page in the failed program. The sectors missing from flash were exactly
+that page's 16: sequences 0x16 and 0x17 of ports 0 and 1 and 0x15 to 0x17 of ports 2 to 5. Port 0 also lacks its
+last sector (0x5D), the one the flush closed, so its sector and packet checks fail. Stream 0 started after page 5
+passed the lost page to page 11 and played an exact prefix on every port, 510 parts.
+
+In ``bch`` the 180 sectors written in 12 pages all carry the bit-exact model's parity, and the model corrects each of
+the 23 error patterns (368 bits) in slots 0 and 15. Both decoders decoded the 180 sectors, corrected 368 bits each
+and found no uncorrectable sector, and both streams rejoined exactly the recorded packets. Port 4 lacks its last
+packet (627 bytes), which lay in the sector that the flush closed.
+
+In ``scrub`` every counter of the manager's table RAM, the six ingest RAMs, the six page buffers, both read-ahead
+buffers and both transmitters' sector RAMs read zero after record and playback, and the decoders decoded 24 and 8
+sectors with no corrected bit and no uncorrectable sector.
+
+In ``reset`` 108 pages were written by 17.04 ms, when the core was reset with all six instruments sending. The
+start phase after the reset ended at 18.35 ms, and TAIL was 108, one above the newest page in flash (107 of 108
+pages). After the flush the flash held 134 pages and 2,138 sectors that decode, every die's pages ascend in global
+sequence, and 26 pages lie beyond the old tail. The reset lost only a tail of each port's packets sent before it,
+28 to 37 packets a port, with no hole, and every packet sent after it was recorded in order except the last
+packets of port 2, which the flush race lost. The run was stopped at 25.2 ms, after the core reset in mid-playback
+and the restart of both streams, while stream 1 was still playing the 30 pages after its cursor, so the checks of
+playback after that reset did not run.
+
+``playback`` was run with ``+window_ms=20 +play_ms=45``, because the 100 ms window over 103 ms would have taken
+longer than the time available. A rate held in every 20 ms window is held in every 100 ms window of the same span.
+Both streams were started at 14.82 ms and delivered nothing for about 10 ms: the first character came near 24.8 ms
+on port 6 and 25.4 ms on port 7 (from the count of windows). From then on both ports carried at least 400,459
+characters in every 20 ms window (20.02 M characters a second, 141 and 135 windows), and the slowest millisecond
+carried 20,022, so playback ran at the full link rate. It did so at the cost of the recording: the instruments,
+sending 1,000-byte packets, waited 2,976,231 characters for credit in the 45 ms, 55% of what six ports can send, and
+no erase ended because no block filled. The run therefore fails both checks of its load, and the rate it shows is
+not a rate under full-rate recording. A window counted from the start command would fail as well, because of the
+10 ms before the first character.
+The run was stopped after its window checks, while the instruments' remaining data drained into the slowed
+recording, so its recording and playback comparisons did not run.
+
+A second run with ``+window_ms=2 +play_ms=6``, stopped after its window check, saw no playback character in the
+6 ms after the start commands (0 windows, both ports fail) and no instrument waiting for credit, which agrees with
+``rates``: while the streams scan, recording runs at full rate and playback starves.
+
 
 Design failures
 ---------------
@@ -383,8 +559,36 @@ Design failures
        its sector 6, closed by the flush), ``sector_done`` for slot 5 at 2,112.189 µs, then the program taken at
        2,112.256 µs with ``slot_valid`` 001F. Ingest 5 reports 7 sectors closed and the flash holds 6. On 07c7242
        channel 1 slot 8 (port 2) is done at 2,066.620 µs and its page programmed at 2,066.687 µs with 00FF. On
-       984f66c port 2 loses its last 5 packets in the same way, and the long runs lose the last sector of one port
-       each.
+       984f66c port 2 loses its last 5 packets in the same way. On fb19709 (``scrub`` with ``+debug_ops``) channel 1
+       slot 8 (port 2, its sector 5, closed by the flush) is filled at 2,838.810 µs, ``sector_done`` follows at
+       2,838.823 µs and the program is taken at 2,838.890 µs with ``slot_valid`` 00FF. Every long run on fb19709
+       loses the last sector of one port in this way.
+   * - Playback starves while six instruments record at full rate. A stream scans the dies one at a time and each
+       map read waits until the program running on its die has ended, so a scan of twelve dies takes about twelve
+       program times before the first sector read. Both platform ports stay nearly idle for 11 ms, against the
+       19 MB/s a port of the requirements. How the sector reads fare afterwards was not traced.
+     - ``rates`` on fb19709: streams started at 7.21 ms, no playback character on port 6 or 7 from 7.4 ms to
+       16.2 ms, 24 parts on stream 0 and 2 on stream 1 by 18.5 ms. With ``+debug_ops`` (``+phase_us=500``) the
+       first operation after the start is channel 0's map read of die 0 block 4 page 0 at 7,824.78 µs, taken
+       0.17 µs after die 0's program ended (done op 1 at 7,824.60 µs), then stream 1's read of the same page. Die 1
+       is read only at 8,585.18 µs, right after its program ends, while the programs of dies 2 to 11 end in
+       between (channel 1 die 2 at 7,945.22 µs, channel 2 die 4 at 8,044.33 µs and so on) with no read. In the same
+       1.4 ms fifteen programs were taken and four map reads, no sector read.
+   * - With both streams playing at maximum tPROG and tBERS, six instruments sending 1,000-byte packets are held
+       back by withheld credit, which the specification rules out for packets of 3 bytes or more. The likely cause is
+       that the streams' reads, which go ahead of the waiting program on a die, keep the page buffers from draining,
+       but this was not traced.
+     - ``playback`` on fb19709 (``+window_ms=20 +play_ms=45``): from 14.82 ms to 59.83 ms the instrument peers
+       waited 2,976,231 characters for credit (55% of six ports), ERASES did not move, while ports 6 and 7 carried
+       20.02 M characters a second from about 25 ms on.
+   * - The stored-rate budget of :doc:`budgets` takes an end marker as a 10-bit character, so a packet of *L* bytes
+       as (*L* + 1) × 50 ns. EOP and EEP are 4-bit control characters in ECSS-E-ST-50-12C, so the packet takes
+       *L* × 50 + 20 ns and short packets arrive faster than budgeted. By the page's own arithmetic the bus share
+       is then 113% at 3 bytes, 102% at 5 bytes and 99.5% at 6 bytes, so the shortest packet for the no-drop
+       guarantee is 6 bytes, not 3.
+     - ``rates`` on fb19709: 10,000 one-byte packets a port took 708 µs (14 bits each at 200 Mb/s, 700 µs), not
+       the 1 ms that 10-bit end markers give. No credit was withheld in that phase, but it is shorter than the
+       768 µs that an ingest holds, so it does not show that the recorder keeps up.
    * - The manager's start phase on a new flash takes about 1.5 ms on 8 blocks of 8 pages, nearly all of it marker
        reads that each wait for the first status poll 3,000 cycles after the page read, one read in flight a
        channel. This is not a functional fault, but it sets the length of the short test, and a full part takes
@@ -452,12 +656,22 @@ listed so that older results can be read.
        part took the next sector's part as a new packet.
      - Neither is what :doc:`interface` prescribes. Only the second would have shown, as a false packet after a
        discarded packet of three sectors or more.
+   * - An unpacked array of queues declared inside a task loses entries in Verilator 5.046 (a push to one element
+       shows in another), and ``program_fail`` kept the failed page's sectors a port in such an array. They are
+       now kept in one queue and filtered by port.
+     - The first ``program_fail`` run on fb19709 compared every port's missing sectors against an empty set.
+   * - ``program_fail`` and ``reset`` took only the number of lost pages, the gap count and a comparison that lets
+       any packet sent before a reset be lost as proof of their findings.
+     - A recorder that lost the wrong sectors at a program failure, or every packet sent before a core reset,
+       would have passed. The runs now check the missing sectors against the failed page and the loss at a reset
+       against a tail.
 
 Not covered
 -----------
 
 A reset of the fast domain or of one flash channel alone, time-codes sent to the platform ports and their value in
-the sector headers, BCH parity of recorded sectors against the bit-exact model, the page-map chain (die of the next
-page) and housekeeping packets are not checked. Raw bit errors are off in every run, so the decoder never corrects a
-bit in the top-level test. The long runs ``rates`` and ``playback`` need 100 ms to 400 ms of simulated time, hours
-at the speeds above, and have not been run.
+the sector headers, the page-map chain (die of the next page) and housekeeping packets are not checked. Random raw
+bit errors are off in every run, and only ``bch`` makes the decoders correct bits, with fixed patterns in two slots.
+An uncorrectable sector in the top-level test is seen only with ``+sector_errors=17``. ``playback`` was run with
+windows of 20 ms over 45 ms, not with the 100 ms window of the specification over a longer span (see `Long-run
+results`_).
