@@ -350,26 +350,26 @@ the testbench of this page. The tests of the short run are listed by phase.
      - Eight links to Run, IDENTITY and SCRATCH on both platform ports, status 1 to 4, EEP-ended command dropped,
        four-register read.
      - none
-     - passing on 984f66c
+     - passing on 984f66c and fb19709
    * - ``short``: record
      - Short packets with stalls on six ports, injected errors in mid-packet, characters beyond credit, port reset
        in mid-packet, flush, bad-block tables, page check and in-order comparison per port.
      - R1, R5, S4
-     - failing on 984f66c: the last sector of port 2 is lost at the flush (see below)
+     - failing on 984f66c and fb19709: the last sector of port 2 is lost at the flush (see below)
    * - ``short``: playback
      - Both streams at once, stream 1 after a cursor, playback packet format, rejoining by the rule of
        :doc:`interface` and comparison with the pages each stream plays.
      - S1
-     - passing on 984f66c
+     - passing on 984f66c and fb19709
    * - ``short``: core reset
      - Oscillator loss holds the core in reset, the platform port offers nothing in the first cycle after it, links
        recover, first command answered, SCRATCH at its reset value.
      - none
-     - passing on 984f66c
+     - passing on 984f66c and fb19709
    * - ``short``: model checks
      - No protocol violation seen by any peer, no ONFI violation, no bus contention, no stray packet.
      - R4
-     - passing on 984f66c
+     - passing on 984f66c and fb19709
    * - ``interleaved``
      - Six 8,192-byte packets recorded together behind one short packet a port, playback rejoined over nine sectors
        a packet.
@@ -444,6 +444,7 @@ d9886fe       55 passed, 2 failed   one sector lost at the flush (design), one b
                                     (testbench)
 07c7242       54 passed, 3 failed   as d9886fe, and a check that wanted a packet of every port from stream 1
 984f66c       56 passed, 1 failed   one sector of port 2 lost at the flush (design)
+fb19709       56 passed, 1 failed   the same, with the testbench of 5e0412c
 ============  ====================  ===========================================================================
 
 On 984f66c the short test records 24 sectors in 2 pages on dies 0 and 2 with die 4's page left open and empty,
@@ -674,4 +675,6 @@ the sector headers, the page-map chain (die of the next page) and housekeeping p
 bit errors are off in every run, and only ``bch`` makes the decoders correct bits, with fixed patterns in two slots.
 An uncorrectable sector in the top-level test is seen only with ``+sector_errors=17``. ``playback`` was run with
 windows of 20 ms over 45 ms, not with the 100 ms window of the specification over a longer span (see `Long-run
-results`_).
+results`_). Its windows start 1 ms after a port's first character, so the time a stream takes to deliver its first
+character is not counted, and the 10 ms of fb19709 passed that check. ``reset`` did not reach its checks of playback
+after the reset in mid-playback, and ``+break=playback`` was not run.
