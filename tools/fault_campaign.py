@@ -274,6 +274,7 @@ class Runner:
         self.golden = os.path.join(work, "golden.trace")
         self.sim_seconds = 0.0
         self.runs = 0
+        self.length_ps = None
 
     def run(self, name, plan=None, golden=False, stop_ps=None):
         log = os.path.join(self.work, name + ".log")
@@ -328,6 +329,9 @@ def narrow(runner, name, plan, differ_ps, margin_ps):
     """The site whose flip alone reaches the pins, among those flipped before the first difference."""
     before = [(when, site) for when, site in plan if when < differ_ps]
     stop_ps = differ_ps + margin_ps + 500_000
+    # never beyond the fault-free run, whose trace would end first
+    if stop_ps > runner.length_ps:
+        stop_ps = runner.length_ps
     if not before:
         return None, "difference before the first flip"
     last = before[-1]
@@ -453,9 +457,11 @@ def main():
     if not golden_ok:
         raise CampaignError(f"fault-free run failed: {golden['summary']} {golden['errors'][:5]}")
     length_ps = golden["end"]
+    runner.length_ps = length_ps
 
     # shards: block RAM and distributed RAM words flipped at most once a run
     shards = [[] for _ in range(args.shards)]
+    crowded = []
     used = [set() for _ in range(args.shards)]
     rng.shuffle(selected)
     for position, site in enumerate(selected):
@@ -468,7 +474,8 @@ def main():
                     used[shard].add(key)
                 break
         else:
-            raise CampaignError(f"no run can take {site.name()} without a second flip in its word")
+            # every run already flips another bit of this word, so the site is left out and reported
+            crowded.append(site)
     start_ps = int(length_ps * 0.05)
     end_ps = int(length_ps * 0.85)
     plans = [schedule(shard, start_ps, end_ps, rng) for shard in shards]
@@ -490,7 +497,7 @@ def main():
                 covered[(site.kind, site.unit)] += 1
     reached = [item for result in results for item in result[1]]
     unresolved = [(index, item) for index, result in enumerate(results) for item in result[2]]
-    sampled = Counter((site.kind, site.unit) for site in selected)
+    sampled = Counter((site.kind, site.unit) for site in selected if site not in crowded)
     lines = []
     lines.append(f"netlist {json_path}")
     lines.append(f"mode {'small' if args.small else 'full'}, seed {args.seed}, {args.shards} runs of "
@@ -511,6 +518,8 @@ def main():
     for kind, (total, flipped, done) in sorted(totals.items()):
         lines.append(f"{'total ' + kind:79} {total:8} {flipped:8} {done:8}")
     lines.append("")
+    if crowded:
+        lines.append(f"left out, another bit of the same word flipped in every run: {len(crowded)}")
     lines.append(f"sites whose flip reached the pins: {len(reached)}")
     for site, differ, how in reached:
         lines.append(f"  {site.kind} {site.unit} {site.name()}: pins differ by {differ // 1000} ns; {how}")
