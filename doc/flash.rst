@@ -6,8 +6,8 @@ A flash channel (``flash_channel``, parameters ``CHANNEL``, ``PAGES_PER_BLOCK``,
 the page buffer that the record router fills, the BCH encoder, a sequencer on ``clk_core`` and a PHY on
 ``clk_flash``. The page buffer is one ``ram_secded`` of 2,560 words: the data of sector slot *k* at words 128 *k*
 to 128 *k* + 127 and its header at words 2,048 + 2 *k* and 2,048 + 2 *k* + 1. The sequencer turns operations from
-the manager into micro-operations for the PHY, which it passes through two output registers and an asynchronous
-FIFO (``async_fifo_tmr``, 16 entries). Bytes read from the bus come back through a second FIFO of 16 entries. The
+the manager into micro-operations for the PHY, which it writes into an asynchronous FIFO (``async_fifo_tmr``,
+16 entries). Bytes read from the bus come back through a second FIFO of 16 entries. The
 sequencer asks for read bytes eight at a time and never has more than 16 on their way, so that FIFO cannot
 overflow. Six instances are placed in the core, one a channel.
 
@@ -86,15 +86,15 @@ next marked slot starts with a change write column (85h). The page map follows a
 17,250. Each of its 18 words is sent as its eight bytes and its SECDED check byte. Words 0 and 1 come from the
 operation (``page_sequence``, ``next_die``, ``block``, ``page``, the die 2 × ``CHANNEL`` + ``ce`` and the number
 of marked slots). Word 2 + *k* comes from the header of slot *k* and is zero for a slot that is not marked. The page
-is confirmed with CACHE PROGRAM (15h) and ``pb_free`` rises in the same cycle. A full page takes 366.7 µs from the
+is confirmed with CACHE PROGRAM (15h) and ``pb_free`` rises in the same cycle. A full page takes 367.4 µs from the
 operation to ``pb_free`` in the unit test at 75 MHz, of which 362.8 µs is data on the bus.
 
-Words leave the RAM through one register outside the lanes. Each sequencer lane registers the syndrome of a word
-once and corrects each byte by comparing the syndrome with the columns of that byte's eight bits, so a single-bit
-error in the RAM never reaches the flash. The byte to send next is built one cycle ahead into a register, and the
-micro-operation takes it from there, and the encoder one cycle later. The page map is built byte by byte as it
-leaves. Word 2 + *k* takes header bytes 0 and 1, then 8 to 11, then 4 to 6, through three reads of the header
-words, and each lane forms the check byte from the eight bytes it sent. The encoder's guard is read at the end of
+Words leave the RAM through one source register outside the lanes. The word is corrected on its way in (the
+syndrome of the RAM word selects the data bit to flip), and the register shifts down a byte for each byte that
+leaves, so every lane takes byte 0 of the same register without a multiplexer. The encoder takes each byte one cycle
+after it left, from a register of its own. The page map is built byte by byte as it leaves. Word 2 + *k* takes
+header bytes 0 and 1, then 8 to 11, then 4 to 6, through three reads of the header words, the third shifted on to
+byte 4, and each lane forms the check byte from the eight bytes it sent. The encoder's guard is read at the end of
 every sector. When it reports an error, the sector is sent again from the page buffer after an 85h to its own
 column, at most twice, and SECTORS_RESENT counts each time. The confirm therefore follows only a sector whose
 parity passed its guard, or the third attempt.
@@ -147,10 +147,48 @@ a second program while the page buffer is held           not taken until the fir
 ``rd_ready`` held low during a read                      the read job holds the bus, the other die waits
 =======================================================  ==========================================================
 
+Sequencer
+---------
+
+The sequencer keeps only control state in its three lanes, 130 flops a lane. The parameters of the operations are
+not held in lane flops.
+
+=======================  ====  ================================================================================
+Group                    Bits  Contents
+=======================  ====  ================================================================================
+die slots                30    for each die the slot state, whether the slot holds a program, whether the page
+                               register holds the slot's page, array and cache pages present, ring position
+                               ``head`` and poll timer
+job                      32    step, job kind, die, next die to prefer, command phrase and position, last status,
+                               poll limit reached, store read address, tick counter, page buffer held
+program                  20    slot or page-map word, resends, column in place, page-map phase, copy and source,
+                               slots sent, byte position in the source word, source word loaded
+bytes and read words     37    byte counter, bytes still to request, bytes on their way, check byte, read word
+                               ready and last
+encoder and fill         11    encoder start, byte and last strobes, word counter of the router's sector
+=======================  ====  ================================================================================
+
+Each operation is written, when it is taken, into an operation store: three copies of a distributed RAM of eight
+entries of 85 bits (code, block, page, sector, tag, slot mask, page sequence and next die), one entry for each die
+and ring position. Lane *k* writes copy *k* from its own copy of ``op``. The slot's operation sits at the die's ring
+position ``head``. A confirmed program advances ``head``, so its entry stays behind the slot as the page in the
+cache and then in the array: the array page sits at ``head`` − array − cache and the cache page after it. The
+results of a poll are read from those entries. Every lane votes the three copies of the entry it reads, except the
+page sequence and next die, which only page-map bytes use and which each lane takes from its own copy (see
+Protection). A second read port gives the block and page that the entry held before an operation is taken, which
+decides whether the die's page register still holds the page. The busy polls of each die in a row sit in three
+copies of a second distributed RAM of two entries, written by the job's poll step and voted on read.
+
+Each step names the micro-operation that it sends and the strobes that move the registers. A command phrase is a
+short program (command, column and row bytes, second command, wait) that a phrase register and a position step
+through. The content of a micro-operation depends on the voted state and the store alone, so lane 0 forms it for all
+three FIFO copies, and each lane drives only its own copy of the write strobe. Lanes 1 and 2 carry no command table,
+column or address multiplexer.
+
 PHY
 ---
 
-The PHY executes one micro-operation at a time. A micro-operation is 15 bits, a kind and a 12-bit argument. The PHY
+The PHY executes one micro-operation at a time. A micro-operation is 11 bits, a kind and an 8-bit argument. The PHY
 keeps the next one in a register ahead of the FIFO, so that a decision never waits on a FIFO read.
 
 =============  ===============================================================================================
@@ -270,17 +308,18 @@ that asserts at once and releases on the receiving clock, so the two FIFOs alway
 =============================  =========================================================================
 Reset                          Effect
 =============================  =========================================================================
-``rst`` (core)                 clears the sequencer, both die trackers and the registers, starts a pass
+``rst`` (core)                 clears the sequencer, both die slots and the registers, starts a pass
                                of the counter bank that clears every counter, and holds the PHY, so
                                ``ce_n``, ``we_n`` and ``re_n`` are high, ``dq_oe`` is low and ``wp_n``
                                is low
-``rst_flash`` (flash domain)   holds the PHY and clears the sequencer and both die trackers. The
+``rst_flash`` (flash domain)   holds the PHY and clears the sequencer and both die slots. The
                                registers and counters keep their values
 =============================  =========================================================================
 
 While either reset is asserted, and until the core side has been released, ``op_ready``, ``pb_ready``,
 ``pb_free``, ``done_valid`` and ``rd_valid`` are low. An operation offered in the first cycle after the release is
-taken. RAM contents are kept, so the page buffer holds its old sectors, but no program holds it any more. Every
+taken. RAM contents are kept, so the page buffer holds its old sectors, but no program holds it any more, and the
+operation store and poll counts keep stale entries that no slot refers to until new operations are written. Every
 operation taken before the reset is lost without a result, including a program whose data had already left and
 any read data not yet delivered. A reset can cut a strobe short or leave a die inside a command, so the manager
 must issue ``OP_RESET`` to both dies before any other operation, and must treat the pages of a program in flight as
@@ -290,19 +329,36 @@ Protection
 ----------
 
 The sequencer, the registers and the PHY are each three lanes (``tmr``, ``registers.tmr`` and ``phy.tmr``) that vote
-their state every cycle, so the cone check sees every one of them. The die trackers, the operation's page sequence,
-next die and slot mask, the check byte of the word under construction, the next byte to send and the two
-micro-operations on their way to the FIFO are part of the sequencer state, held once. The RAM output word that
-feeds the byte path and the router's word on its way into the RAM are single registers of protected words.
+their state every cycle, so the cone check sees every one of them. Operation parameters and poll counts live in
+three copies of distributed RAM, written by their own lanes and voted where they are read. These copies are not
+scrubbed: an upset in one copy stays until the entry is written again by the next operation taken into that ring
+position, and a second upset in another copy of the same entry before then would defeat the vote. The page sequence
+and next die are read from the lane's own copy without a vote. An upset in copy 1 or 2 changes only that lane's
+check byte of page-map word 0 or 1, which the vote removes. An upset in copy 0 also changes the byte that lane 0
+forms for the FIFO, so that map word reaches the flash with one wrong bit under the correct check byte, which the
+reader corrects.
+
+Lane 0 forms every micro-operation from its voted state and the store, voted except for the page sequence and next
+die, so an upset in any lane's flops never changes a micro-operation. The three FIFO copies get the same word and
+each lane writes its own copy's strobe.
+
+The RAM word is corrected as it enters the single source register, and bytes leave from that register. An upset in
+the source register after its load is not corrected. It exposes the register from the load until its last byte
+leaves, at least eight cycles and longer while the FIFO is full. The byte reaches the flash wrong and the encoder
+takes the same wrong byte, so the sector code cannot see it. The encoder's input byte is a single register: an upset
+there makes the flash copy of one byte disagree with its parity, which the sector code corrects on the way back. The
+router's word is written into the RAM in the cycle it is taken, with no register.
 
 The read path writes each byte into one 64-bit register of the channel, and each lane adds that byte's share of the
-check byte to its own copy, from its own copy of the byte. ``rd_word`` is that register with the voted check byte. An
-upset in the register while the word is built is therefore a single-bit error of a valid codeword, which the
+check byte to its own copy, from its own copy of the byte. ``rd_word`` is that register with the voted check byte.
+An upset in the register while the word is built is therefore a single-bit error of a valid codeword, which the
 decoder corrects, and the bytes being assembled need no three copies. The page map is protected the same way: each
 lane builds the check byte of every map word from the bytes it sent. The encoder's parity store is covered by its
-guard. The pins, the encoder input byte and the read register's inputs are voted next to the logic that they
-drive. The reset bridge flops are per lane and not voted, as in ``sync_tmr``, so an upset there resets one lane for
-at most two cycles and the lane then takes the voted state again.
+guard: the guard bit tracks the parity of the store, the store is all shifted out when the guard is read, so the
+guard alone shows an odd number of upsets in any bit that still reached the flash. The pins and the read register's
+inputs are voted next to the logic that they drive. The reset bridge flops are per lane and not voted, as in
+``sync_tmr``, so an upset there resets one lane for at most two cycles and the lane then takes the voted state
+again.
 
 The flash pins are registered once in ``ssr_top``. These are I/O registers that cannot be triplicated and are
 unprotected: 13 output registers a channel (DQ 8, DQ output enable, CLE, ALE, CE_n 2), 8 input registers of DQ
@@ -312,61 +368,65 @@ one of them lasts one ``clk_flash`` cycle on the bus.
 Implementation
 --------------
 
-The figures are for one channel, from ``yosys`` (``read_slang`` of the channel's files with ``--keep-hierarchy``,
-``synth_ecp5 -nowidelut``, ``stat`` before and after ``flatten``). Every lane is kept as its own module, as the cone
-check requires. A LUT4-equivalent counts a CCU2C as two LUT4.
+The figures are for one channel alone, from::
 
-=================================================  ======  =====  =====
-Part                                               LUT4    CCU2C  FF
-=================================================  ======  =====  =====
-sequencer, three lanes                             6,322   159    1,365
-PHY, three lanes                                   515     9      183
-registers, three lanes                             171     12     33
-counter bank lanes (``counter_bank``)              555     48     96
-RAM scrub and read lanes (``ram_secded``)          576     27     84
-BCH encoder lanes                                  441     33     48
-FIFO lanes and synchronizers                       447     36     228
-reset bridges                                      6       0      12
-channel level: RAM ports and scrub word, parity    1,410   0      577
-store, read and fill words, votes
-total                                              10,443  324    2,626
-=================================================  ======  =====  =====
+  yosys -p "read_slang --empty-blackboxes /usr/local/share/yosys/lattice/cells_bb_ecp5.v -Irtl/common -Irtl/bch \
+    -f <the channel's packages and files> --top flash_channel --keep-hierarchy; hierarchy -top flash_channel; \
+    synth_ecp5 -nowidelut -top flash_channel; stat"
 
-The channel also takes 10 DP16KD for the page buffer and 42 TRELLIS_DPR16X4, 18 for the two FIFOs and 24 for the
-counter bank. That is 11,091 LUT4-equivalents against 16,317 before the page buffer and header RAM became one RAM,
-the counters moved into the bank and the read and page-map words were built byte by byte. The budget of 2,500 is
-not met. The common parts that the channel contains take 3,818 of it alone: the BCH encoder 1,369 (its parity store
-and the guard tree of each lane), the protected RAM 1,321 (each scrub lane decodes the scrubbed word itself), the
-counter bank 651 and the two FIFOs 477. The sequencer lanes hold 455 bits of state each: the two die trackers (93
-bits each, with the identities of a page in the array and a page in the cache), the operation's page sequence,
-next die and slot mask (61 bits with the slot count), the job's counters, and the registers that keep the FIFO,
-the encoder and the counter bank off its decision logic (about 90 bits, which cost about 450 LUT4-equivalents in
-all). Their voters and next-state logic make 6,640 of the total. ``tools/cone_check.py`` passes on the
-out-of-context netlist (671 triplicated bits, no shared cell), which now includes the PHY and register lanes.
+Every lane is kept as its own module, as the cone check requires. A LUT4-equivalent counts a CCU2C as two LUT4.
+
+=================================================  ======  =====  =====  =========
+Part                                               LUT4    CCU2C  FF     LUT4-eq.
+=================================================  ======  =====  =====  =========
+sequencer, three lanes                             2,999   135    390    3,269
+PHY, three lanes                                   490     9      171    508
+registers, three lanes                             171     12     33     195
+counter bank lanes (``counter_bank``)              555     48     96     651
+RAM scrub and read lanes (``ram_secded``)          273     27     90     327
+BCH encoder lanes                                  255     33     48     321
+FIFO lanes and synchronizers                       435     36     228    507
+reset bridges                                      6       0      12     6
+channel level: RAM banks and scrub word, encoder   1,273   0      651    1,273
+store, source word and its correction, read word,
+votes
+total                                              6,457   300    1,719  7,057
+=================================================  ======  =====  =====  =========
+
+The channel also takes 10 DP16KD for the page buffer and 132 TRELLIS_DPR16X4: 81 for the operation store (three
+copies of 22 for the entries and 5 for the second read port), 9 for the poll counts, 24 for the counter bank and 18
+for the two FIFOs. Measured the same way, the channel before this structure took 10,682 LUT4, 312 CCU2C (11,306
+LUT4-equivalents), 2,659 FF and 42 TRELLIS_DPR16X4. The budget of 2,500 is not met, nor is 4,000. The common parts
+inside the channel take 2,200 of the total as measured: the protected RAM 1,042 (its banks, output multiplexers and
+scrub lanes), the counter bank 651 and the FIFOs 507. The BCH encoder takes 653 (332 for the store update and 321
+for its lanes), and the channel's own logic outside the lanes 274 (the word correction, the read word and the
+votes).
+
+A sequencer lane holds 130 flops. Lanes 1 and 2 take 1,040 LUT4-equivalents each and lane 0, which also forms the
+micro-operations, 1,189. The check byte of read and page-map words (about 70 LUT4 a lane with the byte selection),
+the page-map bytes, the vote of the store entry and the two die slots are the largest parts of a lane.
+``tools/cone_check.py`` passes on the out-of-context netlist: 344 triplicated bits, no shared cell.
 
 The speeds below are from nextpnr out of context with the clocks that ``flow/ooc.sh flash_channel`` sets (100 MHz
-on ``clk_core``, 160 MHz on ``clk_flash``), on the netlist that ``flow/synth.sh -t flash_channel`` writes, with
-``--placer heap``. The static placer of ``flow/ooc.sh`` had not finished placing this netlist after 30 minutes on a
-loaded machine, and its figure is not given.
+on ``clk_core``, 160 MHz on ``clk_flash``), on the flattened netlist of the synthesis above, with ``--placer heap``
+and seed 1.
 
 =====================  ==============  ===========================================================
 Clock                  Fmax            Critical path
 =====================  ==============  ===========================================================
-``clk_core``           94.8 MHz        empty test of the read FIFO (``async_fifo_tmr`` read lane)
-                                       into the sequencer's decision to take a read byte and its
-                                       byte counters, 10.5 ns
-``clk_flash``          161.9 MHz       read pointer of the micro-operation FIFO: empty test,
-                                       increment and Gray code, 6.2 ns
+``clk_core``           81.0 MHz        a sequencer lane's step and byte counters through its
+                                       decision that a micro-operation moved, which waits on the
+                                       full test of the FIFO, 12.3 ns
+``clk_flash``          157.6 MHz       a PHY lane's voted phase and guards into its next phase,
+                                       6.3 ns
 =====================  ==============  ===========================================================
 
-Before this work the channel reached 56.3 MHz and 141.3 MHz. The ``clk_core`` target is missed by 0.5 ns.
-
-Every path that decides on a FIFO, the encoder, the RAM write port or the counter bank now starts at a register of
-the sequencer: micro-operations leave through two registers, the next data or map byte and the column are built a
-cycle ahead, the parity request and the events are registered, and the router's words are written a cycle after
-they are taken. The cost is about 90 bits of state a lane. The path that remains is the empty test of the read
-FIFO, which synthesis builds on the carry chain of the read pointer's increment, into the sequencer's decision to
-take a read byte.
+The ``clk_core`` target is missed by 2.3 ns and the ``clk_flash`` target by 0.1 ns on this seed. With seed 2 the
+same netlist reaches 74.6 MHz and 162.3 MHz, so the ``clk_flash`` figure sits at the target within the spread of the
+placer. Every decision that moves a register on a sent micro-operation depends on the FIFO's full test in the same
+cycle, because micro-operations go straight into the FIFO. An output register in front of the FIFO would hide it,
+but its content would have to be formed in all three lanes or be loaded from lane 0 into the other lanes' flops,
+which the cone check forbids.
 
 Verification
 ------------
@@ -392,33 +452,35 @@ that the scrubber corrects the first and that both are counted, and resets each 
 Every read word is checked for a clean SECDED codeword and every cycle for agreement of the three copies of the
 control outputs. A register read waits 16 cycles first, so that the bank has folded in the events before it.
 
+The test also disturbs the restructured state: it flips bits of one copy of the operation store (the block of an
+erase, the page and page sequence of a program), sets one copy of a die's poll count to the limit during an erase,
+and flips the byte counter, the source position and the check byte of lane 0 in the middle of a page load. The
+results, the erase and the page in the die must come out as without the upsets.
+
 ``tb/unit/flash/mutants.sh`` plants one bug at a time in a copy of the channel and expects the test to fail on each:
 wrong fail bit for a cached page, page map without the next die, read capture one cycle early, status read 48 ns
 too soon, guard error ignored, page buffer released at once, second data strobe shortened, check byte of a read
 word from the wrong byte position, page map without its check byte, erase failures counted as program failures,
-and scrub corrections not counted. A copy that does not build counts as missed.
+scrub corrections not counted, the operation store read from one copy, the poll counts read from one copy, lane 0
+forming micro-operations from its own unvoted state, the array page placed without the cache page behind it, and
+the page register taken as holding whatever page the next read names. A copy that does not build counts as missed.
 
 ==============================================  ==========================================================
 Run                                             Result
 ==============================================  ==========================================================
-``tb/unit/flash/run.sh``, developer die model   107 passed, 0 failed. A page load takes 366.7 µs
-``tb/unit/flash/run.sh``, verification die      101 passed, 2 failed: the failed page of a cache chain is
-model                                           reported good, because that model gives FAILC the page
-                                                before the one that the developer model and the sequencer
-                                                expect (see Status and results). The result depends on
-                                                whether the poll falls before the second page of the chain
-                                                has finished. One build of an earlier version polled after
-                                                it and passed all 103 checks
-``FLASH_BOARD_DELAY=4.4``, developer model      107 passed, 0 failed (*d* = 8.8 ns)
-``FLASH_BOARD_DELAY=4.6``, developer model      fails from the first read (*d* = 9.2 ns, beyond the budget,
-                                                as expected)
-``tb/unit/flash/mutants.sh``                    11 caught, 0 missed
-``tools/cone_check.py`` on the netlist of       PASS, 671 triplicated bits, no shared cell
-``flow/synth.sh -t flash_channel``
-``tb/top/run.sh short``                         no ONFI timing or protocol violation and no bus contention,
-                                                recorded pages decode and play back. The run's one failure
-                                                is on the record path of instrument port 2
+``tb/unit/flash/run.sh``, developer die model   110 passed, 0 failed. A page load takes 367.4 µs
+``tb/unit/flash/run.sh``, verification die      106 passed, 0 failed
+model
+``tb/unit/flash/mutants.sh``                    16 caught, 0 missed. The read-capture mutant ran to its
+                                                time-out on the previous commit, whose PHY is the same
+``tools/cone_check.py`` on the out-of-context   PASS, 344 triplicated bits, no shared cell
+netlist
+``FLASH_BOARD_DELAY=4.4``, developer model      110 passed, 0 failed (*d* = 8.8 ns)
+``FLASH_BOARD_DELAY=4.6``, developer model      fails from the first read, 21 passed, 32 failed (*d* = 9.2
+                                                ns, beyond the budget, as expected)
+``tb/top/run.sh short``                         not run with this version of the channel
 ==============================================  ==========================================================
 
-Not covered: a timeout of a program or erase, two guard errors in one sector, an upset in a lane, and the fault
+Not covered: a timeout of a program or erase (the path that drops a cached page and the page in the array together),
+two guard errors in one sector, upsets in lanes 1 and 2 and in steps other than a page load, and the fault
 campaign.
