@@ -98,7 +98,9 @@ module counter_bank_lane #(
 
   // the pending counts are this lane's own and are not voted: a count upset in one lane goes into that lane's
   // stored copy alone, which the vote on the next read and the next visit outvote, and the visit empties it
-  logic [COUNTERS-1:0][2:0] pending, pending_next;
+  // kept by name, so that the netlist check pairs the three copies of each count
+  (* keep *) logic [COUNTERS-1:0][2:0] pending;
+  logic [COUNTERS-1:0][2:0] pending_next;
 
   always_comb begin
     next = voted;

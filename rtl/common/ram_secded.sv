@@ -60,9 +60,6 @@ module ram_secded #(
 
   // memory banks of 512 words, each a pair of 512x36 blocks
   logic [BANKS-1:0][71:0] bank_q;
-  logic [BANK_BITS-1:0]   port_bank;
-
-  assign port_bank = (BANKS > 1) ? BANK_BITS'(port_raddr >> 9) : '0;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : banks
     // a read of the address written in the same cycle is never used, so no bypass logic is built for it
@@ -87,7 +84,7 @@ module ram_secded #(
     if (BANKS > 1) begin : cleared
       always_ff @(posedge clk) begin
         if (bank_we) cells[bank_waddr] <= port_wdata;
-        if (port_re) bank_q[bank] <= (port_bank == BANK_BITS'(bank)) ? cells[bank_raddr] : '0;
+        if (port_re) bank_q[bank] <= (BANK_BITS'(port_raddr >> 9) == BANK_BITS'(bank)) ? cells[bank_raddr] : '0;
       end
     end else begin : plain
       always_ff @(posedge clk) begin
