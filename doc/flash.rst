@@ -382,25 +382,25 @@ Part                                               LUT4    CCU2C  FF     LUT4-eq
 sequencer, three lanes                             2,999   135    390    3,269
 PHY, three lanes                                   490     9      171    508
 registers, three lanes                             171     12     33     195
-counter bank lanes (``counter_bank``)              555     48     96     651
-RAM scrub and read lanes (``ram_secded``)          273     27     90     327
+counter bank lanes (``counter_bank``)              477     48     96     573
+RAM scrub and read lanes (``ram_secded``)          273     27     81     327
 BCH encoder lanes                                  255     33     48     321
 FIFO lanes and synchronizers                       435     36     228    507
 reset bridges                                      6       0      12     6
-channel level: RAM banks and scrub word, encoder   1,273   0      651    1,273
+channel level: RAM banks and scrub word, encoder   1,176   0      651    1,176
 store, source word and its correction, read word,
 votes
-total                                              6,457   300    1,719  7,057
+total                                              6,282   300    1,710  6,882
 =================================================  ======  =====  =====  =========
 
 The channel also takes 10 DP16KD for the page buffer and 132 TRELLIS_DPR16X4: 81 for the operation store (three
 copies of 22 for the entries and 5 for the second read port), 9 for the poll counts, 24 for the counter bank and 18
-for the two FIFOs. Measured the same way, the channel before this structure took 10,682 LUT4, 312 CCU2C (11,306
-LUT4-equivalents), 2,659 FF and 42 TRELLIS_DPR16X4. The budget of 2,500 is not met, nor is 4,000. The common parts
-inside the channel take 2,200 of the total as measured: the protected RAM 1,042 (its banks, output multiplexers and
-scrub lanes), the counter bank 651 and the FIFOs 507. The BCH encoder takes 653 (332 for the store update and 321
-for its lanes), and the channel's own logic outside the lanes 274 (the word correction, the read word and the
-votes).
+for the two FIFOs. Measured the same way with the same common parts, the channel before this structure took 10,252
+LUT4, 312 CCU2C (10,876 LUT4-equivalents), 2,652 FF and 42 TRELLIS_DPR16X4. The budget of 2,500 is not met, nor is
+4,000. The common parts inside the channel take about 2,050 of the total: the protected RAM about 970 (its banks,
+output multiplexers and scrub lanes), the counter bank 573 and the FIFOs 507. The BCH encoder takes about 650 (332
+for the store update and 321 for its lanes), and the channel's own logic outside the lanes about 280 (the word
+correction, the read word and the votes).
 
 A sequencer lane holds 130 flops. Lanes 1 and 2 take 1,040 LUT4-equivalents each and lane 0, which also forms the
 micro-operations, 1,189. The check byte of read and page-map words (about 70 LUT4 a lane with the byte selection),
@@ -414,19 +414,19 @@ and seed 1.
 =====================  ==============  ===========================================================
 Clock                  Fmax            Critical path
 =====================  ==============  ===========================================================
-``clk_core``           81.0 MHz        a sequencer lane's step and byte counters through its
-                                       decision that a micro-operation moved, which waits on the
-                                       full test of the FIFO, 12.3 ns
-``clk_flash``          157.6 MHz       a PHY lane's voted phase and guards into its next phase,
-                                       6.3 ns
+``clk_core``           76.9 MHz        lane 0's micro-operation (step, phrase, store entry and
+                                       column) into the write data of the FIFO's storage, 13.0 ns
+``clk_flash``          158.1 MHz       empty test of the micro-operation FIFO (``async_fifo_tmr``
+                                       read lane) into the PHY's hold register, 6.3 ns
 =====================  ==============  ===========================================================
 
-The ``clk_core`` target is missed by 2.3 ns and the ``clk_flash`` target by 0.1 ns on this seed. With seed 2 the
-same netlist reaches 74.6 MHz and 162.3 MHz, so the ``clk_flash`` figure sits at the target within the spread of the
-placer. Every decision that moves a register on a sent micro-operation depends on the FIFO's full test in the same
-cycle, because micro-operations go straight into the FIFO. An output register in front of the FIFO would hide it,
-but its content would have to be formed in all three lanes or be loaded from lane 0 into the other lanes' flops,
-which the cone check forbids.
+The ``clk_core`` target is missed by 3.0 ns and the ``clk_flash`` target by 0.1 ns. Runs of the same channel RTL
+with the earlier common parts gave 81.0 MHz and 157.6 MHz on seed 1 and 74.6 MHz and 162.3 MHz on seed 2, so the
+``clk_flash`` figure sits at the target within the spread of the placer. The other long ``clk_core`` path is a
+lane's decision that a micro-operation moved, which waits on the FIFO's full test in the same cycle, because
+micro-operations go straight into the FIFO. An output register in front of the FIFO would hide both, but its content
+would have to be formed in all three lanes or be loaded from lane 0 into the other lanes' flops, which the cone
+check forbids.
 
 Verification
 ------------
