@@ -385,7 +385,8 @@ with the first seed of ``flow/seeds.txt``:
    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json build/manager/manager.json \
      --pre-pack clocks.py --placer static --seed 1 --report report.json
 
-The heap placer row replaces ``--placer static`` by ``--placer heap``.
+The heap placer row replaces ``--placer static`` by ``--placer heap``. The static placer had not left its analytic
+placement after 80 minutes on this netlist and was stopped, so it has no row.
 
 ===========================  ============  =====  ===  ==========
 Run                          TRELLIS_COMB  FF     EBR  Fmax (MHz)
