@@ -678,3 +678,177 @@ windows of 20 ms over 45 ms, not with the 100 ms window of the specification ove
 results`_). Its windows start 1 ms after a port's first character, so the time a stream takes to deliver its first
 character is not counted, and the 10 ms of fb19709 passed that check. ``reset`` did not reach its checks of playback
 after the reset in mid-playback, and ``+break=playback`` was not run.
+
+Gate-level runs
+---------------
+
+Netlist simulation
+~~~~~~~~~~~~~~~~~~
+
+``tb/top/gate.sh`` synthesizes ``ssr_top`` with ``flow/synth_units.sh`` at 8 blocks of 8 pages a die
+(``BLOCKS_PER_DIE`` and ``PAGES_PER_BLOCK``), because the manager's flash start phase on a full-size part would
+scan 49,152 blocks a channel. The netlist is therefore that of the committed RTL at the geometry of the smoke test,
+not the release netlist itself. The JSON netlist is written as Verilog by yosys after three changes that do not
+alter its logic: the scope records are deleted, the trim, lock and global-reset parameters of ``EHXPLLL`` and
+``ODDRX1F`` are dropped because the stand-ins have none, and every name is replaced by a short one except the four
+nets that the testbench reads and the numbered cells of the fault campaign (``site_N``). With the hierarchical
+names kept, Verilator took 24 minutes and wrote 1.4 GB of C++.
+
+The netlist is built under ``tb/top/tb_ssr.sv`` with ``GATE_LEVEL`` defined, which removes the probes into the
+design's hierarchy, and with ``tb/gate/gate_top.sv`` in place of ``ssr_top``. That module instantiates the netlist,
+stops the run when the testbench asks for another geometry than the netlist's, and passes on ``clk_core``,
+``rst_core``, ``dq_oe`` and ``dq_i``.
+
+=====================================================  ==============================================================
+Cells                                                  Model
+=====================================================  ==============================================================
+``LUT4``, ``CCU2C``, ``TRELLIS_FF``,                   installed yosys models, ``common_sim.vh`` and ``ccu2c_sim.vh``
+``TRELLIS_DPR16X4``                                    under ``/usr/local/share/yosys/lattice``
+``$_TBUF_``                                            installed ``/usr/local/share/yosys/simcells.v``
+``EHXPLLL``, ``OSCG``, ``ODDRX1F``                     ``tb/sim_models/ecp5_cells.sv``
+``DP16KD``                                             ``tb/gate/dp16kd.sv``
+=====================================================  ==============================================================
+
+The installed library holds ``DP16KD`` only as a black box. ``tb/gate/dp16kd.sv`` models the one configuration
+that synthesis uses, 512 words of 36 bits written through port A with four byte enables on ``ADA[3:0]`` and read
+through port B without an output register, and stops the run on any other configuration or on initial contents
+other than zero. A read of the word written in the same cycle returns the old word.
+
+The C++ that Verilator writes for the netlist is about 0.9 GB and is compiled without optimization, because it
+takes hours at ``-Os``. The fault campaign's flip tasks and pin monitor (``FAULT_CAMPAIGN``) are part of every
+build, so the smoke test and every campaign run share one binary, and a build whose sources have not changed is
+skipped.
+
+Smoke test
+~~~~~~~~~~
+
+``+test=smoke`` brings all eight links to Run, reads IDENTITY on port 6, enables recording, sends four packets of
+1 to 200 bytes on each instrument port, flushes, waits until the recorder is idle, checks every programmed page and
+each port's recorded packets, plays stream 0 from the oldest page and compares the rejoined packets. The model
+checks of the short test close the run. ``tb/top/gate.sh`` passes when the run ends with ``N passed, 0 failed``,
+and fails on a synthesis, netlist or build error, on a missing summary line and after four hours of wall time.
+
+Fault campaign
+~~~~~~~~~~~~~~
+
+``tools/fault_campaign.py`` runs the smoke test on the same build, first without faults and then with single
+flips. The fault-free run must pass the testbench's own checks, so that it stands for the reference model, and it
+writes a signature of the pins every microsecond: every change of a SpaceWire output, the flash bus, the flash
+strobes and controls, with its time, folded into 64 bits. A run with flips compares its signature at each
+microsecond and stops at the first difference. The comparison is exact in time, so it is stricter than the
+transaction-level comparison of the testbench.
+
+Sites are taken from the JSON netlist by their place in the hierarchy, not by name.
+
+=============================  ======================================================================================
+Kind                           Rule
+=============================  ======================================================================================
+triplicated flop               under a ``tmr[k]`` level, or under a level whose index runs over exactly 0, 1 and 2
+flop outside a lane            every other flop that no pin drives and that drives no pin; these are expected to lie
+                               inside a code
+unprotected I/O register       a flop outside a lane next to a pin or tristate buffer, and both registers of every
+                               ``ODDRX1F``; listed and not flipped
+block RAM bit                  a bit of the word array in ``DP16KD``, sampled per block
+distributed RAM bit            a bit of ``TRELLIS_DPR16X4``, sampled per cell
+=============================  ======================================================================================
+
+A flip inverts the stored value of one flop or memory bit at a chosen time (``fault_flip`` in the generated
+``fault_sites.svh``). Each run takes its flips from a schedule between 5% and 85% of the fault-free run, at evenly
+spread slots with a random offset. The next flip in the same three lanes waits 0.5 µs (several periods of the
+25 MHz clock), the next in the same word register outside a lane 20 µs, and each memory word is flipped at most
+once a run, so that a vote or a code never meets two wrong bits. The selected sites are divided among runs that
+run side by side.
+
+A run whose pins differ is narrowed down to its site: the last flip before the difference is run alone, and if
+that does not reproduce it, the flips before the difference are halved until one remains, which must reproduce it
+alone. The run is then repeated without that site. ``build/gate3/fault/report.txt`` gives the sites of each kind by
+unit (by RAM for block RAM), how many were flipped and how many were covered by a run that ended without a
+difference, and every site whose flip reached the pins. The campaign fails when a site reaches the pins, when a
+difference cannot be narrowed to one site and when a run ends without the monitor's closing line.
+
+============================================================  =====================================================
+Command                                                       Runs
+============================================================  =====================================================
+``tb/top/gate.sh``                                            synthesis, netlist, build and the smoke test
+``python3 tools/fault_campaign.py``                           every protected flop, 24 bits in every block RAM and
+                                                              2 in every distributed RAM, over the whole smoke
+                                                              test in four runs
+``python3 tools/fault_campaign.py --small``                   300 flops, 1 bit in every block RAM and in 40
+                                                              distributed RAMs, over the first 0.4 ms
+``python3 tools/fault_campaign.py --small --plant io``        as ``--small`` with one flash CLE pin register added,
+                                                              which must be caught
+============================================================  =====================================================
+
+Results
+~~~~~~~
+
+The netlist is that of a7fd358 at 8 blocks of 8 pages a die, with the testbench of 1d768e9. It holds 158,212
+``LUT4``, 7,205 ``CCU2C``, 45,168 ``TRELLIS_FF``, 162 ``DP16KD``, 1,206 ``TRELLIS_DPR16X4`` and 28 ``ODDRX1F``.
+
+===================================================  ===============================================================
+Step                                                 Time (15 cores shared, load 30 to 100)
+===================================================  ===============================================================
+synthesis, ``flow/synth_units.sh -j 4``              11 min 17 s
+site numbering and netlist                           1.5 min
+Verilator, short names                               25 min, 0.9 GB of C++
+Verilator, hierarchical names kept                   24 min, 1.4 GB of C++ (stopped, see above)
+C++ at ``-O0``, 4 jobs                               8 min at a load of 30, 55 min at a load of 100
+C++ at ``-Os``, 4 jobs                               1.5 min of CPU a file for 656 files (stopped)
+===================================================  ===============================================================
+
+The smoke test on the netlist ends with ``22 passed, 2 failed`` after 3.0 ms of simulated time, in 84 minutes of
+wall time and 50.5 minutes of CPU (0.9 µs a second). It ran on a build made by hand with the options of
+``tb/top/gate.sh`` but without the pin monitor and flip tasks, and ``tb/top/gate.sh`` itself has not yet run to
+its end. The same test on the RTL of a7fd358 gives the same result in 157 s, and its log equals the netlist's line
+for line, including the times of every check and the counters and registers that the failure diagnostics print. All eight links reach Run, IDENTITY is read, one page with the
+sectors of ports 0 to 4 is programmed and decodes, the bad-block tables name the factory bad blocks, ports 0 to 4
+record their four packets and play back the three that follow the discarded first part, and no protocol, timing
+or contention violation is seen. Port 5 records nothing: its ingest reports one sector closed, and the flash holds
+none. This is the flush loss listed under design failures above, and both failures are this one loss (record
+check and playback check of port 5).
+
+The fault campaign's netlist has the following sites.
+
+===========================  ==================  ==========
+Kind                         Unit                Sites
+===========================  ==================  ==========
+triplicated flop             spw_codec           8,958
+triplicated flop             flash_channel       10,746
+triplicated flop             ingest              5,562
+triplicated flop             manager             2,952
+triplicated flop             playback_decoder    2,184
+triplicated flop             command_unit        1,374
+triplicated flop             platform_tx         882
+triplicated flop             clock_reset         99
+triplicated flop             playback_router     84
+triplicated flop             record_router       45
+flop outside a lane          playback_decoder    4,056
+flop outside a lane          ingest              3,900
+flop outside a lane          flash_channel       3,474
+flop outside a lane          platform_tx         436
+flop outside a lane          manager             218
+flop outside a lane          record_router       72
+unprotected I/O register     ssr_top             182
+block RAM bit                162 blocks          2,985,984
+distributed RAM bit          1,206 cells         77,184
+===========================  ==================  ==========
+
+The unprotected I/O registers are the 56 registers of the 28 ``ODDRX1F`` and 126 flops beside the flash pins
+(``dq_o``, ``dq_oe``, ``cle``, ``ale``, ``ce_n`` and ``dq_i`` of each channel, one register on every other flash
+pin in ``ssr_top``), which :doc:`protection` does not list yet. The 48 capture flops of the SpaceWire receivers
+take their data from the pins but are triplicated and counted as such.
+
+The build with the pin monitor and the flip tasks simulates at 54 ns a second, 16 times slower than the build
+without them, and the cause has not been found. Its fault-free run over the first 60.5 µs took 1,129 s of CPU. A
+full campaign (the 3.0 ms smoke test, once without faults and in four runs with them) would take about 15 hours a
+run at that speed, so it has not been run, and none of the sites above has been covered by it. The small mode with
+a planted site stopped after its fault-free run, because two sampled distributed-RAM bits fell into one word in its
+single run. The tool now leaves such a site out and reports it, and the small mode has not been run again.
+
+The comparison was seen to fail with the campaign build and the fault-free trace of that run: a single flip of the
+command-latch pin register of flash channel 1 (``flash[1].cle_q``) at 30 µs gives ``FAULT pins differ at 31000 ns``.
+Fifty flips of protected sites, one every microsecond from 5 µs to 54.5 µs (30 triplicated flops, 15 of them in
+the codecs, 10 flops outside the lanes from ten different registers and 10 block RAM bits in eight RAMs), give no
+difference up to 60.5 µs, and the closing signature equals the fault-free one. The schedules and sites of both
+runs were written by hand from the campaign's site list, not by the tool. In the first 60.5 µs the links start and
+the first command is answered, so the data paths have carried little traffic when those sites are flipped.
