@@ -482,7 +482,7 @@ Run                Simulated   Wall        Result                  Failures
 ``rates``          18.6 ms     1,952 s     35 passed, 13 failed    playback starved in all six phases (6), stream
                                                                    1 played no whole packet (6), flush loss on
                                                                    port 4 (1)
-``playback``       59.8 ms     6,400 s     8 passed, 2 failed,     no erase and instruments held back by credit in
+``playback``       59.8 ms     6,300 s     8 passed, 2 failed,     no erase and instruments held back by credit in
                                            stopped after the        the measurement (2)
                                            window checks
 ``program_fail``   13.0 ms     1,308 s     29 passed, 2 failed     flush loss on port 0 (2)
@@ -536,8 +536,8 @@ sending 1,000-byte packets, waited 2,976,231 characters for credit in the 45 ms,
 no erase ended because no block filled. The run therefore fails both checks of its load, and the rate it shows is
 not a rate under full-rate recording. A window counted from the start command would fail as well, because of the
 10 ms before the first character.
-The run was stopped after its window checks, while the instruments' remaining data drained into the slowed
-recording, so its recording and playback comparisons did not run.
+The window checks came after about 6,300 s. The run was stopped after 8,070 s, while the instruments' remaining data
+still drained into the recording, so its recording and playback comparisons did not run.
 
 A second run with ``+window_ms=2 +play_ms=6``, stopped after its window check, saw no playback character in the
 6 ms after the start commands (0 windows, both ports fail) and no instrument waiting for credit, which agrees with
