@@ -25,5 +25,6 @@ if ! stage_current "$out/partial.stamp" partial flow/partial.sh flow/partial.txt
   stage_done "$out/partial.stamp"
 fi
 
-FLOORPLAN_PARTIAL=1 flow/pnr.sh full -j "$out/ssr_top.json" -o "$out/seed$seed" -s "$seed"
+# the floorplan is left out: at this fill the static placer did not finish legalizing with the regions set
+FLOORPLAN=0 flow/pnr.sh full -j "$out/ssr_top.json" -o "$out/seed$seed" -s "$seed"
 flow/reports.sh "$out/seed$seed"

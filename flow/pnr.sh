@@ -40,22 +40,30 @@ case $mode in
   full)
     out=${out:-build/flow/pnr/seed$seed}
     mkdir -p "$out"
-    if stage_current "$out/pnr.stamp" "full $seed" flow/pnr.sh flow/rx_skew.py flow/floorplan.py \
+    if stage_current "$out/pnr.stamp" "full $seed ${FLOORPLAN:-1}" flow/pnr.sh flow/rx_skew.py flow/floorplan.py \
        tools/floorplan_check.py "$json" constraints/ssr.lpf; then
       echo "pnr: $out is current"
       exit 0
     fi
     rm -f "$out/report.json" "$out/routed.json" "$out/ssr_top.config" "$out/ssr_top.bit" "$out/rx_skew.tsv"
 
-    # the three copies of each unit go to three separated regions before placement; nextpnr still writes its
-    # results when a clock misses, and returns non-zero, so the later steps run and the stage fails at the end
+    # the three copies of each unit go to three separated regions before placement (FLOORPLAN=0 leaves them
+    # free, for a partial image only); nextpnr still writes its results when a clock misses, and returns non-zero,
+    # so the later steps run and the stage fails at the end
+    # router2, because router1 stalled with 30,000 arcs left on the partial image (runs/partial-image.rst)
     status=0
+    floorplan="--pre-place flow/floorplan.py"
+    [ "${FLOORPLAN:-1}" = 0 ] && floorplan=""
     FLOORPLAN_OUT="$out/regions.txt" RX_SKEW_OUT="$out/rx_skew.tsv" nextpnr-ecp5 $device --json "$json" \
-      --lpf constraints/ssr.lpf --pre-place flow/floorplan.py --placer static --seed "$seed" \
+      --lpf constraints/ssr.lpf $floorplan --placer static --router router2 --seed "$seed" \
       --report "$out/report.json" --detailed-timing-report --post-route flow/rx_skew.py \
       --write "$out/routed.json" --textcfg "$out/ssr_top.config" -q -l "$out/pnr.log" || status=1
-    python3 tools/floorplan_check.py --placed "$out/routed.json" --regions "$out/regions.txt" \
-      --out "$out/floorplan.txt" || status=1
+    if [ -n "$floorplan" ]; then
+      python3 tools/floorplan_check.py --placed "$out/routed.json" --regions "$out/regions.txt" \
+        --out "$out/floorplan.txt" || status=1
+    else
+      echo "floorplan: not applied (FLOORPLAN=0), copies placed freely" > "$out/floorplan.txt"
+    fi
     ecppack --compress "$out/ssr_top.config" --bit "$out/ssr_top.bit" || status=1
     [ "$status" = 0 ] || { echo "pnr: $out failed, see $out/pnr.log" >&2; exit 1; }
     stage_done "$out/pnr.stamp"

@@ -54,10 +54,30 @@ module command_unit #(
   logic [2:0][1:0][3:0]  reply_raddr;
   logic [1:0][2:0][31:0] reply_q;
 
+  // a reset clears the register store in its first two cycles, because distributed RAM has no reset of its own
+  logic [2:0][1:0] register_clear;
+
+  if (1) begin : register_reset
+    for (genvar k = 0; k < 3; k++) begin : tmr
+      command_clear_lane lane (
+        .clk,
+        .rst         (rst[k]),
+        .clear_peer_a(register_clear[(k + 1) % 3]),
+        .clear_peer_b(register_clear[(k + 2) % 3]),
+        .clear_own   (register_clear[k])
+      );
+    end
+  end
+
   for (genvar k = 0; k < 3; k++) begin : store
     logic [31:0] register_cells [2];
+    logic        clear_we, clear_waddr;
 
-    always_ff @(posedge clk) if (register_we[k]) register_cells[register_waddr[k]] <= rb_wdata[k];
+    assign clear_we = register_we[k] || register_clear[k] != 2'b00;
+    assign clear_waddr = register_clear[k][1] ? 1'b0 : register_clear[k][0] ? 1'b1 : register_waddr[k];
+
+    always_ff @(posedge clk)
+      if (clear_we) register_cells[clear_waddr] <= (register_clear[k] != 2'b00) ? 32'd0 : rb_wdata[k];
     assign register_q[k] = register_cells[register_raddr[k]];
 
     for (genvar p = 0; p < 2; p++) begin : port
@@ -735,6 +755,26 @@ endmodule
 
 // read data of the existing windows, two windows to a LUT4 and an OR tree behind; kept whole so that synthesis
 // cannot spread the selects over the data bits
+(* keep_hierarchy *)
+module command_clear_lane (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic [1:0] clear_peer_a,
+  input  logic [1:0] clear_peer_b,
+  output logic [1:0] clear_own
+);
+
+  logic [1:0] voted;
+
+  assign voted = `SSR_MAJ(clear_own, clear_peer_a, clear_peer_b);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) clear_own <= 2'b11;
+    else clear_own <= {1'b0, voted[1]};
+  end
+
+endmodule
+
 (* keep_hierarchy *)
 module command_read_select (
   input  logic [35:0][31:0] rdata,
