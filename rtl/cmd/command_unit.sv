@@ -54,7 +54,7 @@ module command_unit #(
   logic [2:0][1:0][3:0]  reply_raddr;
   logic [1:0][2:0][31:0] reply_q;
 
-  // a reset clears the register store in its first two cycles, because distributed RAM has no reset of its own
+  // a reset clears the register store in its first three cycles, because distributed RAM has no reset of its own
   logic [2:0][1:0] register_clear;
 
   if (1) begin : register_reset
@@ -770,7 +770,7 @@ module command_clear_lane (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) clear_own <= 2'b11;
-    else clear_own <= {1'b0, voted[1]};
+    else clear_own <= (voted == 2'b00) ? 2'b00 : voted - 2'b01;
   end
 
 endmodule
