@@ -33,11 +33,12 @@ budgets below use the external worst case of 20.0 MB/s, and the difference is re
 Stored rate
 -----------
 
-An instrument packet of *L* bytes arrives as *L* data characters and an end marker, which take (*L* + 1) × 50 ns at
-200 Mb/s. It is stored as *L* bytes plus a 2-byte segment prefix for each sector it touches. A sector can also waste
-up to 3 bytes at its end where no prefix fits, which adds at most 0.4%. The stored rate of one port is therefore
+An instrument packet of *L* bytes arrives as *L* data characters of 10 bits and an end marker, a 4-bit control
+character, which take (10 *L* + 4) × 5 ns at 200 Mb/s. It is stored as *L* bytes plus a 2-byte segment prefix for
+each sector it touches. A sector can also waste up to 3 bytes at its end where no prefix fits, which adds at most
+0.4%. The stored rate of one port is therefore
 
-    *S*\ (*L*) = 20.0 MB/s × (*L* + 2) / (*L* + 1) × 1.004
+    *S*\ (*L*) = 20.0 MB/s × (*L* + 2) / (*L* + 0.4) × 1.004
 
 On flash a sector of 1,024 data bytes takes 1,068 bytes and a page of 16 sectors also carries two 162-byte page maps,
 so 16,384 stored bytes cost 17,412 bytes on the flash bus, a factor of 1.0627.
@@ -55,19 +56,24 @@ the page maps, 6.75 MB/s of bus.
 ==========================  ==============  ===============  ===============  ==============
 Packet length *L*           stored a port   write a channel  bus a channel    share of 33.6
 ==========================  ==============  ===============  ===============  ==============
-1 byte                      30.12 MB/s      32.01 MB/s       38.75 MB/s       115%
-2 bytes                     26.77 MB/s      28.45 MB/s       35.20 MB/s       105%
-3 bytes                     25.10 MB/s      26.67 MB/s       33.42 MB/s       99.5%
-8 bytes                     22.31 MB/s      23.71 MB/s       30.46 MB/s       90.6%
-16 bytes                    21.26 MB/s      22.59 MB/s       29.34 MB/s       87.3%
-32 bytes                    20.69 MB/s      21.99 MB/s       28.73 MB/s       85.5%
-64 bytes                    20.39 MB/s      21.67 MB/s       28.41 MB/s       84.6%
-long packets                20.10 MB/s      21.36 MB/s       28.11 MB/s       83.6%
+1 byte                      43.03 MB/s      45.73 MB/s       52.48 MB/s       156%
+2 bytes                     33.47 MB/s      35.57 MB/s       42.32 MB/s       126%
+3 bytes                     29.53 MB/s      31.38 MB/s       38.13 MB/s       113%
+4 bytes                     27.38 MB/s      29.10 MB/s       35.85 MB/s       107%
+5 bytes                     26.03 MB/s      27.66 MB/s       34.41 MB/s       102%
+6 bytes                     25.10 MB/s      26.67 MB/s       33.42 MB/s       99.5%
+8 bytes                     23.90 MB/s      25.40 MB/s       32.15 MB/s       95.7%
+16 bytes                    22.04 MB/s      23.42 MB/s       30.17 MB/s       89.8%
+32 bytes                    21.07 MB/s      22.39 MB/s       29.14 MB/s       86.7%
+64 bytes                    20.58 MB/s      21.87 MB/s       28.62 MB/s       85.2%
+long packets                20.08 MB/s      21.34 MB/s       28.09 MB/s       83.6%
 ==========================  ==============  ===============  ===============  ==============
 
 The shortest packet for which the no-drop guarantee holds, with all six instruments at full rate and both platform
-ports playing back, is therefore **3 bytes**. It rests on the 70% efficiency figure, and the margin at 3 bytes is
-0.5%. Packets of 1 and 2 bytes at full rate are slowed by withheld credit and are never dropped. The ingest counts the
+ports playing back, is therefore **6 bytes**. It rests on the 70% efficiency figure, and the margin at 6 bytes is
+0.5%. Packets of 1 to 5 bytes at full rate are slowed by withheld credit and are never dropped. An earlier edition
+of this page counted the end marker as a 10-bit character and gave 3 bytes; the full-rate simulation of 1-byte
+packets, which arrived faster than that count allows, showed the error. The ingest counts the
 cycles it withholds credit. The full-rate simulations measure the efficiency that the sequencer reaches (see
 :doc:`verification`).
 
@@ -75,7 +81,7 @@ Die budget
 ----------
 
 Each die takes half of its channel's pages. With long packets a channel writes 21.36 MB/s / 17,412 bytes = 1,227
-pages a second, 613 a die. With 3-byte packets it is 1,532 pages a second, 766 a die. A block is erased for every 128
+pages a second, 613 a die. With 6-byte packets it is 1,532 pages a second, 766 a die. A block is erased for every 128
 pages.
 
 A die without cache programming is busy for the transfer (17,412 bytes at 48 MT/s, 362.75 µs) plus tPROG for every
@@ -86,8 +92,8 @@ about tPROG a page. Playback adds one tR and one page transfer for every 16 sect
 Die time a second      without cache program           with cache program
 =====================  ==============================  ============================
 long packets           0.90 s                          0.68 s
-8-byte packets         0.99 s                          0.75 s
-3-byte packets         1.11 s (overrun)                0.83 s
+8-byte packets         1.06 s (overrun)                0.79 s
+6-byte packets         1.11 s (overrun)                0.83 s
 =====================  ==============================  ============================
 
 Cache programming is therefore required at the shortest packets and leaves at least 17% of every die free at

@@ -28,7 +28,7 @@ Findings of the first review
        against 210 MB/s.
      - critical
      - Byte-packed segments behind a 2-byte prefix, no padding. The shortest packet for the no-drop guarantee is
-       derived (3 bytes, :doc:`budgets`). Shorter packets are slowed by withheld credit, never dropped.
+       derived (6 bytes, :doc:`budgets`). Shorter packets are slowed by withheld credit, never dropped.
      - ``tb/top/run.sh rates`` with 8, 16, 32 and 64-byte packets (release)
      - not run
    * - R2

@@ -267,7 +267,7 @@ A page is 16 × 1,068 + 2 × 162 = 17,412 bytes, 362.8 µs at 20.83 ns a byte, a
 the unit test. A sector read is 1,068 bytes at 25 ns, 26.7 µs, plus 0.6 µs for the column change, and a page read
 costs 0.3 µs of bus besides its tR. At the budget's long-packet load (:doc:`budgets`), 1,227 pages a second and
 6,201 sectors a second of playback a channel, writes take 45.1% of the bus time, reads 16.9%, page and map reads
-0.5% and polls about 2.8%, 65.3% in all. With 3-byte packets, 1,532 pages a second, the writes rise to 56.3% and
+0.5% and polls about 2.8%, 65.3% in all. With 6-byte packets, 1,532 pages a second, the writes rise to 56.3% and
 the total to about 77%. Reads at 40 MT/s cost 2.8% more bus time than reads at 48 MT/s would.
 
 Registers

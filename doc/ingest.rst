@@ -113,6 +113,10 @@ Packet length *L*    stored bytes per packet     stored rate at 20.0 M character
 long packets         *L* + 2 per 1,022 bytes     20.04 MB/s
 ===================  ==========================  ==========================================
 
+The table counts a packet's end marker as one character slot. On the line an end marker is a 4-bit control
+character, so short packets arrive faster than 20.0 M characters a second and store faster than the table shows;
+:doc:`budgets` gives the rates per line bit and the shortest packet for the no-drop guarantee.
+
 The flash side of this budget and the shortest packet for the no-drop guarantee are derived in :doc:`budgets`.
 
 Idle timeout and flush

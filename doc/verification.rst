@@ -195,7 +195,7 @@ which loads the read-ahead harder than the part does. The others use 16 blocks o
      - Typical tPROG, tBERS and tR. Fifty 1,000-byte packets a port, then both playback streams start once 8 pages
        are written and play on ports 6 and 7 while all six instrument ports send phases of 8, 16, 32 and 64-byte
        packets at full rate (2 ms each, ``+phase_us``) and of 2 and 1-byte packets (half as long).
-     - In each phase at or above the shortest packet of :doc:`budgets` (3 bytes), WITHHELD of every ingest does
+     - In each phase at or above the shortest packet of :doc:`budgets` (6 bytes), WITHHELD of every ingest does
        not move and no instrument waits for credit (``credit_waits``). Both platform ports receive at least 90% of
        19.05 M characters a second in every phase. After the flush, PACKETS of every ingest equals the packets its
        instrument sent, the pages hold every packet in order, and what each stream played is an exact prefix of

@@ -734,7 +734,7 @@ module tb_ssr;
   // long runs, selected by +test and run outside CI
 
   // figures of the specification that the long runs check against
-  localparam int SHORTEST_PACKET = 3;
+  localparam int SHORTEST_PACKET = 6;
   localparam real PLAYBACK_CHARS_PER_S = 19.0e6;
   localparam int BCH_T = 16;
 
