@@ -22,6 +22,38 @@ netlist: for every triplicated flop it walks the combinational input cone back t
 fails when the cones of two copies of one bit share a cell. CI runs it on every build, and it is seen to fail on a
 build made with ``keep_hierarchy`` removed.
 
+Departures from a voter on every flop
+-------------------------------------
+
+Several units keep registers that are triplicated without a voter in front of them, or single registers that hold
+a value inside a code, where a voter would cost more than the masking needs. Each is listed on its unit's page and
+here. None of them holds state across more than a bounded number of cycles without being rewritten from voted or
+coded state, except where noted.
+
+==============================================  ===============================================================
+Registers                                       Why an upset is still masked
+==============================================  ===============================================================
+two-flop synchronizer chains of the codec       each copy samples its own source copy and reloads every
+(copy *k* from source copy *k*)                 cycle, so an upset lasts one cycle in one copy and is outvoted
+                                                in the lane state it feeds
+flags recomputed every cycle in codec and       rewritten from voted state on the next clock, one copy only
+manager lanes, the manager's decoded table
+word and write port
+counter bank pending counts                     each lane writes only its own stored copy; the copies are voted
+                                                on every read and rewritten from the vote on the next visit
+codec token FIFOs, read from each lane's own    one upset word reaches one copy of a character once, and the
+copy                                            consumers vote their three copies
+flash micro-operations built by lane 0 for all  lane 0 builds them from its voted state, so an upset in any
+three FIFO copies                               copy of the state is outvoted; a fault in lane 0's own logic
+                                                reaches all three copies, which the cone check does not see
+                                                because the FIFO copies are distributed RAM
+flash operation store and manager record        three copies of distributed RAM voted on read but not
+stores                                          scrubbed, so two upsets in different copies of one entry
+                                                before it is rewritten defeat the vote
+flash source register, manager page-map byte    single registers inside the word's SECDED code or the
+register, decoder datapath                      sector's BCH code, checked where the word or sector is used
+==============================================  ===============================================================
+
 Coded state
 -----------
 
@@ -59,6 +91,9 @@ Register                                   Count  Reason
 ODDRX1F output registers, SpaceWire         32     I/O cell, one per port output pair bit
 ODDRX1F output registers, flash strobes     24     I/O cell, WE_n and RE_n of six channels
 block RAM output and address registers      190    inside the EBR primitive
+flash pin registers                         126    one per pin bit on ``clk_flash`` in ``ssr_top``
+                                                   (``dq_o``, ``dq_oe``, ``cle``, ``ale``, ``ce_n``,
+                                                   ``dq_i``), so every pin changes on one edge
 scrub event flops                          34     two in each protected RAM, see below
 =========================================  =====  =============================================
 
