@@ -116,7 +116,7 @@ module playback_decoder (
 
   logic [2:0][bch_pkg::PLAYBACK_STATE_BITS-1:0] state;
   logic [2:0][5:0]                              write_slot, read_slot;
-  logic [2:0]                                   bad_copies;
+  logic [2:0][2:0]                              bad_copies;
 
   for (genvar k = 0; k < 3; k++) begin : tmr
     playback_decoder_lane lane (
@@ -163,16 +163,20 @@ module playback_decoder (
     );
   end
 
-  // verdicts of the decoded sectors by slot, three copies in distributed RAM voted on read
+  // verdicts of the decoded sectors by slot, three copies in distributed RAM voted on read; each copy is three
+  // 16-entry RAMs read side by side, and the lane picks the bit, so no read multiplexer sits outside the lanes
   for (genvar k = 0; k < 3; k++) begin : verdicts
-    logic cells [bch_pkg::PLAYBACK_SLOTS];
+    for (genvar part = 0; part < 3; part++) begin : parts
+      logic cells [16];
 
 `ifndef SYNTHESIS
-    initial for (int i = 0; i < bch_pkg::PLAYBACK_SLOTS; i++) cells[i] = 1'b0;
+      initial for (int i = 0; i < 16; i++) cells[i] = 1'b0;
 `endif
 
-    always_ff @(posedge clk) if (decoded_done[k]) cells[write_slot[k]] <= decoded_bad[k];
-    assign bad_copies[k] = cells[read_slot[k]];
+      always_ff @(posedge clk)
+        if (decoded_done[k] && write_slot[k][5:4] == 2'(part)) cells[write_slot[k][3:0]] <= decoded_bad[k];
+      assign bad_copies[k][part] = cells[read_slot[k][3:0]];
+    end
   end
 
   logic unused;
@@ -221,7 +225,7 @@ module playback_decoder_lane (
   output logic [31:0] rb_rdata,
   output logic [5:0]  write_slot,
   output logic [5:0]  read_slot,
-  input  logic [2:0]  bad_copies
+  input  logic [2:0][2:0] bad_copies
 );
 
   import bch_pkg::*;
@@ -291,7 +295,9 @@ module playback_decoder_lane (
   assign out_load = voted.arriving;
   assign out_valid = voted.present;
   assign out_last = voted.present && voted.present_last;
-  assign out_bad = voted.present && voted.present_first && `SSR_MAJ(bad_copies[0], bad_copies[1], bad_copies[2]);
+  assign out_bad = voted.present && voted.present_first
+                   && `SSR_MAJ(bad_copies[0][voted.read_slot[5:4]], bad_copies[1][voted.read_slot[5:4]],
+                               bad_copies[2][voted.read_slot[5:4]]);
 
   // counter events; corrected bits leave as one pulse every second cycle, which the bank folds
   // in faster than they come
