@@ -9,69 +9,96 @@ each table. They are replaced by a later run, never edited by hand.
 Size
 ----
 
-The whole design was synthesized by the CI dry run of commit 984f66c (``make ci`` in a clean clone).
+The whole design was synthesized from the sources of commit 1ed6b3c with ``make synth``. The table gives each
+unit's own cells, counted by ``tools/unit_report.py`` on the synthesized netlist.
 
 ===========================  =====  ==========  ===========  ======  ====  =======  ============
 Unit                         Count  LUT4 each   LUT4 in all  FF      EBR   DPR16X4  Estimate
 ===========================  =====  ==========  ===========  ======  ====  =======  ============
-``flash_channel``            6      9,810       58,785       12,462  60    234      12,000
-``spw_codec``                8      3,667       29,264       9,150   0     624      14,400
-``ingest``                   6      4,714       28,240       9,450   48    144      5,400
-``manager``                  1      23,387      23,387       3,186   8     0        3,500
-``playback_decoder``         2      9,219       18,438       6,236   48    48       9,000
-``command_unit``             1      8,648       8,648        1,374   0     108      3,000
-``platform_tx``              2      3,564       7,128        1,314   4     48
-``playback_router``          1      1,768       1,768        84      0     0        3,200
+``flash_channel``            6      6,807       40,839       10,260  60    792      12,000
+``ingest``                   6      3,790       22,737       9,282   48    144      5,400
+``spw_codec``                8      2,196       17,570       6,534   0     624      14,400
+``manager``                  1      16,316      16,316       2,366   8     39       3,500
+``playback_decoder``         2      6,169       12,338       6,430   48    66       9,000
+``command_unit``             1      7,424       7,424        948     0     144      3,000
+``platform_tx``              2      3,202       6,403        1,258   4     48
+``playback_router``          1      753         753          289     0     0        3,200
 ``record_router``            1      563         563          117     0     0
 clocks, resets and glue                         173          225     0     0
-total                                           176,394      43,598  168   1,206    50,500
+total                                           125,116      37,709  168   1,857    50,500
 ===========================  =====  ==========  ===========  ======  ====  =======  ============
 
 LUT4 counts a CCU2C carry cell as two LUTs. The estimate column is the requirements' figure for the same units.
-``nextpnr-ecp5 --pack-only`` of that netlist needs 189,440 TRELLIS_COMB of the device's 83,640 (226.5%), 43,598 of
-83,640 flops and 168 of 208 EBRs. The first synthesis of the whole design needed 290,926 TRELLIS_COMB
-(``runs/first-full-synthesis.rst``), and the reduction since came from counters moved into counter banks, narrower
-state and lighter RAM wrappers.
+``nextpnr-ecp5 --pack-only`` of that netlist (``flow/pnr.sh pack``) needs 141,220 TRELLIS_COMB of the device's
+83,640 (168.8%), 37,709 of 83,640 flops and 168 of 208 EBRs. Each DPR16X4 takes about eight TRELLIS_COMB once
+packed, which is why the packed figure is above the LUT count.
 
-The design does not fit the device. The requirements estimate about 50,500 LUTs and the design review about 58,000
-with voters. The largest differences, with their causes, are these.
+The design does not fit the device. The first synthesis of the whole design needed 290,926 TRELLIS_COMB
+(``runs/first-full-synthesis.rst``), the last one before this round 189,440 and this one 141,220
+(``runs/area-round-two.rst``). The cost that remains is mostly control logic built three times with a voter on every
+bit: the manager's engine (about 5,000 LUT4 a lane), the flash sequencer (about 1,090 a lane), the codec's link
+lane (about 530 a lane) and the command unit's lanes. The requirements' table assumes about 50,500 LUTs for the same
+function, and the design review's estimate with voters is about 58,000.
 
-* Every triplicated flop costs a voter LUT in each of its three lanes, and the next-state logic is built three
-  times. Units whose lanes hold wide state (the flash sequencer, the manager, the command unit) pay this on hundreds
-  of bits.
-* Statistics counters held in triplicated flops cost about eight LUTs a bit. The counter bank in triplicated
-  distributed RAM (:doc:`units`) costs about a fifth of that, and the units are being moved to it.
-* Every RAM carries its own scrub engine in three lanes.
+Floorplan
+---------
 
-Place and route
----------------
+``flow/floorplan.py`` runs in nextpnr before placement and places the three copies of every unit in three regions
+at least three tiles apart, so that a cell legalized one tile outside its region still leaves two tiles between
+copies. The units are laid out as the architecture's floorplan: the codecs of the left ports (6, 0, 1 and 2) in a
+band at the left edge beside their pins with their ingests inside them, the right ports likewise at the right edge,
+flash channels 0 to 4 in a band along the top, channel 5, the decoders and the platform transmitters along the
+bottom, and the manager, the routers and the command unit in the centre. Each unit's box is sized for its copies
+at a common fill, its copies are cut along the longer side of the box, and the gaps between copies are left to
+the logic that no copy owns (RAM wrappers, datapaths, the voters at unit outputs). The script tries band fills from
+0.60 upwards and keeps the plan whose fullest copy region is least full. ``tools/floorplan_check.py`` reads the
+placed netlist and fails when the placed cells of two copies of a unit come closer than two tiles.
 
-No placement of the whole image has been run, because the packed design does not fit the device. The flow itself
-(pack, place, route, bitstream, timing, crossing and D to S skew reports) has been run end to end on a stand-in core
-(``runs/flow-bringup.rst``). The picture ``runs/spw_codec_ooc_placement.png`` shows one codec placed and routed alone
-(``flow/ooc.sh``-style run of ``spw_codec`` on commit 984f66c), with each lane in its own colour.
+============================================  ============================================================
+Run                                           Result
+============================================  ============================================================
+``spw_codec`` alone, static placer            regions kept, 1 of 5,034 constrained cells one tile outside
+                                              its region, separation check passes, ``clk`` 98.3 MHz
+partial image (below), static placer          global placement stalled at 20% overlap and strict
+                                              legalizing of 59,153 cells did not end in 40 minutes
+partial image, heap placer                    no legal place for a carry cell in its region after
+                                              10,001 tries
+============================================  ============================================================
+
+The whole image has never been placed, with or without the floorplan, because it does not fit. At the 80% fill of
+the partial image neither placer completed with the regions set, so the partial image is placed without them
+(``FLOORPLAN=0``), and the placement of the copies in separated regions is not shown on any image yet.
+
+Partial image
+-------------
+
+Until the whole image fits, ``make partial`` (``flow/partial.sh``) places and routes a partial image: the
+synthesized whole design with the unit instances listed in ``flow/partial.txt`` taken out by
+``tools/partial_image.py``, every input they drove tied low. It keeps the real top level with every pin, the PLL,
+the oscillator monitor and the reset sequencer, instrument ports 0 (left) and 3 (right), both platform ports, ingest
+0, flash channel 0, the manager, playback decoder 0, both platform transmitters, the command unit and both routers.
+Its figures are in ``runs/partial-image.rst``. They say how the real top level, its receive capture and its
+clock crossings route, and nothing about whether the whole image closes.
 
 Out of context
 --------------
 
 Each unit is placed and routed alone by ``flow/ooc.sh`` at a third above its clock: 100 MHz for ``clk_core``
 logic, 133 MHz for ``clk_fast``, 160 MHz for ``clk_flash`` and 143 MHz for each ``rx_clk`` (:doc:`clocks`). The
-figures of each unit are on its own page.
+figures below were measured on each unit's page, with the commands and commits named there.
 
-Figures measured by each unit's owner with ``flow/ooc.sh`` or the same nextpnr command, on the commits named on
-the unit pages:
-
-====================  ===========================================  ========================================
-Unit                  Achieved, clk_core target 100 MHz            Limit
-====================  ===========================================  ========================================
-``spw_codec``         107.4 (clk), 148.5 (clk_fast, target 133),   met
-                      154.9 (rx_clk, target 143)
-``ingest``            89.6                                         counter bank read-add-write path
-``record_router``     140.5                                        met
-``flash_channel``     see :doc:`flash`                             sequencer next-state logic
-``playback_decoder``  see :doc:`bch`
-``manager``           49.0 (heap placer)                           15 LUT levels of engine next-state logic
-``playback_router``   141.3                                        met
-``command_unit``      93.4, 93.8, 91.1 (seeds 1 to 3)              counter bank read-add-write path
-``platform_tx``       95.6, 98.1, 98.6 (seeds 1 to 3)              lane next-state logic
-====================  ===========================================  ========================================
+====================  ==========================================  ==========================================
+Unit                  Achieved on seed 1 (MHz)                    Limit
+====================  ==========================================  ==========================================
+``spw_codec``         104.9 (clk), 156.1 (clk_fast),              met on seeds 1 to 4
+                      179.9 (rx_clk)
+``ingest``            97.9 (static), 89.8 (heap)                  counter bank read-add-write path
+``record_router``     140.5                                       met
+``flash_channel``     76.9 (clk_core, heap), 158.1 (clk_flash)    lane 0's micro-operation into the FIFO
+``playback_decoder``  95.6                                        protected RAM bank merge, counter bank
+``manager``           55.4 (heap)                                 store read, vote, sequence compare and
+                                                                  about ten LUT levels of engine logic
+``playback_router``   125.1                                       met
+``command_unit``      95.7                                        counter bank pointer through its RAM read
+``platform_tx``       99.0                                        lane next-state logic
+====================  ==========================================  ==========================================
