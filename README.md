@@ -22,7 +22,8 @@ The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 |---|---|
 | `make ci` | lint (Verilator, Icarus, yosys with a combinational-loop proof, document and pin-plan checks), every unit testbench, the short top-level test, synthesis of the whole design, pack, the triplication cone check and the planted-fault check |
 | `make model` | Murphi model checks of the SpaceWire exchange level and the BCH model self-test |
-| `make pnr SEED=n` | place and route of the whole image on one seed |
+| `make pnr SEED=n` | place and route of the whole image on one seed, with the copies in separated regions |
+| `make partial SEED=n` | place and route of a partial image of the real top level (`flow/partial.txt`), while the whole image does not fit |
 | `make ooc` | each unit placed and routed alone, out of context |
 | `make release` | every full-size run of a release, from a clean checkout |
 
@@ -32,19 +33,22 @@ not fail the run; a listed check that passes fails the run, so the list stays tr
 
 ## State
 
-Figures below come from the CI dry run of commit 984f66c (`.ci/run` in a clean clone, empty `HOME`, 985 s), unless
-a line names another run. A second dry run on commit 65bd4e5, whose sources differ only in documents, passed in
-1,039 s, and a third dry run covers the landed commit.
+Figures below come from runs of this session on the sources of commit 1ed6b3c and later, each line naming its run.
+The CI dry run of the landed commit is recorded in `runs/`.
 
 | Check | Result |
 |---|---|
-| lint: Verilator `-Wall`, Icarus `-g2012`, yosys `read_slang` with a combinational-loop proof, document and pin-plan checks | pass |
-| unit testbenches (`tools/run_units.sh`) | 8 of 9 units pass on 984f66c; the flash channel failed 2 checks against the verification die model, whose FAILC reporting was wrong and is fixed on the landed commit |
-| short top-level test (`tb/top/run.sh short`) | 56 passed, 1 failed (known miss). Six ports record, two pages decode against the formats, both playback streams rejoin and match, no ONFI or SpaceWire violation |
-| planted faults (`tools/mutate.py run`) | 9 of 9 caught, 2 further rows listed as equivalent |
-| synthesis of the whole design | 162,104 LUT4, 7,145 CCU2C, 43,598 FF, 168 DP16KD, 1,206 DPR16X4 |
-| pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 189,440 of 83,640 LUT cells (known miss) |
-| triplication cone check | 10,475 triplicated bits, no copy missing, 219 sharing pairs, all in the manager (known miss) |
+| lint: Verilator `-Wall`, Icarus `-g2012`, yosys `read_slang` with a combinational-loop proof, document, pin-plan and floorplan-check cases | pass (`make lint`, commit d359e58) |
+| unit testbenches (`tools/run_units.sh`) | 9 of 9 units pass (d359e58): bch 6, cmd 170, common 76, flash 216, ingest 75, manager 39, router 14, spw 217, top 2 checks |
+| short top-level test (`tb/top/run.sh short`) | 57 passed, 0 failed (d359e58): six ports record, pages decode against the formats, both playback streams rejoin and match, SCRATCH is back at zero after a core reset |
+| long top-level runs (`rates`, `reset`, `playback`, `bch`, `program_fail`, `scrub`, `interleaved`) | each run once on fb19709, none passes; the failures are listed below and in `doc/verification.rst` |
+| planted faults (`tools/mutate.py run`) | 9 of 9 caught on the previous landing; the table draws from the clock and reset unit, the constraints and the synthesis script, none of which changed |
+| synthesis of the whole design | 125,116 LUT4 equivalents (112,874 LUT4, 6,121 CCU2C), 37,709 FF, 168 DP16KD, 1,857 DPR16X4 (`make synth`, 1ed6b3c); 179,334 at the start of this round |
+| pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 141,220 of 83,640 TRELLIS_COMB (known miss) |
+| triplication cone check | 7,878 triplicated bits, no copy missing, no sharing (`flow/cone.sh`, 7db38f5) |
+| partial image place and route (`make partial`) | see `runs/partial-image.rst` |
+| gate-level smoke test (`tb/top/gate.sh`) | on a netlist of a7fd358 at the reduced geometry: 22 passed, 2 failed, line for line the same as the RTL run of that commit (the since-fixed flush loss) |
+| fault campaign (`tools/fault_campaign.py`) | built; not yet run to its end by the tool (see known issues) |
 | Murphi model checks (`make model`, outside CI) | 4 passed, 0 failed on commit a56162f; the models have not changed since |
 | BCH model self-test | passes; t = 16 from the assumed raw error rate 1e-4 and a target of 1e-15 per sector |
 
@@ -54,46 +58,54 @@ each run that decided something in `runs/`.
 
 ## Known issues
 
-1. **The design does not fit the device.** The synthesized image needs 176,394 LUT4 equivalents against 83,640 in
-   the LFE5U-85F and about 58,000 planned with voters. The largest units are the six flash channels (9,810 each),
-   the manager (23,387), the six ingests (4,714 each), the eight codecs (3,667 each) and the two playback decoders
-   (9,219 each). The cause is wide state held in triplicated lanes, where every flop costs a voter in each lane and
-   the next-state logic is built three times. Two rounds of reduction took the design from 290,926 to 189,440 packed
-   LUT cells. The next steps are splitting the flash sequencer and the manager engine into small machines and
-   moving their tables out of the lanes.
-2. **No place and route of the whole image**, because it does not fit. There are therefore no routed figures for
-   the four clocks, the receive capture, the D to S skew, the clock crossings or hold, and no bitstream of the real
-   design. The flow has been run end to end on a stand-in core only (`runs/flow-bringup.rst`).
-3. **Out-of-context timing is missed** at 100 MHz by the ingest (89.6 MHz, counter bank path), the manager
-   (49.0 MHz, engine next-state logic), the command unit (91 to 94 MHz, counter bank path) and the platform
-   transmitter (95.6 to 98.6 MHz). The flash channel and the playback decoder figures are on their pages. The codec,
-   both routers and the encoder meet their targets.
-4. **Short top-level test: 1 failure, a manager race at a flush.** The manager issues the page program in the
-   cycles after a flush before the last sector's slot is counted, so that sector is written but not marked valid in
-   the page map, and port 2 loses its last packets. The same loss appears in the scrub, interleaved and reset runs.
-5. **Cone check fails in the manager**: its lanes register words through the shared output multiplexer of
-   `ram_secded`. Every other unit passes. The fix is a read port a copy inside the RAM wrapper.
-6. **Not built yet:** fetch of the next page before an erase (the erase waits for the streams instead, which can
-   stall a stream for one erase time); rebuilding a failed page from an XOR of the pages in flight (second review,
-   case S3: a program failure still loses the page's 16 sectors, counted and reported); the playback progress record
-   in the reserved blocks; placement of the three copies of each unit in separated regions (the copies are
-   interleaved today, see `runs/spw_codec_ooc_placement.png`); a flag in the sector header for a first segment that
-   continues a packet; the second release (playback by instrument and time window).
-7. **Full-size runs incomplete.** Not run, or run only once outside the release run: full-rate runs with 8, 16, 32 and 64-byte packets, playback at maximum tPROG and
-   tBERS with the 19 MB/s window check, the index-capacity run with resets, program failure at full rate, the scrub
-   check during playback (run once: all scrub counters zero), four seeds, coverage (89.7% for the short test, 93.5% for
-   the short, program-failure, reset, scrub and interleaved runs together on 984f66c), gate-level smoke, the four-state
-   run (`tb/top/four_state.sh`, passed once on 984f66c, not yet in the release run's record), the fault
-   campaign (`tools/fault_campaign.py` does not exist yet) and the bitstream. `make release` runs them all and fails
-   on each one that is missing.
+1. **The design does not fit the device.** The synthesized image needs 125,116 LUT4 equivalents and packs to
+   141,220 TRELLIS_COMB against 83,640 in the LFE5U-85F and about 58,000 planned with voters. The largest units are
+   the six flash channels (6,807 each), the manager (16,316), the six ingests (3,790 each), the eight codecs
+   (2,196 each) and the two playback decoders (6,169 each). The cause is control logic built three times with a
+   voter on every bit; the manager's engine alone is about 5,000 LUT4 a lane. Three rounds of reduction took the
+   design from 290,926 to 141,220 packed cells (`runs/area-round-two.rst`). The next steps are rewriting the
+   manager engine as small machines that walk die records in RAM and taking the flash sequencer's per-die logic out
+   of its lanes.
+2. **No place and route of the whole image**, because it does not fit. A partial image of the real top level (two
+   instrument ports, both platform ports, one ingest, one flash channel, the manager, one decoder, both
+   transmitters and the command unit) is placed and routed instead (`runs/partial-image.rst`). It gives routed
+   clock, capture and crossing figures for those units only; `clk_core` misses 75 MHz there by a wide margin.
+3. **Out-of-context timing is missed** at 100 MHz by the manager (55.4 MHz, engine next-state logic), the flash
+   channel (76.9 MHz, lane 0's micro-operation into its FIFO), the ingest (89.8 to 97.9 MHz), the playback decoder
+   (95.6 MHz), the command unit (95.7 MHz) and the platform transmitter (99.0 MHz), the last four through the
+   counter bank or the protected RAM. The codec and both routers meet their targets.
+4. **Long top-level runs fail** (each run once on fb19709, before this round's fixes): in `rates` both playback
+   streams starve while all six instruments record at full rate, because the manager's stream scan visits one die
+   at a time and each read waits behind that die's program; in `playback` the instruments wait for credit while
+   both streams play at maximum tPROG and no erase happens during the measurement; the flush race that cost one
+   port's last sector in every run is fixed since. The 19 MB/s check passed in 20 ms windows but the 100 ms window
+   run did not fit in the time available.
+5. **The copies are not placed in separated regions on any image.** `flow/floorplan.py` sets the regions and
+   `tools/floorplan_check.py` checks them; a codec alone places with them, but at the 80% fill of the partial image
+   the static placer did not finish legalizing and the heap placer found no place for a carry cell, so the partial
+   image is placed without regions.
+6. **Not built yet:** fetch of the next page before an erase (the erase waits for the streams instead); rebuilding
+   a failed page from an XOR of the pages in flight (second review, case S3: a program failure still loses the
+   page's 16 sectors, counted and reported); the playback progress record in the reserved blocks; a flag in the
+   sector header for a first segment that continues a packet; the second release (playback by instrument and time
+   window).
+7. **Full-size runs incomplete.** Four seeds, coverage (89.7% for the short test on 984f66c, not rerun), the fault
+   campaign to its end (the campaign build simulates about 16 times slower than the plain netlist, so a full run
+   would take about 15 hours a run; one planted unprotected flip was seen to reach the pins and 50 protected flips
+   did not), the 100 ms playback window run and the bitstream of the whole image have not been run. `make release`
+   runs them all and fails on each one that is missing or fails.
 8. **Hold is not analysed:** nextpnr-ecp5 reports setup only.
 9. **Flash reads run at 40 MT/s, not 48,** because DQ is sampled on rising edges only. The bus budget still holds
-    (`doc/flash.rst`).
-10. **Readings of the protection rules to confirm:** the ingest holds its assembly word as a codeword updated byte
-    by byte instead of three copies of the bytes; several units feed the counter bank's read port from a lane's own
-    flops without a vote (an upset affects one copy for one cycle); EBR address and output registers and the I/O
-    registers on the flash and SpaceWire pins are unprotected and listed in `doc/protection.rst`.
-11. **The 1.8 V drive strength of the flash pins** cannot be set through the open toolchain and is left at its
+   (`doc/flash.rst`).
+10. **Readings of the protection rules to confirm** (`doc/protection.rst`, Departures from a voter on every flop):
+    synchronizer chains, per-cycle flags and counter-bank pending counts without a voter in front; codec FIFOs read
+    from each lane's own copy; flash micro-operations built by lane 0 for all three FIFO copies; distributed-RAM
+    stores voted on read but never scrubbed; single registers inside a word's or sector's code; the ingest's
+    assembly word held as a codeword; EBR address and output registers, the I/O registers and the 126 flash pin
+    registers unprotected.
+11. **The shortest packet for the no-drop guarantee is 6 bytes**, not the 3 bytes of the earlier budget, which
+    counted the end marker as a 10-bit character (`doc/budgets.rst`).
+12. **The 1.8 V drive strength of the flash pins** cannot be set through the open toolchain and is left at its
     default.
-12. **The planted-fault table** draws from `rtl/top/clock_reset.sv`, the constraints and the synthesis script; each
+13. **The planted-fault table** draws from `rtl/top/clock_reset.sv`, the constraints and the synthesis script; each
     unit also runs its own planted bugs against its unit test.
