@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work began, by reviewers who had only the
 requirements and the plan and worked concrete cases through it. A second review of the plan added six cases, and
 writing the specification and the models added more. Each finding below gives the failing case, its severity, the
-fix or the reason for none, and the test or run that covers it with its state on commit 984f66c.
+fix or the reason for none, and the test or run that covers it with its state and the commit it ran on.
 
 States: *passing* (the test ran and passed), *failing* (it ran and failed, listed in the README's known issues), *not
 run* (the test exists or is planned but has not run on the full design), *not built* (the part it tests does not
@@ -30,14 +30,14 @@ Findings of the first review
      - Byte-packed segments behind a 2-byte prefix, no padding. The shortest packet for the no-drop guarantee is
        derived (6 bytes, :doc:`budgets`). Shorter packets are slowed by withheld credit, never dropped.
      - ``tb/top/run.sh rates`` with 8, 16, 32 and 64-byte packets (release)
-     - not run
+     - failing (fb19709): no credit withheld and no packet dropped at 8 bytes and above, but both playback streams starve during full-rate recording
    * - R2
      - An on-chip record-order index of 6.29 M pages at 23 bits fills the manager's RAM after 0.5 s.
      - critical
      - The order lives in the page maps: global page sequence and die of the next page. Tail found by binary search
        after reset.
      - ``tb/top/run.sh reset`` on a reduced geometry (release)
-     - not run
+     - failing (fb19709): order, tail and fill checks pass after the mid-record reset; one port's last sector lost at a flush (fixed since); stopped before the mid-playback reset
    * - R3
      - A stream needs each die every 10.3 ms and an erase lasts 10 ms, so 8 KiB of decoder buffer lets playback fall
        to 14.5 MB/s.
@@ -45,7 +45,7 @@ Findings of the first review
      - Read-ahead a platform port, a pending read goes before the next program on its die, fetch before erase.
        Read-ahead is 48 KiB after case S6.
      - ``tb/top/run.sh playback`` (release)
-     - not run
+     - failing (fb19709): 20 ms windows pass at 20.0 M characters a second, the 100 ms window run not done; instruments wait for credit while both streams play
    * - R4
      - A flash strobe of two 100 MHz cycles is 10 ns low against a 10 ns minimum, with no margin for jitter.
      - critical
@@ -65,21 +65,21 @@ Findings of the first review
      - Every flop triplicated or coded, crossing FIFOs in three voted copies, parity register guarded by a second
        register compared at the end of each sector.
      - fault campaign, directed flips on these sites
-     - not built
+     - not run: the campaign is built; 50 protected flips by hand on a netlist of a7fd358 did not reach the pins
    * - R7
      - keep on the flops does not keep three cones: synthesis folds them into one cone feeding three kept flops.
      - major
      - Lanes in their own instances with keep_hierarchy, and a netlist check that the three cones of every
        triplicated bit share no cell.
      - ``make cone`` in CI, seen to fail on a build without keep_hierarchy
-     - failing in the manager only (219 pairs through the RAM wrapper's output multiplexer)
+     - passing (7db38f5): 7,878 triplicated bits, no sharing
    * - R8
      - The program status of page N returns up to 1.27 ms after its load, after the only page buffer has been reused.
      - major
      - No second page buffer (no EBRs left). The lost sectors are counted and reported with their sequence, the block
        is retired and recording goes on. Case S3 asks for more.
      - ``tb/top/run.sh program_fail`` (release)
-     - not run
+     - failing (fb19709): exactly the failed page's 16 sectors missing and reported, playback exact across it; one port's last sector lost at a flush (fixed since)
    * - R9
      - Selecting by instrument would read undecoded headers, about 1% of which hold an error at end of life.
      - major
@@ -92,7 +92,7 @@ Findings of the first review
      - Reads stream past the page buffer. The sequencer generates check bits where it packs read bytes, the decoder
        checks them.
      - ``tb/top/run.sh scrub``: playback with every RAM's scrub counters at zero
-     - not run
+     - failing (fb19709): every RAM count zero and no false correction; one port's last sector lost at a flush (fixed since)
    * - R11
      - About 350 triplicated bits a codec port need about 1,050 voter LUTs, so the design lands near 58,000 LUTs.
      - major
@@ -120,7 +120,7 @@ Cases of the second review
      - Each playback packet is one segment, and a segment never crosses a sector. Its header carries instrument,
        sector sequence, offset and end marker, and the user rejoins the parts (:doc:`interface`).
      - ``tb/top/run.sh interleaved``
-     - not run
+     - failing (fb19709): 19 passed, 2 failed, the flush loss (fixed since)
    * - S2
      - A failed program breaks the page-map chain: the only pointer to the next page was in the failed page, and a
        retired block hides good pages.
@@ -128,7 +128,7 @@ Cases of the second review
      - When a map is unreadable or missing, the manager reads the next page map of every die and continues from the
        lowest global sequence above the last one played (:doc:`manager`).
      - ``tb/top/run.sh program_fail``, playback across the lost page
-     - not run
+     - passing in part (fb19709): playback exact across the lost page; the run failed on the flush loss (fixed since)
    * - S3
      - A program failure loses 16 sectors of accepted packets while all inputs run at full rate, against the no-drop
        requirement.
@@ -152,7 +152,7 @@ Cases of the second review
      - Every rx_clk is constrained at 143 MHz (3.5 ns half period), and the routed D to S mismatch at the XOR is
        reported (:doc:`clocks`).
      - place and route report, receive capture budget
-     - not run
+     - run on the partial image only (``runs/partial-image.rst``)
    * - S6
      - A page fetched before an erase holds 16 KiB of a 32 KiB read-ahead for about 7 ms, and the next read behind a
        program runs the port dry for 0.45 ms. A second cached program lengthens the wait to 1.85 ms.
@@ -160,7 +160,7 @@ Cases of the second review
      - 48 KiB of read-ahead a platform port, and no second cached program is confirmed on a die that a stream reads
        next (:doc:`budgets`).
      - ``tb/top/run.sh playback`` (release)
-     - not run
+     - failing (fb19709): see R3
 
 Findings of the specification and models
 ----------------------------------------
