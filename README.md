@@ -33,15 +33,17 @@ not fail the run; a listed check that passes fails the run, so the list stays tr
 
 ## State
 
-Figures below come from runs of this session on the sources of commit 1ed6b3c and later, each line naming its run.
-The CI dry run of the landed commit is recorded in `runs/`.
+Figures below come from runs on the sources of commit 1ed6b3c and later, each line naming its run. A CI dry run
+(`.ci/run` in a clean clone with an empty `HOME`) of commit 40a9fd5 passed in 1,026 s with one known miss (pack);
+the commits after it change documents and flow scripts outside CI only.
 
 | Check | Result |
 |---|---|
 | lint: Verilator `-Wall`, Icarus `-g2012`, yosys `read_slang` with a combinational-loop proof, document, pin-plan and floorplan-check cases | pass (`make lint`, commit d359e58) |
 | unit testbenches (`tools/run_units.sh`) | 9 of 9 units pass (d359e58): bch 6, cmd 170, common 76, flash 216, ingest 75, manager 39, router 14, spw 217, top 2 checks |
 | short top-level test (`tb/top/run.sh short`) | 57 passed, 0 failed (d359e58): six ports record, pages decode against the formats, both playback streams rejoin and match, SCRATCH is back at zero after a core reset |
-| long top-level runs (`rates`, `reset`, `playback`, `bch`, `program_fail`, `scrub`, `interleaved`) | each run once on fb19709, none passes; the failures are listed below and in `doc/verification.rst` |
+| long top-level runs (`rates`, `reset`, `playback`, `bch`, `program_fail`, `scrub`, `interleaved`) | each run once on fb19709, before the flush fix, and none passed; the failures are listed below and in `doc/verification.rst`. On d2a6f39 at 8 blocks of 8 pages (coverage build): `program_fail` 31 passed, `scrub` 59 passed, `interleaved` 21 passed, each with 0 failed; the others not rerun |
+| line coverage (`tb/top/coverage.sh short program_fail scrub interleaved`) | 92.7% of the RTL's lines (3,101 of 3,347) on d2a6f39; lowest the command unit (82.7%), the record router (88.0%) and the manager (88.7%) |
 | planted faults (`tools/mutate.py run`) | 9 of 9 caught on the previous landing; the table draws from the clock and reset unit, the constraints and the synthesis script, none of which changed |
 | synthesis of the whole design | 125,116 LUT4 equivalents (112,874 LUT4, 6,121 CCU2C), 37,709 FF, 168 DP16KD, 1,857 DPR16X4 (`make synth`, 1ed6b3c); 179,334 at the start of this round |
 | pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 141,220 of 83,640 TRELLIS_COMB (known miss) |
@@ -89,7 +91,7 @@ each run that decided something in `runs/`.
    page's 16 sectors, counted and reported); the playback progress record in the reserved blocks; a flag in the
    sector header for a first segment that continues a packet; the second release (playback by instrument and time
    window).
-7. **Full-size runs incomplete.** Four seeds, coverage (89.7% for the short test on 984f66c, not rerun), the fault
+7. **Full-size runs incomplete.** Four seeds, the fault
    campaign to its end (the campaign build simulates about 16 times slower than the plain netlist, so a full run
    would take about 15 hours a run; one planted unprotected flip was seen to reach the pins and 50 protected flips
    did not), the 100 ms playback window run and the bitstream of the whole image have not been run. `make release`
