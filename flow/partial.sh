@@ -25,6 +25,7 @@ if ! stage_current "$out/partial.stamp" partial flow/partial.sh flow/partial.txt
   stage_done "$out/partial.stamp"
 fi
 
-# the floorplan is left out: at this fill the static placer did not finish legalizing with the regions set
-FLOORPLAN=0 flow/pnr.sh full -j "$out/ssr_top.json" -o "$out/seed$seed" -s "$seed"
+# the floorplan is left out: at this fill the static placer did not finish legalizing with the regions set; the
+# heap placer, because the static one left a quarter of the block RAMs overlapping for half an hour
+FLOORPLAN=0 PLACER=heap flow/pnr.sh full -j "$out/ssr_top.json" -o "$out/seed$seed" -s "$seed"
 flow/reports.sh "$out/seed$seed"

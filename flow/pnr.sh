@@ -40,7 +40,7 @@ case $mode in
   full)
     out=${out:-build/flow/pnr/seed$seed}
     mkdir -p "$out"
-    if stage_current "$out/pnr.stamp" "full $seed ${FLOORPLAN:-1}" flow/pnr.sh flow/rx_skew.py flow/floorplan.py \
+    if stage_current "$out/pnr.stamp" "full $seed ${FLOORPLAN:-1} ${PLACER:-static}" flow/pnr.sh flow/rx_skew.py flow/floorplan.py \
        tools/floorplan_check.py "$json" constraints/ssr.lpf; then
       echo "pnr: $out is current"
       exit 0
@@ -50,12 +50,13 @@ case $mode in
     # the three copies of each unit go to three separated regions before placement (FLOORPLAN=0 leaves them
     # free, for a partial image only); nextpnr still writes its results when a clock misses, and returns non-zero,
     # so the later steps run and the stage fails at the end
-    # router2, because router1 stalled with 30,000 arcs left on the partial image (runs/partial-image.rst)
+    # router2, because router1 stalled with 30,000 arcs left on the partial image (runs/partial-image.rst);
+    # PLACER=heap for the partial image, on which the static placer kept a quarter of the block RAMs overlapping
     status=0
     floorplan="--pre-place flow/floorplan.py"
     [ "${FLOORPLAN:-1}" = 0 ] && floorplan=""
     FLOORPLAN_OUT="$out/regions.txt" RX_SKEW_OUT="$out/rx_skew.tsv" nextpnr-ecp5 $device --json "$json" \
-      --lpf constraints/ssr.lpf $floorplan --placer static --router router2 --seed "$seed" \
+      --lpf constraints/ssr.lpf $floorplan --placer "${PLACER:-static}" --router router2 --seed "$seed" \
       --report "$out/report.json" --detailed-timing-report --post-route flow/rx_skew.py \
       --write "$out/routed.json" --textcfg "$out/ssr_top.config" -q -l "$out/pnr.log" || status=1
     if [ -n "$floorplan" ]; then
