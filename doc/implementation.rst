@@ -77,8 +77,12 @@ synthesized whole design with the unit instances listed in ``flow/partial.txt`` 
 ``tools/partial_image.py``, every input they drove tied low. It keeps the real top level with every pin, the PLL,
 the oscillator monitor and the reset sequencer, instrument ports 0 (left) and 3 (right), both platform ports, ingest
 0, flash channel 0, the manager, playback decoder 0, both platform transmitters, the command unit and both routers.
-Its figures are in ``runs/partial-image.rst``. They say how the real top level, its receive capture and its
-clock crossings route, and nothing about whether the whole image closes.
+It is placed with the heap placer and routed with router2, without the floorplan. On the sources of commit 1ed6b3c
+it takes 63,383 TRELLIS_COMB (75.8%) and reaches 34.61 MHz on ``clk_core`` (target 75), 109.63 MHz on ``clk_fast``,
+121.37 MHz on ``clk_flash`` and 145.50 to 155.93 MHz on the four ``rx_clk`` left in it; the routed D to S
+mismatch at the receive XORs is at most 0.352 ns and every crossing is within its bound (``runs/partial-image.rst``).
+These figures say how the real top level, its receive capture and its clock crossings route, and nothing about
+whether the whole image closes.
 
 Out of context
 --------------

@@ -54,7 +54,8 @@ One unit placed alone
 ---------------------
 
 The codec of this commit was placed and routed alone (``nextpnr-ecp5 --out-of-context``, static placer, seed 1) to
-draw ``spw_codec_ooc_placement.png``, one colour a lane:
+draw a placement picture of the codec, one colour a lane (the picture has since been replaced in this folder by
+that of the partial image):
 
 ::
 

@@ -8,7 +8,9 @@ REQUIRED_CLOCKS = ["osc_25m", "clk_fast", "clk_core", "clk_flash"] + [f"rx_clk[{
 SUMMARY = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC",
            "DCCA", "EHXPLLL", "OSCG", "MULT18X18D"]
 
-FMAX_LINE = re.compile(r"^Info: Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
+# nextpnr writes a clock that misses its target after routing as an error line
+FMAX_LINE = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz "
+                       r"\((PASS|FAIL) at ([0-9.]+) MHz\)$")
 UTIL_LINE = re.compile(r"^Info: \s*([A-Z0-9_]+):\s+(\d+)/\s*(\d+)\s+(\d+)%$")
 
 
@@ -63,7 +65,7 @@ def parse_log(path):
     blocks = []
     current = None
     for line in lines:
-        if line.startswith("Info: Max frequency for clock"):
+        if re.match(r"^(?:Info|Warning|ERROR): Max frequency for clock", line):
             match = FMAX_LINE.match(line)
             if not match:
                 raise ReportError(f"unparsed fmax line in log: {line}")

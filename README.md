@@ -48,7 +48,7 @@ the commits after it change documents and flow scripts outside CI only.
 | synthesis of the whole design | 125,116 LUT4 equivalents (112,874 LUT4, 6,121 CCU2C), 37,709 FF, 168 DP16KD, 1,857 DPR16X4 (`make synth`, 1ed6b3c); 179,334 at the start of this round |
 | pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 141,220 of 83,640 TRELLIS_COMB (known miss) |
 | triplication cone check | 7,878 triplicated bits, no copy missing, no sharing (`flow/cone.sh`, 7db38f5) |
-| partial image place and route (`make partial`) | see `runs/partial-image.rst` |
+| partial image place and route (`make partial`, 1ed6b3c: two instrument ports, both platform ports, one ingest, one flash channel, manager, one decoder, both transmitters, command unit) | routed and packed into a bitstream at 75.8% of the TRELLIS_COMB; `clk_core` 34.61 MHz against 75 (manager lane paths), `clk_fast` 109.63, `clk_flash` 121.37, `rx_clk` 145.50 to 155.93 MHz; D to S mismatch at most 0.352 ns; every crossing within its bound (`runs/partial-image.rst`) |
 | gate-level smoke test (`tb/top/gate.sh`) | on a netlist of a7fd358 at the reduced geometry: 22 passed, 2 failed, line for line the same as the RTL run of that commit (the since-fixed flush loss) |
 | fault campaign (`tools/fault_campaign.py`) | built; not yet run to its end by the tool (see known issues) |
 | Murphi model checks (`make model`, outside CI) | 4 passed, 0 failed on commit a56162f; the models have not changed since |
