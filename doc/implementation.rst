@@ -63,10 +63,13 @@ partial image (below), static placer          global placement stalled at 20% ov
                                               legalizing of 59,153 cells did not end in 40 minutes
 partial image, heap placer                    no legal place for a carry cell in its region after
                                               10,001 tries
+partial image of 1ed6b3c, heap placer, each   no legal place for a command-unit lane cell in its region;
+carry chain kept whole in one region          the fullest region was planned at 0.84
 ============================================  ============================================================
 
-The whole image has never been placed, with or without the floorplan, because it does not fit. At the 80% fill of
-the partial image neither placer completed with the regions set, so the partial image is placed without them
+The whole image has never been placed, with or without the floorplan, because it does not fit. At the 76% to 80%
+fill of the partial images neither placer completed with the regions set, because the copy regions then have to be
+planned at about 0.84 of their logic slots, which leaves the legalizer too little room, so the partial image is placed without them
 (``FLOORPLAN=0``), and the placement of the copies in separated regions is not shown on any image yet.
 
 Partial image

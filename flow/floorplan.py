@@ -127,6 +127,52 @@ for name, cell in ctx.cells:
     if len(keys) == 1 and "free" not in keys:
         join(keys.pop(), name, cell)
 
+# a carry chain is placed as one piece, so its cells must share one region: a chain whose copy cells all belong
+# to one copy goes wholly to it, and a chain that mixes copies or shared logic is left free
+chain_parent = {}
+
+
+def chain_root(name):
+    while chain_parent.get(name, name) != name:
+        name = chain_parent[name]
+    return name
+
+
+for name, cell in ctx.cells:
+    for port_name, port in cell.ports:
+        if port_name != "FCO" or port.net is None:
+            continue
+        for user in port.net.users:
+            if user.port == "FCI" and user.cell is not None:
+                chain_parent[chain_root(user.cell.name)] = chain_root(name)
+chains = {}
+for name in list(chain_parent):
+    chains.setdefault(chain_root(name), set()).add(name)
+for root in list(chains):
+    chains[root].add(root)
+copy_of = {}
+for key, names in members.items():
+    for name in names:
+        copy_of[name] = key
+chains_freed = 0
+for chain in chains.values():
+    keys = set(copy_of[name] for name in chain if name in copy_of)
+    if len(keys) == 1 and all(name in copy_of or name.startswith("$nextpnr") or "$CCU2_COMB" in name
+                              for name in chain):
+        key = keys.pop()
+        for name in chain:
+            if name not in copy_of:
+                join(key, name, ctx.cells[name])
+                copy_of[name] = key
+    elif keys:
+        chains_freed += 1
+        for name in chain:
+            key = copy_of.pop(name, None)
+            if key is not None:
+                members[key].remove(name)
+                if ctx.cells[name].type != "TRELLIS_FF":
+                    copies[key] -= cost(ctx.cells[name])
+
 units = sorted(set(u for u, _ in copies))
 demand = {u: sum(copies.get((u, k), 0) for k in range(3)) for u in units}
 
@@ -269,5 +315,5 @@ for line in problems:
     print(line)
 if problems:
     raise SystemExit("floorplan: regions do not hold their copies")
-print("floorplan: %d regions for %d units, bands sized at %.2f fill, fullest region %.2f"
-      % (len(table), len(units), band_fill, worst))
+print("floorplan: %d regions for %d units, bands sized at %.2f fill, fullest region %.2f, %d carry chains left free"
+      % (len(table), len(units), band_fill, worst, chains_freed))

@@ -82,6 +82,10 @@ static placer, no regions, router1                placed in 25 minutes; routing 
 static placer, no regions, router2                routed, ``clk_core`` 33.76 MHz, ``clk_flash`` 96.69 MHz
 ================================================  ===========================================================
 
+A fifth run, on the partial image of 1ed6b3c with the heap placer and the floorplan keeping each carry chain whole
+in one region, ended with no legal place for a command-unit lane cell; the fullest copy region was planned at 0.84
+of its logic slots.
+
 ``flow/pnr.sh`` therefore uses router2. On the partial image of 1ed6b3c the static placer kept 25.9% of its block
 RAMs overlapping for half an hour, so the partial image is placed with the heap placer. Neither the placement of
 the copies in separated regions nor any figure of the whole image is shown by these runs.
