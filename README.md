@@ -83,9 +83,10 @@ each run that decided something in `runs/`.
    port's last sector in every run is fixed since. The 19 MB/s check passed in 20 ms windows but the 100 ms window
    run did not fit in the time available.
 5. **The copies are not placed in separated regions on any image.** `flow/floorplan.py` sets the regions and
-   `tools/floorplan_check.py` checks them; a codec alone places with them, but at the 80% fill of the partial image
-   the static placer did not finish legalizing and the heap placer found no place for a carry cell, so the partial
-   image is placed without regions.
+   `tools/floorplan_check.py` checks them; a codec alone places with them and passes the check. Three attempts on
+   the partial images (static placer; heap placer; heap placer with every carry chain kept in one region) did not
+   place: at 76% to 80% device fill the copy regions must be planned at about 0.84 of their slots, which leaves the
+   legalizer too little room (`runs/partial-image.rst`). The partial image is therefore placed without regions.
 6. **Not built yet:** fetch of the next page before an erase (the erase waits for the streams instead); rebuilding
    a failed page from an XOR of the pages in flight (second review, case S3: a program failure still loses the
    page's 16 sectors, counted and reported); the playback progress record in the reserved blocks; a flag in the
