@@ -34,8 +34,9 @@ not fail the run; a listed check that passes fails the run, so the list stays tr
 ## State
 
 Figures below come from runs on the sources of commit 1ed6b3c and later, each line naming its run. A CI dry run
-(`.ci/run` in a clean clone with an empty `HOME`) of commit 40a9fd5 passed in 1,026 s with one known miss (pack);
-the commits after it change documents and flow scripts outside CI only.
+(`.ci/run` in a clean clone with an empty `HOME`) of commit 40a9fd5 passed in 1,026 s, and one of dd93542 in 953 s,
+each with one known miss (pack); the commits after dd93542 change documents and the floorplan script, which CI does
+not run.
 
 | Check | Result |
 |---|---|
