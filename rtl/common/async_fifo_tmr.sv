@@ -85,22 +85,16 @@ module fifo_write_lane #(
   output logic [AW:0]   wptr_gray
 );
 
-  logic [AW:0] wptr;
+  logic [AW:0] wptr, wptr_next;
 
   assign wptr = `SSR_MAJ(state_own, state_peer_a, state_peer_b);
 
-  logic [AW:0] wptr_next;
-
-  // full and empty are compared in Gray code, so the synchronized pointer is not converted on the way; the compare is
-  // a reduction of differences, which synthesis keeps out of the carry chain of the pointer increment
-  assign ready = |((wptr ^ (wptr >> 1)) ^ rptr_gray ^ {2'b11, {(AW - 1){1'b0}}});
+  // full is compared on this lane's own Gray register, which is rewritten from the voted pointer every cycle, so
+  // an upset in it misleads this lane for a cycle and no more
+  assign ready = |(wptr_gray ^ rptr_gray ^ {2'b11, {(AW - 1){1'b0}}});
   assign wen = valid && ready;
   assign waddr = wptr[AW-1:0];
-
-  logic [AW:0] wptr_step;
-
-  assign wptr_step = wptr + 1'b1;
-  assign wptr_next = wen ? wptr_step : wptr;
+  assign wptr_next = wptr + (AW + 1)'(wen);
 
   // the Gray pointer leaves from a flop, so the synchronizer copies share no logic in front of them
   always_ff @(posedge clk or posedge rst) begin
@@ -109,7 +103,7 @@ module fifo_write_lane #(
       wptr_gray <= '0;
     end else begin
       state_own <= wptr_next;
-      wptr_gray <= wen ? wptr_step ^ (wptr_step >> 1) : wptr ^ (wptr >> 1);
+      wptr_gray <= wptr_next ^ (wptr_next >> 1);
     end
   end
 
@@ -134,22 +128,15 @@ module fifo_read_lane #(
   output logic [AW:0]       rptr_gray
 );
 
-  logic [AW:0] rptr;
+  logic [AW:0] rptr, rptr_next;
 
   assign rptr = `SSR_MAJ(state_own, state_peer_a, state_peer_b);
 
-  logic [AW:0] rptr_next;
-
-  assign valid = |((rptr ^ (rptr >> 1)) ^ wptr_gray);
+  // empty is compared on this lane's own Gray register, as full is on the write side
+  assign valid = |(rptr_gray ^ wptr_gray);
   assign raddr = rptr[AW-1:0];
   assign data = `SSR_MAJ(cell_q[0], cell_q[1], cell_q[2]);
-
-  logic [AW:0] rptr_step;
-  logic        take;
-
-  assign rptr_step = rptr + 1'b1;
-  assign take = valid && ready;
-  assign rptr_next = take ? rptr_step : rptr;
+  assign rptr_next = rptr + (AW + 1)'(valid && ready);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -157,7 +144,7 @@ module fifo_read_lane #(
       rptr_gray <= '0;
     end else begin
       state_own <= rptr_next;
-      rptr_gray <= take ? rptr_step ^ (rptr_step >> 1) : rptr ^ (rptr >> 1);
+      rptr_gray <= rptr_next ^ (rptr_next >> 1);
     end
   end
 

@@ -19,7 +19,9 @@ module counter_bank #(
   logic [2:0][SW-1:0]    state;
   logic [2:0][IW-1:0]    address;
   logic [2:0]            write;
-  logic [2:0][WIDTH-1:0] write_value;
+  logic [2:0]            clearing;
+  logic [2:0][2:0]       visited_pending;
+  logic [WIDTH-1:0]      write_value;
   logic [2:0][WIDTH-1:0] store_q;
 
   // three copies of the counters in distributed RAM, voted on read
@@ -30,26 +32,39 @@ module counter_bank #(
     initial for (int i = 0; i < COUNTERS; i++) cells[i] = '0;
 `endif
 
-    always_ff @(posedge clk) if (write[k]) cells[address[k]] <= write_value[k];
+    always_ff @(posedge clk) if (write[k]) cells[address[k]] <= write_value;
     assign store_q[k] = cells[address[k]];
   end
+
+  // one adder writes all three copies. It adds the vote of the stored copies to the vote of the lanes' pending
+  // counts, so an upset in one copy or one lane's count is outvoted before the sum; the copies end every cone,
+  // so no lane flop sees this logic
+  logic             clearing_voted;
+  logic [WIDTH-1:0] stored_voted;
+  logic [2:0]       pending_voted;
+
+  assign clearing_voted = `SSR_MAJ(clearing[0], clearing[1], clearing[2]);
+  assign stored_voted = `SSR_MAJ(store_q[0], store_q[1], store_q[2]) & {WIDTH{!clearing_voted}};
+  assign pending_voted = `SSR_MAJ(visited_pending[0], visited_pending[1], visited_pending[2]) & {3{!clearing_voted}};
+  assign write_value = stored_voted + WIDTH'(pending_voted);
 
   for (genvar k = 0; k < 3; k++) begin : tmr
     counter_bank_lane #(.COUNTERS(COUNTERS), .WIDTH(WIDTH), .IW(IW), .SW(SW)) lane (
       .clk,
-      .rst         (rst[k]),
-      .state_peer_a(state[(k + 1) % 3]),
-      .state_peer_b(state[(k + 2) % 3]),
-      .state_own   (state[k]),
-      .events      (events[k]),
-      .clear       (clear[k]),
-      .read_request(read_request[k]),
-      .read_index  (read_index[k]),
+      .rst            (rst[k]),
+      .state_peer_a   (state[(k + 1) % 3]),
+      .state_peer_b   (state[(k + 2) % 3]),
+      .state_own      (state[k]),
+      .events         (events[k]),
+      .clear          (clear[k]),
+      .read_request   (read_request[k]),
+      .read_index     (read_index[k]),
       .store_q,
-      .address     (address[k]),
-      .write       (write[k]),
-      .write_value (write_value[k]),
-      .read_value  (read_value[k])
+      .address        (address[k]),
+      .write          (write[k]),
+      .clearing       (clearing[k]),
+      .visited_pending(visited_pending[k]),
+      .read_value     (read_value[k])
     );
   end
 
@@ -74,7 +89,8 @@ module counter_bank_lane #(
   input  logic [2:0][WIDTH-1:0] store_q,
   output logic [IW-1:0]         address,
   output logic                  write,
-  output logic [WIDTH-1:0]      write_value,
+  output logic                  clearing,
+  output logic [2:0]            visited_pending,
   output logic [WIDTH-1:0]      read_value
 );
 
@@ -88,40 +104,38 @@ module counter_bank_lane #(
   end
 
   state_t voted, next;
-  logic [WIDTH-1:0] current;
-  logic             wrapped;
+  logic   wrapped;
 
   assign voted = state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
-  assign current = `SSR_MAJ(store_q[0], store_q[1], store_q[2]);
-  assign read_value = current;
+  assign read_value = `SSR_MAJ(store_q[0], store_q[1], store_q[2]);
   assign wrapped = (voted.pointer == IW'(COUNTERS - 1));
 
-  // the pending counts are this lane's own and are not voted: a count upset in one lane goes into that lane's
-  // stored copy alone, which the vote on the next read and the next visit outvote, and the visit empties it
+  // the pending counts are this lane's own and are not voted: a count upset in one lane is outvoted where the
+  // counts meet the adder, and the visit empties it
   // kept by name, so that the netlist check pairs the three copies of each count
   (* keep *) logic [COUNTERS-1:0][2:0] pending;
   logic [COUNTERS-1:0][2:0] pending_next;
+  logic [COUNTERS-1:0]      visit;
+
+  assign write = !read_request;
+  assign address = read_request ? read_index : voted.pointer;
+  assign clearing = voted.clearing;
+  assign visited_pending = pending[voted.pointer];
+
+  always_comb begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      visit[index] = !read_request && voted.pointer == IW'(index);
+      pending_next[index] = visit[index] ? 3'd0 : pending[index];
+      if (events[index] && pending_next[index] != 3'd7) pending_next[index] = pending_next[index] + 3'd1;
+    end
+  end
 
   always_comb begin
     next = voted;
-    pending_next = pending;
-    address = voted.pointer;
-    write = 1'b0;
-    write_value = voted.clearing ? '0 : current + WIDTH'(pending[voted.pointer]);
-
-    if (read_request) begin
-      address = read_index;
-    end else begin
-      write = 1'b1;
-      pending_next[voted.pointer] = 3'd0;
+    if (!read_request) begin
       next.pointer = wrapped ? '0 : voted.pointer + IW'(1);
       if (wrapped) next.clearing = 1'b0;
     end
-
-    for (int index = 0; index < COUNTERS; index++) begin
-      if (events[index] && pending_next[index] != 3'd7) pending_next[index] = pending_next[index] + 3'd1;
-    end
-
     if (clear) begin
       next.clearing = 1'b1;
       next.pointer = '0;

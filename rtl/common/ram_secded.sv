@@ -231,32 +231,46 @@ module ram_scrub_lane #(
   output logic              double_event
 );
 
+  if (SCRUB_INTERVAL < 2 || (1 << TW) != SCRUB_INTERVAL) begin : interval_check
+    $error("ram_scrub_lane: SCRUB_INTERVAL %0d is not a power of two of at least 2", SCRUB_INTERVAL);
+  end
+
   typedef enum logic [1:0] {WAIT, READ, CHECK, WRITE_BACK} phase_t;
 
+  // the interval timer is the low part of the scrub position, so one incrementer serves both, and the address
+  // steps on the timer's carry out of the write-back; the last address of a RAM that is not a power of two
+  // also adds the gap to the next power of two, which wraps the address without a multiplexer
   typedef struct packed {
     phase_t        phase;
     logic          cancel;
-    logic [AW-1:0] address;
+    logic          early;
     logic [15:0]   corrected;
     logic [15:0]   uncorrectable;
+    logic [AW-1:0] address;
     logic [TW-1:0] timer;
-    logic          early;
   } state_t;
 
   state_t voted, next;
-  logic   timer_done, write_done;
+  logic   timer_done, write_done, step, wrap;
 
   assign voted = state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
-  assign timer_done = (voted.timer == '0);
+  assign timer_done = &voted.timer;
 
   // the write-back takes a cycle in which neither functional port is used, so it never meets a read of
   // the same word; a functional write anywhere since the scrub read cancels it and the address is tried again,
   // which needs no address compare
   assign write_done = (voted.phase == WRITE_BACK) && !functional_we && !functional_re;
 
+  assign step = (voted.phase == WAIT && !timer_done) || (write_done && !voted.cancel);
+  if ((1 << AW) == DEPTH) begin : natural_wrap
+    assign wrap = 1'b0;
+  end else begin : early_wrap
+    assign wrap = write_done && !voted.cancel && voted.address == AW'(DEPTH - 1);
+  end
+
   always_comb begin
     next = voted;
-    next.timer = (voted.phase == WAIT && !timer_done) ? voted.timer - TW'(1) : TW'(SCRUB_INTERVAL - 1);
+    {next.address, next.timer} = {voted.address, voted.timer} + {wrap ? AW'((1 << AW) - DEPTH) : AW'(0), TW'(step)};
     scrub_re = 1'b0;
     scrub_we = 1'b0;
     if (functional_we) next.cancel = 1'b1;
@@ -278,19 +292,17 @@ module ram_scrub_lane #(
       // the corrected word and the event flags are registered at the end of this cycle
       CHECK: next.phase = WRITE_BACK;
 
-      // every scrubbed word is written back, corrected or not, so no lane needs the syndrome
-      WRITE_BACK: if (write_done) begin
+      // every scrubbed word is written back, corrected or not, so no lane needs the syndrome; a cancelled
+      // write-back leaves the timer expired, so the address is read again at the next idle read port
+      default: if (write_done) begin
         scrub_we = !voted.cancel;
         next.phase = WAIT;
         if (!voted.cancel) begin
-          next.address = (voted.address == AW'(DEPTH - 1)) ? '0 : voted.address + AW'(1);
           if (SCRUB_COUNTERS && event_single && voted.corrected != 16'hffff) next.corrected = voted.corrected + 16'd1;
           if (SCRUB_COUNTERS && event_double && voted.uncorrectable != 16'hffff)
             next.uncorrectable = voted.uncorrectable + 16'd1;
         end
       end
-
-      default: next.phase = WAIT;
     endcase
 
     // held at zero so that synthesis removes the counters of a unit that counts the pulses itself
@@ -305,8 +317,9 @@ module ram_scrub_lane #(
   // with the counters outside, a unit counts these pulses in its own counter bank
   assign single_event = write_done && !voted.cancel && event_single;
   assign double_event = write_done && !voted.cancel && event_double;
-  assign corrected = voted.corrected;
-  assign uncorrectable = voted.uncorrectable;
+  // tied off without counters, because constants do not cross the kept lane boundary
+  assign corrected = SCRUB_COUNTERS ? voted.corrected : '0;
+  assign uncorrectable = SCRUB_COUNTERS ? voted.uncorrectable : '0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) state_own <= '0;

@@ -17,7 +17,7 @@ module sync_tmr #(
     sync_lane #(.W(W), .RESET_VALUE(RESET_VALUE)) lane (
       .clk,
       .rst   (rst[k]),
-      .d,
+      .d         (d[k]),
       .first_all (first),
       .first_own (first[k]),
       .second_all(second),
@@ -36,20 +36,21 @@ module sync_lane #(
 ) (
   input  logic              clk,
   input  logic              rst,
-  input  logic [2:0][W-1:0] d,
+  input  logic [W-1:0]      d,
   input  logic [2:0][W-1:0] first_all,
   output logic [W-1:0]      first_own,
   input  logic [2:0][W-1:0] second_all,
   output logic [W-1:0]      second_own
 );
 
-  // the vote of a source that changes one bit at a time cannot glitch, so it may feed the first stage
+  // the first stage samples its own source copy, so an upset there lasts one cycle in one copy; the second stage
+  // votes the first, so metastability that settles differently in the three copies still gives one value
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       first_own <= RESET_VALUE;
       second_own <= RESET_VALUE;
     end else begin
-      first_own <= `SSR_MAJ(d[0], d[1], d[2]);
+      first_own <= d;
       second_own <= `SSR_MAJ(first_all[0], first_all[1], first_all[2]);
     end
   end
