@@ -34,13 +34,22 @@ coded state, except where noted.
 Registers                                       Why an upset is still masked
 ==============================================  ===============================================================
 two-flop synchronizer chains of the codec       each copy samples its own source copy and reloads every
-(copy *k* from source copy *k*)                 cycle, so an upset lasts one cycle in one copy and is outvoted
-                                                in the lane state it feeds
+(copy *k* from source copy *k*), first stage    cycle, so an upset lasts one cycle in one copy and is outvoted
+of ``sync_tmr``                                 in the lane state it feeds; ``sync_tmr`` votes its second stage
+full and empty compares of ``async_fifo_tmr``   each lane compares its own Gray register, which is rewritten
+                                                from the voted pointer every cycle, so an upset misleads one
+                                                lane for at most two cycles and writes at most one FIFO copy
 flags recomputed every cycle in codec and       rewritten from voted state on the next clock, one copy only
 manager lanes, the manager's decoded table
 word and write port
-counter bank pending counts                     each lane writes only its own stored copy; the copies are voted
-                                                on every read and rewritten from the vote on the next visit
+counter bank pending counts                     the three counts of the visited counter are voted where they
+                                                meet the adder, and the visit empties them
+counter bank write value                        one adder outside the lanes sums the vote of the three stored
+                                                copies and the voted pending count and writes all three
+                                                copies; an upset in any copy or count is outvoted before the
+                                                sum, but a fault in the adder's own logic reaches all three
+                                                copies, which the cone check does not see because the copies
+                                                are distributed RAM
 codec token FIFOs, read from each lane's own    one upset word reaches one copy of a character once, and the
 copy                                            consumers vote their three copies
 flash micro-operations built by lane 0 for all  lane 0 builds them from its voted state, so an upset in any
@@ -76,9 +85,87 @@ writes the word back, corrected or unchanged, in the next cycle in which neither
 engine need no syndrome of their own and the write-back never meets a functional read of the same word. A word with
 two errors has no single bit to flip and is written back as it was read. A functional write anywhere in the RAM
 between the scrub read and its write-back cancels the write-back, because the functional word may be newer, and the
-same address is scrubbed again at the next turn. Corrected and uncorrectable words are counted from two event flops
-that the shared decoder sets. A scrub read never changes what the functional port sees: the RAM output holds the
-last functional read. A full pass over a 6,144-word read-ahead buffer takes at least 393,216 cycles, 5.2 ms.
+same address is read again at the next cycle in which the read port is idle. Corrected and uncorrectable words are
+counted from two event flops that the shared decoder sets. A scrub read never changes what the functional port sees:
+the RAM output holds the last functional read. A full pass over a 6,144-word read-ahead buffer takes at least
+393,216 cycles, 5.2 ms.
+
+Common modules
+--------------
+
+Every unit instantiates the counter bank, the protected RAM and the clock-crossing FIFO, so their lanes are built
+to hold as little triplicated logic as the masking allows.
+
+``counter_bank`` keeps its counters in three copies of distributed RAM. A lane holds the visit pointer and the
+clearing flag, which it votes, and a 3-bit pending count for each counter, which it does not vote. Each lane votes
+the three stored copies into its own ``read_value``, because units feed that value into lane flops. The write value
+is formed once outside the lanes. One adder sums the vote of the stored copies and the vote of the three lanes'
+pending counts for the visited counter, and each lane writes that sum into its own copy at its own address. A
+clearing pass forces both operands to zero.
+
+In ``ram_scrub_lane`` the interval timer is the low part of the scrub position and the address its high part, so one
+carry chain steps both and the address moves on the timer's carry at the end of a write-back. The interval must be a
+power of two. In a RAM whose depth is not a power of two the last address also adds the gap to the next power of
+two, which wraps the address to zero without a multiplexer. A cancelled write-back leaves the timer expired.
+
+``ram_secded`` builds banks of up to 2,048 words in synthesis, each eight 2048x9 blocks, so a RAM of 2,048 words
+needs no output multiplexer and the read-ahead buffer of 6,144 words merges three banks instead of twelve. The block
+count is the same as with 512x36 pairs. Simulation keeps banks of 512 words (``BANK_ADDRESS_BITS`` = 9), whose
+names the unit testbenches use to place upsets. The common unit test simulates the 2,048-word banks as well.
+
+``async_fifo_tmr`` keeps each pointer in binary with the write or read enable as the carry input, and loads its Gray
+register from the next pointer. Full and empty compare the lane's own Gray register with the synchronized one.
+``sync_tmr`` takes its first stage from the lane's own source copy and votes the second stage, so metastability that
+settles differently in the three copies still gives all lanes one value.
+
+The figures below are sites (LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4) of each module synthesized alone in the
+configurations that the units use::
+
+    yosys -q -p "read_slang --empty-blackboxes /usr/local/share/yosys/lattice/cells_bb_ecp5.v -Irtl/common \
+      rtl/common/secded_pkg.sv rtl/common/ssr_pkg.sv rtl/common/sync_tmr.sv rtl/common/<module>.sv \
+      --top <module> --keep-hierarchy -G <parameter>=<value>; hierarchy -top <module>; \
+      synth_ecp5 -nowidelut -top <module>; stat"
+
+=========================================  ==========================  ======  =====  ==========================
+Configuration                              Used by                     Before  After  After: LUT4, CCU2C, DPR
+=========================================  ==========================  ======  =====  ==========================
+``counter_bank`` 16 x 32                   none (largest)              909     776    600, 16, 24
+``counter_bank`` 12 x 16                   command unit                588     519    431, 8, 12
+``counter_bank`` 9 x 32                    flash channel               717     593    417, 16, 24
+``counter_bank`` 8 x 32                    ingest                      726     548    372, 16, 24
+``counter_bank`` 7 x 32                    platform transmitter        669     536    360, 16, 24
+``counter_bank`` 5 x 32                    playback decoder            636     470    294, 16, 24
+``ram_secded`` 512, no counters            platform transmitter        748     610    562, 24, 0
+``ram_secded`` 2,048, counters             manager                     1,104   948    798, 75, 0
+``ram_secded`` 2,048, no counters          ingest                      873     624    570, 27, 0
+``ram_secded`` 2,560, latency 2            flash channel               961     728    674, 27, 0
+``ram_secded`` 6,144, latency 2            playback decoder            1,162   749    689, 30, 0
+``async_fifo_tmr`` 16 x 8                  flash channel read data     255     210    138, 18, 6
+``async_fifo_tmr`` 16 x 11                 flash channel micro-ops     282     237    147, 18, 9
+=========================================  ==========================  ======  =====  ==========================
+
+The three scrub lanes of a RAM take 156 sites at 2,048 words (306 before), 177 at 2,560 (327), 189 at 6,144 (345)
+and 144 at 512 words (288) without counters, and 480 (537) with the two 16-bit counters of the manager's table
+RAM. A counter bank of 16 x 32 spends 144 sites on its distributed RAM, 96 on the three lanes' read votes, 68 on the
+shared adder with its vote and 468 on the lanes' pointers and pending counts.
+
+Each unit that uses these modules, synthesized alone from ``flow/rtl_files.f`` with ``--keep-hierarchy`` and
+``synth_ecp5 -nowidelut``, changes as follows (sites, the units' own sources unchanged):
+
+=====================  =====  ======  =====
+Unit                   Count  Before  After
+=====================  =====  ======  =====
+ingest                 6      4,036   3,614
+flash channel          6      7,674   7,196
+playback decoder       2      6,459   5,863
+platform transmitter   2      3,420   3,139
+command unit           1      8,335   8,266
+manager                1      16,476  16,354
+=====================  =====  ======  =====
+
+Over the whole image that is 7,345 sites fewer. Out of context (``flow/ooc.sh``, seed of ``flow/seeds.txt``) the
+units reach 98.3 MHz (ingest), 77.0 MHz on ``clk_core`` and 169.5 MHz on ``clk_flash`` (flash channel), 99.8 MHz
+(playback decoder), 99.6 MHz (platform transmitter) and 92.8 MHz (command unit).
 
 Unprotected state
 -----------------

@@ -36,9 +36,8 @@ module counter_bank #(
     assign store_q[k] = cells[address[k]];
   end
 
-  // one adder writes all three copies. It adds the vote of the stored copies to the vote of the lanes' pending
-  // counts, so an upset in one copy or one lane's count is outvoted before the sum; the copies end every cone,
-  // so no lane flop sees this logic
+  // one adder writes the three copies from the vote of the stored copies and of the lanes' pending counts, so an
+  // upset copy or count is outvoted before the sum; the copies end every cone, so no lane flop sees this logic
   logic             clearing_voted;
   logic [WIDTH-1:0] stored_voted;
   logic [2:0]       pending_voted;
@@ -122,11 +121,19 @@ module counter_bank_lane #(
   assign clearing = voted.clearing;
   assign visited_pending = pending[voted.pointer];
 
+  // saturating count that a visit empties, written bit by bit because that maps to fewer LUTs than an adder
+  function automatic logic [2:0] pending_step(input logic [2:0] count, input logic pulse, input logic emptied);
+    logic full;
+    full = &count;
+    pending_step[0] = emptied ? pulse : (count[0] ^ pulse) | full;
+    pending_step[1] = !emptied && ((count[1] ^ (count[0] & pulse)) | full);
+    pending_step[2] = !emptied && (count[2] | (&count[1:0] & pulse));
+  endfunction
+
   always_comb begin
     for (int index = 0; index < COUNTERS; index++) begin
       visit[index] = !read_request && voted.pointer == IW'(index);
-      pending_next[index] = visit[index] ? 3'd0 : pending[index];
-      if (events[index] && pending_next[index] != 3'd7) pending_next[index] = pending_next[index] + 3'd1;
+      pending_next[index] = pending_step(pending[index], events[index], visit[index]);
     end
   end
 

@@ -1,10 +1,19 @@
 `include "ssr_defs.svh"
 
+// simulation keeps banks of 512 words, whose names the unit testbenches use to place upsets, and synthesis builds
+// banks of 2,048 words, which need fewer output multiplexers; the common unit test simulates both
+`ifdef SYNTHESIS
+`define RAM_SECDED_BANK_BITS 11
+`else
+`define RAM_SECDED_BANK_BITS 9
+`endif
+
 module ram_secded #(
   parameter int DEPTH = 512,
   parameter int SCRUB_INTERVAL = 64,
   parameter bit SCRUB_COUNTERS = 1'b1,
   parameter int READ_LATENCY = 1,
+  parameter int BANK_ADDRESS_BITS = `RAM_SECDED_BANK_BITS,
   localparam int AW = $clog2(DEPTH)
 ) (
   input  logic               clk,
@@ -21,20 +30,20 @@ module ram_secded #(
   output logic [2:0]         scrub_double
 );
 
-  localparam int BANKS = (DEPTH + 511) / 512;
+  localparam int BANK_AW = (AW < BANK_ADDRESS_BITS) ? AW : BANK_ADDRESS_BITS;
+  localparam int BANKS = (DEPTH + (1 << BANK_AW) - 1) >> BANK_AW;
   localparam int TW = $clog2(SCRUB_INTERVAL);
   localparam int SW = AW + TW + 36;
   localparam int BANK_BITS = (BANKS > 1) ? $clog2(BANKS) : 1;
 
   logic [2:0]         scrub_re;
-  logic [2:0][AW-1:0] scrub_raddr;
+  logic [2:0][AW-1:0] scrub_address;
   logic [2:0]         scrub_we;
-  logic [2:0][AW-1:0] scrub_waddr;
   logic [71:0]        scrub_word;
 
   // port votes next to the memory
   logic          we_voted, re_voted, scrub_we_voted, scrub_re_voted;
-  logic [AW-1:0] waddr_voted, raddr_voted, scrub_waddr_voted, scrub_raddr_voted;
+  logic [AW-1:0] waddr_voted, raddr_voted, scrub_address_voted;
   logic [71:0]   wdata_voted;
 
   assign we_voted = `SSR_MAJ(we[0], we[1], we[2]);
@@ -44,8 +53,7 @@ module ram_secded #(
   assign wdata_voted = `SSR_MAJ(wdata[0], wdata[1], wdata[2]);
   assign scrub_we_voted = `SSR_MAJ(scrub_we[0], scrub_we[1], scrub_we[2]);
   assign scrub_re_voted = `SSR_MAJ(scrub_re[0], scrub_re[1], scrub_re[2]);
-  assign scrub_waddr_voted = `SSR_MAJ(scrub_waddr[0], scrub_waddr[1], scrub_waddr[2]);
-  assign scrub_raddr_voted = `SSR_MAJ(scrub_raddr[0], scrub_raddr[1], scrub_raddr[2]);
+  assign scrub_address_voted = `SSR_MAJ(scrub_address[0], scrub_address[1], scrub_address[2]);
 
   // functional access wins the port
   logic          port_we, port_re;
@@ -53,38 +61,46 @@ module ram_secded #(
   logic [71:0]   port_wdata;
 
   assign port_we = we_voted | scrub_we_voted;
-  assign port_waddr = we_voted ? waddr_voted : scrub_waddr_voted;
+  assign port_waddr = we_voted ? waddr_voted : scrub_address_voted;
   assign port_wdata = we_voted ? wdata_voted : scrub_word;
   assign port_re = re_voted | scrub_re_voted;
-  assign port_raddr = re_voted ? raddr_voted : scrub_raddr_voted;
+  assign port_raddr = re_voted ? raddr_voted : scrub_address_voted;
 
-  // memory banks of 512 words, each a pair of 512x36 blocks
+  // memory banks; one of 2,048 words is eight 2048x9 blocks, one of 512 words a pair of 512x36 blocks
   logic [BANKS-1:0][71:0] bank_q;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : banks
+    localparam int REST = DEPTH - (bank << BANK_AW);
+    localparam int WORDS = (REST < (1 << BANK_AW)) ? REST : (1 << BANK_AW);
+    localparam int LW = (WORDS > 1) ? $clog2(WORDS) : 1;
+
     // a read of the address written in the same cycle is never used, so no bypass logic is built for it
-    (* no_rw_check *) logic [71:0] cells [512];
-    logic        bank_we;
-    logic [8:0]  bank_waddr, bank_raddr;
+    (* no_rw_check *) logic [71:0] cells [WORDS];
+    logic          bank_we;
+    logic [LW-1:0] bank_waddr, bank_raddr;
 
 `ifndef SYNTHESIS
-    initial for (int i = 0; i < 512; i++) cells[i] = '0;
+    initial for (int i = 0; i < WORDS; i++) cells[i] = '0;
 `endif
 
     if (BANKS > 1) begin : select
-      assign bank_we = port_we && (port_waddr[AW-1:9] == bank);
+      assign bank_we = port_we && (BANK_BITS'(port_waddr >> BANK_AW) == BANK_BITS'(bank));
     end else begin : single
       assign bank_we = port_we;
     end
-    assign bank_waddr = port_waddr[8:0];
-    assign bank_raddr = port_raddr[8:0];
+    assign bank_waddr = port_waddr[LW-1:0];
+    assign bank_raddr = port_raddr[LW-1:0];
 
     // a bank that the read does not address clears its output, so the banks are merged by an OR, which the
     // block RAM's output reset does for free, instead of a multiplexer on a registered bank number
     if (BANKS > 1) begin : cleared
+      logic bank_read;
+
+      assign bank_read = BANK_BITS'(port_raddr >> BANK_AW) == BANK_BITS'(bank);
+
       always_ff @(posedge clk) begin
         if (bank_we) cells[bank_waddr] <= port_wdata;
-        if (port_re) bank_q[bank] <= (BANK_BITS'(port_raddr >> 9) == BANK_BITS'(bank)) ? cells[bank_raddr] : '0;
+        if (port_re) bank_q[bank] <= bank_read ? cells[bank_raddr] : '0;
       end
     end else begin : plain
       always_ff @(posedge clk) begin
@@ -191,9 +207,8 @@ module ram_secded #(
       .event_single,
       .event_double,
       .scrub_re        (scrub_re[k]),
-      .scrub_raddr     (scrub_raddr[k]),
+      .scrub_address   (scrub_address[k]),
       .scrub_we        (scrub_we[k]),
-      .scrub_waddr     (scrub_waddr[k]),
       .corrected       (scrub_corrected[k]),
       .uncorrectable   (scrub_uncorrectable[k]),
       .single_event    (scrub_single[k]),
@@ -222,9 +237,8 @@ module ram_scrub_lane #(
   input  logic              event_single,
   input  logic              event_double,
   output logic              scrub_re,
-  output logic [AW-1:0]     scrub_raddr,
+  output logic [AW-1:0]     scrub_address,
   output logic              scrub_we,
-  output logic [AW-1:0]     scrub_waddr,
   output logic [15:0]       corrected,
   output logic [15:0]       uncorrectable,
   output logic              single_event,
@@ -312,8 +326,7 @@ module ram_scrub_lane #(
     end
   end
 
-  assign scrub_raddr = voted.address;
-  assign scrub_waddr = voted.address;
+  assign scrub_address = voted.address;
   // with the counters outside, a unit counts these pulses in its own counter bank
   assign single_event = write_done && !voted.cancel && event_single;
   assign double_event = write_done && !voted.cancel && event_double;

@@ -20,7 +20,14 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -I"$root/rtl/common"
   "$root/rtl/common/ssr_pkg.sv" "$root/rtl/common/counter_bank.sv" "$root/tb/unit/common/tb_counter_bank.sv" > "$out/bank.log" 2>&1 \
   || { tail -20 "$out/bank.log"; exit 1; }
 "$out/bank/tb_counter_bank" | tee "$out/counter_bank.log"
-passed=$(( $(grep -h "passed," "$out/common.log" "$out/common2.log" "$out/counter_bank.log" | awk '{s += $1} END {print s}') ))
-failed=$(( $(grep -h "passed," "$out/common.log" "$out/common2.log" "$out/counter_bank.log" | awk '{s += $3} END {print s}') ))
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -I"$root/rtl/common" --top-module tb_structure \
+  -Mdir "$out/structure" -o tb_structure \
+  "$root/rtl/common/secded_pkg.sv" "$root/rtl/common/ssr_pkg.sv" "$root/rtl/common/sync_tmr.sv" "$root/rtl/common/ram_secded.sv" \
+  "$root/rtl/common/async_fifo_tmr.sv" "$root/rtl/common/counter_bank.sv" "$root/tb/unit/common/tb_structure.sv" \
+  > "$out/structure_build.log" 2>&1 || { tail -20 "$out/structure_build.log"; exit 1; }
+"$out/structure/tb_structure" | tee "$out/structure.log"
+logs="$out/common.log $out/common2.log $out/counter_bank.log $out/structure.log"
+passed=$(( $(grep -h "passed," $logs | awk '{s += $1} END {print s}') ))
+failed=$(( $(grep -h "passed," $logs | awk '{s += $3} END {print s}') ))
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
