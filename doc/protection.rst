@@ -79,16 +79,16 @@ decoder arithmetic                       second syndrome pass on the output     
 Scrubbing
 ---------
 
-Each RAM scrubs itself. Its scrub engine reads one address every 64 cycles in which the read port is idle and
-registers the word. One shared decoder outside the copies finds the erroneous bit from the syndrome, and the engine
-writes the word back, corrected or unchanged, in the next cycle in which neither port is used, so the copies of the
-engine need no syndrome of their own and the write-back never meets a functional read of the same word. A word with
-two errors has no single bit to flip and is written back as it was read. A functional write anywhere in the RAM
-between the scrub read and its write-back cancels the write-back, because the functional word may be newer, and the
-same address is read again at the next cycle in which the read port is idle. Corrected and uncorrectable words are
-counted from two event flops that the shared decoder sets. A scrub read never changes what the functional port sees:
-the RAM output holds the last functional read. A full pass over a 6,144-word read-ahead buffer takes at least
-393,216 cycles, 5.2 ms.
+Each RAM scrubs itself. Its scrub engine waits 64 cycles, reads one address in the next cycle in which the read port
+is idle and registers the word. One shared decoder outside the copies finds the erroneous bit from the syndrome, and
+the engine writes the word back, corrected or unchanged, in the next cycle in which neither port is used, so the
+copies of the engine need no syndrome of their own and the write-back never meets a functional read of the same
+word. A word with two errors has no single bit to flip and is written back as it was read. A functional write
+anywhere in the RAM between the scrub read and its write-back cancels the write-back, because the functional word
+may be newer, and the same address is read again at the next cycle in which the read port is idle. Corrected and
+uncorrectable words are counted from two event flops that the shared decoder sets. A scrub read never changes what
+the functional port sees: the RAM output holds the last functional read. A full pass over a 6,144-word read-ahead
+buffer takes at least 393,216 cycles, 5.2 ms.
 
 Common modules
 --------------
@@ -111,7 +111,9 @@ two, which wraps the address to zero without a multiplexer. A cancelled write-ba
 ``ram_secded`` builds banks of up to 2,048 words in synthesis, each eight 2048x9 blocks, so a RAM of 2,048 words
 needs no output multiplexer and the read-ahead buffer of 6,144 words merges three banks instead of twelve. The block
 count is the same as with 512x36 pairs. Simulation keeps banks of 512 words (``BANK_ADDRESS_BITS`` = 9), whose
-names the unit testbenches use to place upsets. The common unit test simulates the 2,048-word banks as well.
+names the unit testbenches use to place upsets. The common unit test simulates the 2,048-word banks as well. The
+block RAM model of the gate-level runs (``tb/gate/dp16kd.sv``) covers the 512x36 configuration only and stops on a
+netlist with 2048x9 blocks, and the fault campaign samples RAM bits as 512 words of 36 bits.
 
 ``async_fifo_tmr`` keeps each pointer in binary with the write or read enable as the carry input, and loads its Gray
 register from the next pointer. Full and empty compare the lane's own Gray register with the synchronized one.
