@@ -55,11 +55,12 @@ module manager
   logic [2:0]         ram_we, ram_re;
   logic [2:0][AW-1:0] ram_waddr, ram_raddr;
   logic [2:0][71:0]   ram_wdata;
-  logic [2:0][63:0]   ram_data;
+  logic [63:0]        write_data;
   logic [71:0]        ram_coded;
 
-  // the lanes' write data is voted and encoded once, next to the RAM
-  assign ram_coded = secded_pkg::secded_encode(`SSR_MAJ(ram_data[0], ram_data[1], ram_data[2]));
+  // the write word is formed once, outside the lanes, from the voted state and registered after its encoder
+  always_ff @(posedge clk) ram_coded <= secded_pkg::secded_encode(write_data);
+
   assign ram_wdata = {3{ram_coded}};
   logic [71:0]        ram_rdata;
   logic [2:0][15:0]   scrub_corrected, scrub_uncorrectable;
@@ -77,12 +78,6 @@ module manager
     .scrub_uncorrectable
   );
 
-  // the read word is registered once, outside the lanes, so that no shared cell of the RAM's output feeds
-  // a lane flop; each lane decodes it itself
-  logic [71:0] table_source;
-
-  always_ff @(posedge clk) table_source <= ram_rdata;
-
   // page-map bytes are gathered outside the lanes, because every map word carries its own code and a flip in
   // the gathered bytes is corrected with it; the shift and byte choice are voted here
   logic [2:0]       map_shift;
@@ -95,6 +90,14 @@ module manager
   assign map_byte_voted = `SSR_MAJ(map_byte_index[0], map_byte_index[1], map_byte_index[2]);
 
   always_ff @(posedge clk) if (map_shift_voted) map_assembly <= {map_word[8 * map_byte_voted +: 8], map_assembly[71:8]};
+
+  // the table word or the map word is registered once, outside the lanes, in its code, so that no shared cell
+  // feeds a lane flop; each lane decodes the register itself
+  logic [2:0]  source_table;
+  logic [71:0] word_source;
+
+  always_ff @(posedge clk)
+    word_source <= `SSR_MAJ(source_table[0], source_table[1], source_table[2]) ? ram_rdata : map_assembly;
 
   // cursors, sequences and counters in three copies of distributed RAM, each lane votes the three on read
   logic [2:0]       record_we;
@@ -200,11 +203,10 @@ module manager
       .rb_rdata          (rb_rdata[k]),
       .ram_we            (ram_we[k]),
       .ram_waddr         (ram_waddr[k]),
-      .ram_data          (ram_data[k]),
       .ram_re            (ram_re[k]),
       .ram_raddr         (ram_raddr[k]),
-      .table_source,
-      .map_assembly,
+      .source_table      (source_table[k]),
+      .word_source,
       .map_shift         (map_shift[k]),
       .map_byte_index    (map_byte_index[k]),
       .class_we          (class_we[k]),
@@ -224,6 +226,89 @@ module manager
       .scrub_uncorrectable(scrub_uncorrectable[k])
     );
   end
+
+  // write word of the table RAM from the voted state and the voted inputs
+  logic [5:0]        voted_pb_free, voted_op_ready, voted_done_valid, voted_idle;
+  flash_done_t [5:0] voted_done;
+  logic [1:0][7:0]   voted_free_slots;
+
+  for (genvar c = 0; c < 6; c++) begin : vote_channel
+    assign voted_pb_free[c] = `SSR_MAJ(pb_free[c][0], pb_free[c][1], pb_free[c][2]);
+    assign voted_op_ready[c] = `SSR_MAJ(op_ready[c][0], op_ready[c][1], op_ready[c][2]);
+    assign voted_done_valid[c] = `SSR_MAJ(done_valid[c][0], done_valid[c][1], done_valid[c][2]);
+    assign voted_done[c] = flash_done_t'(`SSR_MAJ(done[c][0], done[c][1], done[c][2]));
+    assign voted_idle[c] = `SSR_MAJ(ingest_idle[c][0], ingest_idle[c][1], ingest_idle[c][2]);
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : vote_stream
+    assign voted_free_slots[s] = `SSR_MAJ(free_slots[s][0], free_slots[s][1], free_slots[s][2]);
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  manager_engine #(
+    .BLOCKS_PER_DIE (BLOCKS_PER_DIE),
+    .PAGES_PER_BLOCK(PAGES_PER_BLOCK),
+    .CYCLES_PER_MS  (CYCLES_PER_MS),
+    .AW             (AW),
+    .WORDS_PER_DIE  (WORDS_PER_DIE),
+    .RECORD_BASE    (RECORD_BASE),
+    .SHARED         (1'b1)
+  ) writer (
+    .clk,
+    .rst               (`SSR_MAJ(rst[0], rst[1], rst[2])),
+    .state_peer_a      (state[1]),
+    .state_peer_b      (state[2]),
+    .state_third       (state[0]),
+    .state_own         (),
+    .fill_valid        (),
+    .fill_channel      (),
+    .fill_slot         (),
+    .sector_done       (`SSR_MAJ(sector_done[0], sector_done[1], sector_done[2])),
+    .pb_free           (voted_pb_free),
+    .op_valid          (),
+    .op_ready          (voted_op_ready),
+    .op                (),
+    .done_valid        (voted_done_valid),
+    .done              (voted_done),
+    .map_valid         (`SSR_MAJ(map_valid[0], map_valid[1], map_valid[2])),
+    .map_ready         (),
+    .map_marker        (map_word[7:0]),
+    .map_last          (`SSR_MAJ(map_last[0], map_last[1], map_last[2])),
+    .map_channel       (`SSR_MAJ(map_channel[0], map_channel[1], map_channel[2])),
+    .free_slots        (voted_free_slots),
+    .ingest_idle       (voted_idle),
+    .ingest_flush      (),
+    .rb_sel            (`SSR_MAJ(rb_sel[0], rb_sel[1], rb_sel[2])),
+    .rb_write          (`SSR_MAJ(rb_write[0], rb_write[1], rb_write[2])),
+    .rb_addr           (`SSR_MAJ(rb_addr[0], rb_addr[1], rb_addr[2])),
+    .rb_wdata          (`SSR_MAJ(rb_wdata[0], rb_wdata[1], rb_wdata[2])),
+    .rb_rdata          (),
+    .ram_we            (),
+    .ram_waddr         (),
+    .write_data,
+    .ram_re            (),
+    .ram_raddr         (),
+    .source_table      (),
+    .word_source,
+    .map_shift         (),
+    .map_byte_index    (),
+    .class_we          (),
+    .class_wdata       (),
+    .class_address     (),
+    .class_q,
+    .slot_we           (),
+    .slot_wdata        (),
+    .slot_address      (),
+    .slot_q,
+    .record_we         (),
+    .record_waddr      (),
+    .record_wdata      (),
+    .record_raddr      (),
+    .record_q,
+    .scrub_corrected   (scrub_corrected[0]),
+    .scrub_uncorrectable(scrub_uncorrectable[0])
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule
 
@@ -269,11 +354,98 @@ module manager_lane
   output logic [31:0]       rb_rdata,
   output logic              ram_we,
   output logic [AW-1:0]     ram_waddr,
-  output logic [63:0]       ram_data,
   output logic              ram_re,
   output logic [AW-1:0]     ram_raddr,
-  input  logic [71:0]       table_source,
-  input  logic [71:0]       map_assembly,
+  output logic              source_table,
+  input  logic [71:0]       word_source,
+  output logic              map_shift,
+  output logic [2:0]        map_byte_index,
+  output logic              class_we,
+  output die_class_t        class_wdata,
+  output logic [3:0]        class_address,
+  input  logic [2:0][2:0]   class_q,
+  output logic              slot_we,
+  output logic [15:0]       slot_wdata,
+  output logic              slot_address,
+  input  logic [2:0][15:0]  slot_q,
+  output logic              record_we,
+  output logic [3:0]        record_waddr,
+  output logic [31:0]       record_wdata,
+  output logic [3:0]        record_raddr,
+  input  logic [2:0][31:0]  record_q,
+  input  logic [15:0]       scrub_corrected,
+  input  logic [15:0]       scrub_uncorrectable
+);
+
+  // the write word of this copy is not used, the body forms it once from the voted state
+  /* verilator lint_off PINCONNECTEMPTY */
+  manager_engine #(
+    .BLOCKS_PER_DIE (BLOCKS_PER_DIE),
+    .PAGES_PER_BLOCK(PAGES_PER_BLOCK),
+    .CYCLES_PER_MS  (CYCLES_PER_MS),
+    .AW             (AW),
+    .WORDS_PER_DIE  (WORDS_PER_DIE),
+    .RECORD_BASE    (RECORD_BASE),
+    .SHARED         (1'b0)
+  ) engine (
+    .state_third ('0),
+    .write_data  (),
+    .*
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule
+
+module manager_engine
+  import ssr_pkg::*;
+  import manager_pkg::*;
+#(
+  parameter int BLOCKS_PER_DIE = 4096,
+  parameter int PAGES_PER_BLOCK = 128,
+  parameter int CYCLES_PER_MS = 75000,
+  parameter int AW = 11,
+  parameter int WORDS_PER_DIE = 128,
+  parameter int RECORD_BASE = 1536,
+  parameter bit SHARED = 1'b0
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  state_t            state_peer_a,
+  input  state_t            state_peer_b,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  state_t            state_third,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output state_t            state_own,
+  output logic              fill_valid,
+  output logic [2:0]        fill_channel,
+  output logic [3:0]        fill_slot,
+  input  logic              sector_done,
+  input  logic [5:0]        pb_free,
+  output logic [5:0]        op_valid,
+  input  logic [5:0]        op_ready,
+  output flash_op_t         op,
+  input  logic [5:0]        done_valid,
+  input  flash_done_t [5:0] done,
+  input  logic              map_valid,
+  output logic              map_ready,
+  input  logic [7:0]        map_marker,
+  input  logic              map_last,
+  input  logic [2:0]        map_channel,
+  input  logic [1:0][7:0]   free_slots,
+  input  logic [5:0]        ingest_idle,
+  output logic              ingest_flush,
+  input  logic              rb_sel,
+  input  logic              rb_write,
+  input  logic [7:0]        rb_addr,
+  input  logic [31:0]       rb_wdata,
+  output logic [31:0]       rb_rdata,
+  output logic              ram_we,
+  output logic [AW-1:0]     ram_waddr,
+  output logic [63:0]       write_data,
+  output logic              ram_re,
+  output logic [AW-1:0]     ram_raddr,
+  output logic              source_table,
+  input  logic [71:0]       word_source,
   output logic              map_shift,
   output logic [2:0]        map_byte_index,
   output logic              class_we,
@@ -346,7 +518,12 @@ module manager_lane
 
   state_t voted, next;
 
-  assign voted = state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
+  // the shared copy forming the write word votes the three lanes' states
+  if (SHARED) begin : vote_lanes
+    assign voted = state_t'(`SSR_MAJ(state_third, state_peer_a, state_peer_b));
+  end else begin : vote_own
+    assign voted = state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
+  end
 
   // plain copies of the voted vectors, indexed below
   logic [11:0] v_busy;
@@ -356,10 +533,9 @@ module manager_lane
   logic [11:0] v_ready;
   logic [11:0] v_maintain;
   logic [11:0] v_job_active;
-  logic [11:0] v_journal_pending;
   logic [5:0] v_map_busy;
   logic [5:0] v_map_ce;
-  logic [5:0][1:0] v_map_owner;
+  logic [5:0] v_map_owner;
   logic [5:0] v_buffer_used;
   logic [5:0] v_next_ce;
   stream_t [1:0] v_streams;
@@ -370,7 +546,6 @@ module manager_lane
   assign v_ready = voted.ready;
   assign v_maintain = voted.maintain;
   assign v_job_active = voted.job_active;
-  assign v_journal_pending = voted.journal_pending;
   assign v_map_busy = voted.map_busy;
   assign v_map_ce = voted.map_ce;
   assign v_map_owner = voted.map_owner;
@@ -398,14 +573,21 @@ module manager_lane
   logic [63:0] table_word;
 
   // the decoded word is registered in the lane without a vote, because it depends on the lane's inputs only and an
-  // upset in one copy is outvoted in the state it feeds; the decoder takes the table word from the cycle before a
-  // table step
-  logic decode_table;
-
+  // upset in one copy is outvoted in the state it feeds; the source register takes the table word from the cycle
+  // after a read until the last table step, so a map word waits for a cycle without one
   assign table_step = voted.engine[5];
-  assign decode_table = table_step || voted.read_wait == 2'd1;
+  assign source_table = table_step || voted.read_wait != 2'd0;
 
-  always_ff @(posedge clk) word_check <= secded_pkg::secded_decode(decode_table ? table_source : map_assembly);
+  // the shared copy keeps the word in its code in the register and decodes after it
+  if (SHARED) begin : decode_after
+    logic [71:0] coded;
+
+    always_ff @(posedge clk) coded <= word_source;
+
+    assign word_check = secded_pkg::secded_decode(coded);
+  end else begin : decode_before
+    always_ff @(posedge clk) word_check <= secded_pkg::secded_decode(word_source);
+  end
 
   assign table_word = word_check.data;
 
@@ -466,10 +648,9 @@ module manager_lane
     else ram_we <= engine_we;
   end
 
-  always_ff @(posedge clk) begin
-    ram_waddr <= engine_waddr;
-    ram_data <= engine_wdata;
-  end
+  always_ff @(posedge clk) ram_waddr <= engine_waddr;
+
+  assign write_data = engine_wdata;
 
   // erase of a die's next block waits until no stream is about to read that die
   logic [11:0] erase_allowed;
@@ -581,7 +762,7 @@ module manager_lane
     job_die = '0;
     for (int i = 11; i >= 0; i--) begin
       if (voted.phase == P_RUN) begin
-        if (v_journal_pending[i] && !blocked[i] && pb_free[i / 2] && !v_buffer_used[i / 2] &&
+        if (v_job_active[i] && !blocked[i] && pb_free[i / 2] && !v_buffer_used[i / 2] &&
             !(voted.fill_active && voted.fill_die[3:1] == 3'(i / 2)) &&
             !(voted.program_pending && voted.program_die[3:1] == 3'(i / 2))) begin
           job_work = 1'b1;
@@ -628,16 +809,15 @@ module manager_lane
     logic [11:0] n_ready;
     logic [11:0] n_maintain;
     logic [11:0] n_job_active;
-    logic [11:0] n_journal_pending;
     logic [11:0] n_erasing;
     logic [5:0] n_map_busy;
     logic [5:0] n_map_ce;
-    logic [5:0][1:0] n_map_owner;
+    logic [5:0] n_map_owner;
     logic [5:0] n_buffer_used;
     logic [5:0] n_next_ce;
     stream_t [1:0] n_streams;
     parser_t     parser;
-    logic [17:0] got;
+    logic [1:0]  got;
     logic [15:0] slots;
     logic [3:0]  reserved;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -658,7 +838,7 @@ module manager_lane
     logic        map_valid_result;
     logic [15:0] map_slots;
     logic [3:0]  map_die;
-    logic [1:0]  owner;
+    logic        owner;
     logic [2:0]  channel;
     logic [7:0]  found_mask;
     logic [15:0] group_word;
@@ -669,6 +849,11 @@ module manager_lane
     logic        die_write;
     logic        job_write;
     logic        job_search;
+    block_source_t block_from;
+    page_source_t page_from;
+    die_record_t word_record;
+    job_t        word_job;
+    logic [2:0]  first_found;
 
     // temporaries start from zero in every cycle, so that none holds a value through a loop
     got = '0;
@@ -700,7 +885,6 @@ module manager_lane
     n_ready = voted.ready;
     n_maintain = voted.maintain;
     n_job_active = voted.job_active;
-    n_journal_pending = voted.journal_pending;
     n_erasing = voted.erasing;
     n_map_busy = voted.map_busy;
     n_map_ce = voted.map_ce;
@@ -712,6 +896,8 @@ module manager_lane
     die_write = 1'b0;
     job_write = 1'b0;
     job_search = 1'b0;
+    block_from = B_HOLD;
+    page_from = G_HOLD;
     engine_re = 1'b0;
     engine_raddr = '0;
     engine_we = 1'b0;
@@ -739,25 +925,31 @@ module manager_lane
     // page map parser, one byte a cycle and one cycle to decode each map word
     parser = voted.parser;
     if (!parser.done) begin
-      if (parser.full && !parser.decoded) begin
-        if (!decode_table) parser.decoded = 1'b1;
+      if (parser.full && !parser.loaded) begin
+        if (!source_table) parser.loaded = 1'b1;
+      end else if (parser.full && !parser.decoded) begin
+        parser.decoded = 1'b1;
       end else if (parser.full) begin
         parser.full = 1'b0;
+        parser.loaded = 1'b0;
         parser.decoded = 1'b0;
         if (voted.parser.word_index < 6'd36) begin
           got = parser.got;
           slots = parser.slots;
-          take = !word_check.uncorrectable && (!map_copy_b || !got[map_slot]);
-          if (take) begin
-            got[map_slot] = 1'b1;
+          take = !word_check.uncorrectable && (!map_copy_b || !got[map_slot[0]]);
+
+          // a slot is read when its word says valid or decodes in neither copy; copy B decides when it decodes
+          if (map_slot >= 5'd2) begin
+            if (!map_copy_b || !word_check.uncorrectable)
+              slots[4'(map_slot - 5'd2)] = word_check.uncorrectable || word_check.data[3];
+          end else if (take) begin
+            got[map_slot[0]] = 1'b1;
             if (map_slot == 5'd0) begin
               parser.magic_ok = word_check.data[15:0] == MAP_MAGIC && word_check.data[23:16] == 8'd1;
               parser.page_sequence = word_check.data[63:32];
-            end else if (map_slot == 5'd1) begin
+            end else begin
               parser.next_die = {word_check.data[15:8] < 8'd12, word_check.data[11:8]};
               parser.table_mark = word_check.data[15:8] == TABLE_MARK;
-            end else begin
-              slots[4'(map_slot - 5'd2)] = word_check.data[3];
             end
           end
           parser.got = got;
@@ -900,7 +1092,7 @@ module manager_lane
           next.stream = stream_work_id;
           next.die = (st.mode == S_SCAN || st.mode == S_INIT) ? st.scan_die : st.die;
           if (st.mode == S_INIT) begin
-            next.block = 13'd4;
+            block_from = B_FIRST;
             next.readable = 1'b1;
             next.ret = E_START_WRITE;
             next.engine = E_FIND_READ;
@@ -977,12 +1169,8 @@ module manager_lane
             n_map_busy[voted.die[3:1]] = 1'b1;
             n_map_ce[voted.die[3:1]] = voted.die[0];
             // page-map reads before the run belong to the startup jobs, later ones to the streams
-            if (voted.phase != P_RUN) begin
-              n_map_owner[voted.die[3:1]] = 2'd2;
-            end else begin
-              n_map_owner[voted.die[3:1]] = {1'b0, voted.stream};
-              focus.map_wait = 1'b1;
-            end
+            n_map_owner[voted.die[3:1]] = voted.stream;
+            if (voted.phase == P_RUN) focus.map_wait = 1'b1;
           end
           D_TABLE_PROGRAM: n_buffer_used[voted.die[3:1]] = 1'b1;
           D_RESET: n_reset_needed[voted.die] = 1'b0;
@@ -1002,7 +1190,7 @@ module manager_lane
       // next usable block at or after voted.block
       E_FIND_READ: begin
         if (voted.block >= BLOCKS) begin
-          next.block = BLOCKS;
+          block_from = B_END;
           next.found = 1'b0;
           next.engine = voted.ret;
         end else begin
@@ -1020,17 +1208,12 @@ module manager_lane
           found_mask[i] = (block_state == BLOCK_GOOD || (voted.readable && block_state == BLOCK_RETIRED)) &&
                           3'(i) >= voted.block[2:0] && {voted.block[12:3], 3'(i)} < BLOCKS;
         end
-        next.found = 1'b0;
-        for (int i = 7; i >= 0; i--) begin
-          if (found_mask[i]) begin
-            next.found = 1'b1;
-            next.block = {voted.block[12:3], 3'(i)};
-          end
-        end
+        next.found = found_mask != '0;
         if (found_mask != '0) begin
+          block_from = B_GROUP;
           next.engine = voted.ret;
         end else begin
-          next.block = {voted.block[12:3] + 10'd1, 3'd0};
+          block_from = B_NEXT_GROUP;
           if (voted.block[4:3] == 2'd3 || {voted.block[12:3] + 10'd1, 3'd0} >= BLOCKS) next.engine = E_FIND_READ;
           else next.engine = E_FIND_CHECK;
         end
@@ -1071,8 +1254,8 @@ module manager_lane
       // the die record moves on before the issue, the engine waits for nothing else meanwhile
       E_PROGRAM_DATA: begin
         record = die_record_t'(table_word);
-        next.block = record.block;
-        next.page = record.page;
+        block_from = B_WORD;
+        page_from = G_WORD;
         next.code = D_PROGRAM;
         next.ret = E_PROGRAM_WRITE;
         take = die_ready(record.state);
@@ -1142,8 +1325,8 @@ module manager_lane
                 v_map_ce[voted.die[3:1]] == voted.die[0]) begin
               n_map_busy[voted.die[3:1]] = 1'b0;
               owner = v_map_owner[engine_channel];
-              if (!owner[1]) begin
-                if (owner[0]) n_streams[1].map_wait = 1'b0;
+              if (voted.phase == P_RUN) begin
+                if (owner) n_streams[1].map_wait = 1'b0;
                 else n_streams[0].map_wait = 1'b0;
               end
             end
@@ -1164,7 +1347,7 @@ module manager_lane
       E_FAIL_DATA: begin
         lost = program_record_t'(table_word);
         if (!bus_cursor_write) begin
-          next.block = lost.block;
+          block_from = B_WORD;
           record_we = 1'b1;
           record_waddr = WORD_COUNT + 4'(COUNT_LAST_LOST);
           record_wdata = lost.page_sequence;
@@ -1224,7 +1407,7 @@ module manager_lane
           job.probe = voted.block;
           job.page_high = 8'(voted.mark);
           job_write = 1'b1;
-          n_journal_pending[voted.die] = 1'b1;
+          n_job_active[voted.die] = 1'b1;
         end
         next.engine = E_IDLE;
       end
@@ -1239,7 +1422,7 @@ module manager_lane
       E_ERASED_DATA: begin
         record = die_record_t'(table_word);
         if (record.state == SLOT_FOUND) begin
-          next.block = record.block;
+          block_from = B_WORD;
           if (v_done_fail[voted.die]) begin
             record.state = SLOT_NONE;
             record.page = PAGES;
@@ -1247,7 +1430,7 @@ module manager_lane
             record.state = SLOT_ERASED;
           end
         end else if (record.ahead_state == SLOT_FOUND) begin
-          next.block = record.ahead_block;
+          block_from = B_AHEAD;
           record.ahead_state = v_done_fail[voted.die] ? SLOT_NONE : SLOT_ERASED;
         end
         die_write = 1'b1;
@@ -1284,18 +1467,18 @@ module manager_lane
         next.engine = E_IDLE;
         if (record.state == SLOT_NONE) begin
           next.ahead = 1'b0;
-          next.block = record.block + 13'd1;
+          block_from = B_WORD_NEXT;
           next.engine = E_FIND_READ;
         end else if (record.state == SLOT_FOUND) begin
-          next.block = record.block;
+          block_from = B_WORD;
           next.ret = E_IDLE;
           next.engine = E_ISSUE;
         end else if (record.state == SLOT_ERASED && record.ahead_state == SLOT_NONE) begin
           next.ahead = 1'b1;
-          next.block = record.block + 13'd1;
+          block_from = B_WORD_NEXT;
           next.engine = E_FIND_READ;
         end else if (record.state == SLOT_ERASED && record.ahead_state == SLOT_FOUND) begin
-          next.block = record.ahead_block;
+          block_from = B_AHEAD;
           next.ret = E_IDLE;
           next.engine = E_ISSUE;
         end else begin
@@ -1349,8 +1532,8 @@ module manager_lane
       E_STREAM_DATA: begin
         position = position_t'(table_word);
         st = engine_stream;
-        next.block = position.block;
-        next.page = position.page;
+        block_from = B_WORD;
+        page_from = G_WORD;
         if (st.mode == S_SECTORS) begin
           next.sector = '0;
           for (int i = 15; i >= 0; i--) if (slot_word[i]) next.sector = 4'(i);
@@ -1401,12 +1584,12 @@ module manager_lane
         next.found = 1'b1;
         next.ret = E_ADVANCE_WRITE;
         if (position.page + 8'd1 >= PAGES) begin
-          next.block = position.block + 13'd1;
-          next.page = '0;
+          block_from = B_WORD_NEXT;
+          page_from = G_ZERO;
           next.engine = E_FIND_READ;
         end else begin
-          next.block = position.block;
-          next.page = position.page + 8'd1;
+          block_from = B_WORD;
+          page_from = G_WORD_NEXT;
           next.engine = E_ADVANCE_WRITE;
         end
       end
@@ -1453,10 +1636,10 @@ module manager_lane
         map_die = {channel, v_map_ce[channel]};
         n_map_busy[channel] = 1'b0;
         next.die = map_die;
-        if (owner[1]) begin
+        if (voted.phase != P_RUN) begin
           next.engine = E_JOB_RESULT_READ;
         end else begin
-          next.stream = owner[0];
+          next.stream = owner;
           next.engine = E_MAP_CURSOR;
         end
       end
@@ -1474,7 +1657,7 @@ module manager_lane
       // the map goes to the stream that asked for it, with the sequence it holds
       E_MAP_STREAM: begin
         st = engine_stream;
-        map_slots = voted.parser.slots | ~voted.parser.got[17:2];
+        map_slots = voted.parser.slots;
         if (record_grant) begin
           parser_clear = 1'b1;
           next.engine = E_IDLE;
@@ -1536,8 +1719,8 @@ module manager_lane
         job = job_t'(table_word);
         next.ret = E_IDLE;
         next.engine = E_ISSUE;
-        next.block = job.block;
-        next.page = '0;
+        block_from = B_JOB;
+        page_from = G_ZERO;
         next.mark = TABLE_ENTRY;
 
         // a table program carries its entry's block in block, its entry state and table block in sector
@@ -1546,40 +1729,40 @@ module manager_lane
           J_PROBE: next.code = D_MAP;
           J_LOAD: begin
             next.code = D_MAP;
-            next.page = job.page;
+            page_from = G_JOB;
           end
           J_MARKERS: begin
             next.code = D_MARKER;
-            next.block = job.probe;
+            block_from = B_PROBE;
           end
           J_TABLE_ERASE: next.code = D_TABLE_ERASE;
           J_HEADER: begin
             next.code = D_TABLE_PROGRAM;
             next.mark = TABLE_HEADER;
-            next.block = '0;
+            block_from = B_ZERO;
             next.sector[3:2] = '0;
           end
           J_RECORD: begin
             next.code = D_TABLE_PROGRAM;
-            next.page = job.page;
-            next.block = job.probe;
+            page_from = G_JOB;
+            block_from = B_PROBE;
           end
           J_END: begin
             next.code = D_TABLE_PROGRAM;
-            next.page = job.page;
+            page_from = G_JOB;
             next.mark = TABLE_END;
-            next.block = '0;
+            block_from = B_ZERO;
             next.sector[3:2] = '0;
           end
           J_APPEND: begin
             next.code = D_TABLE_PROGRAM;
-            next.page = job.page;
-            next.block = job.probe;
+            page_from = G_JOB;
+            block_from = B_PROBE;
             next.sector[3:2] = job.page_high[1:0];
           end
           J_SEARCH_BLOCK: begin
             if (job.block < job.high) begin
-              next.block = middle_block(job.block, job.high);
+              block_from = B_MIDDLE;
               next.readable = 1'b1;
               next.ret = E_JOB_FOUND_READ;
               next.engine = E_FIND_READ;
@@ -1601,15 +1784,14 @@ module manager_lane
               job_write = 1'b1;
               job_search = 1'b1;
               next.code = D_MAP;
-              next.block = job.block - 13'd1;
-              next.page = page_middle;
+              block_from = B_JOB_BELOW;
+              page_from = G_MIDDLE;
             end else begin
               finish = 1'b1;
             end
           end
           default: begin
             n_job_active[voted.die] = 1'b0;
-            n_journal_pending[voted.die] = 1'b0;
             next.engine = E_IDLE;
           end
         endcase
@@ -1647,7 +1829,7 @@ module manager_lane
           next.engine = E_IDLE;
         end else begin
           job.probe = voted.block;
-          next.page = '0;
+          page_from = G_ZERO;
           next.code = D_MAP;
           next.ret = E_IDLE;
           next.engine = E_ISSUE;
@@ -1693,7 +1875,7 @@ module manager_lane
             if (table_page) begin
               if (voted.parser.page_sequence[31:30] == TABLE_END) job.table_end = 1'b1;
               if (voted.parser.page_sequence[31:30] == TABLE_ENTRY) begin
-                next.block = voted.parser.page_sequence[12:0];
+                block_from = B_SEQUENCE;
                 next.mark = voted.parser.page_sequence[14:13];
                 next.ret = E_IDLE;
                 next.engine = E_MARK_READ;
@@ -1715,7 +1897,7 @@ module manager_lane
 
           // factory markers, with the table written as they are found
           J_MARKERS: begin
-            next.block = job.probe;
+            block_from = B_PROBE;
             next.mark = voted.parser.marker_good ? BLOCK_GOOD : BLOCK_BAD;
             next.ret = E_IDLE;
             next.engine = E_MARK_READ;
@@ -1771,7 +1953,6 @@ module manager_lane
           J_APPEND: begin
             job.page = job.page + 8'd1;
             job.phase = J_IDLE;
-            n_journal_pending[voted.die] = 1'b0;
           end
 
           // a written page moves the low bound up and may be the newest page
@@ -1801,6 +1982,36 @@ module manager_lane
       end
 
       default: next.engine = E_IDLE;
+    endcase
+
+    // block of the next step; die records, positions and program records all hold a block in bits 12:0
+    word_record = die_record_t'(table_word);
+    word_job = job_t'(table_word);
+    first_found = '0;
+    for (int i = 7; i >= 0; i--) if (found_mask[i]) first_found = 3'(i);
+    case (block_from)
+      B_FIRST: next.block = 13'd4;
+      B_END: next.block = BLOCKS;
+      B_ZERO: next.block = '0;
+      B_GROUP: next.block = {voted.block[12:3], first_found};
+      B_NEXT_GROUP: next.block = {voted.block[12:3] + 10'd1, 3'd0};
+      B_WORD: next.block = word_record.block;
+      B_WORD_NEXT: next.block = word_record.block + 13'd1;
+      B_AHEAD: next.block = word_record.ahead_block;
+      B_JOB: next.block = word_job.block;
+      B_JOB_BELOW: next.block = word_job.block - 13'd1;
+      B_PROBE: next.block = word_job.probe;
+      B_MIDDLE: next.block = middle_block(word_job.block, word_job.high);
+      B_SEQUENCE: next.block = voted.parser.page_sequence[12:0];
+      default: ;
+    endcase
+    case (page_from)
+      G_ZERO: next.page = '0;
+      G_WORD: next.page = word_record.page;
+      G_WORD_NEXT: next.page = word_record.page + 8'd1;
+      G_JOB: next.page = word_job.page;
+      G_MIDDLE: next.page = middle_page(word_job.page, word_job.page_high);
+      default: ;
     endcase
 
     // one write of a die record or job word a step, and the flags of a die follow its record
@@ -1877,7 +2088,6 @@ module manager_lane
     next.ready = n_ready;
     next.maintain = n_maintain;
     next.job_active = n_job_active;
-    next.journal_pending = n_journal_pending;
     next.erasing = n_erasing;
     next.map_busy = n_map_busy;
     next.map_ce = n_map_ce;

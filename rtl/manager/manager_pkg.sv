@@ -51,6 +51,34 @@ package manager_pkg;
     E_JOB_RESULT
   } engine_t;
 
+  // where the engine's block comes from in a step
+  typedef enum logic [3:0] {
+    B_HOLD,
+    B_FIRST,
+    B_END,
+    B_ZERO,
+    B_GROUP,
+    B_NEXT_GROUP,
+    B_WORD,
+    B_WORD_NEXT,
+    B_AHEAD,
+    B_JOB,
+    B_JOB_BELOW,
+    B_PROBE,
+    B_MIDDLE,
+    B_SEQUENCE
+  } block_source_t;
+
+  // where the engine's page comes from in a step
+  typedef enum logic [2:0] {
+    G_HOLD,
+    G_ZERO,
+    G_WORD,
+    G_WORD_NEXT,
+    G_JOB,
+    G_MIDDLE
+  } page_source_t;
+
   typedef enum logic [2:0] {
     S_IDLE,
     S_INIT,
@@ -189,11 +217,12 @@ package manager_pkg;
     logic [3:0]   map_byte;
     logic [5:0]   word_index;
     logic         full;
+    logic         loaded;
     logic         decoded;
     logic         ending;
     logic         done;
     logic [2:0]   channel;
-    logic [17:0]  got;
+    logic [1:0]   got;
     logic         magic_ok;
     logic [31:0]  page_sequence;
     logic [4:0]   next_die;
@@ -207,7 +236,6 @@ package manager_pkg;
     phase_t       phase;
     logic [4:0]   init_die;
     logic [11:0]  job_active;
-    logic [11:0]  journal_pending;
 
     // engine and its temporaries
     engine_t      engine;
@@ -257,7 +285,7 @@ package manager_pkg;
     // one page-map read in flight a channel
     logic [5:0]   map_busy;
     logic [5:0]   map_ce;
-    logic [5:0][1:0] map_owner;
+    logic [5:0]   map_owner;
 
     parser_t      parser;
     stream_t [1:0] streams;

@@ -38,6 +38,8 @@ module flash_standin
   int     fail_program_sequence [$];
   int     fail_erase_block [$];
   int     timeout_map_reads;
+  bit     corrupt_copy_a;
+  int     copies_corrupted;
 
   // per die operation in flight
   flash_op_t die_op [12];
@@ -84,6 +86,8 @@ module flash_standin
     errors = 0;
     now = 0;
     timeout_map_reads = 0;
+    corrupt_copy_a = 0;
+    copies_corrupted = 0;
     for (int d = 0; d < 12; d++) begin
       die_busy[d] = 0;
       die_silent[d] = 0;
@@ -127,6 +131,12 @@ module flash_standin
     for (int copy = 0; copy < 2; copy++) begin
       for (int w = 0; w < 18; w++) begin
         coded = secded_pkg::secded_encode(payload[w]);
+
+        // a double error in copy A of the first word and of slot 15's word, so the reader must take copy B
+        if (corrupt_copy_a && present && copy == 0 && (w == 0 || w == 17)) begin
+          coded[1:0] = ~coded[1:0];
+          copies_corrupted++;
+        end
         for (int b = 0; b < 9; b++) bytes.push_back(present ? coded[8 * b +: 8] : 8'hff);
       end
     end

@@ -47,6 +47,8 @@ run_mutant lost_count manager.sv "next.counter = 3'(COUNT_LOST);" "next.counter 
 run_mutant router_last playback_router.sv "if (valid[d] && dest_ready[d] && last[d]) begin" "if (valid[d] && dest_ready[d]) begin" &
 run_mutant die_reset manager.sv "            n_reset_needed = '1;" "" &
 run_mutant flush_settle manager.sv "assign quiet = voted.settle == 4'(SETTLE_CYCLES);" "assign quiet = 1'b1;" &
+run_mutant copy_b_slot manager.sv "if (!map_copy_b || !word_check.uncorrectable)" "if (!map_copy_b)" &
+run_mutant copy_b_head manager.sv "take = !word_check.uncorrectable && (!map_copy_b || !got[map_slot[0]]);" "take = !word_check.uncorrectable && !map_copy_b;" &
 run_mutant table_probe manager.sv "if (table_page && voted.parser.page_sequence[31:30] == TABLE_HEADER) begin" "if (1'b0) begin" &
 
 wait
@@ -61,4 +63,4 @@ for verdict in "$out"/*/verdict; do
   esac
 done
 echo "$caught passed, $missed failed"
-[ $missed -eq 0 ] && [ $caught -eq 11 ]
+[ $missed -eq 0 ] && [ $caught -eq 13 ]

@@ -330,8 +330,12 @@ module tb_manager;
     bus_read(8'h12, value);
     check(value >= 24, $sformatf("erases done ahead (%0d)", value));
 
-    // playback from the oldest page follows the chain
+    // playback from the oldest page follows the chain, every map with copy A of its first word and of the last
+    // slot's word uncorrectable, so that copy B decides the sequence and the partial page's unused slot 15
+    flash.corrupt_copy_a = 1;
     play(0, 32'd1, 400000, order_sequence.size());
+    flash.corrupt_copy_a = 0;
+    check(flash.copies_corrupted >= 2 * 31, $sformatf("maps read with copy A damaged (%0d words)", flash.copies_corrupted));
     mismatches = 0;
     for (int i = 0; i < order_sequence.size(); i++) begin
       if (i >= played_sequence[0].size() || played_sequence[0][i] != order_sequence[i] ||
