@@ -150,6 +150,11 @@ module manager
 
   manager_pkg::state_t [2:0] state;
 
+  // the write word needs one voted state, lane 0's
+  /* verilator lint_off UNUSEDSIGNAL */
+  manager_pkg::state_t [2:0] state_voted;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   for (genvar k = 0; k < 3; k++) begin : tmr
     logic [5:0]             lane_pb_free, lane_op_valid, lane_op_ready, lane_done_valid, lane_idle;
     flash_done_t [5:0]      lane_done;
@@ -178,6 +183,7 @@ module manager
       .state_peer_a      (state[(k + 1) % 3]),
       .state_peer_b      (state[(k + 2) % 3]),
       .state_own         (state[k]),
+      .state_voted       (state_voted[k]),
       .fill_valid        (fill_valid[k]),
       .fill_channel      (fill_channel[k]),
       .fill_slot         (fill_slot[k]),
@@ -256,10 +262,11 @@ module manager
   ) writer (
     .clk,
     .rst               (`SSR_MAJ(rst[0], rst[1], rst[2])),
-    .state_peer_a      (state[1]),
-    .state_peer_b      (state[2]),
-    .state_third       (state[0]),
+    .state_peer_a      ('0),
+    .state_peer_b      ('0),
+    .state_voted_in    (state_voted[0]),
     .state_own         (),
+    .state_voted       (),
     .fill_valid        (),
     .fill_channel      (),
     .fill_slot         (),
@@ -329,6 +336,7 @@ module manager_lane
   input  state_t            state_peer_a,
   input  state_t            state_peer_b,
   output state_t            state_own,
+  output state_t            state_voted,
   output logic              fill_valid,
   output logic [2:0]        fill_channel,
   output logic [3:0]        fill_slot,
@@ -388,8 +396,8 @@ module manager_lane
     .RECORD_BASE    (RECORD_BASE),
     .SHARED         (1'b0)
   ) engine (
-    .state_third ('0),
-    .write_data  (),
+    .state_voted_in ('0),
+    .write_data     (),
     .*
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -410,12 +418,13 @@ module manager_engine
 ) (
   input  logic              clk,
   input  logic              rst,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  state_t            state_peer_a,
   input  state_t            state_peer_b,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  state_t            state_third,
+  input  state_t            state_voted_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output state_t            state_own,
+  output state_t            state_voted,
   output logic              fill_valid,
   output logic [2:0]        fill_channel,
   output logic [3:0]        fill_slot,
@@ -518,9 +527,11 @@ module manager_engine
 
   state_t voted, next;
 
-  // the shared copy forming the write word votes the three lanes' states
+  assign state_voted = voted;
+
+  // the shared copy forming the write word takes the state that lane 0 has voted
   if (SHARED) begin : vote_lanes
-    assign voted = state_t'(`SSR_MAJ(state_third, state_peer_a, state_peer_b));
+    assign voted = state_voted_in;
   end else begin : vote_own
     assign voted = state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
   end
@@ -851,8 +862,10 @@ module manager_engine
     logic        job_search;
     block_source_t block_from;
     page_source_t page_from;
+    /* verilator lint_off UNUSEDSIGNAL */
     die_record_t word_record;
     job_t        word_job;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [2:0]  first_found;
 
     // temporaries start from zero in every cycle, so that none holds a value through a loop
