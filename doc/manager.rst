@@ -134,8 +134,9 @@ way and the stream continues from the first page above the cursor written to STR
 - **Chain.** The page map of the expected die is read once the cursor is below TAIL − 1. It is taken when its
   sequence is one above the cursor (or, right after a scan, above the cursor), and otherwise the stream scans.
 - **Sectors.** Each slot that the map marks valid is read with ``OP_READ_SECTOR``, in slot order, one read in flight
-  a stream, and only while the decoder's ``free_slots`` is not zero. A slot whose map word does not decode in either
-  copy is read as well, and the decoder judges it. After the last slot, the position moves one page on, the cursor
+  a stream, and only while the decoder's ``free_slots`` is not zero. A slot's valid bit is taken from copy B of its
+  map word when that word decodes, and from copy A otherwise. A slot whose map word does not decode in either copy is
+  read as well, and the decoder judges it. After the last slot, the position moves one page on, the cursor
   takes the page's sequence and the expected die becomes the map's ``next_die``. A ``next_die`` of 0xFF starts a
   scan.
 
@@ -189,9 +190,10 @@ Port                        Width                          Meaning
 ``rb_*``                    bus                            window 0x01
 ==========================  =============================  ==============================================================
 
-The manager takes a page-map burst one byte a cycle and decodes each 9-byte map word in two extra cycles, so it
-holds ``map_ready`` low for at least seven of every eight cycles. A read burst of 41 words takes about 400 cycles.
-The decode of a map word waits while the engine decodes a table word, which the two share. The channel's check bits on ``map_word``
+The manager takes a page-map burst one byte a cycle and decodes each 9-byte map word in three extra cycles, so it
+holds ``map_ready`` low for at least seven of every eight cycles. A read burst of 41 words takes about 440 cycles.
+The decode of a map word waits while the engine reads and uses a table word, because the two share one source
+register and one decoder. The channel's check bits on ``map_word``
 are not used, because every map word is checked by its own code.
 
 Registers
@@ -261,9 +263,10 @@ high.
 Structure
 ---------
 
-The manager is three instances of ``manager_lane`` (``tmr[0]`` to ``tmr[2]``) around the stores below. Each lane
-holds the control state in 496 flops, votes it with the state of its two peers, and computes its next state, its
-copy of the operation and its copy of every store port.
+The manager is three instances of ``manager_lane`` (``tmr[0]`` to ``tmr[2]``) around the stores below and one
+write-word path. Each lane holds the control state in 463 flops, votes it with the state of its two peers, and
+computes its next state, its copy of the operation and its copy of every store port except the table RAM's write
+word.
 
 =====================  ==========================================  ==================================================
 Store                  Built from                                  Contents
@@ -276,17 +279,25 @@ record store           three copies of 16 x 32 distributed RAM     stream cursor
                                                                    LAST_LOST
 slot store             three copies of 16 x 16 distributed RAM     slots still to read of each stream's page
 class store            three copies of 16 x 3 distributed RAM      what the operation in flight on each die is for
-table source register  72 flops                                    the last word read from the table RAM
+word source register   72 flops                                    the table word just read or the page-map word
+                                                                   just gathered, in its code
 map byte register      72 flops                                    bytes of the page-map word being gathered
+write word register    72 flops                                    the table RAM's next write word, in its code
 =====================  ==========================================  ==================================================
 
-The read word of the table RAM is registered once outside the lanes, and each lane decodes that register itself, so
-no shared cell lies between the RAM's output multiplexer and a lane flop. A lane has one SECDED decoder for the table
-word and the page-map word, and registers the decoded word. The decoder takes the table word in the cycle before a
-table step (the engine steps numbered from 32 up, which run three cycles after their read) and the map word
-otherwise. The decoded word and the write address and data are registered in each lane without a vote, because they
-depend on the lane's inputs only and an upset in one copy is outvoted in the state it feeds or at the RAM. The three
-copies of the write data are voted and encoded once next to the RAM.
+The word source register is loaded outside the lanes from the table RAM's read port while a lane reads or uses a
+table word (the two cycles after a read and the engine steps numbered from 32 up), and from the map byte register
+otherwise. The choice is voted next to the register. Each lane decodes the register itself and registers the decoded
+word, so no shared cell lies between the RAM's output multiplexer and a lane flop. The decoded word and the write
+address are registered in each lane without a vote, because they depend on the lane's inputs only and an upset in
+one copy is outvoted in the state it feeds or at the RAM.
+
+The table RAM's write word is formed once, outside the lanes, by a fourth instance of ``manager_engine`` (``writer``),
+the module that each ``manager_lane`` wraps with ``keep_hierarchy``. It takes the state voted in lane 0, which is
+right while any two lanes hold it, and votes the three copies of every input. Synthesis keeps only the logic that
+forms the write word. The copy decodes a registered copy of the word source register in its
+code, and its result is encoded and registered before the RAM, so none of its flops holds a word outside a code and
+none of its cells feeds a lane flop. The lanes keep their own write enable and address, voted inside the RAM.
 
 Each lane writes its own copy of a distributed RAM store and reads all three, voting them bit by bit. A register read
 of a cursor or counter takes the record store's read port in the cycle after ``rb_sel``, and a write of a cursor takes
@@ -297,17 +308,21 @@ The map byte register is not triplicated. Every map word carries its own SECDED 
 gathered byte is a single error in that word and is corrected when the word is decoded. Its shift enable and byte
 choice are voted next to it.
 
+The lanes keep one job flag a die for the startup jobs and, once running, for the table appends, and one stream bit a
+channel for the owner of a page-map read, since every read before the run belongs to a startup job. The parser keeps
+one read bit a slot and a found bit for the first two map words only.
+
 =================================================================================  ====
 State of one lane                                                                  Bits
 =================================================================================  ====
-page-map parser (byte and word counts, words seen, sequence, next die, slot mask)  95
 record fill, waiting program, settle count and idle timer                          94
 per-die flags (busy, reset, result, result failed, ready, erase wanted, erasing)   84
+page-map parser (byte and word counts, words seen, sequence, next die, slot mask)  80
 two playback streams (mode, dies, flags)                                           66
 engine step, operation parameters and record store address                         61
 global page sequence of the next program (TAIL)                                    32
-startup phase, table and search jobs, table appends                                31
-page-map read owner of each channel                                                24
+startup phase, table and search jobs, table appends                                19
+page-map read owner of each channel                                                18
 register read address                                                              9
 =================================================================================  ====
 
@@ -322,15 +337,19 @@ markers, the die rotation and the chain links of every page, pages closed by the
 program, a program failure (lost page, retired block, table append, chain mended by a scan), a map read that times
 out, a reset in mid-record (table read back, tail found, recording continued), both streams against the record
 order, one of them while recording goes on, and a flush written while the last sector of a partial page is still
-moving (the page must mark all seven of its sectors). ``tb/unit/manager/mutants.sh`` plants eleven faults in copies
-of the RTL and passes only when the testbench fails on each.
+moving (the page must mark all seven of its sectors). During the first playback every map is served with a double
+error in copy A of its first word and of slot 15's word, so the sequence and the unused slot 15 of the partial page
+must come from copy B. ``tb/unit/manager/mutants.sh`` plants thirteen faults in copies of the RTL and passes only
+when the testbench fails on each.
 
 =====================================================  ==============================
 Run                                                    Result
 =====================================================  ==============================
-``tb/unit/manager/run.sh``                             39 passed, 0 failed
+``tb/unit/manager/run.sh``                             40 passed, 0 failed
 the flush test on the RTL without the settle count      38 passed, 1 failed
-``tb/unit/manager/mutants.sh``                         11 passed, 0 failed
+copy B ignored for slot words (``copy_b_slot``)        36 passed, 4 failed
+copy B ignored for words 0 and 1 (``copy_b_head``)     34 passed, 6 failed
+``tb/unit/manager/mutants.sh``                         not run to its end
 =====================================================  ==============================
 
 Without the settle count the flush closed the page as the ingests turned idle, and the last sector was counted in
@@ -349,66 +368,70 @@ Area is counted on the manager synthesized alone, lanes kept, full geometry, wit
      hierarchy -top manager; synth_ecp5 -nowidelut -top manager; stat"
 
 The last block of ``stat`` gives the whole unit and the blocks above it the parts. The log of this run reports no
-combinational loop. LUT4-equivalents count a CCU2C as two.
+combinational loop. A site is a LUT4, a CCU2C takes two and a TRELLIS_DPR16X4 six.
 
-=========================================  ======  =====  ==========  =====  ===  =======
-Part                                       LUT4    CCU2C  LUT4-equiv  FF     EBR  DPR16X4
-=========================================  ======  =====  ==========  =====  ===  =======
-manager, whole                             14,566  845    16,256      2,369  8    39
-``manager_lane``, largest of three         4,533   256    5,045       637    0    0
-``ram_scrub_lane`` of the table RAM, each  129     25     179         53     0    0
-outside the lanes                          613     0      613         290    8    39
-manager before this structure              20,689  1,156  23,001      3,185  8    0
-=========================================  ======  =====  ==========  =====  ===  =======
+=========================================  ======  =====  =======  ======  =====  ===
+Part                                       LUT4    CCU2C  DPR16X4  Sites   FF     EBR
+=========================================  ======  =====  =======  ======  =====  ===
+manager, whole                             12,989  863    39       14,949  2,294  8
+``manager_lane``, largest of three         3,625   238    0        4,101   540    0
+``ram_scrub_lane`` of the table RAM, each  129     25     0        179     53     0
+outside the lanes                          1,795   74     39       2,177   506    8
+manager before, whole                      14,550  846    39       16,476  2,369  8
+``manager_lane`` before, largest           4,524   257    0        5,038   637    0
+outside the lanes before                   614     0      39       848     290    8
+=========================================  ======  =====  =======  ======  =====  ===
 
-The lane's 637 flops are its 496 voted state bits, its write port (76) and its decoded word (65), the last two
-without a vote. The row "before" is commit 3787296 measured with the same command and the same common modules.
+The row "outside the lanes" holds the stores, the source, map byte and write word registers, the write-word path
+and the votes next to the RAM. The lane's 540 flops are its 463 voted state bits, its write enable and
+address (12) and its decoded word (65), the last two without a vote. The row "before" is commit f2874e2 measured with
+the same command and the same common modules.
 
 The netlist cone check passes on the manager alone:
 
 .. code-block:: sh
 
-   flow/synth.sh -f manager.f -t manager -o build/manager
+   flow/synth.sh -t manager -o build/manager
    flow/cone.sh build/manager/manager.json
 
-where ``manager.f`` lists ``+incdir+rtl/common`` and the five files of the command above. It reports 689
-triplicated bits, every one with its three copies, and no pair of copies sharing a cell, and it fails on its three
-bad cases as it must. On the RTL of commit 3787296 the same check fails with 192 copy pairs sharing cells, the
-first of them in the output multiplexer of ``ram_secded`` in front of each lane's table word.
+It reports 592 triplicated bits, every one with its three copies, and no pair of copies sharing a cell,
+and it fails on its three bad cases as it must.
 
-Timing is measured out of context with the commands of ``flow/ooc.sh``, on the netlist of the cone check above and
-with the first seed of ``flow/seeds.txt``:
+Timing is measured out of context on the netlist of the cone check above, with the first seed of
+``flow/seeds.txt`` and the heap placer:
 
 .. code-block:: sh
 
    echo 'ctx.addClock("clk", 100)' > clocks.py
    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json build/manager/manager.json \
-     --pre-pack clocks.py --placer static --seed 1 --report report.json
+     --pre-pack clocks.py --placer heap --seed 1 --report report.json
 
-The heap placer row replaces ``--placer static`` by ``--placer heap``. The static placer had not left its analytic
-placement after 80 minutes on this netlist and was stopped, so it has no row.
+``flow/ooc.sh manager`` runs the same command with the static placer, which had not left its analytic placement
+after 95 minutes on the netlist of commit 45dfdc9 and was stopped, so it has no row.
 
 ===========================  ============  =====  ===  ==========
 Run                          TRELLIS_COMB  FF     EBR  Fmax (MHz)
 ===========================  ============  =====  ===  ==========
-heap placer                  17,044        2,366  8    55.41
-earlier RTL, heap            24,202        3,179  8    48.96
+heap placer                  15,523        2,291  8    53.16
+commit f2874e2, heap         17,044        2,366  8    55.41
 ===========================  ============  =====  ===  ==========
 
-The critical path runs from a lane's record store address through the distributed RAM, the vote of its three copies
-and a 32-bit sequence compare to the engine's next step, about 10 LUT4 levels after the carry chain.
+The critical path runs from a lane's state through the record store's read address, the distributed RAM, the vote
+of its three copies and a 32-bit sequence compare to the engine's next step.
 
 Limits
 ------
 
-- The manager misses its out-of-context target of 100 MHz and the 75 MHz of ``clk_core`` (55.41 MHz with the heap
+- The manager misses its out-of-context target of 100 MHz and the 75 MHz of ``clk_core`` (53.16 MHz with the heap
   placer). The engine's next-state logic after the record store's compares is the limit.
-- The manager takes 16,256 LUT4-equivalents against its budget of 5,000 and the 7,000 that the whole image needs at
-  least. Each lane holds 496 voted state bits, a voter and the next-state logic for each, and one SECDED decoder.
-  The engine's steps for the startup jobs (table load and build, tail search) take about 840 LUT4-equivalents of a
-  lane, measured by synthesizing a lane without them, and the writes of die records and job words about as many
-  again, measured the same way. Reaching the budget needs the engine split into small machines that walk the die
-  records instead of flags a die held in every lane.
+- The manager takes 14,949 sites against its budget of 4,500 and the 5,500 that the whole image needs at least.
+  Each lane holds 463 voted state bits, a voter and the next-state logic for each, and one SECDED decoder. Sites of a
+  lane attributed to the flops they feed (shared cells split evenly) are about 510 for the two streams, 460 for the
+  engine step and record store address, 340 for the decoder and the registers beside it, 260 for the engine's block,
+  215 for the page-map parser, 200 for TAIL, 200 for the register read multiplexer, 180 for the engine's die, 160
+  for the record store's write data and 300 for the per-die flags with their voters. Reaching the budget needs the
+  engine rebuilt as small machines that walk die and stream records held in the table RAM or in voted stores,
+  instead of flags and stream records held in every lane.
 - The settle wait of an early close assumes that an ingest reacts to ``ingest_flush`` and the record router pulses
   ``sector_done`` within 8 cycles of the ingest turning idle. Both hold while the open page buffer takes words
   (``pb_ready`` of a channel stays high while its page is open), and neither is checked by the manager.
