@@ -85,7 +85,9 @@ what remains in the store, so any odd number of flipped bits in the store or the
 flip in the zero bits shifted in behind the leaving parity also raises it, although the output is correct, and
 the sector is then sent again for nothing.
 
-The byte counter and the phase are held in three lanes (``tmr``), voted at the store's control inputs.
+The byte counter and the phase are held in three lanes (``tmr``), voted at the store's control inputs. The counter
+is an 11-bit linear feedback shift register (x\ :sup:`11` + x\ :sup:`9` + 1), so it needs no carry chain, and a
+count is compared with the register state that many steps after its start value.
 
 Decoder (``bch_decoder``)
 -------------------------

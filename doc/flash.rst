@@ -7,7 +7,7 @@ the page buffer that the record router fills, the BCH encoder, a sequencer on ``
 ``clk_flash``. The page buffer is one ``ram_secded`` of 2,560 words: the data of sector slot *k* at words 128 *k*
 to 128 *k* + 127 and its header at words 2,048 + 2 *k* and 2,048 + 2 *k* + 1. The sequencer turns operations from
 the manager into micro-operations for the PHY, which it writes into an asynchronous FIFO (``async_fifo_tmr``,
-16 entries). Bytes read from the bus come back through a second FIFO of 16 entries. The
+4 entries). Bytes read from the bus come back through a second FIFO of 16 entries. The
 sequencer asks for read bytes eight at a time and never has more than 16 on their way, so that FIFO cannot
 overflow. Six instances are placed in the core, one a channel.
 
@@ -86,7 +86,7 @@ next marked slot starts with a change write column (85h). The page map follows a
 17,250. Each of its 18 words is sent as its eight bytes and its SECDED check byte. Words 0 and 1 come from the
 operation (``page_sequence``, ``next_die``, ``block``, ``page``, the die 2 × ``CHANNEL`` + ``ce`` and the number
 of marked slots). Word 2 + *k* comes from the header of slot *k* and is zero for a slot that is not marked. The page
-is confirmed with CACHE PROGRAM (15h) and ``pb_free`` rises in the same cycle. A full page takes 367.4 µs from the
+is confirmed with CACHE PROGRAM (15h) and ``pb_free`` rises in the same cycle. A full page takes 368.4 µs from the
 operation to ``pb_free`` in the unit test at 75 MHz, of which 362.8 µs is data on the bus.
 
 Words leave the RAM through one source register outside the lanes. The word is corrected on its way in (the
@@ -94,7 +94,8 @@ syndrome of the RAM word selects the data bit to flip), and the register shifts 
 leaves, so every lane takes byte 0 of the same register without a multiplexer. The encoder takes each byte one cycle
 after it left, from a register of its own. The page map is built byte by byte as it leaves. Word 2 + *k* takes
 header bytes 0 and 1, then 8 to 11, then 4 to 6, through three reads of the header words, the third shifted on to
-byte 4, and each lane forms the check byte from the eight bytes it sent. The encoder's guard is read at the end of
+byte 4, and the check byte is formed in one register of the channel from the eight bytes as they are sent. The
+encoder's guard is read at the end of
 every sector. When it reports an error, the sector is sent again from the page buffer after an 85h to its own
 column, at most twice, and SECTORS_RESENT counts each time. The confirm therefore follows only a sector whose
 parity passed its guard, or the third attempt.
@@ -150,8 +151,8 @@ a second program while the page buffer is held           not taken until the fir
 Sequencer
 ---------
 
-The sequencer keeps only control state in its three lanes, 130 flops a lane. The parameters of the operations are
-not held in lane flops.
+The sequencer keeps only control state in its three lanes, 122 flops a lane. The parameters of the operations are
+not held in lane flops, and neither are the check bytes of the words it builds.
 
 =======================  ====  ================================================================================
 Group                    Bits  Contents
@@ -163,8 +164,8 @@ job                      32    step, job kind, die, next die to prefer, command 
                                poll limit reached, store read address, tick counter, page buffer held
 program                  20    slot or page-map word, resends, column in place, page-map phase, copy and source,
                                slots sent, byte position in the source word, source word loaded
-bytes and read words     37    byte counter, bytes still to request, bytes on their way, check byte, read word
-                               ready and last
+bytes and read words     29    byte counter, bytes still to request, bytes on their way, read word ready and
+                               last
 encoder and fill         11    encoder start, byte and last strobes, word counter of the router's sector
 =======================  ====  ================================================================================
 
@@ -173,17 +174,20 @@ entries of 85 bits (code, block, page, sector, tag, slot mask, page sequence and
 and ring position. Lane *k* writes copy *k* from its own copy of ``op``. The slot's operation sits at the die's ring
 position ``head``. A confirmed program advances ``head``, so its entry stays behind the slot as the page in the
 cache and then in the array: the array page sits at ``head`` − array − cache and the cache page after it. The
-results of a poll are read from those entries. Every lane votes the three copies of the entry it reads, except the
-page sequence and next die, which only page-map bytes use and which each lane takes from its own copy (see
-Protection). A second read port gives the block and page that the entry held before an operation is taken, which
-decides whether the die's page register still holds the page. The busy polls of each die in a row sit in three
-copies of a second distributed RAM of two entries, written by the job's poll step and voted on read.
+results of a poll are read from those entries. Each lane takes its decisions and its copy of ``done`` and
+``rd_tag`` from its own copy of the entry, without a vote, so an upset in one copy changes one lane's next state,
+which the vote of the lane state removes, or one copy of an output, which the receiving lanes outvote. Lane 0 also
+votes the three copies of the fields that its micro-operations carry to the pins: code, block, page, sector, page
+sequence and next die. A second read port gives the block and page that the entry held before an operation is
+taken, which decides whether the die's page register still holds the page. The busy polls of each die in a row sit
+in three copies of a second distributed RAM of two entries, written by the job's poll step. Each lane reads and
+counts on in its own copy.
 
 Each step names the micro-operation that it sends and the strobes that move the registers. A command phrase is a
 short program (command, column and row bytes, second command, wait) that a phrase register and a position step
 through. The content of a micro-operation depends on the voted state and the store alone, so lane 0 forms it for all
 three FIFO copies, and each lane drives only its own copy of the write strobe. Lanes 1 and 2 carry no command table,
-column or address multiplexer.
+column, address or page-map byte multiplexer.
 
 PHY
 ---
@@ -273,9 +277,11 @@ the total to about 77%. Reads at 40 MT/s cost 2.8% more bus time than reads at 4
 Registers
 ---------
 
-Window 0x18 + ``CHANNEL``. The counters live in a ``counter_bank`` of nine 32-bit counters in three voted copies of
-distributed RAM and wrap at 2\ :sup:`32`. They are read-only and are cleared together through CONTROL bit 1.
-Unused addresses read as zero and writes to them are ignored. Read data is valid in the cycle after ``rb_sel``.
+Window 0x18 + ``CHANNEL``. The counters live in a ``counter_bank`` of nine 24-bit counters in three voted copies of
+distributed RAM, read with bits 31 to 24 zero, and wrap at 2\ :sup:`24`. BUS_BUSY, the fastest, wraps after 3.6 s of
+continuous bus use, so a reader that takes the difference of two reads must read at least that often. The counters
+are read-only and are cleared together through CONTROL bit 1. Unused addresses read as zero and writes to them are
+ignored. Read data is valid in the cycle after ``rb_sel``.
 
 ======  =====================  ======  =====  ==============================================================
 Offset  Name                   Access  Reset  Meaning
@@ -330,17 +336,15 @@ Protection
 
 The sequencer, the registers and the PHY are each three lanes (``tmr``, ``registers.tmr`` and ``phy.tmr``) that vote
 their state every cycle, so the cone check sees every one of them. Operation parameters and poll counts live in
-three copies of distributed RAM, written by their own lanes and voted where they are read. These copies are not
+three copies of distributed RAM, each written by its own lane. A lane decides from its own copy, so an upset in one
+copy is removed by the vote of the lane state, as an upset in that lane's flops would be. These copies are not
 scrubbed: an upset in one copy stays until the entry is written again by the next operation taken into that ring
-position, and a second upset in another copy of the same entry before then would defeat the vote. The page sequence
-and next die are read from the lane's own copy without a vote. An upset in copy 1 or 2 changes only that lane's
-check byte of page-map word 0 or 1, which the vote removes. An upset in copy 0 also changes the byte that lane 0
-forms for the FIFO, so that map word reaches the flash with one wrong bit under the correct check byte, which the
-reader corrects.
+position (for a poll count, until the die's next busy period starts), and a second upset in another copy of the same
+entry before then would defeat the vote.
 
-Lane 0 forms every micro-operation from its voted state and the store, voted except for the page sequence and next
-die, so an upset in any lane's flops never changes a micro-operation. The three FIFO copies get the same word and
-each lane writes its own copy's strobe.
+Lane 0 forms every micro-operation from its voted state and the voted fields of the store, so an upset in any lane's
+flops or in one copy of the store never changes a micro-operation. The three FIFO copies get the same word and each
+lane writes its own copy's strobe.
 
 The RAM word is corrected as it enters the single source register, and bytes leave from that register. An upset in
 the source register after its load is not corrected. It exposes the register from the load until its last byte
@@ -349,11 +353,14 @@ takes the same wrong byte, so the sector code cannot see it. The encoder's input
 there makes the flash copy of one byte disagree with its parity, which the sector code corrects on the way back. The
 router's word is written into the RAM in the cycle it is taken, with no register.
 
-The read path writes each byte into one 64-bit register of the channel, and each lane adds that byte's share of the
-check byte to its own copy, from its own copy of the byte. ``rd_word`` is that register with the voted check byte.
-An upset in the register while the word is built is therefore a single-bit error of a valid codeword, which the
-decoder corrects, and the bytes being assembled need no three copies. The page map is protected the same way: each
-lane builds the check byte of every map word from the bytes it sent. The encoder's parity store is covered by its
+Bytes from the pins are payload of the sector code (sector reads) or of the page map's own code (map reads) until
+they are packed, so the read path holds them once. The voted output of the read FIFO shifts into one 64-bit register
+of the channel, and the byte's share of the check byte is added into one 8-bit check register in the same cycle.
+``rd_word`` is the two registers together. The check is linear in every bit it holds, so an upset in either register
+while the word is built is one wrong bit of an otherwise valid codeword, which the decoder corrects. Page-map words
+use the same check register with the bytes that lane 0 sends, so an upset there leaves one wrong check bit in that
+word of one copy of the map, which the reader corrects. Status bytes are control and are taken by every lane from
+its own copy of the read FIFO's output. The encoder's parity store is covered by its
 guard: the guard bit tracks the parity of the store, the store is all shifted out when the guard is read, so the
 guard alone shows an odd number of upsets in any bit that still reached the flash. The pins and the read register's
 inputs are voted next to the logic that they drive. The reset bridge flops are per lane and not voted, as in
@@ -374,38 +381,43 @@ The figures are for one channel alone, from::
     -f <the channel's packages and files> --top flash_channel --keep-hierarchy; hierarchy -top flash_channel; \
     synth_ecp5 -nowidelut -top flash_channel; stat"
 
-Every lane is kept as its own module, as the cone check requires. A LUT4-equivalent counts a CCU2C as two LUT4.
+Every lane is kept as its own module, as the cone check requires. A site counts a LUT4 as one, a CCU2C as two and a
+TRELLIS_DPR16X4 as six.
 
-=================================================  ======  =====  =====  =========
-Part                                               LUT4    CCU2C  FF     LUT4-eq.
-=================================================  ======  =====  =====  =========
-sequencer, three lanes                             2,999   135    390    3,269
-PHY, three lanes                                   490     9      171    508
-registers, three lanes                             171     12     33     195
-counter bank lanes (``counter_bank``)              477     48     96     573
-RAM scrub and read lanes (``ram_secded``)          273     27     81     327
-BCH encoder lanes                                  255     33     48     321
-FIFO lanes and synchronizers                       435     36     228    507
-reset bridges                                      6       0      12     6
-channel level: RAM banks and scrub word, encoder   1,176   0      651    1,176
-store, source word and its correction, read word,
-votes
-total                                              6,282   300    1,710  6,882
-=================================================  ======  =====  =====  =========
+=================================================  ======  =====  =====  =====  ======
+Part                                               LUT4    CCU2C  DPR    FF     Sites
+=================================================  ======  =====  =====  =====  ======
+sequencer, three lanes                             2,262   117    0      366    2,496
+PHY, three lanes                                   470     9      0      150    488
+registers, three lanes                             147     12     0      33     171
+counter bank lanes (``counter_bank``)              429     36     0      96     501
+RAM scrub and read lanes (``ram_secded``)          273     27     0      81     327
+BCH encoder lanes                                  237     0      0      48     237
+FIFO lanes and synchronizers                       354     18     0      180    390
+reset bridges                                      6       0      0      12     6
+channel level: RAM banks and scrub word, encoder   1,279   0      126    659    2,035
+store, source word and its correction, read word
+and check register, operation store, poll counts,
+counter bank and FIFO storage, votes
+total                                              5,457   219    126    1,625  6,651
+=================================================  ======  =====  =====  =====  ======
 
-The channel also takes 10 DP16KD for the page buffer and 132 TRELLIS_DPR16X4: 81 for the operation store (three
-copies of 22 for the entries and 5 for the second read port), 9 for the poll counts, 24 for the counter bank and 18
-for the two FIFOs. Measured the same way with the same common parts, the channel before this structure took 10,252
-LUT4, 312 CCU2C (10,876 LUT4-equivalents), 2,652 FF and 42 TRELLIS_DPR16X4. The budget of 2,500 is not met, nor is
-4,000. The common parts inside the channel take about 2,050 of the total: the protected RAM about 970 (its banks,
-output multiplexers and scrub lanes), the counter bank 573 and the FIFOs 507. The BCH encoder takes about 650 (332
-for the store update and 321 for its lanes), and the channel's own logic outside the lanes about 280 (the word
-correction, the read word and the votes).
+The channel also takes 10 DP16KD for the page buffer. Its 126 TRELLIS_DPR16X4 are 81 for the operation store
+(three copies of 22 for the entries and 5 for the second read port), 9 for the poll counts, 18 for the counter bank
+and 18 for the two FIFOs. Measured the same way with the same common parts, the previous structure of the channel
+took 6,282 LUT4, 300 CCU2C, 132 TRELLIS_DPR16X4 and 1,710 FF, which is 7,674 sites. The budget of 3,500 sites is not
+met, nor is 4,000. The common parts inside the channel take about 2,500 of the total: the protected RAM about 900
+(its banks, output multiplexers and scrub lanes), the counter bank 609 with its storage and the FIFOs 480 with
+theirs. The operation store and poll counts take 540 in distributed RAM. The BCH encoder takes about 520 (about 280
+for the store update and its guard and 237 for its lanes), and the word correction on the way into the source
+register about 220.
 
-A sequencer lane holds 130 flops. Lanes 1 and 2 take 1,040 LUT4-equivalents each and lane 0, which also forms the
-micro-operations, 1,189. The check byte of read and page-map words (about 70 LUT4 a lane with the byte selection),
-the page-map bytes, the vote of the store entry and the two die slots are the largest parts of a lane.
-``tools/cone_check.py`` passes on the out-of-context netlist: 344 triplicated bits, no shared cell.
+A sequencer lane holds 122 flops. Lanes 1 and 2 take about 740 sites each and lane 0, which also forms the
+micro-operations and votes the fields of the store that they carry, 1,020. The two die slots (about 115 a lane),
+the voters (one a flop) and the byte and read counters are the largest parts of lanes 1 and 2. The page-map bytes
+with the vote of the page sequence and next die (about 125), the column and row bytes (about 90) and the command
+table are the largest parts of lane 0's share. ``tools/cone_check.py`` passes on the out-of-context netlist: 321
+triplicated bits, no shared cell.
 
 The speeds below are from nextpnr out of context with the clocks that ``flow/ooc.sh flash_channel`` sets (100 MHz
 on ``clk_core``, 160 MHz on ``clk_flash``), on the flattened netlist of the synthesis above, with ``--placer heap``
@@ -454,16 +466,21 @@ control outputs. A register read waits 16 cycles first, so that the bank has fol
 
 The test also disturbs the restructured state: it flips bits of one copy of the operation store (the block of an
 erase, the page and page sequence of a program), sets one copy of a die's poll count to the limit during an erase,
-and flips the byte counter, the source position and the check byte of lane 0 in the middle of a page load. The
-results, the erase and the page in the die must come out as without the upsets.
+and flips the byte counter and the source position of lane 0 in the middle of a page load. The results, the erase
+and the page in the die must come out as without the upsets. It flips a bit of the channel's check register while
+a page-map word is built and expects exactly that check bit wrong in the die, with the word correcting to its data.
+It changes the tag of a read in copy 0 of the store and expects the wrong tag on copy 0 of ``rd_tag`` alone. It
+presets a counter to 2\ :sup:`24` − 1 in all three copies and expects it to wrap to zero with the next event.
 
 ``tb/unit/flash/mutants.sh`` plants one bug at a time in a copy of the channel and expects the test to fail on each:
 wrong fail bit for a cached page, page map without the next die, read capture one cycle early, status read 48 ns
 too soon, guard error ignored, page buffer released at once, second data strobe shortened, check byte of a read
-word from the wrong byte position, page map without its check byte, erase failures counted as program failures,
-scrub corrections not counted, the operation store read from one copy, the poll counts read from one copy, lane 0
-forming micro-operations from its own unvoted state, the array page placed without the cache page behind it, and
-the page register taken as holding whatever page the next read names. A copy that does not build counts as missed.
+word from the wrong byte position, page map without its check byte, the last read word filled up with a nonzero
+byte, erase failures counted as program failures, scrub corrections not counted, lane 0 forming micro-operations
+from one copy of the operation store, lane 0 forming page-map bytes from one copy of the page sequence and next
+die, every lane counting polls in one copy, lane 0 forming micro-operations from its own unvoted state, the array
+page placed without the cache page behind it, and the page register taken as holding whatever page the next read
+names. A copy that does not build counts as missed.
 
 ==============================================  ==========================================================
 Run                                             Result

@@ -118,6 +118,24 @@ module bch_encoder_lane (
   localparam int MESSAGE_BYTES = 1040;
   localparam int PARITY_BYTES = 28;
 
+  // bytes are counted in an 11-bit LFSR (x^11 + x^9 + 1), which needs no carry chain; a count of n is the state n
+  // steps after COUNT_ZERO
+  localparam logic [10:0] COUNT_ZERO = 11'd1;
+
+  function automatic logic [10:0] count_step(input logic [10:0] count);
+    return {count[9:0], count[10] ^ count[8]};
+  endfunction
+
+  function automatic logic [10:0] count_of(input int n);
+    logic [10:0] count;
+    count = COUNT_ZERO;
+    for (int i = 0; i < n; i++) count = count_step(count);
+    return count;
+  endfunction
+
+  localparam logic [10:0] COUNT_MESSAGE_LAST = count_of(MESSAGE_BYTES - 1);
+  localparam logic [10:0] COUNT_PARITY_LAST = count_of(PARITY_BYTES - 1);
+
   typedef enum logic [2:0] {IDLE, MESSAGE, PARITY, CHECK, REPORT} phase_t;
 
   typedef struct packed {
@@ -149,17 +167,17 @@ module bch_encoder_lane (
 
     if (start) begin
       next.phase = MESSAGE;
-      next.count = '0;
+      next.count = COUNT_ZERO;
       next.error = 1'b0;
     end
 
     // message bytes, length checked at the last one
     if (taking) begin
-      next.count = (start ? 11'd0 : voted.count) + 11'd1;
+      next.count = count_step(start ? COUNT_ZERO : voted.count);
       if (in_last) begin
-        next.length_ok = (start ? 11'd0 : voted.count) == 11'(MESSAGE_BYTES - 1);
+        next.length_ok = (start ? COUNT_ZERO : voted.count) == COUNT_MESSAGE_LAST;
         next.phase = PARITY;
-        next.count = '0;
+        next.count = COUNT_ZERO;
       end
     end
 
@@ -167,8 +185,8 @@ module bch_encoder_lane (
     if (!start) begin
       case (voted.phase)
         PARITY: if (parity_ready) begin
-          next.count = voted.count + 11'd1;
-          if (voted.count == 11'(PARITY_BYTES - 1)) next.phase = CHECK;
+          next.count = count_step(voted.count);
+          if (voted.count == COUNT_PARITY_LAST) next.phase = CHECK;
         end
 
         CHECK: begin
@@ -184,7 +202,7 @@ module bch_encoder_lane (
   end
 
   assign parity_valid = voted.phase == PARITY;
-  assign parity_last = voted.phase == PARITY && voted.count == 11'(PARITY_BYTES - 1);
+  assign parity_last = voted.phase == PARITY && voted.count == COUNT_PARITY_LAST;
   assign done = voted.phase == REPORT;
   assign guard_error = voted.phase == REPORT && voted.error;
 

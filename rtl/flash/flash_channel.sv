@@ -49,6 +49,14 @@ module flash_channel #(
 
   import flash_pkg::*;
 
+  // check bits that one byte at its position in a word adds
+  function automatic logic [7:0] check_part(input logic [2:0] position, input logic [7:0] value);
+    logic [7:0] part;
+    for (int row = 0; row < 8; row++)
+      part[row] = ^(value & secded_pkg::CHECK_MASK[row * 64 + 8 * position +: 8]);
+    return part;
+  endfunction
+
   // each domain's logic is also held in reset while the other domain is
   logic [2:0] rst_sequencer, rst_phy;
 
@@ -187,10 +195,11 @@ module flash_channel #(
   // micro-operations to the PHY and read bytes back
   logic [2:0]                  micro_valid, micro_ready, phy_micro_valid, phy_micro_ready;
   logic [2:0][MICRO_BITS-1:0]  micro, phy_micro;
+  logic [2:0][7:0]             map_data;
   logic [2:0]                  read_valid, read_ready, capture, capture_ready;
   logic [2:0][7:0]             read_byte;
 
-  async_fifo_tmr #(.W(MICRO_BITS), .DEPTH(16)) micro_fifo (
+  async_fifo_tmr #(.W(MICRO_BITS), .DEPTH(MICRO_FIFO_DEPTH)) micro_fifo (
     .wclk  (clk),
     .wrst  (rst_sequencer),
     .wvalid(micro_valid),
@@ -219,7 +228,7 @@ module flash_channel #(
   // lane 0 forms the micro-operations for all three copies
   logic unused_micro;
 
-  assign unused_micro = ^micro[2:1];
+  assign unused_micro = ^{micro[2:1], map_data[2:1]};
 
   // the sequencer requests no more bytes than the read FIFO has room for
   logic unused_capture_ready;
@@ -228,9 +237,9 @@ module flash_channel #(
   // sequencer
   sequencer_state_t [2:0]  sequencer_state;
   sequencer_events_t [2:0] events;
-  logic [2:0]              byte_write;
+  logic [2:0]              byte_write, byte_zero, map_write;
   logic [2:0][2:0]         byte_position;
-  logic [2:0][7:0]         read_check;
+  logic [7:0]              check;
 
   for (genvar k = 0; k < 3; k++) begin : tmr
     flash_sequencer_lane #(
@@ -254,7 +263,7 @@ module flash_channel #(
       .store_write_address(store_write_address[k]),
       .store_read_address (store_read_address[k]),
       .store_operation,
-      .store_map          (store_map[k]),
+      .store_map,
       .store_page,
       .poll_die           (poll_die[k]),
       .poll_write         (poll_write[k]),
@@ -290,38 +299,50 @@ module flash_channel #(
       .rd_ready           (rd_ready[k]),
       .rd_last            (rd_last[k]),
       .rd_tag             (rd_tag[k]),
-      .rd_check           (read_check[k]),
+      .map_check          (check),
+      .map_data           (map_data[k]),
       .byte_write         (byte_write[k]),
+      .byte_zero          (byte_zero[k]),
+      .map_write          (map_write[k]),
       .byte_position      (byte_position[k]),
       .events             (events[k])
     );
   end
 
-  // read bytes go into the one word register as they leave the FIFO; the lanes build its check byte each from its own
-  // copy of the bytes, so an upset in the register during assembly is a correctable error of the finished word
-  logic        byte_write_voted;
+  // read bytes shift into the one word register as they leave the FIFO
+  logic        byte_write_voted, byte_zero_voted, map_write_voted;
   logic [2:0]  byte_position_voted;
-  logic [7:0]  read_byte_voted;
+  logic [7:0]  read_byte_voted, shift_byte;
   logic [63:0] read_data;
 
   assign byte_write_voted = `SSR_MAJ(byte_write[0], byte_write[1], byte_write[2]);
+  assign byte_zero_voted = `SSR_MAJ(byte_zero[0], byte_zero[1], byte_zero[2]);
+  assign map_write_voted = `SSR_MAJ(map_write[0], map_write[1], map_write[2]);
   assign byte_position_voted = `SSR_MAJ(byte_position[0], byte_position[1], byte_position[2]);
   assign read_byte_voted = `SSR_MAJ(read_byte[0], read_byte[1], read_byte[2]);
 
+  assign shift_byte = byte_zero_voted ? 8'h00 : read_byte_voted;
+
+  always_ff @(posedge clk) if (byte_write_voted) read_data <= {shift_byte, read_data[63:8]};
+
+  // check byte of a read word or a page-map word, built as its bytes move; the sum is linear in every bit it holds,
+  // so an upset in this single register is one wrong check bit of the finished word, which the reader corrects
+  logic [7:0] check_byte;
+
+  assign check_byte = byte_write_voted ? shift_byte : map_data[0];
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (byte_write_voted && byte_position_voted == 3'(i)) read_data[8 * i +: 8] <= read_byte_voted;
-      else if (byte_write_voted && byte_position_voted == 3'd0) read_data[8 * i +: 8] <= 8'h00;
-    end
+    if (byte_write_voted || map_write_voted)
+      check <= (byte_position_voted == 3'd0 ? 8'd0 : check) ^ check_part(byte_position_voted, check_byte);
   end
 
-  assign rd_word = {`SSR_MAJ(read_check[0], read_check[1], read_check[2]), read_data};
+  assign rd_word = {check, read_data};
 
   // registers, counters in the bank
   register_state_t [2:0]         register_state;
   logic [2:0]                    wp_n_lane, busy_event, read_request, clear;
   logic [2:0][3:0]               read_index;
-  logic [2:0][31:0]              read_value;
+  logic [2:0][COUNTER_BITS-1:0]  read_value;
   logic [2:0][COUNTERS-1:0]      counter_events;
 
   if (1) begin : registers
@@ -358,7 +379,7 @@ module flash_channel #(
     end
   end
 
-  counter_bank #(.COUNTERS(COUNTERS), .WIDTH(32)) counters (
+  counter_bank #(.COUNTERS(COUNTERS), .WIDTH(COUNTER_BITS)) counters (
     .clk,
     .rst,
     .events      (counter_events),

@@ -115,7 +115,7 @@ module flash_phy_lane (
       if (voted.hold_valid) begin
         case (voted.hold.kind)
           MICRO_COMMAND, MICRO_ADDRESS: begin
-            if (!voted.last_read || voted.since[GUARD_WRITE_AFTER_READ - 1]) begin
+            if (!voted.last_read || voted.since >= SINCE_BITS'(GUARD_WRITE_AFTER_READ)) begin
               take = 1'b1;
               next.phase = PHY_C0;
               next.cle = voted.hold.kind == MICRO_COMMAND;
@@ -128,8 +128,8 @@ module flash_phy_lane (
           end
 
           MICRO_DATA: begin
-            if ((!voted.last_read || voted.since[GUARD_WRITE_AFTER_READ - 1]) &&
-                (!voted.last_address || voted.since[GUARD_DATA_AFTER_ADDRESS - 1])) begin
+            if ((!voted.last_read || voted.since >= SINCE_BITS'(GUARD_WRITE_AFTER_READ)) &&
+                (!voted.last_address || voted.since >= SINCE_BITS'(GUARD_DATA_AFTER_ADDRESS))) begin
               take = 1'b1;
               next.phase = PHY_A0;
               next.dq = voted.hold.argument[7:0];
@@ -143,7 +143,7 @@ module flash_phy_lane (
           // the bus is released one cycle before the first RE_n strobe
           MICRO_READ: begin
             if (voted.dq_oe) next.dq_oe = 1'b0;
-            else if (voted.last_read || voted.since[GUARD_READ_AFTER_WRITE - 1]) begin
+            else if (voted.last_read || voted.since >= SINCE_BITS'(GUARD_READ_AFTER_WRITE)) begin
               take = 1'b1;
               next.phase = PHY_R0;
               next.re_n = 2'b00;
@@ -181,16 +181,16 @@ module flash_phy_lane (
       next.hold = micro;
     end
 
-    // idle cycles since the last strobe cycle as a thermometer, so that a guard is one bit
+    // idle cycles since the last strobe cycle, held at the longest guard
     if (next.phase == PHY_IDLE || next.phase == PHY_WAIT)
-      next.since = was_active ? '0 : {voted.since[SINCE_BITS-2:0], 1'b1};
+      next.since = was_active ? '0 : voted.since == SINCE_LIMIT ? SINCE_LIMIT : voted.since + 1'b1;
     else next.since = '0;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state_own <= '0;
-      state_own.since <= '1;
+      state_own.since <= SINCE_LIMIT;
       state_own.we_n <= 2'b11;
       state_own.re_n <= 2'b11;
       state_own.ce_n <= SELECT_NONE;

@@ -26,7 +26,8 @@ package flash_pkg;
   localparam int GUARD_WRITE_AFTER_READ = 11;
   localparam int GUARD_READ_AFTER_WRITE = 8;
   localparam int GUARD_DATA_AFTER_ADDRESS = 7;
-  localparam int SINCE_BITS = 11;
+  localparam int SINCE_BITS = 4;
+  localparam logic [SINCE_BITS-1:0] SINCE_LIMIT = SINCE_BITS'(GUARD_WRITE_AFTER_READ);
 
   // explicit waits in clk_flash cycles
   localparam logic [7:0] WAIT_BUSY = 8'd12;
@@ -43,6 +44,7 @@ package flash_pkg;
   // 16 entries fit one distributed RAM, so each read lane votes the copies without a shared bank mux
   localparam int READ_CHUNK = 8;
   localparam int READ_FIFO_DEPTH = 16;
+  localparam int MICRO_FIFO_DEPTH = 4;
   localparam int RESEND_LIMIT = 2;
 
   // read lengths in bytes
@@ -172,7 +174,6 @@ package flash_pkg;
     logic                 encoder_last;
     logic [2:0]           position;
     logic                 source_ready;
-    logic [7:0]           check;
     logic                 read_valid;
     logic                 read_last;
     logic [7:0]           fill_count;
@@ -181,6 +182,7 @@ package flash_pkg;
 
   // register window: the counter of index i at offset i, then CONTROL
   localparam int COUNTERS = 9;
+  localparam int COUNTER_BITS = 24;
   localparam int COUNT_PAGES_PROGRAMMED = 0;
   localparam int COUNT_PROGRAM_FAILURES = 1;
   localparam int COUNT_ERASE_FAILURES = 2;

@@ -16,7 +16,7 @@ module flash_registers_lane (
   output logic                          busy_event,
   output logic                          read_request,
   output logic [3:0]                    read_index,
-  input  logic [31:0]                   read_value,
+  input  logic [flash_pkg::COUNTER_BITS-1:0] read_value,
   output logic                          clear,
   output logic                          wp_n
 );
@@ -31,7 +31,7 @@ module flash_registers_lane (
   // the bank answers in the cycle after rb_sel, which is when the bus samples rb_rdata
   assign read_request = voted.read_counter;
   assign read_index = voted.read_index;
-  assign rb_rdata = voted.read_counter ? read_value : {31'd0, voted.read_control && voted.write_protect};
+  assign rb_rdata = voted.read_counter ? 32'(read_value) : {31'd0, voted.read_control && voted.write_protect};
 
   // bus busy cycles reach the bank in units of 16, so that the bank never misses one
   assign busy_event = bus_busy && voted.busy_cycles == '1;

@@ -24,7 +24,7 @@ module flash_sequencer_lane #(
   output logic [2:0]                                 store_write_address,
   output logic [2:0]                                 store_read_address,
   input  logic [2:0][flash_pkg::OPERATION_BITS-1:0]  store_operation,
-  input  flash_pkg::map_parameters_t                 store_map,
+  input  flash_pkg::map_parameters_t [2:0]           store_map,
   input  logic [2:0][flash_pkg::PAGE_ID_BITS-1:0]    store_page,
 
   output logic                                       poll_die,
@@ -66,8 +66,11 @@ module flash_sequencer_lane #(
   input  logic                                       rd_ready,
   output logic                                       rd_last,
   output logic [1:0]                                 rd_tag,
-  output logic [7:0]                                 rd_check,
+  input  logic [7:0]                                 map_check,
+  output logic [7:0]                                 map_data,
   output logic                                       byte_write,
+  output logic                                       byte_zero,
+  output logic                                       map_write,
   output logic [2:0]                                 byte_position,
 
   output flash_pkg::sequencer_events_t               events
@@ -99,14 +102,6 @@ module flash_sequencer_lane #(
   function automatic flash_status_t pass_fail(input logic failed);
     if (failed) return STATUS_FAIL;
     return STATUS_OK;
-  endfunction
-
-  // check bits that one byte at its position in a word adds, so a word's check byte builds up byte by byte
-  function automatic logic [7:0] check_part(input logic [2:0] position, input logic [7:0] value);
-    logic [7:0] part;
-    for (int row = 0; row < 8; row++)
-      part[row] = ^(value & secded_pkg::CHECK_MASK[row * 64 + 8 * position +: 8]);
-    return part;
   endfunction
 
   function automatic micro_op_t micro_of(input micro_kind_t kind, input logic [7:0] argument);
@@ -189,12 +184,26 @@ module flash_sequencer_lane #(
     return e;
   endfunction
 
-  // operation of the job's die, voted from the three copies of the store
-  operation_t entry;
-  logic [OPERATION_BITS-1:0] entry_bits;
+  // operation of the job's die: lane 0 votes the three copies of the fields that its micro-operations carry to the
+  // pins, and every lane decides from its own copy, whose upset the vote of the lane state removes
+  operation_t      entry;
+  map_parameters_t parameters;
 
-  assign entry_bits = `SSR_MAJ(store_operation[0], store_operation[1], store_operation[2]);
-  assign entry = operation_t'(entry_bits);
+  if (LANE == 0) begin : voted_store
+    operation_t own, all;
+
+    assign own = operation_t'(store_operation[0]);
+    assign all = operation_t'(`SSR_MAJ(store_operation[0], store_operation[1], store_operation[2]));
+    assign entry = {all.code, all.block, all.page, all.sector, own.tag, own.slot_valid};
+    assign parameters = map_parameters_t'(`SSR_MAJ(store_map[0], store_map[1], store_map[2]));
+
+    logic unused_fields;
+
+    assign unused_fields = ^{own.code, own.block, own.page, own.sector, all.tag, all.slot_valid};
+  end else begin : own_store
+    assign entry = operation_t'(store_operation[LANE]);
+    assign parameters = store_map[LANE];
+  end
 
   // Icarus takes no variable index into a struct member, so the valid slots are a plain vector here
   logic [15:0] slot_valid;
@@ -213,10 +222,10 @@ module flash_sequencer_lane #(
   assign status_array_ready = voted.status[2];
   assign status_fail_cache = voted.status[1];
   assign status_fail = voted.status[0];
-  // busy polls of each die in a row, in three copies of distributed RAM
+  // busy polls of each die in a row, in three copies of distributed RAM, each lane counting in its own
   logic [9:0] polls;
 
-  assign polls = `SSR_MAJ(poll_count[0], poll_count[1], poll_count[2]);
+  assign polls = poll_count[LANE];
   assign poll_limit = voted.poll_limit;
   assign poll_die = state_own.job_die;
 
@@ -245,7 +254,7 @@ module flash_sequencer_lane #(
   assign take = op_valid && op_ready;
   assign store_write = take;
   assign store_write_address = {target_die, target.head};
-  assign last_page = `SSR_MAJ(store_page[0], store_page[1], store_page[2]);
+  assign last_page = store_page[LANE];
 
   logic unused_operation;
 
@@ -295,19 +304,30 @@ module flash_sequencer_lane #(
   // page map bytes: words 0 and 1 from the operation, word 2 + k from the header of slot k
   logic [3:0]  map_slot;
   logic        map_from_header;
-  logic [63:0] map_word_zero, map_word_one;
   logic [7:0]  map_byte;
 
   assign map_slot = voted.slot[3:0] - 4'd2;
   assign map_from_header = voted.map_header;
-  assign map_word_zero = {store_map.page_sequence, 3'd0, voted.slot_count, 8'd1, MAP_MAGIC};
-  assign map_word_one = {24'd0, 1'b0, entry.page, 4'd0, entry.block, store_map.next_die,
-                         8'(2 * CHANNEL) + {7'd0, voted.job_die}};
 
   always_comb begin
-    if (voted.slot[4:1] == '0) map_byte = voted.slot[0] ? map_word_one[8 * voted.count[2:0] +: 8]
-                                                         : map_word_zero[8 * voted.count[2:0] +: 8];
-    else if (!map_from_header) map_byte = 8'h00;
+    if (voted.slot[4:1] == '0) begin
+      case ({voted.slot[0], voted.count[2:0]})
+        4'd0: map_byte = MAP_MAGIC[7:0];
+        4'd1: map_byte = MAP_MAGIC[15:8];
+        4'd2: map_byte = 8'd1;
+        4'd3: map_byte = {3'd0, voted.slot_count};
+        4'd4: map_byte = parameters.page_sequence[7:0];
+        4'd5: map_byte = parameters.page_sequence[15:8];
+        4'd6: map_byte = parameters.page_sequence[23:16];
+        4'd7: map_byte = parameters.page_sequence[31:24];
+        4'd8: map_byte = 8'(2 * CHANNEL) + {7'd0, voted.job_die};
+        4'd9: map_byte = parameters.next_die;
+        4'd10: map_byte = entry.block[7:0];
+        4'd11: map_byte = {4'd0, entry.block[11:8]};
+        4'd12: map_byte = {1'b0, entry.page};
+        default: map_byte = 8'h00;
+      endcase
+    end else if (!map_from_header) map_byte = 8'h00;
     else if (voted.count[2:0] == 3'd0) map_byte = {3'd0, header_flag, 1'b1, data_byte[2:0]};
     else map_byte = data_byte;
   end
@@ -405,7 +425,6 @@ module flash_sequencer_lane #(
   assign rd_valid = voted.read_valid;
   assign rd_last = voted.read_last;
   assign rd_tag = entry.tag;
-  assign rd_check = voted.check;
   assign byte_position = voted.count[2:0];
 
   logic tick;
@@ -418,6 +437,7 @@ module flash_sequencer_lane #(
   micro_op_t micro;
 
   assign micro_formed = LANE == 0 ? micro : '0;
+  assign map_data = LANE == 0 ? map_byte : '0;
 
   logic send_valid, push, consume;
   logic sector_end, map_word_last, parity_end;
@@ -642,7 +662,7 @@ module flash_sequencer_lane #(
           micro = micro_of(MICRO_READ, {4'd0, chunk});
         end
         read_ready = !voted.read_valid && !read_end;
-        if (read_end && !voted.read_valid) next.step = STEP_READ_REPORT;
+        if (read_end && !voted.read_valid && voted.count[2:0] == '0) next.step = STEP_READ_REPORT;
       end
 
       STEP_READ_REPORT: begin
@@ -696,7 +716,7 @@ module flash_sequencer_lane #(
         if (map_from_header && !map_word_last && !voted.source_ready) next.step = STEP_FETCH;
         else if (!map_skip) begin
           send_valid = 1'b1;
-          micro = micro_of(MICRO_DATA, map_word_last ? voted.check : map_byte);
+          micro = micro_of(MICRO_DATA, map_word_last ? map_check : map_byte);
           if (push && map_word_last && voted.slot == 5'(MAP_WORDS - 1) && voted.map_copy) begin
             next.phrase = PHRASE_CONFIRM;
             next.step = STEP_PHRASE;
@@ -729,7 +749,14 @@ module flash_sequencer_lane #(
 
   assign unused_encoder_state = ^{voted.encoder_start, voted.encoder_valid, voted.encoder_last};
   assign consume = voted.step == STEP_READ_DATA && read_valid && read_ready;
-  assign byte_write = consume;
+
+  // the last word of a read is filled up with zero bytes, so the channel's word register can be a plain shift register
+  logic pad;
+
+  assign pad = voted.step == STEP_READ_DATA && read_end && !voted.read_valid && voted.count[2:0] != '0;
+  assign byte_write = consume || pad;
+  assign byte_zero = pad;
+  assign map_write = push && voted.step == STEP_MAP_BYTES && !map_word_last;
 
   logic slot_skip, guard_pass;
 
@@ -748,7 +775,7 @@ module flash_sequencer_lane #(
     if (voted.step == STEP_DISPATCH || voted.step == STEP_PROGRAM_SLOT ||
         (push && voted.step == STEP_SECTOR_BYTES && sector_end) ||
         (push && voted.step == STEP_MAP_BYTES && map_word_last)) next.count = '0;
-    else if (consume || (push && (voted.step == STEP_SECTOR_BYTES || voted.step == STEP_PARITY ||
+    else if (byte_write || (push && (voted.step == STEP_SECTOR_BYTES || voted.step == STEP_PARITY ||
                                   voted.step == STEP_MAP_BYTES))) next.count = voted.count + 11'd1;
 
     next.request_left = voted.step == STEP_DISPATCH ? length
@@ -772,12 +799,12 @@ module flash_sequencer_lane #(
     else if (slot_skip || guard_pass || (push && voted.step == STEP_MAP_BYTES && map_word_last))
       next.slot = voted.slot + 5'd1;
 
+    next.slot_count = voted.step == STEP_DISPATCH ? '0 : guard_pass ? voted.slot_count + 5'd1 : voted.slot_count;
     next.column_ok = voted.step == STEP_DISPATCH ? 1'b0
                    : slot_skip || (voted.step == STEP_GUARD && encoder_done && !guard_pass) ? 1'b0
                    : voted.step == STEP_PROGRAM_SLOT ? 1'b1 : voted.column_ok;
     next.retry = voted.step == STEP_DISPATCH || guard_pass ? '0
                : voted.step == STEP_GUARD && encoder_done ? voted.retry + 2'd1 : voted.retry;
-    next.slot_count = voted.step == STEP_DISPATCH ? '0 : guard_pass ? voted.slot_count + 5'd1 : voted.slot_count;
     next.map_phase = voted.step == STEP_DISPATCH || voted.step == STEP_PROGRAM_END ? 1'b0
                    : voted.step == STEP_PROGRAM_SLOT && voted.slot == 5'd16 && voted.column_ok ? 1'b1
                    : voted.map_phase;
@@ -791,14 +818,8 @@ module flash_sequencer_lane #(
                   : push && voted.step == STEP_MAP_BYTES && map_word_last && voted.slot == 5'(MAP_WORDS - 1) ? 1'b1
                   : voted.map_copy;
 
-    // the check byte of a read word or a page-map word takes each byte as it moves
-    next.check = voted.check;
-    if (consume || (push && voted.step == STEP_MAP_BYTES && !map_word_last))
-      next.check = (voted.count[2:0] == '0 ? 8'd0 : voted.check) ^
-                   check_part(voted.count[2:0], consume ? read_byte : map_byte);
-
     // a finished read word leaves when the consumer takes it
-    next.read_valid = voted.read_valid ? !rd_ready : consume && (voted.count[2:0] == 3'd7 || word_end);
+    next.read_valid = voted.read_valid ? !rd_ready : byte_write && voted.count[2:0] == 3'd7;
     next.read_last = consume ? word_end : voted.read_last;
 
     next.status = voted.step == STEP_POLL_WAIT && read_valid ? {read_byte[6:5], read_byte[1:0]} : voted.status;
@@ -813,19 +834,17 @@ module flash_sequencer_lane #(
   end
 
   // a die takes the job's commands when it is the job's die, counts poll ticks, and takes an operation; a taken
-  // operation caps the next poll at POLL_MEDIUM, worked out for each source of the timer side by side so that the cap
-  // does not wait for the source to be chosen
+  // operation caps the next poll at POLL_MEDIUM
   function automatic die_t die_update(input die_t d, input die_t after, input logic selected, input logic taken,
                                       input logic load, input logic ticking, input logic holds_program, input logic same_page);
     die_t n;
     logic reload, count_down;
+    logic [TICK_BITS-1:0] timer;
     reload = load && selected;
     count_down = ticking && die_busy(d) && d.timer != '0 && !reload;
     n = selected ? after : d;
-    if (reload && taken) n.timer = after.timer > POLL_MEDIUM ? POLL_MEDIUM : after.timer;
-    else if (count_down && taken) n.timer = d.timer > POLL_MEDIUM + 6'd1 ? POLL_MEDIUM : d.timer - 1'b1;
-    else if (count_down) n.timer = d.timer - 1'b1;
-    else if (taken) n.timer = d.timer > POLL_MEDIUM ? POLL_MEDIUM : d.timer;
+    timer = reload ? after.timer : count_down ? d.timer - 1'b1 : d.timer;
+    n.timer = taken && timer > POLL_MEDIUM ? POLL_MEDIUM : timer;
     if (taken) begin
       n.state = SLOT_WAITING;
       n.program_op = holds_program;
@@ -875,7 +894,9 @@ module flash_sequencer_lane #(
       next.store_address[1:0] = cache_to_array ? upcoming.head - 2'd1 : upcoming_tail;
   end
 
-  logic unused_upcoming;
+  logic unused_upcoming, unused_read_byte;
+
+  assign unused_read_byte = ^{read_byte[7], read_byte[4:2]};
 
   assign unused_upcoming = ^{upcoming.state, upcoming.program_op, upcoming.loaded, upcoming.timer};
 

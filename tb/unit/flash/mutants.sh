@@ -39,7 +39,7 @@ plant_one() {
 # result of a cached page taken from FAIL instead of FAILC
 plant failc rtl/flash/flash_sequencer_lane.sv 's/status_fail_cache ? STATUS_FAIL/status_fail ? STATUS_FAIL/; s/pass_fail(status_fail_cache)/pass_fail(status_fail)/'
 # page map word 1 without the next die
-plant map_next_die rtl/flash/flash_sequencer_lane.sv 's/entry.block, store_map.next_die,/entry.block, 8'"'"'d0,/'
+plant map_next_die rtl/flash/flash_sequencer_lane.sv 's/4'"'"'d9: map_byte = parameters.next_die;/4'"'"'d9: map_byte = 8'"'"'d0;/'
 # read data taken one cycle early
 plant capture rtl/flash/flash_phy_lane.sv 's/assign capture = voted.capture\[3\];/assign capture = voted.capture[2];/'
 # status read too soon after the command
@@ -51,18 +51,22 @@ plant pb_free rtl/flash/flash_sequencer_lane.sv 's/op.code == OP_PROGRAM ? 1'"'"
 # second byte of a data pair set up half a cycle late
 plant data_setup rtl/flash/flash_phy_lane.sv 's/          next.we_n = 2'"'"'b01;/          next.we_n = 2'"'"'b11;/'
 # check byte of a read word built from the wrong byte position
-plant read_check rtl/flash/flash_sequencer_lane.sv 's/check_part(voted.count\[2:0\], consume/check_part(voted.count[2:0] + 3'"'"'d1, consume/'
+plant read_check rtl/flash/flash_channel.sv 's/check_part(byte_position_voted, check_byte)/check_part(byte_position_voted + 3'"'"'d1, check_byte)/'
 # page-map check byte left out of the last map byte
-plant map_check rtl/flash/flash_sequencer_lane.sv 's/map_word_last ? voted.check : map_byte/map_word_last ? 8'"'"'h00 : map_byte/'
+plant map_check rtl/flash/flash_sequencer_lane.sv 's/map_word_last ? map_check : map_byte/map_word_last ? 8'"'"'h00 : map_byte/'
+# last word of a read filled up with a nonzero byte
+plant read_padding rtl/flash/flash_channel.sv 's/assign shift_byte = byte_zero_voted ? 8'"'"'h00/assign shift_byte = byte_zero_voted ? 8'"'"'h5A/'
 # erase failures counted as program failures
 plant counter_index rtl/flash/flash_channel.sv 's/COUNT_ERASE_FAILURES\] = events\[k\].erase_failure/COUNT_ERASE_FAILURES] = events[k].program_failure/'
 # scrub corrections not counted
 plant scrub_events rtl/flash/flash_channel.sv 's/COUNT_SCRUB_CORRECTED\] = scrub_single\[k\]/COUNT_SCRUB_CORRECTED] = 1'"'"'b0/'
 
-# operation store read from one copy instead of the vote
-plant store_vote rtl/flash/flash_sequencer_lane.sv 's/assign entry_bits = `SSR_MAJ(store_operation\[0\], store_operation\[1\], store_operation\[2\]);/assign entry_bits = store_operation[1];/'
-# poll counts read from one copy instead of the vote
-plant poll_vote rtl/flash/flash_sequencer_lane.sv 's/assign polls = `SSR_MAJ(poll_count\[0\], poll_count\[1\], poll_count\[2\]);/assign polls = poll_count[2];/'
+# lane 0 forms micro-operations from one copy of the operation store instead of the vote
+plant store_vote rtl/flash/flash_sequencer_lane.sv 's/assign all = operation_t'"'"'(`SSR_MAJ(store_operation\[0\], store_operation\[1\], store_operation\[2\]));/assign all = operation_t'"'"'(store_operation[1]);/'
+# lane 0 forms page-map bytes from one copy of the page sequence and next die instead of the vote
+plant map_vote rtl/flash/flash_sequencer_lane.sv 's/assign parameters = map_parameters_t'"'"'(`SSR_MAJ(store_map\[0\], store_map\[1\], store_map\[2\]));/assign parameters = store_map[1];/'
+# every lane counts polls in the same copy instead of its own
+plant poll_vote rtl/flash/flash_sequencer_lane.sv 's/assign polls = poll_count\[LANE\];/assign polls = poll_count[2];/'
 # lane 0 forms the micro-operations from its own state instead of the voted state
 plant lane_vote rtl/flash/flash_sequencer_lane.sv 's/assign voted = sequencer_state_t'"'"'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));/assign voted = LANE == 0 ? state_own : sequencer_state_t'"'"'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));/'
 # array page of a cache chain placed without the cache page behind it

@@ -156,6 +156,7 @@ module tb_flash_channel;
   int unsigned stall_lfsr = 32'h1234_5678;
 
   realtime burst_first = 0, burst_span = 0;
+  logic [2:0][1:0] last_tags;
 
   always @(posedge clk) begin
     if (rd_valid[0] && rd_ready[0]) begin
@@ -163,6 +164,7 @@ module tb_flash_channel;
       secded_pkg::secded_result_t r;
       if (burst_words.size() == 0) burst_first = $realtime;
       if (rd_last[0]) burst_span = $realtime - burst_first;
+      if (rd_last[0]) last_tags = rd_tag;
       r = secded_pkg::secded_decode(rd_word);
       if (r.corrected || r.uncorrectable) word_errors++;
       burst_words.push_back(rd_word);
@@ -328,10 +330,12 @@ module tb_flash_channel;
       end
   endfunction
 
-  task automatic compare_die_page(input int ce, input flash_op_t o, input string what);
+  task automatic compare_die_page(input int ce, input flash_op_t o, input string what, input int flip_column = 0,
+                                  input byte unsigned flip_mask = 8'h00);
     page_image_t image;
     int row, mismatches, first;
     expected_page(o, ce, image);
+    image[flip_column] = image[flip_column] ^ flip_mask;
     row = (int'(o.block) << 7) | int'(o.page);
     mismatches = 0;
     first = -1;
@@ -578,9 +582,34 @@ module tb_flash_channel;
     wait (dut.tmr[0].lane.voted.map_phase && dut.tmr[0].lane.voted.slot == 5'd5);
     @(negedge clk);
     dut.tmr[0].lane.state_own.position[1] = ~dut.tmr[0].lane.state_own.position[1];
-    dut.tmr[0].lane.state_own.check[2] = ~dut.tmr[0].lane.state_own.check[2];
+    // an upset in the single check register while map word 5 of copy A is built leaves one wrong check bit
+    wait (dut.tmr[0].lane.voted.map_phase && dut.tmr[0].lane.voted.slot == 5'd5 &&
+          dut.tmr[0].lane.voted.count == 11'd3);
+    @(negedge clk);
+    dut.check[2] = ~dut.check[2];
     expect_done(OP_PROGRAM, 0, 6, 0, STATUS_OK, "program with one store copy and lane 0 disturbed");
-    compare_die_page(0, o0, "page with one store copy and lane 0 disturbed");
+    compare_die_page(0, o0, "page with one store copy and lane 0 disturbed", 17088 + 9 * 5 + 8, 8'h04);
+    begin
+      logic [71:0] word;
+      secded_pkg::secded_result_t r;
+      for (int i = 0; i < 9; i++) word[8 * i +: 8] = die0.peek((6 << 7) | 0, 17088 + 9 * 5 + i);
+      r = secded_pkg::secded_decode(word);
+      check(r.corrected && !r.uncorrectable && r.data == map_word(o0, 0, 5),
+            "map word with a disturbed check register corrects to its data");
+    end
+
+    // lanes decide from their own copy of the store, so an upset in copy 0 of a read's tag reaches copy 0 of rd_tag
+    // alone, which the receiving lanes outvote
+    send_op(make_op(OP_READ_SECTOR, 0, 6, 0, 1, 1));
+    @(negedge clk);
+    upset_entry = dut.store[0].cells[{1'b0, dut.tmr[0].lane.voted.die[0].head}];
+    upset_entry.operation.tag = 2'd2;
+    dut.store[0].cells[{1'b0, dut.tmr[0].lane.voted.die[0].head}] = upset_entry;
+    wait_burst(b);
+    check(b.words.size() == 134 && last_tags[0] == 2'd2 && last_tags[1] == 2'd1 && last_tags[2] == 2'd1,
+          $sformatf("read with copy 0 of its tag disturbed: tags %0d %0d %0d, %0d words", last_tags[0], last_tags[1],
+                    last_tags[2], b.words.size()));
+    expect_done(OP_READ_SECTOR, 0, 6, 0, STATUS_OK, "read with copy 0 of its tag disturbed");
 
     // a die that never becomes ready times out, and a reset brings it back
     die1.t_r = 1.0e9;
@@ -679,8 +708,17 @@ module tb_flash_channel;
     expect_done(OP_RESET, 1, 0, 0, STATUS_OK, "die reset after the channel reset");
     die0.expect_violation = 0;
     die1.expect_violation = 0;
+    // counters are 24 bits wide and wrap
+    @(negedge clk);
+    dut.counters.store[0].cells[COUNT_PAGES_PROGRAMMED] = 24'hFF_FFFF;
+    dut.counters.store[1].cells[COUNT_PAGES_PROGRAMMED] = 24'hFF_FFFF;
+    dut.counters.store[2].cells[COUNT_PAGES_PROGRAMMED] = 24'hFF_FFFF;
+    reg_read(REG_PAGES_PROGRAMMED, value);
+    check(value == 32'h00FF_FFFF, $sformatf("counter preset to its largest value (%0h)", value));
     program_page(1, 4, 4, 11, 16'hFFFF, o0);
     expect_done(OP_PROGRAM, 1, 4, 4, STATUS_OK, "program after the channel reset");
+    reg_read(REG_PAGES_PROGRAMMED, value);
+    check(value == 0, $sformatf("counter wraps at 2^24 (%0h)", value));
     make_sectors(11);
     compare_die_page(1, o0, "page after the channel reset");
 
