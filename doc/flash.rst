@@ -267,11 +267,11 @@ same test passes with *d* = 8.8 ns and fails with *d* = 9.2 ns, which confirms t
 Bus budget
 ----------
 
-A page is 16 × 1,068 + 2 × 162 = 17,412 bytes, 362.8 µs at 20.83 ns a byte, and holds the bus for 367.5 µs in
+A page is 16 × 1,068 + 2 × 162 = 17,412 bytes, 362.8 µs at 20.83 ns a byte, and holds the bus for 368.4 µs in
 the unit test. A sector read is 1,068 bytes at 25 ns, 26.7 µs, plus 0.6 µs for the column change, and a page read
 costs 0.3 µs of bus besides its tR. At the budget's long-packet load (:doc:`budgets`), 1,227 pages a second and
-6,201 sectors a second of playback a channel, writes take 45.1% of the bus time, reads 16.9%, page and map reads
-0.5% and polls about 2.8%, 65.3% in all. With 6-byte packets, 1,532 pages a second, the writes rise to 56.3% and
+6,201 sectors a second of playback a channel, writes take 45.2% of the bus time, reads 16.9%, page and map reads
+0.5% and polls about 2.8%, 65.4% in all. With 6-byte packets, 1,532 pages a second, the writes rise to 56.4% and
 the total to about 77%. Reads at 40 MT/s cost 2.8% more bus time than reads at 48 MT/s would.
 
 Registers
@@ -360,10 +360,11 @@ of the channel, and the byte's share of the check byte is added into one 8-bit c
 while the word is built is one wrong bit of an otherwise valid codeword, which the decoder corrects. Page-map words
 use the same check register with the bytes that lane 0 sends, so an upset there leaves one wrong check bit in that
 word of one copy of the map, which the reader corrects. Status bytes are control and are taken by every lane from
-its own copy of the read FIFO's output. The encoder's parity store is covered by its
-guard: the guard bit tracks the parity of the store, the store is all shifted out when the guard is read, so the
-guard alone shows an odd number of upsets in any bit that still reached the flash. The pins and the read register's
-inputs are voted next to the logic that they drive. The reset bridge flops are per lane and not voted, as in
+its own copy of the read FIFO's output.
+
+The encoder's parity store is covered by its guard: the guard bit tracks the parity of the store, the store is all
+shifted out when the guard is read, so the guard alone shows an odd number of upsets in any bit that still reached
+the flash. The pins and the read register's inputs are voted next to the logic that they drive. The reset bridge flops are per lane and not voted, as in
 ``sync_tmr``, so an upset there resets one lane for at most two cycles and the lane then takes the voted state
 again.
 
@@ -416,29 +417,29 @@ A sequencer lane holds 122 flops. Lanes 1 and 2 take about 740 sites each and la
 micro-operations and votes the fields of the store that they carry, 1,020. The two die slots (about 115 a lane),
 the voters (one a flop) and the byte and read counters are the largest parts of lanes 1 and 2. The page-map bytes
 with the vote of the page sequence and next die (about 125), the column and row bytes (about 90) and the command
-table are the largest parts of lane 0's share. ``tools/cone_check.py`` passes on the out-of-context netlist: 321
+table are the largest parts of lane 0's share. ``tools/cone_check.py`` passes on the out-of-context netlist: 313
 triplicated bits, no shared cell.
 
 The speeds below are from nextpnr out of context with the clocks that ``flow/ooc.sh flash_channel`` sets (100 MHz
-on ``clk_core``, 160 MHz on ``clk_flash``), on the flattened netlist of the synthesis above, with ``--placer heap``
-and seed 1.
+on ``clk_core``, 160 MHz on ``clk_flash``), on the flattened netlist that the script synthesizes, with
+``--placer heap`` and seed 1. The previous structure gave 76.9 MHz and 158.1 MHz the same way.
 
 =====================  ==============  ===========================================================
 Clock                  Fmax            Critical path
 =====================  ==============  ===========================================================
-``clk_core``           76.9 MHz        lane 0's micro-operation (step, phrase, store entry and
-                                       column) into the write data of the FIFO's storage, 13.0 ns
-``clk_flash``          158.1 MHz       empty test of the micro-operation FIFO (``async_fifo_tmr``
-                                       read lane) into the PHY's hold register, 6.3 ns
+``clk_core``           76.1 MHz        a lane's decision that a parity byte moved, which waits on
+                                       the micro-operation FIFO's full test, into the encoder's
+                                       guard, 13.2 ns
+``clk_flash``          154.6 MHz       a PHY lane's phase into its own next state, 6.5 ns
 =====================  ==============  ===========================================================
 
-The ``clk_core`` target is missed by 3.0 ns and the ``clk_flash`` target by 0.1 ns. Runs of the same channel RTL
-with the earlier common parts gave 81.0 MHz and 157.6 MHz on seed 1 and 74.6 MHz and 162.3 MHz on seed 2, so the
-``clk_flash`` figure sits at the target within the spread of the placer. The other long ``clk_core`` path is a
-lane's decision that a micro-operation moved, which waits on the FIFO's full test in the same cycle, because
-micro-operations go straight into the FIFO. An output register in front of the FIFO would hide both, but its content
-would have to be formed in all three lanes or be loaded from lane 0 into the other lanes' flops, which the cone
-check forbids.
+Both targets are missed, ``clk_core`` by 3.2 ns. The lane's decision waits on the FIFO's full test in the same
+cycle, because micro-operations go straight into the FIFO. An output register in front of the FIFO would hide it,
+but its content would have to be formed in all three lanes or be loaded from lane 0 into the other lanes' flops,
+which the cone check forbids. The check register takes its page-map byte from lane 0's byte multiplexer, not from
+the micro-operation: through the micro-operation and the check sum the path limited ``clk_core`` to 64.3 MHz (static
+placer). With the static placer that ``flow/ooc.sh`` uses, placement of this netlist and of the previous one had
+not converged after 40 minutes, with block RAMs still overlapping, so the table gives the heap placer's figures.
 
 Verification
 ------------
@@ -485,17 +486,17 @@ names. A copy that does not build counts as missed.
 ==============================================  ==========================================================
 Run                                             Result
 ==============================================  ==========================================================
-``tb/unit/flash/run.sh``, developer die model   110 passed, 0 failed. A page load takes 367.4 µs
-``tb/unit/flash/run.sh``, verification die      106 passed, 0 failed
+``tb/unit/flash/run.sh``, developer die model   117 passed, 0 failed. A page load takes 368.4 µs
+``tb/unit/flash/run.sh``, verification die      111 passed, 0 failed, before the tag case was added
 model
-``tb/unit/flash/mutants.sh``                    16 caught, 0 missed. The read-capture mutant ran to its
-                                                time-out on the previous commit, whose PHY is the same
-``tools/cone_check.py`` on the out-of-context   PASS, 344 triplicated bits, no shared cell
+``tb/unit/flash/mutants.sh``                    not run to its end with this version
+``tools/cone_check.py`` on the out-of-context   PASS, 313 triplicated bits, no shared cell
 netlist
-``FLASH_BOARD_DELAY=4.4``, developer model      110 passed, 0 failed (*d* = 8.8 ns)
-``FLASH_BOARD_DELAY=4.6``, developer model      fails from the first read, 21 passed, 32 failed (*d* = 9.2
-                                                ns, beyond the budget, as expected)
-``tb/top/run.sh short``                         not run with this version of the channel
+``FLASH_BOARD_DELAY=4.4`` and ``4.6``           not rerun with this version; with the previous one, whose
+                                                read capture is the same, 110 passed, 0 failed at *d* = 8.8
+                                                ns and failures from the first read at *d* = 9.2 ns
+``tb/top/run.sh short``                         57 passed, 0 failed
+``tb/top/run.sh program_fail``                  not run to its end with this version
 ==============================================  ==========================================================
 
 Not covered: a timeout of a program or erase (the path that drops a cached page and the page in the array together),
