@@ -487,7 +487,7 @@ names. A copy that does not build counts as missed.
 Run                                             Result
 ==============================================  ==========================================================
 ``tb/unit/flash/run.sh``, developer die model   117 passed, 0 failed. A page load takes 368.4 µs
-``tb/unit/flash/run.sh``, verification die      111 passed, 0 failed, before the tag case was added
+``tb/unit/flash/run.sh``, verification die      113 passed, 0 failed
 model
 ``tb/unit/flash/mutants.sh``                    not run to its end with this version
 ``tools/cone_check.py`` on the out-of-context   PASS, 313 triplicated bits, no shared cell
