@@ -496,7 +496,7 @@ netlist
                                                 read capture is the same, 110 passed, 0 failed at *d* = 8.8
                                                 ns and failures from the first read at *d* = 9.2 ns
 ``tb/top/run.sh short``                         57 passed, 0 failed
-``tb/top/run.sh program_fail``                  not run to its end with this version
+``tb/top/run.sh program_fail``                  31 passed, 0 failed, 13.4 ms simulated
 ==============================================  ==========================================================
 
 Not covered: a timeout of a program or erase (the path that drops a cached page and the page in the array together),
