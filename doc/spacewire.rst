@@ -150,12 +150,20 @@ of silence that recovers the link after every error.
 Flow control
 ------------
 
-The receive buffer holds 64 characters in three copies of distributed RAM, each of four 16-word banks. Its write
+The receive buffer holds 32 characters in three copies of distributed RAM, each of two 16-word banks. Its write
 address is the read pointer plus the count of characters held. The codec sends an FCT whenever the buffer has room
-for every character already credited plus eight more, and no more than 48 are outstanding before the FCT, so that at
-most 56 are outstanding after it. One place is kept free for the EEP that closes a packet cut by a link error, so
-the rule is *buffer count + outstanding + 8 <= 63*. Characters still in the token FIFO count as outstanding. A
-consumer that holds ``rx_ready`` low therefore withholds credit and never loses a character.
+for every character already credited plus eight more. One place is kept free for the EEP that closes a packet cut by
+a link error, so the rule is *buffer count + outstanding + 8 <= 31*, and at most 31 characters are ever outstanding,
+within the standard's 56. Characters still in the token FIFO count as outstanding. A consumer that holds
+``rx_ready`` low therefore withholds credit and never loses a character.
+
+The depth is set by the credit round trip. With the buffer empty, the next FCT leaves while 23 characters are still
+outstanding, 1.1 µs of data at 200 Mb/s, and the peer must receive it before it runs out of credit. The codec's own
+transmitter acts on an FCT in roughly 0.2 µs (token FIFO, serializer, line, receiver and synchronizers), so a
+consumer that takes every character sees the full line rate. A buffer of 16 would leave seven characters (0.35 µs).
+With the codec itself as the peer, the unit test's full-rate case built with a buffer of 16 still measured 20.4
+against 20.55 characters a microsecond, but a peer that acts on an FCT a few hundred nanoseconds later would be held
+back, so the buffer is kept at 32.
 
 The transmit credit rises by eight for every FCT received and falls by one for every N-char sent. Both credits read
 as zero from the first cycle of ErrorReset and are cleared there, in the same state change that resets both token
@@ -209,8 +217,9 @@ drives it from its own CONTROL register.
 Registers
 ---------
 
-The window is 0x08 + port. Every register is 32 bits. Counters saturate at 0xFFFFFFFF and take any value written to
-them, so software clears one by writing zero. Registers 12 to 255 read as zero and ignore writes.
+The window is 0x08 + port. Every register is 32 bits. Counters are 8 bits wide in bits 7 to 0, saturate at 0xFF
+and take the low eight bits of any value written to them, so software clears one by writing zero. Registers 7 to 255
+read as zero and ignore writes.
 
 ========  ======================  ======  ===========  ====================================================
 Index     Name                    Access  Reset        Meaning
@@ -227,27 +236,21 @@ Index     Name                    Access  Reset        Meaning
 4         ESCAPE_ERRORS           rw      0            escape errors
 5         CREDIT_ERRORS           rw      0            credit errors
 6         SEQUENCE_ERRORS         rw      0            character sequence errors
-7         CHARS_RECEIVED          rw      0            N-chars from the link written to the receive buffer
-8         PACKETS_RECEIVED        rw      0            EOPs and EEPs among them
-9         EEPS_RECEIVED           rw      0            EEPs among them
-10        CHARS_SENT              rw      0            N-chars taken from ``tx_char``
-11        PACKETS_SENT            rw      0            EOPs and EEPs among them
 ========  ======================  ======  ===========  ====================================================
 
-The EEP that the codec itself writes to close a cut packet is not counted as received. A character taken from
-``tx_char`` is counted as sent even when a link error then loses it in the transmit FIFO.
+Characters and packets are not counted in the codec. The ingest unit counts the packets, EEPs and bytes of each
+instrument port, and the command unit and the platform transmitter count what passes on the platform ports. An
+error costs the link at least the 19.2 µs of ErrorReset and ErrorWait, so a counter of eight bits tells a link that
+fails now and then from one that fails without pause, and software reads and clears it.
 
-The counters are held in three voted copies of a 16-word distributed RAM, each at the address of its register
-index. Events are first collected as pending counts, three bits for each of the five traffic counters and one bit for
-each error counter. One bit is enough because every error takes the link to ErrorReset for 6.4 µs. A pointer visits
-one counter a cycle, adds its pending count to the voted word and writes the sum back, so every word is rewritten
-within ten cycles. A bus read or write of a counter holds the pointer for that cycle. A register read shows every
-event that happened at least 12 ``clk`` cycles before its strobe, one cycle more for every counter access in between.
-A traffic counter loses events only if more than seven arrive between two visits of its word, which the line rate
-does not allow (an EOP every 20 ns gives at most seven in ten cycles). Its pending count would then wrap and lose
-eight.
+The counters are held in three voted copies of an 8-word distributed RAM, each at the address of its register
+index. An error sets a pending bit for its counter, and one bit is enough because every error takes the link to
+ErrorReset for 6.4 µs. A pointer visits one counter a cycle, adds its pending bit to the voted word and writes the
+sum back, so every word is rewritten within five cycles. A bus read or write of a counter holds the pointer for that
+cycle. A register read shows every error that happened at least seven ``clk`` cycles before its strobe, one cycle
+more for every counter access in between.
 
-After ``rst`` the pointer makes one pass that writes zero into every counter, in the first ten cycles. Counters read
+After ``rst`` the pointer makes one pass that writes zero into every counter, in the first five cycles. Counters read
 as zero during the pass, and a bus write to a counter in these cycles can be overwritten by it.
 
 Requests that meet
@@ -256,7 +259,7 @@ Requests that meet
 ================================================  ==============================================================
 Case                                              Outcome
 ================================================  ==============================================================
-bus write and an event on one counter together    the written value is stored, and the event and the events
+bus write and an error on one counter together    the written value is stored, and the error and the one
                                                   still pending for that counter are dropped
 bus access to a counter and the pointer's visit   the visit waits a cycle, and its events stay pending
 time-code, FCT and character ready together       time-code first, then FCT, then the character
@@ -314,11 +317,13 @@ rate, the sampled disconnect toggle, the ``port_reset`` pulse, the EEP owed afte
 time-code strobes and the FCT room), the last sample of the disconnect detector, ``rb_rdata``, the output pair of the
 serializer and every two-flop synchronizer. Copy *k* of a synchronizer samples source copy *k* only. An upset in one
 of these registers, or a synchronizer copy that resolves a cycle after its peers, disturbs one lane for a cycle or
-two, and the vote of the next cycle repairs it.
+two, and the vote of the next cycle repairs it. The pending bits of the counters are three copies without a vote as
+well. Each lane adds its own bit into its own copy of the counter RAM, the vote of the next visit outvotes a copy
+that took an upset, and the visit empties the bit. No register of the codec lies inside a code.
 
 The token FIFOs, the receive buffer and the counters are held in three copies of distributed RAM, and each lane
 writes only its own copy. The counters are voted where a lane reads them, so an upset in one copy is outvoted until
-the visiting pointer rewrites the word, within ten cycles. Each lane reads its copy of the counter RAM at the address
+the visiting pointer rewrites the word, within five cycles. Each lane reads its copy of the counter RAM at the address
 held in its own pointer flops rather than the voted one, which keeps the read, add and write-back within a cycle. An
 upset pointer copy misreads one RAM copy for one cycle, and the vote of the three copies masks it.
 
@@ -330,7 +335,7 @@ rewritten as the FIFO or the buffer wraps. ``dout`` and ``sout`` are voted next 
 
 Outputs that another lane group reads (the edge counters, the disconnect toggle, the transmitter's armed flag, the
 holds, the rate and the FIFO pointers) leave the lanes straight from their flops. On the netlist that
-``flow/ooc.sh spw_codec`` synthesizes, ``tools/cone_check.py`` counts 273 triplicated bits, none without its three
+``flow/ooc.sh spw_codec`` synthesizes, ``tools/cone_check.py`` counts 238 triplicated bits, none without its three
 copies, and no pair of copies whose input cones share a cell.
 
 Agreement with the exchange model
@@ -351,62 +356,59 @@ Measured figures
 
 Synthesis with ``synth_ecp5 -nowidelut`` and placement out of context on the LFE5U-85F-7, one instance, seed 1, from
 ``flow/ooc.sh spw_codec``. The cell counts are those of the unit with its lanes kept, from the statistics that
-``flow/synth.sh`` takes before it flattens the netlist. A LUT4 equivalent counts a CCU2C as two LUT4.
+``flow/synth.sh`` takes before it flattens the netlist. A site counts a LUT4 as one, a CCU2C as two and a
+TRELLIS_DPR16X4 as six.
 
 =====================  ==========
 Resource               Count
 =====================  ==========
-LUT4                   1,945
-CCU2C                  120
-LUT4 equivalents       2,185
-TRELLIS_DPR16X4        78
-TRELLIS_FF             819
+LUT4                   1,495
+CCU2C                  81
+TRELLIS_DPR16X4        42
+sites                  1,909
+TRELLIS_FF             714
 DP16KD                 0
 =====================  ==========
 
 =============  ===========  ============
 Clock          Constraint   Fmax
 =============  ===========  ============
-``clk``        100 MHz      104.9 MHz
-``clk_fast``   133 MHz      156.1 MHz
-``rx_clk``     143 MHz      179.9 MHz
-``clk_osc``    25 MHz       234.8 MHz
+``clk``        100 MHz      107.3 MHz
+``clk_fast``   133 MHz      146.2 MHz
+``rx_clk``     143 MHz      168.2 MHz
+``clk_osc``    25 MHz       259.8 MHz
 =============  ===========  ============
 
 ``rx_clk`` is constrained at 143 MHz so that paths from one edge to the other are checked against 3.5 ns, the
 shortest edge spacing with 1.5 ns of D/S skew (see :doc:`clocks`). The only such path is the wire from the
 falling-edge capture flop to the pair register. The longest path from a flop of one clock to a flop of another is
-2.19 ns (``clk`` to ``clk_fast``, the transmit hold into the asynchronous set of its release flops), and the longest
-into the first flop of a synchronizer is 1.35 ns (``clk`` to ``clk_osc``).
+2.14 ns (``clk`` to ``clk_fast``, the transmit hold into the asynchronous set of its release flops), and the longest
+into the first flop of a synchronizer is 1.67 ns (``clk`` to ``clk_osc``).
 
-The ``clk`` critical path is the counter visit: the pending count of the visited counter is selected, added to the
-voted word, and the saturated sum goes back to the RAM. It leaves little margin. The same commands with seeds 2, 3
-and 4 reach 103.8, 101.3 and 100.1 MHz on ``clk`` and 150.0, 142.8 and 143.7 MHz on ``clk_fast``, and every clock
-passes on every seed. A register between the vote and the adder would cut the path in two for about 17 LUT4 a link
-lane.
+The ``clk`` critical path runs from the received token through the error decode and the next state to the timer
+load.
 
 The cells by module kind, summed over the instances of one codec:
 
-=====================================  =========  =====  ======  =====  ================
-Module                                 Instances  LUT4   CCU2C   FF     LUT4 equivalents
-=====================================  =========  =====  ======  =====  ================
-``spw_link_lane``                      3          1,374  111     489    1,596
-``spw_tx_lane``                        3          252    0       69     252
-``spw_rx_lane``                        3          225    0       81     225
-``spw_disconnect_lane``                3          78     9       42     96
-``spw_sync_lane``                      24         0      0       132    0
-``spw_reset_lane``                     3          0      0       6      0
-``spw_codec`` (write enables, voters)  1          16     0       0      16
-total                                                                   2,185
-=====================================  =========  =====  ======  =====  ================
+=====================================  =========  =====  ======  =====  =====  ======
+Module                                 Instances  LUT4   CCU2C   DPR    FF     sites
+=====================================  =========  =====  ======  =====  =====  ======
+``spw_link_lane``                      3          933    81      0      384    1,095
+``spw_tx_lane``                        3          252    0       0      69     252
+``spw_rx_lane``                        3          225    0       0      81     225
+``spw_disconnect_lane``                3          75     0       0      42     75
+``spw_sync_lane``                      24         0      0       0      132    0
+``spw_reset_lane``                     3          0      0       0      6      0
+``spw_codec`` (RAM, write enables)     1          10     0       42     0      262
+total                                             1,495  81      42     714    1,909
+=====================================  =========  =====  ======  =====  =====  ======
 
-The area budget of 1,800 LUT4 equivalents a port is not met. About 200 LUT4 equivalents of each link lane serve the
-counters: 32 LUT4 vote the word, 17 CCU2C add the pending count, 32 LUT4 saturate the sum and take the bus write, and
-the rest select the register read and keep the pending counts and the pointer. Each lane needs all of it as long as
-it computes its own copy of every counter, so the counters cost about 600 LUT4 equivalents a codec. The rest of a
-link lane (state machine, credits, buffer and token pointers, time-codes and the register read) takes about 330. The
-receive buffer and the counters are held in distributed RAM rather than a SECDED block RAM pair, so the codec uses
-no EBR and the 16 EBRs planned for it are free. Eight ports take 17,480 LUT4 equivalents and 624 TRELLIS_DPR16X4.
+The 42 TRELLIS_DPR16X4 are the receive buffer (two banks of three 4-bit slices in three copies, 18), the two token
+FIFOs (three slices in three copies each, 18) and the counters (two slices in three copies, 6). The area budget of
+1,500 sites a codec is not met. Of a link lane's 365 sites, about 45 serve the counters (vote, increment and
+saturation of the 8-bit word, the pending bits and the pointer), about 35 the register read, 25 the link timer, and
+the rest the state machine, both credits, the buffer and token pointers and time-codes. Eight ports take 15,272
+sites, with 336 TRELLIS_DPR16X4.
 
 Unit test
 ---------
@@ -416,15 +418,19 @@ that differ by 0.13 %, and checks:
 
 * start at 10 Mb/s (90 to 111 ns a bit) and the switch to 200 Mb/s in Run (198 to 202 Mb/s over 2 µs),
 * 200 packets each way with random lengths, random EEPs and random stalls on both sides, received exactly,
-* a consumer that stops: the buffer fills to 56 to 63 characters, no credit error, nothing lost,
-* a time-code, counter writes and saturation, and that credit held equals credit given when idle,
+* a consumer that stops: the buffer fills to 24 to 31 characters, no credit error, nothing lost,
+* a consumer that never stops: at least 18 characters a microsecond from A to B, where the line carries about 20.5
+  with these packets, 100 packets received exactly, and at least 24 characters credited to the idle peer,
+* a time-code, that credit held equals credit given when idle, and that registers 7 to 12 read zero after a write,
+* a counter write keeping its low eight bits, and the disconnect counter saturating at 0xFF over the port resets,
 * a disconnect on one wire in mid-traffic: detection time, one disconnect on each side by exchange of silence,
 * a bit inverted on D and S together (a parity error): one parity error, recovery, the cut packet closed by EEP,
 * a port reset one cycle long, once from ``port_reset`` and once from two CONTROL writes in a row, taken while the
   link side has a packet open: no transfer offered in the reset cycle, Run left, CONTROL unchanged, recovery, the
   packet the consumer had begun closed by EEP and no EEP on its own,
 * a port reset in mid-traffic, and a reset of ``clk``, ``clk_fast`` or ``clk_osc`` of one codec alone, each with
-  no transfer offered during the reset, a register read in the first cycle after it, and recovery,
+  no transfer offered during the reset, a register read in the first cycle after it, and recovery, and counters
+  cleared by the reset of ``clk`` and kept by every other reset,
 * DISABLE holding the link out of Run while the other end, which never hears a NULL, sends no FCT, and ENABLE clear
   holding it in ErrorReset with no disconnect counted,
 * a behavioural peer sending NULLs at 2, 10, 100 and 200 Mb/s: no disconnect while it sends, one when it stops,
@@ -444,11 +450,11 @@ A packet may be lost or cut at a link error, and the test allows at most 18 lost
 characters in flight between ``tx_ready`` and the receive buffer can hold. Every packet received must be an exact
 copy of the next one sent, or a copy cut short and closed by EEP, in the order they were sent.
 
-``tb/unit/spw/mutants.sh`` plants fourteen bugs, one at a time, in a copy of the RTL and requires the tests to fail
+``tb/unit/spw/mutants.sh`` plants fifteen bugs, one at a time, in a copy of the RTL and requires the tests to fail
 on each: a late disconnect timer, a NULL sent as two FCTs, FCTs sent in Started, no parity check, no escape error, no
-credit error on too many FCTs, no 56-character credit limit, no EEP after a cut packet, counters that wrap, credit
-kept across ErrorReset, an ErrorReset of 6.3 µs, serializer outputs without a reset value, ``port_reset`` ignored,
-and an EEP written into the emptied buffer after a one-cycle port reset. Removing the rule that the first character
+credit error on too many FCTs, credit given beyond the buffer's room, a receive buffer of 16 characters, no EEP after
+a cut packet, counters that wrap, credit kept across ErrorReset, an ErrorReset of 6.3 µs, serializer outputs without
+a reset value, ``port_reset`` ignored, and an EEP written into the emptied buffer after a one-cycle port reset. Removing the rule that the first character
 after reset is a NULL is not caught, because in this design the first token reaches the serializer through the
 FIFO's synchronizer only after the serializer has begun its first NULL. The rule is kept as a guard that does not
 depend on that latency.
@@ -457,5 +463,4 @@ Limitations
 -----------
 
 The transmitter has two rates only, 10 and 200 Mb/s. The receive capture flops are fabric flops, and the capture
-window is left to the routed figures that :doc:`clocks` describes. The counter of characters sent includes
-characters lost in the transmit FIFO at a link error. ``rx_char`` is not registered in the codec.
+window is left to the routed figures that :doc:`clocks` describes. ``rx_char`` is not registered in the codec.

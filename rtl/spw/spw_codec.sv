@@ -130,30 +130,29 @@ module spw_codec
   spw_sync #(.W(1)) armed_sync (.clk, .rst, .d(fast_armed), .q(fast_armed_sync));
   spw_sync #(.W(4)) tx_pointer_sync (.clk, .rst, .d(tx_read_pointer), .q(tx_read_pointer_sync));
 
-  // receive buffer, three copies in distributed RAM of four banks of 16 words, each written and read by its own
-  // lane
+  // receive buffer, three copies in distributed RAM of banks of 16 words, each written and read by its own lane
   logic [2:0]                     buffer_we;
   logic [2:0][RX_BUFFER_BITS-1:0] buffer_waddr, buffer_raddr;
   logic [2:0][8:0]                buffer_wdata;
-  logic [2:0][3:0][8:0]           buffer_q;
+  logic [2:0][RX_BUFFER_BANKS-1:0][8:0] buffer_q;
 
   for (genvar k = 0; k < 3; k++) begin : buffer
-    for (genvar bank = 0; bank < 4; bank++) begin : banks
+    for (genvar bank = 0; bank < RX_BUFFER_BANKS; bank++) begin : banks
       logic [8:0] cells [16];
 
       always_ff @(posedge clk)
-        if (buffer_we[k] && buffer_waddr[k][5:4] == 2'(bank)) cells[buffer_waddr[k][3:0]] <= buffer_wdata[k];
+        if (buffer_we[k] && buffer_waddr[k] >> 4 == RX_BUFFER_BITS'(bank)) cells[buffer_waddr[k][3:0]] <= buffer_wdata[k];
       assign buffer_q[k][bank] = cells[buffer_raddr[k][3:0]];
     end
   end
 
   // counters, three copies in distributed RAM voted in each lane
-  logic [2:0]       counter_we;
-  logic [2:0][3:0]  counter_waddr, counter_raddr;
-  logic [2:0][31:0] counter_wdata, counter_q;
+  logic [2:0]                   counter_we;
+  logic [2:0][2:0]              counter_waddr, counter_raddr;
+  logic [2:0][COUNTER_BITS-1:0] counter_wdata, counter_q;
 
   for (genvar k = 0; k < 3; k++) begin : counters
-    logic [31:0] cells [16];
+    logic [COUNTER_BITS-1:0] cells [8];
 
     always_ff @(posedge clk) if (counter_we[k]) cells[counter_waddr[k]] <= counter_wdata[k];
     assign counter_q[k] = cells[counter_raddr[k]];

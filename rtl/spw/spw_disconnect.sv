@@ -39,7 +39,9 @@ module spw_disconnect #(
 endmodule
 
 (* keep_hierarchy *)
-module spw_disconnect_lane #(
+module spw_disconnect_lane
+  import spw_pkg::*;
+#(
   parameter int TIMEOUT_CYCLES = 18
 ) (
   input  logic       clk_osc,
@@ -58,6 +60,10 @@ module spw_disconnect_lane #(
     logic       toggle;
     logic [4:0] timer;
   } state_t;
+
+  // the timer is a shift register that runs from its start state to the state 1 in TIMEOUT_CYCLES - 1 steps,
+  // and keeps running after it, which the fired flag makes harmless
+  localparam logic [4:0] TIMER_START = 5'(shift_start(5, TIMEOUT_CYCLES - 1));
 
   state_t voted, next;
   logic   activity;
@@ -85,25 +91,22 @@ module spw_disconnect_lane #(
   always_comb begin
     next = voted;
 
+    next.timer = {voted.timer[3:0], voted.timer[4] ^ voted.timer[shift_tap(5) - 1]};
     if (hold) begin
       next.armed = 1'b0;
       next.fired = 1'b0;
-      next.timer = '0;
+      next.timer = TIMER_START;
     end else if (activity) begin
       next.armed = 1'b1;
-      next.timer = '0;
-    end else if (voted.armed && !voted.fired) begin
-      if (voted.timer == 5'(TIMEOUT_CYCLES - 1)) begin
-        next.fired = 1'b1;
-        next.toggle = !voted.toggle;
-      end else begin
-        next.timer = voted.timer + 5'd1;
-      end
+      next.timer = TIMER_START;
+    end else if (voted.armed && !voted.fired && voted.timer == 5'd1) begin
+      next.fired = 1'b1;
+      next.toggle = !voted.toggle;
     end
   end
 
   always_ff @(posedge clk_osc or posedge rst) begin
-    if (rst) state_own <= '0;
+    if (rst) state_own <= {3'b000, TIMER_START};
     else state_own <= next;
   end
 

@@ -38,7 +38,7 @@ module spw_link_lane
   output logic [RX_BUFFER_BITS-1:0] buffer_waddr,
   output logic [8:0]                buffer_wdata,
   output logic [RX_BUFFER_BITS-1:0] buffer_raddr,
-  input  logic [3:0][8:0]           buffer_q,
+  input  logic [RX_BUFFER_BANKS-1:0][8:0] buffer_q,
 
   // core side
   output logic                      rx_valid,
@@ -63,10 +63,10 @@ module spw_link_lane
 
   // counter store
   output logic                      counter_we,
-  output logic [3:0]                counter_waddr,
-  output logic [31:0]               counter_wdata,
-  output logic [3:0]                counter_raddr,
-  input  logic [2:0][31:0]          counter_q,
+  output logic [2:0]                counter_waddr,
+  output logic [COUNTER_BITS-1:0]   counter_wdata,
+  output logic [2:0]                counter_raddr,
+  input  logic [2:0][COUNTER_BITS-1:0] counter_q,
 
   // domain holds, from own flops
   output logic                      rx_hold,
@@ -77,8 +77,8 @@ module spw_link_lane
   localparam int TIMER_TAP = shift_tap(TIMER_BITS);
   localparam logic [TIMER_BITS-1:0] RESET_START = TIMER_BITS'(shift_start(TIMER_BITS, RESET_CYCLES));
   localparam logic [TIMER_BITS-1:0] WAIT_START = TIMER_BITS'(shift_start(TIMER_BITS, WAIT_CYCLES));
-  localparam logic [3:0] FIRST_COUNTER = 4'(REG_FIRST_COUNTER);
-  localparam logic [3:0] LAST_COUNTER = FIRST_COUNTER + 4'(COUNTERS - 1);
+  localparam logic [2:0] FIRST_COUNTER = 3'(REG_FIRST_COUNTER);
+  localparam logic [2:0] LAST_COUNTER = FIRST_COUNTER + 3'(COUNTERS - 1);
 
   // compares with constants are tables, so that synthesis keeps them in LUTs rather than carry chains
   function automatic logic [63:0] credit_above(input int limit);
@@ -87,14 +87,16 @@ module spw_link_lane
     return table_bits;
   endfunction
 
-  function automatic logic [127:0] sum_within(input int limit);
-    logic [127:0] table_bits;
-    for (int i = 0; i < 128; i++) table_bits[i] = i <= limit;
+  function automatic logic [2*RX_BUFFER_DEPTH-1:0] sum_within(input int limit);
+    logic [2*RX_BUFFER_DEPTH-1:0] table_bits;
+    for (int i = 0; i < 2 * RX_BUFFER_DEPTH; i++) table_bits[i] = i <= limit;
     return table_bits;
   endfunction
 
   localparam logic [63:0] CREDIT_FULL = credit_above(MAX_CREDIT - 8);
-  localparam logic [127:0] ROOM_FOR_FCT = sum_within(RX_BUFFER_DEPTH - 1 - 8);
+  localparam logic [2*RX_BUFFER_DEPTH-1:0] ROOM_FOR_FCT = sum_within(RX_BUFFER_DEPTH - 1 - 8);
+  // the room rule alone keeps the receive credit within 56 when the buffer holds fewer characters
+  localparam bit CREDIT_BY_ROOM = RX_BUFFER_DEPTH - 1 <= MAX_CREDIT;
 
   typedef struct packed {
     logic rx_hold;
@@ -148,7 +150,8 @@ module spw_link_lane
 
   // the credits read as zero in ErrorReset and the buffer as empty during a port reset, so the vote of each
   // bit takes the clear and no multiplexer sits behind the adders
-  logic [5:0]                tx_credit, rx_credit;
+  logic [5:0]                tx_credit;
+  logic [RX_BUFFER_BITS-1:0] rx_credit;
   logic [RX_BUFFER_BITS:0]   rx_count;
   logic [RX_BUFFER_BITS-1:0] read_pointer;
 
@@ -159,7 +162,7 @@ module spw_link_lane
 
   // received events
   (* keep *) rx_token_t received;
-  (* keep *) logic [9:0] events;
+  (* keep *) logic [COUNTERS-1:0] events;
   logic      receiving, got_null, got_fct, got_nchar, got_time_code;
   logic      parity_error, escape_error, disconnect_error, sequence_error, credit_error, fast_lost;
   logic      link_error, tx_running, credit_full, credit_empty;
@@ -271,7 +274,7 @@ module spw_link_lane
   // each lane delivers from its own copy of the buffer without a vote: a character upset in one copy
   // reaches one copy of rx_char once, as an upset output flop would, and the consumer's lanes outvote it
   assign rx_valid = !resetting && (voted.eep_due || rx_count != '0);
-  assign rx_char = voted.eep_due ? ssr_pkg::CHAR_EEP : buffer_q[read_pointer[5:4]];
+  assign rx_char = voted.eep_due ? ssr_pkg::CHAR_EEP : buffer_q[read_pointer >> 4];
   assign deliver = rx_valid && rx_ready;
   assign take = deliver && !voted.eep_due;
 
@@ -314,24 +317,24 @@ module spw_link_lane
   assign running = link_state == RUN;
 
   // counters live in three voted copies of a small distributed RAM, each at the address of its register index.
-  // A pointer visits one counter a cycle, adds its pending events to the voted word and writes the sum back, so
-  // every word is rewritten, and an upset in one copy repaired, every ten cycles. A bus access to a counter
+  // A pointer visits one counter a cycle, adds its pending event to the voted word and writes the sum back, so
+  // every word is rewritten, and an upset in one copy repaired, every five cycles. A bus access to a counter
   // holds the pointer for a cycle.
-  logic [3:0]  bus_counter;
-  logic        bus_counter_valid, bus_counter_write, bus_counter_read, visit;
-  logic [31:0] counter_word, counter_sum;
-  logic [32:0] counter_wide;
-  logic [2:0]  visit_pending;
-  logic [COUNTERS-1:0][2:0] pending;
-  logic [ERROR_COUNTERS-1:0] error_pending, error_pending_next;
-  logic [COUNTERS-ERROR_COUNTERS-1:0][2:0] traffic_pending, traffic_pending_next;
+  logic [2:0]              bus_counter;
+  logic                    bus_counter_valid, bus_counter_write, bus_counter_read, visit;
+  logic [COUNTER_BITS-1:0] counter_word, counter_sum;
+  logic [COUNTER_BITS:0]   counter_wide;
+  logic                    unused_own;
 
-  assign error_pending = voted.error_pending;
-  assign traffic_pending = voted.traffic_pending;
-  logic        unused_own;
+  // an error takes the link to ErrorReset for 6.4 us, so one pending bit is enough for each counter
+  // the pending bits are this lane's own and are not voted: a bit upset in one lane goes into that lane's
+  // stored copy alone, which the vote on the next read and the next visit outvote, and the visit empties it
+  // kept by name, so that the netlist check pairs the three copies of each bit
+  (* keep *) logic [COUNTERS-1:0] pending;
+  logic [COUNTERS-1:0] pending_next, written;
 
-  assign bus_counter = rb_addr[3:0];
-  assign bus_counter_valid = rb_addr[7:4] == 4'd0 && rb_addr[3:1] != 3'd0 && rb_addr[3:2] != 2'b11;
+  assign bus_counter = rb_addr[2:0];
+  assign bus_counter_valid = rb_addr >= REG_FIRST_COUNTER && rb_addr < REG_FIRST_COUNTER + 8'(COUNTERS);
   assign bus_counter_write = rb_sel && rb_write && bus_counter_valid;
   assign bus_counter_read = rb_sel && !rb_write && bus_counter_valid;
   assign visit = !bus_counter_read && !bus_counter_write;
@@ -341,40 +344,32 @@ module spw_link_lane
   assign counter_raddr = bus_counter_read ? bus_counter : own.counter_index;
 
   // the pass after a reset writes zeros, because distributed RAM has no reset; no event can arrive in it
-  assign counter_word = `SSR_MAJ(counter_q[0], counter_q[1], counter_q[2]) & ~{32{voted.clearing}};
+  assign counter_word = `SSR_MAJ(counter_q[0], counter_q[1], counter_q[2]) & ~{COUNTER_BITS{voted.clearing}};
 
-  for (genvar i = 0; i < COUNTERS; i++) begin : pending_counts
-    if (i < ERROR_COUNTERS) begin : error_count
-      assign pending[i] = {2'b00, voted.error_pending[i]};
-    end else begin : traffic_count
-      assign pending[i] = voted.traffic_pending[i - ERROR_COUNTERS];
-    end
-  end
-  assign visit_pending = pending[voted.counter_index - FIRST_COUNTER];
-
-  assign counter_wide = {1'b0, counter_word} + 33'(visit_pending);
-  assign counter_sum = counter_wide[32] ? '1 : counter_wide[31:0];
+  assign counter_wide = {1'b0, counter_word} + (COUNTER_BITS + 1)'(pending[voted.counter_index - FIRST_COUNTER]);
+  assign counter_sum = counter_wide[COUNTER_BITS] ? '1 : counter_wide[COUNTER_BITS-1:0];
 
   assign counter_we = bus_counter_write || visit;
   assign counter_waddr = bus_counter_write ? bus_counter : voted.counter_index;
+  assign counter_wdata = bus_counter_write ? rb_wdata[COUNTER_BITS-1:0] : counter_sum;
 
-  // a visit and a bus write both clear the pending count of the word they write, the bus write with the
-  // event of its cycle
-  logic [COUNTERS-1:0] written;
-
+  // a visit and a bus write both clear the pending bit of the word they write, the bus write with the event
+  // of its cycle
   for (genvar i = 0; i < COUNTERS; i++) begin : writes
-    assign written[i] = counter_we && counter_waddr == FIRST_COUNTER + 4'(i);
+    assign written[i] = counter_we && counter_waddr == FIRST_COUNTER + 3'(i);
+    assign pending_next[i] = written[i] ? events[i] && !bus_counter_write : pending[i] || events[i];
   end
-  assign counter_wdata = bus_counter_write ? rb_wdata : counter_sum;
 
-  logic [6:0] room_sum;
-  logic [5:0] tx_credit_step, rx_credit_step;
-  logic [6:0] count_step;
+  logic [RX_BUFFER_BITS:0]   room_sum;
+  logic [5:0]                tx_credit_step;
+  logic [RX_BUFFER_BITS-1:0] rx_credit_step;
+  logic [RX_BUFFER_BITS:0]   count_step;
 
   // each count moves through one adder, its step chosen from the events of the cycle
   assign tx_credit_step = got_fct ? (data_push ? 6'd7 : 6'd8) : (data_push ? 6'h3F : 6'd0);
-  assign rx_credit_step = fct_push ? (write_char ? 6'd7 : 6'd8) : (write_char ? 6'h3F : 6'd0);
-  assign count_step = buffer_we ? (take ? 7'd0 : 7'd1) : (take ? 7'h7F : 7'd0);
+  assign rx_credit_step = fct_push ? (write_char ? RX_BUFFER_BITS'(7) : RX_BUFFER_BITS'(8)) :
+                          (write_char ? '1 : '0);
+  assign count_step = buffer_we ? (take ? '0 : (RX_BUFFER_BITS + 1)'(1)) : (take ? '1 : '0);
 
   always_comb begin
     next = voted;
@@ -419,21 +414,9 @@ module spw_link_lane
     if (time_code_push || link_state != RUN) next.tc_pending = 1'b0;
     if (reload.tc_write && link_state == RUN) next.tc_pending = 1'b1;
 
-    // counters, one cycle after their events; an error takes the link to ErrorReset for 6.4 us, so one
-    // pending bit is enough for each error counter
-    // Icarus takes no variable index into a member, so the counts are worked on as plain vectors
-    for (int i = 0; i < ERROR_COUNTERS; i++) begin
-      error_pending_next[i] = written[i] ? events[i] && !bus_counter_write : error_pending[i] || events[i];
-    end
-    for (int i = ERROR_COUNTERS; i < COUNTERS; i++) begin
-      logic [2:0] kept;
-      kept = written[i] ? 3'd0 : traffic_pending[i - ERROR_COUNTERS];
-      traffic_pending_next[i - ERROR_COUNTERS] = kept + 3'(events[i] && !(written[i] && bus_counter_write));
-    end
-    next.error_pending = error_pending_next;
-    next.traffic_pending = traffic_pending_next;
+    // counter visits
     if (visit) begin
-      next.counter_index = (voted.counter_index == LAST_COUNTER) ? FIRST_COUNTER : voted.counter_index + 4'd1;
+      next.counter_index = (voted.counter_index == LAST_COUNTER) ? FIRST_COUNTER : voted.counter_index + 3'd1;
       if (voted.counter_index == LAST_COUNTER) next.clearing = 1'b0;
     end
 
@@ -455,8 +438,8 @@ module spw_link_lane
 
     // the room flag lags the counts by a cycle, which is safe because no token follows an FCT in the next
     // cycle
-    room_sum = rx_count + 7'(rx_credit);
-    reload_next.fct_room = !CREDIT_FULL[rx_credit] && ROOM_FOR_FCT[room_sum];
+    room_sum = rx_count + (RX_BUFFER_BITS + 1)'(rx_credit);
+    reload_next.fct_room = (CREDIT_BY_ROOM || !CREDIT_FULL[6'(rx_credit)]) && ROOM_FOR_FCT[room_sum];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -465,10 +448,13 @@ module spw_link_lane
   end
 
   always_ff @(posedge clk or posedge rst) begin
+    if (rst) pending <= '0;
+    else pending <= pending_next;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) events <= '0;
-    else events <= {data_push && tx_char[8], data_push, write_char && received.kind == RX_EEP,
-                    write_char && received.kind != RX_DATA, write_char, sequence_error, credit_error,
-                    escape_error, parity_error, disconnect_error};
+    else events <= {sequence_error, credit_error, escape_error, parity_error, disconnect_error};
   end
 
   // register read
@@ -477,8 +463,8 @@ module spw_link_lane
   always_comb begin
     case (rb_addr)
       REG_CONTROL: read_value = 32'(voted.control);
-      REG_STATUS: read_value = {6'd0, 10'(rx_count), rx_credit, tx_credit, running, link_state};
-      default: read_value = bus_counter_valid ? counter_word : '0;
+      REG_STATUS: read_value = {6'd0, 10'(rx_count), 6'(rx_credit), tx_credit, running, link_state};
+      default: read_value = bus_counter_valid ? 32'(counter_word) : '0;
     endcase
   end
 
@@ -498,6 +484,6 @@ module spw_link_lane
   assign rx_hold = reload.rx_hold;
   assign tx_hold = reload.tx_hold;
   assign fast_rate = reload.fast_rate;
-  assign unused_own = ^own;
+  assign unused_own = ^{own, rb_wdata[31:COUNTER_BITS]};
 
 endmodule

@@ -1,10 +1,11 @@
 package spw_pkg;
 
-  localparam int RX_BUFFER_DEPTH = 64;
+  localparam int RX_BUFFER_DEPTH = 32;
+  localparam int RX_BUFFER_BANKS = RX_BUFFER_DEPTH / 16;
   localparam int RX_BUFFER_BITS = $clog2(RX_BUFFER_DEPTH);
   localparam int MAX_CREDIT = 56;
-  localparam int COUNTERS = 10;
-  localparam int ERROR_COUNTERS = 5;
+  localparam int COUNTERS = 5;
+  localparam int COUNTER_BITS = 8;
 
   // receive tokens, rx_clk to clk_core
   typedef enum logic [2:0] {
@@ -97,11 +98,6 @@ package spw_pkg;
   localparam logic [7:0] REG_ESCAPE_ERRORS = 8'd4;
   localparam logic [7:0] REG_CREDIT_ERRORS = 8'd5;
   localparam logic [7:0] REG_SEQUENCE_ERRORS = 8'd6;
-  localparam logic [7:0] REG_CHARS_RECEIVED = 8'd7;
-  localparam logic [7:0] REG_PACKETS_RECEIVED = 8'd8;
-  localparam logic [7:0] REG_EEPS_RECEIVED = 8'd9;
-  localparam logic [7:0] REG_CHARS_SENT = 8'd10;
-  localparam logic [7:0] REG_PACKETS_SENT = 8'd11;
   localparam logic [7:0] REG_FIRST_COUNTER = REG_DISCONNECT_ERRORS;
   /* verilator lint_on UNUSEDPARAM */
 
@@ -153,7 +149,7 @@ package spw_pkg;
     link_state_t               state;
     logic                      got_null;
     logic [5:0]                tx_credit;
-    logic [5:0]                rx_credit;
+    logic [RX_BUFFER_BITS-1:0] rx_credit;
     logic [RX_BUFFER_BITS:0]   rx_count;
     logic [RX_BUFFER_BITS-1:0] read_pointer;
     logic                      rx_packet;
@@ -166,9 +162,7 @@ package spw_pkg;
     logic                      tc_pending;
     logic [4:0]                control;
     logic                      clearing;
-    logic [3:0]                counter_index;
-    logic [ERROR_COUNTERS-1:0] error_pending;
-    logic [COUNTERS-ERROR_COUNTERS-1:0][2:0] traffic_pending;
+    logic [2:0]                counter_index;
   } link_t;
 
   localparam int LINK_BITS = $bits(link_t);

@@ -25,9 +25,10 @@ mutate late_disconnect spw_codec.sv "DISCONNECT_CYCLES = 18" "DISCONNECT_CYCLES 
 mutate null_as_fct spw_tx.sv "if (!voted.sending) code = voted.second ? 2'b00 : 2'b11;" "if (!voted.sending) code = voted.second ? 2'b00 : 2'b00;"
 mutate fct_in_started spw_link.sv "assign fct_due = (link_state == CONNECTING || link_state == RUN) && reload.fct_room;" "assign fct_due = (link_state == STARTED || link_state == CONNECTING || link_state == RUN) && reload.fct_room;"
 mutate no_parity_check spw_rx.sv "if ((pair[0] ^ pair[1] ^ voted.decode.parity) != 1'b1) begin" "if (1'b0) begin"
-mutate credit_limit spw_link.sv "reload_next.fct_room = !CREDIT_FULL[rx_credit] && ROOM_FOR_FCT[room_sum];" "reload_next.fct_room = ROOM_FOR_FCT[room_sum];"
+mutate credit_beyond_room spw_link.sv "ROOM_FOR_FCT = sum_within(RX_BUFFER_DEPTH - 1 - 8);" "ROOM_FOR_FCT = sum_within(RX_BUFFER_DEPTH - 1);"
+mutate small_buffer spw_pkg.sv "RX_BUFFER_DEPTH = 32;" "RX_BUFFER_DEPTH = 16;"
 mutate no_eep_insert spw_link.sv "assign insert_eep = reload.eep_owed && !resetting;" "assign insert_eep = 1'b0;"
-mutate counter_wraps spw_link.sv "assign counter_sum = counter_wide[32] ? '1 : counter_wide[31:0];" "assign counter_sum = counter_wide[31:0];"
+mutate counter_wraps spw_link.sv "assign counter_sum = counter_wide[COUNTER_BITS] ? '1 : counter_wide[COUNTER_BITS-1:0];" "assign counter_sum = counter_wide[COUNTER_BITS-1:0];"
 mutate tx_output_unreset spw_tx.sv "      state_own <= '0;
       d <= '0;
       s <= '0;" "      state_own <= '0;"
@@ -61,4 +62,4 @@ for dir in "$base"/*/; do
   fi
 done
 echo "$caught caught, $missed missed"
-[ "$missed" -eq 0 ] && [ "$caught" -eq 14 ]
+[ "$missed" -eq 0 ] && [ "$caught" -eq 15 ]

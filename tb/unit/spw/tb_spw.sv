@@ -21,6 +21,8 @@ module tb_spw;
 
   int passed = 0, failed = 0;
 
+  localparam logic [31:0] COUNTER_MASK = (32'd1 << COUNTER_BITS) - 1;
+
   task automatic check(input bit condition, input string what);
     if (condition) passed++;
     else begin
@@ -241,6 +243,7 @@ module tb_spw;
   int  rx_stall_a = 0, rx_stall_b = 0;
   bit  copies_ok = 1;
   int  partial_b = 0;
+  int  received_count_b = 0;
 
   initial begin
     packet_t packet;
@@ -253,6 +256,7 @@ module tb_spw;
       character = rx_char_b[0];
       @(negedge clk);
       if (fire) begin
+        received_count_b++;
         packet.push_back(character);
         if (character[8]) begin
           got_ab.push_back(packet);
@@ -482,6 +486,7 @@ module tb_spw;
     bit          quiet;
     packets_to_send_a = 60;
     packets_to_send_b = 60;
+    bus_write(1, REG_CREDIT_ERRORS, 32'h0000_1234);
     #3000;
     @(negedge clk);
     case (domain)
@@ -505,10 +510,10 @@ module tb_spw;
     rb_sel_b = '0;
     first_value = rb_rdata_b[0];
     check(first_value == 32'h7, $sformatf("control register readable right after the %s reset (%0h)", name, first_value));
-    if (domain == 0) begin
-      bus_read(1, REG_CHARS_RECEIVED, first_value);
-      check(first_value == 0, "counters cleared by a core reset");
-    end
+    bus_read(1, REG_CREDIT_ERRORS, first_value);
+    if (domain == 0) check(first_value == 0, "counters cleared by a core reset");
+    else check(first_value == (COUNTER_MASK & 32'h1234), $sformatf("counters kept through a %s reset (%0h)", name, first_value));
+    bus_write(1, REG_CREDIT_ERRORS, 0);
     wait_running(80000, $sformatf("link recovers after a %s reset of B", name));
     drain(2000000);
     check_credit($sformatf("after a %s reset", name));
@@ -539,7 +544,7 @@ module tb_spw;
     check(rb_rdata_b == {3{32'h7}}, "control register resets to enable, start and autostart");
     bus_read(0, REG_STATUS, value);
     check(value[2:0] == ERROR_RESET, "state after reset is ErrorReset");
-    bus_read(0, REG_PACKETS_SENT, value);
+    bus_read(0, REG_SEQUENCE_ERRORS, value);
     check(value == 0, "counters read zero right after reset");
     wait_running(40000, "both ends reach Run after reset");
     t0 = $realtime;
@@ -572,16 +577,11 @@ module tb_spw;
     check(copies_ok, "the three copies of rx_valid and rx_char agree");
     check_credit("after traffic");
 
-    // counters
-    bus_read(1, REG_PACKETS_RECEIVED, value);
-    check(value == 200, $sformatf("B packets received %0d", value));
-    bus_read(0, REG_PACKETS_SENT, value);
-    check(value == 200, $sformatf("A packets sent %0d", value));
-    bus_read(1, REG_CHARS_RECEIVED, value);
-    begin
-      logic [31:0] sent_chars;
-      bus_read(0, REG_CHARS_SENT, sent_chars);
-      check(value == sent_chars && value != 0, $sformatf("B chars received %0d, A chars sent %0d", value, sent_chars));
+    // counters, and the registers above them read zero and ignore writes
+    for (int r = REG_SEQUENCE_ERRORS + 1; r <= 12; r++) begin
+      bus_write(1, 8'(r), 32'hffff_ffff);
+      bus_read(1, 8'(r), value);
+      check(value == 0, $sformatf("register %0d reads zero after a write (%h)", r, value));
     end
     for (int r = REG_DISCONNECT_ERRORS; r <= REG_SEQUENCE_ERRORS; r++) begin
       bus_read(0, 8'(r), value);
@@ -596,7 +596,7 @@ module tb_spw;
     packets_to_send_a = 60;
     #200000;
     bus_read(1, REG_STATUS, value);
-    check(value[25:16] >= 56 && value[25:16] <= 63, $sformatf("B buffer fills while its consumer stops (%0d)", value[25:16]));
+    check(value[25:16] >= RX_BUFFER_DEPTH - 8 && value[25:16] <= RX_BUFFER_DEPTH - 1, $sformatf("B buffer fills while its consumer stops (%0d)", value[25:16]));
     check(value[15:10] <= 56, "outstanding credit never exceeds 56");
     rx_stall_b = 0;
     drain(2000000);
@@ -605,15 +605,27 @@ module tb_spw;
     bus_read(1, REG_CREDIT_ERRORS, value);
     check(value == 0, "no credit error while the consumer stalls");
 
-    // counters saturate
-    bus_write(0, REG_CHARS_SENT, 32'hffff_fff0);
-    bus_read(0, REG_CHARS_SENT, value);
-    check(value == 32'hffff_fff0, $sformatf("counter takes a bus write (%h)", value));
-    packets_to_send_a = 5;
-    drain(200000);
-    score(sent_ab, got_ab, 0, "A to B for saturation", exact, cut, lost);
-    bus_read(0, REG_CHARS_SENT, value);
-    check(value == 32'hffff_ffff, $sformatf("characters sent saturates (%h)", value));
+    // a consumer that never stalls sees the line's full rate, because the credit round trip fits in the buffer
+    packets_to_send_a = 100;
+    #5000;
+    begin
+      int  start_count;
+      real rate;
+      start_count = received_count_b;
+      #20000;
+      rate = (received_count_b - start_count) / 20.0;
+      $display("A to B with a ready consumer: %0.2f characters a microsecond", rate);
+      check(rate >= 18.0, $sformatf("A to B at %0.1f characters a microsecond with a ready consumer", rate));
+    end
+    drain(2000000);
+    score(sent_ab, got_ab, 0, "A to B at full rate", exact, cut, lost);
+    check(exact == 100, $sformatf("A to B exact packets at full rate %0d", exact));
+    // with the buffer empty an idle peer holds at least 24 characters of credit, since the credit round trip of a
+    // peer that takes characters ahead of its line needs more than the 15 that a buffer of 16 would allow
+    #3000;
+    bus_read(1, REG_STATUS, value);
+    check(value[15:10] >= 24, $sformatf("B credits an idle A with at least 24 characters (%0d)", value[15:10]));
+
 
     // time-codes
     fork
@@ -707,6 +719,12 @@ module tb_spw;
     bus_read(1, REG_PARITY_ERRORS, value);
     check(value == 0, "counter cleared by a bus write");
 
+    // counters saturate: A sees a disconnect in each of the port resets of B below
+    bus_write(0, REG_DISCONNECT_ERRORS, 32'h1234_fffe);
+    bus_read(0, REG_DISCONNECT_ERRORS, value);
+    check(value == COUNTER_MASK - 1, $sformatf("counter takes the low bits of a bus write (%h)", value));
+    bus_write(1, REG_ESCAPE_ERRORS, 32'h0000_00a5);
+
     // port reset of B from its control register
     packets_to_send_a = 50;
     #2000;
@@ -732,13 +750,17 @@ module tb_spw;
       $display("A to B across port reset: %0d exact, %0d cut, %0d lost, %0d lone EEP", exact, cut, lost, cut_head);
       check(lost <= LOST_BOUND && exact + cut + lost == 50, "A to B traffic resumes after a port reset");
     end
-    bus_read(1, REG_PACKETS_RECEIVED, value);
-    check(value != 0, "counters keep their values through a port reset");
+    bus_read(1, REG_ESCAPE_ERRORS, value);
+    check(value == 32'h00a5, $sformatf("counters keep their values through a port reset (%0h)", value));
 
     short_port_reset(1, "port_reset pulse");
     short_port_reset(0, "one-cycle PORT_RESET");
-    bus_read(1, REG_PACKETS_RECEIVED, value);
-    check(value > 150, $sformatf("counters keep their values through a port_reset pulse (%0d)", value));
+    bus_read(1, REG_ESCAPE_ERRORS, value);
+    check(value == 32'h00a5, $sformatf("counters keep their values through a port_reset pulse (%0h)", value));
+    bus_write(1, REG_ESCAPE_ERRORS, 0);
+    bus_read(0, REG_DISCONNECT_ERRORS, value);
+    check(value == COUNTER_MASK, $sformatf("disconnect counter saturates (%h)", value));
+    bus_write(0, REG_DISCONNECT_ERRORS, 0);
 
     // each clock domain of B reset alone in mid-traffic
     reset_alone(0, "core");
