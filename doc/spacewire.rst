@@ -385,8 +385,10 @@ falling-edge capture flop to the pair register. The longest path from a flop of 
 2.14 ns (``clk`` to ``clk_fast``, the transmit hold into the asynchronous set of its release flops), and the longest
 into the first flop of a synchronizer is 1.67 ns (``clk`` to ``clk_osc``).
 
-The ``clk`` critical path runs from the received token through the error decode and the next state to the timer
-load.
+The ``clk`` critical path runs from a state copy through the error decode and the next state to the load of the
+link timer. The same placement with seeds 2, 3 and 4 reaches 109.8, 104.5 and 107.0 MHz on ``clk`` and 146.6,
+133.2 and 138.3 MHz on ``clk_fast``, so every clock passes on every seed. ``clk_fast`` on seed 3 passes with almost
+no margin, on the path from the read pointer through the token FIFO and the bit select to the output pair.
 
 The cells by module kind, summed over the instances of one codec:
 
