@@ -620,12 +620,12 @@ module tb_spw;
     drain(2000000);
     score(sent_ab, got_ab, 0, "A to B at full rate", exact, cut, lost);
     check(exact == 100, $sformatf("A to B exact packets at full rate %0d", exact));
-    // with the buffer empty an idle peer holds at least 24 characters of credit, since the credit round trip of a
-    // peer that takes characters ahead of its line needs more than the 15 that a buffer of 16 would allow
+
+    // with the buffer empty an idle peer holds at least 24 characters of credit, the window that a peer acting late
+    // on an FCT needs and that a buffer of 16 could not give
     #3000;
     bus_read(1, REG_STATUS, value);
     check(value[15:10] >= 24, $sformatf("B credits an idle A with at least 24 characters (%0d)", value[15:10]));
-
 
     // time-codes
     fork
