@@ -407,10 +407,11 @@ total                                             1,495  81      42     714    1
 
 The 42 TRELLIS_DPR16X4 are the receive buffer (two banks of three 4-bit slices in three copies, 18), the two token
 FIFOs (three slices in three copies each, 18) and the counters (two slices in three copies, 6). The area budget of
-1,500 sites a codec is not met. Of a link lane's 365 sites, about 45 serve the counters (vote, increment and
-saturation of the 8-bit word, the pending bits and the pointer), about 35 the register read, 25 the link timer, and
-the rest the state machine, both credits, the buffer and token pointers and time-codes. Eight ports take 15,272
-sites, with 336 TRELLIS_DPR16X4.
+1,500 sites a codec is not met. Of a link lane's 365 sites, about 75 serve the counters (vote, increment and
+saturation of the word, the pending bits and their events, the pointer and the RAM addresses), about 40 the register
+read, 25 the link timer, and the rest the state machine, both credits, the buffer and token pointers and
+time-codes. These shares are taken from the input cone of each register of the lane, with a cell that several cones
+share divided among them. Eight ports take 15,272 sites, with 336 TRELLIS_DPR16X4.
 
 Unit test
 ---------
