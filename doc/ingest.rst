@@ -141,15 +141,20 @@ Sector output
 ~~~~~~~~~~~~~
 
 Closed sectors leave in the order they were closed, each as 130 words on ``sec_word`` with ``sec_last`` on word
-129. The first word of a sector that closes into an empty FIFO is presented in the fifth cycle after the last cycle of
-the close, and ``sec_valid`` is low for four cycles between two sectors. RAM reads are issued on credit, with three words between the RAM and the port, so the
-read port never waits on ``sec_ready`` and at most three words move in any four cycles. A sector therefore takes
-about 173 cycles from its first word to its last, 2.3 µs at 75 MHz. A slot is free again when its last word has moved.
+129. The output word register is the second stage of a two-stage read path whose first stage is the RAM output,
+which holds the last word read. A read is issued in every cycle in which the word on the RAM output moves on, so
+with ``sec_ready`` high a word moves every cycle and a sector takes 130 cycles from its first word to its last,
+1.7 µs at 75 MHz. The first word of a sector that closes into an empty FIFO is presented in the fourth cycle after
+the last cycle of the close, and ``sec_valid`` is low for three cycles between two sectors. ``sec_ready`` reaches
+the RAM's read enable in the same cycle through the lanes and the port vote of ``ram_secded``. A slot is free again
+when its last word has moved.
 
-Every word is checked on its way out. A single-bit error is corrected in the word sent, so ``sec_word`` is a clean
-codeword, and a word with an even number of flipped bits is sent unchanged. Errors found on the way out are not
-counted, because counting them needs a syndrome in each lane. The scrubber of the RAM repairs and counts errors in
-words that sit in the FIFO (SCRUB_CORRECTED and SCRUB_UNCORRECTABLE).
+Words leave as they were stored. A word that took an upset in the FIFO carries it to ``sec_word`` as a single-bit
+error, which the flash channel corrects when the page-buffer word enters its source register, the point where words
+become bytes again. Correcting it here as well would put a syndrome and a flip on all 72 bits of each of the six
+ingests. The scrubber of the RAM repairs and counts errors in words that sit in the FIFO (SCRUB_CORRECTED and
+SCRUB_UNCORRECTABLE), so an error seldom stays long enough to leave, and a second upset in the same word before the
+scrubber passes gives an uncorrectable word, which the consumer detects.
 
 ``idle`` is high when no sector is open, no closed sector is waiting or leaving, and the write side is at rest.
 
@@ -245,16 +250,16 @@ Protection
 All control state, the prefix fields and the registers are in the three lanes, and the counters are in the bank's
 three voted copies. A lane votes two vectors with its peers. The first has a reset value and holds three groups, each
 with its own next-state logic: the write side (phase, segment and sector flags, prefix offset, write slot, held-word
-flags and the two low bits of the sequence), the read side (read slot, closed sectors held, read credits and the
-valid and last flags of the three read stages) and the registers (CONTROL, TIMEOUT, the last bus access, the bank
+flags and the two low bits of the sequence), the read side (read slot, closed sectors held, reading, and the valid
+and last flags of the RAM output and the output word) and the registers (CONTROL, TIMEOUT, the last bus access, the bank
 request and the low bits of BYTES and WITHHELD). The second holds four counters that only count up and return to
 zero: the write offset in the sector, the read count in the slot, the microsecond prescaler and the idle time. Their
 flops return to zero through the flop's synchronous reset input, which takes no multiplexer, so they have no
 asynchronous reset. The lanes register what a codeword is made of (a byte or a prefix pair with its lane, or the
 header fields) and these registers are voted next to the encoder. The encoded word is registered, and the assembly
-word, the held words and the two read-path words are single codewords. The assembly word replaces a triplicated
+word, the held words and the output word are single codewords, as is the held read word inside ``ram_secded``. The assembly word replaces a triplicated
 register of bytes: it never holds a byte outside the code, so an upset in it is a single-bit error in a codeword, which
-the read path or the consumer corrects. Two upsets can meet in one word, because a held word is copied from a written
+the consumer corrects. Two upsets can meet in one word, because a held word is copied from a written
 word and later written again with a second codeword. No stored bit is outside both a lane and a code.
 
 Record router
@@ -338,7 +343,8 @@ Verification
 ------------
 
 ``tb/unit/ingest/run.sh`` and ``tb/unit/router/run.sh`` build the testbenches with Verilator and end with
-"N passed, M failed". The ingest testbench parses every sector against :doc:`formats`, rebuilds the packets from the
+"N passed, M failed". The ingest testbench decodes every word it takes, fails on an uncorrectable one, parses
+every sector's corrected data against :doc:`formats`, rebuilds the packets from the
 segments and compares them with the packets sent, checks the header (port, flags, used length, sequence, time at open)
 and checks that no idle gap or flush falls inside a sector. Its phases are: random packets of 1 to 5,000 bytes with
 EOP and EEP and stalls on both sides, short and empty packets into a stalled reader until the FIFO is full, packets
@@ -347,7 +353,8 @@ character restarts the timer), flush with and without an open sector and in traf
 sectors closed back to back by flushes a few cycles apart, alone and with bursts of counter reads that hold the
 bank's pointer, record disable, single-bit upsets written into stored
 words of the RAM, a single and a double error left for the scrubber and counted through the bank, single-bit upsets
-in the held, code, assembly and read word registers, single-bit upsets in one lane's state and counters, the
+in the held, code, assembly and output word registers (each upset leaves as a single error in at most one word, and
+no word carries an error outside these phases), single-bit upsets in one lane's state and counters, the
 counters, bursts of
 back-to-back reads of BYTES and PACKETS during full-rate traffic (never decreasing, never above the count, lagging it
 by fewer than four carries), a reset in mid-traffic followed by accesses in the first cycle after it, and the wrap of

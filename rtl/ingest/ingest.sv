@@ -46,7 +46,7 @@ module ingest #(
   logic [2:0]         scrub_single, scrub_double;
 
   logic [2:0][1:0]    write_base;
-  logic [2:0]         assembly_apply, assembly_clear, hold_first_load, hold_second_load, staged_load, out_load;
+  logic [2:0]         assembly_apply, assembly_clear, hold_first_load, hold_second_load, out_load;
 
   logic [2:0][COUNTERS-1:0] events;
   logic [2:0][7:0]          lane_events;
@@ -94,7 +94,6 @@ module ingest #(
       .hold_second_load(hold_second_load[k]),
       .ram_re          (ram_re[k]),
       .ram_raddr       (ram_raddr[k]),
-      .staged_load     (staged_load[k]),
       .out_load        (out_load[k])
     );
 
@@ -179,14 +178,10 @@ module ingest #(
     if (`SSR_MAJ(hold_second_load[0], hold_second_load[1], hold_second_load[2])) held_second <= write_word;
   end
 
-  // read path, corrected on the way out
-  logic [71:0] staged_word, out_word;
+  // read path; a word leaves as it was stored, and its consumer corrects it where words become bytes
+  logic [71:0] out_word;
 
-  always_ff @(posedge clk) begin
-    if (`SSR_MAJ(staged_load[0], staged_load[1], staged_load[2])) staged_word <= ram_rdata;
-    if (`SSR_MAJ(out_load[0], out_load[1], out_load[2]))
-      out_word <= staged_word ^ secded_pkg::secded_flip(secded_pkg::secded_syndrome(staged_word));
-  end
+  always_ff @(posedge clk) if (`SSR_MAJ(out_load[0], out_load[1], out_load[2])) out_word <= ram_rdata;
 
   assign sec_word = out_word;
 
@@ -239,7 +234,6 @@ module ingest_lane #(
   output logic        hold_second_load,
   output logic        ram_re,
   output logic [10:0] ram_raddr,
-  output logic        staged_load,
   output logic        out_load
 );
 
@@ -458,36 +452,28 @@ module ingest_lane #(
     refused = w.phase == RUN && in_valid && !accepted && !opening && !closing;
   end
 
-  // read side: reads are issued on credit, decided in the cycle before, so that the ram read port never waits for
-  // sec_ready; three credits give three words in four cycles, and a free credit means the word on the ram output
-  // moves now
-  logic out_take, out_free, staged_move, staged_free, memory_move, release_slot, start_read;
-  logic [7:0] read_count_next;
+  // read side: the ram output holds the last word read, so it is the first stage, and the output word the
+  // second; a read is issued in the cycle in which the word on the ram output moves on
+  logic out_take, out_free, memory_move, release_slot, start_read, issue;
 
   assign out_take = r.out_valid && sec_ready;
-  assign out_free = !r.out_valid || out_take;
-  assign staged_move = r.staged_valid && out_free;
-  assign staged_free = !r.staged_valid || staged_move;
-  assign memory_move = r.memory_valid && staged_free;
+  assign out_free = !r.out_valid || sec_ready;
+  assign memory_move = r.memory_valid && out_free;
   assign release_slot = out_take && r.out_last;
   assign start_read = !r.reading && r.filled != 4'd0;
-  assign read_count_next = start_read ? 8'd0 : count.read_count + 8'(r.issue);
+  assign issue = r.reading && count.read_count != 8'(SLOT_WORDS) && (!r.memory_valid || out_free);
 
   always_comb begin
     read_next = r;
     if (start_read) read_next.reading = 1'b1;
-    if (r.issue) read_next.memory_last = (count.read_count == 8'(SLOT_WORDS - 1));
-    read_next.memory_valid = r.issue || (r.memory_valid && !memory_move);
-    if (memory_move) read_next.staged_last = r.memory_last;
-    read_next.staged_valid = memory_move || (r.staged_valid && !staged_move);
-    if (staged_move) read_next.out_last = r.staged_last;
-    read_next.out_valid = staged_move || (r.out_valid && !out_take);
-    read_next.in_flight = r.in_flight + 2'(r.issue) - 2'(out_take);
+    if (issue) read_next.memory_last = (count.read_count == 8'(SLOT_WORDS - 1));
+    read_next.memory_valid = issue || (r.memory_valid && !memory_move);
+    if (memory_move) read_next.out_last = r.memory_last;
+    read_next.out_valid = memory_move || (r.out_valid && !out_take);
     if (release_slot) begin
       read_next.reading = 1'b0;
       read_next.read_slot = (r.read_slot == 4'(SLOTS - 1)) ? 4'd0 : r.read_slot + 4'd1;
     end
-    read_next.issue = read_next.reading && read_count_next != 8'(SLOT_WORDS) && read_next.in_flight != 2'd3;
     read_next.filled = r.filled + 4'(publish) - 4'(release_slot);
   end
 
@@ -563,11 +549,10 @@ module ingest_lane #(
   assign hold_first_load = write_now.hold_first;
   assign hold_second_load = write_now.hold_second;
 
-  assign ram_re = r.issue;
+  assign ram_re = issue;
   assign ram_raddr = count.read_count[7] ? {HEADER_REGION, 2'b00, r.read_slot, count.read_count[0]}
                                          : {r.read_slot, count.read_count[6:0]};
-  assign staged_load = memory_move;
-  assign out_load = staged_move;
+  assign out_load = memory_move;
 
   assign sec_valid = r.out_valid;
   assign sec_last = r.out_last;
@@ -619,7 +604,7 @@ module ingest_lane #(
     if (rst || publish) count_register.offset <= '0;
     else count_register.offset <= count.offset + 11'(push);
     if (rst || start_read) count_register.read_count <= '0;
-    else count_register.read_count <= count.read_count + 8'(r.issue);
+    else count_register.read_count <= count.read_count + 8'(issue);
     if (rst || tick) count_register.prescale <= '0;
     else count_register.prescale <= count.prescale + 7'd1;
     if (rst || !w.sector_open || accepted || timeout_write) count_register.idle_time <= '0;

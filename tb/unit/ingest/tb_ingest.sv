@@ -109,7 +109,7 @@ module tb_ingest;
   int          stream_chars = 0;
   packet_t     assembling;
   bit          continuing = 0;
-  int          bad_codewords = 0, bad_last = 0;
+  int          bad_codewords = 0, bad_last = 0, corrected_words = 0, clean_from = 0;
   int          sector_errors = 0;
   int          packets_ok = 0, packets_bad = 0;
   int unsigned first_word_cycle = 0;
@@ -209,10 +209,12 @@ module tb_ingest;
   always @(posedge clk) begin
     if (sec_valid[0] && sec_ready[0]) begin
       secded_pkg::secded_result_t result;
+      // a word leaves as stored, so an upset reaches the port as a single error that the consumer corrects
       result = secded_pkg::secded_decode(sec_word);
-      if (result.corrected || result.uncorrectable) bad_codewords++;
+      if (result.uncorrectable) bad_codewords++;
+      if (result.corrected) corrected_words++;
       if (sec_last[0] != (word_count == 129)) bad_last++;
-      words[word_count] = sec_word;
+      words[word_count] = {8'h00, result.data};
       if (word_count == 0) begin
         first_word_cycle = cycle;
         full_rate_sector = (output_rate == 100);
@@ -376,9 +378,9 @@ module tb_ingest;
           flipped_value[4] = dut.assembly;
           word_flips++;
         end
-        default: if (dut.staged_word != flipped_value[3]) begin
-          dut.staged_word[bit_index] = ~dut.staged_word[bit_index];
-          flipped_value[3] = dut.staged_word;
+        default: if (dut.out_word != flipped_value[3]) begin
+          dut.out_word[bit_index] = ~dut.out_word[bit_index];
+          flipped_value[3] = dut.out_word;
           word_flips++;
         end
       endcase
@@ -552,7 +554,8 @@ module tb_ingest;
     bus_write(ingest_pkg::REG_CONTROL, 1);
     drain("record enable");
 
-    // ram upsets are corrected on the way out
+    // ram upsets leave as single errors in at most one word each, and every other word is clean
+    check(corrected_words == 0, $sformatf("%0d words with a single error before any upset", corrected_words));
     input_rate = 100;
     output_rate = 6;
     ram_upsets = 1;
@@ -565,6 +568,8 @@ module tb_ingest;
       bus_read(ingest_pkg::REG_SCRUB_UNCORRECTABLE, uncorrectable);
       $display("ram flips %0d, corrected by scrub %0d", ram_flips, corrected);
       check(ram_flips > 10, "ram upsets injected");
+      check(corrected_words <= ram_flips, $sformatf("%0d words with a single error from %0d ram upsets",
+                                                    corrected_words, ram_flips));
       check(corrected <= ram_flips, "scrub corrections no more than the upsets");
       check(uncorrectable == 0, "no uncorrectable words");
     end
@@ -591,8 +596,10 @@ module tb_ingest;
       flip_ram(2040, 40);
     end
 
-    // upsets in the held, code, assembly and read words are corrected on the way out
+    // upsets in the held, code, assembly and output words leave as single errors in at most one word each
     begin
+      int corrected_before;
+      corrected_before = corrected_words;
       input_rate = 90;
       output_rate = 100;
       word_upsets = 1;
@@ -602,6 +609,11 @@ module tb_ingest;
       drain("word register upsets");
       $display("word register flips %0d", word_flips);
       check(word_flips > 10, "word register upsets injected");
+      check(corrected_words - corrected_before <= word_flips,
+            $sformatf("%0d words with a single error from %0d word register upsets",
+                      corrected_words - corrected_before, word_flips));
+      corrected_before = corrected_words;
+      clean_from = corrected_words;
     end
 
     // upsets in single lanes are voted out
@@ -675,7 +687,9 @@ module tb_ingest;
     // scoreboard totals
     check(packets_bad == 0 && packets_ok == sent_packets, $sformatf("packets %0d good, %0d bad of %0d", packets_ok, packets_bad, sent_packets));
     check(sector_errors == 0, $sformatf("%0d sector format errors in %0d sectors", sector_errors, sectors));
-    check(bad_codewords == 0, $sformatf("%0d output words not clean codewords", bad_codewords));
+    check(bad_codewords == 0, $sformatf("%0d output words uncorrectable", bad_codewords));
+    check(corrected_words == clean_from, $sformatf("%0d words with a single error after the word register upsets",
+                                                    corrected_words - clean_from));
     check(bad_last == 0, "last marks word 129 only");
     check(full_rate_sectors > 10 && slow_sectors == 0,
           $sformatf("%0d of %0d sectors took more than 174 cycles with sec_ready high", slow_sectors, full_rate_sectors));
@@ -738,7 +752,8 @@ module tb_ingest;
     check(value == 32'(sectors - sectors_after_reset), $sformatf("sector counter after reset %0d", value));
     check(packets_ok - packets_ok_after_reset == sent_packets, "every packet after the reset came out");
     check(sector_errors == 0, $sformatf("%0d sector format errors after reset", sector_errors));
-    check(bad_codewords == 0, "clean codewords after reset");
+    check(bad_codewords == 0, "no uncorrectable words after reset");
+    check(corrected_words == clean_from, "no single errors after reset");
 
     // wrap of the sequence and the counters, with the lanes and the bank loaded near the end of their range
     wait_quiet(20);
