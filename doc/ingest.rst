@@ -122,16 +122,17 @@ The flash side of this budget and the shortest packet for the no-drop guarantee 
 Idle timeout and flush
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The open sector is closed early when no character has been accepted for TIMEOUT microseconds. The timer counts whole
-microseconds of a free-running prescaler, so the close starts one cycle after a point between TIMEOUT − 1 and TIMEOUT
-microseconds after the last accepted character. TIMEOUT = 0 disables it. The idle time counts up from zero, restarts
+The open sector is closed early when no character has been accepted for TIMEOUT milliseconds. The timer counts whole
+milliseconds of a free-running prescaler of 1,000 × ``CYCLES_PER_US`` cycles, so the close starts one cycle after a
+point between TIMEOUT − 1 and TIMEOUT milliseconds after the last accepted character. TIMEOUT = 0 disables it. The idle time counts up from zero, restarts
 on every accepted character, on a write of TIMEOUT and while no sector is open, and the close is requested when it
 equals TIMEOUT.
 
-The reset value is 100 ms. An early close costs a whole flash sector, and at most ten a second a port is 10 KiB/s,
+The reset value is 100 ms, and the largest value 255 ms. An early close costs a whole flash sector, and at most ten a second a port is 10 KiB/s,
 0.05% of a port at full rate. In return the last packet of a quiet instrument is in a closed sector at most 100 ms
 after its end marker, and an instrument that pauses between bursts of a few milliseconds is not cut into partial
-sectors.
+sectors. The timer counts milliseconds in eight bits because its bits are triplicated, and a 24-bit microsecond timer
+with its register costs about a sixth of a lane.
 
 A ``flush`` pulse closes the open sector at the next cycle in which the ingest can act on it. It is held until then,
 so a pulse during the sequencing cycles is not lost. A flush while no sector is open does nothing. A flush that
@@ -167,7 +168,8 @@ The ports are those of :doc:`units`.
 Parameter           Default  Meaning
 ==================  =======  ==========================================================
 ``PORT``            0        instrument port, written to header byte 0
-``CYCLES_PER_US``   75       ``clk_core`` cycles in one microsecond, for the idle timer
+``CYCLES_PER_US``   75       ``clk_core`` cycles in one microsecond; the idle timer's prescaler
+                             counts 1,000 times as many, at most 131,072
 ``SCRUB_INTERVAL``  64       cycles between scrub reads of the RAM
 ==================  =======  ==========================================================
 
@@ -182,7 +184,7 @@ wraps at 2\ :sup:`32`.
 Offset  Name                 Access  Reset       Meaning
 ======  ===================  ======  ==========  ==========================================================
 0x00    CONTROL              RW      0x00000001  bit 0: record enable
-0x01    TIMEOUT              RW      100,000     bits 23:0: idle timeout in microseconds, 0 disables. A
+0x01    TIMEOUT              RW      100         bits 7:0: idle timeout in milliseconds, 0 disables. A
                                                  write restarts the idle timer
 0x02    STATUS               RO      0           bits 3:0 closed sectors held, bit 4 sector open, bit 5
                                                  segment open, bit 6 sector leaving, bits 9:7 write-side
@@ -253,7 +255,7 @@ with its own next-state logic: the write side (phase, segment and sector flags, 
 flags and the two low bits of the sequence), the read side (read slot, closed sectors held, reading, and the valid
 and last flags of the RAM output and the output word) and the registers (CONTROL, TIMEOUT, the last bus access, the bank
 request and the low bits of BYTES and WITHHELD). The second holds four counters that only count up and return to
-zero: the write offset in the sector, the read count in the slot, the microsecond prescaler and the idle time. Their
+zero: the write offset in the sector, the read count in the slot, the millisecond prescaler and the idle time. Their
 flops return to zero through the flop's synchronous reset input, which takes no multiplexer, so they have no
 asynchronous reset. The lanes register what a codeword is made of (a byte or a prefix pair with its lane, or the
 header fields) and these registers are voted next to the encoder. The encoded word is registered, and the assembly
@@ -293,51 +295,52 @@ Measured figures
 ----------------
 
 Sizes are from ``yosys`` with ``read_slang --keep-hierarchy`` and ``synth_ecp5 -nowidelut`` on each unit alone
-(``hierarchy -top ingest; synth_ecp5 -nowidelut -top ingest; stat``), read from the design hierarchy totals. The
-equivalent figure counts a CCU2C as two LUT4s. The ingest figure includes ``ram_secded`` and ``counter_bank``, which
-are being reduced on their own, so it follows them. Timing is from the commands of ``flow/ooc.sh``, which place and route
-the unit out of context for the LFE5U-85F-7 in CABGA554 with a 100 MHz clock, seed 1, with the static placer and again
-with ``--placer heap``.
+(``hierarchy -top ingest; synth_ecp5 -nowidelut -top ingest; stat``), read from the design hierarchy totals. Sites
+count a LUT4 as one, a CCU2C as two and a TRELLIS_DPR16X4 as six. The ingest figure includes ``ram_secded`` and
+``counter_bank``, which are reduced on their own, so it follows them. Timing is from ``flow/ooc.sh``, which places and
+routes the unit out of context for the LFE5U-85F-7 in CABGA554 with a 100 MHz clock, seed 1, with the static placer
+and again with ``--placer heap``.
 
-=================  =====  =====  ==========  =====  ===  ========  ===========  ==========
-Unit               LUT4   CCU2C  equivalent  FF     EBR  DPR16X4   Fmax static  Fmax heap
-=================  =====  =====  ==========  =====  ===  ========  ===========  ==========
-``ingest``         3,569  228    4,025       1,556  8    24        97.9 MHz     89.8 MHz
-``record_router``  563    0      563         117    0    0         140.5 MHz    156.0 MHz
-=================  =====  =====  ==========  =====  ===  ========  ===========  ==========
+=================  =====  =====  ========  =====  ======  =====  ===========  ==========
+Unit               LUT4   CCU2C  DPR16X4   FF     DP16KD  sites  Fmax static  Fmax heap
+=================  =====  =====  ========  =====  ======  =====  ===========  ==========
+``ingest``         3,029  219    24        1,397  8       3,611  not placed   93.7 MHz
+``record_router``  563    0      0         117    0       563    140.5 MHz    156.0 MHz
+=================  =====  =====  ========  =====  ======  =====  ===========  ==========
 
-The flow's own synthesis of the ingest (``flow/ooc.sh``, flattened before ``stat``) counted 3,494 LUT4 and 228 CCU2C
-(3,950 equivalent) in the timing runs. Before the lanes were split into groups with counters of their own, the same
-command as the table gives 4,001 LUT4 and 228 CCU2C (4,457 equivalent) and 1,580 FF with the same common modules. The
-ingest figure divides as follows.
+With the same command and the same common modules the ingest took 3,436 LUT4, 228 CCU2C, 24 DPR16X4 and 1,550 FF
+(4,036 sites) before the read path lost its correction and the idle timer moved to milliseconds. The ingest figure
+divides as follows, from a run with ``ram_secded`` and ``counter_bank`` kept as their own modules.
 
-====================================================  ==========
-Part                                                  equivalent
-====================================================  ==========
-three ``ingest_lane`` instances                       1,857
+====================================================  =====
+Part                                                  sites
+====================================================  =====
+three ``ingest_lane`` instances                       1,620
 three ``counter_bank`` lanes                          582
+``counter_bank`` store (24 DPR16X4)                   144
 three scrub lanes of ``ram_secded``                   306
-``ram_secded`` outside its lanes                      about 640
-encoder with its votes and the code word              about 320
-read-path correction                                  about 180
-write word from the assembly and held words           about 150
-====================================================  ==========
+``ram_secded`` outside its lanes                      about 490
+encoder, votes, assembly, held and output words       about 480
+====================================================  =====
 
-Of a lane (619), about 145 LUT4s are the voters of its 147 state and counter bits. The idle timer with TIMEOUT and the
-prescaler takes about 145 with their voters, the register read multiplexer about 90, and the low bits of BYTES and
-WITHHELD with their carries and split read about 65. Of ``ram_secded`` outside its lanes, about 280 are the multiplexer
-of its four banks and the held read word, and about 180 the scrubber's correction.
+Of a lane (540 sites), the register read multiplexer takes about 80, of which about 25 are the split read of BYTES
+and WITHHELD, and the idle timer with TIMEOUT and its prescaler about 80 with their voters. These figures are the
+drop when each part is removed from a copy of the RTL. Of the rest of the ingest, about 150 are the write word formed from the assembly and held words
+with the code word, about 200 the encoder and the placement of a byte pair or header field in front of it, and about
+100 the votes of the codeword source, the header fields and the time. ``ram_secded`` spends about 150 on the merge of
+its four banks with its held read word and about 180 on the scrubber's correction.
 
-The budget of 1,500 equivalent LUT4s is not met. ``ram_secded`` with 2,048 words and ``counter_bank`` with eight
-counters take about 1,530 together, before any ingest logic.
+The budget of 2,000 sites is not met. ``ram_secded`` with 2,048 words and ``counter_bank`` with eight counters take
+about 1,520 sites together before any ingest logic, and the lanes hold the state that the registers and the
+segment format need: the write and prefix offsets, the slot pointers and counts, the read count, CONTROL, TIMEOUT and
+the idle timer, the bank requests and the low bits of the two fast counters.
 
-The ingest does not meet 100 MHz. In both runs, and in a later heap run with the reduced counter bank (91.8 MHz),
-its critical path lies inside ``counter_bank``: from the bank's pointer through its read-address multiplexer into the
-distributed RAM, through the vote of the three copies and the 32-bit adder into the RAM's write data. The ingest's side of that path is short: the bank's read address comes from
-lane flops, and the bank's answer reaches only flops (the header word, and the comparison of the sequence's low bits,
-which is registered) and the register read data. With the counter bank replaced by a stand-in whose read data comes
-from flops, the heap run reaches 111.5 MHz, and its critical path runs from a block RAM output through the bank
-multiplexer of ``ram_secded`` into its held read word. The router meets 100 MHz.
+The ingest does not meet 100 MHz. Its critical path lies inside ``counter_bank``, from the bank's pointer through
+its read-address multiplexer into the distributed RAM, through the vote of the three copies and the 32-bit adder
+into the RAM's write data. The ingest's side of that path is short: the bank's read address comes from lane flops,
+and the bank's answer reaches only flops and the register read data. The static placer had not finished placing the
+ingest after 75 minutes on a shared machine and was stopped, so only the heap figure is given. The router
+meets 100 MHz.
 
 Verification
 ------------

@@ -246,11 +246,15 @@ module ingest_lane #(
     initial_state = '0;
     initial_state.write.phase = RUN;
     initial_state.bus.enable = 1'b1;
-    initial_state.bus.timeout = DEFAULT_TIMEOUT_US;
+    initial_state.bus.timeout = DEFAULT_TIMEOUT_MS;
     return initial_state;
   endfunction
 
   localparam state_t RESET_STATE = reset_state();
+
+  if (1000 * CYCLES_PER_US > 2 ** PRESCALE_BITS) begin : prescale_check
+    $error("ingest_lane: a millisecond of %0d cycles does not fit the prescaler", 1000 * CYCLES_PER_US);
+  end
 
   state_t       voted;
   count_t       count;
@@ -284,8 +288,8 @@ module ingest_lane #(
   base_t       base;
   logic [10:0] write_address;
 
-  assign tick = count.prescale == 7'(CYCLES_PER_US - 1);
-  assign idle_expired = (b.timeout != 24'd0) && (count.idle_time == b.timeout);
+  assign tick = count.prescale == PRESCALE_BITS'(1000 * CYCLES_PER_US - 1);
+  assign idle_expired = (b.timeout != 8'd0) && (count.idle_time == b.timeout);
   assign close_request = w.flush_pending || w.timed_out;
   assign fresh_segment = w.segment_open && w.segment_empty;
   assign after_segment_close = w.early || (count.offset > 11'(LAST_SEGMENT_START));
@@ -487,7 +491,7 @@ module ingest_lane #(
     bus_next.bus_read = rb_sel && !rb_write && rb_addr <= REG_LAST;
     bus_next.bus_address = rb_addr[3:0];
     if (rb_sel && rb_write && rb_addr == REG_CONTROL) bus_next.enable = rb_wdata[0];
-    if (timeout_write) bus_next.timeout = rb_wdata[23:0];
+    if (timeout_write) bus_next.timeout = rb_wdata[7:0];
     bus_next.bytes_low = b.bytes_low + (LOW_BITS + 2)'(data_push);
     bus_next.withheld_low = b.withheld_low + (LOW_BITS + 2)'(refused);
 
@@ -581,13 +585,13 @@ module ingest_lane #(
   assign split_value = split_count(read_value[31-LOW_BITS:0], read_bytes ? b.bytes_low : b.withheld_low);
 
   assign rb_rdata = ({32{read_plain}} & read_value) | ({32{read_bytes || read_withheld}} & split_value) |
-                    ({32{read_timeout}} & {8'd0, b.timeout}) |
+                    ({32{read_timeout}} & {24'd0, b.timeout}) |
                     ({32{read_status}} & {22'd0, w.phase, r.reading, w.segment_open, w.sector_open, r.filled}) |
                     {31'd0, read_control && b.enable};
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{rb_wdata[31:24], own};
+  assign unused = ^{rb_wdata[31:8], own};
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or posedge rst) begin
@@ -606,9 +610,9 @@ module ingest_lane #(
     if (rst || start_read) count_register.read_count <= '0;
     else count_register.read_count <= count.read_count + 8'(issue);
     if (rst || tick) count_register.prescale <= '0;
-    else count_register.prescale <= count.prescale + 7'd1;
+    else count_register.prescale <= count.prescale + PRESCALE_BITS'(1);
     if (rst || !w.sector_open || accepted || timeout_write) count_register.idle_time <= '0;
-    else count_register.idle_time <= count.idle_time + 24'(tick);
+    else count_register.idle_time <= count.idle_time + 8'(tick);
   end
   /* verilator lint_on SYNCASYNCNET */
 

@@ -9,7 +9,10 @@ package ingest_pkg;
   // a segment may only start where its prefix and one more byte fit
   localparam int LAST_SEGMENT_START = 1021;
 
-  localparam logic [23:0] DEFAULT_TIMEOUT_US = 24'd100_000;
+  localparam logic [7:0] DEFAULT_TIMEOUT_MS = 8'd100;
+
+  // the idle timer counts milliseconds of a prescaler of up to 2**17 cycles
+  localparam int PRESCALE_BITS = 17;
 
   // register indices, also used by the testbench
   /* verilator lint_off UNUSEDPARAM */
@@ -95,7 +98,7 @@ package ingest_pkg;
   // in every carry
   typedef struct packed {
     logic        enable;
-    logic [23:0] timeout;
+    logic [7:0]  timeout;
     logic        bus_read;
     logic [3:0]  bus_address;
     logic        sequence_request;
@@ -117,8 +120,8 @@ package ingest_pkg;
   typedef struct packed {
     logic [10:0] offset;
     logic [7:0]  read_count;
-    logic [6:0]  prescale;
-    logic [23:0] idle_time;
+    logic [PRESCALE_BITS-1:0] prescale;
+    logic [7:0]  idle_time;
   } count_t;
 
   localparam int COUNT_BITS = $bits(count_t);

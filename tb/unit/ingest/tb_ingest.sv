@@ -4,6 +4,7 @@ module tb_ingest;
 
   localparam int PORT = 3;
   localparam int CYCLES_PER_US = 75;
+  localparam int CYCLES_PER_MS = 1000 * CYCLES_PER_US;
 
   logic clk = 0;
   logic [2:0] rst = 3'b111;
@@ -49,7 +50,7 @@ module tb_ingest;
   int unsigned accepted_bytes = 0;
   int          input_rate = 100;
   int          output_rate = 100;
-  int          timeout_us = 30;
+  int          timeout_ms = 2;
 
   typedef struct {
     byte unsigned data[$];
@@ -195,10 +196,10 @@ module tb_ingest;
       int unsigned last_in, next_in;
       last_in = accept_cycle[stream_chars - 1];
       next_in = (stream_chars < accept_cycle.size()) ? accept_cycle[stream_chars] : cycle;
-      if (flags != 0 && !flush_between(last_in - 4, next_in) && next_in - last_in < (timeout_us - 1) * CYCLES_PER_US)
+      if (flags != 0 && !flush_between(last_in - 4, next_in) && next_in - last_in < (timeout_ms - 1) * CYCLES_PER_MS)
         sector_error("early close without flush or idle gap");
       for (int i = first_char; i + 1 < stream_chars; i++) begin
-        if (accept_cycle[i + 1] - accept_cycle[i] > (timeout_us + 1) * CYCLES_PER_US + 20)
+        if (accept_cycle[i + 1] - accept_cycle[i] > (timeout_ms + 1) * CYCLES_PER_MS + 20)
           sector_error("idle gap inside a sector");
         if (flush_between(accept_cycle[i], accept_cycle[i + 1] - 4)) sector_error("flush inside a sector");
       end
@@ -405,10 +406,10 @@ module tb_ingest;
     bus_read(ingest_pkg::REG_CONTROL, value);
     check(value == 32'd1, "control resets to enabled");
     bus_read(ingest_pkg::REG_TIMEOUT, value);
-    check(value == 32'd100000, "timeout resets to 100 ms");
-    bus_write(ingest_pkg::REG_TIMEOUT, timeout_us);
+    check(value == 32'd100, "timeout resets to 100 ms");
+    bus_write(ingest_pkg::REG_TIMEOUT, timeout_ms);
     bus_read(ingest_pkg::REG_TIMEOUT, value);
-    check(value == 32'(timeout_us), "timeout written");
+    check(value == 32'(timeout_ms), "timeout written");
 
     // long packets with stalls on both sides
     input_rate = 70;
@@ -452,29 +453,32 @@ module tb_ingest;
       sectors_before = sectors;
       queue_packet(100, 0);
       wait_quiet(0);
-      repeat ((timeout_us - 1) * CYCLES_PER_US - 40) @(negedge clk);
+      repeat ((timeout_ms - 1) * CYCLES_PER_MS - 40) @(negedge clk);
       check(sectors == sectors_before, "no close before the timeout");
-      repeat (2 * CYCLES_PER_US + 400) @(negedge clk);
+      repeat (2 * CYCLES_PER_MS + 400) @(negedge clk);
       check(sectors == sectors_before + 1, "idle timeout closed the sector");
     end
 
-    // a slow packet lasts many timeouts, and every accepted character restarts the idle timer
+    // a slow packet lasts many timeouts, and every accepted character restarts the idle timer; it fills sectors,
+    // which close full, so only the early closes count here
     begin
-      int sectors_before;
-      sectors_before = sectors;
+      int early_before, cycle_before;
+      early_before = early_sectors;
+      cycle_before = cycle;
       input_rate = 1;
-      queue_packet(200, 0);
+      queue_packet(10000, 0);
       wait_quiet(0);
       input_rate = 100;
       repeat (400) @(negedge clk);
-      check(sectors == sectors_before, "slow characters restart the idle timer");
-      repeat ((timeout_us + 1) * CYCLES_PER_US) @(negedge clk);
-      check(sectors == sectors_before + 1, "idle timeout after the slow packet");
+      check(cycle - cycle_before > 5 * timeout_ms * CYCLES_PER_MS, "slow packet lasts five timeouts");
+      check(early_sectors == early_before, "slow characters restart the idle timer");
+      repeat ((timeout_ms + 1) * CYCLES_PER_MS) @(negedge clk);
+      check(early_sectors == early_before + 1, "idle timeout after the slow packet");
     end
 
     // flush with and without an open sector
     bus_write(ingest_pkg::REG_TIMEOUT, 0);
-    timeout_us = 1000000;
+    timeout_ms = 1000000;
     begin
       int sectors_before;
       sectors_before = sectors;
@@ -532,8 +536,8 @@ module tb_ingest;
     join
     drain("flushes in traffic");
     flush_cycle.delete();
-    bus_write(ingest_pkg::REG_TIMEOUT, 30);
-    timeout_us = 30;
+    bus_write(ingest_pkg::REG_TIMEOUT, 2);
+    timeout_ms = 2;
 
     // record disable withholds credit
     bus_write(ingest_pkg::REG_CONTROL, 0);
@@ -732,7 +736,7 @@ module tb_ingest;
     sent_bytes = 0;
     sectors_after_reset = sectors;
     packets_ok_after_reset = packets_ok;
-    timeout_us = 100000;
+    timeout_ms = 100;
     queue_packet(700, 0);
     in_valid = '1;
     in_char = {3{9'(char_queue[0])}};
