@@ -4,6 +4,7 @@ module tb_ingest;
 
   localparam int PORT = 3;
   localparam int CYCLES_PER_US = 75;
+  localparam int CYCLES_PER_MS = 1000 * CYCLES_PER_US;
 
   logic clk = 0;
   logic [2:0] rst = 3'b111;
@@ -49,7 +50,7 @@ module tb_ingest;
   int unsigned accepted_bytes = 0;
   int          input_rate = 100;
   int          output_rate = 100;
-  int          timeout_us = 30;
+  int          timeout_ms = 2;
 
   typedef struct {
     byte unsigned data[$];
@@ -109,7 +110,7 @@ module tb_ingest;
   int          stream_chars = 0;
   packet_t     assembling;
   bit          continuing = 0;
-  int          bad_codewords = 0, bad_last = 0;
+  int          bad_codewords = 0, bad_last = 0, corrected_words = 0, clean_from = 0;
   int          sector_errors = 0;
   int          packets_ok = 0, packets_bad = 0;
   int unsigned first_word_cycle = 0;
@@ -195,10 +196,10 @@ module tb_ingest;
       int unsigned last_in, next_in;
       last_in = accept_cycle[stream_chars - 1];
       next_in = (stream_chars < accept_cycle.size()) ? accept_cycle[stream_chars] : cycle;
-      if (flags != 0 && !flush_between(last_in - 4, next_in) && next_in - last_in < (timeout_us - 1) * CYCLES_PER_US)
+      if (flags != 0 && !flush_between(last_in - 4, next_in) && next_in - last_in < (timeout_ms - 1) * CYCLES_PER_MS)
         sector_error("early close without flush or idle gap");
       for (int i = first_char; i + 1 < stream_chars; i++) begin
-        if (accept_cycle[i + 1] - accept_cycle[i] > (timeout_us + 1) * CYCLES_PER_US + 20)
+        if (accept_cycle[i + 1] - accept_cycle[i] > (timeout_ms + 1) * CYCLES_PER_MS + 20)
           sector_error("idle gap inside a sector");
         if (flush_between(accept_cycle[i], accept_cycle[i + 1] - 4)) sector_error("flush inside a sector");
       end
@@ -209,10 +210,12 @@ module tb_ingest;
   always @(posedge clk) begin
     if (sec_valid[0] && sec_ready[0]) begin
       secded_pkg::secded_result_t result;
+      // a word leaves as stored, so an upset reaches the port as a single error that the consumer corrects
       result = secded_pkg::secded_decode(sec_word);
-      if (result.corrected || result.uncorrectable) bad_codewords++;
+      if (result.uncorrectable) bad_codewords++;
+      if (result.corrected) corrected_words++;
       if (sec_last[0] != (word_count == 129)) bad_last++;
-      words[word_count] = sec_word;
+      words[word_count] = {8'h00, result.data};
       if (word_count == 0) begin
         first_word_cycle = cycle;
         full_rate_sector = (output_rate == 100);
@@ -376,9 +379,9 @@ module tb_ingest;
           flipped_value[4] = dut.assembly;
           word_flips++;
         end
-        default: if (dut.staged_word != flipped_value[3]) begin
-          dut.staged_word[bit_index] = ~dut.staged_word[bit_index];
-          flipped_value[3] = dut.staged_word;
+        default: if (dut.out_word != flipped_value[3]) begin
+          dut.out_word[bit_index] = ~dut.out_word[bit_index];
+          flipped_value[3] = dut.out_word;
           word_flips++;
         end
       endcase
@@ -403,10 +406,10 @@ module tb_ingest;
     bus_read(ingest_pkg::REG_CONTROL, value);
     check(value == 32'd1, "control resets to enabled");
     bus_read(ingest_pkg::REG_TIMEOUT, value);
-    check(value == 32'd100000, "timeout resets to 100 ms");
-    bus_write(ingest_pkg::REG_TIMEOUT, timeout_us);
+    check(value == 32'd100, "timeout resets to 100 ms");
+    bus_write(ingest_pkg::REG_TIMEOUT, timeout_ms);
     bus_read(ingest_pkg::REG_TIMEOUT, value);
-    check(value == 32'(timeout_us), "timeout written");
+    check(value == 32'(timeout_ms), "timeout written");
 
     // long packets with stalls on both sides
     input_rate = 70;
@@ -450,29 +453,32 @@ module tb_ingest;
       sectors_before = sectors;
       queue_packet(100, 0);
       wait_quiet(0);
-      repeat ((timeout_us - 1) * CYCLES_PER_US - 40) @(negedge clk);
+      repeat ((timeout_ms - 1) * CYCLES_PER_MS - 40) @(negedge clk);
       check(sectors == sectors_before, "no close before the timeout");
-      repeat (2 * CYCLES_PER_US + 400) @(negedge clk);
+      repeat (2 * CYCLES_PER_MS + 400) @(negedge clk);
       check(sectors == sectors_before + 1, "idle timeout closed the sector");
     end
 
-    // a slow packet lasts many timeouts, and every accepted character restarts the idle timer
+    // a slow packet lasts many timeouts, and every accepted character restarts the idle timer; it fills sectors,
+    // which close full, so only the early closes count here
     begin
-      int sectors_before;
-      sectors_before = sectors;
+      int early_before, cycle_before;
+      early_before = early_sectors;
+      cycle_before = cycle;
       input_rate = 1;
-      queue_packet(200, 0);
+      queue_packet(10000, 0);
       wait_quiet(0);
       input_rate = 100;
       repeat (400) @(negedge clk);
-      check(sectors == sectors_before, "slow characters restart the idle timer");
-      repeat ((timeout_us + 1) * CYCLES_PER_US) @(negedge clk);
-      check(sectors == sectors_before + 1, "idle timeout after the slow packet");
+      check(cycle - cycle_before > 5 * timeout_ms * CYCLES_PER_MS, "slow packet lasts five timeouts");
+      check(early_sectors == early_before, "slow characters restart the idle timer");
+      repeat ((timeout_ms + 1) * CYCLES_PER_MS) @(negedge clk);
+      check(early_sectors == early_before + 1, "idle timeout after the slow packet");
     end
 
     // flush with and without an open sector
     bus_write(ingest_pkg::REG_TIMEOUT, 0);
-    timeout_us = 1000000;
+    timeout_ms = 1000000;
     begin
       int sectors_before;
       sectors_before = sectors;
@@ -530,8 +536,8 @@ module tb_ingest;
     join
     drain("flushes in traffic");
     flush_cycle.delete();
-    bus_write(ingest_pkg::REG_TIMEOUT, 30);
-    timeout_us = 30;
+    bus_write(ingest_pkg::REG_TIMEOUT, 2);
+    timeout_ms = 2;
 
     // record disable withholds credit
     bus_write(ingest_pkg::REG_CONTROL, 0);
@@ -552,7 +558,8 @@ module tb_ingest;
     bus_write(ingest_pkg::REG_CONTROL, 1);
     drain("record enable");
 
-    // ram upsets are corrected on the way out
+    // ram upsets leave as single errors in at most one word each, and every other word is clean
+    check(corrected_words == 0, $sformatf("%0d words with a single error before any upset", corrected_words));
     input_rate = 100;
     output_rate = 6;
     ram_upsets = 1;
@@ -565,6 +572,8 @@ module tb_ingest;
       bus_read(ingest_pkg::REG_SCRUB_UNCORRECTABLE, uncorrectable);
       $display("ram flips %0d, corrected by scrub %0d", ram_flips, corrected);
       check(ram_flips > 10, "ram upsets injected");
+      check(corrected_words <= ram_flips, $sformatf("%0d words with a single error from %0d ram upsets",
+                                                    corrected_words, ram_flips));
       check(corrected <= ram_flips, "scrub corrections no more than the upsets");
       check(uncorrectable == 0, "no uncorrectable words");
     end
@@ -591,8 +600,10 @@ module tb_ingest;
       flip_ram(2040, 40);
     end
 
-    // upsets in the held, code, assembly and read words are corrected on the way out
+    // upsets in the held, code, assembly and output words leave as single errors in at most one word each
     begin
+      int corrected_before;
+      corrected_before = corrected_words;
       input_rate = 90;
       output_rate = 100;
       word_upsets = 1;
@@ -602,6 +613,11 @@ module tb_ingest;
       drain("word register upsets");
       $display("word register flips %0d", word_flips);
       check(word_flips > 10, "word register upsets injected");
+      check(corrected_words - corrected_before <= word_flips,
+            $sformatf("%0d words with a single error from %0d word register upsets",
+                      corrected_words - corrected_before, word_flips));
+      corrected_before = corrected_words;
+      clean_from = corrected_words;
     end
 
     // upsets in single lanes are voted out
@@ -675,7 +691,9 @@ module tb_ingest;
     // scoreboard totals
     check(packets_bad == 0 && packets_ok == sent_packets, $sformatf("packets %0d good, %0d bad of %0d", packets_ok, packets_bad, sent_packets));
     check(sector_errors == 0, $sformatf("%0d sector format errors in %0d sectors", sector_errors, sectors));
-    check(bad_codewords == 0, $sformatf("%0d output words not clean codewords", bad_codewords));
+    check(bad_codewords == 0, $sformatf("%0d output words uncorrectable", bad_codewords));
+    check(corrected_words == clean_from, $sformatf("%0d words with a single error after the word register upsets",
+                                                    corrected_words - clean_from));
     check(bad_last == 0, "last marks word 129 only");
     check(full_rate_sectors > 10 && slow_sectors == 0,
           $sformatf("%0d of %0d sectors took more than 174 cycles with sec_ready high", slow_sectors, full_rate_sectors));
@@ -718,7 +736,7 @@ module tb_ingest;
     sent_bytes = 0;
     sectors_after_reset = sectors;
     packets_ok_after_reset = packets_ok;
-    timeout_us = 100000;
+    timeout_ms = 100;
     queue_packet(700, 0);
     in_valid = '1;
     in_char = {3{9'(char_queue[0])}};
@@ -738,7 +756,8 @@ module tb_ingest;
     check(value == 32'(sectors - sectors_after_reset), $sformatf("sector counter after reset %0d", value));
     check(packets_ok - packets_ok_after_reset == sent_packets, "every packet after the reset came out");
     check(sector_errors == 0, $sformatf("%0d sector format errors after reset", sector_errors));
-    check(bad_codewords == 0, "clean codewords after reset");
+    check(bad_codewords == 0, "no uncorrectable words after reset");
+    check(corrected_words == clean_from, "no single errors after reset");
 
     // wrap of the sequence and the counters, with the lanes and the bank loaded near the end of their range
     wait_quiet(20);
