@@ -10,7 +10,7 @@ on the ports are defined in :doc:`interface`.
 Both units run on ``clk_core`` and follow the lane rules of :doc:`units`. The lanes hold control state only: phases,
 byte counters, CRC registers and a few flags and small fields. The bytes of a command, the read data of its reply,
 the registers SCRATCH and HOUSEKEEPING and the counters are kept in distributed RAM in three copies, each written by
-its own lane and voted on read, and the sector buffer of each transmitter is a ``ram_secded`` instance.
+its own lane, and the sector buffer of each transmitter is a ``ram_secded`` instance.
 
 Command unit
 ------------
@@ -33,16 +33,29 @@ into the reply buffer of the port. Neither a packet with a status other than 0x0
 bus access. The reply's first character is offered in the cycle after the executor finishes.
 
 A sender for each port then builds the reply a byte at a time from its byte counter: the DESTINATION register, the
-protocol identifier, the header buffer, the status and the reply buffer, one byte of the voted word at a time.
-Each character enters the sender's CRC register in the cycle after it was sent, so that the CRC stays off the
-buffers' read paths, and the CRC byte follows the last data byte.
+protocol identifier, the header buffer, the status and the reply buffer, one byte of the word at a time. Each
+character enters the sender's CRC register in the cycle in which it is sent, and the CRC byte follows the last data
+byte.
 
 Window 0x00 lies inside the command unit. Its registers are read and written in the same cycles as those of other
 windows, but no ``rb_sel`` is raised. Accesses to other windows raise ``rb_sel`` of the window, with ``rb_write``,
-``rb_addr`` and ``rb_wdata`` valid in the same cycle. In the cycle of each read strobe the executor registers a
-one-hot select of the window that it reads, and the read data is selected by it in the next cycle, when it is
-written to the reply buffer. The selection takes two windows to a LUT4 followed by an OR tree, and it is the largest
-part of each lane, because each lane selects from its own copy of 25 windows of 32 bits.
+``rb_addr`` and ``rb_wdata`` valid in the same cycle. The read data is taken in the cycle after the strobe as the OR
+of the ``rb_rdata`` copies of every window that exists, of the window 0x00 register that was read and of the counter
+bank. This relies on the rule below, which every window except those of the SpaceWire codecs keeps.
+
+* ``rb_rdata`` of a window is zero in every cycle except the cycle after a read strobe (``rb_sel`` high with
+  ``rb_write`` low) of that window.
+
+The codecs (windows 0x08 to 0x0F) hold the data of their last read. For them the executor registers a one-hot
+select of the codec window in the cycle of the read strobe and gates their read data with it in the next cycle.
+The OR and the codec gating are the largest part of each lane, because each lane combines its own copy of 25
+windows of 32 bits.
+
+Each lane reads only its own copy of the command, header, reply and register buffers. An upset in one copy
+therefore reaches one lane only: the register bus copy, reply character or state bit that the lane derives from it
+differs from the other two copies, and it is outvoted wherever that copy is stored (the vote of the lane's state in
+the next cycle, the units' register lanes, and the codec's transmit FIFO copies). The buffers are not voted on
+read, to keep 32 voters a buffer and port out of each lane.
 
 Housekeeping is built like a read of the 16 registers listed on the interface page, into the reply buffer of the
 port that HOUSEKEEPING selects, and sent by that port's sender. A housekeeping packet is built only while no other
@@ -50,7 +63,9 @@ housekeeping packet is being sent, so its serial number is the one it was built 
 
 The time-code and sub-time outputs are driven from the unit's state. A microsecond is ``CYCLES_PER_US`` cycles of
 ``clk_core`` (75 by default, so 75 MHz, and at most 128). The sub-time and the housekeeping period are counted with
-the same microsecond prescaler, which restarts when a time-code arrives.
+the same microsecond prescaler, which restarts when a time-code arrives. The housekeeping timer counts elapsed
+milliseconds up from zero and compares them with the period in the register store, so a packet comes due at most one
+cycle after the millisecond that completes the period.
 
 SCRATCH and HOUSEKEEPING are held in a register store of two 32-bit words in three copies of distributed RAM, written
 by the bus and voted on read. The store shows HOUSEKEEPING except in the cycle where a read of SCRATCH is captured.
@@ -87,6 +102,7 @@ Port                   Width                           Meaning
 ``rb_addr``            [2:0][7:0]                      register within the window
 ``rb_wdata``           [2:0][31:0]                     write data
 ``rb_rdata``           [35:0][2:0][31:0]               read data of each window, used the cycle after its strobe.
+                                                       Zero in other cycles, except windows 0x08 to 0x0F.
                                                        Index 0 and the windows that do not exist are not used
 =====================  ==============================  ==============================================================
 

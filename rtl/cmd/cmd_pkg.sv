@@ -18,6 +18,11 @@ package cmd_pkg;
   localparam int MAX_REGISTERS = 16;
   localparam int WINDOWS = 36;
 
+  // the codecs (windows 0x08 to 0x0F) hold their read data after the read, so only their windows are selected; every
+  // other window drives zero outside the cycle after its read strobe and is ORed in
+  localparam int HELD_FIRST = 8;
+  localparam int HELD_WINDOWS = 8;
+
   // window 0x00
   localparam logic [7:0] REGISTER_SCRATCH = 8'h01;
   localparam logic [7:0] REGISTER_HOUSEKEEPING = 8'h03;
@@ -37,16 +42,6 @@ package cmd_pkg;
   // header bytes of a command kept for its reply, at the reply position that carries them
   localparam logic [2:0] HEADER_WINDOW = 3'd5;
   localparam logic [2:0] HEADER_REGISTER = 3'd6;
-
-  // read source of a window 0x00 register other than a counter
-  typedef enum logic [2:0] {
-    SOURCE_ZERO,
-    SOURCE_IDENTITY,
-    SOURCE_SCRATCH,
-    SOURCE_TIME,
-    SOURCE_HOUSEKEEPING,
-    SOURCE_DESTINATION
-  } source_t;
 
   // crc of ECSS-E-ST-50-52C: x^8 + x^2 + x + 1, least significant bit first
   function automatic logic [7:0] crc8_update(input logic [7:0] crc, input logic [7:0] data);
@@ -106,10 +101,7 @@ package cmd_pkg;
     logic       busy;
     logic       housekeeping;
     logic [6:0] position;
-    logic [4:0] end_word;
     logic [7:0] crc;
-    logic [7:0] previous;
-    logic       pending;
   } sender_t;
 
   typedef enum logic [1:0] {EXECUTE_IDLE, EXECUTE_WINDOW, EXECUTE_REGISTER, EXECUTE_ACCESS} execute_phase_t;
@@ -123,9 +115,12 @@ package cmd_pkg;
     logic [5:0]     window;
     logic [7:0]     target;
     logic           capture;
-    logic [WINDOWS-1:0] capture_select;
-    source_t        source;
-    logic           scratch;
+    logic [HELD_WINDOWS-1:0] held_select;
+    logic           read_identity;
+    logic           read_scratch;
+    logic           read_housekeeping;
+    logic           read_time;
+    logic           read_destination;
     logic           bank_read;
     logic [3:0]     bank_index;
   } executor_t;
@@ -140,7 +135,7 @@ package cmd_pkg;
     logic [23:0]      sub_time;
     logic [6:0]       microsecond;
     logic [9:0]       millisecond;
-    logic [15:0]      period_left;
+    logic [15:0]      elapsed;
     logic             housekeeping_port;
     logic             housekeeping_due;
     logic [7:0]       serial;

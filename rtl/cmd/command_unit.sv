@@ -36,12 +36,12 @@ module command_unit #(
   logic [2:0][1:0][5:0] command_waddr;
   logic [2:0][1:0][7:0] command_wdata;
   logic [2:0][3:0]      command_raddr;
-  logic [1:0][2:0][31:0] command_q;
+  logic [2:0][1:0][31:0] command_q;
 
   // header bytes of the commands, at the reply positions that return them
   logic [2:0][1:0]      header_we;
   logic [2:0][1:0][2:0] header_waddr, header_raddr;
-  logic [1:0][2:0][7:0] header_q;
+  logic [2:0][1:0][7:0] header_q;
 
   // SCRATCH and HOUSEKEEPING, written only by the bus
   logic [2:0]            register_we, register_waddr, register_raddr;
@@ -52,7 +52,7 @@ module command_unit #(
   logic [2:0][3:0]       reply_waddr;
   logic [2:0][31:0]      reply_wdata;
   logic [2:0][1:0][3:0]  reply_raddr;
-  logic [1:0][2:0][31:0] reply_q;
+  logic [2:0][1:0][31:0] reply_q;
 
   // a reset clears the register store in its first three cycles, because distributed RAM has no reset of its own
   logic [2:0][1:0] register_clear;
@@ -86,18 +86,18 @@ module command_unit #(
 
         always_ff @(posedge clk)
           if (command_we[k][p] && command_waddr[k][p][1:0] == 2'(b)) cells[command_waddr[k][p][5:2]] <= command_wdata[k][p];
-        assign command_q[p][k][31 - 8 * b -: 8] = cells[command_raddr[k]];
+        assign command_q[k][p][31 - 8 * b -: 8] = cells[command_raddr[k]];
       end
 
       logic [7:0] header_cells [8];
 
       always_ff @(posedge clk) if (header_we[k][p]) header_cells[header_waddr[k][p]] <= command_wdata[k][p];
-      assign header_q[p][k] = header_cells[header_raddr[k][p]];
+      assign header_q[k][p] = header_cells[header_raddr[k][p]];
 
       logic [31:0] reply_cells [16];
 
       always_ff @(posedge clk) if (reply_we[k][p]) reply_cells[reply_waddr[k]] <= reply_wdata[k];
-      assign reply_q[p][k] = reply_cells[reply_raddr[k][p]];
+      assign reply_q[k][p] = reply_cells[reply_raddr[k][p]];
     end
   end
 
@@ -186,20 +186,20 @@ module command_unit #(
       .command_waddr(command_waddr[k]),
       .command_wdata(command_wdata[k]),
       .command_raddr(command_raddr[k]),
-      .command_q,
+      .command_q    (command_q[k]),
       .header_we    (header_we[k]),
       .header_waddr (header_waddr[k]),
       .header_raddr (header_raddr[k]),
-      .header_q,
+      .header_q     (header_q[k]),
       .reply_we     (reply_we[k]),
       .reply_waddr  (reply_waddr[k]),
       .reply_wdata  (reply_wdata[k]),
       .reply_raddr  (reply_raddr[k]),
-      .reply_q,
+      .reply_q      (reply_q[k]),
       .register_we  (register_we[k]),
       .register_waddr(register_waddr[k]),
       .register_raddr(register_raddr[k]),
-      .register_q
+      .register_q   (register_q[k])
     );
   end
 
@@ -249,20 +249,20 @@ module command_lane #(
   output logic [1:0][5:0]         command_waddr,
   output logic [1:0][7:0]         command_wdata,
   output logic [3:0]              command_raddr,
-  input  logic [1:0][2:0][31:0]   command_q,
+  input  logic [1:0][31:0]        command_q,
   output logic [1:0]              header_we,
   output logic [1:0][2:0]         header_waddr,
   output logic [1:0][2:0]         header_raddr,
-  input  logic [1:0][2:0][7:0]    header_q,
+  input  logic [1:0][7:0]         header_q,
   output logic [1:0]              reply_we,
   output logic [3:0]              reply_waddr,
   output logic [31:0]             reply_wdata,
   output logic [1:0][3:0]         reply_raddr,
-  input  logic [1:0][2:0][31:0]   reply_q,
+  input  logic [1:0][31:0]        reply_q,
   output logic                    register_we,
   output logic                    register_waddr,
   output logic                    register_raddr,
-  input  logic [2:0][31:0]        register_q
+  input  logic [31:0]             register_q
 );
 
   import cmd_pkg::*;
@@ -273,17 +273,15 @@ module command_lane #(
   assign voted = command_state_t'(`SSR_MAJ(state_own, state_peer_a, state_peer_b));
   assign executor = voted.executor;
 
-  // buffer copies voted on read
+  // each lane reads its own copy of the buffers; an upset copy misleads one lane, whose state the vote corrects in
+  // the next cycle and whose characters and bus data are outvoted where they are stored
   logic [1:0][31:0] reply_word;
   logic [1:0][7:0]  header_byte;
-  logic [2:0][31:0] command_copy;
   logic [31:0]      command_word;
 
-  for (genvar c = 0; c < 3; c++) begin : command_copies
-    assign command_copy[c] = executor.port ? command_q[1][c] : command_q[0][c];
-  end
-
-  assign command_word = `SSR_MAJ(command_copy[0], command_copy[1], command_copy[2]);
+  assign reply_word = reply_q;
+  assign header_byte = header_q;
+  assign command_word = executor.port ? command_q[1] : command_q[0];
 
   // the store shows HOUSEKEEPING except while a SCRATCH read is captured, which never happens in a cycle where the
   // period is used; the port bit is also kept in a flop, to keep the store off the path to the counters
@@ -291,16 +289,11 @@ module command_lane #(
   logic [15:0] period;
   logic        housekeeping_port, showing_period;
 
-  assign register_raddr = !executor.scratch;
-  assign register_word = `SSR_MAJ(register_q[0], register_q[1], register_q[2]);
+  assign register_raddr = !executor.read_scratch;
+  assign register_word = register_q;
   assign showing_period = register_raddr;
   assign period = register_word[15:0];
   assign housekeeping_port = voted.housekeeping_port;
-
-  for (genvar p = 0; p < 2; p++) begin : vote_buffers
-    assign reply_word[p] = `SSR_MAJ(reply_q[p][0], reply_q[p][1], reply_q[p][2]);
-    assign header_byte[p] = `SSR_MAJ(header_q[p][0], header_q[p][1], header_q[p][2]);
-  end
 
   // executor signals the ports see; the housekeeping flag outlives a housekeeping build by a cycle, so a command
   // finished straight from the idle phase is never taken for housekeeping
@@ -427,12 +420,10 @@ module command_lane #(
 
     assign reply_status = receiver.check[2:0];
     assign words = (reply_status == STATUS_OK && receiver.kind == KIND_READ) ? receiver.field : 5'd0;
-    assign at_end = sender.position[6:2] == sender.end_word;
+    logic [4:0] end_word;
 
-    // each character enters the crc in the cycle after it is sent, to keep the crc off the buffers' read paths
-    logic [7:0] crc_now;
-
-    assign crc_now = sender.pending ? crc8_update(sender.crc, sender.previous) : sender.crc;
+    assign end_word = (sender.housekeeping ? 5'd16 : words) + 5'd2;
+    assign at_end = sender.position[6:2] == end_word;
     assign at_crc = at_end && sender.position[1:0] == 2'd0;
     assign ending = at_end && sender.position[1:0] == 2'd1;
     assign read_byte = reply_word[p][5'd31 - {sender.position[1:0], 3'b000} -: 8];
@@ -442,7 +433,7 @@ module command_lane #(
                            : sender.position[2:0];
 
     always_comb begin
-      if (sender.position[6:3] != 4'd0) value = at_crc ? crc_now : read_byte;
+      if (sender.position[6:3] != 4'd0) value = at_crc ? sender.crc : read_byte;
       else if (sender.housekeeping)
         case (sender.position[2:0])
           3'd0: value = voted.destination;
@@ -470,21 +461,16 @@ module command_lane #(
       sender_t next_sender;
 
       next_sender = sender;
-      next_sender.crc = crc_now;
-      next_sender.pending = 1'b0;
       if (reply_valid[p] && reply_ready[p]) begin
         next_sender.position = sender.position + 7'd1;
-        next_sender.previous = value;
-        next_sender.pending = 1'b1;
+        next_sender.crc = crc8_update(sender.crc, value);
         if (ending) next_sender.busy = 1'b0;
       end
       if (finish[p]) begin
         next_sender.busy = 1'b1;
         next_sender.housekeeping = finish_housekeeping;
-        next_sender.end_word = (finish_housekeeping ? 5'd16 : words) + 5'd2;
         next_sender.position = '0;
         next_sender.crc = '0;
-        next_sender.pending = 1'b0;
       end
       sender_new[p] = next_sender;
     end
@@ -526,17 +512,6 @@ module command_lane #(
   assign access_register = executor.housekeeping ? housekeeping_register(executor.index[3:0]) : executor.target;
   assign internal = access_window == 6'h00;
 
-  function automatic source_t read_source(input logic [7:0] register);
-    case (register)
-      8'h00: return SOURCE_IDENTITY;
-      8'h01: return SOURCE_SCRATCH;
-      8'h02: return SOURCE_TIME;
-      8'h03: return SOURCE_HOUSEKEEPING;
-      8'h04: return SOURCE_DESTINATION;
-      default: return SOURCE_ZERO;
-    endcase
-  endfunction
-
   assign strobe = executor.phase == EXECUTE_ACCESS && (writing || executor.index != register_count);
   assign bus_write = executor.phase == EXECUTE_ACCESS && writing;
 
@@ -544,9 +519,12 @@ module command_lane #(
     executor_new = executor;
     executor_new.capture = 1'b0;
     executor_new.bank_read = 1'b0;
-    executor_new.source = SOURCE_ZERO;
-    executor_new.scratch = 1'b0;
-    executor_new.capture_select = bus_write ? '0 : rb_sel;
+    executor_new.read_identity = 1'b0;
+    executor_new.read_scratch = 1'b0;
+    executor_new.read_housekeeping = 1'b0;
+    executor_new.read_time = 1'b0;
+    executor_new.read_destination = 1'b0;
+    executor_new.held_select = bus_write ? '0 : rb_sel[HELD_FIRST +: HELD_WINDOWS];
     finish = '0;
     executor_events = '0;
 
@@ -591,8 +569,11 @@ module command_lane #(
           end
         end else if (executor.index != register_count) begin
           executor_new.capture = 1'b1;
-          if (internal) executor_new.source = read_source(access_register);
-          executor_new.scratch = internal && access_register == REGISTER_SCRATCH;
+          executor_new.read_identity = internal && access_register == 8'h00;
+          executor_new.read_scratch = internal && access_register == REGISTER_SCRATCH;
+          executor_new.read_time = internal && access_register == 8'h02;
+          executor_new.read_housekeeping = internal && access_register == REGISTER_HOUSEKEEPING;
+          executor_new.read_destination = internal && access_register == REGISTER_DESTINATION;
           executor_new.bank_read = internal && access_register >= REGISTER_FIRST_COUNTER
                                    && access_register < REGISTER_FIRST_COUNTER + 8'(COUNTERS);
           executor_new.bank_index = 4'(access_register - REGISTER_FIRST_COUNTER);
@@ -624,31 +605,20 @@ module command_lane #(
   // read data of the access in the cycle before, into the reply buffer of the port
   logic [31:0] internal_data, read_data;
 
-  // the window read is registered one-hot with its strobe, to keep the decode off the path into the reply buffer
-  logic [WINDOWS-1:0] capture_select;
-
-  assign capture_select = executor.capture_select;
-
   // a counter comes straight from the bank, whose read takes most of the cycle
-  command_read_select read_select (
-    .rdata        (rb_rdata),
-    .select       (capture_select),
-    .counter      (read_value),
-    .select_counter(executor.bank_read),
-    .internal     (internal_data),
-    .data         (read_data)
-  );
-
   always_comb begin
-    case (executor.source)
-      SOURCE_IDENTITY: internal_data = IDENTITY;
-      SOURCE_SCRATCH: internal_data = register_word;
-      SOURCE_HOUSEKEEPING: internal_data = {15'h0, register_word[16:0]};
-      SOURCE_TIME: internal_data = {voted.time_code, voted.sub_time};
-      SOURCE_DESTINATION: internal_data = {24'h0, voted.destination};
-      default: internal_data = 32'h0;
-    endcase
+    read_data = internal_data | {16'h0, executor.bank_read ? read_value : 16'h0};
+    for (int w = 1; w < WINDOWS; w++)
+      if (window_exists(8'(w)) && (w < HELD_FIRST || w >= HELD_FIRST + HELD_WINDOWS)) read_data |= rb_rdata[w];
+    for (int i = 0; i < HELD_WINDOWS; i++)
+      if (executor.held_select[i]) read_data |= rb_rdata[HELD_FIRST + i];
   end
+
+  assign internal_data = ({32{executor.read_identity}} & IDENTITY)
+                       | ({{15{executor.read_scratch}}, {17{executor.read_scratch || executor.read_housekeeping}}}
+                          & register_word)
+                       | ({32{executor.read_time}} & {voted.time_code, voted.sub_time})
+                       | ({32{executor.read_destination}} & {24'h0, voted.destination});
 
   assign reply_we = {2{executor.capture}} & {executor.port, !executor.port};
   // read data of register i sits at address i + 2, the reply position of its first byte divided by four
@@ -690,16 +660,16 @@ module command_lane #(
       next.microsecond = '0;
       if (voted.sub_time != 24'hffffff) next.sub_time = voted.sub_time + 24'd1;
       next.millisecond = (voted.millisecond == 10'd999) ? '0 : voted.millisecond + 10'd1;
-      if (voted.millisecond == 10'd999 && voted.period_left != 16'd0) begin
-        next.period_left = voted.period_left - 16'd1;
-        if (voted.period_left == 16'd1) next.housekeeping_due = 1'b1;
-      end
+      if (voted.millisecond == 10'd999) next.elapsed = voted.elapsed + 16'd1;
     end else begin
       next.microsecond = voted.microsecond + 7'd1;
     end
 
-    // an expired period restarts in the next cycle that shows it
-    if (showing_period && voted.period_left == 16'd0) next.period_left = period;
+    // the period is compared in the cycles that show it, so a packet comes due at most a cycle after its tick
+    if (showing_period && period != 16'd0 && voted.elapsed == period) begin
+      next.elapsed = '0;
+      next.housekeeping_due = 1'b1;
+    end
     if (showing_period && period == 16'd0) next.housekeeping_due = 1'b0;
 
     if (tc_valid[1]) begin
@@ -717,7 +687,7 @@ module command_lane #(
     if (control_write) begin
       case (executor.target)
         REGISTER_HOUSEKEEPING: begin
-          next.period_left = rb_wdata[15:0];
+          next.elapsed = '0;
           next.housekeeping_port = rb_wdata[16];
           next.millisecond = '0;
           next.housekeeping_due = 1'b0;
@@ -753,8 +723,6 @@ module command_lane #(
 
 endmodule
 
-// read data of the existing windows, two windows to a LUT4 and an OR tree behind; kept whole so that synthesis
-// cannot spread the selects over the data bits
 (* keep_hierarchy *)
 module command_clear_lane (
   input  logic       clk,
@@ -772,67 +740,5 @@ module command_clear_lane (
     if (rst) clear_own <= 2'b11;
     else clear_own <= (voted == 2'b00) ? 2'b00 : voted - 2'b01;
   end
-
-endmodule
-
-(* keep_hierarchy *)
-module command_read_select (
-  input  logic [35:0][31:0] rdata,
-  input  logic [35:0]       select,
-  input  logic [15:0]       counter,
-  input  logic              select_counter,
-  input  logic [31:0]       internal,
-  output logic [31:0]       data
-);
-
-  localparam int EXISTING = 25;
-
-  // windows 0x01, 0x08 to 0x15, 0x18 to 0x1D and 0x20 to 0x23, paired in this order
-  function automatic int window_of(input int i);
-    if (i == 0) return 1;
-    if (i <= 14) return i + 7;
-    if (i <= 20) return i + 9;
-    return i + 11;
-  endfunction
-
-  logic [12:0][31:0] pair;
-
-  for (genvar i = 0; i < 13; i++) begin : pairs
-    if (2 * i + 1 < EXISTING) begin : two
-      command_read_pair pair_select (
-        .a       (rdata[window_of(2 * i)]),
-        .b       (rdata[window_of(2 * i + 1)]),
-        .select_a(select[window_of(2 * i)]),
-        .select_b(select[window_of(2 * i + 1)]),
-        .y       (pair[i])
-      );
-    end else begin : one
-      command_read_pair pair_select (
-        .a       (rdata[window_of(2 * i)]),
-        .b       ({16'h0, counter}),
-        .select_a(select[window_of(2 * i)]),
-        .select_b(select_counter),
-        .y       (pair[i])
-      );
-    end
-  end
-
-  always_comb begin
-    data = internal;
-    for (int i = 0; i < 13; i++) data = data | pair[i];
-  end
-
-endmodule
-
-(* keep_hierarchy *)
-module command_read_pair (
-  input  logic [31:0] a,
-  input  logic [31:0] b,
-  input  logic        select_a,
-  input  logic        select_b,
-  output logic [31:0] y
-);
-
-  assign y = ({32{select_a}} & a) | ({32{select_b}} & b);
 
 endmodule

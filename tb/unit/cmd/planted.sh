@@ -37,7 +37,7 @@ platform_tx.sv#tb_platform_tx#(voted.syndrome == column[#(voted.syndrome == ~col
 platform_tx.sv#tb_platform_tx#4'd5: want = 11'd1031;#4'd5: want = 11'd1028;
 platform_tx.sv#tb_platform_tx#if (voted.load_bad || (voted.load_index == 8'd0 && in_bad)) begin#if (1'b0) begin
 command_unit.sv#tb_command_unit#port_events[p][COUNTER_DROPPED + p] = start;#port_events[p][COUNTER_DROPPED] = start;
-command_unit.sv#tb_command_unit#.counter      (read_value),#.counter      (16'(read_index)),
+command_unit.sv#tb_command_unit#executor.bank_read ? read_value : 16'h0#executor.bank_read ? 16'(read_index) : 16'h0
 platform_tx.sv#tb_platform_tx#rb_addr == REGISTER_STATUS;#rb_addr == REGISTER_CLEAR;
 LIST
 echo "$n planted, status $status"

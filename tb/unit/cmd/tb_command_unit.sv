@@ -81,10 +81,12 @@ module tb_command_unit;
     if (selected > 1) bus_multi_select++;
   end
 
-  // read data is garbage except in the cycle after the strobe
+  // read data is valid in the cycle after the strobe; the codec windows 0x08 to 0x0F show garbage in other cycles,
+  // the other windows zero
   always_comb
     for (int w = 0; w < 36; w++)
-      for (int k = 0; k < 3; k++) rb_rdata[w][k] = read_valid[w] ? read_data[w] : 32'hbad0_0000 | 32'(w);
+      for (int k = 0; k < 3; k++)
+        rb_rdata[w][k] = read_valid[w] ? read_data[w] : (w >= 8 && w < 16) ? 32'hbad0_0000 | 32'(w) : 32'h0;
 
   // character sources, one queue a platform port
   logic [8:0] source[2][$];
