@@ -68,8 +68,9 @@ milliseconds up from zero and compares them with the period in the register stor
 cycle after the millisecond that completes the period.
 
 SCRATCH and HOUSEKEEPING are held in a register store of two 32-bit words in three copies of distributed RAM, written
-by the bus and voted on read. The store shows HOUSEKEEPING except in the cycle where a read of SCRATCH is captured.
-The housekeeping port bit is also kept in a flop, and HOUSEKEEPING reads back only its bits 16 to 0.
+by the bus and read by each lane from its own copy. The store shows HOUSEKEEPING except in the cycle where a read of
+SCRATCH is captured. The housekeeping port bit is also kept in a flop, and HOUSEKEEPING reads back only its bits 16
+to 0.
 
 The statistics counters are held in a ``counter_bank`` of 12 counters of 16 bits (see :doc:`units`), one counter a
 platform port for each kind of event, so the two ports never count into one counter in the same cycle. A counter
@@ -245,50 +246,68 @@ a counter read in those cycles can return a value from before the reset.
 Measured figures
 ----------------
 
-Size is measured as the area budget is, with each unit synthesized alone and its lanes kept:
+Size is measured in sites, as the area budget is, with each unit synthesized alone and its lanes kept:
 
 .. code-block:: sh
 
-   yosys -p "read_slang --empty-blackboxes /usr/local/share/yosys/lattice/cells_bb_ecp5.v -Irtl/common \
+   yosys -p "read_slang --empty-blackboxes /usr/local/share/yosys/lattice/cells_bb_ecp5.v -Irtl/common -Irtl/bch \
      -f <file list> --top command_unit --keep-hierarchy; hierarchy -top command_unit; \
      synth_ecp5 -nowidelut -top command_unit; stat"
 
 with the file list ``rtl/common/ssr_pkg.sv``, ``rtl/common/secded_pkg.sv``, ``rtl/cmd/cmd_pkg.sv``,
 ``rtl/common/counter_bank.sv`` and ``rtl/cmd/command_unit.sv``, and in the same way for ``platform_tx`` (with
-``rtl/cmd/platform_pkg.sv``, ``rtl/common/ram_secded.sv`` and ``rtl/cmd/platform_tx.sv``) and ``playback_router``
-(``rtl/common/ssr_pkg.sv`` and ``rtl/router/playback_router.sv``). The totals are those of the design hierarchy, and
-a CCU2C counts as two LUT4 equivalents. Speed comes from the steps of ``flow/ooc.sh`` for each unit (nextpnr-ecp5
-out of context for LFE5U-85F-7 CABGA554, ``--placer static``, 100 MHz) with seeds 1, 2 and 3.
+``rtl/cmd/platform_pkg.sv``, ``rtl/common/ram_secded.sv`` and ``rtl/cmd/platform_tx.sv``). The totals are those of
+the design hierarchy. A site is a LUT4, a CCU2C takes two and a DPR16X4 six. Speed comes from ``flow/ooc.sh`` for
+each unit (nextpnr-ecp5 out of context for LFE5U-85F-7 CABGA554, ``--placer static``, 100 MHz) with seeds 1, 2 and
+3.
 
-================  =====  =====  =======  ===  ===  ===========  ======  ===================
-Unit              LUT4   CCU2C  DPR16X4  FF   EBR  LUT4 equiv.  Budget  Fmax (MHz), seeds
-                                                                        1, 2 and 3
-================  =====  =====  =======  ===  ===  ===========  ======  ===================
-command_unit      6,682  339    144      942  0    7,360        2,500   95.7, 92.1, 99.6
-platform_tx       2,883  198    24       632  2    3,279        1,000   99.0, 102.4, 98.0
-playback_router   744    0      0        297  0    744          500     125.1, 113.9, 121.9
-================  =====  =====  =======  ===  ===  ===========  ======  ===================
+================  =====  =====  =======  ===  ===  =====  ======  ===================
+Unit              LUT4   CCU2C  DPR16X4  FF   EBR  Sites  Budget  Fmax (MHz), seeds
+                                                                  1, 2 and 3
+================  =====  =====  =======  ===  ===  =====  ======  ===================
+command_unit      5,313  337    144      816  0    6,851  3,000   88.9, 89.0, 91.1
+platform_tx       2,880  198    24       632  2    3,420  1,500   99.1, 100.5, 100.7
+================  =====  =====  =======  ===  ===  =====  ======  ===================
 
-Before these changes the units measured 8,729, 3,406 and 1,800 LUT4 equivalents, the platform transmitter with the
-protected RAM and counter bank of that time. Neither the command unit nor the
-platform transmitter meets its area budget or the 100 MHz out-of-context target. The playback router, which
-:doc:`manager` describes, meets its timing but not its area budget.
+Before the read data became an OR of the windows, the command unit measured 8,335 sites (6,793 LUT4, 339 CCU2C,
+144 DPR16X4, 948 FF) and 95.7, 92.1 and 99.6 MHz. The platform transmitter is unchanged. Neither unit meets its area
+budget. The command unit misses the 100 MHz out-of-context target with every seed, and the platform transmitter
+with seed 1.
 
-Each command lane holds about 1,490 LUT4 and 105 CCU2C for 273 flops, and its read select another 544 LUT4 (12
-pairs of windows at 32 LUT4 each and an OR tree of 160). The select alone is 1,632 LUT4 for the unit, and it
-cannot shrink while a window's ``rb_rdata`` is defined only in the cycle after its strobe. If every unit drove zero
-in the other cycles, the select would be an OR of the windows and each lane would be about 390 LUT4 smaller. Of the
-rest, the two senders take about 270 LUT4 a lane (the voted reply word, its byte select, the byte multiplexer and
-the CRC), the two receivers about 230, the time and housekeeping timer about 120, the executor about 100 and the
-voters of the state about 270. The counter bank adds about 170 equivalents a lane. On all three seeds the longest path runs from the counter bank's pointer through its read
-address, the distributed RAM, the vote and the read select into the write of the reply buffer.
+The command unit's sites fall into the parts below. The lane parts come from the input cones of the lane's flops and
+outputs, a cell shared by several cones being divided among them, and are given for the three lanes together.
+
+=================================================  =====  ================================================
+Part                                               Sites  Note
+=================================================  =====  ================================================
+read data OR of 25 windows, codec gating,          1,411  about 14 LUT4 a bit and lane, 4 of them for the
+window 0x00 and counter sources                           gating of the eight codec windows
+two receivers                                      1,094  CRC, byte counter, field checks, buffer writes
+two senders                                        1,073  byte multiplexer, CRC, position, end of reply
+executor and bus strobes                           665
+time, sub-time and housekeeping timer              764
+counter events and control pulses                  316
+buffers in distributed RAM (144 DPR16X4)           864    three copies of the command, header, reply and
+                                                          register buffers, and the counter bank's copies
+counter bank lanes                                 516
+buffer write multiplexers and reset clear          135
+=================================================  =====  ================================================
+
+The OR, the buffers, the counter bank and the write multiplexers together take about 2,900 sites, so the control
+logic of the lanes would have to fit in about 600 sites for the unit to reach 3,500. If the codecs drove zero
+outside their read cycle, the gating would go and the unit would measure 6,636 sites (the same synthesis with no
+gated window). Most of the buffer space is used: a command and a reply each take 16 words of 32 bits a port, and
+only the register buffer (two words of 16) and the header buffer (eight bytes of 16) are sparse.
+
+On seed 1 the longest path of the command unit runs through a sender: from the vote of the receiver state that
+gives the reply length, through the end-of-reply compare and the byte multiplexer, into the sender's CRC.
 
 The platform transmitter's lanes hold about 630 LUT4 and 42 CCU2C each for 91 flops. The syndrome of the fetched
-word takes about 90 LUT4 of a lane and the byte select with its correction about 150. The sector buffer's
-``ram_secded`` with its scrub lanes and the counter bank take about 1,100 equivalents together, more than the
-budget of 1,000. With seeds 1 and 3 the longest path lies in the counter bank, from its pointer to the write of its
-distributed RAM, and with seed 2 in the lane's next-state logic.
+word takes about 80 sites of a lane and the byte select with its correction about 170. The sector buffer's
+``ram_secded`` with its scrub lanes and the counter bank take 1,278 sites of the 3,420, so the lanes would have to
+fit in about 520 sites for the unit to reach 1,800. Two other correction schemes were synthesized and were larger:
+the error position decoded from the syndrome once a word (2,370 sites in the lanes against 2,142) and a search of
+the syndrome over the 64 columns, one a cycle (2,340). Neither was kept.
 
-The cone check (``tools/cone_check.py``) passes on the netlists of the platform transmitter and the playback router.
-On the command unit it finds no shared cell among the 312 paired bits, and fails on four flops of the counter bank
-whose lanes name them differently.
+The cone check (``tools/cone_check.py``) passes on the out-of-context netlists of both units: 272 triplicated bits
+of the command unit, no shared cell.

@@ -432,25 +432,22 @@ module command_lane #(
                            : (executor.port == 1'(p) && executor.phase == EXECUTE_REGISTER) ? HEADER_REGISTER
                            : sender.position[2:0];
 
+    // the reply byte as an OR of gated sources, one source a position
+    logic       body, head_byte;
+    logic [2:0] slot;
+
+    assign body = sender.position[6:3] != 4'd0;
+    assign slot = sender.position[2:0];
+    assign head_byte = !body && !sender.housekeeping && (slot == 3'd2 || slot == 3'd3 || slot >= 3'd5);
+
     always_comb begin
-      if (sender.position[6:3] != 4'd0) value = at_crc ? sender.crc : read_byte;
-      else if (sender.housekeeping)
-        case (sender.position[2:0])
-          3'd0: value = voted.destination;
-          3'd1: value = PROTOCOL_ID;
-          3'd2: value = TYPE_HOUSEKEEPING;
-          3'd3: value = voted.serial;
-          3'd7: value = 8'(MAX_REGISTERS);
-          default: value = 8'h00;
-        endcase
-      else
-        case (sender.position[2:0])
-          3'd0: value = voted.destination;
-          3'd1: value = PROTOCOL_ID;
-          3'd2: value = TYPE_REPLY | header_byte[p];
-          3'd4: value = {5'h00, reply_status};
-          default: value = header_byte[p];
-        endcase
+      value = ({8{body && !at_crc}} & read_byte) | ({8{body && at_crc}} & sender.crc)
+            | ({8{head_byte}} & header_byte[p]) | ({8{!body && slot == 3'd0}} & voted.destination);
+      if (!body && slot == 3'd1) value |= PROTOCOL_ID;
+      if (!body && slot == 3'd2) value |= sender.housekeeping ? TYPE_HOUSEKEEPING : TYPE_REPLY;
+      if (!body && sender.housekeeping && slot == 3'd3) value |= voted.serial;
+      if (!body && sender.housekeeping && slot == 3'd7) value |= 8'(MAX_REGISTERS);
+      if (!body && !sender.housekeeping && slot == 3'd4) value |= {5'h00, reply_status};
     end
 
     assign reply_valid[p] = voted.live && sender.busy;

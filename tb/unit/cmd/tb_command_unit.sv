@@ -113,11 +113,22 @@ module tb_command_unit;
   int         sink_gap = 2;
   bit         sink_hold[2] = '{0, 0};
 
+  // with vote_sink set, the sink takes the majority of the three reply copies, as the transmit FIFO copies do, and
+  // counts the characters whose copies differ instead of counting them as errors
+  bit vote_sink = 0;
+  int copy_differences = 0;
+
   for (genvar p = 0; p < 2; p++) begin : receive
     always @(posedge clk) begin
       if (reply_valid[p][0] && reply_ready[p][0]) begin
-        sink[p].push_back(reply_char[p][0]);
-        if (reply_char[p][0] != reply_char[p][1] || reply_char[p][0] != reply_char[p][2]) bus_copy_errors++;
+        if (vote_sink) begin
+          sink[p].push_back((reply_char[p][0] & reply_char[p][1]) | (reply_char[p][0] & reply_char[p][2])
+                            | (reply_char[p][1] & reply_char[p][2]));
+          if (reply_char[p][0] != reply_char[p][1] || reply_char[p][0] != reply_char[p][2]) copy_differences++;
+        end else begin
+          sink[p].push_back(reply_char[p][0]);
+          if (reply_char[p][0] != reply_char[p][1] || reply_char[p][0] != reply_char[p][2]) bus_copy_errors++;
+        end
       end
       reply_ready[p] <= (!sink_hold[p] && $urandom_range(sink_gap) == 0) ? '1 : '0;
     end
@@ -469,6 +480,30 @@ module tb_command_unit;
 
     check(bus_copy_errors == 0, $sformatf("bus and reply copies agree (%0d)", bus_copy_errors));
     check(bus_multi_select == 0, "one window selected at a time");
+
+    // read data of windows that drive zero outside their read cycle, between reads of held codec windows
+    read_registers(0, 8'h69, 16'h0F40, 2, readback);
+    check(readback.size() == 2 && readback[1] == 32'h0F41_0000, "codec window 0x0F read");
+    begin
+      int windows[$] = '{8'h01, 8'h15, 8'h1D, 8'h20, 8'h22};
+      foreach (windows[i]) begin
+        read_registers(1, 8'h6A + 8'(i), {8'(windows[i]), 8'h33}, 2, readback);
+        check(readback.size() == 2 && readback[0] == {8'(windows[i]), 24'h33_0000}
+              && readback[1] == {8'(windows[i]), 24'h34_0000},
+              $sformatf("window 0x%02h read alone through the OR of the windows", windows[i]));
+      end
+    end
+
+    // an upset in one copy of a buffer reaches one lane only and is outvoted at the sink
+    write_registers(0, 8'h70, 16'h0001, {32'hA5A5_5A5A});
+    dut.store[1].register_cells[0] = dut.store[1].register_cells[0] ^ 32'h0000_FF00;
+    vote_sink = 1;
+    copy_differences = 0;
+    read_registers(1, 8'h71, 16'h0001, 1, readback);
+    check(readback.size() == 1 && readback[0] == 32'hA5A5_5A5A, "SCRATCH with one upset copy reads back by vote");
+    check(copy_differences > 0, $sformatf("the upset copy differs in one lane (%0d characters)", copy_differences));
+    vote_sink = 0;
+    write_registers(0, 8'h72, 16'h0001, {32'h0});
 
     // reset in mid-packet, then an access in the first cycle after it
     send(0, {8'hFE, 8'hF0, 8'h01, 8'h70, 8'h00, 8'h01, 8'h01});
