@@ -265,7 +265,7 @@ each unit (nextpnr-ecp5 out of context for LFE5U-85F-7 CABGA554, ``--placer stat
 Unit              LUT4   CCU2C  DPR16X4  FF   EBR  Sites  Budget  Fmax (MHz), seeds
                                                                   1, 2 and 3
 ================  =====  =====  =======  ===  ===  =====  ======  ===================
-command_unit      5,313  337    144      816  0    6,851  3,000   88.9, 89.0, 91.1
+command_unit      5,329  333    144      816  0    6,859  3,000   96.4, 93.3, 85.2
 platform_tx       2,880  198    24       632  2    3,420  1,500   99.1, 100.5, 100.7
 ================  =====  =====  =======  ===  ===  =====  ======  ===================
 
@@ -280,13 +280,14 @@ outputs, a cell shared by several cones being divided among them, and are given 
 =================================================  =====  ================================================
 Part                                               Sites  Note
 =================================================  =====  ================================================
-read data OR of 25 windows, codec gating,          1,411  about 14 LUT4 a bit and lane, 4 of them for the
+read data OR of 25 windows, codec gating,          1,408  about 14 LUT4 a bit and lane, 4 of them for the
 window 0x00 and counter sources                           gating of the eight codec windows
-two receivers                                      1,094  CRC, byte counter, field checks, buffer writes
-two senders                                        1,073  byte multiplexer, CRC, position, end of reply
-executor and bus strobes                           665
-time, sub-time and housekeeping timer              764
-counter events and control pulses                  316
+two receivers                                      1,106  CRC, byte counter, field checks, buffer writes
+two senders                                        1,025  byte multiplexer, CRC, position, end of reply
+executor and bus strobes                           655
+time, sub-time and housekeeping timer              769
+counter events and control pulses                  289
+other logic shared by the lane's cones             96
 buffers in distributed RAM (144 DPR16X4)           864    three copies of the command, header, reply and
                                                           register buffers, and the counter bank's copies
 counter bank lanes                                 516
@@ -295,12 +296,14 @@ buffer write multiplexers and reset clear          135
 
 The OR, the buffers, the counter bank and the write multiplexers together take about 2,900 sites, so the control
 logic of the lanes would have to fit in about 600 sites for the unit to reach 3,500. If the codecs drove zero
-outside their read cycle, the gating would go and the unit would measure 6,636 sites (the same synthesis with no
+outside their read cycle, the gating would go and the unit would measure 6,582 sites (the same synthesis with no
 gated window). Most of the buffer space is used: a command and a reply each take 16 words of 32 bits a port, and
 only the register buffer (two words of 16) and the header buffer (eight bytes of 16) are sparse.
 
-On seed 1 the longest path of the command unit runs through a sender: from the vote of the receiver state that
-gives the reply length, through the end-of-reply compare and the byte multiplexer, into the sender's CRC.
+On seed 1 the longest path of the command unit runs, as before, from the counter bank's pointer through its read
+address, the distributed RAM, the vote and the read OR into the write of the reply buffer. A sender compares the
+reply length with its position less two rather than adding two to the length, which keeps an adder off the path from
+the receiver state into the sender and costs about 70 sites against 82.4 MHz with seed 1.
 
 The platform transmitter's lanes hold about 630 LUT4 and 42 CCU2C each for 91 flops. The syndrome of the fetched
 word takes about 80 sites of a lane and the byte select with its correction about 170. The sector buffer's

@@ -420,10 +420,12 @@ module command_lane #(
 
     assign reply_status = receiver.check[2:0];
     assign words = (reply_status == STATUS_OK && receiver.kind == KIND_READ) ? receiver.field : 5'd0;
-    logic [4:0] end_word;
+    // the data words are counted from the sender's position, so that the reply length enters a compare without an
+    // adder in front of it
+    logic [4:0] data_word;
 
-    assign end_word = (sender.housekeeping ? 5'd16 : words) + 5'd2;
-    assign at_end = sender.position[6:2] == end_word;
+    assign data_word = sender.position[6:2] - 5'd2;
+    assign at_end = data_word == (sender.housekeeping ? 5'd16 : words);
     assign at_crc = at_end && sender.position[1:0] == 2'd0;
     assign ending = at_end && sender.position[1:0] == 2'd1;
     assign read_byte = reply_word[p][5'd31 - {sender.position[1:0], 3'b000} -: 8];
@@ -602,13 +604,17 @@ module command_lane #(
   // read data of the access in the cycle before, into the reply buffer of the port
   logic [31:0] internal_data, read_data;
 
+  logic [HELD_WINDOWS-1:0] held_select;
+
+  assign held_select = executor.held_select;
+
   // a counter comes straight from the bank, whose read takes most of the cycle
   always_comb begin
     read_data = internal_data | {16'h0, executor.bank_read ? read_value : 16'h0};
     for (int w = 1; w < WINDOWS; w++)
       if (window_exists(8'(w)) && (w < HELD_FIRST || w >= HELD_FIRST + HELD_WINDOWS)) read_data |= rb_rdata[w];
     for (int i = 0; i < HELD_WINDOWS; i++)
-      if (executor.held_select[i]) read_data |= rb_rdata[HELD_FIRST + i];
+      if (held_select[i]) read_data |= rb_rdata[HELD_FIRST + i];
   end
 
   assign internal_data = ({32{executor.read_identity}} & IDENTITY)
