@@ -272,7 +272,8 @@ platform_tx       2,880  198    24       632  2    3,420  1,500   99.1, 100.5, 1
 Before the read data became an OR of the windows, the command unit measured 8,335 sites (6,793 LUT4, 339 CCU2C,
 144 DPR16X4, 948 FF) and 95.7, 92.1 and 99.6 MHz. The platform transmitter is unchanged. Neither unit meets its area
 budget. The command unit misses the 100 MHz out-of-context target with every seed, and the platform transmitter
-with seed 1.
+with seed 1. The playback router, which :doc:`manager` describes, was not measured again. Its last figures are 744
+LUT4 and 297 FF, and 125.1, 113.9 and 121.9 MHz.
 
 The command unit's sites fall into the parts below. The lane parts come from the input cones of the lane's flops and
 outputs, a cell shared by several cones being divided among them, and are given for the three lanes together.
