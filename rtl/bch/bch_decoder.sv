@@ -17,7 +17,7 @@ module bch_decoder (
   output logic [71:0]      raw_wdata,
   output logic [2:0]       out_write,
   output logic [2:0][7:0]  out_index,
-  output logic [2:0][71:0] out_word,
+  output logic [71:0]      out_word,
   output logic [2:0]       done,
   output logic [2:0]       bad,
   output logic [2:0][4:0]  corrected_bits
@@ -31,7 +31,6 @@ module bch_decoder (
   logic [2:0][DECODER_STATE_BITS-1:0]   state;
   logic [2:0][DECODER_CONTROL_BITS-1:0] control;
   logic                                 check_nonzero, engine_done;
-  logic [7:0]                           corrected_byte;
   logic [4:0]                           root_count;
 
   for (genvar k = 0; k < 3; k++) begin : tmr
@@ -46,7 +45,6 @@ module bch_decoder (
       .space         (space[k]),
       .check_nonzero,
       .engine_done,
-      .corrected_byte,
       .in_ready      (in_ready[k]),
       .sector_start  (sector_start[k]),
       .raw_we        (raw_we[k]),
@@ -56,7 +54,6 @@ module bch_decoder (
       .control       (control[k]),
       .out_write     (out_write[k]),
       .out_index     (out_index[k]),
-      .out_word      (out_word[k]),
       .done          (done[k]),
       .bad           (bad[k])
     );
@@ -143,7 +140,6 @@ module bch_decoder (
   logic                     swap, gate, first_round, coefficient, horner_bit, scaling;
   logic                     convert_first, convert_step, rotate, rotate_first, solving, solve_0, solve_1, solve_2;
   logic                     close, init, scale_0, scale_1, update, turn, insert;
-  logic [3:0]               class_index;
 
   // class of S_v, v = 32 - count: the odd part o of v, slice (o - 1) / 2
   function automatic logic [3:0] class_of(input logic [4:0] position);
@@ -239,16 +235,24 @@ module bch_decoder (
   assign turn = insert || rotate || solve_2 || (solving && !coefficient);
 
   // the Horner bits of a syndrome come from a copy of its class's remainder, taken in the cycle that
-  // starts it and shifted out from the top
+  // starts it and shifted out from the top; the class is selected one-hot from a register, which takes
+  // fewer LUTs than a binary multiplexer
   logic [BCH_T-1:0][GF_M-1:0] remainder_words;
-  gf_t                        horner_word;
+  logic [BCH_T-1:0]           class_select;
+  gf_t                        horner_word, horner_pick;
 
   assign remainder_words = bank;
-  assign class_index = class_of(count);
   assign horner_bit = horner_word[GF_M-1];
 
+  always_ff @(posedge clk) for (int j = 0; j < BCH_T; j++) class_select[j] <= class_of(count_next) == 4'(j);
+
+  always_comb begin
+    horner_pick = '0;
+    for (int j = 0; j < BCH_T; j++) if (class_select[j]) horner_pick |= remainder_words[j];
+  end
+
   always_ff @(posedge clk) begin
-    if (convert_first) horner_word <= remainder_words[class_index];
+    if (convert_first) horner_word <= horner_pick;
     else if (convert_step) horner_word <= {horner_word[GF_M-2:0], 1'b0};
   end
 
@@ -314,7 +318,7 @@ module bch_decoder (
   // chien search, three positions a cycle, position 3c + q tested in way q; coefficient k is taken to
   // the next two positions and the next cycle by three multiplications by alpha^k, which synthesize
   // smaller than one multiplication by alpha^2k and one by alpha^3k
-  logic [BCH_T:0][GF_M-1:0] search, position_1, position_2;
+  logic [BCH_T:0][GF_M-1:0] search, position_1, position_2, handoff;
   logic [CHIEN_WAYS-1:0]    root;
   gf_t                      way_0, way_1, way_2;
 
@@ -322,7 +326,10 @@ module bch_decoder (
     localparam gf_t STEP = gf_alpha(k);
     assign position_1[k] = gf_mul(search[k], STEP);
     assign position_2[k] = gf_mul(position_1[k], STEP);
-    always_ff @(posedge clk) search[k] <= c.chien_load ? locator[k] : gf_mul(position_2[k], STEP);
+    always_ff @(posedge clk) begin
+      if (c.chien_load) search[k] <= '0;
+      else search[k] <= gf_mul(position_2[k], STEP) ^ handoff[k];
+    end
   end
 
   always_comb begin
@@ -338,10 +345,20 @@ module bch_decoder (
 
   always_ff @(posedge clk) root <= {way_2 == '0, way_1 == '0, way_0 == '0};
 
+  // the locator enters the search as an xor from a register that holds it for one cycle only, with the
+  // search cleared the cycle before, which costs less than a load multiplexer in front of every search bit
+  logic handoff_live;
+
+  always_ff @(posedge clk) begin
+    handoff_live <= c.chien_load;
+    if (handoff_live) handoff <= '0;
+    else if (c.chien_load) handoff <= locator;
+  end
+
   // correction: the roots of a cycle fall on three bits of the current byte and at most two of the next;
   // phase m of the pass puts them at bit 3m mod 8, and a byte is complete in phases 2, 5 and 7
   logic [63:0] pass_next, pass_word;
-  logic [7:0]  raw_byte, errors, flips, carry, window_low;
+  logic [7:0]  raw_byte, errors, flips, carry, window_low, corrected_byte;
   logic [9:0]  window;
   logic [2:0]  base;
   logic        byte_done;
@@ -388,18 +405,44 @@ module bch_decoder (
     if (byte_done) corrected_byte <= raw_byte ^ flips;
   end
 
-  // the check pass takes the corrected byte, which also feeds the packers, a nibble a cycle
-  logic [1:0]               check_step;
+  // the packer is single: the check pass steps over the encoded word from which the buffer is written, so
+  // an upset in a packed byte shows as a wrong corrected sector and is decoded again
+  logic [7:0][7:0] pack_bytes;
+  logic [2:0]      pack_position;
+  logic            pack_step;
+
+  always_ff @(posedge clk) begin
+    pack_step <= byte_done;
+    pack_position <= c.gear_byte;
+    if (pack_step) pack_bytes[pack_position] <= corrected_byte;
+    if (c.pack_word) out_word <= secded_pkg::secded_encode(pack_bytes);
+  end
+
+  // check pass, a nibble of the encoded word a cycle, most significant first; the last word holds four bytes
+  logic [3:0]               check_count, check_data;
+  logic                     check_run, check_short;
   logic [SYNDROME_BITS-1:0] check_remainders;
   logic [4*BCH_T-1:0]       check_top;
 
-  always_ff @(posedge clk) check_step <= {check_step[0], byte_done};
+  always_ff @(posedge clk) begin
+    if (c.pass_clear) check_run <= 1'b0;
+    else if (c.pack_word) begin
+      check_run <= 1'b1;
+      check_short <= c.pack_short;
+      check_count <= '0;
+    end else if (check_run) begin
+      check_count <= check_count + 4'd1;
+      if (check_count == {!check_short, 3'd7}) check_run <= 1'b0;
+    end
+  end
+
+  assign check_data = out_word[{1'b0, check_count[3:1], !check_count[0], 2'b00} +: 4];
 
   bch_syndrome #(.BITS(4)) check_bank (
     .clk,
     .clear     (c.pass_clear),
-    .enable    (check_step != 2'b00 || c.check_flush),
-    .data      (c.check_flush ? 4'h0 : check_step[0] ? corrected_byte[7:4] : corrected_byte[3:0]),
+    .enable    (check_run || c.check_flush),
+    .data      (c.check_flush ? 4'h0 : check_data),
     .remainders(check_remainders)
   );
 
@@ -418,25 +461,6 @@ module bch_decoder (
 endmodule
 
 (* keep_hierarchy *)
-module bch_pack_lane (
-  input  logic        clk,
-  input  logic [7:0]  byte_value,
-  input  logic        capture,
-  input  logic [2:0]  position,
-  output logic [71:0] word
-);
-
-  logic [6:0][7:0] bytes;
-
-  always_ff @(posedge clk) begin
-    if (capture) bytes[position] <= byte_value;
-  end
-
-  assign word = secded_pkg::secded_encode({byte_value, bytes});
-
-endmodule
-
-(* keep_hierarchy *)
 module bch_decoder_lane (
   input  logic        clk,
   input  logic        rst,
@@ -448,7 +472,6 @@ module bch_decoder_lane (
   input  logic        space,
   input  logic        check_nonzero,
   input  logic        engine_done,
-  input  logic [7:0]  corrected_byte,
   output logic        in_ready,
   output logic        sector_start,
   output logic        raw_we,
@@ -458,7 +481,6 @@ module bch_decoder_lane (
   output logic [bch_pkg::DECODER_CONTROL_BITS-1:0] control,
   output logic        out_write,
   output logic [7:0]  out_index,
-  output logic [71:0] out_word,
   output logic        done,
   output logic        bad
 );
@@ -467,6 +489,9 @@ module bch_decoder_lane (
 
   localparam int RAW_WORDS = 134;
   localparam int LAST_BYTE = 1067;
+  localparam int EPILOGUE_PACK = LAST_BYTE + 11;
+  localparam int EPILOGUE_FLUSH = LAST_BYTE + 21;
+  localparam int EPILOGUE_VERDICT = LAST_BYTE + 25;
 
   decoder_state_t voted, next;
 
@@ -482,7 +507,7 @@ module bch_decoder_lane (
            || (byte_done_in(s) && s.byte_index[2:0] == 3'd7);
   endfunction
 
-  logic accept, available, pass_read, syn_read, verdict_final, verdict_bad;
+  logic accept, available, pass_read, syn_read, verdict_final, verdict_bad, word_end;
   logic [7:0] pass_word_index;
 
   // Icarus takes no variable index into a member, so the slot flags are worked on as plain vectors
@@ -557,8 +582,8 @@ module bch_decoder_lane (
         next.byte_index = 11'h7f0;
       end
 
-      // word 0 is read in cycle 0 and taken in cycle 3, moved to the working register in cycle 4 with
-      // the chien load while word 1 is read, and the search starts in cycle 5
+      // word 0 is read in cycle 0 and taken in cycle 3, moved to the working register in cycle 4 while
+      // word 1 is read, the locator enters the search in cycles 3 and 4, and the search starts in cycle 5
       PASS_PROLOGUE: begin
         next.phase = voted.phase + 3'd1;
         if (voted.phase == 3'd3) next.byte_index = 11'h7f8;
@@ -581,11 +606,11 @@ module bch_decoder_lane (
         end
       end
 
-      // the last byte's nibbles are checked in epilogue cycles 0 and 1, the remainders flushed in cycles
-      // 2 to 5, and the result is read in cycle 6
+      // the byte index counts on through the epilogue; the last word, of four bytes, is packed once the
+      // check of the word before has ended, the remainders are flushed, and the result is read
       default: begin
-        next.phase = voted.phase + 3'd1;
-        if (voted.phase == 3'd6) begin
+        next.byte_index = voted.byte_index + 11'd1;
+        if (voted.byte_index == 11'(EPILOGUE_VERDICT)) begin
           next.pass = PASS_IDLE;
           if ((!check_nonzero && length_ok_now[voted.pass_slot]) || voted.attempt) begin
             verdict_final = 1'b1;
@@ -631,9 +656,11 @@ module bch_decoder_lane (
     control_next.engine_start = next.engine == ENGINE_START;
     control_next.pass_read = pass_read;
     control_next.pass_advance = advance_in(next);
-    control_next.chien_load = next.pass == PASS_PROLOGUE && next.phase == 3'd4;
+    control_next.chien_load = next.pass == PASS_PROLOGUE && next.phase == 3'd3;
     control_next.pass_clear = next.pass == PASS_PROLOGUE && next.phase == 3'd0;
-    control_next.check_flush = next.pass == PASS_EPILOGUE && next.phase[2] != next.phase[1];
+    control_next.check_flush = next.pass == PASS_EPILOGUE && next.byte_index[10:2] == 9'(EPILOGUE_FLUSH / 4);
+    control_next.pack_word = word_end || (next.pass == PASS_EPILOGUE && next.byte_index == 11'(EPILOGUE_PACK));
+    control_next.pack_short = next.pass == PASS_EPILOGUE;
     control_next.gear_enable = next.pass == PASS_RUN;
     control_next.gear_phase = next.phase;
     control_next.gear_byte = next.byte_index[2:0];
@@ -655,33 +682,28 @@ module bch_decoder_lane (
     end
   end
 
-  // the packer takes the corrected byte in the cycle after it was made; bytes 1,040 to 1,067 are parity
-  logic       pack_capture, message;
-  logic [2:0] pack_position;
+  // a word is packed two cycles after its last byte and written a cycle later; bytes 1,040 to 1,067 are
+  // parity and only checked
+  logic message, word_done, word_write, write_due;
 
   assign message = !(voted.byte_index[10] && (voted.byte_index[5] || voted.byte_index[4]));
+  assign word_done = byte_done_in(voted) && voted.byte_index[2:0] == 3'd7;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      pack_capture <= 1'b0;
+      word_end <= 1'b0;
+      word_write <= 1'b0;
+      write_due <= 1'b0;
       out_write <= 1'b0;
-      pack_position <= '0;
       out_index <= '0;
     end else begin
-      pack_capture <= byte_done_in(voted) && message;
-      out_write <= byte_done_in(voted) && message && voted.byte_index[2:0] == 3'd7;
-      pack_position <= voted.byte_index[2:0];
-      out_index <= voted.byte_index[10:3];
+      word_end <= word_done;
+      word_write <= word_done && message;
+      write_due <= word_write;
+      out_write <= write_due;
+      if (word_done) out_index <= voted.byte_index[10:3];
     end
   end
-
-  bch_pack_lane pack (
-    .clk,
-    .byte_value(corrected_byte),
-    .capture   (pack_capture && pack_position != 3'd7),
-    .position  (pack_position),
-    .word      (out_word)
-  );
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) state_own <= '0;

@@ -155,6 +155,8 @@ package bch_pkg;
     logic       chien_load;
     logic       pass_clear;
     logic       check_flush;
+    logic       pack_word;
+    logic       pack_short;
     logic       gear_enable;
     logic [2:0] gear_phase;
     logic [2:0] gear_byte;

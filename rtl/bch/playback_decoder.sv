@@ -27,7 +27,7 @@ module playback_decoder (
   // decoder
   logic [2:0]       space, sector_start, decoded_write, decoded_done, decoded_bad;
   logic [2:0][7:0]  decoded_index;
-  logic [2:0][71:0] decoded_word;
+  logic [71:0]      decoded_word;
   logic [2:0][4:0]  corrected_bits;
   logic [2:0]       raw_we, raw_re;
   logic [2:0][8:0]  raw_waddr, raw_raddr;
@@ -59,15 +59,13 @@ module playback_decoder (
   // read-ahead buffer with the raw sectors behind the slots, its bank multiplexer registered
   logic [2:0]          buffer_we, buffer_re, out_load;
   logic [2:0][AW-1:0]  buffer_waddr, buffer_raddr;
-  logic [71:0]         decoded_voted, buffer_wdata;
+  logic [71:0]         buffer_wdata;
   logic [2:0]          buffer_scrub_single, buffer_scrub_double;
 
-  // decoded words are voted here, so a single multiplexer picks them or a raw word; every write leaves a
-  // cycle later from registers, which keeps the address arithmetic out of the block RAM write path
-  assign decoded_voted = `SSR_MAJ(decoded_word[0], decoded_word[1], decoded_word[2]);
-
+  // every write leaves a cycle later from registers, which keeps the address arithmetic out of the block RAM
+  // write path
   always_ff @(posedge clk) begin
-    buffer_wdata <= `SSR_MAJ(decoded_write[0], decoded_write[1], decoded_write[2]) ? decoded_voted : raw_wdata;
+    buffer_wdata <= `SSR_MAJ(decoded_write[0], decoded_write[1], decoded_write[2]) ? decoded_word : raw_wdata;
   end
 
   /* verilator lint_off PINCONNECTEMPTY */

@@ -11,7 +11,7 @@ module tb_bch_decoder;
   logic [71:0]      in_word = '0;
   logic [2:0]       in_ready, sector_start, out_write, done, bad;
   logic [2:0][7:0]  out_index;
-  logic [2:0][71:0] out_word;
+  logic [71:0]      out_word;
   logic [2:0][4:0]  corrected_bits;
   logic [2:0]       raw_we, raw_re;
   logic [2:0][8:0]  raw_waddr, raw_raddr;
@@ -119,12 +119,11 @@ module tb_bch_decoder;
 
   always @(posedge clk) begin
     if (out_write != 3'b000) begin
-      if (out_write != 3'b111 || out_index[0] != out_index[1] || out_index[0] != out_index[2]
-          || out_word[0] != out_word[1] || out_word[0] != out_word[2]) begin
+      if (out_write != 3'b111 || out_index[0] != out_index[1] || out_index[0] != out_index[2]) begin
         failed++;
-        $display("FAIL copies of a decoded word differ");
+        $display("FAIL copies of a decoded word's write differ");
       end
-      image[out_index[0]] <= out_word[0];
+      image[out_index[0]] <= out_word;
     end
     if (done != 3'b000) begin
       if (bad_only) check(done == 3'b111 && bad == 3'b111, "a sector of the wrong length is marked bad");
@@ -246,6 +245,23 @@ module tb_bch_decoder;
       end
     join
     wait_for(1);
+
+    // an upset in a packed byte reaches the encoded word and the check pass, so the sector is decoded again
+    order.delete();
+    order.push_back(10);
+    received = 0;
+    retries_before = retries;
+    fork
+      send_all();
+      begin
+        while (dut.tmr[0].lane.voted.pass != 2'd2) @(negedge clk);
+        repeat (400) @(negedge clk);
+        while (!(dut.pack_step && dut.pack_position == 3'd1)) @(negedge clk);
+        dut.pack_bytes[0] = dut.pack_bytes[0] ^ 8'h10;
+      end
+    join
+    wait_for(1);
+    check(retries == retries_before + 1, $sformatf("a packer upset gives one second attempt, %0d", retries - retries_before));
 
     // an upset in the pass of a sector while the next two are taken and the next one's locator waits:
     // the work on the next sector is dropped and done again, and all three leave in order
