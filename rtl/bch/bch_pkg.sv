@@ -181,13 +181,10 @@ package bch_pkg;
     logic                      requested;
     logic                      arriving;
     logic                      present;
-    logic                      present_first;
-    logic                      present_last;
     logic [4:0]                corrected_pending;
     logic                      pulse_phase;
     logic                      bus_counter_read;
     logic                      bus_occupancy_read;
-    logic [2:0]                bus_address;
   } playback_state_t;
 
   localparam int PLAYBACK_STATE_BITS = $bits(playback_state_t);

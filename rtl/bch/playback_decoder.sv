@@ -23,6 +23,7 @@ module playback_decoder (
   localparam int BUFFER_WORDS = 6144;
   localparam int AW = $clog2(BUFFER_WORDS);
   localparam int COUNTERS = 5;
+  localparam int COUNTER_BITS = 24;
 
   // decoder
   logic [2:0]       space, sector_start, decoded_write, decoded_done, decoded_bad;
@@ -94,7 +95,7 @@ module playback_decoder (
   logic [2:0][COUNTERS-1:0] counter_events;
   logic [2:0]               counter_clear, read_request;
   logic [2:0][2:0]          read_index;
-  logic [2:0][31:0]         read_value;
+  logic [2:0][COUNTER_BITS-1:0] read_value;
   logic [2:0]               decoded_event, corrected_event, uncorrectable_event;
 
   for (genvar k = 0; k < 3; k++) begin : events
@@ -102,7 +103,7 @@ module playback_decoder (
                                 corrected_event[k], decoded_event[k]};
   end
 
-  counter_bank #(.COUNTERS(COUNTERS), .WIDTH(32)) counters (
+  counter_bank #(.COUNTERS(COUNTERS), .WIDTH(COUNTER_BITS)) counters (
     .clk,
     .rst,
     .events      (counter_events),
@@ -203,7 +204,7 @@ module playback_decoder_lane (
   input  logic        rb_sel,
   input  logic        rb_write,
   input  logic [7:0]  rb_addr,
-  input  logic [31:0] read_value,
+  input  logic [23:0] read_value,
   output logic        space,
   output logic [7:0]  free_slots,
   output logic        buffer_we,
@@ -251,7 +252,7 @@ module playback_decoder_lane (
   // slots and output stream; a read is decided a cycle before it is issued from registers, it is dropped and
   // decided again when the decoder's raw read takes the port in that cycle, and its word reaches the output
   // register two cycles after the issue, so a word leaves every fourth cycle at most
-  logic                      move, fetch, issued, sector_leaves, window;
+  logic                      move, fetch, issued, sector_leaves, window, present_first, present_last;
   logic                      issue;
   // kept by name, so that the cone check can pair the three copies of these flops
   (* keep *) logic [12:0]    issue_address;
@@ -263,7 +264,9 @@ module playback_decoder_lane (
   assign fetch = voted.waiting != 6'd0 && voted.fetch_index != 8'(PLAYBACK_SECTOR_WORDS) && !issue
                  && !voted.requested && !voted.arriving && (!voted.present || move);
   assign issued = issue && !raw_re;
-  assign sector_leaves = move && voted.present_last;
+  assign present_first = voted.fetch_index == 8'd1;
+  assign present_last = voted.fetch_index == 8'(PLAYBACK_SECTOR_WORDS);
+  assign sector_leaves = move && present_last;
 
   assign space = voted.free != 6'd0;
   assign free_slots = {2'b00, voted.free};
@@ -292,8 +295,8 @@ module playback_decoder_lane (
   assign buffer_raddr = raw_re ? raw_address(raw_raddr) : issue_address;
   assign out_load = voted.arriving;
   assign out_valid = voted.present;
-  assign out_last = voted.present && voted.present_last;
-  assign out_bad = voted.present && voted.present_first
+  assign out_last = voted.present && present_last;
+  assign out_bad = voted.present && present_first
                    && `SSR_MAJ(bad_copies[0][voted.read_slot[5:4]], bad_copies[1][voted.read_slot[5:4]],
                                bad_copies[2][voted.read_slot[5:4]]);
 
@@ -314,12 +317,12 @@ module playback_decoder_lane (
       read_index <= '0;
     end else begin
       read_request <= next.bus_counter_read;
-      read_index <= next.bus_address[2] ? {next.bus_address[0], {2{!next.bus_address[0]}}} : next.bus_address;
+      read_index <= rb_addr[2] ? {rb_addr[0], {2{!rb_addr[0]}}} : rb_addr[2:0];
     end
   end
 
   always_comb begin
-    if (voted.bus_counter_read) rb_rdata = read_value;
+    if (voted.bus_counter_read) rb_rdata = {8'd0, read_value};
     else if (voted.bus_occupancy_read) rb_rdata = {18'd0, voted.waiting, free_slots};
     else rb_rdata = '0;
   end
@@ -334,11 +337,7 @@ module playback_decoder_lane (
 
     next.requested = issued;
     next.arriving = voted.requested;
-    if (issued) begin
-      next.present_first = voted.fetch_index == 8'd0;
-      next.present_last = voted.fetch_index == 8'(PLAYBACK_SECTOR_WORDS - 1);
-      next.fetch_index = voted.fetch_index + 8'd1;
-    end
+    if (issued) next.fetch_index = voted.fetch_index + 8'd1;
     if (voted.arriving) next.present = 1'b1;
     else if (move) next.present = 1'b0;
 
@@ -353,7 +352,6 @@ module playback_decoder_lane (
 
     next.bus_counter_read = rb_sel && !rb_write && window;
     next.bus_occupancy_read = rb_sel && !rb_write && rb_addr == 8'(REG_OCCUPANCY);
-    next.bus_address = rb_addr[2:0];
   end
 
   // all slots free after a reset, the count of free slots being the first field

@@ -25,7 +25,7 @@ module playback_router (
   output logic [2:0][2:0]      map_channel
 );
 
-  localparam int STATE_BITS = 1 + 3 * 4 + 3 * 2 + 2 + 6;
+  localparam int STATE_BITS = 1 + 3 * 4 + 3 * 2 + 2;
 
   logic [2:0][STATE_BITS-1:0] state;
   logic [2:0][5:0]            pick;
@@ -88,9 +88,9 @@ endmodule
 module playback_router_lane (
   input  logic            clk,
   input  logic            rst,
-  input  logic [26:0]     state_peer_a,
-  input  logic [26:0]     state_peer_b,
-  output logic [26:0]     state_own,
+  input  logic [20:0]     state_peer_a,
+  input  logic [20:0]     state_peer_b,
+  output logic [20:0]     state_own,
   input  logic [5:0]      rd_valid,
   input  logic [5:0]      rd_last,
   input  logic [5:0][1:0] rd_tag,
@@ -110,7 +110,6 @@ module playback_router_lane (
     logic [2:0]      valid;
     logic [2:0]      last;
     logic [1:0]      turn;
-    logic [5:0]      pick;
   } state_t;
 
   state_t voted, next;
@@ -126,14 +125,18 @@ module playback_router_lane (
   assign valid = voted.valid;
   assign last = voted.last;
 
-  // the destination served in a cycle and its channel are chosen in the cycle before, so that the multiplexer's
-  // selects come from flops; the chosen destination takes the word if its burst runs and its output register is
-  // free or being emptied, and keeps the turn while no other destination has a word waiting
+  // the destination served in a cycle is chosen in the cycle before, and the multiplexer picks its channel; the
+  // chosen destination takes the word if its burst runs and its output register is free or being emptied, and
+  // keeps the turn while no other destination has a word waiting
   logic [1:0] turn;
   logic [2:0] open, waiting;
 
   assign turn = voted.turn;
-  assign pick = voted.pick;
+
+  always_comb begin
+    pick = '0;
+    if (turn != 2'd3) pick[source[turn]] = 1'b1;
+  end
 
   always_comb
     for (int d = 0; d < 3; d++) begin
@@ -150,7 +153,6 @@ module playback_router_lane (
   end
 
   logic [1:0] turn_new;
-  logic [5:0] pick_new;
 
   always_comb begin
     case (turn)
@@ -158,8 +160,6 @@ module playback_router_lane (
       2'd1: turn_new = waiting[2] ? 2'd2 : waiting[0] ? 2'd0 : waiting[1] ? 2'd1 : 2'd3;
       default: turn_new = waiting[0] ? 2'd0 : waiting[1] ? 2'd1 : waiting[2] ? 2'd2 : 2'd3;
     endcase
-    pick_new = '0;
-    if (turn_new != 2'd3) pick_new[source[turn_new]] = 1'b1;
   end
 
   // a free destination looks at one channel a cycle, in turn, and takes the burst it finds there with its tag;
@@ -187,7 +187,7 @@ module playback_router_lane (
     // output registers; a burst ends when its last word leaves the register
     for (int d = 0; d < 3; d++) begin
       valid_new[d] = (valid[d] && !dest_ready[d]) || load[d];
-      if (load[d]) last_new[d] = rd_last[source[d]];
+      if (load[d]) last_new[d] = (pick & rd_last) != 6'd0;
       if (valid[d] && dest_ready[d] && last[d]) begin
         busy_new[d] = 1'b0;
         source_new[d] = following(source[d]);
@@ -202,7 +202,6 @@ module playback_router_lane (
     next.last = last_new;
     next.live = 1'b1;
     next.turn = turn_new;
-    next.pick = pick_new;
   end
 
   assign dest_valid = valid;

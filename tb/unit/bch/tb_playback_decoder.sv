@@ -237,6 +237,20 @@ module tb_playback_decoder;
     check(value == 32'(corrected_total),
           $sformatf("corrected bits after the clear %0d, expected %0d", value, corrected_total));
 
+    // the counters are 24 bits wide and wrap, and bits 31 to 24 read zero
+    @(negedge clk);
+    dut.counters.store[0].cells[0] = 24'hffffff;
+    dut.counters.store[1].cells[0] = 24'hffffff;
+    dut.counters.store[2].cells[0] = 24'hffffff;
+    read_register(8'h00, value);
+    check(value == 32'h00ffffff, $sformatf("decoded sectors set to the top of 24 bits, %h", value));
+    expected.push_back(2);
+    send(2);
+    while (sectors_out < 18 + SLOW + SLOTS) @(negedge clk);
+    repeat (40) @(negedge clk);
+    read_register(8'h00, value);
+    check(value == 32'd0, $sformatf("decoded sectors wrap at 2^24, %h", value));
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
