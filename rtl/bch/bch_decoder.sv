@@ -503,7 +503,7 @@ module bch_decoder_lane (
 
   // the pass moves to the next raw word after the last byte of a word, and in two prologue cycles
   function automatic logic advance_in(input decoder_state_t s);
-    return (s.pass == PASS_PROLOGUE && (s.phase == 3'd0 || s.phase == 3'd4))
+    return (s.pass == PASS_PROLOGUE && (s.phase == 3'd0 || s.phase == 3'd5))
            || (byte_done_in(s) && s.byte_index[2:0] == 3'd7);
   endfunction
 
@@ -582,13 +582,13 @@ module bch_decoder_lane (
         next.byte_index = 11'h7f0;
       end
 
-      // word 0 is read in cycle 0 and taken in cycle 3, moved to the working register in cycle 4 while
-      // word 1 is read, the locator enters the search in cycles 3 and 4, and the search starts in cycle 5
+      // word 0 is read in cycle 1 and taken in cycle 4, moved to the working register in cycle 5 while
+      // word 1 is read, the locator enters the search in cycles 4 and 5, and the search starts in cycle 6
       PASS_PROLOGUE: begin
         next.phase = voted.phase + 3'd1;
-        if (voted.phase == 3'd3) next.byte_index = 11'h7f8;
-        if (voted.phase == 3'd4) next.engine = ENGINE_FREE;
-        if (voted.phase == 3'd5) begin
+        if (voted.phase == 3'd4) next.byte_index = 11'h7f8;
+        if (voted.phase == 3'd5) next.engine = ENGINE_FREE;
+        if (voted.phase == 3'd6) begin
           next.pass = PASS_RUN;
           next.phase = '0;
           next.byte_index = '0;
@@ -634,7 +634,7 @@ module bch_decoder_lane (
     next.length_ok = length_ok;
 
     // read port: the pass has the fixed slots, a syndrome read takes any other
-    pass_read = advance_in(next) && next.byte_index[10:3] != 8'(RAW_WORDS - 2);
+    pass_read = advance_in(voted) && voted.byte_index[10:3] != 8'(RAW_WORDS - 2);
     syn_read = voted.syn_phase == SYN_RUN && next.syn_phase == SYN_RUN && voted.syn_wait == 3'd0
                && available && !pass_read;
     if (syn_read) begin
@@ -644,7 +644,7 @@ module bch_decoder_lane (
     end
   end
 
-  assign pass_word_index = next.byte_index[10:3] + 8'd2;
+  assign pass_word_index = voted.byte_index[10:3] + 8'd2;
 
   // datapath controls are registered from the next state
   decoder_control_t control_next;
@@ -656,7 +656,7 @@ module bch_decoder_lane (
     control_next.engine_start = next.engine == ENGINE_START;
     control_next.pass_read = pass_read;
     control_next.pass_advance = advance_in(next);
-    control_next.chien_load = next.pass == PASS_PROLOGUE && next.phase == 3'd3;
+    control_next.chien_load = next.pass == PASS_PROLOGUE && next.phase == 3'd4;
     control_next.pass_clear = next.pass == PASS_PROLOGUE && next.phase == 3'd0;
     control_next.check_flush = next.pass == PASS_EPILOGUE && next.byte_index[10:2] == 9'(EPILOGUE_FLUSH / 4);
     control_next.pack_word = word_end || (next.pass == PASS_EPILOGUE && next.byte_index == 11'(EPILOGUE_PACK));
