@@ -120,30 +120,51 @@ Key-equation engine
 
 Correction pass
   The Chien search tests three bit positions a cycle in transmission order. Coefficient k is taken to the second
-  and third position and to the next cycle by three chained multiplications by alpha\ :sup:`k`. The decode stage
+  and third position and to the next cycle by three chained multiplications by alpha\ :sup:`k`. The locator
+  enters the search through a handoff register. In prologue cycle 4 the search registers are cleared and the
+  handoff register takes the locator. In cycle 5 the search registers take the XOR of their step and the handoff
+  register, which is then cleared again. The step logic of a search bit has room for the one extra
+  input, so this costs less than a load multiplexer in front of each of the 238 search bits. The decode stage
   reads the raw words back from their slot, one every 21 or 22 cycles, checks them with the same SECDED check, and
   the roots of a cycle fall on three bits of the current byte and at most two of the next. A corrected byte is
-  complete in three cycles of every eight and is registered. That register feeds the check remainders, four bits a
-  cycle, and, for the first 1,040 bytes, the packers in the three decoder lanes, which build the decoded words with
-  their check bytes.
+  complete in three cycles of every eight and is registered. The packer places it in an eight-byte register, and
+  two cycles after the last byte of a word the word is encoded with its SECDED check byte into the output word
+  register, from which the caller writes it a cycle later. Only the first 130 words are written.
+
+  Three positions a cycle is the least that sustains 25 MB/s. That rate allows 3,072 cycles for a sector of 1,024
+  data bytes at 75 MHz, and the search covers 8,544 positions. Two positions a cycle would take 4,272 cycles and
+  three take 2,848, to which the pass adds 7 prologue and 25 epilogue cycles.
 
 Check pass and second attempt
-  The check remainders are those of the corrected sector. They are all zero exactly when no bit reaches the top of
-  any of them in 14 further steps with zero data, so after the last byte four such steps are taken and the top four
-  bits of each are watched. A corrected sector with a non-zero check is decoded again: the syndrome side returns to
-  its raw slot, and whatever was under way for the next sector is dropped and started again later. If the second
-  attempt fails too, the sector is marked bad. The words of a bad sector are those left by the second attempt and
-  carry no meaning. A sector whose last word does not come as the 134th fails its first attempt and is marked bad.
+  The check remainders are those of the corrected sector. They are stepped four bits a cycle from the output word
+  register in the 16 cycles after each word is encoded, so the check sees exactly the word that goes to the buffer.
+  The last word holds the four bytes 1,064 to 1,067. It is encoded in epilogue cycle 10, after the check of the word
+  before has ended, and only its first eight nibbles are stepped. The remainders are all zero exactly when no bit
+  reaches the top of any of them in 14 further steps with zero data, so four such steps are taken in epilogue
+  cycles 20 to 23 and the top four bits of each are watched. The verdict is taken in cycle 24. A corrected sector
+  with a non-zero check is decoded again: the syndrome side returns to its raw slot, and whatever was under way for
+  the next sector is dropped and started again later. If the second attempt fails too, the sector is marked bad.
+  The words of a bad sector are those left by the second attempt and carry no meaning. A sector whose last word
+  does not come as the 134th fails its first attempt and is marked bad.
+
+  The check remainders cannot share the input remainders. The raw slot of the next sector is free from the verdict
+  before, so its syndrome side runs during the pass of a sector, while the check of that sector is stepped. Both
+  sets of 224 bits are therefore live together, and one step logic shared by two register sets would need a
+  multiplexer in front of all 224 bits, which costs more than the four-bit step logic of the check.
 
 The model (``decode`` in ``bch_model.py``) follows the same steps, including the dropped terms, the search range and
 the retry, so it predicts for every received sector whether the decoder corrects it, miscorrects it or marks it bad,
 and which words it writes.
 
-The flops of the syndrome steps, the remainders, the engine with its counters, the Chien search and the correction
-are single. An upset there gives a wrong result that the check pass detects, and the second attempt starts again
-from the raw slot. For a sector with at most 16 errors a wrong decode can never pass the check, because the locator
-flips at most 16 bits and the nearest other codeword is at least 17 bits from the received word. The word reads,
-the hand-offs between the stages, the pass position and the packers are triplicated in the decoder lanes. The check
+The flops of the syndrome steps, the remainders, the engine with its counters, the Chien search, the correction,
+the packer and the output word register are single. An upset there gives a wrong result that the check pass
+detects, and the second attempt starts again from the raw slot. For a sector with at most 16 errors a wrong decode
+can never pass the check, because the locator flips at most 16 bits and the nearest other codeword is at least 17
+bits from the received word. The packer and the output word register lie under the BCH code of the check pass,
+because the check reads the output word register itself. An upset in a packed byte before the word is encoded
+reaches both the buffer and the check, which then fails. An upset in the output word register after the check has
+read it lies inside the word's SECDED code, which the reader of the buffer corrects. The word reads, the hand-offs
+between the stages, the pass position and the write strobes are triplicated in the decoder lanes. The check
 result is one flop, set while the top bits are watched and read once. Only an upset of that flop between the watch
 and the read could let a failing sector pass, and the check fails only for an uncorrectable sector or after
 another fault.
@@ -157,16 +178,17 @@ engine: syndromes              480         32 syndromes of 15 cycles
 engine: ring to S\ :sub:`1`    32          the last filing and 31 turns
 engine: Berlekamp-Massey       1,088       17 rounds of 64 cycles
 engine: scaling                34
-correction pass                2,861       6 prologue cycles, 2,848 search cycles, 7 for the check
-sector, back to back           2,862       measured between verdicts
+correction pass                2,880       7 prologue cycles, 2,848 search cycles, 25 for the last word and
+                                           the check
+sector, back to back           2,881       measured between verdicts
 =============================  ==========  ===================================================================
 
 The pass sets the rate, because the syndrome side and the engine (about 2,710 cycles together) of the next sector
-but one run during it. At 75 MHz a sector takes 2,862 / 75 MHz = 38.2 us, which is 26,205 sectors a second or
-26.8 MB/s of sector data (1,024 bytes a sector) a decoder, against the 25 MB/s needed (3,072 cycles a sector). The
-check costs seven cycles a sector because it runs on the corrected bytes as they are produced. The next sector
-but one is taken only when the pass of a sector has given its verdict, because its raw slot is needed for a
-second attempt until then. A sector that is decoded twice takes about 11,150 cycles from its first word to the
+run during it. At 75 MHz a sector takes 2,881 / 75 MHz = 38.4 us, which is 26,033 sectors a second or 26.7 MB/s of
+sector data (1,024 bytes a sector) a decoder, against the 25 MB/s needed (3,072 cycles a sector). The check costs
+25 cycles a sector because it runs on the encoded words as they are produced. The next sector but one is taken
+only when the pass of a sector has given its verdict, because its raw slot is needed for a second attempt until
+then. A sector that is decoded twice takes about 11,190 cycles from its first word to the
 verdict, which happens only after an upset or for a sector that is uncorrectable anyway.
 
 =====================  =================  =========  ===================================================
@@ -189,7 +211,7 @@ Port                   Width              Direction  Meaning
 ``raw_rdata``          [71:0]             in         word read, two cycles after ``raw_re``
 ``out_write``          [2:0]              out        decoded word to be written
 ``out_index``          [2:0][7:0]         out        word index in the sector, 0 to 129
-``out_word``           [2:0][71:0]        out        decoded word with its check byte, one copy a lane
+``out_word``           [71:0]             out        decoded word with its check byte, valid with ``out_write``
 ``done``               [2:0]              out        one-cycle pulse, verdict on the sector
 ``bad``                [2:0]              out        with ``done``: uncorrectable
 ``corrected_bits``     [2:0][4:0]         out        with ``done``: bits flipped, valid when not bad
@@ -240,19 +262,22 @@ The buffer has one write port and one read port, shared as follows.
 ============  ======  ====  ===================================================================
 Register      Bits    Type  Content
 ============  ======  ====  ===================================================================
-0x00          31:0    RW    sectors decoded
-0x01          31:0    RW    bits corrected in sectors that were not bad
-0x02          31:0    RW    uncorrectable sectors
+0x00          23:0    RW    sectors decoded
+0x01          23:0    RW    bits corrected in sectors that were not bad
+0x02          23:0    RW    uncorrectable sectors
 0x03          7:0     RO    free slots
 0x03          13:8    RO    decoded sectors waiting to leave
-0x04          31:0    RW    read-ahead buffer, scrub corrections
-0x05          31:0    RW    read-ahead buffer, scrub uncorrectable words
+0x04          23:0    RW    read-ahead buffer, scrub corrections
+0x05          23:0    RW    read-ahead buffer, scrub uncorrectable words
 ============  ======  ====  ===================================================================
 
-The counters (0x00 to 0x02, 0x04 and 0x05) are kept in the counter bank and wrap at 2\ :sup:`32`. A write to any
-of them clears all five, whatever the data. The bank clears them in one pass of five cycles, and a read in those
-cycles may still return the old value of a counter not yet visited. The bits corrected in a sector are added
-one every second cycle after its verdict, so a read in the 32 cycles after a verdict may miss some of them.
+The counters (0x00 to 0x02, 0x04 and 0x05) are kept in the counter bank, are 24 bits wide and wrap at
+2\ :sup:`24`. Bits 31 to 24 read as zero. At the highest rate the sector counter wraps after 2\ :sup:`24` /
+26,033 sectors a second = 644 s, so a reader that samples the counters at least every ten minutes can follow them.
+A write to any of them clears all five, whatever the data. The bank clears them in one pass of five cycles, and a
+read in those cycles may still return the old value of a counter not yet visited. The bits corrected in a sector
+are added one every second cycle after its verdict, so a read in the 32 cycles after a verdict may miss some of
+them.
 Unused addresses read as zero and ignore writes.
 
 A reset clears the slot and sector counts, frees every slot, empties the decoder and starts a clearing pass of the
@@ -272,11 +297,12 @@ raw store, checks that sectors back to back take at most 3,072 cycles (25 MB/s a
 read back within two cycles of its write, flips a discrepancy register of the engine and a Chien register during a
 decode and expects the second attempt to deliver the right sector, flips a Chien register in a stream of three
 sectors while the next locator waits (the work on the next sector must be dropped and done again, with exactly one
-second attempt), flips lane flops, and cuts a sector short at its 100th word, which must be marked bad while the
-next sector decodes. The playback testbench
-fills every slot, checks the counters, a clear by a write, counting after the clear and the unused addresses. The
-encoder testbench flips store bits and expects ``guard_error``. The last line of the script reads "N passed, M
-failed" and its exit status is non-zero on any failure. ``BCH_UNIT_OUT`` names another output folder.
+second attempt), flips a packed byte and expects exactly one second attempt and the right sector, flips lane
+flops, and cuts a sector short at its 100th word, which must be marked bad while the next sector decodes. The
+playback testbench fills every slot, checks the counters, a clear by a write, counting after the clear and the
+unused addresses, and sets a counter to 2\ :sup:`24` - 1 in all three copies and expects it to read zero after
+one more sector. The encoder testbench flips store bits and expects ``guard_error``. The last line of the script
+reads "N passed, M failed" and its exit status is non-zero on any failure. ``BCH_UNIT_OUT`` names another output folder.
 
 Implementation results
 ----------------------
@@ -289,57 +315,53 @@ Sizes are from ``yosys`` on each unit alone, counted in the last block of ``stat
       --top playback_decoder --keep-hierarchy; hierarchy -top playback_decoder;
       synth_ecp5 -nowidelut -top playback_decoder; stat"
 
-and the same with ``--top bch_decoder`` and without the RAM and counter files for the decoder. The equivalent figure
-counts a CCU2C as two LUT4s. No multiplier block is used.
+and the same with ``--top bch_decoder`` and without the RAM and counter files for the decoder. A site is a LUT4, a
+CCU2C takes two and a TRELLIS_DPR16X4 six. No multiplier block is used.
 
-======================  ======  =====  ==========  =====  ===  =======
-Unit                    LUT4    CCU2C  equivalent  FF     EBR  DPR16X4
-======================  ======  =====  ==========  =====  ===  =======
-``playback_decoder``    6,178   208    6,594       3,236  24   33
-``bch_decoder``         3,674   73     3,820       2,484  0    0
-======================  ======  =====  ==========  =====  ===  =======
+======================  ======  =====  =======  =====  =====  ===
+Unit                    LUT4    CCU2C  DPR16X4  sites  FF     EBR
+======================  ======  =====  =======  =====  =====  ===
+``playback_decoder``    5,471   196    27       6,025  3,443  24
+``bch_decoder``         3,421   73     0        3,567  2,718  0
+======================  ======  =====  =======  =====  =====  ===
 
-With the same command and the common modules of that time, the previous decoder (syndromes of both passes from
-shared byte steps, two multipliers, four positions a cycle) gave 8,434 LUT4 and 277 CCU2C (8,988 equivalent),
-3,120 FF, 24 EBR and 24 DPR16X4. The playback decoder now divides as follows.
+With the same command and the same common modules, the decoder before this structure (a packer in each of the three
+decoder lanes, the locator loaded into the search through a multiplexer, 32-bit counters) gave 5,845 LUT4, 208
+CCU2C, 33 DPR16X4, 6,459 sites, 3,224 FF and 24 EBR, and ``bch_decoder`` alone 3,820 sites. The playback decoder now
+divides as follows.
 
-==============================================================  ==========
-Part                                                            equivalent
-==============================================================  ==========
-decoder datapath                                                2,740
-three decoder lanes                                             789
-three packers                                                   249
-three playback lanes                                            744
-three ``counter_bank`` lanes                                    492
+==============================================================  =====
+Part                                                            sites
+==============================================================  =====
+decoder datapath                                                2,784
+three decoder lanes                                             771
+three playback lanes                                            705
+three ``counter_bank`` lanes                                    423
 three scrub lanes of ``ram_secded``                             345
-``ram_secded``, ``counter_bank`` and write path outside lanes   1,235
-==============================================================  ==========
+``ram_secded``, ``counter_bank`` and write path outside lanes   997
+==============================================================  =====
 
-Within the decoder datapath the Chien search with its load takes about 1,130, the key-equation engine about 690
-(the multiplier about 210 and the Horner select about 210), the input remainders with their byte select about 460,
-the check remainders about 250 and the SECDED check of the read words about 200. These figures come from
-synthesizing the decoder with each part removed in turn.
+Within the decoder datapath the Chien search is the largest part: its multiplications and two of its three sums
+take about 710 sites, measured by synthesizing the decoder with them removed. Removed in the same way, the check
+remainders take about 200 and the SECDED check of the read words about 160. The single packer with its output word
+register replaces three packers of 83 sites each and the vote of their words (72). The handoff register of the
+search saves 84 sites against the load multiplexer, and the one-hot class select of the engine 33 against a binary
+multiplexer. The counters of 24 bits save 163 sites against 32 bits.
 
-Timing is from ``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1`` with
-a 100 MHz clock on the netlist of ``flow/synth.sh``, which is ``flow/ooc.sh playback_decoder``; ``bch_decoder`` was
-run with the same commands.
+Timing is from ``flow/ooc.sh playback_decoder``, which runs ``nextpnr-ecp5 --85k --package CABGA554 --speed 7
+--out-of-context --placer static --seed 1`` with a 100 MHz clock on the netlist of ``flow/synth.sh``.
 
 ======================  ==========  ===================================================================
 Unit                    Fmax (MHz)  Critical path
 ======================  ==========  ===================================================================
-``playback_decoder``    95.6        inside ``ram_secded``: block RAM output through the bank multiplexer
-                                    into the registered output word (10.5 ns, 5.05 ns of it the block
-                                    RAM clock to output)
-``bch_decoder``         107.9       a decoder lane: state, read decision, next state (9.3 ns)
+``playback_decoder``    99.93       an engine step flag through the operand select and the multiplier
+                                    into the accumulator (10.0 ns, 7.7 ns of it routing)
 ======================  ==========  ===================================================================
 
-``playback_decoder`` does not meet 100 MHz with seed 1. Seeds 2 and 3 gave 98.9 and 100.05 MHz, with the
-slowest path in ``counter_bank`` (pointer to the write data of its distributed RAM, 10.1 ns and 10.0 ns). Its
-slowest paths therefore lie in the common modules: the protected RAM's bank multiplexer follows the block RAM
-output in the same cycle even with ``READ_LATENCY`` = 2. The key-equation engine
-and the Chien search are inside the 107.9 MHz of ``bch_decoder``: the engine's operands are chosen by registered
-step flags and its Horner bits come from a register.
+``playback_decoder`` misses 100 MHz by 0.07 MHz with seed 1, and the clock of the unit is 75 MHz. It packs into
+6,115 TRELLIS_COMB, 3,443 TRELLIS_FF, 27 TRELLIS_RAMW and 24 DP16KD.
 
-``tools/cone_check.py`` passes on the flattened netlist of ``playback_decoder`` with 256 triplicated bits and no
-shared cell. The packers sit inside the decoder lanes and take the corrected byte from a register of the datapath,
-and the lanes read the engine's completion, the check result and the corrected byte only from datapath flops.
+``tools/cone_check.py`` passes on the flattened netlist of ``playback_decoder`` from ``flow/ooc.sh`` with 199
+triplicated bits and no shared cell, and fails on the same unit synthesized with ``flow/synth.sh --flat-lanes``.
+The lanes read the engine's completion, the check result and the count of corrected bits, each from a datapath
+flop.

@@ -168,6 +168,7 @@ package bch_pkg;
   // words behind them; the decoder's two raw slots keep words 0 to 127 in aligned blocks of 128 and words
   // 128 to 133 in blocks of 8, so no address needs an adder
   localparam int PLAYBACK_SLOTS = 45;
+  localparam int PLAYBACK_COUNTER_BITS = 24;
   localparam int PLAYBACK_SECTOR_WORDS = 130;
   localparam logic [12:0] PLAYBACK_RAW_TAIL = 13'h16f0;
   localparam logic [12:0] PLAYBACK_RAW_BASE = 13'h1700;

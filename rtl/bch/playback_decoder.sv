@@ -23,7 +23,6 @@ module playback_decoder (
   localparam int BUFFER_WORDS = 6144;
   localparam int AW = $clog2(BUFFER_WORDS);
   localparam int COUNTERS = 5;
-  localparam int COUNTER_BITS = 24;
 
   // decoder
   logic [2:0]       space, sector_start, decoded_write, decoded_done, decoded_bad;
@@ -95,7 +94,7 @@ module playback_decoder (
   logic [2:0][COUNTERS-1:0] counter_events;
   logic [2:0]               counter_clear, read_request;
   logic [2:0][2:0]          read_index;
-  logic [2:0][COUNTER_BITS-1:0] read_value;
+  logic [2:0][bch_pkg::PLAYBACK_COUNTER_BITS-1:0] read_value;
   logic [2:0]               decoded_event, corrected_event, uncorrectable_event;
 
   for (genvar k = 0; k < 3; k++) begin : events
@@ -103,7 +102,7 @@ module playback_decoder (
                                 corrected_event[k], decoded_event[k]};
   end
 
-  counter_bank #(.COUNTERS(COUNTERS), .WIDTH(COUNTER_BITS)) counters (
+  counter_bank #(.COUNTERS(COUNTERS), .WIDTH(bch_pkg::PLAYBACK_COUNTER_BITS)) counters (
     .clk,
     .rst,
     .events      (counter_events),
@@ -204,7 +203,7 @@ module playback_decoder_lane (
   input  logic        rb_sel,
   input  logic        rb_write,
   input  logic [7:0]  rb_addr,
-  input  logic [23:0] read_value,
+  input  logic [bch_pkg::PLAYBACK_COUNTER_BITS-1:0] read_value,
   output logic        space,
   output logic [7:0]  free_slots,
   output logic        buffer_we,
@@ -322,7 +321,7 @@ module playback_decoder_lane (
   end
 
   always_comb begin
-    if (voted.bus_counter_read) rb_rdata = {8'd0, read_value};
+    if (voted.bus_counter_read) rb_rdata = 32'(read_value);
     else if (voted.bus_occupancy_read) rb_rdata = {18'd0, voted.waiting, free_slots};
     else rb_rdata = '0;
   end
