@@ -155,6 +155,8 @@ package bch_pkg;
     logic       chien_load;
     logic       pass_clear;
     logic       check_flush;
+    logic       pack_word;
+    logic       pack_short;
     logic       gear_enable;
     logic [2:0] gear_phase;
     logic [2:0] gear_byte;
@@ -166,6 +168,7 @@ package bch_pkg;
   // words behind them; the decoder's two raw slots keep words 0 to 127 in aligned blocks of 128 and words
   // 128 to 133 in blocks of 8, so no address needs an adder
   localparam int PLAYBACK_SLOTS = 45;
+  localparam int PLAYBACK_COUNTER_BITS = 24;
   localparam int PLAYBACK_SECTOR_WORDS = 130;
   localparam logic [12:0] PLAYBACK_RAW_TAIL = 13'h16f0;
   localparam logic [12:0] PLAYBACK_RAW_BASE = 13'h1700;
@@ -179,13 +182,10 @@ package bch_pkg;
     logic                      requested;
     logic                      arriving;
     logic                      present;
-    logic                      present_first;
-    logic                      present_last;
     logic [4:0]                corrected_pending;
     logic                      pulse_phase;
     logic                      bus_counter_read;
     logic                      bus_occupancy_read;
-    logic [2:0]                bus_address;
   } playback_state_t;
 
   localparam int PLAYBACK_STATE_BITS = $bits(playback_state_t);
