@@ -41,15 +41,12 @@ Window 0x00 lies inside the command unit. Its registers are read and written in 
 windows, but no ``rb_sel`` is raised. Accesses to other windows raise ``rb_sel`` of the window, with ``rb_write``,
 ``rb_addr`` and ``rb_wdata`` valid in the same cycle. The read data is taken in the cycle after the strobe as the OR
 of the ``rb_rdata`` copies of every window that exists, of the window 0x00 register that was read and of the counter
-bank. This relies on the rule below, which every window except those of the SpaceWire codecs keeps.
+bank. This relies on the rule below, which every window keeps.
 
 * ``rb_rdata`` of a window is zero in every cycle except the cycle after a read strobe (``rb_sel`` high with
   ``rb_write`` low) of that window.
 
-The codecs (windows 0x08 to 0x0F) hold the data of their last read. For them the executor registers a one-hot
-select of the codec window in the cycle of the read strobe and gates their read data with it in the next cycle.
-The OR and the codec gating are the largest part of each lane, because each lane combines its own copy of 25
-windows of 32 bits.
+The OR is the largest part of each lane, because each lane combines its own copy of 25 windows of 32 bits.
 
 Each lane reads only its own copy of the command, header, reply and register buffers. An upset in one copy
 therefore reaches one lane only: the register bus copy, reply character or state bit that the lane derives from it
@@ -103,7 +100,7 @@ Port                   Width                           Meaning
 ``rb_addr``            [2:0][7:0]                      register within the window
 ``rb_wdata``           [2:0][31:0]                     write data
 ``rb_rdata``           [35:0][2:0][31:0]               read data of each window, used the cycle after its strobe.
-                                                       Zero in other cycles, except windows 0x08 to 0x0F.
+                                                       Zero in other cycles.
                                                        Index 0 and the windows that do not exist are not used
 =====================  ==============================  ==============================================================
 

@@ -49,14 +49,14 @@ Each instance counts corrected and uncorrectable words.
 Counter bank
 ~~~~~~~~~~~~
 
-Statistics counters are not held in triplicated flops. ``counter_bank`` keeps up to 16 counters of 32 bits in three
-copies of distributed RAM, voted on read. Each lane collects event pulses in a 3-bit pending count a counter, and a
-pointer visits one counter a cycle, adds its pending count to the voted stored value and writes the sum to its own
-copy. The pending counts are not voted: an upset in one lane's count reaches only that lane's copy, which the vote
-on every read and on the next visit outvotes, and the visit empties the count. A visit with nothing pending rewrites the voted value, so an upset in one stored copy lasts at most one
-pass. A register read takes the read port for one cycle and the pointer waits. A counter therefore loses events
-only when more than seven arrive between two visits, that is in 16 cycles plus the bus reads in between. A reset or
-the ``clear`` input starts a pass that writes zeros.
+Statistics counters are not held in triplicated flops. ``counter_bank`` keeps up to 16 counters of up to 32 bits in
+three copies of distributed RAM, voted on read. Each lane collects event pulses in a 3-bit pending count a counter,
+and a pointer visits one counter a cycle. The sum of the voted stored value and the voted pending count is formed
+once, outside the lanes, and each lane writes it to its own copy and empties its count. An upset in one lane's count
+or in one stored copy is therefore outvoted in the sum, and a visit with nothing pending rewrites the voted value, so
+an upset in a stored copy lasts at most one pass. A register read takes the read port for one cycle and the pointer
+waits. A counter therefore loses events only when more than seven arrive between two visits, that is in 16 cycles
+plus the bus reads in between. A reset or the ``clear`` input starts a pass that writes zeros.
 
 Word stream
 ~~~~~~~~~~~
@@ -87,7 +87,7 @@ Signal         Width            Meaning
 ``rb_write``   [2:0]            write when high, read when low
 ``rb_addr``    [2:0][7:0]       register within the window
 ``rb_wdata``   [2:0][31:0]      write data
-``rb_rdata``   [2:0][31:0]      read data of copy *k*, valid the cycle after ``rb_sel``
+``rb_rdata``   [2:0][31:0]      read data of copy *k*, valid the cycle after ``rb_sel``, zero otherwise
 =============  ===============  ========================================================
 
 A register that the unit also updates from its own logic takes the bus write in the same cycle and the bus wins.
@@ -136,7 +136,7 @@ Port                                     Width                     Domain       
 ``rb_*``                                 bus                       core         window 0x08 + port
 =======================================  ========================  ===========  ==================================================
 
-Credit is given to the peer only for space in the codec's own receive buffer, which holds at least 64 characters. A
+Credit is given to the peer only for space in the codec's own receive buffer, which holds 32 characters. A
 consumer that holds ``rx_ready`` low therefore withholds credit and never loses a character.
 
 Ingest (``ingest``)

@@ -18,10 +18,7 @@ package cmd_pkg;
   localparam int MAX_REGISTERS = 16;
   localparam int WINDOWS = 36;
 
-  // the codecs (windows 0x08 to 0x0F) hold their read data after the read, so only their windows are selected; every
-  // other window drives zero outside the cycle after its read strobe and is ORed in
-  localparam int HELD_FIRST = 8;
-  localparam int HELD_WINDOWS = 8;
+  // every window drives zero outside the cycle after its read strobe, so read data is the OR of all windows
 
   // window 0x00
   localparam logic [7:0] REGISTER_SCRATCH = 8'h01;
@@ -115,7 +112,6 @@ package cmd_pkg;
     logic [5:0]     window;
     logic [7:0]     target;
     logic           capture;
-    logic [HELD_WINDOWS-1:0] held_select;
     logic           read_identity;
     logic           read_scratch;
     logic           read_housekeeping;

@@ -523,7 +523,6 @@ module command_lane #(
     executor_new.read_housekeeping = 1'b0;
     executor_new.read_time = 1'b0;
     executor_new.read_destination = 1'b0;
-    executor_new.held_select = bus_write ? '0 : rb_sel[HELD_FIRST +: HELD_WINDOWS];
     finish = '0;
     executor_events = '0;
 
@@ -604,17 +603,11 @@ module command_lane #(
   // read data of the access in the cycle before, into the reply buffer of the port
   logic [31:0] internal_data, read_data;
 
-  logic [HELD_WINDOWS-1:0] held_select;
-
-  assign held_select = executor.held_select;
-
   // a counter comes straight from the bank, whose read takes most of the cycle
   always_comb begin
     read_data = internal_data | {16'h0, executor.bank_read ? read_value : 16'h0};
     for (int w = 1; w < WINDOWS; w++)
-      if (window_exists(8'(w)) && (w < HELD_FIRST || w >= HELD_FIRST + HELD_WINDOWS)) read_data |= rb_rdata[w];
-    for (int i = 0; i < HELD_WINDOWS; i++)
-      if (held_select[i]) read_data |= rb_rdata[HELD_FIRST + i];
+      if (window_exists(8'(w))) read_data |= rb_rdata[w];
   end
 
   assign internal_data = ({32{executor.read_identity}} & IDENTITY)

@@ -476,7 +476,7 @@ module spw_link_lane
     end else begin
       state_own <= next;
       timer_own <= timer_next;
-      if (rb_sel && !rb_write) rb_rdata <= read_value;
+      rb_rdata <= (rb_sel && !rb_write) ? read_value : '0;
     end
   end
 
