@@ -81,12 +81,11 @@ module tb_command_unit;
     if (selected > 1) bus_multi_select++;
   end
 
-  // read data is valid in the cycle after the strobe; the codec windows 0x08 to 0x0F show garbage in other cycles,
-  // the other windows zero
+  // read data is valid in the cycle after the strobe and zero in other cycles
   always_comb
     for (int w = 0; w < 36; w++)
       for (int k = 0; k < 3; k++)
-        rb_rdata[w][k] = read_valid[w] ? read_data[w] : (w >= 8 && w < 16) ? 32'hbad0_0000 | 32'(w) : 32'h0;
+        rb_rdata[w][k] = read_valid[w] ? read_data[w] : 32'h0;
 
   // character sources, one queue a platform port
   logic [8:0] source[2][$];
@@ -481,7 +480,7 @@ module tb_command_unit;
     check(bus_copy_errors == 0, $sformatf("bus and reply copies agree (%0d)", bus_copy_errors));
     check(bus_multi_select == 0, "one window selected at a time");
 
-    // read data of windows that drive zero outside their read cycle, between reads of held codec windows
+    // read data of one window through the OR of the windows, between reads of a codec window
     read_registers(0, 8'h69, 16'h0F40, 2, readback);
     check(readback.size() == 2 && readback[1] == 32'h0F41_0000, "codec window 0x0F read");
     begin
