@@ -25,6 +25,11 @@ lint:
 	! yosys -q -l $(BUILD)/lint/loop_case.log -p "read_slang tests/cases/loop/comb_loop.sv --top comb_loop; proc; check -assert"
 	python3 tools/floorplan_check.py --placed tests/cases/floorplan/separated.json --regions tests/cases/floorplan/regions.txt > /dev/null
 	! python3 tools/floorplan_check.py --placed tests/cases/floorplan/too_close.json --regions tests/cases/floorplan/regions.txt > /dev/null
+	python3 tools/cone_check.py tests/cases/cone/renamed_copy.json > /dev/null
+	! python3 tools/cone_check.py tests/cases/cone/renamed_shared.json > $(BUILD)/lint/cone_shared.txt
+	grep -qx 'copy pairs sharing cells: 1' $(BUILD)/lint/cone_shared.txt
+	! python3 tools/cone_check.py tests/cases/cone/renamed_twins.json > $(BUILD)/lint/cone_twins.txt
+	grep -qx 'bits with a missing copy: 4' $(BUILD)/lint/cone_twins.txt
 	python3 tools/doc_check.py
 	flow/lpf_check.sh
 

@@ -85,6 +85,128 @@ def aliases(module, flops):
     return found
 
 
+def lane_names(module):
+    """Public names of every bit, leaving out names made by the cell library during mapping."""
+    names = defaultdict(list)
+    for net, info in module.get("netnames", {}).items():
+        if info.get("hide_name", 0) or "/share/yosys/" in info.get("attributes", {}).get("src", ""):
+            continue
+        for index, bit in enumerate(info["bits"]):
+            if isinstance(bit, int):
+                names[bit].append((net, index))
+    return names
+
+
+def readers_of(module):
+    readers = defaultdict(list)
+    for name, cell in module["cells"].items():
+        directions = cell["port_directions"]
+        for port, bits in cell["connections"].items():
+            if directions.get(port) == "input":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        readers[bit].append((name, port))
+    return readers
+
+
+class Signatures:
+    """Boundary a flop's cones read and drive, named inside its lane with the lane index taken out."""
+
+    def __init__(self, module, drivers, flops):
+        self.module = module
+        self.drivers = drivers
+        self.flops = flops
+        self.names = lane_names(module)
+        self.readers = readers_of(module)
+        self.outputs = {bit for info in module.get("ports", {}).values() if info["direction"] != "input"
+                        for bit in info["bits"] if isinstance(bit, int)}
+        self.paths = {}
+
+    def inside(self, name, root):
+        if name not in self.paths:
+            self.paths[name] = hierarchy(name, self.module["cells"][name])
+        path = self.paths[name]
+        return len(path) > len(root) and path[:len(root)] == root
+
+    def net(self, bit, root):
+        prefix = ".".join(root) + "."
+        local = sorted((net[len(prefix):], index) for net, index in self.names.get(bit, ())
+                       if net.startswith(prefix))
+        return tuple(local)
+
+    def flop(self, name, own, keys):
+        if name == own:
+            return "self"
+        return keys.get(name, "unpaired")
+
+    def source(self, bit, own, root, keys):
+        driver = self.drivers.get(bit)
+        if driver is not None and driver[0] == "cell" and self.module["cells"][driver[1]]["type"] == FLOP:
+            return ("flop", self.flop(driver[1], own, keys))
+        local = self.net(bit, root)
+        if local:
+            return ("net", local)
+        if driver is None:
+            return ("undriven",)
+        if driver[0] == "port":
+            return ("port", driver[1])
+        return ("cell", self.module["cells"][driver[1]]["type"])
+
+    def of(self, own, keys):
+        cells = self.module["cells"]
+        root = self.flops[own][4]
+        connections = cells[own]["connections"]
+
+        # input cones back to the lane boundary
+        reads = set()
+        seen = set()
+        stack = [b for port in FLOP_INPUTS for b in connections.get(port, [])]
+        while stack:
+            bit = stack.pop()
+            if not isinstance(bit, int):
+                reads.add(("constant", bit))
+                continue
+            if bit in seen:
+                continue
+            seen.add(bit)
+            driver = self.drivers.get(bit)
+            if driver is not None and driver[0] == "cell":
+                cell = cells[driver[1]]
+                if cell["type"] in COMBINATIONAL and self.inside(driver[1], root):
+                    directions = cell["port_directions"]
+                    for port, bits in cell["connections"].items():
+                        if directions.get(port) == "input":
+                            stack.extend(bits)
+                    continue
+            reads.add(self.source(bit, own, root, keys))
+
+        # output forward to flops, memories and the lane boundary
+        drives = set()
+        seen = set()
+        stack = list(connections["Q"])
+        while stack:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            if bit in self.outputs:
+                drives.add(("exit", self.net(bit, root)))
+            for name, port in self.readers.get(bit, ()):
+                cell = cells[name]
+                if not self.inside(name, root):
+                    drives.add(("exit", self.net(bit, root)))
+                elif cell["type"] == FLOP:
+                    drives.add(("flop", self.flop(name, own, keys), port))
+                elif cell["type"] in COMBINATIONAL:
+                    directions = cell["port_directions"]
+                    for out, bits in cell["connections"].items():
+                        if directions.get(out) == "output":
+                            stack.extend(b for b in bits if isinstance(b, int))
+                else:
+                    drives.add(("cell", ".".join(self.paths[name][len(root):]), port))
+        return (tuple(sorted(reads, key=repr)), tuple(sorted(drives, key=repr)))
+
+
 def cone(module, drivers, start_bits):
     cells = module["cells"]
     seen_bits = set()
@@ -137,16 +259,16 @@ def main():
             position = lanes[-1]
             lane = int(LANE.match(path[position]).group(1))
             group = ".".join(path[:position] + ["tmr[*]"] + path[position + 1:-1])
-            flops[name] = (group, lane, ".".join(path[:-1]), path[-1])
+            flops[name] = (group, lane, ".".join(path[:-1]), path[-1], path[:position + 1])
         if not flops:
             raise CheckError("no flop under a tmr[k] hierarchy level was found")
 
         # copies are paired by the name and bit of their output net inside the lane, which all three lanes share
         # even where synthesis numbered their flops differently; a net name that covers the other copies too
         # (a port carrying all three) differs between the lanes and pairs nothing
-        names = aliases(module, {name: scope for name, (_, _, scope, _) in flops.items()})
+        names = aliases(module, {name: flop[2] for name, flop in flops.items()})
         candidates = defaultdict(lambda: defaultdict(set))
-        for name, (group, lane, _, _) in flops.items():
+        for name, (group, lane, *_) in flops.items():
             for alias in names.get(name, ()):
                 candidates[(group, alias)][lane].add(name)
         copies = {}
@@ -162,7 +284,7 @@ def main():
         paired_by_net = len(copies)
 
         # flops without a shared net name fall back to their cell name
-        for name, (group, lane, _, leaf) in flops.items():
+        for name, (group, lane, _, leaf, _) in flops.items():
             if name in used:
                 continue
             key = f"{group}.{leaf}"
@@ -170,6 +292,52 @@ def main():
             if lane in entry:
                 raise CheckError(f"two flops of copy {lane} map to {key}: {entry[lane]} and {name}")
             entry[lane] = name
+
+        # copies still short of three are paired by what their cones read and drive, where that is unique in
+        # every lane of the group; each round names the flops paired by the one before
+        keys = {}
+        left = defaultdict(list)
+        for key, lanes in copies.items():
+            if sorted(lanes) == [0, 1, 2]:
+                keys.update((name, key) for name in lanes.values())
+            else:
+                left[flops[next(iter(lanes.values()))][0]].extend(lanes.values())
+        signatures = Signatures(module, drivers, flops)
+        by_structure = {}
+        progress = True
+        while progress:
+            progress = False
+            for group, pool in left.items():
+                if not pool:
+                    continue
+                count = defaultdict(lambda: [0, 0, 0])
+                found = defaultdict(dict)
+                for name, flop in flops.items():
+                    if flop[0] != group:
+                        continue
+                    signature = signatures.of(name, keys)
+                    count[signature][flop[1]] += 1
+                    if name in pool:
+                        found[signature][flop[1]] = name
+                for signature, lanes in found.items():
+                    if count[signature] != [1, 1, 1] or sorted(lanes) != [0, 1, 2]:
+                        continue
+                    key = f"{group}.{flops[lanes[0]][3]}"
+                    by_structure[key] = lanes
+                    for name in lanes.values():
+                        keys[name] = key
+                        pool.remove(name)
+                    progress = True
+
+        paired = {name for lanes in by_structure.values() for name in lanes.values()}
+        for key in list(copies):
+            copies[key] = {lane: name for lane, name in copies[key].items() if name not in paired}
+            if not copies[key]:
+                del copies[key]
+        for key, lanes in by_structure.items():
+            if key in copies:
+                raise CheckError(f"copy {key} paired by structure is also paired by name")
+            copies[key] = lanes
 
         missing = []
         shared = []
@@ -190,8 +358,12 @@ def main():
 
         lines.append(f"triplicated bits: {len(copies)}")
         lines.append(f"paired by output net: {paired_by_net}")
+        lines.append(f"paired by structure: {len(by_structure)}")
         lines.append(f"bits with a missing copy: {len(missing)}")
         lines.append(f"copy pairs sharing cells: {len(shared)}")
+        for key, lanes in sorted(by_structure.items())[:args.show]:
+            lines.append(f"paired by structure: {key} with {flops[lanes[1]][3]} in copy 1 "
+                         f"and {flops[lanes[2]][3]} in copy 2")
         for key, lanes in missing[:args.show]:
             lines.append(f"missing copy: {key} has copies {lanes}")
         by_scope = defaultdict(int)
