@@ -85,8 +85,8 @@ def aliases(module, flops):
     return found
 
 
+# names made by the cell library follow the mapping, which can differ between lanes, so they are left out
 def lane_names(module):
-    """Public names of every bit, leaving out names made by the cell library during mapping."""
     names = defaultdict(list)
     for net, info in module.get("netnames", {}).items():
         if info.get("hide_name", 0) or "/share/yosys/" in info.get("attributes", {}).get("src", ""):
@@ -110,8 +110,6 @@ def readers_of(module):
 
 
 class Signatures:
-    """Boundary a flop's cones read and drive, named inside its lane with the lane index taken out."""
-
     def __init__(self, module, drivers, flops):
         self.module = module
         self.drivers = drivers
@@ -134,7 +132,7 @@ class Signatures:
                        if net.startswith(prefix))
         return tuple(local)
 
-    def flop(self, name, own, keys):
+    def label(self, name, own, keys):
         if name == own:
             return "self"
         return keys.get(name, "unpaired")
@@ -142,7 +140,7 @@ class Signatures:
     def source(self, bit, own, root, keys):
         driver = self.drivers.get(bit)
         if driver is not None and driver[0] == "cell" and self.module["cells"][driver[1]]["type"] == FLOP:
-            return ("flop", self.flop(driver[1], own, keys))
+            return ("flop", self.label(driver[1], own, keys))
         local = self.net(bit, root)
         if local:
             return ("net", local)
@@ -196,7 +194,7 @@ class Signatures:
                 if not self.inside(name, root):
                     drives.add(("exit", self.net(bit, root)))
                 elif cell["type"] == FLOP:
-                    drives.add(("flop", self.flop(name, own, keys), port))
+                    drives.add(("flop", self.label(name, own, keys), port))
                 elif cell["type"] in COMBINATIONAL:
                     directions = cell["port_directions"]
                     for out, bits in cell["connections"].items():
@@ -362,7 +360,7 @@ def main():
         lines.append(f"bits with a missing copy: {len(missing)}")
         lines.append(f"copy pairs sharing cells: {len(shared)}")
         for key, lanes in sorted(by_structure.items())[:args.show]:
-            lines.append(f"paired by structure: {key} with {flops[lanes[1]][3]} in copy 1 "
+            lines.append(f"structure pair: {key} with {flops[lanes[1]][3]} in copy 1 "
                          f"and {flops[lanes[2]][3]} in copy 2")
         for key, lanes in missing[:args.show]:
             lines.append(f"missing copy: {key} has copies {lanes}")
