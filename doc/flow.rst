@@ -63,13 +63,20 @@ Cone check
 ``tools/cone_check.py`` reads the flattened netlist and takes every flop under a hierarchy level ``tmr[0]``,
 ``tmr[1]`` or ``tmr[2]``. Copies are paired by the name and bit of their output net inside the lane, with the lane
 index removed from the path, and by cell name where the lanes share no net name. Pairing by cell name alone is
-unsafe, because synthesis can number the flops of otherwise equal lanes differently. The combinational cone
+unsafe, because synthesis can number the flops of otherwise equal lanes differently. Because every lane is its own
+module, synthesis can also map one lane of a unit differently and leave a few flops without a shared name (three
+bits of one codec in the whole design). Those are paired by structure: the lane-relative names of the paired flops,
+lane ports and memories that a flop's cones read and drive, with names made by the cell library left out. A
+structure pair is taken only when that signature occurs exactly once in each lane, and the report counts these pairs
+apart. The combinational cone
 of each flop's data, enable and reset inputs is followed back through LUTs, carry cells and multiplexers and stops
 at flops, memories, I/O cells, the PLL, the internal oscillator and ports. The check fails when a bit lacks one of
 its three copies, when two copies of a bit share a cell, or when a cell type is not classified. Clock nets are not
 followed, so the clock network is common to the copies. ``flow/cone.sh`` also requires a failure on three bad
 cases: the clock and reset block synthesized with ``--flat-lanes``, ``tests/cases/cone/shared_input.sv`` (one gate
-in front of three lanes) and ``tests/cases/cone/missing_copy.json`` (a hand-written netlist with two copies).
+in front of three lanes) and ``tests/cases/cone/missing_copy.json`` (a hand-written netlist with two copies). ``make
+lint`` runs three more hand-written netlists: a copy renamed in one lane passes, the same with one gate shared by two
+copies fails with one sharing pair, and two flops with equal signatures stay unpaired.
 
 Pin plan and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
