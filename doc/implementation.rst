@@ -9,36 +9,40 @@ each table. They are replaced by a later run, never edited by hand.
 Size
 ----
 
-The whole design was synthesized from the sources of commit 1ed6b3c with ``make synth``. The table gives each
-unit's own cells, counted by ``tools/unit_report.py`` on the synthesized netlist.
+The whole design was synthesized from the sources of the commit named in the README with ``make synth``. The table
+gives each unit's own cells, counted by ``tools/unit_report.py`` on the synthesized netlist. LUT4 counts a CCU2C
+carry cell as two LUTs. Sites add six for each DPR16X4, which the packer places as four RAM LUTs and the two LUTs of
+its write-port slice, so sites are what the unit takes of the device's 83,640 LUTs.
 
-===========================  =====  ==========  ===========  ======  ====  =======  ============
-Unit                         Count  LUT4 each   LUT4 in all  FF      EBR   DPR16X4  Estimate
-===========================  =====  ==========  ===========  ======  ====  =======  ============
-``flash_channel``            6      6,807       40,839       10,260  60    792      12,000
-``ingest``                   6      3,790       22,737       9,282   48    144      5,400
-``spw_codec``                8      2,196       17,570       6,534   0     624      14,400
-``manager``                  1      16,316      16,316       2,366   8     39       3,500
-``playback_decoder``         2      6,169       12,338       6,430   48    66       9,000
-``command_unit``             1      7,424       7,424        948     0     144      3,000
-``platform_tx``              2      3,202       6,403        1,258   4     48
-``playback_router``          1      753         753          289     0     0        3,200
-``record_router``            1      563         563          117     0     0
-clocks, resets and glue                         173          225     0     0
-total                                           125,116      37,709  168   1,857    50,500
-===========================  =====  ==========  ===========  ======  ====  =======  ============
+===========================  =====  ==========  ===========  ===========  ======  ====  =======  ============
+Unit                         Count  LUT4 each   Sites each   Sites in     FF      EBR   DPR16X4  Estimate
+                                                             all
+===========================  =====  ==========  ===========  ===========  ======  ====  =======  ============
+``flash_channel``            6      5,437       6,193        37,160       9,750   60    756      12,000
+``ingest``                   6      3,030       3,174        19,043       8,364   48    144      5,400
+``spw_codec``                8      1,688       1,940        15,521       5,694   0     336      14,400
+``manager``                  1      14,525      14,759       14,759       2,291   8     39       3,500
+``playback_decoder``         2      5,318       5,480        10,960       6,886   48    54       9,000
+``command_unit``             1      5,694       6,558        6,558        792     0     144      3,000
+``platform_tx``              2      3,006       3,150        6,300        1,258   4     48
+``playback_router``          1      690         690          690          271     0     0        3,200
+``record_router``            1      563         563          563          117     0     0
+clocks, resets and glue                                      173          225     0     0
+total                                                        111,727      35,648  168   1,521    50,500
+===========================  =====  ==========  ===========  ===========  ======  ====  =======  ============
 
-LUT4 counts a CCU2C carry cell as two LUTs. The estimate column is the requirements' figure for the same units.
-``nextpnr-ecp5 --pack-only`` of that netlist (``flow/pnr.sh pack``) needs 141,220 TRELLIS_COMB of the device's
-83,640 (168.8%), 37,709 of 83,640 flops and 168 of 208 EBRs. Each DPR16X4 takes about eight TRELLIS_COMB once
-packed, which is why the packed figure is above the LUT count.
+The estimate column is the requirements' figure for the same units. ``nextpnr-ecp5 --pack-only`` of that netlist
+(``flow/pnr.sh pack``) needs 116,049 TRELLIS_COMB of the device's 83,640 (138.7%), 35,648 of 83,640 flops and 168 of
+208 EBRs.
 
 The design does not fit the device. The first synthesis of the whole design needed 290,926 TRELLIS_COMB
-(``runs/first-full-synthesis.rst``), the last one before this round 189,440 and this one 141,220
-(``runs/area-round-two.rst``). The cost that remains is mostly control logic built three times with a voter on every
-bit: the manager's engine (about 5,000 LUT4 a lane), the flash sequencer (about 1,090 a lane), the codec's link
-lane (about 530 a lane) and the command unit's lanes. The requirements' table assumes about 50,500 LUTs for the same
-function, and the design review's estimate with voters is about 58,000.
+(``runs/first-full-synthesis.rst``), and three rounds of cuts brought it to 189,440, 141,220
+(``runs/area-round-two.rst``) and 116,049 (``runs/area-round-three.rst``). The cost that remains is control logic
+built three times with a voter on every bit, and the common modules in every unit: 17 counter banks and 17
+protected RAMs take about 24,000 sites, the manager's lanes about 4,100 each, the flash sequencer's about 1,000 in
+lane 0 and 740 in the others, and the command unit's read path over 25 triplicated windows 1,408. The requirements'
+table assumes about 50,500 LUTs for the same function, and the design review's estimate with voters is about
+58,000.
 
 Floorplan
 ---------

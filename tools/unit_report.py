@@ -8,8 +8,10 @@ from collections import Counter, defaultdict
 MODULE_LINE = re.compile(r"^=== (\S+) ===$")
 PATH = re.compile(r"(?:[^.\[]|\[[^\]]*\])+")
 
-# LUT4 equivalents of each mapped cell
+# LUT4 equivalents of each mapped cell, and the LUT sites that the packer gives a 16x4 distributed RAM (four RAM
+# LUTs and the two of the write-port slice)
 LUTS = {"LUT4": 1, "CCU2C": 2, "PFUMX": 0, "L6MUX21": 0, "TRELLIS_DPR16X4": 0}
+DPRAM_SITES = 6
 KNOWN = {"LUT4", "CCU2C", "PFUMX", "L6MUX21", "TRELLIS_FF", "DP16KD", "PDPW16KD", "TRELLIS_DPR16X4",
          "ODDRX1F", "EHXPLLL", "OSCG", "$_TBUF_", "$scopeinfo", "TRELLIS_IO", "MULT18X18D", "ALU54B"}
 
@@ -82,14 +84,15 @@ def main():
         for owner in sorted(counts):
             count = counts[owner]
             luts = sum(LUTS.get(k, 0) * n for k, n in count.items())
-            row = (owner, paths.get(owner, "glue"), luts, count["TRELLIS_FF"],
+            sites = luts + DPRAM_SITES * count["TRELLIS_DPR16X4"]
+            row = (owner, paths.get(owner, "glue"), luts, sites, count["TRELLIS_FF"],
                    count["DP16KD"] + count["PDPW16KD"], count["TRELLIS_DPR16X4"])
             rows.append(row)
-            total.update({"luts": luts, "ff": row[3], "ebr": row[4], "dpram": row[5]})
-        rows.append(("total", "", total["luts"], total["ff"], total["ebr"], total["dpram"]))
+            total.update({"luts": luts, "sites": sites, "ff": row[4], "ebr": row[5], "dpram": row[6]})
+        rows.append(("total", "", total["luts"], total["sites"], total["ff"], total["ebr"], total["dpram"]))
         missing = sorted(set(units) - set(paths.values()))
 
-        headers = ["Instance", "Module", "LUT4", "FF", "EBR", "DPR16X4"]
+        headers = ["Instance", "Module", "LUT4", "Sites", "FF", "EBR", "DPR16X4"]
         widths = [max(len(h), *(len(str(r[i])) for r in rows)) for i, h in enumerate(headers)]
         rule = "  ".join("=" * w for w in widths)
         lines += [rule, "  ".join(h.ljust(w) for h, w in zip(headers, widths)).rstrip(), rule]
@@ -97,7 +100,7 @@ def main():
             lines.append("  ".join(str(c).ljust(w) for c, w in zip(r, widths)).rstrip())
         lines.append(rule)
         lines.append("")
-        lines.append("LUT4 counts a CCU2C carry cell as two LUTs.")
+        lines.append("LUT4 counts a CCU2C carry cell as two LUTs; sites add six for each DPR16X4.")
         for module in missing:
             lines.append(f"not in the design: {module}")
         status = 0

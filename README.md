@@ -33,25 +33,23 @@ not fail the run; a listed check that passes fails the run, so the list stays tr
 
 ## State
 
-Figures below come from runs on the sources of commit 1ed6b3c and later, each line naming its run. A CI dry run
-(`.ci/run` in a clean clone with an empty `HOME`) of commit 40a9fd5 passed in 1,026 s, and one of dd93542 in 953 s,
-each with one known miss (pack); the commits after dd93542 change documents and the floorplan script, which CI does
-not run.
+Figures below come from runs on the sources of commit 9bd7fd8 and later, each line naming its run where it is older.
+CI (`make ci`) passed on the integration of this round with one known miss (pack).
 
 | Check | Result |
 |---|---|
-| lint: Verilator `-Wall`, Icarus `-g2012`, yosys `read_slang` with a combinational-loop proof, document, pin-plan and floorplan-check cases | pass (`make lint`, commit d359e58) |
-| unit testbenches (`tools/run_units.sh`) | 9 of 9 units pass (d359e58): bch 6, cmd 170, common 76, flash 216, ingest 75, manager 39, router 14, spw 217, top 2 checks |
-| short top-level test (`tb/top/run.sh short`) | 57 passed, 0 failed (d359e58): six ports record, pages decode against the formats, both playback streams rejoin and match, SCRATCH is back at zero after a core reset |
-| long top-level runs (`rates`, `reset`, `playback`, `bch`, `program_fail`, `scrub`, `interleaved`) | each run once on fb19709, before the flush fix, and none passed; the failures are listed below and in `doc/verification.rst`. On d2a6f39 at 8 blocks of 8 pages (coverage build): `program_fail` 31 passed, `scrub` 59 passed, `interleaved` 21 passed, each with 0 failed; the others not rerun |
-| line coverage (`tb/top/coverage.sh short program_fail scrub interleaved`) | 92.7% of the RTL's lines (3,101 of 3,347) on d2a6f39; lowest the command unit (82.7%), the record router (88.0%) and the manager (88.7%) |
-| planted faults (`tools/mutate.py run`) | 9 of 9 caught on the previous landing; the table draws from the clock and reset unit, the constraints and the synthesis script, none of which changed |
-| synthesis of the whole design | 125,116 LUT4 equivalents (112,874 LUT4, 6,121 CCU2C), 37,709 FF, 168 DP16KD, 1,857 DPR16X4 (`make synth`, 1ed6b3c); 179,334 at the start of this round |
-| pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 141,220 of 83,640 TRELLIS_COMB (known miss) |
-| triplication cone check | 7,878 triplicated bits, no copy missing, no sharing (`flow/cone.sh`, 7db38f5) |
-| partial image place and route (`make partial`, 1ed6b3c: two instrument ports, both platform ports, one ingest, one flash channel, manager, one decoder, both transmitters, command unit) | routed and packed into a bitstream at 75.8% of the TRELLIS_COMB; `clk_core` 34.61 MHz against 75 (manager lane paths), `clk_fast` 109.63, `clk_flash` 121.37, `rx_clk` 145.50 to 155.93 MHz; D to S mismatch at most 0.352 ns; every crossing within its bound (`runs/partial-image.rst`) |
-| gate-level smoke test (`tb/top/gate.sh`) | on a netlist of a7fd358 at the reduced geometry: 22 passed, 2 failed, line for line the same as the RTL run of that commit (the since-fixed flush loss) |
-| fault campaign (`tools/fault_campaign.py`) | built; not yet run to its end by the tool (see known issues) |
+| lint: Verilator `-Wall`, Icarus `-g2012`, yosys `read_slang` with a combinational-loop proof, document, pin-plan, floorplan-check and cone-check cases | pass (`make lint`) |
+| unit testbenches (`tools/run_units.sh`) | 9 of 9 units pass: bch 6 benches, cmd 194, common 107, flash 230, ingest 81, manager 40, router 14, spw 230, top 2 checks |
+| short top-level test (`tb/top/run.sh short`) | 57 passed, 0 failed: six ports record, pages decode against the formats, both playback streams rejoin and match, SCRATCH is back at zero after a core reset |
+| long top-level runs | `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's (a96fd5c); `program_fail` 31 passed, 0 failed (de87ce9); `rates` 28 passed, 20 failed on f2874e2 and on d7d594b, every failure a playback check (known issue 4); `reset` not completed; `playback`, `scrub` and `interleaved` not rerun this round |
+| line coverage (`tb/top/coverage.sh short program_fail scrub interleaved`) | 92.7% of the RTL's lines on d2a6f39; not rerun since |
+| planted faults (`tools/mutate.py run`) | 9 of 9 caught; each unit also runs its own planted bugs against its unit test |
+| synthesis of the whole design | 111,727 LUT sites (92,827 LUT4, 4,887 CCU2C, 1,521 DPR16X4 at six sites each), 35,648 FF, 168 DP16KD (`make synth`, `tools/unit_report.py`); 136,258 at the start of this round (`runs/area-round-three.rst`) |
+| pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 116,049 of 83,640 TRELLIS_COMB (known miss) |
+| triplication cone check | 6,981 triplicated bits (6,978 paired by output net, 3 by structure), no copy missing, no sharing (`flow/cone.sh`) |
+| partial image place and route (`make partial`, 1ed6b3c: two instrument ports, both platform ports, one ingest, one flash channel, manager, one decoder, both transmitters, command unit) | routed and packed into a bitstream at 75.8% of the TRELLIS_COMB; `clk_core` 34.61 MHz against 75 (manager lane paths), `clk_fast` 109.63, `clk_flash` 121.37, `rx_clk` 145.50 to 155.93 MHz; D to S mismatch at most 0.352 ns; every crossing within its bound (`runs/partial-image.rst`); not rerun this round |
+| gate-level smoke test (`tb/top/gate.sh`) | last run on a netlist of a7fd358: same result line for line as the RTL run; the block RAM model does not yet cover the 2048x9 blocks that synthesis now builds (known issue 7) |
+| fault campaign (`tools/fault_campaign.py`) | built; not yet run to its end (known issue 7) |
 | Murphi model checks (`make model`, outside CI) | 4 passed, 0 failed on commit a56162f; the models have not changed since |
 | BCH model self-test | passes; t = 16 from the assumed raw error rate 1e-4 and a target of 1e-15 per sector |
 
@@ -61,28 +59,33 @@ each run that decided something in `runs/`.
 
 ## Known issues
 
-1. **The design does not fit the device.** The synthesized image needs 125,116 LUT4 equivalents and packs to
-   141,220 TRELLIS_COMB against 83,640 in the LFE5U-85F and about 58,000 planned with voters. The largest units are
-   the six flash channels (6,807 each), the manager (16,316), the six ingests (3,790 each), the eight codecs
-   (2,196 each) and the two playback decoders (6,169 each). The cause is control logic built three times with a
-   voter on every bit; the manager's engine alone is about 5,000 LUT4 a lane. Three rounds of reduction took the
-   design from 290,926 to 141,220 packed cells (`runs/area-round-two.rst`). The next steps are rewriting the
-   manager engine as small machines that walk die records in RAM and taking the flash sequencer's per-die logic out
-   of its lanes.
+1. **The design does not fit the device.** The synthesized image needs 111,727 LUT sites and packs to 116,049
+   TRELLIS_COMB against 83,640 in the LFE5U-85F and about 58,000 planned with voters. The largest parts are the six
+   flash channels (6,193 each), the manager (14,759), the six ingests (3,174 each), the eight codecs (1,940 each)
+   and the two playback decoders (5,480 each). Four rounds of reduction took the design from 290,926 to 116,049
+   packed cells (`runs/area-round-three.rst`). No unit reached its budget in the last round; trimming inside the
+   present structure stalled at 10% to 25% a unit. The cause is control logic built three times with a voter on
+   every bit, and common modules repeated in every unit (17 counter banks and 17 protected RAMs, about 24,000
+   sites). Fitting needs structural change: statistics counters of all units in one protected block RAM, a register
+   read path that is not triplicated at 32 bits a window, one flash command engine keeping the six channels' state
+   in RAM, and a manager engine that walks die and stream records in RAM.
 2. **No place and route of the whole image**, because it does not fit. A partial image of the real top level (two
    instrument ports, both platform ports, one ingest, one flash channel, the manager, one decoder, both
    transmitters and the command unit) is placed and routed instead (`runs/partial-image.rst`). It gives routed
    clock, capture and crossing figures for those units only; `clk_core` misses 75 MHz there by a wide margin.
-3. **Out-of-context timing is missed** at 100 MHz by the manager (55.4 MHz, engine next-state logic), the flash
-   channel (76.9 MHz, lane 0's micro-operation into its FIFO), the ingest (89.8 to 97.9 MHz), the playback decoder
-   (95.6 MHz), the command unit (95.7 MHz) and the platform transmitter (99.0 MHz), the last four through the
-   counter bank or the protected RAM. The codec and both routers meet their targets.
-4. **Long top-level runs fail** (each run once on fb19709, before this round's fixes): in `rates` both playback
-   streams starve while all six instruments record at full rate, because the manager's stream scan visits one die
-   at a time and each read waits behind that die's program; in `playback` the instruments wait for credit while
-   both streams play at maximum tPROG and no erase happens during the measurement; the flush race that cost one
-   port's last sector in every run is fixed since. The 19 MB/s check passed in 20 ms windows but the 100 ms window
-   run did not fit in the time available.
+3. **Out-of-context timing is missed** at 100 MHz by the manager (53.2 MHz with the heap placer, record store
+   address through the vote and a 32-bit compare into the engine), the flash channel (76.1 MHz, a lane's parity
+   byte decision through the micro-operation FIFO's full test), the command unit (92.8 to 96.4 MHz), the ingest
+   (93.7 to 98.3 MHz), the platform transmitter (99.1 to 99.6 MHz) and the playback decoder (99.8 to 99.9 MHz),
+   each figure from its unit page. The codec (107.3 MHz) and both routers meet their targets.
+4. **Long top-level runs fail.** In `rates` (f2874e2 and d7d594b) all six instruments record every packet at every
+   length with no credit withheld, but both playback streams deliver nothing: every "both platform ports busy"
+   check reads 0.00 M characters/s. On fb19709 the same run delivered some playback (13 failures, streams starved
+   while recording because the manager's stream scan visits one die at a time and each read waits behind that
+   die's program), so a later change stopped playback in this geometry; the short test, at 8 blocks of 8 pages,
+   plays back correctly. In `playback` (fb19709) the instruments wait for credit while both streams play at
+   maximum tPROG. The 19 MB/s check passed in 20 ms windows but the 100 ms window run has not been run. `reset`
+   has not completed in the time available (2.5 hours reached 24.9 ms simulated with no failure).
 5. **The copies are not placed in separated regions on any image.** `flow/floorplan.py` sets the regions and
    `tools/floorplan_check.py` checks them; a codec alone places with them and passes the check. Three attempts on
    the partial images (static placer; heap placer; heap placer with every carry chain kept in one region) did not
@@ -93,7 +96,9 @@ each run that decided something in `runs/`.
    page's 16 sectors, counted and reported); the playback progress record in the reserved blocks; a flag in the
    sector header for a first segment that continues a packet; the second release (playback by instrument and time
    window).
-7. **Full-size runs incomplete.** Four seeds, the fault
+7. **Full-size runs incomplete.** The gate-level block RAM model (`tb/gate/dp16kd.sv`) and the fault campaign's
+   RAM sampling cover only 512x36 blocks, while synthesis now builds the protected RAMs from 2048x9 blocks, so the
+   gate-level smoke test and the fault campaign do not run on the current netlist. Four seeds, the fault
    campaign to its end (the campaign build simulates about 16 times slower than the plain netlist, so a full run
    would take about 15 hours a run; one planted unprotected flip was seen to reach the pins and 50 protected flips
    did not), the 100 ms playback window run and the bitstream of the whole image have not been run. `make release`
@@ -106,10 +111,15 @@ each run that decided something in `runs/`.
     from each lane's own copy; flash micro-operations built by lane 0 for all three FIFO copies; distributed-RAM
     stores voted on read but never scrubbed; single registers inside a word's or sector's code; the ingest's
     assembly word held as a codeword; EBR address and output registers, the I/O registers and the 126 flash pin
-    registers unprotected.
+    registers unprotected; single copies outside the lanes that feed a RAM or a code rather than a lane flop (the
+    counter bank's sum, the manager's table write word formed from lane 0's voted state, the decoder's packer under
+    the second syndrome pass, the flash channel's check-byte register, the ingest's output word register).
 11. **The shortest packet for the no-drop guarantee is 6 bytes**, not the 3 bytes of the earlier budget, which
     counted the end marker as a 10-bit character (`doc/budgets.rst`).
 12. **The 1.8 V drive strength of the flash pins** cannot be set through the open toolchain and is left at its
     default.
-13. **The planted-fault table** draws from `rtl/top/clock_reset.sv`, the constraints and the synthesis script; each
+13. **Counters narrowed in the last round.** The codec keeps only its five error counters, 8 bits wide and
+    saturating, and no longer counts characters and packets (the ingest counts the packets, EEPs and bytes it
+    accepts, the platform transmitter those it sends); the flash, decoder and ingest counters are 24 bits and wrap.
+14. **The planted-fault table** draws from `rtl/top/clock_reset.sv`, the constraints and the synthesis script; each
     unit also runs its own planted bugs against its unit test.
