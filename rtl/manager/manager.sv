@@ -728,6 +728,8 @@ module manager_engine
   logic [3:0] done_die;
   logic       job_work;
   logic [3:0] job_die;
+  logic [1:0] scan_free;
+  logic [1:0][3:0] scan_pick;
 
   always_comb begin
     /* verilator lint_off UNUSEDSIGNAL */
@@ -735,17 +737,30 @@ module manager_engine
     /* verilator lint_on UNUSEDSIGNAL */
     logic [3:0] d;
     logic       work;
+    logic [11:0] scanned;
 
     stream_work = 1'b0;
     stream_work_id = 1'b0;
     for (int s = 1; s >= 0; s--) begin
       st = v_streams[s];
-      d = (st.mode == S_SCAN) ? st.scan_die : st.die;
+      d = st.die;
+
+      // a scan takes the dies in any order, so a die busy with a program does not hold it up
+      scanned = st.scanned;
+      scan_free[s] = 1'b0;
+      scan_pick[s] = '0;
+      for (int i = 11; i >= 0; i--) begin
+        if (!scanned[i] && !blocked[i] && !v_map_busy[i / 2]) begin
+          scan_free[s] = 1'b1;
+          scan_pick[s] = 4'(i);
+        end
+      end
+
       work = 1'b0;
       if (st.active) begin
         case (st.mode)
           S_INIT: work = 1'b1;
-          S_SCAN: work = !st.map_wait && st.scan_die < 4'd12 && !blocked[d] && !v_map_busy[d[3:1]];
+          S_SCAN: work = !st.map_wait && scan_free[s];
           S_MAP: work = !st.map_wait && !st.hold && !blocked[d] && !v_map_busy[d[3:1]];
           S_SECTORS: work = !st.in_flight && (!st.slots_left || (free_slots[s] != '0 && !blocked[d]));
           default: work = 1'b0;
@@ -1055,7 +1070,7 @@ module manager_engine
     // streams that finished a scan
     for (int s = 0; s < 2; s++) begin
       st = v_streams[s];
-      if (st.active && st.mode == S_SCAN && st.scan_die == 4'd12 && !st.map_wait) begin
+      if (st.active && st.mode == S_SCAN && st.scanned == 12'hFFF && !st.map_wait) begin
         if (st.found) begin
           st.die = st.best_die;
           st.accept_any = 1'b1;
@@ -1103,7 +1118,7 @@ module manager_engine
         end else if (stream_work) begin
           st = v_streams[stream_work_id];
           next.stream = stream_work_id;
-          next.die = (st.mode == S_SCAN || st.mode == S_INIT) ? st.scan_die : st.die;
+          next.die = st.mode == S_SCAN ? scan_pick[stream_work_id] : st.mode == S_INIT ? st.scan_die : st.die;
           if (st.mode == S_INIT) begin
             block_from = B_FIRST;
             next.readable = 1'b1;
@@ -1183,7 +1198,10 @@ module manager_engine
             n_map_ce[voted.die[3:1]] = voted.die[0];
             // page-map reads before the run belong to the startup jobs, later ones to the streams
             n_map_owner[voted.die[3:1]] = voted.stream;
-            if (voted.phase == P_RUN) focus.map_wait = 1'b1;
+            if (voted.phase == P_RUN) begin
+              focus.map_wait = 1'b1;
+              if (focus.mode == S_SCAN) focus.scan_die = voted.die;
+            end
           end
           D_TABLE_PROGRAM: n_buffer_used[voted.die[3:1]] = 1'b1;
           D_RESET: n_reset_needed[voted.die] = 1'b0;
@@ -1323,6 +1341,7 @@ module manager_engine
                 if (st.mode == S_WAIT) begin
                   st.mode = S_SCAN;
                   st.scan_die = '0;
+                  st.scanned = '0;
                   st.found = 1'b0;
                 end
                 n_streams[s] = st;
@@ -1530,6 +1549,7 @@ module manager_engine
         if (voted.die == 4'd11) begin
           focus.mode = S_SCAN;
           focus.scan_die = '0;
+          focus.scanned = '0;
           focus.found = 1'b0;
         end
         next.engine = E_IDLE;
@@ -1574,10 +1594,11 @@ module manager_engine
           next.engine = E_ISSUE;
         end else begin
           if (st.mode == S_SCAN) begin
-            focus.scan_die = st.scan_die + 4'd1;
+            focus.scanned = focus.scanned | 12'(1 << voted.die);
           end else begin
             focus.mode = S_SCAN;
             focus.scan_die = '0;
+            focus.scanned = '0;
             focus.found = 1'b0;
           end
           next.engine = E_IDLE;
@@ -1630,6 +1651,7 @@ module manager_engine
           end else begin
             focus.mode = S_SCAN;
             focus.scan_die = '0;
+            focus.scanned = '0;
             focus.found = 1'b0;
           end
         end
@@ -1685,7 +1707,7 @@ module manager_engine
                   record_waddr = WORD_SEQUENCE + 4'(voted.stream);
                   record_wdata = voted.parser.page_sequence;
                 end
-                focus.scan_die = st.scan_die + 4'd1;
+                focus.scanned = focus.scanned | 12'(1 << st.scan_die);
               end else begin
                 next.engine = E_ADVANCE_READ;
               end
@@ -1702,6 +1724,7 @@ module manager_engine
               end else begin
                 focus.mode = S_SCAN;
                 focus.scan_die = '0;
+                focus.scanned = '0;
                 focus.found = 1'b0;
               end
             end
@@ -2074,6 +2097,7 @@ module manager_engine
             st.active = 1'b1;
             st.mode = S_INIT;
             st.scan_die = '0;
+            st.scanned = '0;
             st.found = 1'b0;
             st.map_wait = 1'b0;
             st.accept_any = 1'b0;

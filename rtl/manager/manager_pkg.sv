@@ -202,6 +202,7 @@ package manager_pkg;
     logic [3:0]   die;
     logic [3:0]   previous_die;
     logic [3:0]   scan_die;
+    logic [11:0]  scanned;
     logic [3:0]   best_die;
     logic         found;
     logic         accept_any;
