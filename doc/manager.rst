@@ -126,11 +126,13 @@ A stream is started by a write to STREAM_CONTROL. From the oldest page, every di
 first block from 4 up that is not bad, and the stream has no cursor. After its cursor, the positions are set the same
 way and the stream continues from the first page above the cursor written to STREAM_CURSOR. The stream then scans.
 
-- **Scan.** For each die in turn, the page map at the die's position is read, unless the position is at or beyond the
-  die's write position. A map that does not decode, or whose sequence is not above the cursor, moves that position
-  one page on (to page 0 of the next block that is not bad at a block end) and the same die is read again. The die
-  with the lowest sequence above the cursor is taken next. When no die has such a page, the stream waits until a
-  program completes and scans again.
+- **Scan.** Each die is judged once a scan, in the order the dies come free: the page map at the die's position is
+  read, unless the position is at or beyond the die's write position. A 12-bit mask a stream records the dies already
+  judged, and a die whose channel has a page-map read in flight waits. A scan that took the dies in a fixed order
+  waited one program a die while all six instruments recorded, about 9.5 ms a scan. A map that does not decode, or
+  whose sequence is not above the cursor, moves that position one page on (to page 0 of the next block that is not bad
+  at a block end) and the same die is read again. The die with the lowest sequence above the cursor is taken next.
+  When no die has such a page, the stream waits until a program completes and scans again.
 - **Chain.** The page map of the expected die is read once the cursor is below TAIL − 1. It is taken when its
   sequence is one above the cursor (or, right after a scan, above the cursor), and otherwise the stream scans.
 - **Sectors.** Each slot that the map marks valid is read with ``OP_READ_SECTOR``, in slot order, one read in flight
