@@ -21,6 +21,9 @@ KIND_IO = "unprotected I/O register"
 KIND_RAM = "block RAM bit"
 KIND_LUTRAM = "distributed RAM bit"
 
+# block RAM shapes that tb/gate/dp16kd.sv models, words by port width
+BLOCK_WORDS = {36: 512, 9: 2048}
+
 # a flip is corrected by the next vote of its lane, or by the code where its word is read; the next flip in the
 # same three lanes waits several periods of the slowest clock (25 MHz), and the next one in the same word register
 # longer, so that a vote or a code never sees two wrong bits
@@ -56,6 +59,22 @@ def cell_path(name, cell):
     if hdlname:
         return hdlname.split(" ")
     return re.findall(r"(?:[^.\[]|\[[^\]]*\])+", name)
+
+
+def block_shape(name, cell):
+    """Words and bits of a block RAM, from the port widths it was synthesized with."""
+    widths = set()
+    for port in ("DATA_WIDTH_A", "DATA_WIDTH_B"):
+        value = cell.get("parameters", {}).get(port)
+        try:
+            widths.add(int(value, 2) if isinstance(value, str) else int(value))
+        except (TypeError, ValueError):
+            raise CampaignError(f"block RAM {name} has no readable {port} ({value!r})")
+    width = widths.pop()
+    if widths or width not in BLOCK_WORDS:
+        raise CampaignError(f"block RAM {name} has port widths the model does not have: "
+                            f"{cell['parameters'].get('DATA_WIDTH_A')}, {cell['parameters'].get('DATA_WIDTH_B')}")
+    return BLOCK_WORDS[width], width
 
 
 def ram_name(path):
@@ -163,7 +182,8 @@ def classify(netlist_path, top):
                 sites.append(Site(KIND_IO, unit_module, where, name, name, 0, bit, register))
                 counts[(KIND_IO, unit_module)] += 1
         elif kind == "DP16KD":
-            counts[(KIND_RAM, ram_name(path))] += 512 * 36
+            words, width = block_shape(name, cell)
+            counts[(KIND_RAM, ram_name(path))] += words * width
         elif kind == "TRELLIS_DPR16X4":
             counts[(KIND_LUTRAM, unit_module)] += 16 * 4
         elif kind in ("LUT4", "CCU2C", "$_TBUF_", "$scopeinfo", "EHXPLLL", "OSCG"):
@@ -198,7 +218,8 @@ def memory_sites(rams, lutrams, unit_of, copy_level, ram_bits, lutram_bits, rng)
     for name, cell in rams:
         path = cell_path(name, cell)
         word = re.sub(r"(\.\d+)+$", "", ".".join(path))
-        for address, bit in sorted(rng.sample([(a, b) for a in range(512) for b in range(36)], ram_bits)):
+        words, width = block_shape(name, cell)
+        for address, bit in sorted(rng.sample([(a, b) for a in range(words) for b in range(width)], ram_bits)):
             sites.append(Site(KIND_RAM, ram_name(path), ".".join(path), name, (word, address), address, bit,
                               f"word {address} bit {bit}"))
     for name, cell in lutrams:
