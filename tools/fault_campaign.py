@@ -63,18 +63,17 @@ def cell_path(name, cell):
 
 def block_shape(name, cell):
     """Words and bits of a block RAM, from the port widths it was synthesized with."""
-    widths = set()
+    widths = []
     for port in ("DATA_WIDTH_A", "DATA_WIDTH_B"):
         value = cell.get("parameters", {}).get(port)
         try:
-            widths.add(int(value, 2) if isinstance(value, str) else int(value))
+            widths.append(int(value, 2) if isinstance(value, str) else int(value))
         except (TypeError, ValueError):
             raise CampaignError(f"block RAM {name} has no readable {port} ({value!r})")
-    width = widths.pop()
-    if widths or width not in BLOCK_WORDS:
-        raise CampaignError(f"block RAM {name} has port widths the model does not have: "
-                            f"{cell['parameters'].get('DATA_WIDTH_A')}, {cell['parameters'].get('DATA_WIDTH_B')}")
-    return BLOCK_WORDS[width], width
+    if widths[0] != widths[1] or widths[0] not in BLOCK_WORDS:
+        raise CampaignError(f"block RAM {name} has port widths {widths[0]} and {widths[1]}, which the model "
+                            "does not have")
+    return BLOCK_WORDS[widths[0]], widths[0]
 
 
 def ram_name(path):
