@@ -709,15 +709,32 @@ Cells                                                  Model
 ``DP16KD``                                             ``tb/gate/dp16kd.sv``
 =====================================================  ==============================================================
 
-The installed library holds ``DP16KD`` only as a black box. ``tb/gate/dp16kd.sv`` models the one configuration
-that synthesis uses, 512 words of 36 bits written through port A with four byte enables on ``ADA[3:0]`` and read
-through port B without an output register, and stops the run on any other configuration or on initial contents
-other than zero. A read of the word written in the same cycle returns the old word.
+The installed library holds ``DP16KD`` only as a black box. ``tb/gate/dp16kd.sv`` models the two configurations
+that synthesis uses. Both have no output register, a chip-select decode of ``0b000`` on both ports and clock inputs
+that are not inverted, and the word address is taken from the top bits of ``AD[13:0]`` as the ECP5 and ECP5-5G
+Memory Usage Guide gives it for each port width.
 
-The C++ that Verilator writes for the netlist is about 0.9 GB and is compiled without optimization, because it
-takes hours at ``-Os``. The fault campaign's flip tasks and pin monitor (``FAULT_CAMPAIGN``) are part of every
-build, so the smoke test and every campaign run share one binary, and a build whose sources have not changed is
-skipped.
+===========  ==================================================  ============  ====================================
+Words, bits  Ports                                               Word address  RAMs
+===========  ==================================================  ============  ====================================
+512 x 36     written through port A with byte enables on         ``AD[13:5]``  playback sector buffers, manager
+             ``ADA[3:0]``, read through port B                                 tables, second page buffer bank
+2,048 x 9    both ports read and write, the read returning the   ``AD[13:3]``  ingest buffers, first page buffer
+             old word (``READBEFOREWRITE``)                                    bank, playback read-ahead banks
+===========  ==================================================  ============  ====================================
+
+The output latch of a port is cleared by its reset whether or not the port is enabled, synchronously or
+asynchronously as ``RESETMODE`` gives it. A read of the word written in the same cycle returns the old word on
+either port. Any other port width, output register mode, reset mode, chip-select decode, clock inversion or write
+mode at 9 bits, and initial contents other than zero, stop the Verilator build at elaboration with a message that
+names the parameters (``$fatal``, which ``tb/top/gate.sh`` turns into an error with ``-Werror-USERFATAL`` because
+its other warnings do not stop the build). A write through port B at 36 bits, and a synchronous reset in the cycle
+of a write on the same port at 9 bits, stop the run.
+
+The C++ that Verilator writes for the netlist (355 MB for the netlist of f6c485b) is compiled without
+optimization, because it takes hours at ``-Os``. The fault campaign's flip tasks and pin monitor
+(``FAULT_CAMPAIGN``) are part of every build, so the smoke test and every campaign run share one binary, and a
+build whose sources have not changed is skipped.
 
 Smoke test
 ~~~~~~~~~~
@@ -748,7 +765,9 @@ flop outside a lane            every other flop that no pin drives and that driv
                                inside a code
 unprotected I/O register       a flop outside a lane next to a pin or tristate buffer, and both registers of every
                                ``ODDRX1F``; listed and not flipped
-block RAM bit                  a bit of the word array in ``DP16KD``, sampled per block
+block RAM bit                  a bit of the word array in ``DP16KD``, sampled per block over its 512 x 36 or
+                               2,048 x 9 words as its port widths give them; a block of any other width stops the
+                               campaign
 distributed RAM bit            a bit of ``TRELLIS_DPR16X4``, sampled per cell
 =============================  ======================================================================================
 
@@ -782,55 +801,71 @@ Command                                                       Runs
 Results
 ~~~~~~~
 
-The netlist is that of a7fd358 at 8 blocks of 8 pages a die, with the testbench of 1d768e9. It holds 158,212
-``LUT4``, 7,205 ``CCU2C``, 45,168 ``TRELLIS_FF``, 162 ``DP16KD``, 1,206 ``TRELLIS_DPR16X4`` and 28 ``ODDRX1F``.
+The netlist is that of f6c485b at 8 blocks of 8 pages a die, with the testbench of the same commit. It holds
+92,838 ``LUT4``, 5,033 ``CCU2C``, 35,636 ``TRELLIS_FF``, 162 ``DP16KD`` (144 of 2,048 x 9 and 18 of 512 x 36),
+1,521 ``TRELLIS_DPR16X4`` and 28 ``ODDRX1F``. The earlier netlist of a7fd358, built from 512 x 36 blocks only,
+held 158,212 ``LUT4``, 7,205 ``CCU2C``, 45,168 ``TRELLIS_FF``, 162 ``DP16KD`` and 1,206 ``TRELLIS_DPR16X4``.
 
-===================================================  ===============================================================
-Step                                                 Time (15 cores shared, load 30 to 100)
-===================================================  ===============================================================
-synthesis, ``flow/synth_units.sh -j 4``              11 min 17 s
-site numbering and netlist                           1.5 min
-Verilator, short names                               25 min, 0.9 GB of C++
-Verilator, hierarchical names kept                   24 min, 1.4 GB of C++ (stopped, see above)
-C++ at ``-O0``, 4 jobs                               8 min at a load of 30, 55 min at a load of 100
-C++ at ``-Os``, 4 jobs                               1.5 min of CPU a file for 656 files (stopped)
-===================================================  ===============================================================
+===================================  =====================================  =====================================
+Step                                 f6c485b (15 cores, load 10 to 50)      a7fd358 (15 cores, load 30 to 100)
+===================================  =====================================  =====================================
+synthesis, ``flow/synth_units.sh``   4 min 16 s at ``-j 12``                11 min 17 s at ``-j 4``
+site numbering and netlist           41 s                                   1.5 min
+Verilator, short names               13.5 min, 355 MB of C++ in 608 files   25 min, 0.9 GB of C++
+Verilator, hierarchical names kept   not run                                24 min, 1.4 GB of C++ (stopped)
+C++ at ``-O0``                       4.4 min at 14 jobs                     8 min at a load of 30, 55 min at a
+                                                                            load of 100, at 4 jobs
+C++ at ``-Os``, 4 jobs               not run                                1.5 min of CPU a file for 656 files
+                                                                            (stopped)
+===================================  =====================================  =====================================
 
-The smoke test on the netlist ends with ``22 passed, 2 failed`` after 3.0 ms of simulated time, in 84 minutes of
-wall time and 50.5 minutes of CPU (0.9 µs a second). It ran on a build made by hand with the options of
-``tb/top/gate.sh`` but without the pin monitor and flip tasks, and ``tb/top/gate.sh`` itself has not yet run to
-its end. The same test on the RTL of a7fd358 gives the same result in 157 s, and its log equals the netlist's line
-for line, including the times of every check and the counters and registers that the failure diagnostics print. All eight links reach Run, IDENTITY is read, one page with the
-sectors of ports 0 to 4 is programmed and decodes, the bad-block tables name the factory bad blocks, ports 0 to 4
-record their four packets and play back the three that follow the discarded first part, and no protocol, timing
-or contention violation is seen. Port 5 records nothing: its ingest reports one sector closed, and the flash holds
-none. This is the flush loss listed under design failures above, and both failures are this one loss (record
-check and playback check of port 5).
+On the netlist of f6c485b the build with the pin monitor and the flip tasks simulates at 123 ns a second while the
+links start, and more slowly once they carry traffic (89 µs in about 23 minutes). The smoke test takes 2.666 ms
+and ends with ``24 passed, 0 failed`` on the RTL of f6c485b, in 143 s, so on the netlist it would take about six
+hours. ``tb/top/gate.sh`` was run with a time-out of 2,500 s (``GATE_TIMEOUT=2500``) and failed for want of its
+summary line. Up to the time-out its log equals the RTL log line for line, with the same times: all eight links
+in Run at 54 µs, IDENTITY read on port 6 at 56 µs, recording enabled at 58 µs and the flush command accepted at
+89 µs. These checks pass through the codecs, the command unit and the platform transmitter, whose sector buffer is
+a pair of 512 x 36 blocks. The instruments' packets are sent into the ingest buffers of 2,048 x 9 blocks after
+58 µs, but the next check of the test, which compares the programmed pages, comes at 2.159 ms, so the run shows
+nothing yet of the 2,048 x 9 banks.
 
-The fault campaign's netlist has the following sites.
+On the netlist of a7fd358, which held 512 x 36 blocks only, the smoke test ended with ``22 passed, 2 failed`` after
+3.0 ms of simulated time, in 84 minutes of wall time and 50.5 minutes of CPU (0.9 µs a second). It ran on a build
+made by hand with the options of ``tb/top/gate.sh`` but without the pin monitor and flip tasks. The same test on
+the RTL of a7fd358 gives the same result in 157 s, and its log equals the netlist's line for line, including the
+times of every check and the counters and registers that the failure diagnostics print. All eight links reach Run,
+IDENTITY is read, one page with the sectors of ports 0 to 4 is programmed and decodes, the bad-block tables name
+the factory bad blocks, ports 0 to 4 record their four packets and play back the three that follow the discarded
+first part, and no protocol, timing or contention violation is seen. Port 5 records nothing: its ingest reports one
+sector closed, and the flash holds none. This is the flush loss listed under design failures above, and both
+failures are this one loss (record check and playback check of port 5).
+
+The fault campaign's netlist of f6c485b has the following sites.
 
 ===========================  ==================  ==========
 Kind                         Unit                Sites
 ===========================  ==================  ==========
-triplicated flop             spw_codec           8,958
-triplicated flop             flash_channel       10,746
-triplicated flop             ingest              5,562
-triplicated flop             manager             2,952
-triplicated flop             playback_decoder    2,184
-triplicated flop             command_unit        1,374
-triplicated flop             platform_tx         882
+triplicated flop             flash_channel       5,796
+triplicated flop             spw_codec           5,694
+triplicated flop             ingest              4,896
+triplicated flop             manager             1,773
+triplicated flop             playback_decoder    1,224
+triplicated flop             platform_tx         822
+triplicated flop             command_unit        792
 triplicated flop             clock_reset         99
-triplicated flop             playback_router     84
+triplicated flop             playback_router     63
 triplicated flop             record_router       45
-flop outside a lane          playback_decoder    4,056
-flop outside a lane          ingest              3,900
-flop outside a lane          flash_channel       3,474
+flop outside a lane          playback_decoder    5,662
+flop outside a lane          flash_channel       3,954
+flop outside a lane          ingest              3,468
+flop outside a lane          manager             506
 flop outside a lane          platform_tx         436
-flop outside a lane          manager             218
+flop outside a lane          playback_router     208
 flop outside a lane          record_router       72
 unprotected I/O register     ssr_top             182
 block RAM bit                162 blocks          2,985,984
-distributed RAM bit          1,206 cells         77,184
+distributed RAM bit          1,521 cells         97,344
 ===========================  ==================  ==========
 
 The unprotected I/O registers are the 56 registers of the 28 ``ODDRX1F`` and 126 flops beside the flash pins
@@ -838,14 +873,21 @@ The unprotected I/O registers are the 56 registers of the 28 ``ODDRX1F`` and 126
 pin in ``ssr_top``), which :doc:`protection` does not list yet. The 48 capture flops of the SpaceWire receivers
 take their data from the pins but are triplicated and counted as such.
 
-The build with the pin monitor and the flip tasks simulates at 54 ns a second, 16 times slower than the build
-without them, and the cause has not been found. Its fault-free run over the first 60.5 µs took 1,129 s of CPU. A
-full campaign (the 3.0 ms smoke test, once without faults and in four runs with them) would take about 15 hours a
-run at that speed, so it has not been run, and none of the sites above has been covered by it. The small mode with
-a planted site stopped after its fault-free run, because two sampled distributed-RAM bits fell into one word in its
-single run. The tool now leaves such a site out and reports it, and the small mode has not been run again.
+The build with the pin monitor and the flip tasks simulated at 54 ns a second on the netlist of a7fd358, 16 times
+slower than the build without them, and at 123 ns a second on that of f6c485b (30 µs in 243 s). The cause has not
+been found. A full campaign (the 2.7 ms smoke test, once without faults and in four runs with them) would take
+about six hours a run at that speed, and the small mode over its 0.4 ms about 55 minutes a run, so neither has
+been run, and almost none of the sites above has been covered.
 
-The comparison was seen to fail with the campaign build and the fault-free trace of that run: a single flip of the
+The small mode was run with shorter windows on f6c485b. Over 0.03 ms (``--small --window-ms 0.03``) the
+fault-free run took 243 s and the campaign stopped before its run with flips, with ``21 flips fall after 95% of
+the run, too close to its end to be seen``: the waits between two flips in one register do not fit its 502 flips
+into 24 µs, and a window of about 0.12 ms is the shortest that fits them. Over 0.12 ms
+(``--small --window-ms 0.12``) the fault-free run was stopped unfinished, so the campaign has no result on this
+netlist. Its site list (``sites.tsv``) samples the 2,048 x 9 blocks over words 5 to 2,043 and bits 0 to 8, and
+the 512 x 36 blocks over their 512 words and 36 bits.
+
+On a7fd358 the comparison was seen to fail with the campaign build and a fault-free trace: a single flip of the
 command-latch pin register of flash channel 1 (``flash[1].cle_q``) at 30 µs gives ``FAULT pins differ at 31000 ns``.
 Fifty flips of protected sites, one every microsecond from 5 µs to 54.5 µs (30 triplicated flops, 15 of them in
 the codecs, 10 flops outside the lanes from ten different registers and 10 block RAM bits in eight RAMs), give no
