@@ -883,7 +883,8 @@ The small mode was run with shorter windows on f6c485b. Over 0.03 ms (``--small 
 fault-free run took 243 s and the campaign stopped before its run with flips, with ``21 flips fall after 95% of
 the run, too close to its end to be seen``: the waits between two flips in one register do not fit its 502 flips
 into 24 µs, and a window of about 0.12 ms is the shortest that fits them. Over 0.12 ms
-(``--small --window-ms 0.12``) the fault-free run was stopped unfinished, so the campaign has no result on this
+(``--small --window-ms 0.12``) the fault-free run had passed 89 µs but not 120 µs after 33 minutes and was
+stopped, and the campaign ended with ``fault campaign: FAIL: fault-free run failed``, so it has no result on this
 netlist. Its site list (``sites.tsv``) samples the 2,048 x 9 blocks over words 5 to 2,043 and bits 0 to 8, and
 the 512 x 36 blocks over their 512 words and 36 bits.
 
