@@ -38,7 +38,7 @@ common modules                  counter bank adds once outside the lanes from th
 Result
 ------
 
-The whole design synthesized from the sources of the landed commit (``make synth``, ``tools/unit_report.py``):
+The whole design synthesized from the sources of commit 9bd7fd8 (``make synth``, ``tools/unit_report.py``):
 
 ====================  =====  =============  ============  ==============
 Unit                  Count  Sites before   Sites after   Budget

@@ -33,23 +33,24 @@ not fail the run; a listed check that passes fails the run, so the list stays tr
 
 ## State
 
-Figures below come from runs on the sources of commit 9bd7fd8 and later, each line naming its run where it is older.
-CI (`make ci`) passed on the integration of this round with one known miss (pack).
+Figures below come from runs on the sources of commit 9549fd5 unless a line names another. A CI dry run (`.ci/run`
+in a clean clone with an empty `HOME`) of commit f65b9a9 passed in 1,514 s on a loaded machine, with one known miss
+(pack).
 
 | Check | Result |
 |---|---|
 | lint: Verilator `-Wall`, Icarus `-g2012`, yosys `read_slang` with a combinational-loop proof, document, pin-plan, floorplan-check and cone-check cases | pass (`make lint`) |
 | unit testbenches (`tools/run_units.sh`) | 9 of 9 units pass: bch 6 benches, cmd 194, common 107, flash 230, ingest 81, manager 40, router 14, spw 230, top 2 checks |
 | short top-level test (`tb/top/run.sh short`) | 57 passed, 0 failed: six ports record, pages decode against the formats, both playback streams rejoin and match, SCRATCH is back at zero after a core reset |
-| long top-level runs | `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's (a96fd5c); `program_fail` 31 passed, 0 failed (de87ce9); `rates` 28 passed, 20 failed on f2874e2 and on d7d594b, every failure a playback check (known issue 4); `reset` not completed; `playback`, `scrub` and `interleaved` not rerun this round |
-| line coverage (`tb/top/coverage.sh short program_fail scrub interleaved`) | 92.7% of the RTL's lines on d2a6f39; not rerun since |
+| long top-level runs | `rates` 42 passed, 6 failed (1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the 17.1 M characters/s required (known issue 4); `scrub` 59 passed, 0 failed and `interleaved` 21 passed, 0 failed (f65b9a9); `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's (a96fd5c); `program_fail` 31 passed, 0 failed (de87ce9); `reset` not completed; `playback` not rerun |
+| line coverage (`tb/top/coverage.sh short program_fail scrub interleaved`) | 92.9% of the RTL's lines (3,132 of 3,370) on f65b9a9 |
 | planted faults (`tools/mutate.py run`) | 9 of 9 caught; each unit also runs its own planted bugs against its unit test |
-| synthesis of the whole design | 111,727 LUT sites (92,827 LUT4, 4,887 CCU2C, 1,521 DPR16X4 at six sites each), 35,648 FF, 168 DP16KD (`make synth`, `tools/unit_report.py`); 136,258 at the start of this round (`runs/area-round-three.rst`) |
-| pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 116,049 of 83,640 TRELLIS_COMB (known miss) |
-| triplication cone check | 6,981 triplicated bits (6,978 paired by output net, 3 by structure), no copy missing, no sharing (`flow/cone.sh`) |
+| synthesis of the whole design | 112,409 LUT sites (93,511 LUT4, 4,886 CCU2C, 1,521 DPR16X4 at six sites each), 35,720 FF, 168 DP16KD (`make synth`, `tools/unit_report.py`); 136,258 at the start of the last area round (`runs/area-round-three.rst`) |
+| pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 116,731 of 83,640 TRELLIS_COMB (known miss) |
+| triplication cone check | 6,981 triplicated bits (6,978 paired by output net, 3 by structure), no copy missing, no sharing (`flow/cone.sh`, 9bd7fd8) |
 | partial image place and route (`make partial`, 1ed6b3c: two instrument ports, both platform ports, one ingest, one flash channel, manager, one decoder, both transmitters, command unit) | routed and packed into a bitstream at 75.8% of the TRELLIS_COMB; `clk_core` 34.61 MHz against 75 (manager lane paths), `clk_fast` 109.63, `clk_flash` 121.37, `rx_clk` 145.50 to 155.93 MHz; D to S mismatch at most 0.352 ns; every crossing within its bound (`runs/partial-image.rst`); not rerun this round |
-| gate-level smoke test (`tb/top/gate.sh`) | last run on a netlist of a7fd358: same result line for line as the RTL run; the block RAM model does not yet cover the 2048x9 blocks that synthesis now builds (known issue 7) |
-| fault campaign (`tools/fault_campaign.py`) | built; not yet run to its end (known issue 7) |
+| gate-level smoke test (`tb/top/gate.sh`) | on a netlist of f6c485b with the block RAM model's 2048x9 shape: matches the RTL log line for line up to 89 µs, then stopped at its 2,500 s time-out (about 123 ns simulated a second, so a whole run takes about 6 hours); a failure until it runs to its end (known issue 7) |
+| fault campaign (`tools/fault_campaign.py`) | samples each block RAM by its shape; the small campaign did not finish (known issue 7) |
 | Murphi model checks (`make model`, outside CI) | 4 passed, 0 failed on commit a56162f; the models have not changed since |
 | BCH model self-test | passes; t = 16 from the assumed raw error rate 1e-4 and a target of 1e-15 per sector |
 
@@ -59,11 +60,11 @@ each run that decided something in `runs/`.
 
 ## Known issues
 
-1. **The design does not fit the device.** The synthesized image needs 111,727 LUT sites and packs to 116,049
+1. **The design does not fit the device.** The synthesized image needs 112,409 LUT sites and packs to 116,731
    TRELLIS_COMB against 83,640 in the LFE5U-85F and about 58,000 planned with voters. The largest parts are the six
-   flash channels (6,193 each), the manager (14,759), the six ingests (3,174 each), the eight codecs (1,940 each)
+   flash channels (6,193 each), the manager (15,441), the six ingests (3,174 each), the eight codecs (1,940 each)
    and the two playback decoders (5,480 each). Four rounds of reduction took the design from 290,926 to 116,049
-   packed cells (`runs/area-round-three.rst`). No unit reached its budget in the last round; trimming inside the
+   packed cells (`runs/area-round-three.rst`), and the playback scan fix added 682 sites since. No unit reached its budget in the last round; trimming inside the
    present structure stalled at 10% to 25% a unit. The cause is control logic built three times with a voter on
    every bit, and common modules repeated in every unit (17 counter banks and 17 protected RAMs, about 24,000
    sites). Fitting needs structural change: statistics counters of all units in one protected block RAM, a register
@@ -78,14 +79,16 @@ each run that decided something in `runs/`.
    byte decision through the micro-operation FIFO's full test), the command unit (92.8 to 96.4 MHz), the ingest
    (93.7 to 98.3 MHz), the platform transmitter (99.1 to 99.6 MHz) and the playback decoder (99.8 to 99.9 MHz),
    each figure from its unit page. The codec (107.3 MHz) and both routers meet their targets.
-4. **Long top-level runs fail.** In `rates` (f2874e2 and d7d594b) all six instruments record every packet at every
-   length with no credit withheld, but both playback streams deliver nothing: every "both platform ports busy"
-   check reads 0.00 M characters/s. On fb19709 the same run delivered some playback (13 failures, streams starved
-   while recording because the manager's stream scan visits one die at a time and each read waits behind that
-   die's program), so a later change stopped playback in this geometry; the short test, at 8 blocks of 8 pages,
-   plays back correctly. In `playback` (fb19709) the instruments wait for credit while both streams play at
-   maximum tPROG. The 19 MB/s check passed in 20 ms windows but the 100 ms window run has not been run. `reset`
-   has not completed in the time available (2.5 hours reached 24.9 ms simulated with no failure).
+4. **Long top-level runs fail.** In `rates` all six instruments record every packet at every length with no credit
+   withheld, and both playback streams deliver exact prefixes of the recording, but at 0 to 15 M characters/s
+   against the 17.1 required in each phase (6 checks). Until 1ea8dbe the stream scan took the dies in a fixed order
+   and waited one program a die, about 9.5 ms a scan, so playback delivered nothing during the run; the scan now
+   takes the dies as they come free. Page-map chain and sector reads still wait for each die's program to finish,
+   because a pending read does not yet take its die ahead of the next program. Below the shortest packet (1-byte
+   phase) playback reads now take die time from programs and the instruments wait for credit, which the
+   specification allows. In `playback` (fb19709) the instruments wait for credit while both streams play at maximum
+   tPROG; the 100 ms window run has not been run. `reset` has not completed in the time available (2.5 hours reached
+   24.9 ms simulated with no failure).
 5. **The copies are not placed in separated regions on any image.** `flow/floorplan.py` sets the regions and
    `tools/floorplan_check.py` checks them; a codec alone places with them and passes the check. Three attempts on
    the partial images (static placer; heap placer; heap placer with every carry chain kept in one region) did not
@@ -96,9 +99,9 @@ each run that decided something in `runs/`.
    page's 16 sectors, counted and reported); the playback progress record in the reserved blocks; a flag in the
    sector header for a first segment that continues a packet; the second release (playback by instrument and time
    window).
-7. **Full-size runs incomplete.** The gate-level block RAM model (`tb/gate/dp16kd.sv`) and the fault campaign's
-   RAM sampling cover only 512x36 blocks, while synthesis now builds the protected RAMs from 2048x9 blocks, so the
-   gate-level smoke test and the fault campaign do not run on the current netlist. Four seeds, the fault
+7. **Full-size runs incomplete.** The gate-level smoke test now builds on the 2048x9 blocks of the protected RAMs
+   but simulates about 123 ns a second and was stopped at 89 µs, matching the RTL log until then; the small fault
+   campaign did not finish either. Four seeds, the fault
    campaign to its end (the campaign build simulates about 16 times slower than the plain netlist, so a full run
    would take about 15 hours a run; one planted unprotected flip was seen to reach the pins and 50 protected flips
    did not), the 100 ms playback window run and the bitstream of the whole image have not been run. `make release`
