@@ -34,8 +34,8 @@ not fail the run; a listed check that passes fails the run, so the list stays tr
 ## State
 
 Figures below come from runs on the sources of commit 9549fd5 unless a line names another. A CI dry run (`.ci/run`
-in a clean clone with an empty `HOME`) of commit f65b9a9 passed in 1,514 s on a loaded machine, with one known miss
-(pack).
+in a clean clone with an empty `HOME`) of commit 9623457 passed in 954 s with one known miss (pack); the commits
+after it change documents and run records only.
 
 | Check | Result |
 |---|---|
@@ -88,7 +88,7 @@ each run that decided something in `runs/`.
    phase) playback reads now take die time from programs and the instruments wait for credit, which the
    specification allows. In `playback` (fb19709) the instruments wait for credit while both streams play at maximum
    tPROG; the 100 ms window run has not been run. `reset` has not completed in the time available (2.5 hours reached
-   24.9 ms simulated with no failure).
+   24.9 ms simulated with no failure). The full-rate run and its probes are in `runs/rates-playback-scan.rst`.
 5. **The copies are not placed in separated regions on any image.** `flow/floorplan.py` sets the regions and
    `tools/floorplan_check.py` checks them; a codec alone places with them and passes the check. Three attempts on
    the partial images (static placer; heap placer; heap placer with every carry chain kept in one region) did not
