@@ -31,6 +31,10 @@ lint:
 	! python3 tools/cone_check.py tests/cases/cone/renamed_twins.json > $(BUILD)/lint/cone_twins.txt
 	grep -qx 'bits with a missing copy: 4' $(BUILD)/lint/cone_twins.txt
 	python3 tools/doc_check.py
+	! python3 tools/doc_check.py --secded tests/cases/doc/secded_wrong_bit.rst > $(BUILD)/lint/secded_wrong_bit.txt
+	grep -q '^secded table: data bit 9 is 0x31 ' $(BUILD)/lint/secded_wrong_bit.txt
+	! python3 tools/doc_check.py --secded tests/cases/doc/secded_missing.rst > $(BUILD)/lint/secded_missing.txt
+	grep -q 'no SECDED table' $(BUILD)/lint/secded_missing.txt
 	flow/lpf_check.sh
 
 unit:

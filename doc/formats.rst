@@ -13,6 +13,30 @@ in bits 8\ *i* + 7 to 8\ *i*, so the first byte of a stream is in bits 7 to 0. A
 codeword, so block RAM needs no initialisation. The generator and the checker of the check bits on each interface
 are listed in :doc:`units`.
 
+The code is the one below, given as the check byte of each data bit. The check byte of a word is the XOR of the
+entries of its set data bits, so check bit *r* (word bit 64 + *r*) is the parity of the data bits whose entry has
+bit *r* set. Every entry has three or five bits set. On decode, a syndrome equal to the entry of a data bit
+corrects that bit, a syndrome with one bit set is an error in the check byte, and any other non-zero syndrome is
+uncorrectable. Every protected word in the core and every page-map word on flash uses this code. The table is the
+output of ``python3 tools/gen_secded.py --table``, which also writes ``rtl/common/secded_pkg.sv``, and the
+document check of ``make lint`` fails when it differs from the package.
+
+=========  ====  ====  ====  ====  ====  ====  ====  ====
+Data bits  +0    +1    +2    +3    +4    +5    +6    +7
+=========  ====  ====  ====  ====  ====  ====  ====  ====
+0 to 7     0x07  0x38  0xc1  0x0e  0x70  0x83  0x1c  0xe0
+8 to 15    0x0b  0x34  0xc2  0x0d  0xb0  0x43  0x2c  0xd0
+16 to 23   0x13  0x4c  0xa1  0x16  0x68  0x85  0x1a  0x61
+24 to 31   0x86  0x58  0xa2  0x15  0xa8  0x45  0x2a  0x51
+32 to 39   0x8a  0x54  0xa4  0x23  0x98  0x49  0x26  0x91
+40 to 47   0x46  0xc8  0x31  0x4a  0x94  0x25  0x32  0x89
+48 to 55   0x52  0x8c  0x62  0x19  0x64  0x92  0x29  0xc4
+56 to 63   0x1f  0xe3  0x7c  0x8f  0xf1  0x3e  0xc7  0xf8
+=========  ====  ====  ====  ====  ====  ====  ====  ====
+
+Row *a* to *a* + 7 and column +\ *k* give the entry of data bit *a* + *k*. For example, data bit 0 alone gives the
+check byte 0x07 and the codeword 0x07_0000000000000001.
+
 Character
 ---------
 

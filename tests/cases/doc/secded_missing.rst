@@ -1,0 +1,4 @@
+SECDED table missing
+====================
+
+This page names the code but gives no table.
