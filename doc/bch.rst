@@ -265,7 +265,8 @@ The buffer has one write port and one read port, shared as follows.
 Register      Bits    Type  Content
 ============  ======  ====  ===================================================================
 0x00          23:0    RW    sectors decoded
-0x01          23:0    RW    bits corrected in sectors that were not bad
+0x01          23:0    RW    bits corrected in sectors that were not bad, in the data, the header and the
+                            28 parity bytes
 0x02          23:0    RW    uncorrectable sectors
 0x03          7:0     RO    free slots
 0x03          13:8    RO    decoded sectors waiting to leave

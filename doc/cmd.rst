@@ -117,7 +117,8 @@ Offset         Name            Access  Reset        Meaning
 =============  ==============  ======  ===========  ===============================================================
 0x00           IDENTITY        R       0x53535201   "SSR" and interface version 1
 0x01           SCRATCH         RW      0x00000000   no effect
-0x02           TIME            R       0x00000000   bits 31 to 24: time-code, bits 23 to 0: sub-time
+0x02           TIME            R       0x00000000   bits 31 to 24: time-code as received, control flags in bits 31
+                                                    and 30, bits 23 to 0: sub-time
 0x03           HOUSEKEEPING    RW      0x00000000   bits 15 to 0: period in milliseconds (0 off), bit 16: port
                                                     (0 for port 6, 1 for port 7). A write restarts the period and
                                                     cancels a packet that is due but not yet built

@@ -84,7 +84,7 @@ Bytes          Field
 1              flags: bit 0 set when the sector was closed before it was full (idle timeout or flush command)
 2 to 3         used length in bytes, 0 to 1,024, little-endian
 4 to 7         sector sequence of this port, little-endian, cleared by a core reset
-8              last time-code received on a platform port
+8              last time-code received on a platform port, all eight bits, control flags in bits 7 and 6
 9 to 11        sub-time: microseconds since that time-code, saturating, taken when the sector was opened
 12 to 15 zero
 =============  ==============================================================================================

@@ -8,7 +8,8 @@ carry commands to the register bus, replies, housekeeping and playback. Every po
 character and exchange levels and runs at 200 Mb/s once the link is in Run.
 
 Everything the recorder sends on a platform port is a SpaceWire packet in one of the four formats below. They share a
-framing, so a receiver sorts them by the byte at offset 2.
+framing, so a receiver sorts them by the byte at offset 2, and a reply to an unknown command also by its length (see
+`Reply packets`_).
 
 Packet framing
 --------------
@@ -98,7 +99,7 @@ shorter than 8 bytes before EOP                                    dropped, no r
 CRC over the whole packet is not 0x00                              reply, status 0x01             CRC_ERRORS
 command is not 0x00, 0x01 or 0x02                                  reply, status 0x02             REJECTED
 length or packet length wrong for the command                      reply, status 0x03             REJECTED
-window does not exist, or *r* + *n* is above 256                   reply, status 0x04             REJECTED
+read or write whose window does not exist, or *r* + *n* above 256  reply, status 0x04             REJECTED
 none of the above                                                  executed, reply, status 0x00   EXECUTED
 =================================================================  =============================  ==============
 
@@ -118,7 +119,7 @@ Offset       Bytes   Field
 ===========  ======  ===================================================================
 0            1       DESTINATION register
 1            1       0xF0
-2            1       0x80 plus the command byte
+2            1       0x80 OR the command byte
 3            1       transaction identifier of the command
 4            1       status
 5            2       register address of the command
@@ -138,7 +139,10 @@ Status  Meaning
 ======  ==========================================================
 
 Fields 2, 3, 5, 6 and 7 are copied from the command as received, even when its CRC failed, so in that case they may
-be wrong.
+be wrong. The type at offset 2 is 0x80 OR the command byte, so the reply to an unknown command can carry any type
+from 0x80 up, including 0x90 and 0xA0 for the commands 0x10 and 0x20. Such a reply has status 0x01 or 0x02 and is
+9 bytes long before its EOP, while a housekeeping packet is 73 bytes long and a playback packet at least 15, so a
+receiver tells them apart by their length.
 
 Example: with DESTINATION at its reset value, the command FE F0 02 01 00 01 01 12 34 56 78 9A EOP writes 0x12345678
 to SCRATCH and is answered with 20 F0 82 01 00 00 01 01 42 EOP. The command FE F0 01 07 00 00 01 24 EOP reads
@@ -226,11 +230,11 @@ discarded and it is counted in CUT of the platform transmitter. A cut playback p
 Time
 ----
 
-The recorder keeps the last time-code received on either platform port and the microseconds since it arrived
-(sub-time, saturating at 0xFFFFFF). A new time-code sets the sub-time to zero. Time-codes are taken as they come,
-without a check of their sequence. When both ports deliver a time-code in the same cycle, the nominal port's is
-taken. After a core reset the time-code is 0 and the sub-time counts from the end of the reset. Every sector header
-carries the time at which the sector was opened.
+The recorder keeps the last time-code received on either platform port, all eight bits of it with the two control
+flags in bits 7 and 6, and the microseconds since it arrived (sub-time, saturating at 0xFFFFFF). A new time-code
+sets the sub-time to zero. Time-codes are taken as they come, without a check of their sequence. When both ports
+deliver a time-code in the same cycle, the nominal port's is taken. After a core reset the time-code is 0 and the
+sub-time counts from the end of the reset. Every sector header carries the time at which the sector was opened.
 
 Register map
 ------------

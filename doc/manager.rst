@@ -103,8 +103,9 @@ The steps run for all twelve dies together, with one page-map read in flight a c
    record is taken as cut short and is rebuilt.
 3. Without a table, the factory marker (``OP_READ_MARKER``, byte 16,384 of page 0) of every block is read. A marker
    with fewer than four bits set marks the block bad. Once blocks 0 to 3 are known, the first good one of them is
-   erased and the header written, then an entry is written for each bad block as it is found, and the end record
-   last. A die with no good reserved block keeps its table in RAM only.
+   erased and the header written, then an entry is written for each bad block from block 4 up as it is found, and
+   the end record last. Bad blocks among 0 to 3 are marked in the RAM but get no entry. A die with no good reserved
+   block keeps its table in RAM only.
 4. Each die's write position is found by binary search over page maps: first over page 0 of the blocks from 4 up
    (skipping blocks marked bad), then over the pages of the last block whose page 0 holds a valid map, about
    log2(``BLOCKS_PER_DIE``) + log2(``PAGES_PER_BLOCK``) reads a die. A page counts as written when its map decodes
@@ -222,11 +223,14 @@ Offset    Name              Access  Reset      Meaning
 0x09      STREAM1_CURSOR    RW      0          as 0x05
 0x0A      STREAM1_STATUS    RO      0          as 0x06
 0x10      TAIL              RO      --         global page sequence of the next program (found by the search)
-0x11      PAGES_WRITTEN     RO      0          programs that ended OK
-0x12      ERASES            RO      0          erases that ended, OK or not
+0x11      PAGES_WRITTEN     RO      0          programs of data pages (block 4 and up) that ended OK
+0x12      ERASES            RO      0          erases of data blocks (block 4 and up) that ended, OK or not
 0x13      BLOCKS_RETIRED    RO      0          blocks retired after a program or erase failure
-0x14      LOST_PAGES        RO      0          programs that ended with FAIL or TIMEOUT
-0x15      LAST_LOST         RO      0          global page sequence of the last lost page
+0x14      LOST_PAGES        RO      0          programs of data pages (block 4 and up) that ended with FAIL or
+                                               TIMEOUT
+0x15      LAST_LOST         RO      0          global page sequence of the failed program whose result came
+                                               last. Results of different dies come in any order, so this is
+                                               not always the highest sequence lost
 0x16      DIES              RO      --         bits 27:16 die busy, 11:0 die can take a page
 0x17      SCRUB             RO      0          table RAM: bits 31:16 uncorrectable, 15:0 corrected words
 ========  ================  ======  =========  ===================================================================
