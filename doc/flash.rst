@@ -43,7 +43,9 @@ Port                       Behaviour
 ``re_n``, ``dq_i``         changes one cycle after the PHY's outputs. ``dq_i`` comes from one input register
                            on the rising edge of ``clk_flash``. These registers are single I/O registers,
                            listed under Protection.
-``wp_n``                   Low during a core reset of the channel and while CONTROL bit 0 is set.
+``wp_n``                   Low during a core reset of the channel and while CONTROL bit 0 is set. It is not
+                           registered and is combined with the other channels' into the WP_n pin (see
+                           Registers).
 =========================  ==================================================================================
 
 Operations
@@ -298,6 +300,14 @@ Offset  Name                   Access  Reset  Meaning
 0x09    CONTROL                RW      0      bit 0 write protect (``wp_n`` low), bit 1 write 1 to clear the
                                               counters (reads as 0)
 ======  =====================  ======  =====  ==============================================================
+
+The six channels share one WP_n pin for all twelve dies. ``ssr_core`` forms it without a register as (``wp_n`` of
+channels 0, 1 and 2 all high) OR (``wp_n`` of channels 3, 4 and 5 all high), so the pin is low only while at least
+one of channels 0 to 2 and at least one of channels 3 to 5 hold their ``wp_n`` low. CONTROL bit 0 set in one channel
+alone leaves the pin high, and bit 0 set in channels 2 and 5 alone makes it low. To protect every die, bit 0 is set
+in all six channels (one channel of each group of three is enough). To release them, bit 0 is cleared in all six
+(all three of one group are enough). A core reset holds every channel's ``wp_n`` low, so the pin is low during the
+reset and high after it.
 
 The bank folds the events of a counter into its stored value when its pointer visits it, once in nine cycles plus
 the register reads in between. A counter therefore shows an event at most 16 cycles after it, except while register

@@ -254,6 +254,9 @@ Window        Unit                                         Registers
 0x22 to 0x23  platform transmitter of port 6 and 7         :doc:`cmd`
 ============  ===========================================  ==========================
 
+The twelve dies share one WP_n pin, which the CONTROL registers of all six flash channels drive together. The rule
+and the writes that protect or release every die are given under Registers in :doc:`flash`.
+
 Requests that meet
 ------------------
 

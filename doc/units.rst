@@ -198,7 +198,8 @@ Port                                                  Width                   Me
 ``cle``, ``ale``                                      1                       flash domain
 ``we_n``, ``re_n``                                    [1:0]                   to ODDRX1F on ``clk_flash``, bit 0 first half-cycle
 ``ce_n``                                              [1:0]                   one per die
-``wp_n``                                              1                       write protect, voted in the top with the other channels
+``wp_n``                                              1                       write protect of this channel, combined in ``ssr_core``
+                                                                              with the other channels' into the WP_n pin (see :doc:`flash`)
 ``rb_*``                                              bus                     window 0x18 + channel
 ====================================================  ======================  =======================================================
 

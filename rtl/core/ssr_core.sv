@@ -211,7 +211,7 @@ module ssr_core
     );
   end
 
-  // one shared write-protect pin, protected unless most channels release it
+  // one shared write-protect pin, released while all three channels of either group release it
   assign wp_n = (channel_wp_n[0] & channel_wp_n[1] & channel_wp_n[2]) |
                 (channel_wp_n[3] & channel_wp_n[4] & channel_wp_n[5]);
 
