@@ -99,7 +99,8 @@ The monitor counts ``clk_mon`` cycles without a change of the toggle and sets ``
 1.3 to 1.8 us over the internal oscillator's range. Each level of the toggle lasts four ``clk_osc`` cycles (160 ns),
 longer than the 87 ns period of the fastest ``clk_mon``, so a running oscillator is never reported lost. When the
 oscillator stops, every reset is asserted within 2 us and stays asserted until the oscillator returns, the PLL
-locks again and the sequence above completes.
+locks again and the sequence above completes. The PLL clocks are taken to stop while it is held in reset, so every pin
+except WP_n keeps its value until the clocks run again (see :doc:`resets`).
 
 The monitor, sequencer and release counters vote their state in every cycle, so a single upset in one of them is
 masked and the copy rejoins the other two on the next edge. An upset in a flop that drives a reset copy directly

@@ -326,8 +326,9 @@ Reset                          Effect
 =============================  =========================================================================
 ``rst`` (core)                 clears the sequencer, both die slots and the registers, starts a pass
                                of the counter bank that clears every counter, and holds the PHY, so
-                               ``ce_n``, ``we_n`` and ``re_n`` are high, ``dq_oe`` is low and ``wp_n``
-                               is low
+                               ``ce_n``, ``we_n`` and ``re_n`` are high and ``dq_oe`` is low (PHY
+                               outputs, which reach the pins on the next ``clk_flash`` edge, see
+                               :doc:`resets`), and ``wp_n`` is low
 ``rst_flash`` (flash domain)   holds the PHY and clears the sequencer and both die slots. The
                                registers and counters keep their values
 =============================  =========================================================================

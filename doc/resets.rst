@@ -51,6 +51,45 @@ first cycle after the release. The following rules hold where a reset meets a un
 * A core reset starts the manager's rebuild of the record tail from the page maps, and recording stays off until it
   is enabled again.
 
+Pins while the clocks are stopped
+---------------------------------
+
+Every flash pin except WP_n leaves a register on ``clk_flash`` in ``ssr_top``: an ``ODDRX1F`` for WE_n and RE_n and a
+flop for CE_n, CLE, ALE, DQ and the DQ output enable. The SpaceWire D and S leave an ``ODDRX1F`` on ``clk_fast``. None
+of these registers has a reset, so a pin takes the reset value of the logic behind it only on the next edge of its
+clock. WP_n has no register. It follows ``rst_core`` and the flash channels' CONTROL bit 0 at once (see
+:doc:`flash`).
+
+At configuration every flop loads its set or reset value, and a flop with neither loads zero, because synthesis
+maps it with a reset value of zero. The ``ODDRX1F`` registers have their reset input tied low and are taken to
+start low as well, which has not been confirmed on the device.
+
+================  ===============================  ==============================  ==============================
+Pin               After configuration, until the   During an oscillator loss       From the first edge after the
+                  first edge of its clock                                          clock starts
+================  ===============================  ==============================  ==============================
+CE_n, WE_n, RE_n  low                              as at the last edge             high
+CLE, ALE          low                              as at the last edge             low
+DQ                released                         as at the last edge, driven     released
+                                                   or released
+WP_n              low                              low from the assertion of       low until ``rst_core`` is
+                                                   ``rst_core``                    released
+D, S              low                              as at the last edge             low
+================  ===============================  ==============================  ==============================
+
+After configuration the oscillator monitor holds the PLL in reset until it has seen ``clk_osc`` toggle, and every
+domain reset stays asserted until 257 ``clk_osc`` cycles after lock (see :doc:`clocks`). The first ``clk_flash`` edge
+therefore finds the PHY in reset and raises CE_n, WE_n and RE_n together, and the first ``clk_fast`` edge keeps D
+and S low. Once ``rst_core`` is released, the manager sends ``OP_RESET`` to every die before any other operation.
+
+When the oscillator stops, the monitor sets ``lost`` within 2 us. This holds the PLL in reset for the whole outage,
+and its three clocks are taken to stop, as they do in the PLL model of the testbenches. Every domain reset is
+asserted at once, so the PHY outputs take their reset values (``ce_n``, ``we_n`` and ``re_n`` high, ``dq_oe`` low),
+but the registers in front of the pins see no further edge. The flash and SpaceWire pins therefore keep the values
+of the last edge of their clock for the whole outage, and a strobe that was low stays low. Only WP_n goes low, with
+``rst_core``. When the oscillator returns, the PLL leaves reset and the pins of each clock change together on its
+first edge, to the values of the last column. The manager then resets every die first, as after configuration.
+
 Tests
 -----
 
