@@ -117,11 +117,15 @@ maximum tPROG (900 µs), the page read (50 µs) and one page transfer of the oth
 1.31 ms, which is 25 KB at 19.05 MB/s. The manager never confirms a second cached program on a die that a stream
 reads next, because that would add a second tPROG and make the wait 1.85 ms, 35.2 KB.
 
-Before a die is erased (up to 10 ms) the manager fetches the next page that each active stream needs from that die
-into read-ahead. That page holds 16 KiB until the stream reaches it. Each platform port therefore has 48 KiB of
-read-ahead: 16 KiB held for the early fetch and 32 KiB, 1.68 ms at 19.05 MB/s, for the running stream, which covers
-the 1.31 ms wait with 0.37 ms to spare. A second review of the plan found that the planned 32 KiB runs dry for
-0.45 ms in this case (see :doc:`design_review`).
+Each platform port has 48 KiB of read-ahead in its playback decoder, 45 sector slots (see :doc:`bch`). Their 46,080
+data bytes last 2.42 ms at 19.05 MB/s, which covers the 1.31 ms wait with 1.11 ms to spare.
+
+No page is fetched ahead of an erase. The erase of a die's block ahead (up to 10 ms) waits instead until no active
+stream is about to read that die (see :doc:`manager`). Two streams at different places in the chain can hold it back
+until the die's current block is full. The erase that the next program then needs does not wait, and a stream that
+reads that die next waits for up to 10 ms, which the read-ahead does not cover. The plan kept 16 KiB of the 48 for a
+page fetched before each erase, and a second review found that the remaining 32 KiB runs dry for 0.45 ms in that
+case (see :doc:`design_review`).
 
 Core bus
 --------

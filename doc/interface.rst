@@ -282,8 +282,10 @@ record and playback at a page buffer         no conflict. The page buffer is use
                                              data streams past it to the decoders
 scrubber write-back and a functional write   the functional write stays and the write-back is cancelled
 playback read and the next program on a die  the read goes first
-erase of a die and a stream's read-ahead     the stream's next page on that die is fetched before the erase
-                                             starts
+erase of a die and a stream's read-ahead     the erase of a block ahead waits until no active stream is about
+                                             to read the die. The erase of a current block that the next
+                                             program needs does not wait, and a stream that reads that die
+                                             next waits for the erase (see :doc:`manager`)
 ===========================================  ==============================================================
 
 Resets seen at the ports
