@@ -42,7 +42,7 @@ after it change documents and run records only.
 | lint: Verilator `-Wall`, Icarus `-g2012`, yosys `read_slang` with a combinational-loop proof, document, pin-plan, floorplan-check and cone-check cases | pass (`make lint`) |
 | unit testbenches (`tools/run_units.sh`) | 9 of 9 units pass: bch 6 benches, cmd 194, common 107, flash 230, ingest 81, manager 40, router 14, spw 230, top 2 checks |
 | short top-level test (`tb/top/run.sh short`) | 57 passed, 0 failed: six ports record, pages decode against the formats, both playback streams rejoin and match, SCRATCH is back at zero after a core reset |
-| long top-level runs | `rates` 42 passed, 6 failed (1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the 17.1 M characters/s required (known issue 4); `scrub` 59 passed, 0 failed and `interleaved` 21 passed, 0 failed (f65b9a9); `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's (a96fd5c); `program_fail` 31 passed, 0 failed (de87ce9); `reset` not completed; `playback` not rerun |
+| long top-level runs | `rates` 42 passed, 6 failed (1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the target of about 19 MB/s a platform port (known issue 4); `scrub` 59 passed, 0 failed and `interleaved` 21 passed, 0 failed (f65b9a9); `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's (a96fd5c); `program_fail` 31 passed, 0 failed (de87ce9); `reset` not completed; `playback` not rerun |
 | line coverage (`tb/top/coverage.sh short program_fail scrub interleaved`) | 92.9% of the RTL's lines (3,132 of 3,370) on f65b9a9 |
 | planted faults (`tools/mutate.py run`) | 9 of 9 caught; each unit also runs its own planted bugs against its unit test |
 | synthesis of the whole design | 112,409 LUT sites (93,511 LUT4, 4,886 CCU2C, 1,521 DPR16X4 at six sites each), 35,720 FF, 168 DP16KD (`make synth`, `tools/unit_report.py`); 136,258 at the start of the last area round (`runs/area-round-three.rst`) |
@@ -81,11 +81,12 @@ each run that decided something in `runs/`.
    each figure from its unit page. The codec (107.3 MHz) and both routers meet their targets.
 4. **Long top-level runs fail.** In `rates` all six instruments record every packet at every length with no credit
    withheld, and both playback streams deliver exact prefixes of the recording, but at 0 to 15 M characters/s
-   against the 17.1 required in each phase (6 checks). Until 1ea8dbe the stream scan took the dies in a fixed order
-   and waited one program a die, about 9.5 ms a scan, so playback delivered nothing during the run; the scan now
-   takes the dies as they come free. Page-map chain and sector reads still wait for each die's program to finish,
-   because a pending read does not yet take its die ahead of the next program. Below the shortest packet (1-byte
-   phase) playback reads now take die time from programs and the instruments wait for credit, which the
+   against the requirement's about 19 MB/s a platform port, 38 MB/s out, in each phase (6 checks). The run passes a
+   phase at 17.1 M characters/s, 90% of the 19.0 M in the testbench. Until 1ea8dbe the stream scan took the dies in
+   a fixed order and waited one program a die, about 9.5 ms a scan, so playback delivered nothing during the run;
+   the scan now takes the dies as they come free. Page-map chain and sector reads still wait for each die's program
+   to finish, because a pending read does not yet take its die ahead of the next program. Below the shortest packet
+   (1-byte phase) playback reads now take die time from programs and the instruments wait for credit, which the
    specification allows. In `playback` (fb19709) the instruments wait for credit while both streams play at maximum
    tPROG; the 100 ms window run has not been run. `reset` has not completed in the time available (2.5 hours reached
    24.9 ms simulated with no failure). The full-rate run and its probes are in `runs/rates-playback-scan.rst`.
