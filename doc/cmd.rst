@@ -166,8 +166,9 @@ Between packets, a reply or housekeeping packet that is waiting goes first, and 
 character. The transmitter sends playback only while ``running`` is high. A reply that starts while ``running`` is
 low is consumed and discarded, and a packet in progress when ``running`` falls is consumed without being sent. Both
 count in CUT. While a packet is being cut, ``tx_valid`` falls even if a character was offered and not taken, which
-is the one place where the handshake rule of :doc:`units` is not kept. The codec does not take characters while its
-link is not in Run.
+is the one place where the handshake rule of :doc:`units` is not kept. The codec takes no character while its link is
+not in Run and keeps no packet state across a link reset, so the transmitter is the only unit that drops the rest of a
+cut packet, and the next packet goes out whole from its first character once the link is back in Run.
 
 Ports
 ~~~~~

@@ -221,7 +221,8 @@ in progress (1,038 characters: a header of 15, at most 1,022 data bytes and EOP)
 
 While a platform link is not in Run, its replies and housekeeping packets are discarded whole and playback waits at
 the packet boundary. A packet that is in progress when the link leaves Run is cut: its remaining characters are
-discarded and it is counted in CUT of the platform transmitter. A cut playback packet is not sent again.
+discarded and it is counted in CUT of the platform transmitter. A cut playback packet is not sent again. Only the
+packet in progress is lost, and the next packet on the port goes out whole once the link is back in Run.
 
 Time
 ----

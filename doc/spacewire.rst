@@ -206,6 +206,12 @@ EOP is 0x100 and EEP is 0x101.
 no token was written in the previous cycle. It does not depend on ``tx_valid``. On ``tx_char`` bit 8 clear sends a data character, bit 8 set with bit 0 clear sends
 EOP, and bit 8 set with bit 0 set sends EEP.
 
+``tx_ready`` is low in every cycle in which the link is not in Run, so nothing is taken while ``running`` is low.
+Characters taken before the link leaves Run and still in the transmit FIFO are lost with it. The transmit side keeps
+no packet state, so the first character taken after a restart is the first that the far end receives. The unit that
+drives ``tx_char`` must therefore drop the rest of a packet that was in progress when ``running`` fell, or the rest is
+joined to its next packet at the far end. The far end closes the part it received with an EEP.
+
 A time-code received in Run gives a one-cycle pulse on ``tc_rx_valid`` with the time in ``tc_rx``. ``tc_rx`` is
 valid only while ``tc_rx_valid`` is high. A pulse on ``tc_tx_valid`` in Run queues ``tc_tx`` for sending. Outside
 Run it is dropped. ``running`` is high in Run.
@@ -265,8 +271,6 @@ bus access to a counter and the pointer's visit   the visit waits a cycle, and i
 time-code, FCT and character ready together       time-code first, then FCT, then the character
 ``tc_tx_valid`` while a time-code waits           the newer time-code replaces the waiting one
 ``tc_tx_valid`` outside Run                       dropped
-``tx_valid`` during the spill after a link error  the character is taken and dropped, up to and including the
-                                                  next EOP or EEP
 ``port_reset`` and a CONTROL write together       both act: the port is reset, and CONTROL takes the written
                                                   value, so a written PORT_RESET holds the reset on
 ================================================  ==============================================================
@@ -293,9 +297,9 @@ Reset                    Clears                                    What the neig
                                                                    disconnect.
 link reset (ErrorReset)  receive domain, both token FIFOs,         The receive buffer keeps delivering. A packet cut
                          credits, serializer                       by leaving Run is closed by an EEP written after
-                                                                   its last character. The rest of a packet being
-                                                                   sent is taken from ``tx_char`` and dropped, and
-                                                                   ``tx_ready`` is otherwise low.
+                                                                   its last character. ``tx_ready`` is low until
+                                                                   the link is back in Run, and characters in the
+                                                                   transmit FIFO are lost.
 port reset (PORT_RESET   as the link reset, and the receive        ``rx_valid`` and ``tx_ready`` are low while
 or ``port_reset``)       buffer is emptied. The link is held in    PORT_RESET is set and in the cycle after a
                          ErrorReset until PORT_RESET is cleared,   ``port_reset`` pulse. If the consumer had taken
@@ -428,6 +432,9 @@ that differ by 0.13 %, and checks:
 * a counter write keeping its low eight bits, and the disconnect counter saturating at 0xFF over the port resets,
 * a disconnect on one wire in mid-traffic: detection time, one disconnect on each side by exchange of silence,
 * a bit inverted on D and S together (a parity error): one parity error, recovery, the cut packet closed by EEP,
+* a long packet stalled on credit and cut by a disconnect, and once more by a port reset of its sender, then dropped
+  by its producer: the cut part arrives closed by EEP, and the packet offered next, while the link is still in
+  ErrorReset, arrives whole after the restart,
 * a port reset one cycle long, once from ``port_reset`` and once from two CONTROL writes in a row, taken while the
   link side has a packet open: no transfer offered in the reset cycle, Run left, CONTROL unchanged, recovery, the
   packet the consumer had begun closed by EEP and no EEP on its own,
@@ -440,6 +447,7 @@ that differ by 0.13 %, and checks:
 * the same peer sending ESC ESC, an FCT in Ready, and eight FCTs in a row after the handshake: one escape, one
   sequence and one credit error,
 * on the wire, that the first character after every silence is a NULL and no FCT comes before it,
+* over the whole run and at both ends, that ``tx_ready`` is never high while the link is not in Run,
 * over the whole run and at both ends, that ErrorReset never lasts less than 6.40 µs and, when not held, ends 6.40 to
   6.43 µs after entry, that ErrorWait ends in Ready 12.80 to 12.83 µs after entry, and that Started and Connecting
   time out 12.80 to 12.83 µs after entry and never later.
@@ -450,8 +458,14 @@ are released, that a register reads zero in the first cycle after reset, and tha
 gets back a packet that it sends. ``run.sh`` adds the counts of both tests in its last line.
 
 A packet may be lost or cut at a link error, and the test allows at most 18 lost packets, the number that the
-characters in flight between ``tx_ready`` and the receive buffer can hold. Every packet received must be an exact
-copy of the next one sent, or a copy cut short and closed by EEP, in the order they were sent.
+characters in flight between ``tx_ready`` and the receive buffer can hold. The test's producers drop the rest of a
+packet when ``running`` falls, as the core side requires. Every packet received must be an exact copy of the next one
+sent, or a copy cut short and closed by EEP, in the order they were sent.
+
+The command unit's testbench (``tb/unit/cmd/run.sh``) also runs the platform transmitter into a codec linked to a
+second codec. A reply is cut by a port reset and by a disconnect once the far end has 11 of its characters, and a
+playback packet is cut in the same ways after 100. The far end must receive the cut part closed by EEP, and then the
+next reply or the next segment whole.
 
 ``tb/unit/spw/mutants.sh`` plants fifteen bugs, one at a time, in a copy of the RTL and requires the tests to fail
 on each: a late disconnect timer, a NULL sent as two FCTs, FCTs sent in Started, no parity check, no escape error, no

@@ -393,7 +393,8 @@ module platform_lane (
     if (moved) next.fetch = FETCH_IDLE;
     next.full = full_new;
 
-    // a link that leaves Run cuts the packet in progress
+    // a link that leaves Run cuts the packet in progress, whose rest is dropped here alone because the codec keeps
+    // no packet state
     if (!running && (voted.phase == EMIT_HEADER || voted.phase == EMIT_DATA || voted.phase == EMIT_END
                      || voted.phase == EMIT_REPLY)) next.cut = 1'b1;
     if (!voted.live) begin

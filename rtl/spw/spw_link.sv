@@ -288,9 +288,9 @@ module spw_link_lane
   assign fct_due = (link_state == CONNECTING || link_state == RUN) && reload.fct_room;
   assign time_code_push = push_open && voted.tc_pending && link_state == RUN;
   assign fct_push = push_open && !voted.tc_pending && fct_due;
-  assign data_open = link_state == RUN && tx_credit != '0 && push_open && !voted.tc_pending &&
-                     !fct_due && !voted.tx_spill;
-  assign tx_ready = !resetting && (voted.tx_spill || data_open);
+  assign data_open = link_state == RUN && tx_credit != '0 && push_open && !voted.tc_pending && !fct_due;
+  // no packet state is kept across a link reset, so the producer must drop the rest of a packet cut by leaving Run
+  assign tx_ready = !resetting && data_open;
   assign data_push = !resetting && data_open && tx_valid;
 
   tx_token_t push_token;
@@ -401,14 +401,6 @@ module spw_link_lane
     if (reload.tx_hold) next.tx_write_pointer = '0;
     if (token_valid) next.rx_read_pointer = johnson_step(voted.rx_read_pointer);
     if (link_state == ERROR_RESET) next.rx_read_pointer = '0;
-
-    // transmit side, the rest of a packet cut by a link error is taken and dropped
-    if (data_push) next.tx_packet = !tx_char[8];
-    if (voted.tx_spill && tx_ready && tx_valid && tx_char[8]) next.tx_spill = 1'b0;
-    if (link_state == RUN && next_state != RUN && next.tx_packet) begin
-      next.tx_spill = 1'b1;
-      next.tx_packet = 1'b0;
-    end
 
     // time-codes
     if (time_code_push || link_state != RUN) next.tc_pending = 1'b0;

@@ -155,8 +155,6 @@ package spw_pkg;
     logic                      rx_packet;
     logic                      out_tail;
     logic                      eep_due;
-    logic                      tx_packet;
-    logic                      tx_spill;
     logic [3:0]                rx_read_pointer;
     logic [3:0]                tx_write_pointer;
     logic                      tc_pending;

@@ -196,6 +196,8 @@ module tb_platform_tx;
   packet_t current;
   int      ready_gap = 2;
   int      copy_errors = 0;
+  int      offered_down = 0;
+  logic    running_before = 1'b1;
 
   always @(posedge clk) begin
     if (tx_valid[0] && tx_ready[0]) begin
@@ -207,8 +209,12 @@ module tb_platform_tx;
       end
     end
     if (tx_valid != 3'b000 && tx_valid != 3'b111) copy_errors++;
+    // a character may still be offered in the first cycle after running falls, never later
+    if (tx_valid[0] && !running[0] && !running_before) offered_down++;
+    running_before <= running[0];
     if (tx_valid[0] && (tx_char[0] != tx_char[1] || tx_char[0] != tx_char[2])) copy_errors++;
-    tx_ready <= ($urandom_range(ready_gap) == 0) ? '1 : '0;
+    // as the codec, no character is taken while the link is not in Run
+    tx_ready <= ($urandom_range(ready_gap) == 0 && running[0]) ? '1 : '0;
   end
 
   // the bus is driven and sampled on the falling edge, away from the edge where the unit samples it
@@ -412,8 +418,36 @@ module tb_platform_tx;
     check(received_playback.size() == 0, "playback waits while the link is down");
     @(negedge clk) running = '1;
     drain(1, 0, 100000);
-    check(received_playback.size() == 1 && received_playback[0] == playback(sectors[1], 0),
-          "playback resumes with the next sector");
+    check(received_playback.size() == 1 && received_playback[0] == playback(sectors[1], 0)
+          && received_replies.size() == 0, "playback resumes with the next sector and nothing else");
+
+    // link leaves Run in the middle of a reply, and the next reply goes out whole once it is back
+    begin
+      packet_t long_reply, short_reply;
+      long_reply = {9'h020, 9'h0F0, 9'h081, 9'h078};
+      for (int i = 4; i < 73; i++) long_reply.push_back(9'($urandom_range(255)));
+      long_reply.push_back(ssr_pkg::CHAR_EOP);
+      short_reply = {9'h020, 9'h0F0, 9'h081, 9'h079, 9'h000, 9'h000, 9'h000, 9'h001, ssr_pkg::CHAR_EOP};
+      received_replies = {};
+      current = {};
+      reply_feed.push_back(long_reply);
+      wait (current.size() == 11);
+      @(negedge clk) running = '0;
+      repeat (200) @(posedge clk);
+      check(current.size() == 11 && reply_feed.size() == 0, "rest of the cut reply consumed and not offered");
+      register_read(8'h04, value);
+      check(value == 3, $sformatf("CUT counts the reply cut in progress (%0d)", value));
+      current = {};
+      repeat (2000) @(posedge clk);
+      @(negedge clk) running = '1;
+      reply_feed.push_back(short_reply);
+      drain(1, 1, 100000);
+      check(received_replies.size() == 1 && received_replies[0] == short_reply,
+            "the reply after the cut goes out whole from its first character");
+      register_read(8'h03, value);
+      check(value == 1, $sformatf("REPLIES counts the reply after the cut (%0d)", value));
+    end
+    check(offered_down == 0, $sformatf("nothing offered while the link is down (%0d cycles)", offered_down));
 
     // reset in mid-packet, then a sector in the first cycles after it
     received_playback = {};

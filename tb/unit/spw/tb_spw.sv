@@ -169,6 +169,7 @@ module tb_spw;
   bit      send_on_a = 0, send_on_b = 0;
   int      stall_percent_a = 0, stall_percent_b = 0;
   int      packets_to_send_a = 0, packets_to_send_b = 0;
+  int      next_length_a = 0;
 
   function automatic packet_t make_packet(input int length, input bit error_end);
     packet_t packet;
@@ -198,8 +199,17 @@ module tb_spw;
           packets_to_send_a--;
         end
       end
-      if (packet.size() == 0 && send_on_a && packets_to_send_a > 0)
-        packet = make_packet(1 + $urandom_range(0, 40), $urandom_range(0, 9) == 0);
+      // the codec keeps no packet state across a link reset, so the producer drops the rest of a cut packet
+      if (!running_a[0] && position != 0) begin
+        sent_ab.push_back(packet);
+        packet.delete();
+        position = 0;
+        packets_to_send_a--;
+      end
+      if (packet.size() == 0 && send_on_a && packets_to_send_a > 0) begin
+        packet = make_packet(next_length_a != 0 ? next_length_a : 1 + $urandom_range(0, 40), $urandom_range(0, 9) == 0);
+        next_length_a = 0;
+      end
       tx_valid_a = (packet.size() != 0 && $urandom_range(0, 99) >= stall_percent_a) ? '1 : '0;
       if (packet.size() != 0) tx_char_a = {3{packet[position]}};
     end
@@ -232,11 +242,25 @@ module tb_spw;
         packet.delete();
         position = 0;
       end
+      if (!running_b[0] && position != 0) begin
+        sent_ba.push_back(packet);
+        packet.delete();
+        position = 0;
+        packets_to_send_b--;
+      end
       if (packet.size() == 0 && send_on_b && packets_to_send_b > 0)
         packet = make_packet(1 + $urandom_range(0, 40), $urandom_range(0, 9) == 0);
       tx_valid_b = (packet.size() != 0 && $urandom_range(0, 99) >= stall_percent_b) ? '1 : '0;
       if (packet.size() != 0) tx_char_b = {3{packet[position]}};
     end
+  end
+
+  // tx_ready is never high outside Run
+  int ready_outside_run = 0;
+
+  always @(posedge clk) begin
+    if (rst == '0 && tx_ready_a != '0 && !running_a[0]) ready_outside_run++;
+    if (rst_b == '0 && tx_ready_b != '0 && !running_b[0]) ready_outside_run++;
   end
 
   // receivers, with random stalls on rx_ready
@@ -481,6 +505,47 @@ module tb_spw;
     check(lost <= LOST_BOUND && exact + cut + lost == 50, $sformatf("A to B traffic resumes after the %s", name));
   endtask
 
+  // A's link is cut in the middle of a long packet, which its producer then drops; the packet that the producer
+  // offers next, already while A is in ErrorReset, must arrive whole after the restart
+  task automatic cut_then_next(input bit by_disconnect, input string name);
+    int      first;
+    packet_t cut_packet, next_packet;
+    #3000;
+    first = got_ab.size();
+    rx_stall_b = 100;
+    next_length_a = 200;
+    packets_to_send_a = 2;
+    #20000;
+    check(sent_ab.size() == 0 && running_a[0], $sformatf("A holds a long packet, stalled on credit, before the %s", name));
+    if (by_disconnect) begin
+      freeze_b = 1;
+      #3000;
+      freeze_b = 0;
+    end else begin
+      @(negedge clk);
+      port_reset_a = '1;
+      @(negedge clk);
+      port_reset_a = '0;
+    end
+    #1000;
+    check(!running_a[0], $sformatf("A leaves Run on the %s", name));
+    rx_stall_b = 10;
+    wait_running(60000, $sformatf("link recovers after the %s of A", name));
+    drain(200000);
+    check(packets_to_send_a == 0 && sent_ab.size() == 2,
+          $sformatf("both packets left the producer across the %s (%0d)", name, sent_ab.size()));
+    check(got_ab.size() == first + 2, $sformatf("two packets arrive across the %s (%0d)", name, got_ab.size() - first));
+    if (sent_ab.size() == 2 && got_ab.size() == first + 2) begin
+      cut_packet = sent_ab[0];
+      next_packet = sent_ab[1];
+      check(is_prefix_with_eep(got_ab[first], cut_packet) && got_ab[first].size() > 1,
+            $sformatf("the cut packet arrives as a prefix closed by EEP after the %s", name));
+      check(got_ab[first + 1] == next_packet, $sformatf("the packet after the %s arrives whole", name));
+    end
+    score(sent_ab, got_ab, 1, $sformatf("A to B across the %s of A", name), exact, cut, lost);
+    $display("A to B across the %s of A: %0d exact, %0d cut, %0d lost", name, exact, cut, lost);
+  endtask
+
   task automatic reset_alone(input int domain, input string name);
     logic [31:0] first_value;
     bit          quiet;
@@ -719,6 +784,10 @@ module tb_spw;
     bus_read(1, REG_PARITY_ERRORS, value);
     check(value == 0, "counter cleared by a bus write");
 
+    // a packet cut on A's side by a disconnect and by a port reset of A, then the next packet
+    cut_then_next(1, "disconnect");
+    cut_then_next(0, "port reset");
+
     // counters saturate: A sees a disconnect in each of the port resets of B below
     bus_write(0, REG_DISCONNECT_ERRORS, 32'h1234_fffe);
     bus_read(0, REG_DISCONNECT_ERRORS, value);
@@ -872,6 +941,9 @@ module tb_spw;
     bus_read(1, REG_DISCONNECT_ERRORS, value);
     check(value == 0, $sformatf("no disconnect while the peer keeps the line busy (%0d)", value));
     peer_on = 0;
+
+    check(ready_outside_run == 0, $sformatf("tx_ready low whenever the link is not in Run (%0d cycles)",
+                                            ready_outside_run));
 
     // line checks over the whole run
     $display("line A to B: %0d restarts, %0d NULL, %0d FCT, %0d data, %0d EOP/EEP, %0d time-codes",
