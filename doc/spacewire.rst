@@ -339,7 +339,7 @@ rewritten as the FIFO or the buffer wraps. ``dout`` and ``sout`` are voted next 
 
 Outputs that another lane group reads (the edge counters, the disconnect toggle, the transmitter's armed flag, the
 holds, the rate and the FIFO pointers) leave the lanes straight from their flops. On the netlist that
-``flow/ooc.sh spw_codec`` synthesizes, ``tools/cone_check.py`` counts 238 triplicated bits, none without its three
+``flow/ooc.sh spw_codec`` synthesizes, ``tools/cone_check.py`` counts 236 triplicated bits, none without its three
 copies, and no pair of copies whose input cones share a cell.
 
 Agreement with the exchange model
@@ -366,56 +366,56 @@ TRELLIS_DPR16X4 as six.
 =====================  ==========
 Resource               Count
 =====================  ==========
-LUT4                   1,495
+LUT4                   1,486
 CCU2C                  81
 TRELLIS_DPR16X4        42
-sites                  1,909
-TRELLIS_FF             714
+sites                  1,900
+TRELLIS_FF             708
 DP16KD                 0
 =====================  ==========
 
 =============  ===========  ============
 Clock          Constraint   Fmax
 =============  ===========  ============
-``clk``        100 MHz      107.3 MHz
-``clk_fast``   133 MHz      146.2 MHz
-``rx_clk``     143 MHz      168.2 MHz
-``clk_osc``    25 MHz       259.8 MHz
+``clk``        100 MHz      118.6 MHz
+``clk_fast``   133 MHz      143.9 MHz
+``rx_clk``     143 MHz      175.6 MHz
+``clk_osc``    25 MHz       247.9 MHz
 =============  ===========  ============
 
 ``rx_clk`` is constrained at 143 MHz so that paths from one edge to the other are checked against 3.5 ns, the
 shortest edge spacing with 1.5 ns of D/S skew (see :doc:`clocks`). The only such path is the wire from the
 falling-edge capture flop to the pair register. The longest path from a flop of one clock to a flop of another is
-2.14 ns (``clk`` to ``clk_fast``, the transmit hold into the asynchronous set of its release flops), and the longest
-into the first flop of a synchronizer is 1.67 ns (``clk`` to ``clk_osc``).
+2.45 ns (``clk`` to the falling edge of ``rx_clk``, the receive hold into the asynchronous reset of an edge counter),
+and the longest into the first flop of a synchronizer is 1.93 ns (``clk`` to ``clk_osc``).
 
 The ``clk`` critical path runs from a state copy through the error decode and the next state to the load of the
-link timer. The same placement with seeds 2, 3 and 4 reaches 109.8, 104.5 and 107.0 MHz on ``clk`` and 146.6,
-133.2 and 138.3 MHz on ``clk_fast``, so every clock passes on every seed. ``clk_fast`` on seed 3 passes with almost
-no margin, on the path from the read pointer through the token FIFO and the bit select to the output pair.
+link timer, and the ``clk_fast`` path from the read pointer through the token FIFO and the bit select to the output
+pair. The same placement with seeds 2, 3 and 4 reaches 113.7, 112.9 and 114.5 MHz on ``clk`` and 144.1, 149.9 and
+148.2 MHz on ``clk_fast``, so every clock passes on every seed.
 
 The cells by module kind, summed over the instances of one codec:
 
 =====================================  =========  =====  ======  =====  =====  ======
 Module                                 Instances  LUT4   CCU2C   DPR    FF     sites
 =====================================  =========  =====  ======  =====  =====  ======
-``spw_link_lane``                      3          933    81      0      384    1,095
+``spw_link_lane``                      3          924    81      0      378    1,086
 ``spw_tx_lane``                        3          252    0       0      69     252
 ``spw_rx_lane``                        3          225    0       0      81     225
 ``spw_disconnect_lane``                3          75     0       0      42     75
 ``spw_sync_lane``                      24         0      0       0      132    0
 ``spw_reset_lane``                     3          0      0       0      6      0
 ``spw_codec`` (RAM, write enables)     1          10     0       42     0      262
-total                                             1,495  81      42     714    1,909
+total                                             1,486  81      42     708    1,900
 =====================================  =========  =====  ======  =====  =====  ======
 
 The 42 TRELLIS_DPR16X4 are the receive buffer (two banks of three 4-bit slices in three copies, 18), the two token
 FIFOs (three slices in three copies each, 18) and the counters (two slices in three copies, 6). The area budget of
-1,500 sites a codec is not met. Of a link lane's 365 sites, about 75 serve the counters (vote, increment and
+1,500 sites a codec is not met. Of a link lane's 362 sites, about 75 serve the counters (vote, increment and
 saturation of the word, the pending bits and their events, the pointer and the RAM addresses), about 40 the register
 read, 25 the link timer, and the rest the state machine, both credits, the buffer and token pointers and
 time-codes. These shares are taken from the input cone of each register of the lane, with a cell that several cones
-share divided among them. Eight ports take 15,272 sites, with 336 TRELLIS_DPR16X4.
+share divided among them. Eight ports take 15,200 sites, with 336 TRELLIS_DPR16X4.
 
 Unit test
 ---------
