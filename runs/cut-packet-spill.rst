@@ -35,7 +35,8 @@ characters. The next reply or segment must arrive whole. ``tb_platform_tx`` now 
 Results
 -------
 
-The same testbenches were run against the codec of the parent commit (``SPW_RTL`` pointing at its ``rtl/spw``):
+The same testbenches were run against the codec of the parent commit (``SPW_RTL`` pointing at its ``rtl/spw``).
+The codec's testbench and then ``tb_platform_link`` reported:
 
 .. code-block:: text
 
@@ -57,11 +58,11 @@ With the old codec and the new producers the spill also ate most of the random t
 dropped by its producer as cut.
 
 ===========================================  ======================  ======================
-Check                                        Old codec               This commit
+Check                                        Parent's codec          Without the spill
 ===========================================  ======================  ======================
 ``tb/unit/spw/run.sh``                       228 passed, 13 failed   245 passed, 0 failed
 ``tb_platform_link``                         23 passed, 4 failed     31 passed, 0 failed
-``tb/unit/cmd/run.sh`` in all                                        230 passed, 0 failed
+``tb/unit/cmd/run.sh`` in all                222 passed, 4 failed    230 passed, 0 failed
 ``spw_codec`` alone, sites (seed 1)          1,936                   1,900
 ``spw_codec`` alone, flops                   714                     708
 whole design, codec sites (instrument,       1,939, 1,948            1,930, 1,939
