@@ -206,6 +206,12 @@ EOP is 0x100 and EEP is 0x101.
 no token was written in the previous cycle. It does not depend on ``tx_valid``. On ``tx_char`` bit 8 clear sends a data character, bit 8 set with bit 0 clear sends
 EOP, and bit 8 set with bit 0 set sends EEP.
 
+``tx_ready`` is low in every cycle in which the link is not in Run, so nothing is taken while ``running`` is low.
+Characters taken before the link leaves Run and still in the transmit FIFO are lost with it. The transmit side keeps
+no packet state, so the first character taken after a restart is the first that the far end receives. The unit that
+drives ``tx_char`` must therefore drop the rest of a packet that was in progress when ``running`` fell, or the rest is
+joined to its next packet at the far end. The far end closes the part it received with an EEP.
+
 A time-code received in Run gives a one-cycle pulse on ``tc_rx_valid`` with the time in ``tc_rx``. ``tc_rx`` is
 valid only while ``tc_rx_valid`` is high. A pulse on ``tc_tx_valid`` in Run queues ``tc_tx`` for sending. Outside
 Run it is dropped. ``running`` is high in Run.
@@ -265,8 +271,6 @@ bus access to a counter and the pointer's visit   the visit waits a cycle, and i
 time-code, FCT and character ready together       time-code first, then FCT, then the character
 ``tc_tx_valid`` while a time-code waits           the newer time-code replaces the waiting one
 ``tc_tx_valid`` outside Run                       dropped
-``tx_valid`` during the spill after a link error  the character is taken and dropped, up to and including the
-                                                  next EOP or EEP
 ``port_reset`` and a CONTROL write together       both act: the port is reset, and CONTROL takes the written
                                                   value, so a written PORT_RESET holds the reset on
 ================================================  ==============================================================
@@ -293,9 +297,9 @@ Reset                    Clears                                    What the neig
                                                                    disconnect.
 link reset (ErrorReset)  receive domain, both token FIFOs,         The receive buffer keeps delivering. A packet cut
                          credits, serializer                       by leaving Run is closed by an EEP written after
-                                                                   its last character. The rest of a packet being
-                                                                   sent is taken from ``tx_char`` and dropped, and
-                                                                   ``tx_ready`` is otherwise low.
+                                                                   its last character. ``tx_ready`` is low until
+                                                                   the link is back in Run, and characters in the
+                                                                   transmit FIFO are lost.
 port reset (PORT_RESET   as the link reset, and the receive        ``rx_valid`` and ``tx_ready`` are low while
 or ``port_reset``)       buffer is emptied. The link is held in    PORT_RESET is set and in the cycle after a
                          ErrorReset until PORT_RESET is cleared,   ``port_reset`` pulse. If the consumer had taken
@@ -335,7 +339,7 @@ rewritten as the FIFO or the buffer wraps. ``dout`` and ``sout`` are voted next 
 
 Outputs that another lane group reads (the edge counters, the disconnect toggle, the transmitter's armed flag, the
 holds, the rate and the FIFO pointers) leave the lanes straight from their flops. On the netlist that
-``flow/ooc.sh spw_codec`` synthesizes, ``tools/cone_check.py`` counts 238 triplicated bits, none without its three
+``flow/ooc.sh spw_codec`` synthesizes, ``tools/cone_check.py`` counts 236 triplicated bits, none without its three
 copies, and no pair of copies whose input cones share a cell.
 
 Agreement with the exchange model
@@ -362,56 +366,56 @@ TRELLIS_DPR16X4 as six.
 =====================  ==========
 Resource               Count
 =====================  ==========
-LUT4                   1,495
+LUT4                   1,486
 CCU2C                  81
 TRELLIS_DPR16X4        42
-sites                  1,909
-TRELLIS_FF             714
+sites                  1,900
+TRELLIS_FF             708
 DP16KD                 0
 =====================  ==========
 
 =============  ===========  ============
 Clock          Constraint   Fmax
 =============  ===========  ============
-``clk``        100 MHz      107.3 MHz
-``clk_fast``   133 MHz      146.2 MHz
-``rx_clk``     143 MHz      168.2 MHz
-``clk_osc``    25 MHz       259.8 MHz
+``clk``        100 MHz      118.6 MHz
+``clk_fast``   133 MHz      143.9 MHz
+``rx_clk``     143 MHz      175.6 MHz
+``clk_osc``    25 MHz       247.9 MHz
 =============  ===========  ============
 
 ``rx_clk`` is constrained at 143 MHz so that paths from one edge to the other are checked against 3.5 ns, the
 shortest edge spacing with 1.5 ns of D/S skew (see :doc:`clocks`). The only such path is the wire from the
 falling-edge capture flop to the pair register. The longest path from a flop of one clock to a flop of another is
-2.14 ns (``clk`` to ``clk_fast``, the transmit hold into the asynchronous set of its release flops), and the longest
-into the first flop of a synchronizer is 1.67 ns (``clk`` to ``clk_osc``).
+2.45 ns (``clk`` to the falling edge of ``rx_clk``, the receive hold into the asynchronous reset of an edge counter),
+and the longest into the first flop of a synchronizer is 1.93 ns (``clk`` to ``clk_osc``).
 
 The ``clk`` critical path runs from a state copy through the error decode and the next state to the load of the
-link timer. The same placement with seeds 2, 3 and 4 reaches 109.8, 104.5 and 107.0 MHz on ``clk`` and 146.6,
-133.2 and 138.3 MHz on ``clk_fast``, so every clock passes on every seed. ``clk_fast`` on seed 3 passes with almost
-no margin, on the path from the read pointer through the token FIFO and the bit select to the output pair.
+link timer, and the ``clk_fast`` path from the read pointer through the token FIFO and the bit select to the output
+pair. The same placement with seeds 2, 3 and 4 reaches 113.7, 112.9 and 114.5 MHz on ``clk`` and 144.1, 149.9 and
+148.2 MHz on ``clk_fast``, so every clock passes on every seed.
 
 The cells by module kind, summed over the instances of one codec:
 
 =====================================  =========  =====  ======  =====  =====  ======
 Module                                 Instances  LUT4   CCU2C   DPR    FF     sites
 =====================================  =========  =====  ======  =====  =====  ======
-``spw_link_lane``                      3          933    81      0      384    1,095
+``spw_link_lane``                      3          924    81      0      378    1,086
 ``spw_tx_lane``                        3          252    0       0      69     252
 ``spw_rx_lane``                        3          225    0       0      81     225
 ``spw_disconnect_lane``                3          75     0       0      42     75
 ``spw_sync_lane``                      24         0      0       0      132    0
 ``spw_reset_lane``                     3          0      0       0      6      0
 ``spw_codec`` (RAM, write enables)     1          10     0       42     0      262
-total                                             1,495  81      42     714    1,909
+total                                             1,486  81      42     708    1,900
 =====================================  =========  =====  ======  =====  =====  ======
 
 The 42 TRELLIS_DPR16X4 are the receive buffer (two banks of three 4-bit slices in three copies, 18), the two token
 FIFOs (three slices in three copies each, 18) and the counters (two slices in three copies, 6). The area budget of
-1,500 sites a codec is not met. Of a link lane's 365 sites, about 75 serve the counters (vote, increment and
+1,500 sites a codec is not met. Of a link lane's 362 sites, about 75 serve the counters (vote, increment and
 saturation of the word, the pending bits and their events, the pointer and the RAM addresses), about 40 the register
 read, 25 the link timer, and the rest the state machine, both credits, the buffer and token pointers and
 time-codes. These shares are taken from the input cone of each register of the lane, with a cell that several cones
-share divided among them. Eight ports take 15,272 sites, with 336 TRELLIS_DPR16X4.
+share divided among them. Eight ports take 15,200 sites, with 336 TRELLIS_DPR16X4.
 
 Unit test
 ---------
@@ -428,6 +432,9 @@ that differ by 0.13 %, and checks:
 * a counter write keeping its low eight bits, and the disconnect counter saturating at 0xFF over the port resets,
 * a disconnect on one wire in mid-traffic: detection time, one disconnect on each side by exchange of silence,
 * a bit inverted on D and S together (a parity error): one parity error, recovery, the cut packet closed by EEP,
+* a long packet stalled on credit and cut by a disconnect, and once more by a port reset of its sender, then dropped
+  by its producer: the cut part arrives closed by EEP, and the packet offered next, while the link is still in
+  ErrorReset, arrives whole after the restart,
 * a port reset one cycle long, once from ``port_reset`` and once from two CONTROL writes in a row, taken while the
   link side has a packet open: no transfer offered in the reset cycle, Run left, CONTROL unchanged, recovery, the
   packet the consumer had begun closed by EEP and no EEP on its own,
@@ -440,6 +447,7 @@ that differ by 0.13 %, and checks:
 * the same peer sending ESC ESC, an FCT in Ready, and eight FCTs in a row after the handshake: one escape, one
   sequence and one credit error,
 * on the wire, that the first character after every silence is a NULL and no FCT comes before it,
+* over the whole run and at both ends, that ``tx_ready`` is never high while the link is not in Run,
 * over the whole run and at both ends, that ErrorReset never lasts less than 6.40 µs and, when not held, ends 6.40 to
   6.43 µs after entry, that ErrorWait ends in Ready 12.80 to 12.83 µs after entry, and that Started and Connecting
   time out 12.80 to 12.83 µs after entry and never later.
@@ -450,8 +458,14 @@ are released, that a register reads zero in the first cycle after reset, and tha
 gets back a packet that it sends. ``run.sh`` adds the counts of both tests in its last line.
 
 A packet may be lost or cut at a link error, and the test allows at most 18 lost packets, the number that the
-characters in flight between ``tx_ready`` and the receive buffer can hold. Every packet received must be an exact
-copy of the next one sent, or a copy cut short and closed by EEP, in the order they were sent.
+characters in flight between ``tx_ready`` and the receive buffer can hold. The test's producers drop the rest of a
+packet when ``running`` falls, as the core side requires. Every packet received must be an exact copy of the next one
+sent, or a copy cut short and closed by EEP, in the order they were sent.
+
+The command unit's testbench (``tb/unit/cmd/run.sh``) also runs the platform transmitter into a codec linked to a
+second codec. A reply is cut by a port reset and by a disconnect once the far end has 11 of its characters, and a
+playback packet is cut in the same ways after 100. The far end must receive the cut part closed by EEP, and then the
+next reply or the next segment whole.
 
 ``tb/unit/spw/mutants.sh`` plants fifteen bugs, one at a time, in a copy of the RTL and requires the tests to fail
 on each: a late disconnect timer, a NULL sent as two FCTs, FCTs sent in Started, no parity check, no escape error, no
