@@ -696,6 +696,11 @@ module spw_peer
     return rx_log.size();
   endfunction
 
+  // characters received so far of the packet still open
+  function automatic int rx_in_progress();
+    return rx_cur.size();
+  endfunction
+
   function automatic packet get_packet();
     packet p = rx_log.pop_front();
     rx_buffered -= p.data.size();

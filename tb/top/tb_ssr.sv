@@ -1421,6 +1421,8 @@ module tb_ssr;
     check(status == 0 && value == 0, $sformatf("SCRATCH back at its reset value after the core reset (%08h)", value));
   endtask
 
+`include "test_cut.svh"
+
   initial begin
     bit ok;
     int sectors;
@@ -1442,6 +1444,7 @@ module tb_ssr;
         "interleaved": interleaved_test();
         "bch": bch_test();
         "smoke": smoke_test();
+        "cut": cut_test();
         default: begin
           commands_test();
           record_test(sectors);
