@@ -31,6 +31,8 @@ Knob or task                       Use
 ``run_mbps``, ``start_mbps``       bit rates, 200 and 10 Mb/s by default
 ``drift_limit``, ``jitter_frac``   wander and jitter of the bit period
 ``rx_hold``                        stop granting credit
+``rx_in_progress``                 characters received so far of the packet still open
+``disconnect``                     stop the line for a set time after the character being sent
 ``nulls_before_fct``               NULLs sent in Connecting before the first FCT, 1 by default
 ``strict``                         any protocol violation by the far end is a test error
 ``credit_waits``                   NULLs sent in Run while data waited for credit, which counts the
@@ -175,6 +177,48 @@ model checks        no protocol violation seen by a peer, no ONFI timing or prot
                     contention and no stray packet, over the whole run
 ==================  ==============================================================================================
 
+Link-drop test
+--------------
+
+The run ``cut`` uses the geometry and the build of the short test and checks the rule of :doc:`interface` for a
+packet cut on a platform port. All three cases are on port 7, whose peer grants credit as it receives. Commands
+that set up and read back each case go through port 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Case
+     - Stimulus
+     - Checks
+   * - port reset
+     - A read of 16 registers of window 0x08 on port 7, whose reply (73 bytes and EOP) is longer than the 56
+       characters of credit. Once the peer holds 11 characters of it, a write of CONTROL with bit 15 set on port
+       6. Then two reads of IDENTITY on port 7.
+     - The peer gets the reply cut, with its header and the first register as specified and nothing after the
+       cut. Port 7 returns to Run and codec 7 STATUS shows Run. The first IDENTITY read is answered whole with
+       ``20 F0 81 <tid> 00 00 00 01 53 53 52 01 <crc>`` and EOP, and so is the second. EXECUTED and REPLIES of
+       port 7 count three, CRC_ERRORS, REJECTED and DROPPED do not move, CUT of platform transmitter 1 counts one
+       and DISCONNECT_ERRORS of codec 7 does not move.
+   * - disconnect
+     - As the port reset, with the peer's line stopped for 3 µs in place of the CONTROL write.
+     - As the port reset, with DISCONNECT_ERRORS of codec 7 counting one.
+   * - playback
+     - Five packets of 200 to 900 bytes on each instrument port, a flush, then stream 1 from the oldest page on
+       port 7. The peer stops its line for 3 µs once it holds 30 characters of the first playback packet, from the
+       third on, that is at least 115 characters long.
+     - The recording is checked as in the short test. The playback packets expected are built from the sectors
+       in flash in record order, one a segment, with the header of :doc:`interface`. The packet under way arrives
+       cut and is a prefix of the one expected, the packets before it arrive whole, the next segment in record
+       order is the first packet after the link is back in Run, every later one arrives whole and in order with
+       nothing added, and CUT of platform transmitter 1 counts one.
+   * - model checks
+     - the whole run
+     - as in the short test
+
+The run simulates 3.68 ms, most of it the manager's start phase before the recording is flushed, and takes about
+two minutes on the short test's build (``NOBUILD=1``).
+
 Long runs
 ---------
 
@@ -250,10 +294,10 @@ its reset, 70 times that. The absolute figure, 105 MB of recording, is beyond a 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
-Each long run's own checks were seen to fail once with ``+break=<run>``, which damages its stimulus or its
-expectation, or on the design itself. The runs with a damage were stopped once their checks had failed. The
-load checks of ``playback``, the busy check of ``rates`` and the flush race's losses in every run failed on the
-design.
+Each long run's own checks, and those of ``cut``, were seen to fail once with ``+break=<run>``, which damages its
+stimulus or its expectation, or on the design itself. The runs with a damage were stopped once their checks had
+failed, except ``cut``, which ran to its end. The load checks of ``playback``, the busy check of ``rates``, the
+flush race's losses in every run and the answer and segment after a cut in ``cut`` failed on the design.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +323,11 @@ design.
    * - ``+break=scrub``
      - one bit of every word in the first bank of the manager's table RAM flipped after recording
      - manager table RAM (0x1E8, 488 words corrected)
+   * - ``+break=cut``
+     - the link of port 7 is neither reset nor stopped in any case
+     - in the port reset and disconnect cases the return to Run, the cut reply (73 bytes, end EOP) and CUT (0),
+       and DISCONNECT_ERRORS (0); in the playback case the return to Run, the cut packet (none), the next
+       segment, the segments after it and CUT (0). 32 passed, 12 failed
    * - ``+break=bch +sector_errors=17``
      - one parity bit of the first sector flipped in the dump, and t + 1 errors in sectors 0 and 15
      - ``bch_pages.py`` (1 sector with parity other than the model's, 23 patterns the model does not correct), both
@@ -292,6 +341,7 @@ Command                                     Runs
 ==========================================  ==============================================================
 ``make -C tb models``                       the model testbench in Verilator
 ``tb/top/run.sh short``                     the short top-level test, also ``make sim`` in CI
+``tb/top/run.sh cut``                       the link-drop test, on the short test's build
 ``tb/top/run.sh rates``                     a long run, one of those in `Long runs`_, outside CI
 ``python3 tb/models/bch_pages.py DUMP``     written sectors against the bit-exact BCH model, called by
                                             ``tb/top/run.sh bch``
@@ -308,7 +358,7 @@ filled. ``RTL=<directory>`` takes the design and ``tb/sim_models`` from another 
 commit, while the testbench stays that of the working tree. Products go to ``build/tb2`` or to ``OUT``.
 ``EXTRA=<plusargs>`` adds plusargs ahead of the run's own, and ``NOBUILD=1`` reuses the binary that ``OUT`` already
 holds, so that runs of one geometry can share a build. ``+break=<run>`` damages the stimulus or the expectation of a
-long run as listed under `Checks seen to fail`_.
+long run or of ``cut`` as listed under `Checks seen to fail`_.
 
 The short test builds in 2.5 to 4.5 minutes on 15 cores, depending on the other load, and simulates 4.24 ms in
 3 to 4 minutes. With the testbench of 5e0412c on fb19709 it simulated 4.245 ms in 319 s at a load of about 85 (56
@@ -370,6 +420,13 @@ the testbench of this page. The tests of the short run are listed by phase.
      - No protocol violation seen by any peer, no ONFI violation, no bus contention, no stray packet.
      - R4
      - passing on 984f66c and fb19709
+   * - ``cut``
+     - A reply cut by a port reset and by a disconnect, then IDENTITY on the same port. A playback packet cut by a
+       disconnect, then every later segment in record order.
+     - none
+     - failing on d1ea6e8: each reply and the playback packet are cut and counted once in CUT, but the IDENTITY
+       reply after each reply cut never reaches the line (the second read is answered) and the segment after the
+       cut playback packet is missing (39 of 40 later segments arrive)
    * - ``interleaved``
      - Six 8,192-byte packets recorded together behind one short packet a port, playback rejoined over nine sectors
        a packet.
