@@ -42,6 +42,7 @@ unit:
 
 sim:
 	tb/top/run.sh short
+	NOBUILD=1 tb/top/run.sh cut
 
 synth:
 	flow/synth.sh

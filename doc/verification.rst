@@ -341,7 +341,8 @@ Command                                     Runs
 ==========================================  ==============================================================
 ``make -C tb models``                       the model testbench in Verilator
 ``tb/top/run.sh short``                     the short top-level test, also ``make sim`` in CI
-``tb/top/run.sh cut``                       the link-drop test, on the short test's build
+``tb/top/run.sh cut``                       the link-drop test, on the short test's build, also ``make sim``
+                                            in CI
 ``tb/top/run.sh rates``                     a long run, one of those in `Long runs`_, outside CI
 ``python3 tb/models/bch_pages.py DUMP``     written sectors against the bit-exact BCH model, called by
                                             ``tb/top/run.sh bch``
@@ -424,9 +425,9 @@ the testbench of this page. The tests of the short run are listed by phase.
      - A reply cut by a port reset and by a disconnect, then IDENTITY on the same port. A playback packet cut by a
        disconnect, then every later segment in record order.
      - none
-     - failing on d1ea6e8: each reply and the playback packet are cut and counted once in CUT, but the IDENTITY
-       reply after each reply cut never reaches the line (the second read is answered) and the segment after the
-       cut playback packet is missing (39 of 40 later segments arrive)
+     - passing with the codec that keeps no packet state (45 passed, 0 failed); on d1ea6e8 each reply and the
+       playback packet were cut and counted once in CUT, but the IDENTITY reply after each reply cut never reached
+       the line and the segment after the cut playback packet was missing (41 passed, 4 failed)
    * - ``interleaved``
      - Six 8,192-byte packets recorded together behind one short packet a port, playback rejoined over nine sectors
        a packet.
