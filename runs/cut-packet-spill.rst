@@ -75,9 +75,21 @@ The platform transmitter is unchanged at 3,150 sites in the whole design. The ou
 ``flow/ooc.sh spw_codec`` and the whole-design figures from ``flow/synth_units.sh`` and ``tools/unit_report.py``,
 both on the parent commit and on this one.
 
+Top-level run
+-------------
+
+The top-level run ``cut`` (see the verification page, Link-drop test) was written from the interface rule without
+the codec change and run on both sides of it, on the short test's build, seed 1.
+
+.. code-block:: text
+
+   d1ea6e8:            41 passed, 4 failed (first IDENTITY reply after each reply cut missing, segment after
+                       the cut playback packet missing: 39 of 40 later segments)
+   codec without spill: 45 passed, 0 failed, 3.586 ms simulated, 104 s
+
 Not checked
 -----------
 
-The top-level test of a reply cut by a port reset and by a disconnect, and of a cut playback packet followed by the
-next segment, is not part of this change. ``tb_platform_link`` uses a second codec as the far end, not the
-verification peer model.
+Only seed 1 of the top-level run was run. ``tb_platform_link`` uses a second codec as the far end, not the
+verification peer model. The platform transmitter still lowers ``tx_valid`` before its offer is taken when it cuts
+a packet, against the handshake rule of the codec page; this is not changed here.
