@@ -30,6 +30,17 @@ lint:
 	grep -qx 'copy pairs sharing cells: 1' $(BUILD)/lint/cone_shared.txt
 	! python3 tools/cone_check.py tests/cases/cone/renamed_twins.json > $(BUILD)/lint/cone_twins.txt
 	grep -qx 'bits with a missing copy: 4' $(BUILD)/lint/cone_twins.txt
+	PNR=tests/cases/seeds/pnr_stub.py flow/seeds.sh -o $(BUILD)/lint/seeds_met > /dev/null
+	! STUB_FAIL=1 PNR=tests/cases/seeds/pnr_stub.py flow/seeds.sh -o $(BUILD)/lint/seeds_failed > $(BUILD)/lint/seeds_failed.txt
+	grep -q '^seed 1: not met, timing met, run failed' $(BUILD)/lint/seeds_failed.txt
+	mkdir -p $(BUILD)/lint/pack
+	yosys -q -p "read_slang tests/cases/pack/pair.sv --top pair; synth_ecp5 -top pair -json $(BUILD)/lint/pack/pair.json"
+	flow/pnr.sh pack -j $(BUILD)/lint/pack/pair.json -l tests/cases/pack/pair.lpf -o $(BUILD)/lint/pack/pair > /dev/null
+	! flow/pnr.sh pack -j $(BUILD)/lint/pack/pair.json -l tests/cases/pack/renamed_clock.lpf -o $(BUILD)/lint/pack/renamed > $(BUILD)/lint/pack/pack.log 2>&1
+	printf '%s pass 0\n' lint unit sim synth cone mutants > $(BUILD)/lint/pack/status
+	echo 'pack fail 0' >> $(BUILD)/lint/pack/status
+	! tools/ci_summary.sh $(BUILD)/lint/pack/status > $(BUILD)/lint/pack/summary.txt
+	grep -q '^pack fail 0, not the failure listed as its known miss' $(BUILD)/lint/pack/summary.txt
 	python3 tools/doc_check.py
 	flow/lpf_check.sh
 

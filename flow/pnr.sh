@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: flow/pnr.sh pack|full [-j netlist.json] [-o out_dir] [-s seed]
+# usage: flow/pnr.sh pack|full [-j netlist.json] [-l constraints.lpf] [-o out_dir] [-s seed]
 set -eu
 cd "$(dirname "$0")/.."
 . flow/stage.sh
@@ -7,11 +7,13 @@ cd "$(dirname "$0")/.."
 mode=$1
 shift
 json=build/flow/synth/ssr_top.json
+lpf=constraints/ssr.lpf
 out=""
 seed=$(head -n 1 flow/seeds.txt)
 while [ $# -gt 0 ]; do
   case $1 in
     -j) json=$2; shift 2 ;;
+    -l) lpf=$2; shift 2 ;;
     -o) out=$2; shift 2 ;;
     -s) seed=$2; shift 2 ;;
     *) echo "pnr.sh: unknown option $1" >&2; exit 2 ;;
@@ -23,13 +25,13 @@ case $mode in
   pack)
     out=${out:-build/flow/pack}
     mkdir -p "$out"
-    if stage_current "$out/pack.stamp" pack flow/pnr.sh "$json" constraints/ssr.lpf; then
+    if stage_current "$out/pack.stamp" pack flow/pnr.sh tools/pnr_report.py "$json" "$lpf"; then
       echo "pack: $out is current"
       exit 0
     fi
 
     # warnings are errors here: a constraint on a missing net or a changed derived clock must stop the check
-    nextpnr-ecp5 $device --json "$json" --lpf constraints/ssr.lpf --pack-only --Werror -q -l "$out/pack.log"
+    nextpnr-ecp5 $device --json "$json" --lpf "$lpf" --pack-only --Werror -q -l "$out/pack.log"
 
     # packing alone does not refuse a design larger than the device
     python3 tools/pnr_report.py --pack --log "$out/pack.log" --out "$out/utilisation.txt"
@@ -41,7 +43,7 @@ case $mode in
     out=${out:-build/flow/pnr/seed$seed}
     mkdir -p "$out"
     if stage_current "$out/pnr.stamp" "full $seed ${FLOORPLAN:-1} ${PLACER:-static}" flow/pnr.sh flow/rx_skew.py flow/floorplan.py \
-       tools/floorplan_check.py "$json" constraints/ssr.lpf; then
+       tools/floorplan_check.py "$json" "$lpf"; then
       echo "pnr: $out is current"
       exit 0
     fi
@@ -56,7 +58,7 @@ case $mode in
     floorplan="--pre-place flow/floorplan.py"
     [ "${FLOORPLAN:-1}" = 0 ] && floorplan=""
     FLOORPLAN_OUT="$out/regions.txt" RX_SKEW_OUT="$out/rx_skew.tsv" nextpnr-ecp5 $device --json "$json" \
-      --lpf constraints/ssr.lpf $floorplan --placer "${PLACER:-static}" --router router2 --seed "$seed" \
+      --lpf "$lpf" $floorplan --placer "${PLACER:-static}" --router router2 --seed "$seed" \
       --report "$out/report.json" --detailed-timing-report --post-route flow/rx_skew.py \
       --write "$out/routed.json" --textcfg "$out/ssr_top.config" -q -l "$out/pnr.log" || status=1
     if [ -n "$floorplan" ]; then

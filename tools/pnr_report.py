@@ -50,10 +50,12 @@ def parse_utilisation(lines):
 def pack_only(path):
     """Resources of a packed design against the device, from a --pack-only log."""
     with open(path) as handle:
-        utilisation = parse_utilisation(handle.read().splitlines())
+        log = handle.read().splitlines()
+    utilisation = parse_utilisation(log)
     lines = table(["Resource", "Used", "Available", "Percent"],
                   [(k, u, a, f"{100.0 * u / a:.1f}") for k, (u, a) in sorted(utilisation.items()) if u])
-    failures = [f"{k} needs {u} of {a}" for k, (u, a) in sorted(utilisation.items()) if u > a]
+    failures = [f"pack log: {line}" for line in log if line.startswith(("Warning:", "ERROR:"))]
+    failures += [f"{k} needs {u} of {a}" for k, (u, a) in sorted(utilisation.items()) if u > a]
     return lines, failures
 
 

@@ -1,6 +1,7 @@
 #!/bin/bash
 # every unit testbench under tb/unit, four at a time, each prints its own count; a failure listed in
-# tests/known_misses.txt as unit/<name> is reported and does not fail the stage
+# tests/known_misses.txt as unit/<name>, with the failure its log shows, is reported and does not fail the stage
+. tools/known_miss.sh
 mkdir -p build/unit
 run_one() {
   unit=$(basename "$(dirname "$1")")
@@ -19,13 +20,17 @@ for script in tb/unit/*/run.sh; do
   log=build/unit/$unit.log
   result=$(cat "build/unit/$unit.result" 2>/dev/null || echo fail)
   summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -1)
-  if grep -q "^unit/$unit:" tests/known_misses.txt 2>/dev/null; then
+  if miss_listed "unit/$unit"; then
     if [ "$result" = pass ]; then
       echo "FAIL $unit: passes but is listed as a known miss ($summary)"
       failed=$((failed + 1))
-    else
-      echo "KNOWN MISS $unit: ${summary:-no count} ($(grep "^unit/$unit:" tests/known_misses.txt | cut -d: -f2-))"
+    elif miss_matches "unit/$unit" "$log"; then
+      echo "KNOWN MISS $unit: ${summary:-no count} ($(miss_reason "unit/$unit"))"
       known=$((known + 1))
+    else
+      echo "FAIL $unit: ${summary:-no closing count}, not the failure listed as its known miss"
+      tail -15 "$log"
+      failed=$((failed + 1))
     fi
   elif [ "$result" = pass ] && [ -n "$summary" ]; then
     echo "PASS $unit: $summary"
