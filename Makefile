@@ -30,6 +30,12 @@ lint:
 	grep -qx 'copy pairs sharing cells: 1' $(BUILD)/lint/cone_shared.txt
 	! python3 tools/cone_check.py tests/cases/cone/renamed_twins.json > $(BUILD)/lint/cone_twins.txt
 	grep -qx 'bits with a missing copy: 4' $(BUILD)/lint/cone_twins.txt
+	python3 tools/rx_capture_report.py tests/cases/rx_capture/within.tsv --ports 1 2 3 4 5 6 > /dev/null
+	! python3 tools/rx_capture_report.py tests/cases/rx_capture/lane_late.tsv --ports 1 2 3 4 5 6 > $(BUILD)/lint/rx_capture_late.txt
+	grep -q '^failure: port 2 lane 1 fall flop: setup on an edge of D misses by 0.105 ns' $(BUILD)/lint/rx_capture_late.txt
+	grep -vP '^5\t0\trise\t' tests/cases/rx_capture/within.tsv > $(BUILD)/lint/rx_capture_missing.tsv
+	! python3 tools/rx_capture_report.py $(BUILD)/lint/rx_capture_missing.tsv --ports 1 2 3 4 5 6 > $(BUILD)/lint/rx_capture_missing.txt
+	grep -qx 'failure: port 5 lane 0 rise: no capture flop found' $(BUILD)/lint/rx_capture_missing.txt
 	PNR=tests/cases/seeds/pnr_stub.py flow/seeds.sh -o $(BUILD)/lint/seeds_met > /dev/null
 	! STUB_FAIL=1 PNR=tests/cases/seeds/pnr_stub.py flow/seeds.sh -o $(BUILD)/lint/seeds_failed > $(BUILD)/lint/seeds_failed.txt
 	grep -q '^seed 1: not met, timing met, run failed' $(BUILD)/lint/seeds_failed.txt

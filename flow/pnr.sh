@@ -42,12 +42,15 @@ case $mode in
   full)
     out=${out:-build/flow/pnr/seed$seed}
     mkdir -p "$out"
-    if stage_current "$out/pnr.stamp" "full $seed ${FLOORPLAN:-1} ${PLACER:-static}" flow/pnr.sh flow/rx_skew.py flow/floorplan.py \
-       tools/floorplan_check.py "$json" "$lpf"; then
+    ports=${RX_PORTS:-0 1 2 3 4 5 6 7}
+    if stage_current "$out/pnr.stamp" "full $seed ${FLOORPLAN:-1} ${PLACER:-static} $ports" flow/pnr.sh \
+       flow/rx_place.py flow/rx_skew.py flow/floorplan.py tools/floorplan_check.py tools/rx_skew_report.py \
+       tools/rx_capture_report.py "$json" "$lpf"; then
       echo "pnr: $out is current"
       exit 0
     fi
-    rm -f "$out/report.json" "$out/routed.json" "$out/ssr_top.config" "$out/ssr_top.bit" "$out/rx_skew.tsv"
+    rm -f "$out/report.json" "$out/routed.json" "$out/ssr_top.config" "$out/ssr_top.bit" "$out/rx_skew.tsv" \
+      "$out/rx_capture.tsv"
 
     # the three copies of each unit go to three separated regions before placement (FLOORPLAN=0 leaves them
     # free, for a partial image only); nextpnr still writes its results when a clock misses, and returns non-zero,
@@ -57,8 +60,9 @@ case $mode in
     status=0
     floorplan="--pre-place flow/floorplan.py"
     [ "${FLOORPLAN:-1}" = 0 ] && floorplan=""
-    FLOORPLAN_OUT="$out/regions.txt" RX_SKEW_OUT="$out/rx_skew.tsv" nextpnr-ecp5 $device --json "$json" \
-      --lpf "$lpf" $floorplan --placer "${PLACER:-static}" --router router2 --seed "$seed" \
+    FLOORPLAN_OUT="$out/regions.txt" RX_SKEW_OUT="$out/rx_skew.tsv" RX_CAPTURE_OUT="$out/rx_capture.tsv" \
+      nextpnr-ecp5 $device --json "$json" --lpf "$lpf" $floorplan --pre-place flow/rx_place.py \
+      --placer "${PLACER:-static}" --router router2 --seed "$seed" \
       --report "$out/report.json" --detailed-timing-report --post-route flow/rx_skew.py \
       --write "$out/routed.json" --textcfg "$out/ssr_top.config" -q -l "$out/pnr.log" || status=1
     if [ -n "$floorplan" ]; then
@@ -67,6 +71,10 @@ case $mode in
     else
       echo "floorplan: not applied (FLOORPLAN=0), copies placed freely" > "$out/floorplan.txt"
     fi
+
+    # nextpnr times neither the receive pads against the clock they form nor the d to s mismatch at the xor
+    python3 tools/rx_skew_report.py "$out/rx_skew.tsv" --out "$out/rx_skew.txt" || status=1
+    python3 tools/rx_capture_report.py "$out/rx_capture.tsv" --ports $ports --out "$out/rx_capture.txt" || status=1
     ecppack --compress "$out/ssr_top.config" --bit "$out/ssr_top.bit" || status=1
     [ "$status" = 0 ] || { echo "pnr: $out failed, see $out/pnr.log" >&2; exit 1; }
     stage_done "$out/pnr.stamp"
