@@ -45,7 +45,71 @@ has 1.5 ns to spare.
 The 1.5 ns budget is split into 1.0 ns for the harness and the pads (assumed) and 0.5 ns for the routed mismatch
 between the D and the S path from the pads to the XOR. ``flow/rx_skew.py`` runs inside nextpnr after routing and
 writes the routed delay of both paths of every port, and ``tools/rx_skew_report.py`` fails when a port's mismatch
-exceeds 0.5 ns. The placer is free to put the XOR far from its pads, so the mismatch has to be read from every run.
+exceeds 0.5 ns. The XOR is kept within a few tiles of its pads (see below), but the router is free in how it gets
+there, so the mismatch has to be read from every run.
+
+Receive capture window
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each port has six capture flops, a rising-edge and a falling-edge flop in each of its three lanes, and every one of
+them samples ``spw_din`` on an edge that the D or the S wire has just made. nextpnr times neither path, because the
+clock is derived from the data pad and the 143 MHz constraint covers flop-to-flop paths only. The data path of a flop
+runs from the D input buffer through the routing, and any LUT, to the flop. Its clock path runs from the D or the S
+input buffer to the XOR, through the XOR, into the DCC and over the global network to the flop. All delays are taken
+from the output of the input buffers, as minimum and maximum over the routed arcs.
+
+On an edge of D the data and the clock are launched by the same transition. The flop takes the new bit when the
+data path is shorter than the clock path by at least the setup time, and it keeps that bit when the next change of
+D, at least one edge spacing later, reaches it after the clock edge plus the hold time. On an edge of S, D has been
+stable since the edge before and stays so until the edge after. Both kinds of edge occur on either clock edge, so
+every flop must meet all four conditions:
+
+==========  =============================================================
+Edge        Condition
+==========  =============================================================
+D, setup    data max + setup <= clock from D min
+D, hold     data min + spacing >= clock from D max + hold
+S, setup    data max + setup <= clock from S min + spacing
+S, hold     data min + spacing >= clock from S max + hold
+==========  =============================================================
+
+For an edge of D the data delay must therefore lie between the clock delay less 3.23 ns and the clock delay itself.
+An edge of S leaves a window about twice as wide. The figures are:
+
+=====================================================  =====================  =====================================
+Figure                                                 Value                  Source
+=====================================================  =====================  =====================================
+bit time at 200 Mb/s                                   5.0 ns                 assumed, the specification's rate
+D to S skew from the harness, the pads and routing     1.5 ns                 assumed, as above
+shortest spacing of two edges                          3.5 ns                 5.0 - 1.5
+flop setup (``DI`` and ``M``)                          0 ns                   speed grade 7 timing data, as
+                                                                              nextpnr reads it
+flop hold (``DI`` and ``M``)                           0.268 ns (maximum)     as above
+LUT, any input to ``F``                                0.176 to 0.208 ns      as above
+LVDS input buffer, pad to fabric                       0.465 to 0.467 ns      timing data, not modelled by nextpnr
+DCC and global network, to the branch of the flop's    0 ns                   assumed, nextpnr's model; the open
+column                                                                        timing data has no figure
+=====================================================  =====================  =====================================
+
+The input buffer delay drops out. Both paths of an edge of D start at the D buffer, and the difference between the D
+and the S buffer lies within the 1.0 ns given to the pads. The spacing of 3.5 ns is taken for every pair of edges,
+although two edges of D alone are a whole bit apart, and the routed 0.5 ns of the skew, which the measured clock
+delays already contain, is counted once more. The DCC and the global network are taken as zero because nextpnr keeps
+no pips of the network and its timing data gives neither a delay. Their real delay lengthens every clock path alike,
+which helps setup and costs hold, so the smallest hold margin of a port is the largest global network delay that the
+port tolerates.
+
+``flow/rx_skew.py`` writes the data and clock delays of every capture flop from the routed design, walking each arc
+pip by pip and adding the cell delays of the speed grade's timing data, and ``tools/rx_capture_report.py`` checks
+the four conditions. It fails on a flop outside its window, naming the port, the lane, the flop, the edge and the
+figures, and on a port or lane whose flops it cannot find.
+
+The placer does not see these paths, and the packer takes any free DCC for a global buffer, even one across the
+die from the pads. ``flow/rx_place.py`` runs before placement in every run of ``flow/pnr.sh full``. It keeps each XOR
+within four rows of its pads and twelve columns of the edge, and puts its global buffer in a DCC on the pads' side of
+the die (row 46 of the left or right edge). On an image placed without the floorplan it also keeps the capture flops
+in rows 36 to 56 of that edge, so that their data route runs the way of the clock's route into the DCC. Under the
+floorplan the capture flops stay in the region of their lane.
 
 Crossings
 ---------

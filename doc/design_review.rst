@@ -149,10 +149,14 @@ Cases of the second review
      - rx_clk is D xor S, so its edges come from two wires. With 1.5 ns of skew the half period is 3.5 ns, not 5 ns,
        and a path that passes at 100 MHz fails in silicon.
      - major
-     - Every rx_clk is constrained at 143 MHz (3.5 ns half period), and the routed D to S mismatch at the XOR is
-       reported (:doc:`clocks`).
-     - place and route report, receive capture budget
-     - run on the partial image only (``runs/partial-image.rst``)
+     - Every rx_clk is constrained at 143 MHz (3.5 ns half period). The routed D to S mismatch at the XOR is bounded
+       at 0.5 ns, and the receive capture window of every capture flop is budgeted for an edge of D and of S
+       (:doc:`clocks`). The XOR is placed by its pads and its global buffer on the pads' side.
+     - receive capture budget of :doc:`clocks`, checked by ``tools/rx_skew_report.py`` and
+       ``tools/rx_capture_report.py`` in every run of ``flow/pnr.sh full``
+     - failing (d1ea6e8): 11 of 24 capture flops of the partial image and 7 of 48 of the codec image take the
+       previous bit on an edge of D, and the partial image misses the D to S bound on port 6
+       (``runs/receive-capture-window.rst``)
    * - S6
      - A page fetched before an erase holds 16 KiB of a 32 KiB read-ahead for about 7 ms, and the next read behind a
        program runs the port dry for 0.45 ms. A second cached program lengthens the wait to 1.85 ms.

@@ -19,7 +19,9 @@ cone check            ``flow/cone.sh``                     ``cone/design.txt``
 pack                  ``flow/pnr.sh pack``                 ``pack/pack.log``, ``pack/utilisation.txt``
 place and route       ``flow/pnr.sh full [-s seed]``       ``pnr/seed<n>/``
 four seeds            ``flow/seeds.sh``                    ``pnr/seed1/`` to ``pnr/seed4/``
-reports               ``flow/reports.sh [pnr directory]``  ``timing.txt``, ``cdc.txt``, ``rx_skew.txt``, ``placement.png``
+partial image         ``flow/partial.sh [-l list]``        ``partial/seed<n>/``, or the folder given with ``-o``
+reports               ``flow/reports.sh [pnr directory]``  ``timing.txt``, ``cdc.txt``, ``rx_skew.txt``, ``rx_capture.txt``,
+                                                           ``placement.png``
 out-of-context units  ``flow/ooc.sh <module>|all``         ``ooc/<module>/``
 planted faults        ``python3 tools/mutate.py run``      ``mutants/results.tsv``
 ====================  ===================================  ===============================================================
@@ -93,20 +95,42 @@ output on a complement pin).
 Place and route
 ~~~~~~~~~~~~~~~
 
-``flow/pnr.sh pack`` runs nextpnr with ``--pack-only`` and ``--Werror``. A warning, such as a constraint on a net
-that does not exist or a clock constraint that disagrees with the frequency derived through the PLL, fails the
-check, and so does an unconstrained I/O. Packing accepts an LVDS output on a complement pin and two I/O voltages in
-one bank, which is why the constraint checker above exists. It also accepts a design larger than the device, so
-``tools/pnr_report.py --pack`` reads the utilisation from the pack log into ``pack/utilisation.txt`` and fails when a
-resource is used beyond its count.
+``flow/pnr.sh pack`` runs nextpnr with ``--pack-only`` and ``--Werror``. A clock constraint on a net that does not
+exist, a clock constraint that disagrees with the frequency derived through the PLL, an unconstrained I/O and a
+pin that the package lacks fail the check. nextpnr ignores a ``LOCATE`` or ``IOBUF`` line that names a port the
+netlist lacks without a warning, so a renamed port shows only as the new name left unconstrained. Packing accepts an
+LVDS output on a complement pin and two I/O voltages in one bank, which is why the constraint checker above exists.
+It also accepts a design larger than the device, so ``tools/pnr_report.py --pack`` reads the utilisation from the
+pack log into ``pack/utilisation.txt`` and fails when a resource is used beyond its count or the log holds a warning
+or an error. ``-l`` names another constraint file.
 
-``flow/pnr.sh full`` runs the static placer with ``--seed``, writes the report with detailed net timing, the routed
-netlist and the Trellis configuration, and packs the bitstream with ``ecppack --compress``. No option allows a
-timing failure or an unconstrained I/O, so a missed clock ends the run with an error after the report is written.
-``flow/seeds.txt`` holds the committed seed first and three others. nextpnr places and routes on one core, so
-``flow/seeds.sh`` runs the four seeds side by side. It passes when the committed seed and at least one other meet
-every clock, and reports all four. A design of 45,000 LUTs mapped with ``-nowidelut`` has taken
-11 minutes with the static placer.
+A failed CI stage is a known miss only for the failure that ``tests/known_misses.txt`` names. Besides its reason,
+each listed stage has one or more ``failure:`` patterns. Its log must match every pattern, and each failure line of
+the log (``failure:`` from a report tool, ``FAIL`` from a testbench) must match one of them. While the design does
+not fit, the pack stage is listed with the single line ``failure: TRELLIS_COMB needs N of 83640``, which only the
+utilisation report of a complete pack prints. Any other failure of the stage fails CI. ``make lint`` synthesizes a
+two-flop receiver (``tests/cases/pack/pair.sv``) and packs it under its own constraints, which must pass, and under a
+copy whose clock constraint names ``rx_clock`` in place of ``rx_clk``, which must fail, and requires
+``tools/ci_summary.sh`` to fail a CI status in which that pack log stands for the pack stage.
+
+``flow/pnr.sh full`` runs ``flow/rx_place.py`` (see :doc:`clocks`) before placement, the static placer with
+``--seed``, writes the report with detailed net timing, the routed netlist and the Trellis configuration, and packs
+the bitstream with ``ecppack --compress``. No option allows a timing failure or an unconstrained I/O, so a missed
+clock ends nextpnr with an error after the report is written. The run fails when nextpnr, the floorplan check, the
+receive skew report, the receive capture report or ``ecppack`` fails. ``RX_PORTS`` names the ports that the receive
+reports expect, all eight by default. ``flow/seeds.txt`` holds the committed seed first and three others. nextpnr
+places and routes on one core, so ``flow/seeds.sh`` runs the four seeds side by side and reads the status of each
+run. A seed is met when its run passed and its timing report meets every clock, and the gate passes when the
+committed seed and at least one other are met. It reports all four. ``make lint`` runs the gate with
+``tests/cases/seeds/pnr_stub.py`` in place of ``flow/pnr.sh`` (through ``PNR``), which writes a timing report that
+meets every clock for each seed. The gate must pass, and must fail when the committed seed's run returns 1. A design
+of 45,000 LUTs mapped with ``-nowidelut`` has taken 11 minutes with the static placer.
+
+``flow/partial.sh`` takes the unit instances of a list out of the synthesized netlist (``tools/partial_image.py``)
+and places and routes the rest without the floorplan, with the heap placer. ``flow/partial.txt`` gives the partial
+image of ``make partial``. ``flow/codec_image.txt`` keeps only the eight codecs, the clock and reset block and the
+top level with every pin, for the receive figures of all eight ports (``flow/partial.sh -l flow/codec_image.txt -o
+build/flow/codec_image``). The receive reports expect the ports whose codec the list keeps.
 
 ``flow/ooc.sh <module>`` synthesizes one unit and runs nextpnr with ``--out-of-context``, and ``flow/ooc.sh all``
 runs every unit of ``flow/units.txt`` side by side. Its clock ports are
@@ -127,14 +151,20 @@ Report                           Content
 ``rx_skew.txt``                  routed delay from both receive pads of each port to its ``rx_clk`` XOR and
                                  their mismatch against 0.5 ns (``flow/rx_skew.py``,
                                  ``tools/rx_skew_report.py``)
+``rx_capture.txt``               data and clock delays of every capture flop and its setup and hold margins
+                                 on an edge of D and of S (``flow/rx_skew.py``,
+                                 ``tools/rx_capture_report.py``)
 ``placement.png``                placement coloured by unit instance, legend in ``placement.txt``
 ``lanes.png``                    placement coloured by lane, grey for logic outside the lanes
 ===============================  ==========================================================================
 
 The report tools fail on a missing report section, an unparsed line of the log section they read, a disagreement
-between the log and the JSON report, a missed clock, a crossing over its bound and a crossing into a flop input
-other than data or reset. The pictures are drawn by ``tools/placement_png.py`` from the routed netlist and must stay
-under 200 KB.
+between the log and the JSON report, a missed clock, a crossing over its bound, a crossing into a flop input other
+than data or reset, a capture flop outside its window and a port or lane without its capture flops. ``make lint`` runs
+the capture report on ``tests/cases/rx_capture/within.tsv`` (ports 1 to 6 of a routed codec image), which must pass,
+on ``lane_late.tsv``, the same table with the data of one flop arriving 0.105 ns after its clock, which must fail with
+that flop named, and on the first table less one flop, which must fail as a flop not found. The pictures are drawn by
+``tools/placement_png.py`` from the routed netlist and must stay under 200 KB.
 
 nextpnr-ecp5 does not analyse hold time, and ``set_false_path`` has no effect on it. It reports the worst path
 between two clocks but checks no path between different clocks against a constraint, so the crossings are bounded

@@ -36,12 +36,14 @@ Receive front end
 -----------------
 
 ``rx_clk`` is D xor S, formed in ``ssr_top``, so it has one edge for every bit. A flop on the rising edge and a flop
-on the falling edge each capture ``din``. The routed clock path is longer than the data path, so each flop takes the
-bit whose arrival made the edge. A transmitter leaves reset with D and S low and every character has an even number
-of bits, so the even bits of the stream always arrive on rising edges. On each rising edge the last rising-edge bit
-and the last falling-edge bit form a pair, and the pair goes through one more register, whose three copies are
-voted, before the decoder. The decoder therefore takes two bits a cycle, and a pair never straddles two characters.
-A bit that the three capture flops resolve differently reaches every lane and every copy of the token FIFO alike.
+on the falling edge each capture ``din``. Each flop takes the bit whose arrival made the edge, provided that its clock
+path is longer than its data path by less than the spacing of two edges less the hold time. That window and the report
+that checks it on every routed image are in :doc:`clocks`. A transmitter leaves reset with D and S low and every
+character has an even number of bits, so the even bits of the stream always arrive on rising edges. On each rising
+edge the last rising-edge bit and the last falling-edge bit form a pair, and the pair goes through one more register,
+whose three copies are voted, before the decoder. The decoder therefore takes two bits a cycle, and a pair never
+straddles two characters. A bit that the three capture flops resolve differently reaches every lane and every copy of
+the token FIFO alike.
 
 After reset the decoder looks for the NULL pattern (ESC then FCT, ``x1110100`` in line order, first bit unknown) on
 pair boundaries. The first match sets character alignment. From then on the first pair of a character holds its

@@ -284,6 +284,12 @@ design.
      - ``bch_pages.py`` (1 sector with parity other than the model's, 23 patterns the model does not correct), both
        decoders (0 bits corrected of 391, 23 uncorrectable sectors) and the playback comparison of every port
 
+The checks of the implementation flow fail in ``make lint`` on cases of their own (:doc:`flow`). The receive capture
+report fails on a routed delay table with one flop's data arriving after its clock and on one with a flop missing.
+The release seed gate fails on a stand-in run that meets every clock but returns 1 for the committed seed. CI's
+summary fails a pack whose clock constraint names a net that the netlist lacks, although the pack stage is a known
+miss.
+
 Running
 -------
 

@@ -28,8 +28,9 @@ The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 | `make release` | every full-size run of a release, from a clean checkout |
 
 `build/` holds every product and may be a link to a cache folder. Each stage is redone when the content of its
-inputs changes. A failing check that is listed in `tests/known_misses.txt` is reported as a known miss and does
-not fail the run; a listed check that passes fails the run, so the list stays true.
+inputs changes. A failing check that is listed in `tests/known_misses.txt` is reported as a known miss, and does
+not fail the run, only when its log shows the failure that the list names; any other failure fails the run, and a
+listed check that passes fails the run, so the list stays true.
 
 ## State
 
@@ -39,14 +40,15 @@ after it change documents and run records only.
 
 | Check | Result |
 |---|---|
-| lint: Verilator `-Wall`, Icarus `-g2012`, yosys `read_slang` with a combinational-loop proof, document, pin-plan, floorplan-check and cone-check cases | pass (`make lint`) |
+| lint: Verilator `-Wall`, Icarus `-g2012`, yosys `read_slang` with a combinational-loop proof, document, pin-plan, floorplan-check, cone-check, receive-capture, seed-gate and pack-miss cases | pass (`make lint`) |
 | unit testbenches (`tools/run_units.sh`) | 9 of 9 units pass: bch 6 benches, cmd 194, common 107, flash 230, ingest 81, manager 40, router 14, spw 230, top 2 checks |
 | short top-level test (`tb/top/run.sh short`) | 57 passed, 0 failed: six ports record, pages decode against the formats, both playback streams rejoin and match, SCRATCH is back at zero after a core reset |
 | long top-level runs | `rates` 42 passed, 6 failed (1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the 17.1 M characters/s required (known issue 4); `scrub` 59 passed, 0 failed and `interleaved` 21 passed, 0 failed (f65b9a9); `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's (a96fd5c); `program_fail` 31 passed, 0 failed (de87ce9); `reset` not completed; `playback` not rerun |
 | line coverage (`tb/top/coverage.sh short program_fail scrub interleaved`) | 92.9% of the RTL's lines (3,132 of 3,370) on f65b9a9 |
 | planted faults (`tools/mutate.py run`) | 9 of 9 caught; each unit also runs its own planted bugs against its unit test |
 | synthesis of the whole design | 112,409 LUT sites (93,511 LUT4, 4,886 CCU2C, 1,521 DPR16X4 at six sites each), 35,720 FF, 168 DP16KD (`make synth`, `tools/unit_report.py`); 136,258 at the start of the last area round (`runs/area-round-three.rst`) |
-| pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 116,731 of 83,640 TRELLIS_COMB (known miss) |
+| pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 116,731 of 83,640 TRELLIS_COMB (known miss for that failure only) |
+| receive capture window (`tools/rx_capture_report.py` in every `flow/pnr.sh full`) | fails on d1ea6e8: 11 of 24 capture flops of the partial image and 7 of 48 of the codec image (`flow/codec_image.txt`) outside their window (known issue 15) |
 | triplication cone check | 6,981 triplicated bits (6,978 paired by output net, 3 by structure), no copy missing, no sharing (`flow/cone.sh`, 9bd7fd8) |
 | partial image place and route (`make partial`, 1ed6b3c: two instrument ports, both platform ports, one ingest, one flash channel, manager, one decoder, both transmitters, command unit) | routed and packed into a bitstream at 75.8% of the TRELLIS_COMB; `clk_core` 34.61 MHz against 75 (manager lane paths), `clk_fast` 109.63, `clk_flash` 121.37, `rx_clk` 145.50 to 155.93 MHz; D to S mismatch at most 0.352 ns; every crossing within its bound (`runs/partial-image.rst`); not rerun this round |
 | gate-level smoke test (`tb/top/gate.sh`) | on a netlist of f6c485b with the block RAM model's 2048x9 shape: matches the RTL log line for line up to 89 µs, then stopped at its 2,500 s time-out (about 123 ns simulated a second, so a whole run takes about 6 hours); a failure until it runs to its end (known issue 7) |
@@ -126,3 +128,10 @@ each run that decided something in `runs/`.
     accepts, the platform transmitter those it sends); the flash, decoder and ingest counters are 24 bits and wrap.
 14. **The planted-fault table** draws from `rtl/top/clock_reset.sv`, the constraints and the synthesis script; each
     unit also runs its own planted bugs against its unit test.
+15. **The receive capture window is missed on routed images.** On the partial image 11 of 24 capture flops, and on
+    an image of the eight codecs 7 of 48, take the previous bit on an edge of D (worst setup margin -1.373 ns,
+    window 3.23 ns); the partial image also misses the 0.5 ns D to S bound on port 6 (0.770 ns). Placing each XOR by
+    its pads and its global buffer on the pads' side, with the capture flops by that DCC, took the codec image from
+    39 to 7 flops outside, but the placer still spreads one port's six data delays over up to 1.7 ns. The hold
+    margins rest on a global network delay of zero, which is nextpnr's model and has no figure in the open timing
+    data. The floorplanned image is not placed (`runs/receive-capture-window.rst`).
