@@ -690,14 +690,33 @@ module manager_engine
 
   assign v_erasing = voted.erasing;
 
+  // a die that still has a good block, and the dies that may open a page now
+  logic [11:0] die_alive, die_open;
+  logic [5:0]  channel_alive;
+  logic        follow;
+  logic        last_channel;
+  logic [3:0]  partner_die;
+
+  // a page programmed before the next one opened names the die that must take the next page
+  assign die_alive = v_ready | v_maintain;
+  assign follow = voted.program_follow && voted.program_next[4] && die_alive[voted.program_next[3:0]];
+  assign partner_die = {voted.program_die[3:1], !voted.program_die[0]};
+
+  always_comb begin
+    for (int d = 0; d < 12; d++)
+      die_open[d] = v_ready[d] && !v_erasing[d] && (!follow || voted.program_next[3:0] == 4'(d));
+    for (int c = 0; c < 6; c++) channel_alive[c] = die_alive[2 * c] || die_alive[2 * c + 1];
+    last_channel = (channel_alive & ~(6'd1 << voted.program_die[3:1])) == '0;
+  end
+
   // each channel judged on its own, then the first one after the last channel opened
   logic [5:0] channel_ok, channel_ce, above_last;
 
   always_comb begin
     for (int c = 0; c < 6; c++) begin
       logic first_ok, second_ok;
-      first_ok = v_ready[2 * c + int'(v_next_ce[c])] && !v_erasing[2 * c + int'(v_next_ce[c])];
-      second_ok = v_ready[2 * c + int'(!v_next_ce[c])] && !v_erasing[2 * c + int'(!v_next_ce[c])];
+      first_ok = die_open[2 * c + int'(v_next_ce[c])];
+      second_ok = die_open[2 * c + int'(!v_next_ce[c])];
       channel_ok[c] = pb_free[c] && !v_buffer_used[c] && !(voted.program_pending && voted.program_die[3:1] == 3'(c)) &&
                       (first_ok || second_ok);
       channel_ce[c] = first_ok ? v_next_ce[c] : !v_next_ce[c];
@@ -1056,6 +1075,7 @@ module manager_engine
         next.fill_active = 1'b1;
         next.fill_die = candidate_die;
         next.fill_count = '0;
+        next.program_follow = 1'b0;
         n_next_ce[candidate_channel] = !candidate_die[0];
         if (voted.program_pending) begin
           next.program_linked = 1'b1;
@@ -1064,7 +1084,16 @@ module manager_engine
       end
     end
 
-    if (voted.program_pending && !voted.program_linked && !voted.record_enable) next.program_linked = 1'b1;
+    // with no die left on another channel the next page can only open in the buffer that the waiting page holds,
+    // so the page is programmed first and names the other die of its channel when that die is ready, else its own
+    // die, which the program step drops when the die has no erased page left
+    if (voted.program_pending && !voted.program_linked && !voted.record_enable) begin
+      next.program_linked = 1'b1;
+    end else if (voted.program_pending && !voted.program_linked && last_channel) begin
+      next.program_linked = 1'b1;
+      next.program_next = {1'b1, v_ready[partner_die] ? partner_die : voted.program_die};
+      next.program_follow = 1'b1;
+    end
     if (voted.flush_pending && quiet && (!voted.fill_active || voted.fill_count == '0)) next.flush_pending = 1'b0;
 
     // streams that finished a scan
@@ -1302,6 +1331,8 @@ module manager_engine
         end
         if (take) begin
           die_write = 1'b1;
+          if (voted.program_follow && voted.program_next[3:0] == voted.die && !die_ready(record.state))
+            next.program_next = '0;
         end
       end
 

@@ -266,6 +266,7 @@ package manager_pkg;
     logic [5:0]   buffer_used;
     logic         program_pending;
     logic         program_linked;
+    logic         program_follow;
     logic [3:0]   program_die;
     logic [4:0]   program_count;
     logic [4:0]   program_next;

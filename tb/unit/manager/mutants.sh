@@ -49,6 +49,7 @@ run_mutant die_reset manager.sv "            n_reset_needed = '1;" "" &
 run_mutant flush_settle manager.sv "assign quiet = voted.settle == 4'(SETTLE_CYCLES);" "assign quiet = 1'b1;" &
 run_mutant copy_b_slot manager.sv "if (!map_copy_b || !word_check.uncorrectable)" "if (!map_copy_b)" &
 run_mutant copy_b_head manager.sv "take = !word_check.uncorrectable && (!map_copy_b || !got[map_slot[0]]);" "take = !word_check.uncorrectable && !map_copy_b;" &
+run_mutant next_follow manager.sv "assign follow = voted.program_follow && voted.program_next[4] && die_alive[voted.program_next[3:0]];" "assign follow = 1'b0;" &
 run_mutant table_probe manager.sv "if (table_page && voted.parser.page_sequence[31:30] == TABLE_HEADER) begin" "if (1'b0) begin" &
 
 wait
@@ -63,4 +64,4 @@ for verdict in "$out"/*/verdict; do
   esac
 done
 echo "$caught passed, $missed failed"
-[ $missed -eq 0 ] && [ $caught -eq 13 ]
+[ $missed -eq 0 ] && [ $caught -eq 14 ]

@@ -278,6 +278,92 @@ module tb_manager;
   int sectors_before;
   int pages_before;
 
+  // a new part: no page written, every data block bad except the good ones listed, then a core reset
+  task automatic fresh_flash(int good_die [$], int good_block [$]);
+    flash.pages.delete();
+    flash.erased.delete();
+    flash.last_page.delete();
+    flash.factory_bad.delete();
+    for (int d = 0; d < 12; d++) for (int b = RESERVED_BLOCKS; b < BLOCKS; b++) flash.factory_bad[flash.block_key(d, b)] = 1;
+    foreach (good_die[i]) flash.factory_bad.delete(flash.block_key(good_die[i], good_block[i]));
+    rst = '1;
+    repeat (5) @(posedge clk);
+    rst = '0;
+    wait_running("running on a new part");
+    bus_write(8'h02, 32'd20);
+    bus_write(8'h00, 32'd1);
+  endtask
+
+  // sectors offered to the manager, given up after a time so that a stalled recording shows
+  task automatic offer_sectors(int count, int timeout_cycles);
+    @(negedge clk);
+    sectors_waiting = sectors_waiting + count;
+    for (int i = 0; i < timeout_cycles && sectors_waiting != 0; i++) @(posedge clk);
+  endtask
+
+  // recording until no die can take a page, checked while recording stays enabled
+  task automatic fill_part(string what, int good_die [$], int good_block [$]);
+    int pages_left;
+    int unwritten;
+    int last_key;
+    int unsigned last_sequence;
+    logic [31:0] state;
+
+    fresh_flash(good_die, good_block);
+    offer_sectors(16 * PAGES * good_die.size(), 400000);
+    check(sectors_waiting == 0, $sformatf("%s: every sector taken (%0d left)", what, sectors_waiting));
+    sectors_waiting = 0;
+    repeat (3000) @(posedge clk);
+
+    recorded(order_sequence, order_sector, pages_found);
+    check(pages_found == PAGES * good_die.size(),
+          $sformatf("%s: %0d of %0d pages programmed while recording is enabled", what, pages_found,
+                    PAGES * good_die.size()));
+    unwritten = 0;
+    foreach (good_die[i])
+      for (int page = 0; page < PAGES; page++)
+        if (!flash.pages.exists(flash.key(good_die[i], good_block[i], page))) unwritten++;
+    check(unwritten == 0, $sformatf("%s: every page of every good block used (%0d unwritten)", what, unwritten));
+    bus_read(8'h03, state);
+    check(state[13] == 1'b0 && state[12] == 1'b0,
+          $sformatf("%s: no page open or waiting for its program (STATE %h)", what, state));
+    bus_read(8'h16, value);
+    check(value[11:0] == '0, $sformatf("%s: no die can take a page (DIES %h)", what, value));
+    check_chain(what);
+    last_sequence = 0;
+    last_key = -1;
+    foreach (flash.pages[k])
+      if (flash.pages[k].next_die != 8'hbb && flash.pages[k].page_sequence >= last_sequence) begin
+        last_sequence = flash.pages[k].page_sequence;
+        last_key = k;
+      end
+    check(last_key >= 0 && flash.pages[last_key].next_die == 8'hff,
+          $sformatf("%s: newest page %0d names no next die", what, last_sequence));
+    check(flash.errors == 0, $sformatf("%s: flash stand-in saw no illegal operation", what));
+
+    // a page held back would be programmed now
+    pages_left = pages_found;
+    bus_write(8'h00, 32'd0);
+    repeat (3000) @(posedge clk);
+    recorded(order_sequence, order_sector, pages_found);
+    check(pages_found == pages_left, $sformatf("%s: no page held until recording is disabled (%0d more)", what,
+                                               pages_found - pages_left));
+
+    // playback across the links of the last channel
+    played_sequence[0] = {};
+    played_sector[0] = {};
+    play(0, 32'd1, 400000, order_sequence.size());
+    mismatches = 0;
+    for (int i = 0; i < order_sequence.size(); i++) begin
+      if (i >= played_sequence[0].size() || played_sequence[0][i] != order_sequence[i] ||
+          played_sector[0][i] != order_sector[i]) mismatches++;
+    end
+    check(mismatches == 0 && played_sequence[0].size() == order_sequence.size(),
+          $sformatf("%s: stream 0 plays the whole part (%0d of %0d, %0d mismatches)", what, played_sequence[0].size(),
+                    order_sequence.size(), mismatches));
+    bus_write(8'h04, 32'd4);
+  endtask
+
   initial begin
     rb_sel = '0;
     rb_write = '0;
@@ -474,6 +560,15 @@ module tb_manager;
           $sformatf("flushed page marks all 7 sectors (%0d pages, %0d sectors)", pages_found - pages_before,
                     order_sequence.size() - sectors_before));
     check(flash.errors == 0, "flash stand-in saw no illegal operation after the flush");
+
+    // the last good blocks on one channel: dies 0 and 1 go on alone once die 2 is full
+    fill_part("last blocks on channel 0", '{0, 0, 1, 2}, '{4, 5, 6, 4});
+
+    // only channel 0 from the start, so the first pages close while die 1 erases its block ahead
+    fill_part("channel 0 alone", '{0, 1, 1}, '{4, 4, 5});
+
+    // every die fills its one good block at about the same time
+    fill_part("even fill", '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11}, '{4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 15});
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(failed != 0);
