@@ -702,9 +702,11 @@ module manager_engine
   assign follow = voted.program_follow && voted.program_next[4] && die_alive[voted.program_next[3:0]];
   assign partner_die = {voted.program_die[3:1], !voted.program_die[0]};
 
+  // only the chip enable of the named die is compared, because no die on another channel can take a page once a
+  // page has been programmed ahead of the next one
   always_comb begin
     for (int d = 0; d < 12; d++)
-      die_open[d] = v_ready[d] && !v_erasing[d] && (!follow || voted.program_next[3:0] == 4'(d));
+      die_open[d] = v_ready[d] && !v_erasing[d] && (!follow || voted.program_next[0] == 1'(d % 2));
     for (int c = 0; c < 6; c++) channel_alive[c] = die_alive[2 * c] || die_alive[2 * c + 1];
     last_channel = (channel_alive & ~(6'd1 << voted.program_die[3:1])) == '0;
   end
