@@ -33,6 +33,13 @@ recording is disabled names no next page (``next_die`` 0xFF). A page that waits 
 from closing, so at most one closed page waits. The global page sequence grows by one with every program, whatever
 its result.
 
+A page closed when no die on another channel has a good block left is programmed without waiting, because the next
+page can only be opened in the buffer that it holds. It names the other die of its channel when that die's current
+block is erased, else its own die, and no next page (0xFF) when its own die then has no erased page left. The next
+page is opened only on the die named, as soon as that die can take a page, unless the die has no good block left by
+then. Recording therefore goes on until no die can take a page, and the last page is programmed while recording is
+enabled.
+
 An open page with at least one sector is closed early in three cases:
 
 - every ingest has been ``idle`` for IDLE_TIMEOUT milliseconds (one millisecond is ``CYCLES_PER_MS`` cycles) and
@@ -55,7 +62,8 @@ Blocks and erase ahead
 Each die has a current block and a block ahead. A block is taken only if the bad-block table marks it good. The
 current block must be erased before its first program, and the block ahead is the next good block above it, which is
 erased while the current block fills. When the last page of the current block has been programmed, the block ahead
-becomes current. A die with no good block left above its current one stops taking pages when that block is full.
+becomes current. A die with no good block left above its current one stops taking pages when that block is full,
+and the other dies go on (see Recording for the dies of the last channel).
 
 The erase of the block ahead waits until no active playback stream is about to read the die: every active stream
 must either be waiting for new pages or have just played a page of that die and expect a different die next. The
@@ -341,21 +349,29 @@ out, a reset in mid-record (table read back, tail found, recording continued), b
 order, one of them while recording goes on, and a flush written while the last sector of a partial page is still
 moving (the page must mark all seven of its sectors). During the first playback every map is served with a double
 error in copy A of its first word and of slot 15's word, so the sequence and the unused slot 15 of the partial page
-must come from copy B. ``tb/unit/manager/mutants.sh`` plants thirteen faults in copies of the RTL and passes only
-when the testbench fails on each.
+must come from copy B. Three new parts are then recorded until no die can take a page, each after a core reset with
+every data block marked bad but a few: the last good blocks on channel 0 (dies 0 and 1 go on alone once die 2 is
+full), channel 0 alone from the start (the first pages close while die 1 erases its block ahead, so the next page
+must wait for the die named), and one good block on every die. On each, every page of every good block must be
+programmed while recording stays enabled, no page may be open or waiting, every page must name the die of the next
+one and the last page none, nothing may be programmed after recording is disabled, and stream 0 must play the part
+in record order. ``tb/unit/manager/mutants.sh`` plants fourteen faults in copies of the RTL and passes only when the
+testbench fails on each.
 
 =====================================================  ==============================
 Run                                                    Result
 =====================================================  ==============================
-``tb/unit/manager/run.sh``                             40 passed, 0 failed
-the flush test on the RTL without the settle count      38 passed, 1 failed
-copy B ignored for slot words (``copy_b_slot``)        36 passed, 4 failed
-copy B ignored for words 0 and 1 (``copy_b_head``)     34 passed, 6 failed
+``tb/unit/manager/run.sh``                             73 passed, 0 failed
+the flush test on the RTL without the settle count      72 passed, 1 failed
+copy B ignored for slot words (``copy_b_slot``)        69 passed, 4 failed
+copy B ignored for words 0 and 1 (``copy_b_head``)     67 passed, 6 failed
+the next page opened on any die (``next_follow``)      72 passed, 1 failed
 ``tb/unit/manager/mutants.sh``                         not run to its end
 =====================================================  ==============================
 
 Without the settle count the flush closed the page as the ingests turned idle, and the last sector was counted in
-the next page instead (two pages for seven sectors).
+the next page instead (two pages for seven sectors). Without the rule that the next page opens on the die named, the
+first two pages of the second part named die 1 and the pages after them opened on die 0.
 
 Measured figures
 ----------------

@@ -284,7 +284,8 @@ module tb_manager;
     flash.erased.delete();
     flash.last_page.delete();
     flash.factory_bad.delete();
-    for (int d = 0; d < 12; d++) for (int b = RESERVED_BLOCKS; b < BLOCKS; b++) flash.factory_bad[flash.block_key(d, b)] = 1;
+    for (int d = 0; d < 12; d++)
+      for (int b = RESERVED_BLOCKS; b < BLOCKS; b++) flash.factory_bad[flash.block_key(d, b)] = 1;
     foreach (good_die[i]) flash.factory_bad.delete(flash.block_key(good_die[i], good_block[i]));
     rst = '1;
     repeat (5) @(posedge clk);
