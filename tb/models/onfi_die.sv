@@ -785,6 +785,15 @@ module onfi_die #(
     factory_bad[block] = 1;
   endfunction
 
+  // a page written before the run, padded with the erased value to the whole page
+  function automatic void load_page(int row, page_t data);
+    page_t image = new[page_size];
+    int block = block_of(row);
+    foreach (image[i]) image[i] = i < data.size() ? data[i] : 8'hFF;
+    store[row] = image;
+    if (!last_page.exists(block) || page_of(row) > last_page[block]) last_page[block] = page_of(row);
+  endfunction
+
   function automatic void inject_program_fail(int row);
     fail_program_row[row] = 1;
   endfunction

@@ -506,6 +506,25 @@ module test_models;
     expect_die_check(0, "page order", base);
     recover_die0();
 
+    // a page loaded before the run reads back, and the die takes neither it nor a lower page again
+    data.delete();
+    for (int i = 0; i < 64; i++) data.push_back(pattern(row_of(16) | 2, i));
+    die0.load_page(row_of(16) | 2, data);
+    read_page(row_of(16) | 2, 0, 64, back);
+    check(same(back, data), "page loaded before the run reads back");
+    die0.expect_violation = 1;
+    base = die_count("program twice");
+    load(row_of(16) | 2, 0, '{8'h01});
+    confirm(8'h10, status);
+    expect_die_check(0, "program twice", base);
+    recover_die0();
+    die0.expect_violation = 1;
+    base = die_count("page order");
+    load(row_of(16) | 1, 0, '{8'h01});
+    confirm(8'h10, status);
+    expect_die_check(0, "page order", base);
+    recover_die0();
+
     die0.expect_violation = 1;
     base = die_count("column order");
     erase(14, status);
