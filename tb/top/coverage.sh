@@ -12,7 +12,7 @@ rm -f "$out"/*.dat "$out/coverage.info"
 
 cd "$rtl"
 verilator --binary --timing -j "$(nproc)" --timescale 1ns/1ps --coverage-line -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-INITIALDLY -f flow/rtl_files.f tb/sim_models/ecp5_cells.sv \
+  -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-INITIALDLY -I"$root/tb/top" -f flow/rtl_files.f tb/sim_models/ecp5_cells.sv \
   "$root/tb/models/tb_pkg.sv" "$root/tb/models/ref_model.sv" "$root/tb/models/spw_peer.sv" \
   "$root/tb/models/onfi_die.sv" "$root/tb/top/tb_ssr.sv" -GBLOCKS=8 -GPAGES=8 --top-module tb_ssr \
   -Mdir "$out/obj" -o tb_ssr > "$out/build.log" 2>&1 \

@@ -67,7 +67,7 @@ sources="$cells/common_sim.vh $cells/ccu2c_sim.vh /usr/local/share/yosys/simcell
 # the build is skipped when its sources and options have not changed; the netlist turns into about a gigabyte of
 # C++, which the compiler takes hours over at -Os, so it is compiled without optimization
 # warnings do not stop the build, except the block RAM model's refusal of a configuration it does not have
-stamp=$({ echo "$blocks $pages"; verilator --version; cat $sources tb/fault/fault_monitor.svh \
+stamp=$({ echo "$blocks $pages"; verilator --version; cat $sources tb/top/test_fill.svh tb/fault/fault_monitor.svh \
   "$out/fault_sites.svh"; } | sha256sum)
 if [ -x "$obj/tb_ssr" ] && [ "$(cat "$obj.stamp" 2>/dev/null)" = "$stamp" ]; then
   echo "gate.sh: $obj/tb_ssr is current"
@@ -76,7 +76,7 @@ else
   nice verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -O3 --x-assign fast --x-initial fast -Wno-fatal \
     -Wno-lint -Wno-style -Werror-USERFATAL -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-INITIALDLY +define+NO_INCLUDES \
     +define+GATE_LEVEL +define+FAULT_CAMPAIGN +define+GATE_BLOCKS_PER_DIE=$blocks +define+GATE_PAGES_PER_BLOCK=$pages \
-    +incdir+"$rtl/rtl/common" +incdir+"$root/tb/fault" +incdir+"$out" -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+    +incdir+"$rtl/rtl/common" +incdir+"$root/tb/fault" +incdir+"$root/tb/top" +incdir+"$out" -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
     $sources -GBLOCKS=$blocks -GPAGES=$pages --top-module tb_ssr -Mdir "$obj" -o tb_ssr > "$obj.log" 2>&1 \
     || { grep -E "%Error" "$obj.log" | head -40; echo "gate.sh: build failed, see $obj.log"; exit 1; }
   echo "$stamp" > "$obj.stamp"

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tb/top/run.sh short|rates|playback|program_fail|reset|scrub|interleaved|bch|smoke [seed]
+# usage: tb/top/run.sh short|rates|playback|program_fail|reset|scrub|interleaved|bch|smoke|fill_channel|fill_all [seed]
 # RTL=<directory> takes the design and its simulation models from another checkout, such as a copy of one commit.
 # EXTRA=<plusargs> is passed to the simulation ahead of the run's own. NOBUILD=1 reuses a binary already built in
 # OUT, so that several runs of one geometry can share a build.
@@ -17,6 +17,7 @@ pages=8
 extra=
 case "$test" in
   short|smoke) blocks=8; limit=+limit_ms=12 ;;
+  fill_channel|fill_all) blocks=8; limit=+limit_ms=30 ;;
   program_fail|reset|scrub|interleaved) limit=+limit_ms=200 ;;
   bch) limit=+limit_ms=200; extra=+bch_dump=$out/bch_pages.txt ;;
   rates) pages=32; limit=+limit_ms=200 ;;
@@ -29,8 +30,8 @@ obj=$out/obj_${blocks}_${pages}
 cd "$rtl"
 if [ -z "$NOBUILD" ] || [ ! -x "$obj/tb_ssr" ]; then
   verilator --binary --timing -j "$(nproc)" --timescale 1ns/1ps -O3 --x-assign fast --x-initial fast -Wno-fatal -Wno-lint \
-    -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-INITIALDLY -f flow/rtl_files.f tb/sim_models/ecp5_cells.sv \
-    "$root/tb/models/tb_pkg.sv" "$root/tb/models/ref_model.sv" "$root/tb/models/spw_peer.sv" \
+    -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-INITIALDLY -I"$root/tb/top" -f flow/rtl_files.f \
+    tb/sim_models/ecp5_cells.sv "$root/tb/models/tb_pkg.sv" "$root/tb/models/ref_model.sv" "$root/tb/models/spw_peer.sv" \
     "$root/tb/models/onfi_die.sv" "$root/tb/top/tb_ssr.sv" -GBLOCKS=$blocks -GPAGES=$pages --top-module tb_ssr \
     -Mdir "$obj" -o tb_ssr > "$out/build.log" 2>&1 \
     || { grep -E "%Error" "$out/build.log" | head -40; exit 1; }

@@ -1421,6 +1421,8 @@ module tb_ssr;
     check(status == 0 && value == 0, $sformatf("SCRATCH back at its reset value after the core reset (%08h)", value));
   endtask
 
+  `include "test_fill.svh"
+
   initial begin
     bit ok;
     int sectors;
@@ -1442,6 +1444,8 @@ module tb_ssr;
         "interleaved": interleaved_test();
         "bch": bch_test();
         "smoke": smoke_test();
+        "fill_channel": fill_channel_test();
+        "fill_all": fill_all_test();
         default: begin
           commands_test();
           record_test(sectors);
