@@ -86,10 +86,12 @@ of a page inside a cache chain is in FAILC as soon as RDY returns after the next
 field definition, where FAILC is valid with RDY set). Storage is sparse and erased bytes read 0xFF. Factory bad
 blocks carry 0x00 at column 16,384 of page 0. Program and erase failures are injected by row, by block or for the
 next program, and raw bit errors are added on every page read at a set rate. A failed page keeps the data it was
-sent, so a test can read its page map. ``sector_errors`` flips a fixed pattern of that many bits in every written
-sector slot named by ``sector_error_slots`` (slots 0 and 15 by default) on every read of a page outside the reserved
-blocks 0 to 3. The pattern is the same on every read of a slot and differs between slots. Its first bit lies in the
-sector header and its second in the parity, and the others are anywhere in the 1,068 bytes.
+sent, so a test can read its page map. A page can also be loaded before the run as a program would have left it
+(``load_page``), so a run can start from a flash that already holds tables and pages. ``sector_errors`` flips a
+fixed pattern of that many bits in every written sector slot named by ``sector_error_slots`` (slots 0 and 15 by
+default) on every read of a page outside the reserved blocks 0 to 3. The pattern is the same on every read of a slot
+and differs between slots. Its first bit lies in the sector header and its second in the parity, and the others are
+anywhere in the 1,068 bytes.
 
 Every strobe is checked against timing mode 5. A violation is a test error that names the die and the time.
 
@@ -179,10 +181,12 @@ Long runs
 ---------
 
 The long runs start from power-up as the short test does, on a reduced geometry, and each checks one finding of
-:doc:`design_review` against the figures of the specification. They run outside CI, one at a time with
-``tb/top/run.sh <run>``, and each also ends with the model checks of the short test. ``rates`` and ``playback``
-use blocks of 32 pages, so a die erases four times as often per page written as the part with 128 pages a block,
-which loads the read-ahead harder than the part does. The others use 16 blocks of 8 pages and the short busy times.
+:doc:`design_review` against the figures of the specification, or a rule of :doc:`manager`. They run outside CI,
+one at a time with ``tb/top/run.sh <run>``, and each also ends with the model checks of the short test. ``rates``
+and ``playback`` use blocks of 32 pages, so a die erases four times as often per page written as the part with 128
+pages a block, which loads the read-ahead harder than the part does. ``fill_channel`` and ``fill_all`` use the
+short test's 8 blocks of 8 pages, and the others 16 blocks of 8 pages. All but ``rates`` and ``playback`` use the
+short busy times.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +246,29 @@ which loads the read-ahead harder than the part does. The others use 16 blocks o
    * - ``interleaved``
      - Six 8,192-byte packets recorded together behind one short packet a port.
      - Recording complete and playback rejoined over nine sectors a packet.
+   * - ``fill_channel``
+     - Before power-up, block 0 of every die holds a bad-block table (header, one entry a bad
+       block, end record) that leaves three good data blocks: blocks 4 and 5 of die 0 and block 4 of die 2, so the
+       last good blocks lie on channel 0. Pages 0 to 6 of block 4 of dies 0 and 2 hold earlier pages with valid
+       maps and no slot, global sequences 0 to 13 in the recorder's die order. Each bad block is also factory bad
+       in its die model. Recording is enabled after the start phase, then ten times one packet of 1 to 100 bytes
+       on port 0, FLUSH once ingest 0 has taken it, and 150 µs of idle time. Two more packets follow in the same
+       way, and recording is then disabled.
+     - TAIL is 14 and the tables and earlier pages are unchanged. After the ten packets, with recording still
+       enabled: every page of every good block holds a recording page, the ten new pages carry sequences 14 to
+       23, one sector each, each die's rows ascend, and each map names the die of the next page or none (0xFF).
+       STATE shows no flush pending, no page waiting for its program and no page open, DIES shows no die that can
+       take a page, PAGES_WRITTEN is 10 and LOST_PAGES 0, and port 0's ten packets are recorded in order. The two
+       later packets program nothing and stay in ingest 0 as two closed sectors, and every sector that an ingest
+       closed is in flash or still held. Disabling recording programs nothing more.
+   * - ``fill_all``
+     - The tables leave one good data block a die (block 5 of die 8, block 4 of the others),
+       and pages 0 to 5 of it hold earlier pages (72). Each instrument port sends 240 packets of 1 to 1,000 bytes
+       at full rate, more than the 24 pages left can take. Recording is disabled at the end.
+     - The flash checks of ``fill_channel`` with TAIL 72 and 24 new pages of 16 sectors, and each port's recorded
+       packets are the first ones its instrument sent, in order. Once the flash is full, every ingest holds 15
+       closed sectors and withholds credit, each instrument waits for credit with its link in Run, no page is
+       programmed, and every sector closed is in flash or held. Disabling recording programs nothing more.
 
 The old plan kept one 23-bit entry a page in the manager's 8 EBRs, 6,411 entries or 0.10% of the part's 6.29 M
 pages. Scaled to the 1,536 pages of the reduced geometry it would hold 1.6 pages, and ``reset`` writes 108 before
@@ -253,7 +280,7 @@ Checks seen to fail
 Each long run's own checks were seen to fail once with ``+break=<run>``, which damages its stimulus or its
 expectation, or on the design itself. The runs with a damage were stopped once their checks had failed. The
 load checks of ``playback``, the busy check of ``rates`` and the flush race's losses in every run failed on the
-design.
+design, and so do the fill checks of ``fill_channel`` and ``fill_all`` (see `Long-run results`_).
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +320,7 @@ Command                                     Runs
 ``make -C tb models``                       the model testbench in Verilator
 ``tb/top/run.sh short``                     the short top-level test, also ``make sim`` in CI
 ``tb/top/run.sh rates``                     a long run, one of those in `Long runs`_, outside CI
+``tb/top/run.sh fill_channel``              a fill run, built like the short test (8 blocks of 8 pages)
 ``python3 tb/models/bch_pages.py DUMP``     written sectors against the bit-exact BCH model, called by
                                             ``tb/top/run.sh bch``
 ``tb/top/coverage.sh short reset``          the named runs with line coverage, merged, fails under 90% of
@@ -342,10 +370,10 @@ the testbench of this page. The tests of the short run are listed by phase.
        drift and jitter, 80 random packets both ways, credit stall, time-code, every injected error seen by the far
        end with the right counter and recovery by exchange of silence, packets around each error. Die model driven
        by a scripted host on a packed reduced geometry: ID, erase, program, cache program, change of read and write
-       column, bad-block marker, injected failures, raw bit errors. Every timing and protocol check of both models
-       fires once on a bad input.
+       column, bad-block marker, injected failures, raw bit errors, a page loaded before the run. Every timing and
+       protocol check of both models fires once on a bad input.
      - R4, R5
-     - passing, 104 checks (testbench only)
+     - passing, 107 checks (testbench only)
    * - ``short``: links and commands
      - Eight links to Run, IDENTITY and SCRATCH on both platform ports, status 1 to 4, EEP-ended command dropped,
        four-register read.
@@ -411,6 +439,16 @@ the testbench of this page. The tests of the short run are listed by phase.
      - R5
      - failing on fb19709: parity of 180 sectors equal to the model's, 368 bits corrected by each decoder,
        playback exact; port 4 loses its last sector at the flush
+   * - ``fill_channel``
+     - The last good blocks on one channel: every good block filled, every page programmed while recording is
+       enabled, later data held in the ingest.
+     - none
+     - failing on d1ea6e8: one page programmed of ten, the next waits for its program (see below)
+   * - ``fill_all``
+     - A flash that fills evenly: every good block filled, the last page programmed while recording is enabled,
+       later data held and credit withheld.
+     - none
+     - failing on d1ea6e8: 23 pages programmed of 24, the last waits for its program
    * - ``coverage.sh``
      - RTL line coverage of the named runs, merged.
      - none
@@ -424,7 +462,7 @@ the testbench of this page. The tests of the short run are listed by phase.
 Results
 -------
 
-``make -C tb models`` ends with ``104 passed, 0 failed``. The comparison check that passes over a lost packet
+``make -C tb models`` ends with ``107 passed, 0 failed``. The comparison check that passes over a lost packet
 before a short EEP packet fails on the previous comparison function (``98 passed, 1 failed``), the FAILC check fails
 on the previous die model, and every other new model check has its damaged case in the same testbench.
 
@@ -542,6 +580,18 @@ still drained into the recording, so its recording and playback comparisons did 
 A second run with ``+window_ms=2 +play_ms=6``, stopped after its window check, saw no playback character in the
 6 ms after the start commands (0 windows, both ports fail) and no instrument waiting for credit, which agrees with
 ``rates``: while the streams scan, recording runs at full rate and playback starves.
+
+``fill_channel`` and ``fill_all`` were run on d1ea6e8 with one build of the short test's geometry (``NOBUILD=1``
+for the second). ``fill_channel`` gave 21 passed, 10 failed in 4.99 ms simulated and 123 to 176 s. Die 2's last page was
+programmed, and die 0's page 7 of block 4, closed by the next flush, then waited for its program: STATE read
+0x80C0A080 and DIES 0x00000001 to the end, block 5 of die 0 stayed erased, ingest 0 held the next ten sectors, and
+the waiting page was programmed only once recording was disabled. ``fill_all`` gave 23 passed, 14 failed in 7.34 ms
+and 185 to 272 s. It programmed 23 pages of 24 (368 sectors), and each port's recorded packets were the first it sent,
+but the last page (die 1, block 4, page 7) waited for its program with STATE 0x80C02808 while the ingests filled,
+held 15 sectors each and withheld credit, and it too was programmed only once recording was disabled. On a copy of
+the design whose manager links the waiting page with no next die when no die outside its channel is ready, erasing
+or due for an erase, both runs pass (31 and 37 checks). The short test with this testbench gives 57 passed, 0
+failed. The build took 457 to 651 s beside other jobs.
 
 
 Design failures

@@ -42,7 +42,7 @@ after it change documents and run records only.
 | lint: Verilator `-Wall`, Icarus `-g2012`, yosys `read_slang` with a combinational-loop proof, document, pin-plan, floorplan-check and cone-check cases | pass (`make lint`) |
 | unit testbenches (`tools/run_units.sh`) | 9 of 9 units pass: bch 6 benches, cmd 194, common 107, flash 230, ingest 81, manager 40, router 14, spw 230, top 2 checks |
 | short top-level test (`tb/top/run.sh short`) | 57 passed, 0 failed: six ports record, pages decode against the formats, both playback streams rejoin and match, SCRATCH is back at zero after a core reset |
-| long top-level runs | `rates` 42 passed, 6 failed (1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the 17.1 M characters/s required (known issue 4); `scrub` 59 passed, 0 failed and `interleaved` 21 passed, 0 failed (f65b9a9); `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's (a96fd5c); `program_fail` 31 passed, 0 failed (de87ce9); `reset` not completed; `playback` not rerun |
+| long top-level runs | `rates` 42 passed, 6 failed (1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the 17.1 M characters/s required (known issue 4); `scrub` 59 passed, 0 failed and `interleaved` 21 passed, 0 failed (f65b9a9); `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's (a96fd5c); `program_fail` 31 passed, 0 failed (de87ce9); `reset` not completed; `playback` not rerun; `fill_channel` 21 passed, 10 failed and `fill_all` 23 passed, 14 failed (d1ea6e8): with the pages left on the channel of the page waiting for its program, or none left after it, that page waits until recording is disabled |
 | line coverage (`tb/top/coverage.sh short program_fail scrub interleaved`) | 92.9% of the RTL's lines (3,132 of 3,370) on f65b9a9 |
 | planted faults (`tools/mutate.py run`) | 9 of 9 caught; each unit also runs its own planted bugs against its unit test |
 | synthesis of the whole design | 112,409 LUT sites (93,511 LUT4, 4,886 CCU2C, 1,521 DPR16X4 at six sites each), 35,720 FF, 168 DP16KD (`make synth`, `tools/unit_report.py`); 136,258 at the start of the last area round (`runs/area-round-three.rst`) |
