@@ -67,7 +67,7 @@ sources="$cells/common_sim.vh $cells/ccu2c_sim.vh /usr/local/share/yosys/simcell
 # the build is skipped when its sources and options have not changed; the netlist turns into about a gigabyte of
 # C++, which the compiler takes hours over at -Os, so it is compiled without optimization
 # warnings do not stop the build, except the block RAM model's refusal of a configuration it does not have
-stamp=$({ echo "$blocks $pages"; verilator --version; cat $sources tb/top/test_cut.svh tb/fault/fault_monitor.svh \
+stamp=$({ echo "$blocks $pages"; verilator --version; cat $sources tb/top/test_cut.svh tb/top/test_fill.svh tb/fault/fault_monitor.svh \
   "$out/fault_sites.svh"; } | sha256sum)
 if [ -x "$obj/tb_ssr" ] && [ "$(cat "$obj.stamp" 2>/dev/null)" = "$stamp" ]; then
   echo "gate.sh: $obj/tb_ssr is current"
