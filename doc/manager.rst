@@ -278,7 +278,7 @@ Structure
 ---------
 
 The manager is three instances of ``manager_lane`` (``tmr[0]`` to ``tmr[2]``) around the stores below and one
-write-word path. Each lane holds the control state in 463 flops, votes it with the state of its two peers, and
+write-word path. Each lane holds the control state in 488 flops, votes it with the state of its two peers, and
 computes its next state, its copy of the operation and its copy of every store port except the table RAM's write
 word.
 
@@ -395,17 +395,17 @@ combinational loop. A site is a LUT4, a CCU2C takes two and a TRELLIS_DPR16X4 si
 =========================================  ======  =====  =======  ======  =====  ===
 Part                                       LUT4    CCU2C  DPR16X4  Sites   FF     EBR
 =========================================  ======  =====  =======  ======  =====  ===
-manager, whole                             12,989  863    39       14,949  2,294  8
-``manager_lane``, largest of three         3,625   238    0        4,101   540    0
-``ram_scrub_lane`` of the table RAM, each  129     25     0        179     53     0
-outside the lanes                          1,795   74     39       2,177   506    8
+manager, whole                             13,609  867    39       15,577  2,369  8
+``manager_lane``, largest of three         3,891   238    0        4,367   565    0
+``ram_scrub_lane`` of the table RAM, each  110     25     0        160     53     0
+outside the lanes                          1,706   78     39       2,096   515    8
 manager before, whole                      14,550  846    39       16,476  2,369  8
 ``manager_lane`` before, largest           4,524   257    0        5,038   637    0
 outside the lanes before                   614     0      39       848     290    8
 =========================================  ======  =====  =======  ======  =====  ===
 
 The row "outside the lanes" holds the stores, the source, map byte and write word registers, the write-word path
-and the votes next to the RAM. The lane's 540 flops are its 463 voted state bits, its write enable and
+and the votes next to the RAM. The lane's 565 flops are its 488 voted state bits, its write enable and
 address (12) and its decoded word (65), the last two without a vote. The row "before" is commit f2874e2 measured with
 the same command and the same common modules.
 
@@ -446,8 +446,8 @@ Limits
 
 - The manager misses its out-of-context target of 100 MHz and the 75 MHz of ``clk_core`` (53.16 MHz with the heap
   placer). The engine's next-state logic after the record store's compares is the limit.
-- The manager takes 14,949 sites against its budget of 4,500 and the 5,500 that the whole image needs at least.
-  Each lane holds 463 voted state bits, a voter and the next-state logic for each, and one SECDED decoder. Sites of a
+- The manager takes 15,577 sites against its budget of 4,500 and the 5,500 that the whole image needs at least.
+  Each lane holds 488 voted state bits, a voter and the next-state logic for each, and one SECDED decoder. Sites of a
   lane attributed to the flops they feed (shared cells split evenly) are about 510 for the two streams, 460 for the
   engine step and record store address, 340 for the decoder and the registers beside it, 260 for the engine's block,
   215 for the page-map parser, 200 for TAIL, 200 for the register read multiplexer, 180 for the engine's die, 160
