@@ -57,9 +57,16 @@ lint:
 unit:
 	tools/run_units.sh
 
+# the link-drop and fill runs share the short test's build and run side by side
 sim:
 	tb/top/run.sh short
-	NOBUILD=1 tb/top/run.sh cut
+	status=0; pids=""; \
+	for run in cut fill_channel fill_all; do \
+	  NOBUILD=1 tb/top/run.sh $$run > $(BUILD)/tb2/top/$$run.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in cut fill_channel fill_all; do echo "== $$run"; cat $(BUILD)/tb2/top/$$run.out; done; \
+	exit $$status
 
 synth:
 	flow/synth.sh
