@@ -378,7 +378,8 @@ Command                                     Runs
 ``tb/top/run.sh cut``                       the link-drop test, on the short test's build, also ``make sim``
                                             in CI
 ``tb/top/run.sh rates``                     a long run, one of those in `Long runs`_, outside CI
-``tb/top/run.sh fill_channel``              a fill run, built like the short test (8 blocks of 8 pages)
+``tb/top/run.sh fill_channel``              a fill run on the short test's build (also ``fill_all``), both
+                                            also ``make sim`` in CI
 ``python3 tb/models/bch_pages.py DUMP``     written sectors against the bit-exact BCH model, called by
                                             ``tb/top/run.sh bch``
 ``tb/top/coverage.sh short reset``          the named runs with line coverage, merged, fails under 90% of
@@ -508,12 +509,14 @@ the testbench of this page. The tests of the short run are listed by phase.
      - The last good blocks on one channel: every good block filled, every page programmed while recording is
        enabled, later data held in the ingest.
      - none
-     - failing on d1ea6e8: one page programmed of ten, the next waits for its program (see below)
+     - passing (31 passed, 0 failed); failing on d1ea6e8, one page programmed of ten, the next waiting for its
+       program (see below)
    * - ``fill_all``
      - A flash that fills evenly: every good block filled, the last page programmed while recording is enabled,
        later data held and credit withheld.
      - none
-     - failing on d1ea6e8: 23 pages programmed of 24, the last waits for its program
+     - passing (37 passed, 0 failed); failing on d1ea6e8, 23 pages programmed of 24, the last waiting for its
+       program
    * - ``coverage.sh``
      - RTL line coverage of the named runs, merged.
      - none
@@ -653,10 +656,10 @@ programmed, and die 0's page 7 of block 4, closed by the next flush, then waited
 the waiting page was programmed only once recording was disabled. ``fill_all`` gave 23 passed, 14 failed in 7.34 ms
 and 185 to 272 s. It programmed 23 pages of 24 (368 sectors), and each port's recorded packets were the first it sent,
 but the last page (die 1, block 4, page 7) waited for its program with STATE 0x80C02808 while the ingests filled,
-held 15 sectors each and withheld credit, and it too was programmed only once recording was disabled. On a copy of
-the design whose manager links the waiting page with no next die when no die outside its channel is ready, erasing
-or due for an erase, both runs pass (31 and 37 checks). The short test with this testbench gives 57 passed, 0
-failed. The build took 457 to 651 s beside other jobs.
+held 15 sectors each and withheld credit, and it too was programmed only once recording was disabled. With the
+manager's rule of :doc:`manager` for the last channel, ``fill_channel`` gives 31 passed, 0 failed (4.40 ms, 110 s)
+and ``fill_all`` 37 passed, 0 failed (6.56 ms, 161 s), each with only its last page naming no next die. Both run in
+CI beside ``cut`` on the short test's build.
 
 
 Design failures

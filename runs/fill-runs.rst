@@ -42,6 +42,23 @@ Run                 d1ea6e8                copy with the change   Simulated and 
 ``short``           57 passed, 0 failed    not run                4.19 ms in 116 to 131 s
 ==================  =====================  =====================  ========================================
 
+With the manager change of the run record on filling every good block (the waiting page programmed at once when
+no die on another channel has a good block left, naming the other die of its channel or its own), both runs pass on
+the merged sources, and in each only the last page names no next die:
+
+::
+
+  2722000000 pass: one channel: every page names the die of the next one or none (0 name another, 1 none) and holds 1 sectors (0 do not)
+  4876000000 pass: every die: every page names the die of the next one or none (0 name another, 1 none) and holds 16 sectors (0 do not)
+
+==================  =====================  ========================================
+Run                 manager change         Simulated and wall time
+==================  =====================  ========================================
+``fill_channel``    31 passed, 0 failed    4.40 ms in 110 s
+``fill_all``        37 passed, 0 failed    6.56 ms in 161 s
+``short``           57 passed, 0 failed    4.19 ms in 122 s
+==================  =====================  ========================================
+
 All three share one build of the 8 x 8 testbench, which took 457 to 651 s beside other jobs. The runs read the
 chain only as far as each map names the die of the next page or none, so a design that names no next die on every
 page passes them, and playback of the filled flash is not checked. Earlier pages carry no sector slots, so no
