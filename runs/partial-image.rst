@@ -90,4 +90,6 @@ of its logic slots.
 RAMs overlapping for half an hour, so the partial image is placed with the heap placer. Neither the placement of
 the copies in separated regions nor any figure of the whole image is shown by these runs.
 
-The picture ``partial-image-placement.png`` shows the placed cells, one colour a unit instance.
+The picture ``partial-image-placement.png`` shows the placed cells, one colour a unit instance. It was redrawn
+from the partial image of d1ea6e8 with the receive front end placed by its pads (see the run record on the receive
+capture window), 54,148 TRELLIS_COMB, ``tools/placement_png.py --colour unit``.

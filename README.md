@@ -34,23 +34,24 @@ listed check that passes fails the run, so the list stays true.
 
 ## State
 
-Figures below come from runs on the sources of commit 9549fd5 unless a line names another. A CI dry run (`.ci/run`
-in a clean clone with an empty `HOME`) of commit 9623457 passed in 954 s with one known miss (pack); the commits
-after it change documents and run records only.
+Figures below come from runs on the sources of commit 83e589b unless a line names another; the commits after it
+change testbench scripts, documents and run records only. The CI dry run of the landed commit is recorded in
+`runs/ci-dry-runs.rst`.
 
 | Check | Result |
 |---|---|
 | lint: Verilator `-Wall`, Icarus `-g2012`, yosys `read_slang` with a combinational-loop proof, document, pin-plan, floorplan-check, cone-check, receive-capture, seed-gate and pack-miss cases | pass (`make lint`) |
-| unit testbenches (`tools/run_units.sh`) | 9 of 9 units pass: bch 6 benches, cmd 194, common 107, flash 230, ingest 81, manager 40, router 14, spw 230, top 2 checks |
+| unit testbenches (`tools/run_units.sh`) | 9 of 9 units pass: bch 6 benches, cmd 230, common 107, flash 230, ingest 81, manager 73, router 14, spw 245, top 2 checks |
 | short top-level test (`tb/top/run.sh short`) | 57 passed, 0 failed: six ports record, pages decode against the formats, both playback streams rejoin and match, SCRATCH is back at zero after a core reset |
-| long top-level runs | `rates` 42 passed, 6 failed (1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the target of about 19 MB/s a platform port (known issue 4); `scrub` 59 passed, 0 failed and `interleaved` 21 passed, 0 failed (f65b9a9); `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's (a96fd5c); `program_fail` 31 passed, 0 failed (de87ce9); `reset` not completed; `playback` not rerun; `fill_channel` 21 passed, 10 failed and `fill_all` 23 passed, 14 failed (d1ea6e8): with the pages left on the channel of the page waiting for its program, or none left after it, that page waits until recording is disabled |
+| link-drop and fill runs on the short test's build (`make sim`, in CI) | `cut` 45 passed, 0 failed: a reply cut by a port reset and by a disconnect is followed by a whole answer, a cut playback packet by the next segment (41 passed, 4 failed on d1ea6e8); `fill_channel` 31 passed, 0 failed and `fill_all` 37 passed, 0 failed: every good block filled and every page programmed while recording is enabled (21 passed, 10 failed and 23 passed, 14 failed on d1ea6e8) |
+| long top-level runs | `rates` 42 passed, 6 failed (1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the target of about 19 MB/s a platform port (known issue 4); `scrub` 59 passed, 0 failed and `interleaved` 21 passed, 0 failed (f65b9a9); `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's (a96fd5c); `program_fail` 31 passed, 0 failed (de87ce9); `reset` not completed; `playback` not rerun |
 | line coverage (`tb/top/coverage.sh short program_fail scrub interleaved`) | 92.9% of the RTL's lines (3,132 of 3,370) on f65b9a9 |
 | planted faults (`tools/mutate.py run`) | 9 of 9 caught; each unit also runs its own planted bugs against its unit test |
-| synthesis of the whole design | 112,409 LUT sites (93,511 LUT4, 4,886 CCU2C, 1,521 DPR16X4 at six sites each), 35,720 FF, 168 DP16KD (`make synth`, `tools/unit_report.py`); 136,258 at the start of the last area round (`runs/area-round-three.rst`) |
-| pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 116,731 of 83,640 TRELLIS_COMB (known miss for that failure only) |
+| synthesis of the whole design | 112,472 LUT sites (93,560 LUT4, 4,893 CCU2C, 1,521 DPR16X4 at six sites each), 35,675 FF, 168 DP16KD (`make synth`, `tools/unit_report.py`); 136,258 at the start of the last area round (`runs/area-round-three.rst`) |
+| pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 116,794 of 83,640 TRELLIS_COMB (known miss for that failure only) |
 | receive capture window (`tools/rx_capture_report.py` in every `flow/pnr.sh full`) | fails on d1ea6e8: 11 of 24 capture flops of the partial image and 7 of 48 of the codec image (`flow/codec_image.txt`) outside their window (known issue 15) |
-| triplication cone check | 6,981 triplicated bits (6,978 paired by output net, 3 by structure), no copy missing, no sharing (`flow/cone.sh`, 9bd7fd8) |
-| partial image place and route (`make partial`, 1ed6b3c: two instrument ports, both platform ports, one ingest, one flash channel, manager, one decoder, both transmitters, command unit) | routed and packed into a bitstream at 75.8% of the TRELLIS_COMB; `clk_core` 34.61 MHz against 75 (manager lane paths), `clk_fast` 109.63, `clk_flash` 121.37, `rx_clk` 145.50 to 155.93 MHz; D to S mismatch at most 0.352 ns; every crossing within its bound (`runs/partial-image.rst`); not rerun this round |
+| triplication cone check | 6,990 triplicated bits, all paired by output net, no copy missing, no sharing (`flow/cone.sh`) |
+| partial image place and route (`make partial`, d1ea6e8, seed 1: two instrument ports, both platform ports, one ingest, one flash channel, manager, one decoder, both transmitters, command unit) | routed and packed into a bitstream at 64.7% of the TRELLIS_COMB (54,148); `clk_core` 36.93 MHz against 75 (manager lane paths), `clk_fast` 115.69, `clk_flash` 132.63, `rx_clk` 143.35 to 155.62 MHz; fails on the receive reports: D to S mismatch 0.770 ns on port 6 against 0.5, 11 of 24 capture flops outside their window (`runs/receive-capture-window.rst`; crossings last judged on 1ed6b3c, `runs/partial-image.rst`) |
 | gate-level smoke test (`tb/top/gate.sh`) | on a netlist of f6c485b with the block RAM model's 2048x9 shape: matches the RTL log line for line up to 89 µs, then stopped at its 2,500 s time-out (about 123 ns simulated a second, so a whole run takes about 6 hours); a failure until it runs to its end (known issue 7) |
 | fault campaign (`tools/fault_campaign.py`) | samples each block RAM by its shape; the small campaign did not finish (known issue 7) |
 | Murphi model checks (`make model`, outside CI) | 4 passed, 0 failed on commit a56162f; the models have not changed since |
@@ -62,11 +63,12 @@ each run that decided something in `runs/`.
 
 ## Known issues
 
-1. **The design does not fit the device.** The synthesized image needs 112,409 LUT sites and packs to 116,731
+1. **The design does not fit the device.** The synthesized image needs 112,472 LUT sites and packs to 116,794
    TRELLIS_COMB against 83,640 in the LFE5U-85F and about 58,000 planned with voters. The largest parts are the six
-   flash channels (6,193 each), the manager (15,441), the six ingests (3,174 each), the eight codecs (1,940 each)
+   flash channels (6,193 each), the manager (15,593), the six ingests (3,174 each), the eight codecs (1,930 each)
    and the two playback decoders (5,480 each). Four rounds of reduction took the design from 290,926 to 116,049
-   packed cells (`runs/area-round-three.rst`), and the playback scan fix added 682 sites since. No unit reached its budget in the last round; trimming inside the
+   packed cells (`runs/area-round-three.rst`); the playback scan fix added 682 sites since, the last-channel rule of
+   the manager 152, and the codec's transmit side lost 9 a codec. No unit reached its budget in the last round; trimming inside the
    present structure stalled at 10% to 25% a unit. The cause is control logic built three times with a voter on
    every bit, and common modules repeated in every unit (17 counter banks and 17 protected RAMs, about 24,000
    sites). Fitting needs structural change: statistics counters of all units in one protected block RAM, a register
@@ -136,3 +138,17 @@ each run that decided something in `runs/`.
     39 to 7 flops outside, but the placer still spreads one port's six data delays over up to 1.7 ns. The hold
     margins rest on a global network delay of zero, which is nextpnr's model and has no figure in the open timing
     data. The floorplanned image is not placed (`runs/receive-capture-window.rst`).
+16. **Manager limits found with the last-channel rule.** A page programmed ahead of the next one that names its own
+    die, while that die's block ahead is found but not yet erased, names no next die although one follows, and
+    playback crosses that point by a scan. A page waiting for its program on a die that an earlier failed program
+    left with no good block is held in its page buffer, even once recording is disabled, and a core reset loses it
+    (`runs/record-fill.rst`). A FLUSH written while no page is open stays pending in STATE bit 15; the
+    specification does not say what it should do. The fill runs accept a page that names no next die anywhere, so
+    they would pass a manager that never names one, and they do not play the filled flash back.
+17. **Smaller weaknesses found and not mended.** The platform transmitter lowers `tx_valid` before its offer is
+    taken when it cuts a packet, against the handshake rule of the SpaceWire page. From configuration to the first
+    `clk_flash` edge CE_n and WE_n are low with DQ released, so every die is selected (`doc/resets.rst`), and the
+    start value of the `ODDRX1F` registers is taken from the simulation model, not confirmed on the device.
+    nextpnr ignores a `LOCATE` or `IOBUF` line that names a port the netlist lacks, so the pack stage cannot catch
+    such a line (a renamed port is still caught, because its new name is left unconstrained). On the image of the
+    eight codecs `rx_clk[2]` and `rx_clk[7]` miss 143 MHz (134.86 and 133.30 MHz).
