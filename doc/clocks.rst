@@ -45,8 +45,8 @@ has 1.5 ns to spare.
 The 1.5 ns budget is split into 1.0 ns for the harness and the pads (assumed) and 0.5 ns for the routed mismatch
 between the D and the S path from the pads to the XOR. ``flow/rx_skew.py`` runs inside nextpnr after routing and
 writes the routed delay of both paths of every port, and ``tools/rx_skew_report.py`` fails when a port's mismatch
-exceeds 0.5 ns. The XOR is kept within a few tiles of its pads (see below), but the router is free in how it gets
-there, so the mismatch has to be read from every run.
+exceeds 0.5 ns. The XOR is placed next to its pads and both routes to it are fixed before routing (see below), and
+the mismatch is still read from every run.
 
 Receive capture window
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -104,12 +104,27 @@ pip by pip and adding the cell delays of the speed grade's timing data, and ``to
 the four conditions. It fails on a flop outside its window, naming the port, the lane, the flop, the edge and the
 figures, and on a port or lane whose flops it cannot find.
 
-The placer does not see these paths, and the packer takes any free DCC for a global buffer, even one across the
-die from the pads. ``flow/rx_place.py`` runs before placement in every run of ``flow/pnr.sh full``. It keeps each XOR
-within four rows of its pads and twelve columns of the edge, and puts its global buffer in a DCC on the pads' side of
-the die (row 46 of the left or right edge). On an image placed without the floorplan it also keeps the capture flops
-in rows 36 to 56 of that edge, so that their data route runs the way of the clock's route into the DCC. Under the
-floorplan the capture flops stay in the region of their lane.
+The placer does not see these paths, and the packer takes any free DCC for a global buffer. ``flow/rx_place.py``
+runs before placement and ``flow/rx_route.py`` before routing in every run of ``flow/pnr.sh full``.
+``flow/rx_place.py`` binds each port's XOR to the logic tile next to its pads, in the row between the D and the S
+pad. The capture flops are bound to the two columns next to the pads, one lane in every third row about the D pad's
+row, so that two tiles lie between the lanes. nextpnr requires every flop of a tile to share its clock, its LSR and
+their polarities, so the rising-edge and the falling-edge flop of a lane take two neighbouring tiles. Under the
+floorplan the flops of each lane go instead to the free site of their copy's region nearest the pads.
+
+A DCC takes its input from the fabric only at a few fixed tiles, the mid-point and quadrant clock CIBs in columns 1,
+12, 113 and 125, and a DCC whose entries lie far from the XOR can add 3 ns to the clock path. The global buffer
+therefore goes to the free DCC on the pads' side that has the entry nearest the XOR. Several DCCs share an entry, so
+each entry is given out once, and a global buffer fed from the fabric for another clock keeps the entry nearest its
+driver.
+
+``flow/rx_route.py`` routes the D net (to the XOR and the six capture flops), the S net and the XOR's output into
+its DCC along their shortest-delay paths and locks them. The router would otherwise share wires between the arcs of
+the D net, which can lengthen the XOR's D input by a nanosecond, and it may take the far entry of the DCC.
+
+Routed this way, a capture flop sees its data 0.38 to 0.52 ns after the pad and its clock 1.43 to 2.45 ns after
+it, and the placement seed changes neither. Under the floorplan a lane's region can lie 20 rows from the pads,
+which lengthens that lane's data path by about a nanosecond.
 
 Crossings
 ---------

@@ -113,7 +113,8 @@ two-flop receiver (``tests/cases/pack/pair.sv``) and packs it under its own cons
 copy whose clock constraint names ``rx_clock`` in place of ``rx_clk``, which must fail, and requires
 ``tools/ci_summary.sh`` to fail a CI status in which that pack log stands for the pack stage.
 
-``flow/pnr.sh full`` runs ``flow/rx_place.py`` (see :doc:`clocks`) before placement, the static placer with
+``flow/pnr.sh full`` runs ``flow/rx_place.py`` before placement and ``flow/rx_route.py`` before routing (see
+:doc:`clocks`), the static placer with
 ``--seed``, writes the report with detailed net timing, the routed netlist and the Trellis configuration, and packs
 the bitstream with ``ecppack --compress``. No option allows a timing failure or an unconstrained I/O, so a missed
 clock ends nextpnr with an error after the report is written. The run fails when nextpnr, the floorplan check, the

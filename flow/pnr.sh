@@ -44,8 +44,8 @@ case $mode in
     mkdir -p "$out"
     ports=${RX_PORTS:-0 1 2 3 4 5 6 7}
     if stage_current "$out/pnr.stamp" "full $seed ${FLOORPLAN:-1} ${PLACER:-static} $ports" flow/pnr.sh \
-       flow/rx_place.py flow/rx_skew.py flow/floorplan.py tools/floorplan_check.py tools/rx_skew_report.py \
-       tools/rx_capture_report.py "$json" "$lpf"; then
+       flow/rx_place.py flow/rx_route.py flow/rx_skew.py flow/floorplan.py tools/floorplan_check.py \
+       tools/rx_skew_report.py tools/rx_capture_report.py "$json" "$lpf"; then
       echo "pnr: $out is current"
       exit 0
     fi
@@ -62,6 +62,7 @@ case $mode in
     [ "${FLOORPLAN:-1}" = 0 ] && floorplan=""
     FLOORPLAN_OUT="$out/regions.txt" RX_SKEW_OUT="$out/rx_skew.tsv" RX_CAPTURE_OUT="$out/rx_capture.tsv" \
       nextpnr-ecp5 $device --json "$json" --lpf "$lpf" $floorplan --pre-place flow/rx_place.py \
+      --pre-route flow/rx_route.py \
       --placer "${PLACER:-static}" --router router2 --seed "$seed" \
       --report "$out/report.json" --detailed-timing-report --post-route flow/rx_skew.py \
       --write "$out/routed.json" --textcfg "$out/ssr_top.config" -q -l "$out/pnr.log" || status=1

@@ -1,16 +1,13 @@
-# nextpnr-ecp5 --pre-place script: the xor that forms each port's rx_clk goes next to the port's pads and its
-# global buffer to a DCC on the same side of the die, because neither the placer nor the packer sees the receive
-# clock path. With FLOORPLAN=0 the capture flops go to the rows about those DCCs, so that their data route from the
-# pads runs the way of the clock's route into the global network; under the floorplan they stay in their lane's
-# region.
+# nextpnr-ecp5 --pre-place script: binds the receive front end of every port, which neither the packer nor the
+# placer sees as a timed path. flow/rx_route.py routes it before the router starts.
 import os
 import re
 
-CAPTURE = re.compile(r"\.codec\[(\d)\]\.port_codec\.receiver\.tmr\[\d\]\.lane\."
+CAPTURE = re.compile(r"\.codec\[(\d)\]\.port_codec\.receiver\.tmr\[(\d)\]\.lane\."
                      r"(rise|fall)_bit(_TRELLIS_FF_Q(_\d+)?)?$")
-X_LEFT, X_RIGHT = (2, 13), (113, 124)
-# rows about the left and right DCCs in row 46, narrower regions left the placer without a legal site
-FLOP_ROWS = (36, 56)
+EDGE_COLUMN = {"L": 2, "R": 123}
+INWARD = {"L": 1, "R": -1}
+LANE_PITCH = 3
 
 nets = {}
 for name, net in ctx.nets:
@@ -29,12 +26,121 @@ def location(cell):
     return int(match.group(1)), int(match.group(2))
 
 
+# logic sites by tile, and the DCCs of the left and right edges
+tiles = {}
+dccs = {"L": [], "R": []}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+        where = ctx.getBelLocation(bel)
+        tiles.setdefault((where.x, where.y), {})[str(bel).split("/")[-1]] = bel
+    elif kind == "DCCA":
+        side = str(bel).split("/")[-1][0]
+        if side in dccs:
+            dccs[side].append(bel)
+
+
+# fabric wires that can drive a DCC's input through its clock mux (mid-point and quadrant clock CIBs), three pips
+# up from the input; several DCCs share each of them
+ENTRY = re.compile(r"^X(\d+)/Y(\d+)/J(CLK|D)\d$")
+
+
+def entries_of(bel):
+    found = {}
+    wires = [ctx.getBelPinWire(bel, "CLKI")]
+    for _ in range(3):
+        above = []
+        for wire in wires:
+            for pip in ctx.getPipsUphill(wire):
+                above.append(ctx.getPipSrcWire(pip))
+        wires = above
+        for wire in wires:
+            match = ENTRY.match(str(wire))
+            if match:
+                found[str(wire)] = (int(match.group(1)), int(match.group(2)))
+    if not found:
+        raise SystemExit(f"rx_place: no fabric entry found for {bel}")
+    return found
+
+
+def nearest(found, x, y):
+    return min(found, key=lambda name: abs(found[name][0] - x) + abs(found[name][1] - y))
+
+
+# other global buffers fed from the fabric keep the entry nearest their driver
+used = set()
+for name, cell in ctx.cells:
+    if cell.type != "DCCA" or cell.bel is None:
+        continue
+    for key, port in cell.ports:
+        if key == "CLKI" and port.net is not None and not port.net.name.startswith("rx_clk["):
+            driver = port.net.driver.cell
+            if driver is not None and driver.type in ("TRELLIS_IO", "TRELLIS_COMB", "TRELLIS_FF"):
+                used.add(nearest(entries_of(cell.bel), *location(driver)))
+
+
+def bind(bel, cell):
+    if not ctx.checkBelAvail(bel):
+        raise SystemExit(f"rx_place: {bel} is taken, {cell.name} cannot go there")
+    if not ctx.isValidBelForCellType(cell.type, bel):
+        raise SystemExit(f"rx_place: {bel} cannot hold {cell.name}")
+    ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+    if not ctx.isBelLocationValid(bel, False):
+        raise SystemExit(f"rx_place: {cell.name} at {bel} breaks the rules of its slice")
+
+
+# nearest logic tile to a point, searched outwards along the column first
+def logic_tile(x, y):
+    for step in range(0, 20):
+        for dy in (step, -step):
+            if (x, y + dy) in tiles:
+                return x, y + dy
+    raise SystemExit(f"rx_place: no logic tile near X{x}/Y{y}")
+
+
+def free_tile(x, y):
+    return (x, y) in tiles and all(ctx.checkBelAvail(bel) for site, bel in tiles[(x, y)].items() if ".FF" in site)
+
+
+# first row at or below y whose tile and its inward neighbour both hold logic and no other port's flops
+def lane_row(x, y, step):
+    for row in range(y, y + 20):
+        if free_tile(x, row) and free_tile(x + step, row):
+            return row
+    raise SystemExit(f"rx_place: no pair of logic tiles below X{x}/Y{y}")
+
+
+# under the floorplan each lane's flops stay in the region of their copy, at the site nearest the pads
+regions = {}
+if os.environ.get("FLOORPLAN", "1") != "0":
+    table = os.environ.get("FLOORPLAN_OUT", "")
+    if not os.path.isfile(table):
+        raise SystemExit("rx_place: the floorplan's region table is missing")
+    with open(table) as handle:
+        for line in handle.read().splitlines()[1:]:
+            unit, copy, x0, y0, x1, y1 = line.split()[:6]
+            regions[(unit, int(copy))] = (int(x0), int(y0), int(x1), int(y1))
+
+
+def region_site(box, x, y, step):
+    if box is None:
+        raise SystemExit(f"rx_place: the floorplan has no region for a receive lane near X{x}/Y{y}")
+    x0, y0, x1, y1 = box
+    sites = [(c, r) for c in range(x0, x1 + 1) if x0 <= c + step <= x1 for r in range(y0, y1 + 1)]
+    for column, row in sorted(sites, key=lambda site: abs(site[0] - x) + abs(site[1] - y)):
+        if free_tile(column, row) and free_tile(column + step, row):
+            return column, row
+    raise SystemExit(f"rx_place: no free pair of logic tiles in the region X{x0}/Y{y0} to X{x1}/Y{y1}")
+
+
 flops = {}
-if os.environ.get("FLOORPLAN", "1") == "0":
-    for name, cell in ctx.cells:
-        match = CAPTURE.search(name)
-        if match and cell.type == "TRELLIS_FF":
-            flops.setdefault(int(match.group(1)), []).append(name)
+for name, cell in ctx.cells:
+    match = CAPTURE.search(name)
+    if match and cell.type == "TRELLIS_FF":
+        key = (int(match.group(1)), int(match.group(2)), match.group(3))
+        if key in flops:
+            raise SystemExit(f"rx_place: two capture flops for port {key[0]} lane {key[1]} {key[2]}")
+        flops[key] = cell
 
 # global buffers of the receive clocks leave their DCCs first, so that every port can take one on its side
 buffers = {}
@@ -48,34 +154,58 @@ for port in range(8):
             if user.cell.bel is not None:
                 ctx.unbindBel(user.cell.bel)
 
-dccs = {"L": [], "R": []}
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "DCCA":
-        side = str(bel).split("/")[-1][0]
-        if side in dccs:
-            dccs[side].append(bel)
-
 placed = []
 for port in range(8):
     pads = [nets.get(f"{pad}[{port}]$TRELLIS_IO_IN") for pad in ("spw_din", "spw_sin")]
     clock = nets.get(f"rx_clk[{port}]")
     if None in pads or clock is None or clock.driver.cell is None:
         continue
-    rows = [location(pad.driver.cell)[1] for pad in pads]
-    left = location(pads[0].driver.cell)[0] < 63
-    x0, x1 = X_LEFT if left else X_RIGHT
-    region = f"rx_xor{port}"
-    ctx.createRectangularRegion(region, x0, min(rows) - 4, x1, max(rows) + 4)
-    ctx.constrainCellToRegion(clock.driver.cell.name, region)
-    region = f"rx_capture{port}"
-    ctx.createRectangularRegion(region, x0, FLOP_ROWS[0], x1, FLOP_ROWS[1])
-    for name in flops.get(port, []):
-        ctx.constrainCellToRegion(name, region)
+    d_x, d_y = location(pads[0].driver.cell)
+    s_x, s_y = location(pads[1].driver.cell)
+    side = "L" if d_x < 63 else "R"
+    column = EDGE_COLUMN[side]
 
+    # xor midway between the two pads' rows, so that the D and S routes to it are alike
+    xor = logic_tile(column, (d_y + s_y) // 2)
+    bind(tiles[xor]["SLICEA.K0"], clock.driver.cell)
+
+    # the DCC whose fabric entry lies nearest the xor, because each DCC takes its input from a few fixed tiles
+    # (mid-point and quadrant clock CIBs) and the others can be 40 rows away
+    free = [bel for bel in dccs[side] if ctx.checkBelAvail(bel)]
     if port in buffers:
-        free = [bel for bel in dccs["L" if left else "R"] if ctx.checkBelAvail(bel)]
         if not free:
             raise SystemExit(f"rx_place: no free DCC on the side of port {port}")
-        ctx.bindBel(free[0], buffers[port], STRENGTH_LOCKED)
-        placed.append(f"{port}:{free[0]}")
+        choices = []
+        for bel in free:
+            for name, (x, y) in entries_of(bel).items():
+                if name not in used:
+                    choices.append((abs(x - xor[0]) + abs(y - xor[1]), name, bel))
+        if not choices:
+            raise SystemExit(f"rx_place: no DCC with a free entry on the side of port {port}")
+        _, entry, dcc = min(choices)
+        used.add(entry)
+        bind(dcc, buffers[port])
+
+    # capture flops next to the pads, a lane every third row so that two tiles separate the copies; every flop of a
+    # tile shares one clock, one LSR and their polarities, so the rise and the fall flop of a lane take two tiles
+    step = INWARD[side]
+    sites = []
+    present = [key for key in flops if key[0] == port]
+    if not present:
+        placed.append(f"{port}:X{xor[0]}/Y{xor[1]},no capture flops")
+        continue
+    if len(present) != 6:
+        raise SystemExit(f"rx_place: port {port} has {len(present)} of its six capture flops")
+    row = d_y - LANE_PITCH
+    for lane in range(3):
+        if regions:
+            x, row = region_site(regions.get((f"codec{port}", lane)), column, d_y, step)
+        else:
+            x, row = column, lane_row(column, row, step)
+        for edge, offset in (("rise", 0), ("fall", step)):
+            bind(tiles[(x + offset, row)]["SLICEA.FF0"], flops[(port, lane, edge)])
+        sites.append((x, row))
+        row += LANE_PITCH
+    buffer = f"{dcc},{entry}" if port in buffers else "-"
+    placed.append(f"{port}:X{xor[0]}/Y{xor[1]},{buffer}," + ",".join(f"X{x}/Y{y}" for x, y in sites))
 print("rx_place: " + " ".join(placed))
