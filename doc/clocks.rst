@@ -114,17 +114,18 @@ floorplan the flops of each lane go instead to the free site of their copy's reg
 
 A DCC takes its input from the fabric only at a few fixed tiles, the mid-point and quadrant clock CIBs in columns 1,
 12, 113 and 125, and a DCC whose entries lie far from the XOR can add 3 ns to the clock path. The global buffer
-therefore goes to the free DCC on the pads' side that has the entry nearest the XOR. Several DCCs share an entry, so
-each entry is given out once, and a global buffer fed from the fabric for another clock keeps the entry nearest its
-driver.
+therefore goes to the free DCC on the pads' side that has an entry nearest the capture site farthest from the XOR,
+so that the clock's route runs past the flops it must trail. Without the floorplan that site is three rows from the
+XOR. Under the floorplan it can be 20 rows away, and the longer clock path then keeps that lane's setup margin. The
+port's route is held to that entry. Several DCCs share an entry, so each entry is given out once, and a global
+buffer fed from the fabric for another clock keeps the entry nearest its driver.
 
 ``flow/rx_route.py`` routes the D net (to the XOR and the six capture flops), the S net and the XOR's output into
 its DCC along their shortest-delay paths and locks them. The router would otherwise share wires between the arcs of
-the D net, which can lengthen the XOR's D input by a nanosecond, and it may take the far entry of the DCC.
+the D net, which can lengthen the XOR's D input by a nanosecond.
 
-Routed this way, a capture flop sees its data 0.38 to 0.52 ns after the pad and its clock 1.43 to 2.45 ns after
-it, and the placement seed changes neither. Under the floorplan a lane's region can lie 20 rows from the pads,
-which lengthens that lane's data path by about a nanosecond.
+Routed this way without the floorplan, a capture flop sees its data 0.38 to 0.74 ns after the pad and its clock
+1.41 to 2.30 ns after it, and the placement seed changes neither.
 
 Crossings
 ---------

@@ -169,35 +169,15 @@ for port in range(8):
     xor = logic_tile(column, (d_y + s_y) // 2)
     bind(tiles[xor]["SLICEA.K0"], clock.driver.cell)
 
-    # the DCC whose fabric entry lies nearest the xor, because each DCC takes its input from a few fixed tiles
-    # (mid-point and quadrant clock CIBs) and the others can be 40 rows away
-    free = [bel for bel in dccs[side] if ctx.checkBelAvail(bel)]
-    if port in buffers:
-        if not free:
-            raise SystemExit(f"rx_place: no free DCC on the side of port {port}")
-        choices = []
-        for bel in free:
-            for name, (x, y) in entries_of(bel).items():
-                if name not in used:
-                    choices.append((abs(x - xor[0]) + abs(y - xor[1]), name, bel))
-        if not choices:
-            raise SystemExit(f"rx_place: no DCC with a free entry on the side of port {port}")
-        _, entry, dcc = min(choices)
-        used.add(entry)
-        bind(dcc, buffers[port])
-
     # capture flops next to the pads, a lane every third row so that two tiles separate the copies; every flop of a
     # tile shares one clock, one LSR and their polarities, so the rise and the fall flop of a lane take two tiles
     step = INWARD[side]
     sites = []
     present = [key for key in flops if key[0] == port]
-    if not present:
-        placed.append(f"{port}:X{xor[0]}/Y{xor[1]},no capture flops")
-        continue
-    if len(present) != 6:
+    if present and len(present) != 6:
         raise SystemExit(f"rx_place: port {port} has {len(present)} of its six capture flops")
     row = d_y - LANE_PITCH
-    for lane in range(3):
+    for lane in range(3 if present else 0):
         if regions:
             x, row = region_site(regions.get((f"codec{port}", lane)), column, d_y, step)
         else:
@@ -206,6 +186,24 @@ for port in range(8):
             bind(tiles[(x + offset, row)]["SLICEA.FF0"], flops[(port, lane, edge)])
         sites.append((x, row))
         row += LANE_PITCH
+
+    # the DCC whose fabric entry lies nearest the capture site farthest from the xor, so that the clock route runs
+    # past the flops it must trail; each DCC takes its input from a few fixed tiles (mid-point and quadrant clock
+    # CIBs), and a DCC fed from across the die adds 3 ns to the clock path
+    far = max(sites, key=lambda site: abs(site[0] - xor[0]) + abs(site[1] - xor[1]), default=xor)
+    if port in buffers:
+        choices = []
+        for bel in dccs[side]:
+            if ctx.checkBelAvail(bel):
+                for name, (x, y) in entries_of(bel).items():
+                    if name not in used:
+                        choices.append((abs(x - far[0]) + abs(y - far[1]), name, bel))
+        if not choices:
+            raise SystemExit(f"rx_place: no DCC with a free entry on the side of port {port}")
+        _, entry, dcc = min(choices)
+        used.add(entry)
+        bind(dcc, buffers[port])
+        buffers[port].setAttr("rx_entry", entry)
     buffer = f"{dcc},{entry}" if port in buffers else "-"
     placed.append(f"{port}:X{xor[0]}/Y{xor[1]},{buffer}," + ",".join(f"X{x}/Y{y}" for x, y in sites))
 print("rx_place: " + " ".join(placed))

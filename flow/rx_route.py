@@ -1,7 +1,5 @@
-# nextpnr-ecp5 --pre-route script: routes the receive front end of every port along its fastest paths and locks the
-# routes. The router shares wires between the arcs of a net and so may take the xor's D input, or a capture flop's,
-# the long way round; the D net (pad to xor and capture flops), the S net (pad to xor) and the xor's output into its
-# DCC have only sites that flow/rx_place.py bound, so they are routed here as shortest-delay trees.
+# nextpnr-ecp5 --pre-route script: routes the D net, the S net and the xor's output into its DCC of every port as
+# shortest-delay trees and locks them; all their sites were bound by flow/rx_place.py.
 import heapq
 import re
 
@@ -45,18 +43,17 @@ def entries_of(wire):
     return found
 
 
-def route(net, extra=()):
+def route(net, closed, extra=()):
     source = ctx.getBelPinWire(net.driver.cell.bel, net.driver.port)
     sinks = {}
     for user in net.users:
         sinks[str(ctx.getBelPinWire(user.cell.bel, user.port))] = user
-    if not sinks:
-        return None
     points = [tile(source)] + [tile(name) for name in sinks if not name.startswith("X0/Y0/")] + list(extra)
     box = (min(p[0] for p in points) - MARGIN, min(p[1] for p in points) - MARGIN,
            max(p[0] for p in points) + MARGIN, max(p[1] for p in points) + MARGIN)
 
-    # shortest maximum delay from the driver, over free wires
+    # shortest maximum delay from the driver, over free wires; the router would share the D net's wires between
+    # its arcs and may lengthen the xor's D input by a nanosecond
     best = {str(source): 0}
     uphill = {}
     heap = [(0, 0, source)]
@@ -71,7 +68,7 @@ def route(net, extra=()):
         for pip in ctx.getPipsDownhill(wire):
             after = ctx.getPipDstWire(pip)
             key = str(after)
-            if not inside(after, box) or key in reserved or not ctx.checkWireAvail(after) or \
+            if not inside(after, box) or key in closed or not ctx.checkWireAvail(after) or \
                not ctx.checkPipAvail(pip):
                 continue
             total = delay + ctx.getPipDelay(pip).maxDelay()
@@ -98,19 +95,12 @@ def route(net, extra=()):
     return max(best[name] for name in sinks)
 
 
-# entries of the other global buffers fed from the fabric stay free for the router, as flow/rx_place.py left them
-reserved = set()
-for name, cell in ctx.cells:
-    if cell.type != "DCCA" or cell.bel is None:
-        continue
-    for key, port in cell.ports:
-        if key == "CLKI" and port.net is not None and not port.net.name.startswith("rx_clk["):
-            driver = port.net.driver.cell
-            if driver is not None and driver.bel is not None and \
-               driver.type in ("TRELLIS_IO", "TRELLIS_COMB", "TRELLIS_FF"):
-                found = entries_of(ctx.getBelPinWire(cell.bel, "CLKI"))
-                x, y = tile(ctx.getBelPinWire(driver.bel, port.net.driver.port))
-                reserved.add(min(found, key=lambda wire: abs(found[wire][0] - x) + abs(found[wire][1] - y)))
+# every DCC entry but the one that flow/rx_place.py gave the port is closed to its clock route, because several
+# DCCs share an entry and the shortest path may take another port's
+entries = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DCCA":
+        entries.update(entries_of(ctx.getBelPinWire(bel, "CLKI")))
 
 routed = []
 for port in range(8):
@@ -122,15 +112,20 @@ for port in range(8):
         for user in net.users:
             if user.cell is None or user.cell.bel is None:
                 raise SystemExit(f"rx_route: {net.name} has an unplaced sink")
-        route(net)
+        route(net, entries)
 
-    # the DCC's entry tiles widen the search box of the xor's output
-    entries = {}
+    given = None
+    buffered = False
     for user in clock.users:
-        entries.update(entries_of(ctx.getBelPinWire(user.cell.bel, user.port)))
-    xor = tile(ctx.getBelPinWire(clock.driver.cell.bel, clock.driver.port))
-    near = sorted((p for w, p in entries.items() if w not in reserved),
-                  key=lambda p: abs(p[0] - xor[0]) + abs(p[1] - xor[1]))[:1]
-    delay = route(clock, near)
+        buffered = True
+        for key, value in user.cell.attrs:
+            if key == "rx_entry":
+                given = str(value)
+    if not buffered:
+        routed.append(f"{port}:-")
+        continue
+    if given is None:
+        raise SystemExit(f"rx_route: the global buffer of rx_clk[{port}] has no entry from flow/rx_place.py")
+    delay = route(clock, set(entries) - {given}, [entries[given]])
     routed.append(f"{port}:{delay}")
 print("rx_route: xor to DCC, ps: " + " ".join(routed))

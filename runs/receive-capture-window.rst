@@ -143,7 +143,9 @@ into its DCC before the router starts, as shortest-delay trees over free wires, 
   ERROR: Failed to route arc 0.0 of net 'osc_25m$TRELLIS_IO_IN', from X0/Y11/JPADDIA_PIO to X0/Y0/G_CLKI_LDCC0.
 
 because several DCCs share each entry and port 0 had taken the one nearest the oscillator's pad. Each entry is now
-given out once, and a buffer fed from the fabric for another clock keeps the entry nearest its driver.
+given out once, a buffer fed from the fabric for another clock keeps the entry nearest its driver, and the route of
+a port is held to the entry it was given. Without that hold, the codec image under the floorplan stopped with
+``rx_route: rx_clk[2] has no free path to X0/Y0/G_CLKI_LDCC13``, port 1 having taken port 2's entry.
 
 Settings on the codec image, seed 1, sources of 83b5529 (worst margins in ns):
 
@@ -154,9 +156,11 @@ regions of 83b5529 (before)                         6 of 48     -0.140   0.007  
 XOR and flops by the pads, first free DCC           18 of 48    0.904    -1.691   4.535    -1.919   0.738
 flops halfway from the pads to row 46               7 of 48     -0.090   -1.298   3.399    -1.259   0.298
 flops 80% of the way to row 46                      8 of 48     -0.455   -0.361   3.034    -0.322   0.321
-flops by the pads, DCC by its nearest entry         12 of 48    0.826    -0.412   4.343    -0.640   0.738
+flops by the pads, DCC by its entry nearest the     12 of 48    0.826    -0.412   4.343    -0.640   0.738
+XOR
 as before, front end routed by ``rx_route.py``      0 of 48     0.700    1.453    4.391    1.166    0.287
-(kept)
+as before, DCC by its entry nearest the capture     0 of 48     0.700    1.438    4.391    1.166    0.287
+site farthest from the XOR (kept)
 ==================================================  ==========  =======  =======  =======  =======  ========
 
 Two more settings stopped before placement: both capture flops of a lane in one tile (refused, above), and the
@@ -168,17 +172,17 @@ mismatch):
 =====  ==========================================  ==========================================
 Port   Before (regions of 83b5529)                 After
 =====  ==========================================  ==========================================
-0      0.342, 1.429, 3.976, 1.308; 0.121           1.150, 1.565, 4.629, 1.441; 0.124
+0      0.342, 1.429, 3.976, 1.308; 0.121           1.240, 1.438, 4.719, 1.314; 0.124
 1      0.293, 0.959, 4.012, 0.792; 0.167           0.912, 1.961, 4.391, 1.837; 0.124
 2      1.435, 0.007, 5.106, -0.310; 0.317          0.912, 1.961, 4.391, 1.837; 0.124
 3      -0.032, 1.727, 3.502, 1.777; 0.050          1.010, 1.453, 4.701, 1.166; 0.287
-4      0.206, 2.049, 3.877, 1.734; 0.315           0.772, 1.743, 4.463, 1.456; 0.287
+4      0.206, 2.049, 3.877, 1.734; 0.315           1.011, 1.463, 4.702, 1.176; 0.287
 5      0.485, 1.308, 4.125, 1.174; 0.134           0.700, 1.948, 4.391, 1.661; 0.287
 6      0.095, 1.593, 3.628, 1.646; 0.053           1.154, 1.667, 4.633, 1.543; 0.124
 7      -0.140, 1.969, 2.465, 2.945; 0.976          0.700, 1.948, 4.391, 1.661; 0.287
 =====  ==========================================  ==========================================
 
-Every capture flop now sees its data 0.383 to 0.517 ns after the pad and its clock 1.429 to 2.449 ns after it. The
+Every capture flop now sees its data 0.383 to 0.737 ns after the pad and its clock 1.408 to 2.301 ns after it. The
 sites and routes are fixed, so seed 2 of the codec image and the partial image (``make partial``, seed 1, ports 0,
 3, 6 and 7) gave the same margins port for port, with no flop outside its window and no port over the D to S bound.
 The smallest hold margin, 1.166 ns on port 3, is the largest global network delay that the window tolerates.
@@ -186,26 +190,28 @@ The smallest hold margin, 1.166 ns on port 3, is the largest global network dela
 ====================  =====================  =====================  =====================  =====================
 Clock (MHz)           Codec, seed 1, before  Codec, seed 1, after   Codec, seed 2, before  Codec, seed 2, after
 ====================  =====================  =====================  =====================  =====================
-``rx_clk``, worst     138.64 (port 7)        129.72 (port 7)        119.90 (port 3)        131.49 (port 1)
-``rx_clk`` below 143  1 of 8                 3 of 8                 1 of 8                 4 of 8
-``clk_fast``          113.07                 113.07                 115.42                 106.95
-``clk_core``          83.96                  84.35                  94.67                  82.52
+``rx_clk``, worst     138.64 (port 7)        135.14 (port 7)        119.90 (port 3)        138.18 (port 5)
+``rx_clk`` below 143  1 of 8                 2 of 8                 1 of 8                 3 of 8
+``clk_fast``          113.07                 111.06                 115.42                 111.64
+``clk_core``          83.96                  78.52                  94.67                  80.23
 ====================  =====================  =====================  =====================  =====================
 
-On the partial image ``rx_clk`` reached 138.48 MHz on port 0 and 144.70 to 155.93 MHz on the others, ``clk_fast``
-99.89 MHz, ``clk_flash`` 137.27 MHz and ``clk_core`` 37.71 MHz, at 54,240 TRELLIS_COMB. The ``rx_clk`` misses lie
-in the receiver's decode paths (``pair_own`` through the pair vote and the token decode to ``state_own``, six LUT
-levels spread over up to 40 columns), which no capture flop is on. The ``clk_fast`` miss is the reset ``rst_fast``
-of one clock lane, routed 7.70 ns from X23/Y59 to the transmitter of port 7.
+On the partial image ``rx_clk`` reached 138.48 MHz on port 0 and 143.47 to 148.50 MHz on the others, ``clk_fast``
+96.50 MHz, ``clk_flash`` 142.19 MHz and ``clk_core`` 35.78 MHz, at 54,240 TRELLIS_COMB, and the bitstream was
+packed. The ``clk_fast`` miss is the reset ``rst_fast`` of one clock lane, routed 8.24 ns from X9/Y68 to the
+transmitter of port 7 (115.69 MHz on d1ea6e8). The ``rx_clk`` misses lie in the receiver's decode paths (``pair_own`` through the pair vote and the
+token decode to ``state_own``, six LUT levels spread over up to 40 columns), which no capture flop is on.
 
-Under the floorplan the flops of each lane go to the site of their copy's region nearest the pads. The codec image
-placed that way (``FLOORPLAN=1 FLOORPLAN_PARTIAL=1``, heap placer, seed 1) kept all 48 capture flops in their
-regions, but one flop missed its window::
+Under the floorplan the flops of each lane go to the site of their copy's region nearest the pads, which can be 20
+rows away. The codec image placed that way (``FLOORPLAN=1 FLOORPLAN_PARTIAL=1``, heap placer, seed 1) kept all 48
+capture flops in their regions. With the DCC chosen by its entry nearest the XOR one flop missed its window::
 
   failure: port 4 lane 2 fall flop: setup on an edge of D misses by 0.015 ns (data 1.270 to 1.531 ns, clock from D
   1.516 to 1.884 ns, from S 1.700 to 2.159 ns)
 
-because the region of that lane starts 16 rows below the pads. Its floorplan check stopped on ``region unit_copy0 of
+because the region of that lane starts 16 rows below the pads. With the entry nearest the farthest capture site no
+flop missed, at worst margins of 0.427 ns (D setup), 0.860 ns (D hold), 3.906 ns (S setup) and 0.585 ns (S hold),
+and ``rx_clk`` reached 129.62 to 146.28 MHz. The floorplan check of that image stopped on ``region unit_copy0 of
 clocks.tmr[0]...`` missing from the region table, which happens on any image that keeps the clock and reset block.
 Run without those cells, the check found 40 cells outside their regions and eight pairs of codec copies closer than
 two tiles, none of them a capture flop.

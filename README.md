@@ -48,9 +48,9 @@ change testbench scripts, documents and run records only.
 | planted faults (`tools/mutate.py run`) | 9 of 9 caught; each unit also runs its own planted bugs against its unit test |
 | synthesis of the whole design | 112,472 LUT sites (93,560 LUT4, 4,893 CCU2C, 1,521 DPR16X4 at six sites each), 35,675 FF, 168 DP16KD (`make synth`, `tools/unit_report.py`); 136,258 at the start of the last area round (`runs/area-round-three.rst`) |
 | pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 116,794 of 83,640 TRELLIS_COMB (known miss for that failure only) |
-| receive capture window (`tools/rx_capture_report.py` in every `flow/pnr.sh full`) | met on 15d7239 (sources of 83b5529): no capture flop outside its window on the codec image (`flow/codec_image.txt`, seeds 1 and 2, 48 flops) or the partial image (24 flops), worst setup margin 0.700 ns, hold 1.166 ns, D to S mismatch 0.287 ns; on the codec image placed with the floorplan 1 of 48 misses by 0.015 ns (known issue 15) |
+| receive capture window (`tools/rx_capture_report.py` in every `flow/pnr.sh full`) | met with the sources of 83b5529: no capture flop outside its window on the codec image (`flow/codec_image.txt`, seeds 1 and 2, 48 flops), the partial image (24 flops) or the codec image placed with the floorplan; worst setup margin 0.700 ns, hold 1.166 ns, D to S mismatch 0.287 ns without the floorplan (known issue 15) |
 | triplication cone check | 6,990 triplicated bits, all paired by output net, no copy missing, no sharing (`flow/cone.sh`) |
-| partial image place and route (`make partial`, 15d7239 with the sources of 83b5529, seed 1: two instrument ports, both platform ports, one ingest, one flash channel, manager, one decoder, both transmitters, command unit) | routed and packed into a bitstream at 64.8% of the TRELLIS_COMB (54,240); `clk_core` 37.71 MHz against 75 (manager lane paths), `clk_fast` 99.89 against 100 (a reset route across the die), `clk_flash` 137.27, `rx_clk` 138.48 (port 0, against 143) to 155.93 MHz; receive reports pass: D to S mismatch at most 0.287 ns, no capture flop outside its window (`runs/receive-capture-window.rst`; crossings last judged on 1ed6b3c, `runs/partial-image.rst`) |
+| partial image place and route (`make partial`, sources of 83b5529, seed 1: two instrument ports, both platform ports, one ingest, one flash channel, manager, one decoder, both transmitters, command unit) | routed and packed into a bitstream at 64.8% of the TRELLIS_COMB (54,240); `clk_core` 35.78 MHz against 75 (manager lane paths), `clk_fast` 96.50 against 100 (a reset route across the die), `clk_flash` 142.19, `rx_clk` 138.48 (port 0, against 143) to 148.50 MHz; receive reports pass: D to S mismatch at most 0.287 ns, no capture flop outside its window (`runs/receive-capture-window.rst`; crossings last judged on 1ed6b3c, `runs/partial-image.rst`) |
 | gate-level smoke test (`tb/top/gate.sh`) | on a netlist of f6c485b with the block RAM model's 2048x9 shape: matches the RTL log line for line up to 89 µs, then stopped at its 2,500 s time-out (about 123 ns simulated a second, so a whole run takes about 6 hours); a failure until it runs to its end (known issue 7) |
 | fault campaign (`tools/fault_campaign.py`) | samples each block RAM by its shape; the small campaign did not finish (known issue 7) |
 | Murphi model checks (`make model`, outside CI) | 4 passed, 0 failed on commit a56162f; the models have not changed since |
@@ -132,12 +132,12 @@ each run that decided something in `runs/`.
     unit also runs its own planted bugs against its unit test.
 15. **The receive capture window rests on fixed sites and routes, and `rx_clk` misses 143 MHz.** With the receive
     front end bound by `flow/rx_place.py` and routed by `flow/rx_route.py`, every capture flop of the codec image
-    (seeds 1 and 2) and of the partial image lies within its window, but the hold margins take the global network
-    delay as zero, which is nextpnr's model and has no figure in the open timing data; 1.166 ns is the most it may
-    be. Under the floorplan a lane's region can start 16 rows from its pads, and on the codec image placed with
-    regions one flop missed setup by 0.015 ns. `rx_clk` misses 143 MHz on three ports of the codec image at seed 1
-    (129.72 MHz worst), four at seed 2, and on port 0 of the partial image (138.48 MHz), in the receiver's decode
-    paths; with the regions of 83b5529 it missed on one port at each seed (`runs/receive-capture-window.rst`).
+    (seeds 1 and 2, and once with the floorplan) and of the partial image lies within its window, but the hold
+    margins take the global network delay as zero, which is nextpnr's model and has no figure in the open timing
+    data; 1.166 ns is the most it may be (0.585 ns with the floorplan). `rx_clk` misses 143 MHz on two ports of the
+    codec image at seed 1 (135.14 MHz worst), three at seed 2, and on port 0 of the partial image (138.48 MHz), in
+    the receiver's decode paths; with the regions of 83b5529 it missed on one port at each seed. The partial image
+    also misses `clk_fast` (96.50 MHz) on a reset route across the die (`runs/receive-capture-window.rst`).
 16. **Manager limits found with the last-channel rule.** A page programmed ahead of the next one that names its own
     die, while that die's block ahead is found but not yet erased, names no next die although one follows, and
     playback crosses that point by a scan. A page waiting for its program on a die that an earlier failed program
