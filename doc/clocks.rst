@@ -115,7 +115,7 @@ floorplan the flops of each lane go instead to the free site of their copy's reg
 A DCC takes its input from the fabric only at a few fixed tiles, the mid-point and quadrant clock CIBs in columns 1,
 12, 113 and 125, and a DCC whose entries lie far from the XOR can add 3 ns to the clock path. The global buffer
 therefore goes to the free DCC on the pads' side that has an entry nearest the capture site farthest from the XOR,
-so that the clock's route runs past the flops it must trail. Without the floorplan that site is three rows from the
+so that the clock's route runs past the flops it must trail. Without the floorplan that site is four rows from the
 XOR. Under the floorplan it can be 20 rows away, and the longer clock path then keeps that lane's setup margin. The
 port's route is held to that entry. Several DCCs share an entry, so each entry is given out once, and a global
 buffer fed from the fabric for another clock keeps the entry nearest its driver.
