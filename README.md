@@ -99,6 +99,10 @@ each run that decided something in `runs/`.
    the partial images (static placer; heap placer; heap placer with every carry chain kept in one region) did not
    place: at 76% to 80% device fill the copy regions must be planned at about 0.84 of their slots, which leaves the
    legalizer too little room (`runs/partial-image.rst`). The partial image is therefore placed without regions.
+   On the image of the eight codecs placed with the regions, the floorplan check stopped on the clock and reset
+   block's copies, which are missing from its region table (so it stops on any image that keeps that block), and
+   without those cells it found 40 cells outside their regions and eight pairs of codec copies closer than two tiles
+   (`runs/receive-capture-window.rst`).
 6. **Not built yet:** fetch of the next page before an erase (the erase waits for the streams instead); rebuilding
    a failed page from an XOR of the pages in flight (second review, case S3: a program failure still loses the
    page's 16 sectors, counted and reported); the playback progress record in the reserved blocks; a flag in the
