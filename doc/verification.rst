@@ -520,8 +520,8 @@ the testbench of this page. The tests of the short run are listed by phase.
    * - ``coverage.sh``
      - RTL line coverage of the named runs, merged.
      - none
-     - passing on 984f66c with the short and four long runs merged (93.5%), failing with the short test alone
-       (89.7%)
+     - passing on the sources of 83e589b with the short, link-drop, fill and three long runs merged (95.0%);
+       failing on 984f66c with the short test alone (89.7%)
    * - ``four_state.sh``
      - No unknown on any output for 200 µs after every reset is released, in Icarus.
      - none
@@ -573,6 +573,10 @@ comparison and die-model corrections, which change the checks but hardly the sti
 router and the SpaceWire link and transmitter stay below 90%. The command unit's missing lines are housekeeping,
 time-codes, commands that complete on both platform ports in one cycle and packets with a wrong address or protocol
 identifier, which no test sends.
+
+``tb/top/coverage.sh short cut fill_channel fill_all program_fail scrub interleaved`` on the sources of 83e589b gives
+95.0% (3,224 of 3,394 lines) and passes, every run passing its own checks, in about 20 minutes beside other jobs.
+The command unit (88.6%), the record router (88.0%) and the BCH encoder (82.4%) stay below 90%.
 
 Long-run results
 ~~~~~~~~~~~~~~~~
