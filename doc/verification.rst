@@ -525,7 +525,7 @@ the testbench of this page. The tests of the short run are listed by phase.
    * - ``four_state.sh``
      - No unknown on any output for 200 µs after every reset is released, in Icarus.
      - none
-     - passing on fe6279b
+     - passing on fe6279b and on the sources of 83e589b
 
 Results
 -------
@@ -562,7 +562,7 @@ it. The first build of this page's work took 150 s at a lower load. The simulati
 millisecond, and the manager's start phase fills about 2 ms of the 4.24 ms.
 
 ``tb/top/four_state.sh`` passes on fe6279b and 984f66c (11,682 output changes checked, none unknown, 9 to 12 minutes
-in Icarus). On a copy of the design whose CLE pin register loads only while ALE is high it fails with ``x`` on CLE
+in Icarus) and on the sources of 83e589b (13,518 output changes checked, none unknown). On a copy of the design whose CLE pin register loads only while ALE is high it fails with ``x`` on CLE
 of every channel from the start of the check, in a 20 µs run.
 
 ``tb/top/coverage.sh`` on 984f66c with the short test alone gives 89.7% (3,069 of 3,422 RTL lines) and fails. The

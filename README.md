@@ -46,6 +46,7 @@ change testbench scripts, documents and run records only. A CI dry run (`.ci/run
 | link-drop and fill runs on the short test's build (`make sim`, in CI) | `cut` 45 passed, 0 failed: a reply cut by a port reset and by a disconnect is followed by a whole answer, a cut playback packet by the next segment (41 passed, 4 failed on d1ea6e8); `fill_channel` 31 passed, 0 failed and `fill_all` 37 passed, 0 failed: every good block filled and every page programmed while recording is enabled (21 passed, 10 failed and 23 passed, 14 failed on d1ea6e8) |
 | long top-level runs | `rates` 42 passed, 6 failed (83e589b, the same six checks at the same rates as on 1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the target of about 19 MB/s a platform port (known issue 4); `scrub` 59 passed, 0 failed and `interleaved` 21 passed, 0 failed (f65b9a9); `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's (a96fd5c); `program_fail` 31 passed, 0 failed (de87ce9); `reset` not completed; `playback` not rerun |
 | line coverage (`tb/top/coverage.sh short cut fill_channel fill_all program_fail scrub interleaved`) | 95.0% of the RTL's lines (3,224 of 3,394); every run passed (57, 45, 31, 37, 31, 59 and 21 checks) |
+| four-state run in Icarus (`tb/top/four_state.sh`) | 2 passed, 0 failed: 13,518 output changes after every reset is released, none with an unknown bit |
 | planted faults (`tools/mutate.py run`) | 9 of 9 caught; each unit also runs its own planted bugs against its unit test |
 | synthesis of the whole design | 112,472 LUT sites (93,560 LUT4, 4,893 CCU2C, 1,521 DPR16X4 at six sites each), 35,675 FF, 168 DP16KD (`make synth`, `tools/unit_report.py`); 136,258 at the start of the last area round (`runs/area-round-three.rst`) |
 | pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 116,794 of 83,640 TRELLIS_COMB (known miss for that failure only) |
