@@ -89,8 +89,12 @@ each run that decided something in `runs/`.
    against the requirement's about 19 MB/s a platform port, 38 MB/s out, in each phase (6 checks). The run passes a
    phase at 17.1 M characters/s, 90% of the 19.0 M in the testbench. Until 1ea8dbe the stream scan took the dies in
    a fixed order and waited one program a die, about 9.5 ms a scan, so playback delivered nothing during the run;
-   the scan now takes the dies as they come free. Page-map chain and sector reads still wait for each die's program
-   to finish, because a pending read does not yet take its die ahead of the next program. Below the shortest packet
+   the scan now takes the dies as they come free. A stream's read goes ahead of a waiting program only in a cycle in
+   which both want the die, and between a page-map result and the first sector read the stream asks for nothing, so
+   the program takes the die and the sectors wait about 1 ms; each stream reads about one page a phase. A rule that
+   kept new pages off the channels the streams read reached 46 passed, 2 failed, but with two streams far apart it
+   would leave two channels to recording, below the budget, so it was not kept (`runs/rates-read-channels.rst`).
+   Below the shortest packet
    (1-byte phase) playback reads now take die time from programs and the instruments wait for credit, which the
    specification allows. In `playback` (fb19709) the instruments wait for credit while both streams play at maximum
    tPROG; the 100 ms window run has not been run. `reset` has not completed in the time available (2.5 hours reached
