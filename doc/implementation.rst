@@ -20,25 +20,26 @@ Unit                         Count  LUT4 each   Sites each   Sites in     FF    
 ===========================  =====  ==========  ===========  ===========  ======  ====  =======  ============
 ``flash_channel``            6      5,437       6,193        37,160       9,750   60    756      12,000
 ``ingest``                   6      3,030       3,174        19,043       8,364   48    144      5,400
-``spw_codec``                8      1,688       1,940        15,521       5,694   0     336      14,400
-``manager``                  1      15,207      15,441       15,441       2,363   8     39       3,500
+``spw_codec``                8      1,679       1,931        15,446       5,646   0     336      14,400
+``manager``                  1      15,359      15,593       15,593       2,366   8     39       3,500
 ``playback_decoder``         2      5,318       5,480        10,960       6,886   48    54       9,000
-``command_unit``             1      5,694       6,558        6,558        792     0     144      3,000
+``command_unit``             1      5,680       6,544        6,544        792     0     144      3,000
 ``platform_tx``              2      3,006       3,150        6,300        1,258   4     48
 ``playback_router``          1      690         690          690          271     0     0        3,200
 ``record_router``            1      563         563          563          117     0     0
 clocks, resets and glue                                      173          225     0     0
-total                                                        112,409      35,720  168   1,521    50,500
+total                                                        112,472      35,675  168   1,521    50,500
 ===========================  =====  ==========  ===========  ===========  ======  ====  =======  ============
 
 The estimate column is the requirements' figure for the same units. ``nextpnr-ecp5 --pack-only`` of that netlist
-(``flow/pnr.sh pack``) needs 116,731 TRELLIS_COMB of the device's 83,640 (139.6%), 35,720 of 83,640 flops and 168 of
+(``flow/pnr.sh pack``) needs 116,794 TRELLIS_COMB of the device's 83,640 (139.6%), 35,675 of 83,640 flops and 168 of
 208 EBRs.
 
 The design does not fit the device. The first synthesis of the whole design needed 290,926 TRELLIS_COMB
 (``runs/first-full-synthesis.rst``), and three rounds of cuts brought it to 189,440, 141,220
 (``runs/area-round-two.rst``) and 116,049 (``runs/area-round-three.rst``); the manager's scan mask for playback
-during recording added 682 sites since. The cost that remains is control logic
+during recording added 682 sites since, and its rule for the last channel 152, while the codec's
+transmit side lost 9 a codec. The cost that remains is control logic
 built three times with a voter on every bit, and the common modules in every unit: 17 counter banks and 17
 protected RAMs take about 24,000 sites, the manager's lanes about 4,300 each, the flash sequencer's about 1,000 in
 lane 0 and 740 in the others, and the command unit's read path over 25 triplicated windows 1,408. The requirements'

@@ -35,7 +35,7 @@ listed check that passes fails the run, so the list stays true.
 ## State
 
 Figures below come from runs on the sources of commit 83e589b unless a line names another; the commits after it
-change testbench scripts, documents and run records only. A CI dry run (`.ci/run` in a clean clone with an empty
+change place-and-route scripts, testbench scripts, documents and run records only. A CI dry run (`.ci/run` in a clean clone with an empty
 `HOME`) of commit 5fa5173 passed in 1,041 s with one known miss (pack).
 
 | Check | Result |
