@@ -481,7 +481,8 @@ the testbench of this page. The tests of the short run are listed by phase.
        completeness.
      - R2
      - failing on fb19709: tail found, ascending fill, only a tail lost; port 2 loses its last sector at the flush;
-       playback after the reset in mid-playback not reached before the run was stopped
+       playback after the reset in mid-playback not reached before the run was stopped; passing on the sources of
+       83e589b (42 passed, 0 failed) once the end of stream 1 is taken after 2 ms without a packet
    * - ``scrub``
      - Record and playback, then no scrub correction or double error in any RAM and no false correction by the
        decoders.
@@ -635,6 +636,19 @@ sequence, and 26 pages lie beyond the old tail. The reset lost only a tail of ea
 packets of port 2, which the flush race lost. The run was stopped at 25.2 ms, after the core reset in mid-playback
 and the restart of both streams, while stream 1 was still playing the 30 pages after its cursor, so the checks of
 playback after that reset did not run.
+
+On the sources of 83e589b, with one build of the 16-block geometry for all but ``rates``, ``program_fail`` gives 31
+passed, 0 failed (13.40 ms, 386 s), ``bch`` 32 passed, 0 failed with all 181 sectors carrying the model's parity
+and the model correcting all 23 patterns (14.68 ms, 425 s), ``scrub`` 59 passed, 0 failed (4.95 ms, 144 s) and
+``interleaved`` 21 passed, 0 failed (6.25 ms, 182 s). The flush race of fb19709 no longer loses a sector in any of
+them. ``rates`` gives 42 passed, 6 failed (19 ms, 504 s), the six playback-rate checks, and ``reset`` ran to its end
+for the first time (32.29 ms, 930 s) with 36 passed, 6 failed: every check of the reset in mid-record passed, and
+after the reset in mid-playback stream 1, started four pages before the old tail, delivered 1 to 7 packets a port
+before 200 µs without a playback character ended the run's wait, so its comparison with the recording failed on
+every port. That wait was shorter than the 1.31 ms that a stream may wait for a die (:doc:`budgets`, Read-ahead),
+so the run now takes the end of stream 1 after 2 ms without a packet. With that change ``reset`` gives 42 passed, 0
+failed (60.06 ms, 1,713 s): stream 1 plays every packet recorded after its cursor on every port, and stream 0 an
+exact prefix from the oldest page.
 
 ``playback`` was run with ``+window_ms=20 +play_ms=45``, because the 100 ms window over 103 ms would have taken
 longer than the time available. A rate held in every 20 ms window is held in every 100 ms window of the same span.
@@ -798,8 +812,7 @@ bit errors are off in every run, and only ``bch`` makes the decoders correct bit
 An uncorrectable sector in the top-level test is seen only with ``+sector_errors=17``. ``playback`` was run with
 windows of 20 ms over 45 ms, not with the 100 ms window of the specification over a longer span (see `Long-run
 results`_). Its windows start 1 ms after a port's first character, so the time a stream takes to deliver its first
-character is not counted, and the 10 ms of fb19709 passed that check. ``reset`` did not reach its checks of playback
-after the reset in mid-playback, and ``+break=playback`` was not run.
+character is not counted, and the 10 ms of fb19709 passed that check. ``+break=playback`` was not run.
 
 Gate-level runs
 ---------------

@@ -1184,11 +1184,13 @@ module tb_ssr;
     reg_write(7, 16'h0109, newest - 4, status);
     reg_write(7, 16'h0108, 2, status);
     check(status == 0, $sformatf("playback stream 1 started after page %0d", newest - 4));
+    // a stream may wait 1.31 ms for a die (program, then its page read), so its end is taken after 2 ms without
+    // a packet
     begin
       realtime limit = $realtime + 60_000_000.0;
       realtime quiet_since = $realtime;
       int last = 0;
-      while ($realtime < limit && (last == 0 || $realtime - quiet_since < 200_000.0)) begin
+      while ($realtime < limit && (last == 0 || $realtime - quiet_since < 2_000_000.0)) begin
         #5000;
         if (playback[7].size() != last) quiet_since = $realtime;
         last = playback[7].size();

@@ -44,7 +44,7 @@ change place-and-route scripts, testbench scripts, documents and run records onl
 | unit testbenches (`tools/run_units.sh`) | 9 of 9 units pass: bch 6 benches, cmd 230, common 107, flash 230, ingest 81, manager 73, router 14, spw 245, top 2 checks |
 | short top-level test (`tb/top/run.sh short`) | 57 passed, 0 failed: six ports record, pages decode against the formats, both playback streams rejoin and match, SCRATCH is back at zero after a core reset |
 | link-drop and fill runs on the short test's build (`make sim`, in CI) | `cut` 45 passed, 0 failed: a reply cut by a port reset and by a disconnect is followed by a whole answer, a cut playback packet by the next segment (41 passed, 4 failed on d1ea6e8); `fill_channel` 31 passed, 0 failed and `fill_all` 37 passed, 0 failed: every good block filled and every page programmed while recording is enabled (21 passed, 10 failed and 23 passed, 14 failed on d1ea6e8) |
-| long top-level runs | `rates` 42 passed, 6 failed (83e589b, the same six checks at the same rates as on 1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the target of about 19 MB/s a platform port (known issue 4); `scrub` 59 passed, 0 failed and `interleaved` 21 passed, 0 failed (f65b9a9); `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's (a96fd5c); `program_fail` 31 passed, 0 failed (de87ce9); `reset` not completed; `playback` not rerun |
+| long top-level runs | `rates` 42 passed, 6 failed (83e589b, the same six checks at the same rates as on 1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the target of about 19 MB/s a platform port (known issue 4); `scrub` 59 passed, 0 failed; `interleaved` 21 passed, 0 failed; `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's; `program_fail` 31 passed, 0 failed; `reset` 42 passed, 0 failed, run to its end for the first time (60 ms simulated), with the end of stream 1 taken after 2 ms without a packet (36 passed, 6 failed with 200 µs, shorter than the 1.31 ms a stream may wait for a die); `playback` not rerun |
 | line coverage (`tb/top/coverage.sh short cut fill_channel fill_all program_fail scrub interleaved`) | 95.0% of the RTL's lines (3,224 of 3,394); every run passed (57, 45, 31, 37, 31, 59 and 21 checks) |
 | four-state run in Icarus (`tb/top/four_state.sh`) | 2 passed, 0 failed: 13,518 output changes after every reset is released, none with an unknown bit |
 | planted faults (`tools/mutate.py run`) | 9 of 9 caught; each unit also runs its own planted bugs against its unit test |
@@ -97,8 +97,7 @@ each run that decided something in `runs/`.
    Below the shortest packet
    (1-byte phase) playback reads now take die time from programs and the instruments wait for credit, which the
    specification allows. In `playback` (fb19709) the instruments wait for credit while both streams play at maximum
-   tPROG; the 100 ms window run has not been run. `reset` has not completed in the time available (2.5 hours reached
-   24.9 ms simulated with no failure). The full-rate run and its probes are in `runs/rates-playback-scan.rst`.
+   tPROG; the 100 ms window run has not been run. The full-rate run and its probes are in `runs/rates-playback-scan.rst`.
 5. **The copies are not placed in separated regions on any image.** `flow/floorplan.py` sets the regions and
    `tools/floorplan_check.py` checks them; a codec alone places with them and passes the check. Three attempts on
    the partial images (static placer; heap placer; heap placer with every carry chain kept in one region) did not
