@@ -36,7 +36,7 @@ listed check that passes fails the run, so the list stays true.
 
 Figures below come from runs on the sources of commit 83e589b unless a line names another; the commits after it
 change place-and-route scripts, testbench scripts, documents and run records only. A CI dry run (`.ci/run` in a clean clone with an empty
-`HOME`) of commit 5fa5173 passed in 1,041 s with one known miss (pack).
+`HOME`) of commit a216e32 passed in 989 s with one known miss (pack).
 
 | Check | Result |
 |---|---|
@@ -94,9 +94,8 @@ each run that decided something in `runs/`.
    the program takes the die and the sectors wait about 1 ms; each stream reads about one page a phase. A rule that
    kept new pages off the channels the streams read reached 46 passed, 2 failed, but with two streams far apart it
    would leave two channels to recording, below the budget, so it was not kept (`runs/rates-read-channels.rst`).
-   Below the shortest packet
-   (1-byte phase) playback reads now take die time from programs and the instruments wait for credit, which the
-   specification allows. In `playback` (fb19709) the instruments wait for credit while both streams play at maximum
+   Below the shortest packet (1-byte phase) playback reads now take die time from programs and the instruments wait
+   for credit, which the specification allows. In `playback` (fb19709) the instruments wait for credit while both streams play at maximum
    tPROG; the 100 ms window run has not been run. The full-rate run and its probes are in `runs/rates-playback-scan.rst`.
 5. **The copies are not placed in separated regions on any image.** `flow/floorplan.py` sets the regions and
    `tools/floorplan_check.py` checks them; a codec alone places with them and passes the check. Three attempts on
