@@ -80,6 +80,17 @@ BLOCKS_RETIRED, and the next good block is taken instead. Every retirement is al
 flash. A result with TIMEOUT also makes the manager send ``OP_RESET`` to that die before its next operation, and a
 page-map or marker read that timed out is issued again after that reset.
 
+A failed program that retires the last good block of its die leaves that die unable to take a page. A page open or
+waiting for its program on that die is then moved to the other die of its channel when that die still has a good
+block, and is programmed there once that die can take a page. A waiting page that named the first die as its next
+die names the second one instead. A page that was already programmed keeps the first die in ``next_die``, and a
+stream that follows it finds no page with the next sequence there and scans, so playback loses nothing.
+
+When neither die of the channel has a good block left, the page is dropped as soon as it is closed and waiting, so
+it never holds the pages behind it. A dropped page takes the next global page sequence as a failed program does,
+LOST_PAGES counts it and LAST_LOST names it, and its sectors are lost. The page before it names a die on which no
+page follows, so streams cross that point by a scan.
+
 Bad-block table
 ---------------
 
@@ -160,8 +171,8 @@ Requests that meet
 ------------------
 
 The engine serves one request at a time in this order of priority: a finished operation, a parsed page map, a die
-reset, a startup job or table append, a playback read, the waiting program, a block search or erase. A die carries
-one operation at a time.
+reset, a startup job or table append, a page moved or dropped from a die with no good block left (see Failures), a
+playback read, the waiting program, a block search or erase. A die carries one operation at a time.
 
 ========================================================  ==================================================================
 Requests that meet                                        Outcome
@@ -235,10 +246,11 @@ Offset    Name              Access  Reset      Meaning
 0x12      ERASES            RO      0          erases of data blocks (block 4 and up) that ended, OK or not
 0x13      BLOCKS_RETIRED    RO      0          blocks retired after a program or erase failure
 0x14      LOST_PAGES        RO      0          programs of data pages (block 4 and up) that ended with FAIL or
-                                               TIMEOUT
+                                               TIMEOUT, and pages dropped (see Failures)
 0x15      LAST_LOST         RO      0          global page sequence of the failed program whose result came
-                                               last. Results of different dies come in any order, so this is
-                                               not always the highest sequence lost
+                                               last, or of the page dropped last. Results of different dies
+                                               come in any order, so this is not always the highest sequence
+                                               lost
 0x16      DIES              RO      --         bits 27:16 die busy, 11:0 die can take a page
 0x17      SCRUB             RO      0          table RAM: bits 31:16 uncorrectable, 15:0 corrected words
 ========  ================  ======  =========  ===================================================================
