@@ -699,6 +699,15 @@ module manager_engine
 
   // a page programmed before the next one opened names the die that must take the next page
   assign die_alive = v_ready | v_maintain;
+
+  // pages bound to a die whose last good block was retired
+  logic       program_stranded;
+  logic       fill_stranded;
+  logic [3:0] fill_partner;
+
+  assign fill_partner = {voted.fill_die[3:1], !voted.fill_die[0]};
+  assign program_stranded = voted.program_pending && !die_alive[voted.program_die];
+  assign fill_stranded = voted.fill_active && !die_alive[voted.fill_die] && die_alive[fill_partner];
   assign follow = voted.program_follow && voted.program_next[4] && die_alive[voted.program_next[3:0]];
   assign partner_die = {voted.program_die[3:1], !voted.program_die[0]};
 
@@ -1146,6 +1155,26 @@ module manager_engine
           next.engine = E_JOB_READ;
         end else if (voted.phase != P_RUN) begin
           next.engine = E_IDLE;
+        end else if (program_stranded) begin
+          if (die_alive[partner_die]) begin
+            next.program_die = partner_die;
+            if (next.program_next == {1'b1, voted.program_die}) next.program_next = {1'b1, partner_die};
+          end else if (record_grant) begin
+            // a dropped page takes its sequence and is counted as a failed program is
+            record_we = 1'b1;
+            record_waddr = WORD_COUNT + 4'(COUNT_LAST_LOST);
+            record_wdata = voted.issued;
+            next.issued = voted.issued + 32'd1;
+            next.program_pending = 1'b0;
+            n_streams[0].hold = 1'b0;
+            n_streams[1].hold = 1'b0;
+            next.counter = 3'(COUNT_LOST);
+            next.ret = E_IDLE;
+            next.engine = E_COUNT;
+          end
+        end else if (fill_stranded) begin
+          next.fill_die = fill_partner;
+          if (next.program_next == {1'b1, voted.fill_die}) next.program_next = {1'b1, fill_partner};
         end else if (stream_work) begin
           st = v_streams[stream_work_id];
           next.stream = stream_work_id;
