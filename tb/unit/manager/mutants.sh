@@ -43,13 +43,20 @@ run_mutant chain_accept manager.sv "voted.parser.page_sequence == record_word + 
 run_mutant table_entry manager.sv "next.sector = {BLOCK_BAD, job.block[1:0]};" "next.sector = {BLOCK_GOOD, job.block[1:0]};" &
 run_mutant tail_search manager.sv "job.page = job.probe[7:0] + 8'd1;" "job.page = job.probe[7:0];" &
 run_mutant erase_skipped manager.sv "record.state = voted.found ? SLOT_FOUND : SLOT_EXHAUSTED;" "record.state = voted.found ? SLOT_ERASED : SLOT_EXHAUSTED;" &
-run_mutant lost_count manager.sv "next.counter = 3'(COUNT_LOST);" "next.counter = 3'(COUNT_PAGES);" &
+run_mutant lost_count manager.sv "next.counter = 3'(COUNT_LOST);
+          next.ret = E_FAIL_COUNT_RETIRED;" "next.counter = 3'(COUNT_PAGES);
+          next.ret = E_FAIL_COUNT_RETIRED;" &
 run_mutant router_last playback_router.sv "if (valid[d] && dest_ready[d] && last[d]) begin" "if (valid[d] && dest_ready[d]) begin" &
 run_mutant die_reset manager.sv "            n_reset_needed = '1;" "" &
 run_mutant flush_settle manager.sv "assign quiet = voted.settle == 4'(SETTLE_CYCLES);" "assign quiet = 1'b1;" &
 run_mutant copy_b_slot manager.sv "if (!map_copy_b || !word_check.uncorrectable)" "if (!map_copy_b)" &
 run_mutant copy_b_head manager.sv "take = !word_check.uncorrectable && (!map_copy_b || !got[map_slot[0]]);" "take = !word_check.uncorrectable && !map_copy_b;" &
 run_mutant next_follow manager.sv "assign follow = voted.program_follow && voted.program_next[4] && die_alive[voted.program_next[3:0]];" "assign follow = 1'b0;" &
+run_mutant stranded_page manager.sv "assign program_stranded = voted.program_pending && !die_alive[voted.program_die];" "assign program_stranded = 1'b0;" &
+run_mutant stranded_drop manager.sv "          end else if (record_grant) begin
+            // a dropped page" "          end else if (1'b0) begin
+            // a dropped page" &
+run_mutant stranded_fill manager.sv "assign fill_stranded = voted.fill_active && !die_alive[voted.fill_die] && die_alive[fill_partner];" "assign fill_stranded = 1'b0;" &
 run_mutant table_probe manager.sv "if (table_page && voted.parser.page_sequence[31:30] == TABLE_HEADER) begin" "if (1'b0) begin" &
 
 wait
