@@ -37,6 +37,11 @@ module flash_standin
   bit     factory_bad [int];
   int     fail_program_sequence [$];
   int     fail_erase_block [$];
+  int     fail_program_key [$];
+  int     timeout_program_key [$];
+  int     hold_program_key;
+  bit     program_held;
+  int     held_die;
   int     timeout_map_reads;
   bit     corrupt_copy_a;
   int     copies_corrupted;
@@ -88,6 +93,8 @@ module flash_standin
     timeout_map_reads = 0;
     corrupt_copy_a = 0;
     copies_corrupted = 0;
+    hold_program_key = -1;
+    program_held = 0;
     for (int d = 0; d < 12; d++) begin
       die_busy[d] = 0;
       die_silent[d] = 0;
@@ -219,6 +226,23 @@ module flash_standin
           void'(fail_program_sequence.pop_front());
           die_fail[die] = 1;
         end
+        if (fail_program_key.size() != 0 && fail_program_key[0] == key(die, b, p)) begin
+          void'(fail_program_key.pop_front());
+          die_fail[die] = 1;
+        end
+        if (timeout_program_key.size() != 0 && timeout_program_key[0] == key(die, b, p)) begin
+          void'(timeout_program_key.pop_front());
+          die_fail[die] = 1;
+          die_timeout[die] = 1;
+        end
+
+        // a held program answers only once the testbench releases it
+        if (hold_program_key == key(die, b, p)) begin
+          hold_program_key = -1;
+          program_held = 1;
+          held_die = die;
+          die_until[die] = now_start + 64'h0000_0fff_ffff_ffff;
+        end
         pages[key(die, b, p)] = '{o.page_sequence, int'(o.next_die), o.slot_valid, !die_fail[die]};
       end
       OP_ERASE: begin
@@ -256,6 +280,11 @@ module flash_standin
         die_until[die] = now_start + 5;
       end
     endcase
+  endtask
+
+  task automatic release_program();
+    if (program_held) die_until[held_die] = now;
+    program_held = 0;
   endtask
 
   // one done pulse a channel a cycle, reads only after their burst left
