@@ -177,6 +177,35 @@ module tb_manager;
     end
   end
 
+  // operations and results on the channel ports
+  typedef struct {
+    longint    cycle;
+    int        die;
+    flash_op_t op;
+  } issued_t;
+
+  typedef struct {
+    longint      cycle;
+    int          die;
+    flash_done_t result;
+  } finished_t;
+
+  longint    cycle = 0;
+  issued_t   issued [$];
+  finished_t finished [$];
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    for (int c = 0; c < 6; c++) begin
+      if (op_valid[c][0] && op_ready[c][0]) issued.push_back('{cycle, 2 * c + int'(op[0].ce), op[0]});
+      if (done_valid[c][0]) finished.push_back('{cycle, 2 * c + int'(done[c][0].ce), done[c][0]});
+    end
+  end
+
+  function automatic bit data_program(flash_op_t o);
+    return o.code == OP_PROGRAM && o.next_die != 8'hbb;
+  endfunction
+
   // record order from the flash contents
   task automatic recorded(output int unsigned order_sequence [$], output int order_sector [$],
                           output int pages_found);
@@ -363,6 +392,251 @@ module tb_manager;
           $sformatf("%s: stream 0 plays the whole part (%0d of %0d, %0d mismatches)", what, played_sequence[0].size(),
                     order_sequence.size(), mismatches));
     bus_write(8'h04, 32'd4);
+  endtask
+
+  typedef enum {LOSS_WAITING, LOSS_TIMEOUT, LOSS_OPEN, LOSS_CHANNEL} loss_t;
+
+  // die 0 has one good block, and the program of its second-to-last page is held until the next page of die 0 has
+  // closed (or, with LOSS_OPEN, has taken a few sectors), then ends with FAIL or TIMEOUT
+  task automatic lose_last_block(string what, loss_t loss, int good_die [$], int good_block [$], int offered_pages);
+    int failed_key;
+    bit seen_open;
+    bit placed;
+    int held_back;
+    longint failure_cycle;
+    int lost;
+    int moved;
+    int previous;
+    int following;
+    int after_moved;
+    int on_channel;
+    int late_die_zero;
+    int steps_wrong;
+    int broken;
+    int reset_index;
+    int other_index;
+    int unsigned lost_sequence;
+    int unsigned dropped_sequence;
+    int unsigned expected_broken;
+    int die_of [int unsigned];
+    int next_of [int unsigned];
+    flash_status_t status;
+    logic [31:0] state;
+    logic [31:0] lost_pages;
+    logic [31:0] last_lost;
+    logic [31:0] retired;
+    logic [31:0] dies;
+
+    fresh_flash(good_die, good_block);
+    bus_write(8'h02, 32'd0);
+    issued = {};
+    finished = {};
+    failed_key = flash.key(0, 4, PAGES - 2);
+    flash.fail_program_key = {};
+    flash.timeout_program_key = {};
+    if (loss == LOSS_TIMEOUT) flash.timeout_program_key.push_back(failed_key);
+    else flash.fail_program_key.push_back(failed_key);
+    flash.hold_program_key = failed_key;
+    @(negedge clk);
+    sectors_waiting = sectors_waiting + 16 * offered_pages;
+
+    // the failing program is issued and held
+    for (int i = 0; i < 200000 && !flash.program_held; i++) @(posedge clk);
+    check(flash.program_held, $sformatf("%s: program of die 0 block 4 page %0d issued", what, PAGES - 2));
+
+    // the next page of die 0 opens, then closes and waits, or takes a few sectors
+    seen_open = 0;
+    placed = 0;
+    state = '0;
+    for (int i = 0; i < 1000 && flash.program_held && !placed; i++) begin
+      repeat (20) @(posedge clk);
+      bus_read(8'h03, state);
+      if (state[12] && state[6:3] == 4'd0) seen_open = 1;
+      if (loss == LOSS_OPEN) placed = seen_open && state[12] && state[6:3] == 4'd0 && state[11:7] >= 5'd3;
+      else placed = seen_open && !(state[12] && state[6:3] == 4'd0);
+    end
+    held_back = 0;
+    if (loss == LOSS_OPEN) begin
+      @(negedge clk);
+      held_back = sectors_waiting - (sector_timer != 0 ? 1 : 0);
+      sectors_waiting = sectors_waiting - held_back;
+      repeat (100) @(posedge clk);
+      bus_read(8'h03, state);
+      check(placed && state[12] && state[6:3] == 4'd0 && state[11:7] != 5'd0 && state[11:7] < 5'd16,
+            $sformatf("%s: next page of die 0 open when the program fails (STATE %h)", what, state));
+    end else begin
+      check(placed && state[13],
+            $sformatf("%s: next page of die 0 closed and waiting when the program fails (STATE %h)", what, state));
+    end
+
+    // the result, then the rest of the sectors
+    flash.release_program();
+    failure_cycle = -1;
+    for (int i = 0; i < 2000 && failure_cycle < 0; i++) begin
+      @(posedge clk);
+      foreach (finished[j])
+        if (finished[j].die == 0 && finished[j].result.code == OP_PROGRAM && finished[j].result.block == 12'd4 &&
+            finished[j].result.page == 7'(PAGES - 2)) begin
+          failure_cycle = finished[j].cycle;
+          status = finished[j].result.status;
+        end
+    end
+    @(negedge clk);
+    sectors_waiting = sectors_waiting + held_back;
+    for (int i = 0; i < 400000 && sectors_waiting != 0; i++) @(posedge clk);
+    check(sectors_waiting == 0, $sformatf("%s: every sector taken (%0d left)", what, sectors_waiting));
+    sectors_waiting = 0;
+    repeat (3000) @(posedge clk);
+    bus_write(8'h00, 32'd0);
+    repeat (3000) @(posedge clk);
+
+    bus_read(8'h14, lost_pages);
+    bus_read(8'h15, last_lost);
+    bus_read(8'h13, retired);
+    bus_read(8'h03, state);
+    bus_read(8'h16, dies);
+
+    // programs in issue order: the failed one, the one before the moved or dropped page, the moved page
+    lost = -1;
+    moved = -1;
+    previous = -1;
+    foreach (issued[i]) begin
+      if (!data_program(issued[i].op)) continue;
+      die_of[issued[i].op.page_sequence] = issued[i].die;
+      next_of[issued[i].op.page_sequence] = issued[i].op.next_die;
+      if (issued[i].die == 0 && issued[i].op.block == 12'd4 && issued[i].op.page == 7'(PAGES - 2)) lost = i;
+      if (failure_cycle >= 0 && issued[i].cycle > failure_cycle && issued[i].die / 2 == 0 && moved < 0) moved = i;
+    end
+    foreach (issued[i])
+      if (data_program(issued[i].op) && (loss == LOSS_CHANNEL ? issued[i].cycle < failure_cycle : i < moved))
+        previous = i;
+    lost_sequence = lost >= 0 ? issued[lost].op.page_sequence : 32'hffff_ffff;
+    dropped_sequence = previous >= 0 ? issued[previous].op.page_sequence + 1 : 32'hffff_ffff;
+
+    check(failure_cycle >= 0 && lost >= 0 && status == (loss == LOSS_TIMEOUT ? STATUS_TIMEOUT : STATUS_FAIL),
+          $sformatf("%s: program of die 0 page %0d ended with %s (%s)", what, PAGES - 2,
+                    loss == LOSS_TIMEOUT ? "TIMEOUT" : "FAIL", failure_cycle >= 0 ? status.name() : "no result"));
+    check(retired == 1, $sformatf("%s: blocks retired register (%0d)", what, retired));
+
+    // nothing more for die 0, and sequences grow by one a program, the dropped page taking its own
+    late_die_zero = 0;
+    following = 0;
+    on_channel = 0;
+    steps_wrong = 0;
+    foreach (issued[i]) begin
+      if (!data_program(issued[i].op) || issued[i].cycle <= failure_cycle) continue;
+      if (issued[i].die == 0) late_die_zero++;
+      if (issued[i].die / 2 == 0) on_channel++;
+      following++;
+    end
+    previous = -1;
+    foreach (issued[i]) begin
+      if (!data_program(issued[i].op)) continue;
+      if (previous >= 0 && issued[i].op.page_sequence != issued[previous].op.page_sequence + 1 &&
+          !(loss == LOSS_CHANNEL && issued[previous].op.page_sequence + 2 == issued[i].op.page_sequence &&
+            issued[i].op.page_sequence == dropped_sequence + 1)) steps_wrong++;
+      previous = i;
+    end
+    check(late_die_zero == 0, $sformatf("%s: no data page programmed on die 0 after its failure (%0d)", what,
+                                        late_die_zero));
+    check(steps_wrong == 0, $sformatf("%s: each program takes the next page sequence (%0d wrong steps)", what,
+                                      steps_wrong));
+
+    if (loss == LOSS_CHANNEL) begin
+      // the waiting page is dropped, counted, and the chain crossed by a scan
+      previous = -1;
+      foreach (issued[i]) if (data_program(issued[i].op) && issued[i].cycle < failure_cycle) previous = i;
+      check(lost_pages == 2, $sformatf("%s: lost pages register counts the failed and the dropped page (%0d)",
+                                       what, lost_pages));
+      check(last_lost == dropped_sequence, $sformatf("%s: last lost names the dropped page %0d (%0d)", what,
+                                                     dropped_sequence, last_lost));
+      check(on_channel == 0 && !die_of.exists(dropped_sequence),
+            $sformatf("%s: no program for the dropped page (%0d on channel 0, sequence %0d %s)", what, on_channel,
+                      dropped_sequence, die_of.exists(dropped_sequence) ? "programmed" : "unused"));
+      check(previous >= 0 && issued[previous].op.next_die == 8'd0,
+            $sformatf("%s: page %0d before the dropped one names die 0 (%0d)", what,
+                      previous >= 0 ? issued[previous].op.page_sequence : 0,
+                      previous >= 0 ? issued[previous].op.next_die : 0));
+      check(following >= 4 && die_of.exists(dropped_sequence + 1),
+            $sformatf("%s: recording goes on with page %0d on other channels (%0d programs after the failure)", what,
+                      dropped_sequence + 1, following));
+      expected_broken = 32'hffff_ffff;
+    end else begin
+      // the page moves to die 1 and keeps the chain from there on
+      check(lost_pages == 1, $sformatf("%s: lost pages register (%0d)", what, lost_pages));
+      check(last_lost == lost_sequence, $sformatf("%s: last lost names the failed program %0d (%0d)", what,
+                                                  lost_sequence, last_lost));
+      check(moved >= 0 && issued[moved].die == 1,
+            $sformatf("%s: next page of channel 0 programmed on die 1 (die %0d)", what,
+                      moved >= 0 ? issued[moved].die : -1));
+      check(moved >= 0 && previous >= 0 && issued[moved].op.page_sequence == issued[previous].op.page_sequence + 1 &&
+            issued[moved].op.slot_valid == 16'hffff,
+            $sformatf("%s: moved page takes sequence %0d with all 16 slots (%0d, slots %h)", what,
+                      previous >= 0 ? issued[previous].op.page_sequence + 1 : 0,
+                      moved >= 0 ? issued[moved].op.page_sequence : 0, moved >= 0 ? issued[moved].op.slot_valid : 0));
+      check(previous >= 0 && issued[previous].op.next_die == (issued[previous].cycle < failure_cycle ? 8'd0 : 8'd1),
+            $sformatf("%s: page %0d before the moved one, programmed %s the failure, names die %0d (%0d)", what,
+                      previous >= 0 ? issued[previous].op.page_sequence : 0,
+                      previous >= 0 && issued[previous].cycle < failure_cycle ? "before" : "after",
+                      previous >= 0 && issued[previous].cycle < failure_cycle ? 0 : 1,
+                      previous >= 0 ? issued[previous].op.next_die : 0));
+      after_moved = 0;
+      if (moved >= 0) foreach (issued[i]) if (data_program(issued[i].op) && i > moved) after_moved++;
+      check(moved >= 0 && after_moved >= 4 && die_of.exists(issued[moved].op.page_sequence + 1) &&
+            issued[moved].op.next_die == 8'(die_of[issued[moved].op.page_sequence + 1]),
+            $sformatf("%s: moved page names the die of the next page, and %0d pages follow", what, after_moved));
+      expected_broken = previous >= 0 && issued[previous].cycle < failure_cycle ? issued[previous].op.page_sequence :
+                        32'hffff_ffff;
+    end
+
+    // chain links, the only break being the page programmed before its next page moved
+    broken = 0;
+    foreach (die_of[q]) begin
+      if (die_of.exists(q + 1) && next_of[q] != die_of[q + 1] && q != expected_broken) begin
+        broken++;
+        $display("  page %0d names die %0d, page %0d is on die %0d", q, next_of[q], q + 1, die_of[q + 1]);
+      end
+    end
+    check(broken == 0 &&
+          (expected_broken == 32'hffff_ffff ||
+           die_of.exists(expected_broken + 1) && next_of[expected_broken] != die_of[expected_broken + 1]),
+          $sformatf("%s: chain links (%0d broken elsewhere)", what, broken));
+
+    recorded(order_sequence, order_sector, pages_found);
+    check(order_sequence.size() == 16 * (offered_pages - (loss == LOSS_CHANNEL ? 2 : 1)),
+          $sformatf("%s: every sector recorded but those of the lost pages (%0d of %0d)", what,
+                    order_sequence.size(), 16 * offered_pages));
+    check(state[13:12] == 2'b00, $sformatf("%s: no page open or waiting at the end (STATE %h)", what, state));
+    check(dies[0] == 1'b0 && (loss != LOSS_CHANNEL || dies[1] == 1'b0),
+          $sformatf("%s: die 0%s can take no page (DIES %h)", what, loss == LOSS_CHANNEL ? " nor die 1" : "", dies));
+    check(flash.errors == 0, $sformatf("%s: flash stand-in saw no illegal operation", what));
+
+    // playback crosses the failure by a scan and misses nothing
+    played_sequence[0] = {};
+    played_sector[0] = {};
+    play(0, 32'd1, 400000, order_sequence.size());
+    mismatches = 0;
+    for (int i = 0; i < order_sequence.size(); i++) begin
+      if (i >= played_sequence[0].size() || played_sequence[0][i] != order_sequence[i] ||
+          played_sector[0][i] != order_sector[i]) mismatches++;
+    end
+    check(mismatches == 0 && played_sequence[0].size() == order_sequence.size(),
+          $sformatf("%s: stream 0 plays every recorded page (%0d of %0d, %0d mismatches)", what,
+                    played_sequence[0].size(), order_sequence.size(), mismatches));
+    bus_write(8'h04, 32'd4);
+
+    // die 0 is read by playback after the time-out, so its next operation has come
+    if (loss == LOSS_TIMEOUT) begin
+      reset_index = -1;
+      other_index = -1;
+      foreach (issued[i]) begin
+        if (issued[i].die != 0 || issued[i].cycle <= failure_cycle) continue;
+        if (issued[i].op.code == OP_RESET && reset_index < 0 && other_index < 0) reset_index = i;
+        if (issued[i].op.code != OP_RESET && other_index < 0) other_index = i;
+      end
+      check(reset_index >= 0, $sformatf("%s: die 0 reset before its next operation (%s first)", what,
+                                        other_index >= 0 ? issued[other_index].op.code.name() : "nothing"));
+    end
   endtask
 
   initial begin
@@ -571,12 +845,18 @@ module tb_manager;
     // every die fills its one good block at about the same time
     fill_part("even fill", '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11}, '{4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 15});
 
+    // die 0 loses its last good block while its next page waits, is open, or has no other die to go to
+    lose_last_block("page waiting, FAIL", LOSS_WAITING, '{0, 1, 1, 2, 2, 3, 3}, '{4, 4, 5, 4, 5, 4, 5}, 36);
+    lose_last_block("page waiting, TIMEOUT", LOSS_TIMEOUT, '{0, 1, 1, 2, 2, 3, 3}, '{4, 4, 5, 4, 5, 4, 5}, 36);
+    lose_last_block("page open", LOSS_OPEN, '{0, 1, 1, 2, 2, 3, 3}, '{4, 4, 5, 4, 5, 4, 5}, 36);
+    lose_last_block("channel lost", LOSS_CHANNEL, '{0, 2, 2, 3, 3}, '{4, 4, 5, 4, 5}, 24);
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish(failed != 0);
   end
 
   initial begin
-    #60ms;
+    #100ms;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish(1);
