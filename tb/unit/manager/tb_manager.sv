@@ -412,6 +412,7 @@ module tb_manager;
     int on_channel;
     int late_die_zero;
     int steps_wrong;
+    int step_from;
     int broken;
     int reset_index;
     int other_index;
@@ -529,13 +530,13 @@ module tb_manager;
       if (issued[i].die / 2 == 0) on_channel++;
       following++;
     end
-    previous = -1;
+    step_from = -1;
     foreach (issued[i]) begin
       if (!data_program(issued[i].op)) continue;
-      if (previous >= 0 && issued[i].op.page_sequence != issued[previous].op.page_sequence + 1 &&
-          !(loss == LOSS_CHANNEL && issued[previous].op.page_sequence + 2 == issued[i].op.page_sequence &&
+      if (step_from >= 0 && issued[i].op.page_sequence != issued[step_from].op.page_sequence + 1 &&
+          !(loss == LOSS_CHANNEL && issued[step_from].op.page_sequence + 2 == issued[i].op.page_sequence &&
             issued[i].op.page_sequence == dropped_sequence + 1)) steps_wrong++;
-      previous = i;
+      step_from = i;
     end
     check(late_die_zero == 0, $sformatf("%s: no data page programmed on die 0 after its failure (%0d)", what,
                                         late_die_zero));
