@@ -80,11 +80,12 @@ BLOCKS_RETIRED, and the next good block is taken instead. Every retirement is al
 flash. A result with TIMEOUT also makes the manager send ``OP_RESET`` to that die before its next operation, and a
 page-map or marker read that timed out is issued again after that reset.
 
-A failed program that retires the last good block of its die leaves that die unable to take a page. A page open or
-waiting for its program on that die is then moved to the other die of its channel when that die still has a good
-block, and is programmed there once that die can take a page. A waiting page that named the first die as its next
-die names the second one instead. A page that was already programmed keeps the first die in ``next_die``, and a
-stream that follows it finds no page with the next sequence there and scans, so playback loses nothing.
+A failed program that retires the last good block of its die leaves that die unable to take a page. A page opened
+on that die still fills and closes as usual. Once it is closed and waiting for its program, it is moved to the other
+die of its channel when that die still has a good block, and is programmed there once that die can take a page. A
+moved page that named the first die as its next die names the second one instead. The page before it keeps the first
+die in ``next_die``, and a stream that follows it finds no page with the next sequence there and scans, so playback
+loses nothing.
 
 When neither die of the channel has a good block left, the page is dropped as soon as it is closed and waiting, so
 it never holds the pages behind it. A dropped page takes the next global page sequence as a failed program does,
@@ -171,8 +172,8 @@ Requests that meet
 ------------------
 
 The engine serves one request at a time in this order of priority: a finished operation, a parsed page map, a die
-reset, a startup job or table append, a page moved or dropped from a die with no good block left (see Failures), a
-playback read, the waiting program, a block search or erase. A die carries one operation at a time.
+reset, a startup job or table append, a waiting page moved or dropped from a die with no good block left (see
+Failures), a playback read, the waiting program, a block search or erase. A die carries one operation at a time.
 
 ========================================================  ==================================================================
 Requests that meet                                        Outcome

@@ -700,14 +700,10 @@ module manager_engine
   // a page programmed before the next one opened names the die that must take the next page
   assign die_alive = v_ready | v_maintain;
 
-  // pages bound to a die whose last good block was retired
-  logic       program_stranded;
-  logic       fill_stranded;
-  logic [3:0] fill_partner;
+  // a closed page bound to a die whose last good block was retired
+  logic program_stranded;
 
-  assign fill_partner = {voted.fill_die[3:1], !voted.fill_die[0]};
   assign program_stranded = voted.program_pending && !die_alive[voted.program_die];
-  assign fill_stranded = voted.fill_active && !die_alive[voted.fill_die] && die_alive[fill_partner];
   assign follow = voted.program_follow && voted.program_next[4] && die_alive[voted.program_next[3:0]];
   assign partner_die = {voted.program_die[3:1], !voted.program_die[0]};
 
@@ -1172,9 +1168,6 @@ module manager_engine
             next.ret = E_IDLE;
             next.engine = E_COUNT;
           end
-        end else if (fill_stranded) begin
-          next.fill_die = fill_partner;
-          if (next.program_next == {1'b1, voted.fill_die}) next.program_next = {1'b1, fill_partner};
         end else if (stream_work) begin
           st = v_streams[stream_work_id];
           next.stream = stream_work_id;

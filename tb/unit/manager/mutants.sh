@@ -56,7 +56,6 @@ run_mutant stranded_page manager.sv "assign program_stranded = voted.program_pen
 run_mutant stranded_drop manager.sv "          end else if (record_grant) begin
             // a dropped page" "          end else if (1'b0) begin
             // a dropped page" &
-run_mutant stranded_fill manager.sv "assign fill_stranded = voted.fill_active && !die_alive[voted.fill_die] && die_alive[fill_partner];" "assign fill_stranded = 1'b0;" &
 run_mutant table_probe manager.sv "if (table_page && voted.parser.page_sequence[31:30] == TABLE_HEADER) begin" "if (1'b0) begin" &
 
 wait

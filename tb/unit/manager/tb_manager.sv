@@ -575,19 +575,17 @@ module tb_manager;
             $sformatf("%s: moved page takes sequence %0d with all 16 slots (%0d, slots %h)", what,
                       previous >= 0 ? issued[previous].op.page_sequence + 1 : 0,
                       moved >= 0 ? issued[moved].op.page_sequence : 0, moved >= 0 ? issued[moved].op.slot_valid : 0));
-      check(previous >= 0 && issued[previous].op.next_die == (issued[previous].cycle < failure_cycle ? 8'd0 : 8'd1),
-            $sformatf("%s: page %0d before the moved one, programmed %s the failure, names die %0d (%0d)", what,
+      check(previous >= 0 && issued[previous].op.next_die == 8'd0,
+            $sformatf("%s: page %0d before the moved one, programmed %s the failure, names die 0 (%0d)", what,
                       previous >= 0 ? issued[previous].op.page_sequence : 0,
                       previous >= 0 && issued[previous].cycle < failure_cycle ? "before" : "after",
-                      previous >= 0 && issued[previous].cycle < failure_cycle ? 0 : 1,
                       previous >= 0 ? issued[previous].op.next_die : 0));
       after_moved = 0;
       if (moved >= 0) foreach (issued[i]) if (data_program(issued[i].op) && i > moved) after_moved++;
       check(moved >= 0 && after_moved >= 4 && die_of.exists(issued[moved].op.page_sequence + 1) &&
             issued[moved].op.next_die == 8'(die_of[issued[moved].op.page_sequence + 1]),
             $sformatf("%s: moved page names the die of the next page, and %0d pages follow", what, after_moved));
-      expected_broken = previous >= 0 && issued[previous].cycle < failure_cycle ? issued[previous].op.page_sequence :
-                        32'hffff_ffff;
+      expected_broken = previous >= 0 ? issued[previous].op.page_sequence : 32'hffff_ffff;
     end
 
     // chain links, the only break being the page programmed before its next page moved
