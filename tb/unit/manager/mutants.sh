@@ -70,4 +70,4 @@ for verdict in "$out"/*/verdict; do
   esac
 done
 echo "$caught passed, $missed failed"
-[ $missed -eq 0 ] && [ $caught -eq 14 ]
+[ $missed -eq 0 ] && [ $caught -eq 16 ]
