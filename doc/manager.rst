@@ -372,18 +372,26 @@ full), channel 0 alone from the start (the first pages close while die 1 erases 
 must wait for the die named), and one good block on every die. On each, every page of every good block must be
 programmed while recording stays enabled, no page may be open or waiting, every page must name the die of the next
 one and the last page none, nothing may be programmed after recording is disabled, and stream 0 must play the part
-in record order. ``tb/unit/manager/mutants.sh`` plants fourteen faults in copies of the RTL and passes only when the
-testbench fails on each.
+in record order. Four more parts each end the only good block of die 0 with a failed program of its second-to-last
+page, held by the stand-in until the next page bound to die 0 is closed and waiting (with FAIL, and with TIMEOUT) or
+still open. In the fourth, die 1 has no good block either. The page must be programmed on die 1 with the next
+sequence and all its slots, or be dropped with LOST_PAGES 2, LAST_LOST naming it and the next program taking the
+sequence after it. Every other sector must be recorded, nothing may be programmed on die 0 again, the only broken
+chain link is the page before the moved one, and stream 0 must play every recorded page in order.
+``tb/unit/manager/mutants.sh`` plants sixteen faults in copies of the RTL and passes only when the testbench fails on
+each.
 
 =====================================================  ==============================
 Run                                                    Result
 =====================================================  ==============================
-``tb/unit/manager/run.sh``                             73 passed, 0 failed
-the flush test on the RTL without the settle count      72 passed, 1 failed
-copy B ignored for slot words (``copy_b_slot``)        69 passed, 4 failed
-copy B ignored for words 0 and 1 (``copy_b_head``)     67 passed, 6 failed
-the next page opened on any die (``next_follow``)      72 passed, 1 failed
-``tb/unit/manager/mutants.sh``                         not run to its end
+``tb/unit/manager/run.sh``                             153 passed, 0 failed
+the flush test on the RTL without the settle count      152 passed, 1 failed
+copy B ignored for slot words (``copy_b_slot``)        149 passed, 4 failed
+copy B ignored for words 0 and 1 (``copy_b_head``)     147 passed, 6 failed
+the next page opened on any die (``next_follow``)      152 passed, 1 failed
+no page moved or dropped (``stranded_page``)           126 passed, 27 failed
+no page dropped (``stranded_drop``)                    146 passed, 7 failed
+``tb/unit/manager/mutants.sh``                         16 of 16 caught
 =====================================================  ==============================
 
 Without the settle count the flush closed the page as the ingests turned idle, and the last sector was counted in
