@@ -21,24 +21,25 @@ Unit                         Count  LUT4 each   Sites each   Sites in     FF    
 ``flash_channel``            6      5,437       6,193        37,160       9,750   60    756      12,000
 ``ingest``                   6      3,030       3,174        19,043       8,364   48    144      5,400
 ``spw_codec``                8      1,679       1,931        15,446       5,646   0     336      14,400
-``manager``                  1      15,359      15,593       15,593       2,366   8     39       3,500
+``manager``                  1      15,719      15,953       15,953       2,366   8     39       3,500
 ``playback_decoder``         2      5,318       5,480        10,960       6,886   48    54       9,000
-``command_unit``             1      5,680       6,544        6,544        792     0     144      3,000
+``command_unit``             1      5,673       6,537        6,537        792     0     144      3,000
 ``platform_tx``              2      3,006       3,150        6,300        1,258   4     48
 ``playback_router``          1      690         690          690          271     0     0        3,200
 ``record_router``            1      563         563          563          117     0     0
 clocks, resets and glue                                      173          225     0     0
-total                                                        112,472      35,675  168   1,521    50,500
+total                                                        112,825      35,675  168   1,521    50,500
 ===========================  =====  ==========  ===========  ===========  ======  ====  =======  ============
 
 The estimate column is the requirements' figure for the same units. ``nextpnr-ecp5 --pack-only`` of that netlist
-(``flow/pnr.sh pack``) needs 116,794 TRELLIS_COMB of the device's 83,640 (139.6%), 35,675 of 83,640 flops and 168 of
+(``flow/pnr.sh pack``) needs 117,147 TRELLIS_COMB of the device's 83,640 (140.1%), 35,675 of 83,640 flops and 168 of
 208 EBRs.
 
 The design does not fit the device. The first synthesis of the whole design needed 290,926 TRELLIS_COMB
 (``runs/first-full-synthesis.rst``), and three rounds of cuts brought it to 189,440, 141,220
 (``runs/area-round-two.rst``) and 116,049 (``runs/area-round-three.rst``); the manager's scan mask for playback
-during recording added 682 sites since, and its rule for the last channel 152, while the codec's
+during recording added 682 sites since, its rule for the last channel 152 and its move of a waiting page off a die
+with no good block 360, while the codec's
 transmit side lost 9 a codec. The cost that remains is control logic
 built three times with a voter on every bit, and the common modules in every unit: 17 counter banks and 17
 protected RAMs take about 24,000 sites, the manager's lanes about 4,300 each, the flash sequencer's about 1,000 in
@@ -86,10 +87,12 @@ synthesized whole design with the unit instances listed in ``flow/partial.txt`` 
 ``tools/partial_image.py``, every input they drove tied low. It keeps the real top level with every pin, the PLL,
 the oscillator monitor and the reset sequencer, instrument ports 0 (left) and 3 (right), both platform ports, ingest
 0, flash channel 0, the manager, playback decoder 0, both platform transmitters, the command unit and both routers.
-It is placed with the heap placer and routed with router2, without the floorplan. On the sources of commit 1ed6b3c
-it takes 63,383 TRELLIS_COMB (75.8%) and reaches 34.61 MHz on ``clk_core`` (target 75), 109.63 MHz on ``clk_fast``,
-121.37 MHz on ``clk_flash`` and 145.50 to 155.93 MHz on the four ``rx_clk`` left in it; the routed D to S
-mismatch at the receive XORs is at most 0.352 ns and every crossing is within its bound (``runs/partial-image.rst``).
+It is placed with the heap placer and routed with router2, without the floorplan. On the sources of the commit
+named in the README, seed 1, it takes 54,594 TRELLIS_COMB (65.3%) and reaches 39.43 MHz on ``clk_core`` (target
+75), 98.18 MHz on ``clk_fast`` (target 100), 133.17 MHz on ``clk_flash`` and 127.89 to 159.21 MHz on the four
+``rx_clk`` left in it (target 143); the routed D to S mismatch at the receive XORs is at most 0.287 ns, no capture
+flop lies outside its window and every crossing is within its bound (``runs/partial-image.rst``,
+``runs/last-block-failure.rst``).
 These figures say how the real top level, its receive capture and its clock crossings route, and nothing about
 whether the whole image closes.
 

@@ -416,10 +416,10 @@ combinational loop. A site is a LUT4, a CCU2C takes two and a TRELLIS_DPR16X4 si
 =========================================  ======  =====  =======  ======  =====  ===
 Part                                       LUT4    CCU2C  DPR16X4  Sites   FF     EBR
 =========================================  ======  =====  =======  ======  =====  ===
-manager, whole                             13,609  867    39       15,577  2,369  8
-``manager_lane``, largest of three         3,891   238    0        4,367   565    0
+manager, whole                             14,033  866    39       15,999  2,369  8
+``manager_lane``, largest of three         4,011   238    0        4,487   565    0
 ``ram_scrub_lane`` of the table RAM, each  110     25     0        160     53     0
-outside the lanes                          1,706   78     39       2,096   515    8
+outside the lanes                          1,691   78     39       2,081   515    8
 manager before, whole                      14,550  846    39       16,476  2,369  8
 ``manager_lane`` before, largest           4,524   257    0        5,038   637    0
 outside the lanes before                   614     0      39       848     290    8
@@ -437,7 +437,7 @@ The netlist cone check passes on the manager alone:
    flow/synth.sh -t manager -o build/manager
    flow/cone.sh build/manager/manager.json
 
-It reports 592 triplicated bits, every one with its three copies, and no pair of copies sharing a cell,
+It reports 617 triplicated bits, every one with its three copies, and no pair of copies sharing a cell,
 and it fails on its three bad cases as it must.
 
 Timing is measured out of context on the netlist of the cone check above, with the first seed of
@@ -455,7 +455,7 @@ after 95 minutes on the netlist of commit 45dfdc9 and was stopped, so it has no 
 ===========================  ============  =====  ===  ==========
 Run                          TRELLIS_COMB  FF     EBR  Fmax (MHz)
 ===========================  ============  =====  ===  ==========
-heap placer                  15,523        2,291  8    53.16
+heap placer                  16,571        2,366  8    53.52
 commit f2874e2, heap         17,044        2,366  8    55.41
 ===========================  ============  =====  ===  ==========
 
@@ -465,9 +465,9 @@ of its three copies and a 32-bit sequence compare to the engine's next step.
 Limits
 ------
 
-- The manager misses its out-of-context target of 100 MHz and the 75 MHz of ``clk_core`` (53.16 MHz with the heap
+- The manager misses its out-of-context target of 100 MHz and the 75 MHz of ``clk_core`` (53.52 MHz with the heap
   placer). The engine's next-state logic after the record store's compares is the limit.
-- The manager takes 15,577 sites against its budget of 4,500 and the 5,500 that the whole image needs at least.
+- The manager takes 15,999 sites against its budget of 4,500 and the 5,500 that the whole image needs at least.
   Each lane holds 488 voted state bits, a voter and the next-state logic for each, and one SECDED decoder. Sites of a
   lane attributed to the flops they feed (shared cells split evenly) are about 510 for the two streams, 460 for the
   engine step and record store address, 340 for the decoder and the registers beside it, 260 for the engine's block,
