@@ -58,6 +58,7 @@ module onfi_die #(
   bit fail_program_row[int];
   bit fail_erase_block[int];
   int fail_next_programs = 0;
+  real program_time_row[int];
 
   // counters
   int unsigned errors = 0;
@@ -644,17 +645,19 @@ module onfi_die #(
           JOB_PROGRAM, JOB_CACHE: begin
             // the status bits follow the commands issued: once this page is in the array, FAILC reports the
             // page before it and FAIL this one when it ends
+            real duration;
             failc = fail;
             array_data = data;
             array_row = row;
+            duration = program_time_row.exists(row) ? program_time_row[row] : t_prog;
             if (kind == JOB_CACHE) begin
               busy_wait(t_cbsy, g);
               if (g == op_gen && job_kind.size() == 0) begin
                 rdy = 1;
                 t_ready = $realtime;
               end
-              busy_wait(t_prog - t_cbsy, g);
-            end else busy_wait(t_prog, g);
+              busy_wait(duration - t_cbsy, g);
+            end else busy_wait(duration, g);
             if (g == op_gen) begin
               bit failed;
               failed = program_fails(row);
@@ -796,6 +799,12 @@ module onfi_die #(
 
   function automatic void inject_program_fail(int row);
     fail_program_row[row] = 1;
+  endfunction
+
+  // a program of this row stays busy for the time given instead of t_prog; a time longer than the run
+  // keeps the die busy until a reset
+  function automatic void set_program_time(int row, real duration);
+    program_time_row[row] = duration;
   endfunction
 
   function automatic void inject_erase_fail(int block);
