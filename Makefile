@@ -57,15 +57,17 @@ lint:
 unit:
 	tools/run_units.sh
 
-# the link-drop and fill runs share the short test's build and run side by side
+SIM_RUNS := cut fill_channel fill_all last_block_fail last_block_timeout last_block_open last_block_channel
+
+# the link-drop, fill and last-block runs share the short test's build and run side by side
 sim:
 	tb/top/run.sh short
 	status=0; pids=""; \
-	for run in cut fill_channel fill_all; do \
+	for run in $(SIM_RUNS); do \
 	  NOBUILD=1 tb/top/run.sh $$run > $(BUILD)/tb2/top/$$run.out 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for run in cut fill_channel fill_all; do echo "== $$run"; cat $(BUILD)/tb2/top/$$run.out; done; \
+	for run in $(SIM_RUNS); do echo "== $$run"; cat $(BUILD)/tb2/top/$$run.out; done; \
 	exit $$status
 
 synth:

@@ -1,5 +1,6 @@
 #!/bin/sh
-# usage: tb/top/run.sh short|cut|rates|playback|program_fail|reset|scrub|interleaved|bch|smoke|fill_channel|fill_all [seed]
+# usage: tb/top/run.sh short|cut|rates|playback|program_fail|reset|scrub|interleaved|bch|smoke|fill_channel|fill_all|last_block_fail|
+#   last_block_timeout|last_block_open|last_block_channel [seed]
 # RTL=<directory> takes the design and its simulation models from another checkout, such as a copy of one commit.
 # EXTRA=<plusargs> is passed to the simulation ahead of the run's own. NOBUILD=1 reuses a binary already built in
 # OUT, so that several runs of one geometry can share a build.
@@ -18,7 +19,8 @@ extra=
 case "$test" in
   short|smoke) blocks=8; limit=+limit_ms=12 ;;
   cut) blocks=8; limit=+limit_ms=20 ;;
-  fill_channel|fill_all) blocks=8; limit=+limit_ms=30 ;;
+  fill_channel|fill_all|last_block_fail|last_block_open|last_block_channel) blocks=8; limit=+limit_ms=30 ;;
+  last_block_timeout) blocks=8; limit=+limit_ms=100 ;;
   program_fail|reset|scrub|interleaved) limit=+limit_ms=200 ;;
   bch) limit=+limit_ms=200; extra=+bch_dump=$out/bch_pages.txt ;;
   rates) pages=32; limit=+limit_ms=200 ;;

@@ -1425,6 +1425,7 @@ module tb_ssr;
 
   `include "test_cut.svh"
   `include "test_fill.svh"
+  `include "test_lastblock.svh"
 
   initial begin
     bit ok;
@@ -1450,6 +1451,7 @@ module tb_ssr;
         "cut": cut_test();
         "fill_channel": fill_channel_test();
         "fill_all": fill_all_test();
+        "last_block_fail", "last_block_timeout", "last_block_open", "last_block_channel": last_block_test(test_name);
         default: begin
           commands_test();
           record_test(sectors);
