@@ -395,7 +395,8 @@
     end
   endtask
 
-  // stream 0 from the oldest page until it waits for new pages
+  // stream 0 from the oldest page until its cursor reaches the newest page with no read in flight. The stream
+  // then waits in map mode for the chain, or in waiting mode after a scan
   task automatic last_block_playback(string name);
     playback_joiner joiner[6];
     int status;
@@ -411,7 +412,8 @@
       #50_000;
       reg_read(6, 16'h0106, stream, status);
       reg_read(6, 16'h0105, cursor, status);
-      done = stream[31] && stream[30:28] == 3'd5 && cursor == tail - 1;
+      done = stream[31] && (stream[30:28] == 3'd3 || stream[30:28] == 3'd5) && !stream[26] && !stream[25]
+             && cursor == tail - 1;
     end
     wait_playback(200_000.0, 1_000_000.0);
     reg_write(6, 16'h0104, 4, status);
