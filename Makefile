@@ -57,9 +57,10 @@ lint:
 unit:
 	tools/run_units.sh
 
-SIM_RUNS := cut fill_channel fill_all last_block_fail last_block_timeout last_block_open last_block_channel
+SIM_RUNS := cut fill_channel fill_all last_block_fail last_block_open last_block_channel
 
-# the link-drop, fill and last-block runs share the short test's build and run side by side
+# the link-drop, fill and last-block runs share the short test's build and run side by side; last_block_timeout
+# waits 55 ms for its die and runs in the release only
 sim:
 	tb/top/run.sh short
 	status=0; pids=""; \

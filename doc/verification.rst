@@ -313,6 +313,30 @@ short busy times.
        packets are the first ones its instrument sent, in order. Once the flash is full, every ingest holds 15
        closed sectors and withholds credit, each instrument waits for credit with its link in Run, no page is
        programmed, and every sector closed is in flash or held. Disabling recording programs nothing more.
+   * - ``last_block_fail``
+     - The tables leave block 4 as the only good data block of die 0, blocks 4 to 7 of dies 1 and 2, and no other;
+       pages 0 to 5 of block 4 of dies 0 and 2 hold earlier pages (TAIL 260). Die 0 answers its program of block 4
+       page 6 with FAIL after 600 to 900 µs, every other program ends OK. With recording enabled, six rounds of one
+       packet of 1 to 300 bytes on port 0 or 1, a FLUSH once it is sent and 5 to 40 µs of idle time, then 150
+       packets of 250 to 300 bytes on each of ports 0 and 1. Stream 0 then plays from the oldest page.
+     - A page bound to die 0 is waiting when the failure comes. LOST_PAGES is 1, LAST_LOST 260 names the failed
+       page, BLOCKS_RETIRED is 1 and the retirement is in die 0's table in flash. PAGES_WRITTEN grows after the
+       failure, the waiting page is programmed on die 1, every sector closed is in flash but those of the failed
+       page, both ports' packets are recorded in order, and at the end no flush is pending, no page waits and the
+       ingests hold nothing. Stream 0 plays every recorded packet of both ports up to the newest page.
+   * - ``last_block_timeout``
+     - As ``last_block_fail``, but die 0 stays busy on that program until the flash channel gives it up
+       (TIMEOUT, about 55 ms later).
+     - The checks of ``last_block_fail``, with the result TIMEOUT.
+   * - ``last_block_open``
+     - As ``last_block_fail``, but the page bound to die 0 is still open when the failure comes and is closed only
+       after it.
+     - The checks of ``last_block_fail``, with the page open at the failure.
+   * - ``last_block_channel``
+     - As ``last_block_fail``, but die 1 has no good data block and die 3 has blocks 4 to 7.
+     - The page waiting for die 0 is dropped: LOST_PAGES is 2 and LAST_LOST names the dropped page, recording
+       goes on over dies 2 and 3, and every sector closed is in flash but those of the failed and the dropped
+       page. Stream 0 plays the rest.
 
 The old plan kept one 23-bit entry a page in the manager's 8 EBRs, 6,411 entries or 0.10% of the part's 6.29 M
 pages. Scaled to the 1,536 pages of the reduced geometry it would hold 1.6 pages, and ``reset`` writes 108 before
@@ -325,7 +349,10 @@ Each long run's own checks, and those of ``cut``, were seen to fail once with ``
 stimulus or its expectation, or on the design itself. The runs with a damage were stopped once their checks had
 failed, except ``cut``, which ran to its end. The load checks of ``playback``, the busy check of ``rates``, the
 flush race's losses in every run, the answer and segment after a cut in ``cut`` and the fill checks of
-``fill_channel`` and ``fill_all`` (see `Long-run results`_) failed on the design.
+``fill_channel`` and ``fill_all`` (see `Long-run results`_) failed on the design. The checks of the last-block
+runs failed either on the design of e9412d2 or with ``+break=last_block`` (11 passed, 16 or 17 failed), which lets
+the program end OK, flushes the page that would be held open, makes the newest page map unreadable and sends two
+packets on port 2; ``last_block_channel`` was not run with it.
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +407,10 @@ Command                                     Runs
 ``tb/top/run.sh rates``                     a long run, one of those in `Long runs`_, outside CI
 ``tb/top/run.sh fill_channel``              a fill run on the short test's build (also ``fill_all``), both
                                             also ``make sim`` in CI
+``tb/top/run.sh last_block_fail``           a run of a die's last good block lost, on the short test's build
+                                            (also ``last_block_open`` and ``last_block_channel``), all also
+                                            ``make sim`` in CI; ``last_block_timeout`` takes 30 minutes and
+                                            runs in ``make release`` only
 ``python3 tb/models/bch_pages.py DUMP``     written sectors against the bit-exact BCH model, called by
                                             ``tb/top/run.sh bch``
 ``tb/top/coverage.sh short reset``          the named runs with line coverage, merged, fails under 90% of
@@ -518,6 +549,24 @@ the testbench of this page. The tests of the short run are listed by phase.
      - none
      - passing (37 passed, 0 failed); failing on d1ea6e8, 23 pages programmed of 24, the last waiting for its
        program
+   * - ``last_block_fail``
+     - A failed program retires die 0's last good block while a page bound to die 0 waits: recording goes on
+       over dies 1 and 2 and only the failed page is lost.
+     - none
+     - passing (28 passed, 0 failed); failing on e9412d2 (16 passed, 12 failed), nothing programmed after the
+       failure and the ingests withholding credit (``runs/last-block-failure.rst``)
+   * - ``last_block_timeout``
+     - As ``last_block_fail`` with TIMEOUT.
+     - none
+     - passing (28 passed, 0 failed); failing on e9412d2 (16 passed, 12 failed)
+   * - ``last_block_open``
+     - As ``last_block_fail`` with the page still open at the failure.
+     - none
+     - passing (28 passed, 0 failed); failing on e9412d2 (16 passed, 12 failed)
+   * - ``last_block_channel``
+     - Neither die of channel 0 has a good block left: the waiting page is dropped and counted.
+     - none
+     - passing (27 passed, 0 failed); failing on e9412d2 (15 passed, 12 failed)
    * - ``coverage.sh``
      - RTL line coverage of the named runs, merged.
      - none

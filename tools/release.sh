@@ -27,7 +27,7 @@ need() {
 
 step ci make --no-print-directory ci
 step model make --no-print-directory model
-for test in rates playback program_fail reset scrub; do
+for test in rates playback program_fail reset scrub last_block_timeout; do
   step "sim_$test" tb/top/run.sh "$test"
 done
 step ooc bash -c 'for unit in $(awk "!/^#/ && NF {print \$1}" flow/units.txt); do flow/ooc.sh "$unit" || exit 1; done'
