@@ -124,7 +124,8 @@ Word    Bits          Field
 0       63:32         global page sequence
 1       7:0           this die (0 to 11)
 1       15:8          die of the next page in record order, or 0xFF when the
-                      program named none (see :doc:`manager`, Recording)
+                      program named none (see :doc:`manager`, Recording), in
+                      which case a reader scans for the next page
 1       31:16         block
 1       39:32         page within block
 1       63:40         zero

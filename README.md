@@ -41,18 +41,18 @@ change place-and-route scripts, testbench scripts, documents and run records onl
 | Check | Result |
 |---|---|
 | lint: Verilator `-Wall`, Icarus `-g2012`, yosys `read_slang` with a combinational-loop proof, document, pin-plan, floorplan-check, cone-check, receive-capture, seed-gate and pack-miss cases | pass (`make lint`) |
-| unit testbenches (`tools/run_units.sh`) | 9 of 9 units pass: bch 6 benches, cmd 230, common 107, flash 230, ingest 81, manager 73, router 14, spw 245, top 2 checks |
+| unit testbenches (`tools/run_units.sh`) | 9 of 9 units pass: bch 6 benches, cmd 230, common 107, flash 230, ingest 81, manager 153 (126 passed, 27 failed with the RTL of e9412d2), router 14, spw 245, top 2 checks; the manager's 16 planted bugs all caught (`tb/unit/manager/mutants.sh`, outside CI) |
 | short top-level test (`tb/top/run.sh short`) | 57 passed, 0 failed: six ports record, pages decode against the formats, both playback streams rejoin and match, SCRATCH is back at zero after a core reset |
-| link-drop and fill runs on the short test's build (`make sim`, in CI) | `cut` 45 passed, 0 failed: a reply cut by a port reset and by a disconnect is followed by a whole answer, a cut playback packet by the next segment (41 passed, 4 failed on d1ea6e8); `fill_channel` 31 passed, 0 failed and `fill_all` 37 passed, 0 failed: every good block filled and every page programmed while recording is enabled (21 passed, 10 failed and 23 passed, 14 failed on d1ea6e8) |
-| long top-level runs | `rates` 42 passed, 6 failed (83e589b, the same six checks at the same rates as on 1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the target of about 19 MB/s a platform port (known issue 4); `scrub` 59 passed, 0 failed; `interleaved` 21 passed, 0 failed; `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's; `program_fail` 31 passed, 0 failed; `reset` 42 passed, 0 failed, run to its end for the first time (60 ms simulated), with the end of stream 1 taken after 2 ms without a packet (36 passed, 6 failed with 200 µs, shorter than the 1.31 ms a stream may wait for a die); `playback` not rerun |
+| link-drop and fill runs on the short test's build (`make sim`, in CI) | `cut` 45 passed, 0 failed: a reply cut by a port reset and by a disconnect is followed by a whole answer, a cut playback packet by the next segment (41 passed, 4 failed on d1ea6e8); `fill_channel` 31 passed, 0 failed and `fill_all` 37 passed, 0 failed: every good block filled and every page programmed while recording is enabled (21 passed, 10 failed and 23 passed, 14 failed on d1ea6e8); `last_block_fail` 28 passed, 0 failed, `last_block_open` 28 passed, 0 failed and `last_block_channel` 27 passed, 0 failed: a failed program that retires die 0's last good block costs only its page (and a page of a channel with no good block left), recording goes on and stream 0 plays the rest (16 passed, 12 failed, 16 passed, 12 failed and 15 passed, 12 failed on e9412d2) |
+| long top-level runs (RTL of 398afde) | `rates` 42 passed, 6 failed (the same six checks at the same rates as on 1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the target of about 19 MB/s a platform port (known issue 4); `scrub` 59 passed, 0 failed; `interleaved` 21 passed, 0 failed; `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's; `program_fail` 31 passed, 0 failed; `reset` 42 passed, 0 failed (60 ms simulated), with the end of stream 1 taken after 2 ms without a packet (36 passed, 6 failed on 83e589b with 200 µs, shorter than the 1.31 ms a stream may wait for a die); `last_block_timeout` 28 passed, 0 failed (16 passed, 12 failed on e9412d2); `playback` not rerun |
 | line coverage (`tb/top/coverage.sh short cut fill_channel fill_all program_fail scrub interleaved`) | 95.0% of the RTL's lines (3,224 of 3,394); every run passed (57, 45, 31, 37, 31, 59 and 21 checks) |
-| four-state run in Icarus (`tb/top/four_state.sh`) | 2 passed, 0 failed: 13,518 output changes after every reset is released, none with an unknown bit |
+| four-state run in Icarus (`tb/top/four_state.sh`, RTL of 398afde) | 2 passed, 0 failed: 13,518 output changes after every reset is released, none with an unknown bit |
 | planted faults (`tools/mutate.py run`) | 9 of 9 caught; each unit also runs its own planted bugs against its unit test |
-| synthesis of the whole design | 112,472 LUT sites (93,560 LUT4, 4,893 CCU2C, 1,521 DPR16X4 at six sites each), 35,675 FF, 168 DP16KD (`make synth`, `tools/unit_report.py`); 136,258 at the start of the last area round (`runs/area-round-three.rst`) |
-| pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 116,794 of 83,640 TRELLIS_COMB (known miss for that failure only) |
-| receive capture window (`tools/rx_capture_report.py` in every `flow/pnr.sh full`) | met with the sources of 83b5529: no capture flop outside its window on the codec image (`flow/codec_image.txt`, seeds 1 and 2, 48 flops), the partial image (24 flops) or the codec image placed with the floorplan; worst setup margin 0.700 ns, hold 1.166 ns, D to S mismatch 0.287 ns without the floorplan (known issue 15) |
+| synthesis of the whole design | 112,825 LUT sites (93,919 LUT4, 4,890 CCU2C, 1,521 DPR16X4 at six sites each), 35,675 FF, 168 DP16KD (`make synth`, `tools/unit_report.py`); 136,258 at the start of the last area round (`runs/area-round-three.rst`) |
+| pack for LFE5U-85F-7 CABGA554 | fails its capacity check: 117,147 of 83,640 TRELLIS_COMB (known miss for that failure only) |
+| receive capture window (`tools/rx_capture_report.py` in every `flow/pnr.sh full`) | met: no capture flop outside its window on the codec image (`flow/codec_image.txt`, seeds 1 and 2, 48 flops), the partial image (24 flops) or the codec image placed with the floorplan (`FLOORPLAN=1 FLOORPLAN_PARTIAL=1`, heap placer, seed 1); worst setup margin 0.700 ns, hold 1.166 ns, D to S mismatch 0.287 ns without the floorplan, 0.427 and 0.585 ns with it (known issue 15) |
 | triplication cone check | 6,990 triplicated bits, all paired by output net, no copy missing, no sharing (`flow/cone.sh`) |
-| partial image place and route (`make partial`, sources of 83b5529, seed 1: two instrument ports, both platform ports, one ingest, one flash channel, manager, one decoder, both transmitters, command unit) | routed and packed into a bitstream at 64.8% of the TRELLIS_COMB (54,240); `clk_core` 35.78 MHz against 75 (manager lane paths), `clk_fast` 96.50 against 100 (a reset route across the die), `clk_flash` 142.19, `rx_clk` 138.48 (port 0, against 143) to 148.50 MHz; receive reports pass: D to S mismatch at most 0.287 ns, no capture flop outside its window (`runs/receive-capture-window.rst`; crossings last judged on 1ed6b3c, `runs/partial-image.rst`) |
+| partial image place and route (`make partial`, seed 1: two instrument ports, both platform ports, one ingest, one flash channel, manager, one decoder, both transmitters, command unit) | routed and packed into a bitstream at 65.3% of the TRELLIS_COMB (54,594); `clk_core` 39.43 MHz against 75 (manager engine paths), `clk_fast` 98.18 against 100 (codec 6 transmitter, FIFO read to the strobe flop), `clk_flash` 133.17, `rx_clk` 127.89 (port 0) and 130.82 (port 3) against 143, 158.86 and 159.21 on ports 6 and 7; receive reports pass: D to S mismatch at most 0.287 ns, no capture flop outside its window; every crossing within its bound (`flow/reports.sh`, `runs/last-block-failure.rst`) |
 | gate-level smoke test (`tb/top/gate.sh`) | on a netlist of f6c485b with the block RAM model's 2048x9 shape: matches the RTL log line for line up to 89 µs, then stopped at its 2,500 s time-out (about 123 ns simulated a second, so a whole run takes about 6 hours); a failure until it runs to its end (known issue 7) |
 | fault campaign (`tools/fault_campaign.py`) | samples each block RAM by its shape; the small campaign did not finish (known issue 7) |
 | Murphi model checks (`make model`, outside CI) | 4 passed, 0 failed on commit a56162f; the models have not changed since |
@@ -64,12 +64,13 @@ each run that decided something in `runs/`.
 
 ## Known issues
 
-1. **The design does not fit the device.** The synthesized image needs 112,472 LUT sites and packs to 116,794
+1. **The design does not fit the device.** The synthesized image needs 112,825 LUT sites and packs to 117,147
    TRELLIS_COMB against 83,640 in the LFE5U-85F and about 58,000 planned with voters. The largest parts are the six
-   flash channels (6,193 each), the manager (15,593), the six ingests (3,174 each), the eight codecs (1,930 each)
+   flash channels (6,193 each), the manager (15,953), the six ingests (3,174 each), the eight codecs (1,930 each)
    and the two playback decoders (5,480 each). Four rounds of reduction took the design from 290,926 to 116,049
    packed cells (`runs/area-round-three.rst`); the playback scan fix added 682 sites since, the last-channel rule of
-   the manager 152, and the codec's transmit side lost 9 a codec. No unit reached its budget in the last round; trimming inside the
+   the manager 152 and its move of a waiting page off a die with no good block 360, and the codec's transmit side
+   lost 9 a codec. No unit reached its budget in the last round; trimming inside the
    present structure stalled at 10% to 25% a unit. The cause is control logic built three times with a voter on
    every bit, and common modules repeated in every unit (17 counter banks and 17 protected RAMs, about 24,000
    sites). Fitting needs structural change: statistics counters of all units in one protected block RAM, a register
@@ -143,14 +144,17 @@ each run that decided something in `runs/`.
     (seeds 1 and 2, and once with the floorplan) and of the partial image lies within its window, but the hold
     margins take the global network delay as zero, which is nextpnr's model and has no figure in the open timing
     data; 1.166 ns is the most it may be (0.585 ns with the floorplan). `rx_clk` misses 143 MHz on two ports of the
-    codec image at seed 1 (135.14 MHz worst), three at seed 2, and on port 0 of the partial image (138.48 MHz), in
-    the receiver's decode paths; with the regions of 83b5529 it missed on one port at each seed. The partial image
-    also misses `clk_fast` (96.50 MHz) on a reset route across the die (`runs/receive-capture-window.rst`).
+    codec image at seed 1 (135.14 MHz worst), three at seed 2, and on ports 0 and 3 of the partial image (127.89
+    and 130.82 MHz), in the receiver's decode paths, whose figures move with the placement of the rest of the
+    image; with the regions of 83b5529 it missed on one port at each seed. The partial image also misses
+    `clk_fast` (98.18 MHz) in codec 6's transmitter, from its FIFO read pointer through the distributed RAM to the
+    strobe flop 11 columns away (`runs/receive-capture-window.rst`, `runs/last-block-failure.rst`).
 16. **Manager limits found with the last-channel rule.** A page programmed ahead of the next one that names its own
     die, while that die's block ahead is found but not yet erased, names no next die although one follows, and
-    playback crosses that point by a scan. A page waiting for its program on a die that an earlier failed program
-    left with no good block is held in its page buffer, even once recording is disabled, and a core reset loses it
-    (`runs/record-fill.rst`). A FLUSH written while no page is open stays pending in STATE bit 15; the
+    playback crosses that point by a scan (`runs/record-fill.rst`). A page moved off a die that a failed program
+    left with no good block leaves the page before it naming that die, and playback crosses that point by a scan
+    too; a page dropped because neither die of its channel has a good block loses its sectors
+    (`runs/last-block-failure.rst`). A FLUSH written while no page is open stays pending in STATE bit 15; the
     specification does not say what it should do. The fill runs accept a page that names no next die anywhere, so
     they would pass a manager that never names one, and they do not play the filled flash back.
 17. **Smaller weaknesses found and not mended.** The platform transmitter lowers `tx_valid` before its offer is
@@ -159,4 +163,7 @@ each run that decided something in `runs/`.
     start value of the `ODDRX1F` registers is taken from the simulation model, not confirmed on the device.
     nextpnr ignores a `LOCATE` or `IOBUF` line that names a port the netlist lacks, so the pack stage cannot catch
     such a line (a renamed port is still caught, because its new name is left unconstrained). On the image of the
-    eight codecs `rx_clk[2]` and `rx_clk[7]` miss 143 MHz (134.86 and 133.30 MHz).
+    eight codecs `rx_clk[2]` and `rx_clk[7]` miss 143 MHz (134.86 and 133.30 MHz). The last-block runs compare
+    playback without the first packet of each port and the first after a lost sector, which the user model
+    discards (both are checked in flash), and the die model's program time for one row, which gives their TIMEOUT,
+    has no test of its own.
