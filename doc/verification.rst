@@ -624,8 +624,9 @@ router and the SpaceWire link and transmitter stay below 90%. The command unit's
 time-codes, commands that complete on both platform ports in one cycle and packets with a wrong address or protocol
 identifier, which no test sends.
 
-``tb/top/coverage.sh short cut fill_channel fill_all program_fail scrub interleaved`` on the sources of 83e589b gives
-95.0% (3,224 of 3,394 lines) and passes, every run passing its own checks, in about 20 minutes beside other jobs.
+``tb/top/coverage.sh short cut fill_channel fill_all program_fail scrub interleaved last_block_fail last_block_open
+last_block_channel`` on the sources of 8b9c0bc gives 95.4% (3,252 of 3,409 lines) and passes, every run passing its
+own checks, in 25 minutes beside other jobs. The manager reaches 95.0% (1,171 of 1,232 lines).
 The command unit (88.6%), the record router (88.0%) and the BCH encoder (82.4%) stay below 90%.
 
 Long-run results

@@ -34,9 +34,10 @@ listed check that passes fails the run, so the list stays true.
 
 ## State
 
-Figures below come from runs on the sources of commit 83e589b unless a line names another; the commits after it
-change place-and-route scripts, testbench scripts, documents and run records only. A CI dry run (`.ci/run` in a clean clone with an empty
-`HOME`) of commit a216e32 passed in 989 s with one known miss (pack).
+Figures below come from runs on the sources of commit 398afde unless a line names another; the commits after it
+change testbenches, scripts, documents and run records only, so its RTL is that of this commit. A CI dry run
+(`.ci/run` in a clean clone with an empty `HOME`) of commit 8b9c0bc passed in 1,638 s, beside a coverage run, with
+one known miss (pack).
 
 | Check | Result |
 |---|---|
@@ -45,7 +46,7 @@ change place-and-route scripts, testbench scripts, documents and run records onl
 | short top-level test (`tb/top/run.sh short`) | 57 passed, 0 failed: six ports record, pages decode against the formats, both playback streams rejoin and match, SCRATCH is back at zero after a core reset |
 | link-drop and fill runs on the short test's build (`make sim`, in CI) | `cut` 45 passed, 0 failed: a reply cut by a port reset and by a disconnect is followed by a whole answer, a cut playback packet by the next segment (41 passed, 4 failed on d1ea6e8); `fill_channel` 31 passed, 0 failed and `fill_all` 37 passed, 0 failed: every good block filled and every page programmed while recording is enabled (21 passed, 10 failed and 23 passed, 14 failed on d1ea6e8); `last_block_fail` 28 passed, 0 failed, `last_block_open` 28 passed, 0 failed and `last_block_channel` 27 passed, 0 failed: a failed program that retires die 0's last good block costs only its page (and a page of a channel with no good block left), recording goes on and stream 0 plays the rest (16 passed, 12 failed, 16 passed, 12 failed and 15 passed, 12 failed on e9412d2) |
 | long top-level runs (RTL of 398afde) | `rates` 42 passed, 6 failed (the same six checks at the same rates as on 1ea8dbe): every packet recorded at every length, both streams play exact prefixes of the recording, but below the target of about 19 MB/s a platform port (known issue 4); `scrub` 59 passed, 0 failed; `interleaved` 21 passed, 0 failed; `bch` 32 passed, 0 failed, 181 sectors with parity equal to the model's; `program_fail` 31 passed, 0 failed; `reset` 42 passed, 0 failed (60 ms simulated), with the end of stream 1 taken after 2 ms without a packet (36 passed, 6 failed on 83e589b with 200 µs, shorter than the 1.31 ms a stream may wait for a die); `last_block_timeout` 28 passed, 0 failed (16 passed, 12 failed on e9412d2); `playback` not rerun |
-| line coverage (`tb/top/coverage.sh short cut fill_channel fill_all program_fail scrub interleaved`) | 95.0% of the RTL's lines (3,224 of 3,394); every run passed (57, 45, 31, 37, 31, 59 and 21 checks) |
+| line coverage (`tb/top/coverage.sh short cut fill_channel fill_all program_fail scrub interleaved last_block_fail last_block_open last_block_channel`, sources of 8b9c0bc) | 95.4% of the RTL's lines (3,252 of 3,409); every run passed (57, 45, 31, 37, 31, 59, 21, 28, 28 and 27 checks) |
 | four-state run in Icarus (`tb/top/four_state.sh`, RTL of 398afde) | 2 passed, 0 failed: 13,518 output changes after every reset is released, none with an unknown bit |
 | planted faults (`tools/mutate.py run`) | 9 of 9 caught; each unit also runs its own planted bugs against its unit test |
 | synthesis of the whole design | 112,825 LUT sites (93,919 LUT4, 4,890 CCU2C, 1,521 DPR16X4 at six sites each), 35,675 FF, 168 DP16KD (`make synth`, `tools/unit_report.py`); 136,258 at the start of the last area round (`runs/area-round-three.rst`) |
