@@ -36,8 +36,8 @@ listed check that passes fails the run, so the list stays true.
 
 Figures below come from runs on the sources of commit 398afde unless a line names another; the commits after it
 change testbenches, scripts, documents and run records only, so its RTL is that of this commit. A CI dry run
-(`.ci/run` in a clean clone with an empty `HOME`) of commit 8b9c0bc passed in 1,638 s, beside a coverage run, with
-one known miss (pack).
+(`.ci/run` in a clean clone with an empty `HOME`) of commit eafc5c8 passed in 1,690 s on an otherwise idle machine,
+with one known miss (pack); see known issue 17 for its time.
 
 | Check | Result |
 |---|---|
@@ -167,4 +167,8 @@ each run that decided something in `runs/`.
     eight codecs `rx_clk[2]` and `rx_clk[7]` miss 143 MHz (134.86 and 133.30 MHz). The last-block runs compare
     playback without the first packet of each port and the first after a lost sector, which the user model
     discards (both are checked in flash), and the die model's program time for one row, which gives their TIMEOUT,
-    has no test of its own.
+    has no test of its own. CI takes about 28 minutes on this machine against the aim of 20: the simulation stage
+    took 1,482 s, of which 983 s built the short test's binary, because Verilator turns the testbench's main process
+    with every test task inlined into one coroutine of about 152,000 lines that one compiler process builds alone.
+    Keeping the test tasks out of line (`/*verilator no_inline_task*/`) was tried and is refused by Verilator for
+    tasks that use module variables.
