@@ -123,9 +123,13 @@ Word    Bits          Field
 0       31:24         number of valid sector slots
 0       63:32         global page sequence
 1       7:0           this die (0 to 11)
-1       15:8          die of the next page in record order, or 0xFF when the
-                      program named none (see :doc:`manager`, Recording), in
-                      which case a reader scans for the next page
+1       15:8          die named for the next page when this page was
+                      programmed, or 0xFF when none was named (see
+                      :doc:`manager`, Recording and Failures), or 0xBB on a
+                      bad-block table page (see :doc:`manager`, Bad-block
+                      table); a reader that finds no page with the next
+                      sequence on that die, or reads a value above 11, scans
+                      for it
 1       31:16         block
 1       39:32         page within block
 1       63:40         zero
