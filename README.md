@@ -36,7 +36,7 @@ listed check that passes fails the run, so the list stays true.
 
 Figures below come from runs on the sources of commit 398afde unless a line names another; the commits after it
 change testbenches, scripts, documents and run records only, so its RTL is that of this commit. A CI dry run
-(`.ci/run` in a clean clone with an empty `HOME`) of commit eafc5c8 passed in 1,690 s on an otherwise idle machine,
+(`.ci/run` in a clean clone with an empty `HOME`) of commit f1581fa passed in 1,621 s on an otherwise idle machine,
 with one known miss (pack); see known issue 17 for its time.
 
 | Check | Result |
